@@ -1,0 +1,199 @@
+=======================
+DWU Integration Notes
+=======================
+
+1. Block
+========
+
+The DWU is placed once in each of the twelve shader cores. It sits between
+the rasterizer's quad output, the fragment combiner and the tile memory
+engine, and on the register ring of its core. It is one flat hard block with
+twelve SRAM macros inside. Its function, ports and registers are given in
+the DWU Specification and the Interface Specification. The figures marked
+pending below are entered from the routed database of each level.
+
+2. Clocks and Insertion
+=======================
+
+The block has two clock pins, both at the south edge, as the table below
+shows. Neither is divided inside the block, and no port uses a divided clock.
+
+==========  =========  ===============================  ===============  ===========
+Clock       Frequency  Use                              Insertion, skew  Measured
+==========  =========  ===============================  ===============  ===========
+``clk``     1.0 GHz    pipeline, store, queue, tile     at most 350 ps,  pending
+                       port, counters                   at most 80 ps
+``rg_clk``  100 MHz    ring slave and its registers     no target        pending
+==========  =========  ===============================  ===============  ===========
+
+In shift mode both clocks run at 100 MHz. The insertion delay counts from the
+block clock pin to the clock pins of the registers and macros, at every
+corner, and holds for the frozen block and the ECO. The neighbours' trees are
+built to the same insertion figure, so the chip-level tree delivers ``clk``
+to the DWU pin at the same time as to the neighbours' clock pins. The port
+budgets of Section 4 count from the mean clock arrival at the port registers
+on each side, which this balance makes equal.
+
+The two clocks are asynchronous, and every signal between them passes a
+two-flop synchronizer or is held data qualified by a synchronized toggle. The
+chip's timing constraints treat them as asynchronous groups.
+
+3. Resets
+=========
+
+The two reset pins are described in the table below. Each is asserted
+asynchronously and released through a synchronizer inside the block, so no
+external synchronization is needed.
+
+============  ==================================  ===================================================
+Reset         Source                              Notes
+============  ==================================  ===================================================
+``rst_n``     shader core reset                   also resets the rasterizer output, the combiner and
+                                                  the tile engine
+``rg_rst_n``  register ring reset                 resets the ring slave and its registers only
+============  ==================================  ===================================================
+
+The two resets can be asserted alone or together, and released in either
+order at any distance apart. After a core reset the block waits for the ring
+slave to resend the core registers, so ``rg_clk`` must run and ``rg_rst_n``
+must be released before the block takes quads or tile commands. The resend
+takes at most 18 times the crossing time of one register (Interface
+Specification, Section 8.5), plus the synchronizer, which is about 15 us. ``test_mode`` is 0 and ``scan_en``
+is 0 in functional operation.
+
+4. Port Timing Budgets
+======================
+
+Each functional port is registered inside the block, within a few microns of
+its pin. The budget of a link is the share of the clock period taken outside
+the block, and it applies to every signal of the link in either direction,
+the readies included. The block's share is the rest of the period, less the
+30 ps of setup uncertainty, as the table below shows. Sign-off also applies
+5% OCV to the block's part.
+
+==================  =====  ===========  =====================  ==============
+Link                Edge   Clock        Budget outside         Block share
+==================  =====  ===========  =====================  ==============
+``qi_`` quad input  West   ``clk``      400 ps                 570 ps
+``pk_`` pass/kill   West   ``clk``      500 ps                 470 ps
+``cr_`` result      North  ``clk``      550 ps                 420 ps
+``tp_`` tile port   East   ``clk``      450 ps                 520 ps
+``rg_`` ring        South  ``rg_clk``   4 ns                   5.97 ns
+scan, shift mode    South  100 MHz      4 ns                   5.97 ns
+==================  =====  ===========  =====================  ==============
+
+The minimum external delay is 0 on every port, and hold is met at the port
+registers with 8 ps of uncertainty at SS and FF. Each port is timed with a
+BUFx4 driver and a 5 fF load.
+
+5. What the Neighbours Must Do
+==============================
+
+5.1 Rasterizer
+--------------
+
+The rasterizer sends quads in tile order and marks the last quad of each
+tile with ``qi_last``. An empty tile is closed by one quad with no coverage
+and ``qi_last`` set. A state is programmed over the ring before quads that
+use it are sent, and it is not changed while such quads are in the block.
+
+5.2 Fragment Combiner
+---------------------
+
+The combiner returns one result for each pass/kill transfer with
+``pk_tentative`` set, in the order of those transfers, and no result for any
+other quad. For a tentative quad it evaluates alpha for every pixel in
+``pk_pass`` or ``pk_cand``, and it writes colour only for pixels in
+``pk_pass`` that it keeps. It returns each result without waiting for a later
+pass/kill transfer, because the block holds later quads that touch the same
+store words until the result arrives. It can hold ``pk_ready`` low for any
+time, since ``cr_ready`` does not depend on it. The block sustains one quad
+per clock while the round trip from the pass/kill transfer to the result
+transfer is at most 127 clocks (DWU Specification, Section 10.5).
+
+5.3 Tile Memory Engine
+----------------------
+
+The tile engine prepares and releases buffers in tile order, so that at most
+two tiles hold a buffer. The command order is prepare 0, prepare 1, release 0,
+prepare 2, release 1, prepare 3, and so on, where a prepare is a clear or a
+load and a release is a store or a discard. The block takes commands in
+order, so a prepare sent before the release that frees its buffer blocks the
+port. A load sends 256 beats and a store receives 256 beats, in the beat
+order of the Interface Specification, Section 7.3. After a core reset the
+tile engine starts again from prepare 0.
+
+5.4 Register Ring
+-----------------
+
+The ring master addresses the block by the node count of its position on the
+ring. It sends no packet to or through the block while the block's ring
+reset is asserted or releasing, because such packets are lost. After a ring
+reset alone, software writes every core register again.
+
+6. Pin Edges
+============
+
+The signal pins are grouped by edge as the table below shows. The pin count
+of each edge is derived in the DWU Specification, Section 10.1, and the exact
+positions are in the abstract.
+
+=====  ================================================================
+Edge   Pins
+=====  ================================================================
+West   quad input ``qi_``, pass/kill output ``pk_``
+North  combiner result ``cr_``
+East   tile port ``tp_``
+South  ``clk``, ``rg_clk``, ``rst_n``, ``rg_rst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``, ring ``rg_in_`` and
+       ``rg_out_``
+=====  ================================================================
+
+Signal pins are on M4 on the east and west edges and on M5 on the north and
+south edges. The outline, pins and macro placement are kept by the ECO, so
+the frozen block and the ECO have the same pin positions.
+
+7. Supply Pins
+==============
+
+The supply pins VDD and VSS are on the M8 and M9 straps of the block's
+grid. Inside the block the grid uses M1 and M2 rails and M5 and M6 straps
+below them. Signals use M1 to M7, so the chip grid can run over the block on
+M8 and M9 and connect to the straps there.
+
+Static IR drop inside the block is at most 2.5% per rail, counted from the
+supply pins. The drop of the chip grid above the pins adds to it, so the
+chip-level budget leaves the block its 2.5%. For the IR analysis each store
+macro is taken at 2.0 mW and each queue macro at 3.0 mW at 1 GHz, 28 mW for
+the twelve together. The logic power comes from the activity of the workload
+run and is entered with the measured IR drop.
+
+====================================  ===========  ===========
+Figure                                dwu          dwu_eco
+====================================  ===========  ===========
+Total power at 1 GHz                  pending      pending
+Worst static IR drop, VDD             pending      pending
+Worst static IR drop, VSS             pending      pending
+====================================  ===========  ===========
+
+8. Hand-off Views
+=================
+
+Each level, the frozen block ``dwu`` and the kit-update ECO ``dwu_eco``, is
+handed off with the views in the table below. The Makefile builds them from
+the routed database of the level.
+
+===============  ==========  ==================================================
+View             Format      Contents
+===============  ==========  ==================================================
+Layout           GDS         full layout with the macros merged
+Netlist          Verilog     routed netlist with the macros as black boxes
+Parasitics       SPEF        extracted parasitics of the routed block
+Timing model     Liberty     one view per corner, SS and FF, each written alone
+Abstract         LEF         outline, pins and obstructions
+Constraints      SDC         clocks, port budgets and modes of the block
+===============  ==========  ==================================================
+
+The ECO views replace the frozen ones with the same outline and pins. The
+timing model of each corner is written in a run of its own, so that a fast
+view never carries slow delays.

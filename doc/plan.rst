@@ -1,0 +1,604 @@
+=================
+DWU Specification
+=================
+
+1. Design
+=========
+
+The DWU is the early depth and stencil test and deferred depth write unit of
+one shader core. The GPU has twelve shader cores, and each holds one DWU. The
+block takes one 2x2 quad per clock from the rasterizer, tests its four pixels
+against a D24S8 tile buffer held in on-chip SRAM, sends the pass/kill mask to
+the fragment combiner and writes depth and stencil back to the buffer.
+
+Quads of an alpha-tested state can still be discarded by the shader. They pass
+tentatively, and their writes wait in a deferred queue of 128 entries until
+the combiner returns the alpha result. A later quad that touches a store word
+held by a pending entry waits in an eight-quad hold queue, in arrival order,
+until the entry is written or dropped. Quads of other states write at once.
+
+A tile is 32x32 pixels, or 16x16 quads, and a pixel is 32 bits with depth in
+bits 23:0 and stencil in bits 31:24. Two tile buffers are held in eight
+single-port macros. One buffer is rendered while the tile memory engine
+clears, loads or stores the other through a 128-bit tile port. Registers and
+event counters are reached over a register ring that runs on a separate
+100 MHz clock.
+
+The block is built on ASAP7 at 1.0 GHz. Setup is signed off at SS (0.63 V,
+100 C), and hold at SS and FF (Requirements, Targets). The ports and
+registers are specified in the Interface Specification, and the chip-level
+view in the Integration Notes.
+
+1.1 Units
+---------
+
+Each unit in the table below is a module of its own file. Macros, clock gates
+and synchronizers are reached only through the wrappers.
+
+===================  ======================================  ===============================================
+Unit                 Module                                  Contents
+===================  ======================================  ===============================================
+Input                ``dwu_input``                           ``qi_`` port register, state lookup
+Hold queue           ``dwu_hold_queue``                      eight quads in flops, in order
+Hazard               ``dwu_hazard``                          tag array, compare, registered stall, allocation
+Test pipeline        ``dwu_test_pipe``, ``dwu_test_lane``    forwarding, four lanes of depth and stencil test
+Store                ``dwu_store``                           eight store macros, bank arbitration
+Deferred queue       ``dwu_defer_queue``                     four queue macros, head and tail pointers
+Commit               ``dwu_commit``                          ``cr_`` port register, entry check, blind write
+Pass/kill            ``dwu_pass_kill``                       pass/kill FIFO with landing slots
+Tile port            ``dwu_tile_port``                       command sequencing, clear, load, store, discard
+Ring slave           ``dwu_ring``                            ring node and registers, in ``rg_clk``
+Configuration        ``dwu_config``                          core copies of ring registers, receiver
+Counters             ``dwu_counters``                        event counters and snapshot, in ``clk``
+Wrappers             ``dwu_sram_sp``, ``dwu_sram_2p``        store and queue macros
+Wrappers             ``dwu_clock_gate``, ``dwu_sync``        clock gate, two-flop synchronizer
+Wrappers             ``dwu_reset_sync``                      reset synchronizer with test bypass
+===================  ======================================  ===============================================
+
+2. Levels, Clocks, Modes and Names
+==================================
+
+The block is one flat level. No partition is hardened, because the block is
+small enough for the router to handle whole and the tag compare must reach
+the store pipeline within one clock. The names in the table below are used by
+the locked sign-off limits and are fixed.
+
+=========================  ===============================================  ===================================
+Item                       Name                                             Value
+=========================  ===============================================  ===================================
+Frozen block level         ``dwu``, top module ``dwu``                      configuration ``signoff/dwu.toml``
+Kit-update ECO level       ``dwu_eco``                                      configuration ``signoff/dwu_eco.toml``
+Core clock                 ``clk``                                          1.0 GHz
+Core reset                 ``rst_n``                                        active low
+Ring clock                 ``rg_clk``                                       100 MHz, asynchronous to ``clk``
+Ring reset                 ``rg_rst_n``                                     active low
+Modes                      ``func``, ``shift``                              shift runs both clocks at 100 MHz
+Scan                       ``scan_en``, ``test_mode``, ``scan_in[11:0]``,   12 chains
+                           ``scan_out[11:0]``
+=========================  ===============================================  ===================================
+
+In shift mode ``test_mode`` bypasses both reset synchronizers and ``scan_en``
+opens every clock gate. The RTL leaves ``scan_in`` unconnected and ties
+``scan_out`` to zero. Scan insertion replaces the flops and stitches the
+chains by location.
+
+3. Pipeline
+===========
+
+3.1 Stages
+----------
+
+A quad taken at clock edge 0 passes the stages in the table below. Without
+contention its pass/kill transfer is at edge 6, which sets the latency given
+in the Interface Specification, Section 5.
+
+====  ==========  ====================================================================
+Edge  Stage       Work in the clock that follows the edge
+====  ==========  ====================================================================
+0     IN          Quad registered and its state looked up.
+1     HZ          Covered words compared with the tags, the landed quads, the commit
+                  stage and the alpha-tested quads in flight, reduced to one bit.
+2     HR          Stall registered. On a hit the quad and all behind it replay from
+                  the hold queue. Otherwise bank arbitration and read address.
+3     read        Macro data, merged with the writes of the two quads ahead.
+4     RD          Depth and stencil tests and stencil ops in four lanes.
+5     TS          Entry allocation, pass/kill into the FIFO, store and entry writes
+                  driven.
+6                 Pass/kill transfer. Store and entry writes taken by the macros.
+====  ==========  ====================================================================
+
+The store read is taken at edge 3 and the test write at edge 6. The distance
+is odd, so in a stream of alternating parity a write and a later read fall on
+opposite banks. The two quads behind a writer read before its write is taken,
+and they receive its data by forwarding at the read data and in RD. Every
+address compare in the pipeline includes the buffer bit, so quads of two
+tiles do not interact.
+
+3.2 Read Issue
+--------------
+
+HR issues a quad's read when all of the following hold:
+
+* no hazard is registered for the quad,
+* the pass/kill FIFO has room for every quad past its read, this one included,
+* the quad's tile buffer is prepared,
+* its bank is free in that clock.
+
+Within one clock a bank serves the test write first, then the test read, then
+a commit write. A read that meets a write on its bank waits one clock. A
+commit that has waited 16 clocks takes the next slot of its bank before any
+read, so commits always progress.
+
+3.3 Pass/Kill FIFO and Landing Slots
+------------------------------------
+
+The FIFO after TS has four slots, one for each quad that can be past its read
+(read, RD, TS and the quad that HR issues). Because HR issues only when all of
+them fit, a test write is taken three clocks after its read whatever
+``pk_ready`` does, and no quad is lost.
+
+Entries are allocated strictly in order, at most one per clock, when a quad
+leaves TS. An alpha-tested quad with a candidate takes the next free entry if
+no older quad is waiting for one. Otherwise the quad lands. Its FIFO slot then
+keeps the quad's tag and its 256 bits of entry data, and the oldest landed
+quad takes the next entry that is freed. A landed quad's pass/kill transfer
+waits until it holds an entry, since ``pk_entry`` must name it. Landed tags
+are part of the hazard compare. The FIFO has room for every quad past its
+read, so landing needs no reservation counter.
+
+3.4 Commit
+----------
+
+The commit stage prefetches the head entry's data from the queue macros. When
+the result for the head is registered, the entry is freed and each pixel of
+the footprint takes the new value if it is a candidate that was not killed,
+and the test-time value otherwise. A word with no surviving candidate is
+skipped. The other words are written whole, both words of a quad in one
+access to its bank. Until its write is issued, each unwritten word keeps its
+tag in the commit stage, and HZ compares against it.
+
+A commit write can wait one clock for its bank, after which commits fall in
+step with the test reads. The commit stage holds a second result so that this
+clock of alignment does not lower ``cr_ready``.
+
+4. Memories
+===========
+
+4.1 Depth and Stencil Store
+---------------------------
+
+The store holds two tile buffers of four fakeram7_128x64 macros each
+(16.72 x 21.6 um, single port, no write mask). The mapping of a quad at
+(qx, qy) is given in the table below.
+
+======================  ============================================================
+Item                    Mapping
+======================  ============================================================
+Buffer                  tile n uses buffer n mod 2
+Bank                    qx[0] XOR qy[0]
+Word address            {qy[3:0], qx[3:1]}, seven bits, 128 quads per bank
+Low macro of a bank     pixels 0 and 1, quad bits 63:0
+High macro of a bank    pixels 2 and 3, quad bits 127:64
+Access                  one per bank per clock, both macros with their own ce and we
+======================  ============================================================
+
+Neighbours in x or in y have opposite parity and fall on opposite banks. A
+store word holds two pixels and is always written whole.
+
+4.2 Deferred Queue
+------------------
+
+The deferred queue has 128 entries of 256 bits in four fakeregfile_128x64
+macros (8.36 x 33.6 um, one write and one read port, bit mask tied to all
+ones). Entry e uses word e[6:0] of all four macros, as the table below shows.
+
+=====  ===============================================
+Macro  Contents of word e
+=====  ===============================================
+0      new value of pixels 0 and 1
+1      new value of pixels 2 and 3
+2      test-time value of pixels 0 and 1
+3      test-time value of pixels 2 and 3
+=====  ===============================================
+
+The new value of a pixel that is not a candidate is not used. An entry is
+written when it is allocated and read by the commit prefetch after that, so a
+read and a write of one word at one edge do not occur.
+
+4.3 Queue Depth
+---------------
+
+The queue depth is 128, which the requirements accept (Requirements,
+Function). At this depth the four queue macros give each entry 256 bits,
+enough for the new and the test-time value of all four pixels. A commit is
+then always a blind write, and no store word is read at commit.
+
+At 256 entries an entry has only 128 bits. A word that the combiner split,
+with one candidate killed and the other kept, then had to be read at commit
+before it was written. Such a quad took three accesses on its bank (test
+read, commit read and commit write) against two slots per bank in two clocks,
+so a stream in which every quad had a split word ran at two thirds of a quad
+per clock. That cost is gone at 128 entries, and every kill pattern sustains
+one quad per clock. The price is a round trip limit of 127 clocks instead of
+255 (Section 10.5).
+
+4.4 Tag Array
+-------------
+
+The tag array holds one tag of 16 bits per entry in flops, with the fields in
+the table below.
+
+=================  ====  ================================================
+Field              Bits  Meaning
+=================  ====  ================================================
+valid              1     entry pending
+buffer             1     tile buffer of the quad
+quad address       8     qy, qx
+word mask          2     footprint, the words that hold a candidate
+candidate mask     4     pixels whose writes depend on the result
+=================  ====  ================================================
+
+The valid bits run on the free clock. The other fields of an entry sit behind
+one clock gate, which opens on allocation and during core reset so that the
+gated flops also see reset.
+
+5. Ordering Rules
+=================
+
+The rules below are the protocol of the hazard, store and commit units. The
+term candidate and the result semantics are defined in the Interface
+Specification, Sections 4 and 6.
+
+1. Quads are tested and answered in arrival order, and each quad taken gives
+   one pass/kill transfer. A quad that is not alpha-tested writes at edge 6
+   every word that holds a written pixel. The word is written whole, and the
+   other pixel keeps its current value.
+2. An alpha-tested quad with at least one candidate takes an entry when it
+   leaves TS, or lands until one is free. Its pass/kill transfer is tentative
+   and names the entry. An alpha-tested quad with no candidate is answered
+   with ``pk_tentative`` low, and no result is due for it.
+3. Hazards are judged per store word and per buffer. The HZ quad hits when a
+   word that it covers is in the footprint of a pending or landed entry, is
+   held unwritten by the commit stage, or is covered by an alpha-tested quad
+   in HR, read, RD or TS. On a hit it replays with all quads behind it and is
+   checked again every clock. A quad that touches only the other pixel of a
+   word in a footprint therefore waits as well.
+4. A commit writes each word of the footprint that holds a surviving
+   candidate, with each pixel chosen by its candidate and kill bits from the
+   entry's new and test-time values. A word with no surviving candidate is
+   skipped. No other quad can write a word of a pending footprint, so the
+   test-time values are still current at commit.
+5. The commit prefetches the head entry's data. An entry is freed in the
+   clock its result is registered and can be allocated again in the next, so
+   an entry lives one clock longer than the round trip. The commit stage
+   keeps the tag of each word it has still to write, and HZ compares that tag
+   until the write is issued. A held quad reads no earlier than two clocks
+   after that write.
+6. A result names its entry. A result for the oldest pending entry resolves
+   it. A result for a younger pending entry first resolves the older pending
+   entries as fully killed and sets a sticky error bit. A result that names
+   no pending entry is dropped and sets another sticky error bit.
+   ``cr_ready`` does not depend on ``pk_ready``.
+7. A buffer finishes when its last quad has left TS, no entry or landed quad
+   of that buffer is pending, the commit stage holds no unwritten word of
+   that buffer and its last write has been taken by the macro. Quads of the
+   next tile proceed on the other buffer once it is prepared, while the old
+   tile's entries commit.
+
+Rule 7 makes a store read every surviving write of its tile. Without its
+last two conditions a late commit could follow the store's read of its word,
+or land on a buffer that had been cleared for the next tile.
+
+6. Tile Buffers
+===============
+
+Tile n is rendered on buffer n mod 2. Clear and load prepare buffers in
+prepare order, and store and discard release them in tile order, so a release
+always takes the older tile's buffer after that buffer has finished. The
+first quad of a tile waits at HR until its buffer is prepared.
+
+A prepare is accepted while the same buffer's store runs. The store reads in
+beat order, word-major and bank-minor, and each clear or load write trails
+the store's read of the same beat by one clock on the opposite bank. A swap
+therefore takes about the round trip plus 265 clocks instead of the round
+trip plus 512 clocks of a store and a prepare in series.
+
+The tile port touches only a buffer that no tile is rendering, and in one
+clock its read and write go to different banks. It does not share a bank with
+the test pipeline or the commit stage.
+
+7. Clocks, Resets and Crossings
+===============================
+
+7.1 Clocks
+----------
+
+``clk`` enters at the south edge near the middle and feeds one tree for the
+registers, the clock gates and all twelve macros. ``rg_clk`` enters at the
+south edge and has a small tree of its own for the ring slave. Insertion
+delay is at most 350 ps from the block clock pin and skew at most 80 ps at
+every corner, before and after the ECO (Requirements, Targets). The tag
+fields of an entry change only on allocation, so each entry's flops sit
+behind one clock gate.
+
+7.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain (``dwu_reset_sync``). The logic behind it uses
+synchronous reset, because no ASAP7 scan flop has an asynchronous reset. Every
+port valid and ready is also ANDed with the raw reset input of its domain, so
+it falls at the assertion of the reset and no transfer is taken while the
+logic behind the port is in reset.
+
+A core reset alone clears the pipeline, hold queue, tags, landed quads,
+commit stage, counters and sticky errors, and marks both buffers empty. The
+core copies of the ring registers take their reset values, and the core
+raises ``config_needed``. ``qi_ready`` and ``tp_cmd_ready`` stay low until the
+core holds every core register again. A ring reset alone returns the ring
+registers to their reset values and clears the dirty bits. It passes no update
+to the core, which keeps its last copies. The port-level behaviour of each
+reset is given in the Interface Specification, Section 10.
+
+7.3 Register Crossing
+---------------------
+
+The ring registers live in ``rg_clk``, and the core uses copies of the 18
+core registers (CONTROL, CLEAR_VALUE and the eight STATE_DEPTH and eight
+STATE_STENCIL registers). The signals that cross between ``dwu_ring`` and
+``dwu_config`` are listed in the table below.
+
+==========================  =========  ============================================
+Signal                      Direction  Crossing
+==========================  =========  ============================================
+update_req_toggle           to core    toggle, two-flop synchronizer
+update_valid, update_index  to core    held with the request, qualified
+update_data                 to core    held with the request, qualified
+update_ack_toggle           to ring    toggle, two-flop synchronizer
+config_needed               to ring    level, two-flop synchronizer
+core_in_reset               to ring    level, two-flop synchronizer
+command_req_toggle          to core    toggle, two-flop synchronizer
+command_code, command_data  to core    held with the request, qualified
+command_ack_toggle          to ring    toggle, two-flop synchronizer
+snapshot counters, errors   to ring    held until the next snapshot, qualified
+==========================  =========  ============================================
+
+The ring keeps a dirty bit per core register, set by a write and cleared when
+that register's update is sent. One update is in flight at a time. The update
+index numbers the core registers as CONTROL (0), CLEAR_VALUE (1),
+STATE_DEPTH[0..7] (2 to 9) and STATE_STENCIL[0..7] (10 to 17).
+
+The core holds ``config_needed`` high from its reset until it has received
+every core register, which it records in an 18-bit map. The ring slave starts
+a resend of all core registers whenever it sees the level high and has no
+update pending, including right after its own reset. A resend can repeat once
+while the level falls through the synchronizer, which is harmless. This
+recovers from either reset alone, from a ring reset during a resend, and from
+``rst_n`` released long before ``rg_rst_n``.
+
+The held payload has a valid bit that a ring reset clears together with the
+request toggle. A core that sees the request toggle differ from its
+acknowledge with the valid bit low realigns its acknowledge without loading.
+The command payload works the same way, with code 0 meaning no command.
+A ring reset changes the held payload at an ``rg_clk`` edge, at least one
+``rg_clk`` period after the request edge. The core has taken the payload by
+then, because its synchronizer and capture take at most four ``clk``
+periods. A core that is in reset at that moment gets every register again
+from the resend that follows its reset.
+
+8. Floorplan and Power
+======================
+
+The outline is a rectangle 1.5 times as wide as it is high, sized so that
+the standard cells and macros fill 54% of the core at the first synthesis.
+Data flows from west to east. Quads enter and pass/kill results leave at the
+west edge, results from the combiner enter at the north edge, the tile port
+sits at the east edge, and clocks, resets, ring and scan sit at the south
+edge.
+
+The eight store macros stand in the east half as two columns of four, one
+column per tile buffer, with a channel between the columns. Each macro's pin
+edge faces west, so the west column's pins face the test pipeline and the
+east column's pins face the channel. The store's multiplexers and the tile
+port logic stand in that channel. The macros obstruct M1 to M4 only, so the
+128-bit tile port data cross the east column to the east pins on M5 to M7.
+The four queue macros stand in a row at the north edge near the commit unit,
+as two pairs mirrored about a shared pin channel. The input, hold queue and
+tag array sit west of centre, with the tag array as a compact block between
+the hazard register and the test pipeline. Port registers stand within a few
+microns of their pins. Keep-outs around the macros and soft blockages in the
+channels keep logic away from the macro pin access.
+
+Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5 and M6
+straps, and M8 and M9 straps, which carry the supply pins. Static IR drop is
+at most 2.5% per rail, taken with 2.0 mW per store macro and 3.0 mW per queue
+macro at 1 GHz (Requirements, Targets).
+
+9. Kit-Update ECO
+=================
+
+After ``dwu`` signs off, the kit update is taken by an ECO on its routed
+database, and the result signs off as ``dwu_eco`` with the same limits. The
+update withdraws every sub-unit-drive cell (xp names) in all Vts, all SLVT
+flops, latches and clock gates, the full-adder and majority cells, and every
+complex gate with three transistors in series in either network. The last
+class includes AO211, AO221 and AO222, whose three-high stack is in the
+pull-up. The withdrawn list is derived from the Liberty functions of the
+installed kit rather than from cell names, and cells without logic (fillers,
+taps, decaps) are left out. Wire capacitance rises 10% on M1 to M3 and 6% on
+M4 to M7, in both the layer RC and the extraction rules. A script builds the
+cell list, the scaled layer RC and the scaled extraction rules under
+``build/``.
+
+The ECO keeps the outline, pins and macro placement. It swaps and resizes
+cells, decomposes cells without a legal equivalent, repairs timing and
+reroutes the touched nets. Zero withdrawn cells and every target at the new
+capacitance are required. Flops and clock gates are LVT in the frozen design,
+so the withdrawal of SLVT sequential cells does not touch them.
+
+10. Sizes and Margins
+=====================
+
+Figures marked as estimates rest on per-cell areas and typical-only macro
+views. They stand until the first synthesis and the first placed timing
+replace them (Section 11).
+
+10.1 Pins per Edge
+------------------
+
+The signal pins per edge follow from the port widths of the Interface
+Specification, Section 2, as the table below shows. The edge lengths come
+from the outline estimate of Section 10.3.
+
+=====  ==========================================  ====  ========  =============  ==========
+Edge   Ports                                       Pins  Length    Layer, pitch   Tracks/pin
+=====  ==========================================  ====  ========  =============  ==========
+West   ``qi_`` (122), ``pk_`` (18)                 140   108 um    M4, 0.048 um   16
+North  ``cr_`` (13)                                13    163 um    M5, 0.048 um   260
+East   ``tp_`` (264)                               264   108 um    M4, 0.048 um   8.5
+South  clocks, resets, test (6), scan (24),        124   163 um    M5, 0.048 um   27
+       ``rg_`` (94)
+=====  ==========================================  ====  ========  =============  ==========
+
+The block has 541 signal pins. The east edge is the densest, with one pin per
+8.5 M4 tracks when its pins spread over the whole edge, or one per 6.8 tracks
+if they stay within the 86 um of the store columns. Both leave room for
+routing between the pins.
+
+10.2 Macro Area
+---------------
+
+The table below gives the macro area from the LEF sizes.
+
+=================================  =====  ===============  ==========
+Macro                              Count  Size             Area
+=================================  =====  ===============  ==========
+fakeram7_128x64 (store)            8      16.72 x 21.6 um  2,889 um2
+fakeregfile_128x64 (queue)         4      8.36 x 33.6 um   1,124 um2
+Total                              12                      4,013 um2
+=================================  =====  ===============  ==========
+
+10.3 Cell Count and Outline (Estimate)
+--------------------------------------
+
+The cell count in the table below is an estimate. It takes the tag array at
+128 entries, and the pass/kill FIFO with four landing slots of 256 data bits
+each.
+
+=========================================  ======  ==============
+Part                                       Flops   Cells (est.)
+=========================================  ======  ==============
+Tag array and compare, 128 entries         2,050   7,000
+Pass/kill FIFO and landing slots           1,150   2,700
+Input, hold queue, pipeline, forwarding    2,800   10,000
+Commit, store control, tile port           1,200   4,500
+Ring, registers, counters, crossings       1,200   3,200
+Clock tree, repair, scan, taps                     10,000
+Total                                      8,400   37,400
+=========================================  ======  ==============
+
+At about 0.08 um2 per logic cell and 0.38 um2 per scan flop the cells take
+about 5,500 um2, and the macros 4,013 um2. At 54% the core is about
+17,600 um2, which at 1.5:1 is about 163 x 108 um. These figures are
+estimates.
+
+The estimate is well below the 50,000 instances of the requirements
+(Requirements, Function). The depth is fixed at 128 by the blind-write commit
+of Section 4.3, since a deeper queue brings back the split-word read, so the
+count is not raised towards that figure.
+
+The two store columns are 86.4 um high, within the 108 um core height with
+room for the south pins and the north row of queue macros. The queue row is
+4 x 8.36 um wide plus its channel, and 33.6 um high.
+
+10.4 Bank Slots per Quad
+------------------------
+
+Each bank serves one access per clock, so two banks give two slots per clock.
+In an all-alpha-tested stream of alternating parity each quad costs a test
+read and at most one commit write on its own bank. At one quad per clock each
+bank sees one read and one write in two clocks, which uses both of its slots.
+A stream that is not alpha-tested costs the same, with the test write in
+place of the commit write. One quad per clock is therefore the bank limit and
+is met with no slot to spare. A stream that stays on one bank gets half a
+quad per clock. The former split-word read (Section 4.3) would add a third
+access and bring the rate to two thirds of a quad per clock.
+
+10.5 Entry Lifetime and Round Trip
+----------------------------------
+
+The round trip is counted in clocks from the pass/kill transfer of a
+tentative quad to the result transfer that names its entry. The entry is
+allocated at the edge of the pass/kill transfer when there is no contention,
+freed in the clock its result is registered, and allocated again at the next
+edge. An entry therefore lives the round trip plus one clock. At one
+allocation per clock the queue needs round trip + 1 entries, so 128 entries
+sustain one quad per clock up to a round trip of 127 clocks. The
+round_trip bench run measures the rate at that round trip.
+
+10.6 Tile Change
+----------------
+
+The buffer of tile n-1 finishes about one round trip after its last quad, and
+its store and the overlapped prepare for tile n+1 then take about 265 clocks.
+Meanwhile tile n is rendered. Tile n+1 starts without a stall when tile n
+holds at least round trip + 265 quads, which is 392 quads at a round trip of
+127. A tile of 256 quads (no overdraw) then waits about 136 clocks at its
+start. Two tile buffers are the stated memories, so the rate of one quad per
+clock is met within a tile and across tile changes with enough overdraw. The
+workload run therefore uses tiles of at least that size.
+
+10.7 Hazard Compare at SS (Estimate)
+------------------------------------
+
+The hazard compare is the longest planned path. From the HZ register, nine
+address bits (buffer and quad address) and two word bits fan out to the 128
+tags, the four landing slots, the commit stage and the four alpha-tested
+stages. The table below counts its logic levels.
+
+=========================================  ======  ===============
+Step                                       Levels  Estimate at SS
+=========================================  ======  ===============
+Fanout of 11 bits to about 140 compares    3       135 ps
+Compare of 9 address and 2 word bits       3       135 ps
+OR of about 140 hits into one bit          4       180 ps
+Total                                      10      450 ps
+=========================================  ======  ===============
+
+The clock gives 1000 ps less 30 ps of uncertainty, about 60 ps of flop
+clock-to-output and 30 ps of setup, and 5% OCV on the path, which leaves
+about 860 ps. The compare therefore has about 400 ps of margin, which covers
+the ECO's loss of small drives and the 10% rise in lower-layer wire
+capacitance. These figures are estimates at about 45 ps per level.
+
+10.8 Store Read at SS (Estimate)
+--------------------------------
+
+The macro views are typical only. The kit's LVT cells slow by about 1.4
+times from TT to SS, so the store read is budgeted at about 305 ps instead of
+the 218 ps of the view. The read data are merged with the forwarded writes and
+registered before the test, which leaves more than 400 ps for the merge and
+the wire from the store columns. The placed timing at SS must be within
+50 ps of the period before routing starts. SLVT is used only where a path
+needs it, at most 32% of instances, and flops and clock gates use LVT.
+
+11. Size and Outline
+====================
+
+This section holds the figures of the first synthesis and the first
+placement. Until they are entered, the counts and the outline of Section 10
+are estimates, and the outline joins the sign-off limits at RTL freeze.
+
+==========================================  ==================  ===================
+Figure                                      Estimate            First synthesis
+==========================================  ==================  ===================
+Instances                                   37,400              pending
+Flops                                       8,400               pending
+Standard-cell area                          5,500 um2           pending
+Macro area                                  4,013 um2           4,013 um2
+Core area at 54%                            17,600 um2          pending
+Core outline at 1.5:1                       163 x 108 um        pending
+Queue depth                                 128                 128
+SLVT share of instances                     at most 32%         pending
+Hazard compare at SS, placed                450 ps              pending
+==========================================  ==================  ===================
