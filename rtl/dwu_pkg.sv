@@ -1,0 +1,67 @@
+// ----------------------------------------------------------------------
+// dwu_pkg.sv
+// Shared sizes and records of the datapath
+// ----------------------------------------------------------------------
+package dwu_pkg;
+
+  // ====================================================================
+  // Sizes
+  // ====================================================================
+  localparam int ENTRIES     = 128;
+  localparam int HOLD_SLOTS  = 8;
+  localparam int PK_SLOTS    = 4;
+  localparam int URGENT_WAIT = 16;
+
+  // ====================================================================
+  // Records
+  // ====================================================================
+
+  // STATE_STENCIL above STATE_DEPTH, in register bit order
+  typedef struct packed {
+    logic [7:0] write_mask;
+    logic [7:0] read_mask;
+    logic [2:0] zpass;
+    logic [2:0] zfail;
+    logic [2:0] sfail;
+    logic [2:0] stencil_func;
+    logic       alpha;
+    logic       depth_write;
+    logic [2:0] depth_func;
+  } state_t;
+
+  typedef struct packed {
+    logic        buffer;
+    logic [7:0]  addr;
+    logic [1:0]  words;
+    logic [3:0]  cov;
+    logic        last;
+    logic [7:0]  sref;
+    logic [95:0] depth;
+    state_t      state;
+  } quad_t;
+
+  // Store words held by an in-flight quad, a landed quad or a commit write
+  typedef struct packed {
+    logic       valid;
+    logic       buffer;
+    logic [7:0] addr;
+    logic [1:0] words;
+  } claim_t;
+
+  // ====================================================================
+  // Store mapping
+  // ====================================================================
+  function automatic logic bank_of(input logic [7:0] addr);
+    return addr[4] ^ addr[0];
+  endfunction
+
+  function automatic logic [6:0] word_of(input logic [7:0] addr);
+    return {addr[7:4], addr[3:1]};
+  endfunction
+
+  // Words that hold a pixel of the mask: low word pixels 0 and 1
+  function automatic logic [1:0] words_of(input logic [3:0] pixels);
+    return {pixels[3] | pixels[2], pixels[1] | pixels[0]};
+  endfunction
+
+endpackage
