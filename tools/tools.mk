@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------
+# tools.mk
+# Command lines of synthesis, layout, simulation and equivalence
+# ----------------------------------------------------------------------
+
+# ---------------------------------------------------------------------- versions
+
+# Each stage stamp holds the version of its tool, so a new release redoes the stage.
+SYNTH_VERSION  = $(shell gatesyn --version)
+LAYOUT_VERSION = $(shell laypnr --version)
+EQUIV_VERSION  = $(shell eqcheck --version)
+
+# ---------------------------------------------------------------------- kit
+
+KIT_LIBRARIES = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBERTY  = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard \
+                    $(KIT_LIBRARIES)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+MACRO_LIBERTY = $(KIT_LIBRARIES)/fakeram7_128x64.lib $(KIT_LIBRARIES)/fakeregfile_128x64.lib
+
+# ---------------------------------------------------------------------- synthesis
+
+SYNTH_SCRIPTS = tools/synth.tcl
+SYNTH_THREADS = 4
+
+# $(1) stage folder
+SYNTH = DESIGN_TOP=$(TOP) STAGE_DIR=$(1) THREADS=$(SYNTH_THREADS) \
+        RTL_FILES="$(SYNTH_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" FUNC_SDC=$(FUNC_SDC) \
+        gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1
+
+# ---------------------------------------------------------------------- equivalence
+
+EQUIV_SCRIPTS = tools/eqcheck/job.sh tools/eqcheck/netlist.tcl
+EQUIV_THREADS = 4
+EQUIV_WALL_S  = 3600
+
+# $(1) real folder of the check, $(2) netlist, $(3) hint folder of its synthesis,
+# and for the reference $(2) the outputs that the netlist lacks
+EQUIV_REF = gatesyn ref --top $(TOP) $(addprefix --lib ,$(CELL_LIBERTY) $(MACRO_LIBERTY)) \
+            $(addprefix -I ,$(RTL_INCLUDES)) $(addprefix --remove-port ,$(2)) --findings $(1)/in/ref.findings \
+            -o $(1)/in/ref.v $(SYNTH_FILES) > $(1)/ref.log 2>&1
+EQUIV_JOB = tools/eqcheck/job.sh $(1) $(TOP) "$(EQUIV_CLOCKS)" $(EQUIV_THREADS) $(EQUIV_WALL_S) \
+            $(CELL_LIBERTY) $(MACRO_LIBERTY)
+EQUIV_RESULT = eqcheck.out
+EQUIV = $(EQUIV_JOB) && cp $(2) $(1)/in/netlist.v && rm -rf $(1)/in/stages && cp -r $(3) $(1)/in/stages && \
+        cd $(1) && eqcheck --config job.yaml > $(EQUIV_RESULT) 2>&1
+
+# $(1) stage database, $(2) netlist, $(3) log
+EQUIV_NETLIST = EQUIV_STAGE_DB=$(1) EQUIV_NETLIST=$(2) \
+                laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS) -log $(3) tools/eqcheck/netlist.tcl > /dev/null
+
+# ---------------------------------------------------------------------- layout
+
+# $(1) stage script, $(2) log
+LAYOUT_THREADS = 8
+LAYOUT = DWU_NETLIST=$(NETLIST) DWU_SDC=$(FUNC_SDC) DWU_SHIFT_SDC=$(SHIFT_SDC) DWU_BUILD=$(abspath $(BUILD)) \
+         laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/null
+
+# ---------------------------------------------------------------------- simulation
+
+# $(1) file list, $(2) top, $(3) seed
+SIM = poppy sim -f $(1) --top $(2) --seed $(3)
+
+# ---------------------------------------------------------------------- targets
+
+.PHONY: eqcheck eqcheck-place
+eqcheck: equiv
+eqcheck-place: equiv-place
