@@ -1,0 +1,155 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Build of the DWU block from RTL to layout
+# ----------------------------------------------------------------------
+
+TOP       := dwu
+BUILD     := build/$(TOP)
+FUNC_SDC  := constraints/dwu_func.sdc
+SHIFT_SDC := constraints/dwu_shift.sdc
+
+# ---------------------------------------------------------------------- sources
+
+DESIGN_JSON  := design.json
+design_field  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["$(1)"]))')
+RTL_FILES    := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,files))
+RTL_INCLUDES := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,inc))
+
+# Macro and kit-cell models serve simulation only, and synthesis takes their Liberty views.
+SYNTH_FILES  := $(filter-out rtl/macro/%,$(RTL_FILES))
+
+EQUIV_CLOCKS := clk rg_clk
+NETLIST      := $(abspath $(BUILD)/synth/$(TOP).v)
+
+.PHONY: all ci synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: equiv equiv-place finish
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------------- content stamps
+
+# A stage runs again when the content of its inputs or its command changes, not when
+# only their dates do. Its stamp is rewritten only when the digest changes, and the
+# stage depends on the stamp. A finished stage records the digest of its results, so
+# a stage whose results come out the same leaves the later stages alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' '$(subst ','"'"',$(1))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define record
+	@sha256sum $(1) > $@
+endef
+
+$(DESIGN_JSON):
+	@echo "$@ is missing: it lists the RTL files" >&2
+	@exit 1
+
+# ---------------------------------------------------------------------- synthesis
+
+SYNTH_DIR := $(BUILD)/synth
+
+$(SYNTH_DIR)/inputs.sha256: $(DESIGN_JSON) $(SYNTH_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS) FORCE
+	$(call stamp,$(call SYNTH,$(SYNTH_DIR)) $(SYNTH_VERSION))
+
+$(SYNTH_DIR)/done: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/$(TOP).v
+	$(call SYNTH,$(SYNTH_DIR)) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/counts.txt
+	$(call record,$(SYNTH_DIR)/$(TOP).v)
+
+synth: $(SYNTH_DIR)/done
+
+# ---------------------------------------------------------------------- equivalence
+
+# The checker refuses paths through links, and the build folder may be one, so each
+# check runs in the real folder. The synthesized netlist is compared as written. The
+# placed one is written from its database with scan_en held low and without the scan
+# outputs, which the RTL ties low.
+EQUIV_SYNTH_DIR := $(BUILD)/equiv/synth
+EQUIV_SYNTH = real=$$(realpath $(EQUIV_SYNTH_DIR)) && rm -rf $$real/in $$real/report.json && mkdir -p $$real/in && \
+              $(call EQUIV_REF,$$real) && \
+              $(call EQUIV,$$real,$(abspath $(SYNTH_DIR)/$(TOP).v),$(abspath $(SYNTH_DIR)/stages))
+
+$(EQUIV_SYNTH_DIR)/inputs.sha256: $(SYNTH_DIR)/done $(SYNTH_FILES) $(EQUIV_SCRIPTS) FORCE
+	$(call stamp,$(EQUIV_SYNTH) $(EQUIV_VERSION))
+
+$(EQUIV_SYNTH_DIR)/done: $(EQUIV_SYNTH_DIR)/inputs.sha256
+	($(EQUIV_SYNTH)) || { tail -5 $(EQUIV_SYNTH_DIR)/*.log $(EQUIV_SYNTH_DIR)/$(EQUIV_RESULT); exit 1; }
+	tail -1 $(EQUIV_SYNTH_DIR)/$(EQUIV_RESULT)
+	$(call record,$(EQUIV_SYNTH_DIR)/report.json)
+
+EQUIV_PLACE_DIR := $(BUILD)/equiv/place
+EQUIV_PLACE = real=$$(realpath $(EQUIV_PLACE_DIR)) && rm -rf $$real/in $$real/report.json && mkdir -p $$real/in && \
+              $(call EQUIV_NETLIST,$(BUILD)/place/$(TOP).odb,$$real/in/layout.v,$$real/netlist.log) && \
+              $(call EQUIV_REF,$$real,scan_out) && \
+              SCAN_ENABLE=scan_en $(call EQUIV,$$real,$$real/in/layout.v,$(abspath $(SYNTH_DIR)/stages))
+
+$(EQUIV_PLACE_DIR)/inputs.sha256: $(BUILD)/place/done $(SYNTH_DIR)/done $(SYNTH_FILES) $(EQUIV_SCRIPTS) FORCE
+	$(call stamp,$(EQUIV_PLACE) $(EQUIV_VERSION) $(LAYOUT_VERSION))
+
+$(EQUIV_PLACE_DIR)/done: $(EQUIV_PLACE_DIR)/inputs.sha256
+	($(EQUIV_PLACE)) || { tail -5 $(EQUIV_PLACE_DIR)/*.log $(EQUIV_PLACE_DIR)/$(EQUIV_RESULT); exit 1; }
+	tail -1 $(EQUIV_PLACE_DIR)/$(EQUIV_RESULT)
+	$(call record,$(EQUIV_PLACE_DIR)/report.json)
+
+equiv: $(EQUIV_SYNTH_DIR)/done
+equiv-place: $(EQUIV_PLACE_DIR)/done
+
+# ---------------------------------------------------------------------- layout
+
+# Each stage reads the database of the one before it, and its script lives in flow/.
+LAYOUT_SHARED := flow/settings.tcl flow/corners.tcl
+
+define layout_stage
+$(BUILD)/$(1)/inputs.sha256: $(2) $(LAYOUT_SHARED) flow/$(1).tcl $(3) $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$$(call stamp,$$(call LAYOUT,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log) $$(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha256
+	$$(call LAYOUT,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log) || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
+	$$(call record,$(BUILD)/$(1)/$(TOP).def)
+
+$(1): $(BUILD)/$(1)/done
+endef
+
+$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/done))
+$(eval $(call layout_stage,pdn,$(BUILD)/floorplan/done))
+$(eval $(call layout_stage,scan,$(BUILD)/pdn/done))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/scan/done))
+$(eval $(call layout_stage,place,$(BUILD)/scan_stitch/done))
+$(eval $(call layout_stage,cts,$(BUILD)/place/done))
+$(eval $(call layout_stage,route,$(BUILD)/cts/done))
+$(eval $(call layout_stage,finish,$(BUILD)/route/done,flow/gds.py))
+
+flow/%.tcl:
+	@echo "no stage script $@" >&2
+	@exit 1
+
+# ---------------------------------------------------------------------- continuous integration
+
+# The bench, the placed flow and its equivalence, the early sign-off of the placed
+# layout, and the floorplan and scan targets. The layout check must also fail, with
+# exit code 1, on a database that a bad case has damaged.
+SIGNOFF   := signoff
+CI_CHECKS := lock,design,bench
+CHECK_DIR := $(BUILD)/check
+
+ci: equiv-place
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS)
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
+	@mkdir -p $(CHECK_DIR)
+	$(call LAYOUT,scripts/check_layout.tcl,$(CHECK_DIR)/layout.log) || { grep FAIL $(CHECK_DIR)/layout.log; exit 1; }
+	DWU_CHECK_CASE=tests/cases/layout_bad.tcl $(call LAYOUT,scripts/check_layout.tcl,$(CHECK_DIR)/layout_bad.log); \
+	    test $$? -eq 1 || { echo "the layout check passed a damaged database" >&2; exit 1; }
+
+# ---------------------------------------------------------------------- not yet built
+
+signoff:
+	@echo "the $@ target has no recipe yet" >&2
+	@exit 1
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------
+# finish.tcl
+# Fill, final database and GDS
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+read_kit_corners {SS FF}
+read_db [stage_db route]
+
+# ---------------------------------------------------------------------- fill
+
+# Plain fillers only: decap cells added after routing can break the
+# spacing to the wires already on M1.
+set fill_cells {}
+foreach tag $vt_tags {
+    lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# The database and DEF are written before any extraction, which drops
+# the router's patches.
+save_stage finish
+
+# ---------------------------------------------------------------------- GDS
+
+set finish_dir $build_dir/finish
+set lef_files [list $tech_lef]
+foreach tag $vt_tags {
+    lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+lappend lef_files $platform_dir/lef/$store_master.lef $platform_dir/lef/$queue_master.lef
+
+set cell_gds {}
+foreach tag $vt_tags {
+    lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+
+# The kit ships no layout of the memory macros, so they are streamed as
+# empty cells, as the platform itself does.
+exec klayout -zz -r $flow_dir/gds.py \
+    -rd def_file=$finish_dir/dwu.def -rd gds_file=$finish_dir/dwu.gds \
+    -rd tech=$platform_dir/KLayout/asap7.lyt \
+    -rd lefs=[join $lef_files] -rd cells=[join $cell_gds] \
+    -rd empty=[join [list $store_master $queue_master]] \
+    >@ stdout 2>@ stderr
+
+# ---------------------------------------------------------------------- reports
+
+set ::clock_tree_built 1
+set sdc_file [expr {[info exists ::env(DWU_SDC)] ? $::env(DWU_SDC) : "$project_dir/constraints/dwu_func.sdc"}]
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+
+foreach corner {SS FF} {
+    report_checks -path_delay max -corner $corner -group_path_count 20 -sort_by_slack \
+        -fields {slew cap fanout} -digits 1 > $finish_dir/setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 20 -sort_by_slack \
+        -fields {slew cap fanout} -digits 1 > $finish_dir/hold_$corner.rpt
+    puts "finish: slack by group at $corner, setup and hold"
+    report_checks -path_delay max -corner $corner -format slack_only
+    report_checks -path_delay min -corner $corner -format slack_only
+}
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $finish_dir/electrical.rpt

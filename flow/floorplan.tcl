@@ -1,0 +1,198 @@
+# ----------------------------------------------------------------------
+# floorplan.tcl
+# Outline, pins, macros, rows and taps of the DWU
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_kit SS
+read_verilog $::env(DWU_NETLIST)
+link_design dwu
+
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set dbu    [$block getDefUnits]
+
+# ---------------------------------------------------------------------- outline
+
+# Flops count at the area of their scan twin, because the scan stage
+# swaps them after this outline is fixed.
+proc scan_twin {master} {
+    set name [$master getName]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $name -> drive vt]} {
+        return [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
+    if {[regexp {^DFFHQx4_ASAP7_75t_(\w+)$} $name -> vt]} {
+        return [[ord::get_db] findMaster SDFHx4_ASAP7_75t_$vt]
+    }
+    return $master
+}
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [scan_twin [$inst getMaster]]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+foreach lib [$db getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set row_height  [expr {[$site getHeight] / double($dbu)}]
+set site_width  [expr {[$site getWidth] / double($dbu)}]
+if {[llength $frozen_core_size] == 2} {
+    lassign $frozen_core_size core_width core_height
+} else {
+    set core_area   [expr {($cell_area + $macro_area) / $start_utilization}]
+    set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+    set core_width  [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
+}
+set core_margin [expr {8 * $row_height}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+          $cell_area $macro_area $core_width $core_height \
+          [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+                    [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# The basis of the outline stays in the database for the layout check.
+odb::dbDoubleProperty_create $block dwu_outline_cell_area  $cell_area
+odb::dbDoubleProperty_create $block dwu_outline_macro_area $macro_area
+
+set core_llx $core_margin
+set core_lly $core_margin
+set core_urx [expr {$core_margin + $core_width}]
+set core_ury [expr {$core_margin + $core_height}]
+
+# ---------------------------------------------------------------------- macros
+
+proc instances_of {master_name} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend names [$inst getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+proc snap {value grid} {
+    return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+set store_macros [instances_of $store_master]
+set queue_macros [instances_of $queue_master]
+if {[llength $store_macros] != 8 || [llength $queue_macros] != 4} {
+    error "expected 8 $store_master and 4 $queue_master, found\
+           [llength $store_macros] and [llength $queue_macros]"
+}
+
+set store_master_db [$db findMaster $store_master]
+set store_width  [expr {[$store_master_db getWidth] / double($dbu)}]
+set store_height [expr {[$store_master_db getHeight] / double($dbu)}]
+set queue_master_db [$db findMaster $queue_master]
+set queue_width  [expr {[$queue_master_db getWidth] / double($dbu)}]
+set queue_height [expr {[$queue_master_db getHeight] / double($dbu)}]
+
+# Store columns
+# The store macros sort by their index {buffer, bank, half}, so buffer 0
+# takes the first four and the west column. Both columns face their pins
+# west, so the channel between them carries buffer 1's pins and the
+# channel on the east holds the tile port.
+set east_channel    20.0
+set between_columns 15.0
+set stack_gap       [expr {8 * $row_height}]
+set pin_pitch_y     0.048
+
+set column_x(1) [snap [expr {$core_urx - $east_channel - $store_width}] $site_width]
+set column_x(0) [snap [expr {$column_x(1) - $between_columns - $store_width}] $site_width]
+
+foreach {buffer first} {0 0 1 4} {
+    for {set level 0} {$level < 4} {incr level} {
+        set name [lindex $store_macros [expr {$first + $level}]]
+        set y [expr {$core_ury - ($level + 1) * $store_height - $level * $stack_gap}]
+        place_macro -macro_name $name -location [list $column_x($buffer) [snap $y $pin_pitch_y]] \
+            -orientation R0
+        puts "store buffer $buffer level $level: $name"
+    }
+}
+
+# Queue pairs
+# Each pair stands back to back against the north edge, the west macro
+# with its pins west (R0) and the east one mirrored (MY), so that every
+# pin edge faces open rows of commit logic.
+set pair_gap   [expr {4 * $site_width}]
+set pair_width [expr {2 * $queue_width + $pair_gap}]
+set west_span  [expr {$column_x(0) - $core_llx}]
+set segment    [expr {($west_span - 2 * $pair_width) / 3.0}]
+if {$segment < 14.0} {
+    puts "warning: logic between the queue pairs is only [format %.1f $segment] um wide"
+}
+set queue_y [snap [expr {$core_ury - $queue_height}] $pin_pitch_y]
+for {set pair 0} {$pair < 2} {incr pair} {
+    set x [snap [expr {$core_llx + ($pair + 1) * $segment + $pair * $pair_width}] $site_width]
+    set west_macro [lindex $queue_macros [expr {2 * $pair}]]
+    set east_macro [lindex $queue_macros [expr {2 * $pair + 1}]]
+    place_macro -macro_name $west_macro -location [list $x $queue_y] -orientation R0
+    place_macro -macro_name $east_macro \
+        -location [list [expr {$x + $queue_width + $pair_gap}] $queue_y] -orientation MY
+    set pair_x($pair) $x
+    puts "queue pair $pair: $west_macro $east_macro"
+}
+
+# ---------------------------------------------------------------------- rows, taps and blockages
+
+tapcell -distance $tap_distance \
+    -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Soft blockage between the store columns. It keeps the global placer
+# out of the channel that carries buffer 1's pins, while repair buffers
+# may still land there.
+set column_top    [expr {$core_ury}]
+set column_bottom [expr {$core_ury - 4 * $store_height - 3 * $stack_gap}]
+create_blockage -soft -region [list \
+    [expr {$column_x(0) + $store_width + $macro_halo}] $column_bottom \
+    [expr {$column_x(1) - $macro_halo}] $column_top]
+
+# ---------------------------------------------------------------------- pins
+
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] {
+        lappend names [get_full_name $port]
+    }
+    return $names
+}
+
+set middle_x [expr {($core_llx + $core_urx) / 2.0}]
+set commit_begin [expr {$pair_x(0) + $pair_width}]
+set commit_end   $pair_x(1)
+
+set_io_pin_constraint -region left:*   -pin_names [port_names {qi_* pk_*}]
+set_io_pin_constraint -region right:*  -pin_names [port_names {tp_*}]
+set_io_pin_constraint -region top:[format %.2f-%.2f $commit_begin $commit_end] \
+    -pin_names [port_names {cr_*}]
+set_io_pin_constraint -region bottom:[format %.2f-%.2f [expr {$middle_x - 10}] [expr {$middle_x + 10}]] \
+    -pin_names [port_names {clk rst_n}]
+set_io_pin_constraint -region bottom:* \
+    -pin_names [port_names {rg_* scan_* test_mode}]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -corner_avoidance [expr {2 * $core_margin}]
+
+save_stage floorplan

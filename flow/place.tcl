@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------
+# place.tcl
+# Timing-driven placement and placed timing at SS
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage scan_stitch
+
+set sdc_file [expr {[info exists ::env(DWU_SDC)] ? $::env(DWU_SDC) : "$project_dir/constraints/dwu_func.sdc"}]
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+
+# Clock nets are estimated on M5, where the tree is routed, rather
+# than at the platform's mean of 51 ohm a micron.
+set_wire_rc -clock -layer M5
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layer_low-$signal_layer_high \
+    -clock $clock_layer_low-$signal_layer_high
+
+# ---------------------------------------------------------------------- placement
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+improve_placement
+check_placement -verbose
+
+save_stage place
+
+# ---------------------------------------------------------------------- reports
+
+set report_dir $build_dir/place
+estimate_parasitics -placement
+
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
+    -digits 1 > $report_dir/timing.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $report_dir/endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+# Vt mix
+array set vt_count {L 0 R 0 SL 0}
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} {
+        incr vt_count($vt)
+        incr cells
+    }
+}
+puts [format "place: %d cells, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $cells \
+          [expr {100.0 * $vt_count(L) / $cells}] [expr {100.0 * $vt_count(R) / $cells}] \
+          [expr {100.0 * $vt_count(SL) / $cells}]]
+
+# Congestion of a trial global route, which is not kept.
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/congestion.rpt

@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------
+# route.tcl
+# Global and detailed routing on M2 to M7
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+read_kit_corners {SS FF}
+read_db [stage_db cts]
+
+set sdc_file [expr {[info exists ::env(DWU_SDC)] ? $::env(DWU_SDC) : "$project_dir/constraints/dwu_func.sdc"}]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layer_low-$signal_layer_high \
+    -clock $clock_layer_low-$signal_layer_high
+
+set report_dir $build_dir/route
+file mkdir $report_dir
+
+# ---------------------------------------------------------------------- global route
+
+# Detailed routing starts only from a global route without overflow.
+proc route_globally {args} {
+    global report_dir
+    if {[catch {global_route -congestion_report_file $report_dir/congestion.rpt {*}$args} message]} {
+        puts "route: global route overflows ($message), congestion in $report_dir/congestion.rpt"
+        write_db $report_dir/dwu_overflow.odb
+        exit 1
+    }
+}
+
+route_globally -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ---------------------------------------------------------------------- repair on global routes
+
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+set hold_margin 4
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+route_globally -end_incremental
+
+estimate_parasitics -global_routing
+foreach corner {SS FF} {
+    report_checks -path_delay max -corner $corner -group_path_count 20 -sort_by_slack \
+        -fields {slew cap fanout} -digits 1 > $report_dir/global_setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 20 -sort_by_slack \
+        -fields {slew cap fanout} -digits 1 > $report_dir/global_hold_$corner.rpt
+}
+write_db $report_dir/dwu_global.odb
+
+# The architecture plan asks for setup within 50 ps of the period
+# before routing starts.
+set setup_slack [sta::worst_slack -max]
+puts [format "route: worst setup slack at global route %.1f ps" $setup_slack]
+if {$setup_slack < -50} {
+    puts "route: setup misses by more than 50 ps at global route, detailed routing not started"
+    exit 1
+}
+
+# ---------------------------------------------------------------------- detailed route
+
+detailed_route -output_drc $report_dir/drc.rpt \
+    -bottom_routing_layer $signal_layer_low -top_routing_layer $signal_layer_high \
+    -verbose 1
+
+set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
+puts "route: $antenna_violations antenna violations"
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage route
+
+# ---------------------------------------------------------------------- reports
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+foreach corner {SS FF} {
+    report_checks -path_delay max -corner $corner -group_path_count 20 -sort_by_slack \
+        -fields {slew cap fanout} -digits 1 > $report_dir/setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 20 -sort_by_slack \
+        -fields {slew cap fanout} -digits 1 > $report_dir/hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+
+foreach corner {SS FF} {
+    puts "route: slack by group at $corner, setup and hold"
+    report_checks -path_delay max -corner $corner -format slack_only
+    report_checks -path_delay min -corner $corner -format slack_only
+}
+report_tns -digits 1
+report_design_area
