@@ -1,0 +1,955 @@
+// ----------------------------------------------------------------------
+// dwu_tb.sv
+// Self-checking top-level testbench of the DWU
+// ----------------------------------------------------------------------
+
+module dwu_tb;
+
+  // ================================================================ clocks and resets
+
+  real  period_ns = 1.0;
+  real  ring_period_ns = 9.97;
+  logic clk = 0;
+  logic rg_clk = 0;
+  logic rst_n = 0;
+  logic rg_rst_n = 0;
+  int   cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(ring_period_ns * 0.37);
+    forever #(ring_period_ns / 2.0) rg_clk = ~rg_clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // ================================================================ ports
+
+  logic         qi_valid;
+  logic         qi_ready;
+  logic [7:0]   qi_addr;
+  logic [95:0]  qi_depth;
+  logic [3:0]   qi_cov;
+  logic [7:0]   qi_sref;
+  logic [2:0]   qi_state;
+  logic         qi_last;
+  logic         pk_valid;
+  logic         pk_ready;
+  logic [3:0]   pk_pass;
+  logic [3:0]   pk_cand;
+  logic         pk_tentative;
+  logic [6:0]   pk_entry;
+  logic         cr_valid;
+  logic         cr_ready;
+  logic [6:0]   cr_entry;
+  logic [3:0]   cr_kill;
+  logic         tp_cmd_valid;
+  logic         tp_cmd_ready;
+  logic [1:0]   tp_cmd_op;
+  logic         tp_ld_valid;
+  logic         tp_ld_ready;
+  logic [127:0] tp_ld_data;
+  logic         tp_st_valid;
+  logic         tp_st_ready;
+  logic [127:0] tp_st_data;
+  logic         rg_in_valid = 0;
+  logic         rg_in_write = 0;
+  logic         rg_in_ack = 0;
+  logic [3:0]   rg_in_node = 0;
+  logic [7:0]   rg_in_addr = 0;
+  logic [31:0]  rg_in_data = 0;
+  logic         rg_out_valid;
+  logic         rg_out_write;
+  logic         rg_out_ack;
+  logic [3:0]   rg_out_node;
+  logic [7:0]   rg_out_addr;
+  logic [31:0]  rg_out_data;
+  logic [11:0]  scan_out;
+
+  dwu dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .rg_clk       (rg_clk),
+    .rg_rst_n     (rg_rst_n),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (12'd0),
+    .scan_out     (scan_out),
+    .qi_valid     (qi_valid),
+    .qi_ready     (qi_ready),
+    .qi_addr      (qi_addr),
+    .qi_depth     (qi_depth),
+    .qi_cov       (qi_cov),
+    .qi_sref      (qi_sref),
+    .qi_state     (qi_state),
+    .qi_last      (qi_last),
+    .pk_valid     (pk_valid),
+    .pk_ready     (pk_ready),
+    .pk_pass      (pk_pass),
+    .pk_cand      (pk_cand),
+    .pk_tentative (pk_tentative),
+    .pk_entry     (pk_entry),
+    .cr_valid     (cr_valid),
+    .cr_ready     (cr_ready),
+    .cr_entry     (cr_entry),
+    .cr_kill      (cr_kill),
+    .tp_cmd_valid (tp_cmd_valid),
+    .tp_cmd_ready (tp_cmd_ready),
+    .tp_cmd_op    (tp_cmd_op),
+    .tp_ld_valid  (tp_ld_valid),
+    .tp_ld_ready  (tp_ld_ready),
+    .tp_ld_data   (tp_ld_data),
+    .tp_st_valid  (tp_st_valid),
+    .tp_st_ready  (tp_st_ready),
+    .tp_st_data   (tp_st_data),
+    .rg_in_valid  (rg_in_valid),
+    .rg_in_write  (rg_in_write),
+    .rg_in_ack    (rg_in_ack),
+    .rg_in_node   (rg_in_node),
+    .rg_in_addr   (rg_in_addr),
+    .rg_in_data   (rg_in_data),
+    .rg_out_valid (rg_out_valid),
+    .rg_out_write (rg_out_write),
+    .rg_out_ack   (rg_out_ack),
+    .rg_out_node  (rg_out_node),
+    .rg_out_addr  (rg_out_addr),
+    .rg_out_data  (rg_out_data)
+  );
+
+  dwu_tb_raster raster (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .cycle    (cycle),
+    .qi_valid (qi_valid),
+    .qi_ready (qi_ready),
+    .qi_addr  (qi_addr),
+    .qi_depth (qi_depth),
+    .qi_cov   (qi_cov),
+    .qi_sref  (qi_sref),
+    .qi_state (qi_state),
+    .qi_last  (qi_last)
+  );
+
+  dwu_tb_combiner combiner (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cycle        (cycle),
+    .pk_valid     (pk_valid),
+    .pk_ready     (pk_ready),
+    .pk_pass      (pk_pass),
+    .pk_cand      (pk_cand),
+    .pk_tentative (pk_tentative),
+    .pk_entry     (pk_entry),
+    .cr_valid     (cr_valid),
+    .cr_ready     (cr_ready),
+    .cr_entry     (cr_entry),
+    .cr_kill      (cr_kill)
+  );
+
+  dwu_tb_tile_engine tile (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cycle        (cycle),
+    .tp_cmd_valid (tp_cmd_valid),
+    .tp_cmd_ready (tp_cmd_ready),
+    .tp_cmd_op    (tp_cmd_op),
+    .tp_ld_valid  (tp_ld_valid),
+    .tp_ld_ready  (tp_ld_ready),
+    .tp_ld_data   (tp_ld_data),
+    .tp_st_valid  (tp_st_valid),
+    .tp_st_ready  (tp_st_ready),
+    .tp_st_data   (tp_st_data)
+  );
+
+  // ================================================================ case data
+
+  localparam int SEGMENT_WORDS = 40;
+  localparam int FLAG_CONFIG = 1;
+  localparam int FLAG_CHECK = 2;
+  localparam int FLAG_STRAY = 4;
+  localparam int FLAG_HAZARDS = 8;
+
+  localparam logic [7:0] ID_ADDRESS = 8'h00;
+  localparam logic [7:0] CONTROL_ADDRESS = 8'h01;
+  localparam logic [7:0] CLEAR_VALUE_ADDRESS = 8'h02;
+  localparam logic [7:0] STATUS_ADDRESS = 8'h03;
+  localparam logic [7:0] SNAPSHOT_ADDRESS = 8'h04;
+  localparam logic [7:0] ERROR_CLEAR_ADDRESS = 8'h05;
+  localparam logic [7:0] COUNTER_ADDRESS = 8'h20;
+  localparam logic [31:0] ID_VALUE = 32'h44570100;
+
+  logic [31:0] segments [16 * SEGMENT_WORDS];
+  string       test;
+  int          seed = 1;
+  int          errors = 0;
+  bit          finished = 0;
+  bit          toggling = 0;
+
+  function automatic logic [31:0] word(int segment, int index);
+    return segments[segment * SEGMENT_WORDS + index];
+  endfunction
+
+  function automatic logic [7:0] core_address(int index);
+    if (index == 0) return CONTROL_ADDRESS;
+    if (index == 1) return CLEAR_VALUE_ADDRESS;
+    if (index < 10) return 8'h10 + 8'(index - 2);
+    return 8'h18 + 8'(index - 10);
+  endfunction
+
+  function automatic logic [31:0] default_value(int index);
+    if (index == 0) return 32'h00000001;
+    if (index == 1) return 32'h00FFFFFF;
+    if (index < 10) return 32'h000000E9;
+    return 32'h0000FFFF;
+  endfunction
+
+  // ================================================================ verdict
+
+  task automatic error(string message);
+    errors++;
+    if (errors < 40) $display("ERROR %0d: %s", cycle, message);
+  endtask
+
+  task automatic finish_bench();
+    int total;
+    if (finished) return;
+    finished = 1;
+    total = errors + combiner.errors + tile.errors;
+    $display("quads sent %0d, answers %0d, results %0d, stores checked %0d, errors %0d",
+             raster.sent, combiner.received, combiner.results_sent, tile.stores_checked, total);
+    if (total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic fatal(string message);
+    error(message);
+    finish_bench();
+  endtask
+
+  // ================================================================ ring master
+
+  task automatic ring_packet(input bit write, input logic [3:0] node, input bit ack, input logic [7:0] address,
+                             input logic [31:0] data, output bit out_valid, output bit out_write,
+                             output bit out_ack, output logic [3:0] out_node, output logic [7:0] out_address,
+                             output logic [31:0] out_data);
+    @(posedge rg_clk);
+    #1;
+    rg_in_valid = 1;
+    rg_in_write = write;
+    rg_in_ack   = ack;
+    rg_in_node  = node;
+    rg_in_addr  = address;
+    rg_in_data  = data;
+    @(posedge rg_clk);
+    #1;
+    rg_in_valid = 0;
+    out_valid   = rg_out_valid;
+    out_write   = rg_out_write;
+    out_ack     = rg_out_ack;
+    out_node    = rg_out_node;
+    out_address = rg_out_addr;
+    out_data    = rg_out_data;
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [31:0] data);
+    bit valid, write, ack;
+    logic [3:0] node;
+    logic [7:0] out_address;
+    logic [31:0] out_data;
+    ring_packet(1, 0, 0, address, data, valid, write, ack, node, out_address, out_data);
+    if (!valid || !write || !ack || node != 0 || out_address != address || out_data != data)
+      error($sformatf("ring write %02h: returned valid %b write %b ack %b node %0d address %02h data %08h",
+                      address, valid, write, ack, node, out_address, out_data));
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [31:0] data);
+    bit valid, write, ack;
+    logic [3:0] node;
+    logic [7:0] out_address;
+    ring_packet(0, 0, 0, address, 32'h0, valid, write, ack, node, out_address, data);
+    if (!valid || write || !ack || node != 0 || out_address != address)
+      error($sformatf("ring read %02h: returned valid %b write %b ack %b node %0d address %02h",
+                      address, valid, write, ack, node, out_address));
+  endtask
+
+  task automatic ring_expect(logic [7:0] address, logic [31:0] expected);
+    logic [31:0] data;
+    ring_read(address, data);
+    if (data !== expected) error($sformatf("ring register %02h reads %08h, expected %08h", address, data, expected));
+  endtask
+
+  task automatic wait_status_clear(int bit_index);
+    logic [31:0] status;
+    for (int poll = 0; poll < 400; poll++) begin
+      ring_read(STATUS_ADDRESS, status);
+      if (!status[bit_index]) return;
+    end
+    fatal($sformatf("STATUS bit %0d stays set", bit_index));
+  endtask
+
+  task automatic program_config(int segment);
+    for (int index = 0; index < 18; index++) ring_write(core_address(index), word(segment, 16 + index));
+    wait_status_clear(1);
+    for (int index = 0; index < 18; index++) ring_expect(core_address(index), word(segment, 16 + index));
+  endtask
+
+  task automatic check_registers_default();
+    for (int index = 0; index < 18; index++) ring_expect(core_address(index), default_value(index));
+  endtask
+
+  // Snapshot the core counters and compare them with the segment's expected values
+  task automatic check_counters(int segment, bit check_stalls = 0);
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] mask = word(segment, 7);
+    logic [31:0] expected_errors = word(segment, 6);
+    ring_write(SNAPSHOT_ADDRESS, 32'h1);
+    wait_status_clear(2);
+    ring_read(STATUS_ADDRESS, status);
+    if (status[10:8] !== expected_errors[2:0])
+      error($sformatf("segment %0d error bits %b, expected %b", segment, status[10:8], expected_errors[2:0]));
+    for (int n = 0; n < 8; n++) begin
+      ring_read(COUNTER_ADDRESS + 8'(n), value);
+      if (mask[n] && value !== word(segment, 8 + n))
+        error($sformatf("segment %0d counter %0d is %0d, expected %0d", segment, n, value, word(segment, 8 + n)));
+      if (n == 3) begin
+        $display("segment %0d hazard replays %0d", segment, value);
+        if ((word(segment, 4) & FLAG_HAZARDS) && value == 0) error($sformatf("segment %0d counted no hazard replay", segment));
+      end
+      if (n == 7 && check_stalls && value != raster.stalls)
+        error($sformatf("segment %0d stall counter %0d, the input saw %0d", segment, value, raster.stalls));
+    end
+  endtask
+
+  // ================================================================ segments
+
+  task automatic set_ranges(int segment);
+    raster.next = word(segment, 0);
+    raster.limit = word(segment, 0) + word(segment, 1);
+    raster.enable = 1;
+    combiner.next = word(segment, 0);
+    combiner.limit = word(segment, 0) + word(segment, 1);
+    tile.next = word(segment, 2);
+    tile.limit = word(segment, 2) + word(segment, 3);
+    tile.enable = 1;
+  endtask
+
+  task automatic start_segment(int segment);
+    if (word(segment, 4) & FLAG_CONFIG) program_config(segment);
+    set_ranges(segment);
+  endtask
+
+  function automatic bit segment_done();
+    return raster.next >= raster.limit && !qi_valid && combiner.next >= combiner.limit && combiner.queued == 0
+           && !cr_valid && tile.next >= tile.limit && tile.idle;
+  endfunction
+
+  task automatic wait_segment(int segment, int limit_cycles = 200000);
+    int start = cycle;
+    int steady = 0;
+    while (steady < 4) begin
+      @(posedge clk);
+      steady = segment_done() ? steady + 1 : 0;
+      if (cycle - start > limit_cycles)
+        fatal($sformatf("segment %0d stalls: quads %0d of %0d sent, answers %0d of %0d, results owed %0d, commands %0d of %0d",
+                        segment, raster.next, raster.limit, combiner.next, combiner.limit, combiner.queued,
+                        tile.next, tile.limit));
+    end
+  endtask
+
+  task automatic finish_segment(int segment, bit check_stalls = 0);
+    wait_segment(segment);
+    if (word(segment, 4) & FLAG_STRAY) begin
+      combiner.stray_entry = 7'(word(segment, 5));
+      combiner.stray_request = 1;
+      wait_until_stray();
+    end
+    if (word(segment, 4) & FLAG_CHECK) begin
+      repeat (40) @(posedge clk);
+      check_counters(segment, check_stalls);
+    end
+    $display("segment %0d done at clock %0d: %0d answers, %0d stores checked", segment, cycle, combiner.received,
+             tile.stores_checked);
+  endtask
+
+  task automatic wait_until_stray();
+    int start = cycle;
+    while (combiner.stray_request) begin
+      @(posedge clk);
+      if (cycle - start > 2000) fatal("stray result not taken");
+    end
+  endtask
+
+  // A snapshot after an ERROR_CLEAR shows that the clear has reached the core
+  task automatic segment_write(int segment);
+    logic [31:0] address = word(segment, 35);
+    logic [31:0] status;
+    logic [31:0] cleared = word(segment, 36);
+    if (!address[31]) return;
+    ring_write(address[7:0], word(segment, 36));
+    if (address[7:0] == ERROR_CLEAR_ADDRESS) begin
+      ring_write(SNAPSHOT_ADDRESS, 32'h1);
+      wait_status_clear(2);
+      ring_read(STATUS_ADDRESS, status);
+      if ((status[10:8] & cleared[2:0]) != 0) error($sformatf("error bits %b after ERROR_CLEAR %b", status[10:8], cleared[2:0]));
+    end
+  endtask
+
+  task automatic policies(int quad_gap, int pk_stall, int trip_min, int trip_max, int result_gap, int store_stall,
+                          int load_gap, int command_gap);
+    raster.gap_percent = quad_gap;
+    combiner.stall_percent = pk_stall;
+    combiner.round_trip_min = trip_min;
+    combiner.round_trip_max = trip_max;
+    combiner.gap_percent = result_gap;
+    tile.store_stall_percent = store_stall;
+    tile.load_gap_percent = load_gap;
+    tile.command_gap_percent = command_gap;
+  endtask
+
+  // ================================================================ resets
+
+  // Every clk port ready and valid must be low while rst_n is low
+  always @(posedge clk) begin
+    if (!rst_n && (qi_ready || pk_valid || cr_ready || tp_cmd_ready || tp_ld_ready || tp_st_valid))
+      error($sformatf("port active in core reset: qi_ready %b pk_valid %b cr_ready %b tp_cmd_ready %b tp_ld_ready %b tp_st_valid %b",
+                      qi_ready, pk_valid, cr_ready, tp_cmd_ready, tp_ld_ready, tp_st_valid));
+  end
+
+  always @(posedge rg_clk) begin
+    if (!rg_rst_n && rg_out_valid) error("rg_out_valid high in ring reset");
+  end
+
+  // Asserted in mid-clock: the readys and valids must fall before the next edge
+  task automatic assert_core_reset(bit while_ready = 0);
+    logic [5:0] previous;
+    for (int tries = 0; tries < 5000; tries++) begin
+      @(posedge clk);
+      #(period_ns * 0.4);
+      if (!while_ready || (qi_valid && qi_ready)) break;
+    end
+    previous = {qi_ready, pk_valid, cr_ready, tp_cmd_ready, tp_ld_ready, tp_st_valid};
+    rst_n = 0;
+    #(period_ns * 0.05);
+    $display("core reset at clock %0d: qi_valid %b, before {qi_ready pk_valid cr_ready tp_cmd_ready tp_ld_ready tp_st_valid} = %b, after %b",
+             cycle, qi_valid, previous, {qi_ready, pk_valid, cr_ready, tp_cmd_ready, tp_ld_ready, tp_st_valid});
+    if ({qi_ready, pk_valid, cr_ready, tp_cmd_ready, tp_ld_ready, tp_st_valid} != 0)
+      error("port ready or valid did not fall with rst_n");
+  endtask
+
+  // The quad input and the tile commands stay closed until the registers are resent
+  task automatic release_core_reset(int closed_cycles = 36);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1;
+
+    // the core logic runs from the third edge after the release
+    for (int k = 0; k < 3; k++) begin
+      @(posedge clk);
+      if (qi_ready || tp_cmd_ready || cr_ready) error($sformatf("a ready is high %0d clocks after core reset", k));
+    end
+    for (int k = 3; k < closed_cycles; k++) begin
+      @(posedge clk);
+      if (qi_ready || tp_cmd_ready) error($sformatf("qi_ready or tp_cmd_ready high %0d clocks after core reset", k));
+    end
+  endtask
+
+  task automatic assert_ring_reset();
+    @(posedge rg_clk);
+    #(ring_period_ns * 0.4);
+    rg_rst_n = 0;
+    #(period_ns * 0.05);
+    if (rg_out_valid) error("rg_out_valid did not fall with rg_rst_n");
+  endtask
+
+  task automatic release_ring_reset();
+    @(posedge rg_clk);
+    #(ring_period_ns * 0.3);
+    rg_rst_n = 1;
+  endtask
+
+  task automatic power_up(bit ring_late);
+    rst_n = 0;
+    rg_rst_n = 0;
+    #(ring_period_ns * 3);
+    if (ring_late) begin
+      rst_n = 1;
+      repeat (3000) begin
+        @(posedge clk);
+        if (qi_ready || tp_cmd_ready) begin
+          error("qi_ready or tp_cmd_ready high before the ring left reset");
+          break;
+        end
+      end
+      rg_rst_n = 1;
+    end else begin
+      rg_rst_n = 1;
+      #(ring_period_ns * 2.3);
+      rst_n = 1;
+    end
+    repeat (4) @(posedge rg_clk);
+  endtask
+
+  task automatic wait_qi_ready(int limit_cycles = 30000);
+    int start = cycle;
+    while (!qi_ready) begin
+      @(posedge clk);
+      if (cycle - start > limit_cycles) fatal("qi_ready does not rise");
+    end
+  endtask
+
+  // ================================================================ figures
+
+  function automatic int rate(int first, int last);
+    int clocks = raster.transfer_cycle[last] - raster.transfer_cycle[first] + 1;
+    return (1000 * (last - first + 1)) / clocks;
+  endfunction
+
+  task automatic rate_test(string figure, int round_trip);
+    int first;
+    int last;
+    int value;
+    policies(0, 0, round_trip, round_trip, 0, 0, 0, 0);
+    start_segment(0);
+    finish_segment(0);
+    first = word(0, 0) + 256;
+    last = word(0, 0) + word(0, 1) - 1;
+    value = rate(first, last);
+    $display("FIGURE %s %0d", figure, value);
+    $display("steady window: quads %0d to %0d, clocks %0d to %0d", first, last, raster.transfer_cycle[first],
+             raster.transfer_cycle[last]);
+    if (figure == "quads_per_kiloclock") begin
+      $display("FIGURE steady_start_ns %0d", int'((raster.transfer_cycle[first] + 0.5) * period_ns));
+      $display("FIGURE steady_end_ns %0d", int'((raster.transfer_cycle[last] + 0.5) * period_ns));
+    end
+    if (last - first + 1 < 2048) error("rate window shorter than 2048 quads");
+    if (value < 1000) error($sformatf("%s %0d is under one quad per clock", figure, value));
+  endtask
+
+  // ================================================================ tests
+
+  task automatic test_workload();
+    power_up(0);
+    rate_test("quads_per_kiloclock", 100);
+  endtask
+
+  task automatic test_round_trip();
+    power_up(0);
+    rate_test("round_trip_quads_per_kiloclock", 127);
+    $display("most entries pending %0d", combiner.outstanding_max);
+  endtask
+
+  task automatic test_split_kills();
+    power_up(0);
+    rate_test("split_quads_per_kiloclock", 100);
+    $display("FIGURE split_word_percent %0d", (100 * combiner.split_words) / combiner.candidate_words);
+    $display("split words %0d of %0d written by the combiner's results", combiner.split_words,
+             combiner.candidate_words);
+  endtask
+
+  // One quad at a time into an idle block
+  task automatic isolated_quads(int segment, int trip, bit wait_results, int bound, output int worst);
+    int first = word(segment, 0);
+    int count = word(segment, 1);
+    int start;
+    worst = 0;
+    policies(0, 0, trip, trip, 0, 0, 0, 0);
+    if (word(segment, 4) & FLAG_CONFIG) program_config(segment);
+    tile.next = word(segment, 2);
+    tile.limit = word(segment, 2) + word(segment, 3);
+    tile.enable = 1;
+    combiner.next = first;
+    combiner.limit = first + count;
+    start = cycle;
+    while (tile.accepted < word(segment, 2) + 1) begin
+      @(posedge clk);
+      if (cycle - start > 5000) fatal("first clear not accepted");
+    end
+    repeat (300) @(posedge clk);
+    for (int index = first; index < first + count; index++) begin
+      int latency;
+      raster.next = index;
+      raster.limit = index + 1;
+      raster.enable = 1;
+      start = cycle;
+      while (combiner.next <= index || (wait_results && combiner.queued != 0)) begin
+        @(posedge clk);
+        if (cycle - start > 5000) fatal($sformatf("quad %0d not answered", index));
+      end
+      repeat (wait_results ? 12 : 2) @(posedge clk);
+      latency = combiner.pk_cycle[index] - raster.transfer_cycle[index];
+      if (latency > worst) worst = latency;
+      if (latency > bound) error($sformatf("quad %0d took %0d clocks from input to pass/kill", index, latency));
+    end
+    finish_segment(segment);
+  endtask
+
+  task automatic test_latency();
+    int worst;
+    int other_word;
+    power_up(0);
+    isolated_quads(0, 20, 1, 7, worst);
+    isolated_quads(1, 300, 0, 7, other_word);
+    $display("longest answer beside a pending entry %0d clocks", other_word);
+    if (other_word > worst) worst = other_word;
+    $display("FIGURE pass_kill_latency_clocks %0d", worst);
+  endtask
+
+  task automatic test_no_candidate();
+    int worst;
+    power_up(0);
+    isolated_quads(0, 200, 0, 12, worst);
+    $display("longest answer %0d clocks", worst);
+  endtask
+
+  task automatic test_random();
+    power_up(0);
+    policies(30, 30, 1, 160, 20, 30, 30, 50);
+    for (int segment = 0; segment < 2; segment++) begin
+      start_segment(segment);
+      finish_segment(segment);
+    end
+  endtask
+
+  task automatic test_pk_stall();
+    power_up(0);
+    toggling = 1;
+    policies(10, 20, 20, 60, 0, 10, 0, 0);
+    start_segment(0);
+    fork
+      while (toggling) begin
+        combiner.ready_mode = 1;
+        repeat (300) @(posedge clk);
+        combiner.ready_mode = 2;
+        repeat (300) @(posedge clk);
+        combiner.ready_mode = 0;
+        repeat (200) @(posedge clk);
+      end
+    join_none
+    wait_segment(0, 400000);
+    toggling = 0;
+    combiner.ready_mode = 0;
+    finish_segment(0);
+    $display("longest result wait %0d clocks", combiner.cr_wait_max);
+    if (combiner.cr_wait_max > 40) error($sformatf("a result waited %0d clocks for cr_ready", combiner.cr_wait_max));
+
+    // commits wait for a bank that immediate writers keep busy
+    policies(0, 0, 30, 30, 0, 0, 0, 0);
+    combiner.cr_wait_max = 0;
+    start_segment(1);
+    finish_segment(1);
+    $display("longest result wait on a busy bank %0d clocks", combiner.cr_wait_max);
+    if (combiner.cr_wait_max > 40) error($sformatf("a result waited %0d clocks for a busy bank", combiner.cr_wait_max));
+  endtask
+
+  task automatic test_queue_full();
+    power_up(0);
+    policies(0, 0, 400, 400, 0, 0, 0, 0);
+    start_segment(0);
+    finish_segment(0);
+    $display("most entries pending %0d, input stall clocks %0d", combiner.outstanding_max, raster.stalls);
+    if (combiner.outstanding_max != 128) error($sformatf("queue filled to %0d entries, not 128", combiner.outstanding_max));
+    if (raster.stalls == 0) error("the input never stalled on a full queue");
+  endtask
+
+  task automatic test_result_errors();
+    int start;
+    power_up(0);
+    policies(20, 20, 10, 60, 10, 10, 10, 0);
+    start_segment(0);
+    finish_segment(0);
+
+    segment_write(1);
+    start_segment(1);
+    finish_segment(1);
+
+    policies(0, 0, 150, 200, 0, 0, 0, 0);
+    start_segment(2);
+    start = cycle;
+    while (combiner.queued < 8 || raster.sent - word(2, 0) < 60) begin
+      @(posedge clk);
+      if (cycle - start > 20000) fatal("no results outstanding before the reset");
+    end
+    combiner.keep_stale = 1;
+    assert_core_reset();
+    raster.enable = 0;
+    tile.enable = 0;
+    repeat (30) @(posedge clk);
+    combiner.stale_release = word(3, 34);
+    release_core_reset(0);
+    start = cycle;
+    while (combiner.stale_sent < word(3, 34)) begin
+      @(posedge clk);
+      if (cycle - start > 5000) fatal("results after the core reset not taken");
+    end
+    combiner.keep_stale = 0;
+    policies(20, 20, 10, 60, 10, 10, 10, 0);
+    start_segment(3);
+    finish_segment(3);
+  endtask
+
+  task automatic test_tiles();
+    power_up(0);
+    policies(10, 10, 100, 127, 0, 20, 20, 0);
+    start_segment(0);
+    finish_segment(0);
+    if (!tile.overlap_seen) error("no load beat was taken while a store ran");
+
+    assert_core_reset();
+    repeat (20) @(posedge clk);
+    set_ranges(1);
+    release_core_reset();
+    finish_segment(1);
+
+    // a round trip longer than a store makes each store wait for its last commit
+    policies(5, 5, 300, 400, 0, 5, 5, 0);
+    start_segment(2);
+    finish_segment(2);
+  endtask
+
+  task automatic test_core_reset();
+    int start;
+    logic [31:0] status;
+    power_up(0);
+    policies(10, 20, 40, 80, 0, 20, 20, 0);
+    start_segment(0);
+    finish_segment(0);
+
+    // reset during a store overlapped with a load, with results pending
+    start_segment(1);
+    start = cycle;
+    while (!(tile.store_beat >= 40 && tile.load_beats > 0 && qi_valid && combiner.queued > 0)) begin
+      @(posedge clk);
+      if (cycle - start > 50000) fatal("store, load and quads never overlapped");
+    end
+    assert_core_reset(1);
+    for (int poll = 0; poll < 20; poll++) begin
+      ring_read(STATUS_ADDRESS, status);
+      if (status[0]) break;
+    end
+    if (!status[0]) error("STATUS does not show the core in reset");
+    ring_expect(ID_ADDRESS, ID_VALUE);
+    for (int n = 0; n < 8; n++) ring_expect(COUNTER_ADDRESS + 8'(n), 32'h0);
+    segment_write(2);
+    set_ranges(2);
+    release_core_reset();
+    ring_read(STATUS_ADDRESS, status);
+    if (status[10:8] != 0) error("error bits not cleared by the core reset");
+    ring_expect(COUNTER_ADDRESS, 32'h0);
+    finish_segment(2);
+    ring_write(ERROR_CLEAR_ADDRESS, 32'h4);
+    ring_write(SNAPSHOT_ADDRESS, 32'h1);
+    wait_status_clear(2);
+    ring_read(STATUS_ADDRESS, status);
+    if (status[10:8] != 0) error($sformatf("error bits %b after ERROR_CLEAR", status[10:8]));
+
+    // reset again while the registers are resent
+    set_ranges(3);
+    assert_core_reset();
+    repeat (10) @(posedge clk);
+    release_core_reset(60);
+    set_ranges(3);
+    assert_core_reset();
+    repeat (10) @(posedge clk);
+    release_core_reset();
+    finish_segment(3);
+  endtask
+
+  task automatic ring_protocol_checks();
+    bit valid, write, ack;
+    logic [3:0] node;
+    logic [7:0] address;
+    logic [31:0] data;
+
+    ring_expect(ID_ADDRESS, ID_VALUE);
+    check_registers_default();
+    for (int n = 0; n < 8; n++) ring_expect(COUNTER_ADDRESS + 8'(n), 32'h0);
+    ring_expect(8'h06, 32'h0);
+    ring_expect(8'h0F, 32'h0);
+    ring_expect(8'h28, 32'h0);
+    ring_expect(8'h80, 32'h0);
+    ring_expect(8'hFF, 32'h0);
+    ring_write(ID_ADDRESS, 32'h12345678);
+    ring_expect(ID_ADDRESS, ID_VALUE);
+    ring_expect(SNAPSHOT_ADDRESS, 32'h0);
+    ring_expect(ERROR_CLEAR_ADDRESS, 32'h0);
+
+    // undefined bits read 0
+    ring_write(CONTROL_ADDRESS, 32'hFFFFFFFF);
+    ring_expect(CONTROL_ADDRESS, 32'h00000001);
+    ring_write(8'h13, 32'hFFFFFFFF);
+    ring_expect(8'h13, 32'h0001FFFF);
+    ring_write(8'h1E, 32'hFFFFFFFF);
+    ring_expect(8'h1E, 32'h0000FFFF);
+
+    // a read in the packet right after a write sees the written value
+    @(posedge rg_clk);
+    #1;
+    rg_in_valid = 1;
+    rg_in_write = 1;
+    rg_in_ack = 0;
+    rg_in_node = 0;
+    rg_in_addr = CLEAR_VALUE_ADDRESS;
+    rg_in_data = 32'hA5C3E1F0;
+    @(posedge rg_clk);
+    #1;
+    rg_in_write = 0;
+    rg_in_data = 32'h0;
+    if (!rg_out_valid || !rg_out_ack || !rg_out_write) error("write of a back-to-back pair not answered");
+    @(posedge rg_clk);
+    #1;
+    rg_in_valid = 0;
+    if (!rg_out_valid || !rg_out_ack || rg_out_write || rg_out_data != 32'hA5C3E1F0)
+      error($sformatf("read right after a write returned valid %b ack %b data %08h", rg_out_valid, rg_out_ack,
+                      rg_out_data));
+    ring_write(CLEAR_VALUE_ADDRESS, 32'h00FFFFFF);
+
+    // packets for other nodes pass with the count decremented
+    ring_packet(1, 4'd3, 0, CLEAR_VALUE_ADDRESS, 32'h11223344, valid, write, ack, node, address, data);
+    if (!valid || !write || ack || node != 4'd2 || address != CLEAR_VALUE_ADDRESS || data != 32'h11223344)
+      error($sformatf("packet for node 3 returned valid %b write %b ack %b node %0d address %02h data %08h",
+                      valid, write, ack, node, address, data));
+
+    // answered packets pass unchanged
+    ring_packet(1, 4'd0, 1, CLEAR_VALUE_ADDRESS, 32'h55667788, valid, write, ack, node, address, data);
+    if (!valid || !write || !ack || node != 4'd0 || address != CLEAR_VALUE_ADDRESS || data != 32'h55667788)
+      error($sformatf("answered packet returned valid %b write %b ack %b node %0d address %02h data %08h",
+                      valid, write, ack, node, address, data));
+    ring_expect(CLEAR_VALUE_ADDRESS, 32'h00FFFFFF);
+
+    // an idle cycle stays idle
+    @(posedge rg_clk);
+    #1;
+    if (rg_out_valid) error("rg_out_valid high after an idle input");
+  endtask
+
+  // Ring reset while a packet is in the node and another one enters
+  task automatic ring_reset_in_traffic();
+    bit answered = 0;
+    @(posedge rg_clk);
+    #1;
+    rg_in_valid = 1;
+    rg_in_write = 0;
+    rg_in_ack = 0;
+    rg_in_node = 0;
+    rg_in_addr = ID_ADDRESS;
+    @(posedge rg_clk);
+    #1;
+    rg_in_addr = CONTROL_ADDRESS;
+    #(ring_period_ns * 0.3);
+    if (!rg_out_valid) error("no ring packet in flight at the ring reset");
+    rg_rst_n = 0;
+    #(period_ns * 0.05);
+    if (rg_out_valid) error("rg_out_valid did not fall with rg_rst_n");
+    @(posedge rg_clk);
+    #1;
+    rg_in_valid = 0;
+    repeat (3) @(posedge rg_clk);
+    #(ring_period_ns * 0.3);
+    rg_rst_n = 1;
+
+    // packets in the first two cycles after the release are lost, one at the fourth edge is answered
+    rg_in_valid = 1;
+    rg_in_addr = ID_ADDRESS;
+    @(posedge rg_clk);
+    #1;
+    if (rg_out_valid) error("packet taken at the first edge after the ring reset");
+    rg_in_addr = CONTROL_ADDRESS;
+    @(posedge rg_clk);
+    #1;
+    if (rg_out_valid) error("packet taken at the second edge after the ring reset");
+    rg_in_valid = 0;
+    @(posedge rg_clk);
+    #1;
+    rg_in_valid = 1;
+    rg_in_addr = ID_ADDRESS;
+    @(posedge rg_clk);
+    #1;
+    rg_in_valid = 0;
+    if (!rg_out_valid || !rg_out_ack || rg_out_addr != ID_ADDRESS || rg_out_data != ID_VALUE || rg_out_node != 0)
+      error($sformatf("packet at the fourth edge after the ring reset returned valid %b ack %b address %02h data %08h",
+                      rg_out_valid, rg_out_ack, rg_out_addr, rg_out_data));
+  endtask
+
+  task automatic test_ring();
+    int start;
+    logic [31:0] status;
+
+    power_up(1);
+    wait_qi_ready();
+    ring_protocol_checks();
+    policies(20, 20, 20, 60, 10, 10, 10, 0);
+    start_segment(0);
+    finish_segment(0, 1);
+
+    // counters disabled
+    start_segment(1);
+    finish_segment(1);
+
+    // ring reset alone in mid-traffic: the core keeps its copies
+    start_segment(2);
+    repeat (300) @(posedge clk);
+    if (!qi_valid && raster.next >= raster.limit) error("quads finished before the ring reset");
+    ring_expect(COUNTER_ADDRESS, word(1, 8));
+    ring_reset_in_traffic();
+    check_registers_default();
+    ring_read(STATUS_ADDRESS, status);
+    if (status[1]) error("update pending after a ring reset");
+    finish_segment(2);
+
+    // ring reset while the core waits for its registers
+    program_config(3);
+    assert_core_reset();
+    repeat (10) @(posedge clk);
+    set_ranges(3);
+    release_core_reset(0);
+    repeat (5) @(posedge rg_clk);
+    if (qi_ready) error("registers resent before the ring reset could interrupt them");
+    assert_ring_reset();
+    repeat (3) @(posedge rg_clk);
+    release_ring_reset();
+    wait_qi_ready();
+    finish_segment(3);
+    check_registers_default();
+  endtask
+
+  // ================================================================ main
+
+  initial begin
+    int limit_us = 400;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    $readmemh({"tests/cases/", test, "_segments.hex"}, segments);
+    $display("test %s seed %0d clock %0.3f ns", test, seed, period_ns);
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fatal($sformatf("watchdog: test did not end within %0d us", limit_us));
+      end
+    join_none
+    case (test)
+      "workload":      test_workload();
+      "latency":       test_latency();
+      "random":        test_random();
+      "split_kills":   test_split_kills();
+      "round_trip":    test_round_trip();
+      "pk_stall":      test_pk_stall();
+      "queue_full":    test_queue_full();
+      "no_candidate":  test_no_candidate();
+      "result_errors": test_result_errors();
+      "tiles":         test_tiles();
+      "core_reset":    test_core_reset();
+      "ring":          test_ring();
+      default:         error({"unknown test ", test});
+    endcase
+    repeat (20) @(posedge clk);
+    if (raster.sent == 0) error("no quad was sent");
+    finish_bench();
+  end
+
+endmodule
