@@ -21,7 +21,7 @@ SYNTH_FILES  := $(filter-out rtl/macro/%,$(RTL_FILES))
 EQUIV_CLOCKS := clk rg_clk
 NETLIST      := $(abspath $(BUILD)/synth/$(TOP).v)
 
-.PHONY: all ci synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
+.PHONY: all ci ci-function ci-layout kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: equiv equiv-place finish
@@ -130,20 +130,35 @@ flow/%.tcl:
 
 # ---------------------------------------------------------------------- continuous integration
 
-# The bench, the placed flow and its equivalence, the early sign-off of the placed
-# layout, and the floorplan and scan targets. The layout check must also fail, with
-# exit code 1, on a database that a bad case has damaged.
-SIGNOFF   := signoff
-CI_CHECKS := lock,design,bench
-CHECK_DIR := $(BUILD)/check
+# The bench with its mutants, the placed flow and its equivalence, the early sign-off of
+# the placed layout, the floorplan and scan targets, and the kit-update cell list. Each
+# own check must also fail, with exit code 1, on the bad case kept for it.
+SIGNOFF     := signoff
+SIGNOFF_J   := 8
+CI_CHECKS   := lock,design,bench,mutants
+CHECK_DIR   := $(BUILD)/check
+KIT_UPDATE  := $(BUILD)/kit_update
 
-ci: equiv-place
-	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS)
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
+kit-update:
+	python3 scripts/kit_update.py build $(KIT_UPDATE)
+
+kit-update-check: kit-update
+	python3 scripts/kit_update.py check $(KIT_UPDATE)/withdrawn_cells.txt
+	python3 scripts/kit_update.py check tests/cases/kit_update/withdrawn_bad.txt > $(KIT_UPDATE)/bad.log; \
+	    test $$? -eq 1 || { echo "the withdrawn-cell check passed a bad list" >&2; exit 1; }
+
+ci-function:
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci-function
+
+ci-layout: equiv-place
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/ci-early
 	@mkdir -p $(CHECK_DIR)
 	$(call LAYOUT,scripts/check_layout.tcl,$(CHECK_DIR)/layout.log) || { grep FAIL $(CHECK_DIR)/layout.log; exit 1; }
 	DWU_CHECK_CASE=tests/cases/layout_bad.tcl $(call LAYOUT,scripts/check_layout.tcl,$(CHECK_DIR)/layout_bad.log); \
 	    test $$? -eq 1 || { echo "the layout check passed a damaged database" >&2; exit 1; }
+
+ci: ci-function ci-layout kit-update-check
+	@echo "ci: 3 passed, 0 failed"
 
 # ---------------------------------------------------------------------- not yet built
 

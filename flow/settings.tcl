@@ -43,10 +43,11 @@ set supply_pin_layers     {M8 M9}
 
 # ---------------------------------------------------------------------- dont use
 
-# Cells that the repairs must not pick: weak drives, scan flops and clock
-# gates (placed by the scan stage only), flops without a scan twin and
-# SLVT sequentials, which the plan keeps at LVT.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# Cells that the repairs must not pick: sub-unit drives, scan flops and
+# clock gates (placed by the scan stage only), flops without a scan twin,
+# and RVT and SLVT sequentials, because the plan keeps every flop at LVT.
+set dont_use_cells {*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+                    *DFF*_ASAP7_75t_R *DH*_ASAP7_75t_R *DL*_ASAP7_75t_R
                     *DFF*_ASAP7_75t_SL *DH*_ASAP7_75t_SL *DL*_ASAP7_75t_SL}
 
 proc read_kit {corner} {
