@@ -21,7 +21,7 @@ SYNTH_FILES  := $(filter-out rtl/macro/%,$(RTL_FILES))
 EQUIV_CLOCKS := clk rg_clk
 NETLIST      := $(abspath $(BUILD)/synth/$(TOP).v)
 
-.PHONY: all ci ci-function ci-layout kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
+.PHONY: model all ci ci-function ci-layout kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: equiv equiv-place finish
@@ -138,6 +138,11 @@ SIGNOFF_J   := 8
 CI_CHECKS   := lock,design,bench,mutants
 CHECK_DIR   := $(BUILD)/check
 KIT_UPDATE  := $(BUILD)/kit_update
+
+# The protocol models run outside CI; rumur comes from the distribution.
+model:
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y --no-install-recommends rumur; }
+	$(MAKE) -C model
 
 kit-update:
 	python3 scripts/kit_update.py build $(KIT_UPDATE)

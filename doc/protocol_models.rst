@@ -1,0 +1,330 @@
+.. ----------------------------------------------------------------------
+.. protocol_models.rst
+.. Murphi models of the DWU protocol
+.. ----------------------------------------------------------------------
+
+=====================
+DWU Protocol Models
+=====================
+
+1. Models
+=========
+
+The ordering and replay rules of the DWU were model-checked with two Murphi
+models before the hazard, store and commit RTL was written. The message model
+(``model/messages.m``) follows quads, pass/kill results, combiner results,
+store writes and tile commands as messages between the rasterizer, the DWU,
+the fragment combiner and the tile memory engine, with no notion of a clock.
+The pipeline model (``model/pipeline.m``) follows the test pipeline clock by
+clock, with every table of Architecture plan, Section 5 and the decisions on
+the deferred queue, candidate mask, landing slots and finish rule that the
+specification adds.
+
+Both models are checked by ``make model``, which runs ``model/run.sh`` for each
+of them. The script generates the verifier with ``rumur`` (Debian package
+``rumur``), compiles it with ``cc -O2 -mcx16 -lpthread``, runs it on four
+threads with a limit of five minutes, and fails on any error, deadlock,
+uncovered cover property or timeout. It prints the number of states and the
+time. ``make -C model alternatives`` switches on, one at a time, each rule
+that the specification replaced, and fails unless the model then finds its
+counterexample.
+
+Idle fields are undefined in both models (empty pipeline stages, free entries,
+FIFO slots past the count, the landed payload of a slot that holds an entry),
+so that two states that differ only in dead data are stored once. Reading an
+undefined field is an error of the verifier, which also checks that no live
+field was undefined by mistake.
+
+2. Message Model
+================
+
+2.1 Contents
+------------
+
+The message model holds the actors and channels below.
+
+========================  ==========================================================
+Part                      Contents
+========================  ==========================================================
+Rasterizer                quads of three tiles, one or two quads per tile, an empty
+                          closing quad (zero coverage, ``qi_last``)
+Quads in flight           accepted quads not yet tested, in arrival order
+Test                      one atomic step per quad, in order, with the hazard of
+                          rule 3 and the pass and candidate masks chosen freely
+Deferred queue            entries with buffer, word, candidate mask, new and
+                          test-time values
+Pass/kill FIFO            results in quad order, landed quads holding their entry
+                          data until an entry is free
+Combiner                  pass/kill checks, results in entry order, alpha result
+                          per evaluated pixel
+Commit                    one unwritten word, then a write message
+Store writes              writes issued and not yet taken by the macros
+Tile buffers              state per buffer (empty, preparing, ready, closed,
+                          finished, releasing), store read pointer, prepare write
+                          pointer
+Tile memory engine        clear, load, store and discard commands in tile order,
+                          store beats checked against the sequential result
+========================  ==========================================================
+
+2.2 Sizes
+---------
+
+The sizes are the smallest at which every pair of requests in Section 2.3 can
+meet.
+
+====================  =======  ===================================================
+Size                  Value    Reason
+====================  =======  ===================================================
+Tiles                 3        tile 2 reuses the buffer of tile 0 while it is stored
+Quads per tile        2        two quads of a tile meet on one word
+Words per buffer      1        every quad of a tile meets every other one
+Pixels per word       1        a depth-failed candidate needs one pixel
+Queue entries         1        a quad of the next tile lands behind a pending entry
+Quads in flight       2        the next tile's quads wait for their buffer
+Pass/kill FIFO        2        a result waits behind a landed quad
+Store writes          2        a test write and a commit write are both outstanding
+====================  =======  ===================================================
+
+2.3 Checks
+----------
+
+A message that its receiver does not expect in its state stops the check with
+an error. The checks are listed below.
+
+===========  ==============================================================================
+Class        Check
+===========  ==============================================================================
+Ownership    A store write taken by the macros must find its buffer rendering or closed,
+             never owned by the tile port. A prepare writes a word only after the store
+             of the same buffer has read it. One pending entry per word.
+Data         A test reads the value of sequential semantics, with no result owed on the
+             word. Every store beat equals the sequential result of its tile.
+Order        Pass/kill results arrive in quad order, entries in allocation order. A
+             result names the oldest pending entry. Store beats come in tile order. A
+             tentative result without candidates, and candidates without an entry, are
+             errors at the combiner.
+Deadlock     No state without progress (stuttering deadlock). After the third tile is
+             stored the model returns to reset, so the end is not a deadlock.
+===========  ==============================================================================
+
+2.4 Left Out
+------------
+
+Cycle timing, forwarding, bank arbitration and the hold queue are left to the
+pipeline model. Lost and stray combiner results, resets and the register
+ring are not modelled. Clear and load differ only in the value they write.
+The tile port serves one release at a time, and only one word per buffer is
+modelled, so the word-major, bank-minor order of the transfers is reduced to
+"write after read" of that word.
+
+3. Pipeline Model
+=================
+
+3.1 Contents
+------------
+
+Each rule of the pipeline model is one clock edge. The environment chooses,
+for each clock, the arriving quad, the test outcome of the quad in RD, whether
+the combiner presents its next result and with which kill bits, and
+``pk_ready``. The tables are listed below.
+
+====================  ==================================================================
+Table                 Contents
+====================  ==================================================================
+Hold queue            every quad from acceptance until its read issues. HZ and HR
+                      are its two oldest places.
+HZ                    compare of the quad's word with valid tags, the commit stage's
+                      unwritten word, alpha-tested quads in HR, read, RD and TS, and
+                      landed quads
+HR                    registered stall. On a hit the HR and HZ quads are dropped and
+                      the hold queue replays from the HR quad.
+Read                  store word as read at the edge, merged with the TS write
+RD                    merged again with the TS write, then tested
+TS                    pass/kill driven, store write driven, entry allocated or landed
+Tag array             valid, word, candidate mask, new value and test-time value
+Pass/kill FIFO        four slots, landing slots for quads without an entry, bypass
+                      to ``pk_`` when empty
+Commit stage          one unwritten word, its data and its waiting time
+Store                 all words on one bank, so every read, test write and commit
+                      write compete
+====================  ==================================================================
+
+Only the stalls and bypasses of the plan are modelled. HR issues its read when
+its stall bit is clear, the pass/kill FIFO has room for every quad past its
+read and the issuing one, and no TS write or commit past its patience takes
+the bank. The commit writes when neither the TS write nor a read takes the
+bank. The only bypasses are the two merges of the TS write and the FIFO bypass.
+
+3.2 Sizes
+---------
+
+The pipeline model runs at the sizes below.
+
+=======================  =======  ====================================================
+Size                     Value    Reason
+=======================  =======  ====================================================
+Store words              3        three alpha quads on distinct words fill two entries
+                                  and land a third
+Pixels per word          2        partner pixel of a blind write
+Hold queue               3        HZ, HR and one waiting quad
+Queue entries            2        entry order and a result waiting for the commit
+Pass/kill FIFO           4        as specified
+Commit patience          2        clocks before the commit takes the bank from reads
+Quads per tile           4        landing needs three alpha quads and one more quad
+Round trip               free     from one clock to unbounded
+=======================  =======  ====================================================
+
+Depth values are abstracted to one marked quad per tile, which writes 1 where
+every other quad writes 0, and the test outcome is chosen freely. A read that
+misses the marked write, or sees it after a later write, gives a wrong value.
+Coverage is always full, because the test outcome already picks any subset of
+a word's pixels and hazards and reads are per word.
+
+3.3 Checks
+----------
+
+The pipeline model checks the properties below.
+
+===========  ==============================================================================
+Class        Check
+===========  ==============================================================================
+Ownership    No test write or commit write to a word with a pending entry, a landed
+             quad or, for a test write, an unwritten commit word. One pending entry per
+             word. No overflow of the pass/kill FIFO. An alpha-tested quad never leaves
+             TS without an entry or a landing slot.
+Data         The word that RD tests, after both merges, equals the sequential result,
+             and no result is owed on it. When the buffer finishes, every store word
+             equals the sequential result.
+Order        Pass/kill transfers in quad order and entries in allocation order. Every
+             result taken names the oldest pending entry.
+Deadlock     No stuttering deadlock, with a combiner that takes no pass/kill while it
+             offers a result, which is the worst legal combiner for the
+             ``cr_ready`` rule.
+===========  ==============================================================================
+
+Cover properties show that the model reaches a replay, both merges, a landed
+quad behind a full queue, a full pass/kill FIFO, a commit past its patience
+and a result waiting for the commit stage.
+
+3.4 Left Out
+------------
+
+A quad is modelled as one store word of two pixels. The real quad's second
+word is in the same bank access and follows the same rules. The input
+register is left out, since it only delays a quad by one clock and takes part
+in no compare. Parity and the second bank, the second tile buffer, stencil
+arithmetic, resets and the register ring are not modelled. Tiles are limited
+to four quads, after which the model closes the tile, checks the store and
+returns to reset. Starvation of a commit by reads is not checked, because
+deadlock detection sees only states without progress.
+
+4. Decisions
+============
+
+The points below were open in the plan or the specification and were settled
+while the models were written. Each is now part of the specification.
+
+====  ===========================================================================
+No.   Decision
+====  ===========================================================================
+M1    A replay drops the HR and HZ quads and feeds the stalled quad to HZ again
+      in the next clock, so a held quad is compared every second clock.
+M2    A quad waiting in HR for the bank or for FIFO room keeps its stall bit. New
+      hazards can only come from quads ahead of it, which were in its compare.
+M3    HR issues only if the FIFO count plus the quads in read, RD and TS plus
+      one is at most four. The TS result goes straight to ``pk_`` when the FIFO is
+      empty.
+M4    Both merges take the whole word written by the TS quad. A read never meets
+      a TS write on its bank, so no other source is needed.
+M5    ``cr_ready`` is high when the commit stage holds no unwritten word. The word
+      stays in the hazard compare until the edge at which the macro takes it.
+M6    At most one allocation per clock, the oldest landed quad first. A TS quad
+      lands whenever an older landed quad exists, even if an entry is free.
+M7    A buffer is finished only when every test write and commit write of it has
+      been taken by the macros, with no pending entry, landed quad or unwritten
+      commit word of it.
+M8    The tile memory engine sends the prepare of tile n+2 only after the store
+      or discard of tile n. The DWU holds an earlier one with ``tp_cmd_ready``
+      low for ever, because the release it waits for is behind it.
+M9    The tile port serves one store or discard at a time.
+M10   The combiner evaluates alpha for every pixel in ``pk_pass`` or ``pk_cand``.
+      Kill bits of other pixels are ignored.
+M11   The landing slots are used only when the pending entries sit on distinct
+      words, because two pending entries never share a word. A test of the
+      landing slots must fill the queue with alpha-tested quads on distinct words.
+====  ===========================================================================
+
+5. Findings
+===========
+
+With the rules of the specification no counterexample was found in either
+model. Each rule that the specification replaced gives a counterexample when
+it is switched back on. The traces are summarized below.
+
+============================  =====================================================================
+Alternative                   Counterexample
+============================  =====================================================================
+Plan finish, pipeline         Pipeline. An alpha-tested quad has one candidate and the tile is
+                              closed by an empty quad. The result keeps the candidate, so the
+                              entry is freed and the commit stage holds the word. The buffer
+                              finishes with no pending entry, and the store reads the old word.
+Plan finish, messages         Messages. A non-alpha quad writes, then the last quad of the tile
+                              is alpha-tested with one candidate. Its result frees the entry and
+                              the commit issues its write. The buffer finishes, is released to
+                              the tile port, and then the macro takes the commit write.
+No landing slots              Pipeline. Three alpha-tested quads on three words each keep one
+                              candidate while the combiner holds its results. The third leaves
+                              TS with both entries pending.
+No candidate mask             Messages. An alpha-tested quad fails depth on its pixel and has a
+                              stencil candidate. The combiner sees no passing pixel and kills
+                              it, the shader would have kept it, and the next quad on the word
+                              reads a stencil that lacks the update.
+Engine order free             Messages. The engine clears tile 0 and tile 1, renders both, then
+                              sends the clear of tile 2 before the store of tile 0. The clear
+                              waits for buffer 0 and the store never arrives.
+``cr_ready`` waits for pk     Pipeline. An alpha-tested quad's result is offered while the empty
+                              closing quad waits in the FIFO. The combiner takes no pass/kill
+                              while it offers a result, and the commit waits for the FIFO, which
+                              is the deadlock of design review finding DR-3.
+No commit compare             Pipeline. A marked non-alpha quad writes a word and an alpha quad
+                              takes an entry on it. Its result is registered, and a non-alpha
+                              quad on that word passes HZ while the commit write waits for the
+                              bank, so it reads the word without the committed value.
+No in-flight compare          Pipeline. An alpha-tested quad is followed at once by a quad on the
+                              same word. The second quad passes HZ before the first has an entry
+                              and tests the word while a result is owed.
+No merge                      Pipeline. Two back-to-back non-alpha quads on one word. The second
+                              reads before the first writes and tests the old value.
+============================  =====================================================================
+
+6. Last Run
+===========
+
+The figures of the last run of ``make model`` on four threads are given
+below. The time is that of the verifier, without generation and compilation.
+
+==========  ============  ========  ==========
+Model       States        Time      Result
+==========  ============  ========  ==========
+messages    8,704,711     50 s      pass
+pipeline    1,691,903     106 s     pass
+==========  ============  ========  ==========
+
+The last run of ``make -C model alternatives`` gave the counterexamples of
+Section 5 at the points below.
+
+==================================  ==========  ======  =================================================
+Alternative                         States      Time    First error
+==================================  ==========  ======  =================================================
+messages, plan finish rule          17,024      0 s     store write to a buffer that the tile port owns
+messages, no candidate mask         29,103      0 s     test read a value that differs from sequential
+                                                        order
+messages, engine order free         2,242,002   8 s     deadlock
+pipeline, plan finish rule          147,632     5 s     tile finished with a store word that differs
+                                                        from sequential order
+pipeline, no landing slots          405,663     14 s    alpha quad left TS with no free entry
+pipeline, no commit compare         583,960     21 s    test read a stale value
+pipeline, no in-flight compare      29,832      1 s     test read a word with a result still owed
+pipeline, no merge                  66,798      2 s     test read a stale value
+pipeline, ``cr_ready`` on pk        168,730     4 s     deadlock
+==================================  ==========  ======  =================================================

@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Protocol model checks
+# ----------------------------------------------------------------------
+
+RUN := sh ./run.sh
+
+.PHONY: all messages pipeline alternatives
+
+all: messages pipeline
+
+messages:
+	$(RUN) messages
+
+pipeline:
+	$(RUN) pipeline
+
+# ----------------------------------------------------------------------
+# Replaced rules, each of which must give its counterexample
+# ----------------------------------------------------------------------
+
+alternatives:
+	$(RUN) messages PLAN_FINISH
+	$(RUN) messages NO_CAND_MASK
+	$(RUN) messages ENGINE_ANY_ORDER
+	$(RUN) pipeline PLAN_FINISH
+	$(RUN) pipeline NO_LANDING
+	$(RUN) pipeline NO_COMMIT_COMPARE
+	$(RUN) pipeline NO_FLIGHT_COMPARE
+	$(RUN) pipeline NO_READ_MERGE
+	$(RUN) pipeline CR_NEEDS_PK
