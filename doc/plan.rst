@@ -585,20 +585,29 @@ needs it, at most 32% of instances, and flops and clock gates use LVT.
 11. Size and Outline
 ====================
 
-This section holds the figures of the first synthesis and the first
-placement. Until they are entered, the counts and the outline of Section 10
-are estimates, and the outline joins the sign-off limits at RTL freeze.
+The first synthesis (run R01) and the first placement (run R02) replace the
+estimates of Section 10. The outline joins the sign-off limits at RTL freeze.
+
+The table below gives both sets of figures.
 
 ==========================================  ==================  ===================
-Figure                                      Estimate            First synthesis
+Figure                                      Estimate            Measured
 ==========================================  ==================  ===================
-Instances                                   37,400              pending
-Flops                                       8,400               pending
-Standard-cell area                          5,500 um2           pending
+Synthesized cells                           37,400              27,873 (R01)
+Placed instances, before the clock tree     none                36,051 (R02)
+Flops                                       8,400               7,857 (R01)
+Standard-cell area, synthesized             5,500 um2           3,974 um2 (R01)
 Macro area                                  4,013 um2           4,013 um2
-Core area at 54%                            17,600 um2          pending
-Core outline at 1.5:1                       163 x 108 um        pending
+Core outline at 1.5:1                       163 x 108 um        154.3 x 102.9 um
+Utilization after placement                 54%                 57.0% (R02)
 Queue depth                                 128                 128
-SLVT share of instances                     at most 32%         pending
-Hazard compare at SS, placed                450 ps              pending
+SLVT share of instances                     at most 32%         3.1% (R02)
+Setup WNS at SS, placed, ideal clocks       at least -50 ps     +57.9 ps (R02)
 ==========================================  ==================  ===================
+
+The queue depth is not raised toward the planned 50,000 instances. Only a
+depth of 128 gives each entry the 256 bits that hold new and test-time values
+of four pixels in the four queue macros, and that is what keeps split kills at
+one quad per clock. The planned size of the block is therefore about 36,000
+instances before the clock tree, and the sign-off ceiling of 100,000 cells is
+far from binding.
