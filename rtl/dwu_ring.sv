@@ -246,11 +246,12 @@ module dwu_ring (
   logic [2:0] clear_written;
   logic       snapshot_valid;
   logic       snapshot_readable;
+  logic       snapshot_first;
 
   assign command_busy     = (command_req_toggle != command_ack_sync) | command_loaded;
   assign command_done     = command_in_flight & (command_req_toggle == command_ack_sync);
-  assign send_clear       = ~command_busy & (|clear_request);
-  assign send_snapshot    = ~command_busy & ~(|clear_request) & snapshot_request;
+  assign send_clear       = ~command_busy & (|clear_request) & ~(snapshot_request & snapshot_first);
+  assign send_snapshot    = ~command_busy & snapshot_request & (snapshot_first | ~(|clear_request));
   assign snapshot_written = write_hit & (rg_in_addr == ADDR_SNAPSHOT);
   assign clear_written    = (write_hit & (rg_in_addr == ADDR_ERROR_CLEAR)) ? rg_in_data[2:0] : 3'd0;
 
@@ -263,7 +264,15 @@ module dwu_ring (
       command_req_toggle <= 1'b0;
       command_code       <= '0;
       command_data       <= '0;
+      snapshot_first     <= 1'b0;
     end else begin
+      // Waiting commands cross in the order written, so a snapshot taken
+      // before an error clear still shows the errors.
+      if (snapshot_written & ~snapshot_request) begin
+        snapshot_first <= ~(|clear_request);
+      end else if ((|clear_written) & ~(|clear_request)) begin
+        snapshot_first <= snapshot_request;
+      end
       snapshot_request <= (snapshot_request & ~send_snapshot) | snapshot_written;
       clear_request    <= (send_clear ? 3'd0 : clear_request) | clear_written;
       command_loaded   <= send_clear | send_snapshot;
