@@ -9,9 +9,12 @@ The architecture plan was reviewed against the requirements before design
 work, by working concrete cases through it step by step. The review looked at
 ordinary operation, at limits, errors and mode changes, and at the budgets.
 Each finding in the table below gives the failing case, its severity, the fix
-now in the DWU Specification or the reason for none, and the testbench run or
-check that covers it. Runs are named by their ``+test`` argument. A fix counts
-as done when its run passes on the RTL.
+now in the DWU Specification or the reason for none, and what covers it.
+Bench runs are named by their ``+test`` argument, flow runs by their record
+(R01 First Synthesis and Queue Depth, R02 First Placement at SS), and the two
+protocol models by name (Protocol Models). A fix counts as done when its run
+passes on the RTL. A row marked open waits for a run that has not been done
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -31,29 +34,27 @@ as done when its run passes on the RTL.
        0.74.
      - Hazards and footprints are kept per store word. At a depth of 128 an
        entry holds the new and the test-time value of all four pixels, so
-       every commit is a blind write whatever the coverage or the kills
-       (Specification, Sections 4.3 and 10.4).
-     - workload (FIGURE quads_per_kiloclock at least 1000), split_kills,
-       pipeline model
+       every commit is a blind write (Specification, Sections 4.3 and 10.4).
+     - workload, split_kills, pipeline model
    * - DR-2
      - serious
      - Allocation at HR made an entry live four or five clocks longer than
        the round trip. At the largest round trip 259 entries were needed out
        of 256, and the rate fell to 0.99.
-     - Allocation when the quad leaves TS, in-flight compares of HR, read,
-       RD and TS, a prefetch of the head entry, and release when the result
-       is registered. An entry lives the round trip plus one clock, so 128
-       entries carry a round trip of 127 clocks.
+     - Allocation when the quad enters TS, in-flight compares of HR, read and
+       RD and of the landing slots, a prefetch of the head entry, and release
+       as early as the clock of the result transfer. An entry lives the round trip
+       plus one clock, so 128 entries carry a round trip of 127 clocks.
      - round_trip
    * - DR-3
      - serious
      - A quad held in RD by ``pk_ready`` held the commit, so ``cr_ready``
        depended on ``pk_ready``. A combiner that holds ``pk_ready`` until its
        result is taken then deadlocked.
-     - A pass/kill FIFO after TS has room for every quad past its read, and
+     - A pass/kill FIFO at TS has room for every quad past its read, and
        word footprints keep quads off any word that a commit still has to
        write.
-     - pk_stall, deadlock check of the pipeline model
+     - pk_stall, pipeline model
    * - DR-4
      - serious
      - An alpha-tested quad that failed depth on every pixel took an entry for
@@ -77,8 +78,8 @@ as done when its run passes on the RTL.
        were unknown in the four-state simulation, and after a core reset in
        traffic stale tags held quads forever.
      - Valid bits run on the free clock, and each entry gate opens on
-       allocation and during reset.
-     - four-state reset simulation, core_reset
+       install and during reset.
+     - core_reset. Four-state reset simulation open.
    * - DR-7
      - serious
      - The core copies of ring registers went wrong on a reset of one domain.
@@ -123,8 +124,8 @@ as done when its run passes on the RTL.
        the pull-up, and caught the one-site filler.
      - The list is derived from the Liberty functions of the kit, without
        physical-only cells.
-     - check of the withdrawn list, seen to fail on a list that misses those
-       cells
+     - kit-update list check in CI, seen to fail on a list that misses those
+       cells. ECO run open.
    * - DR-13
      - minor
      - Rule 4 said both write and skip for a word with covered pixels and no
@@ -134,16 +135,16 @@ as done when its run passes on the RTL.
    * - DR-14
      - minor
      - The area sum did not match its inputs.
-     - Recomputed for a depth of 128 and marked as an estimate until the
-       first synthesis (Specification, Sections 10.3 and 11).
-     - first synthesis record
+     - Recomputed for a depth of 128 and replaced by the first synthesis
+       (Specification, Sections 10.3 and 11).
+     - R01
    * - DR-15
      - minor
      - A 10% derate on the typical-only macro views is below the kit's TT to
        SS shift of about 1.4 times.
      - The store read is budgeted at about 305 ps and registered before the
        test.
-     - placed and routed timing at SS with the read path reported
+     - R02 (placed, ideal clocks). Routed timing open.
 
 2. Second Review of the Plan
 ============================
@@ -167,27 +168,26 @@ then stood, and each is fixed in the DWU Specification.
        write is still to come. The finish rule looked only at pending entries,
        so a waiting store read the old word and sent it out, and a clear that
        followed could be overwritten by the late write.
-     - Fixed. A buffer finishes only when no entry or landed quad of it is
-       pending, the commit stage holds no unwritten word of it and its last
-       write has been taken (Specification, Section 5, rule 7).
-     - tiles (store right after a late commit)
+     - A buffer finishes only when no entry or landed quad of it is pending,
+       the commit stage holds no unwritten word of it and its last write has
+       been taken (Specification, Section 5, rule 7).
+     - tiles, message model, pipeline model
    * - DR-17
      - serious
      - In an alpha-tested state with a zfail op that changes stencil, a pixel
        that fails depth is a candidate. The pass/kill output showed it as
        failed, so the combiner had no reason to evaluate its alpha, and
        either reading of its kill bit gave a wrong stencil.
-     - Fixed. The pass/kill output carries the candidate mask, and the
-       combiner evaluates alpha for every pixel that passed or is a
-       candidate.
-     - no_candidate (depth-failed candidates with zfail ops), random
+     - The pass/kill output carries the candidate mask, and the combiner
+       evaluates alpha for every pixel that passed or is a candidate.
+     - no_candidate, message model
    * - DR-18
      - serious
      - With 256 entries of 128 bits, a kill of one pixel per word made every
        quad cost a test read, a commit read and a commit write on its bank,
        which limits an all-alpha stream to 667 quads per kiloclock.
-     - Fixed. The queue has 128 entries of 256 bits, and the commit is a
-       blind write for every kill pattern.
+     - The queue has 128 entries of 256 bits, and the commit is a blind
+       write for every kill pattern.
      - split_kills, workload
    * - DR-19
      - serious
@@ -196,30 +196,27 @@ then stood, and each is fixed in the DWU Specification.
        the quad overwrote a pending entry or lost its write. Reserving an
        entry at HR instead would have missed the rate at the largest round
        trip.
-     - Fixed. A quad with no free entry lands in its pass/kill FIFO slot
-       with its tag and data, landed tags join the hazard compare, and entries
-       are allocated in order.
-     - queue_full
+     - A quad with no free entry lands with its tag and data, landed tags
+       join the hazard compare, and entries are allocated in order.
+     - queue_full, pipeline model
    * - DR-20
      - serious
      - After a core reset alone, the tile engine issued a clear before the
        ring slave had resent CLEAR_VALUE, and the first quads of the buffer
        got the reset value.
-     - Fixed. ``tp_cmd_ready`` stays low after a core reset, like
-       ``qi_ready``, until the core holds every core register.
-     - tiles (clear after a core reset with a non-default clear value),
-       core_reset
+     - ``tp_cmd_ready`` stays low after a core reset, like ``qi_ready``,
+       until the core holds every core register.
+     - tiles, core_reset
    * - DR-21
      - serious
      - A ring reset during the resend that follows a core reset lost the
        record of the resend, and ``qi_ready`` stayed low forever. The same
        happened at power-up when ``rst_n`` was released long before
        ``rg_rst_n``.
-     - Fixed. The core holds a level request until it has every core
-       register, and the ring slave resends all of them whenever it sees the
-       level, including after its own reset.
-     - ring (ring reset during the resend, ``rst_n`` released long before
-       ``rg_rst_n``)
+     - The core holds a level request until it has every core register, and
+       the ring slave resends all of them in rounds while it sees the level,
+       including after its own reset.
+     - ring
 
 3. Findings While Writing the Specification
 ===========================================
@@ -240,29 +237,27 @@ Writing the specification out in full found the cases in the table below.
      - Rule 6 of the plan said that skipped and stray results are counted,
        but no event counter counts them, so the statement could not be
        verified.
-     - Fixed. The sticky error bits record them, and counter 4 counts every
-       result, whatever its outcome (Interface Specification, Section 8.4).
+     - The sticky error bits record them, and counter 4 counts every result,
+       whatever its outcome (Interface Specification, Section 8.4).
      - result_errors
    * - DR-23
      - minor
      - The plan said that a ring read of a core register returns zero during
        a core reset. The ring slave holds those registers for the resend, so
        the read would hide a value that is still in use.
-     - Fixed. A core register reads the ring slave's value at all times.
-       Only COUNTER and the snapshot error bits read zero while the core is
-       in reset.
-     - ring, core_reset
+     - A core register reads the ring slave's value at all times. Only
+       COUNTER and the snapshot error bits read zero after a core reset.
+     - core_reset, ring
    * - DR-24
      - minor
      - At a round trip of 127 clocks a tile of 256 quads finishes its
        rendering about 136 clocks before the next buffer is prepared, so the
        next tile waits that long at its start.
      - None in the design. Two tile buffers are the stated memories, and a
-       third would need four more macros. The rate holds within a tile and
-       across tile changes when a tile has at least the round trip plus 265
-       quads (Specification, Section 10.6). Open, listed against the rate
-       requirement.
-     - workload with tiles of that size
+       third would need four more macros. The rate holds when a tile has at
+       least the round trip plus 265 quads (Specification, Section 10.6), and
+       is not met for smaller tiles.
+     - workload (tiles of 576 quads)
    * - DR-25
      - minor
      - After a ring reset alone the ring registers read their reset values
@@ -270,22 +265,25 @@ Writing the specification out in full found the cases in the table below.
        the state in use.
      - None in the design, because a ring reset must not disturb rendering.
        Software writes every core register again after a ring reset alone
-       (Interface Specification, Section 10.3). Open.
-     - ring (ring reset alone in mid-traffic)
+       (Interface Specification, Section 10.3).
+     - ring
    * - DR-26
      - minor
      - At full rate a commit write can wait one clock for its bank. A commit
        stage that held a single result would lower ``cr_ready`` for that
        clock and slow the combiner.
-     - Fixed. The commit stage holds a second result (Specification,
-       Section 3.4).
+     - The write stage has a second slot, and the result port holds a second
+       result (Specification, Section 3.4).
      - workload, round_trip
    * - DR-27
      - minor
      - SNAPSHOT and ERROR_CLEAR share one crossing, and the plan gave no
        order. A clear that overtook a waiting snapshot would hide the errors
        that the snapshot was meant to show.
-     - Fixed. Waiting commands cross in the order written, and a repeated
-       command merges with the one still waiting (Interface Specification,
+     - Waiting commands cross in the order written, and a repeated command
+       merges with the one still waiting (Interface Specification,
        Section 8.5).
-     - ring
+     - The ring slave first sent a waiting ERROR_CLEAR ahead of an older
+       waiting SNAPSHOT. It now keeps the order written. No bench run yet
+       writes both while a command is crossing, so the order is open in
+       the bench.

@@ -56,10 +56,9 @@ Reset         Source                              Notes
 The two resets can be asserted alone or together, and released in either
 order at any distance apart. After a core reset the block waits for the ring
 slave to resend the core registers, so ``rg_clk`` must run and ``rg_rst_n``
-must be released before the block takes quads or tile commands. The resend
-takes at most 18 times the crossing time of one register (Interface
-Specification, Section 8.5), plus the synchronizer, which is about 15 us. ``test_mode`` is 0 and ``scan_en``
-is 0 in functional operation.
+must be released before the block takes quads or tile commands. The time
+the resend takes is given in the Interface Specification, Section 10.2.
+``test_mode`` is 0 and ``scan_en`` is 0 in functional operation.
 
 4. Port Timing Budgets
 ======================
@@ -106,10 +105,13 @@ other quad. For a tentative quad it evaluates alpha for every pixel in
 ``pk_pass`` or ``pk_cand``, and it writes colour only for pixels in
 ``pk_pass`` that it keeps. It returns each result without waiting for a later
 pass/kill transfer, because the block holds later quads that touch the same
-store words until the result arrives. It can hold ``pk_ready`` low for any
-time, since ``cr_ready`` does not depend on it. The block sustains one quad
-per clock while the round trip from the pass/kill transfer to the result
-transfer is at most 127 clocks (DWU Specification, Section 10.5).
+store words until the result arrives. A lost result is resolved only by a
+later one (Interface Specification, Section 6). The combiner can hold
+``pk_ready`` low for any time, since ``cr_ready`` does not depend on it. The
+block sustains one quad per clock while the round trip from the pass/kill
+transfer to the result transfer is at most 127 clocks and each tile holds at
+least the round trip plus 265 quads (DWU Specification, Sections 10.5 and
+10.6).
 
 5.3 Tile Memory Engine
 ----------------------
@@ -119,9 +121,10 @@ two tiles hold a buffer. The command order is prepare 0, prepare 1, release 0,
 prepare 2, release 1, prepare 3, and so on, where a prepare is a clear or a
 load and a release is a store or a discard. The block takes commands in
 order, so a prepare sent before the release that frees its buffer blocks the
-port. A load sends 256 beats and a store receives 256 beats, in the beat
-order of the Interface Specification, Section 7.3. After a core reset the
-tile engine starts again from prepare 0.
+port until a core reset (Interface Specification, Section 7.2). A load sends
+256 beats and a store receives 256 beats, in the beat order of the Interface
+Specification, Section 7.3. After a core reset the tile engine starts again
+from prepare 0.
 
 5.4 Register Ring
 -----------------

@@ -10,13 +10,16 @@ rising clock edge at which valid and ready are both high. A sender keeps valid
 high and its data unchanged from the clock in which it raises valid until the
 transfer, and valid does not wait for ready. The DWU follows this rule on
 ``pk_`` and ``tp_st_``, and its neighbours follow it on ``qi_``, ``cr_``,
-``tp_cmd_`` and ``tp_ld_``. Data outputs carry no meaning while their valid is
-low.
+``tp_cmd_`` and ``tp_ld_``. A ready may wait for its valid, as
+``tp_cmd_ready`` does (Section 7.1). Data outputs carry no meaning while their
+valid is low.
 
 Every port signal is registered at the block edge, the readies included, so
-no port is combinationally joined to another. The ``rg_`` ports are in
-``rg_clk``, and all other functional ports are in ``clk``. The two clocks are
-asynchronous. Bit p of a four-bit mask refers to pixel p of the quad.
+no port is combinationally joined to another. The only exception is the
+reset gating of every port valid and ready (Section 10.1). The ``rg_`` ports
+are in ``rg_clk``, and all other functional ports are in ``clk``. The two
+clocks are asynchronous. Bit p of a four-bit mask refers to pixel p of the
+quad.
 
 2. Ports
 ========
@@ -294,10 +297,30 @@ surviving candidate. Each pixel of such a word takes the new value if it is a
 candidate with kill bit 0, and the value read at its test otherwise. A word
 with no surviving candidate is not written.
 
-``cr_ready`` does not depend on ``pk_ready``. It can fall for a few clocks
-while the commit stage waits for store banks, and it is low during a core
-reset. The DWU does not check that the pass/kill transfer of an entry has
-taken place before its result. A result for a pending entry whose pass/kill
+A result for the oldest pending entry is applied in the clock of its
+transfer when no earlier result is held, the entry data have been read from
+the queue macros and the commit stage has room. The entry is then free from
+that edge, and its number can appear on ``pk_entry`` again from the next
+clock. Any other result is held and applied in a later clock, and a result
+for a younger entry resolves the skipped entries one per clock.
+
+``cr_ready`` does not depend on ``pk_ready``. The DWU holds up to two
+results. ``cr_ready`` falls when a result is taken while an earlier one still
+waits, and it rises again once the earlier one has been applied. A result
+waits while the commit stage waits for a store bank, while its entry data are
+read from the queue macros, or while it resolves skipped entries. The bank
+wait is bounded, because a commit that has waited long enough takes its bank
+before any test read (DWU Specification, Section 3.2). ``cr_ready`` is low
+during a core reset.
+
+A lost result is noticed only when a result for a younger entry arrives.
+Until then its entry stays pending, quads on its store words wait, and its
+buffer does not finish. A lost result for the youngest pending entry
+therefore holds a store or discard of that buffer until the result of a
+later tentative quad arrives or the core is reset.
+
+The DWU does not check that the pass/kill transfer of an entry has taken
+place before its result. A result for a pending entry whose pass/kill
 transfer is still held is applied like any other. After a core reset no entry
 is pending, so a result taken before the first tentative quad is dropped.
 
@@ -321,9 +344,14 @@ Op  Command   Effect                                                Transfers
 
 Clear and load are prepares, and store and discard are releases. The k-th
 prepare after a core reset goes to buffer k mod 2, and the k-th release to
-buffer k mod 2. Tile n is rendered on buffer n mod 2. Commands are taken in
-order. A command that cannot start yet holds ``tp_cmd_ready`` low, and so
-holds every command behind it.
+buffer k mod 2. Tile n is rendered on buffer n mod 2.
+
+Commands are taken in order, and a command is taken exactly when it starts.
+``tp_cmd_ready`` is high for one clock at a time. When ``tp_cmd_valid`` is
+first high at edge n, ``tp_cmd_ready`` rises at edge n+1 at the earliest and
+the transfer takes place at edge n+2, so commands transfer at most once every
+three clocks. A command that cannot start yet holds ``tp_cmd_ready`` low, and
+so holds every command behind it.
 
 7.2 Buffer States
 -----------------
@@ -334,7 +362,7 @@ A buffer passes through the states in the table below.
 State       Entered when                                        Left when
 ==========  ==================================================  ===========================================
 empty       core reset, or its release completes                a prepare for it is taken
-preparing   a prepare for it is taken                           its 256th write is taken
+preparing   a prepare for it is taken, also while releasing     its 256th write is taken
 ready       its prepare completes                               the last quad of its tile leaves the test
 closed      the last quad of its tile leaves the test           it has finished (Specification, Section 5,
                                                                 rule 7)
@@ -351,14 +379,27 @@ core holds every core register.
 Command            Taken when
 =================  ==============================================================================
 clear, load        no other prepare runs, and its buffer is empty or is being released
-store, discard     no other release runs, and its buffer has finished or is empty
+store              its buffer is empty, or it has finished and the store before it has read its
+                   last beat from the buffers
+discard            its buffer is empty or has finished
 =================  ==============================================================================
 
-A release whose buffer is empty completes at once as a no-op, sets sticky
-error bit 2 and does not advance the release order. A prepare taken while
-its buffer's store runs writes each beat at least one clock after the store
-has read that beat, so the store sends the old contents of every beat and
-the buffer ends with the new contents. The first quad of a tile waits until
+One store reads the buffers at a time. A store can be taken while up to three
+beats of the store before it are still to transfer, and the beats of the two
+follow each other in order. A discard takes no transfers and can be taken
+while a store of the other buffer runs. A release whose buffer is empty
+completes at once as a no-op, sets sticky error bit 2 and does not advance
+the release order.
+
+A prepare for a buffer that still holds a tile waits until that tile's
+release has been taken. That release is behind the prepare in the command
+order, so a prepare sent before the release of the tile two earlier is held
+with ``tp_cmd_ready`` low until a core reset. The command order that the
+tile engine keeps is given in the Integration Notes, Section 5.3.
+
+A prepare taken while its buffer's store runs writes each beat at least one
+clock after the store has read that beat, so the store sends the old contents
+of every beat and the buffer ends with the new contents. The first quad of a tile waits until
 the tile's buffer is ready, and the quads of a tile are tested against the
 fully prepared contents. A store sends every surviving write of its tile.
 
@@ -503,10 +544,10 @@ n   Counter                     Increment
 7   input stall clocks          1 per clock with ``qi_valid`` high and ``qi_ready`` low
 ==  ==========================  ================================================================
 
-Counter 3 depends on the pipeline timing, so a testbench can check it against
-bounds rather than a single value. No counter counts skipped entries or
-dropped results. The sticky error bits in the table below record that they
-occurred.
+A quad held by a hazard is compared again every second clock, so counter 3
+grows by about one for every two clocks that a quad is held. No counter
+counts skipped entries or dropped results. The sticky error bits in the table
+below record that they occurred.
 
 ===  =================  ===========================================================
 Bit  Error              Set when
@@ -535,9 +576,10 @@ the ring slave at all times.
 A SNAPSHOT write makes the core copy all eight counters and the sticky error
 bits, in one clock, into held snapshot registers. STATUS bit 2 is high until
 the core has taken the snapshot. COUNTER[n] and STATUS bits 10:8 then read
-the snapshot until the next one. Their reads while STATUS bit 2 is high may
-return old, new or mixed values. Events in the snapshot clock fall in this
-snapshot or the next.
+the snapshot until the next one. While STATUS bit 2 is high they read the
+previous snapshot or 0. After either reset they read 0 for a time that
+Sections 10.2 and 10.3 give. Events in the few clocks around the snapshot
+fall in this snapshot or the next.
 
 An ERROR_CLEAR write clears the matching sticky bits in the core. The change
 shows in STATUS after the next snapshot. SNAPSHOT and ERROR_CLEAR writes that
@@ -549,7 +591,8 @@ ERROR_CLEAR bits merge by OR.
 =====================
 
 The table below gives the outcome, or states that the order is free, for each
-case in which two requests meet on one address or resource.
+case in which two requests meet on one address or resource. The rules behind
+the first rows were model-checked (Protocol Models, Sections 4 and 5).
 
 .. list-table::
    :header-rows: 1
@@ -603,7 +646,7 @@ case in which two requests meet on one address or resource.
      - Carried out in the order written (Section 8.5).
    * - Error event and its clear in one clock
      - The bit stays set.
-   * - Counter event and snapshot in one clock
+   * - Counter event and snapshot in the same few clocks
      - The event falls in this snapshot or the next.
    * - Core register write during a core reset
      - Kept in the ring slave and sent to the core by the resend.
@@ -639,7 +682,7 @@ Port                During the reset            After the release
 ==================  ==========================  ===============================================================
 ``qi_ready``        low                         low until the core holds every core register again
 ``pk_valid``        low                         low until the first quad has passed the pipeline
-``cr_ready``        low                         high once the logic runs                                       
+``cr_ready``        low                         high once the logic runs
 ``tp_cmd_ready``    low                         low until the core holds every core register again
 ``tp_ld_ready``     low                         low until a load runs
 ``tp_st_valid``     low                         low until a store runs
@@ -650,10 +693,16 @@ In the first cycle after ``rst_n`` rises, ``qi_ready``, ``cr_ready`` and
 ``tp_cmd_ready`` are low, and a valid held from that cycle is taken at the
 first edge at which its ready is high. The ring keeps answering throughout.
 Writes to core registers are kept in the ring slave and reach the core by the
-resend. COUNTER[n] and STATUS bits 10:8 read 0 while the core is in reset, and
-stay 0 until the next snapshot. A SNAPSHOT or ERROR_CLEAR written while the
-core is in reset is either carried out after the core leaves reset or dropped,
-and STATUS bit 2 falls in either case.
+resend. The ring slave sends every core register again, in rounds, for as
+long as the core has not received them all. The core holds every core
+register within about 150 ``rg_clk`` periods (1.5 us) after ``rst_n`` is
+released, or after ``rg_rst_n`` when that is released later.
+
+COUNTER[n] and STATUS bits 10:8 read 0 from at most three ``rg_clk`` periods
+after ``rst_n`` asserts until a snapshot completes after the resend, which
+is any SNAPSHOT written after ``qi_ready`` has risen. A SNAPSHOT or
+ERROR_CLEAR written while the core is in reset is either carried out after
+the core leaves reset or dropped, and STATUS bit 2 falls in either case.
 
 10.3 Ring Reset Alone
 ---------------------
@@ -667,7 +716,8 @@ lost, including packets in the first and second cycles after ``rg_rst_n``
 rises. The ring master sends no packet to or through the node until then.
 
 After a ring reset alone the ring registers read their reset values, while
-the core keeps the copies it had. Software writes every core register again
+the core keeps the copies it had. COUNTER[n] and STATUS bits 10:8 read 0
+until the next snapshot completes. Software writes every core register again
 after a ring reset alone. When the core is waiting for a resend, the ring
 slave starts it again after its reset and sends the reset values.
 

@@ -98,21 +98,28 @@ Edge  Stage       Work in the clock that follows the edge
 0     IN          Quad registered and its state looked up.
 1     HZ          Covered words compared with the tags, the landed quads, the commit
                   stage and the alpha-tested quads in flight, reduced to one bit.
-2     HR          Stall registered. On a hit the quad and all behind it replay from
-                  the hold queue. Otherwise bank arbitration and read address.
-3     read        Macro data, merged with the writes of the two quads ahead.
-4     RD          Depth and stencil tests and stencil ops in four lanes.
-5     TS          Entry allocation, pass/kill into the FIFO, store and entry writes
-                  driven.
-6                 Pass/kill transfer. Store and entry writes taken by the macros.
+2     HR          Stall registered. On a hit the HR and HZ quads are dropped and the
+                  stalled quad enters HZ again in the next clock, with all quads
+                  behind it replayed from the hold queue. Otherwise bank arbitration
+                  and read address.
+3     read        Macro data, merged with the write of the TS quad.
+4     RD          Depth and stencil tests and stencil ops in four lanes, on data
+                  merged again with the write of the TS quad.
+5     TS          Pass/kill in the FIFO, entry allocated or quad landed. Store write
+                  and entry install driven.
+6                 Pass/kill transfer. Store write and entry install taken by the
+                  macros.
 ====  ==========  ====================================================================
 
 The store read is taken at edge 3 and the test write at edge 6. The distance
 is odd, so in a stream of alternating parity a write and a later read fall on
 opposite banks. The two quads behind a writer read before its write is taken,
-and they receive its data by forwarding at the read data and in RD. Every
-address compare in the pipeline includes the buffer bit, so quads of two
-tiles do not interact.
+and they receive its data by forwarding at the read data and in RD. Both
+merges take the whole store word written by the TS quad. No other source is
+needed, because a read that meets the TS write on its bank waits, and the
+third quad behind a writer therefore reads after the write. Every address
+compare in the pipeline includes the buffer bit, so quads of two tiles do not
+interact.
 
 3.2 Read Issue
 --------------
@@ -129,37 +136,55 @@ a commit write. A read that meets a write on its bank waits one clock. A
 commit that has waited 16 clocks takes the next slot of its bank before any
 read, so commits always progress.
 
+A quad that waits in HR for its bank, for FIFO room or for its buffer keeps
+its registered stall bit and is not compared again. A new hazard could only
+come from the quads ahead of it, and those were in its compare.
+
 3.3 Pass/Kill FIFO and Landing Slots
 ------------------------------------
 
-The FIFO after TS has four slots, one for each quad that can be past its read
-(read, RD, TS and the quad that HR issues). Because HR issues only when all of
-them fit, a test write is taken three clocks after its read whatever
-``pk_ready`` does, and no quad is lost.
+The pass/kill FIFO has four slots and is loaded at edge 5, and its first slot
+drives the ``pk_`` port. HR issues a read only when the FIFO count, plus the
+quads in read and RD, plus the issuing quad is at most four. A quad past its
+read therefore never stops, a test write is taken three clocks after its
+read whatever ``pk_ready`` does, and no quad is lost. An answer that enters
+an empty FIFO at edge 5 can transfer at edge 6.
 
-Entries are allocated strictly in order, at most one per clock, when a quad
-leaves TS. An alpha-tested quad with a candidate takes the next free entry if
-no older quad is waiting for one. Otherwise the quad lands. Its FIFO slot then
-keeps the quad's tag and its 256 bits of entry data, and the oldest landed
-quad takes the next entry that is freed. A landed quad's pass/kill transfer
-waits until it holds an entry, since ``pk_entry`` must name it. Landed tags
-are part of the hazard compare. The FIFO has room for every quad past its
+Every tentative quad enters a landing slot beside its FIFO slot, with its tag
+and its 256 bits of entry data. Entries are allocated strictly in order, at
+most one per clock. A quad that enters TS takes the next free entry at that
+edge only if no older quad is waiting for one. Otherwise it lands and waits,
+even if an entry is free, and the oldest landed quad takes the next entry.
+The tag and data are installed in the tag array and the queue macros in the
+clock after the allocation, and the landing slot stays in the hazard compare
+until then. A landed quad's pass/kill transfer waits until it holds an entry,
+since ``pk_entry`` must name it. The FIFO has room for every quad past its
 read, so landing needs no reservation counter.
+
+Two pending entries never share a store word, because the hazard holds the
+second quad. Quads land only when the pending entries sit on distinct words,
+so a test of the landing slots must fill the queue with alpha-tested quads on
+128 distinct words.
 
 3.4 Commit
 ----------
 
-The commit stage prefetches the head entry's data from the queue macros. When
-the result for the head is registered, the entry is freed and each pixel of
-the footprint takes the new value if it is a candidate that was not killed,
-and the test-time value otherwise. A word with no surviving candidate is
-skipped. The other words are written whole, both words of a quad in one
-access to its bank. Until its write is issued, each unwritten word keeps its
-tag in the commit stage, and HZ compares against it.
+The commit stage prefetches the head entry's data from the queue macros. A
+result for the head is applied in the clock in which it is on the ``cr_``
+pins, if no earlier result is held, the head data are ready and the write
+stage has room. Otherwise it is registered and applied in a later clock. When
+a result is applied, the entry is freed and each pixel of the footprint takes
+the new value if it is a candidate that was not killed, and the test-time
+value otherwise. A word with no surviving candidate is skipped. The other
+words are written whole, both words of a quad in one access to its bank.
+Each unwritten word stays in the hazard compare until the edge at which the
+macro takes its write.
 
-A commit write can wait one clock for its bank, after which commits fall in
-step with the test reads. The commit stage holds a second result so that this
-clock of alignment does not lower ``cr_ready``.
+The write stage has two slots. A commit write can wait one clock for its
+bank, after which commits fall in step with the test reads, and the second
+slot absorbs that clock. The result port holds a result that waits and one
+more behind it, and ``cr_ready`` falls only when both are held (Interface
+Specification, Section 6).
 
 4. Memories
 ===========
@@ -202,8 +227,9 @@ Macro  Contents of word e
 =====  ===============================================
 
 The new value of a pixel that is not a candidate is not used. An entry is
-written when it is allocated and read by the commit prefetch after that, so a
-read and a write of one word at one edge do not occur.
+written in the clock after its allocation and read by the commit prefetch
+only after that write has been taken, so a read and a write of one word at
+one edge do not occur.
 
 4.3 Queue Depth
 ---------------
@@ -225,21 +251,21 @@ one quad per clock. The price is a round trip limit of 127 clocks instead of
 4.4 Tag Array
 -------------
 
-The tag array holds one tag of 16 bits per entry in flops, with the fields in
-the table below.
+The tag array holds one tag of 14 bits per entry in flops, with the fields in
+the table below. The footprint, the words that hold a candidate, is derived
+from the candidate mask.
 
 =================  ====  ================================================
 Field              Bits  Meaning
 =================  ====  ================================================
-valid              1     entry pending
+valid              1     entry installed and pending
 buffer             1     tile buffer of the quad
 quad address       8     qy, qx
-word mask          2     footprint, the words that hold a candidate
 candidate mask     4     pixels whose writes depend on the result
 =================  ====  ================================================
 
 The valid bits run on the free clock. The other fields of an entry sit behind
-one clock gate, which opens on allocation and during core reset so that the
+one clock gate, which opens on install and during core reset so that the
 gated flops also see reset.
 
 5. Ordering Rules
@@ -247,33 +273,36 @@ gated flops also see reset.
 
 The rules below are the protocol of the hazard, store and commit units. The
 term candidate and the result semantics are defined in the Interface
-Specification, Sections 4 and 6.
+Specification, Sections 4 and 6. The rules were model-checked, and the
+points of Section 3 that the models settled are listed in Protocol Models,
+Section 4.
 
 1. Quads are tested and answered in arrival order, and each quad taken gives
    one pass/kill transfer. A quad that is not alpha-tested writes at edge 6
    every word that holds a written pixel. The word is written whole, and the
    other pixel keeps its current value.
 2. An alpha-tested quad with at least one candidate takes an entry when it
-   leaves TS, or lands until one is free. Its pass/kill transfer is tentative
+   enters TS, or lands until one is free. Its pass/kill transfer is tentative
    and names the entry. An alpha-tested quad with no candidate is answered
    with ``pk_tentative`` low, and no result is due for it.
 3. Hazards are judged per store word and per buffer. The HZ quad hits when a
    word that it covers is in the footprint of a pending or landed entry, is
    held unwritten by the commit stage, or is covered by an alpha-tested quad
-   in HR, read, RD or TS. On a hit it replays with all quads behind it and is
-   checked again every clock. A quad that touches only the other pixel of a
-   word in a footprint therefore waits as well.
+   in HR, read or RD. On a hit it replays with all quads behind it and is
+   compared again until the hit clears. A quad that touches only the other
+   pixel of a word in a footprint therefore waits as well.
 4. A commit writes each word of the footprint that holds a surviving
    candidate, with each pixel chosen by its candidate and kill bits from the
    entry's new and test-time values. A word with no surviving candidate is
    skipped. No other quad can write a word of a pending footprint, so the
    test-time values are still current at commit.
 5. The commit prefetches the head entry's data. An entry is freed in the
-   clock its result is registered and can be allocated again in the next, so
+   clock its result is applied, at the earliest the clock of the result
+   transfer, and can be allocated again at the edge that ends that clock, so
    an entry lives one clock longer than the round trip. The commit stage
    keeps the tag of each word it has still to write, and HZ compares that tag
-   until the write is issued. A held quad reads no earlier than two clocks
-   after that write.
+   until the macro takes the write. A held quad reads no earlier than two
+   clocks after that write.
 6. A result names its entry. A result for the oldest pending entry resolves
    it. A result for a younger pending entry first resolves the older pending
    entries as fully killed and sets a sticky error bit. A result that names
@@ -370,11 +399,13 @@ STATE_DEPTH[0..7] (2 to 9) and STATE_STENCIL[0..7] (10 to 17).
 
 The core holds ``config_needed`` high from its reset until it has received
 every core register, which it records in an 18-bit map. The ring slave starts
-a resend of all core registers whenever it sees the level high and has no
-update pending, including right after its own reset. A resend can repeat once
-while the level falls through the synchronizer, which is harmless. This
-recovers from either reset alone, from a ring reset during a resend, and from
-``rst_n`` released long before ``rg_rst_n``.
+a resend round of all core registers when it sees the level high after three
+idle ``rg_clk`` periods with no update pending, including right after its own
+reset. The wait lets the level fall through the synchronizer after the last
+register of a round. Rounds repeat while the level is high, so registers
+dropped during a core reset are sent again. This recovers from either reset
+alone, from a ring reset during a resend, and from ``rst_n`` released long
+before ``rg_rst_n``.
 
 The held payload has a valid bit that a ring reset clears together with the
 request toggle. A core that sees the request toggle differ from its
@@ -528,13 +559,14 @@ access and bring the rate to two thirds of a quad per clock.
 ----------------------------------
 
 The round trip is counted in clocks from the pass/kill transfer of a
-tentative quad to the result transfer that names its entry. The entry is
-allocated at the edge of the pass/kill transfer when there is no contention,
-freed in the clock its result is registered, and allocated again at the next
-edge. An entry therefore lives the round trip plus one clock. At one
-allocation per clock the queue needs round trip + 1 entries, so 128 entries
-sustain one quad per clock up to a round trip of 127 clocks. The
-round_trip bench run measures the rate at that round trip.
+tentative quad to the result transfer that names its entry. Without
+contention the entry is allocated at edge 5, one clock before the pass/kill
+transfer. It is freed by its result in the clock of the result transfer and
+allocated again at the edge of that transfer. An entry therefore lives the
+round trip plus one clock. At one allocation per clock the queue needs round
+trip + 1 entries, so 128 entries sustain one quad per clock up to a round
+trip of 127 clocks. The round_trip bench run measures the rate at that round
+trip.
 
 10.6 Tile Change
 ----------------
@@ -553,8 +585,8 @@ workload run therefore uses tiles of at least that size.
 
 The hazard compare is the longest planned path. From the HZ register, nine
 address bits (buffer and quad address) and two word bits fan out to the 128
-tags, the four landing slots, the commit stage and the four alpha-tested
-stages. The table below counts its logic levels.
+tags, the four landing slots, the two commit write slots and the alpha-tested
+quads in HR, read and RD. The table below counts its logic levels.
 
 =========================================  ======  ===============
 Step                                       Levels  Estimate at SS
