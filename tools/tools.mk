@@ -65,3 +65,15 @@ SIM = poppy sim -f $(1) --top $(2) --seed $(3)
 .PHONY: eqcheck eqcheck-place
 eqcheck: equiv
 eqcheck-place: equiv-place
+
+# ---------------------------------------------------------------------- scan and reset simulation
+
+SIM_THREADS = 4
+
+# $(1) file list, $(2) top, $(3) seed. A netlist runs on the kit's cell models
+# with their specify blocks left out, so every cell is zero-delay.
+SIM_RTL   = poppy sim --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
+SIM_GATES = poppy sim --threads $(SIM_THREADS) -nospecify -f $(1) --top $(2) --seed $(3)
+
+# $(1) stage, $(2) netlist, $(3) log
+LAYOUT_NETLIST = DWU_STAGE=$(1) DWU_NETLIST_OUT=$(abspath $(2)) $(call LAYOUT,flow/netlist.tcl,$(3))
