@@ -173,3 +173,81 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------------- scan and reset simulation
+
+# The scan shift test runs on the netlist of a layout stage, the final one
+# unless STAGE names another. Each simulation must end with its PASS line,
+# and each bad case with its FAIL line and a non-zero exit.
+STAGE       ?= finish
+SCAN_DIR     = $(BUILD)/scan_test/$(STAGE)
+CHAIN_LIST  := $(BUILD)/scan_stitch/chains.txt
+RESET_DIR   := $(BUILD)/reset_test
+SIM_CELLS   := $(BUILD)/sim_cells/cells.v
+SIM_MODELS  := $(wildcard rtl/macro/*.v)
+
+.PHONY: scan-test scan-test-bad reset-test reset-test-bad
+
+$(SIM_CELLS): scripts/sim_cells.py $(SIM_MODELS)
+	python3 scripts/sim_cells.py $@ $(SIM_MODELS)
+
+# $(1) label, $(2) log, $(3) command
+define expect_pass
+	@$(3) > $(2) 2>&1; status=$$?; grep -h -e '-test: PASS' -e '-test: FAIL' $(2) | tail -1; \
+	    if [ $$status -eq 0 ] && grep -q -e '-test: PASS' $(2); then echo "$(1): PASS"; \
+	    else echo "$(1): FAIL, exit $$status, see $(2)"; exit 1; fi
+endef
+
+define expect_fail
+	@$(3) > $(2) 2>&1; status=$$?; grep -h -e '-test: PASS' -e '-test: FAIL' $(2) | tail -1; \
+	    if [ $$status -ne 0 ] && grep -q -e '-test: FAIL' $(2); then echo "$(1): failed as it must"; \
+	    else echo "$(1): did not fail on its bad case, exit $$status, see $(2)"; exit 1; fi
+endef
+
+# The netlist is written again on every run, so that no stale copy is tested.
+define scan_netlist
+	@mkdir -p $(SCAN_DIR)
+	$(call LAYOUT_NETLIST,$(STAGE),$(SCAN_DIR)/$(TOP).v,$(SCAN_DIR)/netlist.log) || { tail -5 $(SCAN_DIR)/netlist.log; exit 1; }
+endef
+
+# $(1) folder, $(2) netlist
+define scan_bench
+	python3 tests/scan/scan_bench.py $(2) $(CHAIN_LIST) $(1) > $(1)/bench.log || { cat $(1)/bench.log; exit 1; }
+	@tail -1 $(1)/bench.log
+	printf '%s\n' $(abspath $(SIM_CELLS) $(SIM_MODELS) $(2) $(1)/scan_tb.sv) > $(1)/files.f
+endef
+
+scan-test: $(BUILD)/$(STAGE)/done $(SIM_CELLS) $(CHAIN_LIST)
+	$(call scan_netlist)
+	$(call scan_bench,$(SCAN_DIR),$(SCAN_DIR)/$(TOP).v)
+	$(call expect_pass,scan-test $(STAGE),$(SCAN_DIR)/sim.log,$(call SIM_GATES,$(SCAN_DIR)/files.f,scan_tb,1))
+
+# One copy of the netlist has a chain cut, the other two flops of a chain exchanged.
+scan-test-bad: $(BUILD)/$(STAGE)/done $(SIM_CELLS) $(CHAIN_LIST)
+	$(call scan_netlist)
+	@mkdir -p $(SCAN_DIR)/cut $(SCAN_DIR)/reorder
+	python3 tests/cases/scan_bad.py cut $(SCAN_DIR)/$(TOP).v $(CHAIN_LIST) $(SCAN_DIR)/cut/$(TOP).v
+	$(call scan_bench,$(SCAN_DIR)/cut,$(SCAN_DIR)/cut/$(TOP).v)
+	$(call expect_fail,scan-test $(STAGE) cut chain,$(SCAN_DIR)/cut/sim.log,$(call SIM_GATES,$(SCAN_DIR)/cut/files.f,scan_tb,1))
+	python3 tests/cases/scan_bad.py reorder $(SCAN_DIR)/$(TOP).v $(CHAIN_LIST) $(SCAN_DIR)/reorder/$(TOP).v
+	$(call scan_bench,$(SCAN_DIR)/reorder,$(SCAN_DIR)/reorder/$(TOP).v)
+	$(call expect_fail,scan-test $(STAGE) reordered chain,$(SCAN_DIR)/reorder/sim.log,$(call SIM_GATES,$(SCAN_DIR)/reorder/files.f,scan_tb,1))
+
+# The RTL runs with the macro models, the synthesized netlist also with the
+# kit's cell models.
+reset-test: $(SIM_CELLS) $(SYNTH_DIR)/done
+	@mkdir -p $(RESET_DIR)/rtl $(RESET_DIR)/synth
+	printf '%s\n' $(addprefix +incdir+,$(abspath $(RTL_INCLUDES))) $(abspath $(SYNTH_FILES) $(SIM_MODELS) tests/reset/reset_tb.sv) \
+	    > $(RESET_DIR)/rtl/files.f
+	$(call expect_pass,reset-test rtl,$(RESET_DIR)/rtl/sim.log,$(call SIM_RTL,$(RESET_DIR)/rtl/files.f,reset_tb,1))
+	printf '%s\n' $(abspath $(SIM_CELLS) $(SIM_MODELS) $(SYNTH_DIR)/$(TOP).v tests/reset/reset_tb.sv) > $(RESET_DIR)/synth/files.f
+	$(call expect_pass,reset-test synthesized netlist,$(RESET_DIR)/synth/sim.log,$(call SIM_GATES,$(RESET_DIR)/synth/files.f,reset_tb,1))
+
+# The configuration registers lose their reset in a copy of their RTL.
+reset-test-bad:
+	@mkdir -p $(RESET_DIR)/bad
+	python3 tests/cases/reset_bad.py rtl/dwu_config.sv $(RESET_DIR)/bad/dwu_config.sv
+	printf '%s\n' $(addprefix +incdir+,$(abspath $(RTL_INCLUDES))) \
+	    $(abspath $(patsubst rtl/dwu_config.sv,$(RESET_DIR)/bad/dwu_config.sv,$(SYNTH_FILES)) $(SIM_MODELS) tests/reset/reset_tb.sv) \
+	    > $(RESET_DIR)/bad/files.f
+	$(call expect_fail,reset-test without a configuration reset,$(RESET_DIR)/bad/sim.log,$(call SIM_RTL,$(RESET_DIR)/bad/files.f,reset_tb,1))
