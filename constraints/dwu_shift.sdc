@@ -75,14 +75,16 @@ set_output_delay {*}$ring_edge -min 0    $ring_outputs
 # ---------------------------------------------------------------------- crossings
 
 # The ring and core stay asynchronous in test as well, and a chain that passes from one
-# clock to the other does so through a lockup latch. Bound these paths to one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks rg_clk] -to [get_clocks clk]
+# clock to the other does so through a lockup latch. Only shifting matters here, so the
+# bound is one shift period: scan_en and the chain ports carry their 4000 ps budget on clk
+# and reach ring registers, which a core-period bound could never allow.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks rg_clk] -to [get_clocks clk]
 
 # Held ring data and the lockup latch both give at least half a shift period of hold.
 set_false_path -hold -from [get_clocks rg_clk] -to [get_clocks clk]
 
 # Counter snapshots, the resend request and chains that pass the other way, bounded alike.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rg_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rg_clk]
 
 # The snapshot is held until the ring has taken it, and lockup latches guard the chains.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks rg_clk]
