@@ -21,7 +21,7 @@ SYNTH_FILES  := $(filter-out rtl/macro/%,$(RTL_FILES))
 EQUIV_CLOCKS := clk rg_clk
 NETLIST      := $(abspath $(BUILD)/synth/$(TOP).v)
 
-.PHONY: model all ci ci-function ci-layout kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
+.PHONY: model all ci ci-function ci-layout ci-simulation kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: equiv equiv-place finish
@@ -162,8 +162,12 @@ ci-layout: equiv-place
 	DWU_CHECK_CASE=tests/cases/layout_bad.tcl $(call LAYOUT,scripts/check_layout.tcl,$(CHECK_DIR)/layout_bad.log); \
 	    test $$? -eq 1 || { echo "the layout check passed a damaged database" >&2; exit 1; }
 
-ci: ci-function ci-layout kit-update-check
-	@echo "ci: 3 passed, 0 failed"
+ci-simulation: ci-layout
+	$(MAKE) reset-test reset-test-bad
+	$(MAKE) scan-test scan-test-bad STAGE=place
+
+ci: ci-function ci-layout ci-simulation kit-update-check
+	@echo "ci: 4 passed, 0 failed"
 
 # ---------------------------------------------------------------------- not yet built
 
