@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # corners.tcl
-# Kit files read for several timing corners
+# Timing corners and the scan shift mode
 # ----------------------------------------------------------------------
 
 # The macros have one typical view, which every corner takes.
@@ -29,3 +29,23 @@ proc read_kit_corners {corners} {
         read_liberty -corner $corner $lib_dir/$queue_master.lib
     }
 }
+
+# Shift mode gets scenes of its own at the given corners, beside the
+# functional mode that the corners' first scenes time. Its clocks are
+# propagated, so it is read only behind the tree.
+proc add_shift_mode {shift_sdc corners} {
+    global store_master queue_master
+
+    set_mode shift
+    foreach corner $corners {
+        set libraries [list $store_master $queue_master]
+        foreach library [get_libs *_${corner}_*] {
+            lappend libraries [get_name $library]
+        }
+        define_scene shift_$corner -mode shift -liberty $libraries
+    }
+    read_sdc -mode shift $shift_sdc
+    set_propagated_clock [all_clocks]
+    set_mode func
+}
+

@@ -10,6 +10,7 @@ read_kit_corners {SS FF}
 read_db [stage_db place]
 
 set sdc_file [expr {[info exists ::env(DWU_SDC)] ? $::env(DWU_SDC) : "$project_dir/constraints/dwu_func.sdc"}]
+set shift_sdc_file [expr {[info exists ::env(DWU_SHIFT_SDC)] ? $::env(DWU_SHIFT_SDC) : "$project_dir/constraints/dwu_shift.sdc"}]
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 
@@ -146,15 +147,20 @@ report_clock_skew -digits 1
 # ---------------------------------------------------------------------- constraints behind the tree
 
 # Port budgets count from the mean arrival of the built tree, so the
-# constraints are read again now that it stands.
+# constraints are read again now that it stands, as the functional mode.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc -mode func $sdc_file
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------- repair
 
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+
+# Shift mode joins for hold only. Its scan inputs and the reset removal
+# have hold checks that the functional mode does not time.
+add_shift_mode $shift_sdc_file {SS FF}
+estimate_parasitics -placement
 
 # Hold is held at both corners, with the 8 ps of the constraints and a
 # few ps more for the step from estimated to extracted wires.
@@ -171,21 +177,19 @@ save_stage cts
 set report_dir $build_dir/cts
 estimate_parasitics -placement
 
-foreach corner {SS FF} {
-    report_checks -path_delay max -corner $corner -group_path_count 20 -sort_by_slack \
-        -fields {slew cap fanout} -digits 1 > $report_dir/setup_$corner.rpt
-    report_checks -path_delay min -corner $corner -group_path_count 20 -sort_by_slack \
-        -fields {slew cap fanout} -digits 1 > $report_dir/hold_$corner.rpt
+foreach scene {SS FF shift_SS shift_FF} {
+    report_checks -path_delay max -scenes $scene -group_path_count 20 -sort_by_slack \
+        -fields {slew cap fanout} -digits 1 > $report_dir/setup_$scene.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 20 -sort_by_slack \
+        -fields {slew cap fanout} -digits 1 > $report_dir/hold_$scene.rpt
+    puts "cts: slack by group in scene $scene, setup and hold"
+    report_checks -path_delay max -scenes $scene -format slack_only
+    report_checks -path_delay min -scenes $scene -format slack_only
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
 
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 report_clock_skew -hold -digits 1
-foreach corner {SS FF} {
-    puts "cts: slack by group at $corner, setup and hold"
-    report_checks -path_delay max -corner $corner -format slack_only
-    report_checks -path_delay min -corner $corner -format slack_only
-}
 report_tns -digits 1
 report_design_area

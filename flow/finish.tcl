@@ -25,9 +25,11 @@ check_placement -verbose
 # the router's patches.
 save_stage finish
 
+set finish_dir $build_dir/finish
+write_verilog -remove_cells $fill_cells $finish_dir/dwu.v
+
 # ---------------------------------------------------------------------- GDS
 
-set finish_dir $build_dir/finish
 set lef_files [list $tech_lef]
 foreach tag $vt_tags {
     lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
@@ -41,30 +43,31 @@ foreach tag $vt_tags {
 
 # The kit ships no layout of the memory macros, so they are streamed as
 # empty cells, as the platform itself does.
-exec klayout -zz -r $flow_dir/gds.py \
-    -rd def_file=$finish_dir/dwu.def -rd gds_file=$finish_dir/dwu.gds \
-    -rd tech=$platform_dir/KLayout/asap7.lyt \
-    -rd lefs=[join $lef_files] -rd cells=[join $cell_gds] \
-    -rd empty=[join [list $store_master $queue_master]] \
-    >@ stdout 2>@ stderr
+puts [exec klayout -zz -r $flow_dir/gds.py \
+          -rd def_file=$finish_dir/dwu.def -rd gds_file=$finish_dir/dwu.gds \
+          -rd tech=$platform_dir/KLayout/asap7.lyt \
+          -rd lefs=[join $lef_files] -rd cells=[join $cell_gds] \
+          -rd empty=[join [list $store_master $queue_master]] 2>@1]
 
 # ---------------------------------------------------------------------- reports
 
 set ::clock_tree_built 1
 set sdc_file [expr {[info exists ::env(DWU_SDC)] ? $::env(DWU_SDC) : "$project_dir/constraints/dwu_func.sdc"}]
-read_sdc $sdc_file
+set shift_sdc_file [expr {[info exists ::env(DWU_SHIFT_SDC)] ? $::env(DWU_SHIFT_SDC) : "$project_dir/constraints/dwu_shift.sdc"}]
+read_sdc -mode func $sdc_file
 set_propagated_clock [all_clocks]
+add_shift_mode $shift_sdc_file {SS FF}
 source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 
-foreach corner {SS FF} {
-    report_checks -path_delay max -corner $corner -group_path_count 20 -sort_by_slack \
-        -fields {slew cap fanout} -digits 1 > $finish_dir/setup_$corner.rpt
-    report_checks -path_delay min -corner $corner -group_path_count 20 -sort_by_slack \
-        -fields {slew cap fanout} -digits 1 > $finish_dir/hold_$corner.rpt
-    puts "finish: slack by group at $corner, setup and hold"
-    report_checks -path_delay max -corner $corner -format slack_only
-    report_checks -path_delay min -corner $corner -format slack_only
+foreach scene {SS FF shift_SS shift_FF} {
+    report_checks -path_delay max -scenes $scene -group_path_count 20 -sort_by_slack \
+        -fields {slew cap fanout} -digits 1 > $finish_dir/setup_$scene.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 20 -sort_by_slack \
+        -fields {slew cap fanout} -digits 1 > $finish_dir/hold_$scene.rpt
+    puts "finish: slack by group in scene $scene, setup and hold"
+    report_checks -path_delay max -scenes $scene -format slack_only
+    report_checks -path_delay min -scenes $scene -format slack_only
 }
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $finish_dir/electrical.rpt

@@ -42,7 +42,24 @@ for path in cells.split():
     for cell in library.each_cell():
         kit_cells.add(cell.name)
 
+# Every master of the DEF's components needs a layout from the kit,
+# or leave to stay empty.
+masters = set()
+with open(def_file) as text:
+    inside = False
+    for line in text:
+        if line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside and line.lstrip().startswith("- "):
+            masters.add(line.split()[2])
+
 allowed_empty = set(empty.split())
+missing = sorted(masters - kit_cells - allowed_empty)
+if missing:
+    fail("no layout for " + " ".join(missing[:20]))
+
 used = set()
 for index in top.each_child_cell():
     used.add(layout.cell(index).name)

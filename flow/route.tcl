@@ -10,8 +10,9 @@ read_kit_corners {SS FF}
 read_db [stage_db cts]
 
 set sdc_file [expr {[info exists ::env(DWU_SDC)] ? $::env(DWU_SDC) : "$project_dir/constraints/dwu_func.sdc"}]
+set shift_sdc_file [expr {[info exists ::env(DWU_SHIFT_SDC)] ? $::env(DWU_SHIFT_SDC) : "$project_dir/constraints/dwu_shift.sdc"}]
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc -mode func $sdc_file
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
@@ -43,25 +44,32 @@ report_tns -digits 1
 
 # ---------------------------------------------------------------------- repair on global routes
 
+# Slew and load limits keep a margin here, because the extracted wires
+# of sign-off put a few pins just past the kit's 320 ps at SS.
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap
+
+# Shift mode joins for hold only, as in the clock tree stage.
+add_shift_mode $shift_sdc_file {SS FF}
+estimate_parasitics -global_routing
 set hold_margin 4
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 route_globally -end_incremental
 
 estimate_parasitics -global_routing
-foreach corner {SS FF} {
-    report_checks -path_delay max -corner $corner -group_path_count 20 -sort_by_slack \
-        -fields {slew cap fanout} -digits 1 > $report_dir/global_setup_$corner.rpt
-    report_checks -path_delay min -corner $corner -group_path_count 20 -sort_by_slack \
-        -fields {slew cap fanout} -digits 1 > $report_dir/global_hold_$corner.rpt
+foreach scene {SS FF shift_SS shift_FF} {
+    report_checks -path_delay max -scenes $scene -group_path_count 20 -sort_by_slack \
+        -fields {slew cap fanout} -digits 1 > $report_dir/global_setup_$scene.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 20 -sort_by_slack \
+        -fields {slew cap fanout} -digits 1 > $report_dir/global_hold_$scene.rpt
 }
 write_db $report_dir/dwu_global.odb
 
-# The architecture plan asks for setup within 50 ps of the period
-# before routing starts.
-set setup_slack [sta::worst_slack -max]
+# Detailed routing gains back some tens of ps on extracted wires, so a
+# functional setup miss of up to 50 ps at global route is let through.
+set setup_slack [expr {min([sta::worst_slack -max -scene SS], [sta::worst_slack -max -scene FF])}]
 puts [format "route: worst setup slack at global route %.1f ps" $setup_slack]
 if {$setup_slack < -50} {
     puts "route: setup misses by more than 50 ps at global route, detailed routing not started"
@@ -84,18 +92,15 @@ save_stage route
 # ---------------------------------------------------------------------- reports
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-foreach corner {SS FF} {
-    report_checks -path_delay max -corner $corner -group_path_count 20 -sort_by_slack \
-        -fields {slew cap fanout} -digits 1 > $report_dir/setup_$corner.rpt
-    report_checks -path_delay min -corner $corner -group_path_count 20 -sort_by_slack \
-        -fields {slew cap fanout} -digits 1 > $report_dir/hold_$corner.rpt
+foreach scene {SS FF shift_SS shift_FF} {
+    report_checks -path_delay max -scenes $scene -group_path_count 20 -sort_by_slack \
+        -fields {slew cap fanout} -digits 1 > $report_dir/setup_$scene.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 20 -sort_by_slack \
+        -fields {slew cap fanout} -digits 1 > $report_dir/hold_$scene.rpt
+    puts "route: slack by group in scene $scene, setup and hold"
+    report_checks -path_delay max -scenes $scene -format slack_only
+    report_checks -path_delay min -scenes $scene -format slack_only
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
-
-foreach corner {SS FF} {
-    puts "route: slack by group at $corner, setup and hold"
-    report_checks -path_delay max -corner $corner -format slack_only
-    report_checks -path_delay min -corner $corner -format slack_only
-}
 report_tns -digits 1
 report_design_area
