@@ -215,4 +215,13 @@ module dwu_pass_kill
     end
   end
 
+  // ====================================================================
+  // Checks
+  // ====================================================================
+  // FIFO bound
+  assert property (@(posedge clk) disable iff (!rst_n) count <= 3'(PK_SLOTS));
+
+  // no arrival at a full FIFO
+  assert property (@(posedge clk) disable iff (!rst_n) !(result_valid & (kept == 3'(PK_SLOTS))));
+
 endmodule

@@ -132,4 +132,19 @@ module dwu_store
   assign read_data      = {rdata[{read_select, 1'b1}], rdata[{read_select, 1'b0}]};
   assign tile_read_data = {rdata[{tile_select, 1'b1}], rdata[{tile_select, 1'b0}]};
 
+  // ====================================================================
+  // Checks
+  // ====================================================================
+  // The store has no reset input, so these checks take the flops that
+  // drive them to start at zero, as they do in the RTL testbench.
+
+  // no test write to a tile port buffer
+  assert property (@(posedge clk) !(test_write & tile_owns[test_buffer]));
+
+  // no commit write to a tile port buffer
+  assert property (@(posedge clk) !(commit_grant & tile_owns[commit_buffer]));
+
+  // no test read beside a test write
+  assert property (@(posedge clk) !(read_issue & reads & test_write & (test_bank == read_bank)));
+
 endmodule
