@@ -138,13 +138,14 @@ def test_pixel(state, depth, reference, old):
 
 
 class Quad:
-    def __init__(self, address, depths, coverage, reference, state, last):
+    def __init__(self, address, depths, coverage, reference, state, last, gap=0):
         self.address = address
         self.depths = list(depths)
         self.coverage = coverage
         self.reference = reference
         self.state = state
         self.last = last
+        self.gap = gap
 
     def pack(self):
         value = self.address
@@ -154,6 +155,7 @@ class Quad:
         value |= self.reference << 108
         value |= self.state << 116
         value |= int(self.last) << 119
+        value |= self.gap << 120
         return value
 
 

@@ -21,6 +21,7 @@ SEGMENT_WORDS = 40
 FLAG_CONFIG = 1
 FLAG_CHECK = 2
 FLAG_STRAY = 4
+COMMAND_HELD = 8
 
 ALL_COUNTERS = 0x77  # quads, pixels, tentative, results, words, commands
 NO_HAZARDS = ALL_COUNTERS | 0x08
@@ -47,7 +48,7 @@ DEFAULT_CONFIG = config([])
 class Segment:
     def __init__(self, quads, commands, kills=None, lost=None, config=None, check=True,
                  counter_mask=ALL_COUNTERS, before=None, stray=False, stale=0, loads=None,
-                 config_first=False, write_in_reset=None, hazards=False):
+                 config_first=False, write_in_reset=None, hazards=False, held=False):
         self.quads = quads
         self.commands = commands
         self.kills = kills or [0] * len(quads)
@@ -62,6 +63,7 @@ class Segment:
         self.config_first = config_first
         self.write_in_reset = write_in_reset
         self.hazards = hazards
+        self.held = held
 
 
 def program(model, segment):
@@ -124,6 +126,9 @@ def play(model, segment, library):
                 model.result(answer.entry, segment.kills[quad])
             quad += 1
             continue
+        if segment.held and quad == len(segment.quads) and command == len(segment.commands) - 1:
+            command_words.append(segment.commands[command][0] | COMMAND_HELD)
+            break
         raise m.ModelError("segment cannot progress at quad %d command %d" % (quad, command))
     if model.pending and not segment.stray and segment.check:
         raise m.ModelError("entries left pending at the end of a checked segment")
@@ -170,7 +175,7 @@ class Run:
                 words[36] = segment.write_in_reset[1]
             segment_lines += ["%08x" % w for w in words]
             for index, quad in enumerate(segment.quads):
-                quad_lines.append("%030x" % quad.pack())
+                quad_lines.append("%032x" % quad.pack())
                 answer = answers[index]
                 value = answer.passed | (answer.candidates << 4) | (answer.tentative << 8) | (answer.entry << 9)
                 value |= segment.kills[index] << 16
@@ -273,6 +278,19 @@ def tiles_commands(count, prepares=None, releases=None):
     return commands
 
 
+def bank_addresses(bank, exclude=()):
+    return [a for a in range(m.QUADS) if m.quad_bank(a) == bank and a not in exclude]
+
+
+def kept_kill(rng):
+    """Random kill bits that keep at least one pixel."""
+    return pixel_kill(rng) & ~(1 << rng.randrange(4)) & 0xF
+
+
+def empty_quad(last=True):
+    return m.Quad(0x00, [0] * 4, 0, 0, 0, last)
+
+
 # ---------------------------------------------------------------------- runs
 
 ALPHA_LESS = depth_word(1, write=1, alpha=1)
@@ -297,7 +315,7 @@ def rate_runs(folder):
     rate_config, quads = rate_stimulus(rng)
     with open(os.path.join(folder, "rate_quads.hex"), "w") as handle:
         handle.write(HEADER)
-        handle.writelines("%030x\n" % quad.pack() for quad in quads)
+        handle.writelines("%032x\n" % quad.pack() for quad in quads)
     commands = tiles_commands(4)
     kill_rng = random.Random(12)
     whole = [whole_word_kill(kill_rng) for _ in quads]
@@ -333,7 +351,55 @@ def latency_run(folder):
         kills += [pixel_kill(rng), 0]
     quads[-1].last = True
     run.segments.append(Segment(quads, tiles_commands(1), kills=kills))
+    run.segments += forwarding_segments(random.Random(22))
     run.write(folder)
+
+
+def forwarding_segments(rng):
+    """Quads that meet on one store word at short distances, and one held quad."""
+    cfg = config([depth_word(7, write=1, alpha=1, zpass=6), depth_word(7, write=1, zpass=6),
+                  depth_word(1, write=1)], clear=0x00800000)
+    quads = []
+    kills = []
+    addresses = list(range(m.QUADS))
+    rng.shuffle(addresses)
+
+    def add(address, state, coverage=15, gap=0, kill=0, depth=None):
+        depths = [depth] * 4 if depth is not None else [random_depth(rng) for _ in range(4)]
+        quads.append(m.Quad(address, depths, coverage, rng.getrandbits(8), state, False, gap))
+        kills.append(kill)
+
+    # alpha quad, then a quad on the same word after 0 to 3 idle clocks, also on the partner pixel only
+    for gap in range(4):
+        for partner in (False, True):
+            for keep in (True, False):
+                word = addresses.pop()
+                add(word, 0, coverage=0b0001 if partner else 15, kill=kept_kill(rng) if keep else 0xF)
+                add(word, 1, coverage=0b0010 if partner else 15, gap=gap)
+                add(word, 2, coverage=15)
+
+    # immediate writers on one word at distance 1 to 3, by idle clocks or by quads on either bank
+    for distance in (1, 2, 3):
+        for filler in ("idle", "other bank", "same bank"):
+            word = addresses.pop()
+            bank = m.quad_bank(word)
+            add(word, 1, coverage=rng.choice([15, 3, 12, 5]))
+            if filler == "idle":
+                add(word, 1, gap=distance - 1)
+            else:
+                pool = bank_addresses(1 - bank if filler == "other bank" else bank, exclude=(word,))
+                for _ in range(distance - 1):
+                    add(rng.choice(pool), 1)
+                add(word, 1)
+            add(word, 2, depth=rng.choice([0x300000, 0x800000, 0xC00000]))
+    quads[-1].last = True
+    forwarding = Segment(quads, tiles_commands(1), kills=kills, config=cfg)
+
+    # one quad held behind a pending entry, for the replay count
+    word = addresses.pop()
+    quads = [m.Quad(word, [0x200000] * 4, 15, 0x10, 0, False), m.Quad(word, [0x100000] * 4, 15, 0x20, 1, True)]
+    held = Segment(quads, tiles_commands(1), kills=[0, 0], counter_mask=ALL_COUNTERS)
+    return [forwarding, held]
 
 
 def random_segment(rng, tiles, new_load):
@@ -375,7 +441,32 @@ def random_run(folder):
     run = Run("random")
     run.segments.append(random_segment(rng, 4, True))
     run.segments.append(random_segment(rng, 4, False))
+    run.segments.append(commit_compare_segment(random.Random(32)))
     run.write(folder)
+
+
+def commit_compare_segment(rng):
+    """A quad on a word whose commit write waits for its bank behind a read stream."""
+    cfg = config([depth_word(7, write=1, alpha=1, zpass=6), depth_word(0, write=0), depth_word(1, write=1, zpass=6),
+                  depth_word(7, write=1)], clear=0x40F00000)
+    quads = []
+    kills = []
+    for tile in range(2):
+        for stream in range(2, 27, 2):
+            bank = stream // 2 % 2
+            word = rng.choice(bank_addresses(bank))
+            others = bank_addresses(bank, exclude=(word,))
+            quads.append(m.Quad(word, [0x800000] * 4, 15, 0x01, 3, False))
+            kills.append(0)
+            quads.append(m.Quad(word, [0x200000] * 4, 15, 0x02, 0, False))
+            kills.append(kept_kill(rng))
+            for _ in range(stream):
+                quads.append(random_quad(rng, rng.choice(others), 1, coverage=15))
+                kills.append(0)
+            quads.append(m.Quad(word, [0x500000] * 4, 15, 0x03, 2, False))
+            kills.append(0)
+        quads[-1].last = True
+    return Segment(quads, tiles_commands(2), kills=kills, config=cfg, hazards=True)
 
 
 def hazard_segment(rng, tiles, count, alpha_share, clear=0x10C00000):
@@ -411,7 +502,49 @@ def pk_stall_run(folder):
     quads[-1].last = True
     kills = [whole_word_kill(rng) for _ in quads]
     run.segments.append(Segment(quads, tiles_commands(1), kills=kills))
+    run.segments += pk_stall_segments(random.Random(42))
     run.write(folder)
+
+
+def pk_stall_segments(rng):
+    segments = []
+
+    # alpha quads closed by an empty quad, with a combiner that takes no pass/kill while results are due
+    quads = []
+    kills = []
+    for tile in range(8):
+        for _ in range(rng.randrange(1, 4)):
+            quads.append(random_quad(rng, rng.randrange(m.QUADS), 3, coverage=15))
+            kills.append(pixel_kill(rng))
+        quads.append(empty_quad())
+        kills.append(0)
+    segments.append(Segment(quads, tiles_commands(8), kills=kills))
+
+    # results on consecutive clocks while their commits wait behind reads on the same bank
+    cfg = config([depth_word(7, write=1, alpha=1), depth_word(0, write=0), depth_word(1, write=1)],
+                 clear=0x22600000)
+    quads = []
+    kills = []
+    for tile in range(2):
+        for burst in range(3):
+            pool = bank_addresses(burst % 2)
+            rng.shuffle(pool)
+            for address in pool[:8]:
+                quads.append(random_quad(rng, address, 0, coverage=15))
+                kills.append(kept_kill(rng))
+            for address in pool[8:68]:
+                quads.append(random_quad(rng, address, 1, coverage=15))
+                kills.append(0)
+            for _ in range(10):
+                quads.append(random_quad(rng, rng.randrange(m.QUADS), 2))
+                kills.append(0)
+        quads[-1].last = True
+    segments.append(Segment(quads, tiles_commands(2), kills=kills, config=cfg))
+
+    # mixed traffic with pk_ready high one clock in four
+    cfg, quads, kills = hazard_segment(rng, 1, 200, 0.7)
+    segments.append(Segment(quads, tiles_commands(1), kills=kills, config=cfg))
+    return segments
 
 
 def queue_full_run(folder):
@@ -426,6 +559,19 @@ def queue_full_run(folder):
             kills.append(whole_word_kill(rng))
     run = Run("queue_full")
     run.segments.append(Segment(quads, tiles_commands(2), kills=kills, config=cfg))
+
+    # a full queue of alpha quads on distinct words, then four more that land, the last closing the tile
+    quads = []
+    kills = []
+    for index in range(132):
+        quads.append(random_quad(rng, m.beat_address(index), 0, coverage=15))
+        kills.append(whole_word_kill(rng))
+    quads[-1].last = True
+    for index in range(140, 180):
+        quads.append(random_quad(rng, m.beat_address(index), 0))
+        kills.append(whole_word_kill(rng))
+    quads[-1].last = True
+    run.segments.append(Segment(quads, tiles_commands(2), kills=kills))
     run.write(folder)
 
 
@@ -467,7 +613,39 @@ def no_candidate_run(folder):
     quads[-1].last = True
     run = Run("no_candidate")
     run.segments.append(Segment(quads, tiles_commands(1), kills=kills, config=cfg))
+    run.segments.append(candidate_segment(random.Random(62)))
     run.write(folder)
+
+
+def candidate_segment(rng):
+    """Depth-failed candidates, then a stencil probe of each word."""
+    states = [
+        depth_word(0, write=1, alpha=1, zfail=3),                 # depth never, increment on fail
+        depth_word(1, write=1, alpha=1, zfail=6),                 # depth less, wrap on fail
+        depth_word(7, write=0, stencil_func=2),                   # probe: stencil equal, no write
+        depth_word(7, write=0, alpha=1),                          # passes with no candidate
+        depth_word(1, write=0, alpha=1, zfail=3),                 # passing pixels are not candidates
+    ]
+    cfg = config(states, clear=0x10800000)
+    quads = []
+    kills = []
+    addresses = list(range(m.QUADS))
+    rng.shuffle(addresses)
+    split = [0x100000, 0xF00000, 0x100000, 0xF00000]
+    cases = [(0, 0x400000, 0b0000), (0, 0x400000, 0b1111), (0, 0x400000, 0b0101), (0, 0x400000, 0b1000),
+             (1, split, 0b0000), (1, split, 0b1010), (1, split, 0b0101),
+             (4, split, 0b0101), (4, split, 0b1111), (4, split, 0b0000),
+             (3, 0x400000, 0b1111)]
+    for state, depth, kill in cases:
+        address = addresses.pop()
+        depths = [depth] * 4 if isinstance(depth, int) else depth
+        quads.append(m.Quad(address, depths, 15, 0x33, state, False))
+        kills.append(kill)
+        for reference in (0x10, 0x11):
+            quads.append(m.Quad(address, [0] * 4, 15, reference, 2, False))
+            kills.append(0)
+    quads[-1].last = True
+    return Segment(quads, tiles_commands(1), kills=kills, config=cfg)
 
 
 def result_errors_run(folder):
@@ -566,7 +744,74 @@ def tiles_run(folder):
         quads.append(random_quad(rng, 0x00, 2, last=True, coverage=15))
         kills.append(pixel_kill(rng) & ~(1 << rng.randrange(4)))
     run.segments.append(Segment(quads, tiles_commands(256), kills=kills))
+    run.segments += late_commit_segments(random.Random(82))
     run.write(folder)
+
+
+def late_commit_segments(rng):
+    cfg = config([depth_word(7, write=1, alpha=1), depth_word(0, write=0), depth_word(1, write=1),
+                  depth_word(7, write=1, alpha=1, zpass=6)], clear=0x3C700000)
+    segments = []
+
+    # the last quad with a kept candidate is on quad 0, first in beat order, and the store already waits
+    quads = []
+    kills = []
+    for tile in range(6):
+        for _ in range(rng.randrange(10, 30)):
+            quads.append(random_quad(rng, rng.randrange(1, m.QUADS), rng.choice([0, 2, 3])))
+            kills.append(pixel_kill(rng))
+        if tile // 2 == 1:
+            quads.append(random_quad(rng, 0x00, 2, coverage=15))
+            kills.append(0)
+        quads.append(random_quad(rng, 0x00, rng.choice([0, 3]), coverage=15))
+        kills.append(kept_kill(rng))
+        if tile // 2 == 2:
+            quads.append(empty_quad())
+            kills.append(0)
+        quads[-1].last = True
+    segments.append(Segment(quads, tiles_commands(6), kills=kills, config=cfg))
+
+    # the commit of quad 0 waits behind reads of its bank until the tile closes
+    quads = []
+    kills = []
+    for tile in range(8):
+        others = bank_addresses(0, exclude=(0x00,))
+        rng.shuffle(others)
+        length = (6, 12, 18, 24)[tile // 2]
+        quads.append(random_quad(rng, 0x00, 0, coverage=15))
+        kills.append(kept_kill(rng))
+        for index, address in enumerate(others[:length]):
+            alpha = tile % 2 == 1 and index < 4
+            quads.append(random_quad(rng, address, 0 if alpha else 1, coverage=15))
+            kills.append(kept_kill(rng))
+        quads[-1].last = True
+    segments.append(Segment(quads, tiles_commands(8), kills=kills))
+
+    # a store waits while the previous store is still sending
+    quads = []
+    kills = []
+    for count in (60, 3, 40, 2):
+        for index in range(count):
+            quads.append(random_quad(rng, rng.randrange(m.QUADS), rng.choice([0, 2, 3]), last=index == count - 1))
+            kills.append(pixel_kill(rng))
+    segments.append(Segment(quads, tiles_commands(4, releases=[m.OP_STORE, m.OP_STORE, m.OP_STORE, m.OP_DISCARD]),
+                            kills=kills))
+
+    # a third prepare before the first release is held
+    quads = []
+    kills = []
+    for count in (12, 9):
+        for index in range(count):
+            quads.append(random_quad(rng, rng.randrange(m.QUADS), rng.choice([0, 2, 3]), last=index == count - 1))
+            kills.append(pixel_kill(rng))
+    segments.append(Segment(quads, [(m.OP_CLEAR, None)] * 3, kills=kills, check=False, held=True))
+
+    # the block works again after the core reset that ends the hold
+    quads = [random_quad(rng, rng.randrange(m.QUADS), rng.choice([0, 2, 3])) for _ in range(30)]
+    quads[-1].last = True
+    segments.append(Segment(quads, tiles_commands(1), kills=[kept_kill(rng) for _ in quads],
+                            before=[("core_reset",)]))
+    return segments
 
 
 def core_reset_run(folder):

@@ -326,6 +326,12 @@ module dwu_tb;
     end
   endtask
 
+  task automatic read_counter(int n, output logic [31:0] value);
+    ring_write(SNAPSHOT_ADDRESS, 32'h1);
+    wait_status_clear(2);
+    ring_read(COUNTER_ADDRESS + 8'(n), value);
+  endtask
+
   // ================================================================ segments
 
   task automatic set_ranges(int segment);
@@ -598,6 +604,45 @@ module dwu_tb;
     $display("longest answer beside a pending entry %0d clocks", other_word);
     if (other_word > worst) worst = other_word;
     $display("FIGURE pass_kill_latency_clocks %0d", worst);
+
+    // quads on one word at distances 1 to 3, behind alpha quads and behind immediate writers
+    policies(0, 0, 20, 20, 0, 0, 0, 0);
+    start_segment(2);
+    finish_segment(2);
+    held_quad_replays(3);
+  endtask
+
+  // A held quad is compared every second clock, so its replays are about half its wait
+  task automatic held_quad_replays(int segment);
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+    int held;
+    int replays;
+    int index = word(segment, 0) + 1;
+    int start = cycle;
+    read_counter(3, replays_before);
+    policies(0, 0, 60, 60, 0, 0, 0, 0);
+    tile.next = word(segment, 2);
+    tile.limit = word(segment, 2) + word(segment, 3);
+    tile.enable = 1;
+    while (tile.accepted < word(segment, 2) + 1) begin
+      @(posedge clk);
+      if (cycle - start > 5000) fatal("clear not accepted");
+    end
+    repeat (300) @(posedge clk);
+    combiner.next = word(segment, 0);
+    combiner.limit = word(segment, 0) + word(segment, 1);
+    raster.next = word(segment, 0);
+    raster.limit = word(segment, 0) + word(segment, 1);
+    raster.enable = 1;
+    finish_segment(segment);
+    read_counter(3, replays_after);
+    held = combiner.pk_cycle[index] - raster.transfer_cycle[index] - 6;
+    replays = replays_after - replays_before;
+    $display("quad held %0d clocks behind a pending entry, %0d hazard replays", held, replays);
+    if (held < 60) error($sformatf("the quad behind a pending entry was held only %0d clocks", held));
+    if (replays < held / 2 - 4 || replays > held / 2 + 4)
+      error($sformatf("%0d hazard replays for a quad held %0d clocks, expected about half", replays, held));
   endtask
 
   task automatic test_no_candidate();
@@ -605,6 +650,11 @@ module dwu_tb;
     power_up(0);
     isolated_quads(0, 200, 0, 12, worst);
     $display("longest answer %0d clocks", worst);
+
+    // depth-failed candidates and kill bits of other pixels, each word probed by stencil
+    policies(0, 0, 30, 30, 0, 0, 0, 0);
+    start_segment(1);
+    finish_segment(1);
   endtask
 
   task automatic test_random();
@@ -614,6 +664,11 @@ module dwu_tb;
       start_segment(segment);
       finish_segment(segment);
     end
+
+    // results one clock after their pass/kill, commits behind read streams
+    policies(0, 0, 1, 1, 0, 0, 0, 0);
+    start_segment(2);
+    finish_segment(2);
   endtask
 
   task automatic test_pk_stall();
@@ -645,6 +700,32 @@ module dwu_tb;
     finish_segment(1);
     $display("longest result wait on a busy bank %0d clocks", combiner.cr_wait_max);
     if (combiner.cr_wait_max > 40) error($sformatf("a result waited %0d clocks for a busy bank", combiner.cr_wait_max));
+
+    // tiles closed by an empty quad, pk_ready low whenever results are due
+    policies(0, 0, 5, 30, 0, 0, 0, 0);
+    combiner.ready_mode = 1;
+    combiner.cr_wait_max = 0;
+    start_segment(2);
+    finish_segment(2);
+    combiner.ready_mode = 0;
+    $display("longest result wait with pass/kill held %0d clocks", combiner.cr_wait_max);
+    if (combiner.cr_wait_max > 40) error($sformatf("a result waited %0d clocks with pass/kill held", combiner.cr_wait_max));
+
+    // results on consecutive clocks while their commits wait behind reads
+    policies(0, 0, 1, 2, 0, 0, 0, 0);
+    combiner.cr_wait_max = 0;
+    start_segment(3);
+    finish_segment(3);
+    $display("longest result wait behind a read stream %0d clocks", combiner.cr_wait_max);
+    if (combiner.cr_wait_max == 0) error("cr_ready never fell while commits waited behind reads");
+    if (combiner.cr_wait_max > 40) error($sformatf("a result waited %0d clocks behind reads", combiner.cr_wait_max));
+
+    // pk_ready high one clock in four
+    policies(0, 0, 5, 40, 0, 0, 0, 0);
+    combiner.ready_mode = 3;
+    start_segment(4);
+    finish_segment(4);
+    combiner.ready_mode = 0;
   endtask
 
   task automatic test_queue_full();
@@ -655,6 +736,23 @@ module dwu_tb;
     $display("most entries pending %0d, input stall clocks %0d", combiner.outstanding_max, raster.stalls);
     if (combiner.outstanding_max != 128) error($sformatf("queue filled to %0d entries, not 128", combiner.outstanding_max));
     if (raster.stalls == 0) error("the input never stalled on a full queue");
+
+    // the last quads of a tile land behind a full queue while its store waits
+    begin
+      int first_result;
+      int first = word(1, 0);
+      combiner.first_result_armed = 1;
+      start_segment(1);
+      finish_segment(1);
+      first_result = combiner.first_result_cycle;
+      for (int index = first + 128; index < first + 132; index++) begin
+        if (combiner.pk_cycle[index] <= first_result)
+          error($sformatf("quad %0d was answered at clock %0d, before any entry was free (clock %0d)", index,
+                          combiner.pk_cycle[index], first_result));
+      end
+      $display("quads 128 to 131 answered at clocks %0d to %0d, first result at clock %0d",
+               combiner.pk_cycle[first + 128], combiner.pk_cycle[first + 131], first_result);
+    end
   endtask
 
   task automatic test_result_errors();
@@ -663,6 +761,7 @@ module dwu_tb;
     policies(20, 20, 10, 60, 10, 10, 10, 0);
     start_segment(0);
     finish_segment(0);
+    command_order(word(0, 6));
 
     segment_write(1);
     start_segment(1);
@@ -693,6 +792,36 @@ module dwu_tb;
     finish_segment(3);
   endtask
 
+  // A SNAPSHOT and an ERROR_CLEAR that wait together behind another command
+  // cross in the order written, so the snapshot still shows the errors
+  task automatic command_order(logic [31:0] expected);
+    logic [31:0] status;
+    logic [31:0] data [3] = '{32'h1, 32'h1, {29'd0, expected[2:0]}};
+    logic [7:0]  address [3] = '{SNAPSHOT_ADDRESS, SNAPSHOT_ADDRESS, ERROR_CLEAR_ADDRESS};
+    if (expected[2:0] == 0) error("no sticky error set before the command order check");
+    @(posedge rg_clk);
+    for (int k = 0; k < 3; k++) begin
+      #1;
+      rg_in_valid = 1;
+      rg_in_write = 1;
+      rg_in_ack = 0;
+      rg_in_node = 0;
+      rg_in_addr = address[k];
+      rg_in_data = data[k];
+      @(posedge rg_clk);
+    end
+    #1;
+    rg_in_valid = 0;
+    wait_status_clear(2);
+    ring_read(STATUS_ADDRESS, status);
+    if (status[10:8] !== expected[2:0])
+      error($sformatf("snapshot written before ERROR_CLEAR shows errors %b, expected %b", status[10:8], expected[2:0]));
+    ring_write(SNAPSHOT_ADDRESS, 32'h1);
+    wait_status_clear(2);
+    ring_read(STATUS_ADDRESS, status);
+    if (status[10:8] !== 3'b000) error($sformatf("errors %b after ERROR_CLEAR", status[10:8]));
+  endtask
+
   task automatic test_tiles();
     power_up(0);
     policies(10, 10, 100, 127, 0, 20, 20, 0);
@@ -710,6 +839,53 @@ module dwu_tb;
     policies(5, 5, 300, 400, 0, 5, 5, 0);
     start_segment(2);
     finish_segment(2);
+    if (!tile.prepare_overlap_seen) error("no prepare was taken while a store ran");
+
+    // late last commits on quad 0, then behind reads of its bank
+    policies(0, 0, 30, 60, 0, 0, 0, 0);
+    start_segment(3);
+    finish_segment(3);
+    policies(0, 0, 1, 8, 0, 0, 0, 0);
+    start_segment(4);
+    finish_segment(4);
+
+    // a slow store with the next tile finished early
+    policies(0, 0, 10, 20, 0, 85, 0, 0);
+    start_segment(5);
+    finish_segment(5);
+    $display("releases taken before the previous store had sent its last beat: %0d", tile.early_releases);
+
+    held_prepare(6);
+    assert_core_reset();
+    raster.enable = 0;
+    tile.enable = 0;
+    repeat (20) @(posedge clk);
+    set_ranges(7);
+    release_core_reset();
+    finish_segment(7);
+  endtask
+
+  // The engine sends a third prepare before the first release, which is held for good
+  task automatic held_prepare(int segment);
+    int start = cycle;
+    int taken = tile.accepted;
+    policies(0, 0, 10, 20, 0, 0, 0, 0);
+    start_segment(segment);
+    while (!(raster.next >= raster.limit && !qi_valid && combiner.next >= combiner.limit && combiner.queued == 0
+             && !cr_valid && tile.next >= tile.limit)) begin
+      @(posedge clk);
+      if (cycle - start > 20000) fatal("tiles before the held prepare did not complete");
+    end
+    repeat (100) @(posedge clk);
+    for (int k = 0; k < 2000; k++) begin
+      @(posedge clk);
+      if (!tp_cmd_valid || tp_cmd_ready) begin
+        error($sformatf("third prepare not held: tp_cmd_valid %b tp_cmd_ready %b", tp_cmd_valid, tp_cmd_ready));
+        break;
+      end
+    end
+    if (tile.accepted - taken != 2) error($sformatf("%0d commands taken, expected the two prepares", tile.accepted - taken));
+    $display("third prepare held for 2000 clocks with tp_cmd_ready low");
   endtask
 
   task automatic test_core_reset();

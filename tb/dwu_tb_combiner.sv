@@ -52,6 +52,8 @@ module dwu_tb_combiner (
   int queued = 0;
   int candidate_words = 0;
   int split_words = 0;
+  bit first_result_armed = 0;
+  int first_result_cycle = 0;
 
   // ---------------------------------------------------------------- result queue
 
@@ -161,6 +163,7 @@ module dwu_tb_combiner (
     case (ready_mode)
       0: pk_ready <= $urandom_range(99) >= stall_percent;
       1: pk_ready <= queue.size() == 0;
+      3: pk_ready <= cycle % 4 == 0;
       default: pk_ready <= 0;
     endcase
   end
@@ -180,6 +183,10 @@ module dwu_tb_combiner (
     if (transfer) begin
       last_transfer = cycle;
       results_sent++;
+      if (first_result_armed) begin
+        first_result_armed = 0;
+        first_result_cycle = cycle;
+      end
       if (sending_stray) begin
         sending_stray = 0;
         stray_request = 0;

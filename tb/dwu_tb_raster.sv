@@ -19,7 +19,7 @@ module dwu_tb_raster (
 
   localparam int QUADS = 4096;
 
-  logic [119:0] quads [QUADS];
+  logic [127:0] quads [QUADS];
   int           transfer_cycle [QUADS];
 
   // Controls set by the test sequence
@@ -33,6 +33,10 @@ module dwu_tb_raster (
   int sent = 0;
   int stalls = 0;
   int last_transfer = 0;
+
+  // Idle clocks still owed before the next quad, from bits 127:120 of its record
+  int idle = 0;
+  bit idle_loaded = 0;
 
   initial begin
     string test;
@@ -64,7 +68,15 @@ module dwu_tb_raster (
       qi_valid <= 0;
     end else if (qi_valid && !transfer) begin
       qi_valid <= 1;
+    end else if (enable && next < limit && !idle_loaded && quads[next][127:120] != 0) begin
+      idle_loaded = 1;
+      idle = int'(quads[next][127:120]) - 1;
+      qi_valid <= 0;
+    end else if (enable && next < limit && idle != 0) begin
+      idle--;
+      qi_valid <= 0;
     end else if (enable && next < limit && $urandom_range(99) >= gap_percent) begin
+      idle_loaded = 0;
       current = next;
       next++;
       qi_valid <= 1;

@@ -43,6 +43,8 @@ module dwu_tb_tile_engine (
   int load_beats = 0;
   int last_transfer = 0;
   bit overlap_seen = 0;
+  bit prepare_overlap_seen = 0;
+  int early_releases = 0;
   bit idle = 1;
 
   int          load_queue [$];
@@ -83,6 +85,16 @@ module dwu_tb_tile_engine (
       automatic logic [127:0] word = commands[current];
       accepted++;
       last_transfer = cycle;
+      if (word[3]) begin
+        errors++;
+        $display("ERROR %0d: command %0d was taken, but it must be held", cycle, current);
+      end
+      if (word[1:0] <= 2'd1 && store_queue.size() != 0) prepare_overlap_seen = 1;
+      if (word[1:0] >= 2'd2 && store_queue.size() != 0) begin
+        early_releases++;
+        $display("release taken at clock %0d with %0d beats of the previous store outstanding", cycle,
+                 BEATS - store_beat);
+      end
       if (word[1:0] == 2'd1) load_queue.push_back(int'(word[15:8]));
       if (word[1:0] == 2'd2 && !word[2]) store_queue.push_back(word[127:64]);
     end
