@@ -21,7 +21,7 @@ SYNTH_FILES  := $(filter-out rtl/macro/%,$(RTL_FILES))
 EQUIV_CLOCKS := clk rg_clk
 NETLIST      := $(abspath $(BUILD)/synth/$(TOP).v)
 
-.PHONY: model all ci ci-function ci-layout ci-simulation kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
+.PHONY: clock-report clock-report-bad design-report design-report-bad model all ci ci-function ci-layout ci-simulation kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: equiv equiv-place finish
@@ -169,11 +169,45 @@ ci-simulation: ci-layout
 ci: ci-function ci-layout ci-simulation kit-update-check
 	@echo "ci: 4 passed, 0 failed"
 
-# ---------------------------------------------------------------------- not yet built
+# ---------------------------------------------------------------------- sign-off
 
-signoff:
-	@echo "the $@ target has no recipe yet" >&2
-	@exit 1
+# The sign-off command judges the finished layout, and the own checks cover what it
+# does not measure: insertion delay and skew, utilization and SLVT share, the scan
+# shift, the four-state reset and the kit-update list. Every check runs, each bad case
+# must fail, and the target fails if anything did.
+FINAL        := $(BUILD)/finish
+CLOCK_NAMES  := clk rg_clk
+OWN_CHECKS   := clock-report clock-report-bad design-report design-report-bad \
+                scan-test scan-test-bad reset-test reset-test-bad kit-update-check
+
+clock-report: $(FINAL)/done
+	DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
+	    $(call LAYOUT,scripts/clock_report.tcl,$(FINAL)/clock_report.log) || { tail -20 $(FINAL)/clock_report.log; exit 1; }
+	@cat $(FINAL)/clock_report.txt
+
+clock-report-bad: $(FINAL)/done
+	@mkdir -p $(CHECK_DIR)
+	DWU_CLOCK_STAGE=finish DWU_SKEW_LIMIT=10 $(call LAYOUT,scripts/clock_report.tcl,$(CHECK_DIR)/clock_bad.log); \
+	    test $$? -eq 1 || { echo "the clock report passed a 10 ps skew limit" >&2; exit 1; }
+
+design-report: $(FINAL)/done kit-update
+	DWU_REPORT_STAGE=finish DWU_WITHDRAWN_LIST=$(abspath $(KIT_UPDATE))/withdrawn_cells.txt \
+	    $(call LAYOUT,scripts/design_report.tcl,$(FINAL)/design_report.log) || { tail -20 $(FINAL)/design_report.log; exit 1; }
+	@cat $(FINAL)/design_report.txt
+
+design-report-bad: $(FINAL)/done kit-update
+	@mkdir -p $(CHECK_DIR)
+	DWU_REPORT_STAGE=finish DWU_SLVT_LIMIT=1 DWU_WITHDRAWN_LIST=$(abspath $(KIT_UPDATE))/withdrawn_cells.txt \
+	    $(call LAYOUT,scripts/design_report.tcl,$(CHECK_DIR)/design_bad.log); \
+	    test $$? -eq 1 || { echo "the design report passed a 1% SLVT limit" >&2; exit 1; }
+
+signoff: $(FINAL)/done
+	@status=0; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_J) --out $(BUILD)/signoff/full || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check STAGE=finish || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
