@@ -72,19 +72,8 @@ set_input_delay  {*}$ring_edge -min 0    $ring_inputs
 set_output_delay {*}$ring_edge -max 4000 $ring_outputs
 set_output_delay {*}$ring_edge -min 0    $ring_outputs
 
-# ---------------------------------------------------------------------- crossings
+# ---------------------------------------------------------------------- clocks together
 
-# The ring and core stay asynchronous in test as well, and a chain that passes from one
-# clock to the other does so through a lockup latch. Only shifting matters here, so the
-# bound is one shift period: scan_en and the chain ports carry their 4000 ps budget on clk
-# and reach ring registers, which a core-period bound could never allow.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks rg_clk] -to [get_clocks clk]
-
-# Held ring data and the lockup latch both give at least half a shift period of hold.
-set_false_path -hold -from [get_clocks rg_clk] -to [get_clocks clk]
-
-# Counter snapshots, the resend request and chains that pass the other way, bounded alike.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rg_clk]
-
-# The snapshot is held until the ring has taken it, and lockup latches guard the chains.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks rg_clk]
+# The tester drives clk and rg_clk from one 100 MHz source while it shifts, so the two
+# clocks are timed as related here and every path between them, chain hops through the
+# lockup latch included, gets its setup and hold check. No crossing exception applies.
