@@ -24,9 +24,9 @@ set aspect_ratio          1.5
 set start_utilization     0.54
 set placed_utilization    0.65
 
-# Core width and height in um once the outline is frozen. While empty,
-# the floorplan sizes the core from the netlist that it is given.
-set frozen_core_size      {}
+# Core width and height in um, frozen with the RTL at the outline that
+# the synthesis of the frozen RTL gave at 54% and 1.5:1.
+set frozen_core_size      {154.710 103.140}
 set scan_chain_count      12
 set tap_distance          20.0
 set macro_halo            2.0
