@@ -135,7 +135,7 @@ flow/%.tcl:
 # own check must also fail, with exit code 1, on the bad case kept for it.
 SIGNOFF     := signoff
 SIGNOFF_J   := 8
-CI_CHECKS   := lock,design,bench,mutants
+CI_CHECKS   := lock,design,bench,coverage,mutants
 CHECK_DIR   := $(BUILD)/check
 KIT_UPDATE  := $(BUILD)/kit_update
 

@@ -643,3 +643,18 @@ of four pixels in the four queue macros, and that is what keeps split kills at
 one quad per clock. The planned size of the block is therefore about 36,000
 instances before the clock tree, and the sign-off ceiling of 100,000 cells is
 far from binding.
+
+12. RTL Freeze
+==============
+
+The RTL is frozen at commit 7b35d3c. The first complete sign-off run on the
+routed layout of that RTL passed the bench, coverage (100% of lines, 99.7%
+of branches), mutants, gate-level simulation, equivalence with the RTL and
+the synthesized netlist, crossings, structure, power, IR drop and slack in
+both modes at SS, TT and FF, so no report called for another RTL change.
+The last change before the freeze kept waiting ring commands in the order
+written (commit 0720caa).
+
+From the freeze on, the outline stays at 154.710 x 103.140 um of core, and
+an RTL change needs a reason from a report, a review finding or a failing
+test, recorded with the change.

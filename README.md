@@ -18,28 +18,32 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Not signed off. The RTL, testbench, constraints and the flow through placement are in
-place; clock tree, routing, GDS and the full sign-off run are open. Figures below come
-from commit 932b258 (runs R01 and R02 in `runs/`) unless a row says otherwise.
+Not signed off. The RTL is frozen at commit 7b35d3c (specification, Section 12). The
+first full sign-off run (R03 in `runs/`, on commit 0842a31) passed 22 checks and
+failed six: routing, drc and lvs at the queue macros' pin edges and the stacked supply
+vias, electrical for missing port buffers, sdc for the shift mode's crossing bounds
+(changed since), and record. Those are the open work. The own checks passed.
 
-The table compares the specification's targets with the measured results.
+The table compares the specification's targets with the measured results of R03.
 
-| Target                                   | Limit            | Measured             | Run                                   |
-|------------------------------------------|------------------|----------------------|---------------------------------------|
-| Quads per kiloclock, workload            | at least 1000    | 1000                 | bench, `+test=workload`               |
-| Quads per kiloclock, kills split         | at least 1000    | 1000                 | bench, `+test=split_kills`            |
-| Quads per kiloclock, round trip 127      | at least 1000    | 1000                 | bench, `+test=round_trip`             |
-| Pass/kill latency, uncontended           | at most 7 clocks | 6                    | bench, `+test=latency`                |
-| Line and branch coverage                 | at least 90%     | 100% / 99.7%         | signoff coverage                      |
-| Mutants caught, all / control            | 26 of 30 / 14 of 20 | 28 / 20           | signoff mutants                       |
-| Setup at SS, placed (WNS)                | at least -50 ps  | +57.9 ps             | `make place`                          |
-| Synthesized cells                        | about 50,000     | 27,873               | `make synth`                          |
-| Placed instances                         | about 50,000     | 36,051 (before CTS)  | `make place`                          |
-| SLVT share of instances                  | at most 32%      | 3.1%                 | `make place`                          |
-| Insertion delay / skew                   | 350 ps / 80 ps   | open                 |                                       |
-| Hold at SS and FF                        | 0 ps             | open                 |                                       |
-| Static IR drop per rail                  | at most 2.5%     | open                 |                                       |
-| Withdrawn cells after the kit update     | 0                | open                 |                                       |
+| Target                                   | Limit               | Measured                      | Run                     |
+|------------------------------------------|---------------------|-------------------------------|-------------------------|
+| Quads per kiloclock, workload            | at least 1000       | 1000                          | bench `+test=workload`  |
+| Quads per kiloclock, kills split         | at least 1000       | 1000                          | bench `+test=split_kills` |
+| Quads per kiloclock, round trip 127      | at least 1000       | 1000                          | bench `+test=round_trip` |
+| Pass/kill latency, uncontended           | at most 7 clocks    | 6                             | bench `+test=latency`   |
+| Line and branch coverage                 | at least 90%        | 100% / 99.7%                  | signoff coverage        |
+| Mutants caught, all / control            | 26 of 30 / 14 of 20 | 28 / 20                       | signoff mutants         |
+| Setup slack at SS, routed                | at least 0          | +14.5 ps                      | signoff slack           |
+| Hold slack at SS / FF, both modes        | at least 0          | +26.2 / +3.0 ps               | signoff slack           |
+| Insertion delay of clk, SS / TT / FF     | at most 350 ps      | 220 / 162 / 130 ps            | `make clock-report`     |
+| Skew of clk, SS / TT / FF                | at most 80 ps       | 30 / 23 / 19 ps               | `make clock-report`     |
+| Static IR drop per rail                  | at most 2.5%        | 2.15%                         | signoff ir              |
+| SLVT share of instances                  | at most 32%         | 1.3%                          | `make design-report`    |
+| Outline                                  | 1.5:1 from 54%      | 154.71 x 103.14 um core       | floorplan               |
+| Placed instances                         | about 50,000        | 35,631                        | signoff placement       |
+| Router violations, DRC, LVS              | none                | 502, 154 markers, 8 shorts    | signoff                 |
+| Withdrawn cells after the kit update     | 0                   | open (16,795 before the ECO)  | `make design-report`    |
 
 ## Building
 
@@ -47,11 +51,13 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the flow through
-placement, equivalence of the placed netlist with the RTL, the early sign-off of the
-placed layout, the layout check of floorplan and scan targets, and the kit-update cell
-list check. `make` rebuilds every result from the committed files, `make model` runs the
-two protocol models (outside CI), and `make signoff` will run the full sign-off.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow
+through placement, equivalence of the placed netlist with the RTL, the early sign-off of
+the placed layout, the layout check of floorplan and scan targets, the four-state reset
+simulation, the scan shift of the placed netlist and the kit-update cell list check. Each
+own check also runs on its bad case and must fail there. `make` rebuilds every result from the committed files, `make model` runs the
+two protocol models (outside CI), and `make signoff` runs the full sign-off and the own
+checks.
 
 Results go to `build/`, which may be a link to a cache folder. A stage is redone when the
 content of its inputs changes.
