@@ -169,6 +169,28 @@ create_blockage -soft -region [list \
     [expr {$column_x(0) + $store_width + $macro_halo}] $column_bottom \
     [expr {$column_x(1) - $macro_halo}] $column_top]
 
+# Queue pin edges
+# The queue macro's M4 obstruction stops 0.1 um short of its pin edge,
+# and its M4 supply bars begin 48 nm inside that edge. The router drops
+# vias onto the pins there, which crowd the bars and each other, so V4
+# is kept off the strip and the pins are reached on M4, as the store
+# macros' full obstruction already makes it.
+set v4_layer [[$db getTech] findLayer V4]
+set strip_inside  [expr {round(0.100 * $dbu)}]
+set strip_outside [expr {round(0.040 * $dbu)}]
+foreach name $queue_macros {
+    set inst [$block findInst $name]
+    set box  [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set strip_left  [expr {[$box xMin] - $strip_outside}]
+        set strip_right [expr {[$box xMin] + $strip_inside}]
+    } else {
+        set strip_left  [expr {[$box xMax] - $strip_inside}]
+        set strip_right [expr {[$box xMax] + $strip_outside}]
+    }
+    odb::dbObstruction_create $block $v4_layer $strip_left [$box yMin] $strip_right [$box yMax]
+}
+
 # ---------------------------------------------------------------------- pins
 
 proc port_names {patterns} {

@@ -30,7 +30,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # Supply straps
 # M8 runs parallel to M6, so the M8 pairs sit between the M6 pairs and
 # reach down to M5 through stacked vias, which leaves M7 to signals.
-add_pdn_stripe -grid core -layer M8 -width 0.960 -spacing 0.500 -pitch 10.8 -offset 2.200
+# M8 repeats at the M6 pitch, twice as often as M9, because the current
+# of the queue macros comes down through those stacks.
+add_pdn_stripe -grid core -layer M8 -width 0.960 -spacing 0.500 -pitch 5.4 -offset 2.200
 add_pdn_stripe -grid core -layer M9 -width 0.960 -spacing 0.500 -pitch 10.8 -offset 2.200
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -38,8 +40,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default via arrays above M6 break the cut spacing of V6 to V8,
-# so the cuts of those connections get a wider pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+# so the cuts of those connections get a wider pitch. A stack under the
+# full M8 width leaves an M6 pad 0.85 um tall, past the 0.64 um that M6
+# allows across its direction, and V7 cuts beyond the M7 pad, so each
+# stack is held to five rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ---------------------------------------------------------------------- macro grid

@@ -23,7 +23,12 @@ set_routing_layers -signal $signal_layer_low-$signal_layer_high \
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Port buffers
+# Each port gets a buffer of its own once the port registers have found
+# their places beside the pins, so they stay there.
 estimate_parasitics -placement
+buffer_ports
+
 repair_design
 detailed_placement
 
