@@ -176,6 +176,7 @@ ci: ci-function ci-layout ci-simulation kit-update-check
 # shift, the four-state reset and the kit-update list. Every check runs, each bad case
 # must fail, and the target fails if anything did.
 FINAL        := $(BUILD)/finish
+SIGNOFF_FLAGS :=
 CLOCK_NAMES  := clk rg_clk
 OWN_CHECKS   := clock-report clock-report-bad design-report design-report-bad \
                 scan-test scan-test-bad reset-test reset-test-bad kit-update-check
@@ -203,7 +204,7 @@ design-report-bad: $(FINAL)/done kit-update
 
 signoff: $(FINAL)/done
 	@status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_J) --out $(BUILD)/signoff/full || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check STAGE=finish || { echo "$$check: FAIL"; status=1; }; \
 	done; \
