@@ -11,7 +11,8 @@ ordinary operation, at limits, errors and mode changes, and at the budgets.
 Each finding in the table below gives the failing case, its severity, the fix
 now in the DWU Specification or the reason for none, and what covers it.
 Bench runs are named by their ``+test`` argument, flow runs by their record
-(R01 First Synthesis and Queue Depth, R02 First Placement at SS), and the two
+(R01 First Synthesis and Queue Depth, R02 First Placement at SS, R03 First
+Full Sign-off Run), and the two
 protocol models by name (Protocol Models). A fix counts as done when its run
 passes on the RTL. A row marked open waits for a run that has not been done
 yet.
@@ -79,7 +80,7 @@ yet.
        traffic stale tags held quads forever.
      - Valid bits run on the free clock, and each entry gate opens on
        install and during reset.
-     - core_reset. Four-state reset simulation open.
+     - core_reset, and the four-state reset simulation (``make reset-test``).
    * - DR-7
      - serious
      - The core copies of ring registers went wrong on a reset of one domain.
@@ -144,7 +145,8 @@ yet.
        SS shift of about 1.4 times.
      - The store read is budgeted at about 305 ps and registered before the
        test.
-     - R02 (placed, ideal clocks). Routed timing open.
+     - R03 (routed and extracted, every path met at SS, the worst by
+       +14.5 ps). The read path's own slack is not reported yet.
 
 2. Second Review of the Plan
 ============================
