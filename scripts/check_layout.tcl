@@ -287,7 +287,7 @@ foreach layer $supply_pin_layers {
 # Repairs put buffers and inverters into a chain, sometimes deep in the
 # tree of a functional net, so the search runs through every repeater.
 proc is_repeater {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc repeated_nets {net} {
