@@ -55,6 +55,11 @@ add_shift_mode $shift_sdc_file {SS FF}
 estimate_parasitics -global_routing
 set hold_margin 4
 repair_timing -hold -hold_margin $hold_margin
+
+# Setup and hold repair add buffers after the slew repair above, and sign-off
+# found their inputs 4 ps past the limit at SS, so the limits are repaired
+# once more with the same margin.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 route_globally -end_incremental
 
