@@ -77,3 +77,11 @@ SIM_GATES = poppy sim --threads $(SIM_THREADS) -nospecify -f $(1) --top $(2) --s
 
 # $(1) stage, $(2) netlist, $(3) log
 LAYOUT_NETLIST = DWU_STAGE=$(1) DWU_NETLIST_OUT=$(abspath $(2)) $(call LAYOUT,flow/netlist.tcl,$(3))
+
+# ---------------------------------------------------------------------- hand-off views
+
+# $(1) log
+LAYOUT_HANDOFF = $(call LAYOUT,flow/handoff.tcl,$(1))
+
+# $(1) corner, $(2) model SDC, $(3) log
+LAYOUT_TIMING_VIEW = DWU_CORNER=$(1) DWU_MODEL_SDC=$(abspath $(2)) $(call LAYOUT,flow/timing_view.tcl,$(3))
