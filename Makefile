@@ -24,7 +24,7 @@ NETLIST      := $(abspath $(BUILD)/synth/$(TOP).v)
 .PHONY: clock-report clock-report-bad design-report design-report-bad model all ci ci-function ci-layout ci-simulation kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
 .DELETE_ON_ERROR:
 
-all: equiv equiv-place finish
+all: equiv equiv-place finish handoff
 
 include tools/tools.mk
 
@@ -179,7 +179,7 @@ FINAL        := $(BUILD)/finish
 SIGNOFF_FLAGS :=
 CLOCK_NAMES  := clk rg_clk
 OWN_CHECKS   := clock-report clock-report-bad design-report design-report-bad \
-                scan-test scan-test-bad reset-test reset-test-bad kit-update-check
+                scan-test scan-test-bad reset-test reset-test-bad kit-update-check handoff-check
 
 clock-report: $(FINAL)/done
 	DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
@@ -290,3 +290,70 @@ reset-test-bad:
 	    $(abspath $(patsubst rtl/dwu_config.sv,$(RESET_DIR)/bad/dwu_config.sv,$(SYNTH_FILES)) $(SIM_MODELS) tests/reset/reset_tb.sv) \
 	    > $(RESET_DIR)/bad/files.f
 	$(call expect_fail,reset-test without a configuration reset,$(RESET_DIR)/bad/sim.log,$(call SIM_RTL,$(RESET_DIR)/bad/files.f,reset_tb,1))
+
+# ---------------------------------------------------------------------- hand-off views
+
+# The views are written from the finished database into one folder, and the
+# stamps, logs and model SDC of their runs into another beside it.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_RUN     := $(BUILD)/handoff_run
+HANDOFF_CORNERS := SS TT FF
+MODEL_SDC       := $(HANDOFF_RUN)/$(TOP)_model.sdc
+HANDOFF_FAULTS  := lef-pin pin-order liberty-pin fast-view spef-net model-sdc
+
+.PHONY: handoff handoff-check
+
+# The timing models read the functional SDC without its input driver, because
+# they would count that driver's delay into every arc.
+$(MODEL_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	@! grep -q set_driving_cell $@ || { echo "$@ still sets a driving cell" >&2; exit 1; }
+
+$(HANDOFF_RUN)/views.sha256: $(FINAL)/done $(LAYOUT_SHARED) flow/handoff.tcl FORCE
+	$(call stamp,$(call LAYOUT_HANDOFF,$(HANDOFF_RUN)/views.log) $(LAYOUT_VERSION))
+
+$(HANDOFF_RUN)/views.done: $(HANDOFF_RUN)/views.sha256
+	$(call LAYOUT_HANDOFF,$(HANDOFF_RUN)/views.log) || { tail -20 $(HANDOFF_RUN)/views.log; exit 1; }
+	$(call record,$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_pins.txt)
+
+# Each corner runs in a session of its own.
+define timing_view
+$(HANDOFF_RUN)/$(1).sha256: $(FINAL)/done $(LAYOUT_SHARED) flow/timing_view.tcl $(MODEL_SDC) FORCE
+	$$(call stamp,$$(call LAYOUT_TIMING_VIEW,$(1),$(MODEL_SDC),$(HANDOFF_RUN)/$(1).log) $$(LAYOUT_VERSION))
+
+$(HANDOFF_RUN)/$(1).done: $(HANDOFF_RUN)/$(1).sha256
+	$$(call LAYOUT_TIMING_VIEW,$(1),$(MODEL_SDC),$(HANDOFF_RUN)/$(1).log) || { tail -20 $(HANDOFF_RUN)/$(1).log; exit 1; }
+	$$(call record,$(HANDOFF_DIR)/$(TOP)_$(1).lib $(HANDOFF_DIR)/$(TOP)_$(1).spef)
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_view,$(corner))))
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL)/done
+	@mkdir -p $(@D)
+	cp $(FINAL)/$(TOP).gds $@
+
+$(HANDOFF_DIR)/$(TOP)_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF_RUN)/views.done $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUN)/$(corner).done) \
+         $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+	@ls $(HANDOFF_DIR)
+
+# The views must agree, and the check must fail on each planted fault with the
+# view that holds it. The bad cases take the SS and FF corners only.
+handoff-check: handoff
+	python3 scripts/check_handoff.py $(HANDOFF_DIR) --top $(TOP) --corners $(HANDOFF_CORNERS) --model-sdc $(MODEL_SDC)
+	@for fault in $(HANDOFF_FAULTS); do \
+	    bad=$(HANDOFF_RUN)/bad/$$fault; \
+	    view=$$(python3 tests/cases/handoff_bad.py $$fault $(HANDOFF_DIR) $(MODEL_SDC) $$bad) || exit 1; \
+	    python3 scripts/check_handoff.py $$bad --top $(TOP) --corners SS FF --model-sdc $$bad/model.sdc > $$bad.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q "FAIL $$view:" $$bad.log; then echo "handoff-check $$fault: failed as it must"; \
+	    else echo "handoff-check $$fault: did not fail in $$view, exit $$status, see $$bad.log" >&2; exit 1; fi; \
+	done

@@ -192,7 +192,7 @@ View             Format      Contents
 Layout           GDS         full layout with the macros merged
 Netlist          Verilog     routed netlist with the macros as black boxes
 Parasitics       SPEF        extracted parasitics of the routed block
-Timing model     Liberty     one view per corner, SS and FF, each written alone
+Timing model     Liberty     one view per corner, SS, TT and FF, written alone
 Abstract         LEF         outline, pins and obstructions
 Constraints      SDC         clocks, port budgets and modes of the block
 ===============  ==========  ==================================================
@@ -200,3 +200,87 @@ Constraints      SDC         clocks, port budgets and modes of the block
 The ECO views replace the frozen ones with the same outline and pins. The
 timing model of each corner is written in a run of its own, so that a fast
 view never carries slow delays.
+
+8.1 Files
+---------
+
+``make handoff`` writes the views of the frozen block from
+``build/dwu/finish/dwu.odb`` into ``build/dwu/handoff/``, with the file names
+in the table below. The stamps, logs and model SDC of the runs are kept apart
+in ``build/dwu/handoff_run/``.
+
+====================================================  ============  ================================
+File                                                  View          Corners
+====================================================  ============  ================================
+``dwu.gds``                                           Layout        none
+``dwu.lef``                                           Abstract      none
+``dwu.v``                                             Netlist       none
+``dwu_pins.txt``                                      Pin order     none
+``dwu_SS.spef``, ``dwu_TT.spef``, ``dwu_FF.spef``     Parasitics    SS, TT and FF
+``dwu_SS.lib``, ``dwu_TT.lib``, ``dwu_FF.lib``        Timing model  SS 0.63 V, TT 0.70 V, FF 0.77 V
+``dwu_func.sdc``, ``dwu_shift.sdc``                   Constraints   none
+====================================================  ============  ================================
+
+The GDS is the finished layout as streamed. It contains the memory macros as
+empty cells, because the kit has no layout of them. The netlist leaves out
+the tap, fill and decap cells, and the constraints are copies of the
+functional and shift SDC of the block.
+
+The pin-order file lists every signal port once with its edge, direction,
+layer and centre in um. The pins of the west and east edges are numbered from
+south to north, and those of the north and south edges from west to east.
+The supply pins are not listed, because they are the M8 and M9 straps of
+Section 7.
+
+Each corner is written in a session of its own that loads only that
+corner's libraries, because with several corners loaded the fast model
+takes the slow clock-to-output delays. The session extracts the routed
+block with the platform's rules, writes the SPEF and reads it back, so the
+model is timed on the parasitics that are handed off. The kit's extraction
+rules hold one model, so the three SPEF files carry the same resistance and
+capacitance, apart from rounding.
+
+The models are read with a copy of the functional SDC from which the
+``set_driving_cell`` line is removed, because the model would otherwise add
+the delay of the BUFx4 driver to every arc. The copy is made at build time.
+The models describe functional mode, with ``scan_en`` and ``test_mode`` at 0,
+so the scan ports carry no arcs. Note that the models leave out the
+exceptions given with ``-to``, which are the bounds on the scan outputs and
+between the two clocks, so the arcs there take the tighter default check.
+The memory macros have typical views only, and these are used at every
+corner. The ``area`` of the model cell is the cell area, not the outline.
+
+8.2 Checks
+----------
+
+``make handoff-check`` compares the views with each other as the table
+below shows, and fails when any comparison fails.
+
+=================  ===============================================================
+View               Compared
+=================  ===============================================================
+Netlist            only the module ``dwu``, without tap, fill or decap cells
+Abstract           macro ``dwu``, signal pins and their directions equal to the
+                   netlist's ports, supply pins present
+Pin order          each port once, with the direction, layer and centre of its pin
+                   in the abstract, on the edge that its shape touches, numbered
+                   in order of position along the edge
+Timing model       cell ``dwu``, every port with its netlist direction, clock pins
+                   equal to the SDC's clocks, nominal voltage rising and mean
+                   clock-to-output delay falling from SS to TT to FF
+Parasitics         design ``dwu``, ports equal to the netlist's, every net and
+                   instance named in the netlist, every net with two or more
+                   connections annotated
+Layout             one top cell ``dwu``, with the extent of the abstract's outline
+Model SDC          the functional SDC without its ``set_driving_cell`` line
+=================  ===============================================================
+
+The check must also fail on six faults, each planted in a copy of the views
+by ``tests/cases/handoff_bad.py``: a pin dropped from the abstract, two
+names exchanged in the pin order, an output turned into an input in the SS
+model, the SS model given as the FF model, a net renamed in the SS
+parasitics and a model SDC that keeps its driver.
+
+The timing values of the models are not compared with the block's own
+paths, and the abstract's obstructions are not compared with the layout.
+The views of ``dwu_eco`` are not built yet.
