@@ -9,7 +9,7 @@ fakeram7_128x64 macros alternate between rendering and the tile port, and the de
 entries sit in four fakeregfile_128x64 macros. The block is one flat level on ASAP7 at
 1.0 GHz (SS, 0.63 V, 100 C), one per shader core.
 
-![Placed DWU](doc/images/dwu_placed.png)
+![Routed DWU, cells only](doc/images/dwu_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is
@@ -18,13 +18,13 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Not signed off. The RTL is frozen at commit 7b35d3c (specification, Section 12). The
-first full sign-off run (R03 in `runs/`, on commit 0842a31) passed 22 checks and
-failed six: routing, drc and lvs at the queue macros' pin edges and the stacked supply
-vias, electrical for missing port buffers, sdc for the shift mode's crossing bounds
-(changed since), and record. Those are the open work. The own checks passed.
+The frozen block (level `dwu`) is signed off: `make signoff` on a clean checkout of
+commit c4df61e gave SIGNOFF PASS with every check of the sign-off command, and the
+own checks passed (run R05 in `runs/`). The RTL is frozen at commit 7b35d3c
+(specification, Section 12). The kit-update ECO (level `dwu_eco`) is not built yet, so
+the withdrawn cells are still in the layout.
 
-The table compares the specification's targets with the measured results of R03.
+The table compares the specification's targets with the measured results of R05.
 
 | Target                                   | Limit               | Measured                      | Run                     |
 |------------------------------------------|---------------------|-------------------------------|-------------------------|
@@ -34,16 +34,30 @@ The table compares the specification's targets with the measured results of R03.
 | Pass/kill latency, uncontended           | at most 7 clocks    | 6                             | bench `+test=latency`   |
 | Line and branch coverage                 | at least 90%        | 100% / 99.7%                  | signoff coverage        |
 | Mutants caught, all / control            | 26 of 30 / 14 of 20 | 28 / 20                       | signoff mutants         |
-| Setup slack at SS, routed                | at least 0          | +14.5 ps                      | signoff slack           |
-| Hold slack at SS / FF, both modes        | at least 0          | +26.2 / +3.0 ps               | signoff slack           |
+| Setup slack, SS / TT / FF                | at least 0          | +30.9 / +130.7 / +180.9 ps    | signoff slack           |
+| Hold slack, both modes, SS / TT / FF     | at least 0          | +22.2 / +12.6 / +6.1 ps       | signoff slack           |
 | Insertion delay of clk, SS / TT / FF     | at most 350 ps      | 220 / 162 / 130 ps            | `make clock-report`     |
-| Skew of clk, SS / TT / FF                | at most 80 ps       | 30 / 23 / 19 ps               | `make clock-report`     |
-| Static IR drop per rail                  | at most 2.5%        | 2.15%                         | signoff ir              |
-| SLVT share of instances                  | at most 32%         | 1.3%                          | `make design-report`    |
+| Skew of clk, SS / TT / FF                | at most 80 ps       | 26 / 19 / 16 ps               | `make clock-report`     |
+| Static IR drop per rail                  | at most 2.5%        | 1.76%                         | signoff ir              |
+| SLVT share of instances                  | at most 32%         | 2.7%                          | `make design-report`    |
 | Outline                                  | 1.5:1 from 54%      | 154.71 x 103.14 um core       | floorplan               |
-| Placed instances                         | about 50,000        | 35,631                        | signoff placement       |
-| Router violations, DRC, LVS              | none                | 502, 154 markers, 8 shorts    | signoff                 |
-| Withdrawn cells after the kit update     | 0                   | open (16,795 before the ECO)  | `make design-report`    |
+| Placed instances                         | about 50,000        | 36,345                        | signoff placement       |
+| Router violations, DRC, LVS              | none                | 0, 0, 0                       | signoff                 |
+| Withdrawn cells after the kit update     | 0                   | open (16,922 before the ECO) | `make design-report` |
+
+Open items and known limits:
+
+- The kit-update ECO and its sign-off as `dwu_eco` are not built. The withdrawn-cell
+  list and the scaled layer RC and extraction rules are generated (`make kit-update`).
+- The macros have typical timing views only, so their timing carries a 10% derate and is
+  an estimate.
+- The DRC check samples 36 of the die's 176 windows.
+- The placed design has about 36,000 instances against the planned 50,000, because the
+  queue depth stays at 128 (specification, Section 11).
+- A tile of fewer than about round trip + 265 quads stalls at the next tile change,
+  because only two tile buffers exist (review table, DR-24).
+- Two mutants survive that no test at the ports can see, and the bench has other known
+  weaknesses ([doc/verification.rst](doc/verification.rst), Sections 8 and 9).
 
 ## Building
 
