@@ -13,8 +13,10 @@ entries sit in four fakeregfile_128x64 macros. The block is one flat level on AS
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is
-[doc/design_review.rst](doc/design_review.rst), and chip integration is covered in
-[doc/integration.rst](doc/integration.rst).
+[doc/design_review.rst](doc/design_review.rst), the protocol models are described in
+[doc/protocol_models.rst](doc/protocol_models.rst), the testbench in
+[doc/verification.rst](doc/verification.rst), and chip integration and the hand-off views
+in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
@@ -92,10 +94,11 @@ the installed OpenROAD flow scripts.
 | `tb/`          | self-checking testbench                                           |
 | `model/`       | Python reference model, case generator, Murphi protocol models    |
 | `tests/cases/` | generated stimulus and expected results, bad inputs of own checks |
+| `tests/scan/`, `tests/reset/` | scan shift and four-state reset benches              |
 | `constraints/` | SDC for the functional and shift modes                            |
 | `flow/`        | floorplan, grid, scan, placement, clock tree, routing, finishing  |
 | `scripts/`     | own checks and the kit-update script                              |
 | `signoff/`     | sign-off configuration and locked limits                          |
 | `tools/`       | tool command lines and versions                                   |
 | `runs/`        | table of runs and records of the runs that decided something      |
-| `doc/`         | specification, interface, review table, integration notes         |
+| `doc/`         | specification, interface, review table, models, verification, integration |
