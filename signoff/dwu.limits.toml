@@ -105,3 +105,9 @@ min    = 1000
 [[goal]]
 figure = "bench_pass_kill_latency_clocks"
 max    = 7
+
+# Outline frozen with the RTL: 1.5:1 at a starting utilization of 54%,
+# a core of 154.71 x 103.14 um inside its margin.
+[[goal]]
+figure = "die_area_um2"
+max    = 17090
