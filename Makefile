@@ -147,10 +147,17 @@ model:
 kit-update:
 	python3 scripts/kit_update.py build $(KIT_UPDATE)
 
+# The remap check must fail on a copy whose OAI221 network swaps two inputs.
 kit-update-check: kit-update
 	python3 scripts/kit_update.py check $(KIT_UPDATE)/withdrawn_cells.txt
 	python3 scripts/kit_update.py check tests/cases/kit_update/withdrawn_bad.txt > $(KIT_UPDATE)/bad.log; \
 	    test $$? -eq 1 || { echo "the withdrawn-cell check passed a bad list" >&2; exit 1; }
+	python3 scripts/kit_update.py remap scripts/remap.txt
+	sed 's/^\(OAI221 .*OA21x2(A1=B1, A2=\)B2, B=C)/\1C, B=B2)/' scripts/remap.txt > $(KIT_UPDATE)/remap_bad.txt
+	! cmp -s scripts/remap.txt $(KIT_UPDATE)/remap_bad.txt
+	python3 scripts/kit_update.py remap $(KIT_UPDATE)/remap_bad.txt > $(KIT_UPDATE)/remap_bad.log; \
+	    test $$? -eq 1 && grep -q 'OAI221.*differs' $(KIT_UPDATE)/remap_bad.log || \
+	    { echo "the remap check passed a wrong network" >&2; exit 1; }
 
 ci-function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci-function

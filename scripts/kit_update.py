@@ -4,8 +4,9 @@
 # Kit-update cell list, layer RC and extraction rules
 # ----------------------------------------------------------------------
 """Usage:
-  kit_update.py build OUTDIR      write withdrawn_cells.txt, withdrawn_cells.tsv, set_rc.tcl, rcx_patterns.rules
+  kit_update.py build OUTDIR      write withdrawn_cells.txt/.tsv, replacements.tcl/.tsv, set_rc.tcl, rcx_patterns.rules
   kit_update.py check LIST        hold a withdrawn-cell list to the kit's cell names (independent of 'build')
+  kit_update.py remap FILE        prove every replacement network of a remap file against the Liberty functions
 """
 
 import gzip
@@ -22,6 +23,8 @@ LIB_PATTERN = re.compile(r"^asap7sc7p5t_[A-Z0-9]+_(LVT|RVT|SLVT|SRAM)_(SS|TT|FF)
 CAP_SCALE = {1: 1.10, 2: 1.10, 3: 1.10, 4: 1.06, 5: 1.06, 6: 1.06, 7: 1.06}
 
 # Families that a name-based list once missed (three-high pull-up)
+REMAP = os.path.join(os.path.dirname(os.path.abspath(__file__)), "remap.txt")
+
 PULL_UP_FAMILIES = ("AO211", "AO221", "AO222", "AOI211", "AOI221", "OA211", "OA221", "OA222")
 
 
@@ -47,7 +50,7 @@ def read_cells(path):
         stripped = line.strip()
         match = re.match(r"cell\s*\(\s*\"?([^\")]+)\"?\s*\)", stripped)
         if match and cell is None:
-            cell = {"name": match.group(1), "pins": {}, "sequential": False}
+            cell = {"name": match.group(1), "pins": {}, "sequential": False, "area": None}
             cells[cell["name"]] = cell
             cell_depth = depth
         elif cell is not None:
@@ -56,6 +59,9 @@ def read_cells(path):
                 pin = {"direction": None, "function": None}
                 cell["pins"][match.group(1)] = pin
                 pin_depth = depth
+            match = re.match(r"area\s*:\s*([0-9.eE+-]+)\s*;?$", stripped)
+            if match and pin is None:
+                cell["area"] = float(match.group(1))
             if re.match(r"(ff|latch|ff_bank|latch_bank)\s*\(", stripped) or stripped.startswith("clock_gating_integrated_cell"):
                 cell["sequential"] = True
             if pin is not None:
@@ -266,11 +272,24 @@ def withdrawn_cells():
 # ---------------------------------------------------------------- RC scaling
 
 def scaled_set_rc(source):
+    # The mean wire RC of placement estimates rises as the mean of M2 to M7.
+    old_total = new_total = 0.0
+    for line in open(source):
+        match = re.match(r"set_layer_rc\s+-layer\s+M(\d+)\s+-resistance\s+\S+\s+-capacitance\s+(\S+)", line)
+        if match and 2 <= int(match.group(1)) <= 7:
+            old_total += float(match.group(2))
+            new_total += float(match.group(2)) * CAP_SCALE[int(match.group(1))]
+    if old_total == 0.0:
+        raise SystemExit("kit_update: no layer capacitance of M2 to M7 in " + source)
     lines = []
     for line in open(source):
         match = re.match(r"(set_layer_rc\s+-layer\s+M(\d+)\s+-resistance\s+\S+\s+-capacitance\s+)(\S+)(.*)", line)
         if match and int(match.group(2)) in CAP_SCALE:
             value = float(match.group(3)) * CAP_SCALE[int(match.group(2))]
+            line = "%s%.6E%s\n" % (match.group(1), value, match.group(4))
+        match = re.match(r"(set_wire_rc\s+-(signal|clock)\s+-resistance\s+\S+\s+-capacitance\s+)(\S+)(.*)", line)
+        if match:
+            value = float(match.group(3)) * new_total / old_total
             line = "%s%.6E%s\n" % (match.group(1), value, match.group(4))
         lines.append(line)
     return lines
@@ -298,6 +317,194 @@ def scaled_rules(source):
     return lines
 
 
+# ---------------------------------------------------------------- replacements
+
+NAME_PATTERN = re.compile(r"^([A-Z0-9]+?)(x\d+p\d+|xp\d+|x\d+)(DC|f)?_ASAP7_75t_(L|R|SL|SRAM)$")
+NETWORK_TOKENS = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_]*|[(),=:])")
+
+
+def split_name(name):
+    match = NAME_PATTERN.match(name)
+    if not match:
+        return None
+    return {"family": match.group(1), "drive": match.group(2), "suffix": match.group(3) or "", "vt": match.group(4)}
+
+
+def parse_network(text):
+    # CELL(PIN=ARG, ...), where ARG is a name or label:CELL(...)
+    tokens = [token for token in NETWORK_TOKENS.findall(text)]
+    if "".join(tokens) != re.sub(r"\s+", "", text):
+        raise ValueError("unreadable network: " + text)
+    position = [0]
+
+    def take(expected=None):
+        token = tokens[position[0]] if position[0] < len(tokens) else None
+        if expected is not None and token != expected:
+            raise ValueError("expected %r at %r in %s" % (expected, token, text))
+        position[0] += 1
+        return token
+
+    def node():
+        name = take()
+        label = None
+        if position[0] < len(tokens) and tokens[position[0]] == ":":
+            take(":")
+            label = name
+            name = take()
+        if position[0] < len(tokens) and tokens[position[0]] == "(":
+            take("(")
+            pins = []
+            while True:
+                pin = take()
+                take("=")
+                pins.append((pin, node()))
+                if take() == ")":
+                    break
+            return ("cell", name, pins, label)
+        if label is not None:
+            raise ValueError("label %s names no cell in %s" % (label, text))
+        return ("net", name)
+
+    tree = node()
+    if position[0] != len(tokens):
+        raise ValueError("unparsed tail in network: " + text)
+    return tree
+
+
+def read_remap(path):
+    remap = {}
+    for number, line in enumerate(open(path), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        family, rest = line.split(None, 1)
+        outputs = []
+        for part in rest.split(";"):
+            pin, network = part.split("=", 1)
+            outputs.append((pin.strip(), parse_network(network)))
+        if family in remap:
+            raise ValueError("%s:%d: family %s listed twice" % (path, number, family))
+        remap[family] = outputs
+    return remap
+
+
+def flatten(outputs, vt):
+    # Cells in order of their inputs, each as (master, {input: net}, {output: net}).
+    cells = []
+    labels = {}
+    count = [0]
+
+    def build(tree, target):
+        if tree[0] == "net":
+            return labels.get(tree[1], tree[1])
+        kind, base, pins, label = tree
+        net = target
+        if net is None:
+            net = "n%d" % count[0]
+            count[0] += 1
+        if label is not None:
+            labels[label] = net
+        inputs = {}
+        for pin, child in pins:
+            inputs[pin] = build(child, None)
+        cells.append(("%s_ASAP7_75t_%s" % (base, vt), inputs, net))
+        return net
+
+    for pin, tree in outputs:
+        if tree[0] == "net":
+            raise ValueError("output %s is a bare net" % pin)
+        build(tree, pin)
+    return cells
+
+
+def check_network(cell, cells, kit):
+    # Every input combination gives the withdrawn cell's outputs.
+    inputs = sorted(name for name, pin in cell["pins"].items() if pin["direction"] == "input")
+    outputs = {name: Parser(pin["function"]).parse() for name, pin in cell["pins"].items()
+               if pin["direction"] == "output" and pin["function"]}
+    for master, _, _ in cells:
+        if master not in kit:
+            raise ValueError("%s: %s is not a kit cell" % (cell["name"], master))
+    for bits in itertools.product((0, 1), repeat=len(inputs)):
+        values = dict(zip(inputs, bits))
+        for master, connections, output in cells:
+            model = kit[master]
+            output_pins = [name for name, pin in model["pins"].items() if pin["direction"] == "output"]
+            input_pins = sorted(name for name, pin in model["pins"].items() if pin["direction"] == "input")
+            if sorted(connections) != input_pins or len(output_pins) != 1:
+                raise ValueError("%s: %s needs inputs %s" % (cell["name"], master, " ".join(input_pins)))
+            for net in connections.values():
+                if net not in values:
+                    raise ValueError("%s: net %s is used before it is driven" % (cell["name"], net))
+            local = {pin: values[net] for pin, net in connections.items()}
+            values[output] = evaluate(Parser(model["pins"][output_pins[0]]["function"]).parse(), local)
+        for name, tree in outputs.items():
+            if name not in values:
+                raise ValueError("%s: output %s is not driven" % (cell["name"], name))
+            if values[name] != evaluate(tree, values):
+                raise ValueError("%s: output %s differs at %s" % (cell["name"], name, values))
+
+
+def replacement_table(withdrawn, remap_path):
+    kit = {}
+    for path in kit_libraries():
+        kit.update(read_cells(path))
+    remap = read_remap(remap_path)
+    table = {}
+    for name in sorted(withdrawn):
+        parts = split_name(name)
+        if parts is None:
+            raise ValueError("cannot read the name of withdrawn cell " + name)
+        cell = kit[name]
+        twins = []
+        for other, model in kit.items():
+            other_parts = split_name(other)
+            if other in withdrawn or other_parts is None or other_parts["family"] != parts["family"]:
+                continue
+            if other_parts["vt"] == parts["vt"] or (cell["sequential"] and other_parts["vt"] == "L"):
+                if model["area"] is None:
+                    raise ValueError("no area for " + other)
+                same_drive = (other_parts["drive"], other_parts["suffix"]) == (parts["drive"], parts["suffix"])
+                twins.append((other_parts["vt"] != parts["vt"], not same_drive, model["area"], other))
+        remapped = parts["family"] in remap
+        if remapped:
+            cells = flatten(remap[parts["family"]], parts["vt"])
+            check_network(cell, cells, kit)
+            table[name] = ("remap", cells)
+        elif twins:
+            twin = sorted(twins)[0][-1]
+            pins = sorted(cell["pins"])
+            if sorted(kit[twin]["pins"]) != pins:
+                raise ValueError("%s and %s differ in pins" % (name, twin))
+            for pin in pins:
+                if cell["pins"][pin]["function"] != kit[twin]["pins"][pin]["function"]:
+                    raise ValueError("%s and %s differ in function at %s" % (name, twin, pin))
+            table[name] = ("swap", twin)
+        else:
+            raise ValueError("no allowed replacement for withdrawn cell " + name)
+    return table
+
+
+def write_replacements(table, outdir):
+    with open(os.path.join(outdir, "replacements.tcl"), "w") as handle:
+        handle.write("# generated by scripts/kit_update.py: allowed replacement of each withdrawn cell\n")
+        for name in sorted(table):
+            kind, detail = table[name]
+            if kind == "swap":
+                handle.write("set kit_replacement(%s) {swap %s}\n" % (name, detail))
+                continue
+            steps = []
+            for master, connections, output in detail:
+                pins = " ".join("%s %s" % (pin, connections[pin]) for pin in sorted(connections))
+                steps.append("{%s {%s} %s}" % (master, pins, output))
+            handle.write("set kit_replacement(%s) {remap {%s}}\n" % (name, " ".join(steps)))
+    with open(os.path.join(outdir, "replacements.tsv"), "w") as handle:
+        handle.write("cell\tkind\treplacement\n")
+        for name in sorted(table):
+            kind, detail = table[name]
+            text = detail if kind == "swap" else " ".join(master for master, _, _ in detail)
+            handle.write("%s\t%s\t%s\n" % (name, kind, text))
+
 # ---------------------------------------------------------------- commands
 
 def build(outdir):
@@ -316,7 +523,11 @@ def build(outdir):
         handle.writelines(scaled_set_rc(os.path.join(PLATFORM, "setRC.tcl")))
     with open(os.path.join(outdir, "rcx_patterns.rules"), "w") as handle:
         handle.writelines(scaled_rules(os.path.join(PLATFORM, "rcx_patterns.rules")))
-    print("kit_update: %d withdrawn cells written to %s" % (len(cells), outdir))
+    table = replacement_table(cells, REMAP)
+    write_replacements(table, outdir)
+    remapped = sum(1 for kind, _ in table.values() if kind == "remap")
+    print("kit_update: %d withdrawn cells written to %s, %d swapped and %d remapped" %
+          (len(cells), outdir, len(table) - remapped, remapped))
 
 
 def check(listing):
@@ -361,12 +572,24 @@ def check(listing):
     return 0
 
 
+def check_remap(path):
+    try:
+        table = replacement_table(withdrawn_cells(), path)
+    except ValueError as error:
+        print("REMAP FAIL: %s" % error)
+        return 1
+    print("REMAP PASS: %d withdrawn cells have a proved replacement" % len(table))
+    return 0
+
+
 def main(argv):
     if len(argv) == 3 and argv[1] == "build":
         build(argv[2])
         return 0
     if len(argv) == 3 and argv[1] == "check":
         return check(argv[2])
+    if len(argv) == 3 and argv[1] == "remap":
+        return check_remap(argv[2])
     print(__doc__)
     return 2
 
