@@ -50,10 +50,13 @@ EQUIV_NETLIST = EQUIV_STAGE_DB=$(1) EQUIV_NETLIST=$(2) \
 
 # ---------------------------------------------------------------------- layout
 
-# $(1) stage script, $(2) log
+# $(1) build folder of the level, $(2) script, $(3) log
 LAYOUT_THREADS = 8
-LAYOUT = DWU_NETLIST=$(NETLIST) DWU_SDC=$(FUNC_SDC) DWU_SHIFT_SDC=$(SHIFT_SDC) DWU_BUILD=$(abspath $(BUILD)) \
-         laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/null
+LAYOUT_IN = DWU_NETLIST=$(NETLIST) DWU_SDC=$(FUNC_SDC) DWU_SHIFT_SDC=$(SHIFT_SDC) DWU_BUILD=$(abspath $(1)) \
+            laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS) -log $(3) $(2) > /dev/null
+
+# $(1) stage script, $(2) log
+LAYOUT = $(call LAYOUT_IN,$(BUILD),$(1),$(2))
 
 # ---------------------------------------------------------------------- simulation
 
@@ -76,7 +79,7 @@ SIM_RTL   = poppy sim --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
 SIM_GATES = poppy sim --threads $(SIM_THREADS) -nospecify -f $(1) --top $(2) --seed $(3)
 
 # $(1) stage, $(2) netlist, $(3) log
-LAYOUT_NETLIST = DWU_STAGE=$(1) DWU_NETLIST_OUT=$(abspath $(2)) $(call LAYOUT,flow/netlist.tcl,$(3))
+LAYOUT_NETLIST = DWU_STAGE=$(1) DWU_NETLIST_OUT=$(abspath $(2)) $(call LAYOUT_IN,$(LEVEL_BUILD),flow/netlist.tcl,$(3))
 
 # ---------------------------------------------------------------------- hand-off views
 
