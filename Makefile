@@ -5,8 +5,14 @@
 
 TOP       := dwu
 BUILD     := build/$(TOP)
+BUILD_ECO := build/$(TOP)_eco
 FUNC_SDC  := constraints/dwu_func.sdc
 SHIFT_SDC := constraints/dwu_shift.sdc
+
+# Withdrawn cells, their replacements and the scaled RC of the kit update
+KIT_UPDATE       := $(BUILD)/kit_update
+KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE)/,withdrawn_cells.txt withdrawn_cells.tsv replacements.tcl \
+                      replacements.tsv set_rc.tcl rcx_patterns.rules)
 
 # ---------------------------------------------------------------------- sources
 
@@ -21,7 +27,7 @@ SYNTH_FILES  := $(filter-out rtl/macro/%,$(RTL_FILES))
 EQUIV_CLOCKS := clk rg_clk
 NETLIST      := $(abspath $(BUILD)/synth/$(TOP).v)
 
-.PHONY: clock-report clock-report-bad design-report design-report-bad model all ci ci-function ci-layout ci-simulation kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
+.PHONY: own-checks macro-check macro-check-bad eco-swap eco-place eco-route eco-repair eco-finish clock-report clock-report-bad design-report design-report-bad model all ci ci-function ci-layout ci-simulation kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: equiv equiv-place finish handoff
@@ -128,6 +134,36 @@ flow/%.tcl:
 	@echo "no stage script $@" >&2
 	@exit 1
 
+# ---------------------------------------------------------------------- kit-update ECO
+
+# The ECO starts from the frozen block's finished database and never
+# changes the frozen flow. Each stage reads the one before it, and its
+# script lives in eco/.
+ECO_SHARED := $(LAYOUT_SHARED) eco/settings.tcl $(KIT_UPDATE_FILES)
+ECO_ENV     = DWU_ECO_BUILD=$(abspath $(BUILD_ECO)) DWU_KIT_UPDATE=$(abspath $(KIT_UPDATE)) \
+              DWU_FROZEN_DB=$(abspath $(BUILD))/finish/dwu.odb
+
+define eco_stage
+$(BUILD_ECO)/$(1)/inputs.sha256: $(2) $(ECO_SHARED) eco/$(1).tcl $(3) $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$$(call stamp,$$(ECO_ENV) $$(call LAYOUT,eco/$(1).tcl,$(BUILD_ECO)/$(1)/$(1).log) $$(LAYOUT_VERSION))
+
+$(BUILD_ECO)/$(1)/done: $(BUILD_ECO)/$(1)/inputs.sha256
+	$$(ECO_ENV) $$(call LAYOUT,eco/$(1).tcl,$(BUILD_ECO)/$(1)/$(1).log) || { tail -20 $(BUILD_ECO)/$(1)/$(1).log; exit 1; }
+	$$(call record,$(BUILD_ECO)/$(1)/dwu.def)
+
+eco-$(1): $(BUILD_ECO)/$(1)/done
+endef
+
+$(eval $(call eco_stage,swap,$(BUILD)/finish/done))
+$(eval $(call eco_stage,place,$(BUILD_ECO)/swap/done))
+$(eval $(call eco_stage,route,$(BUILD_ECO)/place/done))
+$(eval $(call eco_stage,repair,$(BUILD_ECO)/route/done))
+$(eval $(call eco_stage,finish,$(BUILD_ECO)/repair/done,flow/gds.py))
+
+eco/%.tcl:
+	@echo "no ECO stage script $@" >&2
+	@exit 1
+
 # ---------------------------------------------------------------------- continuous integration
 
 # The bench with its mutants, the placed flow and its equivalence, the early sign-off of
@@ -137,15 +173,16 @@ SIGNOFF     := signoff
 SIGNOFF_J   := 8
 CI_CHECKS   := lock,design,bench,coverage,mutants
 CHECK_DIR   := $(BUILD)/check
-KIT_UPDATE  := $(BUILD)/kit_update
 
 # The protocol models run outside CI; rumur comes from the distribution.
 model:
 	command -v rumur > /dev/null || { apt-get update && apt-get install -y --no-install-recommends rumur; }
 	$(MAKE) -C model
 
-kit-update:
+$(KIT_UPDATE_FILES) &: scripts/kit_update.py scripts/remap.txt
 	python3 scripts/kit_update.py build $(KIT_UPDATE)
+
+kit-update: $(KIT_UPDATE_FILES)
 
 # The remap check must fail on a copy whose OAI221 network swaps two inputs.
 kit-update-check: kit-update
@@ -178,44 +215,90 @@ ci: ci-function ci-layout ci-simulation kit-update-check
 
 # ---------------------------------------------------------------------- sign-off
 
-# The sign-off command judges the finished layout, and the own checks cover what it
-# does not measure: insertion delay and skew, utilization and SLVT share, the scan
-# shift, the four-state reset and the kit-update list. Every check runs, each bad case
-# must fail, and the target fails if anything did.
-FINAL        := $(BUILD)/finish
+# The sign-off command judges the finished layout of each level, and the own
+# checks cover what it does not measure: insertion delay and skew, utilization and
+# SLVT share, withdrawn cells, macro placement of the ECO, the scan shift, the
+# four-state reset, the kit-update list and the hand-off views. Every check runs,
+# each bad case must fail, and the target fails if anything did. LEVEL selects the
+# level of an own check: dwu, the frozen block, or dwu_eco, the kit-update ECO,
+# whose clocks are extracted with the scaled rules and which may hold no
+# withdrawn cell.
+LEVELS := dwu dwu_eco
+LEVEL  ?= dwu
+ifeq ($(LEVEL),dwu)
+LEVEL_BUILD     := $(BUILD)
+LEVEL_RC_ENV    :=
+WITHDRAWN_LIMIT :=
+else ifeq ($(LEVEL),dwu_eco)
+LEVEL_BUILD     := $(BUILD_ECO)
+LEVEL_RC_ENV    := DWU_RC_TCL=$(abspath $(KIT_UPDATE))/set_rc.tcl DWU_RCX_RULES=$(abspath $(KIT_UPDATE))/rcx_patterns.rules
+WITHDRAWN_LIMIT := 0
+else
+$(error LEVEL is dwu or dwu_eco, not $(LEVEL))
+endif
+
+FINAL         := $(LEVEL_BUILD)/finish
+LEVEL_CHECK   := $(LEVEL_BUILD)/check
 SIGNOFF_FLAGS :=
-CLOCK_NAMES  := clk rg_clk
-OWN_CHECKS   := clock-report clock-report-bad design-report design-report-bad \
-                scan-test scan-test-bad reset-test reset-test-bad kit-update-check handoff-check
+CLOCK_NAMES   := clk rg_clk
+OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
+                 scan-test scan-test-bad reset-test reset-test-bad kit-update-check handoff-check \
+                 $(if $(filter dwu_eco,$(LEVEL)),macro-check macro-check-bad)
 
 clock-report: $(FINAL)/done
-	DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
-	    $(call LAYOUT,scripts/clock_report.tcl,$(FINAL)/clock_report.log) || { tail -20 $(FINAL)/clock_report.log; exit 1; }
+	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
+	    $(call LAYOUT_IN,$(LEVEL_BUILD),scripts/clock_report.tcl,$(FINAL)/clock_report.log) || \
+	    { tail -20 $(FINAL)/clock_report.log; exit 1; }
 	@cat $(FINAL)/clock_report.txt
 
 clock-report-bad: $(FINAL)/done
-	@mkdir -p $(CHECK_DIR)
-	DWU_CLOCK_STAGE=finish DWU_SKEW_LIMIT=10 $(call LAYOUT,scripts/clock_report.tcl,$(CHECK_DIR)/clock_bad.log); \
+	@mkdir -p $(LEVEL_CHECK)
+	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_SKEW_LIMIT=10 DWU_CLOCK_REPORT=$(abspath $(LEVEL_CHECK))/clock_bad.txt \
+	    $(call LAYOUT_IN,$(LEVEL_BUILD),scripts/clock_report.tcl,$(LEVEL_CHECK)/clock_bad.log); \
 	    test $$? -eq 1 || { echo "the clock report passed a 10 ps skew limit" >&2; exit 1; }
 
 design-report: $(FINAL)/done kit-update
 	DWU_REPORT_STAGE=finish DWU_WITHDRAWN_LIST=$(abspath $(KIT_UPDATE))/withdrawn_cells.txt \
-	    $(call LAYOUT,scripts/design_report.tcl,$(FINAL)/design_report.log) || { tail -20 $(FINAL)/design_report.log; exit 1; }
+	    DWU_WITHDRAWN_LIMIT=$(WITHDRAWN_LIMIT) \
+	    $(call LAYOUT_IN,$(LEVEL_BUILD),scripts/design_report.tcl,$(FINAL)/design_report.log) || \
+	    { tail -20 $(FINAL)/design_report.log; exit 1; }
 	@cat $(FINAL)/design_report.txt
 
-design-report-bad: $(FINAL)/done kit-update
-	@mkdir -p $(CHECK_DIR)
+# Both levels must fail a 1% SLVT limit. At the ECO level, the frozen
+# block must also fail the limit of no withdrawn cell.
+design-report-bad: $(FINAL)/done $(BUILD)/finish/done kit-update
+	@mkdir -p $(LEVEL_CHECK)
 	DWU_REPORT_STAGE=finish DWU_SLVT_LIMIT=1 DWU_WITHDRAWN_LIST=$(abspath $(KIT_UPDATE))/withdrawn_cells.txt \
-	    $(call LAYOUT,scripts/design_report.tcl,$(CHECK_DIR)/design_bad.log); \
+	    DWU_REPORT_FILE=$(abspath $(LEVEL_CHECK))/design_bad.txt \
+	    $(call LAYOUT_IN,$(LEVEL_BUILD),scripts/design_report.tcl,$(LEVEL_CHECK)/design_bad.log); \
 	    test $$? -eq 1 || { echo "the design report passed a 1% SLVT limit" >&2; exit 1; }
+	$(if $(WITHDRAWN_LIMIT),DWU_REPORT_STAGE=finish DWU_WITHDRAWN_LIST=$(abspath $(KIT_UPDATE))/withdrawn_cells.txt \
+	    DWU_WITHDRAWN_LIMIT=$(WITHDRAWN_LIMIT) DWU_REPORT_FILE=$(abspath $(LEVEL_CHECK))/design_frozen.txt \
+	    $(call LAYOUT_IN,$(BUILD),scripts/design_report.tcl,$(LEVEL_CHECK)/design_frozen.log); \
+	    test $$? -eq 1 || { echo "the design report passed the frozen block without withdrawn-cell limit" >&2; exit 1; })
 
-signoff: $(FINAL)/done
+# The macros of the ECO keep the frozen block's places and orientations.
+macro-check: $(BUILD)/finish/done $(BUILD_ECO)/finish/done
+	python3 scripts/check_macros.py $(BUILD)/finish/dwu.def $(BUILD_ECO)/finish/dwu.def
+
+macro-check-bad: $(BUILD)/finish/done $(BUILD_ECO)/finish/done
+	@mkdir -p $(BUILD_ECO)/check
+	python3 tests/cases/macro_bad.py $(BUILD_ECO)/finish/dwu.def $(BUILD_ECO)/check/macro_bad.def
+	python3 scripts/check_macros.py $(BUILD)/finish/dwu.def $(BUILD_ECO)/check/macro_bad.def > $(BUILD_ECO)/check/macro_bad.log; \
+	    test $$? -eq 1 || { echo "the macro check passed a moved macro" >&2; exit 1; }
+
+signoff: $(BUILD)/finish/done $(BUILD_ECO)/finish/done
 	@status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check STAGE=finish || { echo "$$check: FAIL"; status=1; }; \
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || status=1; \
+	    for check in $$($(MAKE) --no-print-directory -s own-checks LEVEL=$$level); do \
+	        $(MAKE) --no-print-directory $$check STAGE=finish LEVEL=$$level || { echo "$$level $$check: FAIL"; status=1; }; \
+	    done; \
 	done; \
 	exit $$status
+
+own-checks:
+	@echo $(OWN_CHECKS)
 
 clean:
 	rm -rf $(BUILD)
@@ -226,9 +309,9 @@ clean:
 # unless STAGE names another. Each simulation must end with its PASS line,
 # and each bad case with its FAIL line and a non-zero exit.
 STAGE       ?= finish
-SCAN_DIR     = $(BUILD)/scan_test/$(STAGE)
+SCAN_DIR     = $(LEVEL_BUILD)/scan_test/$(STAGE)
 CHAIN_LIST  := $(BUILD)/scan_stitch/chains.txt
-RESET_DIR   := $(BUILD)/reset_test
+RESET_DIR   := $(LEVEL_BUILD)/reset_test
 SIM_CELLS   := $(BUILD)/sim_cells/cells.v
 SIM_MODELS  := $(wildcard rtl/macro/*.v)
 
@@ -263,13 +346,13 @@ define scan_bench
 	printf '%s\n' $(abspath $(SIM_CELLS) $(SIM_MODELS) $(2) $(1)/scan_tb.sv) > $(1)/files.f
 endef
 
-scan-test: $(BUILD)/$(STAGE)/done $(SIM_CELLS) $(CHAIN_LIST)
+scan-test: $(LEVEL_BUILD)/$(STAGE)/done $(SIM_CELLS) $(CHAIN_LIST)
 	$(call scan_netlist)
 	$(call scan_bench,$(SCAN_DIR),$(SCAN_DIR)/$(TOP).v)
 	$(call expect_pass,scan-test $(STAGE),$(SCAN_DIR)/sim.log,$(call SIM_GATES,$(SCAN_DIR)/files.f,scan_tb,1))
 
 # One copy of the netlist has a chain cut, the other two flops of a chain exchanged.
-scan-test-bad: $(BUILD)/$(STAGE)/done $(SIM_CELLS) $(CHAIN_LIST)
+scan-test-bad: $(LEVEL_BUILD)/$(STAGE)/done $(SIM_CELLS) $(CHAIN_LIST)
 	$(call scan_netlist)
 	@mkdir -p $(SCAN_DIR)/cut $(SCAN_DIR)/reorder
 	python3 tests/cases/scan_bad.py cut $(SCAN_DIR)/$(TOP).v $(CHAIN_LIST) $(SCAN_DIR)/cut/$(TOP).v
@@ -280,7 +363,16 @@ scan-test-bad: $(BUILD)/$(STAGE)/done $(SIM_CELLS) $(CHAIN_LIST)
 	$(call expect_fail,scan-test $(STAGE) reordered chain,$(SCAN_DIR)/reorder/sim.log,$(call SIM_GATES,$(SCAN_DIR)/reorder/files.f,scan_tb,1))
 
 # The RTL runs with the macro models, the synthesized netlist also with the
-# kit's cell models.
+# kit's cell models. At the ECO level the routed ECO netlist runs instead.
+ifeq ($(LEVEL),dwu_eco)
+reset-test: $(SIM_CELLS) $(FINAL)/done
+	@mkdir -p $(RESET_DIR)/layout
+	$(call LAYOUT_NETLIST,finish,$(RESET_DIR)/layout/$(TOP).v,$(RESET_DIR)/layout/netlist.log) || \
+	    { tail -5 $(RESET_DIR)/layout/netlist.log; exit 1; }
+	printf '%s\n' $(abspath $(SIM_CELLS) $(SIM_MODELS) $(RESET_DIR)/layout/$(TOP).v tests/reset/reset_tb.sv) \
+	    > $(RESET_DIR)/layout/files.f
+	$(call expect_pass,reset-test ECO netlist,$(RESET_DIR)/layout/sim.log,$(call SIM_GATES,$(RESET_DIR)/layout/files.f,reset_tb,1))
+else
 reset-test: $(SIM_CELLS) $(SYNTH_DIR)/done
 	@mkdir -p $(RESET_DIR)/rtl $(RESET_DIR)/synth
 	printf '%s\n' $(addprefix +incdir+,$(abspath $(RTL_INCLUDES))) $(abspath $(SYNTH_FILES) $(SIM_MODELS) tests/reset/reset_tb.sv) \
@@ -288,6 +380,7 @@ reset-test: $(SIM_CELLS) $(SYNTH_DIR)/done
 	$(call expect_pass,reset-test rtl,$(RESET_DIR)/rtl/sim.log,$(call SIM_RTL,$(RESET_DIR)/rtl/files.f,reset_tb,1))
 	printf '%s\n' $(abspath $(SIM_CELLS) $(SIM_MODELS) $(SYNTH_DIR)/$(TOP).v tests/reset/reset_tb.sv) > $(RESET_DIR)/synth/files.f
 	$(call expect_pass,reset-test synthesized netlist,$(RESET_DIR)/synth/sim.log,$(call SIM_GATES,$(RESET_DIR)/synth/files.f,reset_tb,1))
+endif
 
 # The configuration registers lose their reset in a copy of their RTL.
 reset-test-bad:

@@ -19,6 +19,8 @@ set insertion_limit [setting DWU_INSERTION_LIMIT 350]
 set skew_limit      [setting DWU_SKEW_LIMIT 80]
 set corners         {SS TT FF}
 set sdc_file        [setting DWU_SDC $project_dir/constraints/dwu_func.sdc]
+set rc_file         [setting DWU_RC_TCL $platform_dir/setRC.tcl]
+set rules_file      [setting DWU_RCX_RULES $platform_dir/rcx_patterns.rules]
 
 foreach limit [list $insertion_limit $skew_limit] {
     if {![string is double -strict $limit] || $limit <= 0} {
@@ -37,7 +39,13 @@ read_db [stage_db $stage]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+foreach file [list $rc_file $rules_file] {
+    if {![file readable $file]} {
+        puts "clock report: FAIL, no parasitics file $file"
+        exit 1
+    }
+}
+source $rc_file
 set_wire_rc -clock -layer M5
 
 # ---------------------------------------------------------------------- parasitics
@@ -51,8 +59,8 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-    set parasitics extracted
+    extract_parasitics -ext_model_file $rules_file -for_timing
+    set parasitics "extracted with [file tail [file dirname $rules_file]]/[file tail $rules_file]"
 } else {
     estimate_parasitics -placement
     set parasitics estimated
@@ -96,7 +104,7 @@ foreach corner $corners {
 
 # ---------------------------------------------------------------------- limits
 
-set report [file join $build_dir $stage clock_report.txt]
+set report [setting DWU_CLOCK_REPORT [file join $build_dir $stage clock_report.txt]]
 set out    [open $report w]
 set line   [format "%-8s %-6s %7s %10s %10s %8s  %s" clock corner sinks "first ps" "last ps" "skew ps" verdict]
 puts $out "clock report of $stage, $parasitics parasitics, limits $insertion_limit ps insertion and $skew_limit ps skew"

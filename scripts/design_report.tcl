@@ -68,6 +68,7 @@ set taps            0
 set cell_area       0.0
 set macro_area      0.0
 set withdrawn_count 0
+set slvt_sequential 0
 array set withdrawn_by_master {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -90,6 +91,9 @@ foreach inst [$block getInsts] {
     }
     if {[string match *_ASAP7_75t_SL $name]} {
         incr slvt
+        if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $name]} {
+            incr slvt_sequential
+        }
     }
     if {[info exists withdrawn($name)]} {
         incr withdrawn_count
@@ -107,7 +111,7 @@ set slvt_share  [expr {100.0 * $slvt / $instances}]
 
 # ---------------------------------------------------------------------- report
 
-set report [file join $build_dir $stage design_report.txt]
+set report [setting DWU_REPORT_FILE [file join $build_dir $stage design_report.txt]]
 set out    [open $report w]
 set failures 0
 
@@ -133,6 +137,7 @@ if {$slvt_share > $slvt_limit} {
     incr failures
 }
 row "SLVT instances %"         [format "%.1f (%d)" $slvt_share $slvt]  $verdict
+row "SLVT sequentials"         $slvt_sequential                        recorded
 
 set verdict recorded
 if {$withdrawn_limit ne ""} {
