@@ -199,8 +199,11 @@ kit-update-check: kit-update
 ci-function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci-function
 
-ci-layout: equiv-place
+# The ECO level's constraints and corners are judged early on the frozen
+# block's placement, the last layout that CI builds.
+ci-layout: equiv-place kit-update
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/ci-early
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/ci-early-eco
 	@mkdir -p $(CHECK_DIR)
 	$(call LAYOUT,scripts/check_layout.tcl,$(CHECK_DIR)/layout.log) || { grep FAIL $(CHECK_DIR)/layout.log; exit 1; }
 	DWU_CHECK_CASE=tests/cases/layout_bad.tcl $(call LAYOUT,scripts/check_layout.tcl,$(CHECK_DIR)/layout_bad.log); \
