@@ -80,8 +80,11 @@ LAYOUT_NETLIST = DWU_STAGE=$(1) DWU_NETLIST_OUT=$(abspath $(2)) $(call LAYOUT,fl
 
 # ---------------------------------------------------------------------- hand-off views
 
-# $(1) log
-LAYOUT_HANDOFF = $(call LAYOUT,flow/handoff.tcl,$(1))
+# $(1) level, $(2) level folder, $(3) log
+LAYOUT_HANDOFF = DWU_LEVEL=$(1) DWU_LEVEL_DIR=$(abspath $(2)) $(call LAYOUT,flow/handoff.tcl,$(3))
 
-# $(1) corner, $(2) model SDC, $(3) log
-LAYOUT_TIMING_VIEW = DWU_CORNER=$(1) DWU_MODEL_SDC=$(abspath $(2)) $(call LAYOUT,flow/timing_view.tcl,$(3))
+# $(1) level, $(2) level folder, $(3) corner, $(4) model SDC, $(5) layer RC script,
+# $(6) extraction rules, $(7) log
+LAYOUT_TIMING_VIEW = DWU_LEVEL=$(1) DWU_LEVEL_DIR=$(abspath $(2)) DWU_CORNER=$(3) DWU_MODEL_SDC=$(abspath $(4)) \
+                     DWU_LAYER_RC=$(abspath $(5)) DWU_EXTRACTION_RULES=$(abspath $(6)) \
+                     $(call LAYOUT,flow/timing_view.tcl,$(7))
