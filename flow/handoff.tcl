@@ -1,13 +1,15 @@
 # ----------------------------------------------------------------------
 # handoff.tcl
-# Abstract, netlist and pin order of the finished block
+# Abstract, netlist and pin order of one level
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db [stage_db finish]
+set level     $::env(DWU_LEVEL)
+set level_dir $::env(DWU_LEVEL_DIR)
+read_db $level_dir/finish/dwu.odb
 
-set handoff_dir $build_dir/handoff
+set handoff_dir $level_dir/handoff
 file mkdir $handoff_dir
 set block [ord::get_db_block]
 
@@ -29,9 +31,10 @@ write_verilog -remove_cells [lsort -unique $physical] $handoff_dir/dwu.v
 
 # ---------------------------------------------------------------------- pin order
 
-# Each signal pin is given the die edge that its shape touches, and the pins
-# of an edge are numbered from the south-west corner, west and east edges
-# upward and north and south edges rightward.
+# Each signal pin is given the die edge that its shape touches. The pins of
+# an edge are counted from its start corner, west and east edges upward and
+# north and south edges rightward, and each is given its distance from the
+# centre of the pin before it, the first from the corner.
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set rows {}
@@ -46,38 +49,39 @@ foreach bterm [$block getBTerms] {
     }
     set box [lindex [[lindex $bpins 0] getBoxes] 0]
     set layer [[$box getTechLayer] getName]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {[$box xMin] <= [$die xMin]} {
         set edge west
-        set along $y
+        set along [expr {([$box yMin] + [$box yMax]) / 2.0 - [$die yMin]}]
     } elseif {[$box xMax] >= [$die xMax]} {
         set edge east
-        set along $y
+        set along [expr {([$box yMin] + [$box yMax]) / 2.0 - [$die yMin]}]
     } elseif {[$box yMax] >= [$die yMax]} {
         set edge north
-        set along $x
+        set along [expr {([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]}]
     } elseif {[$box yMin] <= [$die yMin]} {
         set edge south
-        set along $x
+        set along [expr {([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]}]
     } else {
         puts "handoff: port [$bterm getName] is not on the die edge"
         exit 1
     }
-    lappend rows [list $edge $along [$bterm getName] [string tolower [$bterm getIoType]] $layer $x $y]
+    lappend rows [list $edge $along [$bterm getName] $layer]
 }
 
 set pin_file [open $handoff_dir/dwu_pins.txt w]
-puts $pin_file [format "# dwu pin order, die %.3f x %.3f um" [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-puts $pin_file [format "# %-6s %5s  %-24s %-9s %-5s %10s %10s" edge order port direction layer x_um y_um]
+puts $pin_file [format "# %s pin order, die %.3f x %.3f um" $level \
+                    [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+puts $pin_file [format "# %-6s %5s  %-24s %-5s %10s" edge order port layer spacing_um]
 foreach edge {west north east south} {
     set order 0
-    foreach row [lsort -integer -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
-        lassign $row edge along name direction layer x y
-        puts $pin_file [format "  %-6s %5d  %-24s %-9s %-5s %10.3f %10.3f" $edge [incr order] $name $direction $layer \
-                            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set previous 0.0
+    foreach row [lsort -real -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
+        lassign $row edge along name layer
+        puts $pin_file [format "  %-6s %5d  %-24s %-5s %10.3f" $edge [incr order] $name $layer \
+                            [expr {($along - $previous) / $dbu}]]
+        set previous $along
     }
 }
 close $pin_file
 
-puts "handoff: abstract, netlist and [llength $rows] signal pins written to $handoff_dir"
+puts "handoff: $level abstract, netlist and [llength $rows] signal pins written to $handoff_dir"
