@@ -293,15 +293,37 @@ reset-test-bad:
 
 # ---------------------------------------------------------------------- hand-off views
 
-# The views are written from the finished database into one folder, and the
-# stamps, logs and model SDC of their runs into another beside it.
-HANDOFF_DIR     := $(BUILD)/handoff
-HANDOFF_RUN     := $(BUILD)/handoff_run
-HANDOFF_CORNERS := SS TT FF
-MODEL_SDC       := $(HANDOFF_RUN)/$(TOP)_model.sdc
-HANDOFF_FAULTS  := lef-pin pin-order liberty-pin fast-view spef-net model-sdc
+# Each level's views are written from its finished database into one folder,
+# and the stamps, logs and arc reports of their runs into another beside it.
+# The ECO's parasitics are extracted with the kit update's scaled rules.
+# The ECO's own section may set BUILD_ECO first.
+BUILD_ECO         ?= build/dwu_eco
+HANDOFF_LEVELS    := dwu dwu_eco
+HANDOFF_CORNERS   := SS TT FF
+PIN_ORDER         := flow/dwu_pins.txt
+MODEL_SDC         := $(BUILD)/handoff_run/$(TOP)_model.sdc
+PLATFORM_DIR       := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: handoff handoff-check
+LEVEL_BUILD_dwu     = $(BUILD)
+LEVEL_BUILD_dwu_eco = $(BUILD_ECO)
+LAYER_RC_dwu        = $(PLATFORM_DIR)/setRC.tcl
+LAYER_RC_dwu_eco    = $(KIT_UPDATE)/set_rc.tcl
+RC_RULES_dwu        = $(PLATFORM_DIR)/rcx_patterns.rules
+RC_RULES_dwu_eco    = $(KIT_UPDATE)/rcx_patterns.rules
+
+handoff_views = $(LEVEL_BUILD_$(1))/handoff
+handoff_runs  = $(LEVEL_BUILD_$(1))/handoff_run
+
+# The bad cases take the SS and FF corners only.
+HANDOFF_FAULTS := lef-pin pin-positions liberty-pin fast-view spef-net model-sdc \
+                  eco-pin-moved eco-liberty-direction eco-bus-width arc-off pin-file-row
+HANDOFF_BAD    := $(BUILD)/handoff_run/bad
+handoff_check   = python3 scripts/check_handoff.py --top $(TOP) --model-sdc $(2) --pin-order $(3) --corners $(4) \
+                  $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(call $(1),$(level)))
+good_level      = $(call handoff_views,$(1)) $(call handoff_runs,$(1))
+bad_level       = $$bad/$(1)/handoff $$bad/$(1)/handoff_run
+
+.PHONY: handoff handoff-check $(addprefix handoff-,$(HANDOFF_LEVELS))
 
 # The timing models read the functional SDC without its input driver, because
 # they would count that driver's delay into every arc.
@@ -310,49 +332,62 @@ $(MODEL_SDC): $(FUNC_SDC)
 	grep -v '^set_driving_cell' $< > $@
 	@! grep -q set_driving_cell $@ || { echo "$@ still sets a driving cell" >&2; exit 1; }
 
-$(HANDOFF_RUN)/views.sha256: $(FINAL)/done $(LAYOUT_SHARED) flow/handoff.tcl FORCE
-	$(call stamp,$(call LAYOUT_HANDOFF,$(HANDOFF_RUN)/views.log) $(LAYOUT_VERSION))
+# The kit update writes the ECO's scaled layer RC and rules.
+$(LAYER_RC_dwu_eco) $(RC_RULES_dwu_eco): kit-update
 
-$(HANDOFF_RUN)/views.done: $(HANDOFF_RUN)/views.sha256
-	$(call LAYOUT_HANDOFF,$(HANDOFF_RUN)/views.log) || { tail -20 $(HANDOFF_RUN)/views.log; exit 1; }
-	$(call record,$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_pins.txt)
+# $(1) level
+define handoff_level
+$(call handoff_runs,$(1))/views.sha256: $(LEVEL_BUILD_$(1))/finish/done $(LAYOUT_SHARED) flow/handoff.tcl FORCE
+	$$(call stamp,$$(call LAYOUT_HANDOFF,$(1),$(LEVEL_BUILD_$(1)),$(call handoff_runs,$(1))/views.log) $$(LAYOUT_VERSION))
 
-# Each corner runs in a session of its own.
-define timing_view
-$(HANDOFF_RUN)/$(1).sha256: $(FINAL)/done $(LAYOUT_SHARED) flow/timing_view.tcl $(MODEL_SDC) FORCE
-	$$(call stamp,$$(call LAYOUT_TIMING_VIEW,$(1),$(MODEL_SDC),$(HANDOFF_RUN)/$(1).log) $$(LAYOUT_VERSION))
+$(call handoff_runs,$(1))/views.done: $(call handoff_runs,$(1))/views.sha256
+	$$(call LAYOUT_HANDOFF,$(1),$(LEVEL_BUILD_$(1)),$(call handoff_runs,$(1))/views.log) || \
+	    { tail -20 $(call handoff_runs,$(1))/views.log; exit 1; }
+	$$(call record,$(addprefix $(call handoff_views,$(1))/$(TOP),.lef .v _pins.txt))
 
-$(HANDOFF_RUN)/$(1).done: $(HANDOFF_RUN)/$(1).sha256
-	$$(call LAYOUT_TIMING_VIEW,$(1),$(MODEL_SDC),$(HANDOFF_RUN)/$(1).log) || { tail -20 $(HANDOFF_RUN)/$(1).log; exit 1; }
-	$$(call record,$(HANDOFF_DIR)/$(TOP)_$(1).lib $(HANDOFF_DIR)/$(TOP)_$(1).spef)
+$(call handoff_views,$(1))/$(TOP).gds: $(LEVEL_BUILD_$(1))/finish/done
+	@mkdir -p $$(@D)
+	cp $(LEVEL_BUILD_$(1))/finish/$(TOP).gds $$@
+
+$(call handoff_views,$(1))/$(TOP)_func.sdc: $(FUNC_SDC)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(call handoff_views,$(1))/$(TOP)_shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+handoff-$(1): $(call handoff_runs,$(1))/views.done $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_runs,$(1))/$(corner).done) \
+              $(addprefix $(call handoff_views,$(1))/$(TOP),.gds _func.sdc _shift.sdc)
+	@ls $(call handoff_views,$(1))
 endef
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_view,$(corner))))
+# Each corner runs in a session of its own. $(1) level, $(2) corner
+define timing_view
+$(call handoff_runs,$(1))/$(2).sha256: $(LEVEL_BUILD_$(1))/finish/done $(LAYOUT_SHARED) flow/timing_view.tcl $(MODEL_SDC) \
+                                       $(LAYER_RC_$(1)) $(RC_RULES_$(1)) FORCE
+	$$(call stamp,$$(call LAYOUT_TIMING_VIEW,$(1),$(LEVEL_BUILD_$(1)),$(2),$(MODEL_SDC),$(LAYER_RC_$(1)),$(RC_RULES_$(1)),$(call handoff_runs,$(1))/$(2).log) $$(LAYOUT_VERSION))
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FINAL)/done
-	@mkdir -p $(@D)
-	cp $(FINAL)/$(TOP).gds $@
+$(call handoff_runs,$(1))/$(2).done: $(call handoff_runs,$(1))/$(2).sha256
+	$$(call LAYOUT_TIMING_VIEW,$(1),$(LEVEL_BUILD_$(1)),$(2),$(MODEL_SDC),$(LAYER_RC_$(1)),$(RC_RULES_$(1)),$(call handoff_runs,$(1))/$(2).log) || \
+	    { tail -20 $(call handoff_runs,$(1))/$(2).log; exit 1; }
+	$$(call record,$(call handoff_views,$(1))/$(TOP)_$(2).lib $(call handoff_views,$(1))/$(TOP)_$(2).spef $(call handoff_runs,$(1))/arcs_$(2).txt)
+endef
 
-$(HANDOFF_DIR)/$(TOP)_func.sdc: $(FUNC_SDC)
-	@mkdir -p $(@D)
-	cp $< $@
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_view,$(level),$(corner)))))
 
-$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(SHIFT_SDC)
-	@mkdir -p $(@D)
-	cp $< $@
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 
-handoff: $(HANDOFF_RUN)/views.done $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUN)/$(corner).done) \
-         $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
-	@ls $(HANDOFF_DIR)
-
-# The views must agree, and the check must fail on each planted fault with the
-# view that holds it. The bad cases take the SS and FF corners only.
+# The views must agree within each level and between the levels, and the check
+# must fail on each planted fault with the view that holds it.
 handoff-check: handoff
-	python3 scripts/check_handoff.py $(HANDOFF_DIR) --top $(TOP) --corners $(HANDOFF_CORNERS) --model-sdc $(MODEL_SDC)
+	$(call handoff_check,good_level,$(MODEL_SDC),$(PIN_ORDER),$(HANDOFF_CORNERS))
 	@for fault in $(HANDOFF_FAULTS); do \
-	    bad=$(HANDOFF_RUN)/bad/$$fault; \
-	    view=$$(python3 tests/cases/handoff_bad.py $$fault $(HANDOFF_DIR) $(MODEL_SDC) $$bad) || exit 1; \
-	    python3 scripts/check_handoff.py $$bad --top $(TOP) --corners SS FF --model-sdc $$bad/model.sdc > $$bad.log 2>&1; \
+	    bad=$(HANDOFF_BAD)/$$fault; \
+	    view=$$(python3 tests/cases/handoff_bad.py $$fault $$bad $(MODEL_SDC) $(PIN_ORDER) \
+	              $(foreach level,$(HANDOFF_LEVELS),$(level) $(call good_level,$(level)))) || exit 1; \
+	    $(call handoff_check,bad_level,$$bad/model.sdc,$$bad/pins.txt,SS FF) > $$bad.log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 1 ] && grep -q "FAIL $$view:" $$bad.log; then echo "handoff-check $$fault: failed as it must"; \
 	    else echo "handoff-check $$fault: did not fail in $$view, exit $$status, see $$bad.log" >&2; exit 1; fi; \
