@@ -184,29 +184,36 @@ Worst static IR drop, VSS             pending      pending
 
 Each level, the frozen block ``dwu`` and the kit-update ECO ``dwu_eco``, is
 handed off with the views in the table below. The Makefile builds them from
-the routed database of the level.
+the finished database of each level with one pair of scripts, which take the
+level from the environment.
 
 ===============  ==========  ==================================================
 View             Format      Contents
 ===============  ==========  ==================================================
 Layout           GDS         full layout with the macros merged
-Netlist          Verilog     routed netlist with the macros as black boxes
+Netlist          Verilog     routed netlist without tap, fill and decap cells
 Parasitics       SPEF        extracted parasitics of the routed block
 Timing model     Liberty     one view per corner, SS, TT and FF, written alone
 Abstract         LEF         outline, pins and obstructions
 Constraints      SDC         clocks, port budgets and modes of the block
+Pin order        text        signal pins by edge, equal to the committed order
 ===============  ==========  ==================================================
 
-The ECO views replace the frozen ones with the same outline and pins. The
-timing model of each corner is written in a run of its own, so that a fast
-view never carries slow delays.
+The ECO views replace the frozen ones with the same outline, pins and cell
+name. The frozen block is extracted with the platform's layer RC and rules,
+and the ECO with the kit update's copies of them, whose wire capacitance is
+10% higher on M1 to M3 and 6% higher on M4 to M7. The timing model of each
+corner is written in a run of its own, so that a fast view never carries
+slow delays.
 
 8.1 Files
 ---------
 
-``make handoff`` writes the views of the frozen block from
-``build/dwu/finish/dwu.odb`` into ``build/dwu/handoff/``, with the file names
-in the table below. The stamps, logs and model SDC of the runs are kept apart
+``make handoff`` writes the views of a level from
+``build/LEVEL/finish/dwu.odb`` into ``build/LEVEL/handoff/``, where LEVEL is
+``dwu`` or ``dwu_eco``, with the file names in the table below. The stamps,
+logs and arc reports of the runs are kept apart in
+``build/LEVEL/handoff_run/``. The model SDC, which both levels read, is kept
 in ``build/dwu/handoff_run/``.
 
 ====================================================  ============  ================================
@@ -223,22 +230,27 @@ File                                                  View          Corners
 
 The GDS is the finished layout as streamed. It contains the memory macros as
 empty cells, because the kit has no layout of them. The netlist leaves out
-the tap, fill and decap cells, and the constraints are copies of the
-functional and shift SDC of the block.
+the tap, fill and decap cells. The constraints of both levels are copies of
+the functional and shift SDC of the block.
 
-The pin-order file lists every signal port once with its edge, direction,
-layer and centre in um. The pins of the west and east edges are numbered from
-south to north, and those of the north and south edges from west to east.
-The supply pins are not listed, because they are the M8 and M9 straps of
-Section 7.
+The pin-order file has one row for each signal port, with its edge, its
+order along the edge, its name, its layer and its spacing in um. The order
+counts from 1, from south to north on the west and east edges and from west
+to east on the north and south edges. The spacing is measured from the
+centre of the pin before it, and for the first pin of an edge from the
+edge's start corner of the die. The file of each level must equal the
+committed pin order, ``flow/dwu_pins.txt``. The supply pins are not listed,
+because they are the M8 and M9 straps of Section 7.
 
 Each corner is written in a session of its own that loads only that
 corner's libraries, because with several corners loaded the fast model
 takes the slow clock-to-output delays. The session extracts the routed
-block with the platform's rules, writes the SPEF and reads it back, so the
+block with the level's rules, writes the SPEF and reads it back, so the
 model is timed on the parasitics that are handed off. The kit's extraction
-rules hold one model, so the three SPEF files carry the same resistance and
-capacitance, apart from rounding.
+rules hold one model, so the three SPEF files of a level carry the same
+resistance and capacitance, apart from rounding. The library is named after
+the level and the corner (``dwu_SS``, ``dwu_eco_SS``), and the cell is
+``dwu`` at both levels.
 
 The models are read with a copy of the functional SDC from which the
 ``set_driving_cell`` line is removed, because the model would otherwise add
@@ -250,37 +262,98 @@ between the two clocks, so the arcs there take the tighter default check.
 The memory macros have typical views only, and these are used at every
 corner. The ``area`` of the model cell is the cell area, not the outline.
 
+The delay arcs of a model carry no derate, so that the chip's own derate
+applies to them. Its setup and hold constraints already contain the block's
+derates, 5% on cells and wires and 10% on the macros, because a chip's
+derate on cell delays does not reach a check. The early delays stand in the
+timing groups that carry an ``sdf_cond``.
+
+The session that writes a model also times the lowest bit of every port
+group again, on the same parasitics and constraints, and writes the result
+to ``arcs_CORNER.txt`` in the run folder. An output gets its latest and
+earliest arrival from a register, and an input the setup and hold margin of
+its worst path at the port, each with the clock and input transitions and
+the output load of that session. A port group whose only constraint is a
+maximum delay (``rst_n``, ``scan_in`` and ``scan_out``) is listed as bounded.
+
+The figures below are read from the models of each level and from the
+check of Section 8.2. The first three rest on the typical-only macro views
+and on the kit's one extraction model, so they are estimates. The clock tree
+delays are those of the model at a clock transition of 0 ps, without derate.
+
+==============================================  =========================  ===========
+Figure, SS / TT / FF                            dwu                        dwu_eco
+==============================================  =========================  ===========
+Minimum period of ``clk``, estimate             931.7 / 670.0 / 529.9 ps   pending
+Latest clock tree delay of ``clk``, estimate    187.8 / 142.6 / 117.3 ps   pending
+Earliest clock tree delay of ``clk``, estimate  154.5 / 117.9 / 96.9 ps    pending
+Largest difference of a model arc               1.00 / 0.86 / 0.56 ps      pending
+==============================================  =========================  ===========
+
 8.2 Checks
 ----------
 
-``make handoff-check`` compares the views with each other as the table
-below shows, and fails when any comparison fails.
+``make handoff-check`` compares the views of each level with each other, the
+views of the ECO with those of the frozen block, and each model with the
+timing of its own layout, as the table below shows. It fails when any
+comparison fails or cannot be made.
 
-=================  ===============================================================
-View               Compared
-=================  ===============================================================
-Netlist            only the module ``dwu``, without tap, fill or decap cells
-Abstract           macro ``dwu``, signal pins and their directions equal to the
-                   netlist's ports, supply pins present
-Pin order          each port once, with the direction, layer and centre of its pin
-                   in the abstract, on the edge that its shape touches, numbered
-                   in order of position along the edge
-Timing model       cell ``dwu``, every port with its netlist direction, clock pins
-                   equal to the SDC's clocks, nominal voltage rising and mean
-                   clock-to-output delay falling from SS to TT to FF
-Parasitics         design ``dwu``, ports equal to the netlist's, every net and
-                   instance named in the netlist, every net with two or more
-                   connections annotated
-Layout             one top cell ``dwu``, with the extent of the abstract's outline
-Model SDC          the functional SDC without its ``set_driving_cell`` line
-=================  ===============================================================
+====================  ===============================================================
+View                  Compared
+====================  ===============================================================
+Netlist               only the module ``dwu``, without tap, fill or decap cells
+Abstract              macro ``dwu``, signal pins and their directions equal to the
+                      netlist's ports, supply pins present
+Pin order             every row equal to the committed pin order, the spacing
+                      within 0.5 nm
+Pin positions         each port once, every spacing positive, and each pin at the
+                      summed spacing on its edge with the layer and centre of its
+                      shape in the abstract
+Timing model          cell ``dwu``, every port with its netlist direction, clock
+                      pins equal to the SDC's clocks, nominal voltage rising and
+                      mean clock-to-output delay falling from SS to TT to FF
+Model arcs            every row of the arc report within 3 ps of the model, and
+                      every port group with a clocked arc in the model present in
+                      the report
+Parasitics            design ``dwu``, ports equal to the netlist's, every net and
+                      instance named in the netlist, every net with two or more
+                      connections annotated
+Layout                one top cell ``dwu``, with the extent of the abstract's outline
+Constraints           the model SDC without a ``set_driving_cell`` line, and each
+                      level's functional SDC equal to it apart from that line
+ECO abstract          outline, origin, every pin with its direction, use and shapes,
+                      and the metal and via layers equal to the frozen block's
+ECO timing model      at each corner, the pins and their directions, the buses with
+                      their width and range, and the clock pins equal to the
+                      frozen block's
+====================  ===============================================================
 
-The check must also fail on six faults, each planted in a copy of the views
-by ``tests/cases/handoff_bad.py``: a pin dropped from the abstract, two
-names exchanged in the pin order, an output turned into an input in the SS
-model, the SS model given as the FF model, a net renamed in the SS
-parasitics and a model SDC that keeps its driver.
+The model is evaluated at the transitions and load of the arc report. A
+delay arc is first scaled by the SDC's derate, 1.05 for the late and 0.95
+for the early arcs, and a constraint is compared as it stands. The
+tolerance of 3 ps covers the interpolation between the model's index
+points, which left at most 1.0 ps on the frozen block. It lies well below
+the errors that the comparison is there to find, such as a view written at
+another corner (tens of ps), a driver counted into every arc (about 25 ps)
+or a derate lost or counted twice (about 10 to 20 ps on the port paths).
 
-The timing values of the models are not compared with the block's own
-paths, and the abstract's obstructions are not compared with the layout.
-The views of ``dwu_eco`` are not built yet.
+The check must also fail on eleven faults, each planted in a copy of the
+views by ``tests/cases/handoff_bad.py``. They are a pin dropped from the
+frozen abstract, two names exchanged in the frozen pin-order file, an
+output turned into an input in the frozen SS model, the frozen SS model
+given as the FF model, a net renamed in the frozen SS parasitics, a model
+SDC that keeps its driver, an ECO pin moved by 0.096 um, an input turned
+into an output in the ECO's SS model, a bus of the ECO's SS model one bit
+wider, a setup constraint of the ECO's SS model 5 ps too large and two rows
+exchanged in the committed pin order.
+
+The following are not checked. The abstract's obstructions are not
+compared with the layout, and the implant layers are not compared between
+the levels, because they follow the Vt mix that the ECO changes. Only the
+lowest bit of each port group is compared with timing. The arcs of the
+bounded ports, the combinational arcs from the two resets and the clock
+pins' period and pulse-width limits are not compared. The report and the model
+come from one session, so the comparison shows that the model matches the
+timing of its layout, not that this timing is right, which is the sign-off's
+task. No check reads which rules extracted the ECO's parasitics. The
+pending figures are entered from the ECO's own database.
