@@ -221,7 +221,8 @@ ci: ci-function ci-layout ci-simulation kit-update-check
 # The sign-off command judges the finished layout of each level, and the own
 # checks cover what it does not measure: insertion delay and skew, utilization and
 # SLVT share, withdrawn cells, macro placement of the ECO, the scan shift, the
-# four-state reset, the kit-update list and the hand-off views. Every check runs,
+# four-state reset, the kit-update list and, once both levels exist, the hand-off
+# views of both. Every check runs,
 # each bad case must fail, and the target fails if anything did. LEVEL selects the
 # level of an own check: dwu, the frozen block, or dwu_eco, the kit-update ECO,
 # whose clocks are extracted with the scaled rules and which may hold no
@@ -245,8 +246,8 @@ LEVEL_CHECK   := $(LEVEL_BUILD)/check
 SIGNOFF_FLAGS :=
 CLOCK_NAMES   := clk rg_clk
 OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
-                 scan-test scan-test-bad reset-test reset-test-bad kit-update-check handoff-check \
-                 $(if $(filter dwu_eco,$(LEVEL)),macro-check macro-check-bad)
+                 scan-test scan-test-bad reset-test reset-test-bad kit-update-check \
+                 $(if $(filter dwu_eco,$(LEVEL)),macro-check macro-check-bad handoff-check)
 
 clock-report: $(FINAL)/done
 	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
@@ -399,8 +400,6 @@ reset-test-bad:
 # Each level's views are written from its finished database into one folder,
 # and the stamps, logs and arc reports of their runs into another beside it.
 # The ECO's parasitics are extracted with the kit update's scaled rules.
-# The ECO's own section may set BUILD_ECO first.
-BUILD_ECO         ?= build/dwu_eco
 HANDOFF_LEVELS    := dwu dwu_eco
 HANDOFF_CORNERS   := SS TT FF
 PIN_ORDER         := flow/dwu_pins.txt
@@ -434,9 +433,6 @@ $(MODEL_SDC): $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 	@! grep -q set_driving_cell $@ || { echo "$@ still sets a driving cell" >&2; exit 1; }
-
-# The kit update writes the ECO's scaled layer RC and rules.
-$(LAYER_RC_dwu_eco) $(RC_RULES_dwu_eco): kit-update
 
 # $(1) level
 define handoff_level
