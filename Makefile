@@ -21,7 +21,7 @@ SYNTH_FILES  := $(filter-out rtl/macro/%,$(RTL_FILES))
 EQUIV_CLOCKS := clk rg_clk
 NETLIST      := $(abspath $(BUILD)/synth/$(TOP).v)
 
-.PHONY: clock-report clock-report-bad design-report design-report-bad model all ci ci-function ci-layout ci-simulation kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
+.PHONY: clock-report clock-report-bad design-report design-report-bad eco-census eco-census-bad model all ci ci-function ci-layout ci-simulation kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: equiv equiv-place finish handoff
@@ -208,6 +208,31 @@ design-report-bad: $(FINAL)/done kit-update
 	DWU_REPORT_STAGE=finish DWU_SLVT_LIMIT=1 DWU_WITHDRAWN_LIST=$(abspath $(KIT_UPDATE))/withdrawn_cells.txt \
 	    $(call LAYOUT,scripts/design_report.tcl,$(CHECK_DIR)/design_bad.log); \
 	    test $$? -eq 1 || { echo "the design report passed a 1% SLVT limit" >&2; exit 1; }
+
+# ---------------------------------------------------------------------- kit-update census
+
+# The census reads a routed database as it stands, the frozen one unless
+# DWU_CENSUS_STAGE names another, so it never rebuilds the layout.
+DWU_CENSUS_STAGE ?= finish
+CENSUS_DIR       := $(BUILD)/$(DWU_CENSUS_STAGE)
+
+eco-census: kit-update
+	DWU_CENSUS_STAGE=$(DWU_CENSUS_STAGE) DWU_CENSUS_KIT=$(abspath $(KIT_UPDATE)) \
+	    $(call LAYOUT,scripts/eco_census.tcl,$(CENSUS_DIR)/eco_census.log) || { grep FAIL $(CENSUS_DIR)/eco_census.log; exit 1; }
+	@cat $(CENSUS_DIR)/eco_census.txt
+
+# A copy of the replacement table without the most frequent withdrawn
+# master must fail the census.
+eco-census-bad: kit-update
+	@mkdir -p $(CHECK_DIR)
+	grep -v '^set kit_replacement(OAI22xp33_ASAP7_75t_R) ' $(KIT_UPDATE)/replacements.tcl > $(CHECK_DIR)/replacements_bad.tcl && \
+	    ! cmp -s $(KIT_UPDATE)/replacements.tcl $(CHECK_DIR)/replacements_bad.tcl
+	DWU_CENSUS_STAGE=$(DWU_CENSUS_STAGE) DWU_CENSUS_KIT=$(abspath $(KIT_UPDATE)) \
+	    DWU_CENSUS_REPLACEMENTS=$(abspath $(CHECK_DIR))/replacements_bad.tcl \
+	    $(call LAYOUT,scripts/eco_census.tcl,$(CHECK_DIR)/eco_census_bad.log); \
+	    test $$? -eq 1 && grep -q 'FAIL, no replacement for OAI22xp33_ASAP7_75t_R ' $(CHECK_DIR)/eco_census_bad.log || \
+	    { echo "the census passed a replacement table without OAI22xp33_ASAP7_75t_R" >&2; exit 1; }
+	@grep FAIL $(CHECK_DIR)/eco_census_bad.log
 
 signoff: $(FINAL)/done
 	@status=0; \
