@@ -229,6 +229,7 @@ eco-census-bad: kit-update
 	    ! cmp -s $(KIT_UPDATE)/replacements.tcl $(CHECK_DIR)/replacements_bad.tcl
 	DWU_CENSUS_STAGE=$(DWU_CENSUS_STAGE) DWU_CENSUS_KIT=$(abspath $(KIT_UPDATE)) \
 	    DWU_CENSUS_REPLACEMENTS=$(abspath $(CHECK_DIR))/replacements_bad.tcl \
+	    DWU_CENSUS_REPORT=$(abspath $(CHECK_DIR))/eco_census_bad.txt \
 	    $(call LAYOUT,scripts/eco_census.tcl,$(CHECK_DIR)/eco_census_bad.log); \
 	    test $$? -eq 1 && grep -q 'FAIL, no replacement for OAI22xp33_ASAP7_75t_R ' $(CHECK_DIR)/eco_census_bad.log || \
 	    { echo "the census passed a replacement table without OAI22xp33_ASAP7_75t_R" >&2; exit 1; }

@@ -21,7 +21,8 @@ set stage            [setting DWU_CENSUS_STAGE finish]
 set kit_dir          [setting DWU_CENSUS_KIT $build_dir/kit_update]
 set replacement_file [setting DWU_CENSUS_REPLACEMENTS $kit_dir/replacements.tcl]
 set clock_ports      [setting DWU_CLOCK_NAMES {clk rg_clk}]
-set census_dir       $build_dir/$stage/census
+set report           [setting DWU_CENSUS_REPORT $build_dir/$stage/eco_census.txt]
+set census_dir       [file dirname $report]/census
 set helper           [file join $project_dir scripts eco_census.py]
 
 foreach file [list [stage_db $stage] $kit_dir/withdrawn_cells.tsv $replacement_file $kit_dir/rcx_patterns.rules] {
@@ -30,7 +31,6 @@ foreach file [list [stage_db $stage] $kit_dir/withdrawn_cells.tsv $replacement_f
     }
 }
 file mkdir $census_dir
-set report [file join $build_dir $stage eco_census.txt]
 file delete -force $report
 
 # ---------------------------------------------------------------------- withdrawn cells
