@@ -217,6 +217,7 @@ DWU_CENSUS_STAGE ?= finish
 CENSUS_DIR       := $(BUILD)/$(DWU_CENSUS_STAGE)
 
 eco-census: kit-update
+	@mkdir -p $(CENSUS_DIR)
 	DWU_CENSUS_STAGE=$(DWU_CENSUS_STAGE) DWU_CENSUS_KIT=$(abspath $(KIT_UPDATE)) \
 	    $(call LAYOUT,scripts/eco_census.tcl,$(CENSUS_DIR)/eco_census.log) || { grep FAIL $(CENSUS_DIR)/eco_census.log; exit 1; }
 	@cat $(CENSUS_DIR)/eco_census.txt
