@@ -803,7 +803,7 @@ line "clock nets by tree walk %d, marked as clock in the database %d" [llength $
 heading "3.4 Load limits"
 line "withdrawn instances over the replacement's max_capacitance  %6d of %d" $over_limit [llength $withdrawn]
 line "the same instances over their own limit before              %6d" $over_before
-line "largest load over limit %.3f at %s" $worst_ratio $worst_instance
+line "largest ratio of load to limit %.3f, at %s" $worst_ratio $worst_instance
 line "nets over the limit of their driver, before / after      %6d / %d" $nets_over_before $nets_over
 line "nets whose driver has no limit (tie cells)                %6d" $nets_unlimited
 foreach entry $over_list {
