@@ -634,7 +634,7 @@ foreach name $nets {
     }
     if {$pin_after + $after_wire > $limit_after} {
         incr nets_over
-        lappend over_list [list $name [expr {$pin_after + $after_wire}] $limit_after]
+        lappend over_list [list $name [expr {$pin_before + $before_wire}] [expr {$pin_after + $after_wire}] $limit_after]
     }
 }
 
@@ -807,9 +807,10 @@ line "largest ratio of load to limit %.3f, at %s" $worst_ratio $worst_instance
 line "nets over the limit of their driver, before / after      %6d / %d" $nets_over_before $nets_over
 line "nets whose driver has no limit (tie cells)                %6d" $nets_unlimited
 foreach entry $over_list {
-    lassign $entry name load limit
+    lassign $entry name before after limit
     lassign $net_row($name) driver fanout
-    line "    %-24s %-26s fanout %4d  load %7.2f fF  limit %7.2f fF" [plain $name] $driver $fanout $load $limit
+    line "    %-24s %-26s fanout %4d  load %7.2f to %7.2f fF  limit %7.2f fF" [plain $name] $driver $fanout \
+        $before $after $limit
 }
 close $out
 
