@@ -27,7 +27,7 @@ SYNTH_FILES  := $(filter-out rtl/macro/%,$(RTL_FILES))
 EQUIV_CLOCKS := clk rg_clk
 NETLIST      := $(abspath $(BUILD)/synth/$(TOP).v)
 
-.PHONY: own-checks macro-check macro-check-bad eco-swap eco-place eco-route eco-repair eco-finish clock-report clock-report-bad design-report design-report-bad model all ci ci-function ci-layout ci-simulation kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
+.PHONY: own-checks macro-check macro-check-bad eco-census eco-census-bad eco-swap eco-place eco-route eco-repair eco-finish clock-report clock-report-bad design-report design-report-bad model all ci ci-function ci-layout ci-simulation kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: equiv equiv-place finish handoff
@@ -247,6 +247,7 @@ SIGNOFF_FLAGS :=
 CLOCK_NAMES   := clk rg_clk
 OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                  scan-test scan-test-bad reset-test reset-test-bad kit-update-check \
+                 $(if $(filter dwu,$(LEVEL)),eco-census eco-census-bad) \
                  $(if $(filter dwu_eco,$(LEVEL)),macro-check macro-check-bad handoff-check)
 
 clock-report: $(FINAL)/done
@@ -290,6 +291,33 @@ macro-check-bad: $(BUILD)/finish/done $(BUILD_ECO)/finish/done
 	python3 tests/cases/macro_bad.py $(BUILD_ECO)/finish/dwu.def $(BUILD_ECO)/check/macro_bad.def
 	python3 scripts/check_macros.py $(BUILD)/finish/dwu.def $(BUILD_ECO)/check/macro_bad.def > $(BUILD_ECO)/check/macro_bad.log; \
 	    test $$? -eq 1 || { echo "the macro check passed a moved macro" >&2; exit 1; }
+
+# ---------------------------------------------------------------------- kit-update census
+
+# The census reads a routed database of the frozen block, the finished one
+# unless DWU_CENSUS_STAGE names another.
+DWU_CENSUS_STAGE ?= finish
+CENSUS_DIR       := $(BUILD)/$(DWU_CENSUS_STAGE)
+
+eco-census: $(BUILD)/$(DWU_CENSUS_STAGE)/done kit-update
+	@mkdir -p $(CENSUS_DIR)
+	DWU_CENSUS_STAGE=$(DWU_CENSUS_STAGE) DWU_CENSUS_KIT=$(abspath $(KIT_UPDATE)) \
+	    $(call LAYOUT,scripts/eco_census.tcl,$(CENSUS_DIR)/eco_census.log) || { grep FAIL $(CENSUS_DIR)/eco_census.log; exit 1; }
+	@cat $(CENSUS_DIR)/eco_census.txt
+
+# A copy of the replacement table without the most frequent withdrawn
+# master must fail the census.
+eco-census-bad: $(BUILD)/$(DWU_CENSUS_STAGE)/done kit-update
+	@mkdir -p $(CHECK_DIR)
+	grep -v '^set kit_replacement(OAI22xp33_ASAP7_75t_R) ' $(KIT_UPDATE)/replacements.tcl > $(CHECK_DIR)/replacements_bad.tcl && \
+	    ! cmp -s $(KIT_UPDATE)/replacements.tcl $(CHECK_DIR)/replacements_bad.tcl
+	DWU_CENSUS_STAGE=$(DWU_CENSUS_STAGE) DWU_CENSUS_KIT=$(abspath $(KIT_UPDATE)) \
+	    DWU_CENSUS_REPLACEMENTS=$(abspath $(CHECK_DIR))/replacements_bad.tcl \
+	    DWU_CENSUS_REPORT=$(abspath $(CHECK_DIR))/eco_census_bad.txt \
+	    $(call LAYOUT,scripts/eco_census.tcl,$(CHECK_DIR)/eco_census_bad.log); \
+	    test $$? -eq 1 && grep -q 'FAIL, no replacement for OAI22xp33_ASAP7_75t_R ' $(CHECK_DIR)/eco_census_bad.log || \
+	    { echo "the census passed a replacement table without OAI22xp33_ASAP7_75t_R" >&2; exit 1; }
+	@grep FAIL $(CHECK_DIR)/eco_census_bad.log
 
 signoff: $(BUILD)/finish/done $(BUILD_ECO)/finish/done
 	@status=0; \
