@@ -448,24 +448,89 @@ macro at 1 GHz (Requirements, Targets).
 9. Kit-Update ECO
 =================
 
+9.1 Withdrawn Cells
+-------------------
+
 After ``dwu`` signs off, the kit update is taken by an ECO on its routed
 database, and the result signs off as ``dwu_eco`` with the same limits. The
 update withdraws every sub-unit-drive cell (xp names) in all Vts, all SLVT
 flops, latches and clock gates, the full-adder and majority cells, and every
 complex gate with three transistors in series in either network. The last
 class includes AO211, AO221 and AO222, whose three-high stack is in the
-pull-up. The withdrawn list is derived from the Liberty functions of the
-installed kit rather than from cell names, and cells without logic (fillers,
-taps, decaps) are left out. Wire capacitance rises 10% on M1 to M3 and 6% on
-M4 to M7, in both the layer RC and the extraction rules. A script builds the
-cell list, the scaled layer RC and the scaled extraction rules under
-``build/``.
+pull-up. Wire capacitance rises 10% on M1 to M3 and 6% on M4 to M7, in both
+the layer RC and the extraction rules. The mean wire RC that placement and
+global routing estimate with rises by 7.9%, the mean rise of M2 to M7.
 
-The ECO keeps the outline, pins and macro placement. It swaps and resizes
-cells, decomposes cells without a legal equivalent, repairs timing and
-reroutes the touched nets. Zero withdrawn cells and every target at the new
-capacitance are required. Flops and clock gates are LVT in the frozen design,
-so the withdrawal of SLVT sequential cells does not touch them.
+The kit-update script derives the withdrawn list from the Liberty functions
+of the installed kit at build time, not from cell names. A cell is a complex
+gate when its function is unate and has at least two prime implicants and
+two prime implicates, and its stack height is the size of the largest of
+them. Majority is recognized from the truth table, so an inverted majority
+or the carry of a full adder is caught under any name. Cells without logic
+(fillers, taps, decaps) are left out. Deriving the list from the functions
+follows the practice of taking the Liberty library as the description of the
+cells and limiting cells by the number of transistors in series
+(Combinational Block Generation for Library Validation Benchmark Circuit,
+Sections 1 and 3.1). The list is then held to the kit's cell names by a
+second, name-based rule, so that a family missing from either rule shows as
+an incomplete list (Benchmark Circuits Improve the Quality of a Standard Cell
+Library, Section 2, error groups 1 and 2). The kit gives 401 withdrawn cells.
+
+9.2 Replacements
+----------------
+
+Each withdrawn cell gets one replacement, written by the same script. A
+family that still has a legal drive of the same function and Vt takes its
+smallest legal drive, which has the same pins (OAI22xp33 becomes OAI22x1).
+An SLVT sequential cell would take its LVT twin of the same drive, but the
+frozen design holds none. The other 292 withdrawn cells, which have no legal
+drive in their family, become small networks of legal cells, listed by family
+in ``scripts/remap.txt`` (an OAI221 becomes an OA21 driving an OAI21, a full
+adder an XOR2, an XNOR2 and an AOI22). The script proves every network
+against the Liberty function of each cell it replaces over all input
+combinations before it writes the table, because a wrong network is a
+functional error that neither placement nor timing would show (Benchmark
+Circuits Improve the Quality of a Standard Cell Library, Section 2, error
+group 3). Every cell of a network takes the Vt of the cell it replaces.
+
+9.3 Method
+----------
+
+The census of the signed-off database (run R07) found 16,922 withdrawn
+instances. Of these, 12,375 are swapped in place and 4,547 are remapped into
+10,063 cells. The cell area grows by 1,059 um2 and the utilization at the
+frozen outline from 58.6% to 65.3%. Sink pin load rises 44% over all nets
+and 30% on the tag compare's address fanout, while wire load rises 7.6%, and
+the macro buses and clock trees rise only by their wire. No flop or clock
+gate changes.
+
+These figures decide the method:
+
+1. The replacement is done in place on the routed database, one instance at
+   a time, rather than by synthesis again. The netlist outside the replaced
+   cells, the scan chains and every register name stay as they are, and the
+   ECO netlist is proved equal to the frozen synthesized netlist and to the
+   RTL.
+2. The new cells are legalized with the macros, taps and pins fixed. The
+   utilization after the update leaves room for that without moving the
+   outline, and a legalization moves cells by a few microns only.
+3. Every signal and clock wire is removed and the block is routed again with
+   the scaled layer RC, because legalization moves about 15,000 cells and the
+   remaps change 5,500 nets, so few wires would survive.
+4. Setup and hold are repaired in both modes at SS and FF, first on global
+   routes and then on the scaled extraction of the detailed routes, with
+   every withdrawn cell on the dont-use list. Hold keeps a margin of 8 ps,
+   twice that of the frozen flow, because the fast corner had only 6.1 ps in
+   run R05.
+5. The clock tree is not built again. Its load rises by wire only (2.2%), so
+   its buffers are only legalized, and the clock report measures insertion
+   delay and skew with the scaled rules afterwards.
+
+The ECO is scripted in ``eco/`` as the stages swap, place, route, repair and
+finish, each saving its database under ``build/dwu_eco``. The frozen flow,
+constraints and RTL are not changed for it, and ``make`` rebuilds the frozen
+database before the ECO starts from it. No RTL or test change is needed, so
+``eco/`` holds no patch.
 
 10. Sizes and Margins
 =====================

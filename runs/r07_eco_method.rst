@@ -187,16 +187,33 @@ _08896_     22      11.35 fF  23.72 fF  23.04 fF
 5. Method
 =========
 
-The method follows from the figures above.
+The figures above decide the method, which the DWU Specification gives in
+Section 9.3 with its reasons.
 
 5.1 Replacement
 ---------------
 
+Every withdrawn instance is replaced in place on the routed database. The
+12,375 instances whose family keeps a legal drive are swapped to it with the
+same pins, and the 4,547 others become the proved networks of
+``scripts/remap.txt``. No register is touched, so the scan chains and every
+register name stay.
+
 5.2 Placement and Routing
 -------------------------
 
+At 65.3% utilization the new cells are legalized into the frozen outline with
+macros, taps and pins fixed. Because a third of the cells move or change, all
+wires are removed and the block is routed again with the scaled layer RC.
+
 5.3 Repair
 ----------
+
+Pin load rises far more than wire load (44% against 7.6%), and most on the
+tag compare, so setup and hold are repaired in both modes at SS and FF on
+global routes and then on the scaled extraction, with every withdrawn cell on
+the dont-use list. The clock tree's load rises by wire only, so the tree is
+legalized but not built again.
 
 6. Not Checked
 ==============
@@ -206,5 +223,6 @@ Pin capacitance is taken at SS only. The wires are those of the frozen
 layout, so legalization and rerouting will change them, and the nets
 inside the remapped networks have none yet. Output ports carry no load,
 because no constraint was read. The tag compare group is found by the
-flop names and the bit positions of the HZ quad record. The census runs
-neither in continuous integration nor in ``make signoff``.
+flop names and the bit positions of the HZ quad record. The census does not
+run in continuous integration, which builds no routed database. It runs
+with its bad case in ``make signoff``.
