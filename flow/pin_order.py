@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# pin_order.py
+# Writes the committed pin order of the DWU
+# ----------------------------------------------------------------------
+
+# Run from the repository: python3 flow/pin_order.py > flow/dwu_pins.txt
+
+import math
+import sys
+
+# ---------------------------------------------------------------------- outline and grid
+
+# Die of the frozen outline, with 2.16 um of margin around the core
+DIE_WIDTH = 159.030
+DIE_HEIGHT = 107.460
+CORNER_AVOIDANCE = 4.320
+
+# Track grids of the kit (make_tracks): M4 rows and M5 columns
+TRACK_OFFSET = {"M4": 0.012, "M5": 0.012}
+TRACK_PITCH = {"M4": 0.048, "M5": 0.048}
+
+# M5 strap pairs of the core grid, 0.312 um wide, every 5.4 um from
+# x = 2.400 um. A north or south pin on a strap column would have to
+# leave its track to enter the core, so those tracks are skipped.
+STRAP_START = 2.400
+STRAP_WIDTH = 0.312
+STRAP_PITCH = 5.400
+STRAP_CLEARANCE = 0.036
+
+EDGE_LAYER = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
+EDGE_LENGTH = {"west": DIE_HEIGHT, "east": DIE_HEIGHT, "north": DIE_WIDTH, "south": DIE_WIDTH}
+
+# ---------------------------------------------------------------------- ports
+
+
+def bus(name, width):
+    return [f"{name}[{bit}]" for bit in range(width)]
+
+
+QUAD_INPUT = (["qi_valid", "qi_ready", "qi_last"] + bus("qi_state", 3) + bus("qi_cov", 4)
+              + bus("qi_addr", 8) + bus("qi_sref", 8) + bus("qi_depth", 96))
+PASS_KILL = (["pk_valid", "pk_ready", "pk_tentative"] + bus("pk_entry", 7) + bus("pk_cand", 4)
+             + bus("pk_pass", 4))
+COMBINER = bus("cr_entry", 7) + ["cr_valid", "cr_ready"] + bus("cr_kill", 4)
+TILE_LOAD = bus("tp_ld_data", 128) + ["tp_ld_valid", "tp_ld_ready"]
+TILE_COMMAND = ["tp_cmd_valid", "tp_cmd_ready"] + bus("tp_cmd_op", 2)
+TILE_STORE = ["tp_st_valid", "tp_st_ready"] + bus("tp_st_data", 128)
+SCAN = bus("scan_in", 12) + bus("scan_out", 12) + ["scan_en", "test_mode"]
+RING_IN = (["rg_in_valid", "rg_in_write", "rg_in_ack"] + bus("rg_in_node", 4)
+           + bus("rg_in_addr", 8) + bus("rg_in_data", 32))
+RING_OUT = (["rg_out_valid", "rg_out_write", "rg_out_ack"] + bus("rg_out_node", 4)
+            + bus("rg_out_addr", 8) + bus("rg_out_data", 32))
+
+# ---------------------------------------------------------------------- groups by edge
+
+# Each group starts at or after the given position along its edge (um
+# from the south or west end) and steps by its pitch. Bus bits run LSB
+# first along the edge.
+EDGES = {
+    # Quads enter beside the tag array and hold queue in the south-west.
+    # Results leave just below the west queue pair, where the pass/kill
+    # FIFO and its landing slots feed the queue macros.
+    "west": [
+        (8.000, 0.432, QUAD_INPUT),
+        (62.000, 0.432, PASS_KILL),
+    ],
+    # Between the queue pairs, entry bits toward the read address pins of
+    # both pairs and kill bits toward the commit stage in the east.
+    "north": [
+        (42.000, 0.576, COMBINER),
+    ],
+    # The load and store links each span half of the store columns. Their
+    # handshakes meet the command link in the middle, so the tile port
+    # control that joins them stays compact.
+    "east": [
+        (10.000, 0.336, TILE_LOAD),
+        (54.400, 0.336, TILE_COMMAND),
+        (56.400, 0.336, TILE_STORE),
+    ],
+    # Scan west of the middle, the core clock and reset in the middle
+    # with clear tracks beside them, and the ring east of them, its clock
+    # and reset between its in and out packets.
+    "south": [
+        (62.000, 0.480, SCAN),
+        (79.500, 0.480, ["clk"]),
+        (83.500, 0.480, ["rst_n"]),
+        (106.000, 0.432, RING_IN),
+        (127.000, 0.432, ["rg_rst_n", "rg_clk"]),
+        (129.000, 0.432, RING_OUT),
+    ],
+}
+
+# ---------------------------------------------------------------------- placement
+
+
+def on_strap(layer, position):
+    if layer != "M5":
+        return False
+    phase = (position - STRAP_START) % STRAP_PITCH
+    return phase > STRAP_PITCH - STRAP_CLEARANCE or phase < STRAP_WIDTH + STRAP_CLEARANCE
+
+
+def next_track(layer, position):
+    offset = TRACK_OFFSET[layer]
+    pitch = TRACK_PITCH[layer]
+    track = math.ceil(round((position - offset) / pitch, 6))
+    while on_strap(layer, offset + track * pitch):
+        track += 1
+    return round(offset + track * pitch, 3)
+
+
+def place_edge(edge, groups):
+    layer = EDGE_LAYER[edge]
+    rows = []
+    last = None
+    for start, pitch, ports in groups:
+        position = start if last is None else max(start, last + TRACK_PITCH[layer])
+        for port in ports:
+            centre = next_track(layer, position)
+            rows.append((port, centre))
+            last = centre
+            position = centre + pitch
+    for port, centre in rows:
+        if centre < CORNER_AVOIDANCE or centre > EDGE_LENGTH[edge] - CORNER_AVOIDANCE:
+            sys.exit(f"pin_order: {port} at {centre:.3f} um is too close to a corner")
+    return layer, rows
+
+
+def main():
+    lines = [
+        "# ----------------------------------------------------------------------",
+        "# dwu_pins.txt",
+        "# Pin order of the DWU, generated by pin_order.py",
+        "# ----------------------------------------------------------------------",
+        "",
+        "# Edit flow/pin_order.py and run it again rather than editing rows.",
+        "# Order counts from the south end of the west and east edges and from",
+        "# the west end of the north and south edges. The spacing is from the",
+        "# previous pin's centre, or from that end of the die for the first.",
+        "",
+        f"# {'edge':<6} {'order':>5}  {'port':<16} {'layer':<5} {'spacing_um':>10}",
+    ]
+    seen = set()
+    for edge, groups in EDGES.items():
+        layer, rows = place_edge(edge, groups)
+        previous = 0.0
+        for order, (port, centre) in enumerate(rows, start=1):
+            if port in seen:
+                sys.exit(f"pin_order: {port} is listed twice")
+            seen.add(port)
+            lines.append(f"  {edge:<6} {order:>5}  {port:<16} {layer:<5} {centre - previous:>10.3f}")
+            previous = centre
+    print("\n".join(lines))
+
+
+if __name__ == "__main__":
+    main()
