@@ -150,7 +150,6 @@ for {set pair 0} {$pair < 2} {incr pair} {
     place_macro -macro_name $west_macro -location [list $x $queue_y] -orientation R0
     place_macro -macro_name $east_macro \
         -location [list [expr {$x + $queue_width + $pair_gap}] $queue_y] -orientation MY
-    set pair_x($pair) $x
     puts "queue pair $pair: $west_macro $east_macro"
 }
 
@@ -193,28 +192,35 @@ foreach name $queue_macros {
 
 # ---------------------------------------------------------------------- pins
 
-proc port_names {patterns} {
-    set names {}
-    foreach port [get_ports $patterns] {
-        lappend names [get_full_name $port]
+# Every signal pin stands where the committed pin order puts it. The
+# order is read against the netlist's ports, so a port that it misses
+# or names in excess stops the floorplan.
+set pin_rows [read_pin_order $block]
+foreach row $pin_rows {
+    lassign $row port edge order layer x y width length
+    if {$edge in {west east}} {
+        set size [list [expr {double($length) / $dbu}] [expr {double($width) / $dbu}]]
+    } else {
+        set size [list [expr {double($width) / $dbu}] [expr {double($length) / $dbu}]]
     }
-    return $names
+    place_pin -pin_name $port -layer $layer -pin_size $size \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -force_to_die_boundary
 }
 
-set middle_x [expr {($core_llx + $core_urx) / 2.0}]
-set commit_begin [expr {$pair_x(0) + $pair_width}]
-set commit_end   $pair_x(1)
-
-set_io_pin_constraint -region left:*   -pin_names [port_names {qi_* pk_*}]
-set_io_pin_constraint -region right:*  -pin_names [port_names {tp_*}]
-set_io_pin_constraint -region top:[format %.2f-%.2f $commit_begin $commit_end] \
-    -pin_names [port_names {cr_*}]
-set_io_pin_constraint -region bottom:[format %.2f-%.2f [expr {$middle_x - 10}] [expr {$middle_x + 10}]] \
-    -pin_names [port_names {clk rst_n}]
-set_io_pin_constraint -region bottom:* \
-    -pin_names [port_names {rg_* scan_* test_mode}]
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance [expr {2 * $core_margin}]
+# The placer may move a pin onto a free track, so each one is read back.
+foreach row $pin_rows {
+    lassign $row port edge order layer x y
+    set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+    set placed_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set placed_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[[$box getTechLayer] getName] ne $layer || $placed_x != $x || $placed_y != $y} {
+        error "pin $port landed on [[$box getTechLayer] getName] at\
+               ([expr {double($placed_x) / $dbu}], [expr {double($placed_y) / $dbu}]),\
+               the pin order gives $layer at ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}])"
+    }
+}
+foreach edge {west north east south} {
+    puts "pins: [llength [lsearch -all -index 1 $pin_rows $edge]] on the $edge edge"
+}
 
 save_stage floorplan

@@ -88,6 +88,122 @@ proc save_stage {stage} {
     write_def $build_dir/$stage/dwu.def
 }
 
+# ---------------------------------------------------------------------- pin order
+
+set pin_order_file $flow_dir/dwu_pins.txt
+
+# Rows of the pin order as {port edge order layer x y width length}, with
+# the centre on the die edge and sizes in database units. Any row that is
+# malformed, off the track grid or near a corner, and any signal port
+# missing from the file or absent from the block, is an error.
+proc read_pin_order {block} {
+    global pin_order_file
+
+    set tech [$block getTech]
+    set dbu  [$block getDefUnits]
+    set die  [$block getDieArea]
+    set core [$block getCoreArea]
+    set corner [expr {2 * ([$core xMin] - [$die xMin])}]
+    set edge_length(west)  [$die getDY]
+    set edge_length(east)  [$die getDY]
+    set edge_length(north) [$die getDX]
+    set edge_length(south) [$die getDX]
+    foreach edge {west east north south} {
+        set along($edge) 0
+        set count($edge) 0
+    }
+
+    set file [open $pin_order_file]
+    set lines [split [read $file] "\n"]
+    close $file
+
+    set rows {}
+    set number 0
+    foreach line $lines {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set where "[file tail $pin_order_file] line $number"
+        if {[catch {llength $line} fields] || $fields != 5} {
+            error "$where: expected edge, order, port, layer and spacing"
+        }
+        lassign $line edge order port layer spacing
+        if {![info exists along($edge)]} {
+            error "$where: unknown edge $edge"
+        }
+        if {![string is integer -strict $order] || $order != [incr count($edge)]} {
+            error "$where: $edge order $order, expected $count($edge)"
+        }
+        if {![string is double -strict $spacing] || $spacing <= 0} {
+            error "$where: spacing $spacing is not a positive number"
+        }
+        if {[info exists listed($port)]} {
+            error "$where: $port is listed a second time"
+        }
+        set listed($port) $number
+
+        set tech_layer [$tech findLayer $layer]
+        if {$tech_layer eq "NULL" || [$tech_layer getType] ne "ROUTING"} {
+            error "$where: $layer is not a routing layer"
+        }
+        set direction [expr {$edge in {west east} ? "HORIZONTAL" : "VERTICAL"}]
+        if {[$tech_layer getDirection] ne $direction} {
+            error "$where: $layer does not run across the $edge edge"
+        }
+
+        # The pin is as wide as the layer's least width and as long as
+        # its least area asks, as the pin placer makes it.
+        set width  [$tech_layer getWidth]
+        set length [expr {int(ceil(double([$tech_layer getArea]) / $width))}]
+
+        incr along($edge) [expr {round($spacing * $dbu)}]
+        set position $along($edge)
+        if {$position < $corner || $position > $edge_length($edge) - $corner} {
+            error "$where: $port at [expr {double($position) / $dbu}] um is within\
+                   [expr {double($corner) / $dbu}] um of a corner"
+        }
+        switch $edge {
+            west  { set x [expr {[$die xMin] + $length / 2}]; set y [expr {[$die yMin] + $position}] }
+            east  { set x [expr {[$die xMax] - $length / 2}]; set y [expr {[$die yMin] + $position}] }
+            south { set x [expr {[$die xMin] + $position}];   set y [expr {[$die yMin] + $length / 2}] }
+            north { set x [expr {[$die xMin] + $position}];   set y [expr {[$die yMax] - $length / 2}] }
+        }
+
+        if {![info exists tracks($layer)]} {
+            set grid [$block findTrackGrid $tech_layer]
+            if {$grid eq "NULL"} {
+                error "$where: $layer has no tracks"
+            }
+            set tracks($layer) [expr {$direction eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+        }
+        set across [expr {$direction eq "HORIZONTAL" ? $y : $x}]
+        if {[lsearch -exact -integer $tracks($layer) $across] < 0} {
+            error "$where: $port at [expr {double($across) / $dbu}] um is off the $layer tracks"
+        }
+        lappend rows [list $port $edge $order $layer $x $y $width $length]
+    }
+
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            if {[info exists listed($name)]} {
+                error "[file tail $pin_order_file] line $listed($name): $name is a supply pin"
+            }
+            continue
+        }
+        if {![info exists listed($name)]} {
+            error "[file tail $pin_order_file] has no row for port $name"
+        }
+        unset listed($name)
+    }
+    foreach name [array names listed] {
+        error "[file tail $pin_order_file] line $listed($name): the netlist has no port $name"
+    }
+    return $rows
+}
+
 # ---------------------------------------------------------------------- scan tracing
 
 # The clock root of a pin is found by walking back through clock gates,
