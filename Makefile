@@ -161,6 +161,7 @@ ci-layout: equiv-place
 	$(call LAYOUT,scripts/check_layout.tcl,$(CHECK_DIR)/layout.log) || { grep FAIL $(CHECK_DIR)/layout.log; exit 1; }
 	DWU_CHECK_CASE=tests/cases/layout_bad.tcl $(call LAYOUT,scripts/check_layout.tcl,$(CHECK_DIR)/layout_bad.log); \
 	    test $$? -eq 1 || { echo "the layout check passed a damaged database" >&2; exit 1; }
+	grep -q "FAIL pin order" $(CHECK_DIR)/layout_bad.log || { echo "the layout check missed the exchanged pins" >&2; exit 1; }
 
 ci-simulation: ci-layout
 	$(MAKE) reset-test reset-test-bad

@@ -266,6 +266,75 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# ---------------------------------------------------------------------- pin order
+
+# Each pin must keep the edge, order, layer and centre that the committed
+# pin order gives it, within 10 nm.
+set pin_tolerance [expr {round(0.010 * $dbu)}]
+set order_findings {}
+set place_findings {}
+if {[catch {read_pin_order $block} pin_rows]} {
+    fail "pin order unreadable: $pin_rows"
+    set pin_rows {}
+}
+array set edge_pins {west {} north {} east {} south {}}
+foreach row $pin_rows {
+    lassign $row port edge order layer x y
+    set bpins [[$block findBTerm $port] getBPins]
+    if {[llength $bpins] == 0} {
+        lappend place_findings "$port has no pin"
+        continue
+    }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    set placed_layer [[$box getTechLayer] getName]
+    set placed_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set placed_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMin] <= [$die xMin]} {
+        lappend edge_pins(west) [list $placed_y $port]
+    } elseif {[$box xMax] >= [$die xMax]} {
+        lappend edge_pins(east) [list $placed_y $port]
+    } elseif {[$box yMax] >= [$die yMax]} {
+        lappend edge_pins(north) [list $placed_x $port]
+    } elseif {[$box yMin] <= [$die yMin]} {
+        lappend edge_pins(south) [list $placed_x $port]
+    } else {
+        lappend place_findings "$port is off the die edge"
+    }
+    if {$placed_layer ne $layer} {
+        lappend place_findings "$port on $placed_layer, the pin order gives $layer"
+    }
+    if {abs($placed_x - $x) > $pin_tolerance || abs($placed_y - $y) > $pin_tolerance} {
+        lappend place_findings [format "%s at (%.3f, %.3f) um, the pin order gives (%.3f, %.3f) um" \
+            $port [um $placed_x] [um $placed_y] [um $x] [um $y]]
+    }
+    set expected($port) [list $edge $order]
+}
+
+foreach edge {west north east south} {
+    set placed_order 0
+    foreach pin [lsort -integer -index 0 $edge_pins($edge)] {
+        set port [lindex $pin 1]
+        incr placed_order
+        if {[list $edge $placed_order] ne $expected($port)} {
+            lassign $expected($port) file_edge file_order
+            lappend order_findings "$port is number $placed_order on the $edge edge,\
+                                    the pin order gives $file_order on the $file_edge edge"
+        }
+    }
+}
+
+# A few findings of each kind are listed, then their count.
+foreach {kind findings} [list "pin order" $order_findings "pin position" $place_findings] {
+    foreach finding [lrange $findings 0 4] {
+        fail "$kind: $finding"
+    }
+    if {[llength $findings] > 5} {
+        fail "$kind: [expr {[llength $findings] - 5}] more pins"
+    }
+}
+puts "check_layout: [llength $pin_rows] pins held to the pin order,\
+      [llength $order_findings] out of order, [llength $place_findings] misplaced"
+
 # ---------------------------------------------------------------------- routing layers
 
 set tech [$block getTech]

@@ -31,3 +31,27 @@ foreach iterm $first {
 
 # Signals allowed onto M8
 set signal_layer_high M8
+
+# Two neighbouring pins of the west edge exchanged
+set west_pins {}
+foreach bterm [$block getBTerms] {
+    set bpins [$bterm getBPins]
+    if {[$bterm getSigType] in {POWER GROUND} || [llength $bpins] == 0} {
+        continue
+    }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    if {[$box xMin] <= [[$block getDieArea] xMin]} {
+        lappend west_pins [list [$box yMin] $bterm [$box getTechLayer] \
+                               [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set west_pins [lsort -integer -index 0 $west_pins]
+set first  [lindex $west_pins 10]
+set second [lindex $west_pins 11]
+foreach {pin shape} [list $first $second $second $first] {
+    set port [lindex $pin 1]
+    odb::dbBPin_destroy [lindex [$port getBPins] 0]
+    set moved [odb::dbBPin_create $port]
+    odb::dbBox_create $moved {*}[lrange $shape 2 end]
+    $moved setPlacementStatus FIRM
+}
