@@ -59,11 +59,11 @@ RING_OUT = (["rg_out_valid", "rg_out_write", "rg_out_ack"] + bus("rg_out_node", 
 # first along the edge.
 EDGES = {
     # Quads enter beside the tag array and hold queue in the south-west.
-    # Results leave just below the west queue pair, where the pass/kill
-    # FIFO and its landing slots feed the queue macros.
+    # Results leave just above them, level with the pass/kill FIFO, which
+    # sits between the test stage and the entry logic of the commit.
     "west": [
-        (8.000, 0.432, QUAD_INPUT),
-        (62.000, 0.432, PASS_KILL),
+        (8.000, 0.336, QUAD_INPUT),
+        (50.500, 0.432, PASS_KILL),
     ],
     # Between the queue pairs, entry bits toward the read address pins of
     # both pairs and kill bits toward the commit stage in the east.
@@ -79,15 +79,16 @@ EDGES = {
         (56.400, 0.336, TILE_STORE),
     ],
     # Scan west of the middle, the core clock and reset in the middle
-    # with clear tracks beside them, and the ring east of them, its clock
-    # and reset between its in and out packets.
+    # with clear tracks beside them, and the ring east of them under the
+    # store columns, beside the core copies of its registers. Its clock
+    # and reset stand between its in and out packets.
     "south": [
         (62.000, 0.480, SCAN),
         (79.500, 0.480, ["clk"]),
         (83.500, 0.480, ["rst_n"]),
-        (106.000, 0.432, RING_IN),
-        (127.000, 0.432, ["rg_rst_n", "rg_clk"]),
-        (129.000, 0.432, RING_OUT),
+        (88.000, 0.432, RING_IN),
+        (109.000, 0.432, ["rg_rst_n", "rg_clk"]),
+        (111.000, 0.432, RING_OUT),
     ],
 }
 
