@@ -445,6 +445,73 @@ straps, and M8 and M9 straps, which carry the supply pins. Static IR drop is
 at most 2.5% per rail, taken with 2.0 mW per store macro and 3.0 mW per queue
 macro at 1 GHz (Requirements, Targets).
 
+8.1 Pin Order
+-------------
+
+Every signal pin has a fixed place, given by the pin order file
+``flow/dwu_pins.txt``, which ``flow/pin_order.py`` writes. A row names the
+edge, the order along it, the port bit, the layer and the distance of the
+pin's centre from the previous pin's centre, or from the south or west end of
+the edge for the first pin. West and east pins are counted from the south,
+and north and south pins from the west. Bus bits run LSB first along the
+edge. The floorplan places each pin exactly there and stops if a port is
+missing from the file or the file names a port that the netlist lacks. The
+layout check holds the placed pins to the file in edge, order, layer and
+centre, within 10 nm. The neighbours line up with this order, and the
+kit-update ECO keeps it.
+
+Pins sit on the M4 tracks of the west and east edges and on the M5 tracks of
+the north and south edges, at least 4.32 um (twice the core margin) from
+each corner. North and south pins skip the tracks under the M5 strap pairs,
+so that each pin's wire enters the core on its own track. Every pin is
+24 nm wide and 84 nm long, the least that its layer allows.
+
+The table below gives the groups of each edge in order along it. The pitch
+is the step within a group, and a north or south pin that skips a strap
+takes a longer one.
+
+=====  ============================================================  ================  ==========
+Edge   Group                                                         Centres (um)      Pitch (um)
+=====  ============================================================  ================  ==========
+West   ``qi_valid``, ``qi_ready``, ``qi_last``, ``qi_state``,        8.03 to 48.68     0.336
+       ``qi_cov``, ``qi_addr``, ``qi_sref``, ``qi_depth``
+West   ``pk_valid``, ``pk_ready``, ``pk_tentative``, ``pk_entry``,   50.51 to 57.85    0.432
+       ``pk_cand``, ``pk_pass``
+North  ``cr_entry``, ``cr_valid``, ``cr_ready``, ``cr_kill``         42.01 to 48.92    0.576
+East   ``tp_ld_data``, ``tp_ld_valid``, ``tp_ld_ready``              10.04 to 53.39    0.336
+East   ``tp_cmd_valid``, ``tp_cmd_ready``, ``tp_cmd_op``             54.44 to 55.45    0.336
+East   ``tp_st_valid``, ``tp_st_ready``, ``tp_st_data``              56.41 to 99.76    0.336
+South  ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``         62.17 to 74.41    0.480
+South  ``clk``                                                       79.50
+South  ``rst_n``                                                     83.77
+South  ``rg_in_`` valid, write, ack, node, addr, data                88.04 to 108.83   0.432
+South  ``rg_rst_n``, ``rg_clk``                                      109.02, 109.45    0.432
+South  ``rg_out_`` valid, write, ack, node, addr, data               111.04 to 131.72  0.432
+=====  ============================================================  ================  ==========
+
+Quads enter at the south of the west edge, beside the tag array and the hold
+queue, which take the address and coverage. The depth bits follow toward
+the middle of the edge, where the hold queue and the test pipeline take
+them. Pass/kill results leave just above the quads, level with the pass/kill
+FIFO, which stands between the test stage and the entry logic of the commit.
+
+The combiner result enters between the two queue pairs. Its entry bits
+select the read address of all four queue macros within the clock, so they
+stand midway between the address pins of the two pairs. The kill bits stand
+east of them, toward the commit stage.
+
+The load and store links of the tile port each take half of the east edge
+along the store columns, the load link below. Their handshakes meet the
+command link in the middle, so the tile port control that joins them stays
+compact.
+
+The core clock stands in the middle of the south edge as the root of the
+tree that reaches all twelve macros. The core reset stands beside it, and no
+other pin is within 4 um of either. Scan sits west of them. The register
+ring sits east of them, under the store columns and beside the core copies
+of its registers, with its own clock and reset between its in and out
+packets.
+
 9. Kit-Update ECO
 =================
 
