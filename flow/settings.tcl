@@ -93,11 +93,12 @@ proc save_stage {stage} {
 set pin_order_file $flow_dir/dwu_pins.txt
 
 # Rows of the pin order as {port edge order layer x y width length}, with
-# the centre on the die edge and sizes in database units. Any row that is
-# malformed, off the track grid or near a corner, and any signal port
-# missing from the file or absent from the block, is an error.
+# the centre on the die edge and sizes in database units. A malformed row,
+# a pin off its edge's layer or track grid or within twice the core margin
+# of a corner, and a signal port missing from the file or absent from the
+# block are errors.
 proc read_pin_order {block} {
-    global pin_order_file
+    global pin_order_file pin_layer_horizontal pin_layer_vertical
 
     set tech [$block getTech]
     set dbu  [$block getDefUnits]
@@ -144,12 +145,13 @@ proc read_pin_order {block} {
         }
         set listed($port) $number
 
-        set tech_layer [$tech findLayer $layer]
-        if {$tech_layer eq "NULL" || [$tech_layer getType] ne "ROUTING"} {
-            error "$where: $layer is not a routing layer"
+        set direction  [expr {$edge in {west east} ? "HORIZONTAL" : "VERTICAL"}]
+        set edge_layer [expr {$edge in {west east} ? $pin_layer_horizontal : $pin_layer_vertical}]
+        if {$layer ne $edge_layer} {
+            error "$where: $port on $layer, the $edge edge takes $edge_layer"
         }
-        set direction [expr {$edge in {west east} ? "HORIZONTAL" : "VERTICAL"}]
-        if {[$tech_layer getDirection] ne $direction} {
+        set tech_layer [$tech findLayer $layer]
+        if {$tech_layer eq "NULL" || [$tech_layer getDirection] ne $direction} {
             error "$where: $layer does not run across the $edge edge"
         }
 
