@@ -121,7 +121,7 @@ $(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha256
 $(1): $(BUILD)/$(1)/done
 endef
 
-$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/done))
+$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/done,flow/dwu_pins.txt))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan/done))
 $(eval $(call layout_stage,scan,$(BUILD)/pdn/done))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/scan/done))
@@ -208,6 +208,7 @@ ci-layout: equiv-place kit-update
 	$(call LAYOUT,scripts/check_layout.tcl,$(CHECK_DIR)/layout.log) || { grep FAIL $(CHECK_DIR)/layout.log; exit 1; }
 	DWU_CHECK_CASE=tests/cases/layout_bad.tcl $(call LAYOUT,scripts/check_layout.tcl,$(CHECK_DIR)/layout_bad.log); \
 	    test $$? -eq 1 || { echo "the layout check passed a damaged database" >&2; exit 1; }
+	grep -q "FAIL pin order" $(CHECK_DIR)/layout_bad.log || { echo "the layout check missed the exchanged pins" >&2; exit 1; }
 
 ci-simulation: ci-layout
 	$(MAKE) reset-test reset-test-bad
