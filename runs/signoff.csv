@@ -6,16 +6,36 @@ dwu,bench_split_quads_per_kiloclock,1000
 dwu,bench_split_word_percent,13
 dwu,bench_steady_end_ns,3783
 dwu,bench_steady_start_ns,1736
-dwu,cell_area_um2,5248.54
+dwu,cell_area_um2,5272.27
 dwu,core_area_um2,15956.8
 dwu,die_area_um2,17089.4
 dwu,excepted_endpoints,760
 dwu,exceptions,11
-dwu,hold_slack_ns,0.006073
+dwu,hold_slack_ns,0.001648
 dwu,max_delays_ns,1
 dwu,period_ns,1
-dwu,power_mw,86.2558
-dwu,setup_slack_ns,0.030875
+dwu,power_mw,86.0991
+dwu,setup_slack_ns,0.030111
 dwu,synth_cells,28154
 dwu,timed_endpoints,41869
-dwu,wire_length_um,295188
+dwu,wire_length_um,310078
+dwu_eco,bench_pass_kill_latency_clocks,6
+dwu_eco,bench_quads_per_kiloclock,1000
+dwu_eco,bench_round_trip_quads_per_kiloclock,1000
+dwu_eco,bench_split_quads_per_kiloclock,1000
+dwu_eco,bench_split_word_percent,13
+dwu_eco,bench_steady_end_ns,3783
+dwu_eco,bench_steady_start_ns,1736
+dwu_eco,cell_area_um2,6449.84
+dwu_eco,core_area_um2,15956.8
+dwu_eco,die_area_um2,17089.4
+dwu_eco,excepted_endpoints,760
+dwu_eco,exceptions,11
+dwu_eco,hold_slack_ns,0.012904
+dwu_eco,max_delays_ns,1
+dwu_eco,period_ns,1
+dwu_eco,power_mw,87.291
+dwu_eco,setup_slack_ns,0.026648
+dwu_eco,synth_cells,28154
+dwu_eco,timed_endpoints,41869
+dwu_eco,wire_length_um,327438
