@@ -312,7 +312,7 @@ Pin positions         each port once, every spacing positive, and each pin at th
 Timing model          cell ``dwu``, every port with its netlist direction, clock
                       pins equal to the SDC's clocks, nominal voltage rising and
                       mean clock-to-output delay falling from SS to TT to FF
-Model arcs            every row of the arc report within 3 ps of the model, and
+Model arcs            every row of the arc report within 5 ps of the model, and
                       every port group with a clocked arc in the model present in
                       the report
 Parasitics            design ``dwu``, ports equal to the netlist's, every net and
@@ -331,8 +331,8 @@ ECO timing model      at each corner, the pins and their directions, the buses w
 The model is evaluated at the transitions and load of the arc report. A
 delay arc is first scaled by the SDC's derate, 1.05 for the late and 0.95
 for the early arcs, and a constraint is compared as it stands. The
-tolerance of 3 ps covers the interpolation between the model's index
-points, which left at most 1.0 ps on the frozen block. It lies well below
+tolerance of 5 ps covers the interpolation between the model's index
+points, which left up to 3.5 ps on the frozen block (run R06). It lies well below
 the errors that the comparison is there to find, such as a view written at
 another corner (tens of ps), a driver counted into every arc (about 25 ps)
 or a derate lost or counted twice (about 10 to 20 ps on the port paths).

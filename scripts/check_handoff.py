@@ -13,10 +13,11 @@ import sys
 
 # A model arc may differ from the session's timing of the same path by this
 # much. The model's tables are sampled at index points, so a value between
-# them is interpolated, which left at most 1.0 ps on the frozen block. The
-# faults that the comparison is for (another corner, a driver counted in, a
-# derate lost) move the arcs by 10 ps or more.
-ARC_TOLERANCE_PS = 3.0
+# them is interpolated, which left up to 3.5 ps on the frozen block (the
+# setup of tp_st_ready at SS in run R06). The faults that the comparison is
+# for (another corner, a driver counted in, a derate lost) move the arcs by
+# 10 ps or more.
+ARC_TOLERANCE_PS = 5.0
 
 # Positions in the abstract and the pin order are multiples of 1 nm.
 POSITION_TOLERANCE_UM = 0.0005

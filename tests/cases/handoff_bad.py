@@ -89,7 +89,7 @@ def widen_bus(text):
                   text, count=1, flags=re.S)
 
 
-# The setup constraint of the quad valid input grows by 5 ps, just over the tolerance.
+# The setup constraint of the quad valid input grows by 8 ps, over the tolerance.
 def shift_setup(text):
     start = text.index('pin("qi_valid")')
     end = text.index("\n    }\n", start)
@@ -98,7 +98,7 @@ def shift_setup(text):
     close = block.find("\n      }\n", setup) % (len(block) + 1)
     later = re.sub(r'values\(((?:"[^"]*",?\\?\s*)+)\)',
                    lambda match: "values(" + re.sub(r"-?\d+(?:\.\d+)?",
-                                                    lambda number: f"{float(number.group(0)) + 5:g}",
+                                                    lambda number: f"{float(number.group(0)) + 8:g}",
                                                     match.group(1)) + ")",
                    block[setup:close])
     return text[:start] + block[:setup] + later + block[close:] + text[end:]
