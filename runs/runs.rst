@@ -20,7 +20,14 @@ R02   932b258  placement      +57.9      0          n/a       0         n/a    8
 R03   0842a31  sign-off       +14.5      0          +3.0 FF   0         502    9,206      r03_first_signoff.rst
 R04   c04622f  sign-off       +30.9      0          +6.1 FF   0         0      9,261      r04_clean_layout.rst
 R05   c4df61e  sign-off       +30.9      0          +6.1 FF   0         0      9,261      r05_signoff.rst
+R06   0f5d334  sign-off       +30.1      0          +1.6 FF   0         0      9,285      r06_pin_order.rst
+R07   a4d41be  census         n/a        n/a        n/a       n/a       n/a    n/a        r07_eco_method.rst
+R08   22919f8  ECO sign-off   +11.8      0          +13.1 FF  0         0      10,444     r08_first_eco.rst
+R09   0f5d334  ECO sign-off   +26.6      0          +12.9 FF  0         0      10,463     r09_eco_signoff.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
-itself landed in f4856a5.
+itself landed in f4856a5. R06 and R09 are one run, which built the frozen block and
+then its kit-update ECO. From R06 on, area is the cell and macro area of the
+sign-off command's figures. R07 read the database of R05 and built nothing. R08 and
+R09 are extracted with the kit update's scaled rules.
