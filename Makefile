@@ -27,7 +27,7 @@ SYNTH_FILES  := $(filter-out rtl/macro/%,$(RTL_FILES))
 EQUIV_CLOCKS := clk rg_clk
 NETLIST      := $(abspath $(BUILD)/synth/$(TOP).v)
 
-.PHONY: own-checks macro-check macro-check-bad eco-census eco-census-bad eco-swap eco-place eco-route eco-repair eco-finish clock-report clock-report-bad design-report design-report-bad model all ci ci-function ci-layout ci-simulation kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
+.PHONY: images own-checks macro-check macro-check-bad eco-census eco-census-bad eco-swap eco-place eco-route eco-repair eco-finish clock-report clock-report-bad design-report design-report-bad model all ci ci-function ci-layout ci-simulation kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: equiv equiv-place finish handoff
@@ -332,6 +332,15 @@ signoff: $(BUILD)/finish/done $(BUILD_ECO)/finish/done
 
 own-checks:
 	@echo $(OWN_CHECKS)
+
+# Pictures of both routed levels for the documents, cells only, before fill
+images: $(BUILD)/route/done $(BUILD_ECO)/repair/done
+	QT_QPA_PLATFORM=offscreen DWU_BUILD=$(abspath $(BUILD)) DWU_STAGE=route DWU_IMAGE=$(abspath $(BUILD))/route/dwu.png \
+	    openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/route/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen DWU_BUILD=$(abspath $(BUILD_ECO)) DWU_STAGE=repair DWU_IMAGE=$(abspath $(BUILD_ECO))/repair/dwu.png \
+	    openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD_ECO)/repair/image.log 2>&1
+	convert $(BUILD)/route/dwu.png -resize 70% -colors 16 doc/images/dwu_routed.png
+	convert $(BUILD_ECO)/repair/dwu.png -resize 70% -colors 16 doc/images/dwu_eco_routed.png
 
 clean:
 	rm -rf $(BUILD)

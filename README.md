@@ -7,9 +7,10 @@ deferred queue until the combiner's alpha result arrives. Later quads that touch
 pending store word wait in an eight-quad hold queue. Two tile buffers in eight
 fakeram7_128x64 macros alternate between rendering and the tile port, and the deferred
 entries sit in four fakeregfile_128x64 macros. The block is one flat level on ASAP7 at
-1.0 GHz (SS, 0.63 V, 100 C), one per shader core.
+1.0 GHz (SS, 0.63 V, 100 C), one per shader core. It is handed off at two levels: the
+frozen block `dwu` and `dwu_eco`, the same block after the kit update's ECO.
 
-![Routed DWU, cells only](doc/images/dwu_routed.png)
+![Routed kit-update ECO, cells only](doc/images/dwu_eco_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is
@@ -18,48 +19,60 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/verification.rst](doc/verification.rst), and chip integration and the hand-off views
 in [doc/integration.rst](doc/integration.rst).
 
-## Status
+## Results
 
-The frozen block (level `dwu`) is signed off: `make signoff` on a clean checkout of
-commit c4df61e gave SIGNOFF PASS with every check of the sign-off command, and the
-own checks passed (run R05 in `runs/`). The RTL is frozen at commit 7b35d3c
-(specification, Section 12). The kit-update ECO (level `dwu_eco`) is not built yet, so
-the withdrawn cells are still in the layout.
+Both levels are signed off. `make signoff` at commit 0f5d334 built the frozen block on
+the committed pin order and its ECO, and the sign-off command gave SIGNOFF PASS at
+`dwu_eco` (run R09) and passed every check at `dwu` but crossings, whose shift-mode
+entry was renamed after the run and then passed alone (run R06). Every own check passed
+at both levels. The table compares the specification's targets with those runs.
 
-The table compares the specification's targets with the measured results of R05.
+| Target                                 | Limit               | `dwu` (R06)                 | `dwu_eco` (R09)             | Measured by           |
+|----------------------------------------|---------------------|-----------------------------|-----------------------------|-----------------------|
+| Quads per kiloclock, workload          | at least 1000       | 1000                        | 1000                        | bench `workload`      |
+| Quads per kiloclock, kills split       | at least 1000       | 1000                        | 1000                        | bench `split_kills`   |
+| Quads per kiloclock, round trip 127    | at least 1000       | 1000                        | 1000                        | bench `round_trip`    |
+| Pass/kill latency, uncontended         | at most 7 clocks    | 6                           | 6                           | bench `latency`       |
+| Line and branch coverage               | at least 90%        | 100% / 99.7%                | 100% / 99.7%                | signoff coverage      |
+| Mutants caught, all / control          | 26 of 30 / 14 of 20 | 28 / 20                     | 28 / 20                     | signoff mutants       |
+| Setup slack, SS / TT / FF              | at least 0          | +30.1 / +130.9 / +181.4 ps  | +26.6 / +126.0 / +178.9 ps  | signoff slack         |
+| Hold slack, both modes, SS / TT / FF   | at least 0          | +21.5 / +8.7 / +1.6 ps      | +35.0 / +21.4 / +12.9 ps    | signoff slack         |
+| Insertion delay of clk, SS / TT / FF   | at most 350 ps      | 232 / 170 / 136 ps          | 234 / 172 / 137 ps          | `make clock-report`   |
+| Skew of clk, SS / TT / FF              | at most 80 ps       | 44 / 30 / 22 ps             | 43 / 29 / 21 ps             | `make clock-report`   |
+| Static IR drop per rail                | at most 2.5%        | 1.76%                       | 1.76%                       | signoff ir            |
+| SLVT share of instances                | at most 32%         | 2.6%                        | 1.9%                        | `make design-report`  |
+| SLVT flops, latches and clock gates    | none in the ECO     | 0                           | 0                           | `make design-report`  |
+| Withdrawn-cell instances               | none in the ECO     | 17,074                      | 0                           | `make design-report`  |
+| Outline, die area                      | at most 17,090 um2  | 17,089 um2                  | 17,089 um2                  | signoff goals         |
+| Pins, pin order, outline of the ECO    | as frozen           |                             | 0 changes                   | signoff frozen        |
+| Macro places of the ECO                | as frozen           |                             | 12 of 12 equal              | `make macro-check`    |
+| Utilization at the frozen outline      | recorded            | 58.8%                       | 66.2%                       | `make design-report`  |
+| Placed instances                       | about 50,000        | 36,703                      | 43,571                      | signoff placement     |
+| Router violations, DRC, LVS            | none                | 0, 0, 0                     | 0, 0, 0                     | signoff               |
+| Power on the workload                  | recorded            | 86.1 mW                     | 87.3 mW                     | signoff power         |
 
-| Target                                   | Limit               | Measured                      | Run                     |
-|------------------------------------------|---------------------|-------------------------------|-------------------------|
-| Quads per kiloclock, workload            | at least 1000       | 1000                          | bench `+test=workload`  |
-| Quads per kiloclock, kills split         | at least 1000       | 1000                          | bench `+test=split_kills` |
-| Quads per kiloclock, round trip 127      | at least 1000       | 1000                          | bench `+test=round_trip` |
-| Pass/kill latency, uncontended           | at most 7 clocks    | 6                             | bench `+test=latency`   |
-| Line and branch coverage                 | at least 90%        | 100% / 99.7%                  | signoff coverage        |
-| Mutants caught, all / control            | 26 of 30 / 14 of 20 | 28 / 20                       | signoff mutants         |
-| Setup slack, SS / TT / FF                | at least 0          | +30.9 / +130.7 / +180.9 ps    | signoff slack           |
-| Hold slack, both modes, SS / TT / FF     | at least 0          | +22.2 / +12.6 / +6.1 ps       | signoff slack           |
-| Insertion delay of clk, SS / TT / FF     | at most 350 ps      | 220 / 162 / 130 ps            | `make clock-report`     |
-| Skew of clk, SS / TT / FF                | at most 80 ps       | 26 / 19 / 16 ps               | `make clock-report`     |
-| Static IR drop per rail                  | at most 2.5%        | 1.76%                         | signoff ir              |
-| SLVT share of instances                  | at most 32%         | 2.7%                          | `make design-report`    |
-| Outline                                  | 1.5:1 from 54%      | 154.71 x 103.14 um core       | floorplan               |
-| Placed instances                         | about 50,000        | 36,345                        | signoff placement       |
-| Router violations, DRC, LVS              | none                | 0, 0, 0                       | signoff                 |
-| Withdrawn cells after the kit update     | 0                   | open (16,922 before the ECO) | `make design-report` |
+The ECO's parasitics, clock figures and slack are extracted with the kit update's scaled
+rules. Both levels are built from the same commit, and the ECO starts from the frozen
+level's routed database.
 
-Open items and known limits:
+## Open Items and Known Limits
 
-- The kit-update ECO and its sign-off as `dwu_eco` are not built. The withdrawn-cell
-  list and the scaled layer RC and extraction rules are generated (`make kit-update`).
-- The macros have typical timing views only, so their timing carries a 10% derate and is
-  an estimate.
-- The DRC check samples 36 of the die's 176 windows.
-- The placed design has about 36,000 instances against the planned 50,000, because the
-  queue depth stays at 128 (specification, Section 11).
+No item is pending at either level. These limits remain:
+
+- The macros have typical timing views only, so their timing carries a 10% derate, and
+  slack, power and IR drop at the macros are estimates. The kit has one set of
+  extraction rules for every corner.
+- The DRC check of the sign-off command runs its deck on 36 of the die's 176 windows.
+- The block has about 37,000 placed instances (44,000 after the ECO) against the planned
+  50,000, because the queue depth stays at 128 (specification, Section 11).
 - A tile of fewer than about round trip + 265 quads stalls at the next tile change,
   because only two tile buffers exist (review table, DR-24).
 - Two mutants survive that no test at the ports can see, and the bench has other known
   weaknesses ([doc/verification.rst](doc/verification.rst), Sections 8 and 9).
+- The frozen block's hold slack in shift mode at FF is +1.6 ps, from `scan_in[0]` to
+  the head of chain 0. The ECO level has +12.9 ps (review table, DR-33).
+- The worst setup path, from the combiner's result entry to the queue read address and
+  the commit's head pointer, moved by up to 25 ps between trial pin orders (run R06).
 
 ## Building
 
@@ -69,11 +82,16 @@ The test command, which continuous integration runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow
 through placement, equivalence of the placed netlist with the RTL, the early sign-off of
-the placed layout, the layout check of floorplan and scan targets, the four-state reset
-simulation, the scan shift of the placed netlist and the kit-update cell list check. Each
-own check also runs on its bad case and must fail there. `make` rebuilds every result from the committed files, `make model` runs the
-two protocol models (outside CI), and `make signoff` runs the full sign-off and the own
-checks.
+both levels on the placed layout, the layout check of floorplan, pin order and scan
+targets, the four-state reset simulation, the scan shift of the placed netlist and the
+kit-update checks. Each own check also runs on its bad case and must fail there.
+
+`make` rebuilds every result from the committed files, the ECO and the hand-off views of
+both levels included. `make signoff` builds both levels to GDS and runs the sign-off
+command and the own checks at each (`make handoff-check` among them), `make handoff`
+writes the hand-off views, `make eco-finish` runs the ECO stages of `eco/` on the frozen
+database, and `make model` runs the two protocol models (outside CI). `LEVEL=dwu_eco`
+selects the ECO for an own check such as `make clock-report`.
 
 Results go to `build/`, which may be a link to a cache folder. A stage is redone when the
 content of its inputs changes.
@@ -83,7 +101,7 @@ content of its inputs changes.
 The project needs the installed `signoff` command, which is its sign-off, and the
 synthesis, layout, simulation and equivalence tools listed with their versions and steps
 in [tools/README.rst](tools/README.rst). Open tools do the rest: Verilator for the bench,
-OpenROAD for pictures, KLayout for the GDS merge, Yosys and rumur. The kit is ASAP7 from
+OpenROAD and ImageMagick for pictures, KLayout for the GDS merge, Yosys and rumur. The kit is ASAP7 from
 the installed OpenROAD flow scripts.
 
 ## Layout of the repository
@@ -96,8 +114,9 @@ the installed OpenROAD flow scripts.
 | `tests/cases/` | generated stimulus and expected results, bad inputs of own checks |
 | `tests/scan/`, `tests/reset/` | scan shift and four-state reset benches              |
 | `constraints/` | SDC for the functional and shift modes                            |
-| `flow/`        | floorplan, grid, scan, placement, clock tree, routing, finishing  |
-| `scripts/`     | own checks and the kit-update script                              |
+| `flow/`        | pin order, floorplan, grid, scan, placement, clock tree, routing, finishing |
+| `eco/`         | kit-update ECO stages on the frozen routed database               |
+| `scripts/`     | own checks, the kit-update script and its replacement networks    |
 | `signoff/`     | sign-off configuration and locked limits                          |
 | `tools/`       | tool command lines and versions                                   |
 | `runs/`        | table of runs and records of the runs that decided something      |
