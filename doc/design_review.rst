@@ -289,3 +289,97 @@ Writing the specification out in full found the cases in the table below.
        waiting SNAPSHOT. It now keeps the order written. No bench run yet
        writes both while a command is crossing, so the order is open in
        the bench.
+
+4. Kit-Update ECO and Pin Order
+===============================
+
+The kit update, the committed pin order and the rebuild of the frozen block
+on it found the cases in the table below. Flow runs are named by their
+record (R06 Frozen Block on the Pin Order, R07 Kit-Update Census and ECO
+Method, R08 First Kit-Update ECO, R09 Kit-Update ECO Sign-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR-28
+     - serious
+     - The pin placer chose the order of the pins along each edge, and the
+       order moved with every placement, so the neighbours could not line
+       up with it and the ECO could not freeze it.
+     - Every pin is placed from a committed pin order designed from the
+       data flow (Specification, Section 8.1). The layout check holds the
+       placed pins to it, the hand-off check compares the hand-off pin file
+       with it, and the ECO's sign-off freezes pin shapes and order.
+     - R06, layout check with its exchanged pins, ``make handoff-check``,
+       R09 (frozen pin_order, 0 changes)
+   * - DR-29
+     - minor
+     - The sign-off record gave no routed worst path, so the ECO's paths
+       could not be compared with the frozen block's.
+     - ``scripts/worst_paths.py`` prints the worst setup path at SS and the
+       worst hold path at FF of each mode from the sign-off's reports, and
+       both records carry them.
+     - R06, R09
+   * - DR-30
+     - serious
+     - The tag compare's address fanout loses its sub-unit sinks: its load
+       rises by 30.5%, 659 fF of pins against 82 fF of wire, on the paths
+       that decide the stall within a clock.
+     - Repair in both modes at SS and FF on global routes and on the scaled
+       extraction (Specification, Section 9.3). The tag compare is not the
+       worst path after the ECO.
+     - R07, R09 (setup +26.6 ps at SS)
+   * - DR-31
+     - serious
+     - The 350 ps insertion cap leaves little room if the ECO must buffer
+       the clock tree again for the macros and the bank paths.
+     - The tree is legalized but not built again, because its load rises
+       by wire only (2.2%). Insertion delay rose by 2 ps.
+     - R09 (clk 234 / 172 / 137 ps, skew 43 / 29 / 21 ps)
+   * - DR-32
+     - serious
+     - The paths that closed at +30 ps carry larger cells and more wire
+       after the update: before any repair the ECO missed setup by 174.6 ps
+       at SS on global routes, at 1,468 endpoints.
+     - The repair on global routes resized 7,872 instances and inserted
+       985 buffers, and detailed routing gained the rest.
+     - R08, R09
+   * - DR-33
+     - minor
+     - Hold at FF was +6.1 ps in the frozen block, and +1.6 ps in shift mode
+       after the pin order moved the scan pins near the head of chain 0.
+       Extraction moves hold by a few ps, and the chip's wire to the pin
+       comes on top.
+     - The ECO repairs hold with 8 ps of margin and reaches +12.9 ps. The
+       frozen flow keeps its 4 ps, because a trial with 8 ps cost 25 ps of
+       setup, and the frozen block is handed off at +1.6 ps.
+     - R06, R09; open for the frozen block's scan input at the chip level
+   * - DR-34
+     - minor
+     - Losing the SLVT flops and clock gates would raise clock-to-output on
+       the same paths.
+     - None needed. The plan keeps every flop, latch and clock gate at LVT,
+       so the update withdraws none of them.
+     - R09 (0 SLVT sequentials at both levels)
+   * - DR-35
+     - minor
+     - Scan chains are stitched by location, so with the scan pins moved
+       chain 11 ended on another ring register, and the shift-mode crossing
+       entry named the old one.
+     - The entry names ``u_ring.update_data``, with the same reason.
+     - R06 (crossings 11 of 11 on its own run), R09
+   * - DR-36
+     - minor
+     - The hand-off check allowed 3 ps between a timing model's arcs and the
+       timed paths, and the rebuilt frozen block showed 3.5 ps of table
+       interpolation on one setup arc at SS.
+     - The tolerance is 5 ps, still below the 10 ps or more that a wrong
+       corner, a counted driver or a lost derate gives, and the planted arc
+       fault grows by 8 ps.
+     - R09, ``make handoff-check``
