@@ -9,8 +9,11 @@ The DWU is placed once in each of the twelve shader cores. It sits between
 the rasterizer's quad output, the fragment combiner and the tile memory
 engine, and on the register ring of its core. It is one flat hard block with
 twelve SRAM macros inside. Its function, ports and registers are given in
-the DWU Specification and the Interface Specification. The figures marked
-pending below are entered from the routed database of each level.
+the DWU Specification and the Interface Specification. It is handed off at
+two levels, the frozen block ``dwu`` and the same block after the kit
+update's ECO, ``dwu_eco``, which keeps the outline, the pins and the macro
+places. The figures below come from runs R06 and R09, which built both
+levels at one commit.
 
 2. Clocks and Insertion
 =======================
@@ -18,13 +21,13 @@ pending below are entered from the routed database of each level.
 The block has two clock pins, both at the south edge, as the table below
 shows. Neither is divided inside the block, and no port uses a divided clock.
 
-==========  =========  ===============================  ===============  ===========
-Clock       Frequency  Use                              Insertion, skew  Measured
-==========  =========  ===============================  ===============  ===========
-``clk``     1.0 GHz    pipeline, store, queue, tile     at most 350 ps,  pending
+==========  =========  ===============================  ===============
+Clock       Frequency  Use                              Insertion, skew
+==========  =========  ===============================  ===============
+``clk``     1.0 GHz    pipeline, store, queue, tile     at most 350 ps,
                        port, counters                   at most 80 ps
-``rg_clk``  100 MHz    ring slave and its registers     no target        pending
-==========  =========  ===============================  ===============  ===========
+``rg_clk``  100 MHz    ring slave and its registers     no target
+==========  =========  ===============================  ===============
 
 In shift mode both clocks run at 100 MHz. The insertion delay counts from the
 block clock pin to the clock pins of the registers and macros, at every
@@ -33,6 +36,23 @@ built to the same insertion figure, so the chip-level tree delivers ``clk``
 to the DWU pin at the same time as to the neighbours' clock pins. The port
 budgets of Section 4 count from the mean clock arrival at the port registers
 on each side, which this balance makes equal.
+
+The table below gives the insertion delay to the last register or macro
+clock pin and the skew between the first and the last, at each corner, for
+both levels (runs R06 and R09). Each arrival is the mean of its early and
+late arrival. The ECO is extracted with the kit update's scaled rules, and
+its tree is the frozen block's, legalized.
+
+==========  ======  ==========================  ==========================
+Clock       Corner  ``dwu``, insertion / skew   ``dwu_eco``, insertion / skew
+==========  ======  ==========================  ==========================
+``clk``     SS      231.6 / 43.7 ps             233.6 / 43.2 ps
+``clk``     TT      170.4 / 29.6 ps             171.7 / 29.3 ps
+``clk``     FF      135.8 / 22.0 ps             136.7 / 21.4 ps
+``rg_clk``  SS      104.9 / 2.6 ps              106.9 / 2.6 ps
+``rg_clk``  TT      75.9 / 2.5 ps               77.2 / 2.6 ps
+``rg_clk``  FF      60.2 / 2.6 ps               61.2 / 2.7 ps
+==========  ======  ==========================  ==========================
 
 The two clocks are asynchronous, and every signal between them passes a
 two-flop synchronizer or is held data qualified by a synchronized toggle. The
@@ -169,15 +189,21 @@ supply pins. The drop of the chip grid above the pins adds to it, so the
 chip-level budget leaves the block its 2.5%. For the IR analysis each store
 macro is taken at 2.0 mW and each queue macro at 3.0 mW at 1 GHz, 28 mW for
 the twelve together. The logic power comes from the activity of the workload
-run and is entered with the measured IR drop.
+run at TT. The table below gives the figures of both levels (runs R06 and
+R09). The macro power rests on the macros' own figures, so power and drop
+are estimates.
 
-====================================  ===========  ===========
-Figure                                dwu          dwu_eco
-====================================  ===========  ===========
-Total power at 1 GHz                  pending      pending
-Worst static IR drop, VDD             pending      pending
-Worst static IR drop, VSS             pending      pending
-====================================  ===========  ===========
+====================================  ==================  ==================
+Figure                                dwu                 dwu_eco
+====================================  ==================  ==================
+Total power at 1 GHz, workload        86.1 mW             87.3 mW
+Leakage power at TT                   1.58 mW             1.58 mW
+Worst static IR drop, VDD             1.76% (12.3 mV)     1.76% (12.3 mV)
+Worst static IR drop, VSS             1.69% (11.8 mV)     1.69% (11.9 mV)
+====================================  ==================  ==================
+
+The worst drop of both rails is at queue macro 3 of the deferred queue, in
+the north-west of the core.
 
 8. Hand-off Views
 =================
@@ -281,14 +307,14 @@ check of Section 8.2. The first three rest on the typical-only macro views
 and on the kit's one extraction model, so they are estimates. The clock tree
 delays are those of the model at a clock transition of 0 ps, without derate.
 
-==============================================  =========================  ===========
+==============================================  =========================  =========================
 Figure, SS / TT / FF                            dwu                        dwu_eco
-==============================================  =========================  ===========
-Minimum period of ``clk``, estimate             931.7 / 670.0 / 529.9 ps   pending
-Latest clock tree delay of ``clk``, estimate    187.8 / 142.6 / 117.3 ps   pending
-Earliest clock tree delay of ``clk``, estimate  154.5 / 117.9 / 96.9 ps    pending
-Largest difference of a model arc               1.00 / 0.86 / 0.56 ps      pending
-==============================================  =========================  ===========
+==============================================  =========================  =========================
+Minimum period of ``clk``, estimate             959.8 / 683.0 / 534.8 ps   978.0 / 699.3 / 557.0 ps
+Latest clock tree delay of ``clk``, estimate    200.0 / 151.4 / 123.6 ps   201.3 / 152.3 / 124.2 ps
+Earliest clock tree delay of ``clk``, estimate  149.9 / 117.0 / 96.3 ps    151.8 / 118.2 / 97.8 ps
+Largest difference of a model arc               3.50 / 2.35 / 1.91 ps      0.96 / 0.66 / 0.46 ps
+==============================================  =========================  =========================
 
 8.2 Checks
 ----------
@@ -344,7 +370,7 @@ output turned into an input in the frozen SS model, the frozen SS model
 given as the FF model, a net renamed in the frozen SS parasitics, a model
 SDC that keeps its driver, an ECO pin moved by 0.096 um, an input turned
 into an output in the ECO's SS model, a bus of the ECO's SS model one bit
-wider, a setup constraint of the ECO's SS model 5 ps too large and two rows
+wider, a setup constraint of the ECO's SS model 8 ps too large and two rows
 exchanged in the committed pin order.
 
 The following are not checked. The abstract's obstructions are not
@@ -355,5 +381,68 @@ bounded ports, the combinational arcs from the two resets and the clock
 pins' period and pulse-width limits are not compared. The report and the model
 come from one session, so the comparison shows that the model matches the
 timing of its layout, not that this timing is right, which is the sign-off's
-task. No check reads which rules extracted the ECO's parasitics. The
-pending figures are entered from the ECO's own database.
+task. No check reads which rules extracted the ECO's parasitics.
+
+9. Kit-Update ECO
+=================
+
+The ECO replaced every withdrawn cell of the frozen block in place, moved
+cells only to legalize them, routed the block again and repaired timing on
+the kit update's scaled extraction (DWU Specification, Section 9). The table
+below gives the replaced instances by class.
+
+==================================  =========  ===========  =============
+Class                               Instances  Method       Cells after
+==================================  =========  ===========  =============
+Sub-unit drive, legal drive exists  12,527     swapped      12,527
+Sub-unit drive, wide NAND and NOR   423        remapped     846
+Complex gate, three-high stack      4,083      remapped     9,101
+Full adder or majority              41         remapped     116
+SLVT flop, latch or clock gate      0          none         0
+==================================  =========  ===========  =============
+
+The class counts of the remapped instances are those of the census (run
+R07), whose database held 152 fewer swapped instances than the frozen block
+of R06. The table below compares the two levels.
+
+==========================================  ===================  ===================
+Figure                                      ``dwu`` (R06)        ``dwu_eco`` (R09)
+==========================================  ===================  ===================
+Placed instances                            36,703               43,571
+Utilization at the frozen outline           58.8%                66.2%
+Withdrawn-cell instances                    17,074               0
+Worst setup slack, SS                       +30.1 ps             +26.6 ps
+Worst hold slack, FF, both modes            +1.6 ps              +12.9 ps
+Insertion delay and skew of ``clk``, SS     231.6 / 43.7 ps      233.6 / 43.2 ps
+Insertion delay and skew of ``clk``, FF     135.8 / 22.0 ps      136.7 / 21.4 ps
+Power on the workload                       86.1 mW              87.3 mW
+==========================================  ===================  ===================
+
+The pins, the pin order, the outline and the twelve macros are the same at
+both levels, and the netlist of the ECO is proved equal to the frozen
+block's synthesized netlist and to the RTL. The register names and the scan
+chains are unchanged, so test patterns and the register map hold for both.
+
+10. What the Chip Must Do
+=========================
+
+The chip must do the following for either level:
+
+1. Connect VDD and VSS to the block's M8 and M9 straps, which are its supply
+   pins, from a chip grid over the block (Section 7).
+2. Deliver ``clk`` to the block pin balanced to the neighbours' clock pins,
+   and allow for the insertion delay of Section 2 in the chip's tree.
+3. Drive ``clk`` and ``rg_clk`` from the tester's one source at 100 MHz in
+   shift mode, with ``test_mode`` at 1. The shift constraints time the two
+   clocks together and put no exception between them, and chain 11 passes
+   from ``clk`` to ``rg_clk`` registers through a lockup latch.
+4. Hold ``scan_en`` and ``test_mode`` at 0 in functional operation.
+5. Release ``rg_rst_n`` and run ``rg_clk`` whenever the core is to leave
+   reset. The resets may be released in either order, and after a core
+   reset the block does not take quads or tile commands until the ring slave
+   has resent every core register (Section 3). The core keeps asking for the
+   resend while it waits, and the ring slave repeats it, also after its own
+   reset.
+6. Keep the chip's wire from the ``scan_in`` pins short at the frozen level,
+   whose shift-mode hold at FF is +1.6 ps from ``scan_in[0]`` to the head of
+   chain 0. The ECO level has +12.9 ps there.
