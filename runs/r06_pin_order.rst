@@ -46,7 +46,14 @@ The shift-mode entry of that crossing named the old last register. It now
 names ``u_ring.update_data`` with the same reason, and
 ``signoff run signoff/dwu.toml --only crossings`` passed 11 of 11 items.
 Every other check passed, and the own checks passed with each bad case
-failing as it must.
+failing as it must. A whole run with the release bars at commit b76b2ba, on
+the same database, then gave:
+
+.. code-block:: text
+
+   PASS  crossings    11 of 11 items passed, 296 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS dwu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 3. Figures
 ==========
