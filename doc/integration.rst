@@ -13,7 +13,7 @@ the DWU Specification and the Interface Specification. It is handed off at
 two levels, the frozen block ``dwu`` and the same block after the kit
 update's ECO, ``dwu_eco``, which keeps the outline, the pins and the macro
 places. The figures below come from runs R06 and R09, which built both
-levels at one commit.
+levels at one commit, and the release run R10 gave the same figures.
 
 2. Clocks and Insertion
 =======================

@@ -790,3 +790,12 @@ written (commit 0720caa).
 From the freeze on, the outline stays at 154.710 x 103.140 um of core, and
 an RTL change needs a reason from a report, a review finding or a failing
 test, recorded with the change.
+
+13. Release 1.0
+===============
+
+Release 1.0 is commit 8b39351. One ``make signoff`` with the release bars
+on a clean checkout of it, with an empty build folder, rebuilt both levels
+to GDS and their hand-off views, and the sign-off command gave SIGNOFF PASS
+at ``dwu`` and at ``dwu_eco`` with every own check passing (run R10). The
+RTL is that of the freeze, and the ECO needed no patch.

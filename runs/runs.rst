@@ -24,6 +24,8 @@ R06   0f5d334  sign-off       +30.1      0          +1.6 FF   0         0      9
 R07   a4d41be  census         n/a        n/a        n/a       n/a       n/a    n/a        r07_eco_method.rst
 R08   22919f8  ECO sign-off   +11.8      0          +13.1 FF  0         0      10,444     r08_first_eco.rst
 R09   0f5d334  ECO sign-off   +26.6      0          +12.9 FF  0         0      10,463     r09_eco_signoff.rst
+R10   8b39351  release        +30.1      0          +1.6 FF   0         0      9,285      r10_release.rst
+R10   8b39351  ECO release    +26.6      0          +12.9 FF  0         0      10,463     r10_release.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script

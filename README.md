@@ -21,13 +21,13 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Results
 
-Both levels are signed off. `make signoff` at commit 0f5d334 built the frozen block on
-the committed pin order and its ECO, and the sign-off command gave SIGNOFF PASS at
-`dwu_eco` (run R09) and passed every check at `dwu` but crossings, whose shift-mode
-entry was renamed after the run and then passed alone (run R06). Every own check passed
-at both levels. The table compares the specification's targets with those runs.
+This is release 1.0, commit 8b39351. Both levels are signed off: one `make signoff` with
+the release bars on a clean checkout of that commit, with an empty build folder, built
+both levels to GDS and their hand-off views, and the sign-off command gave SIGNOFF PASS
+at `dwu` and at `dwu_eco`, with every own check passing (run R10 in `runs/`). The table
+compares the specification's targets with that run.
 
-| Target                                 | Limit               | `dwu` (R06)                 | `dwu_eco` (R09)             | Measured by           |
+| Target                                 | Limit               | `dwu` (R10)                 | `dwu_eco` (R10)             | Measured by           |
 |----------------------------------------|---------------------|-----------------------------|-----------------------------|-----------------------|
 | Quads per kiloclock, workload          | at least 1000       | 1000                        | 1000                        | bench `workload`      |
 | Quads per kiloclock, kills split       | at least 1000       | 1000                        | 1000                        | bench `split_kills`   |
