@@ -73,6 +73,10 @@ No item is pending at either level. These limits remain:
   the head of chain 0. The ECO level has +12.9 ps (review table, DR-33).
 - The worst setup path, from the combiner's result entry to the queue read address and
   the commit's head pointer, moved by up to 25 ps between trial pin orders (run R06).
+- The hand-off check compares each timing model with timing from the session that wrote
+  it, on the lowest bit of each port group, so it shows that the model matches its
+  layout, not that the timing is right ([doc/integration.rst](doc/integration.rst),
+  Section 8.2).
 
 ## Building
 
