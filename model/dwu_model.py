@@ -192,7 +192,8 @@ class Dwu:
     hardware to do.
     """
 
-    def __init__(self):
+    def __init__(self, entries=ENTRIES):
+        self.entries = entries
         self.ring = default_registers()
         self.core = default_registers()
         self.core_reset()
@@ -274,10 +275,10 @@ class Dwu:
         return blocking
 
     def pending_order(self):
-        return [(self.head + k) % ENTRIES for k in range(len(self.pending))]
+        return [(self.head + k) % self.entries for k in range(len(self.pending))]
 
     def full(self):
-        return len(self.pending) == ENTRIES
+        return len(self.pending) == self.entries
 
     def quad(self, quad):
         if self.rendering >= len(self.tiles):
@@ -306,7 +307,7 @@ class Dwu:
             if writes:
                 entry = self.tail
                 self.pending[entry] = Entry(self.rendering, quad.address, writes, new, old)
-                self.tail = (self.tail + 1) % ENTRIES
+                self.tail = (self.tail + 1) % self.entries
                 self.count(2)
                 answer = Answer(passed, writes, 1, entry)
             else:
@@ -344,7 +345,7 @@ class Dwu:
                 tile[entry.address][2 * word] = value[2 * word]
                 tile[entry.address][2 * word + 1] = value[2 * word + 1]
         self.count(5, words)
-        self.head = (number + 1) % ENTRIES
+        self.head = (number + 1) % self.entries
 
     def tile_busy(self, tile):
         return any(entry.tile == tile for entry in self.pending.values())
@@ -383,3 +384,67 @@ class Dwu:
             pixels = content[beat_address(beat)]
             beats.append(sum(pixels[p] << (32 * p) for p in range(4)))
         return beats
+
+
+# ---------------------------------------------------------------------- pipeline timing
+
+# Edges after a quad's input transfer, without contention
+EDGE_HAZARD = 1
+EDGE_ALLOCATE = 5
+EDGE_PASS_KILL = 6
+READ_LEAD = 2
+
+
+def schedule(stream, round_trip, entries=ENTRIES):
+    """Times an all-alpha-tested stream of one quad per clock by the pipeline rules.
+
+    Each item of the stream is the set of (buffer, address, word) store words
+    that the quad's commit writes. Quad n is taken at edge n, compared at HZ in
+    the clock after edge n + 1, allocated at edge n + 5 and answered at edge
+    n + 6, and its result is taken round_trip clocks later. Its commit write is
+    issued from the clock after that edge, in order, one per clock, in a clock
+    whose test read uses the other bank, and is taken at the end of that clock.
+    Returns the first quad whose compare finds one of its words still pending
+    or unwritten (None when there is none) and the most entries pending at an
+    edge.
+    """
+    unwritten_until = {}
+    commit_clock = -1
+    first_hit = None
+    frees = []
+    for quad, words in enumerate(stream):
+        if first_hit is None and any(unwritten_until.get(word, -1) > quad + EDGE_HAZARD for word in words):
+            first_hit = quad
+        result = quad + EDGE_PASS_KILL + round_trip
+        frees.append(result)
+        clock = max(result, commit_clock + 1)
+        bank = quad_bank(next(iter(words))[1])
+        while 0 <= clock - READ_LEAD < len(stream) and quad_bank(next(iter(stream[clock - READ_LEAD]))[1]) == bank:
+            clock += 1
+        commit_clock = clock
+        for word in words:
+            unwritten_until[word] = clock + 1
+    pending = 0
+    most = 0
+    events = sorted([(quad + EDGE_ALLOCATE, 1) for quad in range(len(stream))] + [(edge, -1) for edge in frees])
+    for _, step in events:
+        pending += step
+        most = max(most, pending)
+    return first_hit, most
+
+
+def overdraw_stream(passes, tile_quads=QUADS):
+    """Fully covered quads of one tile in beat order, each pass over every quad."""
+    return [{(0, beat_address(beat % tile_quads), word) for word in (0, 1)} for beat in range(passes * tile_quads)]
+
+
+def overdraw_bound(entries=ENTRIES, tile_quads=QUADS, passes=3):
+    """Largest round trip up to which fully covered overdraw keeps one quad per clock."""
+    stream = overdraw_stream(passes, tile_quads)
+    bound = None
+    for trip in range(entries):
+        hit, most = schedule(stream, trip, entries)
+        if hit is not None or most > entries:
+            break
+        bound = trip
+    return bound

@@ -3,7 +3,18 @@
 // Self-checking top-level testbench of the DWU
 // ----------------------------------------------------------------------
 
+`ifndef DWU_QUEUE_ENTRIES
+`define DWU_QUEUE_ENTRIES 128
+`endif
+`ifndef DWU_TOP
+`define DWU_TOP dwu
+`endif
+
 module dwu_tb;
+
+  localparam int ENTRIES = `DWU_QUEUE_ENTRIES;
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+  localparam string CASES = ENTRIES == 128 ? "tests/cases/" : "tests/cases/q256/";
 
   // ================================================================ clocks and resets
 
@@ -42,10 +53,10 @@ module dwu_tb;
   logic [3:0]   pk_pass;
   logic [3:0]   pk_cand;
   logic         pk_tentative;
-  logic [6:0]   pk_entry;
+  logic [ENTRY_BITS-1:0] pk_entry;
   logic         cr_valid;
   logic         cr_ready;
-  logic [6:0]   cr_entry;
+  logic [ENTRY_BITS-1:0] cr_entry;
   logic [3:0]   cr_kill;
   logic         tp_cmd_valid;
   logic         tp_cmd_ready;
@@ -70,7 +81,7 @@ module dwu_tb;
   logic [31:0]  rg_out_data;
   logic [11:0]  scan_out;
 
-  dwu dut (
+  `DWU_TOP dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .rg_clk       (rg_clk),
@@ -371,7 +382,7 @@ module dwu_tb;
   task automatic finish_segment(int segment, bit check_stalls = 0);
     wait_segment(segment);
     if (word(segment, 4) & FLAG_STRAY) begin
-      combiner.stray_entry = 7'(word(segment, 5));
+      combiner.stray_entry = ENTRY_BITS'(word(segment, 5));
       combiner.stray_request = 1;
       wait_until_stray();
     end
@@ -516,46 +527,72 @@ module dwu_tb;
     return (1000 * (last - first + 1)) / clocks;
   endfunction
 
-  task automatic rate_test(string figure, int round_trip);
+  // One quad per clock over the steady part of a segment, 2048 quads or more
+  task automatic rate_test(string figure, int round_trip, int segment = 0, bit bounded = 1, output int value);
     int first;
     int last;
-    int value;
     policies(0, 0, round_trip, round_trip, 0, 0, 0, 0);
-    start_segment(0);
-    finish_segment(0);
-    first = word(0, 0) + 256;
-    last = word(0, 0) + word(0, 1) - 1;
+    start_segment(segment);
+    finish_segment(segment);
+    first = word(segment, 0) + 256;
+    last = word(segment, 0) + word(segment, 1) - 1;
     value = rate(first, last);
     $display("FIGURE %s %0d", figure, value);
-    $display("steady window: quads %0d to %0d, clocks %0d to %0d", first, last, raster.transfer_cycle[first],
-             raster.transfer_cycle[last]);
+    $display("steady window at a round trip of %0d: quads %0d to %0d, clocks %0d to %0d", round_trip, first, last,
+             raster.transfer_cycle[first], raster.transfer_cycle[last]);
     if (figure == "quads_per_kiloclock") begin
       $display("FIGURE steady_start_ns %0d", int'((raster.transfer_cycle[first] + 0.5) * period_ns));
       $display("FIGURE steady_end_ns %0d", int'((raster.transfer_cycle[last] + 0.5) * period_ns));
     end
     if (last - first + 1 < 2048) error("rate window shorter than 2048 quads");
-    if (value < 1000) error($sformatf("%s %0d is under one quad per clock", figure, value));
+    if (bounded && value < 1000) error($sformatf("%s %0d is under one quad per clock", figure, value));
+  endtask
+
+  task automatic split_rate(int segment);
+    int value;
+    combiner.split_words = 0;
+    combiner.candidate_words = 0;
+    rate_test("split_quads_per_kiloclock", 100, segment, 1, value);
+    $display("FIGURE split_word_percent %0d", (100 * combiner.split_words) / combiner.candidate_words);
+    $display("split words %0d of %0d written by the combiner's results", combiner.split_words,
+             combiner.candidate_words);
   endtask
 
   // ================================================================ tests
 
+  // At 256 entries the split kills run as a second phase of the workload
   task automatic test_workload();
+    int value;
     power_up(0);
-    rate_test("quads_per_kiloclock", 100);
+    rate_test("quads_per_kiloclock", 100, 0, 1, value);
+    if (ENTRIES > 128) split_rate(1);
   endtask
 
   task automatic test_round_trip();
+    int value;
     power_up(0);
-    rate_test("round_trip_quads_per_kiloclock", 127);
+    rate_test("round_trip_quads_per_kiloclock", ENTRIES - 1, 0, 1, value);
     $display("most entries pending %0d", combiner.outstanding_max);
   endtask
 
   task automatic test_split_kills();
     power_up(0);
-    rate_test("split_quads_per_kiloclock", 100);
-    $display("FIGURE split_word_percent %0d", (100 * combiner.split_words) / combiner.candidate_words);
-    $display("split words %0d of %0d written by the combiner's results", combiner.split_words,
-             combiner.candidate_words);
+    split_rate(0);
+  endtask
+
+  // Fully covered overdraw of one tile at the round trip bound of the hazard rule,
+  // then of the next tile one clock above it, where quads must wait for commits
+  task automatic test_overdraw();
+    int bound = word(0, 37);
+    int value;
+    power_up(0);
+    if (word(1, 37) != bound + 1) error("overdraw segments are not at the bound and one clock above it");
+    $display("FIGURE overdraw_round_trip_clocks %0d", bound);
+    rate_test("overdraw_quads_per_kiloclock", bound, 0, 1, value);
+    $display("most entries pending %0d", combiner.outstanding_max);
+    rate_test("overdraw_above_bound_quads_per_kiloclock", bound + 1, 1, 0, value);
+    if (value >= 1000) error($sformatf("overdraw keeps one quad per clock at a round trip of %0d, above the bound",
+                                       bound + 1));
   endtask
 
   // One quad at a time into an idle block
@@ -729,15 +766,18 @@ module dwu_tb;
   endtask
 
   task automatic test_queue_full();
+    int trip = 3 * ENTRIES + 16;
     power_up(0);
-    policies(0, 0, 400, 400, 0, 0, 0, 0);
+    policies(0, 0, trip, trip, 0, 0, 0, 0);
     start_segment(0);
     finish_segment(0);
     $display("most entries pending %0d, input stall clocks %0d", combiner.outstanding_max, raster.stalls);
-    if (combiner.outstanding_max != 128) error($sformatf("queue filled to %0d entries, not 128", combiner.outstanding_max));
+    if (combiner.outstanding_max != ENTRIES)
+      error($sformatf("queue filled to %0d entries, not %0d", combiner.outstanding_max, ENTRIES));
     if (raster.stalls == 0) error("the input never stalled on a full queue");
 
-    // the last quads of a tile land behind a full queue while its store waits
+    // the last quads of a tile land behind a full queue while its store waits, and the
+    // first result is held back until every entry is pending
     begin
       int first_result;
       int first = word(1, 0);
@@ -745,13 +785,17 @@ module dwu_tb;
       start_segment(1);
       finish_segment(1);
       first_result = combiner.first_result_cycle;
-      for (int index = first + 128; index < first + 132; index++) begin
+      for (int index = first + ENTRIES; index < first + ENTRIES + 4; index++) begin
         if (combiner.pk_cycle[index] <= first_result)
           error($sformatf("quad %0d was answered at clock %0d, before any entry was free (clock %0d)", index,
                           combiner.pk_cycle[index], first_result));
       end
-      $display("quads 128 to 131 answered at clocks %0d to %0d, first result at clock %0d",
-               combiner.pk_cycle[first + 128], combiner.pk_cycle[first + 131], first_result);
+      $display("quads %0d to %0d answered at clocks %0d to %0d, first result at clock %0d with %0d entries pending",
+               ENTRIES, ENTRIES + 3, combiner.pk_cycle[first + ENTRIES], combiner.pk_cycle[first + ENTRIES + 3],
+               first_result, combiner.first_result_pending);
+      if (combiner.first_result_pending != ENTRIES)
+        error($sformatf("the first result came with %0d entries pending, not all %0d", combiner.first_result_pending,
+                        ENTRIES));
     end
   endtask
 
@@ -790,6 +834,19 @@ module dwu_tb;
     policies(20, 20, 10, 60, 10, 10, 10, 0);
     start_segment(3);
     finish_segment(3);
+
+    // at 256 entries, a full queue of lost results skipped by the last one
+    if (ENTRIES > 128) begin
+      policies(0, 0, 40, 40, 0, 0, 0, 0);
+      combiner.first_result_armed = 1;
+      start_segment(4);
+      finish_segment(4);
+      $display("skip result taken at clock %0d with %0d entries pending", combiner.first_result_cycle,
+               combiner.first_result_pending);
+      if (combiner.first_result_pending != ENTRIES)
+        error($sformatf("the skip result came with %0d entries pending, not all %0d", combiner.first_result_pending,
+                        ENTRIES));
+    end
   endtask
 
   // A SNAPSHOT and an ERROR_CLEAR that wait together behind another command
@@ -1100,7 +1157,7 @@ module dwu_tb;
     int limit_us = 400;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    $readmemh({"tests/cases/", test, "_segments.hex"}, segments);
+    $readmemh({CASES, test, "_segments.hex"}, segments);
     $display("test %s seed %0d clock %0.3f ns", test, seed, period_ns);
     fork
       begin
@@ -1114,6 +1171,7 @@ module dwu_tb;
       "random":        test_random();
       "split_kills":   test_split_kills();
       "round_trip":    test_round_trip();
+      "overdraw":      test_overdraw();
       "pk_stall":      test_pk_stall();
       "queue_full":    test_queue_full();
       "no_candidate":  test_no_candidate();

@@ -3,28 +3,36 @@
 // Fragment combiner model, pass/kill checker and result source
 // ----------------------------------------------------------------------
 
-module dwu_tb_combiner (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  int         cycle,
-  input  logic       pk_valid,
-  output logic       pk_ready,
-  input  logic [3:0] pk_pass,
-  input  logic [3:0] pk_cand,
-  input  logic       pk_tentative,
-  input  logic [6:0] pk_entry,
-  output logic       cr_valid,
-  input  logic       cr_ready,
-  output logic [6:0] cr_entry,
-  output logic [3:0] cr_kill
+`ifndef DWU_QUEUE_ENTRIES
+`define DWU_QUEUE_ENTRIES 128
+`endif
+
+module dwu_tb_combiner #(
+  localparam int ENTRIES = `DWU_QUEUE_ENTRIES,
+  localparam int ENTRY_BITS = $clog2(ENTRIES)
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  int                    cycle,
+  input  logic                  pk_valid,
+  output logic                  pk_ready,
+  input  logic [3:0]            pk_pass,
+  input  logic [3:0]            pk_cand,
+  input  logic                  pk_tentative,
+  input  logic [ENTRY_BITS-1:0] pk_entry,
+  output logic                  cr_valid,
+  input  logic                  cr_ready,
+  output logic [ENTRY_BITS-1:0] cr_entry,
+  output logic [3:0]            cr_kill
 );
 
-  localparam int QUADS = 4096;
-  localparam int ENTRIES = 128;
+  localparam int QUADS = 8192;
+  localparam string CASES = ENTRIES == 128 ? "tests/cases/" : "tests/cases/q256/";
 
   // ---------------------------------------------------------------- expected answers
 
-  logic [23:0] expect_word [QUADS];
+  // pass 3:0, candidates 7:4, tentative 8, entry 19:12, kill 23:20, lost 24, entry bit named inverted 25
+  logic [27:0] expect_word [QUADS];
   int          pk_cycle [QUADS];
 
   // Controls set by the test sequence
@@ -38,7 +46,7 @@ module dwu_tb_combiner (
   bit keep_stale = 0;
   int stale_release = 0;
   bit stray_request = 0;
-  logic [6:0] stray_entry = 0;
+  logic [ENTRY_BITS-1:0] stray_entry = 0;
 
   // Observations
   int errors = 0;
@@ -54,11 +62,12 @@ module dwu_tb_combiner (
   int split_words = 0;
   bit first_result_armed = 0;
   int first_result_cycle = 0;
+  int first_result_pending = 0;
 
   // ---------------------------------------------------------------- result queue
 
   typedef struct packed {
-    logic [6:0] entry;
+    logic [ENTRY_BITS-1:0] entry;
     logic [3:0] kill;
     int         due;
   } result_t;
@@ -67,13 +76,13 @@ module dwu_tb_combiner (
   result_t stale [$];
   bit      pending [ENTRIES];
   int      pending_count = 0;
-  logic [6:0] head = 0;
+  logic [ENTRY_BITS-1:0] head = 0;
   bit      sending_stray = 0;
   bit      answer_held = 0;
   logic [15:0] answer_held_data;
   bit      sending_stale = 0;
 
-  function automatic void clear_through(logic [6:0] entry);
+  function automatic void clear_through(logic [ENTRY_BITS-1:0] entry);
     if (!pending[entry]) return;
     while (head != entry) begin
       if (pending[head]) begin
@@ -84,7 +93,7 @@ module dwu_tb_combiner (
     end
     pending[entry] = 0;
     pending_count--;
-    head = entry + 7'd1;
+    head = entry + 1'b1;
   endfunction
 
   task automatic flush(bit keep);
@@ -105,7 +114,7 @@ module dwu_tb_combiner (
     cr_kill = 0;
     foreach (pending[i]) pending[i] = 0;
     if (!$value$plusargs("test=%s", test)) test = "workload";
-    $readmemh({"tests/cases/", test, "_expect.hex"}, expect_word);
+    $readmemh({CASES, test, "_expect.hex"}, expect_word);
   end
 
   // ---------------------------------------------------------------- pass/kill port
@@ -118,7 +127,7 @@ module dwu_tb_combiner (
     answer_held = pk_valid && !pk_ready && rst_n;
     answer_held_data = {pk_pass, pk_cand, pk_tentative, pk_entry};
     if (pk_valid && pk_ready && rst_n) begin
-      automatic logic [23:0] word = expect_word[next];
+      automatic logic [27:0] word = expect_word[next];
       automatic int index = next;
       last_transfer = cycle;
       if (next >= limit) begin
@@ -127,12 +136,12 @@ module dwu_tb_combiner (
       end else begin
         pk_cycle[index] = cycle;
         if (pk_pass !== word[3:0] || pk_cand !== word[7:4] || pk_tentative !== word[8]
-            || pk_entry !== word[15:9]) begin
+            || pk_entry !== word[12 +: ENTRY_BITS]) begin
           errors++;
           if (errors < 20)
             $display("ERROR %0d: quad %0d pass %b cand %b tentative %b entry %0d, expected %b %b %b %0d",
                      cycle, index, pk_pass, pk_cand, pk_tentative, pk_entry,
-                     word[3:0], word[7:4], word[8], word[15:9]);
+                     word[3:0], word[7:4], word[8], word[12 +: ENTRY_BITS]);
         end
         if (pk_tentative) begin
           if (pending[pk_entry]) begin
@@ -143,15 +152,15 @@ module dwu_tb_combiner (
             pending_count++;
             if (pending_count > outstanding_max) outstanding_max = pending_count;
           end
-          if (!word[20]) begin
+          if (!word[24]) begin
             automatic result_t result;
-            result.entry = pk_entry;
-            result.kill = word[19:16];
+            result.entry = word[25] ? pk_entry ^ ENTRY_BITS'(ENTRIES / 2) : pk_entry;
+            result.kill = word[23:20];
             result.due = cycle + $urandom_range(round_trip_max, round_trip_min);
             queue.push_back(result);
             for (int w = 0; w < 2; w++) begin
               if (pk_cand[2*w +: 2] != 0) candidate_words++;
-              if (pk_cand[2*w +: 2] == 2'b11 && ^word[16 + 2*w +: 2]) split_words++;
+              if (pk_cand[2*w +: 2] == 2'b11 && ^word[20 + 2*w +: 2]) split_words++;
             end
           end
         end
@@ -186,6 +195,7 @@ module dwu_tb_combiner (
       if (first_result_armed) begin
         first_result_armed = 0;
         first_result_cycle = cycle;
+        first_result_pending = pending_count;
       end
       if (sending_stray) begin
         sending_stray = 0;

@@ -3,6 +3,10 @@
 // Rasterizer model driving the quad input
 // ----------------------------------------------------------------------
 
+`ifndef DWU_QUEUE_ENTRIES
+`define DWU_QUEUE_ENTRIES 128
+`endif
+
 module dwu_tb_raster (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,7 +21,9 @@ module dwu_tb_raster (
   output logic        qi_last
 );
 
-  localparam int QUADS = 4096;
+  localparam int QUADS = 8192;
+  localparam int ENTRIES = `DWU_QUEUE_ENTRIES;
+  localparam string CASES = ENTRIES == 128 ? "tests/cases/" : "tests/cases/q256/";
 
   logic [127:0] quads [QUADS];
   int           transfer_cycle [QUADS];
@@ -40,7 +46,6 @@ module dwu_tb_raster (
 
   initial begin
     string test;
-    string stimulus;
     qi_valid = 0;
     qi_addr = 0;
     qi_depth = 0;
@@ -49,9 +54,7 @@ module dwu_tb_raster (
     qi_state = 0;
     qi_last = 0;
     if (!$value$plusargs("test=%s", test)) test = "workload";
-    stimulus = test;
-    if (test == "workload" || test == "round_trip" || test == "split_kills") stimulus = "rate";
-    $readmemh({"tests/cases/", stimulus, "_quads.hex"}, quads);
+    $readmemh({CASES, test, "_quads.hex"}, quads);
   end
 
   always @(posedge clk) begin

@@ -3,6 +3,10 @@
 // Tile memory engine model on the tile port
 // ----------------------------------------------------------------------
 
+`ifndef DWU_QUEUE_ENTRIES
+`define DWU_QUEUE_ENTRIES 128
+`endif
+
 module dwu_tb_tile_engine (
   input  logic         clk,
   input  logic         rst_n,
@@ -21,6 +25,8 @@ module dwu_tb_tile_engine (
   localparam int COMMANDS = 1024;
   localparam int LOAD_BEATS = 4096;
   localparam int BEATS = 256;
+  localparam int ENTRIES = `DWU_QUEUE_ENTRIES;
+  localparam string CASES = ENTRIES == 128 ? "tests/cases/" : "tests/cases/q256/";
   localparam logic [63:0] SIGNATURE_START = 64'hCBF29CE484222325;
   localparam logic [63:0] SIGNATURE_PRIME = 64'h00000100000001B3;
 
@@ -72,8 +78,8 @@ module dwu_tb_tile_engine (
     tp_ld_data = 0;
     tp_st_ready = 0;
     if (!$value$plusargs("test=%s", test)) test = "workload";
-    $readmemh({"tests/cases/", test, "_commands.hex"}, commands);
-    $readmemh({"tests/cases/", test, "_loads.hex"}, loads);
+    $readmemh({CASES, test, "_commands.hex"}, commands);
+    $readmemh({CASES, test, "_loads.hex"}, loads);
   end
 
   // ---------------------------------------------------------------- commands
