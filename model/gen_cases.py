@@ -401,7 +401,7 @@ def rate_runs(folder, entries):
     if m.schedule(footprints(quads), bound + 1, entries)[0] is None:
         raise m.ModelError("overdraw does not stall one clock above its bound")
     run.segments.append(Segment(quads, [(m.OP_STORE, None)], kills=[word_kill(rng) for _ in quads],
-                                counter_mask=NO_HAZARDS, trip=bound + 1))
+                                hazards=True, trip=bound + 1))
     run.write(folder, entries)
 
 
@@ -958,7 +958,13 @@ def core_reset_run(folder, entries):
         quads.append(random_quad(rng, address, rng.choice([0, 1, 2, 3, 4]), last=(index == 199)))
         kills.append(pixel_kill(rng))
     commands = [(m.OP_STORE, None), (m.OP_CLEAR, None), (m.OP_STORE, None)]
-    run.segments.append(Segment(quads, commands, kills=kills, before=[("core_reset",)],
+    loads = {}
+
+    # at 256 entries a load follows, whose first beat waits on the port from the first cycle after the reset
+    if entries > m.ENTRIES:
+        commands[1] = (m.OP_LOAD, 1)
+        loads = {1: random_load(rng)}
+    run.segments.append(Segment(quads, commands, kills=kills, before=[("core_reset",)], loads=loads,
                                 write_in_reset=(m.ADDR_STATE_DEPTH + 4, state_during_reset)))
 
     # reset again while the registers are being resent

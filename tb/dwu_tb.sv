@@ -970,11 +970,16 @@ module dwu_tb;
     for (int n = 0; n < 8; n++) ring_expect(COUNTER_ADDRESS + 8'(n), 32'h0);
     segment_write(2);
     set_ranges(2);
-    release_core_reset();
+    tile.eager_loads = 1;
+    fork
+      release_core_reset();
+      ring_after_core_reset();
+    join
     ring_read(STATUS_ADDRESS, status);
     if (status[10:8] != 0) error("error bits not cleared by the core reset");
     ring_expect(COUNTER_ADDRESS, 32'h0);
     finish_segment(2);
+    tile.eager_loads = 0;
     ring_write(ERROR_CLEAR_ADDRESS, 32'h4);
     ring_write(SNAPSHOT_ADDRESS, 32'h1);
     wait_status_clear(2);
@@ -992,6 +997,17 @@ module dwu_tb;
     release_core_reset();
     finish_segment(3);
   endtask
+
+  // A ring read in the first ring clock after the core reset ends
+  task automatic ring_after_core_reset();
+    wait (rst_n);
+    ring_expect(ID_ADDRESS, ID_VALUE);
+  endtask
+
+  // Transfers on the core ports, to show that they carry on through a ring reset
+  function automatic int core_transfers();
+    return raster.sent + combiner.received + combiner.results_sent + tile.accepted + tile.load_beats + tile.store_beats;
+  endfunction
 
   task automatic ring_protocol_checks();
     bit valid, write, ack;
@@ -1063,7 +1079,7 @@ module dwu_tb;
 
   // Ring reset while a packet is in the node and another one enters
   task automatic ring_reset_in_traffic();
-    bit answered = 0;
+    int transfers;
     @(posedge rg_clk);
     #1;
     rg_in_valid = 1;
@@ -1076,6 +1092,7 @@ module dwu_tb;
     rg_in_addr = CONTROL_ADDRESS;
     #(ring_period_ns * 0.3);
     if (!rg_out_valid) error("no ring packet in flight at the ring reset");
+    transfers = core_transfers();
     rg_rst_n = 0;
     #(period_ns * 0.05);
     if (rg_out_valid) error("rg_out_valid did not fall with rg_rst_n");
@@ -1084,6 +1101,8 @@ module dwu_tb;
     rg_in_valid = 0;
     repeat (3) @(posedge rg_clk);
     #(ring_period_ns * 0.3);
+    if (core_transfers() == transfers) error("the core ports took no transfer during the ring reset");
+    transfers = core_transfers();
     rg_rst_n = 1;
 
     // packets in the first two cycles after the release are lost, one at the fourth edge is answered
@@ -1107,6 +1126,10 @@ module dwu_tb;
     if (!rg_out_valid || !rg_out_ack || rg_out_addr != ID_ADDRESS || rg_out_data != ID_VALUE || rg_out_node != 0)
       error($sformatf("packet at the fourth edge after the ring reset returned valid %b ack %b address %02h data %08h",
                       rg_out_valid, rg_out_ack, rg_out_addr, rg_out_data));
+
+    // quads may wait a round trip on a hazard, so the core gets 100 clocks to show a transfer
+    for (int k = 0; k < 100 && core_transfers() == transfers; k++) @(posedge clk);
+    if (core_transfers() == transfers) error("the core ports took no transfer after the ring reset");
   endtask
 
   task automatic test_ring();

@@ -40,6 +40,7 @@ module dwu_tb_tile_engine (
   int command_gap_percent = 0;
   int load_gap_percent = 0;
   int store_stall_percent = 0;
+  bit eager_loads = 0;
 
   // Observations
   int errors = 0;
@@ -121,6 +122,14 @@ module dwu_tb_tile_engine (
 
   // ---------------------------------------------------------------- load beats
 
+  // Load number of the first load command not yet taken, or -1
+  function automatic int upcoming_load();
+    for (int index = tp_cmd_valid ? current : next; index < limit; index++) begin
+      if (commands[index][1:0] == 2'd1) return int'(commands[index][15:8]);
+    end
+    return -1;
+  endfunction
+
   always @(posedge clk) begin
     automatic bit transfer = tp_ld_valid && tp_ld_ready;
 
@@ -149,6 +158,10 @@ module dwu_tb_tile_engine (
     end else if (load_queue.size() != 0 && $urandom_range(99) >= load_gap_percent) begin
       tp_ld_valid <= 1;
       tp_ld_data <= loads[load_queue[0] * BEATS + load_beat];
+    end else if (eager_loads && enable && load_queue.size() == 0 && upcoming_load() >= 0) begin
+      // the first beat of a load waits on the port before its command is taken
+      tp_ld_valid <= 1;
+      tp_ld_data <= loads[upcoming_load() * BEATS];
     end else begin
       tp_ld_valid <= 0;
     end

@@ -4,7 +4,16 @@
 // ----------------------------------------------------------------------
 `timescale 1ns/1ps
 
+`ifndef DWU_QUEUE_ENTRIES
+`define DWU_QUEUE_ENTRIES 128
+`endif
+`ifndef DWU_TOP
+`define DWU_TOP dwu
+`endif
+
 module reset_tb;
+
+  localparam int ENTRY_BITS = $clog2(`DWU_QUEUE_ENTRIES);
 
   // ================================================================ clocks and resets
 
@@ -45,7 +54,7 @@ module reset_tb;
   wire  [3:0]   pk_pass;
   wire  [3:0]   pk_cand;
   wire          pk_tentative;
-  wire  [6:0]   pk_entry;
+  wire  [ENTRY_BITS-1:0] pk_entry;
   wire          cr_ready;
   wire          tp_cmd_ready;
   wire          tp_ld_ready;
@@ -58,7 +67,7 @@ module reset_tb;
   wire  [7:0]   rg_out_addr;
   wire  [31:0]  rg_out_data;
 
-  dwu dut (
+  `DWU_TOP dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .rg_clk       (rg_clk),
@@ -83,7 +92,7 @@ module reset_tb;
     .pk_entry     (pk_entry),
     .cr_valid     (1'b0),
     .cr_ready     (cr_ready),
-    .cr_entry     (7'd0),
+    .cr_entry     ({ENTRY_BITS{1'b0}}),
     .cr_kill      (4'd0),
     .tp_cmd_valid (1'b0),
     .tp_cmd_ready (tp_cmd_ready),
