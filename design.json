@@ -23,6 +23,9 @@
     "rtl/dwu_tile_port.sv"
   ],
   "inc": [],
+  "defines": {
+    "DWU_QUEUE_ENTRIES": "128"
+  },
   "clocks": [
     {
       "port": "clk",

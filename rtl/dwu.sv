@@ -5,58 +5,58 @@
 module dwu
   import dwu_pkg::*;
 (
-  input  logic          clk,
-  input  logic          rst_n,
-  input  logic          rg_clk,
-  input  logic          rg_rst_n,
-  input  logic          scan_en,
-  input  logic          test_mode,
-  input  logic [11:0]   scan_in,
-  output logic [11:0]   scan_out,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  rg_clk,
+  input  logic                  rg_rst_n,
+  input  logic                  scan_en,
+  input  logic                  test_mode,
+  input  logic [11:0]           scan_in,
+  output logic [11:0]           scan_out,
 
-  input  logic          qi_valid,
-  output logic          qi_ready,
-  input  logic [7:0]    qi_addr,
-  input  logic [95:0]   qi_depth,
-  input  logic [3:0]    qi_cov,
-  input  logic [7:0]    qi_sref,
-  input  logic [2:0]    qi_state,
-  input  logic          qi_last,
+  input  logic                  qi_valid,
+  output logic                  qi_ready,
+  input  logic [7:0]            qi_addr,
+  input  logic [95:0]           qi_depth,
+  input  logic [3:0]            qi_cov,
+  input  logic [7:0]            qi_sref,
+  input  logic [2:0]            qi_state,
+  input  logic                  qi_last,
 
-  output logic          pk_valid,
-  input  logic          pk_ready,
-  output logic [3:0]    pk_pass,
-  output logic [3:0]    pk_cand,
-  output logic          pk_tentative,
-  output logic [6:0]    pk_entry,
+  output logic                  pk_valid,
+  input  logic                  pk_ready,
+  output logic [3:0]            pk_pass,
+  output logic [3:0]            pk_cand,
+  output logic                  pk_tentative,
+  output logic [ENTRY_BITS-1:0] pk_entry,
 
-  input  logic          cr_valid,
-  output logic          cr_ready,
-  input  logic [6:0]    cr_entry,
-  input  logic [3:0]    cr_kill,
+  input  logic                  cr_valid,
+  output logic                  cr_ready,
+  input  logic [ENTRY_BITS-1:0] cr_entry,
+  input  logic [3:0]            cr_kill,
 
-  input  logic          tp_cmd_valid,
-  output logic          tp_cmd_ready,
-  input  logic [1:0]    tp_cmd_op,
-  input  logic          tp_ld_valid,
-  output logic          tp_ld_ready,
-  input  logic [127:0]  tp_ld_data,
-  output logic          tp_st_valid,
-  input  logic          tp_st_ready,
-  output logic [127:0]  tp_st_data,
+  input  logic                  tp_cmd_valid,
+  output logic                  tp_cmd_ready,
+  input  logic [1:0]            tp_cmd_op,
+  input  logic                  tp_ld_valid,
+  output logic                  tp_ld_ready,
+  input  logic [127:0]          tp_ld_data,
+  output logic                  tp_st_valid,
+  input  logic                  tp_st_ready,
+  output logic [127:0]          tp_st_data,
 
-  input  logic          rg_in_valid,
-  input  logic          rg_in_write,
-  input  logic          rg_in_ack,
-  input  logic [3:0]    rg_in_node,
-  input  logic [7:0]    rg_in_addr,
-  input  logic [31:0]   rg_in_data,
-  output logic          rg_out_valid,
-  output logic          rg_out_write,
-  output logic          rg_out_ack,
-  output logic [3:0]    rg_out_node,
-  output logic [7:0]    rg_out_addr,
-  output logic [31:0]   rg_out_data
+  input  logic                  rg_in_valid,
+  input  logic                  rg_in_write,
+  input  logic                  rg_in_ack,
+  input  logic [3:0]            rg_in_node,
+  input  logic [7:0]            rg_in_addr,
+  input  logic [31:0]           rg_in_data,
+  output logic                  rg_out_valid,
+  output logic                  rg_out_write,
+  output logic                  rg_out_ack,
+  output logic [3:0]            rg_out_node,
+  output logic [7:0]            rg_out_addr,
+  output logic [31:0]           rg_out_data
 );
 
   // ====================================================================
@@ -222,32 +222,32 @@ module dwu
   // ====================================================================
   // Hazard
   // ====================================================================
-  claim_t [8:0]  claims;
-  claim_t        hr_claim;
-  claim_t        read_claim;
-  claim_t        rd_claim;
-  claim_t [3:0]  landed_claims;
-  claim_t [1:0]  write_claims;
-  logic          alloc_request;
-  logic          alloc_grant;
-  logic          install;
-  logic [6:0]    install_entry;
-  logic          install_buffer;
-  logic [7:0]    install_addr;
-  logic [3:0]    install_cand;
-  logic [255:0]  install_data;
-  logic          release_head;
-  logic [6:0]    head;
-  logic [6:0]    head_next;
-  logic [7:0]    count;
-  logic          head_buffer;
-  logic [7:0]    head_addr;
-  logic [3:0]    head_cand;
-  logic          head_installed;
-  logic          next_installed;
-  logic [1:0]    landed_busy;
-  logic [1:0]    write_busy;
-  logic [1:0]    buffer_busy;
+  claim_t [8:0]          claims;
+  claim_t                hr_claim;
+  claim_t                read_claim;
+  claim_t                rd_claim;
+  claim_t [3:0]          landed_claims;
+  claim_t [1:0]          write_claims;
+  logic                  alloc_request;
+  logic                  alloc_grant;
+  logic                  install;
+  logic [ENTRY_BITS-1:0] install_entry;
+  logic                  install_buffer;
+  logic [7:0]            install_addr;
+  logic [3:0]            install_cand;
+  logic [255:0]          install_data;
+  logic                  release_head;
+  logic [ENTRY_BITS-1:0] head;
+  logic [ENTRY_BITS-1:0] head_next;
+  logic [ENTRY_BITS:0]   count;
+  logic                  head_buffer;
+  logic [7:0]            head_addr;
+  logic [3:0]            head_cand;
+  logic                  head_installed;
+  logic                  next_installed;
+  logic [1:0]            landed_busy;
+  logic [1:0]            write_busy;
+  logic [1:0]            buffer_busy;
 
   assign hr_claim = '{valid: hr_valid & hr_quad.state.alpha, buffer: hr_quad.buffer, addr: hr_quad.addr, words: hr_quad.words};
   assign claims   = {write_claims, landed_claims, rd_claim, read_claim, hr_claim};
@@ -379,20 +379,20 @@ module dwu
   // ====================================================================
   // Deferred queue and commit
   // ====================================================================
-  logic         commit_ready;
-  logic         queue_read;
-  logic [6:0]   queue_read_addr;
-  logic [255:0] queue_read_data;
-  logic         commit_request;
-  logic         commit_buffer;
-  logic [7:0]   commit_addr;
-  logic [1:0]   commit_words;
-  logic [127:0] commit_data;
-  logic         commit_urgent;
-  logic         commit_grant;
-  logic [1:0]   commit_errors;
-  logic         result_taken;
-  logic [1:0]   words_written;
+  logic                  commit_ready;
+  logic                  queue_read;
+  logic [ENTRY_BITS-1:0] queue_read_addr;
+  logic [255:0]          queue_read_data;
+  logic                  commit_request;
+  logic                  commit_buffer;
+  logic [7:0]            commit_addr;
+  logic [1:0]            commit_words;
+  logic [127:0]          commit_data;
+  logic                  commit_urgent;
+  logic                  commit_grant;
+  logic [1:0]            commit_errors;
+  logic                  result_taken;
+  logic [1:0]            words_written;
 
   dwu_defer_queue u_defer_queue (
     .clk          (clk),

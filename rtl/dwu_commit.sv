@@ -5,44 +5,44 @@
 module dwu_commit
   import dwu_pkg::*;
 (
-  input  logic         clk,
-  input  logic         rst_n,
+  input  logic                  clk,
+  input  logic                  rst_n,
 
-  input  logic         cr_valid,
-  output logic         cr_ready,
-  input  logic [6:0]   cr_entry,
-  input  logic [3:0]   cr_kill,
+  input  logic                  cr_valid,
+  output logic                  cr_ready,
+  input  logic [ENTRY_BITS-1:0] cr_entry,
+  input  logic [3:0]            cr_kill,
 
-  input  logic [6:0]   head,
-  input  logic [6:0]   head_next,
-  input  logic [7:0]   count,
-  input  logic         head_buffer,
-  input  logic [7:0]   head_addr,
-  input  logic [3:0]   head_cand,
-  input  logic         head_installed,
-  input  logic         next_installed,
-  output logic         release_head,
+  input  logic [ENTRY_BITS-1:0] head,
+  input  logic [ENTRY_BITS-1:0] head_next,
+  input  logic [ENTRY_BITS:0]   count,
+  input  logic                  head_buffer,
+  input  logic [7:0]            head_addr,
+  input  logic [3:0]            head_cand,
+  input  logic                  head_installed,
+  input  logic                  next_installed,
+  output logic                  release_head,
 
-  output logic         queue_read,
-  output logic [6:0]   queue_read_addr,
-  input  logic [255:0] queue_read_data,
+  output logic                  queue_read,
+  output logic [ENTRY_BITS-1:0] queue_read_addr,
+  input  logic [255:0]          queue_read_data,
 
-  output logic         write_request,
-  output logic         write_buffer,
-  output logic [7:0]   write_addr,
-  output logic [1:0]   write_words,
-  output logic [127:0] write_data,
-  output logic         write_urgent,
-  input  logic         write_grant,
+  output logic                  write_request,
+  output logic                  write_buffer,
+  output logic [7:0]            write_addr,
+  output logic [1:0]            write_words,
+  output logic [127:0]          write_data,
+  output logic                  write_urgent,
+  input  logic                  write_grant,
 
-  output claim_t [1:0] write_claims,
-  output logic [1:0]   write_busy,
+  output claim_t [1:0]          write_claims,
+  output logic [1:0]            write_busy,
 
-  input  logic [1:0]   error_clear,
-  output logic [1:0]   errors,
+  input  logic [1:0]            error_clear,
+  output logic [1:0]            errors,
 
-  output logic         result_taken,
-  output logic [1:0]   words_written
+  output logic                  result_taken,
+  output logic [1:0]            words_written
 );
 
   typedef struct packed {
@@ -52,33 +52,33 @@ module dwu_commit
     logic [127:0] data;
   } store_write_t;
 
-  logic [6:0]   main_entry;
-  logic [3:0]   main_kill;
-  logic [6:0]   skid_entry;
-  logic [3:0]   skid_kill;
-  logic         main_valid;
-  logic         skid_valid;
-  logic         ready_q;
-  logic         take;
-  logic         consume;
-  logic         main_free;
-  logic         skid_valid_next;
+  logic [ENTRY_BITS-1:0] main_entry;
+  logic [3:0]            main_kill;
+  logic [ENTRY_BITS-1:0] skid_entry;
+  logic [3:0]            skid_kill;
+  logic                  main_valid;
+  logic                  skid_valid;
+  logic                  ready_q;
+  logic                  take;
+  logic                  consume;
+  logic                  main_free;
+  logic                  skid_valid_next;
 
-  logic         armed;
-  logic         direct;
-  logic [6:0]   distance;
-  logic         pending;
-  logic         at_head;
-  logic         stray;
-  logic         skip;
-  logic         resolve;
-  logic         loaded;
-  logic         room;
-  logic [3:0]   kill;
-  logic [3:0]   survivors;
-  logic [1:0]   survivor_words;
-  logic [127:0] merged;
-  store_write_t fresh;
+  logic                  armed;
+  logic                  direct;
+  logic [ENTRY_BITS-1:0] distance;
+  logic                  pending;
+  logic                  at_head;
+  logic                  stray;
+  logic                  skip;
+  logic                  resolve;
+  logic                  loaded;
+  logic                  room;
+  logic [3:0]            kill;
+  logic [3:0]            survivors;
+  logic [1:0]            survivor_words;
+  logic [127:0]          merged;
+  store_write_t          fresh;
 
   store_write_t stage [2];
   logic [1:0]   stage_valid;
@@ -142,7 +142,7 @@ module dwu_commit
   // clock, and stays in place until it reaches the head.
   assign distance = main_entry - head;
   assign pending  = {1'b0, distance} < count;
-  assign at_head  = distance == 7'd0;
+  assign at_head  = distance == '0;
   assign stray    = main_valid & ~pending;
   assign skip     = main_valid & pending & ~at_head;
   assign room     = ~stage_valid[1];

@@ -2,16 +2,18 @@
 // dwu_defer_queue.sv
 // Deferred-write entry data in four register files
 // ----------------------------------------------------------------------
-module dwu_defer_queue (
-  input  logic         clk,
+module dwu_defer_queue
+  import dwu_pkg::*;
+(
+  input  logic                  clk,
 
-  input  logic         write_enable,
-  input  logic [6:0]   write_entry,
-  input  logic [255:0] write_data,
+  input  logic                  write_enable,
+  input  logic [ENTRY_BITS-1:0] write_entry,
+  input  logic [255:0]          write_data,
 
-  input  logic         read_enable,
-  input  logic [6:0]   read_entry,
-  output logic [255:0] read_data
+  input  logic                  read_enable,
+  input  logic [ENTRY_BITS-1:0] read_entry,
+  output logic [255:0]          read_data
 );
 
   // Macro 0 and 1 hold the new values of pixels 0-1 and 2-3, macro 2 and 3

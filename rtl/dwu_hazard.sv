@@ -8,54 +8,54 @@ module dwu_hazard
   parameter int CLAIMS = 9
 )
 (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
 
-  input  logic              hz_buffer,
-  input  logic [7:0]        hz_addr,
-  input  logic [1:0]        hz_words,
-  input  logic              hr_load,
-  output logic              hr_hit,
-  input  claim_t [CLAIMS-1:0] claims,
+  input  logic                  hz_buffer,
+  input  logic [7:0]            hz_addr,
+  input  logic [1:0]            hz_words,
+  input  logic                  hr_load,
+  output logic                  hr_hit,
+  input  claim_t [CLAIMS-1:0]   claims,
 
-  input  logic              alloc_request,
-  output logic              alloc_grant,
+  input  logic                  alloc_request,
+  output logic                  alloc_grant,
 
-  input  logic              install,
-  input  logic [6:0]        install_entry,
-  input  logic              install_buffer,
-  input  logic [7:0]        install_addr,
-  input  logic [3:0]        install_cand,
+  input  logic                  install,
+  input  logic [ENTRY_BITS-1:0] install_entry,
+  input  logic                  install_buffer,
+  input  logic [7:0]            install_addr,
+  input  logic [3:0]            install_cand,
 
-  input  logic              release_head,
-  output logic [6:0]        head,
-  output logic [6:0]        head_next,
-  output logic [7:0]        count,
-  output logic              head_buffer,
-  output logic [7:0]        head_addr,
-  output logic [3:0]        head_cand,
-  output logic              head_installed,
-  output logic              next_installed,
+  input  logic                  release_head,
+  output logic [ENTRY_BITS-1:0] head,
+  output logic [ENTRY_BITS-1:0] head_next,
+  output logic [ENTRY_BITS:0]   count,
+  output logic                  head_buffer,
+  output logic [7:0]            head_addr,
+  output logic [3:0]            head_cand,
+  output logic                  head_installed,
+  output logic                  next_installed,
 
-  input  logic [1:0]        other_busy,
-  output logic [1:0]        buffer_busy
+  input  logic [1:0]            other_busy,
+  output logic [1:0]            buffer_busy
 );
 
-  logic [ENTRIES-1:0] valid;
-  logic               tag_buffer [ENTRIES];
-  logic [7:0]         tag_addr   [ENTRIES];
-  logic [3:0]         tag_cand   [ENTRIES];
-  logic [ENTRIES-1:0] entry_hit;
-  logic [CLAIMS-1:0]  claim_hit;
-  logic [ENTRIES-1:0] held_by_buffer0;
-  logic [ENTRIES-1:0] held_by_buffer1;
-  logic               hit;
-  logic               released;
-  logic [6:0]         released_entry;
-  logic [6:0]         tail;
-  logic [6:0]         tail_next;
-  logic               full;
+  logic [ENTRIES-1:0]    valid;
+  logic                  tag_buffer [ENTRIES];
+  logic [7:0]            tag_addr   [ENTRIES];
+  logic [3:0]            tag_cand   [ENTRIES];
+  logic [ENTRIES-1:0]    entry_hit;
+  logic [CLAIMS-1:0]     claim_hit;
+  logic [ENTRIES-1:0]    held_by_buffer0;
+  logic [ENTRIES-1:0]    held_by_buffer1;
+  logic                  hit;
+  logic                  released;
+  logic [ENTRY_BITS-1:0] released_entry;
+  logic [ENTRY_BITS-1:0] tail;
+  logic [ENTRY_BITS-1:0] tail_next;
+  logic                  full;
 
   // ====================================================================
   // Allocation and release
@@ -68,9 +68,9 @@ module dwu_hazard
   // and its valid bit also falls one clock later, by which time the commit
   // stage holds the claim of every word still to be written.
   assign alloc_grant = release_head ? alloc_request : (alloc_request & ~full);
-  assign head_next   = head + 7'd1;
-  assign tail_next   = tail + 7'd1;
-  assign count       = full ? 8'd128 : {1'b0, tail - head};
+  assign head_next   = head + 1'b1;
+  assign tail_next   = tail + 1'b1;
+  assign count       = full ? (ENTRY_BITS+1)'(ENTRIES) : {1'b0, tail - head};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,7 +107,7 @@ module dwu_hazard
     logic [7:0] addr_q;
     logic [3:0] cand_q;
 
-    assign enable = (install & (install_entry == e[6:0])) | ~rst_n;
+    assign enable = (install & (install_entry == e[ENTRY_BITS-1:0])) | ~rst_n;
 
     dwu_clock_gate u_gate (
       .clk         (clk),

@@ -5,49 +5,49 @@
 module dwu_pass_kill
   import dwu_pkg::*;
 (
-  input  logic         clk,
-  input  logic         rst_n,
+  input  logic                  clk,
+  input  logic                  rst_n,
 
-  input  logic         result_valid,
-  input  logic [3:0]   result_pass,
-  input  logic [3:0]   result_cand,
-  input  logic         result_tentative,
-  input  logic         result_buffer,
-  input  logic [7:0]   result_addr,
-  input  logic [127:0] result_new,
-  input  logic [127:0] result_old,
+  input  logic                  result_valid,
+  input  logic [3:0]            result_pass,
+  input  logic [3:0]            result_cand,
+  input  logic                  result_tentative,
+  input  logic                  result_buffer,
+  input  logic [7:0]            result_addr,
+  input  logic [127:0]          result_new,
+  input  logic [127:0]          result_old,
 
-  output logic         pk_valid,
-  input  logic         pk_ready,
-  output logic [3:0]   pk_pass,
-  output logic [3:0]   pk_cand,
-  output logic         pk_tentative,
-  output logic [6:0]   pk_entry,
-  output logic [2:0]   occupancy,
+  output logic                  pk_valid,
+  input  logic                  pk_ready,
+  output logic [3:0]            pk_pass,
+  output logic [3:0]            pk_cand,
+  output logic                  pk_tentative,
+  output logic [ENTRY_BITS-1:0] pk_entry,
+  output logic [2:0]            occupancy,
 
-  output logic         alloc_request,
-  input  logic         alloc_grant,
+  output logic                  alloc_request,
+  input  logic                  alloc_grant,
 
-  output logic         install,
-  output logic [6:0]   install_entry,
-  output logic         install_buffer,
-  output logic [7:0]   install_addr,
-  output logic [3:0]   install_cand,
-  output logic [255:0] install_data,
+  output logic                  install,
+  output logic [ENTRY_BITS-1:0] install_entry,
+  output logic                  install_buffer,
+  output logic [7:0]            install_addr,
+  output logic [3:0]            install_cand,
+  output logic [255:0]          install_data,
 
   output claim_t [PK_SLOTS-1:0] landed_claims,
-  output logic [1:0]   landed_busy,
+  output logic [1:0]            landed_busy,
 
-  output logic [2:0]   pixels_passed,
-  output logic         tentative_sent
+  output logic [2:0]            pixels_passed,
+  output logic                  tentative_sent
 );
 
   typedef struct packed {
-    logic [3:0] pass;
-    logic [3:0] cand;
-    logic       tentative;
-    logic [6:0] entry;
-    logic       ready;
+    logic [3:0]            pass;
+    logic [3:0]            cand;
+    logic                  tentative;
+    logic [ENTRY_BITS-1:0] entry;
+    logic                  ready;
   } answer_t;
 
   answer_t               answer [PK_SLOTS];
@@ -59,13 +59,13 @@ module dwu_pass_kill
   logic                  head_ready;
   logic                  fire;
   logic [PK_SLOTS-1:0]   first_waiting;
-  logic [6:0]            next_entry;
+  logic [ENTRY_BITS-1:0] next_entry;
 
   logic [PK_SLOTS-1:0]   landed_valid;
   logic                  landed_buffer [PK_SLOTS];
   logic [7:0]            landed_addr   [PK_SLOTS];
   logic [3:0]            landed_cand   [PK_SLOTS];
-  logic [6:0]            landed_entry  [PK_SLOTS];
+  logic [ENTRY_BITS-1:0] landed_entry  [PK_SLOTS];
   logic [255:0]          landed_data   [PK_SLOTS];
   logic [2:0]            land_head;
   logic [2:0]            land_alloc;
@@ -98,7 +98,7 @@ module dwu_pass_kill
   assign incoming.pass      = result_pass;
   assign incoming.cand      = result_cand;
   assign incoming.tentative = result_tentative;
-  assign incoming.entry     = result_tentative ? next_entry : 7'd0;
+  assign incoming.entry     = result_tentative ? next_entry : '0;
   assign incoming.ready     = ~result_tentative;
 
   // The oldest answer still waiting is the one the landed grant is for,
@@ -180,7 +180,7 @@ module dwu_pass_kill
       if (land) begin
         landed_valid[land_tail[1:0]] <= 1'b1;
         land_tail                    <= land_tail + 3'd1;
-        next_entry                   <= next_entry + 7'd1;
+        next_entry                   <= next_entry + 1'b1;
       end
     end
   end

@@ -2,12 +2,18 @@
 // dwu_pkg.sv
 // Shared sizes and records of the datapath
 // ----------------------------------------------------------------------
+`ifndef DWU_QUEUE_ENTRIES
+`define DWU_QUEUE_ENTRIES 128
+`endif
+
 package dwu_pkg;
 
   // ====================================================================
   // Sizes
   // ====================================================================
-  localparam int ENTRIES     = 128;
+  // Deferred-queue depth, 128 or 256, chosen by each level's design description
+  localparam int ENTRIES     = `DWU_QUEUE_ENTRIES;
+  localparam int ENTRY_BITS  = $clog2(ENTRIES);
   localparam int HOLD_SLOTS  = 8;
   localparam int PK_SLOTS    = 4;
   localparam int URGENT_WAIT = 16;
