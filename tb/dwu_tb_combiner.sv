@@ -79,7 +79,7 @@ module dwu_tb_combiner #(
   logic [ENTRY_BITS-1:0] head = 0;
   bit      sending_stray = 0;
   bit      answer_held = 0;
-  logic [15:0] answer_held_data;
+  logic [8+ENTRY_BITS:0] answer_held_data;
   bit      sending_stale = 0;
 
   function automatic void clear_through(logic [ENTRY_BITS-1:0] entry);
