@@ -659,7 +659,11 @@ def queue_full_run(folder, entries):
         quads.append(random_quad(rng, m.beat_address(index), 0))
         kills.append(whole_word_kill(rng))
     quads[-1].last = True
-    run.segments.append(Segment(quads, tiles_commands(2), kills=kills))
+
+    # at 256 entries the head's result is lost, so the first result waits in the block
+    # while it skips the head, with every entry pending
+    lost = [entries > m.ENTRIES and index == 0 for index in range(len(quads))]
+    run.segments.append(Segment(quads, tiles_commands(2), kills=kills, lost=lost))
     run.write(folder, entries)
 
 
