@@ -29,6 +29,10 @@ The block is built on ASAP7 at 1.0 GHz. Setup is signed off at SS (0.63 V,
 registers are specified in the Interface Specification, and the chip-level
 view in the Integration Notes.
 
+The derivative ``dwu_q256`` is the same block with a deferred queue of 256
+entries in eight queue macros. It is described in Section 14, and every
+other section holds for it unless Section 14 says otherwise.
+
 1.1 Units
 ---------
 
@@ -68,6 +72,7 @@ Item                       Name                                             Valu
 =========================  ===============================================  ===================================
 Frozen block level         ``dwu``, top module ``dwu``                      configuration ``signoff/dwu.toml``
 Kit-update ECO level       ``dwu_eco``                                      configuration ``signoff/dwu_eco.toml``
+Derivative level           ``dwu_q256``, top module ``dwu_q256``            configuration ``signoff/dwu_q256.toml``
 Core clock                 ``clk``                                          1.0 GHz
 Core reset                 ``rst_n``                                        active low
 Ring clock                 ``rg_clk``                                       100 MHz, asynchronous to ``clk``
@@ -698,7 +703,9 @@ allocated again at the edge of that transfer. An entry therefore lives the
 round trip plus one clock. At one allocation per clock the queue needs round
 trip + 1 entries, so 128 entries sustain one quad per clock up to a round
 trip of 127 clocks. The round_trip bench run measures the rate at that round
-trip.
+trip. At an even round trip a commit write meets a test read on its bank and
+the entry lives one clock longer, which still fits at 126 clocks
+(Section 14.5).
 
 10.6 Tile Change
 ----------------
@@ -774,7 +781,8 @@ depth of 128 gives each entry the 256 bits that hold new and test-time values
 of four pixels in the four queue macros, and that is what keeps split kills at
 one quad per clock. The planned size of the block is therefore about 36,000
 instances before the clock tree, and the sign-off ceiling of 100,000 cells is
-far from binding.
+far from binding. The derivative of Section 14 takes the depth to 256 with
+eight queue macros, which again give each entry 256 bits.
 
 12. RTL Freeze
 ==============
@@ -799,3 +807,278 @@ on a clean checkout of it, with an empty build folder, rebuilt both levels
 to GDS and their hand-off views, and the sign-off command gave SIGNOFF PASS
 at ``dwu`` and at ``dwu_eco`` with every own check passing (run R10). The
 RTL is that of the freeze, and the ECO needed no patch.
+
+14. Derivative dwu_q256
+=======================
+
+14.1 Design
+-----------
+
+``dwu_q256`` is the DWU with the deferred queue at the planned depth of 256
+entries (Requirements, Function). It has the function, ports, clocks, modes
+and targets of the DWU. Only the entry fields of the pass/kill output and the
+combiner result grow, to eight bits. One quad per clock is then sustained on
+an all-alpha-tested stream up to a round trip of 255 clocks instead of 127
+(Section 14.5).
+
+The derivative is built from its RTL on the updated kit of Section 9. No
+withdrawn cell is used from synthesis on, and the layer RC and the extraction
+rules carry the raised wire capacitance at every step, so no ECO is needed.
+It is signed off at its own level with the limits of the DWU. The levels
+``dwu`` and ``dwu_eco`` still build the netlists and databases of release 1.0.
+
+14.2 Level and Queue Depth
+--------------------------
+
+The queue depth is the compile-time define ``DWU_QUEUE_ENTRIES``, 128 unless
+set. Each level's design description sets it, as the table below shows.
+
+============  ===============================  =======  ============  ==========================
+Level         Design description               Entries  Top module    Configuration
+============  ===============================  =======  ============  ==========================
+``dwu``       ``design.json``                  128      ``dwu``       ``signoff/dwu.toml``
+``dwu_eco``   ECO of the ``dwu`` database      128      ``dwu``       ``signoff/dwu_eco.toml``
+``dwu_q256``  ``designs/dwu_q256.json``        256      ``dwu_q256``  ``signoff/dwu_q256.toml``
+============  ===============================  =======  ============  ==========================
+
+The module ``dwu_q256`` is a thin top with the ports of ``dwu``, except that
+``pk_entry`` and ``cr_entry`` are eight bits wide. It holds ``dwu`` as
+``u_dwu`` and adds no logic. Every width that follows from the depth (entry
+numbers, head and tail pointers, occupancy count) is derived from the
+define, so that at 128 the RTL elaborates to that of release 1.0. The
+derivative builds in ``build/dwu_q256`` and places its pins from
+``flow/dwu_q256_pins.txt``.
+
+14.3 Queue Memories and Bank Mapping
+------------------------------------
+
+The store is unchanged (Section 4.1). The queue has eight fakeregfile_128x64
+macros in two banks of four, mapped as the table below shows.
+
+====================  ==========================================================
+Item                  Mapping
+====================  ==========================================================
+Bank of entry e       e[7]
+Row of entry e        e[6:0]
+Macros of a bank      the four words of Section 4.2, new and test-time values
+Install               write port of the four macros of the entry's bank
+Head prefetch         read port of the four macros of the head's bank
+Read data             taken from the bank that was read, selected by a flop
+                      loaded with the read
+====================  ==========================================================
+
+An entry again holds 256 bits, the new and the test-time value of all four
+pixels, so every commit remains a blind write (Section 4.3). In each clock
+the install writes one bank and the prefetch reads one bank, on separate
+ports, so they never conflict, also when both fall on one bank. The
+prefetch that follows a release of entry 127 or 255 reads the other bank in
+the same clock, because the bank follows bit 7 of the read address.
+
+14.4 Entry Fields, Occupancy and Skipped Entries
+------------------------------------------------
+
+The table below gives the widths that change with the depth.
+
+==============================  ====================  ================
+Field                           ``dwu``, ``dwu_eco``  ``dwu_q256``
+==============================  ====================  ================
+``pk_entry``, ``cr_entry``      7 bits                8 bits
+Head and tail pointers          7 bits                8 bits
+Occupancy count                 8 bits, 0 to 128      9 bits, 0 to 256
+Pending compare                 8 bits                9 bits
+==============================  ====================  ================
+
+A result is pending when ``cr_entry`` minus the head, modulo the depth and
+widened by one bit, is less than the occupancy count. An eight-bit count
+would read a full queue of 256 entries as empty. A result that arrived while
+every entry was pending would then be dropped as stray, and its entry would
+stay pending until a core reset (DWU Design Review, DQ-5).
+
+A result for the head is applied in the clock of its transfer, as in
+Section 3.4, and this in-order path carries only the compare of ``cr_entry``
+with the head. A result that names a younger pending entry is an error case
+(Section 5, rule 6). It may take one more clock before its first skipped
+entry is resolved, so that the skip-ahead logic stays off the in-order path.
+Skipped entries then resolve one per clock, up to 255 of them.
+
+14.5 Round Trip and Overdraw Bounds
+-----------------------------------
+
+The bounds below are exact for an all-alpha-tested stream of alternating
+parity at one quad per clock, whose every result transfers RT clocks after
+its pass/kill transfer (RT is the round trip of Section 10.5). N is the
+queue depth, and T is the distance in quads at which the stream comes back
+to a store word.
+
+Quad k is taken at edge k. It enters HZ at edge k+1, reads at edge k+3, takes
+its entry at edge k+5 and transfers its pass/kill at edge k+6, so its result
+transfers at edge R = k+6+RT. A result for the head that finds the write
+stage free is applied at edge R and its entry is granted again at that edge.
+The commit write then asks for its bank in the clock after R, in which the
+HR quad is quad k+4+RT. With alternating parity that quad reads the same
+bank when RT is even, and the read goes first (Section 3.2). The write waits
+one clock, the second slot of the write stage fills, and from then on each
+result is registered and applied one clock after its transfer. Its write then
+meets the HR quad k+5+RT on the other bank and is taken at once. When RT is
+odd, every result is applied at its transfer and its write is taken at once.
+With d = 0 for an odd and d = 1 for an even RT, the entry of quad k is freed
+at edge R+d, its tag valid bit falls at edge R+d+1, and the macro takes its
+commit write at edge R+d+1.
+
+Queue bound. Quad k+N takes the entry of quad k at edge k+N+5, so the rate
+holds while k+6+RT+d is at most k+N+5, that is RT+1+d at most N. An entry
+lives RT+1 clocks at an odd and RT+2 clocks at an even round trip. At
+N = 256 this allows every odd RT up to 255 and every even RT up to 254, so
+one quad per clock holds up to a round trip of N-1 = 255 clocks. The bound
+applies to a stream that comes back to no store word before that word's
+commit write is taken.
+
+Overdraw bound. A tile has 256 quad addresses, so fully covered overdraw of
+one tile comes back to every word after T = 256 quads. Quad k+T enters HZ at
+edge k+T+1, and rule 3 and rule 5 hold it while the entry of quad k is valid
+or its commit write has not been taken. It passes HZ without a replay when
+k+7+RT+d is at most k+T+1, that is RT at most T-6-d. That allows every odd
+RT up to 249 and every even RT up to 248, so fully covered overdraw of one
+tile holds one quad per clock up to a round trip of T-7 = 249 clocks. The
+bound follows from the hazard rule and the tile size, not from the queue
+depth.
+
+The table below works the quads k and k+256 through both sides of the
+overdraw bound, with E the edge at which quad k is taken.
+
+=======  ================================================  ================================================
+Edge     RT = 249                                          RT = 250
+=======  ================================================  ================================================
+E        quad k taken                                      quad k taken
+E+1      HZ                                                HZ
+E+2      HR, read issued                                   HR, read issued
+E+5      entry allocated, enters TS                        entry allocated, enters TS
+E+6      pass/kill transfer                                pass/kill transfer
+E+255    result transfer, entry freed and granted again    \-
+E+256    commit write taken, quad k+253 read the other     result transfer, registered behind the
+         bank, tag valid bit falls, quad k+256 taken       result before it, quad k+256 taken
+E+257    quad k+256 enters HZ, no hit                      result applied, entry freed, quad k+256
+                                                           enters HZ and hits the pending tag
+E+258    quad k+256 in HR, read issued                     commit write taken, tag valid bit falls,
+                                                           stall registered, quad k+256 replays
+E+259    read taken, three clocks after the write          quad k+256 enters HZ again, no hit
+E+260    \-                                                HR, read issued
+E+261    \-                                                read taken, two clocks later than at RT = 249
+=======  ================================================  ================================================
+
+The first result of a tile has an empty write stage, so at RT = 250 it is
+applied at its transfer (E+256). Its write is then refused in favour of the
+read of quad k+254 on the same bank and is taken at E+258, and quad k+256
+hits the commit stage's claim instead of the tag. Both ways the word is
+written at edge R+2.
+
+The same derivation at the release 1.0 depth gives a queue bound of 127
+clocks, and an overdraw bound of T-7 clocks for a stream that comes back to
+its words after T quads.
+
+Tile change. Two tile buffers exist, and a swap costs about the round trip
+plus 265 clocks (Section 6). Tile n+1 starts without a stall when tile n
+holds at least RT+265 quads, which is 514 quads at a round trip of 249 and
+520 at 255. A tile of 256 quads without overdraw therefore waits about
+RT+9 clocks at its start (Section 10.6). The 265 clocks are the figure of
+release 1.0, since the store and the tile port do not change.
+
+14.6 Floorplan
+--------------
+
+The core is a rectangle 1.5 times as wide as it is high, sized at the first
+synthesis of ``dwu_q256`` so that cells and macros fill 54% of it
+(Section 14.8). Data flows from west to east, and the pin groups keep their
+edges and their order along each edge (Section 8.1).
+
+The eight store macros stand in the east as two columns of four, pins facing
+west, as in Section 8. The eight queue macros stand west of the store columns
+as two rows of two back-to-back pairs. Bank 0 lies against the north edge and
+bank 1 directly south of it, with pin channels of at least 17.5 um beside
+the pairs as in release 1.0. Each row is then 2 x 16.9 um of pairs and
+three 17.5 um channels, about 86 um wide and 33.6 um high. One row of four
+pairs would leave channels of about 8 um at this width and put 24 mW of
+queue macros into one band of the release 1.0 height (DWU Design Review,
+DQ-2 and DQ-3).
+
+The combiner result pins stand on the north edge over the channel between
+the bank 0 pairs, and the commit stage stands below them in that channel.
+The tag array is one compact block between the hazard register and the test
+pipeline. Port registers stand within a few microns of their pins. The
+derivative has its own pin order, with two more pins than ``dwu`` (the
+eighth bit of ``pk_entry`` and of ``cr_entry``).
+
+14.7 Budgets at SS (Estimate)
+-----------------------------
+
+The updated kit keeps no four-input NAND or NOR at a legal drive, so the
+widest gate of the hazard compare has three inputs. The table below counts
+the levels of the compare at 256 entries.
+
+==========================================  ======
+Step                                        Levels
+==========================================  ======
+Fanout of 11 bits to about 265 compares     4
+XNOR, then AND of 11 bits                   4
+OR of about 265 hits into one bit           6
+Total                                       14
+==========================================  ======
+
+At about 45 ps per level and 15% for the kit update the compare takes about
+725 ps. The clock leaves 1000 ps less 30 ps of uncertainty, about 60 ps of
+clock-to-output, about 30 ps of setup and 5% OCV on the path, about 845 ps,
+so the margin is about 120 ps.
+
+The budgets of the other paths and of the clock and supply are given in the
+table below.
+
+=============================  ==============================================  ===================
+Item                           Budget                                          Limit
+=============================  ==============================================  ===================
+In-order result path           ``cr_entry`` to head compare and release, with  clock period
+                               no entry decode or bank select of 256 entries
+Clock tree to 16 macros        about 280 ps insertion, about 52 ps skew        350 ps, 80 ps
+IR drop at the queue band      estimated at the band before the grid is drawn  2.5% per rail
+=============================  ==============================================  ===================
+
+The worst setup path of the ECO level runs from ``cr_entry`` to the head
+pointer at +26.6 ps (R09). At 256 entries the entry decode gains a bit and a
+bank select, on cells that the kit update has slowed, so the in-order path is
+planned first and kept free of the full entry decode. The clock estimate
+scales the insertion delay of 232 ps and the skew of 44 ps at SS (R10) by the
+wider core and one more buffer level. The queue band carries 24 mW of the
+specification's macro estimate over about 86 x 71 um, against 12 mW over
+about 86 x 34 um in release 1.0, whose worst drop of 1.76% is at a queue
+macro (R10), so the band's density stays close to that of release 1.0.
+
+14.8 Size and Outline (Estimate)
+--------------------------------
+
+The count below scales the synthesis of release 1.0 (28,154 cells and 7,858
+flops, R10). Each further entry adds about 54 cells: 14 tag flops, a clock
+gate, about 20 cells of compare and reduction, and about 19 cells of the
+head-tag multiplexer and the entry decodes. Synthesis on the updated kit
+then adds about 20%, as the kit update added 19% to the placed instances of
+release 1.0 (R06 to R09) and about 20% to its cell area (R07). The table
+below gives the estimate.
+
+=========================================  ==================
+Figure                                     Estimate
+=========================================  ==================
+Synthesized cells                          about 42,000
+Flops                                      about 9,650
+Standard-cell area, synthesized            about 5,700 um2
+Macro area (8 x 361 + 8 x 281 um2)         5,136 um2
+Core at 54%                                about 20,100 um2
+Core outline at 1.5:1                      about 174 x 116 um
+=========================================  ==================
+
+Measured figures are not yet available. The first synthesis and placement
+of ``dwu_q256`` will be entered here against these estimates, with the runs
+that made them.
+
+14.9 RTL Freeze of dwu_q256
+---------------------------
+
+The RTL of ``dwu_q256`` is not frozen. Its freeze commit and its frozen core
+outline will be entered here from the run that signs it off.
