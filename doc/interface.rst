@@ -73,8 +73,11 @@ Port                Dir  Width  Description
 ``pk_pass``         out  4      1 = pixel passed the depth and stencil tests
 ``pk_cand``         out  4      candidate mask of a tentative quad
 ``pk_tentative``    out  1      a result is due for this quad
-``pk_entry``        out  7      entry number when tentative, 0 otherwise
+``pk_entry``        out  7, 8   entry number when tentative, 0 otherwise
 ==================  ===  =====  ===================================================
+
+The entry fields ``pk_entry`` and ``cr_entry`` are 7 bits wide at ``dwu`` and
+``dwu_eco`` and 8 bits wide at ``dwu_q256`` (Section 11).
 
 2.4 Combiner Result
 -------------------
@@ -86,7 +89,7 @@ Port              Dir  Width  Description
 ================  ===  =====  =====================================================
 ``cr_valid``      in   1      result valid
 ``cr_ready``      out  1      result ready
-``cr_entry``      in   7      entry number that the result names
+``cr_entry``      in   7, 8   entry number that the result names
 ``cr_kill``       in   4      1 = pixel discarded by the shader
 ================  ===  =====  =====================================================
 
@@ -262,7 +265,7 @@ no coverage                        0          0            0               0
 
 Entry numbers are given in allocation order. The first tentative quad after a
 core reset names entry 0, and each later tentative quad names the next entry,
-modulo 128.
+modulo the queue depth N of Section 11.
 
 For a tentative quad the combiner evaluates alpha for every pixel in
 ``pk_pass`` OR ``pk_cand``, and returns one result with a kill bit per pixel.
@@ -727,3 +730,71 @@ slave starts it again after its reset and sends the reset values.
 At power-up, or when both resets are asserted, the two inputs can be released
 in either order and at any distance apart. ``qi_ready`` and ``tp_cmd_ready``
 rise once both domains are out of reset and the resend has completed.
+
+11. Queue Depth and dwu_q256
+============================
+
+11.1 Figures by Level
+---------------------
+
+The derivative ``dwu_q256`` has the ports, registers and behaviour of
+Sections 1 to 10 with a deferred queue of 256 entries, and its cell is
+``dwu_q256``. The table below gives every figure that depends on the queue
+depth N, at both depths. Section 11.2 states the conditions of the two round
+trip figures.
+
+==================================================  ====================  ====================
+Figure                                              ``dwu``, ``dwu_eco``  ``dwu_q256``
+==================================================  ====================  ====================
+Queue depth N                                       128                   256
+Entry numbers on ``pk_entry`` and ``cr_entry``      0 to 127              0 to 255
+Pending entries, at most                            128                   256
+Entries skipped by one result, at most              127                   255
+Clocks with ``cr_ready`` low while a result skips   up to 127             up to 256
+Largest round trip at one quad per clock, no        127 clocks            255 clocks
+early revisit
+Largest round trip at one quad per clock, fully     127 clocks            249 clocks
+covered overdraw of one tile
+Quads per tile for a tile change without a stall    round trip + 265      round trip + 265
+==================================================  ====================  ====================
+
+11.2 Round Trip
+---------------
+
+The round trip is counted in clocks from the pass/kill transfer of a
+tentative quad to the transfer of its result. Both round trip figures hold
+for an all-alpha-tested stream of alternating parity (Section 7.3 gives such
+an order) whose every result transfers a fixed round trip after its
+pass/kill transfer, at every round trip up to the figure, odd or even. The
+first holds when no quad touches a store word before the commit write of an
+earlier entry on that word has been taken. The second holds for a stream
+that covers every pixel of the tile and comes back to each quad address
+every 256 quads, so that each quad meets the entry of the quad 256 places
+earlier. At a longer round trip every outcome is still that of Section 4.4,
+and only the rate falls. At ``dwu`` the queue depth, not the hazard, sets
+both figures. The bounds are derived in the DWU Specification, Section 14.5.
+
+11.3 Full Queue and Entry Reuse
+-------------------------------
+
+Two pending entries never share a store word, so the queue fills only when N
+alpha-tested quads with candidates on distinct words are pending, for
+example one word of each of the 256 quads of a tile at ``dwu_q256``. With
+all N entries pending, the next alpha-tested quad with a candidate lands
+(DWU Specification, Section 3.3) and its pass/kill transfer waits, because
+``pk_entry`` must name its entry. The quads behind it wait in order, and
+``qi_ready`` falls once the hold queue is full. A result that arrives while
+all N entries are pending names a pending entry and is applied as in
+Section 6. The entry it frees is given to the oldest landed quad at the edge
+at which the result is applied, and that quad's pass/kill transfer can
+follow at the next edge.
+
+An entry is free from the edge at which its result is applied, at the
+earliest the edge of the result transfer, and its number can appear on
+``pk_entry`` again from the next clock. Numbers are given in allocation
+order, so a number returns after the N-1 numbers that follow it have been
+given.
+
+At ``dwu_q256`` a result that names a younger pending entry may wait one
+clock more than at ``dwu`` before the first skipped entry is resolved. The
+outcome is that of Section 6.
