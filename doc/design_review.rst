@@ -383,3 +383,93 @@ Method, R08 First Kit-Update ECO, R09 Kit-Update ECO Sign-off).
        corner, a counted driver or a lost derate gives, and the planted arc
        fault grows by 8 ps.
      - R09, ``make handoff-check``
+
+5. Review of the Derivative dwu_q256
+====================================
+
+The plan of the derivative ``dwu_q256`` was reviewed before its RTL was
+written, against the requirements and the specification and run records of
+release 1.0, by working concrete cases through it for ordinary operation,
+limits and budgets at once. The table below gives the cases found and the
+fix now in the DWU Specification, Section 14. Bench runs are named by their
+``+test`` argument. Every row is open until its run has been done on the
+derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DQ-1
+     - serious
+     - The round_trip stimulus of release 1.0 comes back to each quad
+       address every 256 quads, mostly fully covered. At a round trip of
+       255 clocks the commit write of quad k is taken at edge k+262, after
+       quad k+256 has entered HZ at edge k+257. That quad replays, the
+       stream loses about six clocks at each 256-quad boundary, and the rate
+       falls to about 977 quads per kiloclock.
+     - One quad per clock up to a round trip of 255 clocks is claimed only
+       for a stream that comes back to no store word before its commit
+       write is taken. Fully covered overdraw of one tile holds it up to
+       249 clocks, derived edge by edge from the pipeline and rules 3 and 5
+       (Specification, Section 14.5).
+     - round_trip at 255 clocks on a stream without early revisits,
+       overdraw at 249 clocks (both at least 1000 quads per kiloclock).
+       Open.
+   * - DQ-2
+     - serious
+     - Four back-to-back queue pairs in one north row beside the store
+       columns leave about 107.6 um of the north edge for 67.7 um of
+       macros, so five pin channels of about 8 um. Release 1.0 has 17.5 um
+       there, and its first routing still left router markers at these pin
+       edges (R03, R04).
+     - The queue stands west of the store columns as two rows of two pairs,
+       bank 0 against the north edge and bank 1 below it, with channels of
+       17.5 um (Specification, Section 14.6).
+     - First floorplan and placement of ``dwu_q256``, with the congestion
+       and the router markers at the queue pin channels in its run record.
+       Open.
+   * - DQ-3
+     - serious
+     - The worst IR drop of release 1.0, 1.76%, is at a queue macro (R10).
+       One row of eight queue macros puts 24 mW of the macro estimate into
+       a band 1.6 times as dense, which scales the worst drop to about
+       2.8%, above the limit of 2.5%.
+     - The queue in two rows brings the band back to about the density of
+       release 1.0, and the drop at the queue band is estimated before the
+       grid is drawn (Specification, Sections 14.6 and 14.7).
+     - Sign-off IR check of ``dwu_q256``, with the place of the worst drop
+       in its run record. Open.
+   * - DQ-4
+     - minor
+     - The hazard compare was counted with four-input gates, which the
+       updated kit has only as withdrawn sub-unit drives. With three-input
+       gates it takes about 14 levels, about 725 ps at SS instead of
+       620 ps.
+     - The budget carries 725 ps against about 845 ps, about 120 ps of
+       margin (Specification, Section 14.7).
+     - Placed timing of ``dwu_q256`` at SS, with the hazard path reported.
+       Open.
+   * - DQ-5
+     - minor
+     - An eight-bit occupancy count reads a full queue of 256 entries as
+       empty. A result that waits while the queue is full is judged stray
+       and dropped with an error bit, and its entry stays pending, so quads
+       on its words wait until a core reset.
+     - The occupancy count and the pending compare are nine bits wide
+       (Specification, Section 14.4).
+     - queue_full, with a result held back while all 256 entries are
+       pending. Open.
+
+The review found the following sound: the install and the head prefetch on
+separate queue ports, the bank select on head bit 7 across entries 127 and
+128, the entry field widths, the macro area and the outline arithmetic, the
+cell and flop estimates, the height of the store columns, the clock
+insertion and skew at the wider core, the pins per edge, the compare of
+``cr_entry`` with the head, the scan chain lengths, the resets of one
+domain, and the skip-ahead error case, which holds ``cr_ready`` low while up
+to 255 skipped entries resolve.
