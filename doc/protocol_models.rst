@@ -328,3 +328,17 @@ pipeline, no in-flight compare      29,832      1 s     test read a word with a 
 pipeline, no merge                  66,798      2 s     test read a stale value
 pipeline, ``cr_ready`` on pk        168,730     4 s     deadlock
 ==================================  ==========  ======  =================================================
+
+7. Queue Depth
+==============
+
+The models are not changed for the derivative ``dwu_q256``. Their sizes are
+the smallest at which requests collide (Sections 2.2 and 3.2), and none of
+them depends on the queue depth. Entry order, a result waiting for the
+commit stage and a quad landing behind a full queue all appear with two
+entries. A deeper queue only adds pending entries of the same kind, each on
+a word of its own, which meet no request that two entries do not already
+meet, and the ordering rules do not name the depth. Whether the occupancy
+count tells a full queue from an empty one (DWU Design Review, DQ-5) is a
+matter of counter width, which the models do not represent. The queue_full
+bench run covers it.
