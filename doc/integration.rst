@@ -13,7 +13,9 @@ the DWU Specification and the Interface Specification. It is handed off at
 two levels, the frozen block ``dwu`` and the same block after the kit
 update's ECO, ``dwu_eco``, which keeps the outline, the pins and the macro
 places. The figures below come from runs R06 and R09, which built both
-levels at one commit, and the release run R10 gave the same figures.
+levels at one commit, and the release run R10 gave the same figures. The
+derivative ``dwu_q256``, with a deferred queue of 256 entries, is a third
+level with its own outline and pins (Section 11).
 
 2. Clocks and Insertion
 =======================
@@ -129,9 +131,9 @@ store words until the result arrives. A lost result is resolved only by a
 later one (Interface Specification, Section 6). The combiner can hold
 ``pk_ready`` low for any time, since ``cr_ready`` does not depend on it. The
 block sustains one quad per clock while the round trip from the pass/kill
-transfer to the result transfer is at most 127 clocks and each tile holds at
-least the round trip plus 265 quads (DWU Specification, Sections 10.5 and
-10.6).
+transfer to the result transfer and the size of each tile stay within the
+figures of the Interface Specification, Section 11, which differ between
+``dwu`` and ``dwu_q256``.
 
 5.3 Tile Memory Engine
 ----------------------
@@ -186,24 +188,44 @@ M8 and M9 and connect to the straps there.
 
 Static IR drop inside the block is at most 2.5% per rail, counted from the
 supply pins. The drop of the chip grid above the pins adds to it, so the
-chip-level budget leaves the block its 2.5%. For the IR analysis each store
-macro is taken at 2.0 mW and each queue macro at 3.0 mW at 1 GHz, 28 mW for
-the twelve together. The logic power comes from the activity of the workload
-run at TT. The table below gives the figures of both levels (runs R06 and
-R09). The macro power rests on the macros' own figures, so power and drop
-are estimates.
+chip-level budget leaves the block its 2.5%.
 
-====================================  ==================  ==================
-Figure                                dwu                 dwu_eco
-====================================  ==================  ==================
-Total power at 1 GHz, workload        86.1 mW             87.3 mW
-Leakage power at TT                   1.58 mW             1.58 mW
-Worst static IR drop, VDD             1.76% (12.3 mV)     1.76% (12.3 mV)
-Worst static IR drop, VSS             1.69% (11.8 mV)     1.69% (11.9 mV)
-====================================  ==================  ==================
+The sign-off power is that of the routed netlist with its extracted
+parasitics, on the activity of the workload run at TT and 1 GHz, and the IR
+check draws that power from the grid. The macro figure in it has two parts.
+The first is the power of the macros' Liberty views on the workload's
+activity, 44.7 mW for the twelve at both levels (R10, power by instance).
+The second is the estimate of the requirements, 2.0 mW per store macro and
+3.0 mW per queue macro at 1 GHz (Requirements, Targets), which the sign-off
+configuration adds to each macro instance, 8 x 2.0 + 4 x 3.0 = 28 mW. The
+macro figure is their sum, 72.7 mW. The 28 mW is therefore the requirements'
+estimate alone, not the macros' power, and it is counted on top of the
+Liberty power. The macro views are typical only, so the macro figure, the
+total and the drop are estimates.
 
-The worst drop of both rails is at queue macro 3 of the deferred queue, in
-the north-west of the core.
+The table below splits the sign-off power of both levels by group and gives
+the drop (run R10).
+
+=========================================  ==================  ==================
+Figure                                     ``dwu``             ``dwu_eco``
+=========================================  ==================  ==================
+Total power at 1 GHz, workload             86.1 mW             87.3 mW
+Macros                                     72.7 mW             72.7 mW
+Macros, Liberty power on the workload      44.7 mW             44.7 mW
+Macros, estimate added per instance        28.0 mW             28.0 mW
+Sequential cells                           8.0 mW              8.1 mW
+Clock network                              3.6 mW              3.7 mW
+Combinational cells                        1.8 mW              2.8 mW
+Leakage power at TT, all groups            1.58 mW             1.58 mW
+Worst static IR drop, VDD                  1.76% (12.3 mV)     1.76% (12.3 mV)
+Worst static IR drop, VSS                  1.69% (11.8 mV)     1.69% (11.9 mV)
+=========================================  ==================  ==================
+
+The macro power is the same at both levels, because the ECO keeps the
+macros and their activity. The ECO's combinational power rises by about
+1 mW with the cells that replace the withdrawn ones. The worst drop of both
+rails is at queue macro 3 of the deferred queue, in the north-west of the
+core.
 
 8. Hand-off Views
 =================
@@ -446,3 +468,37 @@ The chip must do the following for either level:
 6. Keep the chip's wire from the ``scan_in`` pins short at the frozen level,
    whose shift-mode hold at FF is +1.6 ps from ``scan_in[0]`` to the head of
    chain 0. The ECO level has +12.9 ps there.
+
+11. Derivative dwu_q256
+=======================
+
+The derivative ``dwu_q256`` takes the place of the DWU in a shader core and
+connects to the same neighbours, clocks, resets, ring and supplies. The
+table below gives the points in which it differs from ``dwu`` (DWU
+Specification, Section 14).
+
+==========================================  ===========================  ===============================
+Item                                        ``dwu``                      ``dwu_q256``
+==========================================  ===========================  ===============================
+Deferred queue                              128 entries, 4 macros        256 entries, 8 macros
+Macros                                      12                           16
+``pk_entry``, ``cr_entry``                  7 bits                       8 bits
+Signal pins                                 541                          543
+Cell name of the views                      ``dwu``                      ``dwu_q256``
+Kit                                         release kit, updated by the  updated kit from synthesis on,
+                                            ECO at ``dwu_eco``           no ECO
+Extraction rules                            platform's (``dwu``),        the kit update's
+                                            kit update's (``dwu_eco``)
+Core outline                                154.710 x 103.140 um         set at its first synthesis,
+                                                                         about 174 x 116 um (estimate)
+Macro estimate added to the sign-off power  28 mW                        40 mW (8 x 2.0 + 8 x 3.0)
+==========================================  ===========================  ===============================
+
+The round trip and tile size at which each level sustains one quad per clock
+are given in the Interface Specification, Section 11.
+
+No layout of ``dwu_q256`` has been built yet. Its pin positions, the
+insertion delay and skew of its clocks, its sign-off power split by group
+with the macro figure divided into its Liberty part and the added 40 mW,
+and its worst IR drop per rail will be entered here from its sign-off run,
+in the form of Sections 2, 6 and 7.
