@@ -12,11 +12,13 @@ package dwu_pkg;
   // Sizes
   // ====================================================================
   // Deferred-queue depth, 128 or 256, chosen by each level's design description
-  localparam int ENTRIES     = `DWU_QUEUE_ENTRIES;
-  localparam int ENTRY_BITS  = $clog2(ENTRIES);
-  localparam int HOLD_SLOTS  = 8;
-  localparam int PK_SLOTS    = 4;
-  localparam int URGENT_WAIT = 16;
+  localparam int ENTRIES        = `DWU_QUEUE_ENTRIES;
+  localparam int ENTRY_BITS     = $clog2(ENTRIES);
+  localparam int QUEUE_ROW_BITS = 7;
+  localparam int QUEUE_BANKS    = ENTRIES >> QUEUE_ROW_BITS;
+  localparam int HOLD_SLOTS     = 8;
+  localparam int PK_SLOTS       = 4;
+  localparam int URGENT_WAIT    = 16;
 
   // ====================================================================
   // Records
