@@ -22,17 +22,43 @@ read_lef -tech    $platform/lef/asap7_tech_1x_201209.lef
 read_lef -library [glob $platform/lef/asap7sc7p5t_28_{L,R,SL}_1x_*.lef]
 read_lef -library $platform/lef/fakeram7_128x64.lef
 read_lef -library $platform/lef/fakeregfile_128x64.lef
-flow_source $platform/setRC.tcl
+
+# The updated kit scales the layer RC, which the layout estimate reads.
+if {[info exists ::env(LAYER_RC)]} {
+    flow_source $::env(LAYER_RC)
+} else {
+    flow_source $platform/setRC.tcl
+}
 
 # ---------------------------------------------------------------------- cells
 
 # Flops, latches and clock gates are LVT only, and DFFHQx4 and DFFLQx4 have no scan twin
-# with a true output. The kit update's withdrawn cells stay allowed here and are replaced
-# by the ECO.
+# with a true output. The released levels keep the kit update's withdrawn cells, which
+# their ECO replaces. A level on the updated kit bars them here. The list also names the
+# SRAM flavour, which is never read, so those names match no cell.
 set barred {DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L}
 foreach vt {R SL} {
     foreach kind {DFF* SDF* DHL* DLL* ICG*} {
         lappend barred ${kind}_ASAP7_75t_$vt
+    }
+}
+array set withdrawn {}
+if {[info exists ::env(WITHDRAWN_CELLS)]} {
+    set channel [open $::env(WITHDRAWN_CELLS)]
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match #* $line]} {
+            set withdrawn($line) 1
+        }
+    }
+    close $channel
+    if {![array size withdrawn]} {
+        error "no cell in the withdrawn-cell list $::env(WITHDRAWN_CELLS)"
+    }
+    foreach name [lsort [array names withdrawn]] {
+        if {![string match *_ASAP7_75t_SRAM $name]} {
+            lappend barred $name
+        }
     }
 }
 set_dont_use $barred
@@ -48,9 +74,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-set includes {}
-foreach folder $::env(RTL_INCLUDES) { lappend includes -include $folder }
-read_rtl -top $top {*}$includes {*}$::env(RTL_FILES)
+set options {}
+foreach folder $::env(RTL_INCLUDES) { lappend options -include $folder }
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) { lappend options -define $define }
+}
+read_rtl -top $top {*}$options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
 # Clock gates stand in the wrappers by hand. Keep each one, even where its enable is constant.
@@ -89,3 +118,14 @@ puts $counts [format "%-12s %8d"   macros      $kinds(macros)]
 puts $counts [format "%-12s %8.1f" area_um2    $area]
 puts $counts [format "%-12s %8.1f" slvt_pct    [expr {100.0 * $kinds(slvt) / [llength $cells]}]]
 close $counts
+
+# A withdrawn cell in the netlist of such a level stops the build.
+set used {}
+foreach cell $cells {
+    if {[info exists withdrawn([get_property $cell ref_name])]} {
+        lappend used [get_full_name $cell]
+    }
+}
+if {[llength $used] > 0} {
+    error "[llength $used] instances of withdrawn cells, such as [lindex $used 0]"
+}

@@ -22,10 +22,17 @@ MACRO_LIBERTY = $(KIT_LIBRARIES)/fakeram7_128x64.lib $(KIT_LIBRARIES)/fakeregfil
 SYNTH_SCRIPTS = tools/synth.tcl
 SYNTH_THREADS = 4
 
+# A level on the updated kit adds the withdrawn cells and the scaled layer RC, and a
+# level may add defines. Each is left out where it is empty, so the released command
+# line stays as it was.
+SYNTH_LEVEL = $(strip $(if $(RTL_DEFINES),RTL_DEFINES="$(RTL_DEFINES)") \
+                     $(if $(WITHDRAWN_CELLS),WITHDRAWN_CELLS=$(WITHDRAWN_CELLS)) \
+                     $(if $(LAYER_RC),LAYER_RC=$(LAYER_RC)))
+
 # $(1) stage folder
 SYNTH = DESIGN_TOP=$(TOP) STAGE_DIR=$(1) THREADS=$(SYNTH_THREADS) \
         RTL_FILES="$(SYNTH_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" FUNC_SDC=$(FUNC_SDC) \
-        gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1
+        $(if $(SYNTH_LEVEL),$(SYNTH_LEVEL) )gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1
 
 # ---------------------------------------------------------------------- equivalence
 
@@ -36,7 +43,7 @@ EQUIV_WALL_S  = 3600
 # $(1) real folder of the check, $(2) netlist, $(3) hint folder of its synthesis,
 # and for the reference $(2) the outputs that the netlist lacks
 EQUIV_REF = gatesyn ref --top $(TOP) $(addprefix --lib ,$(CELL_LIBERTY) $(MACRO_LIBERTY)) \
-            $(addprefix -I ,$(RTL_INCLUDES)) $(addprefix --remove-port ,$(2)) --findings $(1)/in/ref.findings \
+            $(addprefix -I ,$(RTL_INCLUDES))$(foreach define,$(RTL_DEFINES), -D $(define)) $(addprefix --remove-port ,$(2)) --findings $(1)/in/ref.findings \
             -o $(1)/in/ref.v $(SYNTH_FILES) > $(1)/ref.log 2>&1
 EQUIV_JOB = tools/eqcheck/job.sh $(1) $(TOP) "$(EQUIV_CLOCKS)" $(EQUIV_THREADS) $(EQUIV_WALL_S) \
             $(CELL_LIBERTY) $(MACRO_LIBERTY)
@@ -52,7 +59,7 @@ EQUIV_NETLIST = EQUIV_STAGE_DB=$(1) EQUIV_NETLIST=$(2) \
 
 # $(1) build folder of the level, $(2) script, $(3) log
 LAYOUT_THREADS = 8
-LAYOUT_IN = DWU_NETLIST=$(NETLIST) DWU_SDC=$(FUNC_SDC) DWU_SHIFT_SDC=$(SHIFT_SDC) DWU_BUILD=$(abspath $(1)) \
+LAYOUT_IN = $(if $(LAYOUT_LEVEL),$(LAYOUT_LEVEL) )DWU_NETLIST=$(NETLIST) DWU_SDC=$(FUNC_SDC) DWU_SHIFT_SDC=$(SHIFT_SDC) DWU_BUILD=$(abspath $(1)) \
             laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS) -log $(3) $(2) > /dev/null
 
 # $(1) stage script, $(2) log
@@ -77,6 +84,9 @@ SIM_THREADS = 4
 # with their specify blocks left out, so every cell is zero-delay.
 SIM_RTL   = poppy sim --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
 SIM_GATES = poppy sim --threads $(SIM_THREADS) -nospecify -f $(1) --top $(2) --seed $(3)
+
+# Lines of a file list that define the level's macros
+SIM_DEFINES = $(addprefix +define+,$(1))
 
 # $(1) stage, $(2) netlist, $(3) log
 LAYOUT_NETLIST = DWU_STAGE=$(1) DWU_NETLIST_OUT=$(abspath $(2)) $(call LAYOUT_IN,$(LEVEL_BUILD),flow/netlist.tcl,$(3))
