@@ -3,23 +3,61 @@
 # Build of the DWU block from RTL to layout
 # ----------------------------------------------------------------------
 
-TOP       := dwu
-BUILD     := build/$(TOP)
-BUILD_ECO := build/$(TOP)_eco
+# ---------------------------------------------------------------------- levels
+
+# LEVEL selects the level that the rules build and check: dwu, the frozen
+# block, dwu_eco, the frozen block after the kit-update ECO, or dwu_q256,
+# the derivative with the 256-entry queue, built from its RTL on the
+# updated kit. dwu_eco starts from the synthesis and layout of dwu. The
+# targets signoff, ci, handoff and all serve every level.
+LEVELS := dwu dwu_eco dwu_q256
+LEVEL  ?= dwu
+
 FUNC_SDC  := constraints/dwu_func.sdc
 SHIFT_SDC := constraints/dwu_shift.sdc
+FROZEN    := build/dwu
+BUILD_ECO := build/dwu_eco
 
 # Withdrawn cells, their replacements and the scaled RC of the kit update
-KIT_UPDATE       := $(BUILD)/kit_update
+KIT_UPDATE       := $(FROZEN)/kit_update
 KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE)/,withdrawn_cells.txt withdrawn_cells.tsv replacements.tcl \
                       replacements.tsv set_rc.tcl rcx_patterns.rules)
 
+# The derivative uses no withdrawn cell from synthesis on, and every
+# stage estimates and extracts its wires with the scaled RC.
+ifeq ($(LEVEL),dwu_q256)
+TOP             := dwu_q256
+DESIGN_JSON     := designs/dwu_q256.json
+PIN_ORDER       := flow/dwu_q256_pins.txt
+WITHDRAWN_CELLS := $(KIT_UPDATE)/withdrawn_cells.txt
+LAYER_RC        := $(KIT_UPDATE)/set_rc.tcl
+RC_RULES        := $(KIT_UPDATE)/rcx_patterns.rules
+LEVEL_KIT       := $(WITHDRAWN_CELLS) $(LAYER_RC) $(RC_RULES)
+LAYOUT_LEVEL    := DWU_TOP=$(TOP) DWU_LEVEL=$(LEVEL) DWU_PIN_ORDER=$(PIN_ORDER) \
+                   DWU_RC_TCL=$(abspath $(LAYER_RC)) DWU_RCX_RULES=$(abspath $(RC_RULES)) \
+                   DWU_WITHDRAWN=$(abspath $(WITHDRAWN_CELLS))
+else ifneq ($(filter dwu dwu_eco,$(LEVEL)),)
+TOP             := dwu
+DESIGN_JSON     := design.json
+PIN_ORDER       := flow/dwu_pins.txt
+else
+$(error LEVEL is one of $(LEVELS), not $(LEVEL))
+endif
+
+BUILD := build/$(TOP)
+
 # ---------------------------------------------------------------------- sources
 
-DESIGN_JSON  := design.json
-design_field  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["$(1)"]))')
+design_field  = $(shell python3 scripts/design_field.py $(DESIGN_JSON) $(1))
 RTL_FILES    := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,files))
 RTL_INCLUDES := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,inc))
+
+# The defines of the design description go to synthesis, to the reference
+# of the equivalence check and to every simulation, the bench's to the
+# simulations as well.
+RTL_DEFINES   := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,defines))
+BENCH_DEFINES := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,bench defines))
+SIM_LEVEL     := $(RTL_DEFINES) $(filter-out $(RTL_DEFINES),$(BENCH_DEFINES))
 
 # Macro and kit-cell models serve simulation only, and synthesis takes their Liberty views.
 SYNTH_FILES  := $(filter-out rtl/macro/%,$(RTL_FILES))
@@ -27,7 +65,10 @@ SYNTH_FILES  := $(filter-out rtl/macro/%,$(RTL_FILES))
 EQUIV_CLOCKS := clk rg_clk
 NETLIST      := $(abspath $(BUILD)/synth/$(TOP).v)
 
-.PHONY: images own-checks macro-check macro-check-bad eco-census eco-census-bad eco-swap eco-place eco-route eco-repair eco-finish clock-report clock-report-bad design-report design-report-bad model all ci ci-function ci-layout ci-simulation kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
+.PHONY: images own-checks macro-check macro-check-bad eco-census eco-census-bad eco-swap eco-place eco-route eco-repair eco-finish \
+        clock-report clock-report-bad design-report design-report-bad layout-check layout-check-bad equiv-release equiv-release-bad \
+        model all ci ci-function ci-layout ci-simulation ci-flows ci-function-dwu ci-function-dwu_q256 level-dwu level-dwu_q256 \
+        kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: equiv equiv-place finish handoff
@@ -58,7 +99,7 @@ $(DESIGN_JSON):
 
 SYNTH_DIR := $(BUILD)/synth
 
-$(SYNTH_DIR)/inputs.sha256: $(DESIGN_JSON) $(SYNTH_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS) FORCE
+$(SYNTH_DIR)/inputs.sha256: $(DESIGN_JSON) $(SYNTH_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS) $(WITHDRAWN_CELLS) $(LAYER_RC) FORCE
 	$(call stamp,$(call SYNTH,$(SYNTH_DIR)) $(SYNTH_VERSION))
 
 $(SYNTH_DIR)/done: $(SYNTH_DIR)/inputs.sha256
@@ -105,13 +146,61 @@ $(EQUIV_PLACE_DIR)/done: $(EQUIV_PLACE_DIR)/inputs.sha256
 equiv: $(EQUIV_SYNTH_DIR)/done
 equiv-place: $(EQUIV_PLACE_DIR)/done
 
+# ---------------------------------------------------------------------- release 1.0 equivalence
+
+# The frozen block synthesized at this commit must be equal to the RTL of
+# release 1.0, which is read from the history into the build folder. A
+# clone without that commit fails. The bad case compares the same netlist
+# with release 1.0's RTL in which one counter counts down.
+ifeq ($(TOP),dwu)
+RELEASE           := 8b39351
+EQUIV_RELEASE_DIR := $(BUILD)/equiv/release
+RELEASE_RTL       := $(EQUIV_RELEASE_DIR)/source
+release_field      = $(shell git show $(RELEASE):design.json 2> /dev/null | python3 scripts/design_field.py /dev/stdin $(1))
+RELEASE_FILES      = $(addprefix $(RELEASE_RTL)/,$(filter-out rtl/macro/%,$(call release_field,files)))
+
+# $(1) folder of the check
+EQUIV_RELEASE = real=$$(realpath $(1)) && rm -rf $$real/in $$real/report.json && mkdir -p $$real/in && \
+                $(call EQUIV_REF,$$real) && \
+                $(call EQUIV,$$real,$(abspath $(SYNTH_DIR)/$(TOP).v),$(abspath $(SYNTH_DIR)/stages))
+
+$(RELEASE_RTL)/done: FORCE
+	@git cat-file -e $(RELEASE)^{commit} 2> /dev/null || \
+	    { echo "commit $(RELEASE) of release 1.0 is not in this clone: clone with history" >&2; exit 1; }
+	rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)
+	git archive $(RELEASE) design.json rtl | tar -x -C $(RELEASE_RTL)
+	@test -n "$(RELEASE_FILES)" || { echo "no RTL files in release 1.0's design description" >&2; exit 1; }
+	git rev-parse $(RELEASE) > $@
+
+equiv-release: private SYNTH_FILES  = $(RELEASE_FILES)
+equiv-release: private RTL_INCLUDES = $(call release_field,inc)
+equiv-release: private RTL_DEFINES  = $(call release_field,defines)
+equiv-release: $(SYNTH_DIR)/done $(RELEASE_RTL)/done
+	@mkdir -p $(EQUIV_RELEASE_DIR)/good
+	($(call EQUIV_RELEASE,$(EQUIV_RELEASE_DIR)/good)) || \
+	    { tail -5 $(EQUIV_RELEASE_DIR)/good/*.log $(EQUIV_RELEASE_DIR)/good/$(EQUIV_RESULT); exit 1; }
+	tail -1 $(EQUIV_RELEASE_DIR)/good/$(EQUIV_RESULT)
+
+equiv-release-bad: private SYNTH_FILES  = $(patsubst $(RELEASE_RTL)/rtl/dwu_counters.sv,$(EQUIV_RELEASE_DIR)/changed/dwu_counters.sv,$(RELEASE_FILES))
+equiv-release-bad: private RTL_INCLUDES = $(call release_field,inc)
+equiv-release-bad: private RTL_DEFINES  = $(call release_field,defines)
+equiv-release-bad: $(SYNTH_DIR)/done $(RELEASE_RTL)/done
+	@mkdir -p $(EQUIV_RELEASE_DIR)/bad $(EQUIV_RELEASE_DIR)/changed
+	python3 tests/cases/release_bad.py $(RELEASE_RTL)/rtl/dwu_counters.sv $(EQUIV_RELEASE_DIR)/changed/dwu_counters.sv
+	($(call EQUIV_RELEASE,$(EQUIV_RELEASE_DIR)/bad)); \
+	    status=$$?; test $$status -eq 1 || \
+	    { echo "the release equivalence did not fail on a changed counter, exit $$status" >&2; exit 1; }
+	tail -1 $(EQUIV_RELEASE_DIR)/bad/$(EQUIV_RESULT)
+endif
+
 # ---------------------------------------------------------------------- layout
 
 # Each stage reads the database of the one before it, and its script lives in flow/.
+# The environment of the level names its top, pin order and kit files.
 LAYOUT_SHARED := flow/settings.tcl flow/corners.tcl
 
 define layout_stage
-$(BUILD)/$(1)/inputs.sha256: $(2) $(LAYOUT_SHARED) flow/$(1).tcl $(3) $(FUNC_SDC) $(SHIFT_SDC) FORCE
+$(BUILD)/$(1)/inputs.sha256: $(2) $(LAYOUT_SHARED) flow/$(1).tcl $(3) $(FUNC_SDC) $(SHIFT_SDC) $(LEVEL_KIT) FORCE
 	$$(call stamp,$$(call LAYOUT,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log) $$(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha256
@@ -121,7 +210,7 @@ $(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha256
 $(1): $(BUILD)/$(1)/done
 endef
 
-$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/done,flow/dwu_pins.txt))
+$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/done,$(PIN_ORDER)))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan/done))
 $(eval $(call layout_stage,scan,$(BUILD)/pdn/done))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/scan/done))
@@ -134,14 +223,19 @@ flow/%.tcl:
 	@echo "no stage script $@" >&2
 	@exit 1
 
+flow/%_pins.txt:
+	@echo "no pin order $@" >&2
+	@exit 1
+
 # ---------------------------------------------------------------------- kit-update ECO
 
 # The ECO starts from the frozen block's finished database and never
 # changes the frozen flow. Each stage reads the one before it, and its
-# script lives in eco/.
+# script lives in eco/. Its rules exist at the levels of the frozen block.
+ifeq ($(TOP),dwu)
 ECO_SHARED := $(LAYOUT_SHARED) eco/settings.tcl $(KIT_UPDATE_FILES)
 ECO_ENV     = DWU_ECO_BUILD=$(abspath $(BUILD_ECO)) DWU_KIT_UPDATE=$(abspath $(KIT_UPDATE)) \
-              DWU_FROZEN_DB=$(abspath $(BUILD))/finish/dwu.odb
+              DWU_FROZEN_DB=$(abspath $(FROZEN))/finish/dwu.odb
 
 define eco_stage
 $(BUILD_ECO)/$(1)/inputs.sha256: $(2) $(ECO_SHARED) eco/$(1).tcl $(3) $(FUNC_SDC) $(SHIFT_SDC) FORCE
@@ -154,7 +248,7 @@ $(BUILD_ECO)/$(1)/done: $(BUILD_ECO)/$(1)/inputs.sha256
 eco-$(1): $(BUILD_ECO)/$(1)/done
 endef
 
-$(eval $(call eco_stage,swap,$(BUILD)/finish/done))
+$(eval $(call eco_stage,swap,$(FROZEN)/finish/done))
 $(eval $(call eco_stage,place,$(BUILD_ECO)/swap/done))
 $(eval $(call eco_stage,route,$(BUILD_ECO)/place/done))
 $(eval $(call eco_stage,repair,$(BUILD_ECO)/route/done))
@@ -163,12 +257,15 @@ $(eval $(call eco_stage,finish,$(BUILD_ECO)/repair/done,flow/gds.py))
 eco/%.tcl:
 	@echo "no ECO stage script $@" >&2
 	@exit 1
+endif
 
 # ---------------------------------------------------------------------- continuous integration
 
-# The bench with its mutants, the placed flow and its equivalence, the early sign-off of
-# the placed layout, the floorplan and scan targets, and the kit-update cell list. Each
-# own check must also fail, with exit code 1, on the bad case kept for it.
+# CI covers the two levels with a flow of their own, dwu and dwu_q256: the bench
+# with its mutants, the flow through placement and its equivalence, the early
+# sign-off of the placed layout, the floorplan, pin order and scan targets, the
+# reset and scan simulations, and the kit-update checks. Each own check must also
+# fail, with exit code 1, on the bad case kept for it.
 SIGNOFF     := signoff
 SIGNOFF_J   := 8
 CI_CHECKS   := lock,design,bench,coverage,mutants
@@ -200,12 +297,20 @@ ci-function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci-function
 
 # The ECO level's constraints and corners are judged early on the frozen
-# block's placement, the last layout that CI builds.
-ci-layout: equiv-place kit-update
+# block's placement, the last layout that CI builds of it.
+ci-layout: equiv-place kit-update layout-check layout-check-bad
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/ci-early
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/ci-early-eco
+	$(if $(filter dwu,$(TOP)),$(SIGNOFF) run signoff/$(TOP)_eco.toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/ci-early-eco)
+
+# The placed design against the floorplan, pin order and scan targets. The
+# bad case turns a macro, cuts a chain, allows signals onto M8 and exchanges
+# two pins, and the pin order must be among its findings.
+layout-check: $(BUILD)/place/done
 	@mkdir -p $(CHECK_DIR)
 	$(call LAYOUT,scripts/check_layout.tcl,$(CHECK_DIR)/layout.log) || { grep FAIL $(CHECK_DIR)/layout.log; exit 1; }
+
+layout-check-bad: $(BUILD)/place/done
+	@mkdir -p $(CHECK_DIR)
 	DWU_CHECK_CASE=tests/cases/layout_bad.tcl $(call LAYOUT,scripts/check_layout.tcl,$(CHECK_DIR)/layout_bad.log); \
 	    test $$? -eq 1 || { echo "the layout check passed a damaged database" >&2; exit 1; }
 	grep -q "FAIL pin order" $(CHECK_DIR)/layout_bad.log || { echo "the layout check missed the exchanged pins" >&2; exit 1; }
@@ -214,32 +319,51 @@ ci-simulation: ci-layout
 	$(MAKE) reset-test reset-test-bad
 	$(MAKE) scan-test scan-test-bad STAGE=place
 
-ci: ci-function ci-layout ci-simulation kit-update-check
-	@echo "ci: 4 passed, 0 failed"
+# The two levels run side by side: each bench run on four threads, and the
+# flows one level after the other on the layout's eight. The kit update,
+# which both levels read, is built first.
+CI_SIGNOFF_J := 4
+CI_LEVELS    := dwu dwu_q256
+CI_JOBS      := $(addprefix ci-function-,$(CI_LEVELS)) ci-flows kit-update-check
+
+$(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
+	$(MAKE) --no-print-directory ci-function LEVEL=$* SIGNOFF_J=$(CI_SIGNOFF_J)
+
+ci-flows:
+	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory ci-layout ci-simulation LEVEL=$(level) &&) true
+
+ci:
+	$(MAKE) --no-print-directory kit-update
+	$(MAKE) --no-print-directory -j $(words $(CI_JOBS)) --output-sync=target $(CI_JOBS)
+	@echo "ci: $(words $(CI_JOBS)) passed, 0 failed"
 
 # ---------------------------------------------------------------------- sign-off
 
 # The sign-off command judges the finished layout of each level, and the own
 # checks cover what it does not measure: insertion delay and skew, utilization and
 # SLVT share, withdrawn cells, macro placement of the ECO, the scan shift, the
-# four-state reset, the kit-update list and, once both levels exist, the hand-off
-# views of both. Every check runs,
-# each bad case must fail, and the target fails if anything did. LEVEL selects the
-# level of an own check: dwu, the frozen block, or dwu_eco, the kit-update ECO,
-# whose clocks are extracted with the scaled rules and which may hold no
-# withdrawn cell.
-LEVELS := dwu dwu_eco
-LEVEL  ?= dwu
+# four-state reset, the kit-update list, the equivalence of the frozen block with
+# release 1.0, and the hand-off views. Every check runs, each bad case must fail,
+# and the target fails if anything did. The ECO and the derivative are extracted
+# with the scaled rules and may hold no withdrawn cell, the derivative in none
+# of its stage databases.
+STAGES := floorplan pdn scan scan_stitch place cts route finish
+
 ifeq ($(LEVEL),dwu)
 LEVEL_BUILD     := $(BUILD)
 LEVEL_RC_ENV    :=
 WITHDRAWN_LIMIT :=
+REPORT_STAGES   := finish
 else ifeq ($(LEVEL),dwu_eco)
 LEVEL_BUILD     := $(BUILD_ECO)
 LEVEL_RC_ENV    := DWU_RC_TCL=$(abspath $(KIT_UPDATE))/set_rc.tcl DWU_RCX_RULES=$(abspath $(KIT_UPDATE))/rcx_patterns.rules
 WITHDRAWN_LIMIT := 0
+REPORT_STAGES   := finish
 else
-$(error LEVEL is dwu or dwu_eco, not $(LEVEL))
+LEVEL_BUILD     := $(BUILD)
+LEVEL_RC_ENV    :=
+WITHDRAWN_LIMIT := 0
+REPORT_STAGES   := $(STAGES)
 endif
 
 FINAL         := $(LEVEL_BUILD)/finish
@@ -248,8 +372,9 @@ SIGNOFF_FLAGS :=
 CLOCK_NAMES   := clk rg_clk
 OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                  scan-test scan-test-bad reset-test reset-test-bad kit-update-check \
-                 $(if $(filter dwu,$(LEVEL)),eco-census eco-census-bad) \
-                 $(if $(filter dwu_eco,$(LEVEL)),macro-check macro-check-bad handoff-check)
+                 $(if $(filter dwu,$(LEVEL)),eco-census eco-census-bad equiv-release equiv-release-bad) \
+                 $(if $(filter dwu_eco,$(LEVEL)),macro-check macro-check-bad handoff-check) \
+                 $(if $(filter dwu_q256,$(LEVEL)),layout-check layout-check-bad equiv equiv-place handoff-check)
 
 clock-report: $(FINAL)/done
 	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
@@ -263,27 +388,46 @@ clock-report-bad: $(FINAL)/done
 	    $(call LAYOUT_IN,$(LEVEL_BUILD),scripts/clock_report.tcl,$(LEVEL_CHECK)/clock_bad.log); \
 	    test $$? -eq 1 || { echo "the clock report passed a 10 ps skew limit" >&2; exit 1; }
 
-design-report: $(FINAL)/done kit-update
-	DWU_REPORT_STAGE=finish DWU_WITHDRAWN_LIST=$(abspath $(KIT_UPDATE))/withdrawn_cells.txt \
-	    DWU_WITHDRAWN_LIMIT=$(WITHDRAWN_LIMIT) \
-	    $(call LAYOUT_IN,$(LEVEL_BUILD),scripts/design_report.tcl,$(FINAL)/design_report.log) || \
-	    { tail -20 $(FINAL)/design_report.log; exit 1; }
-	@cat $(FINAL)/design_report.txt
+# Each stage database of the level gets its report. Where no withdrawn cell
+# may stand, no SLVT sequential may either, since the kit update withdraws them.
+design_report = DWU_REPORT_STAGE=$(1) DWU_WITHDRAWN_LIST=$(abspath $(KIT_UPDATE))/withdrawn_cells.txt \
+                DWU_WITHDRAWN_LIMIT=$(WITHDRAWN_LIMIT) $(if $(WITHDRAWN_LIMIT),DWU_SLVT_SEQUENTIAL_LIMIT=0) \
+                $(call LAYOUT_IN,$(LEVEL_BUILD),scripts/design_report.tcl,$(LEVEL_BUILD)/$(1)/design_report.log)
 
-# Both levels must fail a 1% SLVT limit. At the ECO level, the frozen
-# block must also fail the limit of no withdrawn cell.
-design-report-bad: $(FINAL)/done $(BUILD)/finish/done kit-update
+design-report: $(FINAL)/done kit-update
+	@status=0; \
+	for stage in $(REPORT_STAGES); do \
+	    $(call design_report,$$stage) || { tail -20 $(LEVEL_BUILD)/$$stage/design_report.log; status=1; }; \
+	done; \
+	cat $(FINAL)/design_report.txt; \
+	exit $$status
+
+# Both released levels must fail a 1% SLVT limit. At the ECO level, the frozen
+# block must also fail the limit of no withdrawn cell. At the derivative, a
+# placed database with one flop turned SLVT and one cell turned into a
+# withdrawn one must fail all three limits.
+design-report-bad: $(FINAL)/done $(FROZEN)/finish/done kit-update
 	@mkdir -p $(LEVEL_CHECK)
+ifeq ($(LEVEL),dwu_q256)
+	DWU_REPORT_CASE=tests/cases/design_bad.tcl DWU_SLVT_LIMIT=0 DWU_REPORT_FILE=$(abspath $(LEVEL_CHECK))/design_bad.txt \
+	    $(call design_report,place) > $(LEVEL_CHECK)/design_bad.log; \
+	    test $$? -eq 1 || { echo "the design report passed a damaged database" >&2; exit 1; }
+	@for row in "SLVT instances" "SLVT sequentials" "withdrawn-cell instances"; do \
+	    grep -q "^$$row .*FAIL" $(LEVEL_CHECK)/design_bad.txt || { echo "the design report missed the bad $$row" >&2; exit 1; }; \
+	done
+else
 	DWU_REPORT_STAGE=finish DWU_SLVT_LIMIT=1 DWU_WITHDRAWN_LIST=$(abspath $(KIT_UPDATE))/withdrawn_cells.txt \
 	    DWU_REPORT_FILE=$(abspath $(LEVEL_CHECK))/design_bad.txt \
 	    $(call LAYOUT_IN,$(LEVEL_BUILD),scripts/design_report.tcl,$(LEVEL_CHECK)/design_bad.log); \
 	    test $$? -eq 1 || { echo "the design report passed a 1% SLVT limit" >&2; exit 1; }
 	$(if $(WITHDRAWN_LIMIT),DWU_REPORT_STAGE=finish DWU_WITHDRAWN_LIST=$(abspath $(KIT_UPDATE))/withdrawn_cells.txt \
 	    DWU_WITHDRAWN_LIMIT=$(WITHDRAWN_LIMIT) DWU_REPORT_FILE=$(abspath $(LEVEL_CHECK))/design_frozen.txt \
-	    $(call LAYOUT_IN,$(BUILD),scripts/design_report.tcl,$(LEVEL_CHECK)/design_frozen.log); \
+	    $(call LAYOUT_IN,$(FROZEN),scripts/design_report.tcl,$(LEVEL_CHECK)/design_frozen.log); \
 	    test $$? -eq 1 || { echo "the design report passed the frozen block without withdrawn-cell limit" >&2; exit 1; })
+endif
 
 # The macros of the ECO keep the frozen block's places and orientations.
+ifeq ($(TOP),dwu)
 macro-check: $(BUILD)/finish/done $(BUILD_ECO)/finish/done
 	python3 scripts/check_macros.py $(BUILD)/finish/dwu.def $(BUILD_ECO)/finish/dwu.def
 
@@ -320,14 +464,29 @@ eco-census-bad: $(BUILD)/$(DWU_CENSUS_STAGE)/done kit-update
 	    { echo "the census passed a replacement table without OAI22xp33_ASAP7_75t_R" >&2; exit 1; }
 	@grep FAIL $(CHECK_DIR)/eco_census_bad.log
 
-signoff: $(BUILD)/finish/done $(BUILD_ECO)/finish/done
+endif
+
+# Both chains are built to GDS side by side, and then each level is signed
+# off in turn, since one sign-off run takes most of the memory.
+SIGNOFF_OUT_dwu      := $(FROZEN)/signoff/dwu
+SIGNOFF_OUT_dwu_eco  := $(FROZEN)/signoff/dwu_eco
+SIGNOFF_OUT_dwu_q256 := build/dwu_q256/signoff/dwu_q256
+LEVEL_GOAL_dwu       := eco-finish
+LEVEL_GOAL_dwu_q256  := finish
+
+signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_$(1)) || status=1; \
+                for check in $$($(MAKE) --no-print-directory -s own-checks LEVEL=$(1)); do \
+                    $(MAKE) --no-print-directory $$check STAGE=finish LEVEL=$(1) || { echo "$(1) $$check: FAIL"; status=1; }; \
+                done;
+
+$(addprefix level-,$(CI_LEVELS)): level-%:
+	$(MAKE) --no-print-directory $(LEVEL_GOAL_$*) LEVEL=$*
+
+signoff:
+	$(MAKE) --no-print-directory kit-update
 	@status=0; \
-	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || status=1; \
-	    for check in $$($(MAKE) --no-print-directory -s own-checks LEVEL=$$level); do \
-	        $(MAKE) --no-print-directory $$check STAGE=finish LEVEL=$$level || { echo "$$level $$check: FAIL"; status=1; }; \
-	    done; \
-	done; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target $(addprefix level-,$(CI_LEVELS)) || status=1; \
+	$(foreach level,$(LEVELS),$(call signoff_level,$(level))) \
 	exit $$status
 
 own-checks:
@@ -383,9 +542,9 @@ endef
 
 # $(1) folder, $(2) netlist
 define scan_bench
-	python3 tests/scan/scan_bench.py $(2) $(CHAIN_LIST) $(1) > $(1)/bench.log || { cat $(1)/bench.log; exit 1; }
+	python3 tests/scan/scan_bench.py $(2) $(CHAIN_LIST) $(1) $(TOP) > $(1)/bench.log || { cat $(1)/bench.log; exit 1; }
 	@tail -1 $(1)/bench.log
-	printf '%s\n' $(abspath $(SIM_CELLS) $(SIM_MODELS) $(2) $(1)/scan_tb.sv) > $(1)/files.f
+	printf '%s\n' $(call SIM_DEFINES,$(SIM_LEVEL)) $(abspath $(SIM_CELLS) $(SIM_MODELS) $(2) $(1)/scan_tb.sv) > $(1)/files.f
 endef
 
 scan-test: $(LEVEL_BUILD)/$(STAGE)/done $(SIM_CELLS) $(CHAIN_LIST)
@@ -411,16 +570,17 @@ reset-test: $(SIM_CELLS) $(FINAL)/done
 	@mkdir -p $(RESET_DIR)/layout
 	$(call LAYOUT_NETLIST,finish,$(RESET_DIR)/layout/$(TOP).v,$(RESET_DIR)/layout/netlist.log) || \
 	    { tail -5 $(RESET_DIR)/layout/netlist.log; exit 1; }
-	printf '%s\n' $(abspath $(SIM_CELLS) $(SIM_MODELS) $(RESET_DIR)/layout/$(TOP).v tests/reset/reset_tb.sv) \
+	printf '%s\n' $(call SIM_DEFINES,$(SIM_LEVEL)) $(abspath $(SIM_CELLS) $(SIM_MODELS) $(RESET_DIR)/layout/$(TOP).v tests/reset/reset_tb.sv) \
 	    > $(RESET_DIR)/layout/files.f
 	$(call expect_pass,reset-test ECO netlist,$(RESET_DIR)/layout/sim.log,$(call SIM_GATES,$(RESET_DIR)/layout/files.f,reset_tb,1))
 else
 reset-test: $(SIM_CELLS) $(SYNTH_DIR)/done
 	@mkdir -p $(RESET_DIR)/rtl $(RESET_DIR)/synth
-	printf '%s\n' $(addprefix +incdir+,$(abspath $(RTL_INCLUDES))) $(abspath $(SYNTH_FILES) $(SIM_MODELS) tests/reset/reset_tb.sv) \
-	    > $(RESET_DIR)/rtl/files.f
+	printf '%s\n' $(addprefix +incdir+,$(abspath $(RTL_INCLUDES))) $(call SIM_DEFINES,$(SIM_LEVEL)) \
+	    $(abspath $(SYNTH_FILES) $(SIM_MODELS) tests/reset/reset_tb.sv) > $(RESET_DIR)/rtl/files.f
 	$(call expect_pass,reset-test rtl,$(RESET_DIR)/rtl/sim.log,$(call SIM_RTL,$(RESET_DIR)/rtl/files.f,reset_tb,1))
-	printf '%s\n' $(abspath $(SIM_CELLS) $(SIM_MODELS) $(SYNTH_DIR)/$(TOP).v tests/reset/reset_tb.sv) > $(RESET_DIR)/synth/files.f
+	printf '%s\n' $(call SIM_DEFINES,$(SIM_LEVEL)) $(abspath $(SIM_CELLS) $(SIM_MODELS) $(SYNTH_DIR)/$(TOP).v tests/reset/reset_tb.sv) \
+	    > $(RESET_DIR)/synth/files.f
 	$(call expect_pass,reset-test synthesized netlist,$(RESET_DIR)/synth/sim.log,$(call SIM_GATES,$(RESET_DIR)/synth/files.f,reset_tb,1))
 endif
 
@@ -428,7 +588,7 @@ endif
 reset-test-bad:
 	@mkdir -p $(RESET_DIR)/bad
 	python3 tests/cases/reset_bad.py rtl/dwu_config.sv $(RESET_DIR)/bad/dwu_config.sv
-	printf '%s\n' $(addprefix +incdir+,$(abspath $(RTL_INCLUDES))) \
+	printf '%s\n' $(addprefix +incdir+,$(abspath $(RTL_INCLUDES))) $(call SIM_DEFINES,$(SIM_LEVEL)) \
 	    $(abspath $(patsubst rtl/dwu_config.sv,$(RESET_DIR)/bad/dwu_config.sv,$(SYNTH_FILES)) $(SIM_MODELS) tests/reset/reset_tb.sv) \
 	    > $(RESET_DIR)/bad/files.f
 	$(call expect_fail,reset-test without a configuration reset,$(RESET_DIR)/bad/sim.log,$(call SIM_RTL,$(RESET_DIR)/bad/files.f,reset_tb,1))
@@ -437,26 +597,36 @@ reset-test-bad:
 
 # Each level's views are written from its finished database into one folder,
 # and the stamps, logs and arc reports of their runs into another beside it.
-# The ECO's parasitics are extracted with the kit update's scaled rules.
-HANDOFF_LEVELS    := dwu dwu_eco
+# The ECO's and the derivative's parasitics are extracted with the kit
+# update's scaled rules. The frozen block and its ECO are checked together,
+# since the ECO must keep the frozen boundary, and the derivative alone.
 HANDOFF_CORNERS   := SS TT FF
-PIN_ORDER         := flow/dwu_pins.txt
 MODEL_SDC         := $(BUILD)/handoff_run/$(TOP)_model.sdc
 PLATFORM_DIR       := $(FLOW_HOME)/platforms/asap7
 
-LEVEL_BUILD_dwu     = $(BUILD)
-LEVEL_BUILD_dwu_eco = $(BUILD_ECO)
-LAYER_RC_dwu        = $(PLATFORM_DIR)/setRC.tcl
-LAYER_RC_dwu_eco    = $(KIT_UPDATE)/set_rc.tcl
-RC_RULES_dwu        = $(PLATFORM_DIR)/rcx_patterns.rules
-RC_RULES_dwu_eco    = $(KIT_UPDATE)/rcx_patterns.rules
+LEVEL_BUILD_dwu      = $(BUILD)
+LEVEL_BUILD_dwu_eco  = $(BUILD_ECO)
+LEVEL_BUILD_dwu_q256 = $(BUILD)
+LAYER_RC_dwu         = $(PLATFORM_DIR)/setRC.tcl
+LAYER_RC_dwu_eco     = $(KIT_UPDATE)/set_rc.tcl
+LAYER_RC_dwu_q256    = $(KIT_UPDATE)/set_rc.tcl
+RC_RULES_dwu         = $(PLATFORM_DIR)/rcx_patterns.rules
+RC_RULES_dwu_eco     = $(KIT_UPDATE)/rcx_patterns.rules
+RC_RULES_dwu_q256    = $(KIT_UPDATE)/rcx_patterns.rules
 
 handoff_views = $(LEVEL_BUILD_$(1))/handoff
 handoff_runs  = $(LEVEL_BUILD_$(1))/handoff_run
 
-# The bad cases take the SS and FF corners only.
+# The bad cases take the SS and FF corners only. A fault against the frozen
+# boundary needs the ECO beside the frozen block.
+ifeq ($(TOP),dwu)
+HANDOFF_LEVELS := dwu dwu_eco
 HANDOFF_FAULTS := lef-pin pin-positions liberty-pin fast-view spef-net model-sdc \
                   eco-pin-moved eco-liberty-direction eco-bus-width arc-off pin-file-row
+else
+HANDOFF_LEVELS := $(LEVEL)
+HANDOFF_FAULTS := lef-pin pin-positions liberty-pin fast-view spef-net model-sdc pin-file-row
+endif
 HANDOFF_BAD    := $(BUILD)/handoff_run/bad
 handoff_check   = python3 scripts/check_handoff.py --top $(TOP) --model-sdc $(2) --pin-order $(3) --corners $(4) \
                   $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(call $(1),$(level)))
@@ -516,13 +686,30 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(c
 
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 
+# At the default level, the hand-off targets and all take in the derivative.
+ifeq ($(LEVEL),dwu)
+.PHONY: all-dwu_q256 handoff-level-dwu_q256 handoff-check-level-dwu_q256
+all: all-dwu_q256
+handoff: handoff-level-dwu_q256
+handoff-check: handoff-check-level-dwu_q256
+
+all-dwu_q256:
+	$(MAKE) --no-print-directory all LEVEL=dwu_q256
+
+handoff-level-dwu_q256:
+	$(MAKE) --no-print-directory handoff LEVEL=dwu_q256
+
+handoff-check-level-dwu_q256:
+	$(MAKE) --no-print-directory handoff-check LEVEL=dwu_q256
+endif
+
 # The views must agree within each level and between the levels, and the check
 # must fail on each planted fault with the view that holds it.
 handoff-check: handoff
 	$(call handoff_check,good_level,$(MODEL_SDC),$(PIN_ORDER),$(HANDOFF_CORNERS))
 	@for fault in $(HANDOFF_FAULTS); do \
 	    bad=$(HANDOFF_BAD)/$$fault; \
-	    view=$$(python3 tests/cases/handoff_bad.py $$fault $$bad $(MODEL_SDC) $(PIN_ORDER) \
+	    view=$$(python3 tests/cases/handoff_bad.py $$fault $$bad $(MODEL_SDC) $(PIN_ORDER) $(TOP) \
 	              $(foreach level,$(HANDOFF_LEVELS),$(level) $(call good_level,$(level)))) || exit 1; \
 	    $(call handoff_check,bad_level,$$bad/model.sdc,$$bad/pins.txt,SS FF) > $$bad.log 2>&1; \
 	    status=$$?; \

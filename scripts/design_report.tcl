@@ -16,6 +16,7 @@ set stage           [setting DWU_REPORT_STAGE finish]
 set withdrawn_file  [setting DWU_WITHDRAWN_LIST $project_dir/build/kit_update/withdrawn_cells.txt]
 set slvt_limit      [setting DWU_SLVT_LIMIT 32]
 set withdrawn_limit [setting DWU_WITHDRAWN_LIMIT ""]
+set slvt_seq_limit  [setting DWU_SLVT_SEQUENTIAL_LIMIT ""]
 
 proc give_up {message} {
     puts "design report: FAIL, $message"
@@ -25,8 +26,10 @@ proc give_up {message} {
 if {![string is double -strict $slvt_limit] || $slvt_limit < 0} {
     give_up "SLVT limit '$slvt_limit' is not a percentage"
 }
-if {$withdrawn_limit ne "" && ![string is integer -strict $withdrawn_limit]} {
-    give_up "withdrawn-cell limit '$withdrawn_limit' is not a count"
+foreach {name limit} [list withdrawn-cell $withdrawn_limit "SLVT sequential" $slvt_seq_limit] {
+    if {$limit ne "" && ![string is integer -strict $limit]} {
+        give_up "$name limit '$limit' is not a count"
+    }
 }
 if {![file exists [stage_db $stage]]} {
     give_up "no database [stage_db $stage]"
@@ -58,6 +61,12 @@ read_db [stage_db $stage]
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
+
+# A case file damages the database before the count, to show that the
+# limits fail.
+if {[info exists ::env(DWU_REPORT_CASE)]} {
+    source $::env(DWU_REPORT_CASE)
+}
 
 # Fill, tap and decap cells carry no logic, so they count neither as
 # instances nor, apart from the taps, towards utilization.
@@ -137,7 +146,15 @@ if {$slvt_share > $slvt_limit} {
     incr failures
 }
 row "SLVT instances %"         [format "%.1f (%d)" $slvt_share $slvt]  $verdict
-row "SLVT sequentials"         $slvt_sequential                        recorded
+set verdict recorded
+if {$slvt_seq_limit ne ""} {
+    set verdict pass
+    if {$slvt_sequential > $slvt_seq_limit} {
+        set verdict "FAIL, limit $slvt_seq_limit"
+        incr failures
+    }
+}
+row "SLVT sequentials"         $slvt_sequential                        $verdict
 
 set verdict recorded
 if {$withdrawn_limit ne ""} {

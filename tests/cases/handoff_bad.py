@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # handoff_bad.py
-# Hand-off views of both levels with one fault planted
+# Hand-off views of a level or two with one fault planted
 # ----------------------------------------------------------------------
 
 import os
@@ -9,19 +9,20 @@ import re
 import shutil
 import sys
 
-# Fault, level that holds it, and the view whose check must fail.
+# Fault, level that holds it (the first or the last given), and the view
+# whose check must fail. The faults against the first level need two.
 FAULTS = {
-    "lef-pin":               ("dwu",     "dwu abstract"),
-    "pin-positions":         ("dwu",     "dwu pin positions"),
-    "liberty-pin":           ("dwu",     "dwu timing model SS"),
-    "fast-view":             ("dwu",     "dwu timing model"),
-    "spef-net":              ("dwu",     "dwu parasitics dwu_SS.spef"),
-    "model-sdc":             (None,      "model constraints"),
-    "eco-pin-moved":         ("dwu_eco", "dwu_eco abstract against dwu"),
-    "eco-liberty-direction": ("dwu_eco", "dwu_eco timing model SS against dwu"),
-    "eco-bus-width":         ("dwu_eco", "dwu_eco timing model SS against dwu"),
-    "arc-off":               ("dwu_eco", "dwu_eco arcs SS"),
-    "pin-file-row":          (None,      "dwu_eco pin order"),
+    "lef-pin":               ("first", "{first} abstract"),
+    "pin-positions":         ("first", "{first} pin positions"),
+    "liberty-pin":           ("first", "{first} timing model SS"),
+    "fast-view":             ("first", "{first} timing model"),
+    "spef-net":              ("first", "{first} parasitics {top}_SS.spef"),
+    "model-sdc":             (None,    "model constraints"),
+    "eco-pin-moved":         ("last",  "{last} abstract against {first}"),
+    "eco-liberty-direction": ("last",  "{last} timing model SS against {first}"),
+    "eco-bus-width":         ("last",  "{last} timing model SS against {first}"),
+    "arc-off":               ("last",  "{last} arcs SS"),
+    "pin-file-row":          (None,    "{last} pin order"),
 }
 
 
@@ -110,10 +111,11 @@ def rename_net(text):
 
 
 def main():
-    if len(sys.argv) < 8 or (len(sys.argv) - 5) % 3:
-        sys.exit("usage: handoff_bad.py FAULT BAD MODEL_SDC PIN_ORDER LEVEL VIEWS RUNS [LEVEL VIEWS RUNS ...]")
-    fault, bad, model_sdc, pin_order = sys.argv[1:5]
-    levels = {sys.argv[index]: sys.argv[index + 1:index + 3] for index in range(5, len(sys.argv), 3)}
+    if len(sys.argv) < 9 or (len(sys.argv) - 6) % 3:
+        sys.exit("usage: handoff_bad.py FAULT BAD MODEL_SDC PIN_ORDER TOP LEVEL VIEWS RUNS [LEVEL VIEWS RUNS ...]")
+    fault, bad, model_sdc, pin_order, top = sys.argv[1:6]
+    levels = {sys.argv[index]: sys.argv[index + 1:index + 3] for index in range(6, len(sys.argv), 3)}
+    names = {"first": list(levels)[0], "last": list(levels)[-1], "top": top}
     if fault not in FAULTS:
         sys.exit(f"handoff_bad: unknown fault {fault}, one of {', '.join(FAULTS)}")
     if os.path.isdir(bad):
@@ -129,33 +131,39 @@ def main():
     if os.path.exists(pin_order):
         shutil.copy(pin_order, os.path.join(bad, "pins.txt"))
 
-    level, view = FAULTS[fault]
-    views = os.path.join(bad, level or "", "handoff")
+    role, view = FAULTS[fault]
+    if role == "last" and len(levels) < 2:
+        sys.exit(f"handoff_bad: {fault} needs a second level")
+    views = os.path.join(bad, names[role] if role else "", "handoff")
+
+    def view_file(suffix):
+        return os.path.join(views, top + suffix)
+
     if fault == "lef-pin":
-        edit(os.path.join(views, "dwu.lef"), drop_pin)
+        edit(view_file(".lef"), drop_pin)
     elif fault == "pin-positions":
-        edit(os.path.join(views, "dwu_pins.txt"), swap_pins)
+        edit(view_file("_pins.txt"), swap_pins)
     elif fault == "liberty-pin":
-        edit(os.path.join(views, "dwu_SS.lib"), turn_pin)
+        edit(view_file("_SS.lib"), turn_pin)
     elif fault == "fast-view":
-        os.unlink(os.path.join(views, "dwu_FF.lib"))
-        shutil.copy(os.path.join(views, "dwu_SS.lib"), os.path.join(views, "dwu_FF.lib"))
+        os.unlink(view_file("_FF.lib"))
+        shutil.copy(view_file("_SS.lib"), view_file("_FF.lib"))
     elif fault == "spef-net":
-        edit(os.path.join(views, "dwu_SS.spef"), rename_net)
+        edit(view_file("_SS.spef"), rename_net)
     elif fault == "model-sdc":
-        shutil.copy(os.path.join(bad, "dwu", "handoff", "dwu_func.sdc"), os.path.join(bad, "model.sdc"))
+        shutil.copy(os.path.join(bad, names["first"], "handoff", top + "_func.sdc"), os.path.join(bad, "model.sdc"))
     elif fault == "eco-pin-moved":
-        edit(os.path.join(views, "dwu.lef"), move_pin)
+        edit(view_file(".lef"), move_pin)
     elif fault == "eco-liberty-direction":
-        edit(os.path.join(views, "dwu_SS.lib"), turn_input)
+        edit(view_file("_SS.lib"), turn_input)
     elif fault == "eco-bus-width":
-        edit(os.path.join(views, "dwu_SS.lib"), widen_bus)
+        edit(view_file("_SS.lib"), widen_bus)
     elif fault == "arc-off":
-        edit(os.path.join(views, "dwu_SS.lib"), shift_setup)
+        edit(view_file("_SS.lib"), shift_setup)
     elif fault == "pin-file-row":
         edit(os.path.join(bad, "pins.txt"), swap_rows)
 
-    print(view)
+    print(view.format(**names))
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@
 # scan_bench.py
 # Scan shift testbench written from a netlist
 # ----------------------------------------------------------------------
-"""usage: scan_bench.py NETLIST CHAINS OUTPUT_DIR
+"""usage: scan_bench.py NETLIST CHAINS OUTPUT_DIR [TOP]
 
 The chain list gives the order of the flops. Each chain's inversions
 are taken from the netlist by tracing every scan input back to the
@@ -187,7 +187,7 @@ def escaped(name):
 
 # ---------------------------------------------------------------------- testbench
 
-def write_bench(path, flops_by_chain, parity_by_chain, patterns, cycles):
+def write_bench(path, top, flops_by_chain, parity_by_chain, patterns, cycles):
     count = len(flops_by_chain)
     lengths = [len(flops) for flops in flops_by_chain]
     out = []
@@ -229,7 +229,7 @@ def write_bench(path, flops_by_chain, parity_by_chain, patterns, cycles):
     out.append("  // Both clocks run together at the shift period, as on the tester.")
     out.append("  always #(HALF_PERIOD) clk = ~clk;")
     out.append("")
-    out.append("  dwu dut (")
+    out.append(f"  {top} dut (")
     out.append("    .clk          (clk),")
     out.append("    .rg_clk       (clk),")
     out.append("    .rst_n        (1'b1),")
@@ -326,9 +326,10 @@ def write_bench(path, flops_by_chain, parity_by_chain, patterns, cycles):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         sys.exit(__doc__)
-    netlist, chain_file, output_dir = sys.argv[1:]
+    netlist, chain_file, output_dir = sys.argv[1:4]
+    top = sys.argv[4] if len(sys.argv) == 5 else "dwu"
     cells, drivers, aliases = read_netlist(netlist)
     chains = read_chains(chain_file)
     if not chains:
@@ -348,7 +349,7 @@ def main():
     cycles = len(patterns[0])
 
     os.makedirs(output_dir, exist_ok=True)
-    write_bench(os.path.join(output_dir, "scan_tb.sv"), flops_by_chain, parity_by_chain,
+    write_bench(os.path.join(output_dir, "scan_tb.sv"), top, flops_by_chain, parity_by_chain,
                 patterns, cycles)
 
     for index, flops in enumerate(flops_by_chain):
