@@ -156,7 +156,7 @@ ifeq ($(TOP),dwu)
 RELEASE           := 8b39351
 EQUIV_RELEASE_DIR := $(BUILD)/equiv/release
 RELEASE_RTL       := $(EQUIV_RELEASE_DIR)/source
-release_field      = $(shell git show $(RELEASE):design.json 2> /dev/null | python3 scripts/design_field.py /dev/stdin $(1))
+release_field      = $(shell git show $(RELEASE):design.json 2> /dev/null | python3 scripts/design_field.py /dev/stdin $(1) 2> /dev/null)
 RELEASE_FILES      = $(addprefix $(RELEASE_RTL)/,$(filter-out rtl/macro/%,$(call release_field,files)))
 
 # $(1) folder of the check

@@ -90,8 +90,15 @@ if {$placed > $placed_utilization} {
 
 # ---------------------------------------------------------------------- macros
 
+# The frozen block has one row of four queue macros against the north
+# edge. The derivative has two banks of four, bank 0 against the north
+# edge and bank 1 below it.
+set level      [expr {[info exists ::env(DWU_LEVEL)] ? $::env(DWU_LEVEL) : "dwu"}]
+set queue_rows [expr {$level eq "dwu_q256" ? 2 : 1}]
+
 set store_count 0
 set queue_count 0
+set queue_tops  {}
 set middle_x [expr {($core_llx + $core_urx) / 2.0}]
 foreach inst $macros {
     set name   [$inst getName]
@@ -114,15 +121,33 @@ foreach inst $macros {
         if {$orient ni {R0 MY}} {
             fail "$name is $orient, its pins must face the logic beside it (R0 or MY)"
         }
-        if {abs([um [$box yMax]] - $core_ury) > 1.0} {
-            fail "$name does not stand against the north edge"
-        }
+        lappend queue_tops [list [format %.3f [um [$box yMax]]] [um [$box yMin]]]
     } else {
         fail "$name is an unexpected macro ($master)"
     }
 }
-if {$store_count != 8 || $queue_count != 4} {
-    fail "found $store_count store and $queue_count queue macros, expected 8 and 4"
+if {$store_count != 8 || $queue_count != 4 * $queue_rows} {
+    fail "found $store_count store and $queue_count queue macros, expected 8 and [expr {4 * $queue_rows}]"
+}
+
+set row_tops [lsort -unique -real -decreasing [lmap top $queue_tops {lindex $top 0}]]
+if {[llength $row_tops] != $queue_rows} {
+    fail "queue macros stand in [llength $row_tops] rows, expected $queue_rows"
+} else {
+    if {abs([lindex $row_tops 0] - $core_ury) > 1.0} {
+        fail "the first queue row does not stand against the north edge"
+    }
+    set above_bottom ""
+    foreach row_top $row_tops {
+        set members [lsearch -all -inline -index 0 $queue_tops $row_top]
+        if {[llength $members] != 4} {
+            fail "queue row at $row_top um holds [llength $members] macros, expected 4"
+        }
+        if {$above_bottom ne "" && $row_top > $above_bottom} {
+            fail "queue row at $row_top um overlaps the row above it"
+        }
+        set above_bottom [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
+    }
 }
 
 set columns {}

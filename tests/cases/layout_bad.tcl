@@ -15,16 +15,32 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Chain 3 cut after its first flop
-set first [[[$block findBTerm "scan_in\[3\]"] getNet] getITerms]
-foreach iterm $first {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-        set flop [$iterm getInst]
-        set next [[$flop findITerm QN] getNet]
-        foreach load [$next getITerms] {
-            if {[[$load getMTerm] getName] eq "SI"} {
-                $load disconnect
-            }
+# Queue macro lowered by 5 um, out of its row
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $queue_master} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [expr {$y - 5 * [$block getDefUnits]}]
+        $inst setPlacementStatus FIRM
+        break
+    }
+}
+
+# One chain cut after a flop whose output feeds the next scan input
+set cut 0
+foreach inst [$block getInsts] {
+    if {$cut || ![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set next [[$inst findITerm QN] getNet]
+    if {$next eq "NULL"} {
+        continue
+    }
+    foreach load [$next getITerms] {
+        if {[[$load getMTerm] getName] eq "SI"} {
+            $load disconnect
+            set cut 1
+            break
         }
     }
 }
