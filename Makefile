@@ -513,6 +513,7 @@ STAGE       ?= finish
 SCAN_DIR     = $(LEVEL_BUILD)/scan_test/$(STAGE)
 CHAIN_LIST  := $(BUILD)/scan_stitch/chains.txt
 RESET_DIR   := $(LEVEL_BUILD)/reset_test
+RESET_LEVEL := $(SIM_LEVEL) $(if $(filter DWU_TOP=%,$(SIM_LEVEL)),,DWU_TOP=$(TOP))
 SIM_CELLS   := $(BUILD)/sim_cells/cells.v
 SIM_MODELS  := $(wildcard rtl/macro/*.v)
 
@@ -570,16 +571,16 @@ reset-test: $(SIM_CELLS) $(FINAL)/done
 	@mkdir -p $(RESET_DIR)/layout
 	$(call LAYOUT_NETLIST,finish,$(RESET_DIR)/layout/$(TOP).v,$(RESET_DIR)/layout/netlist.log) || \
 	    { tail -5 $(RESET_DIR)/layout/netlist.log; exit 1; }
-	printf '%s\n' $(call SIM_DEFINES,$(SIM_LEVEL)) $(abspath $(SIM_CELLS) $(SIM_MODELS) $(RESET_DIR)/layout/$(TOP).v tests/reset/reset_tb.sv) \
+	printf '%s\n' $(call SIM_DEFINES,$(RESET_LEVEL)) $(abspath $(SIM_CELLS) $(SIM_MODELS) $(RESET_DIR)/layout/$(TOP).v tests/reset/reset_tb.sv) \
 	    > $(RESET_DIR)/layout/files.f
 	$(call expect_pass,reset-test ECO netlist,$(RESET_DIR)/layout/sim.log,$(call SIM_GATES,$(RESET_DIR)/layout/files.f,reset_tb,1))
 else
 reset-test: $(SIM_CELLS) $(SYNTH_DIR)/done
 	@mkdir -p $(RESET_DIR)/rtl $(RESET_DIR)/synth
-	printf '%s\n' $(addprefix +incdir+,$(abspath $(RTL_INCLUDES))) $(call SIM_DEFINES,$(SIM_LEVEL)) \
+	printf '%s\n' $(addprefix +incdir+,$(abspath $(RTL_INCLUDES))) $(call SIM_DEFINES,$(RESET_LEVEL)) \
 	    $(abspath $(SYNTH_FILES) $(SIM_MODELS) tests/reset/reset_tb.sv) > $(RESET_DIR)/rtl/files.f
 	$(call expect_pass,reset-test rtl,$(RESET_DIR)/rtl/sim.log,$(call SIM_RTL,$(RESET_DIR)/rtl/files.f,reset_tb,1))
-	printf '%s\n' $(call SIM_DEFINES,$(SIM_LEVEL)) $(abspath $(SIM_CELLS) $(SIM_MODELS) $(SYNTH_DIR)/$(TOP).v tests/reset/reset_tb.sv) \
+	printf '%s\n' $(call SIM_DEFINES,$(RESET_LEVEL)) $(abspath $(SIM_CELLS) $(SIM_MODELS) $(SYNTH_DIR)/$(TOP).v tests/reset/reset_tb.sv) \
 	    > $(RESET_DIR)/synth/files.f
 	$(call expect_pass,reset-test synthesized netlist,$(RESET_DIR)/synth/sim.log,$(call SIM_GATES,$(RESET_DIR)/synth/files.f,reset_tb,1))
 endif
@@ -588,7 +589,7 @@ endif
 reset-test-bad:
 	@mkdir -p $(RESET_DIR)/bad
 	python3 tests/cases/reset_bad.py rtl/dwu_config.sv $(RESET_DIR)/bad/dwu_config.sv
-	printf '%s\n' $(addprefix +incdir+,$(abspath $(RTL_INCLUDES))) $(call SIM_DEFINES,$(SIM_LEVEL)) \
+	printf '%s\n' $(addprefix +incdir+,$(abspath $(RTL_INCLUDES))) $(call SIM_DEFINES,$(RESET_LEVEL)) \
 	    $(abspath $(patsubst rtl/dwu_config.sv,$(RESET_DIR)/bad/dwu_config.sv,$(SYNTH_FILES)) $(SIM_MODELS) tests/reset/reset_tb.sv) \
 	    > $(RESET_DIR)/bad/files.f
 	$(call expect_fail,reset-test without a configuration reset,$(RESET_DIR)/bad/sim.log,$(call SIM_RTL,$(RESET_DIR)/bad/files.f,reset_tb,1))
