@@ -61,10 +61,11 @@
     ],
     "inc": [],
     "defines": {
-      "DWU_QUEUE_ENTRIES": "256"
+      "DWU_QUEUE_ENTRIES": "256",
+      "DWU_TOP": "dwu_q256"
     },
     "data": [
-      "tests/cases/*.hex"
+      "tests/cases/q256/*.hex"
     ],
     "seconds": 5,
     "timescale": "1ns/1ps",
@@ -72,8 +73,8 @@
       "+test=workload",
       "+test=latency",
       "+test=random +seed=1",
-      "+test=split_kills",
       "+test=round_trip",
+      "+test=overdraw",
       "+test=pk_stall",
       "+test=queue_full",
       "+test=no_candidate",
