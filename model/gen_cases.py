@@ -650,10 +650,23 @@ def queue_full_run(folder, entries):
     # a full queue of alpha quads on distinct words, then four more that land, the last closing the tile
     quads = []
     kills = []
-    for index in range(entries + 4):
-        full = 15 if entries == m.ENTRIES else 3 << (2 * (index // m.QUADS))
-        quads.append(random_quad(rng, m.beat_address(index % m.QUADS), 0, coverage=full))
-        kills.append(whole_word_kill(rng))
+    if entries == m.ENTRIES:
+        for index in range(entries + 4):
+            quads.append(random_quad(rng, m.beat_address(index % m.QUADS), 0, coverage=15))
+            kills.append(whole_word_kill(rng))
+    else:
+        # the landed quads hold pixel 1 of words that no entry holds, and quads on
+        # pixel 0 of those words follow, which the landing slots must hold
+        for index in range(entries):
+            coverage = 12 if index < 4 else 3
+            quads.append(random_quad(rng, m.beat_address(index), 0, coverage=coverage))
+            kills.append(whole_word_kill(rng))
+        for index in range(4):
+            quads.append(random_quad(rng, m.beat_address(index), 0, coverage=0b0010))
+            kills.append(0)
+        for index in range(4):
+            quads.append(m.Quad(m.beat_address(index), [0] * 4, 0b0001, rng.getrandbits(8), 1, False))
+            kills.append(0)
     quads[-1].last = True
     for index in range(140, 180):
         quads.append(random_quad(rng, m.beat_address(index), 0))

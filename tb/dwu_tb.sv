@@ -442,19 +442,25 @@ module dwu_tb;
     if (!rg_rst_n && rg_out_valid) error("rg_out_valid high in ring reset");
   end
 
-  // Asserted in mid-clock: the readys and valids must fall before the next edge
+  bit tentative_taken = 0;
+
+  always @(posedge clk) tentative_taken <= pk_valid && pk_ready && pk_tentative && rst_n;
+
+  // Asserted in mid-clock: the readys and valids must fall before the next edge.
+  // In traffic it falls in the clock after a tentative pass/kill transfer, whose
+  // event must not reach the counters after the reset.
   task automatic assert_core_reset(bit while_ready = 0);
     logic [5:0] previous;
     for (int tries = 0; tries < 5000; tries++) begin
       @(posedge clk);
       #(period_ns * 0.4);
-      if (!while_ready || (qi_valid && qi_ready)) break;
+      if (!while_ready || (qi_valid && qi_ready && (tentative_taken || tries > 2000))) break;
     end
     previous = {qi_ready, pk_valid, cr_ready, tp_cmd_ready, tp_ld_ready, tp_st_valid};
     rst_n = 0;
     #(period_ns * 0.05);
-    $display("core reset at clock %0d: qi_valid %b, before {qi_ready pk_valid cr_ready tp_cmd_ready tp_ld_ready tp_st_valid} = %b, after %b",
-             cycle, qi_valid, previous, {qi_ready, pk_valid, cr_ready, tp_cmd_ready, tp_ld_ready, tp_st_valid});
+    $display("core reset at clock %0d after a tentative transfer %b: qi_valid %b, before {qi_ready pk_valid cr_ready tp_cmd_ready tp_ld_ready tp_st_valid} = %b, after %b",
+             cycle, tentative_taken, qi_valid, previous, {qi_ready, pk_valid, cr_ready, tp_cmd_ready, tp_ld_ready, tp_st_valid});
     if ({qi_ready, pk_valid, cr_ready, tp_cmd_ready, tp_ld_ready, tp_st_valid} != 0)
       error("port ready or valid did not fall with rst_n");
   endtask
@@ -850,14 +856,15 @@ module dwu_tb;
   endtask
 
   // A SNAPSHOT and an ERROR_CLEAR that wait together behind another command
-  // cross in the order written, so the snapshot still shows the errors
+  // cross in the order written, so the snapshot still shows the errors. A
+  // second SNAPSHOT merges with the waiting one and keeps its place.
   task automatic command_order(logic [31:0] expected);
     logic [31:0] status;
-    logic [31:0] data [3] = '{32'h1, 32'h1, {29'd0, expected[2:0]}};
-    logic [7:0]  address [3] = '{SNAPSHOT_ADDRESS, SNAPSHOT_ADDRESS, ERROR_CLEAR_ADDRESS};
+    logic [31:0] data [4] = '{32'h1, 32'h1, {29'd0, expected[2:0]}, 32'h1};
+    logic [7:0]  address [4] = '{SNAPSHOT_ADDRESS, SNAPSHOT_ADDRESS, ERROR_CLEAR_ADDRESS, SNAPSHOT_ADDRESS};
     if (expected[2:0] == 0) error("no sticky error set before the command order check");
     @(posedge rg_clk);
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 4; k++) begin
       #1;
       rg_in_valid = 1;
       rg_in_write = 1;
