@@ -25,8 +25,22 @@ Fragment combiner           ``tb/dwu_tb_combiner.sv``       checks ``pk_``, retu
 Tile memory engine          ``tb/dwu_tb_tile_engine.sv``    drives ``tp_cmd_`` and ``tp_ld_``, checks
                                                             ``tp_st_``
 Reference model             ``model/dwu_model.py``          transaction-level behaviour of the block
-Case generator              ``model/gen_cases.py``          writes ``tests/cases/*.hex``
+Case generator              ``model/gen_cases.py``          writes the case files of both depths
 ==========================  ==============================  =============================================
+
+The testbench serves the frozen block and the derivative ``dwu_q256``. The
+defines of the level's design description select the queue depth
+(``DWU_QUEUE_ENTRIES``) and the top module (``DWU_TOP``), and the bench takes
+the width of ``pk_entry`` and ``cr_entry`` and its case folder from the
+depth, as the table below shows. No parameter of the design is overridden.
+
+============  ===========================  ==========  ============  =====================
+Level         Design description           Entries     Top           Cases
+============  ===========================  ==========  ============  =====================
+``dwu``       ``design.json``              128         ``dwu``       ``tests/cases``
+``dwu_eco``   ECO of ``dwu``               128         ``dwu``       ``tests/cases``
+``dwu_q256``  ``designs/dwu_q256.json``    256         ``dwu_q256``  ``tests/cases/q256``
+============  ===========================  ==========  ============  =====================
 
 ``clk`` runs at ``+period_ns`` (1.0 ns by default) and ``rg_clk`` at
 9.97 ns with a phase offset, so the two clocks drift through every phase. A
@@ -48,7 +62,9 @@ low, or high one clock in four. The tile engine sends the commands in order,
 sends load beats, and folds every store into a 64-bit FNV-1a signature that it
 compares with the expected one at the 256th beat. It also checks that
 ``tp_ld_ready`` and ``tp_st_valid`` are high only while a load or store runs,
-and that a store beat holds while ``tp_st_ready`` is low.
+and that a store beat holds while ``tp_st_ready`` is low. In the core_reset
+run it also holds the first beat of a coming load on ``tp_ld`` before the
+load command is taken, which the block must not take until the load runs.
 
 A run passes when its last line is ``BENCH PASS``. Any error prints ``ERROR``
 with the clock and ends in ``BENCH FAIL``. A watchdog ends a run that has not
@@ -64,33 +80,46 @@ per run, as listed in the table below. The model applies each alpha-tested
 quad's result before the next quad on the same word, which is the
 sequential outcome of Interface Specification, Section 4.4. Stimulus is
 generated from fixed seeds, so the files change only when the generator
-does. They are rebuilt with ``python3 model/gen_cases.py``.
+does. They are rebuilt with ``python3 model/gen_cases.py`` for 128 entries
+and with ``python3 model/gen_cases.py --entries 256`` for
+``tests/cases/q256``. The first line of every file names the generator and
+the depth.
 
 =========================  ======================================================================
 File                       Contents
 =========================  ======================================================================
 ``NAME_quads.hex``         one quad per line: address, depths, coverage, reference, state, last,
                            and idle clocks before it in bits 127:120
-``NAME_expect.hex``        pass, candidates, tentative, entry, kill bits and a lost flag per quad
+``NAME_expect.hex``        pass, candidates, tentative, entry, kill bits, a lost flag and an
+                           inverted-bit flag per quad
 ``NAME_commands.hex``      op, no-op and held flags, load number, expected store signature
 ``NAME_loads.hex``         256 beats per load
 ``NAME_segments.hex``      40 words per segment: ranges, flags, errors, counters, registers
 =========================  ======================================================================
 
-The workload, round_trip and split_kills runs share ``rate_quads.hex``. A
+A result with the inverted-bit flag names its entry with the top bit of the
+entry number inverted, a stray result while other entries are pending. A
 command marked as held is one that the model cannot take, and the tile engine
 fails the run if the DWU takes it. Counter 3 (hazard replays) and counter 7
 (input stall clocks) depend on timing and are not compared with the model.
 Counter 7 is compared with the stalls that the rasterizer saw in the first
 segment of the ring run, and counter 3 is bounded in the latency run.
 
+The model also times an all-alpha-tested stream of one quad per clock by the
+stages and ordering rules of the DWU Specification, Sections 3 and 5
+(``schedule`` in ``model/dwu_model.py``). It returns the first quad whose
+hazard compare would still find one of its words pending or unwritten, and
+the most entries pending at one edge. The generator refuses a rate stimulus
+that would replay at its round trip, and takes the overdraw bound of the
+derivative from this timing (Section 6.1).
+
 3. Runs
 =======
 
-The twelve runs and their segments are listed in the table below. Segments
-are numbered from 0 in each run. The review findings (DR-n) are those of the
-DWU Design Review, and the model items are the counterexamples and decisions
-of DWU Protocol Models, Sections 4 and 5.
+The twelve runs of the frozen block and their segments are listed in the
+table below. Segments are numbered from 0 in each run. The review findings
+(DR-n) are those of the DWU Design Review, and the model items are the
+counterexamples and decisions of DWU Protocol Models, Sections 4 and 5.
 
 .. list-table::
    :header-rows: 1
@@ -232,13 +261,108 @@ of DWU Protocol Models, Sections 4 and 5.
        ``rst_n`` released long before ``rg_rst_n`` (DR-7, DR-10, DR-21,
        DR-23, DR-25).
 
+3.1 Runs at 256 Entries
+-----------------------
+
+The derivative runs the stimulus of the frozen block with its entry numbers
+taken modulo 256, except where the table below says otherwise. The split
+kills become the second phase of the workload run, which leaves room for the
+overdraw run within twelve runs. The derivative review findings (DQ-n) are
+those of the DWU Design Review, Section 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Run
+     - Segment
+     - Contents at 256 entries
+   * - workload
+     - 0, 1
+     - The workload, then the same quads with kills split at random per
+       pixel, each at a round trip of 100 (DR-1, DR-18).
+   * - round_trip
+     - 0
+     - Four tiles of 576 quads in beat order at a round trip of 255. Each
+       quad covers one word, the low word in the first 256 quads of a tile
+       and the high word in the next 256, so no word comes back within 512
+       quads and no quad waits for a commit (DQ-1).
+   * - overdraw
+     - 0
+     - One tile of nine fully covered layers (2,304 quads) in beat order at
+       the overdraw bound of 249 clocks. Every pixel is a candidate and
+       every word keeps one, so every quad's commit writes both of its
+       words. Rate at least 1000, no hazard replay (DQ-1).
+   * -
+     - 1
+     - The next tile at 250 clocks, where the rate must fall below 1000 and
+       hazard replays must be counted.
+   * - queue_full
+     - 0
+     - Alpha quads that cover one word each, 300 per tile on distinct
+       words, at a round trip of 784, so all 256 entries fill, quads land
+       and the input stalls.
+   * -
+     - 1
+     - 256 alpha quads on distinct words, of which the first four cover
+       high words, then four alpha quads that land on pixel 1 of those four
+       quads and four immediate quads on pixel 0, which the landing slots
+       must hold. The head's result is lost, so the first result names the
+       next entry and waits in the block while it skips the head, with all
+       256 entries pending (DQ-5).
+   * - result_errors
+     - 0
+     - Two more results name their entry with bit 7 inverted, stray results
+       while other entries are pending, each noticed as lost when the next
+       result arrives.
+   * -
+     - 4
+     - 256 alpha quads on distinct words whose first 255 results are lost,
+       so the last result, taken with all 256 entries pending, skips 255
+       entries. Probes on every 17th skipped word must find its cleared
+       value (DQ-5).
+   * - core_reset
+     - 2
+     - The first prepare after the reset is a load, whose first beat waits
+       on ``tp_ld`` from the first cycle after the reset.
+
+3.2 Resets
+----------
+
+Each reset is applied alone in mid-traffic: ``rst_n`` in segment 1 of the
+core_reset run, during a store overlapped with a load with results due, and
+``rg_rst_n`` in segment 2 of the ring run, with a packet in the node and
+quads flowing. The table below gives the access at each port in the first
+cycle after each reset ends. ``pk_ready`` and ``tp_st_ready`` are driven in
+every cycle of every run.
+
+============  =================================================  ===============================================
+Port          After ``rst_n``                                    After ``rg_rst_n``
+============  =================================================  ===============================================
+``qi_``       quad valid from the first cycle (core_reset 2)     quads flow through the reset (ring 2)
+``pk_``       ``pk_ready`` driven, answers checked               answers checked throughout (ring 2)
+``cr_``       four stale results from the first cycle,           results flow through the reset (ring 2)
+              dropped as stray (result_errors 3)
+``tp_cmd_``   store and clear (tiles 1), store and load          commands flow through the reset (ring 2)
+              (core_reset 2)
+``tp_ld_``    first load beat from the first cycle               no load runs
+              (core_reset 2, 256 entries only)
+``tp_st_``    ``tp_st_valid`` checked low until a store runs     stores flow through the reset (ring 2)
+``rg_``       read in the first ring clock (core_reset 2)        packets in the first two cycles lost, the
+                                                                 fourth answered (ring 2)
+============  =================================================  ===============================================
+
+After the ring reset the core ports must take a transfer within 100 clocks,
+and the ring run checks that they took one during the reset.
+
 4. Review Findings
 ==================
 
 Every finding of the DWU Design Review that a simulation can show is covered
 by the runs in the table below. DR-12, DR-14 and DR-15 concern the withdrawn
 cell list, the first synthesis and the placed timing, and are checked by
-those flows instead.
+those flows instead, and DQ-2 to DQ-4 concern the floorplan, the IR drop and
+the placed timing of the derivative.
 
 ==========  ==========================================================
 Finding     Runs
@@ -267,6 +391,9 @@ DR-24       workload
 DR-25       ring
 DR-26       workload, round_trip
 DR-27       result_errors
+DQ-1        round_trip and overdraw, at 256 entries
+DQ-5        queue_full (segment 1) and result_errors (segment 4), at 256
+            entries
 ==========  ==========================================================
 
 5. Protocol Model Cases
@@ -327,23 +454,50 @@ M11   landing tested with alpha quads on distinct words                    queue
 ==========
 
 The runs print the figures in the table below. The sign-off tool takes the
-``FIGURE`` lines of the workload run as the block figures.
+``FIGURE`` lines as the block figures, those of the workload run first. The
+last values are those of the runs of Section 8 on the RTL of each level.
 
-==============================  ===================================  ==============  =================
-Figure                          Meaning                              Run             Last value
-==============================  ===================================  ==============  =================
-quads_per_kiloclock             quads per 1,000 clocks, steady       workload        1000
-steady_start_ns, steady_end_ns  window of that rate, for power       workload        1736, 3783
-pass_kill_latency_clocks        worst uncontended latency            latency         6
-split_quads_per_kiloclock       rate with per-pixel kills            split_kills     1000
-split_word_percent              share of written words that split    split_kills     13
-round_trip_quads_per_kiloclock  rate at a round trip of 127          round_trip      1000
-==============================  ===================================  ==============  =================
+==========================================  =====================================  ==============  ==========  ============
+Figure                                      Meaning                                Run             128         256
+==========================================  =====================================  ==============  ==========  ============
+quads_per_kiloclock                         quads per 1,000 clocks, steady         workload        1000        1000
+steady_start_ns, steady_end_ns              window of that rate, for power         workload        1736, 3783  1736, 3783
+pass_kill_latency_clocks                    worst uncontended latency              latency         6           6
+split_quads_per_kiloclock                   rate with per-pixel kills              split_kills,    1000        1000
+                                                                                   workload
+split_word_percent                          share of written words that split      split_kills,    13          13
+                                                                                   workload
+round_trip_quads_per_kiloclock              rate at a round trip of depth - 1      round_trip      1000        1000
+overdraw_round_trip_clocks                  overdraw bound from the model          overdraw        \-          249
+overdraw_quads_per_kiloclock                rate of overdraw at the bound          overdraw        \-          1000
+overdraw_above_bound_quads_per_kiloclock    rate one clock above the bound         overdraw        \-          994
+==========================================  =====================================  ==============  ==========  ============
 
 Each run also prints, per segment, the hazard replays read from counter 3,
 and some runs print the longest result wait, the most entries pending, the
 input stall clocks, the clocks a quad was held and the releases taken while
 a store still sends (Section 9).
+
+6.1 Overdraw Bound
+------------------
+
+Fully covered overdraw of one tile comes back to every store word after 256
+quads. The quad that comes back enters HZ one edge after it is taken, and
+rules 3 and 5 of the DWU Specification hold it until the commit write of the
+quad 256 earlier has been taken. That write is taken round trip + 7 edges
+after the earlier quad, one edge later at an even round trip, whose write
+meets a test read on its bank. The quad passes without a replay while that
+edge is at most 257 edges after the earlier one, so the largest round trip
+is 249 clocks (DWU Specification, Section 14.5). The model's timing gives
+the same bound: the fully covered stream has no hit up to 249 clocks and its
+first hit at 250. The generator writes the bound into the overdraw segments,
+so a change of the pipeline rules in the model moves the run with it.
+
+On the RTL of ``dwu_q256`` the overdraw run holds 1000 quads per kiloclock
+at 249 clocks and falls to 994 at 250. At the depth of 128 the same rule
+gives 121 clocks for an overdraw of 128 quad addresses. A trial build of
+the overdraw run on the released RTL with such a stimulus, not part of the
+committed runs, held 1000 at 121 and fell to 986 at 122.
 
 7. Assertions
 =============
@@ -371,25 +525,28 @@ them to start at zero, which holds in the RTL bench.
 8. Coverage and Mutants
 =======================
 
-The sign-off tool measures code coverage over all twelve runs and runs a
-draw of mutants against them. The results of the last run at the default
-draw (seed 1) are given in the table below. The twelve runs take 2.7 s of
-simulation together, well within the 40 s allowed.
+The sign-off tool measures code coverage over all twelve runs of a level and
+runs a draw of mutants against them. The results of the last runs at the
+default draw (seed 1) are given in the table below, from
+``signoff run signoff/dwu.toml --only design,bench,coverage,mutants -j 4``
+and the same command with ``signoff/dwu_q256.toml``. The twelve runs take
+2.8 s of simulation together at 128 entries and 4.8 s at 256 entries, well
+within the 40 s allowed.
 
-===========================  ==================  ================  ==========
-Measure                      Result              Bar               Outcome
-===========================  ==================  ================  ==========
-Lines                        674 of 674, 100%    90%               pass
-Branches                     378 of 379, 99.7%   90%               pass
-Mutants, all logic           28 of 30            26 of 30          pass
-Mutants, control logic       20 of 20            14 of 20          pass
-===========================  ==================  ================  ==========
+===========================  ==================  ==================  ================
+Measure                      ``dwu``             ``dwu_q256``        Bar
+===========================  ==================  ==================  ================
+Lines                        674 of 674, 100%    677 of 677, 100%    90%
+Branches                     378 of 379, 99.7%   380 of 381, 99.7%   90%
+Mutants, all logic           28 of 30            30 of 30            26 of 30
+Mutants, control logic       20 of 20            17 of 20            14 of 20
+===========================  ==================  ==================  ================
 
-The one branch not reached is the ``test_mode`` bypass of the reset
-synchronizer, because the bench holds ``test_mode`` at 0. The mutant draw of
-seed 2 is given in Section 8.1. The control mutant that the previous bench
-missed, the order of a SNAPSHOT and an ERROR_CLEAR that wait together
-(``u_ring.snapshot_first``), is now caught by result_errors.
+At both levels the one branch not reached is the ``test_mode`` bypass of the
+reset synchronizer, because the bench holds ``test_mode`` at 0. The mutant
+draw of seed 2 at 128 entries is given in Section 8.1. The control mutant
+that an earlier bench missed, the order of a SNAPSHOT and an ERROR_CLEAR
+that wait together (``u_ring.snapshot_first``), is caught by result_errors.
 
 8.1 Second Draw
 ---------------
@@ -411,11 +568,11 @@ inverted                                        its reset. The resend time is no
                                                 still crosses.
 ==============================================  ==============================================================
 
-8.2 Survivors
--------------
+8.2 Survivors at 128 Entries
+----------------------------
 
-Two mutants of the default draw survive, as the table below shows. Neither
-changes a port in any clock, so no bench test can catch them.
+Two mutants of the default draw at 128 entries survive, as the table below
+shows. Neither changes a port in any clock, so no bench test can catch them.
 
 ==============================================  ==============================================================
 Mutant                                          Reason it survives
@@ -441,6 +598,47 @@ buffer 1 was closed with a commit word still unwritten. In every one of
 them the tag or landing term also held ``buffer_busy[1]`` high. The term is
 still required by the finish rule (Specification, Section 5, rule 7), and
 it is redundant only because of these latencies.
+
+8.3 Survivors at 256 Entries
+----------------------------
+
+The first draws at 256 entries left three survivors that the ports can
+show. Each now has a test, as the table below shows, and each was seen to
+fail that run in a later draw or alone on the mutant build of the sign-off
+tool.
+
+==============================================  ==============================================================
+Mutant                                          Test that catches it
+==============================================  ==============================================================
+``u_ring.snapshot_first``, the waiting          result_errors: a second SNAPSHOT written behind the waiting
+snapshot term stuck at 1                        ERROR_CLEAR must merge with the waiting snapshot and keep its
+                                                place
+reset of the tentative event register of        core_reset: the core reset in traffic falls in the clock
+``u_counters`` inverted                         after a tentative pass/kill transfer, so an event register
+                                                that keeps its value through the reset shows in counter 2
+bit 1 of a landed quad's candidates inverted    queue_full, segment 1: the landed quads hold pixel 1 of words
+in its claim                                    without an entry, and quads on pixel 0 of those words follow
+==============================================  ==============================================================
+
+The survivors of the last draw are listed in the table below.
+
+==============================================  ==============================================================
+Mutant                                          Reason it survives
+==============================================  ==============================================================
+reset term of the clock gate enable of tag      As the first survivor of Section 8.1. The two-state bench has
+entry 68 stuck at 0                             no unknown start for the term to matter.
+``u_hold_queue.hz_valid`` without its reset     A core reset holds the logic in reset for at least two edges.
+                                                At the first the hold queue pointers are cleared, at the
+                                                second the HZ stage reloads from the then empty queue, so
+                                                ``hz_valid`` is low before the reset ends.
+``prepare_take`` stuck at 0 in the term that    A load then raises ``tp_ld_ready`` one clock later after its
+gives ``tp_ld_ready``                           command is taken. The Interface Specification, Section 7.2,
+                                                does not state that clock, and every beat is still taken.
+==============================================  ==============================================================
+
+The test enable of one tag entry's clock gate stuck at 0 is set aside by the
+sign-off tool as a scan-mode change, because ``signoff/dwu_q256.toml`` holds
+``scan_en`` at 0.
 
 9. Known Weaknesses
 ===================
@@ -481,3 +679,27 @@ The bench has the weaknesses listed below.
   checked by the layout flow.
 * The clock ratio is fixed at 1.0 ns to 9.97 ns. The crossings see every
   phase by drift, but synchronizer metastability is not modelled.
+* At 256 entries a result for the head is applied in its transfer clock
+  without the occupancy compare, so a result waits in the block with all
+  256 entries pending only when it skips entries. The queue_full and
+  result_errors runs reach DQ-5 through such skips, which are error cases.
+  No run makes an in-order result wait behind a commit while the queue is
+  full.
+* The duration of a skip over 255 entries, with ``cr_ready`` low while they
+  resolve, is not measured. Only its outcome is checked.
+* The results that name their entry with bit 7 inverted rely on the entry
+  128 places ahead not being pending, which holds at the round trips of 10
+  to 60 clocks of that segment. Were it pending, the outcome would differ
+  from the model and the run would fail rather than pass.
+* The overdraw run fails a design that keeps one quad per clock one clock
+  above the bound, because the specification states the bound as exact.
+  The bound comes from the model's timing, which follows the specification
+  and not the RTL.
+* The round_trip stimulus at 256 entries covers one word per quad, so its
+  footprints are half those of the workload. Fully covered quads at long
+  round trips are measured only by the overdraw run.
+* A load beat held on ``tp_ld`` in the first cycle after a core reset is
+  tested at 256 entries only, because the frozen block's case files keep
+  their release 1.0 content.
+* After a ring reset the core ports are checked to take some transfer
+  within 100 clocks, not each port on its own.
