@@ -163,22 +163,22 @@ module dwu
   // ====================================================================
   // Input and hold queue
   // ====================================================================
-  logic   input_ready;
-  logic   quad_valid;
-  logic   quad_ready;
-  quad_t  quad;
-  logic   quad_accepted;
-  logic   input_stalled;
-  quad_t  hz_quad;
-  logic   hr_load;
-  logic   hr_hit;
-  logic   hr_valid;
-  quad_t  hr_quad;
-  logic   pipe_room;
-  logic   read_conflict;
-  logic   issue;
-  logic   replay;
-  logic [1:0] buffer_ready;
+  logic                  input_ready;
+  logic                  quad_valid;
+  logic                  quad_ready;
+  quad_t                 quad;
+  logic                  quad_accepted;
+  logic                  input_stalled;
+  key_t [KEY_COPIES-1:0] hz_keys;
+  logic                  hr_load;
+  logic                  hr_hit;
+  logic                  hr_valid;
+  quad_t                 hr_quad;
+  logic                  pipe_room;
+  logic                  read_conflict;
+  logic                  issue;
+  logic                  replay;
+  logic [1:0]            buffer_ready;
 
   dwu_input u_input (
     .clk                 (clk),
@@ -207,7 +207,7 @@ module dwu
     .in_valid      (quad_valid),
     .in_ready      (quad_ready),
     .in_quad       (quad),
-    .hz_quad       (hz_quad),
+    .hz_keys       (hz_keys),
     .hr_load       (hr_load),
     .hr_hit        (hr_hit),
     .hr_valid      (hr_valid),
@@ -258,9 +258,7 @@ module dwu
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
-    .hz_buffer      (hz_quad.buffer),
-    .hz_addr        (hz_quad.addr),
-    .hz_words       (hz_quad.words),
+    .hz_keys        (hz_keys),
     .hr_load        (hr_load),
     .hr_hit         (hr_hit),
     .claims         (claims),

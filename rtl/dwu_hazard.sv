@@ -12,9 +12,7 @@ module dwu_hazard
   input  logic                  rst_n,
   input  logic                  scan_en,
 
-  input  logic                  hz_buffer,
-  input  logic [7:0]            hz_addr,
-  input  logic [1:0]            hz_words,
+  input  key_t [KEY_COPIES-1:0] hz_keys,
   input  logic                  hr_load,
   output logic                  hr_hit,
   input  claim_t [CLAIMS-1:0]   claims,
@@ -42,6 +40,8 @@ module dwu_hazard
   output logic [1:0]            buffer_busy
 );
 
+  localparam int KEY_SHARE = ENTRIES / KEY_COPIES;
+
   logic [ENTRIES-1:0]    valid;
   logic                  tag_buffer [ENTRIES];
   logic [7:0]            tag_addr   [ENTRIES];
@@ -68,7 +68,6 @@ module dwu_hazard
   // and its valid bit also falls one clock later, by which time the commit
   // stage holds the claim of every word still to be written.
   assign alloc_grant = release_head ? alloc_request : (alloc_request & ~full);
-  assign head_next   = head + 1'b1;
   assign tail_next   = tail + 1'b1;
   assign count       = full ? (ENTRY_BITS+1)'(ENTRIES) : {1'b0, tail - head};
 
@@ -93,6 +92,29 @@ module dwu_hazard
       tail           <= alloc_grant ? tail_next : tail;
       full           <= release_head ? (full & alloc_request) : (full | (alloc_grant & (tail_next == head)));
     end
+  end
+
+  // ====================================================================
+  // Head successor
+  // ====================================================================
+  // With two queue banks the successor of the head has a register of its
+  // own, so the prefetch address and the valid lookup of the next entry
+  // start at a flop instead of behind an incrementer. The single-bank
+  // queue keeps the incrementer of release 1.0 and so its netlist.
+  if (QUEUE_BANKS > 1) begin : g_head_next
+    logic [ENTRY_BITS-1:0] successor;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        successor <= ENTRY_BITS'(1);
+      end else if (release_head) begin
+        successor <= successor + 1'b1;
+      end
+    end
+
+    assign head_next = successor;
+  end else begin : g_head_increment
+    assign head_next = head + 1'b1;
   end
 
   // ====================================================================
@@ -134,9 +156,9 @@ module dwu_hazard
 
     // compare
     assign entry_hit[e] = valid[e]
-                        & (tag_buffer[e] == hz_buffer)
-                        & (tag_addr[e] == hz_addr)
-                        & (|(words_of(tag_cand[e]) & hz_words));
+                        & (tag_buffer[e] == hz_keys[e / KEY_SHARE].buffer)
+                        & (tag_addr[e] == hz_keys[e / KEY_SHARE].addr)
+                        & (|(words_of(tag_cand[e]) & hz_keys[e / KEY_SHARE].words));
 
     assign held_by_buffer0[e] = valid[e] & ~tag_buffer[e];
     assign held_by_buffer1[e] = valid[e] &  tag_buffer[e];
@@ -147,9 +169,9 @@ module dwu_hazard
   // ====================================================================
   for (genvar i = 0; i < CLAIMS; i++) begin : g_claim
     assign claim_hit[i] = claims[i].valid
-                        & (claims[i].buffer == hz_buffer)
-                        & (claims[i].addr == hz_addr)
-                        & (|(claims[i].words & hz_words));
+                        & (claims[i].buffer == hz_keys[0].buffer)
+                        & (claims[i].addr == hz_keys[0].addr)
+                        & (|(claims[i].words & hz_keys[0].words));
   end
 
   // ====================================================================

@@ -5,27 +5,28 @@
 module dwu_hold_queue
   import dwu_pkg::*;
 (
-  input  logic       clk,
-  input  logic       rst_n,
+  input  logic                  clk,
+  input  logic                  rst_n,
 
-  input  logic       in_valid,
-  output logic       in_ready,
-  input  quad_t      in_quad,
+  input  logic                  in_valid,
+  output logic                  in_ready,
+  input  quad_t                 in_quad,
 
-  output quad_t      hz_quad,
-  output logic       hr_load,
-  input  logic       hr_hit,
-  output logic       hr_valid,
-  output quad_t      hr_quad,
+  output key_t [KEY_COPIES-1:0] hz_keys,
+  output logic                  hr_load,
+  input  logic                  hr_hit,
+  output logic                  hr_valid,
+  output quad_t                 hr_quad,
 
-  input  logic [1:0] buffer_ready,
-  input  logic       pipe_room,
-  input  logic       read_conflict,
-  output logic       issue,
-  output logic       replay
+  input  logic [1:0]            buffer_ready,
+  input  logic                  pipe_room,
+  input  logic                  read_conflict,
+  output logic                  issue,
+  output logic                  replay
 );
 
   quad_t      slot [HOLD_SLOTS];
+  quad_t      hz_quad;
   logic [3:0] head;
   logic [3:0] tail;
   logic [3:0] fetch;
@@ -120,6 +121,24 @@ module dwu_hold_queue
     if (hr_load) begin
       hr_quad <= hz_quad;
     end
+  end
+
+  // ====================================================================
+  // Compare keys
+  // ====================================================================
+  // With 256 entries the HZ key fans out to too many compares for one
+  // register, so each share of the tag array gets a copy of its own, loaded
+  // with hz_quad.
+  if (KEY_COPIES > 1) begin : g_key_copies
+    always_ff @(posedge clk) begin
+      if (hz_take) begin
+        for (int c = 0; c < KEY_COPIES; c++) begin
+          hz_keys[c] <= '{buffer: next_quad.buffer, addr: next_quad.addr, words: next_quad.words};
+        end
+      end
+    end
+  end else begin : g_key
+    assign hz_keys[0] = '{buffer: hz_quad.buffer, addr: hz_quad.addr, words: hz_quad.words};
   end
 
 endmodule

@@ -16,6 +16,7 @@ package dwu_pkg;
   localparam int ENTRY_BITS     = $clog2(ENTRIES);
   localparam int QUEUE_ROW_BITS = 7;
   localparam int QUEUE_BANKS    = ENTRIES >> QUEUE_ROW_BITS;
+  localparam int KEY_COPIES     = QUEUE_BANKS > 1 ? 4 : 1;
   localparam int HOLD_SLOTS     = 8;
   localparam int PK_SLOTS       = 4;
   localparam int URGENT_WAIT    = 16;
@@ -47,6 +48,13 @@ package dwu_pkg;
     logic [95:0] depth;
     state_t      state;
   } quad_t;
+
+  // Store words that the HZ quad covers
+  typedef struct packed {
+    logic       buffer;
+    logic [7:0] addr;
+    logic [1:0] words;
+  } key_t;
 
   // Store words held by an in-flight quad, a landed quad or a commit write
   typedef struct packed {

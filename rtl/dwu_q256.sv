@@ -59,59 +59,6 @@ module dwu_q256
   output logic [31:0]           rg_out_data
 );
 
-  dwu u_dwu (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .rg_clk       (rg_clk),
-    .rg_rst_n     (rg_rst_n),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out),
-
-    .qi_valid     (qi_valid),
-    .qi_ready     (qi_ready),
-    .qi_addr      (qi_addr),
-    .qi_depth     (qi_depth),
-    .qi_cov       (qi_cov),
-    .qi_sref      (qi_sref),
-    .qi_state     (qi_state),
-    .qi_last      (qi_last),
-
-    .pk_valid     (pk_valid),
-    .pk_ready     (pk_ready),
-    .pk_pass      (pk_pass),
-    .pk_cand      (pk_cand),
-    .pk_tentative (pk_tentative),
-    .pk_entry     (pk_entry),
-
-    .cr_valid     (cr_valid),
-    .cr_ready     (cr_ready),
-    .cr_entry     (cr_entry),
-    .cr_kill      (cr_kill),
-
-    .tp_cmd_valid (tp_cmd_valid),
-    .tp_cmd_ready (tp_cmd_ready),
-    .tp_cmd_op    (tp_cmd_op),
-    .tp_ld_valid  (tp_ld_valid),
-    .tp_ld_ready  (tp_ld_ready),
-    .tp_ld_data   (tp_ld_data),
-    .tp_st_valid  (tp_st_valid),
-    .tp_st_ready  (tp_st_ready),
-    .tp_st_data   (tp_st_data),
-
-    .rg_in_valid  (rg_in_valid),
-    .rg_in_write  (rg_in_write),
-    .rg_in_ack    (rg_in_ack),
-    .rg_in_node   (rg_in_node),
-    .rg_in_addr   (rg_in_addr),
-    .rg_in_data   (rg_in_data),
-    .rg_out_valid (rg_out_valid),
-    .rg_out_write (rg_out_write),
-    .rg_out_ack   (rg_out_ack),
-    .rg_out_node  (rg_out_node),
-    .rg_out_addr  (rg_out_addr),
-    .rg_out_data  (rg_out_data)
-  );
+  dwu u_dwu (.*);
 
 endmodule
