@@ -9,10 +9,8 @@ source [file join [file dirname [info script]] corners.tcl]
 read_kit_corners {SS FF}
 read_db [stage_db place]
 
-set sdc_file [expr {[info exists ::env(DWU_SDC)] ? $::env(DWU_SDC) : "$project_dir/constraints/dwu_func.sdc"}]
-set shift_sdc_file [expr {[info exists ::env(DWU_SHIFT_SDC)] ? $::env(DWU_SHIFT_SDC) : "$project_dir/constraints/dwu_shift.sdc"}]
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
+read_layer_rc
 
 # Clock nets are estimated on M5, where the trunks are routed, rather
 # than at the platform's mean of 51 ohm a micron.
@@ -53,6 +51,7 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk"
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                        BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+refuse_withdrawn [concat $clock_buffers $clock_root_buffer]
 
 # The skew bound is half the limit, so that routing and the corners
 # spread keep room. Without it the builder trades skew for slack.

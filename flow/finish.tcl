@@ -17,6 +17,7 @@ set fill_cells {}
 foreach tag $vt_tags {
     lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
+refuse_withdrawn $fill_cells
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -26,7 +27,7 @@ check_placement -verbose
 save_stage finish
 
 set finish_dir $build_dir/finish
-write_verilog -remove_cells $fill_cells $finish_dir/dwu.v
+write_verilog -remove_cells $fill_cells $finish_dir/$top_name.v
 
 # ---------------------------------------------------------------------- GDS
 
@@ -44,7 +45,7 @@ foreach tag $vt_tags {
 # The kit ships no layout of the memory macros, so they are streamed as
 # empty cells, as the platform itself does.
 puts [exec klayout -zz -r $flow_dir/gds.py \
-          -rd def_file=$finish_dir/dwu.def -rd gds_file=$finish_dir/dwu.gds \
+          -rd def_file=$finish_dir/$top_name.def -rd gds_file=$finish_dir/$top_name.gds \
           -rd tech=$platform_dir/KLayout/asap7.lyt \
           -rd lefs=[join $lef_files] -rd cells=[join $cell_gds] \
           -rd empty=[join [list $store_master $queue_master]] 2>@1]
@@ -52,13 +53,11 @@ puts [exec klayout -zz -r $flow_dir/gds.py \
 # ---------------------------------------------------------------------- reports
 
 set ::clock_tree_built 1
-set sdc_file [expr {[info exists ::env(DWU_SDC)] ? $::env(DWU_SDC) : "$project_dir/constraints/dwu_func.sdc"}]
-set shift_sdc_file [expr {[info exists ::env(DWU_SHIFT_SDC)] ? $::env(DWU_SHIFT_SDC) : "$project_dir/constraints/dwu_shift.sdc"}]
 read_sdc -mode func $sdc_file
 set_propagated_clock [all_clocks]
 add_shift_mode $shift_sdc_file {SS FF}
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_layer_rc
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 
 foreach scene {SS FF shift_SS shift_FF} {
     report_checks -path_delay max -scenes $scene -group_path_count 20 -sort_by_slack \

@@ -7,7 +7,8 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_kit SS
 read_verilog $::env(DWU_NETLIST)
-link_design dwu
+link_design $top_name
+read_layer_rc 0
 
 set db     [ord::get_db]
 set block  [ord::get_db_block]
@@ -80,12 +81,20 @@ set core_ury [expr {$core_margin + $core_height}]
 
 # ---------------------------------------------------------------------- macros
 
-proc instances_of {master_name} {
+# Macros of one memory, found by instance name and held to their master
+# and count, in the order of their generate indices.
+proc find_macros {pattern master_name count} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            if {[[$inst getMaster] getName] ne $master_name} {
+                error "[$inst getName] is a [[$inst getMaster] getName], not a $master_name"
+            }
             lappend names [$inst getName]
         }
+    }
+    if {[llength $names] != $count} {
+        error "expected $count $master_name as $pattern, found [llength $names]"
     }
     return [lsort -dictionary $names]
 }
@@ -94,11 +103,12 @@ proc snap {value grid} {
     return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
-set store_macros [instances_of $store_master]
-set queue_macros [instances_of $queue_master]
-if {[llength $store_macros] != 8 || [llength $queue_macros] != 4} {
-    error "expected 8 $store_master and 4 $queue_master, found\
-           [llength $store_macros] and [llength $queue_macros]"
+set store_macros [find_macros ${instance_prefix}u_store.* $store_master 8]
+set queue_macros [find_macros ${instance_prefix}u_defer_queue.* $queue_master $queue_macro_count]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getName] ni [concat $store_macros $queue_macros]} {
+        error "macro [$inst getName] is neither in the store nor in the queue"
+    }
 }
 
 set store_master_db [$db findMaster $store_master]
@@ -131,27 +141,9 @@ foreach {buffer first} {0 0 1 4} {
     }
 }
 
-# Queue pairs
-# Each pair stands back to back against the north edge, the west macro
-# with its pins west (R0) and the east one mirrored (MY), so that every
-# pin edge faces open rows of commit logic.
-set pair_gap   [expr {4 * $site_width}]
-set pair_width [expr {2 * $queue_width + $pair_gap}]
-set west_span  [expr {$column_x(0) - $core_llx}]
-set segment    [expr {($west_span - 2 * $pair_width) / 3.0}]
-if {$segment < 14.0} {
-    puts "warning: logic between the queue pairs is only [format %.1f $segment] um wide"
-}
-set queue_y [snap [expr {$core_ury - $queue_height}] $pin_pitch_y]
-for {set pair 0} {$pair < 2} {incr pair} {
-    set x [snap [expr {$core_llx + ($pair + 1) * $segment + $pair * $pair_width}] $site_width]
-    set west_macro [lindex $queue_macros [expr {2 * $pair}]]
-    set east_macro [lindex $queue_macros [expr {2 * $pair + 1}]]
-    place_macro -macro_name $west_macro -location [list $x $queue_y] -orientation R0
-    place_macro -macro_name $east_macro \
-        -location [list [expr {$x + $queue_width + $pair_gap}] $queue_y] -orientation MY
-    puts "queue pair $pair: $west_macro $east_macro"
-}
+# Queue
+# The queue's arrangement follows its depth, so each level has its own.
+source [file join $flow_dir queue_$design_level.tcl]
 
 # ---------------------------------------------------------------------- rows, taps and blockages
 

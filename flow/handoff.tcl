@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set level     $::env(DWU_LEVEL)
 set level_dir $::env(DWU_LEVEL_DIR)
-read_db $level_dir/finish/dwu.odb
+read_db $level_dir/finish/$top_name.odb
 
 set handoff_dir $level_dir/handoff
 file mkdir $handoff_dir
@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------- abstract
 
-write_abstract_lef $handoff_dir/dwu.lef
+write_abstract_lef $handoff_dir/$top_name.lef
 
 # ---------------------------------------------------------------------- netlist
 
@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
         lappend physical $master
     }
 }
-write_verilog -remove_cells [lsort -unique $physical] $handoff_dir/dwu.v
+write_verilog -remove_cells [lsort -unique $physical] $handoff_dir/$top_name.v
 
 # ---------------------------------------------------------------------- pin order
 
@@ -68,7 +68,7 @@ foreach bterm [$block getBTerms] {
     lappend rows [list $edge $along [$bterm getName] $layer]
 }
 
-set pin_file [open $handoff_dir/dwu_pins.txt w]
+set pin_file [open $handoff_dir/${top_name}_pins.txt w]
 puts $pin_file [format "# %s pin order, die %.3f x %.3f um" $level \
                     [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 puts $pin_file [format "# %-6s %5s  %-24s %-5s %10s" edge order port layer spacing_um]

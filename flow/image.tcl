@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set stage [expr {[info exists ::env(DWU_STAGE)] ? $::env(DWU_STAGE) : "place"}]
-set image [expr {[info exists ::env(DWU_IMAGE)] ? $::env(DWU_IMAGE) : "$build_dir/$stage/dwu.png"}]
+set image [expr {[info exists ::env(DWU_IMAGE)] ? $::env(DWU_IMAGE) : "$build_dir/$stage/$top_name.png"}]
 
 read_lef $tech_lef
 foreach tag $vt_tags {
@@ -14,7 +14,7 @@ foreach tag $vt_tags {
 }
 read_lef $platform_dir/lef/$store_master.lef
 read_lef $platform_dir/lef/$queue_master.lef
-read_def $build_dir/$stage/dwu.def
+read_def $build_dir/$stage/$top_name.def
 
 # Wires and straps hide the cells, so no metal is drawn.
 set options {}

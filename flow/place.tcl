@@ -7,9 +7,8 @@ source [file join [file dirname [info script]] settings.tcl]
 
 open_stage scan_stitch
 
-set sdc_file [expr {[info exists ::env(DWU_SDC)] ? $::env(DWU_SDC) : "$project_dir/constraints/dwu_func.sdc"}]
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
+read_layer_rc
 
 # Clock nets are estimated on M5, where the tree is routed, rather
 # than at the platform's mean of 51 ohm a micron.

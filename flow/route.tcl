@@ -9,12 +9,10 @@ source [file join [file dirname [info script]] corners.tcl]
 read_kit_corners {SS FF}
 read_db [stage_db cts]
 
-set sdc_file [expr {[info exists ::env(DWU_SDC)] ? $::env(DWU_SDC) : "$project_dir/constraints/dwu_func.sdc"}]
-set shift_sdc_file [expr {[info exists ::env(DWU_SHIFT_SDC)] ? $::env(DWU_SHIFT_SDC) : "$project_dir/constraints/dwu_shift.sdc"}]
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_file
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+read_layer_rc
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_low-$signal_layer_high \
@@ -27,10 +25,10 @@ file mkdir $report_dir
 
 # Detailed routing starts only from a global route without overflow.
 proc route_globally {args} {
-    global report_dir
+    global report_dir top_name
     if {[catch {global_route -congestion_report_file $report_dir/congestion.rpt {*}$args} message]} {
         puts "route: global route overflows ($message), congestion in $report_dir/congestion.rpt"
-        write_db $report_dir/dwu_overflow.odb
+        write_db $report_dir/${top_name}_overflow.odb
         exit 1
     }
 }
@@ -70,7 +68,7 @@ foreach scene {SS FF shift_SS shift_FF} {
     report_checks -path_delay min -scenes $scene -group_path_count 20 -sort_by_slack \
         -fields {slew cap fanout} -digits 1 > $report_dir/global_hold_$scene.rpt
 }
-write_db $report_dir/dwu_global.odb
+write_db $report_dir/${top_name}_global.odb
 
 # Detailed routing gains back some tens of ps on extracted wires, so a
 # functional setup miss of up to 50 ps at global route is let through.
@@ -96,7 +94,7 @@ save_stage route
 
 # ---------------------------------------------------------------------- reports
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 foreach scene {SS FF shift_SS shift_FF} {
     report_checks -path_delay max -scenes $scene -group_path_count 20 -sort_by_slack \
         -fields {slew cap fanout} -digits 1 > $report_dir/setup_$scene.rpt

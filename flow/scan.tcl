@@ -21,6 +21,7 @@ if {$scan_en eq "NULL"} {
 # gets SDFHx4 and an inverter that drives its old Q net.
 proc rebuild_as_scan {inst scan_master invert_output} {
     global block scan_en db
+    refuse_withdrawn [$scan_master getName]
     set name     [$inst getName]
     set location [$inst getLocation]
     set status   [$inst getPlacementStatus]
@@ -43,6 +44,7 @@ proc rebuild_as_scan {inst scan_master invert_output} {
         return
     }
     if {$invert_output} {
+        refuse_withdrawn INVx3_ASAP7_75t_L
         set inverted [odb::dbNet_create $block ${name}_scan_qn]
         set inverter [odb::dbInst_create $block \
             [$db findMaster INVx3_ASAP7_75t_L] ${name}_scan_q]

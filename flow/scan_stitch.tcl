@@ -97,6 +97,7 @@ set total [llength $order]
 # ---------------------------------------------------------------------- stitch
 
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+refuse_withdrawn [$lockup_master getName]
 set chain_file    [file join $build_dir scan_stitch chains.txt]
 file mkdir [file dirname $chain_file]
 set chain_out     [open $chain_file w]
@@ -217,6 +218,7 @@ proc split_groups {pins limit} {
 }
 
 set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
+refuse_withdrawn [$buffer_master getName]
 set scan_en_net   [[$block findBTerm scan_en] getNet]
 set loads {}
 foreach iterm [$scan_en_net getITerms] {

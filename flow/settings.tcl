@@ -7,7 +7,36 @@ set flow_dir      [file dirname [file normalize [info script]]]
 set project_dir   [file dirname $flow_dir]
 set platform_dir  $::env(FLOW_HOME)/platforms/asap7
 set lib_dir       $platform_dir/lib/NLDM
-set build_dir     [expr {[info exists ::env(DWU_BUILD)] ? $::env(DWU_BUILD) : "$project_dir/build/dwu"}]
+
+# ---------------------------------------------------------------------- level
+
+# Each variable names the level's files and defaults to the frozen block.
+proc level_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set design_level   [level_setting DWU_LEVEL     dwu]
+set top_name       [level_setting DWU_TOP       dwu]
+set build_dir      [level_setting DWU_BUILD     $project_dir/build/dwu]
+set sdc_file       [level_setting DWU_SDC       $project_dir/constraints/dwu_func.sdc]
+set shift_sdc_file [level_setting DWU_SHIFT_SDC $project_dir/constraints/dwu_shift.sdc]
+set pin_order_file [level_setting DWU_PIN_ORDER $flow_dir/dwu_pins.txt]
+set rc_script      [level_setting DWU_RC_TCL    $platform_dir/setRC.tcl]
+set rcx_rules      [level_setting DWU_RCX_RULES $platform_dir/rcx_patterns.rules]
+set withdrawn_file [level_setting DWU_WITHDRAWN ""]
+
+# The derivative instantiates the block as u_dwu, so its flattened names
+# start there, and its queue has two banks of four macros.
+array set level_prefix {dwu "" dwu_eco "" dwu_q256 u_dwu.}
+array set level_queue  {dwu 4  dwu_eco 4  dwu_q256 8}
+if {![info exists level_prefix($design_level)]} {
+    error "unknown level $design_level"
+}
+set instance_prefix    $level_prefix($design_level)
+set queue_macro_count  $level_queue($design_level)
 
 # ---------------------------------------------------------------------- kit
 
@@ -25,8 +54,13 @@ set start_utilization     0.54
 set placed_utilization    0.65
 
 # Core width and height in um, frozen with the RTL at the outline that
-# the synthesis of the frozen RTL gave at 54% and 1.5:1.
-set frozen_core_size      {154.710 103.140}
+# the first synthesis of each level gave at 54% and 1.5:1. An empty size
+# is taken from the netlist.
+array set frozen_core {
+    dwu       {154.710 103.140}
+    dwu_q256  {}
+}
+set frozen_core_size      [expr {[info exists frozen_core($design_level)] ? $frozen_core($design_level) : {}}]
 set scan_chain_count      12
 set tap_distance          20.0
 set macro_halo            2.0
@@ -50,6 +84,35 @@ set dont_use_cells {*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
                     *DFF*_ASAP7_75t_R *DH*_ASAP7_75t_R *DL*_ASAP7_75t_R
                     *DFF*_ASAP7_75t_SL *DH*_ASAP7_75t_SL *DL*_ASAP7_75t_SL}
 
+# Withdrawn cells of the kit update
+# A level built on the updated kit bars them in every stage, so that no
+# repair, tree, scan or fill step brings one in.
+set withdrawn_cells {}
+if {$withdrawn_file ne ""} {
+    set list_file [open $withdrawn_file]
+    foreach line [split [read $list_file] "\n"] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match "#*" $line]} {
+            lappend withdrawn_cells $line
+        }
+    }
+    close $list_file
+    if {![llength $withdrawn_cells]} {
+        error "no withdrawn cells in $withdrawn_file"
+    }
+    lappend dont_use_cells {*}$withdrawn_cells
+}
+
+# A stage that names cells itself stops on a withdrawn one.
+proc refuse_withdrawn {master_names} {
+    global withdrawn_cells
+    foreach name $master_names {
+        if {$name in $withdrawn_cells} {
+            error "$name is withdrawn by the kit update"
+        }
+    }
+}
+
 proc read_kit {corner} {
     global tech_lef platform_dir lib_dir vt_tags store_master queue_master
 
@@ -71,26 +134,37 @@ proc read_kit {corner} {
     read_liberty $lib_dir/$queue_master.lib
 }
 
+# Layer RC
+# The database keeps the layer RC that a stage reads. The frozen block
+# reads it from placement on, where timing starts, and a level with the
+# kit update's scaled RC reads it in every stage, so that no database of
+# that level holds another value.
+proc read_layer_rc {{stage_times 1}} {
+    global rc_script platform_dir
+    if {$stage_times || [file normalize $rc_script] ne [file normalize $platform_dir/setRC.tcl]} {
+        uplevel #0 [list source $rc_script]
+    }
+}
+
 proc stage_db {stage} {
-    global build_dir
-    return $build_dir/$stage/dwu.odb
+    global build_dir top_name
+    return $build_dir/$stage/$top_name.odb
 }
 
 proc open_stage {stage} {
     read_kit SS
     read_db [stage_db $stage]
+    read_layer_rc 0
 }
 
 proc save_stage {stage} {
-    global build_dir
+    global build_dir top_name
     file mkdir $build_dir/$stage
-    write_db $build_dir/$stage/dwu.odb
-    write_def $build_dir/$stage/dwu.def
+    write_db $build_dir/$stage/$top_name.odb
+    write_def $build_dir/$stage/$top_name.def
 }
 
 # ---------------------------------------------------------------------- pin order
-
-set pin_order_file $flow_dir/dwu_pins.txt
 
 # Rows of the pin order as {port edge order layer x y width length}, with
 # the centre on the die edge and sizes in database units. A malformed row,

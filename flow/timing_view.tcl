@@ -12,7 +12,7 @@ set level     $::env(DWU_LEVEL)
 set level_dir $::env(DWU_LEVEL_DIR)
 set corner    $::env(DWU_CORNER)
 read_kit_corners [list $corner]
-read_db $level_dir/finish/dwu.odb
+read_db $level_dir/finish/$top_name.odb
 
 set handoff_dir $level_dir/handoff
 set run_dir     $level_dir/handoff_run
@@ -24,7 +24,7 @@ file mkdir $handoff_dir $run_dir
 # ECO with the kit update's scaled copies of them.
 source $::env(DWU_LAYER_RC)
 extract_parasitics -ext_model_file $::env(DWU_EXTRACTION_RULES)
-set spef_file $handoff_dir/dwu_$corner.spef
+set spef_file $handoff_dir/${top_name}_$corner.spef
 write_spef $spef_file
 read_spef $spef_file
 
@@ -38,7 +38,7 @@ set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------- timing model
 
-write_timing_model -corner $corner -library_name ${level}_$corner -cell_name dwu $handoff_dir/dwu_$corner.lib
+write_timing_model -corner $corner -library_name ${level}_$corner -cell_name $top_name $handoff_dir/${top_name}_$corner.lib
 
 report_checks -path_delay max -format slack_only
 report_checks -path_delay min -format slack_only
