@@ -215,4 +215,17 @@ foreach edge {west north east south} {
     puts "pins: [llength [lsearch -all -index 1 $pin_rows $edge]] on the $edge edge"
 }
 
+# Result pins over the queue channel
+if {[info exists queue_channel]} {
+    lassign $queue_channel channel_west channel_east
+    foreach row $pin_rows {
+        lassign $row port edge order layer x y
+        set x [expr {double($x) / $dbu}]
+        if {[string match cr_* $port] && ($edge ne "north" || $x < $channel_west || $x > $channel_east)} {
+            error [format "pin %s at x = %.3f um on the %s edge, not over the queue channel %.3f to %.3f um" \
+                       $port $x $edge $channel_west $channel_east]
+        }
+    }
+}
+
 save_stage floorplan

@@ -1,19 +1,23 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # pin_order.py
-# Writes the committed pin order of the DWU
+# Writes the committed pin order of a DWU level
 # ----------------------------------------------------------------------
 
-# Run from the repository: python3 flow/pin_order.py > flow/dwu_pins.txt
+# Run from the repository: python3 flow/pin_order.py [LEVEL] > flow/LEVEL_pins.txt
+# The level is dwu (the default) or dwu_q256.
 
 import math
+import pathlib
+import re
 import sys
 
 # ---------------------------------------------------------------------- outline and grid
 
-# Die of the frozen outline, with 2.16 um of margin around the core
-DIE_WIDTH = 159.030
-DIE_HEIGHT = 107.460
+# The die is the level's frozen core from the layout settings with 2.16 um
+# of margin around it.
+SETTINGS = pathlib.Path(__file__).resolve().parent / "settings.tcl"
+CORE_MARGIN = 2.160
 CORNER_AVOIDANCE = 4.320
 
 # Track grids of the kit (make_tracks): M4 rows and M5 columns
@@ -29,7 +33,22 @@ STRAP_PITCH = 5.400
 STRAP_CLEARANCE = 0.036
 
 EDGE_LAYER = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
-EDGE_LENGTH = {"west": DIE_HEIGHT, "east": DIE_HEIGHT, "north": DIE_WIDTH, "south": DIE_WIDTH}
+
+
+def frozen_die(level):
+    text = SETTINGS.read_text()
+    table = re.search(r"array set frozen_core \{(.*?)\n\}", text, re.S)
+    if table is None:
+        sys.exit(f"pin_order: no frozen_core table in {SETTINGS}")
+    for line in table.group(1).splitlines():
+        fields = line.replace("{", " ").replace("}", " ").split()
+        if fields and fields[0] == level:
+            if len(fields) != 3:
+                sys.exit(f"pin_order: the outline of {level} is not frozen in {SETTINGS}")
+            width, height = (float(value) for value in fields[1:])
+            return round(width + 2 * CORE_MARGIN, 3), round(height + 2 * CORE_MARGIN, 3)
+    sys.exit(f"pin_order: no outline of {level} in {SETTINGS}")
+
 
 # ---------------------------------------------------------------------- ports
 
@@ -38,11 +57,21 @@ def bus(name, width):
     return [f"{name}[{bit}]" for bit in range(width)]
 
 
+# The entry fields are as wide as the queue's entry number.
+ENTRY_BITS = {"dwu": 7, "dwu_q256": 8}
+
 QUAD_INPUT = (["qi_valid", "qi_ready", "qi_last"] + bus("qi_state", 3) + bus("qi_cov", 4)
               + bus("qi_addr", 8) + bus("qi_sref", 8) + bus("qi_depth", 96))
-PASS_KILL = (["pk_valid", "pk_ready", "pk_tentative"] + bus("pk_entry", 7) + bus("pk_cand", 4)
-             + bus("pk_pass", 4))
-COMBINER = bus("cr_entry", 7) + ["cr_valid", "cr_ready"] + bus("cr_kill", 4)
+
+
+def pass_kill(entry_bits):
+    return (["pk_valid", "pk_ready", "pk_tentative"] + bus("pk_entry", entry_bits) + bus("pk_cand", 4)
+            + bus("pk_pass", 4))
+
+
+def combiner(entry_bits):
+    return bus("cr_entry", entry_bits) + ["cr_valid", "cr_ready"] + bus("cr_kill", 4)
+
 TILE_LOAD = bus("tp_ld_data", 128) + ["tp_ld_valid", "tp_ld_ready"]
 TILE_COMMAND = ["tp_cmd_valid", "tp_cmd_ready"] + bus("tp_cmd_op", 2)
 TILE_STORE = ["tp_st_valid", "tp_st_ready"] + bus("tp_st_data", 128)
@@ -57,18 +86,19 @@ RING_OUT = (["rg_out_valid", "rg_out_write", "rg_out_ack"] + bus("rg_out_node", 
 # Each group starts at or after the given position along its edge (um
 # from the south or west end) and steps by its pitch. Bus bits run LSB
 # first along the edge.
-EDGES = {
+RELEASED_DIE = (159.030, 107.460)
+RELEASED_EDGES = {
     # Quads enter beside the tag array and hold queue in the south-west.
     # Results leave just above them, level with the pass/kill FIFO, which
     # sits between the test stage and the entry logic of the commit.
     "west": [
         (8.000, 0.336, QUAD_INPUT),
-        (50.500, 0.432, PASS_KILL),
+        (50.500, 0.432, pass_kill(ENTRY_BITS["dwu"])),
     ],
     # Between the queue pairs, entry bits toward the read address pins of
     # both pairs and kill bits toward the commit stage in the east.
     "north": [
-        (42.000, 0.576, COMBINER),
+        (42.000, 0.576, combiner(ENTRY_BITS["dwu"])),
     ],
     # The load and store links each span half of the store columns. Their
     # handshakes meet the command link in the middle, so the tile port
@@ -92,6 +122,47 @@ EDGES = {
     ],
 }
 
+# The derivative keeps the groups and their order on every edge. The west
+# edge is unchanged. The store columns stand at the east and north edges,
+# so the tile port moves up and the ring east with them, and the clocks
+# stay in the middle of the south edge. The combiner result is centred
+# over the pin channel between the bank 0 queue pairs, whose centre the
+# floorplan gives at this outline (x = QUEUE_CHANNEL_CENTRE um).
+QUEUE_CHANNEL_CENTRE = {"dwu_q256": None}
+
+
+def derivative_edges(level, die):
+    grow_x = die[0] - RELEASED_DIE[0]
+    grow_y = die[1] - RELEASED_DIE[1]
+    entry_bits = ENTRY_BITS[level]
+    centre = QUEUE_CHANNEL_CENTRE[level]
+    if centre is None:
+        sys.exit(f"pin_order: no queue channel centre for {level}")
+    result = combiner(entry_bits)
+    result_span = (len(result) - 1) * 0.576
+    return {
+        "west": [
+            (8.000, 0.336, QUAD_INPUT),
+            (50.500, 0.432, pass_kill(entry_bits)),
+        ],
+        "north": [
+            (centre - result_span / 2, 0.576, result),
+        ],
+        "east": [
+            (10.000 + grow_y, 0.336, TILE_LOAD),
+            (54.400 + grow_y, 0.336, TILE_COMMAND),
+            (56.400 + grow_y, 0.336, TILE_STORE),
+        ],
+        "south": [
+            (62.000 + grow_x / 2, 0.480, SCAN),
+            (79.500 + grow_x / 2, 0.480, ["clk"]),
+            (83.500 + grow_x / 2, 0.480, ["rst_n"]),
+            (88.000 + grow_x, 0.432, RING_IN),
+            (109.000 + grow_x, 0.432, ["rg_rst_n", "rg_clk"]),
+            (111.000 + grow_x, 0.432, RING_OUT),
+        ],
+    }
+
 # ---------------------------------------------------------------------- placement
 
 
@@ -111,7 +182,7 @@ def next_track(layer, position):
     return round(offset + track * pitch, 3)
 
 
-def place_edge(edge, groups):
+def place_edge(edge, groups, die):
     layer = EDGE_LAYER[edge]
     rows = []
     last = None
@@ -122,17 +193,30 @@ def place_edge(edge, groups):
             rows.append((port, centre))
             last = centre
             position = centre + pitch
+    length = die[1] if edge in ("west", "east") else die[0]
     for port, centre in rows:
-        if centre < CORNER_AVOIDANCE or centre > EDGE_LENGTH[edge] - CORNER_AVOIDANCE:
+        if centre < CORNER_AVOIDANCE or centre > length - CORNER_AVOIDANCE:
             sys.exit(f"pin_order: {port} at {centre:.3f} um is too close to a corner")
     return layer, rows
 
 
 def main():
+    level = sys.argv[1] if len(sys.argv) > 1 else "dwu"
+    if level not in ENTRY_BITS or len(sys.argv) > 2:
+        sys.exit(f"usage: pin_order.py [{' | '.join(ENTRY_BITS)}]")
+    die = frozen_die(level)
+    if level == "dwu":
+        if die != RELEASED_DIE:
+            sys.exit(f"pin_order: the frozen die of dwu is {die}, the released order is for {RELEASED_DIE}")
+        edges = RELEASED_EDGES
+        title = "Pin order of the DWU"
+    else:
+        edges = derivative_edges(level, die)
+        title = f"Pin order of {level}"
     lines = [
         "# ----------------------------------------------------------------------",
-        "# dwu_pins.txt",
-        "# Pin order of the DWU, generated by pin_order.py",
+        f"# {level}_pins.txt",
+        f"# {title}, generated by pin_order.py",
         "# ----------------------------------------------------------------------",
         "",
         "# Edit flow/pin_order.py and run it again rather than editing rows.",
@@ -143,8 +227,8 @@ def main():
         f"# {'edge':<6} {'order':>5}  {'port':<16} {'layer':<5} {'spacing_um':>10}",
     ]
     seen = set()
-    for edge, groups in EDGES.items():
-        layer, rows = place_edge(edge, groups)
+    for edge, groups in edges.items():
+        layer, rows = place_edge(edge, groups, die)
         previous = 0.0
         for order, (port, centre) in enumerate(rows, start=1):
             if port in seen:
