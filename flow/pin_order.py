@@ -128,7 +128,7 @@ RELEASED_EDGES = {
 # stay in the middle of the south edge. The combiner result is centred
 # over the pin channel between the bank 0 queue pairs, whose centre the
 # floorplan gives at this outline (x = QUEUE_CHANNEL_CENTRE um).
-QUEUE_CHANNEL_CENTRE = {"dwu_q256": None}
+QUEUE_CHANNEL_CENTRE = {"dwu_q256": 58.418}
 
 
 def derivative_edges(level, die):

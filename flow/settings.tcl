@@ -58,7 +58,7 @@ set placed_utilization    0.65
 # is taken from the netlist.
 array set frozen_core {
     dwu       {154.710 103.140}
-    dwu_q256  {}
+    dwu_q256  {181.062 120.690}
 }
 set frozen_core_size      [expr {[info exists frozen_core($design_level)] ? $frozen_core($design_level) : {}}]
 set scan_chain_count      12
