@@ -1073,9 +1073,30 @@ Core at 54%                                about 20,100 um2
 Core outline at 1.5:1                      about 174 x 116 um
 =========================================  ==================
 
-Measured figures are not yet available. The first synthesis and placement
-of ``dwu_q256`` will be entered here against these estimates, with the runs
-that made them.
+The first synthesis of ``dwu_q256`` on the updated kit (R11) replaces these
+estimates. The table below sets them side by side. The area of the
+standard cells is taken with every flop at the area of its scan twin, as the
+floorplan counts it, and the macro area is that of the abstracts.
+
+=========================================  ==================  ==================
+Figure                                     Estimate            R11, first RTL
+=========================================  ==================  ==================
+Synthesized cells                          about 42,000        38,708
+Flops                                      about 9,650         9,665
+Clock gates                                256                 256
+Standard-cell area, synthesized            about 5,700 um2     5,951 um2
+Standard-cell area, flops as scan twins                        6,656 um2
+Macro area (8 x 361 + 8 x 281 um2)         5,136 um2           5,136 um2
+Core at 54%                                about 20,100 um2    21,852 um2
+Core outline at 1.5:1                      about 174 x 116 um  181.062 x 120.690 um
+=========================================  ==================  ==================
+
+The cell count came out 8% under the estimate and the area 4% over it,
+because the tag compare maps to fewer and larger cells than the scaling of
+release 1.0 assumed. The outline is sized from the first RTL, as for release
+1.0, and the core of 181.062 x 120.690 um is kept for every later change of
+the RTL. The RTL that followed (R11, second synthesis) has 38,944 cells and
+9,717 flops in the same core.
 
 14.9 RTL Freeze of dwu_q256
 ---------------------------
