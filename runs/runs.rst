@@ -26,7 +26,7 @@ R08   22919f8  ECO sign-off   +11.8      0          +13.1 FF  0         0      1
 R09   0f5d334  ECO sign-off   +26.6      0          +12.9 FF  0         0      10,463     r09_eco_signoff.rst
 R10   8b39351  release        +30.1      0          +1.6 FF   0         0      9,285      r10_release.rst
 R10   8b39351  ECO release    +26.6      0          +12.9 FF  0         0      10,463     r10_release.rst
-R11   4715bdb  q256 synthesis +1 (est.)  0          n/a       n/a       n/a    10,904     r11_q256_first_synthesis.rst
+R11   4715bdb  synthesis      +1 (est.)  0          n/a       n/a       n/a    10,904     r11_q256_first_synthesis.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
