@@ -3,9 +3,9 @@
 .. First synthesis and outline of dwu_q256
 .. ----------------------------------------------------------------------
 
-==========================================
+===========================================
 R11 First Synthesis and Outline of dwu_q256
-==========================================
+===========================================
 
 1. Run
 ======
