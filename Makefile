@@ -406,7 +406,7 @@ design-report: $(FINAL)/done kit-update
 # block must also fail the limit of no withdrawn cell. At the derivative, a
 # placed database with one flop turned SLVT and one cell turned into a
 # withdrawn one must fail all three limits.
-design-report-bad: $(FINAL)/done $(FROZEN)/finish/done kit-update
+design-report-bad: $(FINAL)/done $(if $(filter dwu_eco,$(LEVEL)),$(FROZEN)/finish/done) kit-update
 	@mkdir -p $(LEVEL_CHECK)
 ifeq ($(LEVEL),dwu_q256)
 	DWU_REPORT_CASE=tests/cases/design_bad.tcl DWU_SLVT_LIMIT=0 DWU_REPORT_FILE=$(abspath $(LEVEL_CHECK))/design_bad.txt \
