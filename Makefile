@@ -694,13 +694,16 @@ all: all-dwu_q256
 handoff: handoff-level-dwu_q256
 handoff-check: handoff-check-level-dwu_q256
 
-all-dwu_q256:
-	$(MAKE) --no-print-directory all LEVEL=dwu_q256
+# The derivative's sub-make starts after the kit update, which both read, and
+# its equivalence checks after its hand-off, so that no two sub-makes build
+# the same file.
+all-dwu_q256: handoff-level-dwu_q256
+	$(MAKE) --no-print-directory equiv equiv-place LEVEL=dwu_q256
 
-handoff-level-dwu_q256:
+handoff-level-dwu_q256: kit-update
 	$(MAKE) --no-print-directory handoff LEVEL=dwu_q256
 
-handoff-check-level-dwu_q256:
+handoff-check-level-dwu_q256: handoff-level-dwu_q256
 	$(MAKE) --no-print-directory handoff-check LEVEL=dwu_q256
 endif
 
