@@ -22,6 +22,67 @@ set_routing_layers -signal $signal_layer_low-$signal_layer_high \
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Output registers at their pins
+# The level's list names output ports whose registers the placer draws
+# away to the logic that loads them. Each such register, and the buffers
+# and inverters between it and the port, is moved beside the pin, and the
+# legalization and repairs below close around it.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set core  [$block getCoreArea]
+set inset [expr {round(3.0 * $dbu)}]
+set pulled 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set listed 0
+    foreach pattern $pulled_output_ports {
+        if {[string match $pattern [$bterm getName]]} {
+            set listed 1
+        }
+    }
+    if {!$listed} {
+        continue
+    }
+
+    set chain {}
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        lappend chain $driver
+        if {[$driver findITerm CLK] ne "NULL"} {
+            break
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            set chain {}
+            break
+        }
+        set net [$input getNet]
+    }
+    if {![llength $chain] || [[lindex $chain end] findITerm CLK] eq "NULL"} {
+        continue
+    }
+
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, ([$box yMin] + [$box yMax]) / 2))}]
+    foreach inst $chain {
+        $inst setLocation $x $y
+    }
+    incr pulled
+}
+puts "place: registers of $pulled output ports moved beside their pins"
+
 # Port buffers
 # Each port gets a buffer of its own once the port registers have found
 # their places beside the pins, so they stay there.

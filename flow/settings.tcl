@@ -38,6 +38,11 @@ if {![info exists level_prefix($design_level)]} {
 set instance_prefix    $level_prefix($design_level)
 set queue_macro_count  $level_queue($design_level)
 
+# Output ports whose registers placement moves beside their pins. The
+# frozen block keeps the placement of its release.
+array set level_pulled_outputs {dwu {} dwu_eco {} dwu_q256 {pk_*}}
+set pulled_output_ports $level_pulled_outputs($design_level)
+
 # ---------------------------------------------------------------------- kit
 
 set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
