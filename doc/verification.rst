@@ -530,14 +530,14 @@ runs a draw of mutants against them. The results of the last runs at the
 default draw (seed 1) are given in the table below, from
 ``signoff run signoff/dwu.toml --only design,bench,coverage,mutants -j 4``
 and the same command with ``signoff/dwu_q256.toml``. The twelve runs take
-2.8 s of simulation together at 128 entries and 4.8 s at 256 entries, well
+2.7 s of simulation together at 128 entries and 5.2 s at 256 entries, well
 within the 40 s allowed.
 
 ===========================  ==================  ==================  ================
 Measure                      ``dwu``             ``dwu_q256``        Bar
 ===========================  ==================  ==================  ================
-Lines                        674 of 674, 100%    677 of 677, 100%    90%
-Branches                     378 of 379, 99.7%   380 of 381, 99.7%   90%
+Lines                        674 of 674, 100%    686 of 686, 100%    90%
+Branches                     378 of 379, 99.7%   385 of 386, 99.7%   90%
 Mutants, all logic           28 of 30            30 of 30            26 of 30
 Mutants, control logic       20 of 20            17 of 20            14 of 20
 ===========================  ==================  ==================  ================
