@@ -27,6 +27,7 @@ R09   0f5d334  ECO sign-off   +26.6      0          +12.9 FF  0         0      1
 R10   8b39351  release        +30.1      0          +1.6 FF   0         0      9,285      r10_release.rst
 R10   8b39351  ECO release    +26.6      0          +12.9 FF  0         0      10,463     r10_release.rst
 R11   4715bdb  synthesis      +1 (est.)  0          n/a       n/a       n/a    10,904     r11_q256_first_synthesis.rst
+R12   6b2d061  sign-off       +26.9      0          +5.8 FF   0         0      12,576     r12_q256_first_signoff.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
