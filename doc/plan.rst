@@ -1101,5 +1101,16 @@ the RTL. The RTL that followed (R11, second synthesis) has 38,944 cells and
 14.9 RTL Freeze of dwu_q256
 ---------------------------
 
-The RTL of ``dwu_q256`` is not frozen. Its freeze commit and its frozen core
-outline will be entered here from the run that signs it off.
+The RTL of ``dwu_q256`` is frozen at commit 3c713ef, the last change of the
+RTL, which copied the hazard compare key and registered the head's
+successor. The first complete sign-off run on the routed layout of that RTL
+(R12) passed the bench, coverage (100% of lines, 99.7% of branches), mutants,
+gate-level simulation, equivalence, crossings, structure, power, IR drop and
+slack in both modes at SS, TT and FF, so no report called for another RTL
+change.
+
+From the freeze on, the derivative keeps the core of 181.062 x 120.690 um
+that its first synthesis set (R11), inside a die of 185.382 x 125.010 um
+(23,175 um2), which its sign-off configuration holds as a goal. An RTL change
+at this level needs a reason from a report, a review finding or a failing
+test, recorded with the change.

@@ -109,6 +109,14 @@ from   = ["u_dwu.u_ring.update_data"]
 to     = ["scan_out"]
 reason = "in shift mode both clocks come from the tester at 100 MHz, and chain 11 passes from clk to rg_clk registers through a lockup latch and ends on a ring register, whose shift data the tester samples at the port"
 
+# ---------------------------------------------------------------------- goals
+
+# Outline frozen with the RTL: 1.5:1 at a starting utilization of 54%,
+# a core of 181.062 x 120.690 um inside its margin.
+[[goal]]
+figure = "die_area_um2"
+max    = 23175
+
 # ---------------------------------------------------------------------- structure
 
 [[allow]]
