@@ -49,3 +49,38 @@ proc add_shift_mode {shift_sdc corners} {
     set_mode func
 }
 
+# Hold guard at the queue writes
+# The queue macros hang on the register tree behind buffers of their own,
+# about 30 ps after the registers at FF, so their write inputs hold the
+# least hold slack of the block. On the updated kit the extracted wires
+# took up to 8 ps more of it than the global routes showed. While hold is
+# repaired, the macros' write clock pins get a larger hold uncertainty in
+# both modes, and it is taken off again before any report. Their read
+# pins, which carry the setup-critical result entry, keep the constraints.
+proc queue_write_clock_pins {} {
+    global queue_master
+    return [get_pins -of_objects [get_cells -filter "ref_name == $queue_master" *] \
+                -filter "lib_pin_name == wclk"]
+}
+
+proc guard_queue_writes {} {
+    global queue_write_hold_uncertainty
+    if {$queue_write_hold_uncertainty eq ""} {
+        return
+    }
+    foreach mode {shift func} {
+        set_mode $mode
+        set_clock_uncertainty -hold $queue_write_hold_uncertainty [queue_write_clock_pins]
+    }
+}
+
+proc release_queue_writes {} {
+    global queue_write_hold_uncertainty
+    if {$queue_write_hold_uncertainty eq ""} {
+        return
+    }
+    foreach mode {shift func} {
+        set_mode $mode
+        unset_clock_uncertainty -hold [queue_write_clock_pins]
+    }
+}

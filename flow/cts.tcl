@@ -164,7 +164,9 @@ estimate_parasitics -placement
 # Hold is held at both corners, with the 8 ps of the constraints and a
 # few ps more for the step from estimated to extracted wires.
 set hold_margin 4
+guard_queue_writes
 repair_timing -hold -hold_margin $hold_margin
+release_queue_writes
 
 detailed_placement
 check_placement -verbose

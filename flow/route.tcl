@@ -52,7 +52,9 @@ repair_timing -setup -skip_pin_swap
 add_shift_mode $shift_sdc_file {SS FF}
 estimate_parasitics -global_routing
 set hold_margin 4
+guard_queue_writes
 repair_timing -hold -hold_margin $hold_margin
+release_queue_writes
 
 # Setup and hold repair add buffers after the slew repair above, and sign-off
 # found their inputs 4 ps past the limit at SS, so the limits are repaired

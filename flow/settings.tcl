@@ -43,6 +43,11 @@ set queue_macro_count  $level_queue($design_level)
 array set level_pulled_outputs {dwu {} dwu_eco {} dwu_q256 {pk_*}}
 set pulled_output_ports $level_pulled_outputs($design_level)
 
+# Hold uncertainty in ps at the queue macros' write clock pins while hold
+# is repaired, in place of the constraints' 8 ps. The frozen block has none.
+array set level_write_guard {dwu {} dwu_eco {} dwu_q256 16}
+set queue_write_hold_uncertainty $level_write_guard($design_level)
+
 # ---------------------------------------------------------------------- kit
 
 set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
