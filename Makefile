@@ -406,7 +406,7 @@ design-report: $(FINAL)/done kit-update
 # block must also fail the limit of no withdrawn cell. At the derivative, a
 # placed database with one flop turned SLVT and one cell turned into a
 # withdrawn one must fail all three limits.
-design-report-bad: $(FINAL)/done $(FROZEN)/finish/done kit-update
+design-report-bad: $(FINAL)/done $(if $(filter dwu_eco,$(LEVEL)),$(FROZEN)/finish/done) kit-update
 	@mkdir -p $(LEVEL_CHECK)
 ifeq ($(LEVEL),dwu_q256)
 	DWU_REPORT_CASE=tests/cases/design_bad.tcl DWU_SLVT_LIMIT=0 DWU_REPORT_FILE=$(abspath $(LEVEL_CHECK))/design_bad.txt \
@@ -694,13 +694,16 @@ all: all-dwu_q256
 handoff: handoff-level-dwu_q256
 handoff-check: handoff-check-level-dwu_q256
 
-all-dwu_q256:
-	$(MAKE) --no-print-directory all LEVEL=dwu_q256
+# The derivative's sub-make starts after the kit update, which both read, and
+# its equivalence checks after its hand-off, so that no two sub-makes build
+# the same file.
+all-dwu_q256: handoff-level-dwu_q256
+	$(MAKE) --no-print-directory equiv equiv-place LEVEL=dwu_q256
 
-handoff-level-dwu_q256:
+handoff-level-dwu_q256: kit-update
 	$(MAKE) --no-print-directory handoff LEVEL=dwu_q256
 
-handoff-check-level-dwu_q256:
+handoff-check-level-dwu_q256: handoff-level-dwu_q256
 	$(MAKE) --no-print-directory handoff-check LEVEL=dwu_q256
 endif
 
