@@ -167,6 +167,7 @@ set hold_margin 4
 guard_queue_writes
 repair_timing -hold -hold_margin $hold_margin
 release_queue_writes
+rebuffer_bare_inputs
 
 detailed_placement
 check_placement -verbose

@@ -94,6 +94,7 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+rebuffer_bare_inputs
 detailed_placement
 improve_placement
 check_placement -verbose

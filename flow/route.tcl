@@ -60,6 +60,7 @@ release_queue_writes
 # found their inputs 4 ps past the limit at SS, so the limits are repaired
 # once more with the same margin.
 repair_design -slew_margin 10 -cap_margin 10
+rebuffer_bare_inputs
 detailed_placement
 route_globally -end_incremental
 

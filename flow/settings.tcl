@@ -174,6 +174,42 @@ proc save_stage {stage} {
     write_def $build_dir/$stage/$top_name.def
 }
 
+# Port buffers after repair
+# Setup repair may rebuffer the net of an input port that a bound rather
+# than a budget times (rst_n), and the port then meets logic directly.
+# Such a port gets a buffer of its own again. Clock ports keep their
+# trees, and scan_en and test_mode, which the functional constraints hold
+# by case analysis, keep their loads.
+proc rebuffer_bare_inputs {} {
+    set buffer BUFx4f_ASAP7_75t_L
+    refuse_withdrawn $buffer
+    set kept {scan_en test_mode}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend kept [get_full_name $source]
+        }
+    }
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set net  [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $name in $kept} {
+            continue
+        }
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {$bare} {
+            insert_buffer -buffer_cell $buffer -net $name \
+                -buffer_name ${name}_port -net_name ${name}_port
+            puts "port $name has a buffer again"
+        }
+    }
+}
+
 # ---------------------------------------------------------------------- pin order
 
 # Rows of the pin order as {port edge order layer x y width length}, with
