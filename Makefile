@@ -210,7 +210,7 @@ $(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha256
 $(1): $(BUILD)/$(1)/done
 endef
 
-$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/done,$(PIN_ORDER)))
+$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/done,$(PIN_ORDER) flow/queue_$(TOP).tcl))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan/done))
 $(eval $(call layout_stage,scan,$(BUILD)/pdn/done))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/scan/done))
