@@ -392,8 +392,8 @@ written, against the requirements and the specification and run records of
 release 1.0, by working concrete cases through it for ordinary operation,
 limits and budgets at once. The table below gives the cases found and the
 fix now in the DWU Specification, Section 14. Bench runs are named by their
-``+test`` argument. Every row is open until its run has been done on the
-derivative.
+``+test`` argument. Every row is covered by the runs of the derivative in
+R13.
 
 .. list-table::
    :header-rows: 1
@@ -418,8 +418,8 @@ derivative.
        249 clocks, derived edge by edge from the pipeline and rules 3 and 5
        (Specification, Section 14.5).
      - round_trip at 255 clocks on a stream without early revisits,
-       overdraw at 249 clocks (both at least 1000 quads per kiloclock).
-       Open.
+       overdraw at 249 clocks (both 1000 quads per kiloclock, and 994 at
+       250 clocks), R13.
    * - DQ-2
      - serious
      - Four back-to-back queue pairs in one north row beside the store
@@ -430,9 +430,9 @@ derivative.
      - The queue stands west of the store columns as two rows of two pairs,
        bank 0 against the north edge and bank 1 below it, with channels of
        17.5 um (Specification, Section 14.6).
-     - First floorplan and placement of ``dwu_q256``, with the congestion
-       and the router markers at the queue pin channels in its run record.
-       Open.
+     - Floorplan and placement of ``dwu_q256`` (R13): channels of 17.5 um,
+       no global-route overflow, mean channel usage 38.8% against 36.5% in
+       release 1.0, and no router marker after detailed routing.
    * - DQ-3
      - serious
      - The worst IR drop of release 1.0, 1.76%, is at a queue macro (R10).
@@ -442,8 +442,8 @@ derivative.
      - The queue in two rows brings the band back to about the density of
        release 1.0, and the drop at the queue band is estimated before the
        grid is drawn (Specification, Sections 14.6 and 14.7).
-     - Sign-off IR check of ``dwu_q256``, with the place of the worst drop
-       in its run record. Open.
+     - Sign-off IR check of ``dwu_q256`` (R13): 1.99% worst drop, on VSS at
+       queue macro 2 of bank 0.
    * - DQ-4
      - minor
      - The hazard compare was counted with four-input gates, which the
@@ -452,8 +452,9 @@ derivative.
        620 ps.
      - The budget carries 725 ps against about 845 ps, about 120 ps of
        margin (Specification, Section 14.7).
-     - Placed timing of ``dwu_q256`` at SS, with the hazard path reported.
-       Open.
+     - Placed timing of ``dwu_q256`` at SS (R13): the hazard decision
+       arrives at 784 ps with +162 ps of slack, and is not among the worst
+       paths after routing.
    * - DQ-5
      - minor
      - An eight-bit occupancy count reads a full queue of 256 entries as
@@ -463,7 +464,7 @@ derivative.
      - The occupancy count and the pending compare are nine bits wide
        (Specification, Section 14.4).
      - queue_full, with a result held back while all 256 entries are
-       pending. Open.
+       pending, and result_errors, with a skip of 255 entries (R13).
 
 The review found the following sound: the install and the head prefetch on
 separate queue ports, the bank select on head bit 7 across entries 127 and
