@@ -489,16 +489,81 @@ Kit                                         release kit, updated by the  updated
                                             ECO at ``dwu_eco``           no ECO
 Extraction rules                            platform's (``dwu``),        the kit update's
                                             kit update's (``dwu_eco``)
-Core outline                                154.710 x 103.140 um         set at its first synthesis,
-                                                                         about 174 x 116 um (estimate)
+Core outline                                154.710 x 103.140 um         181.062 x 120.690 um (R11)
+Die outline                                 159.030 x 107.460 um         185.382 x 125.010 um
 Macro estimate added to the sign-off power  28 mW                        40 mW (8 x 2.0 + 8 x 3.0)
 ==========================================  ===========================  ===============================
 
 The round trip and tile size at which each level sustains one quad per clock
 are given in the Interface Specification, Section 11.
 
-No layout of ``dwu_q256`` has been built yet. Its pin positions, the
-insertion delay and skew of its clocks, its sign-off power split by group
-with the macro figure divided into its Liberty part and the added 40 mW,
-and its worst IR drop per rail will be entered here from its sign-off run,
-in the form of Sections 2, 6 and 7.
+11.1 Pins
+---------
+
+The derivative keeps the edges and the pin groups of Section 6, in the same
+order along each edge, on a die that is 26.4 um wider and 17.6 um taller.
+Its pin positions are in its own pin file, ``dwu_q256_pins.txt``, and in its
+abstract. The ``cr_`` pins stand over the channel between the two queue
+pairs of bank 0, centred 58.4 um from the west edge, and the two added entry
+bits sit at the end of their groups.
+
+11.2 Clocks
+-----------
+
+The table below gives the insertion delay and skew of both clocks at each
+corner, extracted with the kit update's scaled rules (R13, ``make
+clock-report LEVEL=dwu_q256``). The tree reaches 9,314 sinks of ``clk``,
+among them the sixteen macros.
+
+==========  ======  ============================
+Clock       Corner  ``dwu_q256``, insertion / skew
+==========  ======  ============================
+``clk``     SS      258.2 / 47.8 ps
+``clk``     TT      185.6 / 31.7 ps
+``clk``     FF      145.4 / 23.6 ps
+``rg_clk``  SS      107.6 / 3.3 ps
+``rg_clk``  TT      78.0 / 3.4 ps
+``rg_clk``  FF      62.1 / 3.7 ps
+==========  ======  ============================
+
+The insertion delay of ``clk`` is about 25 ps longer than that of ``dwu`` at
+SS, and the chip tree must allow for that where a DWU Q256 replaces a DWU.
+
+11.3 Power and IR Drop
+----------------------
+
+The table below splits the sign-off power of the derivative by group, on
+the activity of its workload run at TT and 1 GHz (R13). The macro figure
+holds the Liberty power of the sixteen macros on the workload and the
+estimate of the requirements, 8 x 2.0 + 8 x 3.0 = 40 mW. The macro views are
+typical only, so the macro figure, the total and the drop are estimates.
+
+=========================================  ==================
+Figure                                     ``dwu_q256``
+=========================================  ==================
+Total power at 1 GHz, workload             123.2 mW
+Macros                                     106.8 mW
+Macros, Liberty power on the workload      66.8 mW
+Macros, estimate added per instance        40.0 mW
+Sequential cells                           8.4 mW
+Clock network                              4.4 mW
+Combinational cells                        3.6 mW
+Leakage power, all groups                  2.1 mW
+Worst static IR drop, VDD                  1.72% (12.0 mV)
+Worst static IR drop, VSS                  1.99% (13.9 mV)
+=========================================  ==================
+
+The worst drop of both rails is at the queue macros of bank 0 against the
+north edge, macro 1 for VDD and macro 2 for VSS. The two-row queue keeps the
+band near the density of ``dwu``, and the drop stays 0.5 points under the
+limit of 2.5%.
+
+11.4 Hand-off Views
+-------------------
+
+``make handoff`` writes the views of the derivative into
+``build/dwu_q256/handoff`` under the cell name ``dwu_q256``: GDS, netlist,
+SPEF and Liberty at SS, TT and FF (each corner from a session of its own,
+extracted with the scaled rules), LEF, the SDC of each mode and the pin
+file. ``make handoff-check`` holds them to each other and to the committed
+pin order, as Section 8.2 describes for the other levels.

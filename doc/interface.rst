@@ -758,6 +758,9 @@ covered overdraw of one tile
 Quads per tile for a tile change without a stall    round trip + 265      round trip + 265
 ==================================================  ====================  ====================
 
+The identifier register reads 0x44570100 at both depths, so software must
+learn the depth from the chip's configuration, not from the block.
+
 11.2 Round Trip
 ---------------
 
