@@ -492,14 +492,19 @@ signoff:
 own-checks:
 	@echo $(OWN_CHECKS)
 
-# Pictures of both routed levels for the documents, cells only, before fill
-images: $(BUILD)/route/done $(BUILD_ECO)/repair/done
+# Pictures of the routed levels for the documents, cells only, before fill
+images: $(BUILD)/route/done $(BUILD_ECO)/repair/done kit-update
+	$(MAKE) --no-print-directory build/dwu_q256/route/done LEVEL=dwu_q256
 	QT_QPA_PLATFORM=offscreen DWU_BUILD=$(abspath $(BUILD)) DWU_STAGE=route DWU_IMAGE=$(abspath $(BUILD))/route/dwu.png \
 	    openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/route/image.log 2>&1
 	QT_QPA_PLATFORM=offscreen DWU_BUILD=$(abspath $(BUILD_ECO)) DWU_STAGE=repair DWU_IMAGE=$(abspath $(BUILD_ECO))/repair/dwu.png \
 	    openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD_ECO)/repair/image.log 2>&1
 	convert $(BUILD)/route/dwu.png -resize 70% -colors 16 doc/images/dwu_routed.png
 	convert $(BUILD_ECO)/repair/dwu.png -resize 70% -colors 16 doc/images/dwu_eco_routed.png
+	QT_QPA_PLATFORM=offscreen DWU_TOP=dwu_q256 DWU_BUILD=$(abspath build/dwu_q256) DWU_STAGE=route \
+	    DWU_IMAGE=$(abspath build/dwu_q256)/route/dwu_q256.png \
+	    openroad -no_init -no_splash -exit flow/image.tcl > build/dwu_q256/route/image.log 2>&1
+	convert build/dwu_q256/route/dwu_q256.png -resize 70% -colors 16 doc/images/dwu_q256_routed.png
 
 clean:
 	rm -rf $(BUILD)
