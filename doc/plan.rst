@@ -1050,6 +1050,11 @@ wider core and one more buffer level. The queue band carries 24 mW of the
 specification's macro estimate over about 86 x 71 um, against 12 mW over
 about 86 x 34 um in release 1.0, whose worst drop of 1.76% is at a queue
 macro (R10), so the band's density stays close to that of release 1.0.
+Before the grid was drawn, the drop at the queue band was estimated from that
+of release 1.0, 12.3 mV at a queue macro that draws 8.5 mW, since the drop
+is local to each macro's supply point below the M9 straps and the band keeps
+its density. The estimate was about 1.8% at a queue macro of bank 0. The
+sign-off check measured 1.99% on VSS at queue macro 2 of bank 0 (R13).
 
 14.8 Size and Outline (Estimate)
 --------------------------------
