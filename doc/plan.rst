@@ -1119,3 +1119,15 @@ that its first synthesis set (R11), inside a die of 185.382 x 125.010 um
 (23,175 um2), which its sign-off configuration holds as a goal. An RTL change
 at this level needs a reason from a report, a review finding or a failing
 test, recorded with the change.
+
+15. Release 1.1
+===============
+
+Release 1.1 is commit caabadf. One ``make signoff`` with the release bars on
+a clean checkout of it, with an empty build folder, built ``dwu``,
+``dwu_eco`` and ``dwu_q256`` to GDS and their hand-off views, and the
+sign-off command gave SIGNOFF PASS at all three levels with every own check
+passing (run R14). The netlists and databases of ``dwu`` and ``dwu_eco``
+are those of release 1.0, byte for byte, and the ``dwu`` netlist is proved
+equal to the RTL of release 1.0. The RTL of ``dwu_q256`` is that of its
+freeze (Section 14.9).

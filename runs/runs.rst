@@ -29,12 +29,15 @@ R10   8b39351  ECO release    +26.6      0          +12.9 FF  0         0      1
 R11   4715bdb  synthesis      +1 (est.)  0          n/a       n/a       n/a    10,904     r11_q256_first_synthesis.rst
 R12   6b2d061  sign-off       +26.9      0          +5.8 FF   0         0      12,576     r12_q256_first_signoff.rst
 R13   e1148e9  sign-off       +7.5       0          +6.0 FF   0         0      12,585     r13_q256_signoff.rst
+R14   caabadf  release        +30.1      0          +1.6 FF   0         0      9,285      r14_release.rst
+R14   caabadf  ECO release    +26.6      0          +12.9 FF  0         0      10,463     r14_release.rst
+R14   caabadf  q256 release   +7.5       0          +6.0 FF   0         0      12,585     r14_release.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
 itself landed in f4856a5. R06 and R09 are one run, which built the frozen block and
 then its kit-update ECO. From R06 on, area is the cell and macro area of the
 sign-off command's figures. R07 read the database of R05 and built nothing. R08 and
-R09 are extracted with the kit update's scaled rules. R11 to R13 are runs of the
-derivative ``dwu_q256``, which is built on the updated kit and extracted with the
-scaled rules at every stage.
+R09 are extracted with the kit update's scaled rules. R11 to R13 and the third row
+of R14 are runs of the derivative ``dwu_q256``, which is built on the updated kit and
+extracted with the scaled rules at every stage.

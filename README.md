@@ -2,18 +2,22 @@
 
 The DWU tests 2x2 quads from the rasterizer against a D24S8 tile buffer, one quad per
 clock, answers each with a pass/kill mask to the fragment combiner, and writes depth and
-stencil back. Alpha-tested quads pass tentatively, and their writes wait in a 128-entry
-deferred queue until the combiner's alpha result arrives. Later quads that touch a
-pending store word wait in an eight-quad hold queue. Two tile buffers in eight
-fakeram7_128x64 macros alternate between rendering and the tile port, and the deferred
-entries sit in four fakeregfile_128x64 macros. The block is one flat level on ASAP7 at
-1.0 GHz (SS, 0.63 V, 100 C), one per shader core. It is handed off at two levels: the
-frozen block `dwu` and `dwu_eco`, the same block after the kit update's ECO.
+stencil back. Alpha-tested quads pass tentatively, and their writes wait in a deferred
+queue until the combiner's alpha result arrives. Later quads that touch a pending store
+word wait in an eight-quad hold queue. Two tile buffers in eight fakeram7_128x64 macros
+alternate between rendering and the tile port. The block is one flat level on ASAP7 at
+1.0 GHz (SS, 0.63 V, 100 C), one per shader core. It is handed off at three levels:
 
-![Routed kit-update ECO, cells only](doc/images/dwu_eco_routed.png)
+- `dwu`, the frozen block with a 128-entry queue in four fakeregfile_128x64 macros;
+- `dwu_eco`, the same block after the kit update's ECO;
+- `dwu_q256`, the derivative with the planned 256-entry queue in eight
+  fakeregfile_128x64 macros, built from its RTL on the updated kit. It sustains one
+  quad per clock up to a combiner round trip of 255 clocks, where `dwu` stops at 127.
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the review table is
+![Routed dwu_q256, cells only](doc/images/dwu_q256_routed.png)
+
+The specification is [doc/plan.rst](doc/plan.rst) (Section 14 for `dwu_q256`), the
+ports and registers are in [doc/interface.rst](doc/interface.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst), the protocol models are described in
 [doc/protocol_models.rst](doc/protocol_models.rst), the testbench in
 [doc/verification.rst](doc/verification.rst), and chip integration and the hand-off views
@@ -21,62 +25,75 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Results
 
-This is release 1.0, commit 8b39351. Both levels are signed off: one `make signoff` with
-the release bars on a clean checkout of that commit, with an empty build folder, built
-both levels to GDS and their hand-off views, and the sign-off command gave SIGNOFF PASS
-at `dwu` and at `dwu_eco`, with every own check passing (run R10 in `runs/`). The table
-compares the specification's targets with that run.
+This is release 1.1, commit caabadf. All three levels are signed off: one
+`make signoff` with the release bars on a clean checkout of that commit, with an empty
+build folder, built every level to GDS and its hand-off views, and the sign-off command
+gave SIGNOFF PASS at `dwu`, `dwu_eco` and `dwu_q256`, with every own check passing (run
+R14 in `runs/`). The released levels build the same netlists and databases as release
+1.0, and the `dwu` netlist is proved equal to the RTL of release 1.0. The table compares
+the specification's targets with that run.
 
-| Target                                 | Limit               | `dwu` (R10)                 | `dwu_eco` (R10)             | Measured by           |
-|----------------------------------------|---------------------|-----------------------------|-----------------------------|-----------------------|
-| Quads per kiloclock, workload          | at least 1000       | 1000                        | 1000                        | bench `workload`      |
-| Quads per kiloclock, kills split       | at least 1000       | 1000                        | 1000                        | bench `split_kills`   |
-| Quads per kiloclock, round trip 127    | at least 1000       | 1000                        | 1000                        | bench `round_trip`    |
-| Pass/kill latency, uncontended         | at most 7 clocks    | 6                           | 6                           | bench `latency`       |
-| Line and branch coverage               | at least 90%        | 100% / 99.7%                | 100% / 99.7%                | signoff coverage      |
-| Mutants caught, all / control          | 26 of 30 / 14 of 20 | 28 / 20                     | 28 / 20                     | signoff mutants       |
-| Setup slack, SS / TT / FF              | at least 0          | +30.1 / +130.9 / +181.4 ps  | +26.6 / +126.0 / +178.9 ps  | signoff slack         |
-| Hold slack, both modes, SS / TT / FF   | at least 0          | +21.5 / +8.7 / +1.6 ps      | +35.0 / +21.4 / +12.9 ps    | signoff slack         |
-| Insertion delay of clk, SS / TT / FF   | at most 350 ps      | 232 / 170 / 136 ps          | 234 / 172 / 137 ps          | `make clock-report`   |
-| Skew of clk, SS / TT / FF              | at most 80 ps       | 44 / 30 / 22 ps             | 43 / 29 / 21 ps             | `make clock-report`   |
-| Static IR drop per rail                | at most 2.5%        | 1.76%                       | 1.76%                       | signoff ir            |
-| SLVT share of instances                | at most 32%         | 2.6%                        | 1.9%                        | `make design-report`  |
-| SLVT flops, latches and clock gates    | none in the ECO     | 0                           | 0                           | `make design-report`  |
-| Withdrawn-cell instances               | none in the ECO     | 17,074                      | 0                           | `make design-report`  |
-| Outline, die area                      | at most 17,090 um2  | 17,089 um2                  | 17,089 um2                  | signoff goals         |
-| Pins, pin order, outline of the ECO    | as frozen           |                             | 0 changes                   | signoff frozen        |
-| Macro places of the ECO                | as frozen           |                             | 12 of 12 equal              | `make macro-check`    |
-| Utilization at the frozen outline      | recorded            | 58.8%                       | 66.2%                       | `make design-report`  |
-| Placed instances                       | about 50,000        | 36,703                      | 43,571                      | signoff placement     |
-| Router violations, DRC, LVS            | none                | 0, 0, 0                     | 0, 0, 0                     | signoff               |
-| Power on the workload                  | recorded            | 86.1 mW                     | 87.3 mW                     | signoff power         |
+| Target                                 | Limit               | `dwu`                   | `dwu_eco`               | `dwu_q256`              | Measured by           |
+|----------------------------------------|---------------------|-------------------------|-------------------------|-------------------------|-----------------------|
+| Quads per kiloclock, workload          | at least 1000       | 1000                    | 1000                    | 1000                    | bench `workload`      |
+| Quads per kiloclock, kills split       | at least 1000       | 1000                    | 1000                    | 1000                    | bench `split_kills`, `workload` |
+| Quads per kiloclock, longest round trip | at least 1000      | 1000 at 127             | 1000 at 127             | 1000 at 255             | bench `round_trip`    |
+| Quads per kiloclock, tile overdraw     | at least 1000       |                         |                         | 1000 at 249             | bench `overdraw`      |
+| Pass/kill latency, uncontended         | at most 7 clocks    | 6                       | 6                       | 6                       | bench `latency`       |
+| Line and branch coverage               | at least 90%        | 100% / 99.7%            | 100% / 99.7%            | 100% / 99.7%            | signoff coverage      |
+| Mutants caught, all / control          | 26 of 30 / 14 of 20 | 28 / 20                 | 28 / 20                 | 30 / 17                 | signoff mutants       |
+| Setup slack, SS / TT / FF              | at least 0          | +30.1 / +130.9 / +181.4 ps | +26.6 / +126.0 / +178.9 ps | +7.5 / +109.5 / +167.6 ps | signoff slack   |
+| Hold slack, both modes, SS / TT / FF   | at least 0          | +21.5 / +8.7 / +1.6 ps  | +35.0 / +21.4 / +12.9 ps | +24.5 / +13.8 / +6.0 ps | signoff slack        |
+| Insertion delay of clk, SS / TT / FF   | at most 350 ps      | 232 / 170 / 136 ps      | 234 / 172 / 137 ps      | 258 / 186 / 145 ps      | `make clock-report`   |
+| Skew of clk, SS / TT / FF              | at most 80 ps       | 44 / 30 / 22 ps         | 43 / 29 / 21 ps         | 48 / 32 / 24 ps         | `make clock-report`   |
+| Static IR drop per rail                | at most 2.5%        | 1.76%                   | 1.76%                   | 1.99%                   | signoff ir            |
+| SLVT share of instances                | at most 32%         | 2.6%                    | 1.9%                    | 4.6%                    | `make design-report`  |
+| SLVT flops, latches and clock gates    | none after the kit update | 0                 | 0                       | 0                       | `make design-report`  |
+| Withdrawn-cell instances               | none after the kit update | 17,074            | 0                       | 0 in every stage        | `make design-report`  |
+| Outline, die area                      | frozen outline      | 17,089 of 17,090 um2    | 17,089 of 17,090 um2    | 23,175 of 23,175 um2    | signoff goals         |
+| Pins, pin order, outline of the ECO    | as frozen           |                         | 0 changes               |                         | signoff frozen        |
+| Macro places of the ECO                | as frozen           |                         | 12 of 12 equal          |                         | `make macro-check`    |
+| Utilization at the frozen outline      | recorded            | 58.8%                   | 66.2%                   | 58.2%                   | `make design-report`  |
+| Placed instances                       | about 50,000        | 36,703                  | 43,571                  | 47,150                  | signoff placement     |
+| Router violations, DRC, LVS            | none                | 0, 0, 0                 | 0, 0, 0                 | 0, 0, 0                 | signoff               |
+| Power on the workload                  | recorded            | 86.1 mW                 | 87.3 mW                 | 123.2 mW                | signoff power         |
 
-The ECO's parasitics, clock figures and slack are extracted with the kit update's scaled
-rules. Both levels are built from the same commit, and the ECO starts from the frozen
-level's routed database.
+The ECO and the derivative are extracted with the kit update's scaled rules at every
+corner. Each level's power holds the specification's macro estimate of 2.0 mW per store
+macro and 3.0 mW per queue macro beside the macros' Liberty power (integration notes,
+Sections 7 and 11.3).
 
 ## Open Items and Known Limits
 
-No item is pending at either level. These limits remain:
+No item is pending at any level. These limits remain:
 
+- The worst setup path of `dwu_q256`, from `cr_entry` through the compare with the head
+  to the read address of a queue macro, has +7.5 ps at SS. Every other path has at least
+  +26 ps. The flow repeats exactly, so the figure holds for every rebuild of the release
+  commit, but the margin is thin (run R13).
 - The macros have typical timing views only, so their timing carries a 10% derate, and
   slack, power and IR drop at the macros are estimates. The kit has one set of
   extraction rules for every corner.
-- The DRC check of the sign-off command runs its deck on 36 of the die's 176 windows.
-- The block has about 37,000 placed instances (44,000 after the ECO) against the planned
-  50,000, because the queue depth stays at 128 (specification, Section 11).
+- The DRC check of the sign-off command runs its deck on a sample of the die's windows
+  (36 of 176 at `dwu` and `dwu_eco`, 50 of 247 at `dwu_q256`).
+- `dwu` and `dwu_eco` have about 37,000 and 44,000 placed instances against the planned
+  50,000, because their queue depth stays at 128. `dwu_q256` has 47,150.
 - A tile of fewer than about round trip + 265 quads stalls at the next tile change,
-  because only two tile buffers exist (review table, DR-24).
-- Two mutants survive that no test at the ports can see, and the bench has other known
-  weaknesses ([doc/verification.rst](doc/verification.rst), Sections 8 and 9).
+  because only two tile buffers exist (review table, DR-24). Fully covered overdraw of
+  one tile holds one quad per clock only up to a round trip of 249 clocks at `dwu_q256`
+  (specification, Section 14.5).
+- Mutants that no test at the ports can see survive: two at `dwu` and three control
+  mutants at `dwu_q256`, and the bench has other known weaknesses
+  ([doc/verification.rst](doc/verification.rst), Sections 8 and 9).
 - The frozen block's hold slack in shift mode at FF is +1.6 ps, from `scan_in[0]` to
   the head of chain 0. The ECO level has +12.9 ps (review table, DR-33).
-- The worst setup path, from the combiner's result entry to the queue read address and
-  the commit's head pointer, moved by up to 25 ps between trial pin orders (run R06).
+- The identifier register reads the same value at both queue depths.
 - The hand-off check compares each timing model with timing from the session that wrote
   it, on the lowest bit of each port group, so it shows that the model matches its
   layout, not that the timing is right ([doc/integration.rst](doc/integration.rst),
   Section 8.2).
+- The four-state reset runs on the RTL and the synthesized netlist of `dwu` and
+  `dwu_q256`, and on the routed netlist of `dwu_eco` only.
 
 ## Building
 
@@ -84,18 +101,21 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow
-through placement, equivalence of the placed netlist with the RTL, the early sign-off of
-both levels on the placed layout, the layout check of floorplan, pin order and scan
-targets, the four-state reset simulation, the scan shift of the placed netlist and the
-kit-update checks. Each own check also runs on its bad case and must fail there.
+It runs, for `dwu` and `dwu_q256` side by side, the sign-off command's lock, design,
+bench, coverage and mutant checks, the flow through placement, equivalence of the placed
+netlist with the RTL, the early sign-off on the placed layout (of `dwu_eco` too), the
+layout check of floorplan, pin order and scan targets, the four-state reset simulation,
+the scan shift of the placed netlist and the kit-update checks. Each own check also runs
+on its bad case and must fail there.
 
-`make` rebuilds every result from the committed files, the ECO and the hand-off views of
-both levels included. `make signoff` builds both levels to GDS and runs the sign-off
-command and the own checks at each (`make handoff-check` among them), `make handoff`
-writes the hand-off views, `make eco-finish` runs the ECO stages of `eco/` on the frozen
-database, and `make model` runs the two protocol models (outside CI). `LEVEL=dwu_eco`
-selects the ECO for an own check such as `make clock-report`.
+`make` rebuilds every result from the committed files, the ECO, the derivative and the
+hand-off views of all levels included. `make signoff` builds every level to GDS and runs
+the sign-off command and the own checks at each (`make equiv-release`, the proof against
+release 1.0's RTL, and `make handoff-check` among them), `make handoff` writes the
+hand-off views, `make eco-finish` runs the ECO stages of `eco/` on the frozen database,
+`make images` draws the pictures, and `make model` runs the two protocol models (outside
+CI). `LEVEL=dwu_eco` or `LEVEL=dwu_q256` selects a level for a stage or an own check,
+such as `make clock-report LEVEL=dwu_q256`.
 
 Results go to `build/`, which may be a link to a cache folder. A stage is redone when the
 content of its inputs changes.
@@ -105,23 +125,24 @@ content of its inputs changes.
 The project needs the installed `signoff` command, which is its sign-off, and the
 synthesis, layout, simulation and equivalence tools listed with their versions and steps
 in [tools/README.rst](tools/README.rst). Open tools do the rest: Verilator for the bench,
-OpenROAD and ImageMagick for pictures, KLayout for the GDS merge, Yosys and rumur. The kit is ASAP7 from
-the installed OpenROAD flow scripts.
+OpenROAD and ImageMagick for pictures, KLayout for the GDS merge, Yosys and rumur. The kit
+is ASAP7 from the installed OpenROAD flow scripts.
 
 ## Layout of the repository
 
 | Folder         | Contents                                                          |
 |----------------|-------------------------------------------------------------------|
 | `rtl/`         | SystemVerilog, one module per file; `rtl/macro/` holds simulation models |
-| `tb/`          | self-checking testbench                                           |
+| `designs/`     | design description of the derivative `dwu_q256` (`design.json` is that of `dwu`) |
+| `tb/`          | self-checking testbench of every level                            |
 | `model/`       | Python reference model, case generator, Murphi protocol models    |
-| `tests/cases/` | generated stimulus and expected results, bad inputs of own checks |
+| `tests/cases/` | generated stimulus and expected results (`q256/` for the derivative), bad inputs of own checks |
 | `tests/scan/`, `tests/reset/` | scan shift and four-state reset benches              |
 | `constraints/` | SDC for the functional and shift modes                            |
-| `flow/`        | pin order, floorplan, grid, scan, placement, clock tree, routing, finishing |
+| `flow/`        | pin orders, floorplan, queue placement per level, grid, scan, placement, clock tree, routing, finishing |
 | `eco/`         | kit-update ECO stages on the frozen routed database               |
 | `scripts/`     | own checks, the kit-update script and its replacement networks    |
-| `signoff/`     | sign-off configuration and locked limits                          |
+| `signoff/`     | sign-off configuration and locked limits of each level            |
 | `tools/`       | tool command lines and versions                                   |
 | `runs/`        | table of runs and records of the runs that decided something      |
 | `doc/`         | specification, interface, review table, models, verification, integration |
