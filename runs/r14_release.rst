@@ -101,7 +101,9 @@ Router violations, DRC, LVS                 0, 0, 0              0, 0, 0        
 The DRC check ran its deck on 36 of 176 windows at ``dwu`` and ``dwu_eco``
 and on 50 of 247 at ``dwu_q256``. Slack, power and IR drop at the macros rest
 on their typical-only views and are estimates. The four-state reset ran on
-the routed netlist of ``dwu_eco`` only. Continuous integration passed on a
-clean clone of e1148e9 in 878 s, with the machine loaded by two sign-off
-runs; it was not repeated on the release commit, whose later changes touch
-records, documents and the sign-off goal of the derivative's outline.
+the routed netlist of ``dwu_eco`` only.
+
+Continuous integration (``.ci/run`` with an empty home folder) passed on a
+clean clone of d3461db, the record of this run, in 524 s on an otherwise idle
+machine, and earlier on e1148e9 in 878 s while two sign-off runs shared the
+machine.
