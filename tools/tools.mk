@@ -51,6 +51,14 @@ EQUIV_RESULT = eqcheck.out
 EQUIV = $(EQUIV_JOB) && cp $(2) $(1)/in/netlist.v && rm -rf $(1)/in/stages && cp -r $(3) $(1)/in/stages && \
         cd $(1) && eqcheck --config job.yaml > $(EQUIV_RESULT) 2>&1
 
+# Two netlists compared register by register from the first frame, with
+# registers paired by name, once with the declared registers cut and once
+# for each of them. $(1) real folder, $(2) start and $(3) reference
+# netlist, $(4) declared registers
+EQUIV_COMPARE_SCRIPT = tools/eqcheck/compare.sh
+EQUIV_COMPARE = $(EQUIV_COMPARE_SCRIPT) $(1) $(abspath $(2)) $(abspath $(3)) $(abspath $(4)) $(TOP) "$(EQUIV_CLOCKS)" \
+                $(EQUIV_THREADS) $(EQUIV_WALL_S) $(CELL_LIBERTY) $(MACRO_LIBERTY)
+
 # $(1) stage database, $(2) netlist, $(3) log
 EQUIV_NETLIST = EQUIV_STAGE_DB=$(1) EQUIV_NETLIST=$(2) \
                 laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS) -log $(3) tools/eqcheck/netlist.tcl > /dev/null
