@@ -6,11 +6,13 @@
 # ---------------------------------------------------------------------- levels
 
 # LEVEL selects the level that the rules build and check: dwu, the frozen
-# block, dwu_eco, the frozen block after the kit-update ECO, or dwu_q256,
+# block, dwu_eco, the frozen block after the kit-update ECO, dwu_q256,
 # the derivative with the 256-entry queue, built from its RTL on the
-# updated kit. dwu_eco starts from the synthesis and layout of dwu. The
-# targets signoff, ci, handoff and all serve every level.
-LEVELS := dwu dwu_eco dwu_q256
+# updated kit, or dwu_q256_eco, the derivative after its functional ECO.
+# dwu_eco starts from the synthesis and layout of dwu, and dwu_q256_eco
+# from the finished layout of dwu_q256, which it only reads. The targets
+# signoff, ci, handoff and all serve every level.
+LEVELS := dwu dwu_eco dwu_q256 dwu_q256_eco
 LEVEL  ?= dwu
 
 FUNC_SDC  := constraints/dwu_func.sdc
@@ -24,16 +26,19 @@ KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE)/,withdrawn_cells.txt withdrawn_cel
                       replacements.tsv set_rc.tcl rcx_patterns.rules)
 
 # The derivative uses no withdrawn cell from synthesis on, and every
-# stage estimates and extracts its wires with the scaled RC.
-ifeq ($(LEVEL),dwu_q256)
+# stage estimates and extracts its wires with the scaled RC. Its ECO keeps
+# the cell name dwu_q256 and the derivative's layout settings, and builds
+# in a folder of its own from the patched copy of the sources that its
+# design description names.
+ifneq ($(filter dwu_q256 dwu_q256_eco,$(LEVEL)),)
 TOP             := dwu_q256
-DESIGN_JSON     := designs/dwu_q256.json
+DESIGN_JSON     := designs/$(LEVEL).json
 PIN_ORDER       := flow/dwu_q256_pins.txt
 WITHDRAWN_CELLS := $(KIT_UPDATE)/withdrawn_cells.txt
 LAYER_RC        := $(KIT_UPDATE)/set_rc.tcl
 RC_RULES        := $(KIT_UPDATE)/rcx_patterns.rules
 LEVEL_KIT       := $(WITHDRAWN_CELLS) $(LAYER_RC) $(RC_RULES)
-LAYOUT_LEVEL    := DWU_TOP=$(TOP) DWU_LEVEL=$(LEVEL) DWU_PIN_ORDER=$(PIN_ORDER) \
+LAYOUT_LEVEL    := DWU_TOP=$(TOP) DWU_LEVEL=dwu_q256 DWU_PIN_ORDER=$(PIN_ORDER) \
                    DWU_RC_TCL=$(abspath $(LAYER_RC)) DWU_RCX_RULES=$(abspath $(RC_RULES)) \
                    DWU_WITHDRAWN=$(abspath $(WITHDRAWN_CELLS))
 else ifneq ($(filter dwu dwu_eco,$(LEVEL)),)
@@ -44,7 +49,12 @@ else
 $(error LEVEL is one of $(LEVELS), not $(LEVEL))
 endif
 
+ifeq ($(LEVEL),dwu_q256_eco)
+BUILD := build/dwu_q256_eco
+START := build/dwu_q256
+else
 BUILD := build/$(TOP)
+endif
 
 # ---------------------------------------------------------------------- sources
 
@@ -65,7 +75,7 @@ SYNTH_FILES  := $(filter-out rtl/macro/%,$(RTL_FILES))
 EQUIV_CLOCKS := clk rg_clk
 NETLIST      := $(abspath $(BUILD)/synth/$(TOP).v)
 
-.PHONY: images own-checks macro-check macro-check-bad eco-census eco-census-bad eco-swap eco-place eco-route eco-repair eco-finish \
+.PHONY: eco-source eco-compare eco-compare-bad eco-patch eco-spares images own-checks macro-check macro-check-bad eco-census eco-census-bad eco-swap eco-place eco-route eco-repair eco-finish \
         clock-report clock-report-bad design-report design-report-bad layout-check layout-check-bad equiv-release equiv-release-bad \
         model all ci ci-function ci-layout ci-simulation ci-flows ci-function-dwu ci-function-dwu_q256 level-dwu level-dwu_q256 \
         kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
@@ -210,6 +220,9 @@ $(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha256
 $(1): $(BUILD)/$(1)/done
 endef
 
+# The functional ECO of the derivative has no flow of its own: its stages
+# follow in their own section.
+ifneq ($(LEVEL),dwu_q256_eco)
 $(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/done,$(PIN_ORDER) flow/queue_$(TOP).tcl))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan/done))
 $(eval $(call layout_stage,scan,$(BUILD)/pdn/done))
@@ -218,6 +231,7 @@ $(eval $(call layout_stage,place,$(BUILD)/scan_stitch/done))
 $(eval $(call layout_stage,cts,$(BUILD)/place/done))
 $(eval $(call layout_stage,route,$(BUILD)/cts/done))
 $(eval $(call layout_stage,finish,$(BUILD)/route/done,flow/gds.py))
+endif
 
 flow/%.tcl:
 	@echo "no stage script $@" >&2
@@ -257,6 +271,103 @@ $(eval $(call eco_stage,finish,$(BUILD_ECO)/repair/done,flow/gds.py))
 eco/%.tcl:
 	@echo "no ECO stage script $@" >&2
 	@exit 1
+endif
+
+# ---------------------------------------------------------------------- functional ECO of the derivative
+
+# dwu_q256_eco changes the identifier by a patch in eco/dwu_q256_eco that
+# make applies to a copy of the RTL, the bench and the model in the level's
+# folder; the released sources stay as they are. The copy is synthesized
+# with the settings of dwu_q256 into the ECO's reference netlist, which is
+# compared with the derivative's synthesized netlist. The ECO's stages
+# start from the derivative's finished database, each reads the one before
+# it and saves its own, and their scripts live in eco/dwu_q256_eco.
+ifeq ($(LEVEL),dwu_q256_eco)
+ECO_DIR     := eco/dwu_q256_eco
+ECO_SRC     := $(BUILD)/src
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_COPIED  := $(sort $(wildcard rtl/*.sv rtl/macro/*.v tb/*.sv model/*.py))
+BENCH_FILES := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,bench files))
+
+# Each patch must apply exactly, without fuzz or offset.
+$(ECO_SRC)/done: $(ECO_PATCHES) $(ECO_COPIED)
+	@test -n "$(ECO_PATCHES)" || { echo "no patch in $(ECO_DIR)" >&2; exit 1; }
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    log=$(ECO_SRC)/$$(basename $$patch).log; \
+	    patch -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO_SRC) -i $(abspath $$patch) > $$log 2>&1 || \
+	        { cat $$log; echo "$$patch does not apply" >&2; exit 1; }; \
+	    ! grep -v '^patching file' $$log || { echo "$$patch does not apply exactly" >&2; exit 1; }; \
+	done
+	cd $(ECO_SRC) && sha256sum $$(find rtl tb model -type f | sort) > done
+
+$(filter $(ECO_SRC)/%,$(SYNTH_FILES) $(BENCH_FILES)): $(ECO_SRC)/done
+	@test -f $@ || { echo "the patched copy has no $@" >&2; exit 1; }
+
+eco-source: $(ECO_SRC)/done
+
+# The start level's synthesis and layout are built by its own rules.
+$(START)/synth/done $(START)/finish/done: FORCE
+	$(MAKE) --no-print-directory $@ LEVEL=dwu_q256
+
+# Step 2 of the ECO: the two synthesized netlists are compared register by
+# register. They must differ exactly at the registers that the patch
+# declares, the read data bits whose value the identifier changes.
+ECO_COMPARE_DIR := $(BUILD)/compare
+ECO_COMPARE      = mkdir -p $(1) && $(call EQUIV_COMPARE,$$(realpath $(1)),$(START)/synth/$(TOP).v,$(2),$(ECO_DIR)/changed_registers.txt)
+
+$(ECO_COMPARE_DIR)/inputs.sha256: $(START)/synth/done $(SYNTH_DIR)/done $(ECO_DIR)/changed_registers.txt scripts/eco_compare.py \
+                                  $(EQUIV_COMPARE_SCRIPT) FORCE
+	$(call stamp,$(call ECO_COMPARE,$(ECO_COMPARE_DIR),$(SYNTH_DIR)/$(TOP).v) $(EQUIV_VERSION))
+
+$(ECO_COMPARE_DIR)/done: $(ECO_COMPARE_DIR)/inputs.sha256
+	($(call ECO_COMPARE,$(ECO_COMPARE_DIR),$(SYNTH_DIR)/$(TOP).v)) > $(ECO_COMPARE_DIR)/compare.txt || \
+	    { cat $(ECO_COMPARE_DIR)/compare.txt; exit 1; }
+	cat $(ECO_COMPARE_DIR)/compare.txt
+	$(call record,$(ECO_COMPARE_DIR)/compare.txt)
+
+eco-compare: $(ECO_COMPARE_DIR)/done
+
+# The bad case changes one gate outside the identifier's cone, in a copy of
+# the reference netlist, and the comparison must fail and name its register.
+eco-compare-bad: $(ECO_COMPARE_DIR)/done
+	@mkdir -p $(ECO_COMPARE_DIR)/bad
+	python3 tests/cases/compare_bad.py $(SYNTH_DIR)/$(TOP).v $(ECO_COMPARE_DIR)/bad/reference.v
+	($(call ECO_COMPARE,$(ECO_COMPARE_DIR)/bad,$(ECO_COMPARE_DIR)/bad/reference.v)) > $(ECO_COMPARE_DIR)/bad/compare.txt; \
+	    test $$? -eq 1 || { echo "the comparison passed a netlist changed outside the identifier" >&2; exit 1; }
+	grep -q "^FAIL .* not declared" $(ECO_COMPARE_DIR)/bad/compare.txt || \
+	    { echo "the comparison did not name a register outside the declared change" >&2; exit 1; }
+	@grep FAIL $(ECO_COMPARE_DIR)/bad/compare.txt
+
+# Steps 3 to 7: patch, spare cells, incremental route, repair, fill and GDS
+ECO_SHARED := $(LAYOUT_SHARED) eco/settings.tcl $(ECO_DIR)/settings.tcl $(KIT_UPDATE_FILES)
+ECO_ENV     = DWU_ECO_BUILD=$(abspath $(BUILD)) DWU_KIT_UPDATE=$(abspath $(KIT_UPDATE)) \
+              DWU_FROZEN_DB=$(abspath $(START))/finish/$(TOP).odb DWU_ECO_NETLIST=$(NETLIST)
+
+define eco_stage
+$(BUILD)/$(1)/inputs.sha256: $(2) $(ECO_SHARED) $(ECO_DIR)/$(1).tcl $(3) $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$$(call stamp,$$(ECO_ENV) $$(call LAYOUT,$(ECO_DIR)/$(1).tcl,$(BUILD)/$(1)/$(1).log) $$(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha256
+	$$(ECO_ENV) $$(call LAYOUT,$(ECO_DIR)/$(1).tcl,$(BUILD)/$(1)/$(1).log) || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
+	$$(call record,$(BUILD)/$(1)/$(TOP).def)
+
+eco-$(1): $(BUILD)/$(1)/done
+endef
+
+$(eval $(call eco_stage,patch,$(START)/finish/done $(SYNTH_DIR)/done $(ECO_COMPARE_DIR)/done,scripts/eco_patch.py))
+$(eval $(call eco_stage,spares,$(BUILD)/patch/done,$(ECO_DIR)/spares.txt))
+$(eval $(call eco_stage,route,$(BUILD)/spares/done))
+$(eval $(call eco_stage,repair,$(BUILD)/route/done))
+$(eval $(call eco_stage,finish,$(BUILD)/repair/done,flow/gds.py))
+
+$(ECO_DIR)/%.tcl:
+	@echo "no ECO stage script $@" >&2
+	@exit 1
+
+finish: eco-finish
+
 endif
 
 # ---------------------------------------------------------------------- continuous integration
