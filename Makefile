@@ -404,8 +404,8 @@ kit-update-check: kit-update
 	    test $$? -eq 1 && grep -q 'OAI221.*differs' $(KIT_UPDATE)/remap_bad.log || \
 	    { echo "the remap check passed a wrong network" >&2; exit 1; }
 
-ci-function:
-	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci-function
+ci-function: $(if $(ECO_SRC),$(ECO_SRC)/done)
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci-function
 
 # The ECO level's constraints and corners are judged early on the frozen
 # block's placement, the last layout that CI builds of it.

@@ -483,7 +483,7 @@ held in ``rg_clk`` and copied to the core (Section 8.5).
 ============  ==================  =======  ==========  ================================================
 Address       Name                Access   Reset       Description
 ============  ==================  =======  ==========  ================================================
-0x00          ID                  RO       0x44570100  block identifier and version
+0x00          ID                  RO       see 8.3     block identifier, version and queue depth
 0x01          CONTROL             RW core  0x00000001  counter enable
 0x02          CLEAR_VALUE         RW core  0x00FFFFFF  pixel value written by a clear
 0x03          STATUS              RO       0x00000000  crossing state and snapshot errors
@@ -506,6 +506,9 @@ below.
 ================  ======  ==================  ======  ====================================================
 Register          Bits    Field               Reset   Meaning
 ================  ======  ==================  ======  ====================================================
+ID                7:4     queue depth         \-      entries = 128 << value (0: 128, 1: 256)
+ID                15:8    version             01      version of the register map
+ID                31:16   signature           4457    block signature
 CONTROL           0       counters enabled    1       1 = counters count
 CLEAR_VALUE       23:0    depth               FFFFFF  depth written by a clear
 CLEAR_VALUE       31:24   stencil             00      stencil written by a clear
@@ -526,6 +529,21 @@ STATE_DEPTH       16:14   zpass op            0       keep
 STATE_STENCIL     7:0     read mask           FF      mask of the stencil compare
 STATE_STENCIL     15:8    write mask          FF      mask of the stencil write
 ================  ======  ==================  ======  ====================================================
+
+Bits 3:0 of ID read 0. The ID value of each level is given in the table
+below. Release 1.1's ``dwu_q256`` was built before the queue depth field and
+reads the value of a 128-entry queue, so software that finds 0x44570100 must
+take the depth from the chip's configuration. Every later level reports its
+depth.
+
+================  ===========  ==========  ============
+Level             ID           Entries     Release
+================  ===========  ==========  ============
+``dwu``           0x44570100   128         1.0
+``dwu_eco``       0x44570100   128         1.0
+``dwu_q256``      0x44570100   256         1.1
+``dwu_q256_eco``  0x44570110   256         1.2
+================  ===========  ==========  ============
 
 8.4 Counters and Sticky Errors
 ------------------------------
@@ -758,8 +776,10 @@ covered overdraw of one tile
 Quads per tile for a tile change without a stall    round trip + 265      round trip + 265
 ==================================================  ====================  ====================
 
-The identifier register reads 0x44570100 at both depths, so software must
-learn the depth from the chip's configuration, not from the block.
+Release 1.1's ``dwu_q256`` reads ID 0x44570100, the value of a 128-entry
+queue, so software must learn its depth from the chip's configuration.
+``dwu_q256_eco`` reads 0x44570110, whose bits 7:4 give the 256 entries
+(Section 8.3).
 
 11.2 Round Trip
 ---------------
