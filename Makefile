@@ -307,6 +307,16 @@ $(filter $(ECO_SRC)/%,$(SYNTH_FILES) $(BENCH_FILES)): $(ECO_SRC)/done
 
 eco-source: $(ECO_SRC)/done
 
+# The macros keep the places and orientations of the start database.
+macro-check: $(START)/finish/done $(BUILD)/finish/done
+	python3 scripts/check_macros.py $(START)/finish/$(TOP).def $(BUILD)/finish/$(TOP).def
+
+macro-check-bad: $(START)/finish/done $(BUILD)/finish/done
+	@mkdir -p $(BUILD)/check
+	python3 tests/cases/macro_bad.py $(BUILD)/finish/$(TOP).def $(BUILD)/check/macro_bad.def
+	python3 scripts/check_macros.py $(START)/finish/$(TOP).def $(BUILD)/check/macro_bad.def > $(BUILD)/check/macro_bad.log; \
+	    test $$? -eq 1 || { echo "the macro check passed a moved macro" >&2; exit 1; }
+
 # The start level's synthesis and layout are built by its own rules.
 $(START)/synth/done $(START)/finish/done: FORCE
 	$(MAKE) --no-print-directory $@ LEVEL=dwu_q256
@@ -433,15 +443,20 @@ ci-simulation: ci-layout
 # The two levels run side by side: each bench run on four threads, and the
 # flows one level after the other on the layout's eight. The kit update,
 # which both levels read, is built first.
+# The derivative's ECO adds its function checks on the patched copy, and,
+# once the derivative's synthesis is built, the comparison of the two
+# netlists and the bench's bad case; it has no flow before the routed
+# database.
 CI_SIGNOFF_J := 4
 CI_LEVELS    := dwu dwu_q256
-CI_JOBS      := $(addprefix ci-function-,$(CI_LEVELS)) ci-flows kit-update-check
+CI_JOBS      := $(addprefix ci-function-,$(CI_LEVELS) dwu_q256_eco) ci-flows kit-update-check
 
-$(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
+$(addprefix ci-function-,$(CI_LEVELS) dwu_q256_eco): ci-function-%:
 	$(MAKE) --no-print-directory ci-function LEVEL=$* SIGNOFF_J=$(CI_SIGNOFF_J)
 
 ci-flows:
 	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory ci-layout ci-simulation LEVEL=$(level) &&) true
+	$(MAKE) --no-print-directory eco-compare eco-compare-bad eco-bench-bad LEVEL=dwu_q256_eco
 
 ci:
 	$(MAKE) --no-print-directory kit-update
@@ -458,7 +473,8 @@ ci:
 # and the target fails if anything did. The ECO and the derivative are extracted
 # with the scaled rules and may hold no withdrawn cell, the derivative in none
 # of its stage databases.
-STAGES := floorplan pdn scan scan_stitch place cts route finish
+STAGES     := floorplan pdn scan scan_stitch place cts route finish
+ECO_STAGES := patch spares route repair finish
 
 ifeq ($(LEVEL),dwu)
 LEVEL_BUILD     := $(BUILD)
@@ -470,11 +486,16 @@ LEVEL_BUILD     := $(BUILD_ECO)
 LEVEL_RC_ENV    := DWU_RC_TCL=$(abspath $(KIT_UPDATE))/set_rc.tcl DWU_RCX_RULES=$(abspath $(KIT_UPDATE))/rcx_patterns.rules
 WITHDRAWN_LIMIT := 0
 REPORT_STAGES   := finish
-else
+else ifeq ($(LEVEL),dwu_q256)
 LEVEL_BUILD     := $(BUILD)
 LEVEL_RC_ENV    :=
 WITHDRAWN_LIMIT := 0
 REPORT_STAGES   := $(STAGES)
+else
+LEVEL_BUILD     := $(BUILD)
+LEVEL_RC_ENV    :=
+WITHDRAWN_LIMIT := 0
+REPORT_STAGES   := $(ECO_STAGES)
 endif
 
 FINAL         := $(LEVEL_BUILD)/finish
@@ -485,13 +506,22 @@ OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                  scan-test scan-test-bad reset-test reset-test-bad kit-update-check \
                  $(if $(filter dwu,$(LEVEL)),eco-census eco-census-bad equiv-release equiv-release-bad) \
                  $(if $(filter dwu_eco,$(LEVEL)),macro-check macro-check-bad handoff-check) \
-                 $(if $(filter dwu_q256,$(LEVEL)),layout-check layout-check-bad equiv equiv-place handoff-check)
+                 $(if $(filter dwu_q256,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed handoff-check) \
+                 $(if $(filter dwu_q256_eco,$(LEVEL)),eco-compare eco-compare-bad macro-check macro-check-bad \
+                      spare-check spare-check-bad eco-bench-bad handoff-check)
 
 clock-report: $(FINAL)/done
 	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
 	    $(call LAYOUT_IN,$(LEVEL_BUILD),scripts/clock_report.tcl,$(FINAL)/clock_report.log) || \
 	    { tail -20 $(FINAL)/clock_report.log; exit 1; }
 	@cat $(FINAL)/clock_report.txt
+ifeq ($(LEVEL),dwu_q256_eco)
+	@mkdir -p $(LEVEL_CHECK)
+	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" DWU_CLOCK_REPORT=$(abspath $(LEVEL_CHECK))/clock_start.txt \
+	    $(call LAYOUT_IN,$(START),scripts/clock_report.tcl,$(LEVEL_CHECK)/clock_start.log) || \
+	    { tail -20 $(LEVEL_CHECK)/clock_start.log; exit 1; }
+	@echo "start database of the ECO:" && cat $(LEVEL_CHECK)/clock_start.txt
+endif
 
 clock-report-bad: $(FINAL)/done
 	@mkdir -p $(LEVEL_CHECK)
@@ -517,11 +547,13 @@ design-report: $(FINAL)/done kit-update
 # block must also fail the limit of no withdrawn cell. At the derivative, a
 # placed database with one flop turned SLVT and one cell turned into a
 # withdrawn one must fail all three limits.
+BAD_REPORT_STAGE := $(if $(filter dwu_q256_eco,$(LEVEL)),patch,place)
+
 design-report-bad: $(FINAL)/done $(if $(filter dwu_eco,$(LEVEL)),$(FROZEN)/finish/done) kit-update
 	@mkdir -p $(LEVEL_CHECK)
-ifeq ($(LEVEL),dwu_q256)
+ifneq ($(filter dwu_q256 dwu_q256_eco,$(LEVEL)),)
 	DWU_REPORT_CASE=tests/cases/design_bad.tcl DWU_SLVT_LIMIT=0 DWU_REPORT_FILE=$(abspath $(LEVEL_CHECK))/design_bad.txt \
-	    $(call design_report,place) > $(LEVEL_CHECK)/design_bad.log; \
+	    $(call design_report,$(BAD_REPORT_STAGE)) > $(LEVEL_CHECK)/design_bad.log; \
 	    test $$? -eq 1 || { echo "the design report passed a damaged database" >&2; exit 1; }
 	@for row in "SLVT instances" "SLVT sequentials" "withdrawn-cell instances"; do \
 	    grep -q "^$$row .*FAIL" $(LEVEL_CHECK)/design_bad.txt || { echo "the design report missed the bad $$row" >&2; exit 1; }; \
@@ -577,13 +609,16 @@ eco-census-bad: $(BUILD)/$(DWU_CENSUS_STAGE)/done kit-update
 
 endif
 
-# Both chains are built to GDS side by side, and then each level is signed
-# off in turn, since one sign-off run takes most of the memory.
-SIGNOFF_OUT_dwu      := $(FROZEN)/signoff/dwu
-SIGNOFF_OUT_dwu_eco  := $(FROZEN)/signoff/dwu_eco
-SIGNOFF_OUT_dwu_q256 := build/dwu_q256/signoff/dwu_q256
-LEVEL_GOAL_dwu       := eco-finish
-LEVEL_GOAL_dwu_q256  := finish
+# Both chains are built to GDS side by side, the derivative's followed by
+# its ECO, and then each level is signed off in turn, since one sign-off run
+# takes most of the memory.
+SIGNOFF_OUT_dwu          := $(FROZEN)/signoff/dwu
+SIGNOFF_OUT_dwu_eco      := $(FROZEN)/signoff/dwu_eco
+SIGNOFF_OUT_dwu_q256     := build/dwu_q256/signoff/dwu_q256
+SIGNOFF_OUT_dwu_q256_eco := build/dwu_q256_eco/signoff/dwu_q256_eco
+LEVEL_GOAL_dwu           := eco-finish
+LEVEL_GOAL_dwu_q256      := finish
+LEVEL_NEXT_dwu_q256      := dwu_q256_eco
 
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_$(1)) || status=1; \
                 for check in $$($(MAKE) --no-print-directory -s own-checks LEVEL=$(1)); do \
@@ -592,6 +627,7 @@ signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS
 
 $(addprefix level-,$(CI_LEVELS)): level-%:
 	$(MAKE) --no-print-directory $(LEVEL_GOAL_$*) LEVEL=$*
+	$(if $(LEVEL_NEXT_$*),$(MAKE) --no-print-directory eco-finish LEVEL=$(LEVEL_NEXT_$*))
 
 signoff:
 	$(MAKE) --no-print-directory kit-update
@@ -627,13 +663,13 @@ clean:
 # and each bad case with its FAIL line and a non-zero exit.
 STAGE       ?= finish
 SCAN_DIR     = $(LEVEL_BUILD)/scan_test/$(STAGE)
-CHAIN_LIST  := $(BUILD)/scan_stitch/chains.txt
+CHAIN_LIST  := $(or $(START),$(BUILD))/scan_stitch/chains.txt
 RESET_DIR   := $(LEVEL_BUILD)/reset_test
 RESET_LEVEL := $(SIM_LEVEL) $(if $(filter DWU_TOP=%,$(SIM_LEVEL)),,DWU_TOP=$(TOP))
 SIM_CELLS   := $(BUILD)/sim_cells/cells.v
 SIM_MODELS  := $(wildcard rtl/macro/*.v)
 
-.PHONY: scan-test scan-test-bad reset-test reset-test-bad
+.PHONY: scan-test scan-test-bad reset-test reset-test-bad reset-test-routed
 
 $(SIM_CELLS): scripts/sim_cells.py $(SIM_MODELS)
 	python3 scripts/sim_cells.py $@ $(SIM_MODELS)
@@ -681,15 +717,19 @@ scan-test-bad: $(LEVEL_BUILD)/$(STAGE)/done $(SIM_CELLS) $(CHAIN_LIST)
 	$(call expect_fail,scan-test $(STAGE) reordered chain,$(SCAN_DIR)/reorder/sim.log,$(call SIM_GATES,$(SCAN_DIR)/reorder/files.f,scan_tb,1))
 
 # The RTL runs with the macro models, the synthesized netlist also with the
-# kit's cell models. At the ECO level the routed ECO netlist runs instead.
-ifeq ($(LEVEL),dwu_eco)
-reset-test: $(SIM_CELLS) $(FINAL)/done
+# kit's cell models. At the ECO levels the routed ECO netlist runs instead.
+define reset_layout
 	@mkdir -p $(RESET_DIR)/layout
 	$(call LAYOUT_NETLIST,finish,$(RESET_DIR)/layout/$(TOP).v,$(RESET_DIR)/layout/netlist.log) || \
 	    { tail -5 $(RESET_DIR)/layout/netlist.log; exit 1; }
 	printf '%s\n' $(call SIM_DEFINES,$(RESET_LEVEL)) $(abspath $(SIM_CELLS) $(SIM_MODELS) $(RESET_DIR)/layout/$(TOP).v tests/reset/reset_tb.sv) \
 	    > $(RESET_DIR)/layout/files.f
-	$(call expect_pass,reset-test ECO netlist,$(RESET_DIR)/layout/sim.log,$(call SIM_GATES,$(RESET_DIR)/layout/files.f,reset_tb,1))
+	$(call expect_pass,reset-test $(1),$(RESET_DIR)/layout/sim.log,$(call SIM_GATES,$(RESET_DIR)/layout/files.f,reset_tb,1))
+endef
+
+ifneq ($(filter dwu_eco dwu_q256_eco,$(LEVEL)),)
+reset-test: $(SIM_CELLS) $(FINAL)/done
+	$(call reset_layout,ECO netlist)
 else
 reset-test: $(SIM_CELLS) $(SYNTH_DIR)/done
 	@mkdir -p $(RESET_DIR)/rtl $(RESET_DIR)/synth
@@ -701,12 +741,17 @@ reset-test: $(SIM_CELLS) $(SYNTH_DIR)/done
 	$(call expect_pass,reset-test synthesized netlist,$(RESET_DIR)/synth/sim.log,$(call SIM_GATES,$(RESET_DIR)/synth/files.f,reset_tb,1))
 endif
 
+# The derivative's routed netlist runs as its own check, since CI builds no
+# routed database.
+reset-test-routed: $(SIM_CELLS) $(FINAL)/done
+	$(call reset_layout,routed netlist)
+
 # The configuration registers lose their reset in a copy of their RTL.
 reset-test-bad:
 	@mkdir -p $(RESET_DIR)/bad
-	python3 tests/cases/reset_bad.py rtl/dwu_config.sv $(RESET_DIR)/bad/dwu_config.sv
+	python3 tests/cases/reset_bad.py $(filter %rtl/dwu_config.sv,$(SYNTH_FILES)) $(RESET_DIR)/bad/dwu_config.sv
 	printf '%s\n' $(addprefix +incdir+,$(abspath $(RTL_INCLUDES))) $(call SIM_DEFINES,$(RESET_LEVEL)) \
-	    $(abspath $(patsubst rtl/dwu_config.sv,$(RESET_DIR)/bad/dwu_config.sv,$(SYNTH_FILES)) $(SIM_MODELS) tests/reset/reset_tb.sv) \
+	    $(abspath $(patsubst %rtl/dwu_config.sv,$(RESET_DIR)/bad/dwu_config.sv,$(SYNTH_FILES)) $(SIM_MODELS) tests/reset/reset_tb.sv) \
 	    > $(RESET_DIR)/bad/files.f
 	$(call expect_fail,reset-test without a configuration reset,$(RESET_DIR)/bad/sim.log,$(call SIM_RTL,$(RESET_DIR)/bad/files.f,reset_tb,1))
 
@@ -724,12 +769,15 @@ PLATFORM_DIR       := $(FLOW_HOME)/platforms/asap7
 LEVEL_BUILD_dwu      = $(BUILD)
 LEVEL_BUILD_dwu_eco  = $(BUILD_ECO)
 LEVEL_BUILD_dwu_q256 = $(BUILD)
+LEVEL_BUILD_dwu_q256_eco = $(BUILD)
 LAYER_RC_dwu         = $(PLATFORM_DIR)/setRC.tcl
 LAYER_RC_dwu_eco     = $(KIT_UPDATE)/set_rc.tcl
 LAYER_RC_dwu_q256    = $(KIT_UPDATE)/set_rc.tcl
 RC_RULES_dwu         = $(PLATFORM_DIR)/rcx_patterns.rules
 RC_RULES_dwu_eco     = $(KIT_UPDATE)/rcx_patterns.rules
 RC_RULES_dwu_q256    = $(KIT_UPDATE)/rcx_patterns.rules
+LAYER_RC_dwu_q256_eco = $(KIT_UPDATE)/set_rc.tcl
+RC_RULES_dwu_q256_eco = $(KIT_UPDATE)/rcx_patterns.rules
 
 handoff_views = $(LEVEL_BUILD_$(1))/handoff
 handoff_runs  = $(LEVEL_BUILD_$(1))/handoff_run
@@ -803,16 +851,18 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(c
 
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 
-# At the default level, the hand-off targets and all take in the derivative.
+# At the default level, the hand-off targets and all take in the derivative
+# and its ECO.
 ifeq ($(LEVEL),dwu)
-.PHONY: all-dwu_q256 handoff-level-dwu_q256 handoff-check-level-dwu_q256
-all: all-dwu_q256
-handoff: handoff-level-dwu_q256
-handoff-check: handoff-check-level-dwu_q256
+.PHONY: all-dwu_q256 handoff-level-dwu_q256 handoff-check-level-dwu_q256 \
+        all-dwu_q256_eco handoff-level-dwu_q256_eco handoff-check-level-dwu_q256_eco
+all: all-dwu_q256 all-dwu_q256_eco
+handoff: handoff-level-dwu_q256 handoff-level-dwu_q256_eco
+handoff-check: handoff-check-level-dwu_q256 handoff-check-level-dwu_q256_eco
 
 # The derivative's sub-make starts after the kit update, which both read, and
 # its equivalence checks after its hand-off, so that no two sub-makes build
-# the same file.
+# the same file. Its ECO follows it.
 all-dwu_q256: handoff-level-dwu_q256
 	$(MAKE) --no-print-directory equiv equiv-place LEVEL=dwu_q256
 
@@ -821,6 +871,15 @@ handoff-level-dwu_q256: kit-update
 
 handoff-check-level-dwu_q256: handoff-level-dwu_q256
 	$(MAKE) --no-print-directory handoff-check LEVEL=dwu_q256
+
+all-dwu_q256_eco: handoff-level-dwu_q256_eco
+	$(MAKE) --no-print-directory eco-compare LEVEL=dwu_q256_eco
+
+handoff-level-dwu_q256_eco: all-dwu_q256
+	$(MAKE) --no-print-directory handoff LEVEL=dwu_q256_eco
+
+handoff-check-level-dwu_q256_eco: handoff-level-dwu_q256_eco handoff-check-level-dwu_q256
+	$(MAKE) --no-print-directory handoff-check LEVEL=dwu_q256_eco
 endif
 
 # The views must agree within each level and between the levels, and the check
