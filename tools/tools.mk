@@ -93,6 +93,11 @@ SIM_THREADS = 4
 SIM_RTL   = poppy sim --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
 SIM_GATES = poppy sim --threads $(SIM_THREADS) -nospecify -f $(1) --top $(2) --seed $(3)
 
+# $(1) file list, $(2) top, $(3) seed, $(4) timescale, $(5) plusargs. The
+# testbench starts its registers at zero, as in its two-state runs, because
+# the store's checks sample flops that have no reset.
+SIM_BENCH = poppy sim --threads $(SIM_THREADS) --timescale $(4) --x-initial 0 -f $(1) --top $(2) --seed $(3) $(5)
+
 # Lines of a file list that define the level's macros
 SIM_DEFINES = $(addprefix +define+,$(1))
 
