@@ -340,6 +340,43 @@ eco-compare-bad: $(ECO_COMPARE_DIR)/done
 	    { echo "the comparison did not name a register outside the declared change" >&2; exit 1; }
 	@grep FAIL $(ECO_COMPARE_DIR)/bad/compare.txt
 
+# ---- identifier bench bad case
+
+# The patched bench runs its ring test on the released RTL, which reads the
+# identifier of a 128-entry queue at 256 entries. The run must fail, and
+# every error must be a read of ID. It must first pass on the patched RTL,
+# so that the failure comes from the identifier alone.
+.PHONY: eco-bench-bad
+
+BENCH_BAD_DIR   := $(BUILD)/bench_bad
+BENCH_TOP       := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,bench top))
+BENCH_TIMESCALE := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,bench timescale))
+BENCH_RING      := +test=ring +period_ns=1.0
+RELEASED_FILES  := $(patsubst $(ECO_SRC)/%,%,$(SYNTH_FILES))
+
+# $(1) folder, $(2) RTL files
+define bench_bad_run
+	@mkdir -p $(1)
+	printf '%s\n' $(call SIM_DEFINES,$(SIM_LEVEL)) $(abspath $(2) $(wildcard rtl/macro/*.v) $(BENCH_FILES)) > $(1)/files.f
+	$(call SIM_BENCH,$(1)/files.f,$(BENCH_TOP),1,$(BENCH_TIMESCALE),$(BENCH_RING)) > $(1)/sim.log 2>&1; \
+	    echo "exit $$?" >> $(1)/sim.log
+endef
+
+eco-bench-bad: $(ECO_SRC)/done $(BENCH_FILES)
+	$(call bench_bad_run,$(BENCH_BAD_DIR)/patched,$(SYNTH_FILES))
+	@tail -2 $(BENCH_BAD_DIR)/patched/sim.log | tr '\n' ' ' | grep -qx 'BENCH PASS exit 0 ' || \
+	    { grep -e '^ERROR' -e '^BENCH' -e '^exit' $(BENCH_BAD_DIR)/patched/sim.log; \
+	      echo "the patched bench does not pass on the patched RTL" >&2; exit 1; }
+	$(call bench_bad_run,$(BENCH_BAD_DIR)/released,$(RELEASED_FILES))
+	@grep -qx 'BENCH FAIL' $(BENCH_BAD_DIR)/released/sim.log || \
+	    { tail -5 $(BENCH_BAD_DIR)/released/sim.log; echo "the patched bench passed the released RTL" >&2; exit 1; }
+	@grep -q 'ring register 00 reads 44570100, expected 44570110' $(BENCH_BAD_DIR)/released/sim.log || \
+	    { echo "the ring run did not fail on the identifier" >&2; exit 1; }
+	@! grep '^ERROR' $(BENCH_BAD_DIR)/released/sim.log | grep -v -e ' register 00 reads ' -e ' address 00 data ' || \
+	    { echo "the ring run failed on more than the identifier" >&2; exit 1; }
+	@grep '^ERROR' $(BENCH_BAD_DIR)/released/sim.log
+	@echo "eco-bench-bad: the ring run failed on the identifier, as it must"
+
 # Steps 3 to 7: patch, spare cells, incremental route, repair, fill and GDS
 ECO_SHARED := $(LAYOUT_SHARED) eco/settings.tcl $(ECO_DIR)/settings.tcl $(KIT_UPDATE_FILES)
 ECO_ENV     = DWU_ECO_BUILD=$(abspath $(BUILD)) DWU_KIT_UPDATE=$(abspath $(KIT_UPDATE)) \
