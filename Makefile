@@ -289,8 +289,12 @@ ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_COPIED  := $(sort $(wildcard rtl/*.sv rtl/macro/*.v tb/*.sv model/*.py))
 BENCH_FILES := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,bench files))
 
-# Each patch must apply exactly, without fuzz or offset.
-$(ECO_SRC)/done: $(ECO_PATCHES) $(ECO_COPIED)
+# Each patch must apply exactly, without fuzz or offset. The copy is made
+# again when a patch or a source is added, removed or changed.
+$(BUILD)/src.sha256: $(ECO_PATCHES) $(ECO_COPIED) FORCE
+	$(call stamp,patch -p1 --fuzz=0)
+
+$(ECO_SRC)/done: $(BUILD)/src.sha256
 	@test -n "$(ECO_PATCHES)" || { echo "no patch in $(ECO_DIR)" >&2; exit 1; }
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
