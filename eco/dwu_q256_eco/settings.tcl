@@ -49,3 +49,43 @@ proc placed_cell_names {} {
     }
     return $names
 }
+
+# ---------------------------------------------------------------------- spare cells
+
+# The spare-cell plan gives the grid, the distance limit, the cells of a
+# cluster as {kind master count} and the inputs tied high as {kind pin}.
+proc read_spare_plan {file_name} {
+    set plan [dict create grid {} distance {} cells {} high {}]
+    set file [open $file_name]
+    set number 0
+    foreach line [split [read $file] "\n"] {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set fields [regexp -all -inline {\S+} $line]
+        switch -- [lindex $fields 0] {
+            grid     { set ok [expr {[llength $fields] == 3}] }
+            distance { set ok [expr {[llength $fields] == 2}] }
+            cell     { set ok [expr {[llength $fields] == 4 && [string is integer -strict [lindex $fields 3]]}] }
+            high     { set ok [expr {[llength $fields] == 3}] }
+            default  { set ok 0 }
+        }
+        if {!$ok} {
+            close $file
+            error "[file tail $file_name] line $number: cannot read '$line'"
+        }
+        switch -- [lindex $fields 0] {
+            grid     { dict set plan grid [lrange $fields 1 2] }
+            distance { dict set plan distance [lindex $fields 1] }
+            cell     { dict lappend plan cells [lrange $fields 1 3] }
+            high     { dict lappend plan high [lrange $fields 1 2] }
+        }
+    }
+    close $file
+    if {[llength [dict get $plan grid]] != 2 || [dict get $plan distance] eq "" || ![llength [dict get $plan cells]]} {
+        error "[file tail $file_name]: grid, distance and cells are required"
+    }
+    return $plan
+}
