@@ -21,18 +21,17 @@ file mkdir $report_dir
 
 # ---------------------------------------------------------------------- touched nets
 
-# The patch and spares stages list the nets whose pins they changed. New
-# nets have no wire yet. Every other wire stays as release 1.1 routed it.
+# The patch stage lists the nets whose pins it changed. New nets, those of
+# the patch and the spare cells' tie nets, have no wire yet. Every other
+# wire stays as release 1.1 routed it.
 set touched {}
-foreach stage {patch spares} {
-    set list_file [open $eco_dir/$stage/touched_nets.txt]
-    foreach name [split [read $list_file] \n] {
-        if {$name ne ""} {
-            dict set touched $name $stage
-        }
+set list_file [open $eco_dir/patch/touched_nets.txt]
+foreach name [split [read $list_file] \n] {
+    if {$name ne ""} {
+        dict set touched $name patch
     }
-    close $list_file
 }
+close $list_file
 
 global_route -start_incremental
 set rerouted 0
@@ -49,7 +48,7 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-puts "eco: $rerouted nets to route, [dict size $touched] of them listed by the patch and spares stages"
+puts "eco: $rerouted nets to route, [dict size $touched] of them listed by the patch stage"
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 
 # ---------------------------------------------------------------------- detailed route
