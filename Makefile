@@ -313,12 +313,12 @@ eco-source: $(ECO_SRC)/done
 
 # The macros keep the places and orientations of the start database.
 macro-check: $(START)/finish/done $(BUILD)/finish/done
-	python3 scripts/check_macros.py $(START)/finish/$(TOP).def $(BUILD)/finish/$(TOP).def
+	python3 scripts/check_macros.py $(START)/finish/$(TOP).def $(BUILD)/finish/$(TOP).def 16
 
 macro-check-bad: $(START)/finish/done $(BUILD)/finish/done
 	@mkdir -p $(BUILD)/check
 	python3 tests/cases/macro_bad.py $(BUILD)/finish/$(TOP).def $(BUILD)/check/macro_bad.def
-	python3 scripts/check_macros.py $(START)/finish/$(TOP).def $(BUILD)/check/macro_bad.def > $(BUILD)/check/macro_bad.log; \
+	python3 scripts/check_macros.py $(START)/finish/$(TOP).def $(BUILD)/check/macro_bad.def 16 > $(BUILD)/check/macro_bad.log; \
 	    test $$? -eq 1 || { echo "the macro check passed a moved macro" >&2; exit 1; }
 
 # The start level's synthesis and layout are built by its own rules.

@@ -3,7 +3,9 @@
 # check_macros.py
 # ECO macro places against the frozen block
 # ----------------------------------------------------------------------
-"""Usage: check_macros.py FROZEN.def ECO.def"""
+"""Usage: check_macros.py FROZEN.def ECO.def [COUNT]
+
+COUNT is the number of macros of the level, 12 unless given."""
 
 import re
 import sys
@@ -39,14 +41,15 @@ def macros(path):
 
 
 def main(argv):
-    if len(argv) != 3:
+    if len(argv) not in (3, 4) or (len(argv) == 4 and not argv[3].isdigit()):
         print(__doc__)
         return 2
+    expected = int(argv[3]) if len(argv) == 4 else 12
     frozen = macros(argv[1])
     eco = macros(argv[2])
     failures = 0
-    if len(frozen) != 12:
-        print("FAIL frozen block has %d macros, expected 12" % len(frozen))
+    if len(frozen) != expected:
+        print("FAIL frozen block has %d macros, expected %d" % (len(frozen), expected))
         failures += 1
     for name in sorted(set(frozen) | set(eco)):
         if name not in eco:

@@ -59,7 +59,8 @@ gds   = "build/dwu_q256_eco/$stage/dwu_q256.gds"
 [frozen]
 start  = "build/dwu_q256/finish/dwu_q256.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional ECO on the routed derivative: placement, clock tree, pins and outline stay those of release 1.1, and only the patch, the spare cells and the nets that they touch change"
+except = ["spare_flop_*"]
+reason = "a functional ECO on the routed derivative: placement, clock tree, pins and outline stay those of release 1.1, and only the patch, the spare cells and the nets that they touch change; the patch leaves no gate dead, and the spare flops, whose clock pins are tied low, are the only new sinks that the clock-tree comparison counts"
 
 # ---------------------------------------------------------------------- modes
 
