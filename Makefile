@@ -75,7 +75,7 @@ SYNTH_FILES  := $(filter-out rtl/macro/%,$(RTL_FILES))
 EQUIV_CLOCKS := clk rg_clk
 NETLIST      := $(abspath $(BUILD)/synth/$(TOP).v)
 
-.PHONY: eco-source eco-compare eco-compare-bad eco-patch eco-spares images own-checks macro-check macro-check-bad eco-census eco-census-bad eco-swap eco-place eco-route eco-repair eco-finish \
+.PHONY: eco-paths eco-source eco-compare eco-compare-bad eco-patch eco-spares images own-checks macro-check macro-check-bad eco-census eco-census-bad eco-swap eco-place eco-route eco-repair eco-finish \
         clock-report clock-report-bad design-report design-report-bad layout-check layout-check-bad equiv-release equiv-release-bad \
         model all ci ci-function ci-layout ci-simulation ci-flows ci-function-dwu ci-function-dwu_q256 level-dwu level-dwu_q256 \
         kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
@@ -310,6 +310,17 @@ $(filter $(ECO_SRC)/%,$(SYNTH_FILES) $(BENCH_FILES)): $(ECO_SRC)/done
 	@test -f $@ || { echo "the patched copy has no $@" >&2; exit 1; }
 
 eco-source: $(ECO_SRC)/done
+
+# Slack at the queue macros' read address and write data pins, on the start
+# database and on the ECO's, extracted alike
+ECO_PATHS = DWU_PATHS_DB=$(abspath $(2))/finish/$(TOP).odb DWU_PATHS_LABEL=$(1) DWU_PATHS_REPORT=$(abspath $(BUILD))/check/paths_$(1).txt \
+            $(call LAYOUT_IN,$(2),scripts/eco_paths.tcl,$(BUILD)/check/paths_$(1).log) || { tail -5 $(BUILD)/check/paths_$(1).log; exit 1; }
+
+eco-paths: $(START)/finish/done $(BUILD)/finish/done
+	@mkdir -p $(BUILD)/check
+	$(call ECO_PATHS,start,$(START))
+	$(call ECO_PATHS,eco,$(BUILD))
+	@cat $(BUILD)/check/paths_start.txt $(BUILD)/check/paths_eco.txt
 
 # The macros keep the places and orientations of the start database.
 macro-check: $(START)/finish/done $(BUILD)/finish/done
@@ -584,7 +595,7 @@ OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                  $(if $(filter dwu,$(LEVEL)),eco-census eco-census-bad equiv-release equiv-release-bad) \
                  $(if $(filter dwu_eco,$(LEVEL)),macro-check macro-check-bad handoff-check) \
                  $(if $(filter dwu_q256,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed handoff-check) \
-                 $(if $(filter dwu_q256_eco,$(LEVEL)),eco-compare eco-compare-bad macro-check macro-check-bad \
+                 $(if $(filter dwu_q256_eco,$(LEVEL)),eco-compare eco-compare-bad eco-paths macro-check macro-check-bad \
                       spare-check spare-check-bad eco-bench-bad handoff-check)
 
 clock-report: $(FINAL)/done

@@ -62,3 +62,26 @@ dwu_q256,setup_slack_ns,0.007549
 dwu_q256,synth_cells,38928
 dwu_q256,timed_endpoints,52190
 dwu_q256,wire_length_um,413085
+dwu_q256_eco,bench_overdraw_above_bound_quads_per_kiloclock,994
+dwu_q256_eco,bench_overdraw_quads_per_kiloclock,1000
+dwu_q256_eco,bench_overdraw_round_trip_clocks,249
+dwu_q256_eco,bench_pass_kill_latency_clocks,6
+dwu_q256_eco,bench_quads_per_kiloclock,1000
+dwu_q256_eco,bench_round_trip_quads_per_kiloclock,1000
+dwu_q256_eco,bench_split_quads_per_kiloclock,1000
+dwu_q256_eco,bench_split_word_percent,13
+dwu_q256_eco,bench_steady_end_ns,3783
+dwu_q256_eco,bench_steady_start_ns,1736
+dwu_q256_eco,cell_area_um2,7495.52
+dwu_q256_eco,core_area_um2,21852.4
+dwu_q256_eco,die_area_um2,23174.6
+dwu_q256_eco,excepted_endpoints,760
+dwu_q256_eco,exceptions,11
+dwu_q256_eco,hold_slack_ns,0.007621
+dwu_q256_eco,max_delays_ns,1
+dwu_q256_eco,period_ns,1
+dwu_q256_eco,power_mw,123.19
+dwu_q256_eco,setup_slack_ns,0.028004
+dwu_q256_eco,synth_cells,38929
+dwu_q256_eco,timed_endpoints,52190
+dwu_q256_eco,wire_length_um,413350
