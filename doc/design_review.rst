@@ -474,3 +474,114 @@ insertion and skew at the wider core, the pins per edge, the compare of
 ``cr_entry`` with the head, the scan chain lengths, the resets of one
 domain, and the skip-ahead error case, which holds ``cr_ready`` low while up
 to 255 skipped entries resolve.
+
+6. Review of the Functional ECO dwu_q256_eco
+============================================
+
+The plan of the functional ECO was reviewed before its scripts were written,
+against the requirements, the released project and the sign-off command's
+rules for frozen layouts, equivalence and ECOs. The table below gives each
+case found, the fix now in the DWU Specification, Section 16, and the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DE-1
+     - serious
+     - An identifier chosen by a define in the shared RTL and synthesized
+       with the top ``dwu_q256`` lands in ``build/dwu_q256/synth``, the
+       released level's netlist. Its stamp changes, the released chain is
+       rebuilt with the new value, the ECO's start database is no longer
+       that of release 1.1, and the RTL and gate-level checks of
+       ``dwu_q256`` fail on ``rg_out_data``.
+     - The released RTL, bench and model stay as they are. The change is a
+       set of patches in ``eco/dwu_q256_eco`` applied to a copy in
+       ``build/dwu_q256_eco/src`` and synthesized there, and
+       ``build/dwu_q256`` is only read (Section 16.1).
+     - Release run R18: the netlists and databases of ``dwu``, ``dwu_eco``
+       and ``dwu_q256`` equal those of release 1.1, and SIGNOFF PASS at all
+       four levels.
+   * - DE-2
+     - serious
+     - The frozen placement check compares start cells only. An exception
+       for new cells matches no change and fails, a broad pattern for
+       removed gates excuses every numbered cell that the ECO moves, and a
+       timing fix that moves a cell fails placement.
+     - The exceptions name removed gates by their full names and the spare
+       flops by their prefix, and no new cell. Timing fixes keep every start
+       cell in place (Section 16.4).
+     - Frozen check of ``dwu_q256_eco`` (R16) with no start cell moved.
+   * - DE-3
+     - serious
+     - No repair follows the incremental route. Release 1.1 has +7.5 ps of
+       setup at SS and +6.0 ps of hold at FF at the queue macros, and
+       rerouting and extraction move slack by up to about 7 ps, so hold can
+       end below zero with no scripted way back.
+     - A repair stage on the routed database: threshold swaps in place for
+       setup, new buffers in free sites for hold with a margin of 8 ps,
+       start cells locked and touched nets routed again (Section 16.6).
+     - Sign-off slack of ``dwu_q256_eco`` at SS, TT and FF in both modes,
+       with the worst paths before and after against release 1.1 (R16).
+   * - DE-4
+     - serious
+     - The planned spare cluster holds a two-input multiplexer, which the
+       kit's libraries lack in every threshold voltage, so neither the
+       cluster nor a check of its mix can be built.
+     - An AO22 with an inverter of the cluster stands in for the
+       multiplexer (Section 16.5).
+     - Spare-cell check on the final database, and its bad case with one
+       cluster removed (R16).
+   * - DE-5
+     - serious
+     - A metal-only trial judged by the level's own frozen rules, from the
+       start of ``dwu_q256``, reports every patch and spare cell as a change
+       of the base layers, or, with the level's exceptions, lets a moved
+       spare pass. A run of frozen, equivalence and routing alone leaves out
+       DRC, LVS and slack, which a metal-only change must pass.
+     - The trial has its own configuration, which starts from the final
+       ``dwu_q256_eco`` database and keeps the base layers with no
+       exception, and it runs frozen, equivalence, routing, DRC, LVS and
+       slack. A trial that moves one spare must fail in frozen
+       (Section 16.7).
+     - Metal-only trial R17 and its bad case.
+   * - DE-6
+     - serious
+     - Release 1.1's ``dwu_q256`` reads ID 0x44570100, the value of
+       ``dwu``. Driver software cannot tell the 256-entry queue from the
+       128-entry one, nor whether the combiner may take a round trip of more
+       than 127 clocks.
+     - ID bits 7:4 give the queue depth, and ``dwu_q256_eco`` reads
+       0x44570110 (Interface Specification, Section 8.3).
+     - Ring runs of the bench at every level: 0x44570100 at the released
+       levels, 0x44570110 at ``dwu_q256_eco``, and the bench's bad case
+       (R16).
+   * - DE-7
+     - serious
+     - No level has spare cells, so any later logic fix needs new base
+       layers.
+     - 35 spare-cell clusters on a regular grid over the derivative's core
+       (Section 16.5).
+     - Spare-cell check and metal-only trial (R16, R17).
+   * - DE-8
+     - minor
+     - The worst setup path of ``dwu_q256``, from ``cr_entry`` to a queue
+       macro's read address, has +7.5 ps at SS, and the fast corner's hold
+       at the queue macros has +6.0 ps.
+     - The repair stage swaps cells of the late paths to a faster threshold
+       voltage in place, where the hold of the paths through them stays
+       above 8 ps, and pads the hold ends under 8 ps (Section 16.6).
+     - Sign-off slack of ``dwu_q256_eco`` (R16).
+   * - DE-9
+     - minor
+     - The four-state reset simulation of ``dwu_q256`` ran on the RTL and
+       the synthesized netlist, not on the routed netlist.
+     - The reset test runs on the routed netlist of ``dwu_q256`` and of
+       ``dwu_q256_eco`` as an own check.
+     - Own checks of release run R18.

@@ -567,3 +567,115 @@ SPEF and Liberty at SS, TT and FF (each corner from a session of its own,
 extracted with the scaled rules), LEF, the SDC of each mode and the pin
 file. ``make handoff-check`` holds them to each other and to the committed
 pin order, as Section 8.2 describes for the other levels.
+
+12. Functional ECO dwu_q256_eco
+===============================
+
+``dwu_q256_eco`` replaces ``dwu_q256`` in the chip under the same cell name,
+``dwu_q256``, with the same pins, pin order, outline, clocks, resets, modes,
+scan chains and supplies. It differs in the identifier and in the spare
+cells (DWU Specification, Section 16). The table below gives the points in
+which the two levels differ, from the sign-off runs R13 and R16.
+
+==========================================  ===================  ===================
+Item                                        ``dwu_q256`` (R13)   ``dwu_q256_eco`` (R16)
+==========================================  ===================  ===================
+ID register                                 0x44570100           0x44570110
+Spare cells                                 none                 455 in 35 clusters
+Placed instances                            47,150               47,612
+Cells added, removed, resized, moved        \-                   462, 0, 4, 0
+Nets routed again                           \-                   117
+Worst setup slack, SS                       +7.5 ps              +28.0 ps
+Worst hold slack, FF, both modes            +6.0 ps              +7.6 ps
+Utilization at the frozen outline           58.2%                58.4%
+SLVT share of instances                     4.6%                 4.6%
+Power on the workload                       123.2 mW             123.2 mW
+Worst static IR drop, VSS                   1.99%                1.99%
+==========================================  ===================  ===================
+
+The 462 added cells are the 455 spares, the one OR gate of the identifier
+patch and six hold buffers. The four resized cells changed only their
+threshold voltage. The register names, the scan chains and the register
+map are those of ``dwu_q256``, so its test patterns hold, and only a ring
+read of ID returns a different value.
+
+12.1 Identifier
+---------------
+
+ID reads 0x44570110. Bits 7:4 give the queue depth as 128 << value, here 256
+entries (Interface Specification, Section 8.3). Release 1.1's ``dwu_q256``
+reads 0x44570100, the value of a 128-entry queue.
+
+12.2 Clocks
+-----------
+
+The ECO leaves the clock tree alone. The clock report gives the same
+insertion delay and skew of ``clk`` before and after the ECO, extracted with
+the scaled rules: 258.2 / 47.8 ps at SS, 185.6 / 31.7 ps at TT and
+145.4 / 23.6 ps at FF (``make clock-report LEVEL=dwu_q256_eco``, which runs
+on the start database and on the ECO's). ``rg_clk`` is also unchanged.
+
+12.3 Power and IR Drop
+----------------------
+
+The table below splits the sign-off power of the ECO by group, on the
+activity of its workload run at TT and 1 GHz (R16). The spare cells switch
+nothing and add only their leakage. The macro figures are estimates, as for
+``dwu_q256`` (Section 11.3).
+
+=========================================  ==================
+Figure                                     ``dwu_q256_eco``
+=========================================  ==================
+Total power at 1 GHz, workload             123.2 mW
+Macros                                     106.8 mW
+Sequential cells                           8.4 mW
+Clock network                              4.4 mW
+Combinational cells                        3.6 mW
+Leakage power, all groups                  2.1 mW
+Worst static IR drop, VDD                  1.72% (12.0 mV)
+Worst static IR drop, VSS                  1.99% (13.9 mV)
+=========================================  ==================
+
+The worst drop of both rails stays at the queue macros of bank 0 against
+the north edge, macro 1 for VDD and macro 2 for VSS.
+
+12.4 Spare Cells
+----------------
+
+The 35 clusters each hold 2 INVx1, 1 INVx2, 1 BUFx2, 1 BUFx4, 1 NAND2x1,
+1 NOR2x1, 1 AOI21x1, 1 OAI21x1 and 1 AO22x1 (RVT), a DFFASRHQNx1 flop with
+asynchronous set and reset (LVT), and one TIELOx1 and one TIEHIx1 (RVT). An
+AO22 with one of the inverters forms a 2:1 multiplexer. Every input is tied
+to its cluster's tie cells (the flop is held in reset with its clock low),
+every output is open, and every spare is dont_touch. The spare flops are in
+no scan chain and on no clock net.
+
+The table below gives the centre of each cluster in um from the die's
+lower left corner. Cluster ``x<c>y<r>`` stands in column c and row r, and its
+cells are named ``spare_x<c>y<r>_<kind><n>`` (kinds inv, buf, nand, nor,
+aoi, oai, ao, tiehi, tielo), its flop ``spare_flop_x<c>y<r>``. Every site of
+the rows lies within 17.9 um of a cluster's centre.
+
+====  ===============  ===============  ===============  ===============  ===============  ===============  ===============
+Row   Column 1         Column 2         Column 3         Column 4         Column 5         Column 6         Column 7
+====  ===============  ===============  ===============  ===============  ===============  ===============  ===============
+5     15.1, 110.8      30.1, 110.5      63.7, 110.3      92.9, 110.8      112.1, 110.9     143.9, 110.8     170.1, 110.9
+4     14.8, 86.7       30.0, 86.9       64.4, 86.8       92.7, 86.7       112.0, 86.4      143.7, 86.5      170.5, 86.6
+3     14.9, 62.7       29.8, 61.8       64.6, 62.5       92.9, 62.8       112.2, 62.6      144.0, 62.5      170.4, 62.3
+2     14.9, 38.4       40.8, 38.3       66.9, 38.1       92.9, 38.8       112.0, 37.6      143.9, 38.4      170.0, 38.4
+1     15.3, 14.3       41.1, 14.4       66.7, 14.2       92.7, 14.4       118.7, 14.2      144.1, 14.4      170.4, 14.0
+====  ===============  ===============  ===============  ===============  ===============  ===============  ===============
+
+A fix in metal reconnects spare pins from a patch description with the
+metal-only stage ``eco/dwu_q256_eco/metal.tcl``, which changes wires and
+vias only (DWU Specification, Section 16.7).
+
+12.5 Hand-off Views
+-------------------
+
+``make handoff`` writes the views of the ECO into
+``build/dwu_q256_eco/handoff`` under the cell name ``dwu_q256``: GDS,
+netlist, SPEF and Liberty at SS, TT and FF (each corner from a session of
+its own, extracted with the scaled rules), LEF, the SDC of each mode and the
+pin file. ``make handoff-check LEVEL=dwu_q256_eco`` holds them to each
+other and to the committed pin order of ``dwu_q256``.

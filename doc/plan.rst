@@ -1131,3 +1131,148 @@ passing (run R14). The netlists and databases of ``dwu`` and ``dwu_eco``
 are those of release 1.0, byte for byte, and the ``dwu`` netlist is proved
 equal to the RTL of release 1.0. The RTL of ``dwu_q256`` is that of its
 freeze (Section 14.9).
+
+16. Functional ECO dwu_q256_eco
+===============================
+
+16.1 Design
+-----------
+
+``dwu_q256_eco`` is ``dwu_q256`` with two changes made on its routed and
+signed-off database of release 1.1: the identifier register reports the
+queue depth (Interface Specification, Section 8.3), and spare-cell clusters
+stand over the core for later fixes in metal. The placement, clock tree,
+pins and wires of release 1.1 are kept, and only the patch, the spare cells
+and the nets that they touch change. The views keep the cell name
+``dwu_q256``, so the ECO replaces the derivative in the chip as ``dwu_eco``
+replaces ``dwu``.
+
+The released levels stay as released. Their RTL, bench, model, constraints
+and scripts are not changed, and make still builds their netlists and
+databases of release 1.1 byte for byte. The change of the new level is a set
+of patches in ``eco/dwu_q256_eco`` (RTL, bench and model), which make
+applies without fuzz to a copy of the sources in ``build/dwu_q256_eco/src``.
+The level's design description, ``designs/dwu_q256_eco.json``, names that
+copy. Nothing of the new level is written under ``build/dwu_q256``.
+
+16.2 Identifier
+---------------
+
+The identifier takes the queue depth in bits 7:4 as 128 << value, so the
+derivative reads 0x44570110 and a 128-entry build of the same RTL would
+read the released 0x44570100. Only bit 4 of ``rg_out_data`` changes, in a
+ring read of address 0x00. The bench and the model compute the value from
+their own depth in the same way.
+
+16.3 ECO Method
+---------------
+
+The ECO is scripted as the stages in the table below. Each stage reads the
+database of the one before it and saves its own under
+``build/dwu_q256_eco``, and each runs at a fixed 8 layout threads, so the
+ECO repeats exactly.
+
+==========  =====================================================================
+Stage       Work
+==========  =====================================================================
+synthesis   the patched copy, with the settings of ``dwu_q256``: the ECO's
+            reference netlist
+compare     the reference against the derivative's synthesized netlist,
+            register by register
+patch       the smallest set of cells that makes the start database compute the
+            reference at the changed registers, placed with every start cell
+            locked, and the gates that it leaves dead removed
+spares      the spare-cell clusters (Section 16.5), with every start cell locked
+route       global and detailed routing of the touched nets only
+repair      setup by threshold swaps in place, hold by new buffers in free
+            sites, touched nets routed again
+finish      fill, final database, netlist and GDS
+==========  =====================================================================
+
+No tool computes a functional patch. The compare stage proves the two
+synthesized netlists equal at every compare point once the data inputs of
+the declared registers are cut, and different at each declared register
+(``eco/dwu_q256_eco/changed_registers.txt``). The patch stage simulates the
+start netlist and the reference on the same random words, with registers,
+macros and ports as shared leaves, since registers keep their names through
+layout while gates and nets do not. It tries two patches for each changed
+register and keeps the smaller: one two-input gate that joins the register's
+present data net with an existing net, and a copy of the reference's cone
+cut at the nets that the start netlist already computes. Sign-off's
+equivalence check then proves the result equal to the reference.
+
+16.4 Frozen Rules
+-----------------
+
+The sign-off configuration of the level keeps, from the finished database
+of ``dwu_q256``, the ports, pin shapes, pin order, outline, clock tree and
+placement. Its exceptions name the gates that the patch removes, by their
+full names, and the spare flops by their prefix ``spare_flop_``, since the
+clock-tree comparison counts them as new sinks. New cells are named nowhere,
+because neither comparison sees them. No start cell moves: a timing fix
+changes a cell's threshold voltage within its footprint, and new buffers go
+into free sites. The macros keep their released places, which the project's
+macro check compares with the start database.
+
+16.5 Spare Cells
+----------------
+
+The spare cells stand in 35 clusters on a grid of 7 columns by 5 rows over
+the core, about 25.9 um by 24.1 um apart, so that every site of the rows lies
+within about 20 um of a cluster's centre. A grid point that falls on a macro
+or its halo moves to the nearest rows, by 10.3 um at most. Each cluster
+holds the 13 cells in the table below, which serve the fixes that a metal
+change most often needs. The kit has no two-input multiplexer in any
+threshold voltage, so an AO22 and one of the inverters stand in for one.
+
+================================  =======================  =====
+Kind                              Cell                     Count
+================================  =======================  =====
+inverter                          INVx1_ASAP7_75t_R        2
+inverter                          INVx2_ASAP7_75t_R        1
+buffer                            BUFx2_ASAP7_75t_R        1
+buffer                            BUFx4_ASAP7_75t_R        1
+NAND                              NAND2x1_ASAP7_75t_R      1
+NOR                               NOR2x1_ASAP7_75t_R       1
+AND-OR-invert                     AOI21x1_ASAP7_75t_R      1
+OR-AND-invert                     OAI21x1_ASAP7_75t_R      1
+AND-OR                            AO22x1_ASAP7_75t_R       1
+flop, asynchronous set and reset  DFFASRHQNx1_ASAP7_75t_L  1
+tie low                           TIELOx1_ASAP7_75t_R      1
+tie high                          TIEHIx1_ASAP7_75t_R      1
+================================  =======================  =====
+
+That is 455 cells, 0.96% of the 47,151 instances of the start database.
+The gates and ties are RVT, because a spare only leaks until a fix takes it,
+and the flop is LVT like every other flop of the block. No cell is withdrawn
+by the kit update. Every input is tied to the cluster's own tie cells, low
+but for the flop's set input, so the flop is held in reset with its clock
+low; outputs are open, and every spare is marked dont_touch. The spare flops
+join no scan chain and no clock tree. Cells are named
+``spare_x<column>y<row>_<kind><n>`` and the flops
+``spare_flop_x<column>y<row>``. The clusters are legalized into free sites
+while every start cell is locked, so no start cell moves. The spare-cell
+check measures the count, the mix, the ties and the greatest distance from
+any site of the rows to a cluster on the routed database, and fails on a
+copy without one cluster.
+
+16.6 Repair
+-----------
+
+Release 1.1 holds the setup-critical path and the least hold slack at the
+same pins, the read addresses of the queue macros, which the combiner's
+``cr_entry`` reaches through the compare with the head and a hold buffer.
+The repair stage therefore works in two steps on the extracted routed
+database at SS and FF, with every start cell in its place:
+
+1. Hold is repaired with new buffers at the ends that miss a margin of
+   8 ps, the margin of the kit-update ECO, since rerouting and extraction
+   move hold at the queue macros by a few picoseconds. Padding every end
+   near the margin instead took about a thousand buffers in a trial.
+2. Setup is repaired by threshold swaps within each cell's footprint along
+   the paths under 20 ps at SS, RVT to LVT and LVT to SLVT. A swap stays
+   only if it gains setup through the cell and leaves the hold of the paths
+   through it above 8 ps, or above what they had.
+
+New buffers are legalized into free sites with every start cell locked, and
+only the nets whose pins changed are routed again.

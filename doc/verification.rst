@@ -28,19 +28,31 @@ Reference model             ``model/dwu_model.py``          transaction-level be
 Case generator              ``model/gen_cases.py``          writes the case files of both depths
 ==========================  ==============================  =============================================
 
-The testbench serves the frozen block and the derivative ``dwu_q256``. The
+The testbench serves the frozen block, the derivative ``dwu_q256`` and its
+functional ECO ``dwu_q256_eco``. The
 defines of the level's design description select the queue depth
 (``DWU_QUEUE_ENTRIES``) and the top module (``DWU_TOP``), and the bench takes
 the width of ``pk_entry`` and ``cr_entry`` and its case folder from the
 depth, as the table below shows. No parameter of the design is overridden.
 
-============  ===========================  ==========  ============  =====================
-Level         Design description           Entries     Top           Cases
-============  ===========================  ==========  ============  =====================
-``dwu``       ``design.json``              128         ``dwu``       ``tests/cases``
-``dwu_eco``   ECO of ``dwu``               128         ``dwu``       ``tests/cases``
-``dwu_q256``  ``designs/dwu_q256.json``    256         ``dwu_q256``  ``tests/cases/q256``
-============  ===========================  ==========  ============  =====================
+================  =============================  =======  ============  ====================
+Level             Design description             Entries  Top           Cases
+================  =============================  =======  ============  ====================
+``dwu``           ``design.json``                128      ``dwu``       ``tests/cases``
+``dwu_eco``       ECO of ``dwu``                 128      ``dwu``       ``tests/cases``
+``dwu_q256``      ``designs/dwu_q256.json``      256      ``dwu_q256``  ``tests/cases/q256``
+``dwu_q256_eco``  ``designs/dwu_q256_eco.json``  256      ``dwu_q256``  ``tests/cases/q256``
+================  =============================  =======  ============  ====================
+
+The ECO level ``dwu_q256_eco`` runs a copy of the bench that make patches in
+``build/dwu_q256_eco/src``, together with patched copies of the RTL and the
+model. The patch changes only the identifier that the ring runs expect: bits
+7:4 give the bench's queue depth as 128 << value (Interface Specification,
+Section 8.3), so the released levels expect 0x44570100 and the ECO level
+0x44570110. The case files are those of ``dwu_q256``, since no generated
+case reads ID. ``make eco-bench-bad LEVEL=dwu_q256_eco`` runs the patched
+ring run on the patched RTL, where it must pass, and on the released RTL,
+where it must fail, with every error on a read of ID.
 
 ``clk`` runs at ``+period_ns`` (1.0 ns by default) and ``rg_clk`` at
 9.97 ns with a phase offset, so the two clocks drift through every phase. A
@@ -529,7 +541,8 @@ The sign-off tool measures code coverage over all twelve runs of a level and
 runs a draw of mutants against them. The results of the last runs at the
 default draw (seed 1) are given in the table below, from
 ``signoff run signoff/dwu.toml --only design,bench,coverage,mutants -j 4``
-and the same command with ``signoff/dwu_q256.toml``. The twelve runs take
+and the same command with ``signoff/dwu_q256.toml``. The ECO level gives the
+figures of ``dwu_q256`` on its patched copy (R16). The twelve runs take
 2.7 s of simulation together at 128 entries and 5.2 s at 256 entries, well
 within the 40 s allowed.
 

@@ -32,6 +32,8 @@ R13   e1148e9  sign-off       +7.5       0          +6.0 FF   0         0      1
 R14   caabadf  release        +30.1      0          +1.6 FF   0         0      9,285      r14_release.rst
 R14   caabadf  ECO release    +26.6      0          +12.9 FF  0         0      10,463     r14_release.rst
 R14   caabadf  q256 release   +7.5       0          +6.0 FF   0         0      12,585     r14_release.rst
+R15   1ceaa3a  ECO sign-off   +28.0      0          +7.6 FF   0         0      12,585     r15_q256_eco_first_signoff.rst
+R16   ab23af3  ECO sign-off   +28.0      0          +7.6 FF   0         0      12,632     r16_q256_eco_signoff.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -40,4 +42,6 @@ then its kit-update ECO. From R06 on, area is the cell and macro area of the
 sign-off command's figures. R07 read the database of R05 and built nothing. R08 and
 R09 are extracted with the kit update's scaled rules. R11 to R13 and the third row
 of R14 are runs of the derivative ``dwu_q256``, which is built on the updated kit and
-extracted with the scaled rules at every stage.
+extracted with the scaled rules at every stage. R15 and R16 are runs of the
+functional ECO ``dwu_q256_eco`` on the routed database of ``dwu_q256``; R15 had no
+spare cells yet.

@@ -6,17 +6,21 @@ stencil back. Alpha-tested quads pass tentatively, and their writes wait in a de
 queue until the combiner's alpha result arrives. Later quads that touch a pending store
 word wait in an eight-quad hold queue. Two tile buffers in eight fakeram7_128x64 macros
 alternate between rendering and the tile port. The block is one flat level on ASAP7 at
-1.0 GHz (SS, 0.63 V, 100 C), one per shader core. It is handed off at three levels:
+1.0 GHz (SS, 0.63 V, 100 C), one per shader core. It is handed off at four levels:
 
 - `dwu`, the frozen block with a 128-entry queue in four fakeregfile_128x64 macros;
 - `dwu_eco`, the same block after the kit update's ECO;
 - `dwu_q256`, the derivative with the planned 256-entry queue in eight
   fakeregfile_128x64 macros, built from its RTL on the updated kit. It sustains one
-  quad per clock up to a combiner round trip of 255 clocks, where `dwu` stops at 127.
+  quad per clock up to a combiner round trip of 255 clocks, where `dwu` stops at 127;
+- `dwu_q256_eco`, the derivative after a functional ECO on its routed database: its
+  identifier reports the queue depth, and 35 spare-cell clusters stand ready for later
+  fixes in metal. It keeps the cell name `dwu_q256`.
 
 ![Routed dwu_q256, cells only](doc/images/dwu_q256_routed.png)
 
-The specification is [doc/plan.rst](doc/plan.rst) (Section 14 for `dwu_q256`), the
+The specification is [doc/plan.rst](doc/plan.rst) (Section 14 for `dwu_q256`, 16 for
+`dwu_q256_eco`), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst), the protocol models are described in
 [doc/protocol_models.rst](doc/protocol_models.rst), the testbench in
