@@ -1276,3 +1276,25 @@ database at SS and FF, with every start cell in its place:
 
 New buffers are legalized into free sites with every start cell locked, and
 only the nets whose pins changed are routed again.
+
+16.7 Metal-Only Stage
+---------------------
+
+A later logic fix uses the spare cells through the metal-only stage,
+``eco/dwu_q256_eco/metal.tcl``. It reads a database and a patch description,
+one line for each spare pin that joins a net (``join INSTANCE/PIN NET``) or
+leaves one (``leave INSTANCE/PIN``), moves those pins, takes them off their
+tie cells, and routes only the nets whose pins changed. No cell is added,
+moved, removed or resized, and fill stays, so only wires and vias change.
+The stage writes the DEF, the netlist without fill and taps, and the GDS.
+
+The stage is tried on a scratch copy of the final ``dwu_q256_eco`` database
+with the patch description ``eco/dwu_q256_eco/metal_trial.txt``, which
+routes the data input of the ring register ``state_stencil[0][11]`` through
+the two INVx1 spares of cluster x7y1 and changes no function. The trial has
+its own sign-off configuration, ``signoff/dwu_q256_eco_metal.toml``, whose
+frozen rules start from the final ``dwu_q256_eco`` database and keep the
+base layers, with no exception. ``make metal-trial LEVEL=dwu_q256_eco`` runs
+the frozen, equivalence, routing, DRC, LVS and slack checks on it, and
+``make metal-trial-bad LEVEL=dwu_q256_eco`` runs them on a trial that also
+moves a spare cell, which must fail in frozen. The trial is not released.

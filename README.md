@@ -109,16 +109,20 @@ It runs, for `dwu` and `dwu_q256` side by side, the sign-off command's lock, des
 bench, coverage and mutant checks, the flow through placement, equivalence of the placed
 netlist with the RTL, the early sign-off on the placed layout (of `dwu_eco` too), the
 layout check of floorplan, pin order and scan targets, the four-state reset simulation,
-the scan shift of the placed netlist and the kit-update checks. Each own check also runs
-on its bad case and must fail there.
+the scan shift of the placed netlist and the kit-update checks. For `dwu_q256_eco` it
+applies the identifier patch and runs the same function checks on the patched copy,
+compares its synthesized netlist with that of `dwu_q256` and runs the identifier's bench
+bad case. Each own check also runs on its bad case and must fail there.
 
 `make` rebuilds every result from the committed files, the ECO, the derivative and the
 hand-off views of all levels included. `make signoff` builds every level to GDS and runs
 the sign-off command and the own checks at each (`make equiv-release`, the proof against
 release 1.0's RTL, and `make handoff-check` among them), `make handoff` writes the
-hand-off views, `make eco-finish` runs the ECO stages of `eco/` on the frozen database,
+hand-off views, `make eco-finish` runs the ECO stages of `eco/` on the frozen database
+(with `LEVEL=dwu_q256_eco`, those of `eco/dwu_q256_eco` on the derivative's database),
 `make images` draws the pictures, and `make model` runs the two protocol models (outside
-CI). `LEVEL=dwu_eco` or `LEVEL=dwu_q256` selects a level for a stage or an own check,
+CI). `LEVEL=dwu_eco`, `LEVEL=dwu_q256` or `LEVEL=dwu_q256_eco` selects a level for a stage
+or an own check,
 such as `make clock-report LEVEL=dwu_q256`.
 
 Results go to `build/`, which may be a link to a cache folder. A stage is redone when the
@@ -137,14 +141,14 @@ is ASAP7 from the installed OpenROAD flow scripts.
 | Folder         | Contents                                                          |
 |----------------|-------------------------------------------------------------------|
 | `rtl/`         | SystemVerilog, one module per file; `rtl/macro/` holds simulation models |
-| `designs/`     | design description of the derivative `dwu_q256` (`design.json` is that of `dwu`) |
+| `designs/`     | design descriptions of `dwu_q256` and of `dwu_q256_eco`'s patched copy (`design.json` is that of `dwu`) |
 | `tb/`          | self-checking testbench of every level                            |
 | `model/`       | Python reference model, case generator, Murphi protocol models    |
 | `tests/cases/` | generated stimulus and expected results (`q256/` for the derivative), bad inputs of own checks |
 | `tests/scan/`, `tests/reset/` | scan shift and four-state reset benches              |
 | `constraints/` | SDC for the functional and shift modes                            |
 | `flow/`        | pin orders, floorplan, queue placement per level, grid, scan, placement, clock tree, routing, finishing |
-| `eco/`         | kit-update ECO stages on the frozen routed database               |
+| `eco/`         | kit-update ECO stages on the frozen routed database; `eco/dwu_q256_eco/` holds the identifier patches, the functional ECO stages, the spare-cell plan and the metal-only stage |
 | `scripts/`     | own checks, the kit-update script and its replacement networks    |
 | `signoff/`     | sign-off configuration and locked limits of each level            |
 | `tools/`       | tool command lines and versions                                   |
