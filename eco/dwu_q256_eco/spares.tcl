@@ -34,7 +34,6 @@ set high_pins [dict get $plan high]
 
 # Rows and the cells in them, by the row's lower edge. Fill does not
 # occupy a site: it is removed where a spare lands.
-set site_width 0
 foreach row [$block getRows] {
     set box [$row getBBox]
     dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [lindex [$row getOrigin] 0]]
