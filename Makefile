@@ -402,6 +402,33 @@ spare-check-bad: $(SPARE_DIR)/done
 	done
 	@grep FAIL $(CHECK_DIR)/spares_bad.txt $(CHECK_DIR)/spares_damaged.txt
 
+# The metal-only trial joins two spare inverters into a ring net on a copy
+# of the finished ECO, and its own sign-off configuration judges it from
+# that database. The bad trial also exchanges two spare gates, and sign-off
+# must fail it in frozen. Neither trial is part of the release.
+METAL_CONFIG  ?= signoff/dwu_q256_eco_metal.toml
+METAL_CHECKS  := frozen,equiv,routing,drc,lvs,slack
+METAL_STAGE    = DWU_METAL_DB=$(abspath $(BUILD))/finish/$(TOP).odb DWU_METAL_OUT=$(abspath $(BUILD))/$(1) \
+                 $(ECO_ENV) $(call LAYOUT,$(ECO_DIR)/metal.tcl,$(BUILD)/$(1)/metal.log) || \
+                 { tail -20 $(BUILD)/$(1)/metal.log; exit 1; }
+METAL_SIGNOFF  = $(SIGNOFF) run $(METAL_CONFIG) -D trial=$(1) --only $(METAL_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/$(1)
+
+.PHONY: metal-trial metal-trial-bad
+
+metal-trial: $(BUILD)/finish/done
+	@mkdir -p $(BUILD)/metal_trial
+	$(call METAL_STAGE,metal_trial)
+	$(call METAL_SIGNOFF,metal_trial)
+
+metal-trial-bad: $(BUILD)/finish/done
+	@mkdir -p $(BUILD)/metal_bad
+	DWU_METAL_CASE=tests/cases/metal_bad.tcl $(call METAL_STAGE,metal_bad)
+	$(call METAL_SIGNOFF,metal_bad) > $(BUILD)/metal_bad/signoff.log 2>&1; \
+	    test $$? -eq 1 || { cat $(BUILD)/metal_bad/signoff.log; echo "sign-off did not fail the trial with moved spares" >&2; exit 1; }
+	grep -q "^FAIL  *frozen " $(BUILD)/metal_bad/signoff.log || \
+	    { cat $(BUILD)/metal_bad/signoff.log; echo "sign-off failed the trial with moved spares, but not in frozen" >&2; exit 1; }
+	@grep "^FAIL" $(BUILD)/metal_bad/signoff.log
+
 finish: eco-finish
 
 endif
