@@ -34,6 +34,7 @@ R14   caabadf  ECO release    +26.6      0          +12.9 FF  0         0      1
 R14   caabadf  q256 release   +7.5       0          +6.0 FF   0         0      12,585     r14_release.rst
 R15   1ceaa3a  ECO sign-off   +28.0      0          +7.6 FF   0         0      12,585     r15_q256_eco_first_signoff.rst
 R16   ab23af3  ECO sign-off   +28.0      0          +7.6 FF   0         0      12,632     r16_q256_eco_signoff.rst
+R17   ef82c9a  metal trial    +28.0      0          +7.6 FF   0         0      12,632     r17_metal_trial.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -44,4 +45,5 @@ R09 are extracted with the kit update's scaled rules. R11 to R13 and the third r
 of R14 are runs of the derivative ``dwu_q256``, which is built on the updated kit and
 extracted with the scaled rules at every stage. R15 and R16 are runs of the
 functional ECO ``dwu_q256_eco`` on the routed database of ``dwu_q256``; R15 had no
-spare cells yet.
+spare cells yet. R17 is the metal-only trial on a copy of R16's database, which is not
+released.
