@@ -1298,3 +1298,14 @@ base layers, with no exception. ``make metal-trial LEVEL=dwu_q256_eco`` runs
 the frozen, equivalence, routing, DRC, LVS and slack checks on it, and
 ``make metal-trial-bad LEVEL=dwu_q256_eco`` runs them on a trial that also
 moves a spare cell, which must fail in frozen. The trial is not released.
+
+17. Release 1.2
+===============
+
+Release 1.2 is commit ef82c9a. One ``make signoff`` with the release bars on
+a clean checkout of it, with an empty build folder, built ``dwu``,
+``dwu_eco``, ``dwu_q256`` and ``dwu_q256_eco`` to GDS and their hand-off
+views, and the sign-off command gave SIGNOFF PASS at all four levels with
+every own check passing (run R18). The netlists and databases of ``dwu``,
+``dwu_eco`` and ``dwu_q256`` are those of release 1.1, byte for byte, and
+the ECO built the final database of R16 again, byte for byte.

@@ -29,43 +29,47 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Results
 
-This is release 1.1, commit caabadf. All three levels are signed off: one
-`make signoff` with the release bars on a clean checkout of that commit, with an empty
-build folder, built every level to GDS and its hand-off views, and the sign-off command
-gave SIGNOFF PASS at `dwu`, `dwu_eco` and `dwu_q256`, with every own check passing (run
-R14 in `runs/`). The released levels build the same netlists and databases as release
-1.0, and the `dwu` netlist is proved equal to the RTL of release 1.0. The table compares
-the specification's targets with that run.
+This is release 1.2, commit ef82c9a. All four levels are signed off: one `make signoff`
+with the release bars on a clean checkout of that commit, with an empty build folder,
+built every level to GDS and its hand-off views, and the sign-off command gave SIGNOFF
+PASS at `dwu`, `dwu_eco`, `dwu_q256` and `dwu_q256_eco`, with every own check passing
+(run R18 in `runs/`). The released levels build the same netlists and databases as
+release 1.1, byte for byte, and the `dwu` netlist is proved equal to the RTL of release
+1.0. The table compares the specification's targets with that run.
 
-| Target                                 | Limit               | `dwu`                   | `dwu_eco`               | `dwu_q256`              | Measured by           |
-|----------------------------------------|---------------------|-------------------------|-------------------------|-------------------------|-----------------------|
-| Quads per kiloclock, workload          | at least 1000       | 1000                    | 1000                    | 1000                    | bench `workload`      |
-| Quads per kiloclock, kills split       | at least 1000       | 1000                    | 1000                    | 1000                    | bench `split_kills`, `workload` |
-| Quads per kiloclock, longest round trip | at least 1000      | 1000 at 127             | 1000 at 127             | 1000 at 255             | bench `round_trip`    |
-| Quads per kiloclock, tile overdraw     | at least 1000       |                         |                         | 1000 at 249             | bench `overdraw`      |
-| Pass/kill latency, uncontended         | at most 7 clocks    | 6                       | 6                       | 6                       | bench `latency`       |
-| Line and branch coverage               | at least 90%        | 100% / 99.7%            | 100% / 99.7%            | 100% / 99.7%            | signoff coverage      |
-| Mutants caught, all / control          | 26 of 30 / 14 of 20 | 28 / 20                 | 28 / 20                 | 30 / 17                 | signoff mutants       |
-| Setup slack, SS / TT / FF              | at least 0          | +30.1 / +130.9 / +181.4 ps | +26.6 / +126.0 / +178.9 ps | +7.5 / +109.5 / +167.6 ps | signoff slack   |
-| Hold slack, both modes, SS / TT / FF   | at least 0          | +21.5 / +8.7 / +1.6 ps  | +35.0 / +21.4 / +12.9 ps | +24.5 / +13.8 / +6.0 ps | signoff slack        |
-| Insertion delay of clk, SS / TT / FF   | at most 350 ps      | 232 / 170 / 136 ps      | 234 / 172 / 137 ps      | 258 / 186 / 145 ps      | `make clock-report`   |
-| Skew of clk, SS / TT / FF              | at most 80 ps       | 44 / 30 / 22 ps         | 43 / 29 / 21 ps         | 48 / 32 / 24 ps         | `make clock-report`   |
-| Static IR drop per rail                | at most 2.5%        | 1.76%                   | 1.76%                   | 1.99%                   | signoff ir            |
-| SLVT share of instances                | at most 32%         | 2.6%                    | 1.9%                    | 4.6%                    | `make design-report`  |
-| SLVT flops, latches and clock gates    | none after the kit update | 0                 | 0                       | 0                       | `make design-report`  |
-| Withdrawn-cell instances               | none after the kit update | 17,074            | 0                       | 0 in every stage        | `make design-report`  |
-| Outline, die area                      | frozen outline      | 17,089 of 17,090 um2    | 17,089 of 17,090 um2    | 23,175 of 23,175 um2    | signoff goals         |
-| Pins, pin order, outline of the ECO    | as frozen           |                         | 0 changes               |                         | signoff frozen        |
-| Macro places of the ECO                | as frozen           |                         | 12 of 12 equal          |                         | `make macro-check`    |
-| Utilization at the frozen outline      | recorded            | 58.8%                   | 66.2%                   | 58.2%                   | `make design-report`  |
-| Placed instances                       | about 50,000        | 36,703                  | 43,571                  | 47,150                  | signoff placement     |
-| Router violations, DRC, LVS            | none                | 0, 0, 0                 | 0, 0, 0                 | 0, 0, 0                 | signoff               |
-| Power on the workload                  | recorded            | 86.1 mW                 | 87.3 mW                 | 123.2 mW                | signoff power         |
+| Target                                 | Limit               | `dwu`                   | `dwu_eco`               | `dwu_q256`              | `dwu_q256_eco`          | Measured by           |
+|----------------------------------------|---------------------|-------------------------|-------------------------|-------------------------|-------------------------|-----------------------|
+| Quads per kiloclock, workload          | at least 1000       | 1000                    | 1000                    | 1000                    | 1000                    | bench `workload`      |
+| Quads per kiloclock, kills split       | at least 1000       | 1000                    | 1000                    | 1000                    | 1000                    | bench `split_kills`, `workload` |
+| Quads per kiloclock, longest round trip | at least 1000      | 1000 at 127             | 1000 at 127             | 1000 at 255             | 1000 at 255             | bench `round_trip`    |
+| Quads per kiloclock, tile overdraw     | at least 1000       |                         |                         | 1000 at 249             | 1000 at 249             | bench `overdraw`      |
+| Pass/kill latency, uncontended         | at most 7 clocks    | 6                       | 6                       | 6                       | 6                       | bench `latency`       |
+| Identifier register                    | reports the depth   | 0x44570100              | 0x44570100              | 0x44570100              | 0x44570110              | bench `ring`          |
+| Line and branch coverage               | at least 90%        | 100% / 99.7%            | 100% / 99.7%            | 100% / 99.7%            | 100% / 99.7%            | signoff coverage      |
+| Mutants caught, all / control          | 26 of 30 / 14 of 20 | 28 / 20                 | 28 / 20                 | 30 / 17                 | 30 / 17                 | signoff mutants       |
+| Setup slack, SS / TT / FF              | at least 0          | +30.1 / +130.9 / +181.4 ps | +26.6 / +126.0 / +178.9 ps | +7.5 / +109.5 / +167.6 ps | +28.0 / +122.0 / +173.2 ps | signoff slack |
+| Hold slack, both modes, SS / TT / FF   | at least 0          | +21.5 / +8.7 / +1.6 ps  | +35.0 / +21.4 / +12.9 ps | +24.5 / +13.8 / +6.0 ps | +24.5 / +13.8 / +7.6 ps | signoff slack        |
+| Insertion delay of clk, SS / TT / FF   | at most 350 ps      | 232 / 170 / 136 ps      | 234 / 172 / 137 ps      | 258 / 186 / 145 ps      | 258 / 186 / 145 ps      | `make clock-report`   |
+| Skew of clk, SS / TT / FF              | at most 80 ps       | 44 / 30 / 22 ps         | 43 / 29 / 21 ps         | 48 / 32 / 24 ps         | 48 / 32 / 24 ps         | `make clock-report`   |
+| Static IR drop per rail                | at most 2.5%        | 1.76%                   | 1.76%                   | 1.99%                   | 1.99%                   | signoff ir            |
+| SLVT share of instances                | at most 32%         | 2.6%                    | 1.9%                    | 4.6%                    | 4.6%                    | `make design-report`  |
+| SLVT flops, latches and clock gates    | none after the kit update | 0                 | 0                       | 0                       | 0                       | `make design-report`  |
+| Withdrawn-cell instances               | none after the kit update | 17,074            | 0                       | 0 in every stage        | 0 in every stage        | `make design-report`  |
+| Outline, die area                      | frozen outline      | 17,089 of 17,090 um2    | 17,089 of 17,090 um2    | 23,175 of 23,175 um2    | 23,175 of 23,175 um2    | signoff goals         |
+| Pins, pin order, outline of an ECO     | as frozen           |                         | 0 changes               |                         | 0 changes               | signoff frozen        |
+| Clock tree and placement of the ECO    | as released         |                         |                         |                         | 0 changes, 0 cells moved | signoff frozen       |
+| Macro places of an ECO                 | as frozen           |                         | 12 of 12 equal          |                         | 16 of 16 equal          | `make macro-check`    |
+| Spare cells                            | about 1%, within about 20 um | none           | none                    | none                    | 455 (0.96%), 17.9 um    | `make spare-check`    |
+| Utilization at the frozen outline      | recorded            | 58.8%                   | 66.2%                   | 58.2%                   | 58.4%                   | `make design-report`  |
+| Placed instances                       | about 50,000        | 36,703                  | 43,571                  | 47,150                  | 47,612                  | signoff placement     |
+| Router violations, DRC, LVS            | none                | 0, 0, 0                 | 0, 0, 0                 | 0, 0, 0                 | 0, 0, 0                 | signoff               |
+| Power on the workload                  | recorded            | 86.1 mW                 | 87.3 mW                 | 123.2 mW                | 123.2 mW                | signoff power         |
 
-The ECO and the derivative are extracted with the kit update's scaled rules at every
+The ECOs and the derivative are extracted with the kit update's scaled rules at every
 corner. Each level's power holds the specification's macro estimate of 2.0 mW per store
 macro and 3.0 mW per queue macro beside the macros' Liberty power (integration notes,
-Sections 7 and 11.3).
+Sections 7 and 11.3). `dwu_q256_eco` keeps the placement of `dwu_q256` shown above, with
+one patch cell, 455 spare cells and 6 hold buffers in free sites.
 
 ## Open Items and Known Limits
 
@@ -74,12 +78,13 @@ No item is pending at any level. These limits remain:
 - The worst setup path of `dwu_q256`, from `cr_entry` through the compare with the head
   to the read address of a queue macro, has +7.5 ps at SS. Every other path has at least
   +26 ps. The flow repeats exactly, so the figure holds for every rebuild of the release
-  commit, but the margin is thin (run R13).
+  commit, but the margin is thin (run R13). `dwu_q256_eco` gains 20 ps on it by threshold
+  swaps in place, and its worst path has +28.0 ps (run R16).
 - The macros have typical timing views only, so their timing carries a 10% derate, and
   slack, power and IR drop at the macros are estimates. The kit has one set of
   extraction rules for every corner.
 - The DRC check of the sign-off command runs its deck on a sample of the die's windows
-  (36 of 176 at `dwu` and `dwu_eco`, 50 of 247 at `dwu_q256`).
+  (36 of 176 at `dwu` and `dwu_eco`, 50 of 247 at `dwu_q256` and `dwu_q256_eco`).
 - `dwu` and `dwu_eco` have about 37,000 and 44,000 placed instances against the planned
   50,000, because their queue depth stays at 128. `dwu_q256` has 47,150.
 - A tile of fewer than about round trip + 265 quads stalls at the next tile change,
@@ -87,17 +92,29 @@ No item is pending at any level. These limits remain:
   one tile holds one quad per clock only up to a round trip of 249 clocks at `dwu_q256`
   (specification, Section 14.5).
 - Mutants that no test at the ports can see survive: two at `dwu` and three control
-  mutants at `dwu_q256`, and the bench has other known weaknesses
+  mutants at `dwu_q256` and `dwu_q256_eco`, and no mutant of the draw touches the
+  identifier, which its own bad case covers. The bench has other known weaknesses
   ([doc/verification.rst](doc/verification.rst), Sections 8 and 9).
 - The frozen block's hold slack in shift mode at FF is +1.6 ps, from `scan_in[0]` to
   the head of chain 0. The ECO level has +12.9 ps (review table, DR-33).
-- The identifier register reads the same value at both queue depths.
+- Release 1.1's `dwu_q256` reads the identifier of a 128-entry queue, 0x44570100, as
+  released. `dwu_q256_eco` reports its depth (0x44570110).
+- The functional patch of `dwu_q256_eco` was found by simulating both netlists on random
+  words and is proved by the sign-off command's equivalence check. The comparison of the
+  two synthesized netlists runs once with the changed register cut and once for it,
+  because the equivalence checker names only the first difference it finds.
+- The spare gates are RVT, for leakage, so a metal fix on a 1 GHz path gets RVT speed.
+  The spare-cell check measures distance to each cluster's centre, not to its nearest
+  cell. A spare used by the metal-only stage stays dont_touch. The metal trial (run R17)
+  depends on the names of one net and register in the final database, and is not
+  released.
 - The hand-off check compares each timing model with timing from the session that wrote
   it, on the lowest bit of each port group, so it shows that the model matches its
   layout, not that the timing is right ([doc/integration.rst](doc/integration.rst),
   Section 8.2).
 - The four-state reset runs on the RTL and the synthesized netlist of `dwu` and
-  `dwu_q256`, and on the routed netlist of `dwu_eco` only.
+  `dwu_q256`, and on the routed netlists of `dwu_eco`, `dwu_q256` and `dwu_q256_eco`;
+  the routed netlist of `dwu` is not simulated.
 
 ## Building
 
