@@ -35,6 +35,10 @@ R14   caabadf  q256 release   +7.5       0          +6.0 FF   0         0      1
 R15   1ceaa3a  ECO sign-off   +28.0      0          +7.6 FF   0         0      12,585     r15_q256_eco_first_signoff.rst
 R16   ab23af3  ECO sign-off   +28.0      0          +7.6 FF   0         0      12,632     r16_q256_eco_signoff.rst
 R17   ef82c9a  metal trial    +28.0      0          +7.6 FF   0         0      12,632     r17_metal_trial.rst
+R18   ef82c9a  release        +30.1      0          +1.6 FF   0         0      9,285      r18_release.rst
+R18   ef82c9a  ECO release    +26.6      0          +12.9 FF  0         0      10,463     r18_release.rst
+R18   ef82c9a  q256 release   +7.5       0          +6.0 FF   0         0      12,585     r18_release.rst
+R18   ef82c9a  q256 ECO rel.  +28.0      0          +7.6 FF   0         0      12,632     r18_release.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
