@@ -1209,7 +1209,8 @@ of ``dwu_q256``, the ports, pin shapes, pin order, outline, clock tree and
 placement. Its exceptions name the gates that the patch removes, by their
 full names, and the spare flops by their prefix ``spare_flop_``, since the
 clock-tree comparison counts them as new sinks. New cells are named nowhere,
-because neither comparison sees them. No start cell moves: a timing fix
+because neither comparison sees them. The identifier patch leaves no gate
+dead, so only the spare flops are excepted. No start cell moves: a timing fix
 changes a cell's threshold voltage within its footprint, and new buffers go
 into free sites. The macros keep their released places, which the project's
 macro check compares with the start database.
