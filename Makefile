@@ -8,14 +8,15 @@
 # LEVEL selects the level that the rules build and check: dwu, the frozen
 # block, dwu_eco, the frozen block after the kit-update ECO, dwu_q256,
 # the derivative with the 256-entry queue, built from its RTL on the
-# updated kit, or dwu_q256_eco, the derivative after its functional ECO.
-# dwu_eco starts from the synthesis and layout of dwu, and dwu_q256_eco
+# updated kit, dwu_q256_eco, the derivative after its functional ECO, or
+# dwu_q256_1g2, the speed grade of dwu_q256_eco at 1.2 GHz, built from its
+# RTL. dwu_eco starts from the synthesis and layout of dwu, and dwu_q256_eco
 # from the finished layout of dwu_q256, which it only reads. The targets
 # signoff, ci, handoff and all serve every level.
-LEVELS := dwu dwu_eco dwu_q256 dwu_q256_eco
+LEVELS := dwu dwu_eco dwu_q256 dwu_q256_eco dwu_q256_1g2
 LEVEL  ?= dwu
 
-FUNC_SDC  := constraints/dwu_func.sdc
+FUNC_SDC  := $(if $(filter dwu_q256_1g2,$(LEVEL)),constraints/dwu_q256_1g2_func.sdc,constraints/dwu_func.sdc)
 SHIFT_SDC := constraints/dwu_shift.sdc
 FROZEN    := build/dwu
 BUILD_ECO := build/dwu_eco
@@ -29,8 +30,9 @@ KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE)/,withdrawn_cells.txt withdrawn_cel
 # stage estimates and extracts its wires with the scaled RC. Its ECO keeps
 # the cell name dwu_q256 and the derivative's layout settings, and builds
 # in a folder of its own from the patched copy of the sources that its
-# design description names.
-ifneq ($(filter dwu_q256 dwu_q256_eco,$(LEVEL)),)
+# design description names. The speed grade keeps that cell name and pin
+# order, and has layout settings of its own.
+ifneq ($(filter dwu_q256 dwu_q256_eco dwu_q256_1g2,$(LEVEL)),)
 TOP             := dwu_q256
 DESIGN_JSON     := designs/$(LEVEL).json
 PIN_ORDER       := flow/dwu_q256_pins.txt
@@ -38,7 +40,7 @@ WITHDRAWN_CELLS := $(KIT_UPDATE)/withdrawn_cells.txt
 LAYER_RC        := $(KIT_UPDATE)/set_rc.tcl
 RC_RULES        := $(KIT_UPDATE)/rcx_patterns.rules
 LEVEL_KIT       := $(WITHDRAWN_CELLS) $(LAYER_RC) $(RC_RULES)
-LAYOUT_LEVEL    := DWU_TOP=$(TOP) DWU_LEVEL=dwu_q256 DWU_PIN_ORDER=$(PIN_ORDER) \
+LAYOUT_LEVEL    := DWU_TOP=$(TOP) DWU_LEVEL=$(if $(filter dwu_q256_1g2,$(LEVEL)),dwu_q256_1g2,dwu_q256) DWU_PIN_ORDER=$(PIN_ORDER) \
                    DWU_RC_TCL=$(abspath $(LAYER_RC)) DWU_RCX_RULES=$(abspath $(RC_RULES)) \
                    DWU_WITHDRAWN=$(abspath $(WITHDRAWN_CELLS))
 else ifneq ($(filter dwu dwu_eco,$(LEVEL)),)
@@ -52,6 +54,8 @@ endif
 ifeq ($(LEVEL),dwu_q256_eco)
 BUILD := build/dwu_q256_eco
 START := build/dwu_q256
+else ifeq ($(LEVEL),dwu_q256_1g2)
+BUILD := build/dwu_q256_1g2
 else
 BUILD := build/$(TOP)
 endif
@@ -223,7 +227,7 @@ endef
 # The functional ECO of the derivative has no flow of its own: its stages
 # follow in their own section.
 ifneq ($(LEVEL),dwu_q256_eco)
-$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/done,$(PIN_ORDER) flow/queue_$(TOP).tcl))
+$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/done,$(PIN_ORDER) flow/queue_$(TOP).tcl $(if $(filter dwu_q256_1g2,$(LEVEL)),flow/queue_dwu_q256_1g2.tcl)))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan/done))
 $(eval $(call layout_stage,scan,$(BUILD)/pdn/done))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/scan/done))
@@ -273,6 +277,35 @@ eco/%.tcl:
 	@exit 1
 endif
 
+# ---------------------------------------------------------------------- patched source copies
+
+# A level whose RTL, bench or model differs from the released sources is
+# built from a copy in its own folder, with its patches applied in order.
+# Each patch must apply exactly, without fuzz or offset. The copy is made
+# again when a patch or a source is added, removed or changed.
+# $(1) copy folder, $(2) patches, $(3) folder named when none is found
+COPIED_SOURCES := $(sort $(wildcard rtl/*.sv rtl/macro/*.v tb/*.sv model/*.py))
+
+define patched_copy
+$(1).sha256: $(2) $(COPIED_SOURCES) FORCE
+	$$(call stamp,patch -p1 --fuzz=0)
+
+$(1)/done: $(1).sha256
+	@test -n "$(2)" || { echo "no patch in $(3)" >&2; exit 1; }
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r rtl tb model $(1)/
+	for patch in $(2); do \
+	    log=$(1)/$$$$(basename $$$$patch).log; \
+	    patch -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(1) -i $$(abspath $$$$patch) > $$$$log 2>&1 || \
+	        { cat $$$$log; echo "$$$$patch does not apply" >&2; exit 1; }; \
+	    ! grep -v '^patching file' $$$$log || { echo "$$$$patch does not apply exactly" >&2; exit 1; }; \
+	done
+	cd $(1) && sha256sum $$$$(find rtl tb model -type f | sort) > done
+
+$$(filter $(1)/%,$$(SYNTH_FILES) $$(BENCH_FILES)): $(1)/done
+	@test -f $$@ || { echo "the patched copy has no $$@" >&2; exit 1; }
+endef
+
 # ---------------------------------------------------------------------- functional ECO of the derivative
 
 # dwu_q256_eco changes the identifier by a patch in eco/dwu_q256_eco that
@@ -286,28 +319,9 @@ ifeq ($(LEVEL),dwu_q256_eco)
 ECO_DIR     := eco/dwu_q256_eco
 ECO_SRC     := $(BUILD)/src
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
-ECO_COPIED  := $(sort $(wildcard rtl/*.sv rtl/macro/*.v tb/*.sv model/*.py))
 BENCH_FILES := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,bench files))
 
-# Each patch must apply exactly, without fuzz or offset. The copy is made
-# again when a patch or a source is added, removed or changed.
-$(BUILD)/src.sha256: $(ECO_PATCHES) $(ECO_COPIED) FORCE
-	$(call stamp,patch -p1 --fuzz=0)
-
-$(ECO_SRC)/done: $(BUILD)/src.sha256
-	@test -n "$(ECO_PATCHES)" || { echo "no patch in $(ECO_DIR)" >&2; exit 1; }
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	    log=$(ECO_SRC)/$$(basename $$patch).log; \
-	    patch -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO_SRC) -i $(abspath $$patch) > $$log 2>&1 || \
-	        { cat $$log; echo "$$patch does not apply" >&2; exit 1; }; \
-	    ! grep -v '^patching file' $$log || { echo "$$patch does not apply exactly" >&2; exit 1; }; \
-	done
-	cd $(ECO_SRC) && sha256sum $$(find rtl tb model -type f | sort) > done
-
-$(filter $(ECO_SRC)/%,$(SYNTH_FILES) $(BENCH_FILES)): $(ECO_SRC)/done
-	@test -f $@ || { echo "the patched copy has no $@" >&2; exit 1; }
+$(eval $(call patched_copy,$(ECO_SRC),$(ECO_PATCHES),$(ECO_DIR)))
 
 eco-source: $(ECO_SRC)/done
 
@@ -495,6 +509,24 @@ finish: eco-finish
 
 endif
 
+# ---------------------------------------------------------------------- speed grade
+
+# dwu_q256_1g2 is built from a copy of the sources with the identifier
+# patches of dwu_q256_eco and then its own RTL patches from grade/, and
+# runs the layout flow of the derivative with its own constraints and
+# settings.
+ifeq ($(LEVEL),dwu_q256_1g2)
+GRADE_DIR     := grade/dwu_q256_1g2
+GRADE_SRC     := $(BUILD)/src
+GRADE_PATCHES := $(sort $(wildcard eco/dwu_q256_eco/*.patch)) $(sort $(wildcard $(GRADE_DIR)/*.patch))
+BENCH_FILES   := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,bench files))
+
+$(eval $(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES),$(GRADE_DIR)))
+
+.PHONY: grade-source
+grade-source: $(GRADE_SRC)/done
+endif
+
 # ---------------------------------------------------------------------- continuous integration
 
 # CI covers the two levels with a flow of their own, dwu and dwu_q256: the bench
@@ -529,7 +561,7 @@ kit-update-check: kit-update
 	    test $$? -eq 1 && grep -q 'OAI221.*differs' $(KIT_UPDATE)/remap_bad.log || \
 	    { echo "the remap check passed a wrong network" >&2; exit 1; }
 
-ci-function: $(if $(ECO_SRC),$(ECO_SRC)/done)
+ci-function: $(if $(ECO_SRC),$(ECO_SRC)/done) $(if $(GRADE_SRC),$(GRADE_SRC)/done)
 	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci-function
 
 # The ECO level's constraints and corners are judged early on the frozen

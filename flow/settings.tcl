@@ -28,10 +28,11 @@ set rc_script      [level_setting DWU_RC_TCL    $platform_dir/setRC.tcl]
 set rcx_rules      [level_setting DWU_RCX_RULES $platform_dir/rcx_patterns.rules]
 set withdrawn_file [level_setting DWU_WITHDRAWN ""]
 
-# The derivative instantiates the block as u_dwu, so its flattened names
-# start there, and its queue has two banks of four macros.
-array set level_prefix {dwu "" dwu_eco "" dwu_q256 u_dwu.}
-array set level_queue  {dwu 4  dwu_eco 4  dwu_q256 8}
+# The derivative and its speed grade instantiate the block as u_dwu, so
+# their flattened names start there, and their queue has two banks of
+# four macros.
+array set level_prefix {dwu "" dwu_eco "" dwu_q256 u_dwu. dwu_q256_1g2 u_dwu.}
+array set level_queue  {dwu 4  dwu_eco 4  dwu_q256 8      dwu_q256_1g2 8}
 if {![info exists level_prefix($design_level)]} {
     error "unknown level $design_level"
 }
@@ -40,12 +41,12 @@ set queue_macro_count  $level_queue($design_level)
 
 # Output ports whose registers placement moves beside their pins. The
 # frozen block keeps the placement of its release.
-array set level_pulled_outputs {dwu {} dwu_eco {} dwu_q256 {pk_*}}
+array set level_pulled_outputs {dwu {} dwu_eco {} dwu_q256 {pk_*} dwu_q256_1g2 {pk_*}}
 set pulled_output_ports $level_pulled_outputs($design_level)
 
 # Hold uncertainty in ps at the queue macros' write clock pins while hold
 # is repaired, in place of the constraints' 8 ps. The frozen block has none.
-array set level_write_guard {dwu {} dwu_eco {} dwu_q256 16}
+array set level_write_guard {dwu {} dwu_eco {} dwu_q256 16 dwu_q256_1g2 16}
 set queue_write_hold_uncertainty $level_write_guard($design_level)
 
 # ---------------------------------------------------------------------- kit
@@ -67,8 +68,9 @@ set placed_utilization    0.65
 # the first synthesis of each level gave at 54% and 1.5:1. An empty size
 # is taken from the netlist.
 array set frozen_core {
-    dwu       {154.710 103.140}
-    dwu_q256  {181.062 120.690}
+    dwu           {154.710 103.140}
+    dwu_q256      {181.062 120.690}
+    dwu_q256_1g2  {181.062 120.690}
 }
 set frozen_core_size      [expr {[info exists frozen_core($design_level)] ? $frozen_core($design_level) : {}}]
 set scan_chain_count      12
