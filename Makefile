@@ -527,6 +527,19 @@ $(eval $(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES),$(GRADE_DIR)))
 grade-source: $(GRADE_SRC)/done
 endif
 
+# ---------------------------------------------------------------------- path census
+
+# Endpoints under 0 ps and under the census margin at SS, classed by the
+# start and end of their worst path, on a stage database of the level, the
+# placed one unless CENSUS_STAGE names another.
+CENSUS_STAGE ?= place
+
+.PHONY: path-census
+path-census: $(BUILD)/$(CENSUS_STAGE)/done
+	DWU_CENSUS_STAGE=$(CENSUS_STAGE) DWU_CENSUS_REPORT=$(abspath $(BUILD))/$(CENSUS_STAGE)/census.txt \
+	    $(call LAYOUT,scripts/path_census.tcl,$(BUILD)/$(CENSUS_STAGE)/census.log) || \
+	    { tail -20 $(BUILD)/$(CENSUS_STAGE)/census.log; exit 1; }
+
 # ---------------------------------------------------------------------- continuous integration
 
 # CI covers the two levels with a flow of their own, dwu and dwu_q256: the bench
