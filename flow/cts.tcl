@@ -151,6 +151,62 @@ set ::clock_tree_built 1
 read_sdc -mode func $sdc_file
 set_propagated_clock [all_clocks]
 
+# ---------------------------------------------------------------------- late input registers
+
+# The registers that a combiner result reaches within its clock sit on
+# early leaves of the tree, while the port budgets count from the mean
+# arrival. Where such a register misses setup, its clock pin gets one
+# more leaf buffer of its own net, as long as it stays within the band
+# after the mean that the port registers must keep.
+set late_buffer BUFx4_ASAP7_75t_L
+refuse_withdrawn $late_buffer
+
+proc register_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no arrival of clk at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+if {[llength $late_input_ports]} {
+    set delayed 0
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set mean [mean_clock_arrival clk SS]
+        set leaf_pins {}
+        foreach path [find_timing_paths -from [get_ports $late_input_ports] -path_delay max -scenes SS \
+                          -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+            set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+            if {$cell eq "" || [get_property $cell is_macro]} {
+                continue
+            }
+            set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+            set inst [$block findInst [get_full_name $cell]]
+            if {$clock_pin eq "" || $inst eq "NULL" || [register_arrival $clock_pin] + 20.0 > $mean + $late_input_band} {
+                continue
+            }
+            set net_name [[[$inst findITerm CLK] getNet] getName]
+            if {![dict exists $leaf_pins $net_name] || $clock_pin ni [dict get $leaf_pins $net_name]} {
+                dict lappend leaf_pins $net_name $clock_pin
+            }
+        }
+        if {![dict size $leaf_pins]} {
+            break
+        }
+        dict for {net_name pins} $leaf_pins {
+            insert_buffer -buffer_cell $late_buffer -load_pins $pins \
+                -buffer_name late_input_clock -net_name late_input_clock
+            incr delayed [llength $pins]
+        }
+        puts [format "cts: round %d, %d leaf nets of late input registers get one more buffer, mean arrival %.1f ps" \
+                  $round [dict size $leaf_pins] $mean]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "cts: $delayed clock pins of late input registers moved behind another buffer"
+}
+
 # ---------------------------------------------------------------------- repair
 
 estimate_parasitics -placement

@@ -49,6 +49,17 @@ set pulled_output_ports $level_pulled_outputs($design_level)
 array set level_write_guard {dwu {} dwu_eco {} dwu_q256 16 dwu_q256_1g2 16}
 set queue_write_hold_uncertainty $level_write_guard($design_level)
 
+# Input ports whose late registers take their clock through one more
+# buffer behind the tree, and the latest arrival in ps after the mean
+# that such a register may reach. Only the speed grade has them.
+array set level_late_inputs {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 {cr_entry* cr_valid}}
+set late_input_ports $level_late_inputs($design_level)
+set late_input_band  20.0
+
+# Setup margin in ps of the repair on the routed database, which only the
+# speed grade has.
+set repair_setup_margin 10
+
 # ---------------------------------------------------------------------- kit
 
 set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
