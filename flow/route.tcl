@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 read_kit_corners {SS FF}
-read_db [stage_db cts]
+read_db [stage_db $route_start_stage]
 
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_file

@@ -49,6 +49,13 @@ set pulled_output_ports $level_pulled_outputs($design_level)
 array set level_write_guard {dwu {} dwu_eco {} dwu_q256 16 dwu_q256_1g2 16}
 set queue_write_hold_uncertainty $level_write_guard($design_level)
 
+# Stage that routing starts from. The speed grade places its spare-cell
+# clusters between the clock tree and routing, by the plan named here.
+array set level_route_start {dwu cts dwu_eco cts dwu_q256 cts dwu_q256_1g2 spares}
+array set level_spare_plan  {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 eco/dwu_q256_eco/spares.txt}
+set route_start_stage $level_route_start($design_level)
+set spare_plan_file   [expr {$level_spare_plan($design_level) eq "" ? "" : "$project_dir/$level_spare_plan($design_level)"}]
+
 # ---------------------------------------------------------------------- kit
 
 set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -382,4 +389,44 @@ proc driving_flop {net} {
         set net [$input getNet]
     }
     return ""
+}
+
+# ---------------------------------------------------------------------- spare cells
+
+# A spare-cell plan gives the grid, the distance limit, the cells of a
+# cluster as {kind master count} and the inputs tied high as {kind pin}.
+proc read_spare_plan {file_name} {
+    set plan [dict create grid {} distance {} cells {} high {}]
+    set file [open $file_name]
+    set number 0
+    foreach line [split [read $file] "\n"] {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set fields [regexp -all -inline {\S+} $line]
+        switch -- [lindex $fields 0] {
+            grid     { set ok [expr {[llength $fields] == 3}] }
+            distance { set ok [expr {[llength $fields] == 2}] }
+            cell     { set ok [expr {[llength $fields] == 4 && [string is integer -strict [lindex $fields 3]]}] }
+            high     { set ok [expr {[llength $fields] == 3}] }
+            default  { set ok 0 }
+        }
+        if {!$ok} {
+            close $file
+            error "[file tail $file_name] line $number: cannot read '$line'"
+        }
+        switch -- [lindex $fields 0] {
+            grid     { dict set plan grid [lrange $fields 1 2] }
+            distance { dict set plan distance [lindex $fields 1] }
+            cell     { dict lappend plan cells [lrange $fields 1 3] }
+            high     { dict lappend plan high [lrange $fields 1 2] }
+        }
+    }
+    close $file
+    if {[llength [dict get $plan grid]] != 2 || [dict get $plan distance] eq "" || ![llength [dict get $plan cells]]} {
+        error "[file tail $file_name]: grid, distance and cells are required"
+    }
+    return $plan
 }
