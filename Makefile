@@ -225,7 +225,10 @@ $(1): $(BUILD)/$(1)/done
 endef
 
 # The functional ECO of the derivative has no flow of its own: its stages
-# follow in their own section.
+# follow in their own section. The speed grade places the spare-cell
+# clusters of the ECO's plan between the clock tree and routing.
+SPARE_PLAN := $(if $(filter dwu_q256_1g2,$(LEVEL)),eco/dwu_q256_eco/spares.txt)
+
 ifneq ($(LEVEL),dwu_q256_eco)
 $(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/done,$(PIN_ORDER) flow/queue_$(TOP).tcl $(if $(filter dwu_q256_1g2,$(LEVEL)),flow/queue_dwu_q256_1g2.tcl)))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan/done))
@@ -233,7 +236,12 @@ $(eval $(call layout_stage,scan,$(BUILD)/pdn/done))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/scan/done))
 $(eval $(call layout_stage,place,$(BUILD)/scan_stitch/done))
 $(eval $(call layout_stage,cts,$(BUILD)/place/done))
+ifeq ($(LEVEL),dwu_q256_1g2)
+$(eval $(call layout_stage,spares,$(BUILD)/cts/done,$(SPARE_PLAN)))
+$(eval $(call layout_stage,route,$(BUILD)/spares/done))
+else
 $(eval $(call layout_stage,route,$(BUILD)/cts/done))
+endif
 $(eval $(call layout_stage,finish,$(BUILD)/route/done,flow/gds.py))
 endif
 
