@@ -450,42 +450,6 @@ $(ECO_DIR)/%.tcl:
 	@echo "no ECO stage script $@" >&2
 	@exit 1
 
-# ---- spare cells
-
-# The spare-cell check reads a stage database of the ECO, the finished one
-# unless SPARE_STAGE names another, and holds its clusters to the plan in
-# $(ECO_DIR)/spares.txt. It must fail on a copy without the corner cluster,
-# on the cluster count and the distance, and on a copy damaged for each of
-# its other items.
-SPARE_STAGE      ?= finish
-SPARE_DIR        := $(BUILD)/$(SPARE_STAGE)
-SPARE_CHECK       = DWU_SPARE_STAGE=$(SPARE_STAGE) $(ECO_ENV) $(call LAYOUT,scripts/check_spares.tcl,$(1))
-SPARE_BAD_ROWS   := clusters cells "greatest distance"
-SPARE_DAMAGE_ROWS = "spare names" "cluster mix" "inputs tied" "tie nets" "outputs open" dont_touch "withdrawn masters" \
-                    "SLVT flops" "flop clock pins" "flops in scan chains" placed
-
-.PHONY: spare-check spare-check-bad
-
-spare-check: $(SPARE_DIR)/done
-	$(call SPARE_CHECK,$(SPARE_DIR)/spare_check.log) || { cat $(SPARE_DIR)/spare_check.txt; exit 1; }
-	@cat $(SPARE_DIR)/spare_check.txt
-
-spare-check-bad: $(SPARE_DIR)/done
-	@mkdir -p $(CHECK_DIR)
-	DWU_CHECK_CASE=tests/cases/spares_bad.tcl DWU_SPARE_REPORT=$(abspath $(CHECK_DIR))/spares_bad.txt \
-	    $(call SPARE_CHECK,$(CHECK_DIR)/spares_bad.log); \
-	    test $$? -eq 1 || { echo "the spare-cell check passed a database without one cluster" >&2; exit 1; }
-	@for row in $(SPARE_BAD_ROWS); do \
-	    grep -q "^$$row  *FAIL" $(CHECK_DIR)/spares_bad.txt || { echo "the spare-cell check missed the bad $$row" >&2; exit 1; }; \
-	done
-	DWU_CHECK_CASE=tests/cases/spares_damaged.tcl DWU_SPARE_REPORT=$(abspath $(CHECK_DIR))/spares_damaged.txt \
-	    $(call SPARE_CHECK,$(CHECK_DIR)/spares_damaged.log); \
-	    test $$? -eq 1 || { echo "the spare-cell check passed damaged spares" >&2; exit 1; }
-	@for row in $(SPARE_DAMAGE_ROWS); do \
-	    grep -q "^$$row  *FAIL" $(CHECK_DIR)/spares_damaged.txt || { echo "the spare-cell check missed the bad $$row" >&2; exit 1; }; \
-	done
-	@grep FAIL $(CHECK_DIR)/spares_bad.txt $(CHECK_DIR)/spares_damaged.txt
-
 # The metal-only trial joins two spare inverters into a ring net on a copy
 # of the finished ECO, and its own sign-off configuration judges it from
 # that database. The bad trial also exchanges two spare gates, and sign-off
@@ -515,6 +479,45 @@ metal-trial-bad: $(BUILD)/finish/done
 
 finish: eco-finish
 
+endif
+
+# ---------------------------------------------------------------------- spare cells
+
+# The spare-cell check reads a stage database of the functional ECO or the
+# speed grade, the finished one unless SPARE_STAGE names another, and holds
+# its clusters to the plan in eco/dwu_q256_eco/spares.txt. The ECO's stage
+# folders are named by its environment. The check must fail on a copy
+# without the corner cluster, on the cluster count and the distance, and
+# on a copy damaged for each of its other items.
+ifneq ($(filter dwu_q256_eco dwu_q256_1g2,$(LEVEL)),)
+SPARE_STAGE      ?= finish
+SPARE_DIR        := $(BUILD)/$(SPARE_STAGE)
+SPARE_CHECK       = DWU_SPARE_STAGE=$(SPARE_STAGE) $(ECO_ENV) $(call LAYOUT,scripts/check_spares.tcl,$(1))
+SPARE_BAD_ROWS   := clusters cells "greatest distance"
+SPARE_DAMAGE_ROWS = "spare names" "cluster mix" "inputs tied" "tie nets" "outputs open" dont_touch "withdrawn masters" \
+                    "SLVT flops" "flop clock pins" "flops in scan chains" placed
+
+.PHONY: spare-check spare-check-bad
+
+spare-check: $(SPARE_DIR)/done
+	$(call SPARE_CHECK,$(SPARE_DIR)/spare_check.log) || { cat $(SPARE_DIR)/spare_check.txt; exit 1; }
+	@cat $(SPARE_DIR)/spare_check.txt
+
+spare-check-bad: $(SPARE_DIR)/done
+	@mkdir -p $(CHECK_DIR)
+	DWU_CHECK_CASE=tests/cases/spares_bad.tcl DWU_SPARE_REPORT=$(abspath $(CHECK_DIR))/spares_bad.txt \
+	    $(call SPARE_CHECK,$(CHECK_DIR)/spares_bad.log); \
+	    test $$? -eq 1 || { echo "the spare-cell check passed a database without one cluster" >&2; exit 1; }
+	@for row in $(SPARE_BAD_ROWS); do \
+	    grep -q "^$$row  *FAIL" $(CHECK_DIR)/spares_bad.txt || { echo "the spare-cell check missed the bad $$row" >&2; exit 1; }; \
+	done
+	DWU_CHECK_CASE=tests/cases/spares_damaged.tcl DWU_SPARE_REPORT=$(abspath $(CHECK_DIR))/spares_damaged.txt \
+	    $(call SPARE_CHECK,$(CHECK_DIR)/spares_damaged.log); \
+	    test $$? -eq 1 || { echo "the spare-cell check passed damaged spares" >&2; exit 1; }
+	@for row in $(SPARE_DAMAGE_ROWS); do \
+	    grep -q "^$$row  *FAIL" $(CHECK_DIR)/spares_damaged.txt || { echo "the spare-cell check missed the bad $$row" >&2; exit 1; }; \
+	done
+	@grep FAIL $(CHECK_DIR)/spares_bad.txt $(CHECK_DIR)/spares_damaged.txt
 endif
 
 # ---------------------------------------------------------------------- speed grade

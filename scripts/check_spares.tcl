@@ -1,20 +1,37 @@
 # ----------------------------------------------------------------------
 # check_spares.tcl
-# Spare-cell clusters of the ECO against their plan
+# Spare-cell clusters of a level against their plan
 # ----------------------------------------------------------------------
 
-source [file join [file dirname [file normalize [info script]]] .. eco dwu_q256_eco settings.tcl]
+# The functional ECO keeps its stages and plan in folders of its own,
+# which its environment names. A level with a flow of its own names its
+# plan in the flow's settings.
+set script_dir [file dirname [file normalize [info script]]]
+if {[info exists ::env(DWU_ECO_BUILD)]} {
+    source [file join $script_dir .. eco dwu_q256_eco settings.tcl]
+    set stage_dir $eco_dir
+    set plan_file $q256_eco_script_dir/spares.txt
+} else {
+    source [file join $script_dir .. flow settings.tcl]
+    set stage_dir $build_dir
+    set plan_file $spare_plan_file
+}
+if {$plan_file eq ""} {
+    puts "check_spares: FAIL, level $design_level has no spare-cell plan"
+    exit 1
+}
 
 set stage       [expr {[info exists ::env(DWU_SPARE_STAGE)] ? $::env(DWU_SPARE_STAGE) : "finish"}]
-set report_file [expr {[info exists ::env(DWU_SPARE_REPORT)] ? $::env(DWU_SPARE_REPORT) : "$eco_dir/$stage/spare_check.txt"}]
-set plan        [read_spare_plan $q256_eco_script_dir/spares.txt]
+set stage_file  $stage_dir/$stage/$top_name.odb
+set report_file [expr {[info exists ::env(DWU_SPARE_REPORT)] ? $::env(DWU_SPARE_REPORT) : "$stage_dir/$stage/spare_check.txt"}]
+set plan        [read_spare_plan $plan_file]
 
-if {![file exists [eco_stage_db $stage]]} {
-    puts "check_spares: FAIL, no database at [eco_stage_db $stage]"
+if {![file exists $stage_file]} {
+    puts "check_spares: FAIL, no database at $stage_file"
     exit 1
 }
 read_kit SS
-read_db [eco_stage_db $stage]
+read_db $stage_file
 
 # A case file edits the database before the checks, to show that they fail.
 if {[info exists ::env(DWU_CHECK_CASE)]} {

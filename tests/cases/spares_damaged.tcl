@@ -6,10 +6,17 @@
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# A spare is released with the nets on its pins, because a dont_touch
+# tie net refuses every change of its loads.
 proc spare {name} {
     global block
     set inst [$block findInst $name]
     $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 0
+        }
+    }
     return $inst
 }
 
@@ -21,7 +28,9 @@ odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] spare_extra
 
 # Input left open, and one on the next cluster's tie
 [[spare spare_x2y1_nor1] findITerm A] disconnect
-[[spare spare_x5y1_nand1] findITerm B] connect [$block findNet spare_x6y1_low]
+set other_tie [$block findNet spare_x6y1_low]
+$other_tie setDoNotTouch 0
+[[spare spare_x5y1_nand1] findITerm B] connect $other_tie
 
 # Gate output driving a net
 set driven [odb::dbNet_create $block spare_damaged_output]
