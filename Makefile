@@ -631,8 +631,9 @@ ci:
 # and the target fails if anything did. The ECO and the derivative are extracted
 # with the scaled rules and may hold no withdrawn cell, the derivative in none
 # of its stage databases.
-STAGES     := floorplan pdn scan scan_stitch place cts route finish
-ECO_STAGES := patch spares route repair finish
+STAGES       := floorplan pdn scan scan_stitch place cts route finish
+GRADE_STAGES := floorplan pdn scan scan_stitch place cts spares route finish
+ECO_STAGES   := patch spares route repair finish
 
 ifeq ($(LEVEL),dwu)
 LEVEL_BUILD     := $(BUILD)
@@ -649,6 +650,11 @@ LEVEL_BUILD     := $(BUILD)
 LEVEL_RC_ENV    :=
 WITHDRAWN_LIMIT := 0
 REPORT_STAGES   := $(STAGES)
+else ifeq ($(LEVEL),dwu_q256_1g2)
+LEVEL_BUILD     := $(BUILD)
+LEVEL_RC_ENV    :=
+WITHDRAWN_LIMIT := 0
+REPORT_STAGES   := $(GRADE_STAGES)
 else
 LEVEL_BUILD     := $(BUILD)
 LEVEL_RC_ENV    :=
@@ -666,7 +672,8 @@ OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                  $(if $(filter dwu_eco,$(LEVEL)),macro-check macro-check-bad handoff-check) \
                  $(if $(filter dwu_q256,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed handoff-check) \
                  $(if $(filter dwu_q256_eco,$(LEVEL)),eco-compare eco-compare-bad eco-paths macro-check macro-check-bad \
-                      spare-check spare-check-bad eco-bench-bad handoff-check)
+                      spare-check spare-check-bad eco-bench-bad handoff-check) \
+                 $(if $(filter dwu_q256_1g2,$(LEVEL)),spare-check spare-check-bad)
 
 clock-report: $(FINAL)/done
 	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
