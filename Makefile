@@ -225,7 +225,10 @@ $(1): $(BUILD)/$(1)/done
 endef
 
 # The functional ECO of the derivative has no flow of its own: its stages
-# follow in their own section.
+# follow in their own section. The speed grade places the spare-cell
+# clusters of the ECO's plan between the clock tree and routing.
+SPARE_PLAN := $(if $(filter dwu_q256_1g2,$(LEVEL)),eco/dwu_q256_eco/spares.txt)
+
 ifneq ($(LEVEL),dwu_q256_eco)
 $(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/done,$(PIN_ORDER) flow/queue_$(TOP).tcl $(if $(filter dwu_q256_1g2,$(LEVEL)),flow/queue_dwu_q256_1g2.tcl)))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan/done))
@@ -233,7 +236,12 @@ $(eval $(call layout_stage,scan,$(BUILD)/pdn/done))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/scan/done))
 $(eval $(call layout_stage,place,$(BUILD)/scan_stitch/done))
 $(eval $(call layout_stage,cts,$(BUILD)/place/done))
+ifeq ($(LEVEL),dwu_q256_1g2)
+$(eval $(call layout_stage,spares,$(BUILD)/cts/done,$(SPARE_PLAN)))
+$(eval $(call layout_stage,route,$(BUILD)/spares/done))
+else
 $(eval $(call layout_stage,route,$(BUILD)/cts/done))
+endif
 $(eval $(call layout_stage,finish,$(BUILD)/route/done,flow/gds.py))
 endif
 
@@ -442,42 +450,6 @@ $(ECO_DIR)/%.tcl:
 	@echo "no ECO stage script $@" >&2
 	@exit 1
 
-# ---- spare cells
-
-# The spare-cell check reads a stage database of the ECO, the finished one
-# unless SPARE_STAGE names another, and holds its clusters to the plan in
-# $(ECO_DIR)/spares.txt. It must fail on a copy without the corner cluster,
-# on the cluster count and the distance, and on a copy damaged for each of
-# its other items.
-SPARE_STAGE      ?= finish
-SPARE_DIR        := $(BUILD)/$(SPARE_STAGE)
-SPARE_CHECK       = DWU_SPARE_STAGE=$(SPARE_STAGE) $(ECO_ENV) $(call LAYOUT,scripts/check_spares.tcl,$(1))
-SPARE_BAD_ROWS   := clusters cells "greatest distance"
-SPARE_DAMAGE_ROWS = "spare names" "cluster mix" "inputs tied" "tie nets" "outputs open" dont_touch "withdrawn masters" \
-                    "SLVT flops" "flop clock pins" "flops in scan chains" placed
-
-.PHONY: spare-check spare-check-bad
-
-spare-check: $(SPARE_DIR)/done
-	$(call SPARE_CHECK,$(SPARE_DIR)/spare_check.log) || { cat $(SPARE_DIR)/spare_check.txt; exit 1; }
-	@cat $(SPARE_DIR)/spare_check.txt
-
-spare-check-bad: $(SPARE_DIR)/done
-	@mkdir -p $(CHECK_DIR)
-	DWU_CHECK_CASE=tests/cases/spares_bad.tcl DWU_SPARE_REPORT=$(abspath $(CHECK_DIR))/spares_bad.txt \
-	    $(call SPARE_CHECK,$(CHECK_DIR)/spares_bad.log); \
-	    test $$? -eq 1 || { echo "the spare-cell check passed a database without one cluster" >&2; exit 1; }
-	@for row in $(SPARE_BAD_ROWS); do \
-	    grep -q "^$$row  *FAIL" $(CHECK_DIR)/spares_bad.txt || { echo "the spare-cell check missed the bad $$row" >&2; exit 1; }; \
-	done
-	DWU_CHECK_CASE=tests/cases/spares_damaged.tcl DWU_SPARE_REPORT=$(abspath $(CHECK_DIR))/spares_damaged.txt \
-	    $(call SPARE_CHECK,$(CHECK_DIR)/spares_damaged.log); \
-	    test $$? -eq 1 || { echo "the spare-cell check passed damaged spares" >&2; exit 1; }
-	@for row in $(SPARE_DAMAGE_ROWS); do \
-	    grep -q "^$$row  *FAIL" $(CHECK_DIR)/spares_damaged.txt || { echo "the spare-cell check missed the bad $$row" >&2; exit 1; }; \
-	done
-	@grep FAIL $(CHECK_DIR)/spares_bad.txt $(CHECK_DIR)/spares_damaged.txt
-
 # The metal-only trial joins two spare inverters into a ring net on a copy
 # of the finished ECO, and its own sign-off configuration judges it from
 # that database. The bad trial also exchanges two spare gates, and sign-off
@@ -507,6 +479,45 @@ metal-trial-bad: $(BUILD)/finish/done
 
 finish: eco-finish
 
+endif
+
+# ---------------------------------------------------------------------- spare cells
+
+# The spare-cell check reads a stage database of the functional ECO or the
+# speed grade, the finished one unless SPARE_STAGE names another, and holds
+# its clusters to the plan in eco/dwu_q256_eco/spares.txt. The ECO's stage
+# folders are named by its environment. The check must fail on a copy
+# without the corner cluster, on the cluster count and the distance, and
+# on a copy damaged for each of its other items.
+ifneq ($(filter dwu_q256_eco dwu_q256_1g2,$(LEVEL)),)
+SPARE_STAGE      ?= finish
+SPARE_DIR        := $(BUILD)/$(SPARE_STAGE)
+SPARE_CHECK       = DWU_SPARE_STAGE=$(SPARE_STAGE) $(ECO_ENV) $(call LAYOUT,scripts/check_spares.tcl,$(1))
+SPARE_BAD_ROWS   := clusters cells "greatest distance"
+SPARE_DAMAGE_ROWS = "spare names" "cluster mix" "inputs tied" "tie nets" "outputs open" dont_touch "withdrawn masters" \
+                    "SLVT flops" "flop clock pins" "flops in scan chains" placed
+
+.PHONY: spare-check spare-check-bad
+
+spare-check: $(SPARE_DIR)/done
+	$(call SPARE_CHECK,$(SPARE_DIR)/spare_check.log) || { cat $(SPARE_DIR)/spare_check.txt; exit 1; }
+	@cat $(SPARE_DIR)/spare_check.txt
+
+spare-check-bad: $(SPARE_DIR)/done
+	@mkdir -p $(CHECK_DIR)
+	DWU_CHECK_CASE=tests/cases/spares_bad.tcl DWU_SPARE_REPORT=$(abspath $(CHECK_DIR))/spares_bad.txt \
+	    $(call SPARE_CHECK,$(CHECK_DIR)/spares_bad.log); \
+	    test $$? -eq 1 || { echo "the spare-cell check passed a database without one cluster" >&2; exit 1; }
+	@for row in $(SPARE_BAD_ROWS); do \
+	    grep -q "^$$row  *FAIL" $(CHECK_DIR)/spares_bad.txt || { echo "the spare-cell check missed the bad $$row" >&2; exit 1; }; \
+	done
+	DWU_CHECK_CASE=tests/cases/spares_damaged.tcl DWU_SPARE_REPORT=$(abspath $(CHECK_DIR))/spares_damaged.txt \
+	    $(call SPARE_CHECK,$(CHECK_DIR)/spares_damaged.log); \
+	    test $$? -eq 1 || { echo "the spare-cell check passed damaged spares" >&2; exit 1; }
+	@for row in $(SPARE_DAMAGE_ROWS); do \
+	    grep -q "^$$row  *FAIL" $(CHECK_DIR)/spares_damaged.txt || { echo "the spare-cell check missed the bad $$row" >&2; exit 1; }; \
+	done
+	@grep FAIL $(CHECK_DIR)/spares_bad.txt $(CHECK_DIR)/spares_damaged.txt
 endif
 
 # ---------------------------------------------------------------------- speed grade
@@ -633,8 +644,9 @@ ci:
 # and the target fails if anything did. The ECO and the derivative are extracted
 # with the scaled rules and may hold no withdrawn cell, the derivative in none
 # of its stage databases.
-STAGES     := floorplan pdn scan scan_stitch place cts route finish
-ECO_STAGES := patch spares route repair finish
+STAGES       := floorplan pdn scan scan_stitch place cts route finish
+GRADE_STAGES := floorplan pdn scan scan_stitch place cts spares route finish
+ECO_STAGES   := patch spares route repair finish
 
 ifeq ($(LEVEL),dwu)
 LEVEL_BUILD     := $(BUILD)
@@ -651,6 +663,11 @@ LEVEL_BUILD     := $(BUILD)
 LEVEL_RC_ENV    :=
 WITHDRAWN_LIMIT := 0
 REPORT_STAGES   := $(STAGES)
+else ifeq ($(LEVEL),dwu_q256_1g2)
+LEVEL_BUILD     := $(BUILD)
+LEVEL_RC_ENV    :=
+WITHDRAWN_LIMIT := 0
+REPORT_STAGES   := $(GRADE_STAGES)
 else
 LEVEL_BUILD     := $(BUILD)
 LEVEL_RC_ENV    :=
@@ -668,7 +685,8 @@ OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                  $(if $(filter dwu_eco,$(LEVEL)),macro-check macro-check-bad handoff-check) \
                  $(if $(filter dwu_q256,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed handoff-check) \
                  $(if $(filter dwu_q256_eco,$(LEVEL)),eco-compare eco-compare-bad eco-paths macro-check macro-check-bad \
-                      spare-check spare-check-bad eco-bench-bad handoff-check)
+                      spare-check spare-check-bad eco-bench-bad handoff-check) \
+                 $(if $(filter dwu_q256_1g2,$(LEVEL)),spare-check spare-check-bad)
 
 clock-report: $(FINAL)/done
 	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
