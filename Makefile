@@ -239,10 +239,12 @@ $(eval $(call layout_stage,cts,$(BUILD)/place/done))
 ifeq ($(LEVEL),dwu_q256_1g2)
 $(eval $(call layout_stage,spares,$(BUILD)/cts/done,$(SPARE_PLAN)))
 $(eval $(call layout_stage,route,$(BUILD)/spares/done))
+$(eval $(call layout_stage,repair,$(BUILD)/route/done))
+$(eval $(call layout_stage,finish,$(BUILD)/repair/done,flow/gds.py))
 else
 $(eval $(call layout_stage,route,$(BUILD)/cts/done))
-endif
 $(eval $(call layout_stage,finish,$(BUILD)/route/done,flow/gds.py))
+endif
 endif
 
 flow/%.tcl:
@@ -645,7 +647,7 @@ ci:
 # with the scaled rules and may hold no withdrawn cell, the derivative in none
 # of its stage databases.
 STAGES       := floorplan pdn scan scan_stitch place cts route finish
-GRADE_STAGES := floorplan pdn scan scan_stitch place cts spares route finish
+GRADE_STAGES := floorplan pdn scan scan_stitch place cts spares route repair finish
 ECO_STAGES   := patch spares route repair finish
 
 ifeq ($(LEVEL),dwu)

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 read_kit_corners {SS FF}
-read_db [stage_db route]
+read_db [stage_db $fill_start_stage]
 
 # ---------------------------------------------------------------------- fill
 

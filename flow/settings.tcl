@@ -65,6 +65,11 @@ set repair_setup_margin 10
 array set level_route_start {dwu cts dwu_eco cts dwu_q256 cts dwu_q256_1g2 spares}
 array set level_spare_plan  {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 eco/dwu_q256_eco/spares.txt}
 set route_start_stage $level_route_start($design_level)
+
+# Stage that fill starts from. The speed grade repairs its routed
+# database on extracted wires first.
+array set level_fill_start {dwu route dwu_eco route dwu_q256 route dwu_q256_1g2 repair}
+set fill_start_stage $level_fill_start($design_level)
 set spare_plan_file   [expr {$level_spare_plan($design_level) eq "" ? "" : "$project_dir/$level_spare_plan($design_level)"}]
 
 # ---------------------------------------------------------------------- kit
