@@ -536,8 +536,29 @@ BENCH_FILES   := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,bench files
 
 $(eval $(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES),$(GRADE_DIR)))
 
-.PHONY: grade-source
+.PHONY: grade-source pin-check pin-check-bad
 grade-source: $(GRADE_SRC)/done
+
+# The grade's signal pins and outline must equal those of dwu_q256, on the
+# finished databases unless PIN_STAGE names another stage of both. The bad
+# case exchanges two pins of the north and west edges.
+PIN_REFERENCE := build/dwu_q256
+PIN_STAGE     ?= finish
+
+$(PIN_REFERENCE)/$(PIN_STAGE)/done: FORCE
+	$(MAKE) --no-print-directory $@ LEVEL=dwu_q256
+
+pin-check: $(PIN_REFERENCE)/$(PIN_STAGE)/done $(BUILD)/$(PIN_STAGE)/done
+	python3 scripts/check_pins.py $(PIN_REFERENCE)/$(PIN_STAGE)/$(TOP).def $(BUILD)/$(PIN_STAGE)/$(TOP).def
+
+pin-check-bad: $(PIN_REFERENCE)/$(PIN_STAGE)/done $(BUILD)/$(PIN_STAGE)/done
+	@mkdir -p $(CHECK_DIR)
+	python3 tests/cases/pins_bad.py $(BUILD)/$(PIN_STAGE)/$(TOP).def $(CHECK_DIR)/pins_bad.def 'cr_entry[0]' qi_valid
+	python3 scripts/check_pins.py $(PIN_REFERENCE)/$(PIN_STAGE)/$(TOP).def $(CHECK_DIR)/pins_bad.def > $(CHECK_DIR)/pins_bad.log; \
+	    test $$? -eq 1 || { cat $(CHECK_DIR)/pins_bad.log; echo "the pin check passed two exchanged pins" >&2; exit 1; }
+	grep -q 'FAIL pin cr_entry\[0\] at' $(CHECK_DIR)/pins_bad.log && grep -q 'FAIL pin qi_valid at' $(CHECK_DIR)/pins_bad.log || \
+	    { cat $(CHECK_DIR)/pins_bad.log; echo "the pin check did not name both exchanged pins" >&2; exit 1; }
+	@grep FAIL $(CHECK_DIR)/pins_bad.log
 endif
 
 # ---------------------------------------------------------------------- path census
@@ -555,11 +576,11 @@ path-census: $(BUILD)/$(CENSUS_STAGE)/done
 
 # ---------------------------------------------------------------------- continuous integration
 
-# CI covers the two levels with a flow of their own, dwu and dwu_q256: the bench
-# with its mutants, the flow through placement and its equivalence, the early
-# sign-off of the placed layout, the floorplan, pin order and scan targets, the
-# reset and scan simulations, and the kit-update checks. Each own check must also
-# fail, with exit code 1, on the bad case kept for it.
+# CI covers the three levels with a flow of their own, dwu, dwu_q256 and
+# dwu_q256_1g2: the bench with its mutants, the flow through placement and its
+# equivalence, the early sign-off of the placed layout, the floorplan, pin order
+# and scan targets, the reset and scan simulations, and the kit-update checks.
+# Each own check must also fail, with exit code 1, on the bad case kept for it.
 SIGNOFF     := signoff
 SIGNOFF_J   := 8
 CI_CHECKS   := lock,design,bench,coverage,mutants
@@ -593,7 +614,7 @@ ci-function: $(if $(ECO_SRC),$(ECO_SRC)/done) $(if $(GRADE_SRC),$(GRADE_SRC)/don
 # The ECO level's constraints and corners are judged early on the frozen
 # block's placement, the last layout that CI builds of it.
 ci-layout: equiv-place kit-update layout-check layout-check-bad
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/ci-early
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/ci-early
 	$(if $(filter dwu,$(TOP)),$(SIGNOFF) run signoff/$(TOP)_eco.toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/ci-early-eco)
 
 # The placed design against the floorplan, pin order and scan targets. The
@@ -622,14 +643,17 @@ ci-simulation: ci-layout
 # database.
 CI_SIGNOFF_J := 4
 CI_LEVELS    := dwu dwu_q256
-CI_JOBS      := $(addprefix ci-function-,$(CI_LEVELS) dwu_q256_eco) ci-flows kit-update-check
+CI_JOBS      := $(addprefix ci-function-,$(CI_LEVELS) dwu_q256_eco dwu_q256_1g2) ci-flows kit-update-check
 
-$(addprefix ci-function-,$(CI_LEVELS) dwu_q256_eco): ci-function-%:
+$(addprefix ci-function-,$(CI_LEVELS) dwu_q256_eco dwu_q256_1g2): ci-function-%:
 	$(MAKE) --no-print-directory ci-function LEVEL=$* SIGNOFF_J=$(CI_SIGNOFF_J)
 
+# The speed grade's flow follows that of dwu_q256, whose placed pins its
+# pin check reads.
 ci-flows:
 	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory ci-layout ci-simulation LEVEL=$(level) &&) true
 	$(MAKE) --no-print-directory eco-compare eco-compare-bad eco-bench-bad LEVEL=dwu_q256_eco
+	$(MAKE) --no-print-directory ci-layout ci-simulation pin-check pin-check-bad LEVEL=dwu_q256_1g2 PIN_STAGE=place
 
 ci:
 	$(MAKE) --no-print-directory kit-update
@@ -688,7 +712,8 @@ OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                  $(if $(filter dwu_q256,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed handoff-check) \
                  $(if $(filter dwu_q256_eco,$(LEVEL)),eco-compare eco-compare-bad eco-paths macro-check macro-check-bad \
                       spare-check spare-check-bad eco-bench-bad handoff-check) \
-                 $(if $(filter dwu_q256_1g2,$(LEVEL)),spare-check spare-check-bad)
+                 $(if $(filter dwu_q256_1g2,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed \
+                      spare-check spare-check-bad pin-check pin-check-bad handoff-check)
 
 clock-report: $(FINAL)/done
 	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
@@ -731,7 +756,7 @@ BAD_REPORT_STAGE := $(if $(filter dwu_q256_eco,$(LEVEL)),patch,place)
 
 design-report-bad: $(FINAL)/done $(if $(filter dwu_eco,$(LEVEL)),$(FROZEN)/finish/done) kit-update
 	@mkdir -p $(LEVEL_CHECK)
-ifneq ($(filter dwu_q256 dwu_q256_eco,$(LEVEL)),)
+ifneq ($(filter dwu_q256 dwu_q256_eco dwu_q256_1g2,$(LEVEL)),)
 	DWU_REPORT_CASE=tests/cases/design_bad.tcl DWU_SLVT_LIMIT=0 DWU_REPORT_FILE=$(abspath $(LEVEL_CHECK))/design_bad.txt \
 	    $(call design_report,$(BAD_REPORT_STAGE)) > $(LEVEL_CHECK)/design_bad.log; \
 	    test $$? -eq 1 || { echo "the design report passed a damaged database" >&2; exit 1; }
@@ -796,9 +821,11 @@ SIGNOFF_OUT_dwu          := $(FROZEN)/signoff/dwu
 SIGNOFF_OUT_dwu_eco      := $(FROZEN)/signoff/dwu_eco
 SIGNOFF_OUT_dwu_q256     := build/dwu_q256/signoff/dwu_q256
 SIGNOFF_OUT_dwu_q256_eco := build/dwu_q256_eco/signoff/dwu_q256_eco
+SIGNOFF_OUT_dwu_q256_1g2 := build/dwu_q256_1g2/signoff/dwu_q256_1g2
 LEVEL_GOAL_dwu           := eco-finish
 LEVEL_GOAL_dwu_q256      := finish
 LEVEL_NEXT_dwu_q256      := dwu_q256_eco
+LEVEL_GRADE_dwu_q256     := dwu_q256_1g2
 
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_$(1)) || status=1; \
                 for check in $$($(MAKE) --no-print-directory -s own-checks LEVEL=$(1)); do \
@@ -808,6 +835,7 @@ signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS
 $(addprefix level-,$(CI_LEVELS)): level-%:
 	$(MAKE) --no-print-directory $(LEVEL_GOAL_$*) LEVEL=$*
 	$(if $(LEVEL_NEXT_$*),$(MAKE) --no-print-directory eco-finish LEVEL=$(LEVEL_NEXT_$*))
+	$(if $(LEVEL_GRADE_$*),$(MAKE) --no-print-directory finish LEVEL=$(LEVEL_GRADE_$*))
 
 signoff:
 	$(MAKE) --no-print-directory kit-update
@@ -958,6 +986,9 @@ RC_RULES_dwu_eco     = $(KIT_UPDATE)/rcx_patterns.rules
 RC_RULES_dwu_q256    = $(KIT_UPDATE)/rcx_patterns.rules
 LAYER_RC_dwu_q256_eco = $(KIT_UPDATE)/set_rc.tcl
 RC_RULES_dwu_q256_eco = $(KIT_UPDATE)/rcx_patterns.rules
+LEVEL_BUILD_dwu_q256_1g2 = $(BUILD)
+LAYER_RC_dwu_q256_1g2 = $(KIT_UPDATE)/set_rc.tcl
+RC_RULES_dwu_q256_1g2 = $(KIT_UPDATE)/rcx_patterns.rules
 
 handoff_views = $(LEVEL_BUILD_$(1))/handoff
 handoff_runs  = $(LEVEL_BUILD_$(1))/handoff_run
@@ -1035,10 +1066,11 @@ handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 # and its ECO.
 ifeq ($(LEVEL),dwu)
 .PHONY: all-dwu_q256 handoff-level-dwu_q256 handoff-check-level-dwu_q256 \
-        all-dwu_q256_eco handoff-level-dwu_q256_eco handoff-check-level-dwu_q256_eco
-all: all-dwu_q256 all-dwu_q256_eco
-handoff: handoff-level-dwu_q256 handoff-level-dwu_q256_eco
-handoff-check: handoff-check-level-dwu_q256 handoff-check-level-dwu_q256_eco
+        all-dwu_q256_eco handoff-level-dwu_q256_eco handoff-check-level-dwu_q256_eco \
+        all-dwu_q256_1g2 handoff-level-dwu_q256_1g2 handoff-check-level-dwu_q256_1g2
+all: all-dwu_q256 all-dwu_q256_eco all-dwu_q256_1g2
+handoff: handoff-level-dwu_q256 handoff-level-dwu_q256_eco handoff-level-dwu_q256_1g2
+handoff-check: handoff-check-level-dwu_q256 handoff-check-level-dwu_q256_eco handoff-check-level-dwu_q256_1g2
 
 # The derivative's sub-make starts after the kit update, which both read, and
 # its equivalence checks after its hand-off, so that no two sub-makes build
@@ -1060,6 +1092,17 @@ handoff-level-dwu_q256_eco: all-dwu_q256
 
 handoff-check-level-dwu_q256_eco: handoff-level-dwu_q256_eco handoff-check-level-dwu_q256
 	$(MAKE) --no-print-directory handoff-check LEVEL=dwu_q256_eco
+
+# The speed grade follows the derivative's ECO, and its pin check reads the
+# derivative's finished database.
+all-dwu_q256_1g2: handoff-level-dwu_q256_1g2
+	$(MAKE) --no-print-directory equiv equiv-place LEVEL=dwu_q256_1g2
+
+handoff-level-dwu_q256_1g2: all-dwu_q256_eco
+	$(MAKE) --no-print-directory handoff LEVEL=dwu_q256_1g2
+
+handoff-check-level-dwu_q256_1g2: handoff-level-dwu_q256_1g2 handoff-check-level-dwu_q256_eco
+	$(MAKE) --no-print-directory handoff-check LEVEL=dwu_q256_1g2
 endif
 
 # The views must agree within each level and between the levels, and the check
