@@ -538,6 +538,53 @@ $(eval $(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES),$(GRADE_DIR)))
 
 .PHONY: grade-source
 grade-source: $(GRADE_SRC)/done
+
+# ---- lockstep with dwu_q256_eco
+
+# The grade's RTL must give every port of dwu_q256 the value that the RTL
+# of dwu_q256_eco gives it, in every clock. Each bench run of the design
+# description, and the random and pk_stall runs at four more seeds, runs
+# once on each copy with port_trace bound into the top, and the two traces
+# are compared line by line. Both sides take the bench of the grade's
+# copy, so that only the RTL differs between them.
+.PHONY: grade-lockstep
+
+LOCKSTEP_DIR       := $(BUILD)/lockstep
+LOCKSTEP_REFERENCE := build/dwu_q256_eco/src
+LOCKSTEP_RTL       := $(shell python3 scripts/design_field.py designs/dwu_q256_eco.json files)
+LOCKSTEP_TOP       := $(call design_field,bench top)
+LOCKSTEP_TIMESCALE := $(call design_field,bench timescale)
+LOCKSTEP_SEEDS     := $(foreach seed,2 3 4 5,random:$(seed) pk_stall:$(seed))
+LOCKSTEP_BENCH      = $(wildcard rtl/macro/*.v) $(BENCH_FILES) tests/lockstep/port_trace.sv
+
+$(LOCKSTEP_REFERENCE)/done: FORCE
+	$(MAKE) --no-print-directory $@ LEVEL=dwu_q256_eco
+
+# $(1) folder, $(2) RTL files of the grade side, $(3) runs added at other seeds
+define lockstep_runs
+	rm -rf $(1) && mkdir -p $(1)
+	@printf '%s\n' $(call SIM_DEFINES,$(SIM_LEVEL)) $(abspath $(LOCKSTEP_RTL) $(LOCKSTEP_BENCH)) > $(1)/reference.f
+	@printf '%s\n' $(call SIM_DEFINES,$(SIM_LEVEL)) $(abspath $(2) $(LOCKSTEP_BENCH)) > $(1)/grade.f
+	python3 tests/lockstep/bench_runs.py $(DESIGN_JSON) $(3) > $(1)/runs.txt
+	@while read -r run seed plusargs; do \
+	    mkdir -p $(1)/$$run; \
+	    for side in reference grade; do \
+	        $(call SIM_BENCH,$(1)/$$side.f,$(LOCKSTEP_TOP),$$seed,$(LOCKSTEP_TIMESCALE),$$plusargs +port_trace=$(1)/$$run/$$side.trace) \
+	            > $(1)/$$run/$$side.log 2>&1; \
+	        echo "exit $$?" >> $(1)/$$run/$$side.log; \
+	    done; \
+	    python3 tests/lockstep/compare_traces.py $$run $(1)/$$run > $(1)/$$run/compare.txt; \
+	    echo "exit $$?" >> $(1)/$$run/compare.txt; \
+	    head -1 $(1)/$$run/compare.txt; \
+	done < $(1)/runs.txt
+endef
+
+grade-lockstep: $(GRADE_SRC)/done $(LOCKSTEP_REFERENCE)/done
+	$(call lockstep_runs,$(LOCKSTEP_DIR),$(SYNTH_FILES),$(LOCKSTEP_SEEDS))
+	@runs=$$(wc -l < $(LOCKSTEP_DIR)/runs.txt); \
+	    passed=$$(cat $(LOCKSTEP_DIR)/*/compare.txt | grep -c '^exit 0$$'); \
+	    test "$$passed" -eq "$$runs" || { echo "grade-lockstep: FAIL, $$passed of $$runs runs equal at every port" >&2; exit 1; }; \
+	    echo "grade-lockstep: PASS, $$runs of $$runs runs equal at every port in every clock"
 endif
 
 # ---------------------------------------------------------------------- path census
@@ -688,7 +735,7 @@ OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                  $(if $(filter dwu_q256,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed handoff-check) \
                  $(if $(filter dwu_q256_eco,$(LEVEL)),eco-compare eco-compare-bad eco-paths macro-check macro-check-bad \
                       spare-check spare-check-bad eco-bench-bad handoff-check) \
-                 $(if $(filter dwu_q256_1g2,$(LEVEL)),spare-check spare-check-bad)
+                 $(if $(filter dwu_q256_1g2,$(LEVEL)),spare-check spare-check-bad grade-lockstep)
 
 clock-report: $(FINAL)/done
 	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
