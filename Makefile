@@ -547,9 +547,10 @@ grade-source: $(GRADE_SRC)/done
 # once on each copy with port_trace bound into the top, and the two traces
 # are compared line by line. Both sides take the bench of the grade's
 # copy, so that only the RTL differs between them.
-.PHONY: grade-lockstep
+.PHONY: grade-lockstep grade-lockstep-bad
 
 LOCKSTEP_DIR       := $(BUILD)/lockstep
+LOCKSTEP_BAD_DIR   := $(BUILD)/lockstep_bad
 LOCKSTEP_REFERENCE := build/dwu_q256_eco/src
 LOCKSTEP_RTL       := $(shell python3 scripts/design_field.py designs/dwu_q256_eco.json files)
 LOCKSTEP_TOP       := $(call design_field,bench top)
@@ -585,6 +586,23 @@ grade-lockstep: $(GRADE_SRC)/done $(LOCKSTEP_REFERENCE)/done
 	    passed=$$(cat $(LOCKSTEP_DIR)/*/compare.txt | grep -c '^exit 0$$'); \
 	    test "$$passed" -eq "$$runs" || { echo "grade-lockstep: FAIL, $$passed of $$runs runs equal at every port" >&2; exit 1; }; \
 	    echo "grade-lockstep: PASS, $$runs of $$runs runs equal at every port in every clock"
+
+# The bad copy raises cr_ready one clock late after the result skid
+# register empties, which the locked bench tolerates. Every listed run must
+# be judged, each that fails must fail first on cr_ready, and at least one
+# of those must pass the bench.
+grade-lockstep-bad: $(GRADE_SRC)/done $(LOCKSTEP_REFERENCE)/done
+	@mkdir -p $(LOCKSTEP_BAD_DIR)
+	python3 tests/cases/lockstep_bad.py $(filter %rtl/dwu_commit.sv,$(SYNTH_FILES)) $(LOCKSTEP_BAD_DIR)/dwu_commit.sv
+	$(call lockstep_runs,$(LOCKSTEP_BAD_DIR)/runs,$(patsubst %rtl/dwu_commit.sv,$(LOCKSTEP_BAD_DIR)/dwu_commit.sv,$(SYNTH_FILES)))
+	@test $$(cat $(LOCKSTEP_BAD_DIR)/runs/*/compare.txt | grep -c -E '^lockstep [^ ]+: (PASS,|FAIL at clock |FAIL, [0-9]+ clocks equal)') \
+	    -eq $$(wc -l < $(LOCKSTEP_BAD_DIR)/runs/runs.txt) || \
+	    { echo "grade-lockstep-bad: a run of the bad copy was not judged" >&2; exit 1; }
+	@! grep -h ': FAIL at clock' $(LOCKSTEP_BAD_DIR)/runs/*/compare.txt | grep -v ': output cr_ready is ' || \
+	    { echo "grade-lockstep-bad: the check failed the bad copy first on another port than cr_ready" >&2; exit 1; }
+	@grep -h ': FAIL at clock [0-9]*: output cr_ready is .*PASS on the grade$$' $(LOCKSTEP_BAD_DIR)/runs/*/compare.txt || \
+	    { echo "grade-lockstep-bad: the check did not fail the bad copy on cr_ready in a run that the bench passes" >&2; exit 1; }
+	@echo "grade-lockstep-bad: the check failed the bad copy on cr_ready, as it must"
 endif
 
 # ---------------------------------------------------------------------- path census
@@ -735,7 +753,7 @@ OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                  $(if $(filter dwu_q256,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed handoff-check) \
                  $(if $(filter dwu_q256_eco,$(LEVEL)),eco-compare eco-compare-bad eco-paths macro-check macro-check-bad \
                       spare-check spare-check-bad eco-bench-bad handoff-check) \
-                 $(if $(filter dwu_q256_1g2,$(LEVEL)),spare-check spare-check-bad grade-lockstep)
+                 $(if $(filter dwu_q256_1g2,$(LEVEL)),spare-check spare-check-bad grade-lockstep grade-lockstep-bad)
 
 clock-report: $(FINAL)/done
 	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
