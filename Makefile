@@ -559,6 +559,71 @@ pin-check-bad: $(PIN_REFERENCE)/$(PIN_STAGE)/done $(BUILD)/$(PIN_STAGE)/done
 	grep -q 'FAIL pin cr_entry\[0\] at' $(CHECK_DIR)/pins_bad.log && grep -q 'FAIL pin qi_valid at' $(CHECK_DIR)/pins_bad.log || \
 	    { cat $(CHECK_DIR)/pins_bad.log; echo "the pin check did not name both exchanged pins" >&2; exit 1; }
 	@grep FAIL $(CHECK_DIR)/pins_bad.log
+
+# ---- lockstep with dwu_q256_eco
+
+# The grade's RTL must give every port of dwu_q256 the value that the RTL
+# of dwu_q256_eco gives it, in every clock. Each bench run of the design
+# description, and the random and pk_stall runs at four more seeds, runs
+# once on each copy with port_trace bound into the top, and the two traces
+# are compared line by line. Both sides take the bench of the grade's
+# copy, so that only the RTL differs between them.
+.PHONY: grade-lockstep grade-lockstep-bad
+
+LOCKSTEP_DIR       := $(BUILD)/lockstep
+LOCKSTEP_BAD_DIR   := $(BUILD)/lockstep_bad
+LOCKSTEP_REFERENCE := build/dwu_q256_eco/src
+LOCKSTEP_RTL       := $(shell python3 scripts/design_field.py designs/dwu_q256_eco.json files)
+LOCKSTEP_TOP       := $(call design_field,bench top)
+LOCKSTEP_TIMESCALE := $(call design_field,bench timescale)
+LOCKSTEP_SEEDS     := $(foreach seed,2 3 4 5,random:$(seed) pk_stall:$(seed))
+LOCKSTEP_BENCH      = $(wildcard rtl/macro/*.v) $(BENCH_FILES) tests/lockstep/port_trace.sv
+
+$(LOCKSTEP_REFERENCE)/done: FORCE
+	$(MAKE) --no-print-directory $@ LEVEL=dwu_q256_eco
+
+# $(1) folder, $(2) RTL files of the grade side, $(3) runs added at other seeds
+define lockstep_runs
+	rm -rf $(1) && mkdir -p $(1)
+	@printf '%s\n' $(call SIM_DEFINES,$(SIM_LEVEL)) $(abspath $(LOCKSTEP_RTL) $(LOCKSTEP_BENCH)) > $(1)/reference.f
+	@printf '%s\n' $(call SIM_DEFINES,$(SIM_LEVEL)) $(abspath $(2) $(LOCKSTEP_BENCH)) > $(1)/grade.f
+	python3 tests/lockstep/bench_runs.py $(DESIGN_JSON) $(3) > $(1)/runs.txt
+	@while read -r run seed plusargs; do \
+	    mkdir -p $(1)/$$run; \
+	    for side in reference grade; do \
+	        $(call SIM_BENCH,$(1)/$$side.f,$(LOCKSTEP_TOP),$$seed,$(LOCKSTEP_TIMESCALE),$$plusargs +port_trace=$(1)/$$run/$$side.trace) \
+	            > $(1)/$$run/$$side.log 2>&1; \
+	        echo "exit $$?" >> $(1)/$$run/$$side.log; \
+	    done; \
+	    python3 tests/lockstep/compare_traces.py $$run $(1)/$$run > $(1)/$$run/compare.txt; \
+	    echo "exit $$?" >> $(1)/$$run/compare.txt; \
+	    head -1 $(1)/$$run/compare.txt; \
+	done < $(1)/runs.txt
+endef
+
+grade-lockstep: $(GRADE_SRC)/done $(LOCKSTEP_REFERENCE)/done
+	$(call lockstep_runs,$(LOCKSTEP_DIR),$(SYNTH_FILES),$(LOCKSTEP_SEEDS))
+	@runs=$$(wc -l < $(LOCKSTEP_DIR)/runs.txt); \
+	    passed=$$(cat $(LOCKSTEP_DIR)/*/compare.txt | grep -c '^exit 0$$'); \
+	    test "$$passed" -eq "$$runs" || { echo "grade-lockstep: FAIL, $$passed of $$runs runs equal at every port" >&2; exit 1; }; \
+	    echo "grade-lockstep: PASS, $$runs of $$runs runs equal at every port in every clock"
+
+# The bad copy raises cr_ready one clock late after the result skid
+# register empties, which the locked bench tolerates. Every listed run must
+# be judged, each that fails must fail first on cr_ready, and at least one
+# of those must pass the bench.
+grade-lockstep-bad: $(GRADE_SRC)/done $(LOCKSTEP_REFERENCE)/done
+	@mkdir -p $(LOCKSTEP_BAD_DIR)
+	python3 tests/cases/lockstep_bad.py $(filter %rtl/dwu_commit.sv,$(SYNTH_FILES)) $(LOCKSTEP_BAD_DIR)/dwu_commit.sv
+	$(call lockstep_runs,$(LOCKSTEP_BAD_DIR)/runs,$(patsubst %rtl/dwu_commit.sv,$(LOCKSTEP_BAD_DIR)/dwu_commit.sv,$(SYNTH_FILES)))
+	@test $$(cat $(LOCKSTEP_BAD_DIR)/runs/*/compare.txt | grep -c -E '^lockstep [^ ]+: (PASS,|FAIL at clock |FAIL, [0-9]+ clocks equal)') \
+	    -eq $$(wc -l < $(LOCKSTEP_BAD_DIR)/runs/runs.txt) || \
+	    { echo "grade-lockstep-bad: a run of the bad copy was not judged" >&2; exit 1; }
+	@! grep -h ': FAIL at clock' $(LOCKSTEP_BAD_DIR)/runs/*/compare.txt | grep -v ': output cr_ready is ' || \
+	    { echo "grade-lockstep-bad: the check failed the bad copy first on another port than cr_ready" >&2; exit 1; }
+	@grep -h ': FAIL at clock [0-9]*: output cr_ready is .*PASS on the grade$$' $(LOCKSTEP_BAD_DIR)/runs/*/compare.txt || \
+	    { echo "grade-lockstep-bad: the check did not fail the bad copy on cr_ready in a run that the bench passes" >&2; exit 1; }
+	@echo "grade-lockstep-bad: the check failed the bad copy on cr_ready, as it must"
 endif
 
 # ---------------------------------------------------------------------- path census
@@ -713,7 +778,7 @@ OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                  $(if $(filter dwu_q256_eco,$(LEVEL)),eco-compare eco-compare-bad eco-paths macro-check macro-check-bad \
                       spare-check spare-check-bad eco-bench-bad handoff-check) \
                  $(if $(filter dwu_q256_1g2,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed \
-                      spare-check spare-check-bad pin-check pin-check-bad handoff-check)
+                      spare-check spare-check-bad pin-check pin-check-bad grade-lockstep grade-lockstep-bad handoff-check)
 
 clock-report: $(FINAL)/done
 	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
