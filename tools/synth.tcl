@@ -82,6 +82,11 @@ if {[info exists ::env(RTL_DEFINES)]} {
 read_rtl -top $top {*}$options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
+# A level may add synthesis margins to the functional constraints.
+if {[info exists ::env(SYNTH_MARGIN_SDC)]} {
+    read_sdc -read_dir /opt/signoff $::env(SYNTH_MARGIN_SDC)
+}
+
 # Clock gates stand in the wrappers by hand. Keep each one, even where its enable is constant.
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates] > 0} { set_dont_touch $gates }

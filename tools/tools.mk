@@ -27,7 +27,8 @@ SYNTH_THREADS = 4
 # line stays as it was.
 SYNTH_LEVEL = $(strip $(if $(RTL_DEFINES),RTL_DEFINES="$(RTL_DEFINES)") \
                      $(if $(WITHDRAWN_CELLS),WITHDRAWN_CELLS=$(WITHDRAWN_CELLS)) \
-                     $(if $(LAYER_RC),LAYER_RC=$(LAYER_RC)))
+                     $(if $(LAYER_RC),LAYER_RC=$(LAYER_RC)) \
+                     $(if $(SYNTH_MARGIN_SDC),SYNTH_MARGIN_SDC=$(SYNTH_MARGIN_SDC)))
 
 # $(1) stage folder
 SYNTH = DESIGN_TOP=$(TOP) STAGE_DIR=$(1) THREADS=$(SYNTH_THREADS) \
