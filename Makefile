@@ -17,6 +17,9 @@ LEVELS := dwu dwu_eco dwu_q256 dwu_q256_eco dwu_q256_1g2
 LEVEL  ?= dwu
 
 FUNC_SDC  := $(if $(filter dwu_q256_1g2,$(LEVEL)),constraints/dwu_q256_1g2_func.sdc,constraints/dwu_func.sdc)
+
+# Synthesis margins of the speed grade, read after its functional constraints
+SYNTH_MARGIN_SDC := $(if $(filter dwu_q256_1g2,$(LEVEL)),constraints/dwu_q256_1g2_synth.sdc)
 SHIFT_SDC := constraints/dwu_shift.sdc
 FROZEN    := build/dwu
 BUILD_ECO := build/dwu_eco
@@ -113,7 +116,7 @@ $(DESIGN_JSON):
 
 SYNTH_DIR := $(BUILD)/synth
 
-$(SYNTH_DIR)/inputs.sha256: $(DESIGN_JSON) $(SYNTH_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS) $(WITHDRAWN_CELLS) $(LAYER_RC) FORCE
+$(SYNTH_DIR)/inputs.sha256: $(DESIGN_JSON) $(SYNTH_FILES) $(FUNC_SDC) $(SYNTH_MARGIN_SDC) $(SYNTH_SCRIPTS) $(WITHDRAWN_CELLS) $(LAYER_RC) FORCE
 	$(call stamp,$(call SYNTH,$(SYNTH_DIR)) $(SYNTH_VERSION))
 
 $(SYNTH_DIR)/done: $(SYNTH_DIR)/inputs.sha256
