@@ -84,3 +84,13 @@ proc release_queue_writes {} {
         unset_clock_uncertainty -hold [queue_write_clock_pins]
     }
 }
+
+# Arrival of clk at a register's clock pin at SS, midway between early
+# and late, as the port budgets count it
+proc register_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no arrival of clk at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}

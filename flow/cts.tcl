@@ -161,14 +161,6 @@ set_propagated_clock [all_clocks]
 set late_buffer BUFx4_ASAP7_75t_L
 refuse_withdrawn $late_buffer
 
-proc register_arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "cts: no arrival of clk at [get_full_name $pin]"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
 if {[llength $late_input_ports]} {
     set delayed 0
     for {set round 0} {$round < 3} {incr round} {
@@ -183,7 +175,7 @@ if {[llength $late_input_ports]} {
             }
             set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
             set inst [$block findInst [get_full_name $cell]]
-            if {$clock_pin eq "" || $inst eq "NULL" || [register_arrival $clock_pin] + 20.0 > $mean + $late_input_band} {
+            if {$clock_pin eq "" || $inst eq "NULL" || [register_arrival $clock_pin] + 30.0 > $mean + $late_input_band} {
                 continue
             }
             set net_name [[[$inst findITerm CLK] getNet] getName]

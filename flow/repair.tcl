@@ -55,15 +55,84 @@ foreach net [$block getNets] {
 # ---------------------------------------------------------------------- repair
 
 # Repairs see the extracted wires of the nets they leave alone, and the
-# global routes of those they change.
+# global routes of those they change. Unlike the earlier stages, setup
+# repair may swap pins and rebuild cones here, because the paths left at
+# this stage run from the combiner pins through a few gates that are
+# already SLVT.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_pin_swap -setup_margin $repair_setup_margin
+repair_timing -setup -remap -setup_margin $repair_setup_margin
 
 set hold_margin 4
 guard_queue_writes
 repair_timing -hold -hold_margin $hold_margin
 release_queue_writes
+
+# Late input registers
+# A late input register that still has less than the setup margin takes
+# its clock a little later again: the extra leaf buffer of the clock-tree
+# stage on its way is swapped to the RVT cell of the same footprint, which
+# needs no new wire. A swap stays only if the register gains setup and
+# stays within the band after the mean arrival, and the hold of the
+# registers behind the buffer stays above the margin at FF in both modes.
+proc late_clock_buffer {pin} {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match late_input_clock* [[$iterm getInst] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc worst_hold_behind {clock_pin} {
+    set worst 1e9
+    foreach load [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == input"] {
+        set inputs [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == input"]
+        foreach scene {FF shift_FF} {
+            foreach path [find_timing_paths -path_delay min -to $inputs -scenes $scene] {
+                set worst [expr {min($worst, [get_property $path slack])}]
+            }
+        }
+    }
+    return $worst
+}
+
+if {[llength $late_input_ports]} {
+    set late_swaps 0
+    foreach path [find_timing_paths -from [get_ports $late_input_ports] -path_delay max -scenes SS \
+                      -group_path_count 200 -endpoint_path_count 1 -slack_max $repair_setup_margin] {
+        set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+        if {$cell eq "" || [get_property $cell is_macro]} {
+            continue
+        }
+        set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        set buffer [late_clock_buffer $clock_pin]
+        if {$buffer eq "" || ![string match *_L [[$buffer getMaster] getName]]} {
+            continue
+        }
+        set master [[$buffer getMaster] getName]
+        set slower [string range $master 0 end-1]R
+        refuse_withdrawn $slower
+        set before [get_property $path slack]
+        replace_cell [get_cells [$buffer getName]] $slower
+        set mean  [mean_clock_arrival clk SS]
+        set after [get_property [lindex [find_timing_paths -to [get_property $path endpoint] -scenes SS] 0] slack]
+        set hold  [worst_hold_behind $clock_pin]
+        if {$after > $before && [register_arrival $clock_pin] <= $mean + $late_input_band && $hold >= $hold_margin} {
+            puts [format "repair: %s to %s, setup at %s %.1f to %.1f ps, hold behind it %.1f ps" [$buffer getName] \
+                      $slower [get_full_name $cell] $before $after $hold]
+            incr late_swaps
+        } else {
+            replace_cell [get_cells [$buffer getName]] $master
+        }
+    }
+    puts "repair: $late_swaps late input clock buffers swapped to RVT"
+}
+
+# Hold buffers can load their drivers past the slew limit, so the limits
+# are repaired once more.
+repair_design -slew_margin 10 -cap_margin 10
 rebuffer_bare_inputs
 
 detailed_placement

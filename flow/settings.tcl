@@ -54,7 +54,7 @@ set queue_write_hold_uncertainty $level_write_guard($design_level)
 # that such a register may reach. Only the speed grade has them.
 array set level_late_inputs {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 {cr_entry* cr_valid}}
 set late_input_ports $level_late_inputs($design_level)
-set late_input_band  20.0
+set late_input_band  38.0
 
 # Setup margin in ps of the repair on the routed database, which only the
 # speed grade has.
