@@ -629,6 +629,16 @@ grade-lockstep-bad: $(GRADE_SRC)/done $(LOCKSTEP_REFERENCE)/done
 	@echo "grade-lockstep-bad: the check failed the bad copy on cr_ready, as it must"
 endif
 
+# ---------------------------------------------------------------------- rst_n trunk
+
+# Routed length by layer of the nets on the rst_n assertion paths to the
+# port handshakes, on the finished database
+.PHONY: trunk-report
+trunk-report: $(BUILD)/finish/done
+	DWU_TRUNK_REPORT=$(abspath $(BUILD))/finish/trunk_nets.txt \
+	    $(call LAYOUT,scripts/trunk_nets.tcl,$(BUILD)/finish/trunk_nets.log) || { tail -20 $(BUILD)/finish/trunk_nets.log; exit 1; }
+	python3 scripts/net_layers.py $(BUILD)/finish/$(TOP).def $(BUILD)/finish/trunk_nets.txt | tee $(BUILD)/finish/trunk_report.txt
+
 # ---------------------------------------------------------------------- path census
 
 # Endpoints under 0 ps and under the census margin at SS, classed by the
