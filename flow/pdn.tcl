@@ -53,9 +53,26 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # straps of the core grid pass over the macros and take vias down to
 # those bars.
 set macro_masters [list $store_master $queue_master]
+if {[llength $queue_straps]} {
+    set macro_masters [list $store_master]
+}
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# Queue band
+# A level with queue straps gives each queue macro M5 pairs of its own,
+# drawn from the macro's outline. pdngen then takes the core grid's M5
+# and M6 straps off the macros, M6 out to the next core M5 pair, so the
+# pairs reach the core grid through stacks to M8 alone.
+if {[llength $queue_straps]} {
+    lassign $queue_straps strap_pitch strap_offset
+    define_pdn_grid -name queue_band -macro -cells $queue_master -voltage_domains CORE
+    add_pdn_stripe -grid queue_band -layer M5 -width 0.120 -spacing 0.072 \
+        -pitch $strap_pitch -offset $strap_offset
+    add_pdn_connect -grid queue_band -layers {M4 M5}
+    add_pdn_connect -grid queue_band -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
+}
 
 pdngen
 

@@ -49,6 +49,14 @@ set pulled_output_ports $level_pulled_outputs($design_level)
 array set level_write_guard {dwu {} dwu_eco {} dwu_q256 16 dwu_q256_1g2 16}
 set queue_write_hold_uncertainty $level_write_guard($design_level)
 
+# M5 supply pairs over each queue macro as {pitch offset} in um, in
+# place of the core grid's pairs there. The speed grade's drop sits in the
+# vias and M5 straps that feed the macros' M4 bars, so it takes three
+# pairs a macro at half the core pitch, centred on the macro. An empty
+# entry keeps the core grid over the queue.
+array set level_queue_straps {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 {2.7 1.3}}
+set queue_straps $level_queue_straps($design_level)
+
 # ---------------------------------------------------------------------- kit
 
 set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
