@@ -65,12 +65,20 @@ set repair_setup_margin 10
 array set level_route_start {dwu cts dwu_eco cts dwu_q256 cts dwu_q256_1g2 spares}
 array set level_spare_plan  {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 eco/dwu_q256_eco/spares.txt}
 set route_start_stage $level_route_start($design_level)
+set spare_plan_file   [expr {$level_spare_plan($design_level) eq "" ? "" : "$project_dir/$level_spare_plan($design_level)"}]
 
 # Stage that fill starts from. The speed grade repairs its routed
 # database on extracted wires first.
 array set level_fill_start {dwu route dwu_eco route dwu_q256 route dwu_q256_1g2 repair}
 set fill_start_stage $level_fill_start($design_level)
-set spare_plan_file   [expr {$level_spare_plan($design_level) eq "" ? "" : "$project_dir/$level_spare_plan($design_level)"}]
+
+# M5 supply pairs over each queue macro as {pitch offset} in um, in
+# place of the core grid's pairs there. The speed grade's drop sits in the
+# vias and M5 straps that feed the macros' M4 bars, so it takes three
+# pairs a macro at half the core pitch, centred on the macro. An empty
+# entry keeps the core grid over the queue.
+array set level_queue_straps {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 {2.7 1.3}}
+set queue_straps $level_queue_straps($design_level)
 
 # ---------------------------------------------------------------------- kit
 
