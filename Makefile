@@ -925,7 +925,8 @@ signoff:
 own-checks:
 	@echo $(OWN_CHECKS)
 
-# Pictures of the routed levels for the documents, cells only, before fill
+# Pictures of the routed levels for the documents, cells only, before fill;
+# the speed grade's after its repair stage
 images: $(BUILD)/route/done $(BUILD_ECO)/repair/done kit-update
 	$(MAKE) --no-print-directory build/dwu_q256/route/done LEVEL=dwu_q256
 	QT_QPA_PLATFORM=offscreen DWU_BUILD=$(abspath $(BUILD)) DWU_STAGE=route DWU_IMAGE=$(abspath $(BUILD))/route/dwu.png \
@@ -938,6 +939,11 @@ images: $(BUILD)/route/done $(BUILD_ECO)/repair/done kit-update
 	    DWU_IMAGE=$(abspath build/dwu_q256)/route/dwu_q256.png \
 	    openroad -no_init -no_splash -exit flow/image.tcl > build/dwu_q256/route/image.log 2>&1
 	convert build/dwu_q256/route/dwu_q256.png -resize 70% -colors 16 doc/images/dwu_q256_routed.png
+	$(MAKE) --no-print-directory build/dwu_q256_1g2/repair/done LEVEL=dwu_q256_1g2
+	QT_QPA_PLATFORM=offscreen DWU_TOP=dwu_q256 DWU_BUILD=$(abspath build/dwu_q256_1g2) DWU_STAGE=repair \
+	    DWU_IMAGE=$(abspath build/dwu_q256_1g2)/repair/dwu_q256.png \
+	    openroad -no_init -no_splash -exit flow/image.tcl > build/dwu_q256_1g2/repair/image.log 2>&1
+	convert build/dwu_q256_1g2/repair/dwu_q256.png -resize 70% -colors 16 doc/images/dwu_q256_1g2_routed.png
 
 clean:
 	rm -rf $(BUILD)
