@@ -62,6 +62,29 @@ dwu_q256,setup_slack_ns,0.007549
 dwu_q256,synth_cells,38928
 dwu_q256,timed_endpoints,52190
 dwu_q256,wire_length_um,413085
+dwu_q256_1g2,bench_overdraw_above_bound_quads_per_kiloclock,994
+dwu_q256_1g2,bench_overdraw_quads_per_kiloclock,1000
+dwu_q256_1g2,bench_overdraw_round_trip_clocks,249
+dwu_q256_1g2,bench_pass_kill_latency_clocks,6
+dwu_q256_1g2,bench_quads_per_kiloclock,1000
+dwu_q256_1g2,bench_round_trip_quads_per_kiloclock,1000
+dwu_q256_1g2,bench_split_quads_per_kiloclock,1000
+dwu_q256_1g2,bench_split_word_percent,13
+dwu_q256_1g2,bench_steady_end_ns,3354
+dwu_q256_1g2,bench_steady_start_ns,1649
+dwu_q256_1g2,cell_area_um2,7894.43
+dwu_q256_1g2,core_area_um2,21852.4
+dwu_q256_1g2,die_area_um2,23174.6
+dwu_q256_1g2,excepted_endpoints,760
+dwu_q256_1g2,exceptions,11
+dwu_q256_1g2,hold_slack_ns,0.008369
+dwu_q256_1g2,max_delays_ns,0.833
+dwu_q256_1g2,period_ns,0.833
+dwu_q256_1g2,power_mw,148.526
+dwu_q256_1g2,setup_slack_ns,0.00972
+dwu_q256_1g2,synth_cells,40702
+dwu_q256_1g2,timed_endpoints,54900
+dwu_q256_1g2,wire_length_um,418073
 dwu_q256_eco,bench_overdraw_above_bound_quads_per_kiloclock,994
 dwu_q256_eco,bench_overdraw_quads_per_kiloclock,1000
 dwu_q256_eco,bench_overdraw_round_trip_clocks,249
