@@ -539,8 +539,25 @@ BENCH_FILES   := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,bench files
 
 $(eval $(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES),$(GRADE_DIR)))
 
-.PHONY: grade-source pin-check pin-check-bad
+.PHONY: grade-source pin-check pin-check-bad ir-groups ir-groups-bad
 grade-source: $(GRADE_SRC)/done
+
+# The static drop of the level's sign-off run, by group of instances and
+# rail, must stay within the plan's aim of 2.3% for the grade. The bad case
+# holds the same run to 1% and must fail at the queue macros.
+IR_DIR := build/dwu_q256_1g2/signoff/dwu_q256_1g2/ir
+IR_AIM := 2.3
+
+ir-groups:
+	python3 scripts/ir_groups.py $(IR_DIR) $(IR_AIM)
+
+ir-groups-bad:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/ir_groups.py $(IR_DIR) 1.0 > $(CHECK_DIR)/ir_groups_bad.log; \
+	    test $$? -eq 1 || { cat $(CHECK_DIR)/ir_groups_bad.log; echo "the IR check passed a 1% limit" >&2; exit 1; }
+	grep -q '^queue macros .* FAIL$$' $(CHECK_DIR)/ir_groups_bad.log || \
+	    { cat $(CHECK_DIR)/ir_groups_bad.log; echo "the IR check did not fail at the queue macros" >&2; exit 1; }
+	@grep FAIL $(CHECK_DIR)/ir_groups_bad.log
 
 # The grade's signal pins and outline must equal those of dwu_q256, on the
 # finished databases unless PIN_STAGE names another stage of both. The bad
@@ -791,7 +808,8 @@ OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                  $(if $(filter dwu_q256_eco,$(LEVEL)),eco-compare eco-compare-bad eco-paths macro-check macro-check-bad \
                       spare-check spare-check-bad eco-bench-bad handoff-check) \
                  $(if $(filter dwu_q256_1g2,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed \
-                      spare-check spare-check-bad pin-check pin-check-bad grade-lockstep grade-lockstep-bad handoff-check)
+                      spare-check spare-check-bad pin-check pin-check-bad grade-lockstep grade-lockstep-bad \
+                      ir-groups ir-groups-bad handoff-check)
 
 clock-report: $(FINAL)/done
 	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
