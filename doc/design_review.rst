@@ -585,3 +585,97 @@ that covers it.
      - The reset test runs on the routed netlist of ``dwu_q256`` and of
        ``dwu_q256_eco`` as an own check.
      - Own checks of release run R18.
+
+7. Review of the 1.2 GHz Speed Grade
+====================================
+
+The plan of the speed grade was reviewed against the requirements, the
+released project's constraints, layout scripts and run records, and the
+sign-off command's timing rules, before the grade's RTL was changed. Its two
+findings are DS-1 and DS-2. The rows from DS-3 on are cases found while the
+grade's RTL changes and layout settings were read against the released
+design. The table below gives each case, the fix now in the DWU
+Specification, Section 18, and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DS-1
+     - serious
+     - Scaling the neighbour budgets to the same shares of 833 ps (combiner
+       result 458 ps) relaxes the requirements' times, which the
+       combiner's flight does not follow. At 550 ps the worst path,
+       ``cr_entry[0]`` to a queue macro's read address, every cell already
+       SLVT, ends near -160 ps, and several hundred port endpoints need up
+       to 167 ps more, which thresholds and sizing cannot give.
+     - The budgets stay 400, 550, 450 and 500 ps. The read address comes
+       from flops, the kill bits reach only mask and word flops, the
+       pass/kill FIFO is formed for both outcomes of ``pk_ready``, and the
+       pointers take a release or grant one clock late (Section 18.4), each
+       cycle for cycle at the ports.
+     - Placed census R19 to R23; the locked bench's twelve runs and the
+       lockstep check on the grade.
+   * - DS-2
+     - medium
+     - The ``rst_n`` assertion is bounded by one core period, which loses
+       the output delay of each handshake. ``rst_n`` (south) to
+       ``cr_ready`` (north) is about 160 um and took up to about 424 ps at
+       1.0 GHz, against 283 ps left at 833 ps.
+     - The bound stays at one core period, with its reason given
+       (Section 18.3), and the path runs as a buffered trunk, which the
+       timing-driven router takes to M5 to M7. Crossing bounds into
+       ``clk`` are one core period, 833 ps.
+     - Sign-off sdc, exceptions and slack items of the ``rst_n`` bounds;
+       the reset tests in mid-traffic (``core_reset``).
+   * - DS-3
+     - medium
+     - The head prefetch reads the next entry in every clock in which the
+       head is loaded, so the read data no longer hold the head's entry.
+       A result applied from the read data in such a clock would write
+       the next entry's values.
+     - The head data are taken from 256 flops, loaded with the head data
+       in every clock, except after a release or a first read of the head,
+       when a registered select takes the read data (Section 18.4.1).
+     - Bench runs ``workload``, ``round_trip``, ``split_kills`` and
+       ``result_errors``; lockstep check.
+   * - DS-4
+     - minor
+     - The flops that hold the head data have no reset. Before the first
+       read of a head their value is unknown.
+     - They are read only while the head is loaded and the select points
+       at them, which needs a clock with the head loaded and no release
+       after the reset, so no unknown value reaches the write stage. The
+       select itself is reset.
+     - Four-state reset test on the RTL, the synthesized and the routed
+       netlist.
+   * - DS-5
+     - medium
+     - The registers that a combiner result reaches within the clock stand
+       on early leaves of the tree while the port budgets count from the
+       mean arrival, and an extra leaf buffer that moves them later also
+       moves them toward the sign-off bar of 41.65 ps after the mean for
+       port registers.
+     - The clock-tree stage adds the buffer only to registers that miss
+       setup and stand at most 8 ps after the mean, and the repair stage
+       swaps such a buffer to RVT only where the register stays within
+       38 ps of the mean in the flow's estimate (Section 18.6). Sign-off
+       measured 36.9 ps on R32.
+     - Sign-off clocks check at SS, TT and FF (R32).
+   * - DS-6
+     - serious
+     - Synthesis maps the entry compare and the grant and release logic
+       behind it for the slack that it sees with an ideal clock, about
+       10 ps at 833 ps. The derates of the tree and the wire from the north
+       pins take that in layout, and the grant path into ``pk_valid`` still
+       missed by 5 ps after the repair stage, through cells that are all
+       SLVT (R25 to R30).
+     - The grade is synthesized with the combiner result inputs 40 ps later
+       than their budget, in a synthesis-margin SDC of its own; layout and
+       sign-off keep the budget (Section 18.5).
+     - Placed census R31 and R32; sign-off slack of R32.

@@ -679,3 +679,150 @@ netlist, SPEF and Liberty at SS, TT and FF (each corner from a session of
 its own, extracted with the scaled rules), LEF, the SDC of each mode and the
 pin file. ``make handoff-check LEVEL=dwu_q256_eco`` holds them to each
 other and to the committed pin order of ``dwu_q256``.
+
+13. Speed Grade dwu_q256_1g2
+============================
+
+The speed grade ``dwu_q256_1g2`` takes the place of ``dwu_q256`` or
+``dwu_q256_eco`` in a shader core that runs at 1.2 GHz. It has their ports,
+pins, pin order, outline, function and identifier (0x44570110), and its
+views carry the cell name ``dwu_q256``. The table below gives the points in
+which it differs from ``dwu_q256_eco`` (DWU Specification, Section 18).
+
+==========================================  ===========================  ===============================
+Item                                        ``dwu_q256_eco``             ``dwu_q256_1g2``
+==========================================  ===========================  ===============================
+Core clock ``clk``                          1000 ps                      833 ps
+Crossing and ``rst_n`` bounds               1000 ps                      833 ps
+Port budgets                                400, 550, 450, 500 ps        the same times
+Build                                       ECO on ``dwu_q256``'s        from its RTL, on the updated kit
+                                            routed database
+RTL seen at the ports                       as ``dwu_q256``              the same in every clock
+Grid over the queue band                    the core grid                three M5 pairs per queue macro
+Spare cells                                 35 clusters, ECO stage       35 clusters, placed in the flow
+==========================================  ===========================  ===============================
+
+13.1 Ports and RTL Changes
+--------------------------
+
+The grade's RTL changes (DWU Specification, Section 18.4) are not seen at the
+ports. Every output carries the value of ``dwu_q256_eco`` in every clock
+under the same inputs, which the lockstep comparison of the two RTLs shows
+over the bench's runs (``make grade-lockstep LEVEL=dwu_q256_1g2``). The
+neighbours keep the budgets of Section 4 in time, and the asynchronous
+bounds are one core period, 833 ps.
+
+13.2 Clocks and Bounds
+----------------------
+
+``clk`` runs at 833 ps with the uncertainty and the budgets of the 1.0 GHz
+levels. The table below gives the insertion delay and skew of both clocks at
+each corner, extracted with the kit update's scaled rules (R32, ``make
+clock-report LEVEL=dwu_q256_1g2``). The tree reaches 9,856 sinks of ``clk``,
+among them the sixteen macros. The registers that the combiner result
+reaches within the clock sit up to 37 ps after the mean arrival at SS, within
+the bar of 5% of the period for port registers (DWU Specification, Section
+18.6), and the neighbours' budgets count from that mean as before.
+
+==========  ======  ==================================
+Clock       Corner  ``dwu_q256_1g2``, insertion / skew
+==========  ======  ==================================
+``clk``     SS      263.3 / 50.8 ps
+``clk``     TT      192.9 / 33.8 ps
+``clk``     FF      154.6 / 25.9 ps
+``rg_clk``  SS      107.5 / 2.4 ps
+``rg_clk``  TT      78.1 / 3.1 ps
+``rg_clk``  FF      62.2 / 3.4 ps
+==========  ======  ==================================
+
+The insertion delay of ``clk`` is about 5 ps longer than that of
+``dwu_q256_eco`` at SS (258.2 ps), and the chip tree must allow for that
+where the grade replaces it. Every asynchronous bound of the grade is one
+core period, 833 ps: the ring crossings both ways, the idle scan ports in
+functional mode and the assertion of ``rst_n`` to every port handshake
+(DWU Specification, Section 18.3). The chip's reset tree must therefore
+bring ``rst_n`` to the block pin with the same timing as to the
+neighbours, as at the 1.0 GHz levels.
+
+13.3 Threshold Voltages
+-----------------------
+
+The table below gives the share of each threshold voltage among the placed
+standard cells of the finished database, taps and fill left out (R32). No
+flop, latch or clock gate is SLVT, and no withdrawn cell is used.
+
+=========================  ==================  ==================
+Threshold voltage          ``dwu_q256``        ``dwu_q256_1g2``
+=========================  ==================  ==================
+RVT                        67.7%               63.5%
+LVT                        27.7%               28.2%
+SLVT                       4.6%                8.2%
+Placed instances           47,150              49,961
+=========================  ==================  ==================
+
+13.4 Power and IR Drop
+----------------------
+
+The table below splits the sign-off power of the grade by group, on the
+activity of its workload run at TT and 1.2 GHz (R32). The macro figure
+holds the macros' Liberty power on the workload and the specification's
+estimate at 1.2 GHz, 8 x 2.4 + 8 x 3.6 = 48 mW. The macro views are
+typical only, so the macro figure, the total and the drop are estimates.
+The drop by group comes from the sign-off run's voltages (``make ir-groups
+LEVEL=dwu_q256_1g2``).
+
+=========================================  ==================
+Figure                                     ``dwu_q256_1g2``
+=========================================  ==================
+Total power at 1.2 GHz, workload           148.5 mW
+Macros                                     127.6 mW
+Sequential cells                           11.0 mW
+Clock network                              5.7 mW
+Combinational cells                        4.2 mW
+Leakage power, all groups                  2.1 mW
+Worst static IR drop, queue macros         1.28% VDD, 1.26% VSS
+Worst static IR drop, store macros         1.03% VDD, 1.10% VSS
+Worst static IR drop, standard cells       0.82% VDD, 0.86% VSS
+=========================================  ==================
+
+The grid over the queue band has three M5 pairs over each queue macro, so
+the worst drop falls from 1.99% at ``dwu_q256_eco`` to 1.28%, at queue
+macro 1 of bank 0. The supply pins on M8 and M9 are those of
+``dwu_q256``.
+
+13.5 Spare Cells
+----------------
+
+The grade has the spare-cell plan of ``dwu_q256_eco`` (Section 12.4): 35
+clusters of 13 cells, 455 cells, named and tied as there, placed in the
+flow after the clock tree. Every site of the rows lies within 18.2 um of a
+cluster's centre (``make spare-check LEVEL=dwu_q256_1g2``). The table below
+gives the place of each cluster in um from the die's lower left corner, as
+the mean of its cells' places on the finished database (R32). The clusters
+stand near those of ``dwu_q256_eco`` but not at the same places, because the
+free sites of the grade's placement differ.
+
+====  ===============  ===============  ===============  ===============  ===============  ===============  ===============
+Row   Column 1         Column 2         Column 3         Column 4         Column 5         Column 6         Column 7
+====  ===============  ===============  ===============  ===============  ===============  ===============  ===============
+5     14.8, 110.7      29.6, 110.2      63.4, 110.6      92.5, 110.8      111.7, 111.0     143.4, 110.7     169.9, 110.8
+4     14.9, 86.6       29.8, 86.4       64.0, 86.5       92.5, 86.3       111.9, 86.6      143.8, 86.5      170.2, 86.9
+3     14.9, 62.4       30.0, 62.4       64.1, 61.9       92.7, 62.5       111.8, 62.3      143.7, 62.6      170.2, 62.5
+2     14.7, 38.1       40.9, 38.2       66.5, 38.2       92.9, 38.2       111.5, 38.4      143.8, 38.2      170.3, 38.5
+1     15.0, 14.7       40.6, 13.7       66.2, 14.0       92.5, 13.8       118.4, 14.1      144.4, 14.0      170.3, 14.3
+====  ===============  ===============  ===============  ===============  ===============  ===============  ===============
+
+A metal fix uses the spares as at ``dwu_q256_eco``. The metal-only stage of
+that level has not been tried on the grade.
+
+13.6 Hand-off Views
+-------------------
+
+``make handoff`` writes the views of the grade into
+``build/dwu_q256_1g2/handoff`` under the cell name ``dwu_q256``: GDS,
+netlist, SPEF and Liberty at SS, TT and FF (each corner from a session of
+its own, extracted with the scaled rules, at the 833 ps clock), LEF, the
+SDC of each mode and the pin file. ``make handoff-check LEVEL=dwu_q256_1g2``
+holds them to each other and to the committed pin order of ``dwu_q256``,
+and ``make pin-check LEVEL=dwu_q256_1g2`` compares the grade's signal pins
+and die area with the finished database of ``dwu_q256``.

@@ -543,7 +543,11 @@ Level             ID           Entries     Release
 ``dwu_eco``       0x44570100   128         1.0
 ``dwu_q256``      0x44570100   256         1.1
 ``dwu_q256_eco``  0x44570110   256         1.2
+``dwu_q256_1g2``  0x44570110   256         1.3
 ================  ===========  ==========  ============
+
+The speed grade ``dwu_q256_1g2`` behaves at its ports as ``dwu_q256_eco``,
+in every clock, with the core clock at 833 ps.
 
 8.4 Counters and Sticky Errors
 ------------------------------
@@ -778,8 +782,8 @@ Quads per tile for a tile change without a stall    round trip + 265      round 
 
 Release 1.1's ``dwu_q256`` reads ID 0x44570100, the value of a 128-entry
 queue, so software must learn its depth from the chip's configuration.
-``dwu_q256_eco`` reads 0x44570110, whose bits 7:4 give the 256 entries
-(Section 8.3).
+``dwu_q256_eco`` and the speed grade ``dwu_q256_1g2`` read 0x44570110, whose
+bits 7:4 give the 256 entries (Section 8.3).
 
 11.2 Round Trip
 ---------------

@@ -1310,3 +1310,359 @@ views, and the sign-off command gave SIGNOFF PASS at all four levels with
 every own check passing (run R18). The netlists and databases of ``dwu``,
 ``dwu_eco`` and ``dwu_q256`` are those of release 1.1, byte for byte, and
 the ECO built the final database of R16 again, byte for byte.
+
+18. Speed Grade dwu_q256_1g2
+============================
+
+18.1 Design
+-----------
+
+``dwu_q256_1g2`` is the function of ``dwu_q256_eco`` closed at a core clock
+of 1.2 GHz, for a GPU part whose shader core runs at that clock and needs
+4.8 Gpixel/s from the DWU at one quad per clock. It has the 256-entry queue,
+the identifier 0x44570110, the ports and the ring slave of ``dwu_q256_eco``,
+and is built again from its RTL on the updated kit of Section 9. The outline,
+the pins and the pin order are those of ``dwu_q256``, so the part's floorplan
+takes the grade where it takes ``dwu_q256``, and the views keep the cell name
+``dwu_q256``.
+
+The level is built from a copy of the sources in ``build/dwu_q256_1g2/src``.
+Make applies the identifier patches of ``eco/dwu_q256_eco`` to it, and then
+the grade's own RTL patches in ``grade/dwu_q256_1g2``, each without fuzz.
+The design description ``designs/dwu_q256_1g2.json`` names that copy, and
+the bench, its case files and the identifier's bench patch are those of
+``dwu_q256_eco``. The released levels keep their RTL, constraints, scripts
+and settings, and build the netlists and databases of release 1.2 byte for
+byte. Every setting that the grade needs is an entry of its own in the
+level tables of ``flow/settings.tcl`` or a rule of its own level in the
+Makefile.
+
+18.2 Clocks and Budgets
+-----------------------
+
+Every target of the requirements holds with the core clock at 833 ps. The
+neighbour budgets stay the times that the requirements give, because the
+neighbours' launch and the flight across the shader core do not shrink with
+the core period. The table below gives the targets that change or bind
+hardest, and the time that each budget leaves inside the block.
+
+===============================  ==============  ================  ==================
+Target                           1.0 GHz         ``dwu_q256_1g2``  Left in the block
+===============================  ==============  ================  ==================
+Core clock period                1000 ps         833 ps
+Uncertainty, setup and hold      30 and 8 ps     30 and 8 ps
+Quad input, in                   400 ps          400 ps            403 ps
+Combiner result, in              550 ps          550 ps            253 ps
+Tile port, in and out            450 ps          450 ps            353 ps
+Pass/kill out, ``pk_ready`` in   500 ps          500 ps            303 ps
+Ring and shift ports             4 ns            4 ns              at 100 MHz
+Insertion delay and skew of clk  350 and 80 ps   350 and 80 ps
+Port registers' clock arrival    50 ps           41 ps             of the mean
+SLVT share                       32%             32%               no SLVT sequential
+Macro power for IR drop          2.0 and 3.0 mW  2.4 and 3.6 mW    store and queue
+Static IR drop                   2.5%            2.5%              per rail
+===============================  ==============  ================  ==================
+
+The ring clock, the scan shift mode at 100 MHz on 12 chains, the modes and
+the resets are those of ``dwu_q256``. The functional constraints of the
+grade are ``constraints/dwu_q256_1g2_func.sdc``, which differ from those of
+the released levels in the clock period and the asynchronous bounds of
+Section 18.3. Shift mode keeps ``constraints/dwu_shift.sdc``.
+
+18.3 Asynchronous Bounds
+------------------------
+
+Each asynchronous bound (``set_max_delay -ignore_clock_latency``) is set
+again from the faster clock, as the table below gives.
+
+========================================  =======  =========================================================
+Path                                      Bound    Reason
+========================================  =======  =========================================================
+``rg_clk`` to ``clk`` registers           833 ps   the two-stage synchronizer loads the held data one core
+                                                   period after the toggle arrives, so data and toggle must
+                                                   arrive within one core period
+``clk`` to ``rg_clk`` registers           833 ps   the snapshot and the resend request are held until the
+                                                   ring has taken them, and are bounded as the other way
+``scan_in`` and ``scan_out`` ports        833 ps   idle in functional mode, bounded to one core period
+``rst_n`` assertion                       833 ps   see below
+========================================  =======  =========================================================
+
+The assertion of ``rst_n`` lowers every port valid and ready at once, and
+reaches the core registers through the asynchronous clear of the reset
+synchronizer (Section 7.2). A neighbour samples a handshake at the edges of
+its own clock, which the shared insertion figure aligns with the block's.
+The bound makes every effect of the assertion, on the core registers and on
+each handshake as the neighbour's register sees it, complete within one core
+period, so that from the second core edge after the assertion the block's
+logic and its neighbours agree that it is in reset, as at the 1.0 GHz
+levels. A longer figure would let a neighbour take a transfer at that edge
+from a block whose logic has already been reset, so the bound stays at one
+core period. For ``rst_n`` to ``cr_ready`` the bound less the output delay
+of 550 ps leaves 283 ps for about 160 um from the south edge to the north
+edge. The path therefore runs as a buffered trunk, whose buffers the
+placement repair sets between the pins and whose wires the timing-driven
+router takes to the upper signal layers, as Section 18.7 gives.
+
+18.4 RTL Changes
+----------------
+
+At 1.0 GHz the worst path of ``dwu_q256``, from ``cr_entry`` through the
+compare with the head to the read address of a queue macro, had +5.7 ps at
+SS, with every cell SLVT. At 833 ps with the same 550 ps of input delay it
+would end near -160 ps, and the kill bits and ``pk_ready`` reached several
+hundred flops through the merge and the pass/kill FIFO. Four RTL changes
+take these paths apart. Each is a patch in ``grade/dwu_q256_1g2`` and keeps
+every port of the block cycle for cycle as in ``dwu_q256_eco``, so the round
+trip of 255 clocks, the latency of 6 clocks and the valid/ready protocol are
+unchanged. The table below lists them.
+
+=====================  ==================  ==============================================================
+Patch                  Unit                Change
+=====================  ==================  ==============================================================
+``commit.patch``       ``dwu_commit``      head prefetch from flops, write stage with the whole entry and
+                                           the survivor mask, merge after the stage
+``pass_kill.patch``    ``dwu_pass_kill``   FIFO next state for both outcomes of ``pk_ready``, landing
+                                           pointer one clock late
+``hazard.patch``       ``dwu_hazard``      head, successor and tail pointers one clock late
+=====================  ==================  ==============================================================
+
+18.4.1 Head Prefetch
+^^^^^^^^^^^^^^^^^^^^
+
+In ``dwu_q256_eco`` the commit reads the head entry once it is installed and,
+in the clock of a release, the next entry, so that the read address and read
+enable of the queue macros depend on a direct release and with it on
+``cr_entry``. In the grade the commit reads the next entry in every clock in
+which the head data is loaded, and also in a clock in which a held result
+releases the head, which is known from flops (the skip and resolve terms of
+Section 3.4). Otherwise it reads the head entry once it is installed. The
+read address and enable therefore come from flops only.
+
+The flag ``loaded`` keeps its equation, so a result is applied directly in
+the same clocks as before. After a release in clock t the read of clock t is
+the one that ``dwu_q256_eco`` makes, of the next entry if it is installed,
+and the new head's data are at the macro outputs in clock t + 1. In a clock
+in which the head stays loaded, the read of the next entry replaces the
+macro outputs, so the head data are kept in 256 flops (``head_held``), loaded
+in every clock with the head data of that clock. A registered select
+(``from_queue``, set after a release or a first read of the head) takes the
+head data from the macro outputs or from those flops. An entry is read only
+while its valid bit is set, and its install writes the data at or before the
+edge that sets the bit, as before, so the data read are those written. The
+entry is freed in the same clock as before, and its lifetime stays the round
+trip plus one clock (Section 10.5).
+
+18.4.2 Merge After the Write Stage
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In ``dwu_q256_eco`` the kill bits select each pixel's new or test-time value
+before the write stage, so ``cr_kill`` reaches 128 data flops of each slot.
+In the grade a slot holds the whole entry (256 bits) and the four survivor
+bits, and the merge follows the stage. The slot's valid bit, buffer,
+address and words are loaded in the same clocks and with the same values as
+before, and the store sees the same write data in the same clock, so the
+claims that the hazard compare reads are unchanged. ``cr_kill`` now reaches
+only the survivor and word flops and the push of the slot.
+
+18.4.3 Pass/Kill FIFO
+^^^^^^^^^^^^^^^^^^^^^
+
+The next state of the answer FIFO (slots, count and ``pk_valid``) is formed
+twice, once for a transfer and once without, and ``pk_ready`` with the head's
+ready bit only selects between them. The function is that of
+``dwu_q256_eco``.
+
+18.4.4 Pointers One Clock Late
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A release of the head and an allocation grant follow ``cr_entry`` within the
+clock. In ``dwu_q256_eco`` they advance the head pointer, its successor, the
+tail pointer and the landing allocation pointer at the edge that ends the
+clock. In the grade each of these pointers is held as two flops, its value
+before the last step and the value one entry or slot on, and the release or
+grant of the last clock, registered in one flop, selects between them. In
+every clock the selected value equals the pointer of ``dwu_q256_eco``: at
+reset both are 0 (the successor 1), a clock without a step keeps the value,
+and a clock with a step selects the value one on, while both flops load from
+the selected value and its successor. The pointer flops therefore load from
+flops, and ``cr_entry`` reaches only the single flop of each step, the full
+flag, the ready bits of the answer FIFO and the commit's own flags.
+
+18.5 Synthesis Margin
+---------------------
+
+Synthesis sees the clock ideal and the wires estimated, and at 833 ps it
+left the release and grant logic behind the entry compare with about 10 ps
+to spare, which the derates of the clock tree and the wires from the north
+pins took in layout (R23 to R30, about -5 ps after the repair stage with the
+late input registers of Section 18.6). The grade is therefore synthesized
+with a second SDC, ``constraints/dwu_q256_1g2_synth.sdc``, read after the
+functional constraints, which times the combiner result inputs 40 ps later
+than their budget of 550 ps. Layout and sign-off keep the budget of the
+requirements. With the margin no endpoint was under 0 ps at placement, and
+the repair stage ended at +11.4 ps at SS (R31).
+
+18.6 Clock Tree and Late Input Registers
+----------------------------------------
+
+The tree of ``clk`` is built as at ``dwu_q256`` (Section 14.6), with the
+macro clock pins on the register tree. The registers that a combiner result
+reaches within the clock (the release and grant flops of Section 18.4) stand
+on early leaves of the tree, while the port budgets count from the mean
+arrival of the clock at the registers. Behind the tree, each such register
+that misses setup at SS and stands no more than 8 ps after the mean arrival
+gets one more leaf buffer (BUFx4, LVT) on its own net, which moves it by
+about 30 ps. The repair stage on the routed database swaps such a buffer to
+its RVT twin, in the same footprint and without new wire, where a register
+still lacks 10 ps of setup, if the register gains setup, stays within 38 ps
+of the mean arrival in the flow's estimate and the hold of its neighbours
+on the buffer stays above the margin. The band keeps the port registers
+within the sign-off bar of 5% of the period (41.65 ps) after extraction.
+
+18.7 Floorplan, Power Grid and Spare Cells
+------------------------------------------
+
+The grade keeps the outline, the macro places and orientations, the pin
+channels and the pin order of ``dwu_q256`` (Sections 14.6 and 8.1). No late
+path called for a macro move: the paths that remained after the RTL changes
+run from the north pins into the commit stage, which stands in the pin
+channel between the queue pairs below those pins.
+
+At 1.2 GHz each queue macro draws about 10.2 mW (the estimate of 3.6 mW
+and its Liberty power on the workload), against 8.5 mW at 1.0 GHz, and the
+block's power rises by about the same fifth. The drop at the queue band is
+local to each macro's supply path below the M9 straps, so it scales with the
+macro's current, and the 1.99% of ``dwu_q256`` (VSS, queue macro 2) becomes
+about 2.4% with the grid of ``dwu_q256``. Most of that drop lies in the V4
+arrays to the macros' M4 bars, the M5 straps and the stacks to M8, because
+the core grid crosses each queue macro with only one or two M5 pairs. The
+grade therefore draws three M5 pairs over each queue macro at a pitch of
+2.7 um, half the core pitch, centred on the macro and found from its outline,
+in place of the core grid's pairs there. They take V4 arrays down to the
+macro's bars and the five-row stacks of the core grid up to M8, and the core
+grid's M6 straps are taken off the macros. M8 and M9, and with them the
+supply pins, are those of ``dwu_q256``. The table below gives the drop of
+trial routes of the grade with each grid, on the specification's macro
+estimates.
+
+=========================================  ===============================
+Grid over the queue macros                 Worst static drop
+=========================================  ===============================
+Core grid, one or two M5 pairs a macro     2.38% (VSS, queue macro 2)
+Two M5 pairs a macro at 5.4 um             2.01% (VSS, queue macro 0)
+Three M5 pairs a macro at 2.7 um           1.28% (VDD, queue macro 1)
+=========================================  ===============================
+
+The grid takes 0.8% of the M5 tracks and frees 2.3% of the M6 tracks over
+the macros, and the pin channel keeps its M6 between 51.0 and 61.9 um.
+
+The spare-cell plan of ``dwu_q256_eco`` (Section 16.5) holds unchanged: 35
+clusters on a grid of seven columns by five rows, each with the 13 cells of
+that section, 455 cells. A stage of their own, ``flow/spares.tcl``, places
+them between the clock tree and routing, in the free sites nearest each grid
+point, and no other cell moves. Every input is tied to the cluster's own
+tie cells, every output is open, and the flop is held in reset with its
+clock pin low. The spares and their tie nets are dont_touch and the spares
+are fixed in place, so the later repairs place their cells around them. The
+spares come after scan stitching and the clock tree, so no spare flop is in
+a chain or on the tree. The spare-cell check measures the count, the mix,
+the ties and the greatest distance from any site to a cluster centre on the
+finished database.
+
+The ``rst_n`` trunk runs from the port buffer at the south edge to the
+handshake gates of the west, north and east ports. The table below gives, on
+the finished database of R32, the slack of the 833 ps bound to each
+handshake and the routed length of the nets of that path, which the
+timing-driven and resistance-aware router put on the upper signal layers
+(``make trunk-report LEVEL=dwu_q256_1g2``).
+
+================  ========  =========  ========  =====
+Handshake         Slack     M2 and M3  M4 to M7  Upper
+================  ========  =========  ========  =====
+``qi_ready``      200.1 ps  25.1 um    133.2 um  84%
+``pk_valid``      132.1 ps  12.3 um    144.6 um  92%
+``cr_ready``      82.1 ps   12.5 um    150.7 um  92%
+``tp_cmd_ready``  146.0 ps  9.6 um     182.7 um  95%
+``tp_ld_ready``   119.5 ps  10.6 um    185.1 um  95%
+``tp_st_valid``   140.5 ps  8.9 um     183.4 um  95%
+================  ========  =========  ========  =====
+
+18.8 Repair on the Routed Database
+----------------------------------
+
+The grade has one more layout stage than ``dwu_q256``, ``flow/repair.tcl``,
+between routing and fill. It reads the routed database, extracts it with the
+scaled rules at SS and FF, and repairs on the extracted wires: slew and
+load, setup with a margin of 10 ps (pins may be swapped and cones rebuilt
+here), hold at FF in both modes with the margin of 4 ps and the write guard
+of the queue macros, the late input registers of Section 18.6, and slew and
+load once more after the hold buffers. Cells move only where a new or
+resized cell needs room, and only the nets whose pins changed are routed
+again. Fill, the final database, the netlist and the GDS then follow from
+the repaired database. The spare cells stay as placed (Section 18.7).
+
+18.9 Census and Results
+-----------------------
+
+The census of the DWU 1.2 GHz plan, Section 4, counts the endpoints under
+0 ps and under -42 ps (5% of the period) at SS, by the start and end unit of
+their worst path, on the placed database with ideal clocks and on the
+clock-tree database, both with estimated wires and with scan flops, clock
+gates, 5% OCV and uncertainty in (``make path-census LEVEL=dwu_q256_1g2``,
+with ``CENSUS_STAGE=cts`` after the tree). The table below follows it
+through the RTL changes (R19 to R23) and the closure (R24 to R32). Runs R25
+to R29 have the placed netlist of R23.
+
+======  =====================  ==============  =====================  ==============
+Run     Placed, < 0 / < -42    Placed, worst   Tree, < 0 / < -42      Tree, worst
+======  =====================  ==============  =====================  ==============
+R19     326 / 69               -62.2 ps        444 / 242              -81.7 ps
+R20     40 / 2                 -49.8 ps        64 / 35                -66.3 ps
+R21     58 / 24                -68.8 ps        81 / 37                -99.8 ps
+R23     8 / 0                  -19.3 ps        15 / 0                 -38.7 ps
+R25     8 / 0                  -19.3 ps        9 / 0                  -13.6 ps
+R27     12 / 1                 -42.5 ps        35 / 1                 -53.0 ps
+R30     7 / 0                  -18.4 ps        31 / 0                 -27.5 ps
+R31     0 / 0                  +4.5 ps         5 / 0                  -2.4 ps
+R32     9 / 0                  -8.0 ps         32 / 0                 -13.3 ps
+======  =====================  ==============  =====================  ==============
+
+R19 is the RTL of ``dwu_q256_eco``, whose combiner-port classes held 433 of
+the 444 endpoints under 0 ps after the tree: the queue read address from
+``cr_entry`` (65, all under -42 ps), the merge from ``cr_kill`` (260) and
+the pass/kill FIFO from ``pk_ready`` (68). From R23 on, every class is
+within 5% of the period at placement, and what remains after the tree are
+the grant and release flops behind ``cr_entry`` and the FIFO behind
+``pk_ready``, which the clock-tree stage, the repair stage and the synthesis
+margin close.
+
+The sign-off command passed the finished database of R32 with SIGNOFF PASS
+(``signoff run signoff/dwu_q256_1g2.toml --record``). The table below gives
+its main figures and the own checks of the level on the same database.
+
+=========================================  ===================================
+Figure                                     R32
+=========================================  ===================================
+Setup slack, SS / TT / FF                  +9.7 / +75.4 / +109.6 ps
+Hold slack, both modes, SS / TT / FF       +27.5 / +15.2 / +8.4 ps
+Port registers' clock arrival, worst       36.9 ps from the mean (bar 41.65)
+Insertion delay / skew of clk at SS        263.3 / 50.8 ps
+Static IR drop, worst rail                 1.28% (9.0 mV, VDD, queue macro 1)
+Power on the workload at 1.2 GHz           148.5 mW
+Placed instances                           49,961
+Utilization                                60.2%
+SLVT share of instances                    8.2%, no SLVT sequential
+Spare cells                                455, every site within 18.2 um
+Router violations, DRC, LVS                0, 0, 0
+=========================================  ===================================
+
+18.10 RTL Freeze of dwu_q256_1g2
+--------------------------------
+
+The grade's RTL is frozen at commit 52cdc13, the last change of its patches
+in ``grade/dwu_q256_1g2``. Every later change of the grade was in synthesis,
+layout or power grid, and the sign-off run of R32 passed the bench, the
+coverage (100% of lines, 99.7% of branches) and the mutants (30 of 30, 17 of
+20 control) on that RTL. A later RTL change at this level needs a reason
+from a report, a review finding or a failing test, recorded with the
+change.

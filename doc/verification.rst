@@ -367,6 +367,34 @@ Port          After ``rst_n``                                    After ``rg_rst_
 After the ring reset the core ports must take a transfer within 100 clocks,
 and the ring run checks that they took one during the reset.
 
+3.3 Speed Grade
+---------------
+
+The bench, its case files and the identifier's bench patch are the same at
+``dwu_q256_1g2`` as at ``dwu_q256_eco``, and they are not changed while the
+speed grade is closed. The twelve runs pass on the grade's RTL at its clock
+of 833 ps with the rates and the latency of ``dwu_q256_eco`` (1000 quads per
+kiloclock on the workload, with split kills, at the round trip of 255 clocks
+and on the overdraw at 249, and 6 clocks of latency).
+
+The grade's RTL patches must also give every port of ``dwu_q256`` the value
+that the RTL of ``dwu_q256_eco`` gives it, in every clock, which the bench's
+own checks do not show. ``make grade-lockstep LEVEL=dwu_q256_1g2`` runs each
+of the twelve runs at 833 ps, and the random and pk_stall runs at simulator
+seeds 2 to 5, once on each level's RTL with the same copy of the bench. A
+trace module bound into ``dwu_q256`` (``tests/lockstep/port_trace.sv``)
+writes the value of every port at the end of each rising ``clk`` edge's time
+step. The two traces must agree in every line and the bench must pass on
+both, and a difference is reported with its run, clock and port. The bench's
+``+seed`` seeds only its sequencer, which draws no random number, so further
+stimulus comes from the simulator seed. In the last run all 20 runs agreed
+over 400,428 clocks. The bad case, ``make grade-lockstep-bad``, raises
+``cr_ready`` one clock late after the result skid register empties. The
+bench passes all twelve runs on that copy, and the lockstep fails five of
+them (pk_stall, queue_full, result_errors, tiles and core_reset), each first
+on ``cr_ready``. The bench holds the scan ports inactive, so shift mode is
+not compared, and the ring outputs are compared only at ``clk`` edges.
+
 4. Review Findings
 ==================
 
@@ -652,6 +680,11 @@ gives ``tp_ld_ready``                           command is taken. The Interface 
 The test enable of one tag entry's clock gate stuck at 0 is set aside by the
 sign-off tool as a scan-mode change, because ``signoff/dwu_q256.toml`` holds
 ``scan_en`` at 0.
+
+At ``dwu_q256_1g2`` the draw of the sign-off run R32 caught 30 of 30 mutants
+and 17 of 20 control mutants. The three survivors are those of the table
+above: the reset term of a tag entry's clock gate enable, the reset of the
+hold queue, and ``prepare_take`` in the term that gives ``tp_ld_ready``.
 
 9. Known Weaknesses
 ===================
