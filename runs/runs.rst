@@ -39,6 +39,20 @@ R18   ef82c9a  release        +30.1      0          +1.6 FF   0         0      9
 R18   ef82c9a  ECO release    +26.6      0          +12.9 FF  0         0      10,463     r18_release.rst
 R18   ef82c9a  q256 release   +7.5       0          +6.0 FF   0         0      12,585     r18_release.rst
 R18   ef82c9a  q256 ECO rel.  +28.0      0          +7.6 FF   0         0      12,632     r18_release.rst
+R19   09b8a63  clock tree     -81.7      -20,258    n/a       n/a       n/a    n/a        r19_grade_rtl.rst
+R20   09b8a63  clock tree     -66.3      -2,262     n/a       n/a       n/a    n/a        r19_grade_rtl.rst
+R21   09b8a63  clock tree     -99.8      n/a        n/a       n/a       n/a    n/a        r19_grade_rtl.rst
+R22   09b8a63  clock tree     -63.8      -2,200     n/a       n/a       n/a    n/a        r19_grade_rtl.rst
+R23   52cdc13  clock tree     -38.7      -388       n/a       n/a       n/a    n/a        r19_grade_rtl.rst
+R24   4a488e6  sign-off       -34.5      -258.5     +9.2 FF   0         0      13,014     r24_grade_closure.rst
+R25   4a488e6  repair         -5.1       -5.1       +9.1 FF   0         0      n/a        r24_grade_closure.rst
+R26   4a488e6  repair         -5.1       -5.1       +9.1 FF   0         0      n/a        r24_grade_closure.rst
+R27   4a488e6  global route   -52.1      n/a        n/a       0         n/a    n/a        r24_grade_closure.rst
+R28   4a488e6  repair         -5.1       -5.1       +9.1 FF   0         0      n/a        r24_grade_closure.rst
+R29   4a488e6  repair         -5.1       -5.1       +9.1 FF   0         0      n/a        r24_grade_closure.rst
+R30   4a488e6  repair         -6.4       -6.4       +8.7 FF   0         0      n/a        r24_grade_closure.rst
+R31   71353b3  sign-off       +4.6       0          +9.2 FF   0         0      13,017     r24_grade_closure.rst
+R32   e55b960  sign-off       +9.7       0          +8.4 FF   0         0      13,031     r24_grade_closure.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -51,3 +65,10 @@ extracted with the scaled rules at every stage. R15 and R16 are runs of the
 functional ECO ``dwu_q256_eco`` on the routed database of ``dwu_q256``; R15 had no
 spare cells yet. R17 is the metal-only trial on a copy of R16's database, which is not
 released.
+
+R19 to R32 are runs of the speed grade ``dwu_q256_1g2`` at 833 ps. R19 has the RTL of
+``dwu_q256_eco``; R20 to R23 and R25 to R30 ran on working copies of the grade's
+patches and flow settings that the records describe, on the commit named, and their
+setup and TNS are the flow's own figures at the stage reached, with estimated wires
+before routing and extracted wires after it. R24, R31 and R32 are figures of the
+sign-off command; R32 is the first with the grid over the queue band.
