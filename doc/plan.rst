@@ -1666,3 +1666,15 @@ coverage (100% of lines, 99.7% of branches) and the mutants (30 of 30, 17 of
 20 control) on that RTL. A later RTL change at this level needs a reason
 from a report, a review finding or a failing test, recorded with the
 change.
+
+19. Release 1.3
+===============
+
+Release 1.3 is commit 9625d73. One ``make signoff`` with the release bars on
+a clean checkout of it, with an empty build folder, built ``dwu``,
+``dwu_eco``, ``dwu_q256``, ``dwu_q256_eco`` and ``dwu_q256_1g2`` to GDS and
+their hand-off views, and the sign-off command gave SIGNOFF PASS at all five
+levels with every own check passing (run R33). The netlists and databases of
+the four released levels are those of release 1.2, byte for byte, and the
+speed grade built the netlist and final database of R32 again, byte for
+byte. The RTL of ``dwu_q256_1g2`` is that of its freeze (Section 18.10).

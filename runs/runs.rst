@@ -53,6 +53,11 @@ R29   4a488e6  repair         -5.1       -5.1       +9.1 FF   0         0      n
 R30   4a488e6  repair         -6.4       -6.4       +8.7 FF   0         0      n/a        r24_grade_closure.rst
 R31   71353b3  sign-off       +4.6       0          +9.2 FF   0         0      13,017     r24_grade_closure.rst
 R32   e55b960  sign-off       +9.7       0          +8.4 FF   0         0      13,031     r24_grade_closure.rst
+R33   9625d73  release        +30.1      0          +1.6 FF   0         0      9,285      r33_release.rst
+R33   9625d73  ECO release    +26.6      0          +12.9 FF  0         0      10,463     r33_release.rst
+R33   9625d73  q256 release   +7.5       0          +6.0 FF   0         0      12,585     r33_release.rst
+R33   9625d73  q256 ECO rel.  +28.0      0          +7.6 FF   0         0      12,632     r33_release.rst
+R33   9625d73  grade release  +9.7       0          +8.4 FF   0         0      13,031     r33_release.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
