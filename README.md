@@ -157,7 +157,8 @@ function checks on that copy, and after the flow of `dwu_q256` runs its flow thr
 placement with the same equivalence, early sign-off, layout, reset and scan checks and
 the pin check against the placed `dwu_q256`. Each own check also runs on its bad case and
 must fail there. The grade's routed checks, its lockstep comparison and its IR check by
-group run in `make signoff` only.
+group run in `make signoff` only. On a clean clone of the release commit with an empty
+home folder, CI took 17 minutes while the release run shared the machine (run R33).
 
 `make` rebuilds every result from the committed files, the ECO, the derivative and the
 hand-off views of all levels included. `make signoff` builds every level to GDS and runs
