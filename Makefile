@@ -429,6 +429,39 @@ eco-bench-bad: $(ECO_SRC)/done $(BENCH_FILES)
 	@grep '^ERROR' $(BENCH_BAD_DIR)/released/sim.log
 	@echo "eco-bench-bad: the ring run failed on the identifier, as it must"
 
+# ---- gate duty
+
+# The workload run of the design description runs on the ECO's RTL with
+# gate_duty bound into dwu, which writes the macro accesses and the planned
+# gate enables of every clock. gate_duty.py reads the trace and the run's
+# log, and fails when an access meets a closed enable.
+.PHONY: gate-duty gate-duty-bad
+
+GATE_DUTY_DIR   := $(BUILD)/gate_duty
+GATE_DUTY_BENCH := $(wildcard rtl/macro/*.v) $(BENCH_FILES) tests/power/gate_duty.sv
+
+gate-duty: $(ECO_SRC)/done $(BENCH_FILES)
+	rm -rf $(GATE_DUTY_DIR) && mkdir -p $(GATE_DUTY_DIR)
+	@printf '%s\n' $(call SIM_DEFINES,$(SIM_LEVEL)) $(abspath $(SYNTH_FILES) $(GATE_DUTY_BENCH)) > $(GATE_DUTY_DIR)/files.f
+	python3 tests/lockstep/bench_runs.py $(DESIGN_JSON) | grep '^workload ' > $(GATE_DUTY_DIR)/run.txt
+	read -r run seed plusargs < $(GATE_DUTY_DIR)/run.txt; \
+	    $(call SIM_BENCH,$(GATE_DUTY_DIR)/files.f,$(BENCH_TOP),$$seed,$(BENCH_TIMESCALE),$$plusargs +gate_duty=$(GATE_DUTY_DIR)/trace.txt) \
+	        > $(GATE_DUTY_DIR)/sim.log 2>&1 || { tail -5 $(GATE_DUTY_DIR)/sim.log; exit 1; }
+	python3 scripts/gate_duty.py $(GATE_DUTY_DIR)/trace.txt $(GATE_DUTY_DIR)/sim.log > $(GATE_DUTY_DIR)/duty.txt; \
+	    status=$$?; cat $(GATE_DUTY_DIR)/duty.txt; exit $$status
+
+# The bad trace opens the write gate of queue bank 0 one clock late, and
+# the script must fail it on that gate alone.
+gate-duty-bad: gate-duty
+	python3 tests/cases/gate_duty_bad.py $(GATE_DUTY_DIR)/trace.txt $(GATE_DUTY_DIR)/bad_trace.txt queue_write_enable 0
+	python3 scripts/gate_duty.py $(GATE_DUTY_DIR)/bad_trace.txt $(GATE_DUTY_DIR)/sim.log > $(GATE_DUTY_DIR)/bad.txt; \
+	    test $$? -eq 1 || { tail -3 $(GATE_DUTY_DIR)/bad.txt; echo "gate-duty-bad: the late enable was not failed" >&2; exit 1; }
+	@grep -q '^gate_duty: FAIL, [1-9][0-9]* accesses in the trace' $(GATE_DUTY_DIR)/bad.txt && \
+	    ! grep '^violation at' $(GATE_DUTY_DIR)/bad.txt | grep -v ': queue write bank 0 accessed' || \
+	    { tail -3 $(GATE_DUTY_DIR)/bad.txt; echo "gate-duty-bad: the failure did not name the late gate alone" >&2; exit 1; }
+	@tail -1 $(GATE_DUTY_DIR)/bad.txt
+	@echo "gate-duty-bad: the late enable of queue write bank 0 failed, as it must"
+
 # Steps 3 to 7: patch, spare cells, incremental route, repair, fill and GDS
 ECO_SHARED := $(LAYOUT_SHARED) eco/settings.tcl $(ECO_DIR)/settings.tcl $(KIT_UPDATE_FILES)
 ECO_ENV     = DWU_ECO_BUILD=$(abspath $(BUILD)) DWU_KIT_UPDATE=$(abspath $(KIT_UPDATE)) \
