@@ -679,6 +679,46 @@ grade-lockstep-bad: $(GRADE_SRC)/done $(LOCKSTEP_REFERENCE)/done
 	@echo "grade-lockstep-bad: the check failed the bad copy on cr_ready, as it must"
 endif
 
+# ---------------------------------------------------------------------- power split
+
+# The instance table of a level's sign-off run, split by group and by unit.
+# POWER_RUN names another run folder of the level, such as a release's, and
+# the layout folder must then hold the DEF and netlist that the run judged.
+.PHONY: power-split power-split-bad
+
+POWER_RUN     ?= $(SIGNOFF_OUT_$(LEVEL))
+POWER_LAYOUT  ?= $(BUILD)/finish
+POWER_DIR     := $(BUILD)/power_split
+POWER_BAD_DIR := $(BUILD)/power_split_bad
+POWER_SPLIT    = python3 scripts/power_split.py $(1) signoff/$(LEVEL).limits.toml $(POWER_LAYOUT)/$(TOP).def \
+                 $(POWER_LAYOUT)/$(TOP).v $(CELL_LIBERTY) $(MACRO_LIBERTY)
+
+power-split:
+	@mkdir -p $(POWER_DIR)
+	$(call POWER_SPLIT,$(POWER_RUN)) > $(POWER_DIR)/split.txt; \
+	    status=$$?; cat $(POWER_DIR)/split.txt; exit $$status
+
+# One copy of the table lacks a clock buffer's line and one adds 0.1 mW to
+# a hazard tag register. Both must fail, the first on the missing instance
+# and the second on the sequential group.
+POWER_BAD_REMOVED := clkbuf_leaf_0_clk
+POWER_BAD_CHANGED := u_dwu.u_hazard.g_entry[0].addr_q[0]$$_SDFF_PP0_
+
+power-split-bad:
+	rm -rf $(POWER_BAD_DIR) && mkdir -p $(POWER_BAD_DIR)
+	python3 tests/cases/power_split_bad.py $(POWER_RUN) $(POWER_BAD_DIR)/removed remove '$(POWER_BAD_REMOVED)'
+	python3 tests/cases/power_split_bad.py $(POWER_RUN) $(POWER_BAD_DIR)/changed change '$(POWER_BAD_CHANGED)' 0.1
+	$(call POWER_SPLIT,$(POWER_BAD_DIR)/removed) > $(POWER_BAD_DIR)/removed.txt; \
+	    test $$? -eq 1 || { echo "power-split-bad: the table without $(POWER_BAD_REMOVED) was not failed" >&2; exit 1; }
+	grep -q '^power_split: FAIL, the table lacks 1 instances of the DEF ($(POWER_BAD_REMOVED))' $(POWER_BAD_DIR)/removed.txt || \
+	    { tail -1 $(POWER_BAD_DIR)/removed.txt; echo "power-split-bad: the removed line failed for another reason" >&2; exit 1; }
+	$(call POWER_SPLIT,$(POWER_BAD_DIR)/changed) > $(POWER_BAD_DIR)/changed.txt; \
+	    test $$? -eq 1 || { echo "power-split-bad: the table with a changed line was not failed" >&2; exit 1; }
+	grep -q '^power_split: FAIL, the split differs from the sign-off figures in sequential, total ' $(POWER_BAD_DIR)/changed.txt || \
+	    { tail -1 $(POWER_BAD_DIR)/changed.txt; echo "power-split-bad: the changed line failed for another reason" >&2; exit 1; }
+	@tail -qn1 $(POWER_BAD_DIR)/removed.txt $(POWER_BAD_DIR)/changed.txt
+	@echo "power-split-bad: both damaged tables failed, as they must"
+
 # ---------------------------------------------------------------------- rst_n trunk
 
 # Routed length by layer of the nets on the rst_n assertion paths to the
