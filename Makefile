@@ -435,7 +435,7 @@ eco-bench-bad: $(ECO_SRC)/done $(BENCH_FILES)
 # gate_duty bound into dwu, which writes the macro accesses and the planned
 # gate enables of every clock. gate_duty.py reads the trace and the run's
 # log, and fails when an access meets a closed enable.
-.PHONY: gate-duty gate-duty-bad
+.PHONY: gate-duty gate-duty-runs gate-duty-bad
 
 GATE_DUTY_DIR   := $(BUILD)/gate_duty
 GATE_DUTY_BENCH := $(wildcard rtl/macro/*.v) $(BENCH_FILES) tests/power/gate_duty.sv
@@ -450,17 +450,45 @@ gate-duty: $(ECO_SRC)/done $(BENCH_FILES)
 	python3 scripts/gate_duty.py $(GATE_DUTY_DIR)/trace.txt $(GATE_DUTY_DIR)/sim.log > $(GATE_DUTY_DIR)/duty.txt; \
 	    status=$$?; cat $(GATE_DUTY_DIR)/duty.txt; exit $$status
 
+# The workload has no immediate write, so the enables are also judged on
+# every other bench run of the description.
+gate-duty-runs: $(ECO_SRC)/done $(BENCH_FILES) gate-duty
+	python3 tests/lockstep/bench_runs.py $(DESIGN_JSON) | grep -v '^workload ' > $(GATE_DUTY_DIR)/runs.txt
+	@status=0; \
+	while read -r run seed plusargs; do \
+	    $(call SIM_BENCH,$(GATE_DUTY_DIR)/files.f,$(BENCH_TOP),$$seed,$(BENCH_TIMESCALE),$$plusargs +gate_duty=$(GATE_DUTY_DIR)/$$run.trace) \
+	        > $(GATE_DUTY_DIR)/$$run.log 2>&1 || { tail -3 $(GATE_DUTY_DIR)/$$run.log; status=1; }; \
+	    python3 scripts/gate_duty.py --check $(GATE_DUTY_DIR)/$$run.trace $(GATE_DUTY_DIR)/$$run.log > $(GATE_DUTY_DIR)/$$run.txt || status=1; \
+	    printf '%-14s %s\n' $$run "$$(tail -1 $(GATE_DUTY_DIR)/$$run.txt)"; \
+	done < $(GATE_DUTY_DIR)/runs.txt; \
+	exit $$status
+
 # The bad trace opens the write gate of queue bank 0 one clock late, and
-# the script must fail it on that gate alone.
+# the script must fail it on that gate alone. The bad module leaves the
+# tile-port write out of the store enables, and its own count must fail the run.
+GATE_DUTY_BAD_DIR := $(BUILD)/gate_duty_bad
+
 gate-duty-bad: gate-duty
-	python3 tests/cases/gate_duty_bad.py $(GATE_DUTY_DIR)/trace.txt $(GATE_DUTY_DIR)/bad_trace.txt queue_write_enable 0
-	python3 scripts/gate_duty.py $(GATE_DUTY_DIR)/bad_trace.txt $(GATE_DUTY_DIR)/sim.log > $(GATE_DUTY_DIR)/bad.txt; \
-	    test $$? -eq 1 || { tail -3 $(GATE_DUTY_DIR)/bad.txt; echo "gate-duty-bad: the late enable was not failed" >&2; exit 1; }
-	@grep -q '^gate_duty: FAIL, [1-9][0-9]* accesses in the trace' $(GATE_DUTY_DIR)/bad.txt && \
-	    ! grep '^violation at' $(GATE_DUTY_DIR)/bad.txt | grep -v ': queue write bank 0 accessed' || \
-	    { tail -3 $(GATE_DUTY_DIR)/bad.txt; echo "gate-duty-bad: the failure did not name the late gate alone" >&2; exit 1; }
-	@tail -1 $(GATE_DUTY_DIR)/bad.txt
-	@echo "gate-duty-bad: the late enable of queue write bank 0 failed, as it must"
+	rm -rf $(GATE_DUTY_BAD_DIR) && mkdir -p $(GATE_DUTY_BAD_DIR)
+	python3 tests/cases/gate_duty_bad.py trace $(GATE_DUTY_DIR)/trace.txt $(GATE_DUTY_BAD_DIR)/late.txt queue_write_enable 0
+	python3 scripts/gate_duty.py $(GATE_DUTY_BAD_DIR)/late.txt $(GATE_DUTY_DIR)/sim.log > $(GATE_DUTY_BAD_DIR)/late_duty.txt; \
+	    test $$? -eq 1 || { tail -3 $(GATE_DUTY_BAD_DIR)/late_duty.txt; echo "gate-duty-bad: the late enable was not failed" >&2; exit 1; }
+	@grep -q '^gate_duty: FAIL, [1-9][0-9]* accesses in the trace' $(GATE_DUTY_BAD_DIR)/late_duty.txt && \
+	    ! grep '^violation at' $(GATE_DUTY_BAD_DIR)/late_duty.txt | grep -v ': queue write bank 0 accessed' || \
+	    { tail -3 $(GATE_DUTY_BAD_DIR)/late_duty.txt; echo "gate-duty-bad: the failure did not name the late gate alone" >&2; exit 1; }
+	python3 tests/cases/gate_duty_bad.py module tests/power/gate_duty.sv $(GATE_DUTY_BAD_DIR)/gate_duty.sv
+	@sed 's|$(abspath tests/power/gate_duty.sv)|$(abspath $(GATE_DUTY_BAD_DIR)/gate_duty.sv)|' $(GATE_DUTY_DIR)/files.f > $(GATE_DUTY_BAD_DIR)/files.f
+	read -r run seed plusargs < $(GATE_DUTY_DIR)/run.txt; \
+	    $(call SIM_BENCH,$(GATE_DUTY_BAD_DIR)/files.f,$(BENCH_TOP),$$seed,$(BENCH_TIMESCALE),$$plusargs +gate_duty=$(GATE_DUTY_BAD_DIR)/trace.txt) \
+	        > $(GATE_DUTY_BAD_DIR)/sim.log 2>&1 || { tail -5 $(GATE_DUTY_BAD_DIR)/sim.log; exit 1; }
+	python3 scripts/gate_duty.py $(GATE_DUTY_BAD_DIR)/trace.txt $(GATE_DUTY_BAD_DIR)/sim.log > $(GATE_DUTY_BAD_DIR)/lost_duty.txt; \
+	    test $$? -eq 1 || { tail -3 $(GATE_DUTY_BAD_DIR)/lost_duty.txt; echo "gate-duty-bad: the lost term was not failed" >&2; exit 1; }
+	@grep -q '^gate_duty: VIOLATION at clock [0-9]* ([0-9.]* ns): store bank [0-3] accessed with its enable low, .* tile_write 1/' \
+	    $(GATE_DUTY_BAD_DIR)/sim.log || { echo "gate-duty-bad: the bound module did not report a tile-port write under a closed store gate" >&2; exit 1; }
+	@grep -q '^gate_duty: FAIL, [1-9][0-9]* accesses in the trace and [1-9][0-9]* in the bound module' $(GATE_DUTY_BAD_DIR)/lost_duty.txt || \
+	    { tail -3 $(GATE_DUTY_BAD_DIR)/lost_duty.txt; echo "gate-duty-bad: the lost term failed for another reason" >&2; exit 1; }
+	@tail -qn1 $(GATE_DUTY_BAD_DIR)/late_duty.txt $(GATE_DUTY_BAD_DIR)/lost_duty.txt
+	@echo "gate-duty-bad: the late enable and the lost term both failed, as they must"
 
 # Steps 3 to 7: patch, spare cells, incremental route, repair, fill and GDS
 ECO_SHARED := $(LAYOUT_SHARED) eco/settings.tcl $(ECO_DIR)/settings.tcl $(KIT_UPDATE_FILES)

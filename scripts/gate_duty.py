@@ -3,13 +3,14 @@
 # gate_duty.py
 # Duty and clock power of the planned macro gates
 # ----------------------------------------------------------------------
-"""usage: gate_duty.py TRACE LOG
+"""usage: gate_duty.py [--check] TRACE LOG
 
 Reads the per-clock trace of tests/power/gate_duty.sv and the log of the
 same bench run, and prints the access and enable duty of every planned
 macro clock gate, over the whole run and over the bench's steady window.
-Exits 1 when an access meets a closed enable, or when the trace or the
-log cannot be read in full.
+With --check, for a run without a steady window, it judges the enables
+alone. Exits 1 when an access meets a closed enable, or when the trace
+or the log cannot be read in full.
 """
 
 import re
@@ -77,7 +78,7 @@ def read_trace(path):
     return records
 
 
-def read_log(path):
+def read_log(path, window):
     figures = {}
     passed = False
     summary = None
@@ -95,11 +96,11 @@ def read_log(path):
                 summary = (int(match.group(1)), int(match.group(2)))
     if not passed:
         fail(f"{path} has no BENCH PASS")
-    if len(figures) != 2:
+    if window and len(figures) != 2:
         fail(f"{path} lacks the steady window figures")
     if summary is None:
         fail(f"{path} has no summary of the bound module")
-    return figures["steady_start_ns"], figures["steady_end_ns"], summary
+    return figures.get("steady_start_ns"), figures.get("steady_end_ns"), summary
 
 
 # ====================================================================
@@ -174,21 +175,26 @@ def violations(records):
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    check_only = arguments[:1] == ["--check"]
+    if check_only:
+        arguments = arguments[1:]
+    if len(arguments) != 2:
         sys.exit(__doc__)
-    records = read_trace(sys.argv[1])
-    start_ns, end_ns, summary = read_log(sys.argv[2])
-    steady = [record for record in records if start_ns <= record["time_ns"] <= end_ns]
-    if not steady:
-        fail(f"no clock of the trace lies in the steady window {start_ns} to {end_ns} ns")
+    records = read_trace(arguments[0])
+    start_ns, end_ns, summary = read_log(arguments[1], not check_only)
 
-    print(f"gate duty of {sys.argv[1]}, {PIN_MW:.2f} mW per running macro clock pin")
-    print()
-    duty_table("whole run", records)
-    duty_table(f"steady window {start_ns} to {end_ns} ns", steady)
-    worst_phase(records, False)
-    worst_phase(records, True)
-    print()
+    if not check_only:
+        steady = [record for record in records if start_ns <= record["time_ns"] <= end_ns]
+        if not steady:
+            fail(f"no clock of the trace lies in the steady window {start_ns} to {end_ns} ns")
+        print(f"gate duty of {arguments[0]}, {PIN_MW:.2f} mW per running macro clock pin")
+        print()
+        duty_table("whole run", records)
+        duty_table(f"steady window {start_ns} to {end_ns} ns", steady)
+        worst_phase(records, False)
+        worst_phase(records, True)
+        print()
 
     found = violations(records)
     for name, record in found[:20]:

@@ -1,24 +1,24 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # gate_duty_bad.py
-# Gate trace with one enable a clock late
+# Gate trace or gate module with one enable wrong
 # ----------------------------------------------------------------------
-"""Copy a gate_duty trace with one enable bit delayed by one clock.
+"""Copy a gate_duty trace with one enable delayed, or the module with one term lost.
 
-usage: gate_duty_bad.py TRACE OUTPUT FIELD BANK
+usage: gate_duty_bad.py trace TRACE OUTPUT FIELD BANK
+       gate_duty_bad.py module SOURCE OUTPUT
 
-Bit BANK of column FIELD (bank 0 the rightmost bit) takes, in every
-clock, the value that it had in the clock before, as a gate whose
-latch opens one clock late would give.
+trace gives bit BANK of column FIELD (bank 0 the rightmost bit), in
+every clock, the value that it had in the clock before, as a gate whose
+latch opens one clock late would give. module drops the tile write term
+from the store bank enable of gate_duty.sv.
 """
 
+import re
 import sys
 
 
-def main():
-    if len(sys.argv) != 5:
-        sys.exit(__doc__)
-    source, output, field, bank = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4])
+def late_trace(source, output, field, bank):
     with open(source) as handle:
         lines = handle.read().splitlines()
     header = lines[0].split()
@@ -38,6 +38,26 @@ def main():
 
     with open(output, "w") as handle:
         handle.write("\n".join(shifted) + "\n")
+
+
+def lost_term(source, output):
+    with open(source) as handle:
+        text = handle.read()
+    term = re.compile(r"^\s*\| \(tile_write & \(\{tile_write_buffer, tile_write_bank\} == 2'\(bank\)\)\)\n", re.M)
+    text, count = term.subn("", text)
+    if count != 1:
+        sys.exit(f"gate_duty_bad: the tile write term is not in {source}")
+    with open(output, "w") as handle:
+        handle.write(text)
+
+
+def main():
+    if len(sys.argv) == 6 and sys.argv[1] == "trace":
+        late_trace(sys.argv[2], sys.argv[3], sys.argv[4], int(sys.argv[5]))
+    elif len(sys.argv) == 4 and sys.argv[1] == "module":
+        lost_term(sys.argv[2], sys.argv[3])
+    else:
+        sys.exit(__doc__)
 
 
 if __name__ == "__main__":
