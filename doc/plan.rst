@@ -1678,3 +1678,191 @@ levels with every own check passing (run R33). The netlists and databases of
 the four released levels are those of release 1.2, byte for byte, and the
 speed grade built the netlist and final database of R32 again, byte for
 byte. The RTL of ``dwu_q256_1g2`` is that of its freeze (Section 18.10).
+
+20. Low-Power Derivative dwu_q256_lp
+====================================
+
+20.1 Design
+-----------
+
+``dwu_q256_lp`` is the function of ``dwu_q256_eco`` at 1.0 GHz with the
+clocks of its sixteen macros gated by bank and port. It has the 256-entry
+queue, the identifier 0x44570110, the ports, the ring slave, the outline,
+the pins, the pin order, the macro places and the power grid of
+``dwu_q256``, and the spare-cell plan of ``dwu_q256_eco``, so the chip takes
+it where it takes ``dwu_q256``, and its views keep the cell name
+``dwu_q256``. Every target of Section 14 holds, and the workload power is
+held to at most 100 mW, against 123.2 mW at ``dwu_q256_eco`` (run R16).
+
+The level is built from a copy of the sources in ``build/dwu_q256_lp/src``.
+Make applies the identifier patches of ``eco/dwu_q256_eco`` and then the
+level's own patches in ``lowpower/dwu_q256_lp``, each without fuzz. The
+bench, its case files and the identifier's bench patch are those of
+``dwu_q256_eco``. The released levels keep their RTL, constraints, scripts
+and settings, and every setting of the new level is an entry of its own in
+the level tables of ``flow/settings.tcl`` or a rule of its level in the
+Makefile.
+
+20.2 Where the Power Goes
+-------------------------
+
+The sign-off run of ``dwu_q256_eco`` in release 1.3 (R33, the database of
+R16) is split by group and by unit below, from its instance table
+(``make power-split LEVEL=dwu_q256_eco``, run R34). Cells with names made
+by synthesis are given the unit that their output cone reaches first, or
+the unit of their fan-in. The clock network is every cell that only drives
+nets reached from ``clk`` or ``rg_clk`` through buffers, inverters and
+clock gates. The group totals equal the run's own figures.
+
+==================  ========  ==========  =======  =============  ==========
+Unit                Macros    Sequential  Clock    Combinational  Total (mW)
+==================  ========  ==========  =======  =============  ==========
+``u_defer_queue``   68.120    0.001       0        0.453          68.574
+``u_store``         38.652    0.007       0        0.507          39.166
+``u_hold_queue``    0         2.125       0        0.527          2.652
+``u_pass_kill``     0         1.540       0        0.513          2.053
+``u_hazard``        0         0.759       0.107    0.790          1.656
+``u_tile_port``     0         1.098       0        0.120          1.218
+``u_test_pipe``     0         0.909       0        0.218          1.127
+``u_commit``        0         0.476       0        0.273          0.749
+``u_config``        0         0.415       0        0              0.415
+``u_ring``          0         0.056       0        0.002          0.058
+clock tree          0         0           4.261    0              4.261
+other units         \-        \-          \-       \-             1.262
+Total               106.773   8.440       4.368    3.610          123.190
+==================  ========  ==========  =======  =============  ==========
+
+Leakage is 2.124 mW over all groups. Of the macros' 106.8 mW, 40 mW is the
+specification's estimate (8 x 2.0 mW for the store, 8 x 3.0 mW for the
+queue), and nearly all of the rest is clock energy in the macros' typical
+Liberty views: each clock pin takes 1.345 pJ on every rising edge, 2.69 mW
+at 1 GHz, whether the macro is accessed or not. The 24 clock pins (one per
+store macro, ``wclk`` and ``rclk`` per queue macro) take 64.6 mW. No wide
+register group reaches a share worth a gate of its own: the largest, the
+hold queue's slots and HZ and HR registers, is 2.1 mW of sequential power,
+and the tag array's registers already stand behind 256 gates. Only the
+macro clocks are gated.
+
+20.3 Measured Accesses and Duty
+-------------------------------
+
+The access rules of Sections 4.1, 4.2 and 6 allow all eight store clock
+pins in one clock: the tile port overlaps a store beat on one bank of its
+buffer with a clear beat on the other, while the rendering buffer reads one
+bank and writes the other. The queue needs its install bank's write pins
+and the prefetch bank's read pins, and both read banks where the head may
+cross from entry 127 or 255. So in a clock of full traffic only the idle
+queue bank is sure to stop, which alone leaves about 101.7 mW. The goal
+therefore rests on the duty of the gates over the workload.
+
+A module bound into the RTL of ``dwu_q256_eco`` records in every clock of
+the bench's workload run which store bank and which queue bank and port
+is accessed, and the value of each planned enable (Section 20.5), and a
+script gives the duty over the whole run (7,706 clocks) and over the
+bench's steady window (1,736 to 3,783 ns, 2,047 clocks), from the
+``steady_start_ns`` and ``steady_end_ns`` figures of the same run
+(``make gate-duty LEVEL=dwu_q256_eco``, run R34). The power column is the
+enable duty times the gate's clock pins times 2.69 mW.
+
+===================  ====  =============  ============  =======  ================  ===============  ==========
+Gate                 Pins  Run, accessed  Run, enabled  Run, mW  Steady, accessed  Steady, enabled  Steady, mW
+===================  ====  =============  ============  =======  ================  ===============  ==========
+Store bank 0         2     40.1%          43.4%         2.34     60.4%             60.4%            3.25
+Store bank 1         2     40.0%          40.0%         2.15     60.8%             60.8%            3.27
+Store bank 2         2     40.5%          40.5%         2.18     61.6%             61.6%            3.31
+Store bank 3         2     40.2%          40.2%         2.16     61.6%             61.6%            3.31
+Queue write, bank 0  4     28.7%          28.7%         3.08     50.0%             50.0%            5.38
+Queue write, bank 1  4     28.2%          28.2%         3.04     44.8%             44.8%            4.82
+Queue read, bank 0   4     28.7%          31.4%         3.38     45.8%             48.1%            5.18
+Queue read, bank 1   4     28.2%          30.9%         3.33     49.3%             51.9%            5.58
+All gates            24                                 21.66                                       34.11
+===================  ====  =============  ============  =======  ================  ===============  ==========
+
+No access met a closed enable, in the workload run or in the other eleven
+runs of the bench (``make gate-duty-runs``). The workload run has no
+immediate store write, so that term of the store enable is judged only in
+the other runs. The overlapped swap, with all eight store pins running,
+takes 848 clocks of the whole run and 432 of the steady window, and in each
+of them all four banks are accessed. The head may cross a queue bank in 38
+clocks of the run. The worst 100 clocks (2,291 to 2,390) run 15.7 pins on
+average, 42.2 mW. An enable for the queue read that also waits for a result
+on the pins would save 0.4 mW over the run, and is not used (Section 20.5).
+
+20.4 Expected Power
+-------------------
+
+With every macro on the free clock the 24 pins take 64.56 mW. Under the
+planned enables they take 21.66 mW over the whole run and 34.11 mW over the
+steady window, which saves 42.90 and 30.45 mW. The same analysis as
+sign-off's, run by the project over the steady window of ``dwu_q256_eco``
+(the steady-window power, ``signoff/dwu_q256_eco_steady.toml`` with only the
+power check, run R34), gives 126.47 mW there, against 123.19 mW over the
+whole run. The expected power of ``dwu_q256_lp`` is therefore about 80 mW on
+the sign-off figure and about 96 mW over the steady window, before the
+eight gates, their 24 pin buffers and the enable logic, which add well under
+1 mW. The goal of 100 mW is within reach on the whole run without further
+levers, and the steady window keeps about 4 mW of margin. These figures
+rest on the macros' typical-only views and the specification's macro
+estimates, so they are estimates.
+
+20.5 Gate Map and Enable Rules
+------------------------------
+
+Each macro bank and port has one ``dwu_clock_gate`` (the kit's ICG, which
+latches its enable while the clock is low). The store has one gate per
+bank of two macros, and the queue one per port of each bank of four. Every
+gate takes ``scan_en`` on its test enable, like the tag array's gates, so
+shift mode clocks every macro as before. The table gives the gates and
+their enables, with ``bank_of`` and the bank index of Section 4.1 and bit 7
+of an entry as the queue bank.
+
+=============================================  =======================  ==========================================================
+Gate                                           Clocks                   Enable
+=============================================  =======================  ==========================================================
+``u_store.g_bank_gate[b].u_gate``              store macros 2b, 2b+1    tile read of bank b, or tile write of bank b, or a quad
+                                                                        in HR with words on bank b, or a test write to bank b,
+                                                                        or a commit request for bank b
+``u_defer_queue.g_port_gate[b].u_write_gate``  ``wclk`` of 4b to 4b+3   an install to bank b
+``u_defer_queue.g_port_gate[b].u_read_gate``   ``rclk`` of 4b to 4b+3   the head in bank b installed and not yet read, or the
+                                                                        successor in bank b installed while the head is read
+                                                                        or a result is held
+=============================================  =======================  ==========================================================
+
+Each enable must hold in every clock in which the next edge accesses one of
+the gate's macros, because a macro's state changes only at an edge with ce,
+``wen`` or ``ren`` high, and the gate passes every such edge. The gated
+level then matches ``dwu_q256_eco`` at every port in every clock: an edge
+without an access leaves a macro's array and output register unchanged,
+whether it arrives or not. The read data that the store and the queue
+select by their registered bank of the last read is therefore held, while
+the clock of that bank is stopped, exactly as before. The arguments follow.
+
+- Store, tile port. The tile port's read and write requests, buffer, bank
+  and address are registers (Section 6), and a tile port bank's ce is
+  exactly their decode, so the enable terms equal the accesses.
+- Store, test read. The test read is issued late in the clock by the issue
+  decision (Section 3.2), which waits on the hazard compare and the bank
+  conflict. Issue implies a quad in HR, so the enable takes HR's valid
+  bit, its words and its bank from the HR registers, a superset.
+- Store, test and commit writes. The test write comes from the TS
+  registers and is exact. The commit write is granted late, after the
+  test read and test write, so the enable takes the commit stage's request
+  and its bank from the write stage registers, a superset of the grant.
+- Queue write. The install is the landing slot at the head of the slot
+  queue, from the pass/kill registers, known one clock ahead, and the
+  enable is exactly its bank.
+- Queue read. The prefetch reads the head when it is installed and not
+  loaded, or the successor on a release. A release needs either the head
+  loaded (direct release from the pins, resolution of a held result) or a
+  held result (skip). The enable therefore takes the head and successor
+  pointers, their valid bits and the loaded and held-result flags, all
+  registers, and not the result pins, whose entry compare decides the
+  release late in the clock. Where the head stands at entry 127 or 255, its
+  successor lies in the other bank, and both read gates open.
+
+Every term comes from registers through a bank compare and a few gates, so
+it settles early in the clock, well ahead of the latch closing at the
+gate's clock pin. The macros' own ce, ``wen`` and ``ren`` still select each
+access. In core reset every term is low, as are the accesses, so the macros'
+clocks stop, and the first access after reset meets a gate opened by the
+same registers.
