@@ -10,10 +10,11 @@
 # the derivative with the 256-entry queue, built from its RTL on the
 # updated kit, dwu_q256_eco, the derivative after its functional ECO, or
 # dwu_q256_1g2, the speed grade of dwu_q256_eco at 1.2 GHz, built from its
-# RTL. dwu_eco starts from the synthesis and layout of dwu, and dwu_q256_eco
+# RTL, or dwu_q256_lp, dwu_q256_eco at 1.0 GHz with its macro clocks gated,
+# also built from its RTL. dwu_eco starts from the synthesis and layout of dwu, and dwu_q256_eco
 # from the finished layout of dwu_q256, which it only reads. The targets
 # signoff, ci, handoff and all serve every level.
-LEVELS := dwu dwu_eco dwu_q256 dwu_q256_eco dwu_q256_1g2
+LEVELS := dwu dwu_eco dwu_q256 dwu_q256_eco dwu_q256_1g2 dwu_q256_lp
 LEVEL  ?= dwu
 
 FUNC_SDC  := $(if $(filter dwu_q256_1g2,$(LEVEL)),constraints/dwu_q256_1g2_func.sdc,constraints/dwu_func.sdc)
@@ -34,8 +35,8 @@ KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE)/,withdrawn_cells.txt withdrawn_cel
 # the cell name dwu_q256 and the derivative's layout settings, and builds
 # in a folder of its own from the patched copy of the sources that its
 # design description names. The speed grade keeps that cell name and pin
-# order, and has layout settings of its own.
-ifneq ($(filter dwu_q256 dwu_q256_eco dwu_q256_1g2,$(LEVEL)),)
+# order, and has layout settings of its own, as has the low-power level.
+ifneq ($(filter dwu_q256 dwu_q256_eco dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),)
 TOP             := dwu_q256
 DESIGN_JSON     := designs/$(LEVEL).json
 PIN_ORDER       := flow/dwu_q256_pins.txt
@@ -43,7 +44,7 @@ WITHDRAWN_CELLS := $(KIT_UPDATE)/withdrawn_cells.txt
 LAYER_RC        := $(KIT_UPDATE)/set_rc.tcl
 RC_RULES        := $(KIT_UPDATE)/rcx_patterns.rules
 LEVEL_KIT       := $(WITHDRAWN_CELLS) $(LAYER_RC) $(RC_RULES)
-LAYOUT_LEVEL    := DWU_TOP=$(TOP) DWU_LEVEL=$(if $(filter dwu_q256_1g2,$(LEVEL)),dwu_q256_1g2,dwu_q256) DWU_PIN_ORDER=$(PIN_ORDER) \
+LAYOUT_LEVEL    := DWU_TOP=$(TOP) DWU_LEVEL=$(if $(filter dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),$(LEVEL),dwu_q256) DWU_PIN_ORDER=$(PIN_ORDER) \
                    DWU_RC_TCL=$(abspath $(LAYER_RC)) DWU_RCX_RULES=$(abspath $(RC_RULES)) \
                    DWU_WITHDRAWN=$(abspath $(WITHDRAWN_CELLS))
 else ifneq ($(filter dwu dwu_eco,$(LEVEL)),)
@@ -57,8 +58,8 @@ endif
 ifeq ($(LEVEL),dwu_q256_eco)
 BUILD := build/dwu_q256_eco
 START := build/dwu_q256
-else ifeq ($(LEVEL),dwu_q256_1g2)
-BUILD := build/dwu_q256_1g2
+else ifneq ($(filter dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),)
+BUILD := build/$(LEVEL)
 else
 BUILD := build/$(TOP)
 endif
@@ -229,17 +230,18 @@ endef
 
 # The functional ECO of the derivative has no flow of its own: its stages
 # follow in their own section. The speed grade places the spare-cell
-# clusters of the ECO's plan between the clock tree and routing.
-SPARE_PLAN := $(if $(filter dwu_q256_1g2,$(LEVEL)),eco/dwu_q256_eco/spares.txt)
+# clusters of the ECO's plan between the clock tree and routing, as does
+# the low-power level.
+SPARE_PLAN := $(if $(filter dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),eco/dwu_q256_eco/spares.txt)
 
 ifneq ($(LEVEL),dwu_q256_eco)
-$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/done,$(PIN_ORDER) flow/queue_$(TOP).tcl $(if $(filter dwu_q256_1g2,$(LEVEL)),flow/queue_dwu_q256_1g2.tcl)))
+$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/done,$(PIN_ORDER) flow/queue_$(TOP).tcl $(if $(filter dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),flow/queue_$(LEVEL).tcl)))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan/done))
 $(eval $(call layout_stage,scan,$(BUILD)/pdn/done))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/scan/done))
 $(eval $(call layout_stage,place,$(BUILD)/scan_stitch/done))
 $(eval $(call layout_stage,cts,$(BUILD)/place/done))
-ifeq ($(LEVEL),dwu_q256_1g2)
+ifneq ($(filter dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),)
 $(eval $(call layout_stage,spares,$(BUILD)/cts/done,$(SPARE_PLAN)))
 $(eval $(call layout_stage,route,$(BUILD)/spares/done))
 $(eval $(call layout_stage,repair,$(BUILD)/route/done))
@@ -555,7 +557,7 @@ endif
 # folders are named by its environment. The check must fail on a copy
 # without the corner cluster, on the cluster count and the distance, and
 # on a copy damaged for each of its other items.
-ifneq ($(filter dwu_q256_eco dwu_q256_1g2,$(LEVEL)),)
+ifneq ($(filter dwu_q256_eco dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),)
 SPARE_STAGE      ?= finish
 SPARE_DIR        := $(BUILD)/$(SPARE_STAGE)
 SPARE_CHECK       = DWU_SPARE_STAGE=$(SPARE_STAGE) $(ECO_ENV) $(call LAYOUT,scripts/check_spares.tcl,$(1))
@@ -586,14 +588,14 @@ spare-check-bad: $(SPARE_DIR)/done
 	@grep FAIL $(CHECK_DIR)/spares_bad.txt $(CHECK_DIR)/spares_damaged.txt
 endif
 
-# ---------------------------------------------------------------------- speed grade
+# ---------------------------------------------------------------------- speed grade and low-power level
 
 # dwu_q256_1g2 is built from a copy of the sources with the identifier
 # patches of dwu_q256_eco and then its own RTL patches from grade/, and
 # runs the layout flow of the derivative with its own constraints and
-# settings.
-ifeq ($(LEVEL),dwu_q256_1g2)
-GRADE_DIR     := grade/dwu_q256_1g2
+# settings. dwu_q256_lp is built alike, with its patches from lowpower/.
+ifneq ($(filter dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),)
+GRADE_DIR     := $(if $(filter dwu_q256_lp,$(LEVEL)),lowpower,grade)/$(LEVEL)
 GRADE_SRC     := $(BUILD)/src
 GRADE_PATCHES := $(sort $(wildcard eco/dwu_q256_eco/*.patch)) $(sort $(wildcard $(GRADE_DIR)/*.patch))
 BENCH_FILES   := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,bench files))
@@ -604,10 +606,11 @@ $(eval $(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES),$(GRADE_DIR)))
 grade-source: $(GRADE_SRC)/done
 
 # The static drop of the level's sign-off run, by group of instances and
-# rail, must stay within the plan's aim of 2.3% for the grade. The bad case
-# holds the same run to 1% and must fail at the queue macros.
-IR_DIR := build/dwu_q256_1g2/signoff/dwu_q256_1g2/ir
-IR_AIM := 2.3
+# rail, must stay within the plan's aim of 2.3% for the grade, and within
+# the limit of 2.5% for the low-power level. The bad case holds the same
+# run to 1% and must fail at the queue macros.
+IR_DIR := $(BUILD)/signoff/$(LEVEL)/ir
+IR_AIM := $(if $(filter dwu_q256_lp,$(LEVEL)),2.5,2.3)
 
 ir-groups:
 	python3 scripts/ir_groups.py $(IR_DIR) $(IR_AIM)
@@ -885,7 +888,7 @@ LEVEL_BUILD     := $(BUILD)
 LEVEL_RC_ENV    :=
 WITHDRAWN_LIMIT := 0
 REPORT_STAGES   := $(STAGES)
-else ifeq ($(LEVEL),dwu_q256_1g2)
+else ifneq ($(filter dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),)
 LEVEL_BUILD     := $(BUILD)
 LEVEL_RC_ENV    :=
 WITHDRAWN_LIMIT := 0
@@ -910,7 +913,9 @@ OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                       spare-check spare-check-bad eco-bench-bad handoff-check) \
                  $(if $(filter dwu_q256_1g2,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed \
                       spare-check spare-check-bad pin-check pin-check-bad grade-lockstep grade-lockstep-bad \
-                      ir-groups ir-groups-bad handoff-check)
+                      ir-groups ir-groups-bad handoff-check) \
+                 $(if $(filter dwu_q256_lp,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed \
+                      spare-check spare-check-bad pin-check pin-check-bad ir-groups ir-groups-bad handoff-check)
 
 clock-report: $(FINAL)/done
 	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
@@ -953,7 +958,7 @@ BAD_REPORT_STAGE := $(if $(filter dwu_q256_eco,$(LEVEL)),patch,place)
 
 design-report-bad: $(FINAL)/done $(if $(filter dwu_eco,$(LEVEL)),$(FROZEN)/finish/done) kit-update
 	@mkdir -p $(LEVEL_CHECK)
-ifneq ($(filter dwu_q256 dwu_q256_eco dwu_q256_1g2,$(LEVEL)),)
+ifneq ($(filter dwu_q256 dwu_q256_eco dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),)
 	DWU_REPORT_CASE=tests/cases/design_bad.tcl DWU_SLVT_LIMIT=0 DWU_REPORT_FILE=$(abspath $(LEVEL_CHECK))/design_bad.txt \
 	    $(call design_report,$(BAD_REPORT_STAGE)) > $(LEVEL_CHECK)/design_bad.log; \
 	    test $$? -eq 1 || { echo "the design report passed a damaged database" >&2; exit 1; }
@@ -1019,6 +1024,7 @@ SIGNOFF_OUT_dwu_eco      := $(FROZEN)/signoff/dwu_eco
 SIGNOFF_OUT_dwu_q256     := build/dwu_q256/signoff/dwu_q256
 SIGNOFF_OUT_dwu_q256_eco := build/dwu_q256_eco/signoff/dwu_q256_eco
 SIGNOFF_OUT_dwu_q256_1g2 := build/dwu_q256_1g2/signoff/dwu_q256_1g2
+SIGNOFF_OUT_dwu_q256_lp  := build/dwu_q256_lp/signoff/dwu_q256_lp
 LEVEL_GOAL_dwu           := eco-finish
 LEVEL_GOAL_dwu_q256      := finish
 LEVEL_NEXT_dwu_q256      := dwu_q256_eco
@@ -1192,6 +1198,9 @@ RC_RULES_dwu_q256_eco = $(KIT_UPDATE)/rcx_patterns.rules
 LEVEL_BUILD_dwu_q256_1g2 = $(BUILD)
 LAYER_RC_dwu_q256_1g2 = $(KIT_UPDATE)/set_rc.tcl
 RC_RULES_dwu_q256_1g2 = $(KIT_UPDATE)/rcx_patterns.rules
+LEVEL_BUILD_dwu_q256_lp = $(BUILD)
+LAYER_RC_dwu_q256_lp  = $(KIT_UPDATE)/set_rc.tcl
+RC_RULES_dwu_q256_lp  = $(KIT_UPDATE)/rcx_patterns.rules
 
 handoff_views = $(LEVEL_BUILD_$(1))/handoff
 handoff_runs  = $(LEVEL_BUILD_$(1))/handoff_run

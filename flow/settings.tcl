@@ -28,11 +28,11 @@ set rc_script      [level_setting DWU_RC_TCL    $platform_dir/setRC.tcl]
 set rcx_rules      [level_setting DWU_RCX_RULES $platform_dir/rcx_patterns.rules]
 set withdrawn_file [level_setting DWU_WITHDRAWN ""]
 
-# The derivative and its speed grade instantiate the block as u_dwu, so
-# their flattened names start there, and their queue has two banks of
-# four macros.
-array set level_prefix {dwu "" dwu_eco "" dwu_q256 u_dwu. dwu_q256_1g2 u_dwu.}
-array set level_queue  {dwu 4  dwu_eco 4  dwu_q256 8      dwu_q256_1g2 8}
+# The derivative, its speed grade and its low-power level instantiate the
+# block as u_dwu, so their flattened names start there, and their queue
+# has two banks of four macros.
+array set level_prefix {dwu "" dwu_eco "" dwu_q256 u_dwu. dwu_q256_1g2 u_dwu. dwu_q256_lp u_dwu.}
+array set level_queue  {dwu 4  dwu_eco 4  dwu_q256 8      dwu_q256_1g2 8      dwu_q256_lp 8}
 if {![info exists level_prefix($design_level)]} {
     error "unknown level $design_level"
 }
@@ -41,35 +41,37 @@ set queue_macro_count  $level_queue($design_level)
 
 # Output ports whose registers placement moves beside their pins. The
 # frozen block keeps the placement of its release.
-array set level_pulled_outputs {dwu {} dwu_eco {} dwu_q256 {pk_*} dwu_q256_1g2 {pk_*}}
+array set level_pulled_outputs {dwu {} dwu_eco {} dwu_q256 {pk_*} dwu_q256_1g2 {pk_*} dwu_q256_lp {pk_*}}
 set pulled_output_ports $level_pulled_outputs($design_level)
 
 # Hold uncertainty in ps at the queue macros' write clock pins while hold
 # is repaired, in place of the constraints' 8 ps. The frozen block has none.
-array set level_write_guard {dwu {} dwu_eco {} dwu_q256 16 dwu_q256_1g2 16}
+array set level_write_guard {dwu {} dwu_eco {} dwu_q256 16 dwu_q256_1g2 16 dwu_q256_lp 16}
 set queue_write_hold_uncertainty $level_write_guard($design_level)
 
 # Input ports whose late registers take their clock through one more
 # buffer behind the tree, and the latest arrival in ps after the mean
 # that such a register may reach. Only the speed grade has them.
-array set level_late_inputs {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 {cr_entry* cr_valid}}
+array set level_late_inputs {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 {cr_entry* cr_valid} dwu_q256_lp {}}
 set late_input_ports $level_late_inputs($design_level)
 set late_input_band  38.0
 
-# Setup margin in ps of the repair on the routed database, which only the
-# speed grade has.
+# Setup margin in ps of the repair on the routed database, which the
+# speed grade and the low-power level have.
 set repair_setup_margin 10
 
-# Stage that routing starts from. The speed grade places its spare-cell
-# clusters between the clock tree and routing, by the plan named here.
-array set level_route_start {dwu cts dwu_eco cts dwu_q256 cts dwu_q256_1g2 spares}
-array set level_spare_plan  {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 eco/dwu_q256_eco/spares.txt}
+# Stage that routing starts from. The speed grade and the low-power level
+# place their spare-cell clusters between the clock tree and routing, by
+# the plan named here.
+array set level_route_start {dwu cts dwu_eco cts dwu_q256 cts dwu_q256_1g2 spares dwu_q256_lp spares}
+array set level_spare_plan  {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 eco/dwu_q256_eco/spares.txt
+                             dwu_q256_lp eco/dwu_q256_eco/spares.txt}
 set route_start_stage $level_route_start($design_level)
 set spare_plan_file   [expr {$level_spare_plan($design_level) eq "" ? "" : "$project_dir/$level_spare_plan($design_level)"}]
 
-# Stage that fill starts from. The speed grade repairs its routed
-# database on extracted wires first.
-array set level_fill_start {dwu route dwu_eco route dwu_q256 route dwu_q256_1g2 repair}
+# Stage that fill starts from. The speed grade and the low-power level
+# repair their routed database on extracted wires first.
+array set level_fill_start {dwu route dwu_eco route dwu_q256 route dwu_q256_1g2 repair dwu_q256_lp repair}
 set fill_start_stage $level_fill_start($design_level)
 
 # M5 supply pairs over each queue macro as {pitch offset} in um, in
@@ -77,7 +79,7 @@ set fill_start_stage $level_fill_start($design_level)
 # vias and M5 straps that feed the macros' M4 bars, so it takes three
 # pairs a macro at half the core pitch, centred on the macro. An empty
 # entry keeps the core grid over the queue.
-array set level_queue_straps {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 {2.7 1.3}}
+array set level_queue_straps {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 {2.7 1.3} dwu_q256_lp {}}
 set queue_straps $level_queue_straps($design_level)
 
 # ---------------------------------------------------------------------- kit
@@ -102,6 +104,7 @@ array set frozen_core {
     dwu           {154.710 103.140}
     dwu_q256      {181.062 120.690}
     dwu_q256_1g2  {181.062 120.690}
+    dwu_q256_lp   {181.062 120.690}
 }
 set frozen_core_size      [expr {[info exists frozen_core($design_level)] ? $frozen_core($design_level) : {}}]
 set scan_chain_count      12

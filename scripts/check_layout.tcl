@@ -94,7 +94,7 @@ if {$placed > $placed_utilization} {
 # edge. The derivative has two banks of four, bank 0 against the north
 # edge and bank 1 below it.
 set level      [expr {[info exists ::env(DWU_LEVEL)] ? $::env(DWU_LEVEL) : "dwu"}]
-set queue_rows [expr {$level in {dwu_q256 dwu_q256_1g2} ? 2 : 1}]
+set queue_rows [expr {$level in {dwu_q256 dwu_q256_1g2 dwu_q256_lp} ? 2 : 1}]
 
 set store_count 0
 set queue_count 0
