@@ -38,12 +38,68 @@ foreach iterm $macro_clock_pins {
     lappend clocked_macros [$iterm getInst]
     $iterm disconnect
 }
+
+# Macro clock gates
+# A gate that drives macro clock pins is taken off clk as well, stands at
+# the middle of its pins, and is sized to drive them. It joins the
+# register tree once that is built.
+set macro_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+        continue
+    }
+    set gated_pins {}
+    set other_loads 0
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend gated_pins $iterm
+            } else {
+                incr other_loads
+            }
+        }
+    }
+    if {![llength $gated_pins]} {
+        continue
+    }
+    if {$other_loads} {
+        error "cts: clock gate [$inst getName] drives macro clock pins and $other_loads other pins"
+    }
+    if {[[$inst findITerm CLK] getNet] ne $clock_net} {
+        error "cts: macro clock gate [$inst getName] does not take clk"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $gated_pins {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set sum_x [expr {$sum_x + $pin_x}]
+        set sum_y [expr {$sum_y + $pin_y}]
+        lappend clocked_macros [$iterm getInst]
+    }
+    [$inst findITerm CLK] disconnect
+    $inst swapMaster [[ord::get_db] findMaster $macro_gate_master]
+    $inst setLocation [expr {int($sum_x / [llength $gated_pins])}] [expr {int($sum_y / [llength $gated_pins])}]
+    $inst setPlacementStatus PLACED
+    lappend macro_gates $inst
+    puts "cts: macro clock gate [$inst getName] with [llength $gated_pins] macro clock pins"
+}
+if {[llength $macro_gates] != $macro_gate_count} {
+    error "cts: found [llength $macro_gates] macro clock gates, expected $macro_gate_count"
+}
+if {[llength $macro_gates]} {
+    refuse_withdrawn $macro_gate_master
+    detailed_placement
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && $inst ni $clocked_macros} {
         error "cts: macro [$inst getName] has no clock pin on clk"
     }
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk"
+puts "cts: [llength $macro_clock_pins] macro clock pins and [llength $macro_gates] macro clock gates taken off clk"
 
 # ---------------------------------------------------------------------- trees
 
@@ -110,6 +166,64 @@ if {![llength $leaves]} {
     error "cts: no leaf buffer of clk to hang the macros on"
 }
 
+proc nearest_leaf {leaves x y} {
+    set nearest ""
+    set best 1e18
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    return $nearest
+}
+
+# Each macro clock pin takes 25 fF, so a gate drives one buffer at each of
+# its pins. The gate and that buffer stand in for two levels of the tree:
+# the gate takes the net one level above the nearest leaf buffer, so that
+# its macros see about the registers' arrival.
+set macro_pin_buffer BUFx12f_ASAP7_75t_L
+refuse_withdrawn $macro_pin_buffer
+set index 0
+foreach gate $macro_gates {
+    lassign [$gate getLocation] gate_x gate_y
+    set nearest [nearest_leaf $leaves $gate_x $gate_y]
+    set leaf_net [[$nearest findITerm A] getNet]
+    set parent ""
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set parent [$iterm getInst]
+        }
+    }
+    if {$parent eq "" || [$parent findITerm A] eq "NULL"} {
+        error "cts: leaf buffer [$nearest getName] has no buffer above it"
+    }
+    [$gate findITerm CLK] connect [[$parent findITerm A] getNet]
+
+    set gated_net [[$gate findITerm GCLK] getNet]
+    foreach pin [$gated_net getITerms] {
+        if {![[[$pin getInst] getMaster] isBlock]} {
+            continue
+        }
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_pin_buffer] clock_gated_buffer_$index]
+        set net    [odb::dbNet_create $block clock_gated_net_$index]
+        $net setSigType CLOCK
+        $pin disconnect
+        [$buffer findITerm A] connect $gated_net
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+}
+if {[llength $macro_gates]} {
+    puts "cts: $index macro clock pins behind [llength $macro_gates] gates, each with a buffer of its own"
+}
+
 # Each macro clock pin gets a buffer of its own, a twin of the nearest
 # leaf buffer on the same input net, so that it sees the registers' arrival.
 set index 0
@@ -150,6 +264,64 @@ report_clock_skew -digits 1
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_file
 set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------- macro clock gates' arrival
+
+# A gate whose macros see the clock more than 10 ps after the registers'
+# mean takes the net one level further up the tree, at most twice. Late
+# macro pins would take hold delay on the entry compare that the head
+# registers share.
+proc net_above {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+            return [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    return ""
+}
+
+proc latest_macro_arrival {gate} {
+    set latest -1e9
+    foreach buffer_input [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$buffer_input isInputSignal]} {
+            continue
+        }
+        foreach iterm [[[[$buffer_input getInst] findITerm Y] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set latest [expr {max($latest, [register_arrival $pin])}]
+            }
+        }
+    }
+    return $latest
+}
+
+set macro_gate_slip 10.0
+for {set round 0} {[llength $macro_gates] && $round < 2} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk SS]
+    set moved 0
+    foreach gate $macro_gates {
+        set latest [latest_macro_arrival $gate]
+        set above [net_above [[$gate findITerm CLK] getNet]]
+        if {$latest > $mean + $macro_gate_slip && $above ne ""} {
+            [$gate findITerm CLK] connect $above
+            incr moved
+            puts [format "cts: round %d, gate %s moves up, its macros at %.1f ps against a mean of %.1f ps" \
+                      $round [$gate getName] $latest $mean]
+        }
+    }
+    if {!$moved} {
+        break
+    }
+}
+if {[llength $macro_gates]} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk SS]
+    foreach gate $macro_gates {
+        puts [format "cts: gate %s, macros at %.1f ps, mean %.1f ps" [$gate getName] [latest_macro_arrival $gate] $mean]
+    }
+}
 
 # ---------------------------------------------------------------------- late input registers
 

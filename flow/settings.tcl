@@ -74,6 +74,14 @@ set spare_plan_file   [expr {$level_spare_plan($design_level) eq "" ? "" : "$pro
 array set level_fill_start {dwu route dwu_eco route dwu_q256 route dwu_q256_1g2 repair dwu_q256_lp repair}
 set fill_start_stage $level_fill_start($design_level)
 
+# Clock gates of the macros, which only the low-power level has: the
+# master that the tree stage gives them and their number. Each drives the
+# clock pins of two store or four queue macros, across up to 55 um.
+array set level_macro_gate_master {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 {} dwu_q256_lp ICGx4_ASAP7_75t_L}
+array set level_macro_gate_count  {dwu 0  dwu_eco 0  dwu_q256 0  dwu_q256_1g2 0  dwu_q256_lp 8}
+set macro_gate_master $level_macro_gate_master($design_level)
+set macro_gate_count  $level_macro_gate_count($design_level)
+
 # M5 supply pairs over each queue macro as {pitch offset} in um, in
 # place of the core grid's pairs there. The speed grade's drop sits in the
 # vias and M5 straps that feed the macros' M4 bars, so it takes three
