@@ -668,7 +668,9 @@ Row   Column 1         Column 2         Column 3         Column 4         Column
 
 A fix in metal reconnects spare pins from a patch description with the
 metal-only stage ``eco/dwu_q256_eco/metal.tcl``, which changes wires and
-vias only (DWU Specification, Section 16.7).
+vias only (DWU Specification, Section 16.7). The spare gates are RVT, so a
+metal fix on a 1 GHz path gets RVT speed, and a spare that a fix uses stays
+dont_touch.
 
 12.5 Hand-off Views
 -------------------

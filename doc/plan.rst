@@ -1120,6 +1120,15 @@ that its first synthesis set (R11), inside a die of 185.382 x 125.010 um
 at this level needs a reason from a report, a review finding or a failing
 test, recorded with the change.
 
+14.10 Results
+-------------
+
+The worst setup path of ``dwu_q256`` runs from ``cr_entry`` through the
+compare with the head to the read address of a queue macro, and every other
+path has at least +26 ps at SS (R13). The flow repeats exactly, so the
++7.5 ps of that path holds for every rebuild of the same commit, but the
+margin is thin.
+
 15. Release 1.1
 ===============
 
@@ -1162,7 +1171,8 @@ The identifier takes the queue depth in bits 7:4 as 128 << value, so the
 derivative reads 0x44570110 and a 128-entry build of the same RTL would
 read the released 0x44570100. Only bit 4 of ``rg_out_data`` changes, in a
 ring read of address 0x00. The bench and the model compute the value from
-their own depth in the same way.
+their own depth in the same way. No mutant of the sign-off draw touches the
+identifier, which its own bench bad case covers (``make eco-bench-bad``).
 
 16.3 ECO Method
 ---------------
@@ -1199,7 +1209,10 @@ layout while gates and nets do not. It tries two patches for each changed
 register and keeps the smaller: one two-input gate that joins the register's
 present data net with an existing net, and a copy of the reference's cone
 cut at the nets that the start netlist already computes. Sign-off's
-equivalence check then proves the result equal to the reference.
+equivalence check then proves the result equal to the reference. The
+compare runs once with the declared registers cut and once for each
+declared register, because the equivalence checker names only the first
+difference that it finds.
 
 16.4 Frozen Rules
 -----------------
@@ -1299,6 +1312,18 @@ base layers, with no exception. ``make metal-trial LEVEL=dwu_q256_eco`` runs
 the frozen, equivalence, routing, DRC, LVS and slack checks on it, and
 ``make metal-trial-bad LEVEL=dwu_q256_eco`` runs them on a trial that also
 moves a spare cell, which must fail in frozen. The trial is not released.
+
+16.8 Results and Limits
+-----------------------
+
+The repair stage gained 20 ps on the worst path of ``dwu_q256``
+(Section 14.10) by threshold swaps in place. The worst setup path of the
+level now runs from ``cr_entry`` to the head's successor register, with
++28.0 ps at SS (R16).
+
+The spare-cell check measures the distance from a site to each cluster's
+centre, not to the cluster's nearest cell. The metal trial (R17) depends on
+the names of one net and one register in the final database.
 
 17. Release 1.2
 ===============
@@ -1655,6 +1680,10 @@ SLVT share of instances                    8.2%, no SLVT sequential
 Spare cells                                455, every site within 18.2 um
 Router violations, DRC, LVS                0, 0, 0
 =========================================  ===================================
+
+The worst setup path at SS runs from ``cr_entry`` through the entry compare
+and the grant into the ``pk_valid`` flop. Its margin rests on the synthesis
+margin of Section 18.5 and on the extra leaf buffers of Section 18.6.
 
 18.10 RTL Freeze of dwu_q256_1g2
 --------------------------------
