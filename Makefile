@@ -708,6 +708,67 @@ grade-lockstep-bad: $(GRADE_SRC)/done $(LOCKSTEP_REFERENCE)/done
 	@grep -h ': FAIL at clock [0-9]*: output cr_ready is .*PASS on the grade$$' $(LOCKSTEP_BAD_DIR)/runs/*/compare.txt || \
 	    { echo "grade-lockstep-bad: the check did not fail the bad copy on cr_ready in a run that the bench passes" >&2; exit 1; }
 	@echo "grade-lockstep-bad: the check failed the bad copy on cr_ready, as it must"
+
+ifeq ($(LEVEL),dwu_q256_lp)
+
+# ---- gate access
+
+# No macro access of dwu_q256_lp may meet a closed gate. gate_access.sv is
+# bound into the top and, at every clk edge, requires an edge at the clk pin
+# of each store macro whose ce_in is set, and at the wclk or rclk pin of each
+# queue macro whose wen_in or ren_in is set. It runs in each bench run of
+# the design description, which must also pass the bench, and the workload
+# run must show accesses of all three kinds.
+.PHONY: gate-access gate-access-bad
+
+GATE_ACCESS_DIR     := $(BUILD)/gate_access
+GATE_ACCESS_BAD_DIR := $(BUILD)/gate_access_bad
+GATE_ACCESS_BENCH    = $(wildcard rtl/macro/*.v) $(BENCH_FILES) tests/gates/gate_access.sv
+GATE_ACCESS_TABLE   := python3 tests/gates/access_table.py
+
+# $(1) folder, $(2) RTL files
+define gate_access_runs
+	rm -rf $(1) && mkdir -p $(1)
+	@printf '%s\n' $(call SIM_DEFINES,$(SIM_LEVEL)) $(abspath $(2) $(GATE_ACCESS_BENCH)) > $(1)/files.f
+	python3 tests/lockstep/bench_runs.py $(DESIGN_JSON) > $(1)/runs.txt
+	@while read -r run seed plusargs; do \
+	    mkdir -p $(1)/$$run; \
+	    $(call SIM_BENCH,$(1)/files.f,$(LOCKSTEP_TOP),$$seed,$(LOCKSTEP_TIMESCALE),$$plusargs) > $(1)/$$run/sim.log 2>&1; \
+	    echo "exit $$?" >> $(1)/$$run/sim.log; \
+	done < $(1)/runs.txt
+endef
+
+gate-access: $(GRADE_SRC)/done
+	$(call gate_access_runs,$(GATE_ACCESS_DIR),$(SYNTH_FILES))
+	@$(GATE_ACCESS_TABLE) $(GATE_ACCESS_DIR)/runs.txt $(GATE_ACCESS_DIR) > $(GATE_ACCESS_DIR)/table.txt; \
+	    status=$$?; cat $(GATE_ACCESS_DIR)/table.txt; exit $$status
+
+# The bad copy passes the enable of store bank gate 1 through a flop, so the
+# gate opens a clock late. The check must fail it in some run, and only at
+# the two macros behind that gate. A blind check must fail as well: the
+# workload log of the bad copy, with its misses taken out and its queue
+# reads counted as none, must fail the table.
+GATE_ACCESS_LATE := u_store.g_bank_gate[1].u_gate u_store.g_macro[2] u_store.g_macro[3]
+
+gate-access-bad: $(GRADE_SRC)/done
+	@mkdir -p $(GATE_ACCESS_BAD_DIR)
+	python3 tests/cases/gate_access_bad.py $(filter %rtl/dwu_store.sv,$(SYNTH_FILES)) $(GATE_ACCESS_BAD_DIR)/dwu_store.sv
+	$(call gate_access_runs,$(GATE_ACCESS_BAD_DIR)/runs,$(patsubst %rtl/dwu_store.sv,$(GATE_ACCESS_BAD_DIR)/dwu_store.sv,$(SYNTH_FILES)))
+	@$(GATE_ACCESS_TABLE) $(GATE_ACCESS_BAD_DIR)/runs/runs.txt $(GATE_ACCESS_BAD_DIR)/runs $(GATE_ACCESS_LATE) \
+	    > $(GATE_ACCESS_BAD_DIR)/table.txt; \
+	    status=$$?; cat $(GATE_ACCESS_BAD_DIR)/table.txt; \
+	    test $$status -eq 0 || { echo "gate-access-bad: the check did not fail the late gate alone" >&2; exit 1; }
+	@rm -rf $(GATE_ACCESS_BAD_DIR)/blind && mkdir -p $(GATE_ACCESS_BAD_DIR)/blind/workload
+	@grep '^workload ' $(GATE_ACCESS_BAD_DIR)/runs/runs.txt > $(GATE_ACCESS_BAD_DIR)/blind/runs.txt
+	@sed -e '/^gate_access: ERROR/d' -e 's/^BENCH FAIL$$/BENCH PASS/' -e 's/^exit [0-9]*$$/exit 0/' \
+	    -e 's/gate_access: FAIL, \(.*\), queue reads [0-9]*, misses [0-9]*$$/gate_access: PASS, \1, queue reads 0, misses 0/' \
+	    $(GATE_ACCESS_BAD_DIR)/runs/workload/sim.log > $(GATE_ACCESS_BAD_DIR)/blind/workload/sim.log
+	@$(GATE_ACCESS_TABLE) $(GATE_ACCESS_BAD_DIR)/blind/runs.txt $(GATE_ACCESS_BAD_DIR)/blind > $(GATE_ACCESS_BAD_DIR)/blind/table.txt; \
+	    test $$? -eq 1 && grep -q '^gate-access: FAIL, workload: the check saw no queue reads$$' $(GATE_ACCESS_BAD_DIR)/blind/table.txt || \
+	    { cat $(GATE_ACCESS_BAD_DIR)/blind/table.txt; echo "gate-access-bad: the table passed a workload run without queue reads" >&2; exit 1; }
+	@grep '^gate-access: FAIL' $(GATE_ACCESS_BAD_DIR)/blind/table.txt
+	@echo "gate-access-bad: the check failed the late gate and the blind run, as it must"
+endif
 endif
 
 # ---------------------------------------------------------------------- power split
@@ -915,7 +976,8 @@ OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                       spare-check spare-check-bad pin-check pin-check-bad grade-lockstep grade-lockstep-bad \
                       ir-groups ir-groups-bad handoff-check) \
                  $(if $(filter dwu_q256_lp,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed \
-                      spare-check spare-check-bad pin-check pin-check-bad ir-groups ir-groups-bad handoff-check)
+                      spare-check spare-check-bad pin-check pin-check-bad gate-access gate-access-bad \
+                      ir-groups ir-groups-bad handoff-check)
 
 clock-report: $(FINAL)/done
 	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
