@@ -666,20 +666,21 @@ LOCKSTEP_BENCH      = $(wildcard rtl/macro/*.v) $(BENCH_FILES) tests/lockstep/po
 $(LOCKSTEP_REFERENCE)/done: FORCE
 	$(MAKE) --no-print-directory $@ LEVEL=dwu_q256_eco
 
-# $(1) folder, $(2) RTL files of the grade side, $(3) runs added at other seeds
+# $(1) folder, $(2) RTL files of the compared side, $(3) runs added at other
+# seeds, $(4) name of the compared side, grade where it is empty
 define lockstep_runs
 	rm -rf $(1) && mkdir -p $(1)
 	@printf '%s\n' $(call SIM_DEFINES,$(SIM_LEVEL)) $(abspath $(LOCKSTEP_RTL) $(LOCKSTEP_BENCH)) > $(1)/reference.f
-	@printf '%s\n' $(call SIM_DEFINES,$(SIM_LEVEL)) $(abspath $(2) $(LOCKSTEP_BENCH)) > $(1)/grade.f
+	@printf '%s\n' $(call SIM_DEFINES,$(SIM_LEVEL)) $(abspath $(2) $(LOCKSTEP_BENCH)) > $(1)/$(or $(4),grade).f
 	python3 tests/lockstep/bench_runs.py $(DESIGN_JSON) $(3) > $(1)/runs.txt
 	@while read -r run seed plusargs; do \
 	    mkdir -p $(1)/$$run; \
-	    for side in reference grade; do \
+	    for side in reference $(or $(4),grade); do \
 	        $(call SIM_BENCH,$(1)/$$side.f,$(LOCKSTEP_TOP),$$seed,$(LOCKSTEP_TIMESCALE),$$plusargs +port_trace=$(1)/$$run/$$side.trace) \
 	            > $(1)/$$run/$$side.log 2>&1; \
 	        echo "exit $$?" >> $(1)/$$run/$$side.log; \
 	    done; \
-	    python3 tests/lockstep/compare_traces.py $$run $(1)/$$run > $(1)/$$run/compare.txt; \
+	    python3 tests/lockstep/compare_traces.py $$run $(1)/$$run$(if $(4), $(4)) > $(1)/$$run/compare.txt; \
 	    echo "exit $$?" >> $(1)/$$run/compare.txt; \
 	    head -1 $(1)/$$run/compare.txt; \
 	done < $(1)/runs.txt
@@ -719,7 +720,7 @@ ifeq ($(LEVEL),dwu_q256_lp)
 # queue macro whose wen_in or ren_in is set. It runs in each bench run of
 # the design description, which must also pass the bench, and the workload
 # run must show accesses of all three kinds.
-.PHONY: gate-access gate-access-bad
+.PHONY: gate-access gate-access-bad lockstep lockstep-bad
 
 GATE_ACCESS_DIR     := $(BUILD)/gate_access
 GATE_ACCESS_BAD_DIR := $(BUILD)/gate_access_bad
@@ -768,6 +769,45 @@ gate-access-bad: $(GRADE_SRC)/done
 	    { cat $(GATE_ACCESS_BAD_DIR)/blind/table.txt; echo "gate-access-bad: the table passed a workload run without queue reads" >&2; exit 1; }
 	@grep '^gate-access: FAIL' $(GATE_ACCESS_BAD_DIR)/blind/table.txt
 	@echo "gate-access-bad: the check failed the late gate and the blind run, as it must"
+
+# ---- lockstep with dwu_q256_eco
+
+# The low-power RTL must give every port the value that the RTL of
+# dwu_q256_eco gives it, in every clock, as the grade must. The bench's
+# agents draw their gaps, round trips and stalls from the simulator seed
+# in six of its runs, which repeat at four more seeds, and each repeat
+# must see inputs other than those of its run at seed 1. The other runs,
+# the workload and overdraw runs among them, draw nothing and see the same
+# inputs at every seed.
+LP_LOCKSTEP_SIDE  := dwu_q256_lp
+LP_LOCKSTEP_TESTS := random pk_stall result_errors tiles core_reset ring
+LP_LOCKSTEP_SEEDS := $(foreach seed,2 3 4 5,$(addsuffix :$(seed),$(LP_LOCKSTEP_TESTS)))
+
+lockstep: $(GRADE_SRC)/done $(LOCKSTEP_REFERENCE)/done
+	$(call lockstep_runs,$(LOCKSTEP_DIR),$(SYNTH_FILES),$(LP_LOCKSTEP_SEEDS),$(LP_LOCKSTEP_SIDE))
+	@python3 tests/lockstep/lockstep_table.py $(LOCKSTEP_DIR)/runs.txt $(LOCKSTEP_DIR) > $(LOCKSTEP_DIR)/table.txt; \
+	    status=$$?; cat $(LOCKSTEP_DIR)/table.txt; exit $$status
+
+# The bad copy raises cr_ready a clock late, as in the grade's bad case. It
+# runs the listed runs and the random run once more at seed 1, whose inputs
+# the table must find equal to those of the random run.
+lockstep-bad: $(GRADE_SRC)/done $(LOCKSTEP_REFERENCE)/done
+	@mkdir -p $(LOCKSTEP_BAD_DIR)
+	python3 tests/cases/lockstep_bad.py $(filter %rtl/dwu_commit.sv,$(SYNTH_FILES)) $(LOCKSTEP_BAD_DIR)/dwu_commit.sv
+	$(call lockstep_runs,$(LOCKSTEP_BAD_DIR)/runs,$(patsubst %rtl/dwu_commit.sv,$(LOCKSTEP_BAD_DIR)/dwu_commit.sv,$(SYNTH_FILES)),random:1,$(LP_LOCKSTEP_SIDE))
+	@python3 tests/lockstep/lockstep_table.py $(LOCKSTEP_BAD_DIR)/runs/runs.txt $(LOCKSTEP_BAD_DIR)/runs > $(LOCKSTEP_BAD_DIR)/table.txt; \
+	    status=$$?; cat $(LOCKSTEP_BAD_DIR)/table.txt; \
+	    test $$status -eq 1 || { echo "lockstep-bad: the table did not fail the bad copy" >&2; exit 1; }
+	@test $$(cat $(LOCKSTEP_BAD_DIR)/runs/*/compare.txt | grep -c -E '^lockstep [^ ]+: (PASS,|FAIL at clock |FAIL, [0-9]+ clocks equal)') \
+	    -eq $$(wc -l < $(LOCKSTEP_BAD_DIR)/runs/runs.txt) || \
+	    { echo "lockstep-bad: a run of the bad copy was not judged" >&2; exit 1; }
+	@! grep -h ': FAIL at clock' $(LOCKSTEP_BAD_DIR)/runs/*/compare.txt | grep -v ': output cr_ready is ' || \
+	    { echo "lockstep-bad: the check failed the bad copy first on another port than cr_ready" >&2; exit 1; }
+	@grep -h ': FAIL at clock [0-9]*: output cr_ready is .*PASS on $(LP_LOCKSTEP_SIDE)$$' $(LOCKSTEP_BAD_DIR)/runs/*/compare.txt || \
+	    { echo "lockstep-bad: the check did not fail the bad copy on cr_ready in a run that the bench passes" >&2; exit 1; }
+	@grep -q '^lockstep: FAIL, random-1: the inputs equal those of random at seed 1 in all [0-9]* clocks$$' $(LOCKSTEP_BAD_DIR)/table.txt || \
+	    { echo "lockstep-bad: the table did not find the inputs of random-1 equal to those of random" >&2; exit 1; }
+	@echo "lockstep-bad: the check failed the bad copy on cr_ready and the repeated seed, as it must"
 endif
 endif
 
@@ -976,7 +1016,7 @@ OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                       spare-check spare-check-bad pin-check pin-check-bad grade-lockstep grade-lockstep-bad \
                       ir-groups ir-groups-bad handoff-check) \
                  $(if $(filter dwu_q256_lp,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed \
-                      spare-check spare-check-bad pin-check pin-check-bad gate-access gate-access-bad \
+                      spare-check spare-check-bad pin-check pin-check-bad gate-access gate-access-bad lockstep lockstep-bad \
                       ir-groups ir-groups-bad handoff-check)
 
 clock-report: $(FINAL)/done

@@ -3,11 +3,12 @@
 # compare_traces.py
 # Port traces of two RTL copies, clock by clock
 # ----------------------------------------------------------------------
-"""usage: compare_traces.py RUN FOLDER
+"""usage: compare_traces.py RUN FOLDER [SIDE]
 
-FOLDER holds reference.trace and grade.trace, written by port_trace.sv,
-and reference.log and grade.log of the same bench run, each ending with
-the simulator's exit status. The traces must agree in every field of
+FOLDER holds reference.trace and SIDE.trace, written by port_trace.sv,
+and reference.log and SIDE.log of the same bench run, each ending with
+the simulator's exit status. SIDE is grade unless given, and names the
+compared copy in the messages. The traces must agree in every field of
 every line, and the bench must pass on both copies.
 
 Exit 0 when they do, 1 at the first clock whose ports differ or when the
@@ -62,7 +63,7 @@ def trace_lines(path):
             expected += 1
 
 
-def first_difference(reference_path, grade_path):
+def first_difference(reference_path, grade_path, label):
     """Returns (clocks compared, None) or (clock, message)."""
     reference = trace_lines(reference_path)
     grade = trace_lines(grade_path)
@@ -78,8 +79,8 @@ def first_difference(reference_path, grade_path):
                 raise Unjudged("the traces hold no clock")
             return clocks, None
         if left is None or right is None:
-            ended = "reference" if left is None else "grade"
-            return clocks + 1, f"the {ended} trace ends after clock {clocks}, the other runs on"
+            ended = "the reference" if left is None else label
+            return clocks + 1, f"{ended} trace ends after clock {clocks}, the other runs on"
         clocks += 1
         if left == right:
             continue
@@ -88,7 +89,7 @@ def first_difference(reference_path, grade_path):
         first = (outputs or differing)[0]
         direction, port = header[first].split(":")
         kind = "output" if direction == "out" else "input"
-        message = f"{kind} {port} is {right[first]} on the grade, {left[first]} on the reference"
+        message = f"{kind} {port} is {right[first]} on {label}, {left[first]} on the reference"
         others = [header[index].split(":")[1] for index in differing if index != first]
         if others:
             message += ", and " + " ".join(others) + " differ too"
@@ -96,20 +97,22 @@ def first_difference(reference_path, grade_path):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)
-    run, folder = sys.argv[1:]
+    run, folder = sys.argv[1:3]
+    side = sys.argv[3] if len(sys.argv) == 4 else "grade"
+    label = "the grade" if side == "grade" else side
     try:
         reference_verdict = verdict(f"{folder}/reference.log")
-        grade_verdict = verdict(f"{folder}/grade.log")
+        grade_verdict = verdict(f"{folder}/{side}.log")
         if reference_verdict != "PASS":
             raise Unjudged("the bench fails on the reference")
-        clocks, message = first_difference(f"{folder}/reference.trace", f"{folder}/grade.trace")
+        clocks, message = first_difference(f"{folder}/reference.trace", f"{folder}/{side}.trace", label)
     except (Unjudged, OSError, ValueError, UnicodeDecodeError) as reason:
         print(f"lockstep {run}: FAIL, not judged: {reason}")
         sys.exit(2)
 
-    bench = f"bench {reference_verdict} on the reference, {grade_verdict} on the grade"
+    bench = f"bench {reference_verdict} on the reference, {grade_verdict} on {label}"
     if message:
         print(f"lockstep {run}: FAIL at clock {clocks}: {message}; {bench}")
         sys.exit(1)
