@@ -714,12 +714,19 @@ ifeq ($(LEVEL),dwu_q256_lp)
 
 # ---- gate access
 
+# The bench's agents draw their gaps, round trips and stalls from the
+# simulator seed in six of its runs, which the checks below repeat at four
+# more seeds. The other runs, the workload and overdraw runs among them,
+# draw nothing and see the same inputs at every seed.
+LP_SEED_TESTS := random pk_stall result_errors tiles core_reset ring
+LP_SEED_RUNS  := $(foreach seed,2 3 4 5,$(addsuffix :$(seed),$(LP_SEED_TESTS)))
+
 # No macro access of dwu_q256_lp may meet a closed gate. gate_access.sv is
 # bound into the top and, at every clk edge, requires an edge at the clk pin
 # of each store macro whose ce_in is set, and at the wclk or rclk pin of each
 # queue macro whose wen_in or ren_in is set. It runs in each bench run of
-# the design description, which must also pass the bench, and the workload
-# run must show accesses of all three kinds.
+# the design description and each repeat, which must also pass the bench,
+# and the workload run must show accesses of all three kinds.
 .PHONY: gate-access gate-access-bad lockstep lockstep-bad
 
 GATE_ACCESS_DIR     := $(BUILD)/gate_access
@@ -727,11 +734,11 @@ GATE_ACCESS_BAD_DIR := $(BUILD)/gate_access_bad
 GATE_ACCESS_BENCH    = $(wildcard rtl/macro/*.v) $(BENCH_FILES) tests/gates/gate_access.sv
 GATE_ACCESS_TABLE   := python3 tests/gates/access_table.py
 
-# $(1) folder, $(2) RTL files
+# $(1) folder, $(2) RTL files, $(3) runs added at other seeds
 define gate_access_runs
 	rm -rf $(1) && mkdir -p $(1)
 	@printf '%s\n' $(call SIM_DEFINES,$(SIM_LEVEL)) $(abspath $(2) $(GATE_ACCESS_BENCH)) > $(1)/files.f
-	python3 tests/lockstep/bench_runs.py $(DESIGN_JSON) > $(1)/runs.txt
+	python3 tests/lockstep/bench_runs.py $(DESIGN_JSON) $(3) > $(1)/runs.txt
 	@while read -r run seed plusargs; do \
 	    mkdir -p $(1)/$$run; \
 	    $(call SIM_BENCH,$(1)/files.f,$(LOCKSTEP_TOP),$$seed,$(LOCKSTEP_TIMESCALE),$$plusargs) > $(1)/$$run/sim.log 2>&1; \
@@ -740,7 +747,7 @@ define gate_access_runs
 endef
 
 gate-access: $(GRADE_SRC)/done
-	$(call gate_access_runs,$(GATE_ACCESS_DIR),$(SYNTH_FILES))
+	$(call gate_access_runs,$(GATE_ACCESS_DIR),$(SYNTH_FILES),$(LP_SEED_RUNS))
 	@$(GATE_ACCESS_TABLE) $(GATE_ACCESS_DIR)/runs.txt $(GATE_ACCESS_DIR) > $(GATE_ACCESS_DIR)/table.txt; \
 	    status=$$?; cat $(GATE_ACCESS_DIR)/table.txt; exit $$status
 
@@ -773,18 +780,13 @@ gate-access-bad: $(GRADE_SRC)/done
 # ---- lockstep with dwu_q256_eco
 
 # The low-power RTL must give every port the value that the RTL of
-# dwu_q256_eco gives it, in every clock, as the grade must. The bench's
-# agents draw their gaps, round trips and stalls from the simulator seed
-# in six of its runs, which repeat at four more seeds, and each repeat
-# must see inputs other than those of its run at seed 1. The other runs,
-# the workload and overdraw runs among them, draw nothing and see the same
-# inputs at every seed.
-LP_LOCKSTEP_SIDE  := dwu_q256_lp
-LP_LOCKSTEP_TESTS := random pk_stall result_errors tiles core_reset ring
-LP_LOCKSTEP_SEEDS := $(foreach seed,2 3 4 5,$(addsuffix :$(seed),$(LP_LOCKSTEP_TESTS)))
+# dwu_q256_eco gives it, in every clock, as the grade must, over the bench
+# runs and their repeats at other seeds. Each repeat must see inputs other
+# than those of its run at seed 1.
+LP_LOCKSTEP_SIDE := dwu_q256_lp
 
 lockstep: $(GRADE_SRC)/done $(LOCKSTEP_REFERENCE)/done
-	$(call lockstep_runs,$(LOCKSTEP_DIR),$(SYNTH_FILES),$(LP_LOCKSTEP_SEEDS),$(LP_LOCKSTEP_SIDE))
+	$(call lockstep_runs,$(LOCKSTEP_DIR),$(SYNTH_FILES),$(LP_SEED_RUNS),$(LP_LOCKSTEP_SIDE))
 	@python3 tests/lockstep/lockstep_table.py $(LOCKSTEP_DIR)/runs.txt $(LOCKSTEP_DIR) > $(LOCKSTEP_DIR)/table.txt; \
 	    status=$$?; cat $(LOCKSTEP_DIR)/table.txt; exit $$status
 
