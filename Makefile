@@ -853,6 +853,21 @@ power-split-bad:
 	@tail -qn1 $(POWER_BAD_DIR)/removed.txt $(POWER_BAD_DIR)/changed.txt
 	@echo "power-split-bad: both damaged tables failed, as they must"
 
+# ---------------------------------------------------------------------- steady-window power
+
+# The sign-off command's power analysis, run by the project over the
+# bench's steady window on the finished layouts of dwu_q256_eco and
+# dwu_q256_lp, beside their whole-run sign-off figures. It is a report
+# only, and no level's sign-off configuration holds the window.
+STEADY_LEVELS := dwu_q256_eco dwu_q256_lp
+
+.PHONY: steady-power
+steady-power:
+	for level in $(STEADY_LEVELS); do \
+	    $(SIGNOFF) run signoff/$${level}_steady.toml --only power -j $(SIGNOFF_J) --out build/$$level/signoff/steady || exit 1; \
+	done
+	python3 scripts/steady_power.py $(foreach level,$(STEADY_LEVELS),$(level) $(SIGNOFF_OUT_$(level)) build/$(level)/signoff/steady)
+
 # ---------------------------------------------------------------------- rst_n trunk
 
 # Routed length by layer of the nets on the rst_n assertion paths to the
@@ -1019,7 +1034,7 @@ OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                       ir-groups ir-groups-bad handoff-check) \
                  $(if $(filter dwu_q256_lp,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed \
                       spare-check spare-check-bad pin-check pin-check-bad gate-access gate-access-bad lockstep lockstep-bad \
-                      ir-groups ir-groups-bad handoff-check)
+                      ir-groups ir-groups-bad power-split power-split-bad handoff-check)
 
 clock-report: $(FINAL)/done
 	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
@@ -1121,8 +1136,9 @@ eco-census-bad: $(BUILD)/$(DWU_CENSUS_STAGE)/done kit-update
 endif
 
 # Both chains are built to GDS side by side, the derivative's followed by
-# its ECO, and then each level is signed off in turn, since one sign-off run
-# takes most of the memory.
+# its ECO and its speed grade, the frozen block's by its ECO and the
+# low-power level, and then each level is signed off in turn, since one
+# sign-off run takes most of the memory.
 SIGNOFF_OUT_dwu          := $(FROZEN)/signoff/dwu
 SIGNOFF_OUT_dwu_eco      := $(FROZEN)/signoff/dwu_eco
 SIGNOFF_OUT_dwu_q256     := build/dwu_q256/signoff/dwu_q256
@@ -1130,6 +1146,7 @@ SIGNOFF_OUT_dwu_q256_eco := build/dwu_q256_eco/signoff/dwu_q256_eco
 SIGNOFF_OUT_dwu_q256_1g2 := build/dwu_q256_1g2/signoff/dwu_q256_1g2
 SIGNOFF_OUT_dwu_q256_lp  := build/dwu_q256_lp/signoff/dwu_q256_lp
 LEVEL_GOAL_dwu           := eco-finish
+LEVEL_LOWPOWER_dwu       := dwu_q256_lp
 LEVEL_GOAL_dwu_q256      := finish
 LEVEL_NEXT_dwu_q256      := dwu_q256_eco
 LEVEL_GRADE_dwu_q256     := dwu_q256_1g2
@@ -1143,6 +1160,7 @@ $(addprefix level-,$(CI_LEVELS)): level-%:
 	$(MAKE) --no-print-directory $(LEVEL_GOAL_$*) LEVEL=$*
 	$(if $(LEVEL_NEXT_$*),$(MAKE) --no-print-directory eco-finish LEVEL=$(LEVEL_NEXT_$*))
 	$(if $(LEVEL_GRADE_$*),$(MAKE) --no-print-directory finish LEVEL=$(LEVEL_GRADE_$*))
+	$(if $(LEVEL_LOWPOWER_$*),$(MAKE) --no-print-directory finish LEVEL=$(LEVEL_LOWPOWER_$*))
 
 signoff:
 	$(MAKE) --no-print-directory kit-update
@@ -1155,7 +1173,7 @@ own-checks:
 	@echo $(OWN_CHECKS)
 
 # Pictures of the routed levels for the documents, cells only, before fill;
-# the speed grade's after its repair stage
+# the speed grade's and the low-power level's after their repair stage
 images: $(BUILD)/route/done $(BUILD_ECO)/repair/done kit-update
 	$(MAKE) --no-print-directory build/dwu_q256/route/done LEVEL=dwu_q256
 	QT_QPA_PLATFORM=offscreen DWU_BUILD=$(abspath $(BUILD)) DWU_STAGE=route DWU_IMAGE=$(abspath $(BUILD))/route/dwu.png \
@@ -1173,6 +1191,11 @@ images: $(BUILD)/route/done $(BUILD_ECO)/repair/done kit-update
 	    DWU_IMAGE=$(abspath build/dwu_q256_1g2)/repair/dwu_q256.png \
 	    openroad -no_init -no_splash -exit flow/image.tcl > build/dwu_q256_1g2/repair/image.log 2>&1
 	convert build/dwu_q256_1g2/repair/dwu_q256.png -resize 70% -colors 16 doc/images/dwu_q256_1g2_routed.png
+	$(MAKE) --no-print-directory build/dwu_q256_lp/repair/done LEVEL=dwu_q256_lp
+	QT_QPA_PLATFORM=offscreen DWU_TOP=dwu_q256 DWU_BUILD=$(abspath build/dwu_q256_lp) DWU_STAGE=repair \
+	    DWU_IMAGE=$(abspath build/dwu_q256_lp)/repair/dwu_q256.png \
+	    openroad -no_init -no_splash -exit flow/image.tcl > build/dwu_q256_lp/repair/image.log 2>&1
+	convert build/dwu_q256_lp/repair/dwu_q256.png -resize 70% -colors 16 doc/images/dwu_q256_lp_routed.png
 
 clean:
 	rm -rf $(BUILD)
@@ -1383,10 +1406,12 @@ handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 ifeq ($(LEVEL),dwu)
 .PHONY: all-dwu_q256 handoff-level-dwu_q256 handoff-check-level-dwu_q256 \
         all-dwu_q256_eco handoff-level-dwu_q256_eco handoff-check-level-dwu_q256_eco \
-        all-dwu_q256_1g2 handoff-level-dwu_q256_1g2 handoff-check-level-dwu_q256_1g2
-all: all-dwu_q256 all-dwu_q256_eco all-dwu_q256_1g2
-handoff: handoff-level-dwu_q256 handoff-level-dwu_q256_eco handoff-level-dwu_q256_1g2
-handoff-check: handoff-check-level-dwu_q256 handoff-check-level-dwu_q256_eco handoff-check-level-dwu_q256_1g2
+        all-dwu_q256_1g2 handoff-level-dwu_q256_1g2 handoff-check-level-dwu_q256_1g2 \
+        all-dwu_q256_lp handoff-level-dwu_q256_lp handoff-check-level-dwu_q256_lp
+all: all-dwu_q256 all-dwu_q256_eco all-dwu_q256_1g2 all-dwu_q256_lp
+handoff: handoff-level-dwu_q256 handoff-level-dwu_q256_eco handoff-level-dwu_q256_1g2 handoff-level-dwu_q256_lp
+handoff-check: handoff-check-level-dwu_q256 handoff-check-level-dwu_q256_eco handoff-check-level-dwu_q256_1g2 \
+               handoff-check-level-dwu_q256_lp
 
 # The derivative's sub-make starts after the kit update, which both read, and
 # its equivalence checks after its hand-off, so that no two sub-makes build
@@ -1419,6 +1444,17 @@ handoff-level-dwu_q256_1g2: all-dwu_q256_eco
 
 handoff-check-level-dwu_q256_1g2: handoff-level-dwu_q256_1g2 handoff-check-level-dwu_q256_eco
 	$(MAKE) --no-print-directory handoff-check LEVEL=dwu_q256_1g2
+
+# The low-power level follows the speed grade, and its pin check reads the
+# derivative's finished database.
+all-dwu_q256_lp: handoff-level-dwu_q256_lp
+	$(MAKE) --no-print-directory equiv equiv-place LEVEL=dwu_q256_lp
+
+handoff-level-dwu_q256_lp: all-dwu_q256_1g2
+	$(MAKE) --no-print-directory handoff LEVEL=dwu_q256_lp
+
+handoff-check-level-dwu_q256_lp: handoff-level-dwu_q256_lp handoff-check-level-dwu_q256_1g2
+	$(MAKE) --no-print-directory handoff-check LEVEL=dwu_q256_lp
 endif
 
 # The views must agree within each level and between the levels, and the check
