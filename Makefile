@@ -85,7 +85,7 @@ NETLIST      := $(abspath $(BUILD)/synth/$(TOP).v)
 
 .PHONY: eco-paths eco-source eco-compare eco-compare-bad eco-patch eco-spares images own-checks macro-check macro-check-bad eco-census eco-census-bad eco-swap eco-place eco-route eco-repair eco-finish \
         clock-report clock-report-bad design-report design-report-bad layout-check layout-check-bad equiv-release equiv-release-bad \
-        model all ci ci-function ci-layout ci-simulation ci-flows ci-function-dwu ci-function-dwu_q256 level-dwu level-dwu_q256 \
+        model all ci ci-function ci-layout ci-simulation ci-flows ci-flow-lp ci-gates ci-function-dwu ci-function-dwu_q256 level-dwu level-dwu_q256 \
         kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -893,10 +893,11 @@ path-census: $(BUILD)/$(CENSUS_STAGE)/done
 
 # ---------------------------------------------------------------------- continuous integration
 
-# CI covers the three levels with a flow of their own, dwu, dwu_q256 and
-# dwu_q256_1g2: the bench with its mutants, the flow through placement and its
-# equivalence, the early sign-off of the placed layout, the floorplan, pin order
-# and scan targets, the reset and scan simulations, and the kit-update checks.
+# CI covers the four levels with a flow of their own, dwu, dwu_q256,
+# dwu_q256_1g2 and dwu_q256_lp: the bench with its mutants, the flow through
+# placement and its equivalence, the early sign-off of the placed layout, the
+# floorplan, pin order and scan targets, the reset and scan simulations, and
+# the kit-update checks, and at dwu_q256_lp the gate-access check.
 # Each own check must also fail, with exit code 1, on the bad case kept for it.
 SIGNOFF     := signoff
 SIGNOFF_J   := 8
@@ -960,10 +961,20 @@ ci-simulation: ci-layout
 # database.
 CI_SIGNOFF_J := 4
 CI_LEVELS    := dwu dwu_q256
-CI_JOBS      := $(addprefix ci-function-,$(CI_LEVELS) dwu_q256_eco dwu_q256_1g2) ci-flows kit-update-check
+CI_JOBS      := $(addprefix ci-function-,$(CI_LEVELS) dwu_q256_eco dwu_q256_1g2 dwu_q256_lp) ci-flows ci-flow-lp ci-gates \
+                kit-update-check
 
-$(addprefix ci-function-,$(CI_LEVELS) dwu_q256_eco dwu_q256_1g2): ci-function-%:
+$(addprefix ci-function-,$(CI_LEVELS) dwu_q256_eco dwu_q256_1g2 dwu_q256_lp): ci-function-%:
 	$(MAKE) --no-print-directory ci-function LEVEL=$* SIGNOFF_J=$(CI_SIGNOFF_J)
+
+# The low-power level's gate-access check and its bad case run on its
+# patched copy, and its flow runs beside the others; its pin check against
+# the placed dwu_q256 follows once ci-flows has built that.
+ci-gates:
+	$(MAKE) --no-print-directory gate-access gate-access-bad LEVEL=dwu_q256_lp
+
+ci-flow-lp:
+	$(MAKE) --no-print-directory ci-layout ci-simulation LEVEL=dwu_q256_lp
 
 # The speed grade's flow follows that of dwu_q256, whose placed pins its
 # pin check reads.
@@ -975,7 +986,8 @@ ci-flows:
 ci:
 	$(MAKE) --no-print-directory kit-update
 	$(MAKE) --no-print-directory -j $(words $(CI_JOBS)) --output-sync=target $(CI_JOBS)
-	@echo "ci: $(words $(CI_JOBS)) passed, 0 failed"
+	$(MAKE) --no-print-directory pin-check pin-check-bad LEVEL=dwu_q256_lp PIN_STAGE=place
+	@echo "ci: $(words $(CI_JOBS)) jobs and the low-power pin check passed, 0 failed"
 
 # ---------------------------------------------------------------------- sign-off
 
