@@ -108,3 +108,26 @@ dwu_q256_eco,setup_slack_ns,0.028004
 dwu_q256_eco,synth_cells,38929
 dwu_q256_eco,timed_endpoints,52190
 dwu_q256_eco,wire_length_um,413350
+dwu_q256_lp,bench_overdraw_above_bound_quads_per_kiloclock,994
+dwu_q256_lp,bench_overdraw_quads_per_kiloclock,1000
+dwu_q256_lp,bench_overdraw_round_trip_clocks,249
+dwu_q256_lp,bench_pass_kill_latency_clocks,6
+dwu_q256_lp,bench_quads_per_kiloclock,1000
+dwu_q256_lp,bench_round_trip_quads_per_kiloclock,1000
+dwu_q256_lp,bench_split_quads_per_kiloclock,1000
+dwu_q256_lp,bench_split_word_percent,13
+dwu_q256_lp,bench_steady_end_ns,3783
+dwu_q256_lp,bench_steady_start_ns,1736
+dwu_q256_lp,cell_area_um2,7520.07
+dwu_q256_lp,core_area_um2,21852.4
+dwu_q256_lp,die_area_um2,23174.6
+dwu_q256_lp,excepted_endpoints,760
+dwu_q256_lp,exceptions,11
+dwu_q256_lp,hold_slack_ns,0.007385
+dwu_q256_lp,max_delays_ns,1
+dwu_q256_lp,period_ns,1
+dwu_q256_lp,power_mw,80.1572
+dwu_q256_lp,setup_slack_ns,0.025922
+dwu_q256_lp,synth_cells,39305
+dwu_q256_lp,timed_endpoints,52214
+dwu_q256_lp,wire_length_um,396766
