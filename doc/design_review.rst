@@ -679,3 +679,101 @@ Specification, Section 18, and the run or test that covers it.
        than their budget, in a synthesis-margin SDC of its own; layout and
        sign-off keep the budget (Section 18.5).
      - Placed census R31 and R32; sign-off slack of R32.
+
+8. Review of the Low-Power Derivative
+=====================================
+
+The plan of the low-power derivative was reviewed against the requirements,
+the released specification's store, queue and tile-port access rules, the
+RTL of those units, the macros' Liberty views and the sign-off command's
+power rules. Its one finding is DP-1. The rows from DP-2 on are cases found
+while the level's RTL patch, clock tree and checks were written. The table
+gives each case, the fix in the DWU Specification, Section 20, and the run
+or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DP-1
+     - medium
+     - The first plan let 2 of the 8 store clock pins and 8 of the 16 queue
+       pins stop in every clock, for an estimate of about 96 mW. The tile
+       port overlaps a store beat with a clear beat on the other bank of
+       its buffer while the rendering buffer reads one bank and writes the
+       other, so all 8 store pins can run in one clock, and where the head
+       may cross from entry 127 or 255 both read banks open, so 12 queue
+       pins run. Under full traffic only the idle queue bank is sure to
+       stop, about 101.7 mW.
+     - The goal rests on the gates' duty measured on the workload before
+       the RTL change, with the overlapped swap as the worst phase, and the
+       power over the bench's steady window is given beside the whole-run
+       figure (Sections 20.3 and 20.4).
+     - Duty table of R34; the sign-off power figure of ``dwu_q256_lp``;
+       the steady-window power of both levels.
+   * - DP-2
+     - medium
+     - The test read is decided by the issue term late in the clock, after
+       the hazard compare and the bank conflict, and the commit write by
+       its grant, after the test read. An enable formed from either reaches
+       the gate's latch after it closes, and a missed edge loses a read or
+       a write.
+     - The store enable takes a quad held in HR and a commit request, both
+       from registers, which are supersets of the issue and the grant; the
+       macro's own ce still selects the access (Section 20.5).
+     - Gate-access check over the twelve bench runs; gate duty of R34
+       (no access under a closed enable in any run).
+   * - DP-3
+     - medium
+     - The queue read follows a release that the entry compare of
+       ``cr_entry`` decides within the clock. An enable formed from the
+       release puts the combiner pins on the gate's enable path.
+     - The read enable opens the successor's bank whenever the head is
+       loaded or a result is held, from registers, and both banks where the
+       head stands at entry 127 or 255.
+     - Gate-access check; lockstep with ``dwu_q256_eco``.
+   * - DP-4
+     - medium
+     - A macro whose clock is stopped must keep the read data that the
+       units select by their registered bank of the last read. If the
+       output register changed without an access, a held read would differ
+       from ``dwu_q256_eco``.
+     - The macros' output registers change only at an edge with a read,
+       and a gate passes every such edge, so the held data equal those of
+       the free clock (Section 20.5).
+     - Lockstep of every port in every clock with ``dwu_q256_eco``; bench
+       runs ``workload``, ``tiles`` and ``random``.
+   * - DP-5
+     - medium
+     - A macro gate hung on a leaf of the register tree, driving its two
+       or four 25 fF clock pins over up to 55 um, put the queue's read pins
+       170 ps after the registers (408 ps at SS), took hold delay on the
+       entry compare that the head registers share, and left setup at
+       -4.0 ps after the tree.
+     - Each gated pin gets a buffer of its own, and the gate hangs one
+       level above the nearest leaf, a level higher again where its
+       macros come more than 10 ps after the registers' mean (Section
+       20.6).
+     - Clock report at SS, TT and FF with the gated pins among the sinks;
+       sign-off clocks and slack.
+   * - DP-6
+     - minor
+     - Scan shift must clock every macro as before, and a gate held open
+       by its test enable passes no rising edge in the layout tools' timing
+       when the enable is a constant.
+     - The macro gates take ``scan_en`` on their test enable, as the tag
+       array's gates do, and sign-off times both modes with the gates in
+       place.
+     - Sign-off slack in the shift mode; scan shift through the 12 chains.
+   * - DP-7
+     - minor
+     - A mutant that only opens a gate needlessly changes no port, so the
+       bench cannot catch it.
+     - None. Such a survivor is listed with that reason beside the
+       survivors of ``dwu_q256_eco`` (Verification, Section 9).
+     - Sign-off mutants; the gate duty shows the cost of an open gate.

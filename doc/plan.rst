@@ -1895,3 +1895,70 @@ gate's clock pin. The macros' own ce, ``wen`` and ``ren`` still select each
 access. In core reset every term is low, as are the accesses, so the macros'
 clocks stop, and the first access after reset meets a gate opened by the
 same registers.
+
+20.6 Clock Tree of the Gated Macros
+-----------------------------------
+
+Each macro clock pin takes 25 fF, and the pins of a queue bank span about
+51 um, so a gate cannot drive its pins directly: hung on a leaf of the tree
+as an ICGx4, it put the queue read pins at 408 ps at SS, 170 ps after the
+registers, and the hold repair then delayed the entry compare that the head
+registers share. The tree stage therefore handles the eight gates itself,
+as a setting of this level only (``flow/settings.tcl``, ``flow/cts.tcl``).
+Before the tree is built, each gate is taken off ``clk``, sized to ICGx4 and
+placed at the middle of its macros' clock pins. After the tree, each gated
+pin gets a BUFx12f of its own at the pin, and the gate takes the net one
+level above the nearest leaf buffer, so that the gate and the pin buffer
+stand in for the two levels that a register sees. A gate whose macros then
+arrive more than 10 ps after the registers' mean moves one level further up,
+at most twice. Every gated pin is a sink of ``clk`` for the insertion and
+skew limits, and the gates' enables are ordinary setup and hold checks at
+the gates, with no exception.
+
+Three store gates and all four queue gates moved up one level. After the
+tree the gated pins arrive at 220 to 241 ps at SS, against a mean of 237 ps
+(R35). The ``cr_entry`` path to a queue read address, which ends on the
+gated read pins, and the read data, which start there, keep about the
+balance of ``dwu_q256``.
+
+20.7 Results
+------------
+
+The first full layout of the level passed the sign-off command with SIGNOFF
+PASS (R35, ``signoff run signoff/dwu_q256_lp.toml --record``), the power goal
+included, and every own check of the level passed on the same database. The
+table below gives its main figures beside those of ``dwu_q256_eco`` (R16).
+
+=========================================  ===========================  ===========================
+Figure                                     ``dwu_q256_eco`` (R16)       ``dwu_q256_lp`` (R35)
+=========================================  ===========================  ===========================
+Power on the workload, whole run           123.2 mW                     80.2 mW
+Setup slack, SS / TT / FF                  +28.0 / +122.0 / +173.2 ps   +25.9 / +121.6 / +169.6 ps
+Hold slack, both modes, SS / TT / FF       +24.5 / +13.8 / +7.6 ps      +20.0 / +13.3 / +7.4 ps
+Insertion delay / skew of clk at SS        258 / 48 ps                  240 / 33 ps
+Static IR drop, worst rail                 1.99%                        1.12% (VSS, queue macro 2)
+Placed instances                           47,612                       47,643
+Utilization                                58.4%                        58.5%
+SLVT share of instances                    4.6%                         5.8%, no SLVT sequential
+Spare cells                                455, within 17.9 um          455, within 17.8 um
+Coverage, lines / branches                 100% / 99.7%                 100% / 99.7%
+Mutants caught, all / control              30 of 30 / 17 of 20          29 of 30 / 16 of 20
+Router violations, DRC, LVS                0, 0, 0                      0, 0, 0
+=========================================  ===========================  ===========================
+
+The worst setup path at SS runs from ``cr_entry[3]`` through the compare with
+the head to the read enable of queue macro 3, on a gated read pin, as
+planned in Section 20.6. The whole-run power of 80.2 mW is within 0.2 mW of
+the estimate of Section 20.4. The gated macros take 63.9 mW in place of
+106.8 mW, the 40 mW of estimates included, and the eight gates and their 24
+pin buffers take 0.17 mW.
+
+20.8 RTL Freeze of dwu_q256_lp
+------------------------------
+
+The level's RTL is frozen at commit 0b97ef5, which added its patch in
+``lowpower/dwu_q256_lp``. The first full layout on that RTL (R35) passed the
+bench, the coverage and the mutants, and every later change of the level
+was in the clock tree stage, checks or documents. A later RTL change at this
+level needs a reason from a report, a review finding or a failing test,
+recorded with the change.

@@ -395,6 +395,68 @@ them (pk_stall, queue_full, result_errors, tiles and core_reset), each first
 on ``cr_ready``. The bench holds the scan ports inactive, so shift mode is
 not compared, and the ring outputs are compared only at ``clk`` edges.
 
+3.4 Low-Power Derivative
+------------------------
+
+The bench, its case files and the identifier's bench patch are the same at
+``dwu_q256_lp`` as at ``dwu_q256_eco``, and they are not changed for the
+level. The twelve runs pass on its RTL at 1000 ps with the rates and the
+latency of ``dwu_q256_eco``. Two checks of the project's own cover the macro
+clock gates, which the bench's checks do not see directly.
+
+The gate-access check (``make gate-access LEVEL=dwu_q256_lp``) binds a module
+into ``dwu_q256`` (``tests/gates/gate_access.sv``) that watches the macro
+models' own pins. At every rising edge of the free ``clk``, a store macro
+with ``ce_in`` high must see a rising edge at its ``clk`` pin in the same
+time step, and a queue macro with ``wen_in`` or ``ren_in`` high must see one
+at ``wclk`` or ``rclk``. A miss is reported with its time, macro and port, and
+fails the run. The check does not read the enables that the RTL forms, so it
+holds whatever the gates are given. It runs over the twelve runs and the 24
+seed repeats of the lockstep below, and every run must also pass the bench.
+It fails a workload run that saw no access of a kind. In the last run no
+access met a closed gate; the workload run alone made 20,452 store accesses
+and 17,540 queue writes and reads. The bad case (``make gate-access-bad``)
+passes the enable of store bank 1's gate through one flop, so the gate opens
+a clock late. The check fails all twelve runs of that copy, each miss at
+store macro 2 or 3 behind that gate.
+
+The lockstep comparison (``make lockstep LEVEL=dwu_q256_lp``) runs each of
+the twelve runs once on the level's RTL and once on that of
+``dwu_q256_eco``, with the port trace of Section 3.3, and requires the two
+traces to agree in every clock. The agents of the bench draw their gaps,
+round trips and stalls from the simulator seed. Six runs whose inputs
+change with it (random, pk_stall, result_errors, tiles, core_reset and ring)
+are repeated at simulator seeds 2 to 5, and each repeat must differ from
+its seed-1 run in its input trace, or it fails. The workload and overdraw
+runs take the same inputs at every seed and are not repeated. The table
+gives the runs, seeds and clocks of the last comparison. Every run agreed
+at every port in every clock.
+
+===============  ==========  ======================================  ========================
+Run              Seed 1      Seeds 2, 3, 4, 5                        Inputs first differ
+===============  ==========  ======================================  ========================
+workload         7,706       \-                                      \-
+latency          12,770      \-                                      \-
+random           18,593      18,413, 18,354, 18,074, 18,463          clock 89 or 90
+round_trip       4,625       \-                                      \-
+overdraw         7,765       \-                                      \-
+pk_stall         19,759      19,839, 19,869, 19,849, 19,909          clock 89 or 90
+queue_full       7,666       \-                                      \-
+no_candidate     5,004       \-                                      \-
+result_errors    12,720      12,272, 12,830, 13,339, 13,379          clock 89 or 90
+tiles            105,312     105,870, 106,339, 106,010, 106,159      clock 89 or 90
+core_reset       11,993      12,232, 12,112, 12,062, 12,052          clock 89 or 90
+ring             16,738      16,888, 16,728, 16,808, 16,778          clock 4,778
+===============  ==========  ======================================  ========================
+
+The 36 runs cover 975,279 clocks. The bad case (``make lockstep-bad``) is that
+of the speed grade, ``cr_ready`` raised one clock late: pk_stall,
+queue_full, result_errors and tiles first differ at ``cr_ready``, while the
+bench passes them, and a repeat at seed 1, whose inputs equal those of its
+first run, is rejected. Both checks run on the RTL only, and, as at the
+speed grade, shift mode is not compared because the bench holds the scan
+ports inactive.
+
 4. Review Findings
 ==================
 
@@ -686,6 +748,32 @@ and 17 of 20 control mutants. The three survivors are those of the table
 above: the reset term of a tag entry's clock gate enable, the reset of the
 hold queue, and ``prepare_take`` in the term that gives ``tp_ld_ready``.
 
+8.4 Survivors at dwu_q256_lp
+----------------------------
+
+The draw of the level's sign-off run caught 29 of 30 mutants and 16 of 20
+control mutants (96.7% and 80%), where ``dwu_q256_eco`` gives 30 and 17.
+Three survivors are those of Section 8.3. The two new ones are in the macro
+gate enables and only open a gate in clocks that need no access, which
+changes no port: each was built again by hand in a copy of the level's
+RTL, and the lockstep agreed in all 36 runs and the gate-access check
+passed on it.
+
+==============================================  ==============================================================
+Mutant                                          Reason it survives
+==============================================  ==============================================================
+tile-write term of a store bank's gate enable   Opens every store bank's gate in every clock of a tile port
+stuck at 1                                      write. No access is lost and no port changes; only power
+                                                rises.
+``write_open`` of queue bank 0 stuck at 1       Opens the write gate of queue bank 0 in every clock. The
+                                                macros' ``wen_in`` still selects each write, so no port
+                                                changes.
+==============================================  ==============================================================
+
+The test enable of a queue read gate stuck at 0 is set aside by the sign-off
+tool as a scan-mode change, because the level's configuration holds
+``scan_en`` at 0.
+
 9. Known Weaknesses
 ===================
 
@@ -749,3 +837,9 @@ The bench has the weaknesses listed below.
   their release 1.0 content.
 * After a ring reset the core ports are checked to take some transfer
   within 100 clocks, not each port on its own.
+* At ``dwu_q256_lp`` the gate-access check and the lockstep comparison run
+  on the RTL only. For the netlist and the layout, an access that met a
+  closed gate is left to the sign-off command's gate-level bench runs and
+  equivalence check.
+* The workload run has no immediate store write, so the store enable's
+  test-write term is exercised only by the other runs.

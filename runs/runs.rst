@@ -58,6 +58,8 @@ R33   9625d73  ECO release    +26.6      0          +12.9 FF  0         0      1
 R33   9625d73  q256 release   +7.5       0          +6.0 FF   0         0      12,585     r33_release.rst
 R33   9625d73  q256 ECO rel.  +28.0      0          +7.6 FF   0         0      12,632     r33_release.rst
 R33   9625d73  grade release  +9.7       0          +8.4 FF   0         0      13,031     r33_release.rst
+R34   951a779  measurement    n/a        n/a        n/a       n/a       n/a    n/a        r34_lp_measure.rst
+R35   0832742  sign-off       +25.9      0          +7.4 FF   0         0      12,656     r35_lp_signoff.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -77,3 +79,8 @@ patches and flow settings that the records describe, on the commit named, and th
 setup and TNS are the flow's own figures at the stage reached, with estimated wires
 before routing and extracted wires after it. R24, R31 and R32 are figures of the
 sign-off command; R32 is the first with the grid over the queue band.
+
+R34 measured the macro accesses and power of ``dwu_q256_eco`` on its RTL and
+on the database of R16, before the RTL of the low-power derivative
+``dwu_q256_lp``. R35 is the first full layout of that level, judged by the
+sign-off command.
