@@ -8,8 +8,9 @@ and the tile port. The block is one flat level on ASAP7 at 1.0 GHz (SS, 0.63 V, 
 one per shader core. It is handed off as the frozen block `dwu` with a 128-entry queue,
 its kit-update ECO `dwu_eco`, the 256-entry derivative `dwu_q256` and its functional ECO
 `dwu_q256_eco`, the 1.2 GHz speed grade `dwu_q256_1g2`
-([layout](doc/images/dwu_q256_1g2_routed.png)) and the low-power level `dwu_q256_lp`,
-whose macro clocks are gated by bank and port.
+([layout](doc/images/dwu_q256_1g2_routed.png)) and the low-power level `dwu_q256_lp`
+([layout](doc/images/dwu_q256_lp_routed.png)), whose macro clocks are gated by bank and
+port, which takes the workload power from 123.2 to 80.2 mW.
 
 ![Routed dwu_q256, cells only](doc/images/dwu_q256_routed.png)
 
@@ -18,45 +19,45 @@ whose macro clocks are gated by bank and port.
 This is release 1.3, commit 9625d73. One `make signoff` with the release bars, on a clean
 checkout of that commit with an empty build folder, built every released level to GDS
 and its hand-off views and gave SIGNOFF PASS at each, with every own check passing (run
-R33 in [runs/](runs/runs.rst)). `dwu_q256_lp` is not signed off yet, and its column will
-be filled from its own run. The table compares the specification's targets with the
-release run. Rates are in quads per kiloclock.
+R33 in [runs/](runs/runs.rst)). `dwu_q256_lp` passed sign-off on its first full layout
+(run R35) and is not yet released. The table compares the specification's targets with
+those runs. Rates are in quads per kiloclock.
 
 | Target | Limit | `dwu` | `dwu_eco` | `dwu_q256` | `dwu_q256_eco` | `dwu_q256_1g2` | `dwu_q256_lp` | Measured by |
 |---|---|---|---|---|---|---|---|---|
-| Core clock period | 1000 ps, grade 833 ps | 1000 ps | 1000 ps | 1000 ps | 1000 ps | 833 ps | tbd | signoff sdc |
-| Rate, workload / kills split | at least 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | tbd | bench `workload`, `split_kills` |
-| Rate, round trip / overdraw | at least 1000 | 1000 at 127 | 1000 at 127 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | tbd | bench `round_trip`, `overdraw` |
-| Pass/kill latency, uncontended | at most 7 clocks | 6 | 6 | 6 | 6 | 6 | tbd | bench `latency` |
-| Identifier register | reports the depth | 0x44570100 | 0x44570100 | 0x44570100 | 0x44570110 | 0x44570110 | tbd | bench `ring` |
-| Line and branch coverage | at least 90% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | tbd | signoff coverage |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 20 | 28 / 20 | 30 / 17 | 30 / 17 | 30 / 17 | tbd | signoff mutants |
-| Setup slack, SS / TT / FF | at least 0 | +30.1 / +130.9 / +181.4 ps | +26.6 / +126.0 / +178.9 ps | +7.5 / +109.5 / +167.6 ps | +28.0 / +122.0 / +173.2 ps | +9.7 / +75.4 / +109.6 ps | tbd | signoff slack |
-| Hold slack, both modes, SS / TT / FF | at least 0 | +21.5 / +8.7 / +1.6 ps | +35.0 / +21.4 / +12.9 ps | +24.5 / +13.8 / +6.0 ps | +24.5 / +13.8 / +7.6 ps | +27.5 / +15.2 / +8.4 ps | tbd | signoff slack |
-| Insertion delay of clk, SS / TT / FF | at most 350 ps | 232 / 170 / 136 ps | 234 / 172 / 137 ps | 258 / 186 / 145 ps | 258 / 186 / 145 ps | 263 / 193 / 155 ps | tbd | `make clock-report` |
-| Skew of clk, SS / TT / FF | at most 80 ps | 44 / 30 / 22 ps | 43 / 29 / 21 ps | 48 / 32 / 24 ps | 48 / 32 / 24 ps | 51 / 34 / 26 ps | tbd | `make clock-report` |
-| Port registers' clock arrival | within 5% of the period |  |  |  |  | 36.9 ps from the mean | tbd | signoff clocks |
-| Static IR drop per rail | at most 2.5% | 1.76% | 1.76% | 1.99% | 1.99% | 1.28% | tbd | signoff ir |
-| SLVT share, SLVT sequential | at most 32%, none | 2.6%, 0 | 1.9%, 0 | 4.6%, 0 | 4.6%, 0 | 8.2%, 0 | tbd | `make design-report` |
-| Withdrawn-cell instances | none after the kit update | 17,074 | 0 | 0 in every stage | 0 in every stage | 0 in every stage | tbd | `make design-report` |
-| Outline, die area | frozen outline | 17,089 of 17,090 um2 | 17,089 of 17,090 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | tbd | signoff goals |
-| Pins, pin order, outline | as frozen, or as `dwu_q256` |  | 0 changes |  | 0 changes | 543 of 543 pins equal | tbd | signoff frozen, `make pin-check` |
+| Core clock period | 1000 ps, grade 833 ps | 1000 ps | 1000 ps | 1000 ps | 1000 ps | 833 ps | 1000 ps | signoff sdc |
+| Rate, workload / kills split | at least 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | bench `workload`, `split_kills` |
+| Rate, round trip / overdraw | at least 1000 | 1000 at 127 | 1000 at 127 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | bench `round_trip`, `overdraw` |
+| Pass/kill latency, uncontended | at most 7 clocks | 6 | 6 | 6 | 6 | 6 | 6 | bench `latency` |
+| Identifier register | reports the depth | 0x44570100 | 0x44570100 | 0x44570100 | 0x44570110 | 0x44570110 | 0x44570110 | bench `ring` |
+| Line and branch coverage | at least 90% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | signoff coverage |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 20 | 28 / 20 | 30 / 17 | 30 / 17 | 30 / 17 | 29 / 16 | signoff mutants |
+| Setup slack, SS / TT / FF | at least 0 | +30.1 / +130.9 / +181.4 ps | +26.6 / +126.0 / +178.9 ps | +7.5 / +109.5 / +167.6 ps | +28.0 / +122.0 / +173.2 ps | +9.7 / +75.4 / +109.6 ps | +25.9 / +121.6 / +169.6 ps | signoff slack |
+| Hold slack, both modes, SS / TT / FF | at least 0 | +21.5 / +8.7 / +1.6 ps | +35.0 / +21.4 / +12.9 ps | +24.5 / +13.8 / +6.0 ps | +24.5 / +13.8 / +7.6 ps | +27.5 / +15.2 / +8.4 ps | +20.0 / +13.3 / +7.4 ps | signoff slack |
+| Insertion delay of clk, SS / TT / FF | at most 350 ps | 232 / 170 / 136 ps | 234 / 172 / 137 ps | 258 / 186 / 145 ps | 258 / 186 / 145 ps | 263 / 193 / 155 ps | 240 / 176 / 141 ps | `make clock-report` |
+| Skew of clk, SS / TT / FF | at most 80 ps | 44 / 30 / 22 ps | 43 / 29 / 21 ps | 48 / 32 / 24 ps | 48 / 32 / 24 ps | 51 / 34 / 26 ps | 33 / 26 / 23 ps | `make clock-report` |
+| Port registers' clock arrival | within 5% of the period |  |  |  |  | 36.9 ps from the mean | 13.4 ps from the mean | signoff clocks |
+| Static IR drop per rail | at most 2.5% | 1.76% | 1.76% | 1.99% | 1.99% | 1.28% | 1.12% | signoff ir |
+| SLVT share, SLVT sequential | at most 32%, none | 2.6%, 0 | 1.9%, 0 | 4.6%, 0 | 4.6%, 0 | 8.2%, 0 | 5.8%, 0 | `make design-report` |
+| Withdrawn-cell instances | none after the kit update | 17,074 | 0 | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | `make design-report` |
+| Outline, die area | frozen outline | 17,089 of 17,090 um2 | 17,089 of 17,090 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | signoff goals |
+| Pins, pin order, outline | as frozen, or as `dwu_q256` |  | 0 changes |  | 0 changes | 543 of 543 pins equal | 543 of 543 pins equal | signoff frozen, `make pin-check` |
 | Tree and placement of an ECO | as released |  |  |  | 0 changes, 0 cells moved |  |  | signoff frozen |
 | Macro places of an ECO | as frozen |  | 12 of 12 equal |  | 16 of 16 equal |  |  | `make macro-check` |
 | Clock gates on the macros | recorded | none | none | none | none | none | 8 | `lowpower/` patch |
-| Spare cells | about 1%, within about 20 um | none | none | none | 455 (0.96%), 17.9 um | 455 (0.92%), 18.2 um | tbd | `make spare-check` |
-| Utilization at the frozen outline | recorded | 58.8% | 66.2% | 58.2% | 58.4% | 60.2% | tbd | `make design-report` |
-| Placed instances | about 50,000 | 36,703 | 43,571 | 47,150 | 47,612 | 49,961 | tbd | signoff placement |
-| Router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | tbd | signoff |
-| Power on the workload | recorded, `dwu_q256_lp` at most 100 mW | 86.1 mW | 87.3 mW | 123.2 mW | 123.2 mW | 148.5 mW | tbd | signoff power |
+| Spare cells | about 1%, within about 20 um | none | none | none | 455 (0.96%), 17.9 um | 455 (0.92%), 18.2 um | 455 (0.96%), 17.8 um | `make spare-check` |
+| Utilization at the frozen outline | recorded | 58.8% | 66.2% | 58.2% | 58.4% | 60.2% | 58.5% | `make design-report` |
+| Placed instances | about 50,000 | 36,703 | 43,571 | 47,150 | 47,612 | 49,961 | 47,643 | signoff placement |
+| Router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | signoff |
+| Power on the workload | recorded, `dwu_q256_lp` at most 100 mW | 86.1 mW | 87.3 mW | 123.2 mW | 123.2 mW | 148.5 mW | 80.2 mW | signoff power |
 | Power over the bench's steady window | recorded |  |  |  | tbd |  | tbd | own run, tbd |
 
 Power and IR drop include the requirements' macro estimates (integration notes, Sections
-7, 11.3 and 13.4).
+7, 11.3, 13.4 and 14.3).
 
 The specification is [doc/plan.rst](doc/plan.rst) (Section 14 for `dwu_q256`, 16 for
-`dwu_q256_eco`, 18 for `dwu_q256_1g2`). Ports and registers are specified in
-[doc/interface.rst](doc/interface.rst), the review table is
+`dwu_q256_eco`, 18 for `dwu_q256_1g2`, 20 for `dwu_q256_lp`). Ports and registers are
+specified in [doc/interface.rst](doc/interface.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst), the protocol models are described in
 [doc/protocol_models.rst](doc/protocol_models.rst), the testbench in
 [doc/verification.rst](doc/verification.rst), and chip integration and the hand-off
@@ -73,14 +74,19 @@ No item is pending in `signoff/pending` or `tb/pending`. These limits remain:
   at the 256-entry levels). A second draw with another seed also passed at the grade.
 - The worst setup paths of `dwu_q256` (+7.5 ps, run R13) and of the grade (+9.7 ps, run
   R32) leave thin margins (specification, Sections 14.10 and 18.9).
-- The grade's cycle-exact behaviour at the ports rests on a lockstep comparison over the
-  bench's runs, not on a proof, and shift mode is not compared
-  ([doc/verification.rst](doc/verification.rst), Section 3.3).
+- The cycle-exact behaviour of the grade and of `dwu_q256_lp` at the ports rests on
+  lockstep comparisons with `dwu_q256_eco` over the bench's runs, not on a proof, and
+  shift mode is not compared ([doc/verification.rst](doc/verification.rst), Sections 3.3
+  and 3.4). The gate-access check of `dwu_q256_lp` runs on its RTL only.
+- Under full traffic all eight store clock pins can run, so `dwu_q256_lp` saves less in
+  its steady window than over the whole run, and its worst clock takes the power of
+  `dwu_q256_eco` (integration notes, Section 14.2).
 - A tile of fewer than about the round trip plus 265 quads stalls at the next tile
   change, because only two tile buffers exist (review table, DR-24).
 - Mutants that no test at the ports can see survive, two at `dwu` and three control
-  mutants at `dwu_q256`, `dwu_q256_eco` and `dwu_q256_1g2`
-  ([doc/verification.rst](doc/verification.rst), Sections 8 and 9).
+  mutants at `dwu_q256`, `dwu_q256_eco` and `dwu_q256_1g2`, and at `dwu_q256_lp` also two
+  that only open a macro gate needlessly ([doc/verification.rst](doc/verification.rst),
+  Sections 8 and 9).
 - The hand-off check shows that each timing model matches its layout, not that the
   timing is right (integration notes, Section 8.2).
 - The four-state reset runs on the RTL and on the synthesized and routed netlists, but
@@ -92,20 +98,17 @@ The test command, which continuous integration runs, is
 
     make ci
 
-For `dwu` and `dwu_q256`, side by side, it runs the sign-off command's lock, design,
-bench, coverage and mutant checks, the flow through placement, equivalence of the placed
-netlist with the RTL, the early sign-off on the placed layout (of `dwu_eco` too), the
-layout check of floorplan, pin order and scan targets, the four-state reset, the scan
-shift of the placed netlist and the kit-update checks. For `dwu_q256_eco` it runs the
-function checks on the patched copy, compares its synthesized netlist with that of
-`dwu_q256` and runs the identifier's bench bad case. For `dwu_q256_1g2` it runs the
-function checks on its patched copy and, after the flow of `dwu_q256`, its flow through
-placement with the same checks and the pin check against the placed `dwu_q256`. For
-`dwu_q256_lp` it will run the function checks and the gate-access check (tbd). Each own
-check also runs on its bad case, where it must fail. The grade's routed checks, its
-lockstep comparison and its IR check by group run in `make signoff` only. CI took 17
-minutes on a clean clone of the release commit with an empty home folder, while the
-release run shared the machine.
+At every level but `dwu_eco` it runs the sign-off command's lock, design, bench,
+coverage and mutant checks, on the level's patched copy where it has one. At `dwu`,
+`dwu_q256`, `dwu_q256_1g2` and `dwu_q256_lp` it runs the flow through placement with the
+equivalence of the placed netlist, the early sign-off (of `dwu_eco` too), the layout
+check, the four-state reset and the scan shift, and at the last two the pin check
+against the placed `dwu_q256`. It adds the kit-update checks, the comparison of
+`dwu_q256_eco`'s netlist with that of `dwu_q256` and its identifier's bench bad case, and
+the gate-access check of `dwu_q256_lp`. Each own check also runs on its bad case, where it
+must fail. The routed checks, the lockstep comparisons, the IR checks by group and the
+power split run in `make signoff` only. CI took 17 minutes on a clean clone of the
+release commit with an empty home folder, while the release run shared the machine.
 
 The main targets are listed below. `LEVEL` selects the level (`dwu` unless set) of a
 stage or an own check, such as `make clock-report LEVEL=dwu_q256`.
@@ -121,6 +124,7 @@ stage or an own check, such as `make clock-report LEVEL=dwu_q256`.
 | `make model`         | the two protocol models, outside CI                           |
 | `make path-census`   | late endpoints by path class, at `dwu_q256_1g2`               |
 | `make trunk-report`  | layers of the `rst_n` trunk, at `dwu_q256_1g2`                |
+| `make steady-power`  | power over the bench's steady window, own run, not sign-off   |
 
 Results go to `build/`, which may be a link to a cache folder, and a stage is redone
 when the content of its inputs changes. A check must run with the thread count of the
@@ -138,25 +142,23 @@ is ASAP7 from the installed OpenROAD flow scripts.
 
 The folders hold the following.
 
-| Folder            | Contents                                                             |
-|-------------------|----------------------------------------------------------------------|
-| `rtl/`            | SystemVerilog, one module per file, macro models in `rtl/macro/`     |
-| `designs/`        | descriptions of the 256-entry levels (`design.json` is `dwu`'s)      |
-| `tb/`             | self-checking testbench of every level                               |
-| `model/`          | Python reference model, case generator, Murphi protocol models       |
-| `tests/cases/`    | stimulus and expected results (`q256/` at 256 entries), bad inputs   |
-| `tests/scan/`     | scan shift bench                                                     |
-| `tests/reset/`    | four-state reset bench                                               |
-| `tests/lockstep/` | lockstep comparison of the grade with `dwu_q256_eco`                 |
-| `tests/power/`    | gate duty bench of `dwu_q256_lp`                                     |
-| `tests/gates/`    | gate-access bench of `dwu_q256_lp`                                   |
-| `constraints/`    | SDC of the functional and shift modes, and the grade's own SDC       |
-| `flow/`           | layout stages from floorplan to GDS, pin orders, queue placement     |
-| `eco/`            | kit-update ECO, and the identifier patches and ECO of `dwu_q256_eco` |
-| `grade/`          | RTL patches of `dwu_q256_1g2`, applied after the identifier patches  |
-| `lowpower/`       | RTL patches of `dwu_q256_lp`, applied after the identifier patches   |
-| `scripts/`        | own checks, the kit-update script and its replacement networks       |
-| `signoff/`        | sign-off configuration and locked limits of each level               |
-| `tools/`          | tool command lines and versions                                      |
-| `runs/`           | table of runs and records of the runs that decided something         |
-| `doc/`            | specification, interface, review, models, verification, integration |
+| Folder                         | Contents                                                               |
+|--------------------------------|------------------------------------------------------------------------|
+| `rtl/`                         | SystemVerilog, one module per file, macro models in `rtl/macro/`       |
+| `designs/`                     | descriptions of the 256-entry levels (`design.json` is `dwu`'s)        |
+| `tb/`                          | self-checking testbench of every level                                 |
+| `model/`                       | Python reference model, case generator, Murphi protocol models         |
+| `tests/cases/`                 | stimulus and expected results (`q256/` at 256 entries), bad inputs     |
+| `tests/scan/`, `tests/reset/`  | scan shift and four-state reset benches                                |
+| `tests/lockstep/`              | lockstep comparison of the grade and `dwu_q256_lp` with `dwu_q256_eco` |
+| `tests/power/`, `tests/gates/` | gate duty and gate-access benches of `dwu_q256_lp`                     |
+| `constraints/`                 | SDC of the functional and shift modes, and the grade's own SDC         |
+| `flow/`                        | layout stages from floorplan to GDS, pin orders, queue placement       |
+| `eco/`                         | kit-update ECO, and the identifier patches and ECO of `dwu_q256_eco`   |
+| `grade/`                       | RTL patches of `dwu_q256_1g2`, applied after the identifier patches    |
+| `lowpower/`                    | RTL patches of `dwu_q256_lp`, applied after the identifier patches     |
+| `scripts/`                     | own checks, the kit-update script and its replacement networks         |
+| `signoff/`                     | sign-off configuration and locked limits of each level                 |
+| `tools/`                       | tool command lines and versions                                        |
+| `runs/`                        | table of runs and records of the runs that decided something           |
+| `doc/`                         | specification, interface, review, models, verification, integration    |
