@@ -983,8 +983,11 @@ ci-flows:
 	$(MAKE) --no-print-directory eco-compare eco-compare-bad eco-bench-bad LEVEL=dwu_q256_eco
 	$(MAKE) --no-print-directory ci-layout ci-simulation pin-check pin-check-bad LEVEL=dwu_q256_1g2 PIN_STAGE=place
 
+# The low-power level's patched copy is made once, ahead of the three jobs
+# that read it.
 ci:
 	$(MAKE) --no-print-directory kit-update
+	$(MAKE) --no-print-directory build/dwu_q256_lp/src/done LEVEL=dwu_q256_lp
 	$(MAKE) --no-print-directory -j $(words $(CI_JOBS)) --output-sync=target $(CI_JOBS)
 	$(MAKE) --no-print-directory pin-check pin-check-bad LEVEL=dwu_q256_lp PIN_STAGE=place
 	@echo "ci: $(words $(CI_JOBS)) jobs and the low-power pin check passed, 0 failed"
