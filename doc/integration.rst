@@ -828,3 +828,164 @@ SDC of each mode and the pin file. ``make handoff-check LEVEL=dwu_q256_1g2``
 holds them to each other and to the committed pin order of ``dwu_q256``,
 and ``make pin-check LEVEL=dwu_q256_1g2`` compares the grade's signal pins
 and die area with the finished database of ``dwu_q256``.
+
+14. Low-Power Derivative dwu_q256_lp
+====================================
+
+The low-power derivative ``dwu_q256_lp`` takes the place of ``dwu_q256`` or
+``dwu_q256_eco`` in a shader core at 1.0 GHz. It has their ports, pins, pin
+order, outline, macro places, power grid, function and identifier
+(0x44570110), and its views carry the cell name ``dwu_q256``. The clocks of
+its sixteen macros are gated by bank and port, which takes the workload
+power from 123.2 mW to 80.2 mW. The table below gives the points in which it
+differs from ``dwu_q256_eco`` (DWU Specification, Section 20).
+
+==========================================  ===========================  ===============================
+Item                                        ``dwu_q256_eco``             ``dwu_q256_lp``
+==========================================  ===========================  ===============================
+Macro clocks                                free ``clk``                 8 clock gates, ICGx4
+Build                                       ECO on ``dwu_q256``'s        from its RTL, on the updated kit
+                                            routed database
+RTL seen at the ports                       as ``dwu_q256``              the same in every clock
+Power on the workload, whole run            123.2 mW                     80.2 mW
+Spare cells                                 35 clusters, ECO stage       35 clusters, placed in the flow
+==========================================  ===========================  ===============================
+
+14.1 Gate Map and Enable Rules
+------------------------------
+
+The table below gives the eight gates. Each enable opens its gate in every
+clock that may access one of its macros and is formed from registers, so it
+settles early in the clock. A macro's own ce, ``wen`` or ``ren`` still
+selects each access, and a macro whose clock is stopped keeps its array and
+its output register, as with the free clock and no access. The gates take
+``scan_en`` on their test enable, so in shift mode every macro is clocked as
+before. The cycle argument of each enable is in the DWU Specification,
+Section 20.5.
+
+=============================================  ====================  ============================================
+Gate                                           Macros                Opens for
+=============================================  ====================  ============================================
+``u_store.g_bank_gate[b].u_gate``, b = 0 to 3  store 2b and 2b+1     tile-port read or write of bank b, a quad
+                                                                     in HR with words on bank b, a test write to
+                                                                     bank b, a commit request for bank b
+``u_defer_queue.g_port_gate[b].u_write_gate``  ``wclk`` of queue     an install to bank b
+                                               4b to 4b+3
+``u_defer_queue.g_port_gate[b].u_read_gate``   ``rclk`` of queue     the head in bank b installed and not read,
+                                               4b to 4b+3            or the successor in bank b installed while
+                                                                     the head is loaded or a result is held
+=============================================  ====================  ============================================
+
+14.2 Duty on the Workload
+-------------------------
+
+The table below gives the share of clocks in which each gate is open, over
+the bench's whole workload run and over its steady window (1,736 to 3,783
+ns), measured on the RTL with the level's enables (R34, ``make gate-duty
+LEVEL=dwu_q256_eco``). Each open clock costs 1.345 pJ a macro clock pin.
+
+=======================  ====  ============  ============
+Gate                     Pins  Whole run     Steady window
+=======================  ====  ============  ============
+Store bank 0             2     43.4%         60.4%
+Store bank 1             2     40.0%         60.8%
+Store bank 2             2     40.5%         61.6%
+Store bank 3             2     40.2%         61.6%
+Queue write, bank 0      4     28.7%         50.0%
+Queue write, bank 1      4     28.2%         44.8%
+Queue read, bank 0       4     31.4%         48.1%
+Queue read, bank 1       4     30.9%         51.9%
+=======================  ====  ============  ============
+
+In a clock of full traffic all eight store pins can run, in the overlapped
+store-and-clear swap of the tile port (432 clocks of the steady window),
+and twelve queue pins where the head crosses a bank. A chip team that sizes
+the block's supply for the worst clock must therefore take all 24 macro
+clock pins as running, as at ``dwu_q256_eco``. The saving is in the average
+power.
+
+14.3 Power by Group and Unit
+----------------------------
+
+The table below splits the sign-off power of the level by group, on the
+activity of its workload run at TT and 1.0 GHz (R35, ``make power-split
+LEVEL=dwu_q256_lp``), beside that of ``dwu_q256_eco`` (R16), and gives the
+power over the bench's steady window from the project's own run of the
+same analysis (``make steady-power``, run R36), which no sign-off
+configuration holds. The macro figures include the specification's
+estimates of 2.0 mW a store macro and 3.0 mW a queue macro, 40 mW in all,
+whatever the gating.
+
+=========================================  ===============  ===============  ===============  ===============
+Group                                      eco, whole run   lp, whole run    eco, steady      lp, steady
+=========================================  ===============  ===============  ===============  ===============
+Total                                      123.2 mW         80.2 mW          126.5 mW         95.9 mW
+Macros                                     106.8 mW         63.9 mW          106.8 mW         76.4 mW
+Sequential cells                           8.4 mW           8.4 mW           9.2 mW           9.1 mW
+Clock network                              4.4 mW           4.4 mW           4.3 mW           4.5 mW
+Combinational cells                        3.6 mW           3.5 mW           6.1 mW           5.8 mW
+Leakage power, all groups                  2.1 mW           2.1 mW           2.1 mW           2.1 mW
+=========================================  ===============  ===============  ===============  ===============
+
+By unit, over the whole run, the queue takes 38.3 mW (68.6 mW at
+``dwu_q256_eco``) and the store 26.5 mW (39.2 mW). Every other unit keeps its
+figure within 0.1 mW: the hold queue 2.6 mW, the pass/kill FIFO 2.0 mW, the
+tag array 1.6 mW, the tile port 1.2 mW, the test pipeline 1.1 mW, the commit
+unit 0.7 mW and the clock tree 4.3 mW. The eight gates and their 24 pin
+buffers take 0.17 mW. The macro views are typical only, so the macro
+figures, the totals and the drop below are estimates.
+
+14.4 IR Drop by Group
+---------------------
+
+The table below gives the worst static drop of each group of instances on
+each rail, from the sign-off run's voltages (R35, ``make ir-groups
+LEVEL=dwu_q256_lp``). The grid is that of ``dwu_q256``, and the drop falls
+with the power, from 1.99% at ``dwu_q256_eco``.
+
+==================  ===================  ===================
+Group               VDD                  VSS
+==================  ===================  ===================
+Queue macros        0.97% (6.8 mV)       1.12% (7.8 mV)
+Store macros        0.60% (4.2 mV)       0.64% (4.4 mV)
+Standard cells      0.64% (4.5 mV)       0.69% (4.8 mV)
+==================  ===================  ===================
+
+14.5 Clocks
+-----------
+
+The table below gives the insertion delay and skew of both clocks at each
+corner, with the 24 gated macro pins among the 9,314 sinks of ``clk``,
+extracted with the kit update's scaled rules (R35, ``make clock-report
+LEVEL=dwu_q256_lp``). Each gate stands at the middle of its macros' clock
+pins and drives one buffer at each of them, so the gated pins arrive within
+the spread of the registers. The insertion delay of ``clk`` is about 18 ps
+shorter than that of ``dwu_q256_eco`` at SS (258 ps), which the chip tree
+must allow for where the level replaces it.
+
+==========  ======  ==================================
+Clock       Corner  ``dwu_q256_lp``, insertion / skew
+==========  ======  ==================================
+``clk``     SS      239.6 / 33.2 ps
+``clk``     TT      176.1 / 25.9 ps
+``clk``     FF      141.0 / 22.9 ps
+``rg_clk``  SS      106.5 / 4.0 ps
+``rg_clk``  TT      76.5 / 3.5 ps
+``rg_clk``  FF      60.5 / 3.5 ps
+==========  ======  ==================================
+
+14.6 Spare Cells and Hand-off Views
+-----------------------------------
+
+The level has the spare-cell plan of ``dwu_q256_eco`` (Section 12.4), 455
+cells in 35 clusters, placed in the flow after the clock tree, with every
+site of the rows within 17.8 um of a cluster's centre (``make spare-check
+LEVEL=dwu_q256_lp``). The metal-only stage of ``dwu_q256_eco`` has not been
+tried on the level. ``make handoff`` writes its views into
+``build/dwu_q256_lp/handoff`` under the cell name ``dwu_q256``: GDS,
+netlist, SPEF and Liberty at SS, TT and FF (each corner from a session of
+its own, extracted with the scaled rules), LEF, the SDC of each mode and
+the pin file. ``make handoff-check LEVEL=dwu_q256_lp`` holds them to each
+other and to the pin order of ``dwu_q256``, and ``make pin-check
+LEVEL=dwu_q256_lp`` compares its 543 signal pins and its die area with the
+finished database of ``dwu_q256``.

@@ -1933,6 +1933,7 @@ table below gives its main figures beside those of ``dwu_q256_eco`` (R16).
 Figure                                     ``dwu_q256_eco`` (R16)       ``dwu_q256_lp`` (R35)
 =========================================  ===========================  ===========================
 Power on the workload, whole run           123.2 mW                     80.2 mW
+Power over the steady window (own run)     126.5 mW                     95.9 mW (R36)
 Setup slack, SS / TT / FF                  +28.0 / +122.0 / +173.2 ps   +25.9 / +121.6 / +169.6 ps
 Hold slack, both modes, SS / TT / FF       +24.5 / +13.8 / +7.6 ps      +20.0 / +13.3 / +7.4 ps
 Insertion delay / skew of clk at SS        258 / 48 ps                  240 / 33 ps
@@ -1949,7 +1950,9 @@ Router violations, DRC, LVS                0, 0, 0                      0, 0, 0
 The worst setup path at SS runs from ``cr_entry[3]`` through the compare with
 the head to the read enable of queue macro 3, on a gated read pin, as
 planned in Section 20.6. The whole-run power of 80.2 mW is within 0.2 mW of
-the estimate of Section 20.4. The gated macros take 63.9 mW in place of
+the estimate of Section 20.4, and the steady-window power of 95.9 mW, from
+the project's own run of the same analysis (``make steady-power``, R36),
+within 0.2 mW of its estimate. The gated macros take 63.9 mW in place of
 106.8 mW, the 40 mW of estimates included, and the eight gates and their 24
 pin buffers take 0.17 mW.
 

@@ -43,6 +43,21 @@ level higher the hold buffers left that path.
    cts: gate u_dwu.u_store.g_bank_gate\[1\].u_gate.u_cell, macros at 240.8 ps, mean 237.1 ps
    repair: before, setup 13.5 ps at SS, hold 5.7 ps at FF
 
+The census of late endpoints at SS (``make path-census LEVEL=dwu_q256_lp``,
+with ``CENSUS_STAGE=cts`` after the tree; estimated wires, 5% OCV and the
+uncertainty) found none under 0 ps at placement, worst +52.9 ps, and two
+after the tree, both from ``cr_entry`` to a queue read pin, worst -0.5 ps,
+none under -42 ps. The repair stage on the routed database left +13.5 ps
+in the flow's own timing.
+
+.. code-block:: text
+
+   class at place, SS                            under 0 under -42.0   worst ps
+   total                                               0          0       52.9
+   class at cts, SS                              under 0 under -42.0   worst ps
+   cr_entry -> u_defer_queue                           2          0       -0.5
+   total                                               2          0       -0.5
+
 3. Verdict and Figures
 ======================
 

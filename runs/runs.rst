@@ -60,6 +60,7 @@ R33   9625d73  q256 ECO rel.  +28.0      0          +7.6 FF   0         0      1
 R33   9625d73  grade release  +9.7       0          +8.4 FF   0         0      13,031     r33_release.rst
 R34   951a779  measurement    n/a        n/a        n/a       n/a       n/a    n/a        r34_lp_measure.rst
 R35   0832742  sign-off       +25.9      0          +7.4 FF   0         0      12,656     r35_lp_signoff.rst
+R36   8a9e5d1  steady power   n/a        n/a        n/a       n/a       n/a    n/a        r36_lp_steady.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -83,4 +84,5 @@ sign-off command; R32 is the first with the grid over the queue band.
 R34 measured the macro accesses and power of ``dwu_q256_eco`` on its RTL and
 on the database of R16, before the RTL of the low-power derivative
 ``dwu_q256_lp``. R35 is the first full layout of that level, judged by the
-sign-off command.
+sign-off command. R36 is the project's run of the power analysis over the
+bench's steady window on the databases of R35 and R16, with a second DRC draw.

@@ -50,7 +50,7 @@ those runs. Rates are in quads per kiloclock.
 | Placed instances | about 50,000 | 36,703 | 43,571 | 47,150 | 47,612 | 49,961 | 47,643 | signoff placement |
 | Router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | signoff |
 | Power on the workload | recorded, `dwu_q256_lp` at most 100 mW | 86.1 mW | 87.3 mW | 123.2 mW | 123.2 mW | 148.5 mW | 80.2 mW | signoff power |
-| Power over the bench's steady window | recorded |  |  |  | tbd |  | tbd | own run, tbd |
+| Power over the bench's steady window | recorded |  |  |  | 126.5 mW |  | 95.9 mW | `make steady-power`, own run |
 
 Power and IR drop include the requirements' macro estimates (integration notes, Sections
 7, 11.3, 13.4 and 14.3).
