@@ -544,10 +544,12 @@ Level             ID           Entries     Release
 ``dwu_q256``      0x44570100   256         1.1
 ``dwu_q256_eco``  0x44570110   256         1.2
 ``dwu_q256_1g2``  0x44570110   256         1.3
+``dwu_q256_lp``   0x44570110   256         1.4
 ================  ===========  ==========  ============
 
 The speed grade ``dwu_q256_1g2`` behaves at its ports as ``dwu_q256_eco``,
-in every clock, with the core clock at 833 ps.
+in every clock, with the core clock at 833 ps, and so does the low-power
+level ``dwu_q256_lp`` at 1000 ps, whose macro clocks are gated.
 
 8.4 Counters and Sticky Errors
 ------------------------------
@@ -782,8 +784,9 @@ Quads per tile for a tile change without a stall    round trip + 265      round 
 
 Release 1.1's ``dwu_q256`` reads ID 0x44570100, the value of a 128-entry
 queue, so software must learn its depth from the chip's configuration.
-``dwu_q256_eco`` and the speed grade ``dwu_q256_1g2`` read 0x44570110, whose
-bits 7:4 give the 256 entries (Section 8.3).
+``dwu_q256_eco``, the speed grade ``dwu_q256_1g2`` and the low-power level
+``dwu_q256_lp`` read 0x44570110, whose bits 7:4 give the 256 entries
+(Section 8.3).
 
 11.2 Round Trip
 ---------------
