@@ -99,6 +99,10 @@ SIM_GATES = poppy sim --threads $(SIM_THREADS) -nospecify -f $(1) --top $(2) --s
 # the store's checks sample flops that have no reset.
 SIM_BENCH = poppy sim --threads $(SIM_THREADS) --timescale $(4) --x-initial 0 -f $(1) --top $(2) --seed $(3) $(5)
 
+# Plusarg that adds unpacked arrays to a value-change dump, whose elements
+# are registers of the netlist
+SIM_DUMP_ARRAYS = +vcd_arrays
+
 # Lines of a file list that define the level's macros
 SIM_DEFINES = $(addprefix +define+,$(1))
 
