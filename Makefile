@@ -868,6 +868,83 @@ steady-power:
 	done
 	python3 scripts/steady_power.py $(foreach level,$(STEADY_LEVELS),$(level) $(SIGNOFF_OUT_$(level)) build/$(level)/signoff/steady)
 
+# ---------------------------------------------------------------------- placement power
+
+# Power of a placed or clock-tree database at TT on the workload run, so
+# that the goal is seen before routing. The workload runs on the level's
+# RTL with activity_dump bound into the top, and place_power.tcl annotates
+# that activity and adds the macro estimates. PLACE_POWER_BUILD names
+# another level folder to read the stage database from, which is only read.
+.PHONY: place-power-activity place-power place-power-bad
+
+PLACE_POWER_STAGE ?= place
+PLACE_POWER_BUILD ?= $(BUILD)
+PLACE_POWER_DIR   := $(BUILD)/place_power
+PLACE_POWER_VCD   := $(PLACE_POWER_DIR)/activity/workload.vcd
+PLACE_POWER_BENCH := $(wildcard rtl/macro/*.v) $(BENCH_FILES) tests/power/activity_dump.sv
+PLACE_POWER_LIMITS = signoff/$(LEVEL).limits.toml
+PLACE_POWER_TOP   := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,bench top))
+PLACE_POWER_SCALE := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,bench timescale))
+
+$(PLACE_POWER_DIR)/activity/done: $(BUILD)/src/done $(BENCH_FILES) tests/power/activity_dump.sv
+	rm -rf $(@D) && mkdir -p $(@D)
+	@printf '%s\n' $(call SIM_DEFINES,$(SIM_LEVEL)) $(abspath $(SYNTH_FILES) $(PLACE_POWER_BENCH)) > $(@D)/files.f
+	python3 tests/lockstep/bench_runs.py $(DESIGN_JSON) | grep '^workload ' > $(@D)/run.txt
+	read -r run seed plusargs < $(@D)/run.txt; \
+	    $(call SIM_BENCH,$(@D)/files.f,$(PLACE_POWER_TOP),$$seed,$(PLACE_POWER_SCALE),$$plusargs $(SIM_DUMP_ARRAYS) +activity_vcd=$(abspath $(PLACE_POWER_VCD))) \
+	        > $(@D)/sim.log 2>&1 || { tail -5 $(@D)/sim.log; exit 1; }
+	@grep -qx 'BENCH PASS' $(@D)/sim.log || { tail -5 $(@D)/sim.log; echo "the workload run did not pass" >&2; exit 1; }
+	@test -s $(PLACE_POWER_VCD) || { echo "the workload run wrote no dump" >&2; exit 1; }
+	touch $@
+
+place-power-activity: $(PLACE_POWER_DIR)/activity/done
+
+# The dump's bits, reduced to toggles and high time, serve the registers
+# and kit cells, whose netlist names the dump's own names do not match.
+PLACE_POWER_SCOPE := $(PLACE_POWER_TOP).dut
+PLACE_POWER_TABLE := $(PLACE_POWER_DIR)/activity/workload.tsv
+
+$(PLACE_POWER_TABLE): $(PLACE_POWER_DIR)/activity/done scripts/vcd_activity.py
+	python3 scripts/vcd_activity.py $(PLACE_POWER_VCD) $(PLACE_POWER_SCOPE) $@
+
+# $(1) report, $(2) dump, $(3) activity table, $(4) limits, $(5) log
+PLACE_POWER_RUN = DWU_POWER_STAGE=$(PLACE_POWER_STAGE) DWU_POWER_DB_DIR=$(abspath $(PLACE_POWER_BUILD))/$(PLACE_POWER_STAGE) \
+                  DWU_POWER_VCD=$(abspath $(2)) DWU_POWER_SCOPE=$(subst .,/,$(PLACE_POWER_SCOPE)) DWU_POWER_TABLE=$(abspath $(3)) \
+                  DWU_POWER_LIMITS=$(abspath $(4)) DWU_POWER_REPORT=$(abspath $(1)) \
+                  $(call LAYOUT,scripts/place_power.tcl,$(5))
+
+# A stage of the level's own build folder is made first, and another
+# folder's is only read.
+place-power: $(PLACE_POWER_TABLE) $(if $(filter $(BUILD),$(PLACE_POWER_BUILD)),$(BUILD)/$(PLACE_POWER_STAGE)/done)
+	@mkdir -p $(PLACE_POWER_DIR)/$(PLACE_POWER_STAGE)
+	$(call PLACE_POWER_RUN,$(PLACE_POWER_DIR)/$(PLACE_POWER_STAGE)/power.txt,$(PLACE_POWER_VCD),$(PLACE_POWER_TABLE),$(PLACE_POWER_LIMITS),$(PLACE_POWER_DIR)/$(PLACE_POWER_STAGE)/power.log); \
+	    status=$$?; cat $(PLACE_POWER_DIR)/$(PLACE_POWER_STAGE)/power.txt 2> /dev/null || tail -20 $(PLACE_POWER_DIR)/$(PLACE_POWER_STAGE)/power.log; \
+	    exit $$status
+
+# A dump of the clock alone annotates no register, and a copy of the limits
+# without the queue macro's estimate leaves the macro group short. Both
+# must fail on the placed database, each for its own reason.
+PLACE_POWER_BAD_DIR   := $(BUILD)/place_power_bad
+PLACE_POWER_BAD_VCD   := tests/cases/power_clock_only.vcd
+PLACE_POWER_BAD_MACRO := fakeregfile_128x64
+
+place-power-bad: $(PLACE_POWER_TABLE)
+	rm -rf $(PLACE_POWER_BAD_DIR) && mkdir -p $(PLACE_POWER_BAD_DIR)
+	python3 scripts/vcd_activity.py $(PLACE_POWER_BAD_VCD) $(PLACE_POWER_SCOPE) $(PLACE_POWER_BAD_DIR)/clock_only.tsv
+	grep -v '^macro_mw.$(PLACE_POWER_BAD_MACRO) ' $(PLACE_POWER_LIMITS) > $(PLACE_POWER_BAD_DIR)/limits.toml
+	$(call PLACE_POWER_RUN,$(PLACE_POWER_BAD_DIR)/clock_only.txt,$(PLACE_POWER_BAD_VCD),$(PLACE_POWER_BAD_DIR)/clock_only.tsv,$(PLACE_POWER_LIMITS),$(PLACE_POWER_BAD_DIR)/clock_only.log); \
+	    test $$? -eq 1 || { echo "place-power-bad: the clock-only dump was not failed" >&2; exit 1; }
+	@grep -q '^place_power: FAIL, 0 of [0-9]* register outputs annotated$$' $(PLACE_POWER_BAD_DIR)/clock_only.txt && \
+	    ! grep -q 'no macro estimate' $(PLACE_POWER_BAD_DIR)/clock_only.txt || \
+	    { cat $(PLACE_POWER_BAD_DIR)/clock_only.txt; echo "place-power-bad: the clock-only dump failed for another reason" >&2; exit 1; }
+	$(call PLACE_POWER_RUN,$(PLACE_POWER_BAD_DIR)/no_estimate.txt,$(PLACE_POWER_VCD),$(PLACE_POWER_TABLE),$(PLACE_POWER_BAD_DIR)/limits.toml,$(PLACE_POWER_BAD_DIR)/no_estimate.log); \
+	    test $$? -eq 1 || { echo "place-power-bad: the limits without the queue estimate were not failed" >&2; exit 1; }
+	@grep -qx 'place_power: FAIL, no macro estimate for $(PLACE_POWER_BAD_MACRO)' $(PLACE_POWER_BAD_DIR)/no_estimate.txt && \
+	    test $$(grep -c '^place_power: FAIL' $(PLACE_POWER_BAD_DIR)/no_estimate.txt) -eq 1 || \
+	    { cat $(PLACE_POWER_BAD_DIR)/no_estimate.txt; echo "place-power-bad: the missing estimate failed for another reason" >&2; exit 1; }
+	@grep -h '^place_power: FAIL' $(PLACE_POWER_BAD_DIR)/clock_only.txt $(PLACE_POWER_BAD_DIR)/no_estimate.txt
+	@echo "place-power-bad: the clock-only dump and the missing estimate both failed, as they must"
+
 # ---------------------------------------------------------------------- rst_n trunk
 
 # Routed length by layer of the nets on the rst_n assertion paths to the
