@@ -1834,6 +1834,18 @@ levers, and the steady window keeps about 4 mW of margin. These figures
 rest on the macros' typical-only views and the specification's macro
 estimates, so they are estimates.
 
+The sign-off command's power analysis needs routed wires, so the project
+estimates the power of a placed or clock-tree database with its own
+analysis (``make place-power LEVEL=dwu_q256_lp``). The workload run dumps
+the block's activity, the registers, clock gates and macro pins take it by
+their RTL names, the gated macro clocks keep their gates' activity through
+the tree, and the macro estimates are added. It was written after the
+first full layout, and on that layout's databases it gives 78.7 mW placed
+with ideal clocks and 82.9 mW after the tree (R37), beside 80.2 mW at
+sign-off. The macros agree within 0.01 mW, the placed figure lacks the
+clock tree's 4.2 mW, and both take about 2.6 mW more in the data paths,
+whose activity is propagated through the logic rather than simulated.
+
 20.5 Gate Map and Enable Rules
 ------------------------------
 

@@ -61,6 +61,7 @@ R33   9625d73  grade release  +9.7       0          +8.4 FF   0         0      1
 R34   951a779  measurement    n/a        n/a        n/a       n/a       n/a    n/a        r34_lp_measure.rst
 R35   0832742  sign-off       +25.9      0          +7.4 FF   0         0      12,656     r35_lp_signoff.rst
 R36   8a9e5d1  steady power   n/a        n/a        n/a       n/a       n/a    n/a        r36_lp_steady.rst
+R37   61fa17a  estimate       n/a        n/a        n/a       n/a       n/a    n/a        r37_lp_place_power.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -86,3 +87,5 @@ on the database of R16, before the RTL of the low-power derivative
 ``dwu_q256_lp``. R35 is the first full layout of that level, judged by the
 sign-off command. R36 is the project's run of the power analysis over the
 bench's steady window on the databases of R35 and R16, with a second DRC draw.
+R37 estimates the power of R35's placed and clock-tree databases with the
+project's own analysis.
