@@ -125,6 +125,7 @@ stage or an own check, such as `make clock-report LEVEL=dwu_q256`.
 | `make path-census`   | late endpoints by path class, at `dwu_q256_1g2`               |
 | `make trunk-report`  | layers of the `rst_n` trunk, at `dwu_q256_1g2`                |
 | `make steady-power`  | power over the bench's steady window, own run, not sign-off   |
+| `make place-power`   | power before routing, at `dwu_q256_lp`, own estimate          |
 
 Results go to `build/`, which may be a link to a cache folder, and a stage is redone
 when the content of its inputs changes. A check must run with the thread count of the
