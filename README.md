@@ -42,8 +42,7 @@ those runs. Rates are in quads per kiloclock.
 | Withdrawn-cell instances | none after the kit update | 17,074 | 0 | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | `make design-report` |
 | Outline, die area | frozen outline | 17,089 of 17,090 um2 | 17,089 of 17,090 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | signoff goals |
 | Pins, pin order, outline | as frozen, or as `dwu_q256` |  | 0 changes |  | 0 changes | 543 of 543 pins equal | 543 of 543 pins equal | signoff frozen, `make pin-check` |
-| Tree and placement of an ECO | as released |  |  |  | 0 changes, 0 cells moved |  |  | signoff frozen |
-| Macro places of an ECO | as frozen |  | 12 of 12 equal |  | 16 of 16 equal |  |  | `make macro-check` |
+| Tree, placement, macros of an ECO | as released |  | 12 of 12 macros equal |  | 0 changes, 16 of 16 macros equal |  |  | signoff frozen, `make macro-check` |
 | Clock gates on the macros | recorded | none | none | none | none | none | 8 | `lowpower/` patch |
 | Spare cells | about 1%, within about 20 um | none | none | none | 455 (0.96%), 17.9 um | 455 (0.92%), 18.2 um | 455 (0.96%), 17.8 um | `make spare-check` |
 | Utilization at the frozen outline | recorded | 58.8% | 66.2% | 58.2% | 58.4% | 60.2% | 58.5% | `make design-report` |
@@ -71,7 +70,7 @@ No item is pending in `signoff/pending` or `tb/pending`. These limits remain:
   power and IR drop at the macros are estimates. One set of extraction rules serves
   every corner.
 - The DRC deck runs on a sample of windows (36 of 176 at `dwu` and `dwu_eco`, 50 of 247
-  at the 256-entry levels). A second draw with another seed also passed at the grade.
+  at the 256-entry levels). A second draw also passed at the grade and at `dwu_q256_lp`.
 - The worst setup paths of `dwu_q256` (+7.5 ps, run R13) and of the grade (+9.7 ps, run
   R32) leave thin margins (specification, Sections 14.10 and 18.9).
 - The cycle-exact behaviour of the grade and of `dwu_q256_lp` at the ports rests on
@@ -88,9 +87,8 @@ No item is pending in `signoff/pending` or `tb/pending`. These limits remain:
   that only open a macro gate needlessly ([doc/verification.rst](doc/verification.rst),
   Sections 8 and 9).
 - The hand-off check shows that each timing model matches its layout, not that the
-  timing is right (integration notes, Section 8.2).
-- The four-state reset runs on the RTL and on the synthesized and routed netlists, but
-  not on the routed netlist of `dwu`.
+  timing is right (integration notes, Section 8.2). The four-state reset does not run
+  on the routed netlist of `dwu`.
 
 ## Building
 
