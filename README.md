@@ -111,19 +111,19 @@ release commit with an empty home folder, while the release run shared the machi
 The main targets are listed below. `LEVEL` selects the level (`dwu` unless set) of a
 stage or an own check, such as `make clock-report LEVEL=dwu_q256`.
 
-| Target               | Work                                                          |
-|----------------------|---------------------------------------------------------------|
-| `make`               | every released level and its hand-off views                   |
-| `make signoff`       | every level to GDS, then the sign-off command and own checks  |
-| `make equiv-release` | proof of the `dwu` netlist against the RTL of release 1.0     |
-| `make handoff`       | hand-off views, checked by `make handoff-check`               |
-| `make eco-finish`    | ECO stages of `eco/`, or of `eco/dwu_q256_eco/` at that level |
-| `make images`        | pictures in `doc/images/`                                     |
-| `make model`         | the two protocol models, outside CI                           |
-| `make path-census`   | late endpoints by path class, at `dwu_q256_1g2`               |
-| `make trunk-report`  | layers of the `rst_n` trunk, at `dwu_q256_1g2`                |
-| `make steady-power`  | power over the bench's steady window, own run, not sign-off   |
-| `make place-power`   | power before routing, at `dwu_q256_lp`, own estimate          |
+| Target | Work |
+|---|---|
+| `make` | every released level and its hand-off views |
+| `make signoff` | every level to GDS, then the sign-off command and own checks |
+| `make equiv-release` | proof of the `dwu` netlist against the RTL of release 1.0 |
+| `make handoff` | hand-off views, checked by `make handoff-check` |
+| `make eco-finish` | ECO stages of `eco/`, or of `eco/dwu_q256_eco/` at that level |
+| `make images` | pictures in `doc/images/` |
+| `make model` | the two protocol models, outside CI |
+| `make path-census` | late endpoints by path class, at `dwu_q256_1g2` |
+| `make trunk-report` | layers of the `rst_n` trunk, at `dwu_q256_1g2` |
+| `make steady-power` | power over the bench's steady window, own run, not sign-off |
+| `make place-power` | power before routing, at `dwu_q256_lp`, own estimate |
 
 Results go to `build/`, which may be a link to a cache folder, and a stage is redone
 when the content of its inputs changes. A check must run with the thread count of the
@@ -141,23 +141,23 @@ is ASAP7 from the installed OpenROAD flow scripts.
 
 The folders hold the following.
 
-| Folder                         | Contents                                                               |
-|--------------------------------|------------------------------------------------------------------------|
-| `rtl/`                         | SystemVerilog, one module per file, macro models in `rtl/macro/`       |
-| `designs/`                     | descriptions of the 256-entry levels (`design.json` is `dwu`'s)        |
-| `tb/`                          | self-checking testbench of every level                                 |
-| `model/`                       | Python reference model, case generator, Murphi protocol models         |
-| `tests/cases/`                 | stimulus and expected results (`q256/` at 256 entries), bad inputs     |
-| `tests/scan/`, `tests/reset/`  | scan shift and four-state reset benches                                |
-| `tests/lockstep/`              | lockstep comparison of the grade and `dwu_q256_lp` with `dwu_q256_eco` |
-| `tests/power/`, `tests/gates/` | gate duty and gate-access benches of `dwu_q256_lp`                     |
-| `constraints/`                 | SDC of the functional and shift modes, and the grade's own SDC         |
-| `flow/`                        | layout stages from floorplan to GDS, pin orders, queue placement       |
-| `eco/`                         | kit-update ECO, and the identifier patches and ECO of `dwu_q256_eco`   |
-| `grade/`                       | RTL patches of `dwu_q256_1g2`, applied after the identifier patches    |
-| `lowpower/`                    | RTL patches of `dwu_q256_lp`, applied after the identifier patches     |
-| `scripts/`                     | own checks, the kit-update script and its replacement networks         |
-| `signoff/`                     | sign-off configuration and locked limits of each level                 |
-| `tools/`                       | tool command lines and versions                                        |
-| `runs/`                        | table of runs and records of the runs that decided something           |
-| `doc/`                         | specification, interface, review, models, verification, integration    |
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, macro models in `rtl/macro/` |
+| `designs/` | descriptions of the 256-entry levels (`design.json` is `dwu`'s) |
+| `tb/` | self-checking testbench of every level |
+| `model/` | Python reference model, case generator, Murphi protocol models |
+| `tests/cases/` | stimulus and expected results (`q256/` at 256 entries), bad inputs |
+| `tests/scan/`, `tests/reset/` | scan shift and four-state reset benches |
+| `tests/lockstep/` | lockstep comparison of the grade and `dwu_q256_lp` with `dwu_q256_eco` |
+| `tests/power/`, `tests/gates/` | gate duty and gate-access benches of `dwu_q256_lp` |
+| `constraints/` | SDC of the functional and shift modes, and the grade's own SDC |
+| `flow/` | layout stages from floorplan to GDS, pin orders, queue placement |
+| `eco/` | kit-update ECO, and the identifier patches and ECO of `dwu_q256_eco` |
+| `grade/` | RTL patches of `dwu_q256_1g2`, applied after the identifier patches |
+| `lowpower/` | RTL patches of `dwu_q256_lp`, applied after the identifier patches |
+| `scripts/` | own checks, the kit-update script and its replacement networks |
+| `signoff/` | sign-off configuration and locked limits of each level |
+| `tools/` | tool command lines and versions |
+| `runs/` | table of runs and records of the runs that decided something |
+| `doc/` | specification, interface, review, models, verification, integration |
