@@ -1950,7 +1950,7 @@ Setup slack, SS / TT / FF                  +28.0 / +122.0 / +173.2 ps   +25.9 / 
 Hold slack, both modes, SS / TT / FF       +24.5 / +13.8 / +7.6 ps      +20.0 / +13.3 / +7.4 ps
 Insertion delay / skew of clk at SS        258 / 48 ps                  240 / 33 ps
 Static IR drop, worst rail                 1.99%                        1.12% (VSS, queue macro 2)
-Placed instances                           47,612                       47,643
+Placed instances                           47,612                       47,627
 Utilization                                58.4%                        58.5%
 SLVT share of instances                    4.6%                         5.8%, no SLVT sequential
 Spare cells                                455, within 17.9 um          455, within 17.8 um

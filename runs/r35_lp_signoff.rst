@@ -86,9 +86,13 @@ Setup slack, SS / TT / FF                  +28.0 / +122.0 / +173.2 ps   +25.9 / 
 Hold slack, both modes, SS / TT / FF       +24.5 / +13.8 / +7.6 ps      +20.0 / +13.3 / +7.4 ps
 clk insertion / skew, SS                   258 / 48 ps                  240 / 33 ps
 Static IR drop, worst rail                 1.99%                        1.12%
-Placed instances, utilization              47,612, 58.4%                47,643, 58.5%
+Placed instances, utilization              47,612, 58.4%                47,627, 58.5%
 SLVT share                                 4.6%                         5.8%
 =========================================  ===========================  ===========================
+
+Placed instances are the sign-off command's placement figure, which leaves
+out the 16 macros, as at every other level. This record first gave 47,643,
+the design report's count with the macros.
 
 The own checks of the level gave: clock report within 350 and 80 ps at SS,
 TT and FF with the 24 gated pins among 9,314 sinks; design report with no

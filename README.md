@@ -46,7 +46,7 @@ those runs. Rates are in quads per kiloclock.
 | Clock gates on the macros | recorded | none | none | none | none | none | 8 | `lowpower/` patch |
 | Spare cells | about 1%, within about 20 um | none | none | none | 455 (0.96%), 17.9 um | 455 (0.92%), 18.2 um | 455 (0.96%), 17.8 um | `make spare-check` |
 | Utilization at the frozen outline | recorded | 58.8% | 66.2% | 58.2% | 58.4% | 60.2% | 58.5% | `make design-report` |
-| Placed instances | about 50,000 | 36,703 | 43,571 | 47,150 | 47,612 | 49,961 | 47,643 | signoff placement |
+| Placed instances | about 50,000 | 36,703 | 43,571 | 47,150 | 47,612 | 49,961 | 47,627 | signoff placement |
 | Router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | signoff |
 | Power on the workload | recorded, `dwu_q256_lp` at most 100 mW | 86.1 mW | 87.3 mW | 123.2 mW | 123.2 mW | 148.5 mW | 80.2 mW | signoff power |
 | Power over the bench's steady window | recorded |  |  |  | 126.5 mW |  | 95.9 mW | `make steady-power`, own run |
