@@ -101,8 +101,9 @@ include tools/tools.mk
 # a stage whose results come out the same leaves the later stages alone.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' '$(subst ','"'"',$(1))'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; \
+	{ sha256sum $(filter-out FORCE,$^); printf '%s\n' '$(subst ','"'"',$(1))'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 define record
