@@ -1977,3 +1977,22 @@ bench, the coverage and the mutants, and every later change of the level
 was in the clock tree stage, checks or documents. A later RTL change at this
 level needs a reason from a report, a review finding or a failing test,
 recorded with the change.
+
+21. Release 1.4
+===============
+
+Release 1.4 is commit 9775f12. One ``make signoff`` with the release bars on
+a clean checkout of it, with an empty build folder, built ``dwu``,
+``dwu_eco``, ``dwu_q256``, ``dwu_q256_eco``, ``dwu_q256_1g2`` and
+``dwu_q256_lp`` to GDS and their hand-off views, and the sign-off command
+gave SIGNOFF PASS at all six levels with every own check passing (run R38).
+The netlists and final databases of the five levels of release 1.3 are
+those of R33, byte for byte. Every recorded figure of ``dwu_q256_lp`` came
+out equal to that of its first sign-off (R35), and its RTL is that of its
+freeze (Section 20.8).
+
+One build change followed the release: each content stamp is written
+through a temporary file of its own process, since two parallel CI jobs
+that rewrote one stamp at once failed a clean-clone CI run. The stamps'
+contents are unchanged; on R38's build folder the changed Makefile redid no
+stage of any of the six levels.

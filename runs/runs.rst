@@ -62,6 +62,12 @@ R34   951a779  measurement    n/a        n/a        n/a       n/a       n/a    n
 R35   0832742  sign-off       +25.9      0          +7.4 FF   0         0      12,656     r35_lp_signoff.rst
 R36   8a9e5d1  steady power   n/a        n/a        n/a       n/a       n/a    n/a        r36_lp_steady.rst
 R37   61fa17a  estimate       n/a        n/a        n/a       n/a       n/a    n/a        r37_lp_place_power.rst
+R38   9775f12  release        +30.1      0          +1.6 FF   0         0      9,285      r38_release.rst
+R38   9775f12  ECO release    +26.6      0          +12.9 FF  0         0      10,463     r38_release.rst
+R38   9775f12  q256 release   +7.5       0          +6.0 FF   0         0      12,585     r38_release.rst
+R38   9775f12  q256 ECO rel.  +28.0      0          +7.6 FF   0         0      12,632     r38_release.rst
+R38   9775f12  grade release  +9.7       0          +8.4 FF   0         0      13,031     r38_release.rst
+R38   9775f12  lp release     +25.9      0          +7.4 FF   0         0      12,656     r38_release.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -89,3 +95,7 @@ sign-off command. R36 is the project's run of the power analysis over the
 bench's steady window on the databases of R35 and R16, with a second DRC draw.
 R37 estimates the power of R35's placed and clock-tree databases with the
 project's own analysis.
+
+R38 is release 1.4, which built all six levels from a clean checkout; its
+five earlier levels equal R33 byte for byte, and ``dwu_q256_lp`` gave every
+recorded figure of R35 again.

@@ -16,12 +16,13 @@ port, which takes the workload power from 123.2 to 80.2 mW.
 
 ## Results
 
-This is release 1.3, commit 9625d73. One `make signoff` with the release bars, on a clean
-checkout of that commit with an empty build folder, built every released level to GDS
-and its hand-off views and gave SIGNOFF PASS at each, with every own check passing (run
-R33 in [runs/](runs/runs.rst)). `dwu_q256_lp` passed sign-off on its first full layout
-(run R35) and is not yet released. The table compares the specification's targets with
-those runs. Rates are in quads per kiloclock.
+This is release 1.4, commit 9775f12. One `make signoff` with the release bars, on a clean
+checkout of that commit with an empty build folder, built all six levels to GDS and
+their hand-off views and gave SIGNOFF PASS at each, with every own check passing (run
+R38 in [runs/](runs/runs.rst)). The five earlier levels equal release 1.3 (R33) byte for
+byte, and `dwu_q256_lp` gave every recorded figure of its first sign-off (R35) again.
+The table compares the specification's targets with those runs. Rates are in quads per
+kiloclock.
 
 | Target | Limit | `dwu` | `dwu_eco` | `dwu_q256` | `dwu_q256_eco` | `dwu_q256_1g2` | `dwu_q256_lp` | Measured by |
 |---|---|---|---|---|---|---|---|---|
@@ -105,8 +106,8 @@ against the placed `dwu_q256`. It adds the kit-update checks, the comparison of
 `dwu_q256_eco`'s netlist with that of `dwu_q256` and its identifier's bench bad case, and
 the gate-access check of `dwu_q256_lp`. Each own check also runs on its bad case, where it
 must fail. The routed checks, the lockstep comparisons, the IR checks by group and the
-power split run in `make signoff` only. CI took 17 minutes on a clean clone of the
-release commit with an empty home folder, while the release run shared the machine.
+power split run in `make signoff` only. CI took 16 minutes on a clean clone of commit
+8881514 with an empty home folder on an idle machine.
 
 The main targets are listed below. `LEVEL` selects the level (`dwu` unless set) of a
 stage or an own check, such as `make clock-report LEVEL=dwu_q256`.
