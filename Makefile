@@ -11,10 +11,14 @@
 # updated kit, dwu_q256_eco, the derivative after its functional ECO, or
 # dwu_q256_1g2, the speed grade of dwu_q256_eco at 1.2 GHz, built from its
 # RTL, or dwu_q256_lp, dwu_q256_eco at 1.0 GHz with its macro clocks gated,
-# also built from its RTL. dwu_eco starts from the synthesis and layout of dwu, and dwu_q256_eco
+# also built from its RTL, or dwu_q256_compact, dwu_q256_lp in a smaller
+# outline under its own cell name. dwu_eco starts from the synthesis and layout of dwu, and dwu_q256_eco
 # from the finished layout of dwu_q256, which it only reads. The targets
 # signoff, ci, handoff and all serve every level.
-LEVELS := dwu dwu_eco dwu_q256 dwu_q256_eco dwu_q256_1g2 dwu_q256_lp
+LEVELS := dwu dwu_eco dwu_q256 dwu_q256_eco dwu_q256_1g2 dwu_q256_lp dwu_q256_compact
+
+# Levels built from a patched copy of the sources with layout settings of their own
+OWN_FLOW_LEVELS := dwu_q256_1g2 dwu_q256_lp dwu_q256_compact
 LEVEL  ?= dwu
 
 FUNC_SDC  := $(if $(filter dwu_q256_1g2,$(LEVEL)),constraints/dwu_q256_1g2_func.sdc,constraints/dwu_func.sdc)
@@ -36,15 +40,17 @@ KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE)/,withdrawn_cells.txt withdrawn_cel
 # in a folder of its own from the patched copy of the sources that its
 # design description names. The speed grade keeps that cell name and pin
 # order, and has layout settings of its own, as has the low-power level.
-ifneq ($(filter dwu_q256 dwu_q256_eco dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),)
-TOP             := dwu_q256
+# The compact level's outline and pins differ, so its views take a cell
+# name and pin order of their own.
+ifneq ($(filter dwu_q256 dwu_q256_eco $(OWN_FLOW_LEVELS),$(LEVEL)),)
+TOP             := $(if $(filter dwu_q256_compact,$(LEVEL)),dwu_q256_compact,dwu_q256)
 DESIGN_JSON     := designs/$(LEVEL).json
-PIN_ORDER       := flow/dwu_q256_pins.txt
+PIN_ORDER       := flow/$(TOP)_pins.txt
 WITHDRAWN_CELLS := $(KIT_UPDATE)/withdrawn_cells.txt
 LAYER_RC        := $(KIT_UPDATE)/set_rc.tcl
 RC_RULES        := $(KIT_UPDATE)/rcx_patterns.rules
 LEVEL_KIT       := $(WITHDRAWN_CELLS) $(LAYER_RC) $(RC_RULES)
-LAYOUT_LEVEL    := DWU_TOP=$(TOP) DWU_LEVEL=$(if $(filter dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),$(LEVEL),dwu_q256) DWU_PIN_ORDER=$(PIN_ORDER) \
+LAYOUT_LEVEL    := DWU_TOP=$(TOP) DWU_LEVEL=$(if $(filter $(OWN_FLOW_LEVELS),$(LEVEL)),$(LEVEL),dwu_q256) DWU_PIN_ORDER=$(PIN_ORDER) \
                    DWU_RC_TCL=$(abspath $(LAYER_RC)) DWU_RCX_RULES=$(abspath $(RC_RULES)) \
                    DWU_WITHDRAWN=$(abspath $(WITHDRAWN_CELLS))
 else ifneq ($(filter dwu dwu_eco,$(LEVEL)),)
@@ -58,7 +64,7 @@ endif
 ifeq ($(LEVEL),dwu_q256_eco)
 BUILD := build/dwu_q256_eco
 START := build/dwu_q256
-else ifneq ($(filter dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),)
+else ifneq ($(filter $(OWN_FLOW_LEVELS),$(LEVEL)),)
 BUILD := build/$(LEVEL)
 else
 BUILD := build/$(TOP)
@@ -232,17 +238,17 @@ endef
 # The functional ECO of the derivative has no flow of its own: its stages
 # follow in their own section. The speed grade places the spare-cell
 # clusters of the ECO's plan between the clock tree and routing, as does
-# the low-power level.
-SPARE_PLAN := $(if $(filter dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),eco/dwu_q256_eco/spares.txt)
+# the low-power and the compact level.
+SPARE_PLAN := $(if $(filter $(OWN_FLOW_LEVELS),$(LEVEL)),eco/dwu_q256_eco/spares.txt)
 
 ifneq ($(LEVEL),dwu_q256_eco)
-$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/done,$(PIN_ORDER) flow/queue_$(TOP).tcl $(if $(filter dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),flow/queue_$(LEVEL).tcl)))
+$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/done,$(PIN_ORDER) flow/queue_$(TOP).tcl $(if $(filter $(OWN_FLOW_LEVELS),$(LEVEL)),flow/queue_$(LEVEL).tcl)))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan/done))
 $(eval $(call layout_stage,scan,$(BUILD)/pdn/done))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/scan/done))
 $(eval $(call layout_stage,place,$(BUILD)/scan_stitch/done))
 $(eval $(call layout_stage,cts,$(BUILD)/place/done))
-ifneq ($(filter dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),)
+ifneq ($(filter $(OWN_FLOW_LEVELS),$(LEVEL)),)
 $(eval $(call layout_stage,spares,$(BUILD)/cts/done,$(SPARE_PLAN)))
 $(eval $(call layout_stage,route,$(BUILD)/spares/done))
 $(eval $(call layout_stage,repair,$(BUILD)/route/done))
@@ -558,7 +564,7 @@ endif
 # folders are named by its environment. The check must fail on a copy
 # without the corner cluster, on the cluster count and the distance, and
 # on a copy damaged for each of its other items.
-ifneq ($(filter dwu_q256_eco dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),)
+ifneq ($(filter dwu_q256_eco $(OWN_FLOW_LEVELS),$(LEVEL)),)
 SPARE_STAGE      ?= finish
 SPARE_DIR        := $(BUILD)/$(SPARE_STAGE)
 SPARE_CHECK       = DWU_SPARE_STAGE=$(SPARE_STAGE) $(ECO_ENV) $(call LAYOUT,scripts/check_spares.tcl,$(1))
@@ -594,11 +600,19 @@ endif
 # dwu_q256_1g2 is built from a copy of the sources with the identifier
 # patches of dwu_q256_eco and then its own RTL patches from grade/, and
 # runs the layout flow of the derivative with its own constraints and
-# settings. dwu_q256_lp is built alike, with its patches from lowpower/.
-ifneq ($(filter dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),)
-GRADE_DIR     := $(if $(filter dwu_q256_lp,$(LEVEL)),lowpower,grade)/$(LEVEL)
+# settings. dwu_q256_lp is built alike, with its patches from lowpower/,
+# and dwu_q256_compact takes those and then its own from compact/, which
+# only rename the top.
+ifneq ($(filter $(OWN_FLOW_LEVELS),$(LEVEL)),)
+GRADE_DIR_dwu_q256_1g2     := grade/dwu_q256_1g2
+GRADE_DIR_dwu_q256_lp      := lowpower/dwu_q256_lp
+GRADE_DIR_dwu_q256_compact := compact/dwu_q256_compact
+GRADE_BASE_dwu_q256_compact := dwu_q256_lp
+GRADE_DIR     := $(GRADE_DIR_$(LEVEL))
 GRADE_SRC     := $(BUILD)/src
-GRADE_PATCHES := $(sort $(wildcard eco/dwu_q256_eco/*.patch)) $(sort $(wildcard $(GRADE_DIR)/*.patch))
+GRADE_PATCHES := $(strip $(sort $(wildcard eco/dwu_q256_eco/*.patch)) \
+                   $(if $(GRADE_BASE_$(LEVEL)),$(sort $(wildcard $(GRADE_DIR_$(GRADE_BASE_$(LEVEL)))/*.patch))) \
+                   $(sort $(wildcard $(GRADE_DIR)/*.patch)))
 BENCH_FILES   := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,bench files))
 
 $(eval $(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES),$(GRADE_DIR)))
@@ -608,10 +622,10 @@ grade-source: $(GRADE_SRC)/done
 
 # The static drop of the level's sign-off run, by group of instances and
 # rail, must stay within the plan's aim of 2.3% for the grade, and within
-# the limit of 2.5% for the low-power level. The bad case holds the same
-# run to 1% and must fail at the queue macros.
+# the limit of 2.5% for the low-power and compact levels. The bad case
+# holds the same run to 1% and must fail at the queue macros.
 IR_DIR := $(BUILD)/signoff/$(LEVEL)/ir
-IR_AIM := $(if $(filter dwu_q256_lp,$(LEVEL)),2.5,2.3)
+IR_AIM := $(if $(filter dwu_q256_lp dwu_q256_compact,$(LEVEL)),2.5,2.3)
 
 ir-groups:
 	python3 scripts/ir_groups.py $(IR_DIR) $(IR_AIM)
@@ -625,21 +639,24 @@ ir-groups-bad:
 	@grep FAIL $(CHECK_DIR)/ir_groups_bad.log
 
 # The grade's signal pins and outline must equal those of dwu_q256, on the
-# finished databases unless PIN_STAGE names another stage of both. The bad
-# case exchanges two pins of the north and west edges.
+# finished databases unless PIN_STAGE names another stage of both. The
+# compact level's pins must keep their direction, edge, order, layer and
+# shape. The bad case exchanges two pins of the north and west edges.
 PIN_REFERENCE := build/dwu_q256
 PIN_STAGE     ?= finish
+PIN_DEF       := $(PIN_REFERENCE)/$(PIN_STAGE)/dwu_q256.def
+PIN_HELD      := $(if $(filter dwu_q256_compact,$(LEVEL)),--order)
 
 $(PIN_REFERENCE)/$(PIN_STAGE)/done: FORCE
 	$(MAKE) --no-print-directory $@ LEVEL=dwu_q256
 
 pin-check: $(PIN_REFERENCE)/$(PIN_STAGE)/done $(BUILD)/$(PIN_STAGE)/done
-	python3 scripts/check_pins.py $(PIN_REFERENCE)/$(PIN_STAGE)/$(TOP).def $(BUILD)/$(PIN_STAGE)/$(TOP).def
+	python3 scripts/check_pins.py $(PIN_HELD) $(PIN_DEF) $(BUILD)/$(PIN_STAGE)/$(TOP).def
 
 pin-check-bad: $(PIN_REFERENCE)/$(PIN_STAGE)/done $(BUILD)/$(PIN_STAGE)/done
 	@mkdir -p $(CHECK_DIR)
 	python3 tests/cases/pins_bad.py $(BUILD)/$(PIN_STAGE)/$(TOP).def $(CHECK_DIR)/pins_bad.def 'cr_entry[0]' qi_valid
-	python3 scripts/check_pins.py $(PIN_REFERENCE)/$(PIN_STAGE)/$(TOP).def $(CHECK_DIR)/pins_bad.def > $(CHECK_DIR)/pins_bad.log; \
+	python3 scripts/check_pins.py $(PIN_HELD) $(PIN_DEF) $(CHECK_DIR)/pins_bad.def > $(CHECK_DIR)/pins_bad.log; \
 	    test $$? -eq 1 || { cat $(CHECK_DIR)/pins_bad.log; echo "the pin check passed two exchanged pins" >&2; exit 1; }
 	grep -q 'FAIL pin cr_entry\[0\] at' $(CHECK_DIR)/pins_bad.log && grep -q 'FAIL pin qi_valid at' $(CHECK_DIR)/pins_bad.log || \
 	    { cat $(CHECK_DIR)/pins_bad.log; echo "the pin check did not name both exchanged pins" >&2; exit 1; }
@@ -711,7 +728,7 @@ grade-lockstep-bad: $(GRADE_SRC)/done $(LOCKSTEP_REFERENCE)/done
 	    { echo "grade-lockstep-bad: the check did not fail the bad copy on cr_ready in a run that the bench passes" >&2; exit 1; }
 	@echo "grade-lockstep-bad: the check failed the bad copy on cr_ready, as it must"
 
-ifeq ($(LEVEL),dwu_q256_lp)
+ifneq ($(filter dwu_q256_lp dwu_q256_compact,$(LEVEL)),)
 
 # ---- gate access
 
@@ -778,7 +795,13 @@ gate-access-bad: $(GRADE_SRC)/done
 	@grep '^gate-access: FAIL' $(GATE_ACCESS_BAD_DIR)/blind/table.txt
 	@echo "gate-access-bad: the check failed the late gate and the blind run, as it must"
 
+endif
+
 # ---- lockstep with dwu_q256_eco
+
+# The compact level's RTL differs from the low-power level's only in the
+# name of its top, so the lockstep runs at dwu_q256_lp alone.
+ifeq ($(LEVEL),dwu_q256_lp)
 
 # The low-power RTL must give every port the value that the RTL of
 # dwu_q256_eco gives it, in every clock, as the grade must, over the bench
@@ -860,7 +883,7 @@ power-split-bad:
 # bench's steady window on the finished layouts of dwu_q256_eco and
 # dwu_q256_lp, beside their whole-run sign-off figures. It is a report
 # only, and no level's sign-off configuration holds the window.
-STEADY_LEVELS := dwu_q256_eco dwu_q256_lp
+STEADY_LEVELS := dwu_q256_eco dwu_q256_lp dwu_q256_compact
 
 .PHONY: steady-power
 steady-power:
@@ -1004,8 +1027,12 @@ kit-update-check: kit-update
 	    test $$? -eq 1 && grep -q 'OAI221.*differs' $(KIT_UPDATE)/remap_bad.log || \
 	    { echo "the remap check passed a wrong network" >&2; exit 1; }
 
+# The compact level's RTL is the low-power level's under another top name,
+# so its coverage and mutants are those of dwu_q256_lp and CI leaves them out.
+CI_CHECKS_dwu_q256_compact := lock,design,bench
+
 ci-function: $(if $(ECO_SRC),$(ECO_SRC)/done) $(if $(GRADE_SRC),$(GRADE_SRC)/done)
-	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci-function
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(or $(CI_CHECKS_$(LEVEL)),$(CI_CHECKS)) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci-function
 
 # The ECO level's constraints and corners are judged early on the frozen
 # block's placement, the last layout that CI builds of it.
@@ -1039,10 +1066,10 @@ ci-simulation: ci-layout
 # database.
 CI_SIGNOFF_J := 4
 CI_LEVELS    := dwu dwu_q256
-CI_JOBS      := $(addprefix ci-function-,$(CI_LEVELS) dwu_q256_eco dwu_q256_1g2 dwu_q256_lp) ci-flows ci-flow-lp ci-gates \
-                kit-update-check
+CI_FUNCTION  := $(addprefix ci-function-,$(CI_LEVELS) dwu_q256_eco dwu_q256_1g2 dwu_q256_lp dwu_q256_compact)
+CI_JOBS      := $(CI_FUNCTION) ci-flows ci-flow-lp ci-flow-compact ci-gates kit-update-check
 
-$(addprefix ci-function-,$(CI_LEVELS) dwu_q256_eco dwu_q256_1g2 dwu_q256_lp): ci-function-%:
+$(CI_FUNCTION): ci-function-%:
 	$(MAKE) --no-print-directory ci-function LEVEL=$* SIGNOFF_J=$(CI_SIGNOFF_J)
 
 # The low-power level's gate-access check and its bad case run on its
@@ -1053,6 +1080,9 @@ ci-gates:
 
 ci-flow-lp:
 	$(MAKE) --no-print-directory ci-layout ci-simulation LEVEL=dwu_q256_lp
+
+ci-flow-compact:
+	$(MAKE) --no-print-directory ci-layout ci-simulation LEVEL=dwu_q256_compact
 
 # The speed grade's flow follows that of dwu_q256, whose placed pins its
 # pin check reads.
@@ -1066,9 +1096,11 @@ ci-flows:
 ci:
 	$(MAKE) --no-print-directory kit-update
 	$(MAKE) --no-print-directory build/dwu_q256_lp/src/done LEVEL=dwu_q256_lp
+	$(MAKE) --no-print-directory build/dwu_q256_compact/src/done LEVEL=dwu_q256_compact
 	$(MAKE) --no-print-directory -j $(words $(CI_JOBS)) --output-sync=target $(CI_JOBS)
 	$(MAKE) --no-print-directory pin-check pin-check-bad LEVEL=dwu_q256_lp PIN_STAGE=place
-	@echo "ci: $(words $(CI_JOBS)) jobs and the low-power pin check passed, 0 failed"
+	$(MAKE) --no-print-directory pin-check pin-check-bad LEVEL=dwu_q256_compact PIN_STAGE=place
+	@echo "ci: $(words $(CI_JOBS)) jobs and the pin checks of the low-power and compact levels passed, 0 failed"
 
 # ---------------------------------------------------------------------- sign-off
 
@@ -1099,7 +1131,7 @@ LEVEL_BUILD     := $(BUILD)
 LEVEL_RC_ENV    :=
 WITHDRAWN_LIMIT := 0
 REPORT_STAGES   := $(STAGES)
-else ifneq ($(filter dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),)
+else ifneq ($(filter $(OWN_FLOW_LEVELS),$(LEVEL)),)
 LEVEL_BUILD     := $(BUILD)
 LEVEL_RC_ENV    :=
 WITHDRAWN_LIMIT := 0
@@ -1127,6 +1159,9 @@ OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                       ir-groups ir-groups-bad handoff-check) \
                  $(if $(filter dwu_q256_lp,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed \
                       spare-check spare-check-bad pin-check pin-check-bad gate-access gate-access-bad lockstep lockstep-bad \
+                      ir-groups ir-groups-bad power-split power-split-bad handoff-check) \
+                 $(if $(filter dwu_q256_compact,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed \
+                      spare-check spare-check-bad pin-check pin-check-bad gate-access gate-access-bad \
                       ir-groups ir-groups-bad power-split power-split-bad handoff-check)
 
 clock-report: $(FINAL)/done
@@ -1170,7 +1205,7 @@ BAD_REPORT_STAGE := $(if $(filter dwu_q256_eco,$(LEVEL)),patch,place)
 
 design-report-bad: $(FINAL)/done $(if $(filter dwu_eco,$(LEVEL)),$(FROZEN)/finish/done) kit-update
 	@mkdir -p $(LEVEL_CHECK)
-ifneq ($(filter dwu_q256 dwu_q256_eco dwu_q256_1g2 dwu_q256_lp,$(LEVEL)),)
+ifneq ($(filter dwu_q256 dwu_q256_eco $(OWN_FLOW_LEVELS),$(LEVEL)),)
 	DWU_REPORT_CASE=tests/cases/design_bad.tcl DWU_SLVT_LIMIT=0 DWU_REPORT_FILE=$(abspath $(LEVEL_CHECK))/design_bad.txt \
 	    $(call design_report,$(BAD_REPORT_STAGE)) > $(LEVEL_CHECK)/design_bad.log; \
 	    test $$? -eq 1 || { echo "the design report passed a damaged database" >&2; exit 1; }
@@ -1238,8 +1273,9 @@ SIGNOFF_OUT_dwu_q256     := build/dwu_q256/signoff/dwu_q256
 SIGNOFF_OUT_dwu_q256_eco := build/dwu_q256_eco/signoff/dwu_q256_eco
 SIGNOFF_OUT_dwu_q256_1g2 := build/dwu_q256_1g2/signoff/dwu_q256_1g2
 SIGNOFF_OUT_dwu_q256_lp  := build/dwu_q256_lp/signoff/dwu_q256_lp
+SIGNOFF_OUT_dwu_q256_compact := build/dwu_q256_compact/signoff/dwu_q256_compact
 LEVEL_GOAL_dwu           := eco-finish
-LEVEL_LOWPOWER_dwu       := dwu_q256_lp
+LEVEL_LOWPOWER_dwu       := dwu_q256_lp dwu_q256_compact
 LEVEL_GOAL_dwu_q256      := finish
 LEVEL_NEXT_dwu_q256      := dwu_q256_eco
 LEVEL_GRADE_dwu_q256     := dwu_q256_1g2
@@ -1253,7 +1289,7 @@ $(addprefix level-,$(CI_LEVELS)): level-%:
 	$(MAKE) --no-print-directory $(LEVEL_GOAL_$*) LEVEL=$*
 	$(if $(LEVEL_NEXT_$*),$(MAKE) --no-print-directory eco-finish LEVEL=$(LEVEL_NEXT_$*))
 	$(if $(LEVEL_GRADE_$*),$(MAKE) --no-print-directory finish LEVEL=$(LEVEL_GRADE_$*))
-	$(if $(LEVEL_LOWPOWER_$*),$(MAKE) --no-print-directory finish LEVEL=$(LEVEL_LOWPOWER_$*))
+	$(foreach level,$(LEVEL_LOWPOWER_$*),$(MAKE) --no-print-directory finish LEVEL=$(level) &&) true
 
 signoff:
 	$(MAKE) --no-print-directory kit-update
@@ -1289,6 +1325,11 @@ images: $(BUILD)/route/done $(BUILD_ECO)/repair/done kit-update
 	    DWU_IMAGE=$(abspath build/dwu_q256_lp)/repair/dwu_q256.png \
 	    openroad -no_init -no_splash -exit flow/image.tcl > build/dwu_q256_lp/repair/image.log 2>&1
 	convert build/dwu_q256_lp/repair/dwu_q256.png -resize 70% -colors 16 doc/images/dwu_q256_lp_routed.png
+	$(MAKE) --no-print-directory build/dwu_q256_compact/repair/done LEVEL=dwu_q256_compact
+	QT_QPA_PLATFORM=offscreen DWU_TOP=dwu_q256_compact DWU_BUILD=$(abspath build/dwu_q256_compact) DWU_STAGE=repair \
+	    DWU_IMAGE=$(abspath build/dwu_q256_compact)/repair/dwu_q256_compact.png \
+	    openroad -no_init -no_splash -exit flow/image.tcl > build/dwu_q256_compact/repair/image.log 2>&1
+	convert build/dwu_q256_compact/repair/dwu_q256_compact.png -resize 70% -colors 16 doc/images/dwu_q256_compact_routed.png
 
 clean:
 	rm -rf $(BUILD)
@@ -1421,6 +1462,9 @@ RC_RULES_dwu_q256_1g2 = $(KIT_UPDATE)/rcx_patterns.rules
 LEVEL_BUILD_dwu_q256_lp = $(BUILD)
 LAYER_RC_dwu_q256_lp  = $(KIT_UPDATE)/set_rc.tcl
 RC_RULES_dwu_q256_lp  = $(KIT_UPDATE)/rcx_patterns.rules
+LEVEL_BUILD_dwu_q256_compact = $(BUILD)
+LAYER_RC_dwu_q256_compact  = $(KIT_UPDATE)/set_rc.tcl
+RC_RULES_dwu_q256_compact  = $(KIT_UPDATE)/rcx_patterns.rules
 
 handoff_views = $(LEVEL_BUILD_$(1))/handoff
 handoff_runs  = $(LEVEL_BUILD_$(1))/handoff_run
@@ -1500,11 +1544,13 @@ ifeq ($(LEVEL),dwu)
 .PHONY: all-dwu_q256 handoff-level-dwu_q256 handoff-check-level-dwu_q256 \
         all-dwu_q256_eco handoff-level-dwu_q256_eco handoff-check-level-dwu_q256_eco \
         all-dwu_q256_1g2 handoff-level-dwu_q256_1g2 handoff-check-level-dwu_q256_1g2 \
-        all-dwu_q256_lp handoff-level-dwu_q256_lp handoff-check-level-dwu_q256_lp
-all: all-dwu_q256 all-dwu_q256_eco all-dwu_q256_1g2 all-dwu_q256_lp
-handoff: handoff-level-dwu_q256 handoff-level-dwu_q256_eco handoff-level-dwu_q256_1g2 handoff-level-dwu_q256_lp
+        all-dwu_q256_lp handoff-level-dwu_q256_lp handoff-check-level-dwu_q256_lp \
+        all-dwu_q256_compact handoff-level-dwu_q256_compact handoff-check-level-dwu_q256_compact
+all: all-dwu_q256 all-dwu_q256_eco all-dwu_q256_1g2 all-dwu_q256_lp all-dwu_q256_compact
+handoff: handoff-level-dwu_q256 handoff-level-dwu_q256_eco handoff-level-dwu_q256_1g2 handoff-level-dwu_q256_lp \
+         handoff-level-dwu_q256_compact
 handoff-check: handoff-check-level-dwu_q256 handoff-check-level-dwu_q256_eco handoff-check-level-dwu_q256_1g2 \
-               handoff-check-level-dwu_q256_lp
+               handoff-check-level-dwu_q256_lp handoff-check-level-dwu_q256_compact
 
 # The derivative's sub-make starts after the kit update, which both read, and
 # its equivalence checks after its hand-off, so that no two sub-makes build
@@ -1548,6 +1594,17 @@ handoff-level-dwu_q256_lp: all-dwu_q256_1g2
 
 handoff-check-level-dwu_q256_lp: handoff-level-dwu_q256_lp handoff-check-level-dwu_q256_1g2
 	$(MAKE) --no-print-directory handoff-check LEVEL=dwu_q256_lp
+
+# The compact level follows the low-power level, and its pin check reads
+# the derivative's finished database.
+all-dwu_q256_compact: handoff-level-dwu_q256_compact
+	$(MAKE) --no-print-directory equiv equiv-place LEVEL=dwu_q256_compact
+
+handoff-level-dwu_q256_compact: all-dwu_q256_lp
+	$(MAKE) --no-print-directory handoff LEVEL=dwu_q256_compact
+
+handoff-check-level-dwu_q256_compact: handoff-level-dwu_q256_compact handoff-check-level-dwu_q256_lp
+	$(MAKE) --no-print-directory handoff-check LEVEL=dwu_q256_compact
 endif
 
 # The views must agree within each level and between the levels, and the check

@@ -123,9 +123,8 @@ set queue_height [expr {[$queue_master_db getHeight] / double($dbu)}]
 # takes the first four and the west column. Both columns face their pins
 # west, so the channel between them carries buffer 1's pins and the
 # channel on the east holds the tile port.
-set east_channel    20.0
-set between_columns 15.0
-set stack_gap       [expr {8 * $row_height}]
+lassign $store_channels east_channel between_columns stack_rows
+set stack_gap       [expr {$stack_rows * $row_height}]
 set pin_pitch_y     0.048
 
 set column_x(1) [snap [expr {$core_urx - $east_channel - $store_width}] $site_width]

@@ -59,6 +59,13 @@ if {$cell_basis eq "NULL" || $macro_basis eq "NULL"} {
         fail [format "core %.2f x %.2f um, frozen at %.2f x %.2f um" \
                   $core_width $core_height $frozen_width $frozen_height]
     }
+
+    # A level that departs from the 54% start is held to its own start.
+    set start [expr {([$cell_basis getValue] + [$macro_basis getValue]) / $core_area}]
+    if {$start_utilization != 0.54 && abs($start - $start_utilization) > 0.01} {
+        fail [format "outline sized for %.1f%% utilization, target %.1f%%" \
+                  [expr {100 * $start}] [expr {100 * $start_utilization}]]
+    }
 } else {
     set start [expr {([$cell_basis getValue] + [$macro_basis getValue]) / $core_area}]
     if {abs($start - $start_utilization) > 0.01} {
@@ -94,7 +101,7 @@ if {$placed > $placed_utilization} {
 # edge. The derivative has two banks of four, bank 0 against the north
 # edge and bank 1 below it.
 set level      [expr {[info exists ::env(DWU_LEVEL)] ? $::env(DWU_LEVEL) : "dwu"}]
-set queue_rows [expr {$level in {dwu_q256 dwu_q256_1g2 dwu_q256_lp} ? 2 : 1}]
+set queue_rows [expr {$level in {dwu_q256 dwu_q256_1g2 dwu_q256_lp dwu_q256_compact} ? 2 : 1}]
 
 set store_count 0
 set queue_count 0

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // gate_access.sv
-// Macro accesses of dwu_q256_lp against their gated clocks
+// Macro accesses against their gated clocks
 // ----------------------------------------------------------------------
 
 module gate_access
@@ -120,4 +120,4 @@ module gate_access
 
 endmodule
 
-bind dwu_q256 gate_access u_gate_access (.clk(clk));
+bind `DWU_TOP gate_access u_gate_access (.clk(clk));
