@@ -814,6 +814,71 @@ lockstep-bad: $(GRADE_SRC)/done $(LOCKSTEP_REFERENCE)/done
 endif
 endif
 
+# ---------------------------------------------------------------------- gate duty at the gated levels
+
+# Levels whose macro clocks are gated
+GATED_LEVELS := dwu_q256_lp
+
+ifneq ($(filter $(GATED_LEVELS),$(LEVEL)),)
+
+# The workload run of the design description runs on the level's RTL with
+# enable_duty.sv bound into the top, which counts the clocks in which each
+# of the eight macro clock gates latches a set enable. duty_table.py holds
+# every share to the duty table of the specification and the run to its
+# clock count, and names each gate out of its band.
+.PHONY: gate-duty-check gate-duty-check-bad
+
+DUTY_DIR       := $(BUILD)/gate_duty_check
+DUTY_BAD_DIR   := $(BUILD)/gate_duty_check_bad
+DUTY_TOP       := $(call design_field,bench top)
+DUTY_TIMESCALE := $(call design_field,bench timescale)
+DUTY_BENCH     := $(wildcard rtl/macro/*.v) $(call design_field,bench files) tests/gates/enable_duty.sv
+DUTY_TABLE     := python3 tests/gates/duty_table.py
+
+# $(1) folder, $(2) RTL files
+define duty_run
+	@mkdir -p $(1)
+	@printf '%s\n' $(call SIM_DEFINES,$(SIM_LEVEL)) $(abspath $(2) $(DUTY_BENCH)) > $(1)/files.f
+	python3 tests/lockstep/bench_runs.py $(DESIGN_JSON) | grep '^workload ' > $(1)/run.txt
+	read -r run seed plusargs < $(1)/run.txt; \
+	    $(call SIM_BENCH,$(1)/files.f,$(DUTY_TOP),$$seed,$(DUTY_TIMESCALE),$$plusargs) > $(1)/sim.log 2>&1; \
+	    echo "exit $$?" >> $(1)/sim.log
+endef
+
+gate-duty-check: $(BUILD)/src/done
+	rm -rf $(DUTY_DIR)
+	$(call duty_run,$(DUTY_DIR),$(SYNTH_FILES))
+	@$(DUTY_TABLE) $(DUTY_DIR)/sim.log > $(DUTY_DIR)/table.txt; \
+	    status=$$?; cat $(DUTY_DIR)/table.txt; exit $$status
+
+# The two survivors of the sign-off command's mutant draw at dwu_q256_lp
+# only open a gate in clocks without an access, so no port changes. Each is
+# applied to a copy of its RTL file, and the check must fail that copy with
+# exactly one line, naming the gate that the mutant holds open.
+DUTY_FILE_tile_write := dwu_store.sv
+DUTY_FILE_write_open := dwu_defer_queue.sv
+DUTY_FAIL_tile_write := gate-duty-check: FAIL, store bank 1 (u_store.g_bank_gate[1].u_gate) enabled in 100.00% of 7706 clocks, outside 39.0 to 41.0%
+DUTY_FAIL_write_open := gate-duty-check: FAIL, queue write bank 0 (u_defer_queue.g_port_gate[0].u_write_gate) enabled in 100.00% of 7706 clocks, outside 27.7 to 29.7%
+
+# $(1) mutant
+define duty_bad_case
+	@mkdir -p $(DUTY_BAD_DIR)/$(1)
+	python3 tests/cases/duty_bad.py $(1) $(filter %rtl/$(DUTY_FILE_$(1)),$(SYNTH_FILES)) $(DUTY_BAD_DIR)/$(1)/$(DUTY_FILE_$(1))
+	$(call duty_run,$(DUTY_BAD_DIR)/$(1),$(patsubst %rtl/$(DUTY_FILE_$(1)),$(DUTY_BAD_DIR)/$(1)/$(DUTY_FILE_$(1)),$(SYNTH_FILES)))
+	@$(DUTY_TABLE) $(DUTY_BAD_DIR)/$(1)/sim.log > $(DUTY_BAD_DIR)/$(1)/table.txt; \
+	    status=$$?; cat $(DUTY_BAD_DIR)/$(1)/table.txt; \
+	    test $$status -eq 1 || { echo "gate-duty-check-bad: the check did not fail the $(1) mutant" >&2; exit 1; }
+	@test "$$(grep '^gate-duty-check: FAIL' $(DUTY_BAD_DIR)/$(1)/table.txt)" = '$(DUTY_FAIL_$(1))' || \
+	    { echo "gate-duty-check-bad: the $(1) mutant did not fail on its gate alone" >&2; exit 1; }
+endef
+
+gate-duty-check-bad: gate-duty-check
+	rm -rf $(DUTY_BAD_DIR)
+	$(call duty_bad_case,tile_write)
+	$(call duty_bad_case,write_open)
+	@echo "gate-duty-check-bad: both mutants failed on the gate that they hold open, as they must"
+endif
+
 # ---------------------------------------------------------------------- power split
 
 # The instance table of a level's sign-off run, split by group and by unit.
