@@ -402,7 +402,9 @@ The bench, its case files and the identifier's bench patch are the same at
 ``dwu_q256_lp`` as at ``dwu_q256_eco``, and they are not changed for the
 level. The twelve runs pass on its RTL at 1000 ps with the rates and the
 latency of ``dwu_q256_eco``. Two checks of the project's own cover the macro
-clock gates, which the bench's checks do not see directly.
+clock gates, which the bench's checks do not see directly. A third, the
+gate-duty check of Section 8.4, holds the gates' enabled shares on the
+workload to the specification.
 
 The gate-access check (``make gate-access LEVEL=dwu_q256_lp``) binds a module
 into ``dwu_q256`` (``tests/gates/gate_access.sv``) that watches the macro
@@ -762,9 +764,8 @@ passed on it.
 ==============================================  ==============================================================
 Mutant                                          Reason it survives
 ==============================================  ==============================================================
-tile-write term of a store bank's gate enable   Opens every store bank's gate in every clock of a tile port
-stuck at 1                                      write. No access is lost and no port changes; only power
-                                                rises.
+tile-write term of store bank 1's gate enable   Opens the gate of store bank 1 in every clock. No access is
+stuck at 1                                      lost and no port changes; only power rises.
 ``write_open`` of queue bank 0 stuck at 1       Opens the write gate of queue bank 0 in every clock. The
                                                 macros' ``wen_in`` still selects each write, so no port
                                                 changes.
@@ -773,6 +774,38 @@ stuck at 1                                      write. No access is lost and no 
 The test enable of a queue read gate stuck at 0 is set aside by the sign-off
 tool as a scan-mode change, because the level's configuration holds
 ``scan_en`` at 0.
+
+Both new survivors are caught by the gate-duty check (``make gate-duty-check
+LEVEL=dwu_q256_lp``). It runs the workload run on the level's RTL with a
+module bound into the top (``tests/gates/enable_duty.sv``) that counts, at
+every rising edge of ``clk``, the clocks in which each of the eight macro
+clock gates has latched a set enable (``ENA`` or ``SE`` of the kit's gate).
+Each gate's share must lie within 1.0 point of the "Run, enabled" column of
+the duty table (Specification, Section 20.3), and the run must take 7,706
+clocks. The workload run takes the same inputs at every seed, so the shares
+repeat to the table's rounding. One point on all 24 gated pins is 0.65 mW,
+while a gate held open reads 100%. The bad case (``make
+gate-duty-check-bad``) applies each survivor to a copy of its RTL file as the
+sign-off tool's mutated netlist has it, and each copy must fail with exactly
+one line, naming the gate that it holds open. The table below gives the
+shares of the last runs.
+
+===================  =============  ========  ========================  ==========================
+Gate                 Specification  RTL       Tile-write term stuck     ``write_open[0]`` stuck
+===================  =============  ========  ========================  ==========================
+Store bank 0         43.4%          43.43%    43.43%                    43.43%
+Store bank 1         40.0%          40.03%    100.00% (fails)           40.03%
+Store bank 2         40.5%          40.49%    40.49%                    40.49%
+Store bank 3         40.2%          40.20%    40.20%                    40.20%
+Queue write, bank 0  28.7%          28.67%    28.67%                    100.00% (fails)
+Queue write, bank 1  28.2%          28.24%    28.24%                    28.24%
+Queue read, bank 0   31.4%          31.40%    31.40%                    31.40%
+Queue read, bank 1   30.9%          30.94%    30.94%                    30.94%
+===================  =============  ========  ========================  ==========================
+
+On the level's RTL the enabled count of every gate equals that of its
+planned enable on the RTL of ``dwu_q256_eco`` (``make gate-duty
+LEVEL=dwu_q256_eco``), and the bench passed all three runs.
 
 9. Known Weaknesses
 ===================
@@ -837,9 +870,9 @@ The bench has the weaknesses listed below.
   their release 1.0 content.
 * After a ring reset the core ports are checked to take some transfer
   within 100 clocks, not each port on its own.
-* At ``dwu_q256_lp`` the gate-access check and the lockstep comparison run
-  on the RTL only. For the netlist and the layout, an access that met a
-  closed gate is left to the sign-off command's gate-level bench runs and
-  equivalence check.
+* At ``dwu_q256_lp`` the gate-access check, the gate-duty check and the
+  lockstep comparison run on the RTL only. For the netlist and the layout,
+  an access that met a closed gate is left to the sign-off command's
+  gate-level bench runs and equivalence check.
 * The workload run has no immediate store write, so the store enable's
   test-write term is exercised only by the other runs.
