@@ -627,12 +627,23 @@ grade-source: $(GRADE_SRC)/done
 IR_DIR := $(BUILD)/signoff/$(LEVEL)/ir
 IR_AIM := $(if $(filter dwu_q256_lp dwu_q256_compact,$(LEVEL)),2.5,2.3)
 
+# The compact level adds the cells of the tag-array region as a group,
+# found from the macros of its finished DEF. Its bad case also holds the
+# run to 0.2%, which that group must fail.
+IR_REGION := $(if $(filter dwu_q256_compact,$(LEVEL)),--def $(BUILD)/finish/$(TOP).def)
+
 ir-groups:
-	python3 scripts/ir_groups.py $(IR_DIR) $(IR_AIM)
+	python3 scripts/ir_groups.py $(IR_DIR) $(IR_AIM) $(IR_REGION)
 
 ir-groups-bad:
 	@mkdir -p $(CHECK_DIR)
-	python3 scripts/ir_groups.py $(IR_DIR) 1.0 > $(CHECK_DIR)/ir_groups_bad.log; \
+ifeq ($(LEVEL),dwu_q256_compact)
+	python3 scripts/ir_groups.py $(IR_DIR) 0.2 $(IR_REGION) > $(CHECK_DIR)/ir_region_bad.log; \
+	    test $$? -eq 1 || { cat $(CHECK_DIR)/ir_region_bad.log; echo "the IR check passed a 0.2% limit" >&2; exit 1; }
+	grep -q '^tag array cells .* FAIL$$' $(CHECK_DIR)/ir_region_bad.log || \
+	    { cat $(CHECK_DIR)/ir_region_bad.log; echo "the IR check did not fail the tag-array cells" >&2; exit 1; }
+endif
+	python3 scripts/ir_groups.py $(IR_DIR) 1.0 $(IR_REGION) > $(CHECK_DIR)/ir_groups_bad.log; \
 	    test $$? -eq 1 || { cat $(CHECK_DIR)/ir_groups_bad.log; echo "the IR check passed a 1% limit" >&2; exit 1; }
 	grep -q '^queue macros .* FAIL$$' $(CHECK_DIR)/ir_groups_bad.log || \
 	    { cat $(CHECK_DIR)/ir_groups_bad.log; echo "the IR check did not fail at the queue macros" >&2; exit 1; }
@@ -840,7 +851,7 @@ endif
 # ---------------------------------------------------------------------- gate duty at the gated levels
 
 # Levels whose macro clocks are gated
-GATED_LEVELS := dwu_q256_lp
+GATED_LEVELS := dwu_q256_lp dwu_q256_compact
 
 ifneq ($(filter $(GATED_LEVELS),$(LEVEL)),)
 
@@ -1117,6 +1128,13 @@ layout-check-bad: $(BUILD)/place/done
 	DWU_CHECK_CASE=tests/cases/layout_bad.tcl $(call LAYOUT,scripts/check_layout.tcl,$(CHECK_DIR)/layout_bad.log); \
 	    test $$? -eq 1 || { echo "the layout check passed a damaged database" >&2; exit 1; }
 	grep -q "FAIL pin order" $(CHECK_DIR)/layout_bad.log || { echo "the layout check missed the exchanged pins" >&2; exit 1; }
+ifeq ($(LEVEL),dwu_q256_compact)
+	DWU_CHECK_CASE=tests/cases/outline_bad.tcl $(call LAYOUT,scripts/check_layout.tcl,$(CHECK_DIR)/outline_bad.log); \
+	    test $$? -eq 1 || { echo "the layout check passed the compact outline against a 70% start" >&2; exit 1; }
+	grep -q "FAIL outline sized for 65.1% utilization, target 70.0%" $(CHECK_DIR)/outline_bad.log && \
+	    grep -q "FAIL utilization .* above 60.0%" $(CHECK_DIR)/outline_bad.log || \
+	    { echo "the layout check missed the start or the ceiling of the compact outline" >&2; exit 1; }
+endif
 
 ci-simulation: ci-layout
 	$(MAKE) reset-test reset-test-bad
@@ -1141,7 +1159,7 @@ $(CI_FUNCTION): ci-function-%:
 # patched copy, and its flow runs beside the others; its pin check against
 # the placed dwu_q256 follows once ci-flows has built that.
 ci-gates:
-	$(MAKE) --no-print-directory gate-access gate-access-bad LEVEL=dwu_q256_lp
+	$(MAKE) --no-print-directory gate-access gate-access-bad gate-duty-check gate-duty-check-bad LEVEL=dwu_q256_lp
 
 ci-flow-lp:
 	$(MAKE) --no-print-directory ci-layout ci-simulation LEVEL=dwu_q256_lp
@@ -1224,10 +1242,10 @@ OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                       ir-groups ir-groups-bad handoff-check) \
                  $(if $(filter dwu_q256_lp,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed \
                       spare-check spare-check-bad pin-check pin-check-bad gate-access gate-access-bad lockstep lockstep-bad \
-                      ir-groups ir-groups-bad power-split power-split-bad handoff-check) \
+                      gate-duty-check gate-duty-check-bad ir-groups ir-groups-bad power-split power-split-bad handoff-check) \
                  $(if $(filter dwu_q256_compact,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed \
                       spare-check spare-check-bad pin-check pin-check-bad gate-access gate-access-bad \
-                      ir-groups ir-groups-bad power-split power-split-bad handoff-check)
+                      gate-duty-check gate-duty-check-bad ir-groups ir-groups-bad power-split power-split-bad handoff-check)
 
 clock-report: $(FINAL)/done
 	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \

@@ -3,23 +3,48 @@
 # ir_groups.py
 # Worst static IR drop by instance group and rail
 # ----------------------------------------------------------------------
-"""Usage: ir_groups.py IR_FOLDER LIMIT_PERCENT
+"""Usage: ir_groups.py IR_FOLDER LIMIT_PERCENT [--def LAYOUT.def]
 
 IR_FOLDER holds the sign-off run's VDD.voltage.csv and VSS.voltage.csv.
 The drop of each instance is taken from the supply's highest voltage on
 VDD and from 0 V on VSS, as a share of that highest voltage. Every group
 must have instances on both rails, and its worst drop must stay within
-the limit."""
+the limit. With the layout's DEF, the cells below the queue band and west
+of the store columns, where the tag array stands, form a group of their
+own."""
 
 import csv
 import os
+import re
 import sys
 
 GROUPS = (
-    ("queue macros", lambda name: "u_defer_queue" in name and "u_macro" in name),
-    ("store macros", lambda name: "u_store" in name and "u_macro" in name),
-    ("standard cells", lambda name: True),
+    ("queue macros", lambda name, x, y: "u_defer_queue" in name and "u_macro" in name),
+    ("store macros", lambda name, x, y: "u_store" in name and "u_macro" in name),
+    ("standard cells", lambda name, x, y: True),
 )
+
+
+# The tag-array region from the placed macros: below the lowest queue
+# macro and west of the westmost store macro, in um
+def tag_array_region(def_path):
+    if not os.path.isfile(def_path):
+        raise SystemExit("ir_groups: FAIL, no " + def_path)
+    text = open(def_path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not units:
+        raise SystemExit("ir_groups: FAIL, no units in " + def_path)
+    places = {"fakeram7_128x64": [], "fakeregfile_128x64": []}
+    for master, x, y in re.findall(r"^\s*-\s+\S+\s+(fakeram7_128x64|fakeregfile_128x64)\s+\+\s+(?:FIXED|PLACED)\s+"
+                                   r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M):
+        places[master].append((int(x), int(y)))
+    if len(places["fakeram7_128x64"]) != 8 or len(places["fakeregfile_128x64"]) != 8:
+        raise SystemExit("ir_groups: FAIL, %d store and %d queue macros placed in %s, expected 8 and 8"
+                         % (len(places["fakeram7_128x64"]), len(places["fakeregfile_128x64"]), def_path))
+    scale = float(units.group(1))
+    west_of = min(x for x, _ in places["fakeram7_128x64"]) / scale
+    below = min(y for _, y in places["fakeregfile_128x64"]) / scale
+    return west_of, below
 
 
 def read_rail(path):
@@ -29,7 +54,8 @@ def read_rail(path):
     with open(path, newline="") as handle:
         for row in csv.DictReader(handle):
             try:
-                rows.append((row["Instance"], float(row["Voltage"])))
+                rows.append((row["Instance"], float(row["Voltage"]),
+                             float(row["X location"]), float(row["Y location"])))
             except (KeyError, ValueError):
                 raise SystemExit("ir_groups: FAIL, unread line in %s: %s" % (path, row))
     if not rows:
@@ -38,22 +64,30 @@ def read_rail(path):
 
 
 def main(argv):
+    groups = GROUPS
+    if len(argv) == 5 and argv[3] == "--def":
+        west_of, below = tag_array_region(argv[4])
+        print("tag array region: x < %.3f um, y < %.3f um" % (west_of, below))
+        tag_array = ("tag array cells",
+                     lambda name, x, y: x < west_of and y < below and "u_macro" not in name)
+        groups = (GROUPS[0], GROUPS[1], tag_array, GROUPS[2])
+        argv = argv[:3]
     if len(argv) != 3:
         print(__doc__)
         return 2
     limit = float(argv[2])
     supply = {rail: read_rail(os.path.join(argv[1], rail + ".voltage.csv")) for rail in ("VDD", "VSS")}
-    nominal = max(voltage for _, voltage in supply["VDD"])
+    nominal = max(row[1] for row in supply["VDD"])
     failures = 0
     print("%-16s %-5s %9s %9s  %s" % ("group", "rail", "drop", "mV", "worst instance"))
     for rail, rows in supply.items():
         worst = {}
-        for name, voltage in rows:
-            group = next(label for label, member in GROUPS if member(name))
+        for name, voltage, x, y in rows:
+            group = next(label for label, member in groups if member(name, x, y))
             drop = nominal - voltage if rail == "VDD" else voltage
             if group not in worst or drop > worst[group][0]:
                 worst[group] = (drop, name)
-        for group, _ in GROUPS:
+        for group, _ in groups:
             if group not in worst:
                 print("%-16s %-5s FAIL, no instance" % (group, rail))
                 failures += 1
