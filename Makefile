@@ -969,6 +969,40 @@ path-census: $(BUILD)/$(CENSUS_STAGE)/done
 	    $(call LAYOUT,scripts/path_census.tcl,$(BUILD)/$(CENSUS_STAGE)/census.log) || \
 	    { tail -20 $(BUILD)/$(CENSUS_STAGE)/census.log; exit 1; }
 
+# ---------------------------------------------------------------------- region report
+
+# Density, trial global-route congestion, worst paths by class at SS and
+# cell area by unit, over the floorplan regions that the placed macros
+# define, on a stage database of the level, the placed one unless
+# REGION_STAGE names another. REGION_BUILD names another level folder to
+# read the database from, which is only read.
+REGION_STAGE ?= place
+REGION_BUILD ?= $(BUILD)
+REGION_DIR   := $(BUILD)/region
+
+# $(1) report, $(2) log
+REGION_RUN = DWU_REGION_STAGE=$(REGION_STAGE) DWU_REGION_DB=$(abspath $(REGION_BUILD))/$(REGION_STAGE)/$(TOP).odb \
+             DWU_REGION_REPORT=$(abspath $(1)) $(call LAYOUT,scripts/region_report.tcl,$(2))
+
+.PHONY: region-report region-report-bad
+region-report: $(LEVEL_KIT) $(if $(filter $(BUILD),$(REGION_BUILD)),$(BUILD)/$(REGION_STAGE)/done)
+	@mkdir -p $(REGION_DIR)/$(REGION_STAGE) && rm -f $(REGION_DIR)/$(REGION_STAGE)/region.txt
+	$(call REGION_RUN,$(REGION_DIR)/$(REGION_STAGE)/region.txt,$(REGION_DIR)/$(REGION_STAGE)/region.log); \
+	    status=$$?; cat $(REGION_DIR)/$(REGION_STAGE)/region.txt 2> /dev/null || tail -20 $(REGION_DIR)/$(REGION_STAGE)/region.log; \
+	    exit $$status
+
+# A queue macro unplaced in memory leaves the regions undefined, and the
+# report must fail on it.
+region-report-bad: $(LEVEL_KIT) $(if $(filter $(BUILD),$(REGION_BUILD)),$(BUILD)/$(REGION_STAGE)/done)
+	@mkdir -p $(REGION_DIR)/bad && rm -f $(REGION_DIR)/bad/region.txt
+	DWU_REGION_CASE=tests/cases/region_bad.tcl \
+	    $(call REGION_RUN,$(REGION_DIR)/bad/region.txt,$(REGION_DIR)/bad/region.log); \
+	    test $$? -eq 1 || { echo "region-report-bad: the report passed a database with an unplaced queue macro" >&2; exit 1; }
+	@grep -q '^region_report: FAIL, 7 of 8 queue macros .* are placed$$' $(REGION_DIR)/bad/region.txt || \
+	    { cat $(REGION_DIR)/bad/region.txt; echo "region-report-bad: the report failed for another reason" >&2; exit 1; }
+	@grep -h '^region_report: FAIL' $(REGION_DIR)/bad/region.txt
+	@echo "region-report-bad: the unplaced queue macro failed the report, as it must"
+
 # ---------------------------------------------------------------------- continuous integration
 
 # CI covers the four levels with a flow of their own, dwu, dwu_q256,
