@@ -68,6 +68,7 @@ R38   9775f12  q256 release   +7.5       0          +6.0 FF   0         0      1
 R38   9775f12  q256 ECO rel.  +28.0      0          +7.6 FF   0         0      12,632     r38_release.rst
 R38   9775f12  grade release  +9.7       0          +8.4 FF   0         0      13,031     r38_release.rst
 R38   9775f12  lp release     +25.9      0          +7.4 FF   0         0      12,656     r38_release.rst
+R39   88b8ca3  measurement    n/a        n/a        n/a       0         n/a    n/a        r39_lp_start.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -99,3 +100,8 @@ project's own analysis.
 R38 is release 1.4, which built all six levels from a clean checkout; its
 five earlier levels equal R33 byte for byte, and ``dwu_q256_lp`` gave every
 recorded figure of R35 again.
+
+R39 measured the starting point of the compact derivative ``dwu_q256_compact`` on
+R38's databases of ``dwu_q256_lp``: density and trial global routes by floorplan
+region, the worst paths by class and the cell area by unit. Its overflow is that of
+the trial routes, which were not kept.
