@@ -1996,3 +1996,102 @@ through a temporary file of its own process, since two parallel CI jobs
 that rewrote one stamp at once failed a clean-clone CI run. The stamps'
 contents are unchanged; on R38's build folder the changed Makefile redid no
 stage of any of the six levels.
+
+22. Compact Derivative dwu_q256_compact
+=======================================
+
+``dwu_q256_compact`` is ``dwu_q256_lp`` in a smaller outline. It has the
+same function and RTL at 1.0 GHz, and its pins stand on the same edges, in
+the same order and on the same layers, in a core of 165.24 x 110.16 um
+instead of 181.062 x 120.690 um. The area is recovered in the layout only.
+
+22.1 Starting Point
+-------------------
+
+The starting point was measured on the released databases of
+``dwu_q256_lp`` from release run R38, whose figures equal those of R35
+(``make region-report``, run R39). The report finds the store columns and
+the queue rows from the placed macros and divides the core into the regions
+of Section 14.6. Free area is a region's area less the macros and their
+2.0 um halos, and cell area counts the standard cells with the taps and
+without fillers. The table gives the density at placement and on the
+finished database.
+
+=====================================  =========================  ========  ======  ========
+Region                                 Size                       Free um2  Placed  Finished
+=====================================  =========================  ========  ======  ========
+(a) Tag array, below the queue band    112.6 x 51.3 um            5,642.4   53.7%   57.9%
+(b) Beside the queue rows              30.6, 17.5 and 30.6 um     4,767.5   50.6%   53.0%
+                                       wide, 69.4 um high
+(c) Between and east of the store      15.0 and 20.0 um wide,     2,697.0   32.3%   35.0%
+                                       92.9 um high
+(d) Below the store columns            68.5 x 27.8 um             1,824.1   47.6%   49.9%
+Whole core                             181.062 x 120.690 um       14,931.1  48.1%   51.2%
+=====================================  =========================  ========  ======  ========
+
+The soft blockage between the store columns (1,024.7 um2) counts as free
+in region (c). Without it the core's cells fill 55.0% at the end. The tag
+array region holds 3,264.5 um2 of cells on the finished database, 1,715.9
+um2 of them in ``u_hazard``.
+
+A trial global route on each database, kept in memory only, found no
+overflow. On the placed database the tag array region uses 19.5% of the
+tracks that blockages leave, against 18.1% over the core. Its busiest
+layer is M4 at 31.3% (26.4% over the core), and after the tree and at the
+end the region uses 20.3% and 20.4%.
+
+The worst classes of path at SS are given below, on placement estimates
+before routing and on extracted wires at the end. Every other class keeps
+more than 30 ps at each stage.
+
+==================================  =============  =========  =============
+Class                               Placed         Tree       Finished
+==================================  =============  =========  =============
+``cr_entry`` to ``u_defer_queue``   +52.9 ps       -0.5 ps    +13.5 ps
+``cr_entry`` to ``u_hazard``        +54.7 ps       +4.7 ps    +18.2 ps
+``cr_entry`` to ``u_pass_kill``     +63.4 ps       +6.8 ps    +19.9 ps
+``u_ring`` to ``u_config``          over +147 ps   +2.7 ps    +142.6 ps
+``u_config`` to ``u_config``        over +147 ps   +14.8 ps   over +156 ps
+==================================  =============  =========  =============
+
+A figure given as "over" is that of the first class that the report leaves
+out of its 20 worst. The two ``u_config`` classes are thin only after the
+tree, behind the chains of hold buffers that the tree stage adds.
+
+The cell area of the finished database by unit is given below. Cells that
+synthesis named take the unit of their output cone or fan-in, as in the
+power split of Section 20.2, and the cells that the layout added stand
+apart. The other units are ``u_config``, ``u_defer_queue``, ``u_store``,
+``u_input`` and the two reset synchronizers.
+
+======================================  ======  =======  =====
+Group                                   Cells   um2      Share
+======================================  ======  =======  =====
+``u_hazard``                            10,054  2,118.4  27.7%
+``u_hold_queue``                        5,786   1,007.3  13.2%
+``u_pass_kill``                         4,968   798.3    10.4%
+``u_tile_port``                         3,553   580.9    7.6%
+``u_commit``                            3,911   560.5    7.3%
+``u_test_pipe``                         2,245   372.8    4.9%
+``u_ring``                              2,280   335.3    4.4%
+``u_counters``                          1,727   313.2    4.1%
+Other units                             5,116   658.7    8.6%
+Repair, hold, clock and port buffers    7,527   726.1    9.5%
+Spare cells                             455     46.4     0.6%
+Taps                                    4,284   124.9    1.6%
+Other layout cells                      5       2.3      0.0%
+Total                                   51,911  7,645.0  100%
+======================================  ======  =======  =====
+
+At 165.24 x 110.16 um the core is 18,203 um2. The macros and their halos
+keep out the same 6,921 um2, and with the soft blockage about 10,260 um2
+remain for the cells, so the 7,645 um2 of R35 would fill about 75% on
+average, against 55.0% here. The tag array region becomes 96.8 x 40.8 um,
+a third smaller, with about 3,810 um2 free. The cells that R35 placed
+there would fill it to about 86%, the region below the store (68.5 x
+17.3 um) to about 83% and the sides of the queue rows to about 69%. Part of
+the tag array must therefore stand beside the queue rows, and the tag
+array's density and the ``cr_entry`` paths are the first figures by which
+the floorplan of the level is judged. Routing is not expected to limit the
+region, since at 1.5 times the cell density its demand would still be near
+30% of its resource (estimate).
