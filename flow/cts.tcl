@@ -296,6 +296,9 @@ proc latest_macro_arrival {gate} {
     return $latest
 }
 
+# Where one level of the tree is worth more than twice the slip, as in
+# the compact level, a move can leave the macros earlier than they were
+# late. There a move is kept only if it brings the macros nearer the mean.
 set macro_gate_slip 10.0
 for {set round 0} {[llength $macro_gates] && $round < 2} {incr round} {
     estimate_parasitics -placement
@@ -303,9 +306,23 @@ for {set round 0} {[llength $macro_gates] && $round < 2} {incr round} {
     set moved 0
     foreach gate $macro_gates {
         set latest [latest_macro_arrival $gate]
-        set above [net_above [[$gate findITerm CLK] getNet]]
+        set below [[$gate findITerm CLK] getNet]
+        set above [net_above $below]
         if {$latest > $mean + $macro_gate_slip && $above ne ""} {
             [$gate findITerm CLK] connect $above
+            if {$macro_gate_nearest} {
+                estimate_parasitics -placement
+                set moved_mean   [mean_clock_arrival clk SS]
+                set moved_latest [latest_macro_arrival $gate]
+                if {abs($moved_latest - $moved_mean) >= abs($latest - $mean)} {
+                    [$gate findITerm CLK] connect $below
+                    estimate_parasitics -placement
+                    puts [format "cts: round %d, gate %s stays, its macros at %.1f ps against %.1f ps, %.1f ps one level up against %.1f ps" \
+                              $round [$gate getName] $latest $mean $moved_latest $moved_mean]
+                    continue
+                }
+                set mean $moved_mean
+            }
             incr moved
             puts [format "cts: round %d, gate %s moves up, its macros at %.1f ps against a mean of %.1f ps" \
                       $round [$gate getName] $latest $mean]

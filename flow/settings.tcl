@@ -87,6 +87,10 @@ array set level_macro_gate_count  {dwu 0  dwu_eco 0  dwu_q256 0  dwu_q256_1g2 0 
 set macro_gate_master $level_macro_gate_master($design_level)
 set macro_gate_count  $level_macro_gate_count($design_level)
 
+# The compact level keeps a gate's move up the tree only where it brings
+# the gate's macros nearer the registers' mean arrival.
+set macro_gate_nearest [expr {$design_level eq "dwu_q256_compact"}]
+
 # M5 supply pairs over each queue macro as {pitch offset} in um, in
 # place of the core grid's pairs there. The speed grade's drop sits in the
 # vias and M5 straps that feed the macros' M4 bars, so it takes three
