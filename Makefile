@@ -91,7 +91,7 @@ NETLIST      := $(abspath $(BUILD)/synth/$(TOP).v)
 
 .PHONY: eco-paths eco-source eco-compare eco-compare-bad eco-patch eco-spares images own-checks macro-check macro-check-bad eco-census eco-census-bad eco-swap eco-place eco-route eco-repair eco-finish \
         clock-report clock-report-bad design-report design-report-bad layout-check layout-check-bad equiv-release equiv-release-bad \
-        model all ci ci-function ci-layout ci-simulation ci-flows ci-flow-lp ci-gates ci-function-dwu ci-function-dwu_q256 level-dwu level-dwu_q256 \
+        model all ci ci-function ci-layout ci-simulation ci-flows ci-flow-lp ci-flow-compact ci-gates ci-function-dwu ci-function-dwu_q256 level-dwu level-dwu_q256 \
         kit-update kit-update-check synth equiv equiv-place floorplan pdn scan scan_stitch place cts route finish signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -628,25 +628,24 @@ IR_DIR := $(BUILD)/signoff/$(LEVEL)/ir
 IR_AIM := $(if $(filter dwu_q256_lp dwu_q256_compact,$(LEVEL)),2.5,2.3)
 
 # The compact level adds the cells of the tag-array region as a group,
-# found from the macros of its finished DEF. Its bad case also holds the
-# run to 0.2%, which that group must fail.
-IR_REGION := $(if $(filter dwu_q256_compact,$(LEVEL)),--def $(BUILD)/finish/$(TOP).def)
+# found from the macros of its finished DEF. Its queue-band grid keeps
+# every group under 1%, so its bad case holds the run to 0.4%, which the
+# queue macros and that group must fail.
+IR_REGION    := $(if $(filter dwu_q256_compact,$(LEVEL)),--def $(BUILD)/finish/$(TOP).def)
+IR_BAD_LIMIT := $(if $(filter dwu_q256_compact,$(LEVEL)),0.4,1.0)
+IR_BAD_GROUPS = 'queue macros' $(if $(IR_REGION),'tag array cells')
 
 ir-groups:
 	python3 scripts/ir_groups.py $(IR_DIR) $(IR_AIM) $(IR_REGION)
 
 ir-groups-bad:
 	@mkdir -p $(CHECK_DIR)
-ifeq ($(LEVEL),dwu_q256_compact)
-	python3 scripts/ir_groups.py $(IR_DIR) 0.2 $(IR_REGION) > $(CHECK_DIR)/ir_region_bad.log; \
-	    test $$? -eq 1 || { cat $(CHECK_DIR)/ir_region_bad.log; echo "the IR check passed a 0.2% limit" >&2; exit 1; }
-	grep -q '^tag array cells .* FAIL$$' $(CHECK_DIR)/ir_region_bad.log || \
-	    { cat $(CHECK_DIR)/ir_region_bad.log; echo "the IR check did not fail the tag-array cells" >&2; exit 1; }
-endif
-	python3 scripts/ir_groups.py $(IR_DIR) 1.0 $(IR_REGION) > $(CHECK_DIR)/ir_groups_bad.log; \
-	    test $$? -eq 1 || { cat $(CHECK_DIR)/ir_groups_bad.log; echo "the IR check passed a 1% limit" >&2; exit 1; }
-	grep -q '^queue macros .* FAIL$$' $(CHECK_DIR)/ir_groups_bad.log || \
-	    { cat $(CHECK_DIR)/ir_groups_bad.log; echo "the IR check did not fail at the queue macros" >&2; exit 1; }
+	python3 scripts/ir_groups.py $(IR_DIR) $(IR_BAD_LIMIT) $(IR_REGION) > $(CHECK_DIR)/ir_groups_bad.log; \
+	    test $$? -eq 1 || { cat $(CHECK_DIR)/ir_groups_bad.log; echo "the IR check passed a $(IR_BAD_LIMIT)% limit" >&2; exit 1; }
+	@for group in $(IR_BAD_GROUPS); do \
+	    grep -q "^$$group .* FAIL$$" $(CHECK_DIR)/ir_groups_bad.log || \
+	        { cat $(CHECK_DIR)/ir_groups_bad.log; echo "the IR check did not fail the $$group" >&2; exit 1; }; \
+	done
 	@grep FAIL $(CHECK_DIR)/ir_groups_bad.log
 
 # The grade's signal pins and outline must equal those of dwu_q256, on the
@@ -1104,11 +1103,12 @@ region-report-bad: $(LEVEL_KIT) $(if $(filter $(BUILD),$(REGION_BUILD)),$(BUILD)
 
 # ---------------------------------------------------------------------- continuous integration
 
-# CI covers the four levels with a flow of their own, dwu, dwu_q256,
-# dwu_q256_1g2 and dwu_q256_lp: the bench with its mutants, the flow through
-# placement and its equivalence, the early sign-off of the placed layout, the
-# floorplan, pin order and scan targets, the reset and scan simulations, and
-# the kit-update checks, and at dwu_q256_lp the gate-access check.
+# CI covers the five levels with a flow of their own, dwu, dwu_q256,
+# dwu_q256_1g2, dwu_q256_lp and dwu_q256_compact: the bench with its mutants
+# (the compact level's bench alone), the flow through placement and its
+# equivalence, the early sign-off of the placed layout, the floorplan, pin
+# order and scan targets, the reset and scan simulations, and the kit-update
+# checks, and at dwu_q256_lp the gate-access and gate-duty checks.
 # Each own check must also fail, with exit code 1, on the bad case kept for it.
 SIGNOFF     := signoff
 SIGNOFF_J   := 8
@@ -1381,8 +1381,8 @@ eco-census-bad: $(BUILD)/$(DWU_CENSUS_STAGE)/done kit-update
 endif
 
 # Both chains are built to GDS side by side, the derivative's followed by
-# its ECO and its speed grade, the frozen block's by its ECO and the
-# low-power level, and then each level is signed off in turn, since one
+# its ECO and its speed grade, the frozen block's by its ECO, the
+# low-power level and the compact level, and then each level is signed off in turn, since one
 # sign-off run takes most of the memory.
 SIGNOFF_OUT_dwu          := $(FROZEN)/signoff/dwu
 SIGNOFF_OUT_dwu_eco      := $(FROZEN)/signoff/dwu_eco

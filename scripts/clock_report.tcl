@@ -93,11 +93,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 array set arrival {}
+array set macro_arrival {}
 foreach corner $corners {
     foreach pin $sinks {
         with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
         if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
-            lappend arrival($clock,$corner) [expr {($early + $late) / 2.0}]
+            set value [expr {($early + $late) / 2.0}]
+            lappend arrival($clock,$corner) $value
+            set master [get_name [get_lib_cells -of_objects [$pin instance]]]
+            if {$master in [list $store_master $queue_master]} {
+                lappend macro_arrival($master,$corner) $value
+            }
         }
     }
 }
@@ -130,6 +136,24 @@ foreach clock $clocks {
             set line [format "%-8s %-6s %7d %10.1f %10.1f %8.1f  %s" $clock $corner [llength $values] \
                           $first $last $skew $verdict]
         }
+        puts $out $line
+        puts $line
+    }
+}
+
+# Macro clock pins, gated or not, beside the mean of every sink of clk
+foreach corner $corners {
+    if {![info exists arrival(clk,$corner)]} {
+        continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrival(clk,$corner)] / [llength $arrival(clk,$corner)]}]
+    foreach master [list $store_master $queue_master] {
+        if {![info exists macro_arrival($master,$corner)]} {
+            continue
+        }
+        set values $macro_arrival($master,$corner)
+        set line [format "%-18s %-6s %3d pins at %.1f to %.1f ps, mean of clk sinks %.1f ps" $master $corner \
+                      [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
         puts $out $line
         puts $line
     }
