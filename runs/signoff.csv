@@ -85,6 +85,29 @@ dwu_q256_1g2,setup_slack_ns,0.00972
 dwu_q256_1g2,synth_cells,40702
 dwu_q256_1g2,timed_endpoints,54900
 dwu_q256_1g2,wire_length_um,418073
+dwu_q256_compact,bench_overdraw_above_bound_quads_per_kiloclock,994
+dwu_q256_compact,bench_overdraw_quads_per_kiloclock,1000
+dwu_q256_compact,bench_overdraw_round_trip_clocks,249
+dwu_q256_compact,bench_pass_kill_latency_clocks,6
+dwu_q256_compact,bench_quads_per_kiloclock,1000
+dwu_q256_compact,bench_round_trip_quads_per_kiloclock,1000
+dwu_q256_compact,bench_split_quads_per_kiloclock,1000
+dwu_q256_compact,bench_split_word_percent,13
+dwu_q256_compact,bench_steady_end_ns,3783
+dwu_q256_compact,bench_steady_start_ns,1736
+dwu_q256_compact,cell_area_um2,7530.58
+dwu_q256_compact,core_area_um2,18202.8
+dwu_q256_compact,die_area_um2,19411.2
+dwu_q256_compact,excepted_endpoints,760
+dwu_q256_compact,exceptions,11
+dwu_q256_compact,hold_slack_ns,0.008036
+dwu_q256_compact,max_delays_ns,1
+dwu_q256_compact,period_ns,1
+dwu_q256_compact,power_mw,79.9201
+dwu_q256_compact,setup_slack_ns,0.010691
+dwu_q256_compact,synth_cells,39305
+dwu_q256_compact,timed_endpoints,52214
+dwu_q256_compact,wire_length_um,380592
 dwu_q256_eco,bench_overdraw_above_bound_quads_per_kiloclock,994
 dwu_q256_eco,bench_overdraw_quads_per_kiloclock,1000
 dwu_q256_eco,bench_overdraw_round_trip_clocks,249
