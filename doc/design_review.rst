@@ -777,3 +777,86 @@ or test that covers it.
      - None. Such a survivor is listed with that reason beside the
        survivors of ``dwu_q256_eco`` (Verification, Section 9).
      - Sign-off mutants; the gate duty shows the cost of an open gate.
+   * - DP-8
+     - minor
+     - Release 1.4 kept two surviving mutants of the sign-off draw that only
+       hold a gate open: the tile-write term of store bank 1's enable stuck
+       at 1, and ``write_open[0]`` stuck at 1. A survivor calls for a
+       better test, and DP-7 gave none.
+     - An own check holds each gate's enabled share on the workload run to
+       the duty table of Section 20.3 within 1.0 point. Each mutant,
+       applied to a copy of its RTL file, holds its gate open in every
+       clock and fails the check on that gate alone. The sign-off mutant
+       figures stay as the command gives them.
+     - ``make gate-duty-check`` and ``gate-duty-check-bad`` at
+       ``dwu_q256_lp`` and ``dwu_q256_compact`` (Verification, Section 8.4).
+
+9. Review of the Compact Derivative
+===================================
+
+The plan of the compact derivative was reviewed against the requirements,
+the floorplan of ``dwu_q256`` and the figures of ``dwu_q256_lp`` (R35).
+The reviewers recomputed the outline, the regions beside the macros, the
+pin edges, the grid estimate and the cell names of the views. The table
+gives each case, the fix in the DWU Specification, Section 22, and the run
+or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DC-1
+     - high
+     - The requirements size the outline for 54% utilization at the first
+       synthesis. The synthesized basis of about 11,800 um2 fills about 65%
+       of any 1.5:1 core within a die of 19,500 um2, and at 54% the die
+       grows back to 23,175 um2, so the plan could not claim that every
+       target holds.
+     - The level departs from the 54% start, which is its purpose, while
+       the released levels keep their outline. Its start (65%) and its
+       ceiling on placed utilization (74%) are derived in Section 22.2 and
+       held by the layout check. No other target changes.
+     - ``make layout-check`` and its outline bad case at the level; the
+       README's outline row.
+   * - DC-2
+     - medium
+     - The plan kept the cell name ``dwu_q256``, but the compact abstract
+       is 169.56 x 114.48 um against 185.382 x 125.010 um, and its pins
+       move. A chip library that reads both LEF and GDS cells under one
+       name keeps the last one, so routes miss the pins and chip LVS fails.
+     - The views carry the cell name ``dwu_q256_compact`` in the netlist,
+       GDS, LEF, Liberty and SPEF, the RTL's top is renamed by a patch, and
+       the bench takes the top through ``DWU_TOP``. The pin check compares
+       names, directions, edges, order and layers with ``dwu_q256``.
+     - Hand-off check at the level; ``make pin-check`` and its bad case.
+   * - DC-3
+     - medium
+     - The plan scaled the cells' current density by the core ratio (1.20).
+       The cells stand in the placeable area, which falls from about 13,800
+       to 10,200 um2 (1.35), and below the queue band by 1.45, so the
+       estimate could not show a need for a stronger grid.
+     - The estimate uses 1.35 and 1.45 on the 1.12% of ``dwu_q256_lp``,
+       about 1.6%. The grade's queue-band grid is in the first layout, and
+       the IR check by group reports the tag-array region as its own group.
+     - ``make ir-groups`` and its bad case at the level; sign-off IR.
+   * - DC-4
+     - low
+     - A core of 165.5 x 110.3 um is 408.5 rows and 3,064.8 sites. At 409
+       rows the die is 19,500.4 um2 or more, over the goal of 19,500 um2.
+     - The outline is 408 rows by 3,060 sites, a core of 165.24 x 110.16
+       um and a die of 19,411 um2, and the start is derived from it.
+     - Sign-off goal ``die_area_um2``; the layout check.
+   * - DC-5
+     - low
+     - The plan listed one queue row of four pairs as a lever. At 96.8 um
+       of span it leaves about 5 um of logic beside the pairs, against 14
+       um needed, and puts all eight queue macros into one band with a drop
+       near 2.8% (DQ-2, DQ-3).
+     - Taken off the list of levers. The floorplan script stops where the
+       logic beside the queue rows would be narrower than 14 um.
+     - Section 22.3; the floorplan stage.

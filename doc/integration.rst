@@ -989,3 +989,130 @@ the pin file. ``make handoff-check LEVEL=dwu_q256_lp`` holds them to each
 other and to the pin order of ``dwu_q256``, and ``make pin-check
 LEVEL=dwu_q256_lp`` compares its 543 signal pins and its die area with the
 finished database of ``dwu_q256``.
+
+15. Compact Derivative dwu_q256_compact
+=======================================
+
+The compact derivative ``dwu_q256_compact`` has the function, ports, pin
+order, identifier (0x44570110), clocks and macro clock gates of
+``dwu_q256_lp`` in an outline 16.2% smaller, so it can take the place of
+``dwu_q256_lp`` in a shader core of a smaller floorplan. Its views carry the
+cell name ``dwu_q256_compact``, because its abstract and pins differ, and a
+chip library can hold both levels. The table below gives the points in
+which it differs from ``dwu_q256_lp`` (DWU Specification, Section 22).
+
+==========================================  ===========================  ===============================
+Item                                        ``dwu_q256_lp``              ``dwu_q256_compact``
+==========================================  ===========================  ===============================
+Cell name of the views                      ``dwu_q256``                 ``dwu_q256_compact``
+LEF size                                    185.382 x 125.010 um         169.56 x 114.48 um
+Die area                                    23,175 um2                   19,411 um2
+Core, utilization at the end                181.062 x 120.690 um, 58.5%  165.24 x 110.16 um, 70.2%
+Store columns, x of the macros              114.750 and 146.502 um       98.928 and 130.680 um
+Queue pairs, x of the west macros           32.724 and 67.176 um         24.840 and 59.292 um
+Lowest store macro, lowest queue macro      y = 30.0 and 53.5 um         y = 19.4 and 43.0 um
+Power grid over the queue macros            core grid                    three M5 pairs a macro
+Wire length                                 396,766 um                   380,592 um
+==========================================  ===========================  ===============================
+
+Both columns of store macros still stand against the north edge of the core
+with their pins facing west, and the queue rows against the north edge west
+of them, so the macros keep their order and orientation and move with the
+outline. The macro coordinates are those of each level's finished DEF.
+
+15.1 Pins
+---------
+
+The pins keep the edges, order, layers and shapes of ``dwu_q256``, and their
+places are those of the level's own pin file, ``dwu_q256_compact_pins.txt``,
+which ``make handoff`` writes beside the views. The first pin of each group
+moves with the outline as the table below gives, and the pitch within each
+group is unchanged. ``make pin-check LEVEL=dwu_q256_compact`` holds the 543
+signal pins to the direction, edge, order, layer and shape of those of
+``dwu_q256``.
+
+================================  ====================  ====================
+First pin                         ``dwu_q256``          ``dwu_q256_compact``
+================================  ====================  ====================
+``qi_valid``, west edge           8.028 um              8.028 um
+``cr_entry[0]``, north edge       54.684 um             46.812 um
+``tp_ld_data[0]``, east edge      27.564 um             17.052 um
+``scan_in[0]``, south edge        75.180 um             67.596 um
+================================  ====================  ====================
+
+15.2 Clocks
+-----------
+
+The table below gives the insertion delay and skew of both clocks at each
+corner over every sink, the 24 gated macro pins among the 9,314 of ``clk``,
+extracted with the kit update's scaled rules (R41, ``make clock-report
+LEVEL=dwu_q256_compact``). At SS the 16 gated queue pins arrive at 217.4 to
+222.9 ps and the 8 store pins at 208.7 to 235.8 ps, against a mean of
+220.9 ps, and the port registers of ``clk`` keep within 17.1 ps of their
+mean (sign-off clocks check). The insertion delay of ``clk`` is within 2 ps
+of that of ``dwu_q256_lp``.
+
+==========  ======  ===================  ======================
+Clock       Corner  ``dwu_q256_lp``      ``dwu_q256_compact``
+==========  ======  ===================  ======================
+``clk``     SS      239.6 / 33.2 ps      238.3 / 32.7 ps
+``clk``     TT      176.1 / 25.9 ps      180.4 / 31.3 ps
+``clk``     FF      141.0 / 22.9 ps      148.7 / 31.0 ps
+``rg_clk``  SS      106.5 / 4.0 ps       112.2 / 2.9 ps
+``rg_clk``  TT      76.5 / 3.5 ps        81.3 / 2.9 ps
+``rg_clk``  FF      60.5 / 3.5 ps        64.7 / 3.5 ps
+==========  ======  ===================  ======================
+
+15.3 Power and IR Drop
+----------------------
+
+The table below gives the sign-off power of the level by group on the
+workload run at TT (R41, ``make power-split LEVEL=dwu_q256_compact``) and
+over the bench's steady window from the project's own run of the same
+analysis, beside those of ``dwu_q256_lp``. The power follows the function,
+so it changes by less than 0.3 mW. By unit the queue takes 38.4 mW and the
+store 26.5 mW, as at ``dwu_q256_lp``.
+
+=========================================  ===============  ===============  ===============  ===============
+Group                                      lp, whole run    compact, whole   lp, steady       compact, steady
+=========================================  ===============  ===============  ===============  ===============
+Total                                      80.2 mW          79.9 mW          95.9 mW          95.7 mW
+Macros                                     63.9 mW          63.9 mW          76.4 mW          76.4 mW
+Sequential cells                           8.4 mW           8.4 mW           9.1 mW           9.1 mW
+Clock network                              4.4 mW           4.1 mW           4.5 mW           4.2 mW
+Combinational cells                        3.5 mW           3.5 mW           5.8 mW           5.9 mW
+Leakage power, all groups                  2.1 mW           2.1 mW           2.1 mW           2.1 mW
+=========================================  ===============  ===============  ===============  ===============
+
+The table below gives the worst static drop of each group on each rail
+(``make ir-groups LEVEL=dwu_q256_compact``). The cells below the queue band
+and west of the store, where the tag array stands, form a group of their
+own. The queue-band grid feeds each queue macro through three M5 pairs, so
+the queue macros drop less than at ``dwu_q256_lp`` although the cells stand
+1.35 times as dense.
+
+==================  ===================  ===================  ===================
+Group               VDD                  VSS                  ``dwu_q256_lp``
+==================  ===================  ===================  ===================
+Queue macros        0.60% (4.2 mV)       0.63% (4.4 mV)       0.97%, 1.12%
+Store macros        0.61% (4.3 mV)       0.65% (4.6 mV)       0.60%, 0.64%
+Tag-array cells     0.45% (3.2 mV)       0.50% (3.5 mV)       not a group
+Standard cells      0.66% (4.7 mV)       0.75% (5.3 mV)       0.64%, 0.69%
+==================  ===================  ===================  ===================
+
+The macro views are typical only, so the macro figures, the totals and the
+drop are estimates that rest on the specification's 2.0 mW a store macro
+and 3.0 mW a queue macro.
+
+15.4 Spare Cells and Hand-off Views
+-----------------------------------
+
+The level has the spare-cell plan of ``dwu_q256_eco``, 455 cells in 35
+clusters on the 7 x 5 grid of its own core, 0.97% of the instances, with
+every site of the rows within 16.9 um of a cluster's centre (``make
+spare-check LEVEL=dwu_q256_compact``). ``make handoff`` writes its views
+into ``build/dwu_q256_compact/handoff`` under the cell name
+``dwu_q256_compact``: GDS, netlist, SPEF and Liberty at SS, TT and FF, LEF,
+the SDC of each mode and the pin file, and ``make handoff-check
+LEVEL=dwu_q256_compact`` holds them to each other and to the level's pin
+order.

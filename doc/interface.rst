@@ -536,20 +536,23 @@ reads the value of a 128-entry queue, so software that finds 0x44570100 must
 take the depth from the chip's configuration. Every later level reports its
 depth.
 
-================  ===========  ==========  ============
-Level             ID           Entries     Release
-================  ===========  ==========  ============
-``dwu``           0x44570100   128         1.0
-``dwu_eco``       0x44570100   128         1.0
-``dwu_q256``      0x44570100   256         1.1
-``dwu_q256_eco``  0x44570110   256         1.2
-``dwu_q256_1g2``  0x44570110   256         1.3
-``dwu_q256_lp``   0x44570110   256         1.4
-================  ===========  ==========  ============
+====================  ===========  ==========  ============
+Level                 ID           Entries     Release
+====================  ===========  ==========  ============
+``dwu``               0x44570100   128         1.0
+``dwu_eco``           0x44570100   128         1.0
+``dwu_q256``          0x44570100   256         1.1
+``dwu_q256_eco``      0x44570110   256         1.2
+``dwu_q256_1g2``      0x44570110   256         1.3
+``dwu_q256_lp``       0x44570110   256         1.4
+``dwu_q256_compact``  0x44570110   256         1.5
+====================  ===========  ==========  ============
 
 The speed grade ``dwu_q256_1g2`` behaves at its ports as ``dwu_q256_eco``,
 in every clock, with the core clock at 833 ps, and so does the low-power
-level ``dwu_q256_lp`` at 1000 ps, whose macro clocks are gated.
+level ``dwu_q256_lp`` at 1000 ps, whose macro clocks are gated. The compact
+level ``dwu_q256_compact`` has the logic of ``dwu_q256_lp`` under its own
+top name.
 
 8.4 Counters and Sticky Errors
 ------------------------------
@@ -784,9 +787,9 @@ Quads per tile for a tile change without a stall    round trip + 265      round 
 
 Release 1.1's ``dwu_q256`` reads ID 0x44570100, the value of a 128-entry
 queue, so software must learn its depth from the chip's configuration.
-``dwu_q256_eco``, the speed grade ``dwu_q256_1g2`` and the low-power level
-``dwu_q256_lp`` read 0x44570110, whose bits 7:4 give the 256 entries
-(Section 8.3).
+``dwu_q256_eco``, the speed grade ``dwu_q256_1g2``, the low-power level
+``dwu_q256_lp`` and the compact level ``dwu_q256_compact`` read 0x44570110,
+whose bits 7:4 give the 256 entries (Section 8.3).
 
 11.2 Round Trip
 ---------------

@@ -2095,3 +2095,168 @@ array's density and the ``cr_entry`` paths are the first figures by which
 the floorplan of the level is judged. Routing is not expected to limit the
 region, since at 1.5 times the cell density its demand would still be near
 30% of its resource (estimate).
+
+22.2 Outline and Utilization
+----------------------------
+
+The requirements size the outline at 54% utilization at the first
+synthesis, and the released levels keep that outline. The compact level
+departs from it, which is its purpose (DWU Design Review, DC-1). Its core is
+sized from the placed cells and macros of ``dwu_q256_lp``, 0.585 x 21,852 =
+12,783 um2, of which the macros take 5,136 um2. At 70% that is 18,262 um2,
+and the nearest 1.5:1 outline in whole rows of 0.27 um and sites of
+0.054 um is 408 rows by 3,060 sites (DC-4). The table gives the outline.
+
+===========================  ================================  ==================
+Item                         Value                             ``dwu_q256_lp``
+===========================  ================================  ==================
+Core                         165.24 x 110.16 um, 18,202.8 um2  181.062 x 120.690
+Die, 2.16 um margin          169.56 x 114.48 um, 19,411.2 um2  23,175 um2
+Synthesized basis            6,711.8 um2 of cells, flops as    the same
+                             scan twins, and 5,136.4 um2 of
+                             macros, 11,848.2 um2
+Start                        65.1%, held at 65% +/- 1 point    54.2%
+Ceiling on placed            74%                               65%
+utilization
+===========================  ================================  ==================
+
+One more row would give a die of 19,500.4 um2 or more, over the goal of
+19,500 um2. The ceiling allows the finished cells of ``dwu_q256_lp``
+(70.2% of this core) and about 5% more cell area for the repairs at the
+higher density. The layout check holds the placed database to the start
+and the ceiling, and its bad case fails a 70% start and a 60% ceiling.
+
+22.3 Floorplan
+--------------
+
+The arrangement of ``dwu_q256`` (Section 14.6) fits the smaller core, and
+data still flows from west to east. The store columns keep their 20 um east
+channel, the 15 um channel between them and the stack gap of 8 rows, so
+they span 68.5 x 92.9 um against the north edge, as before. The two queue
+rows keep their pairs and the 17.5 um pin channel, which leaves 22.7 um of
+logic on each side (at least 14 um are needed, and the floorplan stage
+stops below that). One queue row of four pairs is no option (DC-5). The
+regions then compare as follows.
+
+================================  ======================  ======================
+Region                            ``dwu_q256_lp``         ``dwu_q256_compact``
+================================  ======================  ======================
+Span west of the store            112.6 um                96.8 um
+Below the queue band (tag array)  112.6 x 51.3 um         96.8 x 40.8 um
+Below the store columns           68.5 x 27.8 um          68.5 x 17.3 um
+Free area for cells               14,931 um2              11,283 um2
+================================  ======================  ======================
+
+Free area is the core less the macros and their 2 um halos, with the soft
+blockage between the store columns (1,025 um2) counted as free. The
+combiner result pins stand on the north edge over the pin channel of bank
+0, centred at x = 50.534 um, with the commit stage below them. The
+placer's target density is 0.80 at this level, against 0.60, because the
+cells fill about 75% of the area left to the global placer. The layout was
+judged at placement and global route with the density, the congestion and
+the late endpoints by region (``make region-report``), and the first
+attempt needed no change of the floorplan (R40).
+
+22.4 Pins, Grid and Spare Cells
+-------------------------------
+
+The pins keep the edges, order and layers of ``dwu_q256``. Their places are
+written for the outline by ``flow/pin_order.py`` into
+``flow/dwu_q256_compact_pins.txt``, with the groups moved by the outline's
+change as in Section 14.6: the tile port starts 17.05 um from the south end
+of the east edge, and its 264 pins at 0.336 um end at 106.8 um of 114.5 um.
+The pin check compares names, directions, edges, order, layers and shapes
+with ``dwu_q256``, not places or the die area, and fails two exchanged pins.
+
+The grid is that of ``dwu_q256`` with the grade's queue-band grid, three M5
+supply pairs at 2.7 um pitch over each queue macro (Section 18), from the
+first layout (DC-3). The estimate was about 1.6%, 1.35 times the 1.12% of
+``dwu_q256_lp`` for the placeable area and 1.45 times below the queue band.
+The IR check by group adds the cells of the tag-array region, found from
+the macros of the finished DEF, as a group of its own.
+
+The spare cells follow the plan of ``dwu_q256_eco``, 35 clusters of 13
+cells on a 7 x 5 grid over the core, which scales the grid to the outline.
+A grid point that falls on a macro takes the nearest free sites.
+
+22.5 Clock Tree
+---------------
+
+The tree stage of ``dwu_q256_lp`` is carried over (Section 20.6). In the
+smaller core one level of the tree is worth about 50 ps, so a gate's move
+up the tree left its macros earlier than they had been late, and in the
+first layout the gated read pins of queue bank 1 captured 78 ps before the
+registers' mean (R40). At this level a move is kept only where it brings
+the gate's macros nearer the mean. Four queue gates and store gate 0 move
+up one level, store gates 2 and 3 stay, and after the tree the gated pins
+arrive at 221 to 249 ps at SS against a mean of 229 ps.
+
+22.6 Results
+------------
+
+The second layout of the level passed the sign-off command with SIGNOFF
+PASS (R41, ``signoff run signoff/dwu_q256_compact.toml --record``), the die
+area and power goals included, and every own check of the level passed on
+the same database. A second draw of the DRC windows (``--seed 2``) also
+passed. The table below gives its main figures beside those of
+``dwu_q256_lp`` (R35).
+
+=========================================  ===========================  ===========================
+Figure                                     ``dwu_q256_lp`` (R35)        ``dwu_q256_compact`` (R41)
+=========================================  ===========================  ===========================
+Die area                                   23,175 um2                   19,411 um2, 16.2% less
+Power on the workload, whole run           80.2 mW                      79.9 mW
+Power over the steady window (own run)     95.9 mW (R36)                95.7 mW
+Setup slack, SS / TT / FF                  +25.9 / +121.6 / +169.6 ps   +10.7 / +114.2 / +170.3 ps
+Hold slack, both modes, SS / TT / FF       +20.0 / +13.3 / +7.4 ps      +23.6 / +14.7 / +8.0 ps
+Insertion delay / skew of clk at SS        240 / 33 ps                  238 / 33 ps
+Port registers from the mean at SS         13.4 ps                      17.1 ps
+Static IR drop, worst rail                 1.12% (VSS, queue macro 2)   0.75% (VSS, cells)
+Placed instances                           47,627                       47,527
+Utilization                                58.5%                        70.2%
+Wire length                                396,766 um                   380,592 um
+SLVT share of instances                    5.8%, no SLVT sequential     2.7%, no SLVT sequential
+Spare cells                                455, within 17.8 um          455, within 16.9 um
+Router violations, DRC, LVS                0, 0, 0                      0, 0, 0
+=========================================  ===========================  ===========================
+
+The worst setup path at SS runs from ``cr_entry[4]`` through the compare
+with the head to a read address pin of queue macro 4, on a gated read clock,
+as at ``dwu_q256_lp``. It keeps 10.7 ps, 15.2 ps less than at
+``dwu_q256_lp``, mostly because it passes a BUFx4 of 46 ps that hold repair
+put on the read address, which the entry compare shares with the head
+registers. The gated read clock arrives 5 ps later than at ``dwu_q256_lp``,
+and the data path before that buffer is within 10 ps of the same.
+
+The IR drop is lower than the estimate of about 1.6% (Section 22.4),
+because the queue-band grid feeds the queue macros through three pairs
+each, and the worst drop moves from the queue macros to the cells. The placed area below the queue band is 80.2% of its free area at
+the end, against 57.9% at ``dwu_q256_lp``, and a trial global route of the
+finished netlist uses 25.4% of its tracks, with no overflow
+(``make region-report``).
+
+22.7 RTL of dwu_q256_compact
+----------------------------
+
+The level's RTL is that of ``dwu_q256_lp`` with one more patch,
+``compact/dwu_q256_compact/top_name.patch``, which moves the top module
+into a file of its own name. The two copies differ only as shown below,
+so the lockstep comparison of ``dwu_q256_lp`` with ``dwu_q256_eco``
+(Section 20) holds for this level, and it is not run again.
+
+.. code-block:: diff
+
+   --- dwu_q256_lp/rtl/dwu_q256.sv
+   +++ dwu_q256_compact/rtl/dwu_q256_compact.sv
+   @@ -1,8 +1,8 @@
+    // ----------------------------------------------------------------------
+   -// dwu_q256.sv
+   -// DWU derivative with a 256-entry deferred queue
+   +// dwu_q256_compact.sv
+   +// Compact DWU derivative with a 256-entry queue
+    // ----------------------------------------------------------------------
+   -module dwu_q256
+   +module dwu_q256_compact
+      import dwu_pkg::*;
+    (
+      input  logic                  clk,

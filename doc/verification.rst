@@ -459,6 +459,21 @@ first run, is rejected. Both checks run on the RTL only, and, as at the
 speed grade, shift mode is not compared because the bench holds the scan
 ports inactive.
 
+3.5 Compact Derivative
+----------------------
+
+``dwu_q256_compact`` is built from the RTL of ``dwu_q256_lp`` with one more
+patch, which renames the top module to ``dwu_q256_compact`` in a file of
+that name (specification, Section 22.9). The bench, its case files and the
+identifier's bench patch are unchanged, and the bench takes the top through
+``DWU_TOP``, which the level's design description sets. The twelve runs
+pass on the level's RTL with the rates and the latency of ``dwu_q256_lp``,
+and the sign-off command's bench, coverage and mutant checks run at the
+level. Since the logic is that of ``dwu_q256_lp``, the lockstep comparison
+is not run again. The gate-access check of Section 3.4 and the gate-duty
+check of Section 8.4 bind into the top that ``DWU_TOP`` names and run at
+the level, the first over its 36 runs.
+
 4. Review Findings
 ==================
 

@@ -69,6 +69,8 @@ R38   9775f12  q256 ECO rel.  +28.0      0          +7.6 FF   0         0      1
 R38   9775f12  grade release  +9.7       0          +8.4 FF   0         0      13,031     r38_release.rst
 R38   9775f12  lp release     +25.9      0          +7.4 FF   0         0      12,656     r38_release.rst
 R39   88b8ca3  measurement    n/a        n/a        n/a       0         n/a    n/a        r39_lp_start.rst
+R40   1546bad  sign-off       -7.2       -26.8      +8.6 FF   0         0      12,595     r40_compact_first_layout.rst
+R41   386c533  sign-off       +10.7      0          +8.0 FF   0         0      12,667     r41_compact_signoff.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -105,3 +107,7 @@ R39 measured the starting point of the compact derivative ``dwu_q256_compact`` o
 R38's databases of ``dwu_q256_lp``: density and trial global routes by floorplan
 region, the worst paths by class and the cell area by unit. Its overflow is that of
 the trial routes, which were not kept.
+
+R40 was the first layout of ``dwu_q256_compact``, which missed setup by 7.2 ps
+at the gated queue read pins, and R41 the layout with the tree fix, which gave
+SIGNOFF PASS with the die area and power goals.
