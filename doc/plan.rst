@@ -2260,3 +2260,12 @@ so the lockstep comparison of ``dwu_q256_lp`` with ``dwu_q256_eco``
       import dwu_pkg::*;
     (
       input  logic                  clk,
+
+22.8 RTL Freeze of dwu_q256_compact
+-----------------------------------
+
+The level's RTL is frozen at commit 1546bad, which added its patch in
+``compact/dwu_q256_compact``, with that of ``dwu_q256_lp`` (Section 20.8)
+below it. Every later change of the level was in the clock tree stage,
+checks or documents, and a later RTL change at this level needs a reason
+from a report, a review finding or a failing test, recorded with the change.
