@@ -2269,3 +2269,17 @@ The level's RTL is frozen at commit 1546bad, which added its patch in
 below it. Every later change of the level was in the clock tree stage,
 checks or documents, and a later RTL change at this level needs a reason
 from a report, a review finding or a failing test, recorded with the change.
+
+23. Release 1.5
+===============
+
+Release 1.5 is commit cf5c76c. One ``make signoff`` with the release bars on
+a clean checkout of it, with an empty build folder, built ``dwu``,
+``dwu_eco``, ``dwu_q256``, ``dwu_q256_eco``, ``dwu_q256_1g2``,
+``dwu_q256_lp`` and ``dwu_q256_compact`` to GDS and their hand-off views,
+and the sign-off command gave SIGNOFF PASS at all seven levels with every
+own check passing (run R42). The netlists and final databases of the six
+levels of release 1.4 are those of R38, byte for byte, and those of
+``dwu_q256_compact`` are those that R41 signed off, whose recorded figures
+the release met again. The RTL of ``dwu_q256_compact`` is that of its
+freeze (Section 22.8).

@@ -71,6 +71,13 @@ R38   9775f12  lp release     +25.9      0          +7.4 FF   0         0      1
 R39   88b8ca3  measurement    n/a        n/a        n/a       0         n/a    n/a        r39_lp_start.rst
 R40   1546bad  sign-off       -7.2       -26.8      +8.6 FF   0         0      12,595     r40_compact_first_layout.rst
 R41   386c533  sign-off       +10.7      0          +8.0 FF   0         0      12,667     r41_compact_signoff.rst
+R42   cf5c76c  release        +30.1      0          +1.6 FF   0         0      9,285      r42_release.rst
+R42   cf5c76c  ECO release    +26.6      0          +12.9 FF  0         0      10,463     r42_release.rst
+R42   cf5c76c  q256 release   +7.5       0          +6.0 FF   0         0      12,585     r42_release.rst
+R42   cf5c76c  q256 ECO rel.  +28.0      0          +7.6 FF   0         0      12,632     r42_release.rst
+R42   cf5c76c  grade release  +9.7       0          +8.4 FF   0         0      13,031     r42_release.rst
+R42   cf5c76c  lp release     +25.9      0          +7.4 FF   0         0      12,656     r42_release.rst
+R42   cf5c76c  compact rel.   +10.7      0          +8.0 FF   0         0      12,667     r42_release.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -111,3 +118,6 @@ the trial routes, which were not kept.
 R40 was the first layout of ``dwu_q256_compact``, which missed setup by 7.2 ps
 at the gated queue read pins, and R41 the layout with the tree fix, which gave
 SIGNOFF PASS with the die area and power goals.
+
+R42 is release 1.5, which built all seven levels from a clean checkout; its six
+earlier levels equal R38 byte for byte, and ``dwu_q256_compact`` equals R41.
