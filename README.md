@@ -107,8 +107,8 @@ the four-state reset, the scan shift and, at the last three, the pin check. It a
 kit-update checks, the comparison of `dwu_q256_eco` with `dwu_q256` and the gate checks
 of `dwu_q256_lp`, and runs each own check on its bad case. The routed checks, the
 lockstep, the gate checks of `dwu_q256_compact`, the IR checks by group and the power
-split run in `make signoff` only. CI took 15 minutes on a clean clone of commit cf5c76c
-with an empty home folder, while the release run shared the machine.
+split run in `make signoff` only. CI took 14 minutes on a clean clone of commit c1fc083
+with an empty home folder on an idle machine.
 
 The main targets are listed below. `LEVEL` selects the level (`dwu` unless set) of a
 stage or an own check, such as `make clock-report LEVEL=dwu_q256`.
