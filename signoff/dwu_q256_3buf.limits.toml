@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------
+# dwu_q256_3buf.limits.toml
+# Sign-off limits of the three-buffer 256-entry derivative
+# ----------------------------------------------------------------------
+
+kind = "block"
+kit  = "asap7"
+
+# Twice the planned size of about 50,000 instances
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_128x64    = 2.0
+macro_mw.fakeregfile_128x64 = 3.0
+
+# ---------------------------------------------------------------------- timing
+
+[timing]
+max_delay_ns = 1.0
+
+# Core clock, functional mode: 1.0 GHz at SS.
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# Register ring clock, functional mode: 100 MHz, asynchronous to clk.
+[[timing.clock]]
+name           = ["rg_clk"]
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# Scan shift: every clock at 100 MHz.
+[[timing.clock]]
+name           = ["*"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# Quad input, west edge.
+[[timing.port]]
+name      = ["qi_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# Pass/kill output, west edge.
+[[timing.port]]
+name      = ["pk_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# Combiner result, north edge, from the far side of the core.
+[[timing.port]]
+name      = ["cr_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+# Tile port, east edge.
+[[timing.port]]
+name      = ["tp_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+# Register ring, south edge, on rg_clk.
+[[timing.port]]
+name      = ["rg_*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Scan shift: every port at 4 ns of the 10 ns shift clock.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Drivers and loads of every port, clocks included, in every mode.
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ---------------------------------------------------------------------- goals
+
+# One quad per clock on the workload run: FIGURE quads_per_kiloclock.
+[[goal]]
+figure = "bench_quads_per_kiloclock"
+min    = 1000
+
+# Quad input transfer to pass/kill transfer, uncontended: FIGURE pass_kill_latency_clocks.
+[[goal]]
+figure = "bench_pass_kill_latency_clocks"
+max    = 7
+
+# One quad per clock at the longest round trip under the queue depth, 255
+# clocks: FIGURE round_trip_quads_per_kiloclock.
+[[goal]]
+figure = "bench_round_trip_quads_per_kiloclock"
+min    = 1000
+
+# One quad per clock with kills that split store words: FIGURE split_quads_per_kiloclock.
+[[goal]]
+figure = "bench_split_quads_per_kiloclock"
+min    = 1000
+
+# One quad per clock on fully covered overdraw of one tile, at the largest
+# round trip that the hazard rule allows: FIGURE overdraw_quads_per_kiloclock.
+[[goal]]
+figure = "bench_overdraw_quads_per_kiloclock"
+min    = 1000
+
+# One quad per clock within 6% on light tiles: 256 quads a tile, every
+# quad alpha-tested, round trip 255 clocks, three-buffer command order:
+# FIGURE light_tile_quads_per_kiloclock.
+[[goal]]
+figure = "bench_light_tile_quads_per_kiloclock"
+min    = 940
+
+# Outline of the derivative: 1.5:1 at a starting utilization of 54% of its
+# first synthesis, estimated at a die of about 26,500 um2.
+[[goal]]
+figure = "die_area_um2"
+max    = 27000
+
+# Workload power at TT and 1.0 GHz with the macro clocks gated, the macro
+# estimates of 2.0 and 3.0 mW included: the bench's workload run, whole.
+[[goal]]
+figure = "power_mw"
+max    = 100.0
