@@ -12,13 +12,14 @@
 # dwu_q256_1g2, the speed grade of dwu_q256_eco at 1.2 GHz, built from its
 # RTL, or dwu_q256_lp, dwu_q256_eco at 1.0 GHz with its macro clocks gated,
 # also built from its RTL, or dwu_q256_compact, dwu_q256_lp in a smaller
-# outline under its own cell name. dwu_eco starts from the synthesis and layout of dwu, and dwu_q256_eco
+# outline under its own cell name, or dwu_q256_3buf, dwu_q256_lp with a
+# third tile buffer in an outline and under a cell name of its own. dwu_eco starts from the synthesis and layout of dwu, and dwu_q256_eco
 # from the finished layout of dwu_q256, which it only reads. The targets
 # signoff, ci, handoff and all serve every level.
-LEVELS := dwu dwu_eco dwu_q256 dwu_q256_eco dwu_q256_1g2 dwu_q256_lp dwu_q256_compact
+LEVELS := dwu dwu_eco dwu_q256 dwu_q256_eco dwu_q256_1g2 dwu_q256_lp dwu_q256_compact dwu_q256_3buf
 
 # Levels built from a patched copy of the sources with layout settings of their own
-OWN_FLOW_LEVELS := dwu_q256_1g2 dwu_q256_lp dwu_q256_compact
+OWN_FLOW_LEVELS := dwu_q256_1g2 dwu_q256_lp dwu_q256_compact dwu_q256_3buf
 LEVEL  ?= dwu
 
 FUNC_SDC  := $(if $(filter dwu_q256_1g2,$(LEVEL)),constraints/dwu_q256_1g2_func.sdc,constraints/dwu_func.sdc)
@@ -40,10 +41,11 @@ KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE)/,withdrawn_cells.txt withdrawn_cel
 # in a folder of its own from the patched copy of the sources that its
 # design description names. The speed grade keeps that cell name and pin
 # order, and has layout settings of its own, as has the low-power level.
-# The compact level's outline and pins differ, so its views take a cell
-# name and pin order of their own.
+# The compact and three-buffer levels' outlines and pins differ, so their
+# views take a cell name and pin order of their own.
+OWN_TOP_LEVELS := dwu_q256_compact dwu_q256_3buf
 ifneq ($(filter dwu_q256 dwu_q256_eco $(OWN_FLOW_LEVELS),$(LEVEL)),)
-TOP             := $(if $(filter dwu_q256_compact,$(LEVEL)),dwu_q256_compact,dwu_q256)
+TOP             := $(if $(filter $(OWN_TOP_LEVELS),$(LEVEL)),$(LEVEL),dwu_q256)
 DESIGN_JSON     := designs/$(LEVEL).json
 PIN_ORDER       := flow/$(TOP)_pins.txt
 WITHDRAWN_CELLS := $(KIT_UPDATE)/withdrawn_cells.txt
@@ -602,12 +604,15 @@ endif
 # runs the layout flow of the derivative with its own constraints and
 # settings. dwu_q256_lp is built alike, with its patches from lowpower/,
 # and dwu_q256_compact takes those and then its own from compact/, which
-# only rename the top.
+# only rename the top. dwu_q256_3buf takes those of dwu_q256_lp and then
+# its own from threebuf/: the third tile buffer, and its top's name.
 ifneq ($(filter $(OWN_FLOW_LEVELS),$(LEVEL)),)
 GRADE_DIR_dwu_q256_1g2     := grade/dwu_q256_1g2
 GRADE_DIR_dwu_q256_lp      := lowpower/dwu_q256_lp
 GRADE_DIR_dwu_q256_compact := compact/dwu_q256_compact
 GRADE_BASE_dwu_q256_compact := dwu_q256_lp
+GRADE_DIR_dwu_q256_3buf    := threebuf/dwu_q256_3buf
+GRADE_BASE_dwu_q256_3buf   := dwu_q256_lp
 GRADE_DIR     := $(GRADE_DIR_$(LEVEL))
 GRADE_SRC     := $(BUILD)/src
 GRADE_PATCHES := $(strip $(sort $(wildcard eco/dwu_q256_eco/*.patch)) \
