@@ -148,6 +148,16 @@ port until a core reset (Interface Specification, Section 7.2). A load sends
 Specification, Section 7.3. After a core reset the tile engine starts again
 from prepare 0.
 
+The three-buffer level ``dwu_q256_3buf`` also takes the three-buffer order:
+prepare 0, prepare 1, prepare 2, release 0, prepare 3, release 1, and so on,
+so that three tiles hold a buffer and a buffer is reused three tiles later.
+The two-buffer order works at that level without the gain. The three-buffer
+order blocks the tile port of every two-buffer level at its third prepare
+until a core reset, because that prepare waits for a release that is behind
+it. Software therefore reads ID before it chooses the order, and uses the
+three-buffer order only where bits 3:0 of ID read 1 (Interface
+Specification, Section 8.3).
+
 5.4 Register Ring
 -----------------
 

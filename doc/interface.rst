@@ -346,8 +346,31 @@ Op  Command   Effect                                                Transfers
 ==  ========  ====================================================  ==================
 
 Clear and load are prepares, and store and discard are releases. The k-th
-prepare after a core reset goes to buffer k mod 2, and the k-th release to
-buffer k mod 2. Tile n is rendered on buffer n mod 2.
+prepare after a core reset goes to buffer k mod B, and the k-th release to
+buffer k mod B, where B is the level's number of tile buffers. Tile n is
+rendered on buffer n mod B. Every level has two buffers except
+``dwu_q256_3buf``, which has three, and bits 3:0 of ID give the count
+(Section 8.3). The table below gives the rules of both counts.
+
+=========================================  ========================  ========================
+Rule                                       Two buffers               Three buffers
+=========================================  ========================  ========================
+Buffer of the k-th prepare                 k mod 2                   k mod 3
+Buffer of the k-th release                 k mod 2                   k mod 3
+Buffer of tile n                           n mod 2                   n mod 3
+Prepares that may lead the first release   two                       three
+Prepare held until a core reset            one sent before the       one sent before the
+                                           release of the tile two   release of the tile three
+                                           earlier                   earlier
+Buffers after a core reset                 both empty                all three empty
+=========================================  ========================  ========================
+
+A tile engine may keep the two-buffer order (prepare 0, prepare 1, release 0,
+prepare 2, release 1, ...) at three buffers, where it works without the
+gain, or use the three-buffer order (prepare 0, prepare 1, prepare 2,
+release 0, prepare 3, release 1, ...). The three-buffer order holds the
+third prepare at a two-buffer level until a core reset, so software reads
+ID before it chooses the order (Integration Notes, Section 5.3).
 
 Commands are taken in order, and a command is taken exactly when it starts.
 ``tp_cmd_ready`` is high for one clock at a time. When ``tp_cmd_valid`` is
@@ -396,7 +419,7 @@ the release order.
 
 A prepare for a buffer that still holds a tile waits until that tile's
 release has been taken. That release is behind the prepare in the command
-order, so a prepare sent before the release of the tile two earlier is held
+order, so a prepare sent before the release of the tile B earlier is held
 with ``tp_cmd_ready`` low until a core reset. The command order that the
 tile engine keeps is given in the Integration Notes, Section 5.3.
 
@@ -506,6 +529,7 @@ below.
 ================  ======  ==================  ======  ====================================================
 Register          Bits    Field               Reset   Meaning
 ================  ======  ==================  ======  ====================================================
+ID                3:0     tile buffers        \-      0: two, 1: three
 ID                7:4     queue depth         \-      entries = 128 << value (0: 128, 1: 256)
 ID                15:8    version             01      version of the register map
 ID                31:16   signature           4457    block signature
@@ -530,29 +554,34 @@ STATE_STENCIL     7:0     read mask           FF      mask of the stencil compar
 STATE_STENCIL     15:8    write mask          FF      mask of the stencil write
 ================  ======  ==================  ======  ====================================================
 
-Bits 3:0 of ID read 0. The ID value of each level is given in the table
-below. Release 1.1's ``dwu_q256`` was built before the queue depth field and
+Bits 3:0 of ID read 0 at every level with two tile buffers, which every
+level before ``dwu_q256_3buf`` has, and 1 at that level. The ID value of
+each level is given in the table below. Release 1.1's ``dwu_q256`` was built before the queue depth field and
 reads the value of a 128-entry queue, so software that finds 0x44570100 must
 take the depth from the chip's configuration. Every later level reports its
 depth.
 
-====================  ===========  ==========  ============
-Level                 ID           Entries     Release
-====================  ===========  ==========  ============
-``dwu``               0x44570100   128         1.0
-``dwu_eco``           0x44570100   128         1.0
-``dwu_q256``          0x44570100   256         1.1
-``dwu_q256_eco``      0x44570110   256         1.2
-``dwu_q256_1g2``      0x44570110   256         1.3
-``dwu_q256_lp``       0x44570110   256         1.4
-``dwu_q256_compact``  0x44570110   256         1.5
-====================  ===========  ==========  ============
+====================  ===========  ==========  ============  ============
+Level                 ID           Entries     Buffers       Release
+====================  ===========  ==========  ============  ============
+``dwu``               0x44570100   128         2             1.0
+``dwu_eco``           0x44570100   128         2             1.0
+``dwu_q256``          0x44570100   256         2             1.1
+``dwu_q256_eco``      0x44570110   256         2             1.2
+``dwu_q256_1g2``      0x44570110   256         2             1.3
+``dwu_q256_lp``       0x44570110   256         2             1.4
+``dwu_q256_compact``  0x44570110   256         2             1.5
+``dwu_q256_3buf``     0x44570111   256         3             1.6
+====================  ===========  ==========  ============  ============
 
 The speed grade ``dwu_q256_1g2`` behaves at its ports as ``dwu_q256_eco``,
 in every clock, with the core clock at 833 ps, and so does the low-power
 level ``dwu_q256_lp`` at 1000 ps, whose macro clocks are gated. The compact
 level ``dwu_q256_compact`` has the logic of ``dwu_q256_lp`` under its own
-top name.
+top name. The three-buffer level ``dwu_q256_3buf`` has the ports of
+``dwu_q256_lp`` and a third tile buffer. In the two-buffer order it follows
+``dwu_q256_lp`` at every port except the ID value and the tile port's
+stalls, where a prepare to the empty third buffer is taken earlier.
 
 8.4 Counters and Sticky Errors
 ------------------------------

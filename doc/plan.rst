@@ -2283,3 +2283,100 @@ levels of release 1.4 are those of R38, byte for byte, and those of
 ``dwu_q256_compact`` are those that R41 signed off, whose recorded figures
 the release met again. The RTL of ``dwu_q256_compact`` is that of its
 freeze (Section 22.8).
+
+24. Three-Buffer Derivative dwu_q256_3buf
+=========================================
+
+``dwu_q256_3buf`` is ``dwu_q256_lp`` with a third tile buffer of four more
+fakeram7_128x64 macros, at 1.0 GHz, with the ports, the 256-entry queue and
+the gated macro clocks of that level, in an outline and under a cell name of
+its own. Tile n is rendered on buffer n mod 3, so a buffer is reused three
+tiles later, and its release and the next prepare overlap two tiles instead
+of one. On a stream of light tiles this lifts the rate from about two thirds
+of a quad per clock to nearly one (DWU Design Review, DR-24).
+
+24.1 Departure from the Requirements
+------------------------------------
+
+The requirements state two tile buffers held in eight store macros. This
+level holds three buffers in twelve macros, on purpose, because the third
+buffer is its reason to exist (DWU Design Review, DT-3). Every other
+requirement holds as at ``dwu_q256_lp``. The released levels keep two
+buffers, and their RTL, bench, constraints, scripts and settings are
+unchanged.
+
+The level is built from a copy of the sources in ``build/dwu_q256_3buf/src``.
+Make applies the identifier patches of ``eco/dwu_q256_eco``, the gate patch
+of ``lowpower/dwu_q256_lp`` and then the level's own patches in
+``threebuf/dwu_q256_3buf``, each without fuzz.
+
+24.2 Buffer Rules
+-----------------
+
+Sections 4.1 and 6 and the Interface Specification, Section 7, hold with the
+rules in the table below at this level.
+
+==========================================  ==============================  ==============================
+Rule                                        ``dwu_q256_lp``                 ``dwu_q256_3buf``
+==========================================  ==============================  ==============================
+Buffer of the k-th prepare after reset      k mod 2                         k mod 3
+Buffer of the k-th release after reset      k mod 2                         k mod 3
+Buffer of tile n                            n mod 2                         n mod 3
+Prepare taken when                          no other prepare runs, and its buffer is empty or being
+                                            released (both levels)
+Prepare held until a core reset             sent before the release of the  sent before the release of the
+                                            tile two earlier                tile three earlier
+Core reset                                  both buffers empty              all three buffers empty
+Store macros                                8, index {buffer, bank, half}   12, index 4 buffer + 2 bank +
+                                                                            half
+Store clock gates                           4, one per buffer and bank      6, one per buffer and bank
+==========================================  ==============================  ==============================
+
+The hazard tags and compares include the buffer, now two bits wide. The
+test read, the test write and the commit write address the rendering buffer
+of their quad, and the tile port addresses a buffer that no tile is
+rendering, as before.
+
+24.3 Command Orders and Identifier
+----------------------------------
+
+The tile engine may keep the two-buffer order (prepare 0, prepare 1,
+release 0, prepare 2, release 1, ...), which works at this level without
+the gain, or use the three-buffer order (prepare 0, prepare 1, prepare 2,
+release 0, prepare 3, release 1, ...). At a two-buffer level the third
+prepare of the three-buffer order goes to buffer 0, which still holds tile
+0, and it holds the tile port until a core reset. Bits 3:0 of ID give the
+tile-buffer count (0 for two, 1 for three), so this level reads 0x44570111
+and every released level reads 0 in that field. Software reads ID before it
+chooses the order (Integration Notes, Section 5.3).
+
+24.5 Tile Period on Light Tiles
+-------------------------------
+
+A buffer finishes one round trip (RT) after the last quad of its tile, and
+its store with the overlapped prepare of the next tile on it then takes
+about 265 clocks (Section 10.6). With B buffers, tile n+B waits for the
+buffer of tile n, so a stream of tiles of L quads runs at a tile period of
+at least (L + RT + 265) / B clocks. The tile port moves one store at a time,
+of 256 beats and three clocks to the next command, and runs one prepare at a
+time, so the period is also at least its store cycle of about 259 clocks.
+The period is the larger of the two (DWU Design Review, DT-4).
+
+The light-tile case has tiles of 256 distinct quads, every quad
+alpha-tested, at RT 255. The table below gives the period at each buffer
+count.
+
+==========================  ====================  ===========================
+Item                        Two buffers           Three buffers
+==========================  ====================  ===========================
+(L + RT + 265) / B          388 clocks            259 clocks
+Store cycle                 259 clocks            259 clocks
+Tile starts                 519 and 259 clocks    about 260 clocks
+                            in turn
+Quads per kiloclock         about 660             about 985
+==========================  ====================  ===========================
+
+At two buffers a long stall before one tile shortens the stall before the
+next, so the starts alternate and two tiles take about 778 clocks. The
+locked goal of 940 quads per kiloclock at this level allows about 272 clocks
+per tile.
