@@ -2350,6 +2350,55 @@ tile-buffer count (0 for two, 1 for three), so this level reads 0x44570111
 and every released level reads 0 in that field. Software reads ID before it
 chooses the order (Integration Notes, Section 5.3).
 
+24.4 Units That Carry the Buffer Number
+---------------------------------------
+
+The buffer number widens from one bit to two in every unit that carries it
+(DWU Design Review, DT-2). The package holds the count (``TILE_BUFFERS``,
+``BUFFER_BITS``), the types of a buffer number and of one flag per buffer,
+and the step from the last buffer to buffer 0. The table lists the changes
+of ``threebuf/dwu_q256_3buf/three_buffers.patch``.
+
+==================  ==================================================================
+Unit                Change
+==================  ==================================================================
+``dwu_input``       tile counter of two bits, stepped modulo three on each last quad
+``dwu_hold_queue``  ``buffer_ready`` and ``tile_done`` of three bits
+``dwu_hazard``      buffer field of two bits in each of the 256 tags, key and claim
+                    compares on both bits, busy flags per buffer (three)
+``dwu_test_pipe``   buffer of the TS quad, the result, the write and the closed tile
+                    of two bits
+``dwu_pass_kill``   landing slots' buffer and the install buffer of two bits,
+                    ``landed_busy`` of three bits
+``dwu_commit``      write slots' buffer of two bits, ``write_busy`` of three bits
+``dwu_store``       12 macros ``g_macro[m]`` (m = 4 buffer + 2 bank + half), six
+                    gates ``g_bank_gate[b]`` (b = 2 buffer + bank), bank number
+                    {buffer, parity} of three bits, ``tile_owns`` of three bits, test
+                    and tile read data chosen by registered one-hot selects over the
+                    six banks, and checks that no access names a buffer past the last
+``dwu_tile_port``   ``prepared`` and ``closed`` of three bits, prepare and release
+                    pointers counting modulo three, buffer fields of two bits
+``dwu_ring``        ID bits 3:0 from the buffer count, 0x44570111
+==================  ==================================================================
+
+Each store gate clocks the two macros of one bank of one buffer, and its
+enable is that of Section 20.5 with the bank number {buffer, parity}. The
+queue gates are those of ``dwu_q256_lp``, ten gates in all. The vectors of
+three entries are read by one-hot flags, so no two-bit index reads past
+their end, and the store checks that no test read, test write or commit
+request names buffer 3.
+
+In the two-buffer order two tiles in flight are at most one apart, because
+tile n+2 cannot issue a quad before the release of tile n. Tiles one apart
+differ in buffer at two and at three buffers, so every buffer compare on
+the rendering side gives the same value as at ``dwu_q256_lp``. The tile
+port takes each prepare in the same clock, but at three buffers the prepare
+writes a buffer that no store reads. A prepare that trails a stalled store
+at ``dwu_q256_lp`` completes on its own here, so the next tile may start
+earlier, and a load write can no longer delay a store read by a bank clash.
+The ports therefore follow ``dwu_q256_lp`` clock for clock wherever the
+store is not stalled and the loads have no gaps, apart from ID.
+
 24.5 Tile Period on Light Tiles
 -------------------------------
 
