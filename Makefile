@@ -743,7 +743,7 @@ grade-lockstep-bad: $(GRADE_SRC)/done $(LOCKSTEP_REFERENCE)/done
 	    { echo "grade-lockstep-bad: the check did not fail the bad copy on cr_ready in a run that the bench passes" >&2; exit 1; }
 	@echo "grade-lockstep-bad: the check failed the bad copy on cr_ready, as it must"
 
-ifneq ($(filter dwu_q256_lp dwu_q256_compact,$(LEVEL)),)
+ifneq ($(filter dwu_q256_lp dwu_q256_compact dwu_q256_3buf,$(LEVEL)),)
 
 # ---- gate access
 
@@ -754,18 +754,20 @@ ifneq ($(filter dwu_q256_lp dwu_q256_compact,$(LEVEL)),)
 LP_SEED_TESTS := random pk_stall result_errors tiles core_reset ring
 LP_SEED_RUNS  := $(foreach seed,2 3 4 5,$(addsuffix :$(seed),$(LP_SEED_TESTS)))
 
-# No macro access of dwu_q256_lp may meet a closed gate. gate_access.sv is
+# No macro access of a gated level may meet a closed gate. gate_access.sv is
 # bound into the top and, at every clk edge, requires an edge at the clk pin
 # of each store macro whose ce_in is set, and at the wclk or rclk pin of each
 # queue macro whose wen_in or ren_in is set. It runs in each bench run of
-# the design description and each repeat, which must also pass the bench,
-# and the workload run must show accesses of all three kinds.
+# the design description and each repeat, which must also pass the bench.
+# The workload run must show queue writes, queue reads and accesses of
+# every store macro, of which the three-buffer level has 12 and the others 8.
 .PHONY: gate-access gate-access-bad lockstep lockstep-bad
 
 GATE_ACCESS_DIR     := $(BUILD)/gate_access
 GATE_ACCESS_BAD_DIR := $(BUILD)/gate_access_bad
 GATE_ACCESS_BENCH    = $(wildcard rtl/macro/*.v) $(BENCH_FILES) tests/gates/gate_access.sv
-GATE_ACCESS_TABLE   := python3 tests/gates/access_table.py
+GATE_ACCESS_MACROS  := $(if $(filter dwu_q256_3buf,$(LEVEL)),12,8)
+GATE_ACCESS_TABLE   := python3 tests/gates/access_table.py --store-macros $(GATE_ACCESS_MACROS)
 
 # $(1) folder, $(2) RTL files, $(3) runs added at other seeds
 define gate_access_runs
@@ -784,16 +786,22 @@ gate-access: $(GRADE_SRC)/done
 	@$(GATE_ACCESS_TABLE) $(GATE_ACCESS_DIR)/runs.txt $(GATE_ACCESS_DIR) > $(GATE_ACCESS_DIR)/table.txt; \
 	    status=$$?; cat $(GATE_ACCESS_DIR)/table.txt; exit $$status
 
-# The bad copy passes the enable of store bank gate 1 through a flop, so the
-# gate opens a clock late. The check must fail it in some run, and only at
-# the two macros behind that gate. A blind check must fail as well: the
-# workload log of the bad copy, with its misses taken out and its queue
-# reads counted as none, must fail the table.
-GATE_ACCESS_LATE := u_store.g_bank_gate[1].u_gate u_store.g_macro[2] u_store.g_macro[3]
+# The bad copy passes the enable of one store bank gate through a flop, so
+# the gate opens a clock late: gate 1 at the two-buffer levels, and gate 5,
+# of the third buffer, at dwu_q256_3buf. The check must fail it in some run,
+# and only at the two macros behind that gate. Two blind checks must fail
+# as well. The workload log of the bad copy, with its misses taken out and
+# no queue read or store access counted, must fail the table on both, and
+# the same log must fail a table that expects four store macros more.
+GATE_ACCESS_LATE_BANK := $(if $(filter dwu_q256_3buf,$(LEVEL)),5,1)
+GATE_ACCESS_LATE      := $(if $(filter dwu_q256_3buf,$(LEVEL)),u_store.g_bank_gate[5].u_gate u_store.g_macro[10] u_store.g_macro[11], \
+                           u_store.g_bank_gate[1].u_gate u_store.g_macro[2] u_store.g_macro[3])
+GATE_ACCESS_IDLE      := $(shell seq 0 $$(($(GATE_ACCESS_MACROS) - 1)))
+GATE_ACCESS_MORE      := $(shell echo $$(($(GATE_ACCESS_MACROS) + 4)))
 
 gate-access-bad: $(GRADE_SRC)/done
 	@mkdir -p $(GATE_ACCESS_BAD_DIR)
-	python3 tests/cases/gate_access_bad.py $(filter %rtl/dwu_store.sv,$(SYNTH_FILES)) $(GATE_ACCESS_BAD_DIR)/dwu_store.sv
+	python3 tests/cases/gate_access_bad.py $(filter %rtl/dwu_store.sv,$(SYNTH_FILES)) $(GATE_ACCESS_BAD_DIR)/dwu_store.sv $(GATE_ACCESS_LATE_BANK)
 	$(call gate_access_runs,$(GATE_ACCESS_BAD_DIR)/runs,$(patsubst %rtl/dwu_store.sv,$(GATE_ACCESS_BAD_DIR)/dwu_store.sv,$(SYNTH_FILES)))
 	@$(GATE_ACCESS_TABLE) $(GATE_ACCESS_BAD_DIR)/runs/runs.txt $(GATE_ACCESS_BAD_DIR)/runs $(GATE_ACCESS_LATE) \
 	    > $(GATE_ACCESS_BAD_DIR)/table.txt; \
@@ -802,13 +810,21 @@ gate-access-bad: $(GRADE_SRC)/done
 	@rm -rf $(GATE_ACCESS_BAD_DIR)/blind && mkdir -p $(GATE_ACCESS_BAD_DIR)/blind/workload
 	@grep '^workload ' $(GATE_ACCESS_BAD_DIR)/runs/runs.txt > $(GATE_ACCESS_BAD_DIR)/blind/runs.txt
 	@sed -e '/^gate_access: ERROR/d' -e 's/^BENCH FAIL$$/BENCH PASS/' -e 's/^exit [0-9]*$$/exit 0/' \
-	    -e 's/gate_access: FAIL, \(.*\), queue reads [0-9]*, misses [0-9]*$$/gate_access: PASS, \1, queue reads 0, misses 0/' \
+	    -e 's/^gate_access: store accesses by macro .*$$/gate_access: store accesses by macro $(patsubst %,0,$(GATE_ACCESS_IDLE))/' \
+	    -e 's/gate_access: FAIL, \(store macros [0-9]*\), store accesses [0-9]*, \(.*\), queue reads [0-9]*, misses [0-9]*$$/gate_access: PASS, \1, store accesses 0, \2, queue reads 0, misses 0/' \
 	    $(GATE_ACCESS_BAD_DIR)/runs/workload/sim.log > $(GATE_ACCESS_BAD_DIR)/blind/workload/sim.log
 	@$(GATE_ACCESS_TABLE) $(GATE_ACCESS_BAD_DIR)/blind/runs.txt $(GATE_ACCESS_BAD_DIR)/blind > $(GATE_ACCESS_BAD_DIR)/blind/table.txt; \
 	    test $$? -eq 1 && grep -q '^gate-access: FAIL, workload: the check saw no queue reads$$' $(GATE_ACCESS_BAD_DIR)/blind/table.txt || \
 	    { cat $(GATE_ACCESS_BAD_DIR)/blind/table.txt; echo "gate-access-bad: the table passed a workload run without queue reads" >&2; exit 1; }
-	@grep '^gate-access: FAIL' $(GATE_ACCESS_BAD_DIR)/blind/table.txt
-	@echo "gate-access-bad: the check failed the late gate and the blind run, as it must"
+	@grep -qx 'gate-access: FAIL, workload: the check saw no access of store macros $(GATE_ACCESS_IDLE)' $(GATE_ACCESS_BAD_DIR)/blind/table.txt || \
+	    { cat $(GATE_ACCESS_BAD_DIR)/blind/table.txt; echo "gate-access-bad: the table passed a workload run without store accesses" >&2; exit 1; }
+	@python3 tests/gates/access_table.py --store-macros $(GATE_ACCESS_MORE) $(GATE_ACCESS_BAD_DIR)/blind/runs.txt $(GATE_ACCESS_BAD_DIR)/blind \
+	    > $(GATE_ACCESS_BAD_DIR)/blind/count.txt; \
+	    test $$? -eq 1 && grep -qx 'gate-access: FAIL, workload: the check watched $(GATE_ACCESS_MACROS) store macros, not $(GATE_ACCESS_MORE)' \
+	        $(GATE_ACCESS_BAD_DIR)/blind/count.txt || \
+	    { cat $(GATE_ACCESS_BAD_DIR)/blind/count.txt; echo "gate-access-bad: the table passed a run that watched too few store macros" >&2; exit 1; }
+	@grep -h '^gate-access: FAIL' $(GATE_ACCESS_BAD_DIR)/blind/table.txt $(GATE_ACCESS_BAD_DIR)/blind/count.txt
+	@echo "gate-access-bad: the check failed the late gate and the blind runs, as it must"
 
 endif
 

@@ -1,28 +1,28 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # gate_access_bad.py
-# Store RTL whose bank 1 gate opens a clock late
+# Store RTL whose bank gate opens a clock late
 # ----------------------------------------------------------------------
-"""Copy dwu_store.sv of dwu_q256_lp with the enable of one bank gate
+"""Copy dwu_store.sv of a gated level with the enable of one bank gate
 passed through a flop.
 
-usage: gate_access_bad.py SOURCE OUTPUT
+usage: gate_access_bad.py SOURCE OUTPUT [BANK]
 
-Bank 1 (buffer 0, odd parity) then opens one clock after the clock that
-needs it and closes one clock late, so the first access of every burst on
-macros g_macro[2] and g_macro[3] meets a closed gate.
+BANK is the gate's index b, 1 unless given (buffer 0, odd parity). The
+gate then opens one clock after the clock that needs it and closes one
+clock late, so the first access of every burst on macros g_macro[2b] and
+g_macro[2b+1] meets a closed gate.
 """
 
 import re
 import sys
 
-LATE_BANK = 1
-
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4) or (len(sys.argv) == 4 and not sys.argv[3].isdigit()):
         sys.exit(__doc__)
-    source, output = sys.argv[1:]
+    source, output = sys.argv[1:3]
+    late_bank = int(sys.argv[3]) if len(sys.argv) == 4 else 1
     with open(source) as handle:
         text = handle.read()
 
@@ -33,14 +33,14 @@ def main():
     text, gates = gate.subn(flop, text)
 
     enable = re.compile(r"^([ \t]*\.enable\s*)\(bank_clock_enable\[b\]\),$", re.M)
-    text, enables = enable.subn(rf"\1(b == {LATE_BANK} ? late_enable : bank_clock_enable[b]),", text)
+    text, enables = enable.subn(rf"\1(b == {late_bank} ? late_enable : bank_clock_enable[b]),", text)
 
     if gates != 1 or enables != 1:
         sys.exit(f"gate_access_bad: the bank clock gate is not in {source}")
 
     with open(output, "w") as handle:
         handle.write(text)
-    print(f"gate_access_bad: {output} opens bank gate {LATE_BANK} one clock late")
+    print(f"gate_access_bad: {output} opens bank gate {late_bank} one clock late")
 
 
 if __name__ == "__main__":

@@ -3,17 +3,18 @@
 # access_table.py
 # Gate-access verdicts of the bench runs, as a table
 # ----------------------------------------------------------------------
-"""usage: access_table.py RUNS FOLDER [GATE MACRO ..]
+"""usage: access_table.py --store-macros COUNT RUNS FOLDER [GATE MACRO ..]
 
 RUNS is the run list of bench_runs.py, and FOLDER holds RUN/sim.log for
 each run, the bench log with gate_access.sv bound in, ending with the
-simulator's exit status.
+simulator's exit status. COUNT is the number of store macros of the
+level, and every run must have watched that many.
 
 Without GATE, every run must pass the bench and the gate-access check,
-and the workload run must have seen store accesses, queue writes and
-queue reads. With GATE and its MACRO names (the bad case), at least one
-run must fail the check, and every miss must name GATE and one of the
-MACROs.
+and the workload run must have seen queue writes, queue reads and
+accesses of every store macro. With GATE and its MACRO names (the bad
+case), at least one run must fail the check, and every miss must name
+GATE and one of the MACROs.
 
 Exit 0 when the runs meet that, 1 when they do not, and 2 when a run
 cannot be judged: a missing log, a log without the check's verdict or
@@ -23,8 +24,9 @@ the bench's, or a verdict line that does not parse.
 import re
 import sys
 
-VERDICT = re.compile(r"gate_access: (PASS|FAIL), store accesses (\d+), queue writes (\d+), "
+VERDICT = re.compile(r"gate_access: (PASS|FAIL), store macros (\d+), store accesses (\d+), queue writes (\d+), "
                      r"queue reads (\d+), misses (\d+)$")
+BY_MACRO = re.compile(r"^gate_access: store accesses by macro((?: \d+)+)$")
 MISS = re.compile(r"^gate_access: ERROR at [0-9.]+ ns, clock \d+: (\S+) (ce_in|wen_in|ren_in) is asserted "
                   r"without an edge at (clk|wclk|rclk) \(gate (\S+)\)$")
 WORKLOAD = "workload"
@@ -45,6 +47,10 @@ def read_run(path):
     if len(verdicts) != 1:
         raise Unjudged(f"{path} holds {len(verdicts)} gate-access verdicts")
     verdict = verdicts[0]
+    by_macro = [match for match in (BY_MACRO.match(line) for line in lines) if match]
+    if len(by_macro) != 1:
+        raise Unjudged(f"{path} holds {len(by_macro)} lines of store accesses by macro")
+    macro_counts = [int(count) for count in by_macro[0].group(1).split()]
     bench = next((line for line in reversed(lines) if line in ("BENCH PASS", "BENCH FAIL")), None)
     status = next((line for line in reversed(lines) if line.startswith("exit ")), None)
     if bench is None or status is None:
@@ -57,20 +63,26 @@ def read_run(path):
             if not match:
                 raise Unjudged(f"{path} has a miss line that does not parse: {line[:80]}")
             misses.append(match)
-    counts = [int(verdict.group(index)) for index in range(2, 6)]
+    macros = int(verdict.group(2))
+    counts = [int(verdict.group(index)) for index in range(3, 7)]
     if counts[3] != len(misses) or (verdict.group(1) == "PASS") != (counts[3] == 0):
         raise Unjudged(f"{path} counts {counts[3]} misses in its verdict and has {len(misses)} miss lines")
+    if len(macro_counts) != macros or sum(macro_counts) != counts[0]:
+        raise Unjudged(f"{path} gives {len(macro_counts)} macro counts of {sum(macro_counts)} accesses "
+                       f"against {macros} macros and {counts[0]} accesses in its verdict")
 
-    return {"check": verdict.group(1), "counts": counts, "misses": misses, "bench": bench[len("BENCH "):],
-            "status": status}
+    return {"check": verdict.group(1), "macros": macros, "by_macro": macro_counts, "counts": counts,
+            "misses": misses, "bench": bench[len("BENCH "):], "status": status}
 
 
 def main():
-    if len(sys.argv) < 3 or len(sys.argv) == 4:
+    arguments = sys.argv[1:]
+    if len(arguments) < 4 or arguments[0] != "--store-macros" or not arguments[1].isdigit() or len(arguments) == 5:
         sys.exit(__doc__)
-    runs_path, folder = sys.argv[1:3]
-    gate = sys.argv[3] if len(sys.argv) > 3 else None
-    macros = set(sys.argv[4:])
+    store_macros = int(arguments[1])
+    runs_path, folder = arguments[2:4]
+    gate = arguments[4] if len(arguments) > 4 else None
+    macros = set(arguments[5:])
 
     try:
         with open(runs_path) as handle:
@@ -106,6 +118,9 @@ def main():
         sys.exit(2)
 
     failures = []
+    for run, result in results.items():
+        if result["macros"] != store_macros:
+            failures.append(f"{run}: the check watched {result['macros']} store macros, not {store_macros}")
     if gate is None:
         for run, result in results.items():
             if result["bench"] != "PASS" or result["status"] != "exit 0":
@@ -118,11 +133,14 @@ def main():
             for name, count in zip(("store accesses", "queue writes", "queue reads"), results[WORKLOAD]["counts"]):
                 if count == 0:
                     failures.append(f"{WORKLOAD}: the check saw no {name}")
+            idle = [str(macro) for macro, count in enumerate(results[WORKLOAD]["by_macro"]) if count == 0]
+            if idle:
+                failures.append(f"{WORKLOAD}: the check saw no access of store macros {' '.join(idle)}")
         for failure in failures:
             print(f"gate-access: FAIL, {failure}")
         if failures:
             sys.exit(1)
-        print(f"gate-access: PASS, {len(runs)} runs, every macro access met an open gate")
+        print(f"gate-access: PASS, {len(runs)} runs, {store_macros} store macros, every macro access met an open gate")
         return
 
     failed = [run for run, result in results.items() if result["check"] == "FAIL"]

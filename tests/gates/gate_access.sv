@@ -9,7 +9,13 @@ module gate_access
   input logic clk
 );
 
-  localparam int STORE_MACROS = 8;
+  // Two tile buffers unless the level's bench defines the count
+`ifdef DWU_TILE_BUFFERS
+  localparam int STORE_BUFFERS = `DWU_TILE_BUFFERS;
+`else
+  localparam int STORE_BUFFERS = 2;
+`endif
+  localparam int STORE_MACROS = 4 * STORE_BUFFERS;
   localparam int QUEUE_MACROS = 4 * QUEUE_BANKS;
 
   // ================================================================ macro pins
@@ -57,9 +63,14 @@ module gate_access
   int                      sample_clock;
 
   int store_accesses = 0;
+  int macro_accesses [STORE_MACROS];
   int queue_writes   = 0;
   int queue_reads    = 0;
   int misses         = 0;
+
+  initial begin
+    for (int m = 0; m < STORE_MACROS; m++) macro_accesses[m] = 0;
+  end
 
   always @(posedge clk) begin
     clock++;
@@ -79,6 +90,7 @@ module gate_access
     for (int m = 0; m < STORE_MACROS; m++) begin
       if (store_pending[m] !== 1'b0) begin
         store_accesses++;
+        macro_accesses[m]++;
         if (store_edge[m] != sample_time) miss($sformatf("u_store.g_macro[%0d] ce_in", m), "clk",
                                                 $sformatf("u_store.g_bank_gate[%0d].u_gate", m / 2));
       end
@@ -109,13 +121,17 @@ module gate_access
   // ================================================================ verdict
 
   final begin
+    string counts = "";
+
     judge();
+    for (int m = 0; m < STORE_MACROS; m++) counts = {counts, $sformatf(" %0d", macro_accesses[m])};
+    $display("gate_access: store accesses by macro%s", counts);
     if (misses == 0)
-      $display("gate_access: PASS, store accesses %0d, queue writes %0d, queue reads %0d, misses 0",
-               store_accesses, queue_writes, queue_reads);
+      $display("gate_access: PASS, store macros %0d, store accesses %0d, queue writes %0d, queue reads %0d, misses 0",
+               STORE_MACROS, store_accesses, queue_writes, queue_reads);
     else
-      $error("gate_access: FAIL, store accesses %0d, queue writes %0d, queue reads %0d, misses %0d",
-             store_accesses, queue_writes, queue_reads, misses);
+      $error("gate_access: FAIL, store macros %0d, store accesses %0d, queue writes %0d, queue reads %0d, misses %0d",
+             STORE_MACROS, store_accesses, queue_writes, queue_reads, misses);
   end
 
 endmodule
