@@ -866,6 +866,90 @@ lockstep-bad: $(GRADE_SRC)/done $(LOCKSTEP_REFERENCE)/done
 	    { echo "lockstep-bad: the table did not find the inputs of random-1 equal to those of random" >&2; exit 1; }
 	@echo "lockstep-bad: the check failed the bad copy on cr_ready and the repeated seed, as it must"
 endif
+
+# ---- lockstep with dwu_q256_lp
+
+# In the two-buffer order the three-buffer level must give every port the
+# value that dwu_q256_lp gives it, except where the tile port's stalls
+# differ and at the identifier. Both sides take the bench copy of
+# dwu_q256_lp with the locked case set and its twelve runs, which keep that
+# order, each on its own top. The runs whose ports must match are held to
+# every clock. The others must first differ at a port that the list of
+# allowed differences gives for that run, and the table prints the clock.
+ifeq ($(LEVEL),dwu_q256_3buf)
+
+BUFFER_REFERENCE      := build/dwu_q256_lp/src
+BUFFER_REFERENCE_JSON := designs/dwu_q256_lp.json
+BUFFER_REFERENCE_RTL  := $(shell python3 scripts/design_field.py $(BUFFER_REFERENCE_JSON) files)
+BUFFER_BENCH          := $(wildcard rtl/macro/*.v) $(shell python3 scripts/design_field.py $(BUFFER_REFERENCE_JSON) bench files) \
+                         tests/lockstep/port_trace.sv
+BUFFER_DEFINES        := $(shell python3 scripts/design_field.py $(BUFFER_REFERENCE_JSON) bench defines)
+BUFFER_LEVEL_DEFINES  := $(filter-out DWU_TOP=%,$(BUFFER_DEFINES)) DWU_TOP=$(TOP)
+BUFFER_ALLOWED        := tests/lockstep/dwu_q256_3buf_differences.txt
+BUFFER_TABLE          := python3 tests/lockstep/lockstep_table.py --allowed $(BUFFER_ALLOWED)
+
+# ID of the level and of dwu_q256_lp. A clock in which the ring's read data
+# alone differs by exactly these values counts as equal, and so does a
+# bench failure made only of ID reads, since the bench expects lp's value.
+BUFFER_IDENTIFIER     := --identifier 44570111 44570110
+BUFFER_ID_SWAPPED     := --identifier 44570110 44570111
+
+$(BUFFER_REFERENCE)/done: FORCE
+	$(MAKE) --no-print-directory $@ LEVEL=dwu_q256_lp
+
+# $(1) folder, $(2) RTL files of the level's side, $(3) runs added at other seeds
+define buffer_lockstep_runs
+	rm -rf $(1) && mkdir -p $(1)
+	@printf '%s\n' $(call SIM_DEFINES,$(BUFFER_DEFINES)) $(abspath $(BUFFER_REFERENCE_RTL) $(BUFFER_BENCH)) > $(1)/reference.f
+	@printf '%s\n' $(call SIM_DEFINES,$(BUFFER_LEVEL_DEFINES)) $(abspath $(2) $(BUFFER_BENCH)) > $(1)/$(LEVEL).f
+	python3 tests/lockstep/bench_runs.py $(BUFFER_REFERENCE_JSON) $(3) > $(1)/runs.txt
+	@while read -r run seed plusargs; do \
+	    mkdir -p $(1)/$$run; \
+	    for side in reference $(LEVEL); do \
+	        $(call SIM_BENCH,$(1)/$$side.f,$(LOCKSTEP_TOP),$$seed,$(LOCKSTEP_TIMESCALE),$$plusargs +port_trace=$(1)/$$run/$$side.trace) \
+	            > $(1)/$$run/$$side.log 2>&1; \
+	        echo "exit $$?" >> $(1)/$$run/$$side.log; \
+	    done; \
+	    python3 tests/lockstep/compare_traces.py $(BUFFER_IDENTIFIER) $$run $(1)/$$run $(LEVEL) > $(1)/$$run/compare.txt; \
+	    echo "exit $$?" >> $(1)/$$run/compare.txt; \
+	    head -1 $(1)/$$run/compare.txt; \
+	done < $(1)/runs.txt
+endef
+
+lockstep: $(GRADE_SRC)/done $(BUFFER_REFERENCE)/done
+	$(call buffer_lockstep_runs,$(LOCKSTEP_DIR),$(SYNTH_FILES),$(LP_SEED_RUNS))
+	@$(BUFFER_TABLE) $(LOCKSTEP_DIR)/runs.txt $(LOCKSTEP_DIR) > $(LOCKSTEP_DIR)/table.txt; \
+	    status=$$?; cat $(LOCKSTEP_DIR)/table.txt; exit $$status
+
+# The bad copy raises cr_ready a clock late, as at dwu_q256_lp. The table
+# must fail it, every run must be judged, and every run that it fails must
+# differ first at cr_ready, one of them in a run that the bench passes.
+# A run of the allowed list fails as well where cr_ready differs first.
+# The ring run of the bad copy, compared with the two ID values swapped,
+# must fail at the first read of ID.
+lockstep-bad: $(GRADE_SRC)/done $(BUFFER_REFERENCE)/done
+	@mkdir -p $(LOCKSTEP_BAD_DIR)
+	python3 tests/cases/lockstep_bad.py $(filter %rtl/dwu_commit.sv,$(SYNTH_FILES)) $(LOCKSTEP_BAD_DIR)/dwu_commit.sv
+	$(call buffer_lockstep_runs,$(LOCKSTEP_BAD_DIR)/runs,$(patsubst %rtl/dwu_commit.sv,$(LOCKSTEP_BAD_DIR)/dwu_commit.sv,$(SYNTH_FILES)),$(LP_SEED_RUNS))
+	@$(BUFFER_TABLE) $(LOCKSTEP_BAD_DIR)/runs/runs.txt $(LOCKSTEP_BAD_DIR)/runs > $(LOCKSTEP_BAD_DIR)/table.txt; \
+	    status=$$?; cat $(LOCKSTEP_BAD_DIR)/table.txt; \
+	    test $$status -eq 1 || { echo "lockstep-bad: the table did not fail the bad copy" >&2; exit 1; }
+	@test $$(cat $(LOCKSTEP_BAD_DIR)/runs/*/compare.txt | grep -c -E '^lockstep [^ ]+: (PASS,|FAIL at clock |FAIL, [0-9]+ clocks equal)') \
+	    -eq $$(wc -l < $(LOCKSTEP_BAD_DIR)/runs/runs.txt) || \
+	    { echo "lockstep-bad: a run of the bad copy was not judged" >&2; exit 1; }
+	@! grep '^lockstep: FAIL, ' $(LOCKSTEP_BAD_DIR)/table.txt | grep -v ': output cr_ready is ' || \
+	    { echo "lockstep-bad: the table failed the bad copy first on another port than cr_ready" >&2; exit 1; }
+	@grep -h ': FAIL at clock [0-9]*: output cr_ready is .*PASS on $(LEVEL)$$' $(LOCKSTEP_BAD_DIR)/runs/*/compare.txt || \
+	    { echo "lockstep-bad: the check did not fail the bad copy on cr_ready in a run that the bench passes" >&2; exit 1; }
+	@python3 tests/lockstep/compare_traces.py $(BUFFER_ID_SWAPPED) ring $(LOCKSTEP_BAD_DIR)/runs/ring $(LEVEL) \
+	    > $(LOCKSTEP_BAD_DIR)/ring_swapped.txt; \
+	    test $$? -eq 1 && grep -q '^lockstep ring: FAIL at clock [0-9]*: output rg_out_data is 44570111 on $(LEVEL), 44570110 on' \
+	        $(LOCKSTEP_BAD_DIR)/ring_swapped.txt || \
+	    { cat $(LOCKSTEP_BAD_DIR)/ring_swapped.txt; echo "lockstep-bad: the comparison took ID reads of other values as equal" >&2; exit 1; }
+	@cat $(LOCKSTEP_BAD_DIR)/ring_swapped.txt
+	@echo "lockstep-bad: the check failed the bad copy on cr_ready and the ring run on swapped ID values, as it must"
+
+endif
 endif
 
 # ---------------------------------------------------------------------- gate duty at the gated levels

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // port_trace.sv
-// Port values of dwu_q256 after every clk edge
+// Port values of the top after every clk edge
 // ----------------------------------------------------------------------
 
 module port_trace
@@ -97,4 +97,4 @@ module port_trace
 
 endmodule
 
-bind dwu_q256 port_trace u_port_trace (.*);
+bind `DWU_TOP port_trace u_port_trace (.*);
