@@ -955,15 +955,17 @@ endif
 # ---------------------------------------------------------------------- gate duty at the gated levels
 
 # Levels whose macro clocks are gated
-GATED_LEVELS := dwu_q256_lp dwu_q256_compact
+GATED_LEVELS := dwu_q256_lp dwu_q256_compact dwu_q256_3buf
 
 ifneq ($(filter $(GATED_LEVELS),$(LEVEL)),)
 
 # The workload run of the design description runs on the level's RTL with
 # enable_duty.sv bound into the top, which counts the clocks in which each
-# of the eight macro clock gates latches a set enable. duty_table.py holds
-# every share to the duty table of the specification and the run to its
-# clock count, and names each gate out of its band.
+# macro clock gate latches a set enable: eight gates at the two-buffer
+# levels and ten at dwu_q256_3buf. duty_table.py holds every share to the
+# level's duty table of the specification and the run to its clock count,
+# and names each gate out of its band. The compact level takes the table
+# of dwu_q256_lp, whose logic it shares.
 .PHONY: gate-duty-check gate-duty-check-bad
 
 DUTY_DIR       := $(BUILD)/gate_duty_check
@@ -971,7 +973,8 @@ DUTY_BAD_DIR   := $(BUILD)/gate_duty_check_bad
 DUTY_TOP       := $(call design_field,bench top)
 DUTY_TIMESCALE := $(call design_field,bench timescale)
 DUTY_BENCH     := $(wildcard rtl/macro/*.v) $(call design_field,bench files) tests/gates/enable_duty.sv
-DUTY_TABLE     := python3 tests/gates/duty_table.py
+DUTY_LEVEL     := $(if $(filter dwu_q256_3buf,$(LEVEL)),dwu_q256_3buf,dwu_q256_lp)
+DUTY_TABLE     := python3 tests/gates/duty_table.py --level $(DUTY_LEVEL)
 
 # $(1) folder, $(2) RTL files
 define duty_run
@@ -991,11 +994,13 @@ gate-duty-check: $(BUILD)/src/done
 
 # The two survivors of the sign-off command's mutant draw at dwu_q256_lp
 # only open a gate in clocks without an access, so no port changes. Each is
-# applied to a copy of its RTL file, and the check must fail that copy with
-# exactly one line, naming the gate that the mutant holds open.
+# applied to a copy of its RTL file, in the form that the level's file
+# holds, and the check must fail that copy with exactly one line, naming
+# the gate that the mutant holds open.
 DUTY_FILE_tile_write := dwu_store.sv
 DUTY_FILE_write_open := dwu_defer_queue.sv
-DUTY_FAIL_tile_write := gate-duty-check: FAIL, store bank 1 (u_store.g_bank_gate[1].u_gate) enabled in 100.00% of 7706 clocks, outside 39.0 to 41.0%
+DUTY_BAND_tile_write := $(if $(filter dwu_q256_3buf,$(LEVEL)),29.0 to 31.0,39.0 to 41.0)
+DUTY_FAIL_tile_write := gate-duty-check: FAIL, store bank 1 (u_store.g_bank_gate[1].u_gate) enabled in 100.00% of 7706 clocks, outside $(DUTY_BAND_tile_write)%
 DUTY_FAIL_write_open := gate-duty-check: FAIL, queue write bank 0 (u_defer_queue.g_port_gate[0].u_write_gate) enabled in 100.00% of 7706 clocks, outside 27.7 to 29.7%
 
 # $(1) mutant

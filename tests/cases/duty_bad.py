@@ -3,34 +3,44 @@
 # duty_bad.py
 # RTL copy with one gate-opening survivor applied
 # ----------------------------------------------------------------------
-"""Copy an RTL file of dwu_q256_lp with one survivor of the sign-off
-command's mutant draw at the level applied.
+"""Copy an RTL file of a gated level with one survivor of the sign-off
+command's mutant draw at dwu_q256_lp applied.
 
 usage: duty_bad.py MUTANT SOURCE OUTPUT
 
-tile_write  dwu_store.sv line 86, the tile-write term of the enable of
-            store bank 1's gate stuck at 1
+tile_write  dwu_store.sv, the tile-write term of the enable of store
+            bank 1's gate stuck at 1 (line 86 at dwu_q256_lp and the
+            compact level, line 93 at dwu_q256_3buf)
 write_open  dwu_defer_queue.sv line 34, write_open[0] stuck at 1
 
 The sign-off command mutates the flattened design, so a term in a
 generate loop is stuck in one bank only. Its mutated netlist ORs the
 tile_write mutant into the term compared with bank 1, which feeds the
 enable of u_store.g_bank_gate[1]. The copy therefore forces that term
-for b == 1 alone and keeps the others.
+for b == 1 alone and keeps the others. SOURCE must hold exactly one of
+the mutant's forms, at its line.
 """
 
 import sys
 
-# Mutant, file, line, whole line without its indent, replaced term, new term
+# Mutant: forms of file, line, whole line without its indent, replaced term, new term
 MUTANTS = {
-    "tile_write": ("dwu_store.sv", 86,
-                   "| (tile_write & ({tile_write_buffer, tile_write_bank} == BANK))",
-                   "(tile_write & ({tile_write_buffer, tile_write_bank} == BANK))",
-                   "(b == 1 ? 1'b1 : (tile_write & ({tile_write_buffer, tile_write_bank} == BANK)))"),
-    "write_open": ("dwu_defer_queue.sv", 34,
-                   "assign write_open[b] = write_enable & ((write_entry >> QUEUE_ROW_BITS) == b);",
-                   "write_enable & ((write_entry >> QUEUE_ROW_BITS) == b)",
-                   "b == 0 ? 1'b1 : write_enable & ((write_entry >> QUEUE_ROW_BITS) == b)"),
+    "tile_write": [
+        ("dwu_store.sv", 86,
+         "| (tile_write & ({tile_write_buffer, tile_write_bank} == BANK))",
+         "(tile_write & ({tile_write_buffer, tile_write_bank} == BANK))",
+         "(b == 1 ? 1'b1 : (tile_write & ({tile_write_buffer, tile_write_bank} == BANK)))"),
+        ("dwu_store.sv", 93,
+         "| (tile_write & (tile_write_slot == BANK))",
+         "(tile_write & (tile_write_slot == BANK))",
+         "(b == 1 ? 1'b1 : (tile_write & (tile_write_slot == BANK)))"),
+    ],
+    "write_open": [
+        ("dwu_defer_queue.sv", 34,
+         "assign write_open[b] = write_enable & ((write_entry >> QUEUE_ROW_BITS) == b);",
+         "write_enable & ((write_entry >> QUEUE_ROW_BITS) == b)",
+         "b == 0 ? 1'b1 : write_enable & ((write_entry >> QUEUE_ROW_BITS) == b)"),
+    ],
 }
 
 
@@ -38,17 +48,23 @@ def main():
     if len(sys.argv) != 4 or sys.argv[1] not in MUTANTS:
         sys.exit(__doc__)
     mutant, source, output = sys.argv[1:]
-    name, line, pattern, term, replacement = MUTANTS[mutant]
+    name = MUTANTS[mutant][0][0]
     if not source.endswith("/" + name) and source != name:
         sys.exit(f"duty_bad: {mutant} applies to {name}, not {source}")
 
     with open(source) as handle:
         lines = handle.read().split("\n")
-    found = [number for number, text in enumerate(lines, start=1) if text.strip() == pattern]
-    if found != [line]:
-        sys.exit(f"duty_bad: the {mutant} term is at lines {found or 'none'} of {source}, "
-                 f"not once at line {line}")
+    forms = []
+    for _, line, pattern, term, replacement in MUTANTS[mutant]:
+        found = [number for number, text in enumerate(lines, start=1) if text.strip() == pattern]
+        if found == [line]:
+            forms.append((line, term, replacement))
+        elif found:
+            sys.exit(f"duty_bad: the {mutant} term is at lines {found} of {source}, not once at line {line}")
+    if len(forms) != 1:
+        sys.exit(f"duty_bad: {source} holds {len(forms)} forms of the {mutant} term, not exactly one")
 
+    line, term, replacement = forms[0]
     lines[line - 1] = lines[line - 1].replace(term, replacement)
     with open(output, "w") as handle:
         handle.write("\n".join(lines))

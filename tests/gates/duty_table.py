@@ -3,12 +3,13 @@
 # duty_table.py
 # Macro gate enable duty against the specification
 # ----------------------------------------------------------------------
-"""usage: duty_table.py LOG
+"""usage: duty_table.py [--level LEVEL] LOG
 
 LOG is the bench log of the workload run with enable_duty.sv bound into
-the top, ending with the simulator's exit status. Every gate's enabled
-share must lie within MARGIN points of the specification's figure, and
-the run must take the specification's number of clocks.
+the top, ending with the simulator's exit status. LEVEL selects the duty
+table, dwu_q256_lp unless given, whose gates the log must give. Every
+gate's enabled share must lie within MARGIN points of the table's figure,
+and the run must take the table's number of clocks.
 
 Exit 0 when it does, 1 with a line for each gate out of its band or a
 wrong clock count or a failed run, and 2 when the log cannot be judged:
@@ -18,24 +19,39 @@ a missing log, or a gate line missing, repeated or unparsed.
 import re
 import sys
 
-# "Run, enabled" of the duty table, Specification, Section 20.3, in
-# percent of the clocks of the workload run
-RUN_CLOCKS = 7706
-TABLE = [
-    ("store bank 0",       "u_store.g_bank_gate[0].u_gate",              43.4),
-    ("store bank 1",       "u_store.g_bank_gate[1].u_gate",              40.0),
-    ("store bank 2",       "u_store.g_bank_gate[2].u_gate",              40.5),
-    ("store bank 3",       "u_store.g_bank_gate[3].u_gate",              40.2),
-    ("queue write bank 0", "u_defer_queue.g_port_gate[0].u_write_gate",  28.7),
-    ("queue write bank 1", "u_defer_queue.g_port_gate[1].u_write_gate",  28.2),
-    ("queue read bank 0",  "u_defer_queue.g_port_gate[0].u_read_gate",   31.4),
-    ("queue read bank 1",  "u_defer_queue.g_port_gate[1].u_read_gate",   30.9),
-]
+# "Run, enabled" of the duty tables, in percent of the clocks of the
+# workload run: Specification, Section 20.3, for dwu_q256_lp and the
+# compact level, and Section 24.6 for dwu_q256_3buf
+TABLES = {
+    "dwu_q256_lp": (7706, [
+        ("store bank 0",       "u_store.g_bank_gate[0].u_gate",              43.4),
+        ("store bank 1",       "u_store.g_bank_gate[1].u_gate",              40.0),
+        ("store bank 2",       "u_store.g_bank_gate[2].u_gate",              40.5),
+        ("store bank 3",       "u_store.g_bank_gate[3].u_gate",              40.2),
+        ("queue write bank 0", "u_defer_queue.g_port_gate[0].u_write_gate",  28.7),
+        ("queue write bank 1", "u_defer_queue.g_port_gate[1].u_write_gate",  28.2),
+        ("queue read bank 0",  "u_defer_queue.g_port_gate[0].u_read_gate",   31.4),
+        ("queue read bank 1",  "u_defer_queue.g_port_gate[1].u_read_gate",   30.9),
+    ]),
+    "dwu_q256_3buf": (7706, [
+        ("store bank 0",       "u_store.g_bank_gate[0].u_gate",              31.9),
+        ("store bank 1",       "u_store.g_bank_gate[1].u_gate",              30.0),
+        ("store bank 2",       "u_store.g_bank_gate[2].u_gate",              31.9),
+        ("store bank 3",       "u_store.g_bank_gate[3].u_gate",              30.1),
+        ("store bank 4",       "u_store.g_bank_gate[4].u_gate",              20.2),
+        ("store bank 5",       "u_store.g_bank_gate[5].u_gate",              20.1),
+        ("queue write bank 0", "u_defer_queue.g_port_gate[0].u_write_gate",  28.7),
+        ("queue write bank 1", "u_defer_queue.g_port_gate[1].u_write_gate",  28.2),
+        ("queue read bank 0",  "u_defer_queue.g_port_gate[0].u_read_gate",   31.4),
+        ("queue read bank 1",  "u_defer_queue.g_port_gate[1].u_read_gate",   30.9),
+    ]),
+}
 
 # The workload run draws nothing from the seed and the RTL is frozen, so
 # the shares repeat to the table's rounding of 0.05 points. One point
-# (77 clocks) on all 24 gated pins is 0.65 mW, well inside the power
-# goal's margin, while a gate held open reads near 100%.
+# (77 clocks) on all gated pins is 0.65 mW at dwu_q256_lp and 0.75 mW at
+# dwu_q256_3buf, well inside the power goal's margin, while a gate held
+# open reads near 100%.
 MARGIN = 1.0
 
 LINE = re.compile(r"enable_duty: (\S+) enabled in (\d+) of (\d+) clocks, unknown in (\d+)$")
@@ -46,7 +62,7 @@ def unjudged(message):
     sys.exit(2)
 
 
-def read_log(path):
+def read_log(path, table):
     try:
         with open(path) as handle:
             lines = [line.rstrip("\n") for line in handle]
@@ -65,7 +81,7 @@ def read_log(path):
             unjudged(f"{path} gives {gate} twice")
         counts[gate] = tuple(int(match.group(index)) for index in (2, 3, 4))
 
-    known = {instance for _, instance, _ in TABLE}
+    known = {instance for _, instance, _ in table}
     missing = sorted(known - set(counts))
     extra = sorted(set(counts) - known)
     if missing or extra:
@@ -82,19 +98,25 @@ def read_log(path):
 
 
 def main():
-    if len(sys.argv) != 2:
+    arguments = sys.argv[1:]
+    level = "dwu_q256_lp"
+    if arguments[:1] == ["--level"] and len(arguments) == 3:
+        level = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 1 or level not in TABLES:
         sys.exit(__doc__)
-    counts, bench, status = read_log(sys.argv[1])
+    run_clocks, table = TABLES[level]
+    counts, bench, status = read_log(arguments[0], table)
 
     failures = []
     if bench != "BENCH PASS" or status != "exit 0":
         failures.append(f"the workload run gave {bench}, {status}")
     clocks = next(iter(counts.values()))[1]
-    if clocks != RUN_CLOCKS:
-        failures.append(f"the workload run took {clocks} clocks, not {RUN_CLOCKS}")
+    if clocks != run_clocks:
+        failures.append(f"the workload run took {clocks} clocks, not {run_clocks}")
 
     print(f"{'gate':<20} {'instance':<44} {'table %':>8} {'measured %':>11} {'enabled':>8} {'clocks':>7}")
-    for name, instance, figure in TABLE:
+    for name, instance, figure in table:
         enabled, _, unknown = counts[instance]
         share = 100.0 * enabled / clocks if clocks else 0.0
         print(f"{name:<20} {instance:<44} {figure:>8.1f} {share:>11.2f} {enabled:>8} {clocks:>7}")
@@ -108,7 +130,7 @@ def main():
         print(f"gate-duty-check: FAIL, {failure}")
     if failures:
         sys.exit(1)
-    print(f"gate-duty-check: PASS, {len(TABLE)} gates within {MARGIN:.1f} point of the table over {RUN_CLOCKS} clocks")
+    print(f"gate-duty-check: PASS, {len(table)} gates within {MARGIN:.1f} point of the table over {run_clocks} clocks")
 
 
 if __name__ == "__main__":

@@ -9,7 +9,12 @@ module enable_duty
   input logic clk
 );
 
+  // Two tile buffers unless the level's bench defines the count
+`ifdef DWU_TILE_BUFFERS
+  localparam int STORE_GATES = 2 * `DWU_TILE_BUFFERS;
+`else
   localparam int STORE_GATES = 4;
+`endif
   localparam int GATES       = STORE_GATES + 2 * QUEUE_BANKS;
 
   // ================================================================ gate inputs
