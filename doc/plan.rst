@@ -2380,3 +2380,86 @@ At two buffers a long stall before one tile shortens the stall before the
 next, so the starts alternate and two tiles take about 778 clocks. The
 locked goal of 940 quads per kiloclock at this level allows about 272 clocks
 per tile.
+
+24.6 Macro Gate Duty
+--------------------
+
+The level has ten macro clock gates: the six store gates of Section 24.2,
+each clocking the two macros of one bank of one buffer, and the four queue
+gates of Section 20.5. A store gate's enable is that of Section 20.5 with
+the bank number widened to the buffer and the parity. The table below gives
+the share of the 7,706 clocks of the bench's workload run in which each
+gate's latch holds a set enable, with the power of its clock pins at
+2.69 mW per pin and edge (Section 20.2). The gate-duty check holds every
+share to its figure within 1.0 point.
+
+===================  ========  ====  ============  ==============  =======
+Gate                 Buffer    Pins  Run, enabled  Band            Run, mW
+===================  ========  ====  ============  ==============  =======
+Store bank 0         0, even   2     31.9%         30.9 to 32.9%   1.71
+Store bank 1         0, odd    2     30.0%         29.0 to 31.0%   1.62
+Store bank 2         1, even   2     31.9%         30.9 to 32.9%   1.72
+Store bank 3         1, odd    2     30.1%         29.1 to 31.1%   1.62
+Store bank 4         2, even   2     20.2%         19.2 to 21.2%   1.08
+Store bank 5         2, odd    2     20.1%         19.1 to 21.1%   1.08
+Queue write, bank 0  \-        4     28.7%         27.7 to 29.7%   3.08
+Queue write, bank 1  \-        4     28.2%         27.2 to 29.2%   3.04
+Queue read, bank 0   \-        4     31.4%         30.4 to 32.4%   3.38
+Queue read, bank 1   \-        4     30.9%         29.9 to 31.9%   3.33
+All gates                      28                                  21.66
+===================  ========  ====  ============  ==============  =======
+
+The workload run makes the accesses of ``dwu_q256_lp`` and spreads its
+eight tiles over three buffers instead of two. The store gates are open for
+12,650 gate-clocks together at both levels, so the 28 gated pins take the
+21.66 mW of that level's 24. Buffer 2 holds two of the eight tiles, so its
+gates open least. The queue gates do not change.
+
+24.7 Ports Against dwu_q256_lp
+------------------------------
+
+In the two-buffer order the level's ports follow those of ``dwu_q256_lp``
+clock for clock, except at ID and where the tile port stalls a store that a
+prepare overlaps. At ``dwu_q256_lp`` that prepare goes to the buffer being
+stored and writes each beat only after the store has read it. A store stall
+therefore holds the prepare as well. A prepare that trails by an even number
+of beats, after a load gap or when it is taken late in the store, writes on
+the bank of the next read, and the write goes first, so the read waits a
+clock. At this level the prepare goes to another buffer and does neither. The rendering side does
+not change, because two quads in flight belong to tiles at most one apart,
+whose buffers differ at both levels.
+
+The lockstep comparison runs the bench of ``dwu_q256_lp`` with the locked
+case set on both levels, over its twelve runs and the six seeded runs
+(random, pk_stall, result_errors, tiles, core_reset and ring) at simulator
+seeds 2 to 5. ID reads 0x44570111 where ``dwu_q256_lp`` reads 0x44570110,
+and a clock in which the ring's read data alone differs by that value
+counts as equal. Every run must agree in every clock, except those listed
+below, which must agree up to their first difference and differ first at
+the output given.
+
+==========  =======  ================  ================================================
+Run         Seeds    First difference  Cause at ``dwu_q256_lp``
+==========  =======  ================  ================================================
+random      1 to 5   ``tp_st_valid``   The store read waits a clock for the load write
+                                       on its bank.
+pk_stall    2        ``tp_st_valid``   The store read waits a clock for the clear write
+                                       on its bank.
+tiles       1, 4, 5  ``qi_ready``      The clear waits behind the stalled store, so the
+                                       next tile starts later.
+tiles       2, 3     ``tp_st_valid``   The store read waits a clock for the clear write
+                                       on its bank.
+core_reset  1, 3     ``tp_st_valid``   The store read waits a clock for the load write
+                                       on its bank.
+core_reset  2, 4, 5  ``tp_ld_ready``   The load waits until the store has read the beat
+                                       that it replaces.
+==========  =======  ================  ================================================
+
+The workload, latency, round_trip, overdraw, queue_full and no_candidate
+runs never stall the tile port. The ring run agrees at every seed once ID
+is set aside, and its bench fails only on the three reads of ID. The
+pk_stall and result_errors runs stall the tile port in some clocks, so the
+agreement of pk_stall at seeds 1, 3, 4 and 5 and of result_errors at every
+seed is a record of these seeds, not a consequence of the rules above. On
+the level, the locked bench also fails tiles, where the third prepare is
+taken (DWU Design Review, DT-1), and core_reset on its two reads of ID.
