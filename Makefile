@@ -743,7 +743,7 @@ grade-lockstep-bad: $(GRADE_SRC)/done $(LOCKSTEP_REFERENCE)/done
 	    { echo "grade-lockstep-bad: the check did not fail the bad copy on cr_ready in a run that the bench passes" >&2; exit 1; }
 	@echo "grade-lockstep-bad: the check failed the bad copy on cr_ready, as it must"
 
-ifneq ($(filter dwu_q256_lp dwu_q256_compact,$(LEVEL)),)
+ifneq ($(filter dwu_q256_lp dwu_q256_compact dwu_q256_3buf,$(LEVEL)),)
 
 # ---- gate access
 
@@ -754,18 +754,20 @@ ifneq ($(filter dwu_q256_lp dwu_q256_compact,$(LEVEL)),)
 LP_SEED_TESTS := random pk_stall result_errors tiles core_reset ring
 LP_SEED_RUNS  := $(foreach seed,2 3 4 5,$(addsuffix :$(seed),$(LP_SEED_TESTS)))
 
-# No macro access of dwu_q256_lp may meet a closed gate. gate_access.sv is
+# No macro access of a gated level may meet a closed gate. gate_access.sv is
 # bound into the top and, at every clk edge, requires an edge at the clk pin
 # of each store macro whose ce_in is set, and at the wclk or rclk pin of each
 # queue macro whose wen_in or ren_in is set. It runs in each bench run of
-# the design description and each repeat, which must also pass the bench,
-# and the workload run must show accesses of all three kinds.
+# the design description and each repeat, which must also pass the bench.
+# The workload run must show queue writes, queue reads and accesses of
+# every store macro, of which the three-buffer level has 12 and the others 8.
 .PHONY: gate-access gate-access-bad lockstep lockstep-bad
 
 GATE_ACCESS_DIR     := $(BUILD)/gate_access
 GATE_ACCESS_BAD_DIR := $(BUILD)/gate_access_bad
 GATE_ACCESS_BENCH    = $(wildcard rtl/macro/*.v) $(BENCH_FILES) tests/gates/gate_access.sv
-GATE_ACCESS_TABLE   := python3 tests/gates/access_table.py
+GATE_ACCESS_MACROS  := $(if $(filter dwu_q256_3buf,$(LEVEL)),12,8)
+GATE_ACCESS_TABLE   := python3 tests/gates/access_table.py --store-macros $(GATE_ACCESS_MACROS)
 
 # $(1) folder, $(2) RTL files, $(3) runs added at other seeds
 define gate_access_runs
@@ -784,16 +786,22 @@ gate-access: $(GRADE_SRC)/done
 	@$(GATE_ACCESS_TABLE) $(GATE_ACCESS_DIR)/runs.txt $(GATE_ACCESS_DIR) > $(GATE_ACCESS_DIR)/table.txt; \
 	    status=$$?; cat $(GATE_ACCESS_DIR)/table.txt; exit $$status
 
-# The bad copy passes the enable of store bank gate 1 through a flop, so the
-# gate opens a clock late. The check must fail it in some run, and only at
-# the two macros behind that gate. A blind check must fail as well: the
-# workload log of the bad copy, with its misses taken out and its queue
-# reads counted as none, must fail the table.
-GATE_ACCESS_LATE := u_store.g_bank_gate[1].u_gate u_store.g_macro[2] u_store.g_macro[3]
+# The bad copy passes the enable of one store bank gate through a flop, so
+# the gate opens a clock late: gate 1 at the two-buffer levels, and gate 5,
+# of the third buffer, at dwu_q256_3buf. The check must fail it in some run,
+# and only at the two macros behind that gate. Two blind checks must fail
+# as well. The workload log of the bad copy, with its misses taken out and
+# no queue read or store access counted, must fail the table on both, and
+# the same log must fail a table that expects four store macros more.
+GATE_ACCESS_LATE_BANK := $(if $(filter dwu_q256_3buf,$(LEVEL)),5,1)
+GATE_ACCESS_LATE      := $(if $(filter dwu_q256_3buf,$(LEVEL)),u_store.g_bank_gate[5].u_gate u_store.g_macro[10] u_store.g_macro[11], \
+                           u_store.g_bank_gate[1].u_gate u_store.g_macro[2] u_store.g_macro[3])
+GATE_ACCESS_IDLE      := $(shell seq 0 $$(($(GATE_ACCESS_MACROS) - 1)))
+GATE_ACCESS_MORE      := $(shell echo $$(($(GATE_ACCESS_MACROS) + 4)))
 
 gate-access-bad: $(GRADE_SRC)/done
 	@mkdir -p $(GATE_ACCESS_BAD_DIR)
-	python3 tests/cases/gate_access_bad.py $(filter %rtl/dwu_store.sv,$(SYNTH_FILES)) $(GATE_ACCESS_BAD_DIR)/dwu_store.sv
+	python3 tests/cases/gate_access_bad.py $(filter %rtl/dwu_store.sv,$(SYNTH_FILES)) $(GATE_ACCESS_BAD_DIR)/dwu_store.sv $(GATE_ACCESS_LATE_BANK)
 	$(call gate_access_runs,$(GATE_ACCESS_BAD_DIR)/runs,$(patsubst %rtl/dwu_store.sv,$(GATE_ACCESS_BAD_DIR)/dwu_store.sv,$(SYNTH_FILES)))
 	@$(GATE_ACCESS_TABLE) $(GATE_ACCESS_BAD_DIR)/runs/runs.txt $(GATE_ACCESS_BAD_DIR)/runs $(GATE_ACCESS_LATE) \
 	    > $(GATE_ACCESS_BAD_DIR)/table.txt; \
@@ -802,13 +810,21 @@ gate-access-bad: $(GRADE_SRC)/done
 	@rm -rf $(GATE_ACCESS_BAD_DIR)/blind && mkdir -p $(GATE_ACCESS_BAD_DIR)/blind/workload
 	@grep '^workload ' $(GATE_ACCESS_BAD_DIR)/runs/runs.txt > $(GATE_ACCESS_BAD_DIR)/blind/runs.txt
 	@sed -e '/^gate_access: ERROR/d' -e 's/^BENCH FAIL$$/BENCH PASS/' -e 's/^exit [0-9]*$$/exit 0/' \
-	    -e 's/gate_access: FAIL, \(.*\), queue reads [0-9]*, misses [0-9]*$$/gate_access: PASS, \1, queue reads 0, misses 0/' \
+	    -e 's/^gate_access: store accesses by macro .*$$/gate_access: store accesses by macro $(patsubst %,0,$(GATE_ACCESS_IDLE))/' \
+	    -e 's/gate_access: FAIL, \(store macros [0-9]*\), store accesses [0-9]*, \(.*\), queue reads [0-9]*, misses [0-9]*$$/gate_access: PASS, \1, store accesses 0, \2, queue reads 0, misses 0/' \
 	    $(GATE_ACCESS_BAD_DIR)/runs/workload/sim.log > $(GATE_ACCESS_BAD_DIR)/blind/workload/sim.log
 	@$(GATE_ACCESS_TABLE) $(GATE_ACCESS_BAD_DIR)/blind/runs.txt $(GATE_ACCESS_BAD_DIR)/blind > $(GATE_ACCESS_BAD_DIR)/blind/table.txt; \
 	    test $$? -eq 1 && grep -q '^gate-access: FAIL, workload: the check saw no queue reads$$' $(GATE_ACCESS_BAD_DIR)/blind/table.txt || \
 	    { cat $(GATE_ACCESS_BAD_DIR)/blind/table.txt; echo "gate-access-bad: the table passed a workload run without queue reads" >&2; exit 1; }
-	@grep '^gate-access: FAIL' $(GATE_ACCESS_BAD_DIR)/blind/table.txt
-	@echo "gate-access-bad: the check failed the late gate and the blind run, as it must"
+	@grep -qx 'gate-access: FAIL, workload: the check saw no access of store macros $(GATE_ACCESS_IDLE)' $(GATE_ACCESS_BAD_DIR)/blind/table.txt || \
+	    { cat $(GATE_ACCESS_BAD_DIR)/blind/table.txt; echo "gate-access-bad: the table passed a workload run without store accesses" >&2; exit 1; }
+	@python3 tests/gates/access_table.py --store-macros $(GATE_ACCESS_MORE) $(GATE_ACCESS_BAD_DIR)/blind/runs.txt $(GATE_ACCESS_BAD_DIR)/blind \
+	    > $(GATE_ACCESS_BAD_DIR)/blind/count.txt; \
+	    test $$? -eq 1 && grep -qx 'gate-access: FAIL, workload: the check watched $(GATE_ACCESS_MACROS) store macros, not $(GATE_ACCESS_MORE)' \
+	        $(GATE_ACCESS_BAD_DIR)/blind/count.txt || \
+	    { cat $(GATE_ACCESS_BAD_DIR)/blind/count.txt; echo "gate-access-bad: the table passed a run that watched too few store macros" >&2; exit 1; }
+	@grep -h '^gate-access: FAIL' $(GATE_ACCESS_BAD_DIR)/blind/table.txt $(GATE_ACCESS_BAD_DIR)/blind/count.txt
+	@echo "gate-access-bad: the check failed the late gate and the blind runs, as it must"
 
 endif
 
@@ -850,20 +866,106 @@ lockstep-bad: $(GRADE_SRC)/done $(LOCKSTEP_REFERENCE)/done
 	    { echo "lockstep-bad: the table did not find the inputs of random-1 equal to those of random" >&2; exit 1; }
 	@echo "lockstep-bad: the check failed the bad copy on cr_ready and the repeated seed, as it must"
 endif
+
+# ---- lockstep with dwu_q256_lp
+
+# In the two-buffer order the three-buffer level must give every port the
+# value that dwu_q256_lp gives it, except where the tile port's stalls
+# differ and at the identifier. Both sides take the bench copy of
+# dwu_q256_lp with the locked case set and its twelve runs, which keep that
+# order, each on its own top. The runs whose ports must match are held to
+# every clock. The others must first differ at a port that the list of
+# allowed differences gives for that run, and the table prints the clock.
+ifeq ($(LEVEL),dwu_q256_3buf)
+
+BUFFER_REFERENCE      := build/dwu_q256_lp/src
+BUFFER_REFERENCE_JSON := designs/dwu_q256_lp.json
+BUFFER_REFERENCE_RTL  := $(shell python3 scripts/design_field.py $(BUFFER_REFERENCE_JSON) files)
+BUFFER_BENCH          := $(wildcard rtl/macro/*.v) $(shell python3 scripts/design_field.py $(BUFFER_REFERENCE_JSON) bench files) \
+                         tests/lockstep/port_trace.sv
+BUFFER_DEFINES        := $(shell python3 scripts/design_field.py $(BUFFER_REFERENCE_JSON) bench defines)
+BUFFER_LEVEL_DEFINES  := $(filter-out DWU_TOP=%,$(BUFFER_DEFINES)) DWU_TOP=$(TOP)
+BUFFER_ALLOWED        := tests/lockstep/dwu_q256_3buf_differences.txt
+BUFFER_TABLE          := python3 tests/lockstep/lockstep_table.py --allowed $(BUFFER_ALLOWED)
+
+# ID of the level and of dwu_q256_lp. A clock in which the ring's read data
+# alone differs by exactly these values counts as equal, and so does a
+# bench failure made only of ID reads, since the bench expects lp's value.
+BUFFER_IDENTIFIER     := --identifier 44570111 44570110
+BUFFER_ID_SWAPPED     := --identifier 44570110 44570111
+
+$(BUFFER_REFERENCE)/done: FORCE
+	$(MAKE) --no-print-directory $@ LEVEL=dwu_q256_lp
+
+# $(1) folder, $(2) RTL files of the level's side, $(3) runs added at other seeds
+define buffer_lockstep_runs
+	rm -rf $(1) && mkdir -p $(1)
+	@printf '%s\n' $(call SIM_DEFINES,$(BUFFER_DEFINES)) $(abspath $(BUFFER_REFERENCE_RTL) $(BUFFER_BENCH)) > $(1)/reference.f
+	@printf '%s\n' $(call SIM_DEFINES,$(BUFFER_LEVEL_DEFINES)) $(abspath $(2) $(BUFFER_BENCH)) > $(1)/$(LEVEL).f
+	python3 tests/lockstep/bench_runs.py $(BUFFER_REFERENCE_JSON) $(3) > $(1)/runs.txt
+	@while read -r run seed plusargs; do \
+	    mkdir -p $(1)/$$run; \
+	    for side in reference $(LEVEL); do \
+	        $(call SIM_BENCH,$(1)/$$side.f,$(LOCKSTEP_TOP),$$seed,$(LOCKSTEP_TIMESCALE),$$plusargs +port_trace=$(1)/$$run/$$side.trace) \
+	            > $(1)/$$run/$$side.log 2>&1; \
+	        echo "exit $$?" >> $(1)/$$run/$$side.log; \
+	    done; \
+	    python3 tests/lockstep/compare_traces.py $(BUFFER_IDENTIFIER) $$run $(1)/$$run $(LEVEL) > $(1)/$$run/compare.txt; \
+	    echo "exit $$?" >> $(1)/$$run/compare.txt; \
+	    head -1 $(1)/$$run/compare.txt; \
+	done < $(1)/runs.txt
+endef
+
+lockstep: $(GRADE_SRC)/done $(BUFFER_REFERENCE)/done
+	$(call buffer_lockstep_runs,$(LOCKSTEP_DIR),$(SYNTH_FILES),$(LP_SEED_RUNS))
+	@$(BUFFER_TABLE) $(LOCKSTEP_DIR)/runs.txt $(LOCKSTEP_DIR) > $(LOCKSTEP_DIR)/table.txt; \
+	    status=$$?; cat $(LOCKSTEP_DIR)/table.txt; exit $$status
+
+# The bad copy raises cr_ready a clock late, as at dwu_q256_lp. The table
+# must fail it, every run must be judged, and every run that it fails must
+# differ first at cr_ready, one of them in a run that the bench passes.
+# A run of the allowed list fails as well where cr_ready differs first.
+# The ring run of the bad copy, compared with the two ID values swapped,
+# must fail at the first read of ID.
+lockstep-bad: $(GRADE_SRC)/done $(BUFFER_REFERENCE)/done
+	@mkdir -p $(LOCKSTEP_BAD_DIR)
+	python3 tests/cases/lockstep_bad.py $(filter %rtl/dwu_commit.sv,$(SYNTH_FILES)) $(LOCKSTEP_BAD_DIR)/dwu_commit.sv
+	$(call buffer_lockstep_runs,$(LOCKSTEP_BAD_DIR)/runs,$(patsubst %rtl/dwu_commit.sv,$(LOCKSTEP_BAD_DIR)/dwu_commit.sv,$(SYNTH_FILES)),$(LP_SEED_RUNS))
+	@$(BUFFER_TABLE) $(LOCKSTEP_BAD_DIR)/runs/runs.txt $(LOCKSTEP_BAD_DIR)/runs > $(LOCKSTEP_BAD_DIR)/table.txt; \
+	    status=$$?; cat $(LOCKSTEP_BAD_DIR)/table.txt; \
+	    test $$status -eq 1 || { echo "lockstep-bad: the table did not fail the bad copy" >&2; exit 1; }
+	@test $$(cat $(LOCKSTEP_BAD_DIR)/runs/*/compare.txt | grep -c -E '^lockstep [^ ]+: (PASS,|FAIL at clock |FAIL, [0-9]+ clocks equal)') \
+	    -eq $$(wc -l < $(LOCKSTEP_BAD_DIR)/runs/runs.txt) || \
+	    { echo "lockstep-bad: a run of the bad copy was not judged" >&2; exit 1; }
+	@! grep '^lockstep: FAIL, ' $(LOCKSTEP_BAD_DIR)/table.txt | grep -v ': output cr_ready is ' || \
+	    { echo "lockstep-bad: the table failed the bad copy first on another port than cr_ready" >&2; exit 1; }
+	@grep -h ': FAIL at clock [0-9]*: output cr_ready is .*PASS on $(LEVEL)$$' $(LOCKSTEP_BAD_DIR)/runs/*/compare.txt || \
+	    { echo "lockstep-bad: the check did not fail the bad copy on cr_ready in a run that the bench passes" >&2; exit 1; }
+	@python3 tests/lockstep/compare_traces.py $(BUFFER_ID_SWAPPED) ring $(LOCKSTEP_BAD_DIR)/runs/ring $(LEVEL) \
+	    > $(LOCKSTEP_BAD_DIR)/ring_swapped.txt; \
+	    test $$? -eq 1 && grep -q '^lockstep ring: FAIL at clock [0-9]*: output rg_out_data is 44570111 on $(LEVEL), 44570110 on' \
+	        $(LOCKSTEP_BAD_DIR)/ring_swapped.txt || \
+	    { cat $(LOCKSTEP_BAD_DIR)/ring_swapped.txt; echo "lockstep-bad: the comparison took ID reads of other values as equal" >&2; exit 1; }
+	@cat $(LOCKSTEP_BAD_DIR)/ring_swapped.txt
+	@echo "lockstep-bad: the check failed the bad copy on cr_ready and the ring run on swapped ID values, as it must"
+
+endif
 endif
 
 # ---------------------------------------------------------------------- gate duty at the gated levels
 
 # Levels whose macro clocks are gated
-GATED_LEVELS := dwu_q256_lp dwu_q256_compact
+GATED_LEVELS := dwu_q256_lp dwu_q256_compact dwu_q256_3buf
 
 ifneq ($(filter $(GATED_LEVELS),$(LEVEL)),)
 
 # The workload run of the design description runs on the level's RTL with
 # enable_duty.sv bound into the top, which counts the clocks in which each
-# of the eight macro clock gates latches a set enable. duty_table.py holds
-# every share to the duty table of the specification and the run to its
-# clock count, and names each gate out of its band.
+# macro clock gate latches a set enable: eight gates at the two-buffer
+# levels and ten at dwu_q256_3buf. duty_table.py holds every share to the
+# level's duty table of the specification and the run to its clock count,
+# and names each gate out of its band. The compact level takes the table
+# of dwu_q256_lp, whose logic it shares.
 .PHONY: gate-duty-check gate-duty-check-bad
 
 DUTY_DIR       := $(BUILD)/gate_duty_check
@@ -871,7 +973,8 @@ DUTY_BAD_DIR   := $(BUILD)/gate_duty_check_bad
 DUTY_TOP       := $(call design_field,bench top)
 DUTY_TIMESCALE := $(call design_field,bench timescale)
 DUTY_BENCH     := $(wildcard rtl/macro/*.v) $(call design_field,bench files) tests/gates/enable_duty.sv
-DUTY_TABLE     := python3 tests/gates/duty_table.py
+DUTY_LEVEL     := $(if $(filter dwu_q256_3buf,$(LEVEL)),dwu_q256_3buf,dwu_q256_lp)
+DUTY_TABLE     := python3 tests/gates/duty_table.py --level $(DUTY_LEVEL)
 
 # $(1) folder, $(2) RTL files
 define duty_run
@@ -891,11 +994,13 @@ gate-duty-check: $(BUILD)/src/done
 
 # The two survivors of the sign-off command's mutant draw at dwu_q256_lp
 # only open a gate in clocks without an access, so no port changes. Each is
-# applied to a copy of its RTL file, and the check must fail that copy with
-# exactly one line, naming the gate that the mutant holds open.
+# applied to a copy of its RTL file, in the form that the level's file
+# holds, and the check must fail that copy with exactly one line, naming
+# the gate that the mutant holds open.
 DUTY_FILE_tile_write := dwu_store.sv
 DUTY_FILE_write_open := dwu_defer_queue.sv
-DUTY_FAIL_tile_write := gate-duty-check: FAIL, store bank 1 (u_store.g_bank_gate[1].u_gate) enabled in 100.00% of 7706 clocks, outside 39.0 to 41.0%
+DUTY_BAND_tile_write := $(if $(filter dwu_q256_3buf,$(LEVEL)),29.0 to 31.0,39.0 to 41.0)
+DUTY_FAIL_tile_write := gate-duty-check: FAIL, store bank 1 (u_store.g_bank_gate[1].u_gate) enabled in 100.00% of 7706 clocks, outside $(DUTY_BAND_tile_write)%
 DUTY_FAIL_write_open := gate-duty-check: FAIL, queue write bank 0 (u_defer_queue.g_port_gate[0].u_write_gate) enabled in 100.00% of 7706 clocks, outside 27.7 to 29.7%
 
 # $(1) mutant
