@@ -2322,8 +2322,8 @@ Rule                                        ``dwu_q256_lp``                 ``dw
 Buffer of the k-th prepare after reset      k mod 2                         k mod 3
 Buffer of the k-th release after reset      k mod 2                         k mod 3
 Buffer of tile n                            n mod 2                         n mod 3
-Prepare taken when                          no other prepare runs, and its buffer is empty or being
-                                            released (both levels)
+Prepare taken when no other prepare runs,   its buffer is empty or being    its buffer is empty or being
+and                                         released                        released
 Prepare held until a core reset             sent before the release of the  sent before the release of the
                                             tile two earlier                tile three earlier
 Core reset                                  both buffers empty              all three buffers empty
@@ -2388,16 +2388,8 @@ three entries are read by one-hot flags, so no two-bit index reads past
 their end, and the store checks that no test read, test write or commit
 request names buffer 3.
 
-In the two-buffer order two tiles in flight are at most one apart, because
-tile n+2 cannot issue a quad before the release of tile n. Tiles one apart
-differ in buffer at two and at three buffers, so every buffer compare on
-the rendering side gives the same value as at ``dwu_q256_lp``. The tile
-port takes each prepare in the same clock, but at three buffers the prepare
-writes a buffer that no store reads. A prepare that trails a stalled store
-at ``dwu_q256_lp`` completes on its own here, so the next tile may start
-earlier, and a load write can no longer delay a store read by a bank clash.
-The ports therefore follow ``dwu_q256_lp`` clock for clock wherever the
-store is not stalled and the loads have no gaps, apart from ID.
+In the two-buffer order the ports follow ``dwu_q256_lp`` except at ID and
+where the tile port stalls a store that a prepare overlaps (Section 24.7).
 
 24.5 Tile Period on Light Tiles
 -------------------------------
