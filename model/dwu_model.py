@@ -192,10 +192,10 @@ class Dwu:
     hardware to do.
     """
 
-    def __init__(self, entries=ENTRIES):
+    def __init__(self, entries=ENTRIES, buffers=2):
         self.entries = entries
         self.ring = default_registers()
-        self.core = default_registers()
+        self.buffers = buffers
         self.core_reset()
 
     # ring side
@@ -353,8 +353,8 @@ class Dwu:
     def command(self, op, load_beats=None):
         """Returns the store beats of a store, else None."""
         if op in (OP_CLEAR, OP_LOAD):
-            if self.prepared - self.released >= 2:
-                raise ModelError("prepare with both buffers in use")
+            if self.prepared - self.released >= self.buffers:
+                raise ModelError("prepare with every buffer in use")
             if op == OP_CLEAR:
                 value = self.core[ADDR_CLEAR_VALUE]
                 content = [[value] * 4 for _ in range(QUADS)]
