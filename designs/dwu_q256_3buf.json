@@ -74,7 +74,7 @@
       "+test=workload",
       "+test=latency",
       "+test=random +seed=1",
-      "+test=round_trip",
+      "+test=round_trip +then=light_tiles",
       "+test=overdraw",
       "+test=pk_stall",
       "+test=queue_full",
