@@ -1106,6 +1106,94 @@ region-report-bad: $(LEVEL_KIT) $(if $(filter $(BUILD),$(REGION_BUILD)),$(BUILD)
 	@grep -h '^region_report: FAIL' $(REGION_DIR)/bad/region.txt
 	@echo "region-report-bad: the unplaced queue macro failed the report, as it must"
 
+# ---------------------------------------------------------------------- bench cases
+
+# The bench's case files are written by the reference model's case
+# generator. make cases writes the sets that are not locked: that of
+# dwu_q256_3buf, at three buffers, and the two-buffer light-tile set that
+# the light-tile test reads at dwu_q256_lp. cases-check writes every set
+# again in the build folder and requires each to equal its committed folder
+# file for file, byte for byte. cases-check-bad writes the level's set with
+# two buffers, which the comparison must fail.
+GEN_CASES       := python3 model/gen_cases.py
+CASES_DIR       := build/cases
+CASES_3BUF_ARGS := --entries 256 --buffers 3 --runs all
+CASES_2BUF_ARGS := --entries 256 --runs light_tiles
+
+# $(1) committed folder, $(2) written folder; prints every file that differs
+CASES_COMPARE = test "$$(cd $(1) && ls *.hex)" = "$$(cd $(2) && ls *.hex)" && \
+                ! for file in $(2)/*.hex; do cmp -s $$file $(1)/$$(basename $$file) || echo "$$file"; done | grep .
+
+.PHONY: cases cases-check cases-check-bad light-tiles-lp light-tiles-lp-bad
+
+cases:
+	$(GEN_CASES) $(CASES_3BUF_ARGS) --out tests/cases/q256_3buf
+	$(GEN_CASES) $(CASES_2BUF_ARGS) --out tests/cases/q256_2buf
+
+cases-check:
+	rm -rf $(CASES_DIR) && mkdir -p $(CASES_DIR)
+	$(GEN_CASES) --out $(CASES_DIR)/q128
+	$(GEN_CASES) --entries 256 --out $(CASES_DIR)/q256
+	$(GEN_CASES) $(CASES_3BUF_ARGS) --out $(CASES_DIR)/q256_3buf
+	$(GEN_CASES) $(CASES_2BUF_ARGS) --out $(CASES_DIR)/q256_2buf
+	@for pair in tests/cases:q128 tests/cases/q256:q256 tests/cases/q256_3buf:q256_3buf tests/cases/q256_2buf:q256_2buf; do \
+	    committed=$${pair%%:*}; written=$(CASES_DIR)/$${pair##*:}; \
+	    $(call CASES_COMPARE,$$committed,$$written) || { echo "cases-check: FAIL, $$committed differs from $$written" >&2; exit 1; }; \
+	    echo "cases-check: $$committed equals the generator's output, $$(ls $$committed/*.hex | wc -l) files"; \
+	done
+
+cases-check-bad:
+	rm -rf $(CASES_DIR)/bad && mkdir -p $(CASES_DIR)/bad
+	$(GEN_CASES) --entries 256 --runs all --out $(CASES_DIR)/bad
+	@if $(call CASES_COMPARE,tests/cases/q256_3buf,$(CASES_DIR)/bad) > $(CASES_DIR)/bad.txt; then \
+	    echo "cases-check-bad: the set written with two buffers equals that of dwu_q256_3buf" >&2; exit 1; fi
+	@echo "cases-check-bad: $$(wc -l < $(CASES_DIR)/bad.txt) files of the set written with two buffers differ, as they must"
+
+# ---- light tiles at dwu_q256_lp
+
+# The light-tile test of the bench of dwu_q256_3buf runs on the RTL of
+# dwu_q256_lp, in the two-buffer order of the set in tests/cases/q256_2buf,
+# and prints its figure. It fails unless the run passes the bench. The bad
+# case changes the expected signature of the first store, which the run
+# must fail on that store alone.
+LIGHT_LP_DIR     := build/dwu_q256_lp/light_tiles
+LIGHT_LP_BAD_DIR := build/dwu_q256_lp/light_tiles_bad
+LIGHT_LP_BENCH   := $(addprefix build/dwu_q256_3buf/src/tb/,dwu_tb_raster.sv dwu_tb_combiner.sv dwu_tb_tile_engine.sv dwu_tb.sv)
+LIGHT_LP_DEFINES := DWU_QUEUE_ENTRIES=256 DWU_TOP=dwu_q256 DWU_TILE_BUFFERS=2
+
+# $(1) folder, $(2) case folder
+define light_lp_run
+	$(MAKE) --no-print-directory build/dwu_q256_lp/src/done LEVEL=dwu_q256_lp
+	$(MAKE) --no-print-directory build/dwu_q256_3buf/src/done LEVEL=dwu_q256_3buf
+	@mkdir -p $(1)
+	@printf '%s\n' $(call SIM_DEFINES,$(LIGHT_LP_DEFINES)) $(abspath $(shell python3 scripts/design_field.py designs/dwu_q256_lp.json files) \
+	    $(wildcard rtl/macro/*.v) $(LIGHT_LP_BENCH)) > $(1)/files.f
+	$(call SIM_BENCH,$(1)/files.f,dwu_tb,1,1ns/1ps,+test=light_tiles +cases=$(2) +period_ns=1.0) > $(1)/sim.log 2>&1; \
+	    echo "exit $$?" >> $(1)/sim.log
+endef
+
+light-tiles-lp:
+	$(call light_lp_run,$(LIGHT_LP_DIR),tests/cases/q256_2buf/)
+	@tail -2 $(LIGHT_LP_DIR)/sim.log | tr '\n' ' ' | grep -qx 'BENCH PASS exit 0 ' || \
+	    { grep -e '^ERROR' -e '^BENCH' -e '^exit' $(LIGHT_LP_DIR)/sim.log; echo "light-tiles-lp: FAIL" >&2; exit 1; }
+	@grep -q '^FIGURE light_tile_quads_per_kiloclock [0-9][0-9]*$$' $(LIGHT_LP_DIR)/sim.log || \
+	    { echo "light-tiles-lp: FAIL, the run printed no figure" >&2; exit 1; }
+	@grep -e '^FIGURE' -e '^steady window' $(LIGHT_LP_DIR)/sim.log
+
+light-tiles-lp-bad:
+	rm -rf $(LIGHT_LP_BAD_DIR) && mkdir -p $(LIGHT_LP_BAD_DIR)/cases
+	cp tests/cases/q256_2buf/*.hex $(LIGHT_LP_BAD_DIR)/cases/
+	awk '!done && /^[0-9a-f]+$$/ && /2$$/ { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2); done = 1 } { print }' \
+	    tests/cases/q256_2buf/light_tiles_commands.hex > $(LIGHT_LP_BAD_DIR)/cases/light_tiles_commands.hex
+	! cmp -s tests/cases/q256_2buf/light_tiles_commands.hex $(LIGHT_LP_BAD_DIR)/cases/light_tiles_commands.hex
+	$(call light_lp_run,$(LIGHT_LP_BAD_DIR),$(LIGHT_LP_BAD_DIR)/cases/)
+	@grep -qx 'BENCH FAIL' $(LIGHT_LP_BAD_DIR)/sim.log || \
+	    { tail -5 $(LIGHT_LP_BAD_DIR)/sim.log; echo "light-tiles-lp-bad: the run passed a wrong store signature" >&2; exit 1; }
+	@test "$$(grep '^ERROR' $(LIGHT_LP_BAD_DIR)/sim.log)" = "$$(grep '^ERROR .*: store 0 signature ' $(LIGHT_LP_BAD_DIR)/sim.log)" || \
+	    { grep '^ERROR' $(LIGHT_LP_BAD_DIR)/sim.log; echo "light-tiles-lp-bad: the run failed on more than the first store" >&2; exit 1; }
+	@grep '^ERROR' $(LIGHT_LP_BAD_DIR)/sim.log
+	@echo "light-tiles-lp-bad: the run failed on the signature of the first store, as it must"
+
 # ---------------------------------------------------------------------- continuous integration
 
 # CI covers the five levels with a flow of their own, dwu, dwu_q256,
