@@ -5,12 +5,15 @@
 
 RUN := sh ./run.sh
 
-.PHONY: all messages pipeline alternatives
+.PHONY: all messages messages-three pipeline alternatives
 
-all: messages pipeline
+all: messages messages-three pipeline
 
 messages:
 	$(RUN) messages
+
+messages-three:
+	BUFFERS=3 $(RUN) messages
 
 pipeline:
 	$(RUN) pipeline
@@ -29,3 +32,7 @@ alternatives:
 	$(RUN) pipeline NO_FLIGHT_COMPARE
 	$(RUN) pipeline NO_READ_MERGE
 	$(RUN) pipeline CR_NEEDS_PK
+	BUFFERS=3 $(RUN) messages PLAN_FINISH
+	BUFFERS=3 $(RUN) messages NO_CAND_MASK
+	BUFFERS=3 $(RUN) messages ENGINE_ANY_ORDER
+	BUFFERS=3 $(RUN) messages NARROW_BUFFER

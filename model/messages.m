@@ -7,9 +7,12 @@
 -- Sizes
 -- ======================================================================
 
+-- At three buffers a tile holds one quad, so that the check stays within
+-- five minutes. Two quads of one tile meet alike at any buffer count.
 const
-  TILES        : 3;
-  TILE_QUADS   : 2;
+  BUFFERS      : 2;
+  TILES        : BUFFERS + 1;
+  TILE_QUADS   : BUFFERS = 2 ? 2 : 1;
   WORDS        : 1;
   PIXELS       : 1;
   MASK_LIMIT   : 2 * PIXELS;
@@ -22,11 +25,13 @@ const
 
 -- Each flag brings back one rule that the specification replaced, so that
 -- its counterexample can be shown again. The checked model has all of them
--- false.
+-- false. NARROW_BUFFER keeps one bit of the buffer number in the entries and
+-- landed quads, as at two buffers, and needs three buffers to fail.
 const
   PLAN_FINISH      : false;
   NO_CAND_MASK     : false;
   ENGINE_ANY_ORDER : false;
+  NARROW_BUFFER    : false;
 
 -- ======================================================================
 -- Types
@@ -35,7 +40,7 @@ const
 type
   tile_t   : 0..TILES-1;
   count_t  : 0..TILES;
-  buffer_t : 0..1;
+  buffer_t : 0..BUFFERS-1;
   word_t   : 0..WORDS-1;
   pointer_t: 0..WORDS;
   pixel_t  : 0..PIXELS-1;
@@ -173,7 +178,7 @@ end;
 
 function buffer_of(t : tile_t) : buffer_t;
 begin
-  return t % 2;
+  return t % BUFFERS;
 end;
 
 function landed_exists() : boolean;
@@ -294,7 +299,7 @@ begin
   return raster_tile = TILES & flight_count = 0 & pending = 0 & pk_count = 0
        & !commit_valid & write_count = 0 & due_count = 0 & !result_valid
        & released = TILES & command = NO_COMMAND
-       & buffers[0].state = EMPTY & buffers[1].state = EMPTY;
+       & forall b : buffer_t do buffers[b].state = EMPTY end;
 end;
 
 -- ======================================================================
@@ -473,7 +478,7 @@ begin
     elsif any(cand) then
       result_pk.cand := cand;
       result_pk.tentative := true;
-      result_pk.buffer := b;
+      result_pk.buffer := NARROW_BUFFER ? b % 2 : b;
       result_pk.word := q.word;
       result_pk.value := q.marked ? 1 : 0;
       owed[b][q.word] := true;
@@ -753,7 +758,7 @@ rule "tile command accepted"
       & (buffers[buffer_of(prepared)].state = EMPTY
          | (buffers[buffer_of(prepared)].state = RELEASING & !buffers[buffer_of(prepared)].prepare)))
    | ((command = STORE_BUFFER | command = DISCARD_BUFFER)
-      & buffers[0].state != RELEASING & buffers[1].state != RELEASING
+      & forall other : buffer_t do buffers[other].state != RELEASING end
       & buffers[buffer_of(released)].state = FINISHED
       & buffers[buffer_of(released)].tile = released))
 ==>
@@ -787,7 +792,7 @@ ruleset op : command_t do
 rule "engine sends a command"
   command = NO_COMMAND & op != NO_COMMAND
   & (((op = CLEAR_BUFFER | op = LOAD_BUFFER) & sent_prepare < TILES
-      & (ENGINE_ANY_ORDER | sent_prepare < sent_release + 2))
+      & (ENGINE_ANY_ORDER | sent_prepare < sent_release + BUFFERS))
    | ((op = STORE_BUFFER | op = DISCARD_BUFFER) & sent_release < sent_prepare))
 ==>
 begin
@@ -826,5 +831,5 @@ cover "prepare overlaps a store"
 cover "result for a depth-failed candidate"
   due_count > 0 & exists p : pixel_t do due[0].cand[p] & !due[0].pass[p] end;
 
-cover "both buffers hold tiles"
-  buffers[0].state != EMPTY & buffers[1].state != EMPTY & pending > 0;
+cover "every buffer holds a tile"
+  pending > 0 & forall b : buffer_t do buffers[b].state != EMPTY end;

@@ -6,11 +6,13 @@
 #
 # Usage: run.sh MODEL [FLAG]
 # With FLAG, the named alternative is switched on and the check must fail.
+# BUFFERS=N in the environment sets the model's tile-buffer count.
 
 set -eu
 
 model=$1
 flag=${2:-}
+buffers=${BUFFERS:-}
 here=$(cd "$(dirname "$0")" && pwd)
 build=${MODEL_BUILD:-$here/../build/model}
 threads=4
@@ -26,7 +28,7 @@ mkdir -p "$build"
 # Model source, with one alternative switched on
 # ----------------------------------------------------------------------
 
-name=$model${flag:+_$flag}
+name=$model${flag:+_$flag}${buffers:+_b$buffers}
 source=$build/$name.m
 if [ -n "$flag" ]; then
     if ! grep -q "^  $flag *: false;" "$here/$model.m"; then
@@ -36,6 +38,13 @@ if [ -n "$flag" ]; then
     sed "s/^  $flag\( *\): false;/  $flag\1: true;/" "$here/$model.m" > "$source"
 else
     cp "$here/$model.m" "$source"
+fi
+if [ -n "$buffers" ]; then
+    if ! grep -q "^  BUFFERS *: [0-9]*;" "$source"; then
+        echo "$name: FAIL, $model.m has no buffer count"
+        exit 1
+    fi
+    sed -i "s/^  BUFFERS\( *\): [0-9]*;/  BUFFERS\1: $buffers;/" "$source"
 fi
 
 # ----------------------------------------------------------------------
