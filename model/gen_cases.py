@@ -76,21 +76,24 @@ class Segment:
 
 
 class TileOrder:
-    """Prepares and releases of consecutive tiles, each prepare right after the release that frees its buffer."""
+    """Prepares and releases of consecutive tiles, with a prepare sent as soon as the
+    release that frees its buffer, or with ahead set, that many tiles ahead."""
 
-    def __init__(self, prepares, releases):
+    def __init__(self, prepares, releases, ahead=None):
         self.prepares = prepares
         self.releases = releases
+        self.ahead = ahead
 
     def __len__(self):
         return len(self.prepares) + len(self.releases)
 
     def commands(self, buffers):
-        commands = self.prepares[:buffers]
+        ahead = self.ahead or buffers
+        commands = self.prepares[:ahead]
         for tile, release in enumerate(self.releases):
             commands.append((release, None))
-            if tile + buffers < len(self.prepares):
-                commands.append(self.prepares[tile + buffers])
+            if tile + ahead < len(self.prepares):
+                commands.append(self.prepares[tile + ahead])
         return commands
 
 
@@ -290,9 +293,9 @@ def random_state(rng, alpha=None):
     return word, stencil
 
 
-def tiles_commands(count, prepares=None, releases=None):
+def tiles_commands(count, prepares=None, releases=None, ahead=None):
     """Prepare a tile for every buffer, then release each tile before the prepare that reuses its buffer."""
-    return TileOrder(prepares or [(m.OP_CLEAR, None)] * count, releases or [m.OP_STORE] * count)
+    return TileOrder(prepares or [(m.OP_CLEAR, None)] * count, releases or [m.OP_STORE] * count, ahead)
 
 
 def bank_addresses(bank, exclude=()):
@@ -892,7 +895,9 @@ def tiles_run(folder, entries, buffers):
     run.segments.append(Segment(quads, [(m.OP_CLEAR, None), (m.OP_STORE, None)], kills=[0] * 20,
                                 before=[("core_reset",)]))
 
-    # the store of each tile waits for the commit of its last entry, on quad 0
+    # the store of each tile waits for the commit of its last entry, on quad 0. This and
+    # the next two segments keep the two-buffer order, in which a tile is rendered
+    # while the store before it runs, so that its store waits at three buffers too.
     quads = []
     kills = []
     for tile in range(256):
@@ -901,7 +906,7 @@ def tiles_run(folder, entries, buffers):
             kills.append(pixel_kill(rng) & ~(1 << rng.randrange(4)))
         quads.append(random_quad(rng, 0x00, 2, last=True, coverage=15))
         kills.append(pixel_kill(rng) & ~(1 << rng.randrange(4)))
-    run.segments.append(Segment(quads, tiles_commands(256), kills=kills))
+    run.segments.append(Segment(quads, tiles_commands(256, ahead=2), kills=kills))
     run.segments += late_commit_segments(random.Random(82), buffers)
     run.write(folder, entries, buffers)
 
@@ -927,7 +932,7 @@ def late_commit_segments(rng, buffers):
             quads.append(empty_quad())
             kills.append(0)
         quads[-1].last = True
-    segments.append(Segment(quads, tiles_commands(6), kills=kills, config=cfg))
+    segments.append(Segment(quads, tiles_commands(6, ahead=2), kills=kills, config=cfg))
 
     # the commit of quad 0 waits behind reads of its bank until the tile closes
     quads = []
@@ -943,7 +948,7 @@ def late_commit_segments(rng, buffers):
             quads.append(random_quad(rng, address, 0 if alpha else 1, coverage=15))
             kills.append(kept_kill(rng))
         quads[-1].last = True
-    segments.append(Segment(quads, tiles_commands(8), kills=kills))
+    segments.append(Segment(quads, tiles_commands(8, ahead=2), kills=kills))
 
     # a store waits while the previous store is still sending
     quads = []
