@@ -1124,7 +1124,7 @@ CASES_2BUF_ARGS := --entries 256 --runs light_tiles
 CASES_COMPARE = test "$$(cd $(1) && ls *.hex)" = "$$(cd $(2) && ls *.hex)" && \
                 ! for file in $(2)/*.hex; do cmp -s $$file $(1)/$$(basename $$file) || echo "$$file"; done | grep .
 
-.PHONY: cases cases-check cases-check-bad light-tiles-lp light-tiles-lp-bad
+.PHONY: cases cases-check cases-check-bad light-tiles-lp light-tiles-lp-bad bench-3buf-bad
 
 cases:
 	$(GEN_CASES) $(CASES_3BUF_ARGS) --out tests/cases/q256_3buf
@@ -1161,16 +1161,20 @@ LIGHT_LP_BAD_DIR := build/dwu_q256_lp/light_tiles_bad
 LIGHT_LP_BENCH   := $(addprefix build/dwu_q256_3buf/src/tb/,dwu_tb_raster.sv dwu_tb_combiner.sv dwu_tb_tile_engine.sv dwu_tb.sv)
 LIGHT_LP_DEFINES := DWU_QUEUE_ENTRIES=256 DWU_TOP=dwu_q256 DWU_TILE_BUFFERS=2
 
-# $(1) folder, $(2) case folder
-define light_lp_run
+# $(1) folder, $(2) plusargs, $(3) bench defines
+define lp_bench_run
 	$(MAKE) --no-print-directory build/dwu_q256_lp/src/done LEVEL=dwu_q256_lp
 	$(MAKE) --no-print-directory build/dwu_q256_3buf/src/done LEVEL=dwu_q256_3buf
 	@mkdir -p $(1)
-	@printf '%s\n' $(call SIM_DEFINES,$(LIGHT_LP_DEFINES)) $(abspath $(shell python3 scripts/design_field.py designs/dwu_q256_lp.json files) \
-	    $(wildcard rtl/macro/*.v) $(LIGHT_LP_BENCH)) > $(1)/files.f
-	$(call SIM_BENCH,$(1)/files.f,dwu_tb,1,1ns/1ps,+test=light_tiles +cases=$(2) +period_ns=1.0) > $(1)/sim.log 2>&1; \
+	@printf '%s\n' $(call SIM_DEFINES,$(or $(3),$(LIGHT_LP_DEFINES))) \
+	    $(abspath $(shell python3 scripts/design_field.py designs/dwu_q256_lp.json files) $(wildcard rtl/macro/*.v) $(LIGHT_LP_BENCH)) \
+	    > $(1)/files.f
+	$(call SIM_BENCH,$(1)/files.f,dwu_tb,1,1ns/1ps,$(2) +period_ns=1.0) > $(1)/sim.log 2>&1; \
 	    echo "exit $$?" >> $(1)/sim.log
 endef
+
+# $(1) folder, $(2) case folder
+light_lp_run = $(call lp_bench_run,$(1),+test=light_tiles +cases=$(2))
 
 light-tiles-lp:
 	$(call light_lp_run,$(LIGHT_LP_DIR),tests/cases/q256_2buf/)
@@ -1193,6 +1197,29 @@ light-tiles-lp-bad:
 	    { grep '^ERROR' $(LIGHT_LP_BAD_DIR)/sim.log; echo "light-tiles-lp-bad: the run failed on more than the first store" >&2; exit 1; }
 	@grep '^ERROR' $(LIGHT_LP_BAD_DIR)/sim.log
 	@echo "light-tiles-lp-bad: the run failed on the signature of the first store, as it must"
+
+# ---- level bench on two buffers
+
+# The bench of dwu_q256_3buf, at three buffers, runs its ring and tiles
+# tests on the RTL of dwu_q256_lp. Both must fail: the ring test on the
+# identifier alone, and the tiles test in its first segment, whose third
+# prepare comes before the first release, which two buffers hold.
+BENCH_3BUF_BAD_DIR     := build/dwu_q256_lp/bench_3buf_bad
+BENCH_3BUF_BAD_DEFINES := DWU_QUEUE_ENTRIES=256 DWU_TOP=dwu_q256 DWU_TILE_BUFFERS=3
+
+bench-3buf-bad:
+	$(call lp_bench_run,$(BENCH_3BUF_BAD_DIR)/ring,+test=ring,$(BENCH_3BUF_BAD_DEFINES))
+	$(call lp_bench_run,$(BENCH_3BUF_BAD_DIR)/tiles,+test=tiles,$(BENCH_3BUF_BAD_DEFINES))
+	@grep -qx 'BENCH FAIL' $(BENCH_3BUF_BAD_DIR)/ring/sim.log && grep -qx 'BENCH FAIL' $(BENCH_3BUF_BAD_DIR)/tiles/sim.log || \
+	    { echo "bench-3buf-bad: the level's bench passed a run on two buffers" >&2; exit 1; }
+	@grep -q 'ring register 00 reads 44570110, expected 44570111' $(BENCH_3BUF_BAD_DIR)/ring/sim.log && \
+	    ! grep '^ERROR' $(BENCH_3BUF_BAD_DIR)/ring/sim.log | grep -v -e ' register 00 reads ' -e ' address 00 data ' || \
+	    { grep '^ERROR' $(BENCH_3BUF_BAD_DIR)/ring/sim.log; echo "bench-3buf-bad: the ring test failed on more than the identifier" >&2; exit 1; }
+	@test "$$(grep -c '^ERROR' $(BENCH_3BUF_BAD_DIR)/tiles/sim.log)" -eq 1 && \
+	    grep -q '^ERROR [0-9]*: segment 0 stalls: .* commands 3 of 12$$' $(BENCH_3BUF_BAD_DIR)/tiles/sim.log || \
+	    { grep '^ERROR' $(BENCH_3BUF_BAD_DIR)/tiles/sim.log; echo "bench-3buf-bad: the tiles test failed for another reason" >&2; exit 1; }
+	@grep -h '^ERROR' $(BENCH_3BUF_BAD_DIR)/ring/sim.log $(BENCH_3BUF_BAD_DIR)/tiles/sim.log | head -3
+	@echo "bench-3buf-bad: the level's bench failed on two buffers at the identifier and the third prepare, as it must"
 
 # ---------------------------------------------------------------------- continuous integration
 
