@@ -103,7 +103,7 @@ proc snap {value grid} {
     return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
-set store_macros [find_macros ${instance_prefix}u_store.* $store_master 8]
+set store_macros [find_macros ${instance_prefix}u_store.* $store_master [expr {4 * [llength $store_columns]}]]
 set queue_macros [find_macros ${instance_prefix}u_defer_queue.* $queue_master $queue_macro_count]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [$inst getName] ni [concat $store_macros $queue_macros]} {
@@ -119,25 +119,32 @@ set queue_width  [expr {[$queue_master_db getWidth] / double($dbu)}]
 set queue_height [expr {[$queue_master_db getHeight] / double($dbu)}]
 
 # Store columns
-# The store macros sort by their index {buffer, bank, half}, so buffer 0
-# takes the first four and the west column. Both columns face their pins
-# west, so the channel between them carries buffer 1's pins and the
-# channel on the east holds the tile port.
+# The store macros sort by their index {buffer, bank, half}, so each buffer
+# takes four in a row. The level's settings give each column from west to
+# east its buffer and orientation. Where every column faces its pins west,
+# each channel between columns carries the pins of the column east of it,
+# and the channel on the east holds the tile port.
 lassign $store_channels east_channel between_columns stack_rows
 set stack_gap       [expr {$stack_rows * $row_height}]
 set pin_pitch_y     0.048
+set column_count    [llength $store_columns]
 
-set column_x(1) [snap [expr {$core_urx - $east_channel - $store_width}] $site_width]
-set column_x(0) [snap [expr {$column_x(1) - $between_columns - $store_width}] $site_width]
+set column_x([expr {$column_count - 1}]) [snap [expr {$core_urx - $east_channel - $store_width}] $site_width]
+for {set column [expr {$column_count - 2}]} {$column >= 0} {incr column -1} {
+    set column_x($column) [snap [expr {$column_x([expr {$column + 1}]) - $between_columns - $store_width}] $site_width]
+}
 
-foreach {buffer first} {0 0 1 4} {
+set column 0
+foreach entry $store_columns {
+    lassign $entry buffer orientation
     for {set level 0} {$level < 4} {incr level} {
-        set name [lindex $store_macros [expr {$first + $level}]]
+        set name [lindex $store_macros [expr {4 * $buffer + $level}]]
         set y [expr {$core_ury - ($level + 1) * $store_height - $level * $stack_gap}]
-        place_macro -macro_name $name -location [list $column_x($buffer) [snap $y $pin_pitch_y]] \
-            -orientation R0
+        place_macro -macro_name $name -location [list $column_x($column) [snap $y $pin_pitch_y]] \
+            -orientation $orientation
         puts "store buffer $buffer level $level: $name"
     }
+    incr column
 }
 
 # Queue
@@ -150,14 +157,16 @@ tapcell -distance $tap_distance \
     -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Soft blockage between the store columns. It keeps the global placer
-# out of the channel that carries buffer 1's pins, while repair buffers
-# may still land there.
+# Soft blockages between the store columns. They keep the global placer
+# out of the channels that carry the macro pins, while repair buffers may
+# still land there.
 set column_top    [expr {$core_ury}]
 set column_bottom [expr {$core_ury - 4 * $store_height - 3 * $stack_gap}]
-create_blockage -soft -region [list \
-    [expr {$column_x(0) + $store_width + $macro_halo}] $column_bottom \
-    [expr {$column_x(1) - $macro_halo}] $column_top]
+for {set column 0} {$column < $column_count - 1} {incr column} {
+    create_blockage -soft -region [list \
+        [expr {$column_x($column) + $store_width + $macro_halo}] $column_bottom \
+        [expr {$column_x([expr {$column + 1}]) - $macro_halo}] $column_top]
+}
 
 # Queue pin edges
 # The queue macro's M4 obstruction stops 0.1 um short of its pin edge,

@@ -31,8 +31,10 @@ set withdrawn_file [level_setting DWU_WITHDRAWN ""]
 # The derivative, its speed grade and its low-power level instantiate the
 # block as u_dwu, so their flattened names start there, and their queue
 # has two banks of four macros.
-array set level_prefix {dwu "" dwu_eco "" dwu_q256 u_dwu. dwu_q256_1g2 u_dwu. dwu_q256_lp u_dwu. dwu_q256_compact u_dwu.}
-array set level_queue  {dwu 4  dwu_eco 4  dwu_q256 8      dwu_q256_1g2 8      dwu_q256_lp 8      dwu_q256_compact 8}
+array set level_prefix {dwu "" dwu_eco "" dwu_q256 u_dwu. dwu_q256_1g2 u_dwu. dwu_q256_lp u_dwu. dwu_q256_compact u_dwu.
+                        dwu_q256_3buf u_dwu.}
+array set level_queue  {dwu 4  dwu_eco 4  dwu_q256 8      dwu_q256_1g2 8      dwu_q256_lp 8      dwu_q256_compact 8
+                        dwu_q256_3buf 8}
 if {![info exists level_prefix($design_level)]} {
     error "unknown level $design_level"
 }
@@ -42,19 +44,20 @@ set queue_macro_count  $level_queue($design_level)
 # Output ports whose registers placement moves beside their pins. The
 # frozen block keeps the placement of its release.
 array set level_pulled_outputs {dwu {} dwu_eco {} dwu_q256 {pk_*} dwu_q256_1g2 {pk_*} dwu_q256_lp {pk_*}
-                              dwu_q256_compact {pk_*}}
+                              dwu_q256_compact {pk_*} dwu_q256_3buf {pk_*}}
 set pulled_output_ports $level_pulled_outputs($design_level)
 
 # Hold uncertainty in ps at the queue macros' write clock pins while hold
 # is repaired, in place of the constraints' 8 ps. The frozen block has none.
-array set level_write_guard {dwu {} dwu_eco {} dwu_q256 16 dwu_q256_1g2 16 dwu_q256_lp 16 dwu_q256_compact 16}
+array set level_write_guard {dwu {} dwu_eco {} dwu_q256 16 dwu_q256_1g2 16 dwu_q256_lp 16 dwu_q256_compact 16
+                             dwu_q256_3buf 16}
 set queue_write_hold_uncertainty $level_write_guard($design_level)
 
 # Input ports whose late registers take their clock through one more
 # buffer behind the tree, and the latest arrival in ps after the mean
 # that such a register may reach. Only the speed grade has them.
 array set level_late_inputs {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 {cr_entry* cr_valid} dwu_q256_lp {}
-                           dwu_q256_compact {}}
+                           dwu_q256_compact {} dwu_q256_3buf {}}
 set late_input_ports $level_late_inputs($design_level)
 set late_input_band  38.0
 
@@ -66,39 +69,44 @@ set repair_setup_margin 10
 # place their spare-cell clusters between the clock tree and routing, by
 # the plan named here.
 array set level_route_start {dwu cts dwu_eco cts dwu_q256 cts dwu_q256_1g2 spares dwu_q256_lp spares
-                             dwu_q256_compact spares}
+                             dwu_q256_compact spares dwu_q256_3buf spares}
 array set level_spare_plan  {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 eco/dwu_q256_eco/spares.txt
-                             dwu_q256_lp eco/dwu_q256_eco/spares.txt dwu_q256_compact eco/dwu_q256_eco/spares.txt}
+                             dwu_q256_lp eco/dwu_q256_eco/spares.txt dwu_q256_compact eco/dwu_q256_eco/spares.txt
+                             dwu_q256_3buf eco/dwu_q256_eco/spares.txt}
 set route_start_stage $level_route_start($design_level)
 set spare_plan_file   [expr {$level_spare_plan($design_level) eq "" ? "" : "$project_dir/$level_spare_plan($design_level)"}]
 
 # Stage that fill starts from. The speed grade and the low-power level
 # repair their routed database on extracted wires first.
 array set level_fill_start {dwu route dwu_eco route dwu_q256 route dwu_q256_1g2 repair dwu_q256_lp repair
-                            dwu_q256_compact repair}
+                            dwu_q256_compact repair dwu_q256_3buf repair}
 set fill_start_stage $level_fill_start($design_level)
 
-# Clock gates of the macros, which only the low-power level has: the
-# master that the tree stage gives them and their number. Each drives the
-# clock pins of two store or four queue macros, across up to 55 um.
+# Clock gates of the macros, which the low-power levels have: the master
+# that the tree stage gives them and their number. Each drives the clock
+# pins of two store or four queue macros, across up to 55 um. The
+# three-buffer level has six store gates, one per buffer and bank.
 array set level_macro_gate_master {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 {} dwu_q256_lp ICGx4_ASAP7_75t_L
-                                   dwu_q256_compact ICGx4_ASAP7_75t_L}
-array set level_macro_gate_count  {dwu 0  dwu_eco 0  dwu_q256 0  dwu_q256_1g2 0  dwu_q256_lp 8  dwu_q256_compact 8}
+                                   dwu_q256_compact ICGx4_ASAP7_75t_L dwu_q256_3buf ICGx4_ASAP7_75t_L}
+array set level_macro_gate_count  {dwu 0  dwu_eco 0  dwu_q256 0  dwu_q256_1g2 0  dwu_q256_lp 8  dwu_q256_compact 8
+                                   dwu_q256_3buf 10}
 set macro_gate_master $level_macro_gate_master($design_level)
 set macro_gate_count  $level_macro_gate_count($design_level)
 
-# The compact level keeps a gate's move up the tree only where it brings
-# the gate's macros nearer the registers' mean arrival.
-set macro_gate_nearest [expr {$design_level eq "dwu_q256_compact"}]
+# The compact and three-buffer levels keep a gate's move up the tree only
+# where it brings the gate's macros nearer the registers' mean arrival.
+set macro_gate_nearest [expr {$design_level in {dwu_q256_compact dwu_q256_3buf}}]
 
 # M5 supply pairs over each queue macro as {pitch offset} in um, in
 # place of the core grid's pairs there. The speed grade's drop sits in the
 # vias and M5 straps that feed the macros' M4 bars, so it takes three
 # pairs a macro at half the core pitch, centred on the macro. The compact
 # level takes the same pairs, because its cells stand 1.35 times as dense
-# around the same macros. An empty entry keeps the core grid over the queue.
+# around the same macros, and the three-buffer level from its first layout,
+# since its store band carries half as much macro power again. An empty
+# entry keeps the core grid over the queue.
 array set level_queue_straps {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 {2.7 1.3} dwu_q256_lp {}
-                              dwu_q256_compact {2.7 1.3}}
+                              dwu_q256_compact {2.7 1.3} dwu_q256_3buf {2.7 1.3}}
 set queue_straps $level_queue_straps($design_level)
 
 # ---------------------------------------------------------------------- kit
@@ -118,9 +126,9 @@ set aspect_ratio          1.5
 # rather than at 54% of its synthesis, so its start and its ceiling on
 # placed utilization are its own.
 array set level_start_utilization  {dwu 0.54 dwu_eco 0.54 dwu_q256 0.54 dwu_q256_1g2 0.54 dwu_q256_lp 0.54
-                                    dwu_q256_compact 0.65}
+                                    dwu_q256_compact 0.65 dwu_q256_3buf 0.54}
 array set level_placed_utilization {dwu 0.65 dwu_eco 0.65 dwu_q256 0.65 dwu_q256_1g2 0.65 dwu_q256_lp 0.65
-                                    dwu_q256_compact 0.74}
+                                    dwu_q256_compact 0.74 dwu_q256_3buf 0.65}
 set start_utilization  $level_start_utilization($design_level)
 set placed_utilization $level_placed_utilization($design_level)
 
@@ -144,14 +152,22 @@ set macro_halo            2.0
 # in um, and the gap between the macros of a column in rows
 array set level_store_channels {dwu {20.0 15.0 8} dwu_eco {20.0 15.0 8} dwu_q256 {20.0 15.0 8}
                                 dwu_q256_1g2 {20.0 15.0 8} dwu_q256_lp {20.0 15.0 8}
-                                dwu_q256_compact {20.0 15.0 8}}
+                                dwu_q256_compact {20.0 15.0 8} dwu_q256_3buf {20.0 15.0 8}}
 set store_channels $level_store_channels($design_level)
+
+# Store columns from west to east, each as the buffer whose four macros it
+# holds and their orientation. R0 faces the macro pins west, toward the
+# test pipeline, and MY east.
+array set level_store_columns {dwu {{0 R0} {1 R0}} dwu_eco {{0 R0} {1 R0}} dwu_q256 {{0 R0} {1 R0}}
+                               dwu_q256_1g2 {{0 R0} {1 R0}} dwu_q256_lp {{0 R0} {1 R0}}
+                               dwu_q256_compact {{0 R0} {1 R0}} dwu_q256_3buf {{0 R0} {1 R0} {2 R0}}}
+set store_columns $level_store_columns($design_level)
 
 # Target density of the global placer. The compact level's cells fill
 # about 75% of the core that the macros, halos and the channel blockage
 # leave free, so it needs a higher target than the 60% of the others.
 array set level_place_density {dwu 0.60 dwu_eco 0.60 dwu_q256 0.60 dwu_q256_1g2 0.60 dwu_q256_lp 0.60
-                               dwu_q256_compact 0.80}
+                               dwu_q256_compact 0.80 dwu_q256_3buf 0.60}
 set place_density $level_place_density($design_level)
 
 # Signals stay within M1 to M7. M1 holds the cell pins and rails, so
