@@ -137,17 +137,20 @@ proc group_by_edge {insts index} {
     return $groups
 }
 
-# Store: two columns of four, found by the west edges of the macros
+# Store: a column of four for each buffer of the level, found by the west
+# edges of the macros
+set column_count [llength $store_columns]
 set store_macros [placed_macros $store_master]
-if {[llength $store_macros] != 8} {
-    fail "[llength $store_macros] of 8 store macros ($store_master) are placed"
+if {[llength $store_macros] != 4 * $column_count} {
+    fail "[llength $store_macros] of [expr {4 * $column_count}] store macros ($store_master) are placed"
 }
 set columns [group_by_edge $store_macros 0]
-if {[dict size $columns] != 2} {
-    fail "the store macros stand in [dict size $columns] columns, not 2"
+if {[dict size $columns] != $column_count} {
+    fail "the store macros stand in [dict size $columns] columns, not $column_count"
 }
 set store_bottom $core_y1
 set column_boxes {}
+set column_insts {}
 foreach x [lsort -real [dict keys $columns]] {
     set column [dict get $columns $x]
     if {[llength $column] != 4} {
@@ -160,13 +163,15 @@ foreach x [lsort -real [dict keys $columns]] {
         set store_bottom [expr {min($store_bottom, $y0)}]
     }
     lappend column_boxes [list $x $east]
+    lappend column_insts $column
 }
-lassign $column_boxes west_column east_column
-lassign $west_column west_x0 west_x1
-lassign $east_column east_x0 east_x1
-if {$west_x1 >= $east_x0} {
-    fail "the store columns overlap"
+for {set column 1} {$column < $column_count} {incr column} {
+    if {[lindex $column_boxes [expr {$column - 1}] 1] >= [lindex $column_boxes $column 0]} {
+        fail "the store columns overlap"
+    }
 }
+lassign [lindex $column_boxes 0] west_x0 west_x1
+lassign [lindex $column_boxes end] east_x0 east_x1
 
 # Queue: two rows of two back-to-back pairs, found by the south edges
 set queue_macros [placed_macros $queue_master]
@@ -211,6 +216,20 @@ if {$pair1_x1 > $west_x0} {
 
 # ---------------------------------------------------------------------- regions
 
+set column_rects  {}
+set channel_rects {}
+set column_spans  {}
+foreach box $column_boxes {
+    lassign $box x0 x1
+    if {[llength $column_rects]} {
+        lappend channel_rects [list [lindex $column_rects end 2] $store_bottom $x0 $core_y1]
+    }
+    lappend column_rects [list $x0 $store_bottom $x1 $core_y1]
+    lappend column_spans [format "%.3f to %.3f" $x0 $x1]
+}
+set column_text [join [lrange $column_spans 0 end-1] ", "]
+append column_text " and [lindex $column_spans end]"
+
 # The regions tile the core: the queue band runs from the lower queue row
 # to the north edge west of the store, and the store band from the lowest
 # store macro to the north edge.
@@ -226,13 +245,10 @@ set regions [list \
     queue_pairs     "queue pairs" \
                     [list [list $pair0_x0 $queue_bottom $pair0_x1 $core_y1] \
                           [list $pair1_x0 $queue_bottom $pair1_x1 $core_y1]] \
-    between_columns "channel between the store columns" \
-                    [list [list $west_x1 $store_bottom $east_x0 $core_y1]] \
+    between_columns "channels between the store columns" $channel_rects \
     east_channel    "east channel of the store" \
                     [list [list $east_x1 $store_bottom $core_x1 $core_y1]] \
-    store_columns   "store columns" \
-                    [list [list $west_x0 $store_bottom $west_x1 $core_y1] \
-                          [list $east_x0 $store_bottom $east_x1 $core_y1]] \
+    store_columns   "store columns" $column_rects \
     below_store     "below the store columns" \
                     [list [list $west_x0 $core_y0 $core_x1 $store_bottom]]]
 
@@ -265,9 +281,9 @@ proc region_at {x y} {
 }
 
 say "region report of $top_name at $stage, database $database"
-say [format "core %.3f x %.3f um; store columns %.3f to %.3f and %.3f to %.3f um, lowest macro at y = %.3f um;\
+say [format "core %.3f x %.3f um; store columns %s um, lowest macro at y = %.3f um;\
              queue pairs %.3f to %.3f and %.3f to %.3f um, lower row at y = %.3f um" \
-         [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $west_x0 $west_x1 $east_x0 $east_x1 \
+         [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $column_text \
          $store_bottom $pair0_x0 $pair0_x1 $pair1_x0 $pair1_x1 $queue_bottom]
 say
 foreach {name label rects} $regions {
@@ -763,6 +779,74 @@ if {$hidden > 0} {
     say [format "  %d more classes, each at least %.1f ps" $hidden $first_hidden]
 }
 say [format "  %-44s %9d %8d %10d %10.1f" total $total $late $far $worst_slack]
+
+# Paths through the read data of each store column, by the class of their
+# end, and paths into its macros, by the class of their start. The read
+# data of the east column cross the others to the test pipeline, and those
+# of the west column cross to the tile port.
+say
+say "Paths of each store column from west to east: its read data by the class of their end, and its write"
+say "data, address and enables by the class of their start. Each endpoint counts with its worst path."
+say
+say [format "  %-7s %7s %-11s %-28s %9s %8s %10s" column buffer direction class endpoints "under 0" "worst ps"]
+set column 0
+foreach insts $column_insts {
+    set place [expr {$column == 0 ? "west" : $column == $column_count - 1 ? "east" : "middle"}]
+    incr column
+    set buffers {}
+    set read_pins {}
+    set input_pins {}
+    foreach inst $insts {
+        if {[regexp {g_macro\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+            lappend buffers [expr {$index / 4}]
+        }
+        set cell [get_cells [$inst getName]]
+        lappend read_pins {*}[get_pins -of_objects $cell -filter "direction == output"]
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {![sta::is_clock $pin]} {
+                lappend input_pins $pin
+            }
+        }
+    }
+    set buffers [lsort -unique $buffers]
+    if {![llength $read_pins] || ![llength $input_pins]} {
+        fail "the store column at x = [lindex $column_boxes [expr {$column - 1}] 0] um has no timed pins"
+    }
+    foreach direction {read input} {
+        if {$direction eq "read"} {
+            set found [find_timing_paths -path_delay max -through $read_pins -group_path_count 1000000 \
+                           -endpoint_path_count 1 -sort_by_slack]
+        } else {
+            set found [find_timing_paths -path_delay max -to $input_pins -group_path_count 1000000 \
+                           -endpoint_path_count 1 -sort_by_slack]
+        }
+        if {![llength $found]} {
+            fail "no $direction path of the store column of buffer $buffers"
+        }
+        set by_class [dict create]
+        foreach path $found {
+            set end [expr {$direction eq "read" ? [get_property $path endpoint] : [get_property $path startpoint]}]
+            set class [path_end $end]
+            set slack [get_property $path slack]
+            if {[dict exists $by_class $class]} {
+                lassign [dict get $by_class $class] class_count class_late class_worst
+            } else {
+                lassign [list 0 0 $slack] class_count class_late class_worst
+            }
+            dict set by_class $class [list [incr class_count] [expr {$class_late + ($slack < 0)}] \
+                                          [expr {min($class_worst, $slack)}]]
+        }
+        set ranked {}
+        dict for {class entry} $by_class {
+            lappend ranked [list $class {*}$entry]
+        }
+        foreach entry [lsort -real -index 3 $ranked] {
+            lassign $entry class class_count class_late class_worst
+            say [format "  %-7s %7s %-11s %-28s %9d %8d %10.1f" $place [join $buffers ,] \
+                     [expr {$direction eq "read" ? "read to" : "input from"}] $class $class_count $class_late $class_worst]
+        }
+    }
+}
 
 # ---------------------------------------------------------------------- unit area
 
