@@ -92,8 +92,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# A level of more than two store buffers gives each buffer's pins apart,
+# by the column that the settings give it, counted from the west.
+array set column_of {}
+set column 0
+foreach entry $store_columns {
+    set column_of([lindex $entry 0]) $column
+    incr column
+}
+
 array set arrival {}
 array set macro_arrival {}
+array set buffer_arrival {}
 foreach corner $corners {
     foreach pin $sinks {
         with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
@@ -103,6 +113,10 @@ foreach corner $corners {
             set master [get_name [get_lib_cells -of_objects [$pin instance]]]
             if {$master in [list $store_master $queue_master]} {
                 lappend macro_arrival($master,$corner) $value
+            }
+            if {$master eq $store_master && [llength $store_columns] > 2 &&
+                [regexp {g_macro\\?\[([0-9]+)\\?\]} [get_full_name [$pin instance]] -> index]} {
+                lappend buffer_arrival([expr {$index / 4}],$corner) $value
             }
         }
     }
@@ -154,6 +168,21 @@ foreach corner $corners {
         set values $macro_arrival($master,$corner)
         set line [format "%-18s %-6s %3d pins at %.1f to %.1f ps, mean of clk sinks %.1f ps" $master $corner \
                       [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+        puts $out $line
+        puts $line
+    }
+    foreach buffer [expr {[llength $store_columns] > 2 ? [lsort -integer [array names column_of]] : {}}] {
+        set column $column_of($buffer)
+        set place [expr {$column == 0 ? "west" : $column == [llength $store_columns] - 1 ? "east" : "middle"}]
+        if {![info exists buffer_arrival($buffer,$corner)]} {
+            set line [format "store buffer %d, %s column, %-6s FAIL, no pin" $buffer $place $corner]
+            incr failures
+        } else {
+            set values $buffer_arrival($buffer,$corner)
+            set line [format "store buffer %d, %-6s column %-6s %3d pins at %.1f to %.1f ps, mean of clk sinks %.1f ps" \
+                          $buffer $place $corner [llength $values] [tcl::mathfunc::min {*}$values] \
+                          [tcl::mathfunc::max {*}$values] $mean]
+        }
         puts $out $line
         puts $line
     }
