@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------
 
 # Run from the repository: python3 flow/pin_order.py [LEVEL] > flow/LEVEL_pins.txt
-# The level is dwu (the default), dwu_q256 or dwu_q256_compact.
+# The level is dwu (the default), dwu_q256, dwu_q256_compact or dwu_q256_3buf.
 
 import math
 import pathlib
@@ -58,7 +58,7 @@ def bus(name, width):
 
 
 # The entry fields are as wide as the queue's entry number.
-ENTRY_BITS = {"dwu": 7, "dwu_q256": 8, "dwu_q256_compact": 8}
+ENTRY_BITS = {"dwu": 7, "dwu_q256": 8, "dwu_q256_compact": 8, "dwu_q256_3buf": 8}
 
 QUAD_INPUT = (["qi_valid", "qi_ready", "qi_last"] + bus("qi_state", 3) + bus("qi_cov", 4)
               + bus("qi_addr", 8) + bus("qi_sref", 8) + bus("qi_depth", 96))
@@ -128,8 +128,9 @@ RELEASED_EDGES = {
 # stay in the middle of the south edge. The combiner result is centred
 # over the pin channel between the bank 0 queue pairs, whose centre the
 # floorplan gives at this outline (x = QUEUE_CHANNEL_CENTRE um). The
-# compact level takes the same groups at its own, smaller outline.
-QUEUE_CHANNEL_CENTRE = {"dwu_q256": 58.418, "dwu_q256_compact": 50.534}
+# compact and three-buffer levels take the same groups at their own
+# outlines.
+QUEUE_CHANNEL_CENTRE = {"dwu_q256": 58.418, "dwu_q256_compact": 50.534, "dwu_q256_3buf": 49.454}
 
 
 def derivative_edges(level, die):

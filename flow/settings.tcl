@@ -134,7 +134,8 @@ set placed_utilization $level_placed_utilization($design_level)
 
 # Core width and height in um, frozen with the RTL at the outline that
 # the first synthesis of each level gave at 54% and 1.5:1, and for the
-# compact level 408 rows by 3,060 sites. An empty size is taken from the
+# compact level 408 rows by 3,060 sites. The three-buffer level's first
+# synthesis gave 481 rows by 3,608 sites. An empty size is taken from the
 # netlist.
 array set frozen_core {
     dwu           {154.710 103.140}
@@ -142,6 +143,7 @@ array set frozen_core {
     dwu_q256_1g2  {181.062 120.690}
     dwu_q256_lp   {181.062 120.690}
     dwu_q256_compact {165.240 110.160}
+    dwu_q256_3buf    {194.832 129.870}
 }
 set frozen_core_size      [expr {[info exists frozen_core($design_level)] ? $frozen_core($design_level) : {}}]
 set scan_chain_count      12
