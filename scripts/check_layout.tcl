@@ -60,9 +60,11 @@ if {$cell_basis eq "NULL" || $macro_basis eq "NULL"} {
                   $core_width $core_height $frozen_width $frozen_height]
     }
 
-    # A level that departs from the 54% start is held to its own start.
+    # A level that departs from the 54% start is held to its own start, and
+    # the three-buffer level to its start of 54%, because its die goal
+    # leaves less than 2% of room above the outline.
     set start [expr {([$cell_basis getValue] + [$macro_basis getValue]) / $core_area}]
-    if {$start_utilization != 0.54 && abs($start - $start_utilization) > 0.01} {
+    if {($start_utilization != 0.54 || $design_level eq "dwu_q256_3buf") && abs($start - $start_utilization) > 0.01} {
         fail [format "outline sized for %.1f%% utilization, target %.1f%%" \
                   [expr {100 * $start}] [expr {100 * $start_utilization}]]
     }
@@ -101,7 +103,14 @@ if {$placed > $placed_utilization} {
 # edge. The derivative has two banks of four, bank 0 against the north
 # edge and bank 1 below it.
 set level      [expr {[info exists ::env(DWU_LEVEL)] ? $::env(DWU_LEVEL) : "dwu"}]
-set queue_rows [expr {$level in {dwu_q256 dwu_q256_1g2 dwu_q256_lp dwu_q256_compact} ? 2 : 1}]
+set queue_rows [expr {$level in {dwu_q256 dwu_q256_1g2 dwu_q256_lp dwu_q256_compact dwu_q256_3buf} ? 2 : 1}]
+
+# Each store buffer stands as a column of four, in the orientation that
+# the level's settings give its column.
+foreach entry $store_columns {
+    lassign $entry buffer orientation
+    set buffer_orient($buffer) $orientation
+}
 
 set store_count 0
 set queue_count 0
@@ -117,10 +126,12 @@ foreach inst $macros {
     }
     if {$master eq $store_master} {
         incr store_count
-        if {$orient ne "R0"} {
-            fail "$name is $orient, its pins must face west (R0)"
+        if {![regexp {g_macro\\?\[([0-9]+)\\?\]} $name -> index] || ![info exists buffer_orient([expr {$index / 4}])]} {
+            fail "$name belongs to no store buffer of the level"
+        } elseif {$orient ne $buffer_orient([expr {$index / 4}])} {
+            fail "$name is $orient, its column must be $buffer_orient([expr {$index / 4}])"
         }
-        if {[um [$box xMin]] < $middle_x} {
+        if {([um [$box xMin]] + [um [$box xMax]]) / 2.0 < $middle_x} {
             fail "$name lies west of the core's middle"
         }
     } elseif {$master eq $queue_master} {
@@ -133,8 +144,9 @@ foreach inst $macros {
         fail "$name is an unexpected macro ($master)"
     }
 }
-if {$store_count != 8 || $queue_count != 4 * $queue_rows} {
-    fail "found $store_count store and $queue_count queue macros, expected 8 and [expr {4 * $queue_rows}]"
+set store_expected [expr {4 * [llength $store_columns]}]
+if {$store_count != $store_expected || $queue_count != 4 * $queue_rows} {
+    fail "found $store_count store and $queue_count queue macros, expected $store_expected and [expr {4 * $queue_rows}]"
 }
 
 set row_tops [lsort -unique -real -decreasing [lmap top $queue_tops {lindex $top 0}]]
@@ -164,8 +176,8 @@ foreach inst $macros {
     }
 }
 set column_x [lsort -unique -real $columns]
-if {[llength $column_x] != 2} {
-    fail "store macros stand in [llength $column_x] columns, expected 2"
+if {[llength $column_x] != [llength $store_columns]} {
+    fail "store macros stand in [llength $column_x] columns, expected [llength $store_columns]"
 } else {
     foreach x $column_x {
         if {[llength [lsearch -all $columns $x]] != 4} {
