@@ -627,17 +627,19 @@ grade-source: $(GRADE_SRC)/done
 
 # The static drop of the level's sign-off run, by group of instances and
 # rail, must stay within the plan's aim of 2.3% for the grade, and within
-# the limit of 2.5% for the low-power and compact levels. The bad case
-# holds the same run to 1% and must fail at the queue macros.
+# the limit of 2.5% for the low-power, compact and three-buffer levels.
+# The bad case holds the same run to 1% and must fail at the queue macros.
 IR_DIR := $(BUILD)/signoff/$(LEVEL)/ir
-IR_AIM := $(if $(filter dwu_q256_lp dwu_q256_compact,$(LEVEL)),2.5,2.3)
+IR_AIM := $(if $(filter dwu_q256_lp dwu_q256_compact dwu_q256_3buf,$(LEVEL)),2.5,2.3)
 
 # The compact level adds the cells of the tag-array region as a group,
 # found from the macros of its finished DEF. Its queue-band grid keeps
 # every group under 1%, so its bad case holds the run to 0.4%, which the
-# queue macros and that group must fail.
-IR_REGION    := $(if $(filter dwu_q256_compact,$(LEVEL)),--def $(BUILD)/finish/$(TOP).def)
-IR_BAD_LIMIT := $(if $(filter dwu_q256_compact,$(LEVEL)),0.4,1.0)
+# queue macros and that group must fail. The three-buffer level has the
+# same groups, with each of its three store columns as a group of its own.
+IR_REGION    := $(strip $(if $(filter dwu_q256_compact,$(LEVEL)),--def $(BUILD)/finish/$(TOP).def) \
+                  $(if $(filter dwu_q256_3buf,$(LEVEL)),--def $(BUILD)/finish/$(TOP).def --store-columns 3))
+IR_BAD_LIMIT := $(if $(filter dwu_q256_compact dwu_q256_3buf,$(LEVEL)),0.4,1.0)
 IR_BAD_GROUPS = 'queue macros' $(if $(IR_REGION),'tag array cells')
 
 ir-groups:
@@ -655,12 +657,13 @@ ir-groups-bad:
 
 # The grade's signal pins and outline must equal those of dwu_q256, on the
 # finished databases unless PIN_STAGE names another stage of both. The
-# compact level's pins must keep their direction, edge, order, layer and
-# shape. The bad case exchanges two pins of the north and west edges.
+# compact and three-buffer levels' pins must keep their direction, edge,
+# order, layer and shape. The bad case exchanges two pins of the north and
+# west edges.
 PIN_REFERENCE := build/dwu_q256
 PIN_STAGE     ?= finish
 PIN_DEF       := $(PIN_REFERENCE)/$(PIN_STAGE)/dwu_q256.def
-PIN_HELD      := $(if $(filter dwu_q256_compact,$(LEVEL)),--order)
+PIN_HELD      := $(if $(filter $(OWN_TOP_LEVELS),$(LEVEL)),--order)
 
 $(PIN_REFERENCE)/$(PIN_STAGE)/done: FORCE
 	$(MAKE) --no-print-directory $@ LEVEL=dwu_q256
@@ -1174,6 +1177,13 @@ ifeq ($(LEVEL),dwu_q256_compact)
 	    grep -q "FAIL utilization .* above 60.0%" $(CHECK_DIR)/outline_bad.log || \
 	    { echo "the layout check missed the start or the ceiling of the compact outline" >&2; exit 1; }
 endif
+ifeq ($(LEVEL),dwu_q256_3buf)
+	DWU_CHECK_CASE=tests/cases/outline_3buf_bad.tcl $(call LAYOUT,scripts/check_layout.tcl,$(CHECK_DIR)/outline_bad.log); \
+	    test $$? -eq 1 || { echo "the layout check passed the three-buffer outline against a 60% start" >&2; exit 1; }
+	grep -q "FAIL outline sized for 5[34].[0-9]% utilization, target 60.0%" $(CHECK_DIR)/outline_bad.log && \
+	    grep -q "FAIL utilization .* above 50.0%" $(CHECK_DIR)/outline_bad.log || \
+	    { echo "the layout check missed the start or the ceiling of the three-buffer outline" >&2; exit 1; }
+endif
 
 ci-simulation: ci-layout
 	$(MAKE) reset-test reset-test-bad
@@ -1284,7 +1294,10 @@ OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                       gate-duty-check gate-duty-check-bad ir-groups ir-groups-bad power-split power-split-bad handoff-check) \
                  $(if $(filter dwu_q256_compact,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed \
                       spare-check spare-check-bad pin-check pin-check-bad gate-access gate-access-bad \
-                      gate-duty-check gate-duty-check-bad ir-groups ir-groups-bad power-split power-split-bad handoff-check)
+                      gate-duty-check gate-duty-check-bad ir-groups ir-groups-bad power-split power-split-bad handoff-check) \
+                 $(if $(filter dwu_q256_3buf,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed \
+                      spare-check spare-check-bad pin-check pin-check-bad \
+                      ir-groups ir-groups-bad power-split power-split-bad handoff-check)
 
 clock-report: $(FINAL)/done
 	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
@@ -1387,8 +1400,8 @@ endif
 
 # Both chains are built to GDS side by side, the derivative's followed by
 # its ECO and its speed grade, the frozen block's by its ECO, the
-# low-power level and the compact level, and then each level is signed off in turn, since one
-# sign-off run takes most of the memory.
+# low-power, compact and three-buffer levels, and then each level is
+# signed off in turn, since one sign-off run takes most of the memory.
 SIGNOFF_OUT_dwu          := $(FROZEN)/signoff/dwu
 SIGNOFF_OUT_dwu_eco      := $(FROZEN)/signoff/dwu_eco
 SIGNOFF_OUT_dwu_q256     := build/dwu_q256/signoff/dwu_q256
@@ -1396,8 +1409,9 @@ SIGNOFF_OUT_dwu_q256_eco := build/dwu_q256_eco/signoff/dwu_q256_eco
 SIGNOFF_OUT_dwu_q256_1g2 := build/dwu_q256_1g2/signoff/dwu_q256_1g2
 SIGNOFF_OUT_dwu_q256_lp  := build/dwu_q256_lp/signoff/dwu_q256_lp
 SIGNOFF_OUT_dwu_q256_compact := build/dwu_q256_compact/signoff/dwu_q256_compact
+SIGNOFF_OUT_dwu_q256_3buf := build/dwu_q256_3buf/signoff/dwu_q256_3buf
 LEVEL_GOAL_dwu           := eco-finish
-LEVEL_LOWPOWER_dwu       := dwu_q256_lp dwu_q256_compact
+LEVEL_LOWPOWER_dwu       := dwu_q256_lp dwu_q256_compact dwu_q256_3buf
 LEVEL_GOAL_dwu_q256      := finish
 LEVEL_NEXT_dwu_q256      := dwu_q256_eco
 LEVEL_GRADE_dwu_q256     := dwu_q256_1g2
@@ -1452,6 +1466,11 @@ images: $(BUILD)/route/done $(BUILD_ECO)/repair/done kit-update
 	    DWU_IMAGE=$(abspath build/dwu_q256_compact)/repair/dwu_q256_compact.png \
 	    openroad -no_init -no_splash -exit flow/image.tcl > build/dwu_q256_compact/repair/image.log 2>&1
 	convert build/dwu_q256_compact/repair/dwu_q256_compact.png -resize 70% -colors 16 doc/images/dwu_q256_compact_routed.png
+	$(MAKE) --no-print-directory build/dwu_q256_3buf/repair/done LEVEL=dwu_q256_3buf
+	QT_QPA_PLATFORM=offscreen DWU_TOP=dwu_q256_3buf DWU_BUILD=$(abspath build/dwu_q256_3buf) DWU_STAGE=repair \
+	    DWU_IMAGE=$(abspath build/dwu_q256_3buf)/repair/dwu_q256_3buf.png \
+	    openroad -no_init -no_splash -exit flow/image.tcl > build/dwu_q256_3buf/repair/image.log 2>&1
+	convert build/dwu_q256_3buf/repair/dwu_q256_3buf.png -resize 70% -colors 16 doc/images/dwu_q256_3buf_routed.png
 
 clean:
 	rm -rf $(BUILD)
@@ -1587,6 +1606,9 @@ RC_RULES_dwu_q256_lp  = $(KIT_UPDATE)/rcx_patterns.rules
 LEVEL_BUILD_dwu_q256_compact = $(BUILD)
 LAYER_RC_dwu_q256_compact  = $(KIT_UPDATE)/set_rc.tcl
 RC_RULES_dwu_q256_compact  = $(KIT_UPDATE)/rcx_patterns.rules
+LEVEL_BUILD_dwu_q256_3buf  = $(BUILD)
+LAYER_RC_dwu_q256_3buf     = $(KIT_UPDATE)/set_rc.tcl
+RC_RULES_dwu_q256_3buf     = $(KIT_UPDATE)/rcx_patterns.rules
 
 handoff_views = $(LEVEL_BUILD_$(1))/handoff
 handoff_runs  = $(LEVEL_BUILD_$(1))/handoff_run
@@ -1667,12 +1689,13 @@ ifeq ($(LEVEL),dwu)
         all-dwu_q256_eco handoff-level-dwu_q256_eco handoff-check-level-dwu_q256_eco \
         all-dwu_q256_1g2 handoff-level-dwu_q256_1g2 handoff-check-level-dwu_q256_1g2 \
         all-dwu_q256_lp handoff-level-dwu_q256_lp handoff-check-level-dwu_q256_lp \
-        all-dwu_q256_compact handoff-level-dwu_q256_compact handoff-check-level-dwu_q256_compact
-all: all-dwu_q256 all-dwu_q256_eco all-dwu_q256_1g2 all-dwu_q256_lp all-dwu_q256_compact
+        all-dwu_q256_compact handoff-level-dwu_q256_compact handoff-check-level-dwu_q256_compact \
+        all-dwu_q256_3buf handoff-level-dwu_q256_3buf handoff-check-level-dwu_q256_3buf
+all: all-dwu_q256 all-dwu_q256_eco all-dwu_q256_1g2 all-dwu_q256_lp all-dwu_q256_compact all-dwu_q256_3buf
 handoff: handoff-level-dwu_q256 handoff-level-dwu_q256_eco handoff-level-dwu_q256_1g2 handoff-level-dwu_q256_lp \
-         handoff-level-dwu_q256_compact
+         handoff-level-dwu_q256_compact handoff-level-dwu_q256_3buf
 handoff-check: handoff-check-level-dwu_q256 handoff-check-level-dwu_q256_eco handoff-check-level-dwu_q256_1g2 \
-               handoff-check-level-dwu_q256_lp handoff-check-level-dwu_q256_compact
+               handoff-check-level-dwu_q256_lp handoff-check-level-dwu_q256_compact handoff-check-level-dwu_q256_3buf
 
 # The derivative's sub-make starts after the kit update, which both read, and
 # its equivalence checks after its hand-off, so that no two sub-makes build
@@ -1727,6 +1750,16 @@ handoff-level-dwu_q256_compact: all-dwu_q256_lp
 
 handoff-check-level-dwu_q256_compact: handoff-level-dwu_q256_compact handoff-check-level-dwu_q256_lp
 	$(MAKE) --no-print-directory handoff-check LEVEL=dwu_q256_compact
+
+# The three-buffer level follows the compact level.
+all-dwu_q256_3buf: handoff-level-dwu_q256_3buf
+	$(MAKE) --no-print-directory equiv equiv-place LEVEL=dwu_q256_3buf
+
+handoff-level-dwu_q256_3buf: all-dwu_q256_compact
+	$(MAKE) --no-print-directory handoff LEVEL=dwu_q256_3buf
+
+handoff-check-level-dwu_q256_3buf: handoff-level-dwu_q256_3buf handoff-check-level-dwu_q256_compact
+	$(MAKE) --no-print-directory handoff-check LEVEL=dwu_q256_3buf
 endif
 
 # The views must agree within each level and between the levels, and the check
