@@ -640,7 +640,8 @@ IR_AIM := $(if $(filter dwu_q256_lp dwu_q256_compact dwu_q256_3buf,$(LEVEL)),2.5
 IR_REGION    := $(strip $(if $(filter dwu_q256_compact,$(LEVEL)),--def $(BUILD)/finish/$(TOP).def) \
                   $(if $(filter dwu_q256_3buf,$(LEVEL)),--def $(BUILD)/finish/$(TOP).def --store-columns 3))
 IR_BAD_LIMIT := $(if $(filter dwu_q256_compact dwu_q256_3buf,$(LEVEL)),0.4,1.0)
-IR_BAD_GROUPS = 'queue macros' $(if $(IR_REGION),'tag array cells')
+IR_BAD_GROUPS = 'queue macros' $(if $(IR_REGION),'tag array cells') \
+                $(if $(filter dwu_q256_3buf,$(LEVEL)),'store column 1' 'store column 2' 'store column 3')
 
 ir-groups:
 	python3 scripts/ir_groups.py $(IR_DIR) $(IR_AIM) $(IR_REGION)
