@@ -747,7 +747,7 @@ grade-lockstep-bad: $(GRADE_SRC)/done $(LOCKSTEP_REFERENCE)/done
 	    { echo "grade-lockstep-bad: the check did not fail the bad copy on cr_ready in a run that the bench passes" >&2; exit 1; }
 	@echo "grade-lockstep-bad: the check failed the bad copy on cr_ready, as it must"
 
-ifneq ($(filter dwu_q256_lp dwu_q256_compact,$(LEVEL)),)
+ifneq ($(filter dwu_q256_lp dwu_q256_compact dwu_q256_3buf,$(LEVEL)),)
 
 # ---- gate access
 
@@ -761,7 +761,8 @@ LP_SEED_RUNS  := $(foreach seed,2 3 4 5,$(addsuffix :$(seed),$(LP_SEED_TESTS)))
 # No macro access of dwu_q256_lp may meet a closed gate. gate_access.sv is
 # bound into the top and, at every clk edge, requires an edge at the clk pin
 # of each store macro whose ce_in is set, and at the wclk or rclk pin of each
-# queue macro whose wen_in or ren_in is set. It runs in each bench run of
+# queue macro whose wen_in or ren_in is set. The compact and three-buffer
+# levels are held alike, the latter with its twelve store macros. It runs in each bench run of
 # the design description and each repeat, which must also pass the bench,
 # and the workload run must show accesses of all three kinds.
 .PHONY: gate-access gate-access-bad lockstep lockstep-bad
@@ -1297,7 +1298,7 @@ OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                       spare-check spare-check-bad pin-check pin-check-bad gate-access gate-access-bad \
                       gate-duty-check gate-duty-check-bad ir-groups ir-groups-bad power-split power-split-bad handoff-check) \
                  $(if $(filter dwu_q256_3buf,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed \
-                      spare-check spare-check-bad pin-check pin-check-bad \
+                      spare-check spare-check-bad pin-check pin-check-bad gate-access gate-access-bad \
                       ir-groups ir-groups-bad power-split power-split-bad handoff-check)
 
 clock-report: $(FINAL)/done

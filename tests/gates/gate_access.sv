@@ -9,7 +9,11 @@ module gate_access
   input logic clk
 );
 
+`ifdef DWU_TILE_BUFFERS
+  localparam int STORE_MACROS = 4 * `DWU_TILE_BUFFERS;
+`else
   localparam int STORE_MACROS = 8;
+`endif
   localparam int QUEUE_MACROS = 4 * QUEUE_BANKS;
 
   // ================================================================ macro pins
