@@ -1419,8 +1419,8 @@ ci-simulation: ci-layout
 # database.
 CI_SIGNOFF_J := 4
 CI_LEVELS    := dwu dwu_q256
-CI_FUNCTION  := $(addprefix ci-function-,$(CI_LEVELS) dwu_q256_eco dwu_q256_1g2 dwu_q256_lp dwu_q256_compact)
-CI_JOBS      := $(CI_FUNCTION) ci-flows ci-flow-lp ci-flow-compact ci-gates kit-update-check
+CI_FUNCTION  := $(addprefix ci-function-,$(CI_LEVELS) dwu_q256_eco dwu_q256_1g2 dwu_q256_lp dwu_q256_compact dwu_q256_3buf)
+CI_JOBS      := $(CI_FUNCTION) ci-flows ci-flow-lp ci-flow-compact ci-flow-3buf ci-gates ci-gates-3buf kit-update-check
 
 $(CI_FUNCTION): ci-function-%:
 	$(MAKE) --no-print-directory ci-function LEVEL=$* SIGNOFF_J=$(CI_SIGNOFF_J)
@@ -1437,6 +1437,16 @@ ci-flow-lp:
 ci-flow-compact:
 	$(MAKE) --no-print-directory ci-layout ci-simulation LEVEL=dwu_q256_compact
 
+ci-flow-3buf:
+	$(MAKE) --no-print-directory ci-layout ci-simulation LEVEL=dwu_q256_3buf
+
+# The three-buffer level's gate checks, its lockstep against dwu_q256_lp, its
+# case sets and its bench's runs on the RTL of dwu_q256_lp, each with its bad
+# case.
+ci-gates-3buf:
+	$(MAKE) --no-print-directory gate-access gate-access-bad gate-duty-check gate-duty-check-bad LEVEL=dwu_q256_3buf
+	$(MAKE) --no-print-directory cases-check cases-check-bad light-tiles-lp light-tiles-lp-bad bench-3buf-bad LEVEL=dwu_q256_3buf
+
 # The speed grade's flow follows that of dwu_q256, whose placed pins its
 # pin check reads.
 ci-flows:
@@ -1450,10 +1460,12 @@ ci:
 	$(MAKE) --no-print-directory kit-update
 	$(MAKE) --no-print-directory build/dwu_q256_lp/src/done LEVEL=dwu_q256_lp
 	$(MAKE) --no-print-directory build/dwu_q256_compact/src/done LEVEL=dwu_q256_compact
+	$(MAKE) --no-print-directory build/dwu_q256_3buf/src/done LEVEL=dwu_q256_3buf
 	$(MAKE) --no-print-directory -j $(words $(CI_JOBS)) --output-sync=target $(CI_JOBS)
 	$(MAKE) --no-print-directory pin-check pin-check-bad LEVEL=dwu_q256_lp PIN_STAGE=place
 	$(MAKE) --no-print-directory pin-check pin-check-bad LEVEL=dwu_q256_compact PIN_STAGE=place
-	@echo "ci: $(words $(CI_JOBS)) jobs and the pin checks of the low-power and compact levels passed, 0 failed"
+	$(MAKE) --no-print-directory pin-check pin-check-bad LEVEL=dwu_q256_3buf PIN_STAGE=place
+	@echo "ci: $(words $(CI_JOBS)) jobs and the pin checks of the low-power, compact and three-buffer levels passed, 0 failed"
 
 # ---------------------------------------------------------------------- sign-off
 
@@ -1517,8 +1529,9 @@ OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                       spare-check spare-check-bad pin-check pin-check-bad gate-access gate-access-bad \
                       gate-duty-check gate-duty-check-bad ir-groups ir-groups-bad power-split power-split-bad handoff-check) \
                  $(if $(filter dwu_q256_3buf,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed \
-                      spare-check spare-check-bad pin-check pin-check-bad gate-access gate-access-bad \
-                      ir-groups ir-groups-bad power-split power-split-bad handoff-check)
+                      spare-check spare-check-bad pin-check pin-check-bad gate-access gate-access-bad lockstep lockstep-bad \
+                      gate-duty-check gate-duty-check-bad cases-check cases-check-bad light-tiles-lp light-tiles-lp-bad \
+                      bench-3buf-bad ir-groups ir-groups-bad power-split power-split-bad handoff-check)
 
 clock-report: $(FINAL)/done
 	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
