@@ -85,6 +85,30 @@ dwu_q256_1g2,setup_slack_ns,0.00972
 dwu_q256_1g2,synth_cells,40702
 dwu_q256_1g2,timed_endpoints,54900
 dwu_q256_1g2,wire_length_um,418073
+dwu_q256_3buf,bench_light_tile_quads_per_kiloclock,985
+dwu_q256_3buf,bench_overdraw_above_bound_quads_per_kiloclock,994
+dwu_q256_3buf,bench_overdraw_quads_per_kiloclock,1000
+dwu_q256_3buf,bench_overdraw_round_trip_clocks,249
+dwu_q256_3buf,bench_pass_kill_latency_clocks,6
+dwu_q256_3buf,bench_quads_per_kiloclock,1000
+dwu_q256_3buf,bench_round_trip_quads_per_kiloclock,1000
+dwu_q256_3buf,bench_split_quads_per_kiloclock,1000
+dwu_q256_3buf,bench_split_word_percent,13
+dwu_q256_3buf,bench_steady_end_ns,3783
+dwu_q256_3buf,bench_steady_start_ns,1736
+dwu_q256_3buf,cell_area_um2,7991.52
+dwu_q256_3buf,core_area_um2,25302.8
+dwu_q256_3buf,die_area_um2,26724.2
+dwu_q256_3buf,excepted_endpoints,760
+dwu_q256_3buf,exceptions,11
+dwu_q256_3buf,hold_slack_ns,0.00979
+dwu_q256_3buf,max_delays_ns,1
+dwu_q256_3buf,period_ns,1
+dwu_q256_3buf,power_mw,89.1646
+dwu_q256_3buf,setup_slack_ns,0.013701
+dwu_q256_3buf,synth_cells,42401
+dwu_q256_3buf,timed_endpoints,54304
+dwu_q256_3buf,wire_length_um,524591
 dwu_q256_compact,bench_overdraw_above_bound_quads_per_kiloclock,994
 dwu_q256_compact,bench_overdraw_quads_per_kiloclock,1000
 dwu_q256_compact,bench_overdraw_round_trip_clocks,249
