@@ -258,8 +258,11 @@ Writing the specification out in full found the cases in the table below.
      - None in the design. Two tile buffers are the stated memories, and a
        third would need four more macros. The rate holds when a tile has at
        least the round trip plus 265 quads (Specification, Section 10.6), and
-       is not met for smaller tiles.
-     - workload (tiles of 576 quads)
+       is not met for smaller tiles. The three-buffer level
+       ``dwu_q256_3buf`` lifts this for tiles of light quads (Section 10,
+       DT-4).
+     - workload (tiles of 576 quads); the light-tile run of
+       ``dwu_q256_3buf``
    * - DR-25
      - minor
      - After a ring reset alone the ring registers read their reset values
@@ -860,3 +863,84 @@ or test that covers it.
      - Taken off the list of levers. The floorplan script stops where the
        logic beside the queue rows would be narrower than 14 um.
      - Section 22.3; the floorplan stage.
+
+10. Review of the Three-Buffer Derivative
+=========================================
+
+The plan of the three-buffer derivative ``dwu_q256_3buf`` was reviewed
+against the requirements, the released store, tile-buffer and tile-port
+rules, the interface's command order and identifier register, the RTL of
+the units that carry the buffer number, the locked bench's case data and
+the released floorplan. The table gives each case, the fix in the DWU
+Specification, Section 24, and the run or test that covers it. The level
+lifts DR-24 for tiles of light quads: a buffer is reused three tiles later,
+so a tile of 256 quads at a round trip of 255 clocks no longer waits for
+the buffer of the tile two earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DT-1
+     - high
+     - The locked ``tiles`` run sends three clears after every buffer is
+       released and expects the third to be held. At three buffers the
+       third goes to the empty buffer 2 and is taken, so the locked bench
+       stops the run and the bench check of the level would fail.
+     - The level runs the twelve runs of the locked bench through a bench
+       patch of its own on the case set ``tests/cases/q256_3buf``, written
+       by the case generator at three buffers, in which the fourth prepare
+       before the first release is held and the third is checked to be
+       taken. The locked case set and bench stay for the released levels,
+       and Section 24 lists each case file and check that differs.
+     - The level's bench check; the held fourth prepare of its ``tiles``
+       run; ``make cases-check`` and ``make bench-3buf-bad``.
+   * - DT-2
+     - high
+     - The hold queue's ready and done vectors, the commit write slots and
+       busy vector, the landing slots and the ring's ID carry one buffer
+       bit or a fixed value. Tile 2's commits would land in tile 3's
+       buffer, and a store could read before the last commit write.
+     - Every unit that carries the buffer number is widened to two bits:
+       input tile counter, hold queue, hazard, test pipeline, landing
+       slots, commit, store, tile port and the ring's ID (Section 24.4).
+       The protocol model at three buffers fails its variant with one
+       buffer bit in the entries (NARROW_BUFFER), which became a bench
+       case.
+     - The light-tile and command-order runs with the model's store
+       contents; coverage and mutants at the level; the lockstep against
+       ``dwu_q256_lp``; ``make model``.
+   * - DT-3
+     - medium
+     - The requirements state two tile buffers in eight store macros, and
+       DR-24 declined a third on that ground.
+     - The level departs from that requirement on purpose, since the third
+       buffer is its reason to exist (Section 24.1). The released levels
+       keep two buffers, and no other requirement changes.
+     - Section 24.1; the README.
+   * - DT-4
+     - medium
+     - A period of RT + 265 + L gave the two-buffer rate on light tiles as
+       492 quads per kiloclock, but a long stall before one tile shortens
+       the stall before the next.
+     - The tile period is the larger of (L + RT + 265) / B and the tile
+       port's store cycle of about 259 clocks, over a steady window from
+       tile 4 to tile 16 (Section 24.5): about 660 at two buffers and 985
+       at three.
+     - The level's ``light_tiles`` run (locked goal of 940) and
+       ``make light-tiles-lp`` at ``dwu_q256_lp`` (own run).
+   * - DT-5
+     - low
+     - The clock tree was estimated over 20 macro pins, but the level has
+       28 gated pins under ten gates, and the new column's pins lie further
+       from the clock pin.
+     - The tree takes a buffer per gated pin, the duty table holds ten
+       gates, and the clock report gives each store column's pins on their
+       own.
+     - ``make clock-report`` at SS, TT and FF; ``make gate-duty-check``
+       and its bad case.

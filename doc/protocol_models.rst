@@ -342,3 +342,41 @@ meet, and the ordering rules do not name the depth. Whether the occupancy
 count tells a full queue from an empty one (DWU Design Review, DQ-5) is a
 matter of counter width, which the models do not represent. The queue_full
 bench run covers it.
+
+8. Three Tile Buffers
+=====================
+
+The message model takes the tile-buffer count as the constant ``BUFFERS``,
+which ``run.sh`` sets from the environment; it is two unless set. The
+model renders ``BUFFERS + 1`` tiles, so that one buffer is reused, and the
+tile engine may send a prepare only while fewer than ``BUFFERS`` tiles are
+prepared and not released. Tile *n* renders on buffer *n* mod ``BUFFERS``.
+At three buffers a tile holds one quad, so that the check stays within five
+minutes; two quads of one tile meet in the same ways at any buffer count,
+and the two-buffer model with two quads a tile covers them. At two buffers
+the model and its result are unchanged (8,704,711 states, pass).
+
+``make model`` runs the model at three buffers as ``messages-three``, and
+``make -C model alternatives`` runs the replaced rules of Section 5 at three
+buffers as well, with one alternative of its own:
+
+==================================  =================================================
+Alternative at three buffers        Finding
+==================================  =================================================
+none (the checked model)            pass, 8,839,563 states in 42 s on four threads
+plan finish rule                    counterexample, as at two buffers
+no candidate mask                   counterexample, as at two buffers
+engine order free                   counterexample, as at two buffers
+narrow buffer                       one bit of the buffer number in the entries and
+                                    landed quads: tile 2's commit lands in buffer 0,
+                                    which tile 0 has finished (``store write to a
+                                    buffer that the tile port owns``)
+==================================  =================================================
+
+Each counterexample at three buffers is a case of the bench of
+``dwu_q256_3buf`` (verification, Section 10): the engine's order by the held
+fourth prepare of the ``tiles`` run, the narrow buffer by the light-tile and
+command-order runs, whose stores hold tiles rendered on buffer 2, and the
+finish rule and candidate mask by the runs that cover them at two buffers,
+which the level's bench also runs. The pipeline model has no buffer number
+and is not run at three buffers.
