@@ -830,6 +830,24 @@ gate-access-bad: $(GRADE_SRC)/done
 	@grep -h '^gate-access: FAIL' $(GATE_ACCESS_BAD_DIR)/blind/table.txt $(GATE_ACCESS_BAD_DIR)/blind/count.txt
 	@echo "gate-access-bad: the check failed the late gate and the blind runs, as it must"
 
+# The sign-off draw of dwu_q256_3buf left ce_in of store macro 10 stuck at 1
+# alive: the macro then also reads in clocks that need no access, which
+# changes no port. Its gate (bank 5) is closed in most of those clocks, so
+# the check must fail that copy over the twelve runs, and every miss must be
+# at macro 10 behind gate 5.
+GATE_ACCESS_CE_BAD_DIR := $(BUILD)/gate_access_ce_bad
+.PHONY: gate-access-ce-bad
+
+gate-access-ce-bad: $(GRADE_SRC)/done
+	@mkdir -p $(GATE_ACCESS_CE_BAD_DIR)
+	python3 tests/cases/gate_access_bad.py --ce-stuck 10 $(filter %rtl/dwu_store.sv,$(SYNTH_FILES)) $(GATE_ACCESS_CE_BAD_DIR)/dwu_store.sv
+	$(call gate_access_runs,$(GATE_ACCESS_CE_BAD_DIR)/runs,$(patsubst %rtl/dwu_store.sv,$(GATE_ACCESS_CE_BAD_DIR)/dwu_store.sv,$(SYNTH_FILES)))
+	@$(GATE_ACCESS_TABLE) $(GATE_ACCESS_CE_BAD_DIR)/runs/runs.txt $(GATE_ACCESS_CE_BAD_DIR)/runs \
+	    u_store.g_bank_gate[5].u_gate u_store.g_macro[10] > $(GATE_ACCESS_CE_BAD_DIR)/table.txt; \
+	    status=$$?; cat $(GATE_ACCESS_CE_BAD_DIR)/table.txt; \
+	    test $$status -eq 0 || { echo "gate-access-ce-bad: the check did not fail the stuck enable of macro 10 alone" >&2; exit 1; }
+	@echo "gate-access-ce-bad: the check failed the stuck enable of macro 10, as it must"
+
 endif
 
 # ---- lockstep with dwu_q256_eco
@@ -1444,7 +1462,7 @@ ci-flow-3buf:
 # case sets and its bench's runs on the RTL of dwu_q256_lp, each with its bad
 # case.
 ci-gates-3buf:
-	$(MAKE) --no-print-directory gate-access gate-access-bad gate-duty-check gate-duty-check-bad LEVEL=dwu_q256_3buf
+	$(MAKE) --no-print-directory gate-access gate-access-bad gate-access-ce-bad gate-duty-check gate-duty-check-bad LEVEL=dwu_q256_3buf
 	$(MAKE) --no-print-directory cases-check cases-check-bad light-tiles-lp light-tiles-lp-bad bench-3buf-bad LEVEL=dwu_q256_3buf
 
 # The speed grade's flow follows that of dwu_q256, whose placed pins its
@@ -1531,7 +1549,7 @@ OWN_CHECKS     = clock-report clock-report-bad design-report design-report-bad \
                  $(if $(filter dwu_q256_3buf,$(LEVEL)),layout-check layout-check-bad equiv equiv-place reset-test-routed \
                       spare-check spare-check-bad pin-check pin-check-bad gate-access gate-access-bad lockstep lockstep-bad \
                       gate-duty-check gate-duty-check-bad cases-check cases-check-bad light-tiles-lp light-tiles-lp-bad \
-                      bench-3buf-bad ir-groups ir-groups-bad power-split power-split-bad handoff-check)
+                      bench-3buf-bad gate-access-ce-bad ir-groups ir-groups-bad power-split power-split-bad handoff-check)
 
 clock-report: $(FINAL)/done
 	$(LEVEL_RC_ENV) DWU_CLOCK_STAGE=finish DWU_CLOCK_NAMES="$(CLOCK_NAMES)" \
