@@ -2504,3 +2504,199 @@ agreement of pk_stall at seeds 1, 3, 4 and 5 and of result_errors at every
 seed is a record of these seeds, not a consequence of the rules above. On
 the level, the locked bench also fails tiles, where the third prepare is
 taken (DWU Design Review, DT-1), and core_reset on its two reads of ID.
+
+24.8 Bench and Case Set
+-----------------------
+
+The level runs the twelve runs of the locked bench through a bench patch of
+its own, ``threebuf/dwu_q256_3buf/bench.patch``, which make applies to the
+level's copy after the identifier's bench patch. The locked bench, its case
+files and the identifier's bench patch stay as they are for the released
+levels. With ``DWU_TILE_BUFFERS`` set to 3 by the level's design
+description, the bench reads the case set ``tests/cases/q256_3buf``, which
+``model/gen_cases.py`` writes at 256 entries and three buffers
+(``make cases``). ``make cases-check`` writes every set again and requires
+each committed file to equal the generator's output, and its bad case
+requires the set written at two buffers to differ.
+
+Against the locked set ``tests/cases/q256``, every file of the level's set
+differs in its first line, which names the buffer count. The files that
+differ beyond that line are listed below.
+
+====================  ===========================  =============================================
+Run                   Files                        Difference
+====================  ===========================  =============================================
+workload, random,     commands                     Prepares and releases in the three-buffer
+round_trip, pk_stall                               order, one tile per buffer ahead. Quads,
+                                                   loads and expected values are the same.
+tiles                 all five                     Segment 0 is the command-order run: six
+                                                   tiles, each buffer taking a clear and a load
+                                                   of two load images, with stores and discards
+                                                   mixed (store, discard, store, store,
+                                                   discard, store) in the three-buffer order.
+                                                   Segments 2 to 4 keep the two-buffer order,
+                                                   so that a store still waits for the commit
+                                                   of its tile's last entry. The held-prepare
+                                                   segment sends four clears before the first
+                                                   release: three are taken, and the fourth is
+                                                   held until a core reset (DWU Design Review,
+                                                   DT-1).
+core_reset            all five                     The reset falls during a store overlapped
+                                                   with a load while all three buffers hold a
+                                                   tile (tiles of 200, 350 and 80 quads), and
+                                                   after it three prepares are taken before
+                                                   the first release.
+light_tiles           all five, new                18 tiles of 256 quads, one quad on each
+                                                   address in beat order, every quad
+                                                   alpha-tested, with a clear or a load for
+                                                   every tile and a store for every tile.
+latency, overdraw,    none                         Equal to the locked set.
+queue_full,
+no_candidate,
+result_errors, ring
+====================  ===========================  =============================================
+
+The checks of the bench that differ at three buffers are these:
+
+* ID is expected as 0x44570111, with the tile-buffer count in bits 3:0.
+* The held-prepare task expects as many prepares taken as there are buffers
+  and the next one held for 2,000 clocks with ``tp_cmd_ready`` low.
+* The core_reset run counts the prepares less the releases taken before
+  the reset, and fails unless every buffer holds a tile.
+* The ``light_tiles`` test runs the light-tile set at round trip 255 and
+  prints ``FIGURE light_tile_quads_per_kiloclock`` over the steady window
+  of Section 24.5, from the input transfer of the first quad of tile 4 to
+  that of tile 16. At three buffers it fails below the goal of 940.
+* ``+then=light_tiles`` runs the light-tile test in the same simulation
+  after the first test and a core reset, on its own case files, and
+  ``+cases=DIR`` reads another case folder. The sign-off command's bench
+  list of the level keeps twelve entries, and its round_trip entry carries
+  the light-tile test.
+
+``make bench-3buf-bad`` runs the level's bench on the RTL of
+``dwu_q256_lp`` and requires it to fail, the ring test on the identifier
+alone and the tiles test where its third prepare is held. ``make
+light-tiles-lp`` runs the light-tile test at ``dwu_q256_lp`` in the
+two-buffer order on ``tests/cases/q256_2buf``, and its bad case changes the
+expected signature of the first store, which that run must fail.
+
+24.9 Outline and Utilization
+----------------------------
+
+The first synthesis of the level gave 42,421 cells with 10,017 flops, 266
+clock gates and 20 macros. The outline is sized as at the released levels,
+from 7,074.4 um2 of cells with the flops counted as their scan twins and
+6,581.0 um2 of macros (twelve store macros of 16.72 x 21.60 um and the
+eight queue macros), 13,655.4 um2 together. At 54% that asks for
+25,287.8 um2. At 1.5:1 its height is 129.84 um, or 481 rows of 0.27 um,
+and the width that the area then asks, 194.72 um, rounds to 3,608 sites of
+0.054 um. The table gives the outline.
+
+===========================  ================================  ==================
+Item                         Value                             ``dwu_q256_lp``
+===========================  ================================  ==================
+Core                         194.832 x 129.870 um,             181.062 x 120.690
+                             25,303.0 um2, 1.50:1
+Die, 2.16 um margin          199.152 x 134.190 um,             23,175 um2
+                             26,724.2 um2
+Synthesized basis            13,655.4 um2                      11,848.2 um2
+Start                        54.0%                             54.2%
+Ceiling on placed            65%                               65%
+utilization
+===========================  ================================  ==================
+
+The plan estimated about 479 rows by 3,593 sites and a die of about
+26,500 um2. The die is 276 um2 under the goal of 27,000 um2. The outline is
+frozen in ``flow/settings.tcl`` with the RTL, and the layout check holds the
+placed database to the 54% start and the 65% ceiling, with a bad case of a
+60% start and a 50% ceiling.
+
+24.10 Floorplan
+---------------
+
+The floorplan keeps the arrangement of ``dwu_q256`` (Section 14.6) and adds
+the third store column east of the others, so data still flows from west
+to east. Each buffer's four macros stand in a column of their own against
+the north edge, with their pins facing west, buffer 0 in the west, buffer 1
+in the middle and buffer 2 in the east. The columns keep the 8-row stack gap
+and a 15 um channel between them, each with a soft blockage, and the 20 um
+east channel holds the tile port logic. The two queue rows of two pairs
+stand west of the store against the north edge with their 17.5 um pin
+channel, the commit stage stands below the ``cr_`` pins over the pin
+channel of bank 0, and the tag array below the queue band. The
+``flow/floorplan.tcl`` script finds the macros by query and places the
+columns from the table of store columns in ``flow/settings.tcl``. The
+macros stand at the places below (lower-left corners in the die).
+
+=========================  ==================================  ===================
+Macros                     x                                   y
+=========================  ==================================  ===================
+Store column, buffer 0     96.768 um                           39.120, 62.880,
+(``g_macro[0]`` to [3])                                        86.640, 110.400 um
+Store column, buffer 1     128.520 um                          as buffer 0
+Store column, buffer 2     160.272 um                          as buffer 0
+Queue pairs                23.760 to 40.696 and 58.212 to      two rows from
+                           75.148 um                           62.640 um
+=========================  ==================================  ===================
+
+The store columns span 80.2 x 92.9 um. West of them 94.6 um remain, against
+112.6 um at ``dwu_q256_lp``, and below them 37.0 um.
+
+The first attempt was judged at placement and on a trial global route
+(``make region-report LEVEL=dwu_q256_3buf``, on the placed database of the
+build that R43 signed off, rebuilt the same). The tag array region was
+55.6% dense, the core's free area 46.6%, and the global route found no
+overflow, with 20.9% of the core's tracks and 23.2% of the tag array's in
+use. Every class of path kept at least 63.1 ps at SS on placement
+estimates, the worst ``cr_entry`` to ``u_pass_kill``. The paths that the
+plan named as the risk of three columns kept far more: the read data of the
+east column to ``u_test_pipe`` 224.6 ps and to ``u_tile_port`` 245.2 ps, and
+the store data from ``u_tile_port`` into the west column 304.9 ps. The
+levers of the plan (another column order, two columns back to back around
+a shared channel) were therefore not needed, and the floorplan was kept.
+On the finished database the classes nearest to failing at SS are
+``cr_kill`` to ``u_commit`` at 13.4 ps, ``cr_entry`` to ``u_defer_queue`` at
+19.0 ps and ``tp_st_ready`` to ``u_tile_port`` at 20.6 ps, none of them a
+store column's, whose read data keep at least 174.2 ps.
+
+24.11 Pins, Grid and Spare Cells
+--------------------------------
+
+The pins keep the edges, order and layers of ``dwu_q256``. Their places are
+written for the outline by ``flow/pin_order.py`` into
+``flow/dwu_q256_3buf_pins.txt``, with the groups moved by the outline's
+change as in Section 14.6: the combiner result pins are centred over the
+pin channel of bank 0, ``cr_entry[0]`` stands 45.996 um from the west end of
+the north edge, and the tile port's 264 pins start 36.732 um from the south
+end of the east edge and end at 125.1 um of 134.2 um. The pin check
+compares names, directions, edges, order, layers and shapes with
+``dwu_q256``, not places or the die area, and fails two exchanged pins.
+
+The grid is the core grid of ``dwu_q256`` with the queue-band grid of the
+grade, three M5 supply pairs at 2.7 um pitch over each queue macro, from
+the first layout, since the store band carries half as much macro power
+again. The IR check by group reports each store column, the queue macros,
+the tag-array cells and the other standard cells on their own.
+
+The spare cells follow the plan of ``dwu_q256_eco``, 35 clusters of 13
+cells on a 7 x 5 grid scaled to the outline. A grid point that falls on a
+macro takes the nearest free sites. The review's estimate of the reach was
+about 19 um. On the finished database the spare check finds the 455 cells,
+0.88% of the other instances, and every site of the rows within 19.54 um of
+a cluster's centre, under its limit of 20 um (``make spare-check
+LEVEL=dwu_q256_3buf``).
+
+24.12 Clock Tree
+----------------
+
+The tree stage of ``dwu_q256_compact`` is carried over (Section 22.5), with
+ten macro gates and 28 gated pins: each gate stands at the centroid of its
+pins, each gated pin has a buffer of its own, and a move of a gate up the
+tree is kept only where it brings the gate's macros nearer the registers'
+mean. In the build of R43 the four queue gates and store gates 0 to 4 move
+up one level, and store gate 5 stays, since one level up its macros would
+arrive at 214.1 ps against a mean of 239.7 ps, further off than the
+256.4 ps where they stand. After the tree, on placement estimates at SS,
+the gated pins arrive at 216.6 to 256.4 ps against a mean of 239.8 ps.
+The clock report of the finished database gives each store column's pins
+on their own (DWU Design Review, DT-5); the figures are in Section 24.13.
