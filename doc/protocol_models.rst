@@ -374,7 +374,7 @@ narrow buffer                       one bit of the buffer number in the entries 
 ==================================  =================================================
 
 Each counterexample at three buffers is a case of the bench of
-``dwu_q256_3buf`` (verification, Section 10): the engine's order by the held
+``dwu_q256_3buf`` (Verification, Section 3.6): the engine's order by the held
 fourth prepare of the ``tiles`` run, the narrow buffer by the light-tile and
 command-order runs, whose stores hold tiles rendered on buffer 2, and the
 finish rule and candidate mask by the runs that cover them at two buffers,

@@ -474,6 +474,68 @@ is not run again. The gate-access check of Section 3.4 and the gate-duty
 check of Section 8.4 bind into the top that ``DWU_TOP`` names and run at
 the level, the first over its 36 runs.
 
+3.6 Three-Buffer Derivative
+---------------------------
+
+``dwu_q256_3buf`` runs the twelve runs of the locked bench through the
+level's bench patch, on its own case set ``tests/cases/q256_3buf`` with
+``DWU_TILE_BUFFERS`` set to 3 (specification, Section 24.8, which lists every
+case file and check that differs from the locked set). The locked bench,
+its case files and the identifier's bench patch are unchanged for the
+released levels. The twelve runs pass on the level's RTL at 1000 ps with
+the rates and the latency of ``dwu_q256_lp``, and the round_trip run is
+followed in the same simulation by the light-tile test, which gave
+``light_tile_quads_per_kiloclock`` 985 against the goal of at least 940
+(R43). The runs that aim at the three buffers are these:
+
+* the command-order run, segment 0 of tiles: six tiles in the three-buffer
+  order, each buffer taking a clear and a load, with stores and discards
+  mixed;
+* the held fourth prepare, in the tiles run: three prepares before the
+  first release are taken, the fourth is held for 2,000 clocks with
+  ``tp_cmd_ready`` low, and the block works again after the core reset that
+  ends the hold (DWU Design Review, DT-1);
+* the core reset in mid-traffic of core_reset: the bench checks that all
+  three buffers hold a tile when the reset falls, during a store
+  overlapped with a load and with results pending, and the next segment
+  accesses the store from the first clock after the reset, with three
+  prepares taken before the first release;
+* the light-tile test, whose stores hold tiles rendered on all three
+  buffers and whose figure covers tiles 4 to 15.
+
+``make bench-3buf-bad`` runs the level's bench on the RTL of
+``dwu_q256_lp``: the ring test fails on the identifier alone and the tiles
+test where its third prepare is held, as they must. ``make light-tiles-lp``
+runs the light-tile test at ``dwu_q256_lp`` in the two-buffer order, which
+gave 657 (3,072 quads in 4,670 clocks), and its bad case fails on the
+signature of the first store. ``make cases-check`` finds every committed
+case set equal to the generator's output, and its bad case finds all 65
+files of the level's set written at two buffers different.
+
+The gate-access check of Section 3.4 runs at the level over its 36 runs
+with twelve store macros (``make gate-access LEVEL=dwu_q256_3buf``), and no
+access met a closed gate. Its bad case opens gate 5, of buffer 2, a clock
+late, and the check fails 9 of the 12 runs, every miss at macros 10 and 11
+behind that gate. A second bad case, ``make gate-access-ce-bad``, holds
+``ce_in`` of store macro 10 at 1, the survivor of Section 8.5, and the check
+fails all twelve runs, every miss at macro 10 (6,160 in the workload run).
+The gate-duty check holds the ten gates to the table of the specification,
+Section 24.6, over the 7,706 clocks of the workload run, and each of the
+two gate mutants of ``dwu_q256_lp`` fails it on its own gate alone.
+
+The lockstep comparison (``make lockstep LEVEL=dwu_q256_3buf``) runs the
+bench of ``dwu_q256_lp`` with the locked case set on the level and on
+``dwu_q256_lp``, in the two-buffer order, over the twelve runs and the six
+seeded runs at seeds 2 to 5. It passes when every run agrees in every
+clock, ID reads set aside, or differs first at the port and for the cause
+that the list of allowed differences gives (specification, Section 24.7).
+In the last run 20 runs agreed in every clock and 16 differed first at an
+allowed port, the earliest at clock 3,063 of tiles at seed 3. A run that
+differs is compared only up to its first difference. The bad case raises
+``cr_ready`` a clock late: 18 runs fail at ``cr_ready``, the allowed ones
+among them, and the ring run fails with the two ID values exchanged.
+Both checks run on the RTL only, and shift mode is not compared.
+
 4. Review Findings
 ==================
 
@@ -822,6 +884,37 @@ On the level's RTL the enabled count of every gate equals that of its
 planned enable on the RTL of ``dwu_q256_eco`` (``make gate-duty
 LEVEL=dwu_q256_eco``), and the bench passed all three runs.
 
+8.5 Survivors at dwu_q256_3buf
+------------------------------
+
+The sign-off run of the level (R43) measured 100% of lines (693 of 693)
+and 99.7% of branches, and its draw caught 29 of 30 mutants and 16 of 20
+control mutants, against bars of 26 and 14. The same draw, run again on its
+own (``signoff run signoff/dwu_q256_3buf.toml --only mutants -j 4``), left
+the five survivors below. Four are survivors of Sections 8.3 and 8.4. The
+fifth is new at the level and is caught by the gate-access check.
+
+==============================================  ==============================================================
+Mutant                                          Reason it survives, or test that catches it
+==============================================  ==============================================================
+``ce_in`` of store macro 10 (buffer 2, bank     The macro also reads in clocks that need no access. Its data
+5) stuck at 1                                   is never selected then, so no port changes. ``make
+                                                gate-access-ce-bad`` applies it to a copy of the store, and
+                                                the gate-access check fails every run at macro 10, whose
+                                                gate is closed in most of those clocks.
+``prepare_take`` stuck at 0 in the term that    As in Section 8.3: ``tp_ld_ready`` rises one clock later,
+gives ``tp_ld_ready``                           which the Interface Specification does not state.
+reset term of the clock gate enable of tag      As in Section 8.3: the two-state bench has no unknown start
+entry 68 stuck at 0                             for the term to matter.
+``u_hold_queue.hz_valid`` without its reset     As in Section 8.3: ``hz_valid`` is low before the reset ends.
+``write_open`` of queue bank 0 stuck at 1       As in Section 8.4: caught by the gate-duty check, which fails
+                                                it on queue write bank 0 alone at this level too.
+==============================================  ==============================================================
+
+The sign-off tool set aside seven mutants of the draw by its rule, each a
+change of a RAM's idle pins, unused reads, order of words or scan mode, and
+drew others in their place.
+
 9. Known Weaknesses
 ===================
 
@@ -891,3 +984,16 @@ The bench has the weaknesses listed below.
   gate-level bench runs and equivalence check.
 * The workload run has no immediate store write, so the store enable's
   test-write term is exercised only by the other runs.
+* At ``dwu_q256_3buf`` the protocol model runs one quad per tile at three
+  buffers, and the pipeline model has no buffer count (Protocol Models,
+  Section 8).
+* The lockstep of ``dwu_q256_3buf`` compares a run that differs only up to
+  its first difference, and its list of allowed differences names each run
+  and seed. A change of the bench's draws can move a first difference, and
+  the list must then be written again from the causes of the
+  specification, Section 24.7.
+* The level's light-tile figure comes from one case of 18 tiles at one
+  round trip. Other tile sizes and round trips are covered by the
+  derivation of the specification, Section 24.5, not by a run.
+* ``ce_in`` of a store macro stuck at 1 is caught by the gate-access check
+  only, not by the bench, since it changes no port.
