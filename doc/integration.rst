@@ -1126,3 +1126,169 @@ into ``build/dwu_q256_compact/handoff`` under the cell name
 the SDC of each mode and the pin file, and ``make handoff-check
 LEVEL=dwu_q256_compact`` holds them to each other and to the level's pin
 order.
+
+16. Three-Buffer Derivative dwu_q256_3buf
+=========================================
+
+The three-buffer derivative ``dwu_q256_3buf`` has the function, ports, pin
+order, clocks and 256-entry queue of ``dwu_q256_lp``, with a third tile
+buffer of four more store macros, so that a stream of light tiles runs at
+nearly one quad per clock (DWU Specification, Section 24). Its views carry
+the cell name ``dwu_q256_3buf``, because its function, abstract and pins
+differ, and a chip library can hold it beside the other levels. The table
+below gives the points in which it differs from ``dwu_q256_lp``.
+
+==========================================  ===========================  ===============================
+Item                                        ``dwu_q256_lp``              ``dwu_q256_3buf``
+==========================================  ===========================  ===============================
+Cell name of the views                      ``dwu_q256``                 ``dwu_q256_3buf``
+ID                                          0x44570110                   0x44570111
+Tile buffers, store macros                  2, 8                         3, 12
+Command orders taken                        two-buffer                   two-buffer and three-buffer
+LEF size                                    185.382 x 125.010 um         199.152 x 134.190 um
+Die area                                    23,175 um2                   26,724 um2
+Core, utilization at the end                181.062 x 120.690 um, 58.5%  194.832 x 129.870 um, 58.2%
+Store columns, x of the macros              114.750 and 146.502 um       96.768, 128.520 and 160.272 um
+Queue pairs, x of the west macros           32.724 and 67.176 um         23.760 and 58.212 um
+Lowest store macro, lowest queue macro      y = 30.0 and 53.5 um         y = 39.1 and 62.6 um
+Macro clock gates, gated pins               8, 24                        10, 28
+Power grid over the queue macros            core grid                    three M5 pairs a macro
+Wire length                                 396,766 um                   524,591 um
+==========================================  ===========================  ===============================
+
+The three store columns stand against the north edge of the core with their
+pins facing west, buffer 0 in the west and buffer 2 in the east, and the
+queue rows against the north edge west of them. The macro coordinates are
+those of the level's finished DEF (R43).
+
+16.1 Command Order and Identifier
+---------------------------------
+
+The level takes the two-buffer order of Section 5.3 and the three-buffer
+order, prepare 0, prepare 1, prepare 2, release 0, prepare 3, release 1,
+and so on. In the two-buffer order it behaves at its ports as
+``dwu_q256_lp``, apart from ID and the clocks in which a store waits behind
+a prepare at ``dwu_q256_lp`` (DWU Specification, Section 24.7). The
+three-buffer order blocks the tile port of every two-buffer level, the
+released levels among them, at its third prepare until a core reset.
+Software therefore reads ID and uses the three-buffer order only where
+bits 3:0 read 1, as they do at this level (0x44570111). After a core reset,
+which marks all three buffers empty, the tile engine starts again from
+prepare 0.
+
+16.2 Pins
+---------
+
+The pins keep the edges, order, layers and shapes of ``dwu_q256``, and their
+places are those of the level's own pin file, ``dwu_q256_3buf_pins.txt``,
+which ``make handoff`` writes beside the views. The first pin of each group
+moves with the outline as the table below gives, and the pitch within each
+group is unchanged. ``make pin-check LEVEL=dwu_q256_3buf`` holds the 543
+signal pins to the direction, edge, order, layer and shape of those of
+``dwu_q256``.
+
+================================  ====================  ====================
+First pin                         ``dwu_q256``          ``dwu_q256_3buf``
+================================  ====================  ====================
+``qi_valid``, west edge           8.028 um              8.028 um
+``cr_entry[0]``, north edge       54.684 um             45.996 um
+``tp_ld_data[0]``, east edge      27.564 um             36.732 um
+``scan_in[0]``, south edge        75.180 um             82.092 um
+================================  ====================  ====================
+
+16.3 Clocks
+-----------
+
+The table below gives the insertion delay and skew of both clocks at each
+corner over every sink, the 28 gated macro pins among the 9,618 of ``clk``,
+extracted with the kit update's scaled rules (R43, ``make clock-report
+LEVEL=dwu_q256_3buf``). Each store column's four pins are given on their
+own below the table. The port registers of ``clk`` keep within 18.4 ps of
+their mean (sign-off clocks check).
+
+==========  ======  ===================  ======================
+Clock       Corner  ``dwu_q256_lp``      ``dwu_q256_3buf``
+==========  ======  ===================  ======================
+``clk``     SS      239.6 / 33.2 ps      245.9 / 46.8 ps
+``clk``     TT      176.1 / 25.9 ps      183.1 / 36.9 ps
+``clk``     FF      141.0 / 22.9 ps      149.4 / 32.8 ps
+``rg_clk``  SS      106.5 / 4.0 ps       105.9 / 3.3 ps
+``rg_clk``  TT      76.5 / 3.5 ps        76.9 / 3.9 ps
+``rg_clk``  FF      60.5 / 3.5 ps        61.3 / 4.2 ps
+==========  ======  ===================  ======================
+
+=========================  ===================  ===================  ===================
+Gated pins                 SS                   TT                   FF
+=========================  ===================  ===================  ===================
+Store column of buffer 0   211.9 to 218.2 ps    154.3 to 161.6 ps    123.1 to 130.6 ps
+Store column of buffer 1   211.7 to 218.5 ps    154.9 to 162.3 ps    124.0 to 131.5 ps
+Store column of buffer 2   199.1 to 241.7 ps    146.2 to 176.8 ps    116.6 to 140.4 ps
+Queue macros, 16 pins      222.2 to 225.9 ps    162.9 to 166.2 ps    129.9 to 134.0 ps
+Mean of the ``clk`` sinks  226.8 ps             165.6 ps             132.2 ps
+=========================  ===================  ===================  ===================
+
+The east column spreads most, because the gate of its odd bank stays at its
+level of the tree while the even bank's gate moves up one (DWU
+Specification, Section 24.12). The insertion delay of ``clk`` is within
+10 ps of that of ``dwu_q256_lp`` at each corner.
+
+16.4 Power and IR Drop
+----------------------
+
+The table below gives the sign-off power of the level by group on the
+workload run at TT (``make power-split LEVEL=dwu_q256_3buf``) and over the
+bench's steady window from the project's own run of the same analysis
+(``signoff/dwu_q256_3buf_steady.toml``, only the power check), beside those
+of ``dwu_q256_lp``, on the database of R43. The macro figures include the
+specification's estimates of 2.0 mW a store macro and 3.0 mW a queue
+macro, 48 mW for the twenty macros whatever the gating, against 40 mW for
+sixteen. The estimates of the four store macros more give 8.0 mW of the
+9.0 mW that the level adds over the whole run: by unit the store takes
+35.3 mW (26.5 mW at ``dwu_q256_lp``) and the queue 38.3 mW, as before.
+
+=========================================  ===============  ===============  ===============  ===============
+Group                                      lp, whole run    3buf, whole      lp, steady       3buf, steady
+=========================================  ===============  ===============  ===============  ===============
+Total                                      80.2 mW          89.2 mW          95.9 mW          105.2 mW
+Macros                                     63.9 mW          72.4 mW          76.4 mW          84.9 mW
+Sequential cells                           8.4 mW           8.5 mW           9.1 mW           9.3 mW
+Clock network                              4.4 mW           4.4 mW           4.5 mW           4.5 mW
+Combinational cells                        3.5 mW           3.9 mW           5.8 mW           6.5 mW
+Leakage power, all groups                  2.1 mW           2.6 mW           2.1 mW           2.6 mW
+=========================================  ===============  ===============  ===============  ===============
+
+The table below gives the worst static drop of each group on each rail
+(``make ir-groups LEVEL=dwu_q256_3buf``). Each store column is a group of
+its own, from west to east, and the cells below the queue band and west of
+the store, where the tag array stands, form another. The queue-band grid
+feeds each queue macro through three M5 pairs, as at ``dwu_q256_compact``.
+
+==================================  ===================  ===================  ===================
+Group                               VDD                  VSS                  ``dwu_q256_lp``
+==================================  ===================  ===================  ===================
+Queue macros                        0.59% (4.1 mV)       0.61% (4.3 mV)       0.97%, 1.12%
+Store column 1, buffer 0            0.46% (3.2 mV)       0.47% (3.3 mV)       0.60%, 0.64%
+Store column 2, buffer 1            0.50% (3.5 mV)       0.50% (3.5 mV)       (both columns)
+Store column 3, buffer 2            0.47% (3.3 mV)       0.47% (3.3 mV)       not present
+Tag-array cells                     0.46% (3.2 mV)       0.49% (3.4 mV)       not a group
+Standard cells                      0.49% (3.4 mV)       0.52% (3.7 mV)       0.64%, 0.69%
+==================================  ===================  ===================  ===================
+
+The macro views are typical only, so the macro figures, the totals and the
+drop are estimates that rest on the specification's 2.0 mW a store macro
+and 3.0 mW a queue macro.
+
+16.5 Spare Cells, Utilization and Hand-off Views
+------------------------------------------------
+
+The level has the spare-cell plan of ``dwu_q256_eco``, 455 cells in 35
+clusters on the 7 x 5 grid of its own core, 0.88% of the instances, with
+every site of the rows within 19.5 um of a cluster's centre (``make
+spare-check LEVEL=dwu_q256_3buf``). The cells fill 58.2% of the core at the
+end, and the level was sized at 54% of its first synthesis, as the
+requirements ask. ``make handoff`` writes its views into
+``build/dwu_q256_3buf/handoff`` under the cell name ``dwu_q256_3buf``: GDS,
+netlist, SPEF and Liberty at SS, TT and FF, LEF, the SDC of each mode and
+the pin file, and ``make handoff-check LEVEL=dwu_q256_3buf`` holds them to
+each other and to the level's pin order. Each timing view is written in a
+run of its own corner.

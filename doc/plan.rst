@@ -2700,3 +2700,52 @@ arrive at 214.1 ps against a mean of 239.7 ps, further off than the
 the gated pins arrive at 216.6 to 256.4 ps against a mean of 239.8 ps.
 The clock report of the finished database gives each store column's pins
 on their own (DWU Design Review, DT-5); the figures are in Section 24.13.
+
+24.13 Results
+-------------
+
+The first layout of the level passed the sign-off command with SIGNOFF
+PASS (R43, ``signoff run signoff/dwu_q256_3buf.toml --record``), the die
+area, power and light-tile goals included, and every own check of the level
+passed on the same database. The table below gives its main figures beside
+those of ``dwu_q256_lp`` (R35).
+
+=========================================  ===========================  ===========================
+Figure                                     ``dwu_q256_lp`` (R35)        ``dwu_q256_3buf`` (R43)
+=========================================  ===========================  ===========================
+Light tiles, quads per kiloclock           657 (own run, two-buffer     985
+                                           order)
+Die area                                   23,175 um2                   26,724 um2, 15.3% more
+Power on the workload, whole run           80.2 mW                      89.2 mW
+Power over the steady window (own run)     95.9 mW (R36)                105.2 mW
+Setup slack, SS / TT / FF                  +25.9 / +121.6 / +169.6 ps   +13.7 / +116.6 / +170.0 ps
+Hold slack, both modes, SS / TT / FF       +20.0 / +13.3 / +7.4 ps      +24.3 / +16.0 / +9.8 ps
+Insertion delay / skew of clk at SS        240 / 33 ps                  246 / 47 ps
+Port registers from the mean at SS         13.4 ps                      18.4 ps
+Static IR drop, worst rail                 1.12% (VSS, queue macro 2)   0.61% (VSS, queue macro 2)
+Placed instances                           47,627                       52,185
+Utilization                                58.5%                        58.2%
+Wire length                                396,766 um                   524,591 um
+SLVT share of instances                    5.8%, no SLVT sequential     1.6%, no SLVT sequential
+Spare cells                                455, within 17.8 um          455, within 19.5 um
+Router violations, DRC, LVS                0, 0, 0                      0, 0, 0
+=========================================  ===========================  ===========================
+
+The power on the workload rises by 9.0 mW. Of that, 8.0 mW is the
+specification's estimate of 2.0 mW for each of the four store macros more,
+which counts whatever the gating, while the macro clock gates keep the
+gated pins at the 21.66 mW of ``dwu_q256_lp`` (Section 24.6). The IR drop
+falls, because the queue-band grid feeds each queue macro through three M5
+pairs from the first layout (Integration Notes, Section 16.4).
+
+24.14 RTL Freeze of dwu_q256_3buf
+---------------------------------
+
+The level's RTL is frozen at commit ef9998b, the last change of
+``threebuf/dwu_q256_3buf/three_buffers.patch``, which with
+``top_name.patch`` of the same folder stands on the patches of
+``dwu_q256_lp`` (Section 20.8). Placed timing was within reach at the first
+placement of the frozen RTL (Section 24.10), and every later change of the
+level was in its bench, case set, checks, layout scripts or documents. A
+later RTL change at this level needs a reason from a report, a review
+finding or a failing test, recorded with the change.
