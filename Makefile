@@ -1458,9 +1458,9 @@ ci-flow-compact:
 ci-flow-3buf:
 	$(MAKE) --no-print-directory ci-layout ci-simulation LEVEL=dwu_q256_3buf
 
-# The three-buffer level's gate checks, its lockstep against dwu_q256_lp, its
-# case sets and its bench's runs on the RTL of dwu_q256_lp, each with its bad
-# case.
+# The three-buffer level's gate checks, its case sets and its bench's runs on
+# the RTL of dwu_q256_lp, each with its bad case. Its lockstep against
+# dwu_q256_lp runs in make signoff only.
 ci-gates-3buf:
 	$(MAKE) --no-print-directory gate-access gate-access-bad gate-access-ce-bad gate-duty-check gate-duty-check-bad LEVEL=dwu_q256_3buf
 	$(MAKE) --no-print-directory cases-check cases-check-bad light-tiles-lp light-tiles-lp-bad bench-3buf-bad LEVEL=dwu_q256_3buf
