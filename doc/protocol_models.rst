@@ -361,17 +361,26 @@ the model and its result are unchanged (8,704,711 states, pass).
 buffers as well, with one alternative of its own:
 
 ==================================  =================================================
-Alternative at three buffers        Finding
+Alternative at three buffers        Finding (``make -C model alternatives``)
 ==================================  =================================================
 none (the checked model)            pass, 8,839,563 states in 42 s on four threads
-plan finish rule                    counterexample, as at two buffers
-no candidate mask                   counterexample, as at two buffers
-engine order free                   counterexample, as at two buffers
-narrow buffer                       one bit of the buffer number in the entries and
-                                    landed quads: tile 2's commit lands in buffer 0,
-                                    which tile 0 has finished (``store write to a
-                                    buffer that the tile port owns``)
+plan finish rule                    counterexample after 16,647 states, as at two
+                                    buffers (store write to a buffer that the tile
+                                    port owns)
+no candidate mask                   counterexample after 49,114 states (store word
+                                    differs from sequential order), where at two
+                                    buffers a test read differs first
+engine order free                   counterexample after 6,855,125 states, as at two
+                                    buffers (deadlock)
+narrow buffer                       counterexample after 1,560,727 states: one bit of
+                                    the buffer number in the entries and landed
+                                    quads, so tile 2's commit lands in buffer 0,
+                                    which tile 0 has finished (store write to a
+                                    buffer that the tile port owns)
 ==================================  =================================================
+
+The counts are those of the last run of each model at three buffers, on
+four threads.
 
 Each counterexample at three buffers is a case of the bench of
 ``dwu_q256_3buf`` (Verification, Section 3.6): the engine's order by the held
