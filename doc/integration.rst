@@ -1201,8 +1201,8 @@ First pin                         ``dwu_q256``          ``dwu_q256_3buf``
 
 The table below gives the insertion delay and skew of both clocks at each
 corner over every sink, the 28 gated macro pins among the 9,618 of ``clk``,
-extracted with the kit update's scaled rules (R43, ``make clock-report
-LEVEL=dwu_q256_3buf``). Each store column's four pins are given on their
+extracted with the kit update's scaled rules (R43 and R44, ``make
+clock-report LEVEL=dwu_q256_3buf``). Each store column's four pins are given on their
 own below the table. The port registers of ``clk`` keep within 18.4 ps of
 their mean (sign-off clocks check).
 
@@ -1239,7 +1239,8 @@ The table below gives the sign-off power of the level by group on the
 workload run at TT (``make power-split LEVEL=dwu_q256_3buf``) and over the
 bench's steady window from the project's own run of the same analysis
 (``signoff/dwu_q256_3buf_steady.toml``, only the power check), beside those
-of ``dwu_q256_lp``, on the database of R43. The macro figures include the
+of ``dwu_q256_lp``, on the database of R43 built again in R44. The macro
+figures include the
 specification's estimates of 2.0 mW a store macro and 3.0 mW a queue
 macro, 48 mW for the twenty macros whatever the gating, against 40 mW for
 sixteen. The estimates of the four store macros more give 8.0 mW of the
@@ -1258,7 +1259,7 @@ Leakage power, all groups                  2.1 mW           2.6 mW           2.1
 =========================================  ===============  ===============  ===============  ===============
 
 The table below gives the worst static drop of each group on each rail
-(``make ir-groups LEVEL=dwu_q256_3buf``). Each store column is a group of
+(R44, ``make ir-groups LEVEL=dwu_q256_3buf``). Each store column is a group of
 its own, from west to east, and the cells below the queue band and west of
 the store, where the tag array stands, form another. The queue-band grid
 feeds each queue macro through three M5 pairs, as at ``dwu_q256_compact``.
@@ -1283,7 +1284,7 @@ and 3.0 mW a queue macro.
 
 The level has the spare-cell plan of ``dwu_q256_eco``, 455 cells in 35
 clusters on the 7 x 5 grid of its own core, 0.88% of the instances, with
-every site of the rows within 19.5 um of a cluster's centre (``make
+every site of the rows within 19.5 um of a cluster's centre (R44, ``make
 spare-check LEVEL=dwu_q256_3buf``). The cells fill 58.2% of the core at the
 end, and the level was sized at 54% of its first synthesis, as the
 requirements ask. ``make handoff`` writes its views into

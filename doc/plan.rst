@@ -2596,7 +2596,7 @@ and the width that the area then asks, 194.72 um, rounds to 3,608 sites of
 Item                         Value                             ``dwu_q256_lp``
 ===========================  ================================  ==================
 Core                         194.832 x 129.870 um,             181.062 x 120.690
-                             25,303.0 um2, 1.50:1
+                             25,302.8 um2, 1.50:1
 Die, 2.16 um margin          199.152 x 134.190 um,             23,175 um2
                              26,724.2 um2
 Synthesized basis            13,655.4 um2                      11,848.2 um2
@@ -2643,9 +2643,9 @@ The store columns span 80.2 x 92.9 um. West of them 94.6 um remain, against
 112.6 um at ``dwu_q256_lp``, and below them 37.0 um.
 
 The first attempt was judged at placement and on a trial global route
-(``make region-report LEVEL=dwu_q256_3buf``, on the placed database of the
-build that R43 signed off, rebuilt the same). The tag array region was
-55.6% dense, the core's free area 46.6%, and the global route found no
+(run R44, ``make region-report LEVEL=dwu_q256_3buf`` on a build of the
+layout inputs of R43). The tag array region was 55.6% dense, the cells
+filled 46.6% of the core's free area, and the global route found no
 overflow, with 20.9% of the core's tracks and 23.2% of the tag array's in
 use. Every class of path kept at least 63.1 ps at SS on placement
 estimates, the worst ``cr_entry`` to ``u_pass_kill``. The paths that the
@@ -2681,10 +2681,10 @@ the tag-array cells and the other standard cells on their own.
 The spare cells follow the plan of ``dwu_q256_eco``, 35 clusters of 13
 cells on a 7 x 5 grid scaled to the outline. A grid point that falls on a
 macro takes the nearest free sites. The review's estimate of the reach was
-about 19 um. On the finished database the spare check finds the 455 cells,
-0.88% of the other instances, and every site of the rows within 19.54 um of
-a cluster's centre, under its limit of 20 um (``make spare-check
-LEVEL=dwu_q256_3buf``).
+about 19 um. On the finished database (R44) the spare check finds the 455
+cells, 0.88% of the other instances, and every site of the rows within
+19.54 um of a cluster's centre, under its limit of 20 um (``make
+spare-check LEVEL=dwu_q256_3buf``).
 
 24.12 Clock Tree
 ----------------
@@ -2693,13 +2693,14 @@ The tree stage of ``dwu_q256_compact`` is carried over (Section 22.5), with
 ten macro gates and 28 gated pins: each gate stands at the centroid of its
 pins, each gated pin has a buffer of its own, and a move of a gate up the
 tree is kept only where it brings the gate's macros nearer the registers'
-mean. In the build of R43 the four queue gates and store gates 0 to 4 move
-up one level, and store gate 5 stays, since one level up its macros would
-arrive at 214.1 ps against a mean of 239.7 ps, further off than the
-256.4 ps where they stand. After the tree, on placement estimates at SS,
+mean. In the build of R43 and R44 the four queue gates and store gates 0
+to 4 move up one level, and store gate 5 stays, since one level up its
+macros would arrive at 214.1 ps against a mean of 239.7 ps, further off
+than the 256.4 ps where they stand. After the tree, on placement estimates at SS,
 the gated pins arrive at 216.6 to 256.4 ps against a mean of 239.8 ps.
 The clock report of the finished database gives each store column's pins
-on their own (DWU Design Review, DT-5); the figures are in Section 24.13.
+on their own (DWU Design Review, DT-5), as the Integration Notes,
+Section 16.3, give them.
 
 24.13 Results
 -------------

@@ -890,7 +890,7 @@ LEVEL=dwu_q256_eco``), and the bench passed all three runs.
 The sign-off run of the level (R43) measured 100% of lines (693 of 693)
 and 99.7% of branches, and its draw caught 29 of 30 mutants and 16 of 20
 control mutants, against bars of 26 and 14. The same draw, run again on its
-own (``signoff run signoff/dwu_q256_3buf.toml --only mutants -j 4``), left
+own in R44 (``signoff run signoff/dwu_q256_3buf.toml --only mutants -j 4``), left
 the five survivors below. Four are survivors of Sections 8.3 and 8.4. The
 fifth is new at the level and is caught by the gate-access check.
 

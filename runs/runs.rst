@@ -79,6 +79,7 @@ R42   cf5c76c  grade release  +9.7       0          +8.4 FF   0         0      1
 R42   cf5c76c  lp release     +25.9      0          +7.4 FF   0         0      12,656     r42_release.rst
 R42   cf5c76c  compact rel.   +10.7      0          +8.0 FF   0         0      12,667     r42_release.rst
 R43   6450c23  sign-off       +13.7      0          +9.8 FF   0         0      14,715     r43_3buf_signoff.rst
+R44   d3c63a7  measurement    n/a        n/a        n/a       0         n/a    n/a        r44_3buf_measure.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -126,3 +127,8 @@ earlier levels equal R38 byte for byte, and ``dwu_q256_compact`` equals R41.
 R43 is the first layout and sign-off of the three-buffer level ``dwu_q256_3buf``,
 built from the merge commit 6450c23 with 8 layout threads; it gave SIGNOFF PASS with
 every own check of the level passing. Its figures were recorded in commit fe982e4.
+
+R44 built ``dwu_q256_3buf`` again from the layout inputs of R43 and judged its
+placement by floorplan region, with a trial global route that was not kept; it also
+split its power and IR drop by group, measured the steady window and listed the
+survivors of the sign-off draw.
