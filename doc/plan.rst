@@ -2732,6 +2732,14 @@ Spare cells                                455, within 17.8 um          455, wit
 Router violations, DRC, LVS                0, 0, 0                      0, 0, 0
 =========================================  ===========================  ===========================
 
+The worst setup path at SS runs from the ``cr_kill[2]`` input through a
+hold buffer of 35 ps, which hold repair put on the input, and seven gates of
+the kill merge to a register of the commit stage, and keeps 13.7 ps. The
+input's budget of 550 ps counts from the clock of the port registers
+(248.9 ps on this path), and the commit register's clock arrives 21.5 ps
+earlier, at 227.4 ps. The margin is thin but met at every corner, and it
+is a path of the commit stage, not of a store column (Section 24.10).
+
 The power on the workload rises by 9.0 mW. Of that, 8.0 mW is the
 specification's estimate of 2.0 mW for each of the four store macros more,
 which counts whatever the gating, while the macro clock gates keep the
