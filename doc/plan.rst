@@ -2733,8 +2733,8 @@ Router violations, DRC, LVS                0, 0, 0                      0, 0, 0
 =========================================  ===========================  ===========================
 
 The worst setup path at SS runs from the ``cr_kill[2]`` input through a
-hold buffer of 35 ps, which hold repair put on the input, and seven gates of
-the kill merge to a register of the commit stage, and keeps 13.7 ps. The
+hold buffer of 35 ps, which hold repair put on the input, its input buffer
+and eight gates to a register of the commit stage, and keeps 13.7 ps. The
 input's budget of 550 ps counts from the clock of the port registers
 (248.9 ps on this path), and the commit register's clock arrives 21.5 ps
 earlier, at 227.4 ps. The margin is thin but met at every corner, and it
