@@ -1087,10 +1087,10 @@ power-split-bad:
 # ---------------------------------------------------------------------- steady-window power
 
 # The sign-off command's power analysis, run by the project over the
-# bench's steady window on the finished layouts of dwu_q256_eco and
-# dwu_q256_lp, beside their whole-run sign-off figures. It is a report
-# only, and no level's sign-off configuration holds the window.
-STEADY_LEVELS := dwu_q256_eco dwu_q256_lp dwu_q256_compact
+# bench's steady window on the finished layouts of dwu_q256_eco, the gated
+# levels and dwu_q256_3buf, beside their whole-run sign-off figures. It is a
+# report only, and no level's sign-off configuration holds the window.
+STEADY_LEVELS := dwu_q256_eco dwu_q256_lp dwu_q256_compact dwu_q256_3buf
 
 .PHONY: steady-power
 steady-power:
