@@ -2758,3 +2758,17 @@ placement of the frozen RTL (Section 24.10), and every later change of the
 level was in its bench, case set, checks, layout scripts or documents. A
 later RTL change at this level needs a reason from a report, a review
 finding or a failing test, recorded with the change.
+
+25. Release 1.6
+===============
+
+Release 1.6 is commit d43a746. One ``make signoff`` with the release bars on
+a clean checkout of it, with an empty build folder, built ``dwu``,
+``dwu_eco``, ``dwu_q256``, ``dwu_q256_eco``, ``dwu_q256_1g2``,
+``dwu_q256_lp``, ``dwu_q256_compact`` and ``dwu_q256_3buf`` to GDS and their
+hand-off views, and the sign-off command gave SIGNOFF PASS at all eight
+levels with every own check passing (run R45). The netlists and final
+databases of the seven levels of release 1.5 are those of R42, byte for
+byte, and those of ``dwu_q256_3buf`` are those of the build of R44, on the
+layout inputs that R43 signed off, whose recorded figures the release met
+again. The RTL of ``dwu_q256_3buf`` is that of its freeze (Section 24.14).

@@ -80,6 +80,14 @@ R42   cf5c76c  lp release     +25.9      0          +7.4 FF   0         0      1
 R42   cf5c76c  compact rel.   +10.7      0          +8.0 FF   0         0      12,667     r42_release.rst
 R43   6450c23  sign-off       +13.7      0          +9.8 FF   0         0      14,715     r43_3buf_signoff.rst
 R44   d3c63a7  measurement    n/a        n/a        n/a       0         n/a    n/a        r44_3buf_measure.rst
+R45   d43a746  release        +30.1      0          +1.6 FF   0         0      9,285      r45_release.rst
+R45   d43a746  ECO release    +26.6      0          +12.9 FF  0         0      10,463     r45_release.rst
+R45   d43a746  q256 release   +7.5       0          +6.0 FF   0         0      12,585     r45_release.rst
+R45   d43a746  q256 ECO rel.  +28.0      0          +7.6 FF   0         0      12,632     r45_release.rst
+R45   d43a746  grade release  +9.7       0          +8.4 FF   0         0      13,031     r45_release.rst
+R45   d43a746  lp release     +25.9      0          +7.4 FF   0         0      12,656     r45_release.rst
+R45   d43a746  compact rel.   +10.7      0          +8.0 FF   0         0      12,667     r45_release.rst
+R45   d43a746  3buf release   +13.7      0          +9.8 FF   0         0      14,715     r45_release.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -132,3 +140,7 @@ R44 built ``dwu_q256_3buf`` again from the layout inputs of R43 and judged its
 placement by floorplan region, with a trial global route that was not kept; it also
 split its power and IR drop by group, measured the steady window and listed the
 survivors of the sign-off draw.
+
+R45 is release 1.6, which built all eight levels from a clean checkout; its seven
+earlier levels equal R42 byte for byte, and ``dwu_q256_3buf`` equals R44's build and
+gave every recorded figure of R43 again.

@@ -7,24 +7,23 @@ result arrives, and two tile buffers in eight store macros alternate between ren
 and the tile port. The block is one flat level on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C),
 one per shader core. It is handed off as the frozen block `dwu` with a 128-entry queue,
 its kit-update ECO `dwu_eco`, the 256-entry derivative `dwu_q256`, its functional ECO
-`dwu_q256_eco`, the 1.2 GHz speed grade `dwu_q256_1g2`
-([layout](doc/images/dwu_q256_1g2_routed.png)), the low-power level `dwu_q256_lp`
-([layout](doc/images/dwu_q256_lp_routed.png)) with its macro clocks gated, and
-`dwu_q256_compact` ([layout](doc/images/dwu_q256_compact_routed.png)), the low-power
-level in a die 16.2% smaller under a cell name of its own, and `dwu_q256_3buf`, the
-low-power level with a third tile buffer in four more macros for light tiles, a
-departure from the requirements' two buffers on purpose (specification, Section 24.1).
+`dwu_q256_eco`, the 1.2 GHz grade `dwu_q256_1g2` ([layout](doc/images/dwu_q256_1g2_routed.png)),
+the low-power level `dwu_q256_lp` ([layout](doc/images/dwu_q256_lp_routed.png)) with
+gated macro clocks, `dwu_q256_compact` ([layout](doc/images/dwu_q256_compact_routed.png)),
+that level in a die 16.2% smaller, and `dwu_q256_3buf`
+([layout](doc/images/dwu_q256_3buf_routed.png)), that level with a third tile buffer for
+light tiles, a departure from the requirements' two buffers on purpose (specification,
+Section 24.1).
 
 ![Routed dwu_q256, cells only](doc/images/dwu_q256_routed.png)
 
 ## Results
 
-Release 1.5, commit cf5c76c, built the first seven levels from a clean checkout to
-SIGNOFF PASS with every own check passing (run R42 in [runs/](runs/runs.rst)); their
-figures come from it. `dwu_q256_3buf` gave SIGNOFF PASS with every own check passing in
-run R43 on the database built from commit 6450c23 (figures recorded in fe982e4). Release
-1.6, which is to build all eight levels from one clean checkout, has not run yet and is
-open. Rates are in quads per kiloclock.
+Release 1.6, commit d43a746, built all eight levels from a clean checkout to SIGNOFF
+PASS with every own check passing (run R45 in [runs/](runs/runs.rst)), and the figures
+come from it. The first seven levels equal release 1.5 byte for byte, and
+`dwu_q256_3buf` gave the figures of its first sign-off (R43) again. Rates are in quads
+per kiloclock.
 
 | Target | Limit | `dwu` | `dwu_eco` | `dwu_q256` | `dwu_q256_eco` | `dwu_q256_1g2` | `dwu_q256_lp` | `dwu_q256_compact` | `dwu_q256_3buf` | Measured by |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -48,23 +47,21 @@ open. Rates are in quads per kiloclock.
 | Pins, pin order, outline | as frozen, or as `dwu_q256` |  | 0 changes |  | 0 changes | 543 of 543 pins equal | 543 of 543 pins equal | 543 of 543 by edge, order, layer | 543 of 543 by edge, order, layer | signoff frozen, `make pin-check` |
 | Tree, placement, macros of an ECO | as released |  | 12 of 12 macros equal |  | 0 changes, 16 of 16 macros equal |  |  |  |  | signoff frozen, `make macro-check` |
 | Clock gates on the macros | recorded | none | none | none | none | none | 8 | 8 | 10 | `lowpower/` patch |
-| Spare cells | about 1%, within about 20 um | none | none | none | 455 (0.96%), 17.9 um | 455 (0.92%), 18.2 um | 455 (0.96%), 17.8 um | 455 (0.97%), 16.9 um | 455 (0.88%) | `make spare-check` |
+| Spare cells | about 1%, within about 20 um | none | none | none | 455 (0.96%), 17.9 um | 455 (0.92%), 18.2 um | 455 (0.96%), 17.8 um | 455 (0.97%), 16.9 um | 455 (0.88%), 19.5 um | `make spare-check` |
 | Utilization at the frozen outline | recorded | 58.8% | 66.2% | 58.2% | 58.4% | 60.2% | 58.5% | 70.2% | 58.2% | `make design-report` |
 | Placed instances | about 50,000 | 36,703 | 43,571 | 47,150 | 47,612 | 49,961 | 47,627 | 47,527 | 52,185 | signoff placement |
 | Router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | signoff |
 | Power on the workload | recorded, at most 100 mW when gated | 86.1 mW | 87.3 mW | 123.2 mW | 123.2 mW | 148.5 mW | 80.2 mW | 79.9 mW | 89.2 mW | signoff power |
 | Power over the bench's steady window | recorded |  |  |  | 126.5 mW |  | 95.9 mW | 95.7 mW | 105.2 mW | `make steady-power`, own run |
 
-Power and IR drop include the requirements' macro estimates (integration notes). `dwu_q256_compact` departs from the requirements' 54%
-start on purpose: its outline is sized from the placed area of `dwu_q256_lp`, and its
-layout check holds it to a 65% start and a 74% ceiling (specification, Section 22.2).
+Power and IR drop include the requirements' macro estimates (integration notes), and the
+compact level's outline is sized from the placed area of `dwu_q256_lp` (specification,
+Section 22.2).
 
-The specification is [doc/plan.rst](doc/plan.rst) (Sections 14 to 24, one per level).
-Ports and registers are specified in [doc/interface.rst](doc/interface.rst), the review table is
-[doc/design_review.rst](doc/design_review.rst), the protocol models are described in
-[doc/protocol_models.rst](doc/protocol_models.rst), the testbench in
-[doc/verification.rst](doc/verification.rst), and chip integration and the hand-off
-views in [doc/integration.rst](doc/integration.rst).
+The documents are the specification [doc/plan.rst](doc/plan.rst) (Sections 14 to 24,
+one per level), [interface](doc/interface.rst), [review table](doc/design_review.rst),
+[protocol models](doc/protocol_models.rst), [verification](doc/verification.rst) and
+[integration notes](doc/integration.rst) with the hand-off views.
 
 ## Known Limits
 
@@ -87,11 +84,12 @@ No item is pending in `signoff/pending` or `tb/pending`. These limits remain:
   (integration notes, Section 14.2).
 - On the two-buffer levels a tile of fewer than about the round trip plus 265 quads
   stalls at the next tile change (review table, DR-24); `dwu_q256_3buf` lifts this.
-- The setup margin of `dwu_q256_3buf` is thin (+13.7 ps, R43), and its die leaves 276
-  um2 under the goal. Its message model runs one quad a tile at three buffers.
+- The setup margin of `dwu_q256_3buf` is thin (+13.7 ps, specification, Section 24.13),
+  and its message model runs one quad a tile at three buffers.
 - Mutants that no test at the ports can see survive, two at `dwu` and three control
   mutants at the other 256-entry levels. Two more at the gated levels only hold a macro
-  gate open, and the gate-duty check fails both (verification, Sections 8 and 9).
+  gate open, and the gate-duty check fails both; one at `dwu_q256_3buf` reads a store
+  macro in idle clocks, and the gate-access check fails it (verification, Section 8).
 - The hand-off check shows that each timing model matches its layout, not that the
   timing is right. The four-state reset does not run on the routed netlist of `dwu`.
 
@@ -102,17 +100,15 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at every
-level but `dwu_eco`, and only the first three at `dwu_q256_compact`, whose logic is that
-of `dwu_q256_lp`. At every level with a flow of its own it runs the flow through
-placement, the equivalence of the placed netlist, the early sign-off, the layout check,
-the four-state reset, the scan shift and, at the last three, the pin check. It adds the
-kit-update checks, the comparison of `dwu_q256_eco` with `dwu_q256` and the gate checks
-of `dwu_q256_lp`, and runs each own check on its bad case. The routed checks, the
-lockstep, the gate checks of `dwu_q256_compact`, the IR checks by group and the power
-split run in `make signoff` only. `dwu_q256_3buf` adds its flow through placement, pin
-check, gate checks, case sets and the light-tile and two-buffer runs of its bench. CI
-took 11 minutes on a clean clone of commit 7579e21 with an empty home folder, beside a
-sign-off run.
+level but `dwu_eco` (only the first three at `dwu_q256_compact`, whose logic is that of
+`dwu_q256_lp`). At every level with a flow of its own it runs the flow through placement,
+the placed equivalence, the early sign-off, the layout check, the four-state reset, the
+scan shift and, at the last four, the pin check. It adds the kit-update checks, the
+comparison of `dwu_q256_eco` with `dwu_q256`, the gate checks of `dwu_q256_lp` and
+`dwu_q256_3buf` and the latter's case sets and bench runs, each own check with its bad
+case. The routed checks, the lockstep, the gate checks of `dwu_q256_compact`, the IR
+checks by group and the power split run in `make signoff` only. CI took 12 minutes on a
+clean clone of commit b519906 with an empty home folder, beside a release run.
 
 The main targets are listed below. `LEVEL` selects the level (`dwu` unless set) of a
 stage or an own check, such as `make clock-report LEVEL=dwu_q256`.
