@@ -107,8 +107,8 @@ scan shift and, at the last four, the pin check. It adds the kit-update checks, 
 comparison of `dwu_q256_eco` with `dwu_q256`, the gate checks of `dwu_q256_lp` and
 `dwu_q256_3buf` and the latter's case sets and bench runs, each own check with its bad
 case. The routed checks, the lockstep, the gate checks of `dwu_q256_compact`, the IR
-checks by group and the power split run in `make signoff` only. CI took 12 minutes on a
-clean clone of commit b519906 with an empty home folder, beside a release run.
+checks by group and the power split run in `make signoff` only. CI took 9 minutes on a
+clean clone of commit 353dcb1 with an empty home folder.
 
 The main targets are listed below. `LEVEL` selects the level (`dwu` unless set) of a
 stage or an own check, such as `make clock-report LEVEL=dwu_q256`.
