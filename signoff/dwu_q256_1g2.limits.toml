@@ -106,6 +106,20 @@ load_ff = 5.0
 figure = "bench_quads_per_kiloclock"
 min    = 1000
 
+# One quad per clock on a stream of alternating parity that mixes, quad by
+# quad, alpha-tested quads and quads that write at once, at a short round trip
+# and at the largest that the queue and the hazard rule allow: FIGURE
+# mixed_quads_per_kiloclock, the lower of the two.
+[[goal]]
+figure = "bench_mixed_quads_per_kiloclock"
+min    = 1000
+
+# One quad per clock on a stream of alternating parity with no alpha-tested
+# quad: FIGURE opaque_quads_per_kiloclock.
+[[goal]]
+figure = "bench_opaque_quads_per_kiloclock"
+min    = 1000
+
 # Quad input transfer to pass/kill transfer, uncontended: FIGURE pass_kill_latency_clocks.
 [[goal]]
 figure = "bench_pass_kill_latency_clocks"
