@@ -469,13 +469,16 @@ The chip must do the following for either level:
    clocks together and put no exception between them, and chain 11 passes
    from ``clk`` to ``rg_clk`` registers through a lockup latch.
 4. Hold ``scan_en`` and ``test_mode`` at 0 in functional operation.
-5. Release ``rg_rst_n`` and run ``rg_clk`` whenever the core is to leave
+5. Hold each reset input low across at least two rising edges of its clock,
+   with that clock running (Interface Specification, Section 10.1).
+6. Release ``rg_rst_n`` and run ``rg_clk`` whenever the core is to leave
    reset. The resets may be released in either order, and after a core
    reset the block does not take quads or tile commands until the ring slave
    has resent every core register (Section 3). The core keeps asking for the
    resend while it waits, and the ring slave repeats it, also after its own
-   reset.
-6. Keep the chip's wire from the ``scan_in`` pins short at the frozen level,
+   reset. ``rg_clk`` may stop at other times, and crossings then complete
+   after it restarts.
+7. Keep the chip's wire from the ``scan_in`` pins short at the frozen level,
    whose shift-mode hold at FF is +1.6 ps from ``scan_in[0]`` to the head of
    chain 0. The ECO level has +12.9 ps there.
 

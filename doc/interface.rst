@@ -604,9 +604,9 @@ n   Counter                     Increment
 ==  ==========================  ================================================================
 
 A quad held by a hazard is compared again every second clock, so counter 3
-grows by about one for every two clocks that a quad is held. No counter
-counts skipped entries or dropped results. The sticky error bits in the table
-below record that they occurred.
+grows by about one for every two clocks that a quad is held. Counter 4
+counts dropped results too, and no counter counts skipped entries. The sticky
+error bits in the table below record that they occurred.
 
 ===  =================  ===========================================================
 Bit  Error              Set when
@@ -644,7 +644,10 @@ An ERROR_CLEAR write clears the matching sticky bits in the core. The change
 shows in STATUS after the next snapshot. SNAPSHOT and ERROR_CLEAR writes that
 wait to cross are carried out in the order written. A second write of a
 command that is still waiting merges with it and keeps its place, and
-ERROR_CLEAR bits merge by OR.
+ERROR_CLEAR bits merge by OR. A command waits until it is sent to the core,
+and a write of a command in flight is carried out again after it. STATUS bit
+2 falls within 8 ``rg_clk`` periods per SNAPSHOT or ERROR_CLEAR waiting,
+counted from the write.
 
 9. Requests That Meet
 =====================
@@ -725,7 +728,8 @@ fourth if the first stage resolves late. With ``test_mode`` = 1 the
 synchronizers are bypassed. Every port valid and ready of a domain falls at
 the assertion of that domain's reset input and is low while its logic is in
 reset, so a transfer whose valid is high at the edge where the reset asserts
-is not taken.
+is not taken. Each reset input is held low across at least two rising edges
+of its clock, with that clock running.
 
 10.2 Core Reset Alone
 ---------------------
@@ -757,7 +761,7 @@ long as the core has not received them all. The core holds every core
 register within about 150 ``rg_clk`` periods (1.5 us) after ``rst_n`` is
 released, or after ``rg_rst_n`` when that is released later.
 
-COUNTER[n] and STATUS bits 10:8 read 0 from at most three ``rg_clk`` periods
+COUNTER[n] and STATUS bits 10:8 read 0 from at most four ``rg_clk`` periods
 after ``rst_n`` asserts until a snapshot completes after the resend, which
 is any SNAPSHOT written after ``qi_ready`` has risen. A SNAPSHOT or
 ERROR_CLEAR written while the core is in reset is either carried out after
@@ -799,20 +803,21 @@ Sections 1 to 10 with a deferred queue of 256 entries, and its cell is
 depth N, at both depths. Section 11.2 states the conditions of the two round
 trip figures.
 
-==================================================  ====================  ====================
-Figure                                              ``dwu``, ``dwu_eco``  ``dwu_q256``
-==================================================  ====================  ====================
-Queue depth N                                       128                   256
-Entry numbers on ``pk_entry`` and ``cr_entry``      0 to 127              0 to 255
-Pending entries, at most                            128                   256
-Entries skipped by one result, at most              127                   255
-Clocks with ``cr_ready`` low while a result skips   up to 127             up to 256
-Largest round trip at one quad per clock, no        127 clocks            255 clocks
+==================================================  ==================================  ==================================
+Figure                                              ``dwu``, ``dwu_eco``                ``dwu_q256``
+==================================================  ==================================  ==================================
+Queue depth N                                       128                                 256
+Entry numbers on ``pk_entry`` and ``cr_entry``      0 to 127                            0 to 255
+Pending entries, at most                            128                                 256
+Entries skipped by one result, at most              127                                 255
+Clocks with ``cr_ready`` low while a result skips   up to 127                           up to 256
+Largest round trip at one quad per clock, no        127 clocks                          255 clocks
 early revisit
-Largest round trip at one quad per clock, fully     127 clocks            249 clocks
+Largest round trip at one quad per clock, fully     127 clocks                          249 clocks
 covered overdraw of one tile
-Quads per tile for a tile change without a stall    round trip + 265      round trip + 265
-==================================================  ====================  ====================
+Quads per tile for a tile change without a stall    round trip + 265, or + 266 at an    round trip + 265, or + 266 at an
+                                                    even round trip                     even round trip
+==================================================  ==================================  ==================================
 
 Release 1.1's ``dwu_q256`` reads ID 0x44570100, the value of a 128-entry
 queue, so software must learn its depth from the chip's configuration.

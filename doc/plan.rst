@@ -713,8 +713,8 @@ the entry lives one clock longer, which still fits at 126 clocks
 The buffer of tile n-1 finishes about one round trip after its last quad, and
 its store and the overlapped prepare for tile n+1 then take about 265 clocks.
 Meanwhile tile n is rendered. Tile n+1 starts without a stall when tile n
-holds at least round trip + 265 quads, which is 392 quads at a round trip of
-127. A tile of 256 quads (no overdraw) then waits about 136 clocks at its
+holds at least round trip + 265 quads, or + 266 at an even round trip, which
+is 392 quads at a round trip of 127. A tile of 256 quads (no overdraw) then waits about 136 clocks at its
 start. Two tile buffers are the stated memories, so the rate of one quad per
 clock is met within a tile and across tile changes with enough overdraw. The
 workload run therefore uses tiles of at least that size.
@@ -978,7 +978,8 @@ its words after T quads.
 
 Tile change. Two tile buffers exist, and a swap costs about the round trip
 plus 265 clocks (Section 6). Tile n+1 starts without a stall when tile n
-holds at least RT+265 quads, which is 514 quads at a round trip of 249 and
+holds at least RT+265 quads, or RT+266 at an even RT, because an entry lives
+a clock longer there. That is 514 quads at a round trip of 249 and
 520 at 255. A tile of 256 quads without overdraw therefore waits about
 RT+9 clocks at its start (Section 10.6). The 265 clocks are the figure of
 release 1.0, since the store and the tile port do not change.
