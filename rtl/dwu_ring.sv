@@ -148,23 +148,42 @@ module dwu_ring (
   // Update sender
   // ====================================================================
   logic [REGISTERS-1:0] dirty;
+  logic [REGISTERS-1:0] round_left;
+  logic [REGISTERS-1:0] candidates;
+  logic [REGISTERS-1:0] after_last;
   logic [REGISTERS-1:0] taken;
   logic [4:0]           next_index;
+  logic [4:0]           last_index;
   logic [31:0]          next_data;
   logic                 update_loaded;
   logic                 update_busy;
   logic                 start;
-  logic [1:0]           idle_count;
+  logic                 round_open;
+  logic [1:0]           settle_count;
   logic                 resend;
 
   assign update_busy = (update_req_toggle != update_ack_sync) | update_loaded;
   assign start       = ~update_busy & (|dirty);
 
-  // Lowest dirty register first
+  // Registers of a resend round go ahead of other writes.
+  assign candidates = (|round_left) ? round_left : dirty;
+
+  // Rotating order from the register after the last one sent
+  always_comb begin
+    for (int i = 0; i < REGISTERS; i++) begin
+      after_last[i] = 5'(i) > last_index;
+    end
+  end
+
   always_comb begin
     next_index = '0;
     for (int i = REGISTERS - 1; i >= 0; i--) begin
-      if (dirty[i]) begin
+      if (candidates[i]) begin
+        next_index = 5'(i);
+      end
+    end
+    for (int i = REGISTERS - 1; i >= 0; i--) begin
+      if (candidates[i] & after_last[i]) begin
         next_index = 5'(i);
       end
     end
@@ -189,20 +208,33 @@ module dwu_ring (
     end
   end
 
-  // A resend round waits three idle clocks, so that the core's config_needed
-  // has had time to fall after the last register of the previous round.
-  assign resend = config_needed_sync & (idle_count == 2'd3);
+  // A round stays open until its last update is acknowledged, and the next
+  // one waits three more clocks, so that the core's config_needed has had
+  // time to fall through the synchronizer. Writes never hold a round off.
+  assign resend = config_needed_sync & ~round_open & (settle_count == 2'd3);
 
   always_ff @(posedge rg_clk) begin
     if (!rst_n) begin
-      dirty      <= '0;
-      idle_count <= '0;
+      dirty        <= '0;
+      round_left   <= '0;
+      round_open   <= 1'b0;
+      settle_count <= '0;
+      last_index   <= 5'(REGISTERS - 1);
     end else begin
-      dirty <= (dirty & ~taken) | written | {REGISTERS{resend}};
-      if (update_busy | (|dirty)) begin
-        idle_count <= '0;
-      end else if (idle_count != 2'd3) begin
-        idle_count <= idle_count + 2'd1;
+      dirty      <= (dirty & ~taken) | written | {REGISTERS{resend}};
+      round_left <= (round_left & ~taken) | {REGISTERS{resend}};
+      if (resend) begin
+        round_open <= 1'b1;
+      end else if (~(|round_left) & ~update_busy) begin
+        round_open <= 1'b0;
+      end
+      if (round_open) begin
+        settle_count <= '0;
+      end else if (settle_count != 2'd3) begin
+        settle_count <= settle_count + 2'd1;
+      end
+      if (start) begin
+        last_index <= next_index;
       end
     end
   end
