@@ -753,9 +753,10 @@ In the first cycle after ``rst_n`` rises, ``qi_ready``, ``cr_ready`` and
 first edge at which its ready is high. The ring keeps answering throughout.
 Writes to core registers are kept in the ring slave and reach the core by the
 resend. The ring slave sends every core register again, in rounds, for as
-long as the core has not received them all. The core holds every core
-register within about 150 ``rg_clk`` periods (1.5 us) after ``rst_n`` is
-released, or after ``rg_rst_n`` when that is released later.
+long as the core has not received them all. Ring writes neither delay nor
+interrupt a round. The core holds every core register within about 150
+``rg_clk`` periods (1.5 us) after ``rst_n`` is released, or after
+``rg_rst_n`` when that is released later, whatever the ring traffic.
 
 COUNTER[n] and STATUS bits 10:8 read 0 from at most three ``rg_clk`` periods
 after ``rst_n`` asserts until a snapshot completes after the resend, which
