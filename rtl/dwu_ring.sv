@@ -151,6 +151,7 @@ module dwu_ring (
   logic [REGISTERS-1:0] round_left;
   logic [REGISTERS-1:0] candidates;
   logic [REGISTERS-1:0] after_last;
+  logic [REGISTERS-1:0] dirty_after;
   logic [REGISTERS-1:0] taken;
   logic [4:0]           next_index;
   logic [4:0]           last_index;
@@ -165,25 +166,24 @@ module dwu_ring (
   assign update_busy = (update_req_toggle != update_ack_sync) | update_loaded;
   assign start       = ~update_busy & (|dirty);
 
-  // Registers of a resend round go ahead of other writes.
-  assign candidates = (|round_left) ? round_left : dirty;
-
-  // Rotating order from the register after the last one sent
+  // Registers after the last one sent
   always_comb begin
     for (int i = 0; i < REGISTERS; i++) begin
       after_last[i] = 5'(i) > last_index;
     end
   end
 
+  // A resend round goes ahead of other writes, in index order. Other dirty
+  // registers take turns from the one after the last sent, so a register
+  // written again and again cannot hold the rest back.
+  assign dirty_after = dirty & after_last;
+  assign candidates  = (|round_left) ? round_left : ((|dirty_after) ? dirty_after : dirty);
+
+  // Lowest candidate first
   always_comb begin
     next_index = '0;
     for (int i = REGISTERS - 1; i >= 0; i--) begin
       if (candidates[i]) begin
-        next_index = 5'(i);
-      end
-    end
-    for (int i = REGISTERS - 1; i >= 0; i--) begin
-      if (candidates[i] & after_last[i]) begin
         next_index = 5'(i);
       end
     end
