@@ -401,9 +401,10 @@ The ring keeps a dirty bit per core register, set by a write and cleared when
 that register's update is sent. An update carries the register's value at
 the time it is sent. One update is in flight at a time. The update index
 numbers the core registers as CONTROL (0), CLEAR_VALUE (1),
-STATE_DEPTH[0..7] (2 to 9) and STATE_STENCIL[0..7] (10 to 17). Dirty
-registers are sent in rotating order, starting after the index sent last,
-so a register that is written again and again cannot hold back the others.
+STATE_DEPTH[0..7] (2 to 9) and STATE_STENCIL[0..7] (10 to 17). Outside a
+resend round, dirty registers are sent in rotating order, starting after the
+index sent last, so a register that is written again and again cannot hold
+back the others.
 
 The core holds ``config_needed`` high from its reset until it has received
 every core register, which it records in an 18-bit map. The ring slave starts
@@ -412,12 +413,12 @@ a resend round of all core registers when it sees the level high three
 acknowledged, or three periods after its own reset. The wait lets the level
 fall through the synchronizer after the last register of a round. Ring
 writes do not delay a round, and the registers of an open round are sent
-ahead of every other dirty register. A register written before its round
-update is sent crosses once, with its last value, and one written after it
-crosses again once the round has been sent. Rounds repeat while the level
-is high, so registers dropped during a core reset are sent again. This
-recovers from either reset alone, from a ring reset during a resend, and
-from ``rst_n`` released long before ``rg_rst_n``.
+in index order ahead of every other dirty register. A register written
+before its round update is sent crosses once, with its last value, and one
+written after it crosses again once the round has been sent. Rounds repeat
+while the level is high, so registers dropped during a core reset are sent
+again. This recovers from either reset alone, from a ring reset during a
+resend, and from ``rst_n`` released long before ``rg_rst_n``.
 
 An update takes about four ``rg_clk`` periods, so a round takes about 72
 periods. After ``rst_n`` is released the core needs 18 updates, the rest of
