@@ -50,13 +50,15 @@ DEFAULT_CONFIG = config([])
 class Segment:
     def __init__(self, quads, commands, kills=None, lost=None, config=None, check=True,
                  counter_mask=ALL_COUNTERS, before=None, stray=False, stale=0, loads=None,
-                 config_first=False, write_in_reset=None, hazards=False, held=False, alias=None, trip=0):
+                 config_first=False, write_in_reset=None, hazards=False, held=False, alias=None, trip=0,
+                 stream=0):
         self.quads = quads
         self.commands = commands
         self.kills = kills or [0] * len(quads)
         self.lost = lost or [False] * len(quads)
         self.alias = alias or [False] * len(quads)
         self.trip = trip
+        self.stream = stream
         self.config = config
         self.check = check
         self.counter_mask = counter_mask
@@ -204,6 +206,7 @@ class Run:
             words[16:34] = segment.config or [0] * 18
             words[34] = segment.stale
             words[37] = segment.trip
+            words[38] = segment.stream
             if segment.write_in_reset:
                 words[35] = segment.write_in_reset[0] | (1 << 31)
                 words[36] = segment.write_in_reset[1]
@@ -423,6 +426,43 @@ def rate_runs(folder, entries, buffers):
         raise m.ModelError("overdraw does not stall one clock above its bound")
     run.segments.append(Segment(quads, [(m.OP_STORE, None)], kills=[word_kill(rng) for _ in quads],
                                 hazards=True, trip=bound + 1))
+    run.write(folder, entries, buffers)
+
+
+# Rate streams of the mixed run, by the code in segment word 38
+STREAM_RANDOM = 1
+STREAM_BLOCKS = 2
+STREAM_OPAQUE = 3
+STREAM_QUADS = 9 * m.QUADS
+STREAM_BLOCK = 32
+MIXED_CONFIG = config([depth_word(7, write=1, alpha=1), m.DEFAULT_STATE_DEPTH, m.DEFAULT_STATE_DEPTH,
+                       m.DEFAULT_STATE_DEPTH, depth_word(7, write=1)])
+
+
+def stream_quads(rng, states):
+    """One tile of fully covered quads in beat order with random depths, one quad per state."""
+    quads = [m.Quad(m.beat_address(index % m.QUADS), [rng.getrandbits(24) for _ in range(4)], 15,
+                    rng.getrandbits(8), state, False) for index, state in enumerate(states)]
+    quads[-1].last = True
+    return quads
+
+
+def mixed_run(folder, entries, buffers):
+    """Alpha-tested quads of state 0 and immediate quads of state 4, drawn per quad, then in
+    blocks of 32, then immediate quads alone. Each stream is one tile at a round trip of 20
+    and then at the overdraw bound, with every kill bit 0."""
+    rng = random.Random(121)
+    bound = m.overdraw_bound(entries)
+    streams = [(STREAM_RANDOM, [rng.choice([0, 4]) for _ in range(STREAM_QUADS)]),
+               (STREAM_BLOCKS, [4 * (index // STREAM_BLOCK % 2) for index in range(STREAM_QUADS)]),
+               (STREAM_OPAQUE, [4] * STREAM_QUADS)]
+    run = Run("mixed")
+    for stream, states in streams:
+        for trip in (20, bound):
+            quads = stream_quads(rng, states)
+            check_rate(quads, trip, entries, buffers)
+            run.segments.append(Segment(quads, tiles_commands(1), config=None if run.segments else MIXED_CONFIG,
+                                        counter_mask=ALL_COUNTERS, trip=trip, stream=stream))
     run.write(folder, entries, buffers)
 
 
@@ -1089,7 +1129,7 @@ def light_tiles_run(folder, entries, buffers):
     run.write(folder, entries, buffers)
 
 
-RUNS = {"rate": rate_runs, "latency": latency_run, "random": random_run, "pk_stall": pk_stall_run,
+RUNS = {"rate": rate_runs, "mixed": mixed_run, "latency": latency_run, "random": random_run, "pk_stall": pk_stall_run,
         "queue_full": queue_full_run, "no_candidate": no_candidate_run, "result_errors": result_errors_run,
         "tiles": tiles_run, "core_reset": core_reset_run, "ring": ring_run, "light_tiles": light_tiles_run}
 

@@ -518,6 +518,22 @@ module dwu_tb;
     repeat (4) @(posedge rg_clk);
   endtask
 
+  // A phase on another case set starts from a core reset, so entry and tile
+  // numbering restart at 0 as in the set's model
+  task automatic next_cases(string name);
+    assert_core_reset();
+    raster.enable = 0;
+    tile.enable = 0;
+    combiner.flush(0);
+    repeat (20) @(posedge clk);
+    $readmemh({CASES, name, "_segments.hex"}, segments);
+    raster.read_cases(name);
+    combiner.read_cases(name);
+    tile.read_cases(name);
+    release_core_reset();
+    $display("case set %s after a core reset at clock %0d", name, cycle);
+  endtask
+
   task automatic wait_qi_ready(int limit_cycles = 30000);
     int start = cycle;
     while (!qi_ready) begin
@@ -533,16 +549,22 @@ module dwu_tb;
     return (1000 * (last - first + 1)) / clocks;
   endfunction
 
-  // One quad per clock over the steady part of a segment, 2048 quads or more
-  task automatic rate_test(string figure, int round_trip, int segment = 0, bit bounded = 1, output int value);
-    int first;
-    int last;
+  // Rate over the steady part of a segment, from its 257th quad to its last
+  task automatic steady_rate(int round_trip, int segment, output int value, output int first, output int last);
     policies(0, 0, round_trip, round_trip, 0, 0, 0, 0);
     start_segment(segment);
     finish_segment(segment);
     first = word(segment, 0) + 256;
     last = word(segment, 0) + word(segment, 1) - 1;
     value = rate(first, last);
+    if (last - first + 1 < 2048) error("rate window shorter than 2048 quads");
+  endtask
+
+  // One quad per clock over the steady part of a segment, 2048 quads or more
+  task automatic rate_test(string figure, int round_trip, int segment = 0, bit bounded = 1, output int value);
+    int first;
+    int last;
+    steady_rate(round_trip, segment, value, first, last);
     $display("FIGURE %s %0d", figure, value);
     $display("steady window at a round trip of %0d: quads %0d to %0d, clocks %0d to %0d", round_trip, first, last,
              raster.transfer_cycle[first], raster.transfer_cycle[last]);
@@ -550,8 +572,42 @@ module dwu_tb;
       $display("FIGURE steady_start_ns %0d", int'((raster.transfer_cycle[first] + 0.5) * period_ns));
       $display("FIGURE steady_end_ns %0d", int'((raster.transfer_cycle[last] + 0.5) * period_ns));
     end
-    if (last - first + 1 < 2048) error("rate window shorter than 2048 quads");
     if (bounded && value < 1000) error($sformatf("%s %0d is under one quad per clock", figure, value));
+  endtask
+
+  // Streams of the mixed case set, by segment word 38
+  localparam int STREAM_SEGMENTS = 6;
+  localparam int STREAM_RANDOM = 1;
+  localparam int STREAM_BLOCKS = 2;
+  localparam int STREAM_OPAQUE = 3;
+
+  // Each figure is the lower of the stream's rates at its two round trips.
+  // The goals of the level judge the figures, so a low rate fails no run.
+  task automatic stream_rates();
+    int mixed = -1;
+    int opaque = -1;
+    next_cases("mixed");
+    for (int segment = 0; segment < STREAM_SEGMENTS; segment++) begin
+      int kind = word(segment, 38);
+      int trip = word(segment, 37);
+      int value;
+      int first;
+      int last;
+      string name;
+      case (kind)
+        STREAM_RANDOM: name = "mixed, kinds drawn per quad";
+        STREAM_BLOCKS: name = "mixed, kinds in blocks of 32";
+        STREAM_OPAQUE: name = "opaque";
+        default: fatal($sformatf("segment %0d has no stream kind", segment));
+      endcase
+      steady_rate(trip, segment, value, first, last);
+      $display("%s at a round trip of %0d: %0d quads per kiloclock, quads %0d to %0d in clocks %0d to %0d",
+               name, trip, value, first, last, raster.transfer_cycle[first], raster.transfer_cycle[last]);
+      if (kind == STREAM_OPAQUE) opaque = opaque < 0 || value < opaque ? value : opaque;
+      else mixed = mixed < 0 || value < mixed ? value : mixed;
+    end
+    $display("FIGURE mixed_quads_per_kiloclock %0d", mixed);
+    $display("FIGURE opaque_quads_per_kiloclock %0d", opaque);
   endtask
 
   task automatic split_rate(int segment);
@@ -574,11 +630,13 @@ module dwu_tb;
     if (ENTRIES > 128) split_rate(1);
   endtask
 
+  // The mixed and opaque streams follow on a case set of their own
   task automatic test_round_trip();
     int value;
     power_up(0);
     rate_test("round_trip_quads_per_kiloclock", ENTRIES - 1, 0, 1, value);
     $display("most entries pending %0d", combiner.outstanding_max);
+    stream_rates();
   endtask
 
   task automatic test_split_kills();

@@ -26,7 +26,7 @@ module dwu_tb_combiner #(
   output logic [3:0]            cr_kill
 );
 
-  localparam int QUADS = 8192;
+  localparam int QUADS = 16384;
   localparam string CASES = ENTRIES == 128 ? "tests/cases/" : "tests/cases/q256/";
 
   // ---------------------------------------------------------------- expected answers
@@ -114,8 +114,12 @@ module dwu_tb_combiner #(
     cr_kill = 0;
     foreach (pending[i]) pending[i] = 0;
     if (!$value$plusargs("test=%s", test)) test = "workload";
-    $readmemh({CASES, test, "_expect.hex"}, expect_word);
+    read_cases(test);
   end
+
+  task automatic read_cases(string name);
+    $readmemh({CASES, name, "_expect.hex"}, expect_word);
+  endtask
 
   // ---------------------------------------------------------------- pass/kill port
 

@@ -21,7 +21,7 @@ module dwu_tb_raster (
   output logic        qi_last
 );
 
-  localparam int QUADS = 8192;
+  localparam int QUADS = 16384;
   localparam int ENTRIES = `DWU_QUEUE_ENTRIES;
   localparam string CASES = ENTRIES == 128 ? "tests/cases/" : "tests/cases/q256/";
 
@@ -54,8 +54,12 @@ module dwu_tb_raster (
     qi_state = 0;
     qi_last = 0;
     if (!$value$plusargs("test=%s", test)) test = "workload";
-    $readmemh({CASES, test, "_quads.hex"}, quads);
+    read_cases(test);
   end
+
+  task automatic read_cases(string name);
+    $readmemh({CASES, name, "_quads.hex"}, quads);
+  endtask
 
   always @(posedge clk) begin
     automatic bit transfer = qi_valid && qi_ready;

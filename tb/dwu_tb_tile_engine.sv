@@ -79,9 +79,13 @@ module dwu_tb_tile_engine (
     tp_ld_data = 0;
     tp_st_ready = 0;
     if (!$value$plusargs("test=%s", test)) test = "workload";
-    $readmemh({CASES, test, "_commands.hex"}, commands);
-    $readmemh({CASES, test, "_loads.hex"}, loads);
+    read_cases(test);
   end
+
+  task automatic read_cases(string name);
+    $readmemh({CASES, name, "_commands.hex"}, commands);
+    $readmemh({CASES, name, "_loads.hex"}, loads);
+  endtask
 
   // ---------------------------------------------------------------- commands
 
