@@ -109,6 +109,11 @@ File                       Contents
 ``NAME_segments.hex``      40 words per segment: ranges, flags, errors, counters, registers
 =========================  ======================================================================
 
+A run can go on to a second case set in the same simulation. The sequencer
+then asserts ``rst_n`` for 20 clocks with every port idle and reads the new
+files, so entry and tile numbering restart at 0 as they do in the model that
+wrote the set.
+
 A result with the inverted-bit flag names its entry with the top bit of the
 entry number inverted, a stray result while other entries are pending. A
 command marked as held is one that the model cannot take, and the tile engine
@@ -180,6 +185,19 @@ counterexamples and decisions of DWU Protocol Models, Sections 4 and 5.
      - 0
      - The workload at a round trip of 127 clocks, the largest under the
        depth (DR-2, DR-26, item 20).
+   * -
+     - mixed 0 to 5
+     - The case set ``mixed``, after a core reset. Each segment is one
+       cleared tile of 2,304 fully covered quads in beat order with random
+       depths, ``pk_ready`` high and every kill bit 0. State 0 is
+       alpha-tested (STATE_DEPTH 0x000000FF) and state 4 writes at once
+       (0x000000EF). Segments 0 and 1 draw the state per quad, segments 2
+       and 3 change it every 32 quads, and segments 4 and 5 use state 4
+       alone. Each stream runs at a round trip of 20 and then at the
+       overdraw bound (127 clocks at 128 entries and 249 at 256), and its
+       rate is taken as in the workload. The lower rate of each stream kind
+       gives ``mixed_quads_per_kiloclock`` and
+       ``opaque_quads_per_kiloclock``.
    * - pk_stall
      - 0
      - ``pk_ready`` random, then low while results are due, then low for
@@ -649,6 +667,8 @@ split_quads_per_kiloclock                   rate with per-pixel kills           
 split_word_percent                          share of written words that split      split_kills,    13          13
                                                                                    workload
 round_trip_quads_per_kiloclock              rate at a round trip of depth - 1      round_trip      1000        1000
+mixed_quads_per_kiloclock                   lowest rate of the mixed streams       round_trip      864         853
+opaque_quads_per_kiloclock                  lowest rate of the opaque stream       round_trip      1000        1000
 overdraw_round_trip_clocks                  overdraw bound from the model          overdraw        \-          249
 overdraw_quads_per_kiloclock                rate of overdraw at the bound          overdraw        \-          1000
 overdraw_above_bound_quads_per_kiloclock    rate one clock above the bound         overdraw        \-          994
@@ -970,6 +990,9 @@ The bench has the weaknesses listed below.
   above the bound, because the specification states the bound as exact.
   The bound comes from the model's timing, which follows the specification
   and not the RTL.
+* The mixed and opaque rates are judged by the goals of each level and not
+  by the round_trip run, which passes at any rate. Hazard replays in those
+  streams are printed but not bounded.
 * The round_trip stimulus at 256 entries covers one word per quad, so its
   footprints are half those of the workload. Fully covered quads at long
   round trips are measured only by the overdraw run.
