@@ -284,6 +284,16 @@ counterexamples and decisions of DWU Protocol Models, Sections 4 and 5.
        with a state written during the reset, the first access after it,
        and a reset during the resend (DR-6, DR-7, DR-10, DR-11, DR-20,
        DR-23).
+   * -
+     - resend 0, 1
+     - The case set ``resend``, after a core reset. Segment 0 programs the
+       default registers. Segment 1 follows each of 24 core resets of 20
+       clocks, with a ring write from the release every 1 to 12 ``rg_clk``
+       periods for 400 periods, to CONTROL (data 1) alone and then to
+       CONTROL and STATE_STENCIL[7] (0x0000FFFF) in turn. Its first quad
+       and its clear wait on their ports from the release, and both must
+       be taken within 150 ``rg_clk`` periods (Interface Specification,
+       Section 10.2). Every write must be answered.
    * - ring
      - 0 to 3
      - Ring protocol, register defaults and masks, counters enabled and
@@ -527,7 +537,7 @@ test where its third prepare is held, as they must. ``make light-tiles-lp``
 runs the light-tile test at ``dwu_q256_lp`` in the two-buffer order, which
 gave 657 (3,072 quads in 4,670 clocks), and its bad case fails on the
 signature of the first store. ``make cases-check`` finds every committed
-case set equal to the generator's output, and its bad case finds all 65
+case set equal to the generator's output, and its bad case finds all 75
 files of the level's set written at two buffers different.
 
 The gate-access check of Section 3.4 runs at the level over its 36 runs
@@ -999,6 +1009,10 @@ The bench has the weaknesses listed below.
 * A load beat held on ``tp_ld`` in the first cycle after a core reset is
   tested at 256 entries only, because the frozen block's case files keep
   their release 1.0 content.
+* The ring writes of the resend trials repeat the values that the registers
+  hold, so the trials time the resend but do not show that a value written
+  during it reaches the core. The state written during a core reset in
+  segment 2 of core_reset shows that.
 * After a ring reset the core ports are checked to take some transfer
   within 100 clocks, not each port on its own.
 * At ``dwu_q256_lp`` the gate-access check, the gate-duty check and the

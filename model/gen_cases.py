@@ -466,6 +466,21 @@ def mixed_run(folder, entries, buffers):
     run.write(folder, entries, buffers)
 
 
+def resend_run(folder, entries, buffers):
+    """A tile that programs the default registers, then the tile that the bench sends after
+    each core reset of its resend trials. Every trial starts from the same state, so one
+    segment serves them all. The ring writes of a trial repeat the values that the
+    registers hold, so the model takes none of them."""
+    rng = random.Random(131)
+    run = Run("resend")
+    for trial in range(2):
+        quads = [random_quad(rng, rng.randrange(m.QUADS), rng.randrange(8)) for _ in range(12)]
+        quads[-1].last = True
+        run.segments.append(Segment(quads, tiles_commands(1), config=None if trial else DEFAULT_CONFIG,
+                                    before=[("core_reset",)] if trial else None))
+    run.write(folder, entries, buffers)
+
+
 def latency_run(folder, entries, buffers):
     rng = random.Random(21)
     cfg = config([depth_word(1), ALPHA_LESS, depth_word(7, write=1, alpha=1)], clear=0x00800000)
@@ -1131,7 +1146,7 @@ def light_tiles_run(folder, entries, buffers):
 
 RUNS = {"rate": rate_runs, "mixed": mixed_run, "latency": latency_run, "random": random_run, "pk_stall": pk_stall_run,
         "queue_full": queue_full_run, "no_candidate": no_candidate_run, "result_errors": result_errors_run,
-        "tiles": tiles_run, "core_reset": core_reset_run, "ring": ring_run, "light_tiles": light_tiles_run}
+        "tiles": tiles_run, "core_reset": core_reset_run, "resend": resend_run, "ring": ring_run, "light_tiles": light_tiles_run}
 
 
 def main():

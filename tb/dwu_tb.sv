@@ -1061,6 +1061,84 @@ module dwu_tb;
     repeat (10) @(posedge clk);
     release_core_reset();
     finish_segment(3);
+    resend_under_writes();
+  endtask
+
+  // ================================================================ resend under ring writes
+
+  localparam int RESEND_SPACINGS = 12;
+  localparam int RESEND_WRITE_PERIODS = 400;
+  localparam int RESEND_BOUND_PERIODS = 150;
+  localparam int RESEND_WAIT_PERIODS = 800;
+  localparam logic [7:0] STATE_STENCIL_7_ADDRESS = 8'h1F;
+
+  // Ring writes every spacing rg_clk periods from the release of a core reset,
+  // to CONTROL alone or to CONTROL and STATE_STENCIL[7] in turn, with the
+  // values that they hold. A quad and a clear wait on their ports from the
+  // release, and both must be taken within the bound.
+  task automatic resend_trial(bit two_registers, int spacing, output real periods);
+    realtime released;
+    realtime taken;
+    bit quad_taken = 0;
+    bit command_taken = 0;
+    int packets = 0;
+    int unanswered = 0;
+    assert_core_reset();
+    repeat (20) @(posedge clk);
+    set_ranges(1);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    released = $realtime;
+    fork
+      for (int period = 0; period <= RESEND_WRITE_PERIODS; period++) begin
+        @(posedge rg_clk);
+        #1;
+        if (rg_in_valid && !(rg_out_valid && rg_out_ack && rg_out_write && rg_out_addr == rg_in_addr))
+          unanswered++;
+        rg_in_valid = period < RESEND_WRITE_PERIODS && period % spacing == 0;
+        rg_in_write = 1;
+        rg_in_ack = 0;
+        rg_in_node = 0;
+        rg_in_addr = two_registers && packets % 2 == 1 ? STATE_STENCIL_7_ADDRESS : CONTROL_ADDRESS;
+        rg_in_data = two_registers && packets % 2 == 1 ? 32'h0000FFFF : 32'h00000001;
+        if (rg_in_valid) packets++;
+      end
+      while (!(quad_taken && command_taken) && $realtime - released < RESEND_WAIT_PERIODS * ring_period_ns) begin
+        @(posedge clk);
+        quad_taken |= qi_valid && qi_ready;
+        command_taken |= tp_cmd_valid && tp_cmd_ready;
+        taken = $realtime;
+      end
+    join
+    periods = (taken - released) / ring_period_ns;
+    if (!(quad_taken && command_taken))
+      fatal($sformatf("quad taken %b and clear taken %b %0d rg_clk periods after the core reset", quad_taken,
+                      command_taken, RESEND_WAIT_PERIODS));
+    if (unanswered != 0)
+      error($sformatf("%0d of %0d ring writes after the core reset were not answered", unanswered, packets));
+    finish_segment(1);
+  endtask
+
+  task automatic resend_under_writes();
+    real periods;
+    real longest = 0;
+    next_cases("resend");
+    policies(0, 0, 20, 20, 0, 0, 0, 0);
+    start_segment(0);
+    finish_segment(0);
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int spacing = 1; spacing <= RESEND_SPACINGS; spacing++) begin
+        string writes = pattern == 1 ? "CONTROL and STATE_STENCIL[7] in turn" : "CONTROL";
+        resend_trial(pattern == 1, spacing, periods);
+        $display("resend with writes to %s every %0d rg_clk periods: quad and clear taken %0.1f periods after the release",
+                 writes, spacing, periods);
+        if (periods > RESEND_BOUND_PERIODS)
+          error($sformatf("resend with writes to %s every %0d rg_clk periods took %0.1f periods, over %0d", writes,
+                          spacing, periods, RESEND_BOUND_PERIODS));
+        if (periods > longest) longest = periods;
+      end
+    end
+    $display("longest resend under ring writes %0.1f rg_clk periods", longest);
   endtask
 
   // A ring read in the first ring clock after the core reset ends
