@@ -109,6 +109,11 @@ File                       Contents
 ``NAME_segments.hex``      40 words per segment: ranges, flags, errors, counters, registers
 =========================  ======================================================================
 
+A run can go on to a second case set in the same simulation. The sequencer
+then asserts ``rst_n`` for 20 clocks with every port idle and reads the new
+files, so entry and tile numbering restart at 0 as they do in the model that
+wrote the set.
+
 A result with the inverted-bit flag names its entry with the top bit of the
 entry number inverted, a stray result while other entries are pending. A
 command marked as held is one that the model cannot take, and the tile engine
@@ -180,6 +185,19 @@ counterexamples and decisions of DWU Protocol Models, Sections 4 and 5.
      - 0
      - The workload at a round trip of 127 clocks, the largest under the
        depth (DR-2, DR-26, item 20).
+   * -
+     - mixed 0 to 5
+     - The case set ``mixed``, after a core reset. Each segment is one
+       cleared tile of 2,304 fully covered quads in beat order with random
+       depths, ``pk_ready`` high and every kill bit 0. State 0 is
+       alpha-tested (STATE_DEPTH 0x000000FF) and state 4 writes at once
+       (0x000000EF). Segments 0 and 1 draw the state per quad, segments 2
+       and 3 change it every 32 quads, and segments 4 and 5 use state 4
+       alone. Each stream runs at a round trip of 20 and then at the
+       overdraw bound (127 clocks at 128 entries and 249 at 256), and its
+       rate is taken as in the workload. The lower rate of each stream kind
+       gives ``mixed_quads_per_kiloclock`` and
+       ``opaque_quads_per_kiloclock``.
    * - pk_stall
      - 0
      - ``pk_ready`` random, then low while results are due, then low for
@@ -266,6 +284,16 @@ counterexamples and decisions of DWU Protocol Models, Sections 4 and 5.
        with a state written during the reset, the first access after it,
        and a reset during the resend (DR-6, DR-7, DR-10, DR-11, DR-20,
        DR-23).
+   * -
+     - resend 0, 1
+     - The case set ``resend``, after a core reset. Segment 0 programs the
+       default registers. Segment 1 follows each of 24 core resets of 20
+       clocks, with a ring write from the release every 1 to 12 ``rg_clk``
+       periods for 400 periods, to CONTROL (data 1) alone and then to
+       CONTROL and STATE_STENCIL[7] (0x0000FFFF) in turn. Its first quad
+       and its clear wait on their ports from the release, and both must
+       be taken within 150 ``rg_clk`` periods (Interface Specification,
+       Section 10.2). Every write must be answered.
    * - ring
      - 0 to 3
      - Ring protocol, register defaults and masks, counters enabled and
@@ -509,7 +537,7 @@ test where its third prepare is held, as they must. ``make light-tiles-lp``
 runs the light-tile test at ``dwu_q256_lp`` in the two-buffer order, which
 gave 657 (3,072 quads in 4,670 clocks), and its bad case fails on the
 signature of the first store. ``make cases-check`` finds every committed
-case set equal to the generator's output, and its bad case finds all 65
+case set equal to the generator's output, and its bad case finds all 75
 files of the level's set written at two buffers different.
 
 The gate-access check of Section 3.4 runs at the level over its 36 runs
@@ -649,6 +677,8 @@ split_quads_per_kiloclock                   rate with per-pixel kills           
 split_word_percent                          share of written words that split      split_kills,    13          13
                                                                                    workload
 round_trip_quads_per_kiloclock              rate at a round trip of depth - 1      round_trip      1000        1000
+mixed_quads_per_kiloclock                   lowest rate of the mixed streams       round_trip      864         853
+opaque_quads_per_kiloclock                  lowest rate of the opaque stream       round_trip      1000        1000
 overdraw_round_trip_clocks                  overdraw bound from the model          overdraw        \-          249
 overdraw_quads_per_kiloclock                rate of overdraw at the bound          overdraw        \-          1000
 overdraw_above_bound_quads_per_kiloclock    rate one clock above the bound         overdraw        \-          994
@@ -970,12 +1000,19 @@ The bench has the weaknesses listed below.
   above the bound, because the specification states the bound as exact.
   The bound comes from the model's timing, which follows the specification
   and not the RTL.
+* The mixed and opaque rates are judged by the goals of each level and not
+  by the round_trip run, which passes at any rate. Hazard replays in those
+  streams are printed but not bounded.
 * The round_trip stimulus at 256 entries covers one word per quad, so its
   footprints are half those of the workload. Fully covered quads at long
   round trips are measured only by the overdraw run.
 * A load beat held on ``tp_ld`` in the first cycle after a core reset is
   tested at 256 entries only, because the frozen block's case files keep
   their release 1.0 content.
+* The ring writes of the resend trials repeat the values that the registers
+  hold, so the trials time the resend but do not show that a value written
+  during it reaches the core. The state written during a core reset in
+  segment 2 of core_reset shows that.
 * After a ring reset the core ports are checked to take some transfer
   within 100 clocks, not each port on its own.
 * At ``dwu_q256_lp`` the gate-access check, the gate-duty check and the

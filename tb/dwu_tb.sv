@@ -518,6 +518,22 @@ module dwu_tb;
     repeat (4) @(posedge rg_clk);
   endtask
 
+  // A phase on another case set starts from a core reset, so entry and tile
+  // numbering restart at 0 as in the set's model
+  task automatic next_cases(string name);
+    assert_core_reset();
+    raster.enable = 0;
+    tile.enable = 0;
+    combiner.flush(0);
+    repeat (20) @(posedge clk);
+    $readmemh({CASES, name, "_segments.hex"}, segments);
+    raster.read_cases(name);
+    combiner.read_cases(name);
+    tile.read_cases(name);
+    release_core_reset();
+    $display("case set %s after a core reset at clock %0d", name, cycle);
+  endtask
+
   task automatic wait_qi_ready(int limit_cycles = 30000);
     int start = cycle;
     while (!qi_ready) begin
@@ -533,16 +549,22 @@ module dwu_tb;
     return (1000 * (last - first + 1)) / clocks;
   endfunction
 
-  // One quad per clock over the steady part of a segment, 2048 quads or more
-  task automatic rate_test(string figure, int round_trip, int segment = 0, bit bounded = 1, output int value);
-    int first;
-    int last;
+  // Rate over the steady part of a segment, from its 257th quad to its last
+  task automatic steady_rate(int round_trip, int segment, output int value, output int first, output int last);
     policies(0, 0, round_trip, round_trip, 0, 0, 0, 0);
     start_segment(segment);
     finish_segment(segment);
     first = word(segment, 0) + 256;
     last = word(segment, 0) + word(segment, 1) - 1;
     value = rate(first, last);
+    if (last - first + 1 < 2048) error("rate window shorter than 2048 quads");
+  endtask
+
+  // One quad per clock over the steady part of a segment, 2048 quads or more
+  task automatic rate_test(string figure, int round_trip, int segment = 0, bit bounded = 1, output int value);
+    int first;
+    int last;
+    steady_rate(round_trip, segment, value, first, last);
     $display("FIGURE %s %0d", figure, value);
     $display("steady window at a round trip of %0d: quads %0d to %0d, clocks %0d to %0d", round_trip, first, last,
              raster.transfer_cycle[first], raster.transfer_cycle[last]);
@@ -550,8 +572,42 @@ module dwu_tb;
       $display("FIGURE steady_start_ns %0d", int'((raster.transfer_cycle[first] + 0.5) * period_ns));
       $display("FIGURE steady_end_ns %0d", int'((raster.transfer_cycle[last] + 0.5) * period_ns));
     end
-    if (last - first + 1 < 2048) error("rate window shorter than 2048 quads");
     if (bounded && value < 1000) error($sformatf("%s %0d is under one quad per clock", figure, value));
+  endtask
+
+  // Streams of the mixed case set, by segment word 38
+  localparam int STREAM_SEGMENTS = 6;
+  localparam int STREAM_RANDOM = 1;
+  localparam int STREAM_BLOCKS = 2;
+  localparam int STREAM_OPAQUE = 3;
+
+  // Each figure is the lower of the stream's rates at its two round trips.
+  // The goals of the level judge the figures, so a low rate fails no run.
+  task automatic stream_rates();
+    int mixed = -1;
+    int opaque = -1;
+    next_cases("mixed");
+    for (int segment = 0; segment < STREAM_SEGMENTS; segment++) begin
+      int kind = word(segment, 38);
+      int trip = word(segment, 37);
+      int value;
+      int first;
+      int last;
+      string name;
+      case (kind)
+        STREAM_RANDOM: name = "mixed, kinds drawn per quad";
+        STREAM_BLOCKS: name = "mixed, kinds in blocks of 32";
+        STREAM_OPAQUE: name = "opaque";
+        default: fatal($sformatf("segment %0d has no stream kind", segment));
+      endcase
+      steady_rate(trip, segment, value, first, last);
+      $display("%s at a round trip of %0d: %0d quads per kiloclock, quads %0d to %0d in clocks %0d to %0d",
+               name, trip, value, first, last, raster.transfer_cycle[first], raster.transfer_cycle[last]);
+      if (kind == STREAM_OPAQUE) opaque = opaque < 0 || value < opaque ? value : opaque;
+      else mixed = mixed < 0 || value < mixed ? value : mixed;
+    end
+    $display("FIGURE mixed_quads_per_kiloclock %0d", mixed);
+    $display("FIGURE opaque_quads_per_kiloclock %0d", opaque);
   endtask
 
   task automatic split_rate(int segment);
@@ -574,11 +630,13 @@ module dwu_tb;
     if (ENTRIES > 128) split_rate(1);
   endtask
 
+  // The mixed and opaque streams follow on a case set of their own
   task automatic test_round_trip();
     int value;
     power_up(0);
     rate_test("round_trip_quads_per_kiloclock", ENTRIES - 1, 0, 1, value);
     $display("most entries pending %0d", combiner.outstanding_max);
+    stream_rates();
   endtask
 
   task automatic test_split_kills();
@@ -1003,6 +1061,84 @@ module dwu_tb;
     repeat (10) @(posedge clk);
     release_core_reset();
     finish_segment(3);
+    resend_under_writes();
+  endtask
+
+  // ================================================================ resend under ring writes
+
+  localparam int RESEND_SPACINGS = 12;
+  localparam int RESEND_WRITE_PERIODS = 400;
+  localparam int RESEND_BOUND_PERIODS = 150;
+  localparam int RESEND_WAIT_PERIODS = 800;
+  localparam logic [7:0] STATE_STENCIL_7_ADDRESS = 8'h1F;
+
+  // Ring writes every spacing rg_clk periods from the release of a core reset,
+  // to CONTROL alone or to CONTROL and STATE_STENCIL[7] in turn, with the
+  // values that they hold. A quad and a clear wait on their ports from the
+  // release, and both must be taken within the bound.
+  task automatic resend_trial(bit two_registers, int spacing, output real periods);
+    realtime released;
+    realtime taken;
+    bit quad_taken = 0;
+    bit command_taken = 0;
+    int packets = 0;
+    int unanswered = 0;
+    assert_core_reset();
+    repeat (20) @(posedge clk);
+    set_ranges(1);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    released = $realtime;
+    fork
+      for (int period = 0; period <= RESEND_WRITE_PERIODS; period++) begin
+        @(posedge rg_clk);
+        #1;
+        if (rg_in_valid && !(rg_out_valid && rg_out_ack && rg_out_write && rg_out_addr == rg_in_addr))
+          unanswered++;
+        rg_in_valid = period < RESEND_WRITE_PERIODS && period % spacing == 0;
+        rg_in_write = 1;
+        rg_in_ack = 0;
+        rg_in_node = 0;
+        rg_in_addr = two_registers && packets % 2 == 1 ? STATE_STENCIL_7_ADDRESS : CONTROL_ADDRESS;
+        rg_in_data = two_registers && packets % 2 == 1 ? 32'h0000FFFF : 32'h00000001;
+        if (rg_in_valid) packets++;
+      end
+      while (!(quad_taken && command_taken) && $realtime - released < RESEND_WAIT_PERIODS * ring_period_ns) begin
+        @(posedge clk);
+        quad_taken |= qi_valid && qi_ready;
+        command_taken |= tp_cmd_valid && tp_cmd_ready;
+        taken = $realtime;
+      end
+    join
+    periods = (taken - released) / ring_period_ns;
+    if (!(quad_taken && command_taken))
+      fatal($sformatf("quad taken %b and clear taken %b %0d rg_clk periods after the core reset", quad_taken,
+                      command_taken, RESEND_WAIT_PERIODS));
+    if (unanswered != 0)
+      error($sformatf("%0d of %0d ring writes after the core reset were not answered", unanswered, packets));
+    finish_segment(1);
+  endtask
+
+  task automatic resend_under_writes();
+    real periods;
+    real longest = 0;
+    next_cases("resend");
+    policies(0, 0, 20, 20, 0, 0, 0, 0);
+    start_segment(0);
+    finish_segment(0);
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int spacing = 1; spacing <= RESEND_SPACINGS; spacing++) begin
+        string writes = pattern == 1 ? "CONTROL and STATE_STENCIL[7] in turn" : "CONTROL";
+        resend_trial(pattern == 1, spacing, periods);
+        $display("resend with writes to %s every %0d rg_clk periods: quad and clear taken %0.1f periods after the release",
+                 writes, spacing, periods);
+        if (periods > RESEND_BOUND_PERIODS)
+          error($sformatf("resend with writes to %s every %0d rg_clk periods took %0.1f periods, over %0d", writes,
+                          spacing, periods, RESEND_BOUND_PERIODS));
+        if (periods > longest) longest = periods;
+      end
+    end
+    $display("longest resend under ring writes %0.1f rg_clk periods", longest);
   endtask
 
   // A ring read in the first ring clock after the core reset ends
