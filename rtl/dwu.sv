@@ -222,12 +222,12 @@ module dwu
   // ====================================================================
   // Hazard
   // ====================================================================
-  claim_t [8:0]          claims;
+  claim_t [WRITE_SLOTS+6:0] claims;
   claim_t                hr_claim;
   claim_t                read_claim;
   claim_t                rd_claim;
   claim_t [3:0]          landed_claims;
-  claim_t [1:0]          write_claims;
+  claim_t [WRITE_SLOTS-1:0] write_claims;
   logic                  alloc_request;
   logic                  alloc_grant;
   logic                  install;
@@ -253,7 +253,7 @@ module dwu
   assign claims   = {write_claims, landed_claims, rd_claim, read_claim, hr_claim};
 
   dwu_hazard #(
-    .CLAIMS (9)
+    .CLAIMS (WRITE_SLOTS + 7)
   ) u_hazard (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -421,6 +421,13 @@ module dwu
     .queue_read      (queue_read),
     .queue_read_addr (queue_read_addr),
     .queue_read_data (queue_read_data),
+    .hr_valid        (hr_valid),
+    .hr_buffer       (hr_quad.buffer),
+    .hr_addr         (hr_quad.addr),
+    .next_valid      (rd_valid),
+    .next_alpha      (rd_claim.valid),
+    .next_buffer     (rd_claim.buffer),
+    .next_addr       (rd_claim.addr),
     .write_request   (commit_request),
     .write_buffer    (commit_buffer),
     .write_addr      (commit_addr),

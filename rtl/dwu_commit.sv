@@ -27,6 +27,14 @@ module dwu_commit
   output logic [ENTRY_BITS-1:0] queue_read_addr,
   input  logic [255:0]          queue_read_data,
 
+  input  logic                  hr_valid,
+  input  logic                  hr_buffer,
+  input  logic [7:0]            hr_addr,
+  input  logic                  next_valid,
+  input  logic                  next_alpha,
+  input  logic                  next_buffer,
+  input  logic [7:0]            next_addr,
+
   output logic                  write_request,
   output logic                  write_buffer,
   output logic [7:0]            write_addr,
@@ -35,7 +43,7 @@ module dwu_commit
   output logic                  write_urgent,
   input  logic                  write_grant,
 
-  output claim_t [1:0]          write_claims,
+  output claim_t [WRITE_SLOTS-1:0] write_claims,
   output logic [1:0]            write_busy,
 
   input  logic [1:0]            error_clear,
@@ -80,11 +88,38 @@ module dwu_commit
   logic [127:0]          merged;
   store_write_t          fresh;
 
-  store_write_t stage [2];
-  logic [1:0]   stage_valid;
-  logic         push;
-  logic         pop;
-  logic [4:0]   waited;
+  localparam int WAIT_BITS       = $clog2(URGENT_WAIT + 1);
+  localparam int SLOT_COUNT_BITS = $clog2(WRITE_SLOTS + 1);
+
+  store_write_t           slot        [WRITE_SLOTS];
+  logic [WRITE_SLOTS-1:0] slot_valid;
+  logic [WRITE_SLOTS-1:0][WRITE_SLOTS-1:0] behind;
+  logic [WRITE_SLOTS-1:0] target;
+  logic [WRITE_SLOTS-1:0] good;
+  logic [WRITE_SLOTS-1:0] bad;
+  logic [WRITE_SLOTS-1:0] stay_set;
+  logic [WRITE_SLOTS-1:0] pop_set;
+  logic [WRITE_SLOTS-1:0] stay_pick;
+  logic [WRITE_SLOTS-1:0] pop_pick;
+  logic [WRITE_SLOTS-1:0] pick;
+  logic [WRITE_SLOTS-1:0] oldest;
+  logic [WRITE_SLOTS-1:0] front;
+  logic                   front_valid;
+  logic                   front_buffer;
+  logic [7:0]             front_addr;
+  logic [1:0]             front_words;
+  logic                   front_forced;
+  logic                   pick_any;
+  store_write_t           picked;
+  logic                   next_bank;
+  logic                   push;
+  logic                   pop;
+  logic [WAIT_BITS-1:0]   waited;
+  logic                   urgent_due;
+  logic                   bank_room;
+  logic                   head_bank;
+  logic                   head_read;
+  logic [SLOT_COUNT_BITS-1:0] head_slots;
 
   // ====================================================================
   // Direct release
@@ -145,7 +180,7 @@ module dwu_commit
   assign at_head  = distance == '0;
   assign stray    = main_valid & ~pending;
   assign skip     = main_valid & pending & ~at_head;
-  assign room     = ~stage_valid[1];
+  assign room     = ~&slot_valid & bank_room;
   assign resolve  = main_valid & pending & at_head & loaded & room;
 
   assign release_head = direct | skip | resolve;
@@ -192,56 +227,195 @@ module dwu_commit
   assign fresh = '{buffer: head_buffer, addr: head_addr, words: survivor_words, data: merged};
 
   // ====================================================================
-  // Write stage
+  // Slots per bank
   // ====================================================================
-  // Slot 0 requests the bank. Free slots load the merge every clock and
-  // only the valid bits follow push, so the data flops see no release
-  // term. The second slot absorbs one clock of bank wait.
+  // A result whose bank already holds BANK_SLOTS writes is not applied
+  // while HR holds a quad on that bank. A stream that reads one bank in
+  // every clock then fills the result port and lowers cr_ready, while a
+  // stream of alternating parity holds the result one clock at most.
+  assign head_bank = bank_of(head_addr);
+
+  always_comb begin
+    head_slots = '0;
+    for (int i = 0; i < WRITE_SLOTS; i++) begin
+      head_slots = head_slots + SLOT_COUNT_BITS'(slot_valid[i] & (slot[i].buffer == head_buffer) & (bank_of(slot[i].addr) == head_bank));
+    end
+  end
+
+  assign head_read = hr_valid & (hr_buffer == head_buffer) & (bank_of(hr_addr) == head_bank);
+  assign bank_room = (head_slots < SLOT_COUNT_BITS'(BANK_SLOTS)) | ~head_read;
+
+  // ====================================================================
+  // Write slots
+  // ====================================================================
+  // Applied results wait in WRITE_SLOTS slots until their bank has a free
+  // slot. A bank is taken by the test write first and then by the test
+  // read, so a commit gets only the slot that an alpha-tested quad leaves,
+  // and those slots come a round trip before the commits that use them.
+  // Slots on other banks therefore pass a slot that waits. Slots hold
+  // distinct words, so their writes may go in any order. Free slots load
+  // the merge every clock and only the valid bits follow push, so the data
+  // flops see no release term.
   assign push = (direct | resolve) & (|survivors);
-  assign pop  = stage_valid[0] & write_grant;
+  assign pop  = front_valid & write_grant;
+
+  // first free slot
+  always_comb begin
+    target = '0;
+    for (int i = WRITE_SLOTS - 1; i >= 0; i--) begin
+      if (!slot_valid[i]) begin
+        target    = '0;
+        target[i] = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid <= '0;
-      waited      <= '0;
+      slot_valid <= '0;
     end else begin
-      if (stage_valid[0] & ~pop) begin
-        stage_valid[1] <= stage_valid[1] | push;
-      end else if (stage_valid[1]) begin
-        stage_valid[1] <= push;
-      end else begin
-        stage_valid[0] <= push;
+      slot_valid <= (slot_valid & ~(front & {WRITE_SLOTS{pop}})) | (target & {WRITE_SLOTS{push}});
+    end
+  end
+
+  for (genvar i = 0; i < WRITE_SLOTS; i++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (!slot_valid[i]) begin
+        slot[i] <= fresh;
       end
-      if (pop | ~stage_valid[0]) begin
-        waited <= '0;
-      end else if (~write_urgent) begin
-        waited <= waited + 5'd1;
+    end
+
+    // behind every slot that was valid at its load
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < WRITE_SLOTS; j++) begin
+        if (push & target[i]) begin
+          behind[i][j] <= slot_valid[j] & (i != j);
+        end else if (push & target[j]) begin
+          behind[i][j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ====================================================================
+  // Front slot
+  // ====================================================================
+  // One slot asks for the bank in each clock. It is chosen at the edge
+  // before, from registers, and its address is held in flops of its own,
+  // so the bank arbitration sees no select logic. The quad now in RD is in
+  // TS in the next clock. An alpha-tested one leaves its bank free, and
+  // the next read goes to the other bank of its buffer, so a slot on that
+  // free bank goes first, then one on a bank the stream does not use, then
+  // the oldest. A slot that has waited URGENT_WAIT clocks as the oldest
+  // goes first whatever its bank.
+  assign next_bank = bank_of(next_addr);
+
+  for (genvar i = 0; i < WRITE_SLOTS; i++) begin : g_rank
+    assign good[i] = next_valid & next_alpha & (slot[i].buffer == next_buffer) & (bank_of(slot[i].addr) == next_bank);
+    assign bad[i]  = next_valid & (slot[i].buffer == next_buffer) & ~good[i];
+  end
+
+  function automatic logic [WRITE_SLOTS-1:0] oldest_of(input logic [WRITE_SLOTS-1:0] set,
+                                                        input logic [WRITE_SLOTS-1:0][WRITE_SLOTS-1:0] order);
+    logic [WRITE_SLOTS-1:0] first;
+    for (int i = 0; i < WRITE_SLOTS; i++) begin
+      first[i] = set[i] & ~|(set & order[i]);
+    end
+    return first;
+  endfunction
+
+  function automatic logic [WRITE_SLOTS-1:0] choose(input logic [WRITE_SLOTS-1:0] set,
+                                                     input logic [WRITE_SLOTS-1:0] first_class,
+                                                     input logic [WRITE_SLOTS-1:0] last_class,
+                                                     input logic urgent,
+                                                     input logic [WRITE_SLOTS-1:0][WRITE_SLOTS-1:0] order);
+    if (urgent) begin
+      return oldest_of(set, order);
+    end else if (|(set & first_class)) begin
+      return oldest_of(set & first_class, order);
+    end else if (|(set & ~last_class)) begin
+      return oldest_of(set & ~last_class, order);
+    end
+    return oldest_of(set, order);
+  endfunction
+
+  assign stay_set  = slot_valid;
+  assign pop_set   = slot_valid & ~front;
+  assign stay_pick = choose(stay_set, good, bad, urgent_due, behind);
+  assign pop_pick  = choose(pop_set, good, bad, urgent_due, behind);
+  assign pick_any  = pop ? |pop_set : |stay_set;
+  assign pick      = pick_any ? (pop ? pop_pick : stay_pick) : target;
+
+  always_comb begin
+    picked = fresh;
+    if (pick_any) begin
+      picked = '0;
+      for (int i = 0; i < WRITE_SLOTS; i++) begin
+        picked = picked | ({$bits(store_write_t){pick[i]}} & slot[i]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop | ~stage_valid[0]) begin
-      stage[0] <= stage_valid[1] ? stage[1] : fresh;
-    end
-    if (pop | ~stage_valid[1]) begin
-      stage[1] <= fresh;
+    if (!rst_n) begin
+      front        <= '0;
+      front_valid  <= 1'b0;
+      front_forced <= 1'b0;
+    end else begin
+      front        <= pick;
+      front_valid  <= pick_any | push;
+      front_forced <= urgent_due & pick_any;
     end
   end
 
-  assign write_request = stage_valid[0];
-  assign write_buffer  = stage[0].buffer;
-  assign write_addr    = stage[0].addr;
-  assign write_words   = stage[0].words;
-  assign write_data    = stage[0].data;
-  assign write_urgent  = waited == 5'(URGENT_WAIT);
+  always_ff @(posedge clk) begin
+    front_buffer <= picked.buffer;
+    front_addr   <= picked.addr;
+    front_words  <= picked.words;
+  end
+
+  // ====================================================================
+  // Urgency
+  // ====================================================================
+  assign oldest     = oldest_of(slot_valid, behind);
+  assign urgent_due = waited == WAIT_BITS'(URGENT_WAIT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waited <= '0;
+    end else if (~|slot_valid | (pop & |(front & oldest))) begin
+      waited <= '0;
+    end else if (!urgent_due) begin
+      waited <= waited + 1'b1;
+    end
+  end
+
+  // ====================================================================
+  // Store write
+  // ====================================================================
+  always_comb begin
+    write_data = '0;
+    for (int i = 0; i < WRITE_SLOTS; i++) begin
+      write_data = write_data | ({128{front[i]}} & slot[i].data);
+    end
+  end
+
+  assign write_request = front_valid;
+  assign write_buffer  = front_buffer;
+  assign write_addr    = front_addr;
+  assign write_words   = front_words;
+  assign write_urgent  = urgent_due & front_forced;
   assign words_written = pop ? ({1'b0, write_words[0]} + {1'b0, write_words[1]}) : 2'd0;
 
-  for (genvar i = 0; i < 2; i++) begin : g_claim
-    assign write_claims[i] = '{valid: stage_valid[i], buffer: stage[i].buffer, addr: stage[i].addr, words: stage[i].words};
+  for (genvar i = 0; i < WRITE_SLOTS; i++) begin : g_claim
+    assign write_claims[i] = '{valid: slot_valid[i], buffer: slot[i].buffer, addr: slot[i].addr, words: slot[i].words};
   end
 
-  assign write_busy[0] = (stage_valid[0] & ~stage[0].buffer) | (stage_valid[1] & ~stage[1].buffer);
-  assign write_busy[1] = (stage_valid[0] &  stage[0].buffer) | (stage_valid[1] &  stage[1].buffer);
+  always_comb begin
+    write_busy = '0;
+    for (int i = 0; i < WRITE_SLOTS; i++) begin
+      write_busy[slot[i].buffer] = write_busy[slot[i].buffer] | slot_valid[i];
+    end
+  end
 
 endmodule

@@ -19,7 +19,9 @@ package dwu_pkg;
   localparam int KEY_COPIES     = QUEUE_BANKS > 1 ? 4 : 1;
   localparam int HOLD_SLOTS     = 8;
   localparam int PK_SLOTS       = 4;
-  localparam int URGENT_WAIT    = 16;
+  localparam int WRITE_SLOTS    = 8;
+  localparam int BANK_SLOTS     = 5;
+  localparam int URGENT_WAIT    = 32;
 
   // ====================================================================
   // Records
