@@ -13,6 +13,7 @@ const
   QUEUE_DEPTH : 2;
   FIFO_DEPTH  : 4;
   PATIENCE    : 2;
+  WRITE_SLOTS : 2;
   TILE_QUADS  : 4;
 
 -- Each flag brings back one rule that the specification replaced, so that
@@ -37,6 +38,7 @@ type
   entry_t  : 0..QUEUE_DEPTH-1;
   hold_t   : 0..HOLD_DEPTH-1;
   slot_t   : 0..FIFO_DEPTH-1;
+  write_t  : 0..WRITE_SLOTS-1;
 
   pixels_t : array [pixel_t] of boolean;
   data_t   : array [pixel_t] of value_t;
@@ -112,8 +114,9 @@ type
     fifo        : array [slot_t] of pk_t;
     fifo_count  : 0..FIFO_DEPTH;
 
-    -- commit stage and store
-    commit      : commit_t;
+    -- commit write slots, oldest first, and store
+    commit      : array [write_t] of commit_t;
+    commit_count : 0..WRITE_SLOTS;
     store       : array [word_t] of data_t;
     finished    : boolean;
 
@@ -177,6 +180,25 @@ begin
   error "no landed quad";
 end;
 
+-- A commit slot still has to write the word
+function commit_on(w : word_t) : boolean;
+begin
+  for i : write_t do
+    if i < s.commit_count then
+      if s.commit[i].word = w then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- The oldest slot has waited long enough to pass the read
+function urgent() : boolean;
+begin
+  return s.commit_count > 0 & s.commit[0].wait = PATIENCE;
+end;
+
 -- Hazard compare
 function word_busy(w : word_t) : boolean;
 begin
@@ -185,7 +207,7 @@ begin
       return true;
     end;
   end;
-  if s.commit.valid & s.commit.word = w & !NO_COMMIT_COMPARE then
+  if commit_on(w) & !NO_COMMIT_COMPARE then
     return true;
   end;
   for i : slot_t do
@@ -296,15 +318,16 @@ begin
   if ts_writes() then
     return false;
   end;
-  if s.commit.valid & s.commit.wait = PATIENCE then
+  if urgent() then
     return false;
   end;
   return true;
 end;
 
-function commit_go() : boolean;
+-- The front slot writes unless the test write or the test read has its bank
+function commit_go(front : write_t) : boolean;
 begin
-  if !s.commit.valid then
+  if front >= s.commit_count then
     return false;
   end;
   if ts_writes() then
@@ -337,7 +360,7 @@ end;
 
 function cr_ready() : boolean;
 begin
-  return !s.commit.valid & (!CR_NEEDS_PK | s.fifo_count = 0);
+  return s.commit_count < WRITE_SLOTS & (!CR_NEEDS_PK | s.fifo_count = 0);
 end;
 
 function cr_taken() : boolean;
@@ -350,13 +373,13 @@ begin
   if s.pending > 0 | landed_exists() then
     return true;
   end;
-  return !PLAN_FINISH & s.commit.valid;
+  return !PLAN_FINISH & s.commit_count > 0;
 end;
 
 function drained() : boolean;
 begin
   return s.hold_count = 0 & !s.hr_valid & !s.reading.valid & !s.rd.valid
-       & !s.ts.valid & s.fifo_count = 0 & s.pending = 0 & !s.commit.valid
+       & !s.ts.valid & s.fifo_count = 0 & s.pending = 0 & s.commit_count = 0
        & !s.cr_valid & s.due = 0;
 end;
 
@@ -391,7 +414,8 @@ begin
   s.tail := 0;
   s.pending := 0;
   s.fifo_count := 0;
-  s.commit.valid := false;
+  undefine s.commit;
+  s.commit_count := 0;
   for w : word_t do
     for p : pixel_t do
       s.store[w][p] := 0;
@@ -416,7 +440,7 @@ end;
 -- ======================================================================
 
 procedure clock(arrive : boolean; arrival : quad_t; test : pixels_t;
-                present : boolean; kill : pixels_t; pk_ready : boolean);
+                present : boolean; kill : pixels_t; pk_ready : boolean; front : write_t);
 var
   n       : state_t;
   issue   : boolean;
@@ -436,23 +460,32 @@ begin
   issue := hr_issue();
   replay := s.hr_valid & s.hr_stall;
   hit := hz_hit();
-  go := commit_go();
+  go := commit_go(front);
 
   -- store writes
   if ts_writes() then
     w := s.ts.quad.word;
     assert !pending_on(w) "test write to a word with a pending entry";
-    assert !(s.commit.valid & s.commit.word = w) "test write to a word the commit has still to write";
+    assert !commit_on(w) "test write to a word the commit has still to write";
     n.store[w] := ts_word();
   end;
+  -- the slots behind a written one move up, and a new oldest starts its wait
   if go then
-    w := s.commit.word;
+    w := s.commit[front].word;
     assert !pending_on(w) "commit write to a word in another footprint";
-    n.store[w] := s.commit.data;
-    undefine n.commit;
-    n.commit.valid := false;
-  elsif s.commit.valid & s.commit.wait < PATIENCE then
-    n.commit.wait := s.commit.wait + 1;
+    n.store[w] := s.commit[front].data;
+    for i : write_t do
+      if i >= front & i + 1 < WRITE_SLOTS then
+        n.commit[i] := s.commit[i + 1];
+      end;
+    end;
+    undefine n.commit[WRITE_SLOTS - 1];
+    n.commit_count := s.commit_count - 1;
+    if front = 0 & n.commit_count > 0 then
+      n.commit[0].wait := 0;
+    end;
+  elsif s.commit_count > 0 & s.commit[0].wait < PATIENCE then
+    n.commit[0].wait := s.commit[0].wait + 1;
   end;
 
   -- oldest landed quad takes a free entry
@@ -545,12 +578,13 @@ begin
     end;
     n.owed[w] := false;
     if (s.entries[e].cand[0] & !s.cr_kill[0]) | (s.entries[e].cand[1] & !s.cr_kill[1]) then
-      n.commit.valid := true;
-      n.commit.word := w;
-      n.commit.wait := 0;
+      n.commit[n.commit_count].valid := true;
+      n.commit[n.commit_count].word := w;
+      n.commit[n.commit_count].wait := 0;
       for p : pixel_t do
-        n.commit.data[p] := (s.entries[e].cand[p] & !s.cr_kill[p]) ? s.entries[e].value : s.entries[e].old[p];
+        n.commit[n.commit_count].data[p] := (s.entries[e].cand[p] & !s.cr_kill[p]) ? s.entries[e].value : s.entries[e].old[p];
       end;
+      n.commit_count := n.commit_count + 1;
     end;
     undefine n.entries[e];
     n.entries[e].valid := false;
@@ -666,7 +700,7 @@ begin
   s := n;
 
   -- tile finish, then the tile port's store must see sequential data
-  if s.last_left & !s.finished & !busy() & (PLAN_FINISH | !s.commit.valid) then
+  if s.last_left & !s.finished & !busy() & (PLAN_FINISH | s.commit_count = 0) then
     for w2 : word_t do
       for p : pixel_t do
         assert s.store[w2][p] = s.golden[w2][p] "tile finished with a store word that differs from sequential order";
@@ -680,11 +714,19 @@ begin
 end;
 
 -- Environment choices of one clock, legal for the state
-function choices_ok(test0 : boolean; test1 : boolean; result : 0..4; pk_ready : boolean) : boolean;
+function choices_ok(test0 : boolean; test1 : boolean; result : 0..4; pk_ready : boolean;
+                    front : write_t) : boolean;
 var
   kill0 : boolean;
   kill1 : boolean;
 begin
+  -- any waiting slot may write first, except that an urgent oldest one goes first
+  if (s.commit_count = 0 & front > 0) | (s.commit_count > 0 & front >= s.commit_count) then
+    return false;
+  end;
+  if urgent() & front > 0 then
+    return false;
+  end;
   if s.rd.valid then
     if (test0 & !s.rd.quad.coverage[0]) | (test1 & !s.rd.quad.coverage[1]) then
       return false;
@@ -712,7 +754,7 @@ begin
 end;
 
 procedure step(arrive : boolean; arrival : quad_t; test0 : boolean; test1 : boolean;
-               result : 0..4; pk_ready : boolean);
+               result : 0..4; pk_ready : boolean; front : write_t);
 var
   test : pixels_t;
   kill : pixels_t;
@@ -721,23 +763,23 @@ begin
   test[1] := test1;
   kill[0] := result > 0 & (result - 1) % 2 = 1;
   kill[1] := result > 0 & (result - 1) >= 2;
-  clock(arrive, arrival, test, result > 0, kill, pk_ready);
+  clock(arrive, arrival, test, result > 0, kill, pk_ready, front);
 end;
 
-ruleset test0 : boolean; test1 : boolean; result : 0..4; pk_ready : boolean do
+ruleset test0 : boolean; test1 : boolean; result : 0..4; pk_ready : boolean; front : write_t do
 
   rule "idle input"
-    choices_ok(test0, test1, result, pk_ready)
+    choices_ok(test0, test1, result, pk_ready, front)
   ==>
   var
     q : quad_t;
   begin
     undefine q;
-    step(false, q, test0, test1, result, pk_ready);
+    step(false, q, test0, test1, result, pk_ready, front);
   end;
 
   rule "tile closed by an empty quad"
-    !s.closed & s.hold_count < HOLD_DEPTH & choices_ok(test0, test1, result, pk_ready)
+    !s.closed & s.hold_count < HOLD_DEPTH & choices_ok(test0, test1, result, pk_ready, front)
   ==>
   var
     q : quad_t;
@@ -748,7 +790,7 @@ ruleset test0 : boolean; test1 : boolean; result : 0..4; pk_ready : boolean do
     q.alpha := false;
     q.marked := false;
     q.last := true;
-    step(true, q, test0, test1, result, pk_ready);
+    step(true, q, test0, test1, result, pk_ready, front);
   end;
 
   -- Coverage is full because the test outcome already picks any subset of
@@ -757,7 +799,7 @@ ruleset test0 : boolean; test1 : boolean; result : 0..4; pk_ready : boolean do
   rule "quad"
     (!marked | !s.mark_used) & !s.closed & s.hold_count < HOLD_DEPTH
     & s.sent_quads < TILE_QUADS
-    & choices_ok(test0, test1, result, pk_ready)
+    & choices_ok(test0, test1, result, pk_ready, front)
   ==>
   var
     q : quad_t;
@@ -769,7 +811,7 @@ ruleset test0 : boolean; test1 : boolean; result : 0..4; pk_ready : boolean do
     q.alpha := alpha;
     q.marked := marked;
     q.last := false;
-    step(true, q, test0, test1, result, pk_ready);
+    step(true, q, test0, test1, result, pk_ready, front);
   end;
   end;
 
@@ -803,8 +845,11 @@ cover "pass/kill FIFO full"
   s.fifo_count = FIFO_DEPTH;
 
 cover "commit past its patience"
-  s.commit.valid & s.commit.wait = PATIENCE;
+  urgent();
 
-cover "result waits for the commit stage"
-  s.cr_valid & s.commit.valid;
+cover "two commits wait"
+  s.commit_count = WRITE_SLOTS;
+
+cover "result beside a waiting commit"
+  s.cr_valid & s.commit_count > 0;
 
