@@ -944,3 +944,43 @@ the buffer of the tile two earlier.
        own.
      - ``make clock-report`` at SS, TT and FF; ``make gate-duty-check``
        and its bad case.
+
+11. Mixed Streams After Release 1.6
+===================================
+
+A rate measurement on streams that mix alpha-tested and immediate quads,
+after release 1.6, gave the case below. The change it led to alters a stall
+rule of the pipeline, so the pipeline model was run again on it. The table
+gives the case, the fix in the DWU Specification and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DM-1
+     - serious
+     - A stream of one tile in beat order, fully covered, with the kind of
+       each quad drawn at random between an alpha-tested state and an
+       immediate one, ran at 878 to 880 quads per kiloclock at a round trip
+       of 20 clocks and at 859 to 860 at 249 clocks at ``dwu_q256``, and
+       blocks of 32 of each kind at 969. A commit only gets the bank slot
+       that an alpha-tested quad leaves, a round trip before the commit
+       arrives. The two in-order write slots held a commit whose bank was
+       busy while slots on the other bank went unused, and after 16 clocks
+       it took a read slot and cost an input clock.
+     - Eight write slots that write in any order, a front slot chosen a
+       clock ahead for the bank that the next TS quad leaves free, and the
+       oldest slot's bank wait raised to 32 clocks (Sections 3.2, 3.4 and
+       10.4). Such streams hold one quad per clock up to a round trip of 40
+       clocks. At 127 clocks at ``dwu`` and 249 at ``dwu_q256`` they run at
+       about 976 and 925, because the waiting commits outnumber the slots
+       and, at 249, a commit must be written in the clock after its result.
+       That case stays open against the requirement.
+     - The bench's mixed and opaque rate phases (``mixed_quads_per_kiloclock``,
+       ``opaque_quads_per_kiloclock``); ``pk_stall`` for the result wait on
+       a busy bank; the pipeline model with two write slots.

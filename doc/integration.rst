@@ -133,7 +133,11 @@ later one (Interface Specification, Section 6). The combiner can hold
 block sustains one quad per clock while the round trip from the pass/kill
 transfer to the result transfer and the size of each tile stay within the
 figures of the Interface Specification, Section 11, which differ between
-``dwu`` and ``dwu_q256``.
+``dwu`` and ``dwu_q256``. Those figures hold for streams of alpha-tested
+quads and for streams without them. A stream that mixes the two kinds holds
+one quad per clock only within the narrower conditions of the Interface
+Specification, Section 11.2, which a stream with the kind drawn at random
+for each quad meets up to a round trip of 40 clocks.
 
 5.3 Tile Memory Engine
 ----------------------

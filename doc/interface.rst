@@ -302,7 +302,7 @@ with no surviving candidate is not written.
 
 A result for the oldest pending entry is applied in the clock of its
 transfer when no earlier result is held, the entry data have been read from
-the queue macros and the commit stage has room. The entry is then free from
+the queue macros and a write slot of the commit stage can take it. The entry is then free from
 that edge, and its number can appear on ``pk_entry`` again from the next
 clock. Any other result is held and applied in a later clock, and a result
 for a younger entry resolves the skipped entries one per clock.
@@ -310,10 +310,12 @@ for a younger entry resolves the skipped entries one per clock.
 ``cr_ready`` does not depend on ``pk_ready``. The DWU holds up to two
 results. ``cr_ready`` falls when a result is taken while an earlier one still
 waits, and it rises again once the earlier one has been applied. A result
-waits while the commit stage waits for a store bank, while its entry data are
-read from the queue macros, or while it resolves skipped entries. The bank
-wait is bounded, because a commit that has waited long enough takes its bank
-before any test read (DWU Specification, Section 3.2). ``cr_ready`` is low
+waits while every write slot of the commit stage holds a write that waits for
+its store bank, or five of them hold writes to its own bank while a quad
+waits to read that bank, while its entry data are read from the queue macros,
+or while it resolves skipped entries. The bank wait is bounded, because the
+oldest write slot takes its bank before any test read once it has waited 32
+clocks (DWU Specification, Sections 3.2 and 3.4). ``cr_ready`` is low
 during a core reset.
 
 A lost result is noticed only when a result for a younger entry arrives.
@@ -833,7 +835,19 @@ earlier entry on that word has been taken. The second holds for a stream
 that covers every pixel of the tile and comes back to each quad address
 every 256 quads, so that each quad meets the entry of the quad 256 places
 earlier. At a longer round trip every outcome is still that of Section 4.4,
-and only the rate falls. At ``dwu`` the queue depth, not the hazard, sets
+and only the rate falls.
+
+A stream that mixes alpha-tested quads and quads that write at once holds
+one quad per clock at both depths while no commit waits more than 32 clocks
+for a free slot on its bank and the commits that wait fit the commit stage
+(DWU Specification, Section 10.4). Streams of one tile in beat order with the
+kind drawn at random for each quad, or in blocks of up to 32 quads, meet
+this up to a round trip of 40 clocks. At longer round trips, or with blocks
+of 48 quads or more, such streams run below one quad per clock: about 976
+quads per kiloclock at 127 clocks at ``dwu``, about 925 at 249 clocks at
+``dwu_q256``, and about 980 with blocks of 48 to 128 quads at 20 clocks. A
+stream without alpha-tested quads holds one quad per clock at every round
+trip. At ``dwu`` the queue depth, not the hazard, sets
 both figures. The bounds are derived in the DWU Specification, Section 14.5.
 
 11.3 Full Queue and Entry Reuse

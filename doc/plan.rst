@@ -137,9 +137,10 @@ HR issues a quad's read when all of the following hold:
 * its bank is free in that clock.
 
 Within one clock a bank serves the test write first, then the test read, then
-a commit write. A read that meets a write on its bank waits one clock. A
-commit that has waited 16 clocks takes the next slot of its bank before any
-read, so commits always progress.
+the commit write of the front write slot (Section 3.4). A read that meets a
+write on its bank waits one clock. Once the oldest write slot has waited 32
+clocks, it becomes the front slot and takes the next slot of its bank before
+any read, so commits always progress.
 
 A quad that waits in HR for its bank, for FIFO room or for its buffer keeps
 its registered stall bit and is not compared again. A new hazard could only
@@ -176,8 +177,8 @@ so a test of the landing slots must fill the queue with alpha-tested quads on
 
 The commit stage prefetches the head entry's data from the queue macros. A
 result for the head is applied in the clock in which it is on the ``cr_``
-pins, if no earlier result is held, the head data are ready and the write
-stage has room. Otherwise it is registered and applied in a later clock. When
+pins, if no earlier result is held, the head data are ready and a write slot
+can take it. Otherwise it is registered and applied in a later clock. When
 a result is applied, the entry is freed and each pixel of the footprint takes
 the new value if it is a candidate that was not killed, and the test-time
 value otherwise. A word with no surviving candidate is skipped. The other
@@ -185,11 +186,23 @@ words are written whole, both words of a quad in one access to its bank.
 Each unwritten word stays in the hazard compare until the edge at which the
 macro takes its write.
 
-The write stage has two slots. A commit write can wait one clock for its
-bank, after which commits fall in step with the test reads, and the second
-slot absorbs that clock. The result port holds a result that waits and one
-more behind it, and ``cr_ready`` falls only when both are held (Interface
-Specification, Section 6).
+Applied results wait in eight write slots until their bank is free. The
+slots hold distinct words, so their writes may be taken in any order. In each
+clock one front slot asks for its bank. It is chosen at the edge before, from
+registers, and its buffer, address and words are held in flops of their own.
+The quad in RD is the TS quad of the next clock. An alpha-tested one leaves
+its bank free for a commit, and in a stream of alternating parity the next
+read takes the other bank of that buffer. The front slot is therefore the
+oldest slot on that free bank, else the oldest on a bank that neither the
+next test write nor the next read is expected to take, else the oldest slot.
+The oldest slot, once it has waited 32 clocks, is chosen whatever its bank
+(Section 3.2).
+
+A result is applied only while a write slot is free. It also waits while
+five slots hold writes to its bank and HR holds a quad on that bank, so a
+stream that reads one bank in every clock fills the result port. The result
+port holds a result that waits and one more behind it, and ``cr_ready``
+falls only when both are held (Interface Specification, Section 6).
 
 4. Memories
 ===========
@@ -692,6 +705,27 @@ is met with no slot to spare. A stream that stays on one bank gets half a
 quad per clock. The former split-word read (Section 4.3) would add a third
 access and bring the rate to two thirds of a quad per clock.
 
+A stream that mixes the two kinds costs the same accesses, but a commit can
+only take the slot that an alpha-tested quad leaves free on its bank, and
+those slots come about a round trip before the commits that use them. On
+each bank the commits that wait are the most alpha-tested quads of that bank
+in any window of one round trip so far, less the number in the present
+window. The eight write slots (Section 3.4) hold these commits and write
+them in any order. Streams of 2,560 fully covered quads of one tile in beat
+order, with kinds drawn at random per quad or in blocks of 32, hold one quad
+per clock up to a round trip of 40 clocks at both depths. At longer round
+trips the waiting commits outnumber the slots. The random streams then ran
+at 976 to 998 quads per kiloclock at 127 clocks at ``dwu`` and at 923 to 932
+at 249 clocks at ``dwu_q256``, and the streams in blocks at 1000 and 941.
+At 249 clocks a commit must be written in the clock after its result to keep
+the overdraw bound of Section 14.5, and in a mixed stream that clock often
+holds the test write of an immediate quad on the same bank. A block of 48 or
+more immediate quads after alpha-tested ones leaves no free slot for longer
+than 32 clocks, so the oldest commit takes a read slot (Section 3.2), and
+such streams ran at 977 to 984 at 20 clocks. The bound on that wait keeps a
+result's wait for ``cr_ready`` within about 36 clocks on a bank that the
+stream never frees.
+
 10.5 Entry Lifetime and Round Trip
 ----------------------------------
 
@@ -704,8 +738,8 @@ round trip plus one clock. At one allocation per clock the queue needs round
 trip + 1 entries, so 128 entries sustain one quad per clock up to a round
 trip of 127 clocks. The round_trip bench run measures the rate at that round
 trip. At an even round trip a commit write meets a test read on its bank and
-the entry lives one clock longer, which still fits at 126 clocks
-(Section 14.5).
+waits one clock in its write slot, while the entry is freed as at an odd
+round trip (Section 14.5).
 
 10.6 Tile Change
 ----------------
@@ -912,24 +946,21 @@ to a store word.
 
 Quad k is taken at edge k. It enters HZ at edge k+1, reads at edge k+3, takes
 its entry at edge k+5 and transfers its pass/kill at edge k+6, so its result
-transfers at edge R = k+6+RT. A result for the head that finds the write
-stage free is applied at edge R and its entry is granted again at that edge.
+transfers at edge R = k+6+RT. A result for the head that finds a write slot
+free is applied at edge R and its entry is granted again at that edge.
 The commit write then asks for its bank in the clock after R, in which the
 HR quad is quad k+4+RT. With alternating parity that quad reads the same
 bank when RT is even, and the read goes first (Section 3.2). The write waits
-one clock, the second slot of the write stage fills, and from then on each
-result is registered and applied one clock after its transfer. Its write then
-meets the HR quad k+5+RT on the other bank and is taken at once. When RT is
-odd, every result is applied at its transfer and its write is taken at once.
-With d = 0 for an odd and d = 1 for an even RT, the entry of quad k is freed
-at edge R+d, its tag valid bit falls at edge R+d+1, and the macro takes its
-commit write at edge R+d+1.
+one clock in its write slot, and the next result is applied at its transfer
+beside it. When RT is odd, the write is taken at once. With d = 0 for an odd
+and d = 1 for an even RT, the entry of quad k is freed at edge R, its tag
+valid bit falls at edge R+1, and the macro takes its commit write at edge
+R+d+1.
 
 Queue bound. Quad k+N takes the entry of quad k at edge k+N+5, so the rate
-holds while k+6+RT+d is at most k+N+5, that is RT+1+d at most N. An entry
-lives RT+1 clocks at an odd and RT+2 clocks at an even round trip. At
-N = 256 this allows every odd RT up to 255 and every even RT up to 254, so
-one quad per clock holds up to a round trip of N-1 = 255 clocks. The bound
+holds while k+6+RT is at most k+N+5, that is RT+1 at most N. An entry lives
+RT+1 clocks at every round trip. At N = 256 this allows every RT up to 255,
+so one quad per clock holds up to a round trip of N-1 = 255 clocks. The bound
 applies to a stream that comes back to no store word before that word's
 commit write is taken.
 
@@ -955,22 +986,20 @@ E+2      HR, read issued                                   HR, read issued
 E+5      entry allocated, enters TS                        entry allocated, enters TS
 E+6      pass/kill transfer                                pass/kill transfer
 E+255    result transfer, entry freed and granted again    \-
-E+256    commit write taken, quad k+253 read the other     result transfer, registered behind the
-         bank, tag valid bit falls, quad k+256 taken       result before it, quad k+256 taken
-E+257    quad k+256 enters HZ, no hit                      result applied, entry freed, quad k+256
-                                                           enters HZ and hits the pending tag
-E+258    quad k+256 in HR, read issued                     commit write taken, tag valid bit falls,
-                                                           stall registered, quad k+256 replays
+E+256    commit write taken, quad k+253 read the other     result transfer, entry freed and granted
+         bank, tag valid bit falls, quad k+256 taken       again, quad k+256 taken, write refused
+                                                           for the read of quad k+254
+E+257    quad k+256 enters HZ, no hit                      tag valid bit falls, quad k+256 enters HZ
+                                                           and hits the write slot's claim
+E+258    quad k+256 in HR, read issued                     commit write taken, stall registered,
+                                                           quad k+256 replays
 E+259    read taken, three clocks after the write          quad k+256 enters HZ again, no hit
 E+260    \-                                                HR, read issued
 E+261    \-                                                read taken, two clocks later than at RT = 249
 =======  ================================================  ================================================
 
-The first result of a tile has an empty write stage, so at RT = 250 it is
-applied at its transfer (E+256). Its write is then refused in favour of the
-read of quad k+254 on the same bank and is taken at E+258, and quad k+256
-hits the commit stage's claim instead of the tag. Both ways the word is
-written at edge R+2.
+At RT = 250 the word is written at edge R+2 and held in the hazard compare
+by the write slot's claim after the tag's valid bit has fallen.
 
 The same derivation at the release 1.0 depth gives a queue bound of 127
 clocks, and an overdraw bound of T-7 clocks for a stream that comes back to

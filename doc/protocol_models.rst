@@ -133,9 +133,9 @@ Table                 Contents
 ====================  ==================================================================
 Hold queue            every quad from acceptance until its read issues. HZ and HR
                       are its two oldest places.
-HZ                    compare of the quad's word with valid tags, the commit stage's
-                      unwritten word, alpha-tested quads in HR, read, RD and TS, and
-                      landed quads
+HZ                    compare of the quad's word with valid tags, the unwritten words
+                      of the write slots, alpha-tested quads in HR, read, RD and TS,
+                      and landed quads
 HR                    registered stall. On a hit the HR and HZ quads are dropped and
                       the hold queue replays from the HR quad.
 Read                  store word as read at the edge, merged with the TS write
@@ -144,16 +144,21 @@ TS                    pass/kill driven, store write driven, entry allocated or l
 Tag array             valid, word, candidate mask, new value and test-time value
 Pass/kill FIFO        four slots, landing slots for quads without an entry, bypass
                       to ``pk_`` when empty
-Commit stage          one unwritten word, its data and its waiting time
+Write slots           unwritten words with their data, oldest first, and the oldest
+                      one's waiting time
 Store                 all words on one bank, so every read, test write and commit
                       write compete
 ====================  ==================================================================
 
 Only the stalls and bypasses of the plan are modelled. HR issues its read when
 its stall bit is clear, the pass/kill FIFO has room for every quad past its
-read and the issuing one, and no TS write or commit past its patience takes
-the bank. The commit writes when neither the TS write nor a read takes the
-bank. The only bypasses are the two merges of the TS write and the FIFO bypass.
+read and the issuing one, and no TS write or oldest write slot past its
+patience takes the bank. The environment chooses the front slot among the
+waiting ones, which covers every order of the specification's choice, except
+that an oldest slot past its patience is the front. The front slot writes
+when neither the TS write nor a read takes the bank. A result is taken while
+a write slot is free. The only bypasses are the two merges of the TS write
+and the FIFO bypass.
 
 3.2 Sizes
 ---------
@@ -169,7 +174,9 @@ Pixels per word          2        partner pixel of a blind write
 Hold queue               3        HZ, HR and one waiting quad
 Queue entries            2        entry order and a result waiting for the commit
 Pass/kill FIFO           4        as specified
-Commit patience          2        clocks before the commit takes the bank from reads
+Write slots              2        one for each entry
+Commit patience          2        clocks before the oldest slot takes the bank from
+                                  reads
 Quads per tile           4        landing needs three alpha quads and one more quad
 Round trip               free     from one clock to unbounded
 =======================  =======  ====================================================
@@ -203,8 +210,10 @@ Deadlock     No stuttering deadlock, with a combiner that takes no pass/kill whi
 ===========  ==============================================================================
 
 Cover properties show that the model reaches a replay, both merges, a landed
-quad behind a full queue, a full pass/kill FIFO, a commit past its patience
-and a result waiting for the commit stage.
+quad behind a full queue, a full pass/kill FIFO, a commit past its patience,
+two waiting commits and a result taken beside a waiting commit. With two
+entries the two write slots cannot both be full while a third result waits,
+so the result held by full slots is left to the bench's ``pk_stall`` run.
 
 3.4 Left Out
 ------------
@@ -216,7 +225,9 @@ in no compare. Parity and the second bank, the second tile buffer, stencil
 arithmetic, resets and the register ring are not modelled. Tiles are limited
 to four quads, after which the model closes the tile, checks the store and
 returns to reset. Starvation of a commit by reads is not checked, because
-deadlock detection sees only states without progress.
+deadlock detection sees only states without progress. The hold of a result
+while five slots wait for its bank is a delay of the result, which the
+combiner's free timing already covers, and is not modelled.
 
 4. Decisions
 ============
@@ -236,8 +247,9 @@ M3    HR issues only if the FIFO count plus the quads in read, RD and TS plus
       empty.
 M4    Both merges take the whole word written by the TS quad. A read never meets
       a TS write on its bank, so no other source is needed.
-M5    ``cr_ready`` is high when the commit stage holds no unwritten word. The word
-      stays in the hazard compare until the edge at which the macro takes it.
+M5    A result is taken while a write slot is free. Each unwritten word stays in
+      the hazard compare until the edge at which the macro takes it, and the
+      slots write in any order.
 M6    At most one allocation per clock, the oldest landed quad first. A TS quad
       lands whenever an older landed quad exists, even if an entry is free.
 M7    A buffer is finished only when every test write and commit write of it has
@@ -306,8 +318,8 @@ below. The time is that of the verifier, without generation and compilation.
 ==========  ============  ========  ==========
 Model       States        Time      Result
 ==========  ============  ========  ==========
-messages    8,704,711     50 s      pass
-pipeline    1,691,903     106 s     pass
+messages    8,704,711     36 s      pass
+pipeline    1,698,033     122 s     pass
 ==========  ============  ========  ==========
 
 The last run of ``make -C model alternatives`` gave the counterexamples of
@@ -316,17 +328,17 @@ Section 5 at the points below.
 ==================================  ==========  ======  =================================================
 Alternative                         States      Time    First error
 ==================================  ==========  ======  =================================================
-messages, plan finish rule          17,024      0 s     store write to a buffer that the tile port owns
-messages, no candidate mask         29,103      0 s     test read a value that differs from sequential
+messages, plan finish rule          125,462     0 s     store write to a buffer that the tile port owns
+messages, no candidate mask         34,214      0 s     test read a value that differs from sequential
                                                         order
-messages, engine order free         2,242,002   8 s     deadlock
-pipeline, plan finish rule          147,632     5 s     tile finished with a store word that differs
+messages, engine order free         2,107,699   6 s     deadlock
+pipeline, plan finish rule          379         0 s     tile finished with a store word that differs
                                                         from sequential order
-pipeline, no landing slots          405,663     14 s    alpha quad left TS with no free entry
-pipeline, no commit compare         583,960     21 s    test read a stale value
-pipeline, no in-flight compare      29,832      1 s     test read a word with a result still owed
-pipeline, no merge                  66,798      2 s     test read a stale value
-pipeline, ``cr_ready`` on pk        168,730     4 s     deadlock
+pipeline, no landing slots          347,141     11 s    alpha quad left TS with no free entry
+pipeline, no commit compare         123,698     4 s     test read a stale value
+pipeline, no in-flight compare      32,233      1 s     test read a word with a result still owed
+pipeline, no merge                  26,829      1 s     test read a stale value
+pipeline, ``cr_ready`` on pk        154,627     5 s     deadlock
 ==================================  ==========  ======  =================================================
 
 7. Queue Depth
@@ -334,8 +346,8 @@ pipeline, ``cr_ready`` on pk        168,730     4 s     deadlock
 
 The models are not changed for the derivative ``dwu_q256``. Their sizes are
 the smallest at which requests collide (Sections 2.2 and 3.2), and none of
-them depends on the queue depth. Entry order, a result waiting for the
-commit stage and a quad landing behind a full queue all appear with two
+them depends on the queue depth. Entry order, a result taken beside a
+waiting commit and a quad landing behind a full queue all appear with two
 entries. A deeper queue only adds pending entries of the same kind, each on
 a word of its own, which meet no request that two entries do not already
 meet, and the ordering rules do not name the depth. Whether the occupancy
