@@ -285,12 +285,14 @@ module dwu_commit
       end
     end
 
-    // behind every slot that was valid at its load
+    // A free slot follows the valid slots, so that at its load it is behind
+    // every one of them. Columns of free slots are cleared. The result port
+    // decides push late in the clock, so push stays out of this order.
     always_ff @(posedge clk) begin
       for (int j = 0; j < WRITE_SLOTS; j++) begin
-        if (push & target[i]) begin
-          behind[i][j] <= slot_valid[j] & (i != j);
-        end else if (push & target[j]) begin
+        if (!slot_valid[i]) begin
+          behind[i][j] <= slot_valid[j];
+        end else if (!slot_valid[j]) begin
           behind[i][j] <= 1'b0;
         end
       end
