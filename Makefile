@@ -152,7 +152,7 @@ $(EQUIV_SYNTH_DIR)/inputs.sha256: $(SYNTH_DIR)/done $(SYNTH_FILES) $(EQUIV_SCRIP
 	$(call stamp,$(EQUIV_SYNTH) $(EQUIV_VERSION))
 
 $(EQUIV_SYNTH_DIR)/done: $(EQUIV_SYNTH_DIR)/inputs.sha256
-	($(EQUIV_SYNTH)) || { tail -5 $(EQUIV_SYNTH_DIR)/*.log $(EQUIV_SYNTH_DIR)/$(EQUIV_RESULT); exit 1; }
+	($(EQUIV_SYNTH)) || { tail -n 5 $(EQUIV_SYNTH_DIR)/*.log $(EQUIV_SYNTH_DIR)/$(EQUIV_RESULT); exit 1; }
 	tail -1 $(EQUIV_SYNTH_DIR)/$(EQUIV_RESULT)
 	$(call record,$(EQUIV_SYNTH_DIR)/report.json)
 
@@ -166,7 +166,7 @@ $(EQUIV_PLACE_DIR)/inputs.sha256: $(BUILD)/place/done $(SYNTH_DIR)/done $(SYNTH_
 	$(call stamp,$(EQUIV_PLACE) $(EQUIV_VERSION) $(LAYOUT_VERSION))
 
 $(EQUIV_PLACE_DIR)/done: $(EQUIV_PLACE_DIR)/inputs.sha256
-	($(EQUIV_PLACE)) || { tail -5 $(EQUIV_PLACE_DIR)/*.log $(EQUIV_PLACE_DIR)/$(EQUIV_RESULT); exit 1; }
+	($(EQUIV_PLACE)) || { tail -n 5 $(EQUIV_PLACE_DIR)/*.log $(EQUIV_PLACE_DIR)/$(EQUIV_RESULT); exit 1; }
 	tail -1 $(EQUIV_PLACE_DIR)/$(EQUIV_RESULT)
 	$(call record,$(EQUIV_PLACE_DIR)/report.json)
 
@@ -205,7 +205,7 @@ equiv-release: private RTL_DEFINES  = $(call release_field,defines)
 equiv-release: $(SYNTH_DIR)/done $(RELEASE_RTL)/done
 	@mkdir -p $(EQUIV_RELEASE_DIR)/good
 	($(call EQUIV_RELEASE,$(EQUIV_RELEASE_DIR)/good)) || \
-	    { tail -5 $(EQUIV_RELEASE_DIR)/good/*.log $(EQUIV_RELEASE_DIR)/good/$(EQUIV_RESULT); exit 1; }
+	    { tail -n 5 $(EQUIV_RELEASE_DIR)/good/*.log $(EQUIV_RELEASE_DIR)/good/$(EQUIV_RESULT); exit 1; }
 	tail -1 $(EQUIV_RELEASE_DIR)/good/$(EQUIV_RESULT)
 
 equiv-release-bad: private SYNTH_FILES  = $(patsubst $(RELEASE_RTL)/rtl/dwu_counters.sv,$(EQUIV_RELEASE_DIR)/changed/dwu_counters.sv,$(RELEASE_FILES))
