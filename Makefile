@@ -173,14 +173,15 @@ $(EQUIV_PLACE_DIR)/done: $(EQUIV_PLACE_DIR)/inputs.sha256
 equiv: $(EQUIV_SYNTH_DIR)/done
 equiv-place: $(EQUIV_PLACE_DIR)/done
 
-# ---------------------------------------------------------------------- release 1.0 equivalence
+# ---------------------------------------------------------------------- frozen RTL equivalence
 
-# The frozen block synthesized at this commit must be equal to the RTL of
-# release 1.0, which is read from the history into the build folder. A
-# clone without that commit fails. The bad case compares the same netlist
-# with release 1.0's RTL in which one counter counts down.
+# The frozen block synthesized at this commit must be equal to its RTL as
+# last changed, at the repair of the mixed-stream rate and the resend, which
+# is read from the history into the build folder. A clone without that
+# commit fails. The bad case compares the same netlist with that RTL in
+# which one counter counts down.
 ifeq ($(TOP),dwu)
-RELEASE           := 8b39351
+RELEASE           := e608a43
 EQUIV_RELEASE_DIR := $(BUILD)/equiv/release
 RELEASE_RTL       := $(EQUIV_RELEASE_DIR)/source
 release_field      = $(shell git show $(RELEASE):design.json 2> /dev/null | python3 scripts/design_field.py /dev/stdin $(1) 2> /dev/null)
@@ -193,10 +194,10 @@ EQUIV_RELEASE = real=$$(realpath $(1)) && rm -rf $$real/in $$real/report.json &&
 
 $(RELEASE_RTL)/done: FORCE
 	@git cat-file -e $(RELEASE)^{commit} 2> /dev/null || \
-	    { echo "commit $(RELEASE) of release 1.0 is not in this clone: clone with history" >&2; exit 1; }
+	    { echo "commit $(RELEASE) of the frozen RTL is not in this clone: clone with history" >&2; exit 1; }
 	rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)
 	git archive $(RELEASE) design.json rtl | tar -x -C $(RELEASE_RTL)
-	@test -n "$(RELEASE_FILES)" || { echo "no RTL files in release 1.0's design description" >&2; exit 1; }
+	@test -n "$(RELEASE_FILES)" || { echo "no RTL files in the design description of commit $(RELEASE)" >&2; exit 1; }
 	git rev-parse $(RELEASE) > $@
 
 equiv-release: private SYNTH_FILES  = $(RELEASE_FILES)
@@ -1491,7 +1492,7 @@ ci:
 # checks cover what it does not measure: insertion delay and skew, utilization and
 # SLVT share, withdrawn cells, macro placement of the ECO, the scan shift, the
 # four-state reset, the kit-update list, the equivalence of the frozen block with
-# release 1.0, and the hand-off views. Every check runs, each bad case must fail,
+# its frozen RTL, and the hand-off views. Every check runs, each bad case must fail,
 # and the target fails if anything did. The ECO and the derivative are extracted
 # with the scaled rules and may hold no withdrawn cell, the derivative in none
 # of its stage databases.
