@@ -1,4 +1,6 @@
 name,figure,value
+dwu,bench_mixed_quads_per_kiloclock,990
+dwu,bench_opaque_quads_per_kiloclock,1000
 dwu,bench_pass_kill_latency_clocks,6
 dwu,bench_quads_per_kiloclock,1000
 dwu,bench_round_trip_quads_per_kiloclock,1000
@@ -6,19 +8,19 @@ dwu,bench_split_quads_per_kiloclock,1000
 dwu,bench_split_word_percent,13
 dwu,bench_steady_end_ns,3783
 dwu,bench_steady_start_ns,1736
-dwu,cell_area_um2,5272.27
+dwu,cell_area_um2,5892.35
 dwu,core_area_um2,15956.8
 dwu,die_area_um2,17089.4
 dwu,excepted_endpoints,760
 dwu,exceptions,11
-dwu,hold_slack_ns,0.001648
+dwu,hold_slack_ns,0.002454
 dwu,max_delays_ns,1
 dwu,period_ns,1
-dwu,power_mw,86.0991
-dwu,setup_slack_ns,0.030111
-dwu,synth_cells,28154
-dwu,timed_endpoints,41869
-dwu,wire_length_um,310078
+dwu,power_mw,88.3577
+dwu,setup_slack_ns,0.017755
+dwu,synth_cells,30791
+dwu,timed_endpoints,46619
+dwu,wire_length_um,348146
 dwu_eco,bench_pass_kill_latency_clocks,6
 dwu_eco,bench_quads_per_kiloclock,1000
 dwu_eco,bench_round_trip_quads_per_kiloclock,1000
