@@ -466,6 +466,46 @@ def mixed_run(folder, entries, buffers):
     run.write(folder, entries, buffers)
 
 
+# Commit-wait segments, by the code in segment word 38
+WAIT_URGENT = 1
+WAIT_REVISIT = 2
+WAIT_BURST = 16
+WAIT_SLOTS = 8
+WAIT_REVISIT_AT = 40
+WAIT_CONFIG = config([depth_word(7, write=1, alpha=1), depth_word(1, write=1), m.DEFAULT_STATE_DEPTH,
+                      m.DEFAULT_STATE_DEPTH, depth_word(7, write=1)])
+
+
+def commit_wait_run(folder, entries, buffers):
+    """Commits that wait in the write slots while immediate quads of one tile in beat order keep
+    both banks busy in every clock, at a round trip of 20 with every kill bit 0. The first tile
+    opens with 16 alpha-tested quads, so that the slots and the result port fill and the oldest
+    commit must take a read slot. Each later tile opens with 8 alpha-tested quads and sends one
+    quad of a depth test against the store to the word of its k-th commit, which waits in slot k,
+    about 15 clocks after that commit was applied. The quad must be held until the write and then
+    see it."""
+    rng = random.Random(131)
+    run = Run("commit_wait")
+
+    def tile(alpha_count, revisit=None):
+        states = [0] * alpha_count + [4] * (m.QUADS - alpha_count)
+        quads = stream_quads(rng, states)
+        if revisit is not None:
+            quads[-1].last = False
+            again = m.Quad(m.beat_address(revisit), [rng.getrandbits(24) for _ in range(4)], 15,
+                           rng.getrandbits(8), 1, False)
+            quads.insert(WAIT_REVISIT_AT, again)
+            quads[-1].last = True
+        return quads
+
+    quads = tile(WAIT_BURST)
+    run.segments.append(Segment(quads, tiles_commands(1), config=WAIT_CONFIG, trip=20, stream=WAIT_URGENT))
+    for slot in range(WAIT_SLOTS):
+        quads = tile(WAIT_SLOTS, slot)
+        run.segments.append(Segment(quads, tiles_commands(1), hazards=True, trip=20, stream=WAIT_REVISIT))
+    run.write(folder, entries, buffers)
+
+
 def resend_run(folder, entries, buffers):
     """A tile that programs the default registers, then the tile that the bench sends after
     each core reset of its resend trials. Every trial starts from the same state, so one
@@ -1144,9 +1184,10 @@ def light_tiles_run(folder, entries, buffers):
     run.write(folder, entries, buffers)
 
 
-RUNS = {"rate": rate_runs, "mixed": mixed_run, "latency": latency_run, "random": random_run, "pk_stall": pk_stall_run,
-        "queue_full": queue_full_run, "no_candidate": no_candidate_run, "result_errors": result_errors_run,
-        "tiles": tiles_run, "core_reset": core_reset_run, "resend": resend_run, "ring": ring_run, "light_tiles": light_tiles_run}
+RUNS = {"rate": rate_runs, "mixed": mixed_run, "commit_wait": commit_wait_run, "latency": latency_run,
+        "random": random_run, "pk_stall": pk_stall_run, "queue_full": queue_full_run, "no_candidate": no_candidate_run,
+        "result_errors": result_errors_run, "tiles": tiles_run, "core_reset": core_reset_run, "resend": resend_run,
+        "ring": ring_run, "light_tiles": light_tiles_run}
 
 
 def main():

@@ -610,6 +610,39 @@ module dwu_tb;
     $display("FIGURE opaque_quads_per_kiloclock %0d", opaque);
   endtask
 
+  // Commit waits of the commit_wait case set, by segment word 38
+  localparam int WAIT_SEGMENTS = 9;
+  localparam int WAIT_URGENT = 1;
+  localparam int WAIT_REVISIT = 2;
+
+  // Immediate quads keep both banks busy while commits wait in their slots.
+  // Only the oldest slot's takeover of a read slot, after 32 clocks, bounds
+  // the result wait. Before it a quad on a waiting commit's word is held,
+  // which the hazard flag of those segments requires.
+  task automatic commit_waits();
+    next_cases("commit_wait");
+    for (int segment = 0; segment < WAIT_SEGMENTS; segment++) begin
+      int kind = word(segment, 38);
+      int trip = word(segment, 37);
+      policies(0, 0, trip, trip, 0, 0, 0, 0);
+      combiner.cr_wait_max = 0;
+      start_segment(segment);
+      finish_segment(segment);
+      case (kind)
+        WAIT_URGENT: begin
+          $display("longest result wait behind immediate quads %0d clocks, %0d quads per kiloclock",
+                   combiner.cr_wait_max, rate(word(segment, 0), word(segment, 0) + word(segment, 1) - 1));
+          if (combiner.cr_wait_max == 0) error("cr_ready never fell while commits waited behind immediate quads");
+          if (combiner.cr_wait_max > 40)
+            error($sformatf("a result waited %0d clocks behind immediate quads", combiner.cr_wait_max));
+        end
+        WAIT_REVISIT: $display("quad on a waiting commit's word, segment %0d: longest result wait %0d clocks",
+                               segment, combiner.cr_wait_max);
+        default: fatal($sformatf("segment %0d has no commit wait kind", segment));
+      endcase
+    end
+  endtask
+
   task automatic split_rate(int segment);
     int value;
     combiner.split_words = 0;
@@ -630,13 +663,14 @@ module dwu_tb;
     if (ENTRIES > 128) split_rate(1);
   endtask
 
-  // The mixed and opaque streams follow on a case set of their own
+  // The mixed and opaque streams and the commit waits follow on case sets of their own
   task automatic test_round_trip();
     int value;
     power_up(0);
     rate_test("round_trip_quads_per_kiloclock", ENTRIES - 1, 0, 1, value);
     $display("most entries pending %0d", combiner.outstanding_max);
     stream_rates();
+    commit_waits();
   endtask
 
   task automatic test_split_kills();
