@@ -481,9 +481,9 @@ def commit_wait_run(folder, entries, buffers):
     both banks busy in every clock, at a round trip of 20 with every kill bit 0. The first tile
     opens with 16 alpha-tested quads, so that the slots and the result port fill and the oldest
     commit must take a read slot. Each later tile opens with 8 alpha-tested quads and sends one
-    quad of a depth test against the store to the word of its k-th commit, which waits in slot k,
-    about 15 clocks after that commit was applied. The quad must be held until the write and then
-    see it."""
+    quad of a depth test against the store to the low word of its k-th commit, which waits in
+    slot k, about 15 clocks after that commit was applied. The quad must be held until the write
+    and then see it."""
     rng = random.Random(131)
     run = Run("commit_wait")
 
@@ -492,7 +492,7 @@ def commit_wait_run(folder, entries, buffers):
         quads = stream_quads(rng, states)
         if revisit is not None:
             quads[-1].last = False
-            again = m.Quad(m.beat_address(revisit), [rng.getrandbits(24) for _ in range(4)], 15,
+            again = m.Quad(m.beat_address(revisit), [rng.getrandbits(24) for _ in range(4)], 3,
                            rng.getrandbits(8), 1, False)
             quads.insert(WAIT_REVISIT_AT, again)
             quads[-1].last = True
@@ -500,9 +500,14 @@ def commit_wait_run(folder, entries, buffers):
 
     quads = tile(WAIT_BURST)
     run.segments.append(Segment(quads, tiles_commands(1), config=WAIT_CONFIG, trip=20, stream=WAIT_URGENT))
+
+    # The k-th commit keeps the low word alone and every other commit the high word
+    # alone, so a claim that shows another slot's fields misses the quad on that word.
     for slot in range(WAIT_SLOTS):
         quads = tile(WAIT_SLOTS, slot)
-        run.segments.append(Segment(quads, tiles_commands(1), hazards=True, trip=20, stream=WAIT_REVISIT))
+        kills = [0xC if index == slot else 0x3 for index in range(WAIT_SLOTS)] + [0] * (len(quads) - WAIT_SLOTS)
+        run.segments.append(Segment(quads, tiles_commands(1), kills=kills, hazards=True, trip=20,
+                                    stream=WAIT_REVISIT))
     run.write(folder, entries, buffers)
 
 
