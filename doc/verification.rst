@@ -198,6 +198,25 @@ counterexamples and decisions of DWU Protocol Models, Sections 4 and 5.
        rate is taken as in the workload. The lower rate of each stream kind
        gives ``mixed_quads_per_kiloclock`` and
        ``opaque_quads_per_kiloclock``.
+   * -
+     - commit_wait 0
+     - The case set ``commit_wait``, after a core reset, at a round trip of
+       20 with ``pk_ready`` high and every kill bit 0. One cleared tile in
+       beat order opens with 16 alpha-tested quads (state 0), and 240
+       immediate quads (state 4) then keep both banks busy in every clock.
+       The eight write slots and the result port fill, so ``cr_ready``
+       must fall, and no result may wait more than 40 clocks for it,
+       because the oldest slot takes a read slot after 32 clocks
+       (Specification, Sections 3.2 and 10.4).
+   * -
+     - commit_wait 1 to 8
+     - The same with eight alpha-tested quads per tile. In segment k + 1
+       the k-th result keeps only the low word of its quad and the others
+       only the high word. About 15 clocks after that commit enters slot
+       k, while all eight commits wait, a quad of depth test less
+       (state 1) on that low word alone must be held until the write
+       (a hazard replay is counted) and must see the committed depths
+       (Specification, Section 5, rule 3).
    * - pk_stall
      - 0
      - ``pk_ready`` random, then low while results are due, then low for
@@ -738,9 +757,13 @@ them to start at zero, which holds in the RTL bench.
 
 The sign-off tool measures code coverage over all twelve runs of a level and
 runs a draw of mutants against them. The results of the last runs at the
-default draw (seed 1) are given in the table below, from
+default draw (seed 1) are given in the table below. The coverage figures
+come from
 ``signoff run signoff/dwu.toml --only design,bench,coverage,mutants -j 4``
-and the same command with ``signoff/dwu_q256.toml``. The ECO level gives the
+and the same command with ``signoff/dwu_q256.toml``, and the mutant figures
+from ``signoff run signoff/dwu.toml --only lock,design,bench,mutants -j 4``
+and the same command with ``signoff/dwu_q256.toml``, on the commit stage of
+eight write slots. The ECO level gives the
 figures of ``dwu_q256`` on its patched copy (R16). The twelve runs take
 2.7 s of simulation together at 128 entries and 5.2 s at 256 entries, well
 within the 40 s allowed.
@@ -751,7 +774,7 @@ Measure                      ``dwu``             ``dwu_q256``        Bar
 Lines                        674 of 674, 100%    686 of 686, 100%    90%
 Branches                     378 of 379, 99.7%   385 of 386, 99.7%   90%
 Mutants, all logic           28 of 30            30 of 30            26 of 30
-Mutants, control logic       20 of 20            17 of 20            14 of 20
+Mutants, control logic       19 of 20            17 of 20            14 of 20
 ===========================  ==================  ==================  ================
 
 At both levels the one branch not reached is the ``test_mode`` bypass of the
@@ -783,8 +806,10 @@ inverted                                        its reset. The resend time is no
 8.2 Survivors at 128 Entries
 ----------------------------
 
-Two mutants of the default draw at 128 entries survive, as the table below
-shows. Neither changes a port in any clock, so no bench test can catch them.
+Three mutants of the default draw at 128 entries survive, as the table
+below shows. The first two change no port in any clock. The third changes
+only when a resend round starts, which the specification does not state to
+the period, so no bench test can catch any of them.
 
 ==============================================  ==============================================================
 Mutant                                          Reason it survives
@@ -799,23 +824,43 @@ finish condition                                quad leaves TS. The write is the
 ``u_defer_queue`` read enable stuck at 1        The queue output is then read every clock at the head
                                                 entry, which is pending and never written while its data
                                                 are used. The only change is power.
+``u_ring.settle_count`` bit 1 stuck at 1, the   The wait lets ``config_needed`` fall through the
+wait of three ``rg_clk`` periods before the     synchronizer after the last update of a round. The core
+next resend round                               changes ``config_needed`` and the update acknowledge at one
+                                                ``clk`` edge, and both cross in one synchronizer, so the
+                                                ring slave sees both in the same period and the wait never
+                                                decides whether a round starts. With the mutant a round
+                                                starts two periods sooner. ``qi_ready`` rose 10 ns sooner
+                                                after power-up, and the core_reset run measured 71.2 to
+                                                71.3 periods from the release to the first quad with and
+                                                without it. The Interface Specification, Section 10.2,
+                                                bounds that time from above only.
 ==============================================  ==============================================================
 
 The first mutant was attacked with segments 3 and 4 of the tiles run, in
 which the last commit of a tile on either buffer is late, or waits for its
 bank behind a stream of reads until the tile closes, while the store already
-waits. Both mutants were also built by hand and passed all twelve runs. For
+waits. The first two mutants were also built by hand and passed all twelve runs. For
 the first one, a probe in that scratch build counted 907 clocks in which
 buffer 1 was closed with a commit word still unwritten. In every one of
 them the tag or landing term also held ``buffer_busy[1]`` high. The term is
 still required by the finish rule (Specification, Section 5, rule 7), and
 it is redundant only because of these latencies.
 
+The reset term of the commit stage's urgency count, ``~|slot_valid``, is
+caught by the commit_wait phase of round_trip (Section 3). As drawn by the
+sign-off tool it leaves the count running while no slot holds a write, so
+the first commit after an idle spell takes a read slot at once, and the
+quads of segments 1 to 4 that must wait for a commit count no hazard
+replay. The opposite change, which clears the count in every clock and so
+turns the 32-clock takeover off, was built by hand. Segment 0 then measured
+a result wait of 225 clocks against 33.
+
 8.3 Survivors at 256 Entries
 ----------------------------
 
-The first draws at 256 entries left three survivors that the ports can
-show. Each now has a test, as the table below shows, and each was seen to
+Earlier draws at 256 entries left four survivors that the ports can show.
+Each now has a test, as the table below shows, and each was seen to
 fail that run in a later draw or alone on the mutant build of the sign-off
 tool.
 
@@ -830,9 +875,13 @@ reset of the tentative event register of        core_reset: the core reset in tr
                                                 that keeps its value through the reset shows in counter 2
 bit 1 of a landed quad's candidates inverted    queue_full, segment 1: the landed quads hold pixel 1 of words
 in its claim                                    without an entry, and quads on pixel 0 of those words follow
+the claim of write slot 4 taking the words of   round_trip, commit_wait segment 7: the quad on the low word
+slot 6                                          of the commit in slot 6 reads before the write, and its
+                                                pass/kill answer and the tile's store signature differ
 ==============================================  ==============================================================
 
-The survivors of the last draw are listed in the table below.
+The survivors of the last draw, on the commit stage of eight write slots,
+are listed in the table below.
 
 ==============================================  ==============================================================
 Mutant                                          Reason it survives
