@@ -1022,8 +1022,8 @@ its words after T quads.
 
 Tile change. Two tile buffers exist, and a swap costs about the round trip
 plus 265 clocks (Section 6). Tile n+1 starts without a stall when tile n
-holds at least RT+265 quads, or RT+266 at an even RT, because an entry lives
-a clock longer there. That is 514 quads at a round trip of 249 and
+holds at least RT+265 quads, or RT+266 at an even RT, because the macro
+takes the tile's last commit write a clock later there. That is 514 quads at a round trip of 249 and
 520 at 255. A tile of 256 quads without overdraw therefore waits about
 RT+9 clocks at its start (Section 10.6). The 265 clocks are the figure of
 release 1.0, since the store and the tile port do not change.
