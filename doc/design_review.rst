@@ -678,7 +678,7 @@ Specification, Section 18, and the run or test that covers it.
        pins take that in layout, and the grant path into ``pk_valid`` still
        missed by 5 ps after the repair stage, through cells that are all
        SLVT (R25 to R30).
-     - The grade is synthesized with the combiner result inputs 40 ps later
+     - The grade is synthesized with the combiner result inputs 80 ps later
        than their budget, in a synthesis-margin SDC of its own; layout and
        sign-off keep the budget (Section 18.5).
      - Placed census R31 and R32; sign-off slack of R32.

@@ -1480,7 +1480,7 @@ At 1.0 GHz the worst path of ``dwu_q256``, from ``cr_entry`` through the
 compare with the head to the read address of a queue macro, had +5.7 ps at
 SS, with every cell SLVT. At 833 ps with the same 550 ps of input delay it
 would end near -160 ps, and the kill bits and ``pk_ready`` reached several
-hundred flops through the merge and the pass/kill FIFO. Four RTL changes
+hundred flops through the merge and the pass/kill FIFO. Five RTL changes
 take these paths apart. Each is a patch in ``grade/dwu_q256_1g2`` and keeps
 every port of the block cycle for cycle as in ``dwu_q256_eco``, so the round
 trip of 255 clocks, the latency of 6 clocks and the valid/ready protocol are
@@ -1490,10 +1490,13 @@ unchanged. The table below lists them.
 Patch                  Unit                Change
 =====================  ==================  ==============================================================
 ``commit.patch``       ``dwu_commit``      head prefetch from flops, write stage with the whole entry and
-                                           the survivor mask, merge after the stage
-``pass_kill.patch``    ``dwu_pass_kill``   FIFO next state for both outcomes of ``pk_ready``, landing
-                                           pointer one clock late
-``hazard.patch``       ``dwu_hazard``      head, successor and tail pointers one clock late
+                                           the survivor mask, merge after the stage, slot valid bits set
+                                           through one flop
+``pass_kill.patch``    ``dwu_pass_kill``   FIFO next state for both outcomes of ``pk_ready`` and of a head
+                                           release, landing pointer one clock late
+``hazard.patch``       ``dwu_hazard``      head, successor and tail pointers one clock late, full flag out
+``top.patch``          ``dwu``             full flag and head release to the pass/kill FIFO in place of
+                                           the grant
 =====================  ==================  ==============================================================
 
 18.4.1 Head Prefetch
@@ -1539,8 +1542,11 @@ only the survivor and word flops and the push of the slot.
 
 The next state of the answer FIFO (slots, count and ``pk_valid``) is formed
 twice, once for a transfer and once without, and ``pk_ready`` with the head's
-ready bit only selects between them. The function is that of
-``dwu_q256_eco``.
+ready bit only selects between them. The ready bits, ``pk_valid`` and the
+registered grant are formed once more for each outcome of a head release,
+from ``alloc_request`` and the hazard unit's full flag, since a full queue
+grants only with a release. The release selects last, so it passes one
+multiplexer to these flops. The function is that of ``dwu_q256_eco``.
 
 18.4.4 Pointers One Clock Late
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1558,19 +1564,29 @@ the selected value and its successor. The pointer flops therefore load from
 flops, and ``cr_entry`` reaches only the single flop of each step, the full
 flag, the ready bits of the answer FIFO and the commit's own flags.
 
+18.4.5 Slot Valid Bits
+^^^^^^^^^^^^^^^^^^^^^^
+
+A push sets the valid bit of the first free write slot. In the grade the
+push is registered in one flop (``pushed``), beside the slot that it fills
+(``slot_pushed``), and the valid bits are the kept bits (``slot_kept``) and
+that slot while ``pushed`` is set. The valid bits equal those of
+``dwu_q256_eco`` in every clock, and the direct release drives two flops of
+the write slots (``pushed`` and ``front_valid``) in place of nine.
+
 18.5 Synthesis Margin
 ---------------------
 
-Synthesis sees the clock ideal and the wires estimated, and at 833 ps it
-left the release and grant logic behind the entry compare with about 10 ps
-to spare, which the derates of the clock tree and the wires from the north
-pins took in layout (R23 to R30, about -5 ps after the repair stage with the
-late input registers of Section 18.6). The grade is therefore synthesized
-with a second SDC, ``constraints/dwu_q256_1g2_synth.sdc``, read after the
-functional constraints, which times the combiner result inputs 40 ps later
-than their budget of 550 ps. Layout and sign-off keep the budget of the
-requirements. With the margin no endpoint was under 0 ps at placement, and
-the repair stage ended at +11.4 ps at SS (R31).
+Synthesis sees the clock ideal and the wires estimated, and it maps the
+entry compare and the release and grant logic behind it for more time than
+the layout leaves. The derates of the clock tree, the wires from the north
+pins and the load of the release net take about 75 ps of these paths. The
+grade is therefore synthesized with a second SDC,
+``constraints/dwu_q256_1g2_synth.sdc``, read after the functional
+constraints, which times the combiner result inputs 80 ps later than their
+budget of 550 ps. Layout and sign-off keep the budget of the requirements.
+A margin of 120 ps mapped the compare into a longer chain, which missed by
+58.8 ps at global route, so the margin stays at 80 ps.
 
 18.6 Clock Tree and Late Input Registers
 ----------------------------------------
@@ -1739,7 +1755,9 @@ layout or power grid, and the sign-off run of R32 passed the bench, the
 coverage (100% of lines, 99.7% of branches) and the mutants (30 of 30, 17 of
 20 control) on that RTL. A later RTL change at this level needs a reason
 from a report, a review finding or a failing test, recorded with the
-change.
+change. The patches changed after the freeze to carry the commit stage's
+eight write slots, and then by Sections 18.4.3 and 18.4.5, because the
+direct release then missed setup at SS.
 
 19. Release 1.3
 ===============
