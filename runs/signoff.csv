@@ -41,6 +41,8 @@ dwu_eco,setup_slack_ns,0.026648
 dwu_eco,synth_cells,28154
 dwu_eco,timed_endpoints,41869
 dwu_eco,wire_length_um,327438
+dwu_q256,bench_mixed_quads_per_kiloclock,925
+dwu_q256,bench_opaque_quads_per_kiloclock,1000
 dwu_q256,bench_overdraw_above_bound_quads_per_kiloclock,994
 dwu_q256,bench_overdraw_quads_per_kiloclock,1000
 dwu_q256,bench_overdraw_round_trip_clocks,249
@@ -51,19 +53,19 @@ dwu_q256,bench_split_quads_per_kiloclock,1000
 dwu_q256,bench_split_word_percent,13
 dwu_q256,bench_steady_end_ns,3783
 dwu_q256,bench_steady_start_ns,1736
-dwu_q256,cell_area_um2,7448.56
+dwu_q256,cell_area_um2,8221.78
 dwu_q256,core_area_um2,21852.4
 dwu_q256,die_area_um2,23174.6
 dwu_q256,excepted_endpoints,760
 dwu_q256,exceptions,11
-dwu_q256,hold_slack_ns,0.006028
+dwu_q256,hold_slack_ns,0.00643
 dwu_q256,max_delays_ns,1
 dwu_q256,period_ns,1
-dwu_q256,power_mw,123.189
-dwu_q256,setup_slack_ns,0.007549
-dwu_q256,synth_cells,38928
-dwu_q256,timed_endpoints,52190
-dwu_q256,wire_length_um,413085
+dwu_q256,power_mw,125.538
+dwu_q256,setup_slack_ns,0.030264
+dwu_q256,synth_cells,44423
+dwu_q256,timed_endpoints,56940
+dwu_q256,wire_length_um,460612
 dwu_q256_1g2,bench_overdraw_above_bound_quads_per_kiloclock,994
 dwu_q256_1g2,bench_overdraw_quads_per_kiloclock,1000
 dwu_q256_1g2,bench_overdraw_round_trip_clocks,249
