@@ -726,20 +726,29 @@ those slots come about a round trip before the commits that use them. On
 each bank the commits that wait are the most alpha-tested quads of that bank
 in any window of one round trip so far, less the number in the present
 window. The eight write slots (Section 3.4) hold these commits and write
-them in any order. Streams of 2,560 fully covered quads of one tile in beat
-order, with kinds drawn at random per quad or in blocks of 32, hold one quad
-per clock up to a round trip of 40 clocks at both depths. At longer round
-trips the waiting commits outnumber the slots. The random streams then ran
-at 976 to 998 quads per kiloclock at 127 clocks at ``dwu`` and at 923 to 932
-at 249 clocks at ``dwu_q256``, and the streams in blocks at 1000 and 941.
-At 249 clocks a commit must be written in the clock after its result to keep
-the overdraw bound of Section 14.5, and in a mixed stream that clock often
-holds the test write of an immediate quad on the same bank. A block of 48 or
-more immediate quads after alpha-tested ones leaves no free slot for longer
-than 32 clocks, so the oldest commit takes a read slot (Section 3.2), and
-such streams ran at 977 to 984 at 20 clocks. The bound on that wait keeps a
-result's wait for ``cr_ready`` within about 36 clocks on a bank that the
-stream never frees.
+them in any order. This holds one quad per clock at a round trip of 20
+clocks. At longer round trips the waiting commits outnumber the slots, and
+at the overdraw bound of Section 14.5 a commit must also be written in the
+clock after its result, which in a mixed stream often holds the test write
+of an immediate quad on the same bank. Holding those immediate writes as
+well would take about 40 to 64 more slots with forwarding. The table below
+gives the bench's mixed streams (round_trip run, run R46).
+
+============================================  ============  ============
+Mixed stream, quads per kiloclock             ``dwu``       ``dwu_q256``
+============================================  ============  ============
+Kinds at random per quad, round trip 20       1000          1000
+Kinds in blocks of 32, round trip 20          1000          1000
+Kinds at random per quad, 127 / 249 clocks    990           925
+Kinds in blocks of 32, 127 / 249 clocks       1000          941
+Without alpha-tested quads, both trips        1000          1000
+============================================  ============  ============
+
+A block of 48 or more immediate quads after alpha-tested ones leaves no free
+slot for longer than 32 clocks, so the oldest commit takes a read slot
+(Section 3.2). That bound keeps a result's wait for ``cr_ready`` within 33
+clocks on a bank that the stream never frees (commit_wait phase of the
+round_trip run).
 
 10.5 Entry Lifetime and Round Trip
 ----------------------------------

@@ -21,6 +21,8 @@ dwu,setup_slack_ns,0.017755
 dwu,synth_cells,30791
 dwu,timed_endpoints,46619
 dwu,wire_length_um,348146
+dwu_eco,bench_mixed_quads_per_kiloclock,990
+dwu_eco,bench_opaque_quads_per_kiloclock,1000
 dwu_eco,bench_pass_kill_latency_clocks,6
 dwu_eco,bench_quads_per_kiloclock,1000
 dwu_eco,bench_round_trip_quads_per_kiloclock,1000
@@ -28,19 +30,19 @@ dwu_eco,bench_split_quads_per_kiloclock,1000
 dwu_eco,bench_split_word_percent,13
 dwu_eco,bench_steady_end_ns,3783
 dwu_eco,bench_steady_start_ns,1736
-dwu_eco,cell_area_um2,6449.84
+dwu_eco,cell_area_um2,7126.91
 dwu_eco,core_area_um2,15956.8
 dwu_eco,die_area_um2,17089.4
 dwu_eco,excepted_endpoints,760
 dwu_eco,exceptions,11
-dwu_eco,hold_slack_ns,0.012904
+dwu_eco,hold_slack_ns,0.013053
 dwu_eco,max_delays_ns,1
 dwu_eco,period_ns,1
-dwu_eco,power_mw,87.291
-dwu_eco,setup_slack_ns,0.026648
-dwu_eco,synth_cells,28154
-dwu_eco,timed_endpoints,41869
-dwu_eco,wire_length_um,327438
+dwu_eco,power_mw,89.6693
+dwu_eco,setup_slack_ns,0.014666
+dwu_eco,synth_cells,30791
+dwu_eco,timed_endpoints,46619
+dwu_eco,wire_length_um,363431
 dwu_q256,bench_mixed_quads_per_kiloclock,925
 dwu_q256,bench_opaque_quads_per_kiloclock,1000
 dwu_q256,bench_overdraw_above_bound_quads_per_kiloclock,994
