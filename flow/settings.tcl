@@ -298,9 +298,12 @@ proc rebuffer_bare_inputs {} {
                 set bare 1
             }
         }
+        # A bus port's brackets would reach the instance name unescaped,
+        # which the extracted parasitics then do not match.
         if {$bare} {
+            set base [regsub -all {[][]} $name _]
             insert_buffer -buffer_cell $buffer -net $name \
-                -buffer_name ${name}_port -net_name ${name}_port
+                -buffer_name ${base}_port -net_name ${base}_port
             puts "port $name has a buffer again"
         }
     }

@@ -11,7 +11,8 @@ macros and ports as shared leaves (registers keep their names through
 layout). A net of the reference whose values no start net gives must be
 built; a net that some start net gives is taken from the start. Two
 patches are tried for each declared register: a single two-input gate
-that joins the register's present data net with one start net, and a copy
+that joins the register's present data net with one start net, which may
+read only leaves of the reference's cone or of the present net, and a copy
 of the reference's cone cut at the nets that the start already has. The
 smaller one is kept. Gates that the new connection leaves without a load
 are removed.
@@ -351,7 +352,7 @@ class Patch:
             return None
         return min(candidates, key=lambda net: (self.distance(net, target), net))
 
-    def joined(self, register, old_net, new_value, avoid):
+    def joined(self, register, old_net, new_value, avoid, allowed):
         """One two-input gate of the old data net and a start net, or None"""
         mask = (1 << WORD) - 1
         old = self.start_values[old_net]
@@ -360,6 +361,9 @@ class Patch:
                                 ("XOR2x1_ASAP7_75t_R", lambda a, b: a ^ b)):
             matches = [net for net, value in self.start_values.items()
                        if net not in avoid and net != old_net and combine(old, value) & mask == new_value]
+            # A net that reads a leaf outside the reference's cone matches
+            # the random words only by chance.
+            matches = [net for net in matches if leaves(self.start, net) <= allowed]
             if matches:
                 net = min(matches, key=lambda net: (self.distance(net, register), net))
                 return [(master, {"A": old_net, "B": net})]
@@ -387,6 +391,30 @@ class Patch:
         cells.append((instance.master, connections))
         made[net] = output
         return output
+
+
+def leaves(design, net):
+    """Leaf keys in the fanin cone of a net"""
+    found = set()
+    seen = set()
+    stack = [net]
+    assigns = dict(design.assigns)
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if current in assigns and current not in design.driver:
+            stack.append(assigns[current])
+            continue
+        key = design.leaf_key(current)
+        if key is not None:
+            found.add(key)
+            continue
+        instance = design.instances[design.driver[current][0]]
+        cell = design.cells[instance.master]
+        stack.extend(instance.pins[pin] for pin in cell.inputs if pin in instance.pins)
+    return found
 
 
 def dead_gates(design, roots, moved_loads, new_cells):
@@ -456,7 +484,8 @@ def main(arguments):
             raise ValueError("%s computes the reference already" % register)
         avoid = {old_net}
 
-        joined = patch.joined(register, old_net, new_value, avoid)
+        allowed = leaves(reference, reference_register.pins["D"]) | leaves(start, old_net)
+        joined = patch.joined(register, old_net, new_value, avoid, allowed)
         cone_cells = []
         root = patch.cone(reference_register.pins["D"], start_register.name, avoid, cone_cells, {})
         if joined is not None and len(joined) <= len(cone_cells):
