@@ -137,7 +137,9 @@ figures of the Interface Specification, Section 11, which differ between
 quads and for streams without them. A stream that mixes the two kinds holds
 one quad per clock only within the narrower conditions of the Interface
 Specification, Section 11.2, which a stream with the kind drawn at random
-for each quad meets up to a round trip of 40 clocks.
+for each quad meets at a round trip of 20 clocks. At the largest round trips
+of Section 11.1 such a stream runs at 990 quads per kiloclock at ``dwu`` and
+925 at ``dwu_q256``, below the rate of the requirements.
 
 5.3 Tile Memory Engine
 ----------------------

@@ -841,20 +841,19 @@ earlier entry on that word has been taken. The second holds for a stream
 that covers every pixel of the tile and comes back to each quad address
 every 256 quads, so that each quad meets the entry of the quad 256 places
 earlier. At a longer round trip every outcome is still that of Section 4.4,
-and only the rate falls.
+and only the rate falls. At ``dwu`` the queue depth, not the hazard, sets
+both figures. The bounds are derived in the DWU Specification, Section 14.5.
 
 A stream that mixes alpha-tested quads and quads that write at once holds
 one quad per clock at both depths while no commit waits more than 32 clocks
 for a free slot on its bank and the commits that wait fit the commit stage
-(DWU Specification, Section 10.4). Streams of one tile in beat order with the
-kind drawn at random for each quad, or in blocks of up to 32 quads, meet
-this up to a round trip of 40 clocks. At longer round trips, or with blocks
-of 48 quads or more, such streams run below one quad per clock: about 976
-quads per kiloclock at 127 clocks at ``dwu``, about 925 at 249 clocks at
-``dwu_q256``, and about 980 with blocks of 48 to 128 quads at 20 clocks. A
-stream without alpha-tested quads holds one quad per clock at every round
-trip. At ``dwu`` the queue depth, not the hazard, sets
-both figures. The bounds are derived in the DWU Specification, Section 14.5.
+(DWU Specification, Section 10.4). A stream of one tile in beat order with
+the kind drawn at random for each quad, or in blocks of 32 quads, meets this
+at a round trip of 20 clocks. At the largest round trips of Section 11.1 such
+a stream runs below one quad per clock, at 990 quads per kiloclock at 127
+clocks at ``dwu`` and 925 at 249 clocks at ``dwu_q256``. A stream without
+alpha-tested quads holds one quad per clock at 20 clocks and at those
+largest round trips.
 
 11.3 Full Queue and Entry Reuse
 -------------------------------

@@ -68,6 +68,8 @@ dwu_q256,setup_slack_ns,0.030264
 dwu_q256,synth_cells,44423
 dwu_q256,timed_endpoints,56940
 dwu_q256,wire_length_um,460612
+dwu_q256_1g2,bench_mixed_quads_per_kiloclock,925
+dwu_q256_1g2,bench_opaque_quads_per_kiloclock,1000
 dwu_q256_1g2,bench_overdraw_above_bound_quads_per_kiloclock,994
 dwu_q256_1g2,bench_overdraw_quads_per_kiloclock,1000
 dwu_q256_1g2,bench_overdraw_round_trip_clocks,249
@@ -78,20 +80,21 @@ dwu_q256_1g2,bench_split_quads_per_kiloclock,1000
 dwu_q256_1g2,bench_split_word_percent,13
 dwu_q256_1g2,bench_steady_end_ns,3354
 dwu_q256_1g2,bench_steady_start_ns,1649
-dwu_q256_1g2,cell_area_um2,7894.43
+dwu_q256_1g2,cell_area_um2,9199.05
 dwu_q256_1g2,core_area_um2,21852.4
 dwu_q256_1g2,die_area_um2,23174.6
 dwu_q256_1g2,excepted_endpoints,760
 dwu_q256_1g2,exceptions,11
-dwu_q256_1g2,hold_slack_ns,0.008369
+dwu_q256_1g2,hold_slack_ns,0.008971
 dwu_q256_1g2,max_delays_ns,0.833
 dwu_q256_1g2,period_ns,0.833
-dwu_q256_1g2,power_mw,148.526
-dwu_q256_1g2,setup_slack_ns,0.00972
-dwu_q256_1g2,synth_cells,40702
-dwu_q256_1g2,timed_endpoints,54900
-dwu_q256_1g2,wire_length_um,418073
+dwu_q256_1g2,setup_slack_ns,-0.009861
+dwu_q256_1g2,synth_cells,48472
+dwu_q256_1g2,timed_endpoints,63675
+dwu_q256_1g2,wire_length_um,494993
 dwu_q256_3buf,bench_light_tile_quads_per_kiloclock,985
+dwu_q256_3buf,bench_mixed_quads_per_kiloclock,925
+dwu_q256_3buf,bench_opaque_quads_per_kiloclock,1000
 dwu_q256_3buf,bench_overdraw_above_bound_quads_per_kiloclock,994
 dwu_q256_3buf,bench_overdraw_quads_per_kiloclock,1000
 dwu_q256_3buf,bench_overdraw_round_trip_clocks,249
@@ -102,19 +105,18 @@ dwu_q256_3buf,bench_split_quads_per_kiloclock,1000
 dwu_q256_3buf,bench_split_word_percent,13
 dwu_q256_3buf,bench_steady_end_ns,3783
 dwu_q256_3buf,bench_steady_start_ns,1736
-dwu_q256_3buf,cell_area_um2,7991.52
+dwu_q256_3buf,cell_area_um2,8792.32
 dwu_q256_3buf,core_area_um2,25302.8
 dwu_q256_3buf,die_area_um2,26724.2
 dwu_q256_3buf,excepted_endpoints,760
 dwu_q256_3buf,exceptions,11
-dwu_q256_3buf,hold_slack_ns,0.00979
+dwu_q256_3buf,hold_slack_ns,0.009348
 dwu_q256_3buf,max_delays_ns,1
 dwu_q256_3buf,period_ns,1
-dwu_q256_3buf,power_mw,89.1646
-dwu_q256_3buf,setup_slack_ns,0.013701
-dwu_q256_3buf,synth_cells,42401
-dwu_q256_3buf,timed_endpoints,54304
-dwu_q256_3buf,wire_length_um,524591
+dwu_q256_3buf,setup_slack_ns,0.021701
+dwu_q256_3buf,synth_cells,45710
+dwu_q256_3buf,timed_endpoints,59089
+dwu_q256_3buf,wire_length_um,602488
 dwu_q256_compact,bench_overdraw_above_bound_quads_per_kiloclock,994
 dwu_q256_compact,bench_overdraw_quads_per_kiloclock,1000
 dwu_q256_compact,bench_overdraw_round_trip_clocks,249
@@ -138,6 +140,8 @@ dwu_q256_compact,setup_slack_ns,0.010691
 dwu_q256_compact,synth_cells,39305
 dwu_q256_compact,timed_endpoints,52214
 dwu_q256_compact,wire_length_um,380592
+dwu_q256_eco,bench_mixed_quads_per_kiloclock,925
+dwu_q256_eco,bench_opaque_quads_per_kiloclock,1000
 dwu_q256_eco,bench_overdraw_above_bound_quads_per_kiloclock,994
 dwu_q256_eco,bench_overdraw_quads_per_kiloclock,1000
 dwu_q256_eco,bench_overdraw_round_trip_clocks,249
@@ -148,19 +152,19 @@ dwu_q256_eco,bench_split_quads_per_kiloclock,1000
 dwu_q256_eco,bench_split_word_percent,13
 dwu_q256_eco,bench_steady_end_ns,3783
 dwu_q256_eco,bench_steady_start_ns,1736
-dwu_q256_eco,cell_area_um2,7495.52
+dwu_q256_eco,cell_area_um2,8268.65
 dwu_q256_eco,core_area_um2,21852.4
 dwu_q256_eco,die_area_um2,23174.6
 dwu_q256_eco,excepted_endpoints,760
 dwu_q256_eco,exceptions,11
-dwu_q256_eco,hold_slack_ns,0.007621
+dwu_q256_eco,hold_slack_ns,0.007684
 dwu_q256_eco,max_delays_ns,1
 dwu_q256_eco,period_ns,1
-dwu_q256_eco,power_mw,123.19
-dwu_q256_eco,setup_slack_ns,0.028004
-dwu_q256_eco,synth_cells,38929
-dwu_q256_eco,timed_endpoints,52190
-dwu_q256_eco,wire_length_um,413350
+dwu_q256_eco,power_mw,125.54
+dwu_q256_eco,setup_slack_ns,0.032024
+dwu_q256_eco,synth_cells,42571
+dwu_q256_eco,timed_endpoints,56940
+dwu_q256_eco,wire_length_um,460913
 dwu_q256_lp,bench_overdraw_above_bound_quads_per_kiloclock,994
 dwu_q256_lp,bench_overdraw_quads_per_kiloclock,1000
 dwu_q256_lp,bench_overdraw_round_trip_clocks,249
