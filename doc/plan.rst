@@ -1765,8 +1765,8 @@ coverage (100% of lines, 99.7% of branches) and the mutants (30 of 30, 17 of
 20 control) on that RTL. A later RTL change at this level needs a reason
 from a report, a review finding or a failing test, recorded with the
 change. The patches changed after the freeze to carry the commit stage's
-eight write slots, and then by Sections 18.4.3 and 18.4.5, because the
-direct release then missed setup at SS.
+eight write slots (Section 26), and then by Sections 18.4.3 and 18.4.5,
+because the direct release then missed setup at SS.
 
 19. Release 1.3
 ===============
@@ -2844,3 +2844,51 @@ databases of the seven levels of release 1.5 are those of R42, byte for
 byte, and those of ``dwu_q256_3buf`` are those of the build of R44, on the
 layout inputs that R43 signed off, whose recorded figures the release met
 again. The RTL of ``dwu_q256_3buf`` is that of its freeze (Section 24.14).
+
+26. Write Slots and Resend Rounds
+=================================
+
+26.1 Change
+-----------
+
+Every level takes two changes of the shared RTL. The commit stage holds
+applied results in eight write slots that write in any order (Sections 3.2,
+3.4 and 10.4), and the ring slave keeps a resend round open until its last
+update is acknowledged and sends its registers ahead of other writes
+(Section 7.3). The level patches carry both, and the speed grade adds its
+own timing changes of the slots (Sections 18.4.3 and 18.4.5). The reasons
+are failing bench runs, recorded in run R46: mixed streams of alpha-tested
+and immediate quads ran at 853 to 878 quads per kiloclock, and ring writes
+every one to eight periods kept both readies low for up to 471 ring periods
+after a core reset.
+
+The RTL changed after the freezes of Sections 12, 14.9, 18.10, 20.8, 22.8
+and 24.14. The shared RTL is now frozen at commit e608a43, and the level
+patches at commit b7f09d9. The frozen block's equivalence check reads the
+RTL of commit e608a43 (``make equiv-release``).
+
+26.2 Layout
+-----------
+
+Every level was laid out again from its RTL with the flow and settings of
+its section, and ``dwu_eco`` replayed the kit-update ECO of Section 9 on the
+new ``dwu``. Outlines, pins and pin orders are unchanged. Two flow faults
+that the new netlists showed were repaired. A port buffer added after
+setup repair now takes a name without brackets, and the functional patch of
+``dwu_q256_eco`` joins the identifier bit only with a net whose cone lies
+within that of the reference. The metal-only trial of Section 16 names nets
+of release 1.6's netlist. It stays in ``eco/dwu_q256_eco`` and runs at
+commit d43a746, outside the build and CI.
+
+26.3 Open Items
+---------------
+
+Two items are open, so no level is signed off.
+
+* Mixed streams run at 990 quads per kiloclock at 127 clocks at ``dwu`` and
+  ``dwu_eco`` and at 925 at 249 clocks at the 256-entry levels, against the
+  goal of 1000 (Section 10.4).
+* The speed grade misses setup at SS by 9.9 ps, from ``cr_entry`` through
+  the entry compare and the direct release (Section 18.4).
+
+The figures of every level are in run R46 and in the README.
