@@ -2876,7 +2876,7 @@ new ``dwu``. Outlines, pins and pin orders are unchanged. Two flow faults
 that the new netlists showed were repaired. A port buffer added after
 setup repair now takes a name without brackets, and the functional patch of
 ``dwu_q256_eco`` joins the identifier bit only with a net whose cone lies
-within that of the reference. The metal-only trial of Section 16 names nets
+within that of the reference. The metal-only trial of Section 16.7 names nets
 of release 1.6's netlist. It stays in ``eco/dwu_q256_eco`` and runs at
 commit d43a746, outside the build and CI.
 
