@@ -976,11 +976,13 @@ gives the case, the fix in the DWU Specification and what covers it.
      - Eight write slots that write in any order, a front slot chosen a
        clock ahead for the bank that the next TS quad leaves free, and the
        oldest slot's bank wait raised to 32 clocks (Sections 3.2, 3.4 and
-       10.4). Such streams hold one quad per clock up to a round trip of 40
+       10.4). Such streams hold one quad per clock at a round trip of 20
        clocks. At 127 clocks at ``dwu`` and 249 at ``dwu_q256`` they run at
-       about 976 and 925, because the waiting commits outnumber the slots
-       and, at 249, a commit must be written in the clock after its result.
-       That case stays open against the requirement.
+       990 and 925 (round_trip run, R46), because the waiting commits
+       outnumber the slots and, at 249, a commit must be written in the
+       clock after its result. That case stays open against the
+       requirement.
      - The bench's mixed and opaque rate phases (``mixed_quads_per_kiloclock``,
-       ``opaque_quads_per_kiloclock``); ``pk_stall`` for the result wait on
-       a busy bank; the pipeline model with two write slots.
+       ``opaque_quads_per_kiloclock``); ``pk_stall`` and the commit_wait
+       phase for the result wait on a busy bank; the pipeline model with two
+       write slots.
