@@ -88,6 +88,7 @@ dwu_q256_1g2,exceptions,11
 dwu_q256_1g2,hold_slack_ns,0.008971
 dwu_q256_1g2,max_delays_ns,0.833
 dwu_q256_1g2,period_ns,0.833
+dwu_q256_1g2,power_mw,153.179
 dwu_q256_1g2,setup_slack_ns,-0.009861
 dwu_q256_1g2,synth_cells,48472
 dwu_q256_1g2,timed_endpoints,63675
@@ -113,10 +114,13 @@ dwu_q256_3buf,exceptions,11
 dwu_q256_3buf,hold_slack_ns,0.009348
 dwu_q256_3buf,max_delays_ns,1
 dwu_q256_3buf,period_ns,1
+dwu_q256_3buf,power_mw,91.7363
 dwu_q256_3buf,setup_slack_ns,0.021701
 dwu_q256_3buf,synth_cells,45710
 dwu_q256_3buf,timed_endpoints,59089
 dwu_q256_3buf,wire_length_um,602488
+dwu_q256_compact,bench_mixed_quads_per_kiloclock,925
+dwu_q256_compact,bench_opaque_quads_per_kiloclock,1000
 dwu_q256_compact,bench_overdraw_above_bound_quads_per_kiloclock,994
 dwu_q256_compact,bench_overdraw_quads_per_kiloclock,1000
 dwu_q256_compact,bench_overdraw_round_trip_clocks,249
@@ -127,19 +131,19 @@ dwu_q256_compact,bench_split_quads_per_kiloclock,1000
 dwu_q256_compact,bench_split_word_percent,13
 dwu_q256_compact,bench_steady_end_ns,3783
 dwu_q256_compact,bench_steady_start_ns,1736
-dwu_q256_compact,cell_area_um2,7530.58
+dwu_q256_compact,cell_area_um2,8351.28
 dwu_q256_compact,core_area_um2,18202.8
 dwu_q256_compact,die_area_um2,19411.2
 dwu_q256_compact,excepted_endpoints,760
 dwu_q256_compact,exceptions,11
-dwu_q256_compact,hold_slack_ns,0.008036
+dwu_q256_compact,hold_slack_ns,0.007104
 dwu_q256_compact,max_delays_ns,1
 dwu_q256_compact,period_ns,1
-dwu_q256_compact,power_mw,79.9201
-dwu_q256_compact,setup_slack_ns,0.010691
-dwu_q256_compact,synth_cells,39305
-dwu_q256_compact,timed_endpoints,52214
-dwu_q256_compact,wire_length_um,380592
+dwu_q256_compact,power_mw,82.4044
+dwu_q256_compact,setup_slack_ns,0.025783
+dwu_q256_compact,synth_cells,44312
+dwu_q256_compact,timed_endpoints,56964
+dwu_q256_compact,wire_length_um,439189
 dwu_q256_eco,bench_mixed_quads_per_kiloclock,925
 dwu_q256_eco,bench_opaque_quads_per_kiloclock,1000
 dwu_q256_eco,bench_overdraw_above_bound_quads_per_kiloclock,994
@@ -161,10 +165,12 @@ dwu_q256_eco,hold_slack_ns,0.007684
 dwu_q256_eco,max_delays_ns,1
 dwu_q256_eco,period_ns,1
 dwu_q256_eco,power_mw,125.54
-dwu_q256_eco,setup_slack_ns,0.032024
+dwu_q256_eco,setup_slack_ns,0.032003
 dwu_q256_eco,synth_cells,42571
 dwu_q256_eco,timed_endpoints,56940
-dwu_q256_eco,wire_length_um,460913
+dwu_q256_eco,wire_length_um,460901
+dwu_q256_lp,bench_mixed_quads_per_kiloclock,925
+dwu_q256_lp,bench_opaque_quads_per_kiloclock,1000
 dwu_q256_lp,bench_overdraw_above_bound_quads_per_kiloclock,994
 dwu_q256_lp,bench_overdraw_quads_per_kiloclock,1000
 dwu_q256_lp,bench_overdraw_round_trip_clocks,249
@@ -175,16 +181,16 @@ dwu_q256_lp,bench_split_quads_per_kiloclock,1000
 dwu_q256_lp,bench_split_word_percent,13
 dwu_q256_lp,bench_steady_end_ns,3783
 dwu_q256_lp,bench_steady_start_ns,1736
-dwu_q256_lp,cell_area_um2,7520.07
+dwu_q256_lp,cell_area_um2,8319.49
 dwu_q256_lp,core_area_um2,21852.4
 dwu_q256_lp,die_area_um2,23174.6
 dwu_q256_lp,excepted_endpoints,760
 dwu_q256_lp,exceptions,11
-dwu_q256_lp,hold_slack_ns,0.007385
+dwu_q256_lp,hold_slack_ns,0.00884
 dwu_q256_lp,max_delays_ns,1
 dwu_q256_lp,period_ns,1
-dwu_q256_lp,power_mw,80.1572
-dwu_q256_lp,setup_slack_ns,0.025922
-dwu_q256_lp,synth_cells,39305
-dwu_q256_lp,timed_endpoints,52214
-dwu_q256_lp,wire_length_um,396766
+dwu_q256_lp,power_mw,82.532
+dwu_q256_lp,setup_slack_ns,0.027123
+dwu_q256_lp,synth_cells,44312
+dwu_q256_lp,timed_endpoints,56964
+dwu_q256_lp,wire_length_um,448204
