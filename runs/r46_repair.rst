@@ -137,7 +137,32 @@ grade stays clock-exact with ``dwu_q256_eco`` over all 20 bench runs
 The table below gives the main figures of each level's sign-off run, with
 those of release 1.6 (R45) before each arrow.
 
-FIGURES_TABLE
+====================  =================================  =================================  ===============
+Level                 Setup SS / TT / FF, ps             Hold SS / TT / FF, ps              Power, mW
+====================  =================================  =================================  ===============
+``dwu``               +30.1 / 130.9 / 181.4 -> +17.8 /   +21.5 / 8.7 / 1.6 -> +20.0 /       86.1 -> 88.4
+                      118.2 / 172.3                      10.6 / 2.5
+``dwu_eco``           +26.6 / 126.0 / 178.9 -> +14.7 /   +35.0 / 21.4 / 12.9 -> +31.2 /     87.3 -> 89.7
+                      114.6 / 166.4                      22.0 / 13.1
+``dwu_q256``          +7.5 / 109.5 / 167.6 -> +30.3 /    +24.5 / 13.8 / 6.0 -> +24.4 /      123.2 -> 125.5
+                      122.1 / 170.3                      13.6 / 6.4
+``dwu_q256_eco``      +28.0 / 122.0 / 173.2 -> +32.0 /   +24.5 / 13.8 / 7.6 -> +24.4 /      123.2 -> 125.5
+                      120.8 / 170.4                      13.6 / 7.7
+``dwu_q256_1g2``      +9.7 / 75.4 / 109.6 -> -9.9 /      +27.5 / 15.2 / 8.4 -> +26.6 /      148.5 -> 153.2
+                      60.3 / 97.4                        16.9 / 9.0
+``dwu_q256_lp``       +25.9 / 121.6 / 169.6 -> +27.1 /   +20.0 / 13.3 / 7.4 -> +28.7 /      80.2 -> 82.5
+                      125.0 / 172.1                      15.6 / 8.8
+``dwu_q256_compact``  +10.7 / 114.2 / 170.3 -> +25.8 /   +23.6 / 14.7 / 8.0 -> +21.9 /      79.9 -> 82.4
+                      118.0 / 167.3                      12.4 / 7.1
+``dwu_q256_3buf``     +13.7 / 116.6 / 170.0 -> +21.7 /   +24.3 / 16.0 / 9.8 -> +29.0 /      89.2 -> 91.7
+                      110.6 / 158.4                      16.8 / 9.3
+====================  =================================  =================================  ===============
+
+The verdict is SIGNOFF OPEN at every level, on the listed mixed-stream goal
+and, at ``dwu_q256_1g2``, on the listed setup item, with every other check
+passing. With the eight write slots the synthesized cells rose from 28,154
+to 30,791 at ``dwu`` (+9.4%) and from 38,928 to 44,423 at ``dwu_q256``
+(+14.1%).
 
 7. Not Checked Here
 ===================
