@@ -2872,7 +2872,10 @@ RTL of commit e608a43 (``make equiv-release``).
 
 Every level was laid out again from its RTL with the flow and settings of
 its section, and ``dwu_eco`` replayed the kit-update ECO of Section 9 on the
-new ``dwu``. Outlines, pins and pin orders are unchanged. Two flow faults
+new ``dwu``. Outlines, pins and pin orders are unchanged, so the write slots
+raise the start utilization at the frozen outline from 65% to 69.2% at
+``dwu_q256_compact`` and from 54% to 56.7% at ``dwu_q256_3buf``, and the
+layout check holds each level to its new start. Two flow faults
 that the new netlists showed were repaired. A port buffer added after
 setup repair now takes a name without brackets, and the functional patch of
 ``dwu_q256_eco`` joins the identifier bit only with a net whose cone lies

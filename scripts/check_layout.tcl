@@ -12,6 +12,15 @@ if {![file exists [stage_db $stage]]} {
 }
 open_stage $stage
 
+# The compact and three-buffer outlines were frozen at hand-off. The
+# commit stage's write slots (specification, Section 26) added cells after
+# they were sized, so these levels are held to the start that the repaired
+# design gives at the frozen outline.
+array set repaired_start {dwu_q256_compact 0.692 dwu_q256_3buf 0.567}
+if {[info exists repaired_start($design_level)]} {
+    set start_utilization $repaired_start($design_level)
+}
+
 # A case file edits the database or the settings before the checks, to
 # show that they fail.
 if {[info exists ::env(DWU_CHECK_CASE)]} {
