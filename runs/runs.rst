@@ -88,6 +88,14 @@ R45   d43a746  grade release  +9.7       0          +8.4 FF   0         0      1
 R45   d43a746  lp release     +25.9      0          +7.4 FF   0         0      12,656     r45_release.rst
 R45   d43a746  compact rel.   +10.7      0          +8.0 FF   0         0      12,667     r45_release.rst
 R45   d43a746  3buf release   +13.7      0          +9.8 FF   0         0      14,715     r45_release.rst
+R46   cd4d14f  sign-off       +17.8      0          +2.5 FF   0         0      9,905      r46_repair.rst
+R46   cd4d14f  ECO sign-off   +14.7      0          +13.1 FF  0         0      11,140     r46_repair.rst
+R46   cd4d14f  q256 sign-off  +30.3      0          +6.4 FF   0         0      13,358     r46_repair.rst
+R46   cd4d14f  q256 ECO s/o   +32.0      0          +7.7 FF   0         0      13,405     r46_repair.rst
+R46   cd4d14f  grade sign-off -9.9       -50.2      +9.0 FF   0         0      14,335     r46_repair.rst
+R46   cd4d14f  lp sign-off    +27.1      0          +8.8 FF   0         0      13,456     r46_repair.rst
+R46   cd4d14f  compact s/o    +25.8      0          +7.1 FF   0         0      13,488     r46_repair.rst
+R46   cd4d14f  3buf sign-off  +21.7      0          +9.3 FF   0         0      15,373     r46_repair.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -144,3 +152,7 @@ survivors of the sign-off draw.
 R45 is release 1.6, which built all eight levels from a clean checkout; its seven
 earlier levels equal R42 byte for byte, and ``dwu_q256_3buf`` equals R44's build and
 gave every recorded figure of R43 again.
+
+R46 repaired the mixed-stream rate and the resend in the RTL of every level, laid
+every level out again and judged each with the sign-off command; the mixed-stream goal
+and the grade's setup at SS stay open after three attempts each.

@@ -19,39 +19,44 @@ Section 24.1).
 
 ## Results
 
-Release 1.6, commit d43a746, built all eight levels from a clean checkout to SIGNOFF
-PASS with every own check passing (run R45 in [runs/](runs/runs.rst)), and the figures
-come from it. The first seven levels equal release 1.5 byte for byte, and
-`dwu_q256_3buf` gave the figures of its first sign-off (R43) again. Rates are in quads
-per kiloclock.
+Release 1.7 repairs two faults of the RTL that every level shares: mixed streams of
+alpha-tested and immediate quads ran below one quad per clock, and ring writes during
+a core reset could hold the resend off (specification, Section 26). Every level was
+laid out again, and `dwu_eco` repeats the kit-update ECO on the repaired `dwu`. The
+figures below come from the sign-off runs of R46 on commit cd4d14f's layout inputs,
+which commit 02d707b keeps. No level is signed off: the verdict is SIGNOFF OPEN at
+every level on the mixed-stream goal, and at `dwu_q256_1g2` on its setup at SS too,
+both listed in `tb/pending` after three attempts each. RELEASE_LINE Rates are in
+quads per kiloclock.
 
 | Target | Limit | `dwu` | `dwu_eco` | `dwu_q256` | `dwu_q256_eco` | `dwu_q256_1g2` | `dwu_q256_lp` | `dwu_q256_compact` | `dwu_q256_3buf` | Measured by |
 |---|---|---|---|---|---|---|---|---|---|---|
 | Core clock period | 1000 ps, grade 833 ps | 1000 ps | 1000 ps | 1000 ps | 1000 ps | 833 ps | 1000 ps | 1000 ps | 1000 ps | signoff sdc |
-| Rate, workload / kills split | at least 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | bench `workload`, `split_kills` |
-| Rate, round trip / overdraw | at least 1000 | 1000 at 127 | 1000 at 127 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | bench `round_trip`, `overdraw` |
+| Rate, workload / kills split, alpha-tested streams | at least 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | bench `workload`, `split_kills` |
+| Rate, round trip / overdraw, alpha-tested streams | at least 1000 | 1000 at 127 | 1000 at 127 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | bench `round_trip`, `overdraw` |
+| Rate, mixed / opaque streams, at round trips 20 and 127 or 249 | at least 1000 | 990, not met / 1000 | 990, not met / 1000 | 925, not met / 1000 | 925, not met / 1000 | 925, not met / 1000 | 925, not met / 1000 | 925, not met / 1000 | 925, not met / 1000 | bench `round_trip` |
 | Rate, light tiles of 256 quads | at least 940 at `dwu_q256_3buf` |  |  |  |  |  | 657, own run |  | 985 | bench `light_tiles` |
 | Pass/kill latency, uncontended | at most 7 clocks | 6 | 6 | 6 | 6 | 6 | 6 | 6 | 6 | bench `latency` |
 | Identifier register | reports the depth | 0x44570100 | 0x44570100 | 0x44570100 | 0x44570110 | 0x44570110 | 0x44570110 | 0x44570110 | 0x44570111 | bench `ring` |
 | Line and branch coverage | at least 90% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | signoff coverage |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 20 | 28 / 20 | 30 / 17 | 30 / 17 | 30 / 17 | 29 / 16 | 29 / 16 | 29 / 16 | signoff mutants |
-| Setup slack, SS / TT / FF | at least 0 | +30.1 / +130.9 / +181.4 ps | +26.6 / +126.0 / +178.9 ps | +7.5 / +109.5 / +167.6 ps | +28.0 / +122.0 / +173.2 ps | +9.7 / +75.4 / +109.6 ps | +25.9 / +121.6 / +169.6 ps | +10.7 / +114.2 / +170.3 ps | +13.7 / +116.6 / +170.0 ps | signoff slack |
-| Hold slack, both modes, SS / TT / FF | at least 0 | +21.5 / +8.7 / +1.6 ps | +35.0 / +21.4 / +12.9 ps | +24.5 / +13.8 / +6.0 ps | +24.5 / +13.8 / +7.6 ps | +27.5 / +15.2 / +8.4 ps | +20.0 / +13.3 / +7.4 ps | +23.6 / +14.7 / +8.0 ps | +24.3 / +16.0 / +9.8 ps | signoff slack |
-| Insertion delay of clk, SS / TT / FF | at most 350 ps | 232 / 170 / 136 ps | 234 / 172 / 137 ps | 258 / 186 / 145 ps | 258 / 186 / 145 ps | 263 / 193 / 155 ps | 240 / 176 / 141 ps | 238 / 180 / 149 ps | 246 / 183 / 149 ps | `make clock-report` |
-| Skew of clk, SS / TT / FF | at most 80 ps | 44 / 30 / 22 ps | 43 / 29 / 21 ps | 48 / 32 / 24 ps | 48 / 32 / 24 ps | 51 / 34 / 26 ps | 33 / 26 / 23 ps | 33 / 31 / 31 ps | 47 / 37 / 33 ps | `make clock-report` |
-| Port registers' clock arrival | within 5% of the period |  |  |  |  | 36.9 ps from the mean | 13.4 ps from the mean | 17.1 ps from the mean | 18.4 ps from the mean | signoff clocks |
-| Static IR drop per rail | at most 2.5% | 1.76% | 1.76% | 1.99% | 1.99% | 1.28% | 1.12% | 0.75% | 0.61% | signoff ir |
-| SLVT share, SLVT sequential | at most 32%, none | 2.6%, 0 | 1.9%, 0 | 4.6%, 0 | 4.6%, 0 | 8.2%, 0 | 5.8%, 0 | 2.7%, 0 | 1.6%, 0 | `make design-report` |
-| Withdrawn-cell instances | none after the kit update | 17,074 | 0 | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | `make design-report` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 18 | 28 / 19 | 29 / 17 | 30 / 17 | 29 / 17 | 28 / 16 | 28 / 16 | 28 / 16 | signoff mutants |
+| Setup slack, SS / TT / FF | at least 0 | +17.8 / +118.2 / +172.3 ps | +14.7 / +114.6 / +166.4 ps | +30.3 / +122.1 / +170.3 ps | +32.0 / +120.8 / +170.4 ps | -9.9, not met / +60.3 / +97.4 ps | +27.1 / +125.0 / +172.1 ps | +25.8 / +118.0 / +167.3 ps | +21.7 / +110.6 / +158.4 ps | signoff slack |
+| Hold slack, both modes, SS / TT / FF | at least 0 | +20.0 / +10.6 / +2.5 ps | +31.2 / +22.0 / +13.1 ps | +24.4 / +13.6 / +6.4 ps | +24.4 / +13.6 / +7.7 ps | +26.6 / +16.9 / +9.0 ps | +28.7 / +15.6 / +8.8 ps | +21.9 / +12.4 / +7.1 ps | +29.0 / +16.8 / +9.3 ps | signoff slack |
+| Insertion delay of clk, SS / TT / FF | at most 350 ps | 221 / 164 / 133 ps | 223 / 166 / 134 ps | 234 / 171 / 136 ps | 234 / 171 / 136 ps | 271 / 198 / 158 ps | 246 / 181 / 145 ps | 254 / 189 / 154 ps | 261 / 193 / 157 ps | `make clock-report` |
+| Skew of clk, SS / TT / FF | at most 80 ps | 19 / 19 / 20 ps | 19 / 19 / 19 ps | 25 / 18 / 17 ps | 25 / 18 / 17 ps | 47 / 33 / 28 ps | 34 / 26 / 21 ps | 49 / 40 / 37 ps | 43 / 33 / 31 ps | `make clock-report` |
+| Port registers' clock arrival | within 5% of the period |  |  |  |  | 36.3 ps from the mean | 11.6 ps from the mean | 31.1 ps from the mean | 23.0 ps from the mean | signoff clocks |
+| Static IR drop per rail | at most 2.5% | 1.76% | 1.76% | 2.00% | 2.00% | 1.28% | 1.12% | 0.71% | 0.83% | signoff ir |
+| SLVT share, SLVT sequential | at most 32%, none | 4.6%, 0 | 6.8%, 0 | 6.2%, 0 | 6.1%, 0 | 10.4%, 0 | 1.8%, 0 | 5.6%, 0 | 9.3%, 0 | `make design-report` |
+| Withdrawn-cell instances | none after the kit update | 16,710 | 0 | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | `make design-report` |
 | Outline, die area | frozen outline, at most 19,500 um2 when compact | 17,089 of 17,090 um2 | 17,089 of 17,090 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 19,411 um2; starts at 65%, not 54%, to recover area | 26,724 um2 (at most 27,000) | signoff goals |
 | Pins, pin order, outline | as frozen, or as `dwu_q256` |  | 0 changes |  | 0 changes | 543 of 543 pins equal | 543 of 543 pins equal | 543 of 543 by edge, order, layer | 543 of 543 by edge, order, layer | signoff frozen, `make pin-check` |
 | Tree, placement, macros of an ECO | as released |  | 12 of 12 macros equal |  | 0 changes, 16 of 16 macros equal |  |  |  |  | signoff frozen, `make macro-check` |
 | Clock gates on the macros | recorded | none | none | none | none | none | 8 | 8 | 10 | `lowpower/` patch |
 | Spare cells | about 1%, within about 20 um | none | none | none | 455 (0.96%), 17.9 um | 455 (0.92%), 18.2 um | 455 (0.96%), 17.8 um | 455 (0.97%), 16.9 um | 455 (0.88%), 19.5 um | `make spare-check` |
-| Utilization at the frozen outline | recorded | 58.8% | 66.2% | 58.2% | 58.4% | 60.2% | 58.5% | 70.2% | 58.2% | `make design-report` |
-| Placed instances | about 50,000 | 36,703 | 43,571 | 47,150 | 47,612 | 49,961 | 47,627 | 47,527 | 52,185 | signoff placement |
+| Utilization at the frozen outline | recorded | 62.7% | 70.4% | 61.7% | 61.9% | 66.2% | 62.1% | 74.7% | 61.3% | `make design-report` |
+| Placed instances | about 50,000 | 39,169 | 46,910 | 52,424 | 52,884 | 58,329 | 53,301 | 53,752 | 57,121 | signoff placement |
 | Router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | signoff |
-| Power on the workload | recorded, at most 100 mW when gated | 86.1 mW | 87.3 mW | 123.2 mW | 123.2 mW | 148.5 mW | 80.2 mW | 79.9 mW | 89.2 mW | signoff power |
+| Power on the workload | recorded, at most 100 mW when gated | 88.4 mW | 89.7 mW | 125.5 mW | 125.5 mW | 153.2 mW | 82.5 mW | 82.4 mW | 91.7 mW | signoff power |
 | Power over the bench's steady window | recorded |  |  |  | 126.5 mW |  | 95.9 mW | 95.7 mW | 105.2 mW | `make steady-power`, own run |
 
 Power and IR drop include the requirements' macro estimates (integration notes), and the
@@ -65,16 +70,27 @@ one per level), [interface](doc/interface.rst), [review table](doc/design_review
 
 ## Known Limits
 
-No item is pending in `signoff/pending` or `tb/pending`. These limits remain:
+Two items stand in `tb/pending`, each with its figure and cause:
+
+- `bench_mixed_quads_per_kiloclock`, 990 at `dwu` and `dwu_eco` and 925 at the
+  256-entry levels against 1000. Mixed streams hold one quad per clock at a round trip
+  of 20 clocks but not at 127 or 249, where the waiting commits outnumber the eight
+  write slots (specification, Section 10.4).
+- Setup at SS of `dwu_q256_1g2`, -9.9 ps from `cr_entry` through the entry compare
+  and the direct release (specification, Section 18.4).
+
+These limits remain:
 
 - The macros have typical views only, so their timing carries a 10% derate, and slack,
   power and IR drop at the macros are estimates. One set of extraction rules serves
   every corner.
 - The DRC deck runs on about a fifth of the die's windows. A second draw also passed at
   the grade and the two gated levels.
-- The worst setup paths of `dwu_q256` (+7.5 ps, R13), the grade (+9.7 ps, R32) and
-  `dwu_q256_compact` (+10.7 ps, R41) leave thin margins (specification, Sections 14.10,
-  18.9 and 22.6).
+- The worst setup paths of `dwu_eco` (+14.7 ps) and `dwu` (+17.8 ps) leave thin
+  margins (R46).
+- The metal-only trial of `dwu_q256_eco` (`make metal-trial`, `eco/dwu_q256_eco/metal.tcl`
+  and `metal_trial.txt`) names nets of release 1.6's netlist. The new layout does not
+  need it, and it runs at commit d43a746, outside the build and CI.
 - The cycle-exact behaviour of the grade and the gated levels at the ports rests on
   lockstep comparisons with `dwu_q256_eco` over the bench's runs, not on a proof, and
   shift mode is not compared ([doc/verification.rst](doc/verification.rst), Sections 3.3
@@ -84,10 +100,9 @@ No item is pending in `signoff/pending` or `tb/pending`. These limits remain:
   (integration notes, Section 14.2).
 - On the two-buffer levels a tile of fewer than about the round trip plus 265 quads
   stalls at the next tile change (review table, DR-24); `dwu_q256_3buf` lifts this.
-- The setup margin of `dwu_q256_3buf` is thin (+13.7 ps, specification, Section 24.13),
-  and its message model runs one quad a tile at three buffers.
-- Mutants that no test at the ports can see survive, two at `dwu` and three control
-  mutants at the other 256-entry levels. Two more at the gated levels only hold a macro
+- The message model of `dwu_q256_3buf` runs one quad a tile at three buffers.
+- Mutants that no test at the ports can see survive, three at `dwu` (one of them in the
+  wait between resend rounds) and three control mutants at the other 256-entry levels. Two more at the gated levels only hold a macro
   gate open, and the gate-duty check fails both; one at `dwu_q256_3buf` reads a store
   macro in idle clocks, and the gate-access check fails it (verification, Section 8).
 - The hand-off check shows that each timing model matches its layout, not that the
