@@ -63,8 +63,8 @@ Power and IR drop include the requirements' macro estimates (integration notes),
 compact level's outline is sized from the placed area of `dwu_q256_lp` (specification,
 Section 22.2).
 
-The documents are the specification [doc/plan.rst](doc/plan.rst) (Sections 14 to 24,
-one per level), [interface](doc/interface.rst), [review table](doc/design_review.rst),
+The documents are the specification [doc/plan.rst](doc/plan.rst) (Sections 14 to 26,
+one per level and change), [interface](doc/interface.rst), [review table](doc/design_review.rst),
 [protocol models](doc/protocol_models.rst), [verification](doc/verification.rst) and
 [integration notes](doc/integration.rst) with the hand-off views.
 
@@ -115,15 +115,12 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at every
-level but `dwu_eco` (only the first three at `dwu_q256_compact`, whose logic is that of
-`dwu_q256_lp`). At every level with a flow of its own it runs the flow through placement,
-the placed equivalence, the early sign-off, the layout check, the four-state reset, the
-scan shift and, at the last four, the pin check. It adds the kit-update checks, the
-comparison of `dwu_q256_eco` with `dwu_q256`, the gate checks of `dwu_q256_lp` and
-`dwu_q256_3buf` and the latter's case sets and bench runs, each own check with its bad
-case. The routed checks, the lockstep, the gate checks of `dwu_q256_compact`, the IR
-checks by group and the power split run in `make signoff` only. CI took 9 minutes on a
-clean clone of commit 353dcb1 with an empty home folder.
+level but `dwu_eco`, the flow through placement with the placed equivalence, early
+sign-off, layout check, four-state reset, scan shift and pin check at the levels with
+flows of their own, and the kit-update, ECO comparison, gate and case-set checks, each
+own check with its bad case. The routed checks, the lockstep, the IR checks by group
+and the power split run in `make signoff` only. CI passed in 15 minutes on a clean clone
+of commit 02d707b with an empty home folder, beside a release run on the same machine.
 
 The main targets are listed below. `LEVEL` selects the level (`dwu` unless set) of a
 stage or an own check, such as `make clock-report LEVEL=dwu_q256`.
