@@ -637,10 +637,11 @@ IR_AIM := $(if $(filter dwu_q256_lp dwu_q256_compact dwu_q256_3buf,$(LEVEL)),2.5
 # found from the macros of its finished DEF. Its queue-band grid keeps
 # every group under 1%, so its bad case holds the run to 0.4%, which the
 # queue macros and that group must fail. The three-buffer level has the
-# same groups, with each of its three store columns as a group of its own.
+# same groups, with each of its three store columns as a group of its own,
+# and its tag array drops only 0.36%, so its bad case holds the run to 0.3%.
 IR_REGION    := $(strip $(if $(filter dwu_q256_compact,$(LEVEL)),--def $(BUILD)/finish/$(TOP).def) \
                   $(if $(filter dwu_q256_3buf,$(LEVEL)),--def $(BUILD)/finish/$(TOP).def --store-columns 3))
-IR_BAD_LIMIT := $(if $(filter dwu_q256_compact dwu_q256_3buf,$(LEVEL)),0.4,1.0)
+IR_BAD_LIMIT := $(if $(filter dwu_q256_compact,$(LEVEL)),0.4,$(if $(filter dwu_q256_3buf,$(LEVEL)),0.3,1.0))
 IR_BAD_GROUPS = 'queue macros' $(if $(IR_REGION),'tag array cells') \
                 $(if $(filter dwu_q256_3buf,$(LEVEL)),'store column 1' 'store column 2' 'store column 3')
 
