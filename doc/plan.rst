@@ -2895,3 +2895,15 @@ Two items are open, so no level is signed off.
   the entry compare and the direct release (Section 18.4).
 
 The figures of every level are in run R46 and in the README.
+
+27. Release 1.7
+===============
+
+Release 1.7 is commit 02d707b. On a clean checkout of it, with an empty
+build folder, the steps of ``make signoff`` with the release bars built all
+eight levels to GDS and their hand-off views, ran the sign-off command at
+every level, three levels at a time, and every own check (run R47). Every
+check passed but the two open items of Section 26.3, so the sign-off verdict
+under the release bars is SIGNOFF FAIL at every level on those items alone,
+and no level is signed off. The netlists and finished databases of all
+eight levels equal those that R46 judged, byte for byte.

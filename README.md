@@ -22,12 +22,13 @@ Section 24.1).
 Release 1.7 repairs two faults of the RTL that every level shares: mixed streams of
 alpha-tested and immediate quads ran below one quad per clock, and ring writes during
 a core reset could hold the resend off (specification, Section 26). Every level was
-laid out again, and `dwu_eco` repeats the kit-update ECO on the repaired `dwu`. The
-figures below come from the sign-off runs of R46 on commit cd4d14f's layout inputs,
-which commit 02d707b keeps. No level is signed off: the verdict is SIGNOFF OPEN at
-every level on the mixed-stream goal, and at `dwu_q256_1g2` on its setup at SS too,
-both listed in `tb/pending` after three attempts each. RELEASE_LINE Rates are in
-quads per kiloclock.
+laid out again, and `dwu_eco` repeats the kit-update ECO on the repaired `dwu`. Release
+1.7, commit 02d707b, built all eight levels from a clean checkout (run R47 in
+[runs/](runs/runs.rst)), with the databases that R46 judged byte for byte, and the
+figures come from it. No level is signed off: every check passes but the mixed-stream
+goal at every level and the setup at SS of `dwu_q256_1g2`, both listed in `tb/pending`
+after three attempts each. Every own check passes, the IR bad case of `dwu_q256_3buf`
+with the limit of commit f479f83. Rates are in quads per kiloclock.
 
 | Target | Limit | `dwu` | `dwu_eco` | `dwu_q256` | `dwu_q256_eco` | `dwu_q256_1g2` | `dwu_q256_lp` | `dwu_q256_compact` | `dwu_q256_3buf` | Measured by |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -39,7 +40,7 @@ quads per kiloclock.
 | Pass/kill latency, uncontended | at most 7 clocks | 6 | 6 | 6 | 6 | 6 | 6 | 6 | 6 | bench `latency` |
 | Identifier register | reports the depth | 0x44570100 | 0x44570100 | 0x44570100 | 0x44570110 | 0x44570110 | 0x44570110 | 0x44570110 | 0x44570111 | bench `ring` |
 | Line and branch coverage | at least 90% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | signoff coverage |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 18 | 28 / 19 | 29 / 17 | 30 / 17 | 29 / 17 | 28 / 16 | 28 / 16 | 28 / 16 | signoff mutants |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 28 / 19 | 30 / 17 | 30 / 17 | 29 / 17 | 29 / 16 | 29 / 16 | 28 / 16 | signoff mutants |
 | Setup slack, SS / TT / FF | at least 0 | +17.8 / +118.2 / +172.3 ps | +14.7 / +114.6 / +166.4 ps | +30.3 / +122.1 / +170.3 ps | +32.0 / +120.8 / +170.4 ps | -9.9, not met / +60.3 / +97.4 ps | +27.1 / +125.0 / +172.1 ps | +25.8 / +118.0 / +167.3 ps | +21.7 / +110.6 / +158.4 ps | signoff slack |
 | Hold slack, both modes, SS / TT / FF | at least 0 | +20.0 / +10.6 / +2.5 ps | +31.2 / +22.0 / +13.1 ps | +24.4 / +13.6 / +6.4 ps | +24.4 / +13.6 / +7.7 ps | +26.6 / +16.9 / +9.0 ps | +28.7 / +15.6 / +8.8 ps | +21.9 / +12.4 / +7.1 ps | +29.0 / +16.8 / +9.3 ps | signoff slack |
 | Insertion delay of clk, SS / TT / FF | at most 350 ps | 221 / 164 / 133 ps | 223 / 166 / 134 ps | 234 / 171 / 136 ps | 234 / 171 / 136 ps | 271 / 198 / 158 ps | 246 / 181 / 145 ps | 254 / 189 / 154 ps | 261 / 193 / 157 ps | `make clock-report` |
@@ -52,7 +53,7 @@ quads per kiloclock.
 | Pins, pin order, outline | as frozen, or as `dwu_q256` |  | 0 changes |  | 0 changes | 543 of 543 pins equal | 543 of 543 pins equal | 543 of 543 by edge, order, layer | 543 of 543 by edge, order, layer | signoff frozen, `make pin-check` |
 | Tree, placement, macros of an ECO | as released |  | 12 of 12 macros equal |  | 0 changes, 16 of 16 macros equal |  |  |  |  | signoff frozen, `make macro-check` |
 | Clock gates on the macros | recorded | none | none | none | none | none | 8 | 8 | 10 | `lowpower/` patch |
-| Spare cells | about 1%, within about 20 um | none | none | none | 455 (0.96%), 17.9 um | 455 (0.92%), 18.2 um | 455 (0.96%), 17.8 um | 455 (0.97%), 16.9 um | 455 (0.88%), 19.5 um | `make spare-check` |
+| Spare cells | about 1%, within about 20 um | none | none | none | 455 (0.87%), 17.9 um | 455 (0.79%), 18.2 um | 455 (0.86%), 17.9 um | 455 (0.85%), 18.7 um | 455 (0.80%), 19.4 um | `make spare-check` |
 | Utilization at the frozen outline | recorded | 62.7% | 70.4% | 61.7% | 61.9% | 66.2% | 62.1% | 74.7% | 61.3% | `make design-report` |
 | Placed instances | about 50,000 | 39,169 | 46,910 | 52,424 | 52,884 | 58,329 | 53,301 | 53,752 | 57,121 | signoff placement |
 | Router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | signoff |
