@@ -96,6 +96,14 @@ R46   cd4d14f  grade sign-off -9.9       -50.2      +9.0 FF   0         0      1
 R46   cd4d14f  lp sign-off    +27.1      0          +8.8 FF   0         0      13,456     r46_repair.rst
 R46   cd4d14f  compact s/o    +25.8      0          +7.1 FF   0         0      13,488     r46_repair.rst
 R46   cd4d14f  3buf sign-off  +21.7      0          +9.3 FF   0         0      15,373     r46_repair.rst
+R47   02d707b  release        +17.8      0          +2.5 FF   0         0      9,905      r47_release.rst
+R47   02d707b  ECO release    +14.7      0          +13.1 FF  0         0      11,140     r47_release.rst
+R47   02d707b  q256 release   +30.3      0          +6.4 FF   0         0      13,358     r47_release.rst
+R47   02d707b  q256 ECO rel.  +32.0      0          +7.7 FF   0         0      13,405     r47_release.rst
+R47   02d707b  grade release  -9.9       -50.2      +9.0 FF   0         0      14,335     r47_release.rst
+R47   02d707b  lp release     +27.1      0          +8.8 FF   0         0      13,456     r47_release.rst
+R47   02d707b  compact rel.   +25.8      0          +7.1 FF   0         0      13,488     r47_release.rst
+R47   02d707b  3buf release   +21.7      0          +9.3 FF   0         0      15,373     r47_release.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -156,3 +164,6 @@ gave every recorded figure of R43 again.
 R46 repaired the mixed-stream rate and the resend in the RTL of every level, laid
 every level out again and judged each with the sign-off command; the mixed-stream goal
 and the grade's setup at SS stay open after three attempts each.
+
+R47 is release 1.7, which built all eight levels from a clean checkout and equals R46
+byte for byte; no level is signed off, on the two items that R46 left open.
