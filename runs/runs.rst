@@ -92,7 +92,7 @@ R46   cd4d14f  sign-off       +17.8      0          +2.5 FF   0         0      9
 R46   cd4d14f  ECO sign-off   +14.7      0          +13.1 FF  0         0      11,140     r46_repair.rst
 R46   cd4d14f  q256 sign-off  +30.3      0          +6.4 FF   0         0      13,358     r46_repair.rst
 R46   cd4d14f  q256 ECO s/o   +32.0      0          +7.7 FF   0         0      13,405     r46_repair.rst
-R46   cd4d14f  grade sign-off -9.9       -50.2      +9.0 FF   0         0      14,335     r46_repair.rst
+R46   cd4d14f  grade s/o      -9.9       -50.2      +9.0 FF   0         0      14,335     r46_repair.rst
 R46   cd4d14f  lp sign-off    +27.1      0          +8.8 FF   0         0      13,456     r46_repair.rst
 R46   cd4d14f  compact s/o    +25.8      0          +7.1 FF   0         0      13,488     r46_repair.rst
 R46   cd4d14f  3buf sign-off  +21.7      0          +9.3 FF   0         0      15,373     r46_repair.rst
