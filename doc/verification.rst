@@ -786,9 +786,12 @@ that wait together (``u_ring.snapshot_first``), is caught by result_errors.
 8.1 Second Draw
 ---------------
 
-With ``--seed 2`` the bench catches 29 of 30 mutants over all logic and 19
-of 20 in control logic, both above their bars. The two survivors of that
-draw are listed in the table below.
+With ``--seed 2``, on the RTL of release 1.6, the bench caught 29 of 30
+mutants over all logic and 19 of 20 in control logic, both above their bars.
+The two survivors of that draw are listed in the table below. The second
+draw was not repeated on the write slots and resend rounds of the
+specification, Section 26, and ``u_ring.idle_count`` is now
+``u_ring.settle_count``.
 
 ==============================================  ==============================================================
 Mutant                                          Reason it survives
