@@ -74,9 +74,17 @@ File                                           SHA-256, first 12
 ``dwu_q256_3buf/finish/...3buf.def``           f95cb13d6006
 =============================================  ==============
 
-4. Not Checked Here
-===================
+4. Steady Window
+================
 
-The power over the bench's steady window (``make steady-power``) is an own
-run outside ``make signoff`` and was not repeated on the new layouts, so the
-README gives the figures of release 1.6 for it.
+After the release steps, ``make steady-power`` in the same clone gave the
+power over the bench's steady window (own run, not a limit):
+
+.. code-block:: text
+
+   level          window      total    macro      seq    clock     comb  leakage  (mW)
+   dwu_q256_eco   steady     129.22   106.86    10.62     5.02     6.72     2.14
+   dwu_q256_lp    steady      98.68    76.39    10.64     5.15     6.50     2.11
+   dwu_q256_compact steady    98.68    76.38    10.67     4.79     6.84     2.14
+   dwu_q256_3buf  steady     108.42    84.91    10.80     4.95     7.76     2.68
+   steady_power: PASS

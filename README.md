@@ -58,7 +58,7 @@ with the limit of commit f479f83. Rates are in quads per kiloclock.
 | Placed instances | about 50,000 | 39,169 | 46,910 | 52,424 | 52,884 | 58,329 | 53,301 | 53,752 | 57,121 | signoff placement |
 | Router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | signoff |
 | Power on the workload | recorded, at most 100 mW when gated | 88.4 mW | 89.7 mW | 125.5 mW | 125.5 mW | 153.2 mW | 82.5 mW | 82.4 mW | 91.7 mW | signoff power |
-| Power over the bench's steady window | recorded |  |  |  | 126.5 mW |  | 95.9 mW | 95.7 mW | 105.2 mW | `make steady-power`, own run |
+| Power over the bench's steady window | recorded |  |  |  | 129.2 mW |  | 98.7 mW | 98.7 mW | 108.4 mW | `make steady-power`, own run |
 
 Power and IR drop include the requirements' macro estimates (integration notes), and the
 compact level's outline is sized from the placed area of `dwu_q256_lp` (specification,
@@ -85,8 +85,7 @@ These limits remain:
 - The macros have typical views only, so their timing carries a 10% derate, and slack,
   power and IR drop at the macros are estimates. One set of extraction rules serves
   every corner.
-- The DRC deck runs on about a fifth of the die's windows. A second draw also passed at
-  the grade and the two gated levels.
+- The DRC deck runs on about a fifth of the die's windows.
 - The worst setup paths of `dwu_eco` (+14.7 ps) and `dwu` (+17.8 ps) leave thin
   margins (R46).
 - The metal-only trial of `dwu_q256_eco` (`make metal-trial`, `eco/dwu_q256_eco/metal.tcl`
@@ -102,10 +101,11 @@ These limits remain:
 - On the two-buffer levels a tile of fewer than about the round trip plus 265 quads
   stalls at the next tile change (review table, DR-24); `dwu_q256_3buf` lifts this.
 - The message model of `dwu_q256_3buf` runs one quad a tile at three buffers.
-- Mutants that no test at the ports can see survive, three at `dwu` (one of them in the
-  wait between resend rounds) and three control mutants at the other 256-entry levels. Two more at the gated levels only hold a macro
-  gate open, and the gate-duty check fails both; one at `dwu_q256_3buf` reads a store
-  macro in idle clocks, and the gate-access check fails it (verification, Section 8).
+- Mutants that no test at the ports can see survive, three at `dwu` (one in the wait
+  between resend rounds) and three control mutants at the other 256-entry levels. Two
+  more at the gated levels only hold a macro gate open, and the gate-duty check fails
+  both. One at `dwu_q256_3buf` reads a store macro in idle clocks, and the gate-access
+  check fails it (verification, Section 8).
 - The hand-off check shows that each timing model matches its layout, not that the
   timing is right. The four-state reset does not run on the routed netlist of `dwu`.
 
