@@ -106,6 +106,8 @@ These limits remain:
   more at the gated levels only hold a macro gate open, and the gate-duty check fails
   both. One at `dwu_q256_3buf` reads a store macro in idle clocks, and the gate-access
   check fails it (verification, Section 8).
+- The integration notes give the clock, power, IR and spare figures of release 1.6 for
+  each level. The repaired layouts' figures are those of this README and R46.
 - The hand-off check shows that each timing model matches its layout, not that the
   timing is right. The four-state reset does not run on the routed netlist of `dwu`.
 
