@@ -15,7 +15,12 @@ update's ECO, ``dwu_eco``, which keeps the outline, the pins and the macro
 places. The figures below come from runs R06 and R09, which built both
 levels at one commit, and the release run R10 gave the same figures. The
 derivative ``dwu_q256``, with a deferred queue of 256 entries, is a third
-level with its own outline and pins (Section 11).
+level with its own outline and pins (Section 11). Release 1.7 lays every
+level out again with the write slots and resend rounds of the DWU
+Specification, Section 26. Outlines, pins, pin orders and hand-off files are
+unchanged in kind, while the clock, power, IR drop and spare-cell figures of
+this document remain those of the runs it names, and run R46 gives those of
+release 1.7.
 
 2. Clocks and Insertion
 =======================
