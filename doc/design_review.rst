@@ -597,7 +597,8 @@ released project's constraints, layout scripts and run records, and the
 sign-off command's timing rules, before the grade's RTL was changed. Its two
 findings are DS-1 and DS-2. The rows from DS-3 on are cases found while the
 grade's RTL changes and layout settings were read against the released
-design. The table below gives each case, the fix now in the DWU
+design, and DS-7 was found by sign-off after the repair of the DWU
+Specification, Section 26. The table below gives each case, the fix now in the DWU
 Specification, Section 18, and the run or test that covers it.
 
 .. list-table::
@@ -682,6 +683,18 @@ Specification, Section 18, and the run or test that covers it.
        than their budget, in a synthesis-margin SDC of its own; layout and
        sign-off keep the budget (Section 18.5).
      - Placed census R31 and R32; sign-off slack of R32.
+   * - DS-7
+     - serious
+     - After the write-slot repair of Section 26 the grade missed setup at
+       SS by 9.9 ps (R46), on ten paths from ``cr_entry`` through the entry
+       compare and the release net into the pass/kill, hazard and commit
+       flops. The flow's estimate put those registers 34 ps after the mean
+       arrival behind one leaf buffer, so the 38-ps band barred a second.
+     - The band is 75 ps, the clock-tree stage adds a leaf buffer in up to
+       three rounds, and the registers behind these buffers are listed as
+       offset registers in the grade's sign-off configuration (Section
+       18.6).
+     - Sign-off slack and clocks checks at SS, TT and FF (R48).
 
 8. Review of the Low-Power Derivative
 =====================================

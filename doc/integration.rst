@@ -746,9 +746,12 @@ levels. The table below gives the insertion delay and skew of both clocks at
 each corner, extracted with the kit update's scaled rules (R32, ``make
 clock-report LEVEL=dwu_q256_1g2``). The tree reaches 9,856 sinks of ``clk``,
 among them the sixteen macros. The registers that the combiner result
-reaches within the clock sit up to 37 ps after the mean arrival at SS, within
-the bar of 5% of the period for port registers (DWU Specification, Section
-18.6), and the neighbours' budgets count from that mean as before.
+reaches within the clock sit up to about 61 ps after the mean arrival at SS
+in the flow's estimate of R48. They are clocked apart for the input budget
+of the cr_ pins and listed as offset registers in the grade's sign-off
+configuration, the other port registers stay within the bar of 5% of the
+period (DWU Specification, Section 18.6), and the neighbours' budgets count
+from that mean as before.
 
 ==========  ======  ==================================
 Clock       Corner  ``dwu_q256_1g2``, insertion / skew

@@ -53,13 +53,14 @@ array set level_write_guard {dwu {} dwu_eco {} dwu_q256 16 dwu_q256_1g2 16 dwu_q
                              dwu_q256_3buf 16}
 set queue_write_hold_uncertainty $level_write_guard($design_level)
 
-# Input ports whose late registers take their clock through one more
-# buffer behind the tree, and the latest arrival in ps after the mean
-# that such a register may reach. Only the speed grade has them.
+# Input ports whose late registers take their clock through one or two
+# more buffers behind the tree, and the latest arrival in ps after the
+# mean that such a register may reach. Only the speed grade has them, and
+# its sign-off configuration lists them as offset registers.
 array set level_late_inputs {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 {cr_entry* cr_valid} dwu_q256_lp {}
                            dwu_q256_compact {} dwu_q256_3buf {}}
 set late_input_ports $level_late_inputs($design_level)
-set late_input_band  38.0
+set late_input_band  75.0
 
 # Setup margin in ps of the repair on the routed database, which the
 # speed grade and the low-power level have.

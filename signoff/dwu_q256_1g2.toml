@@ -56,6 +56,21 @@ sdc  = ["constraints/dwu_q256_1g2_func.sdc"]
 name = "shift"
 sdc  = ["constraints/dwu_shift.sdc"]
 
+# ---------------------------------------------------------------------- offset registers
+
+# The registers that a combiner result reaches within its clock take their
+# clock through one or two more leaf buffers, up to 75 ps after the mean
+# arrival, so that the 550-ps budget of the cr_ inputs is met at 1.2 GHz.
+[[timing.offset]]
+name   = ["u_dwu.u_commit.from_queue$*", "u_dwu.u_commit.front_valid$*", "u_dwu.u_commit.loaded$*",
+          "u_dwu.u_commit.main_valid$*", "u_dwu.u_commit.pushed$*", "u_dwu.u_commit.skid_valid$*",
+          "u_dwu.u_commit.skid_entry*", "u_dwu.u_commit.skid_kill*", "u_dwu.u_counters.event_q[4][0]$*",
+          "u_dwu.u_hazard.allocated$*", "u_dwu.u_hazard.full$*", "u_dwu.u_hazard.released$*",
+          "u_dwu.u_pass_kill.answer[0][0]$*", "u_dwu.u_pass_kill.answer[1][0]$*",
+          "u_dwu.u_pass_kill.answer[2][0]$*", "u_dwu.u_pass_kill.answer[3][0]$*",
+          "u_dwu.u_pass_kill.granted_last$*", "u_dwu.u_pass_kill.head_ready$*"]
+reason = "registers of the combiner result inputs, clocked late for their input budget"
+
 # ---------------------------------------------------------------------- scan
 
 [[inserted]]
