@@ -104,6 +104,7 @@ R47   02d707b  grade release  -9.9       -50.2      +9.0 FF   0         0      1
 R47   02d707b  lp release     +27.1      0          +8.8 FF   0         0      13,456     r47_release.rst
 R47   02d707b  compact rel.   +25.8      0          +7.1 FF   0         0      13,488     r47_release.rst
 R47   02d707b  3buf release   +21.7      0          +9.3 FF   0         0      15,373     r47_release.rst
+R48   cbb34ce  grade s/o      +4.3       0          +8.8 FF   0         0      14,324     r48_grade_offset.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -167,3 +168,7 @@ and the grade's setup at SS stay open after three attempts each.
 
 R47 is release 1.7, which built all eight levels from a clean checkout and equals R46
 byte for byte; no level is signed off, on the two items that R46 left open.
+
+R48 laid out the speed grade again with its combiner-result registers clocked up to
+75 ps after the mean and listed as offset registers; its setup at SS is met, and the
+mixed-stream goal is its only open item.

@@ -80,19 +80,19 @@ dwu_q256_1g2,bench_split_quads_per_kiloclock,1000
 dwu_q256_1g2,bench_split_word_percent,13
 dwu_q256_1g2,bench_steady_end_ns,3354
 dwu_q256_1g2,bench_steady_start_ns,1649
-dwu_q256_1g2,cell_area_um2,9199.05
+dwu_q256_1g2,cell_area_um2,9188.13
 dwu_q256_1g2,core_area_um2,21852.4
 dwu_q256_1g2,die_area_um2,23174.6
 dwu_q256_1g2,excepted_endpoints,760
 dwu_q256_1g2,exceptions,11
-dwu_q256_1g2,hold_slack_ns,0.008971
+dwu_q256_1g2,hold_slack_ns,0.00875
 dwu_q256_1g2,max_delays_ns,0.833
 dwu_q256_1g2,period_ns,0.833
-dwu_q256_1g2,power_mw,153.179
-dwu_q256_1g2,setup_slack_ns,-0.009861
+dwu_q256_1g2,power_mw,153.169
+dwu_q256_1g2,setup_slack_ns,0.0043
 dwu_q256_1g2,synth_cells,48472
 dwu_q256_1g2,timed_endpoints,63675
-dwu_q256_1g2,wire_length_um,494993
+dwu_q256_1g2,wire_length_um,493522
 dwu_q256_3buf,bench_light_tile_quads_per_kiloclock,985
 dwu_q256_3buf,bench_mixed_quads_per_kiloclock,925
 dwu_q256_3buf,bench_opaque_quads_per_kiloclock,1000

@@ -41,21 +41,21 @@ with the limit of commit f479f83. Rates are in quads per kiloclock.
 | Identifier register | reports the depth | 0x44570100 | 0x44570100 | 0x44570100 | 0x44570110 | 0x44570110 | 0x44570110 | 0x44570110 | 0x44570111 | bench `ring` |
 | Line and branch coverage | at least 90% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | signoff coverage |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 28 / 19 | 30 / 17 | 30 / 17 | 29 / 17 | 29 / 16 | 29 / 16 | 28 / 16 | signoff mutants |
-| Setup slack, SS / TT / FF | at least 0 | +17.8 / +118.2 / +172.3 ps | +14.7 / +114.6 / +166.4 ps | +30.3 / +122.1 / +170.3 ps | +32.0 / +120.8 / +170.4 ps | -9.9, not met / +60.3 / +97.4 ps | +27.1 / +125.0 / +172.1 ps | +25.8 / +118.0 / +167.3 ps | +21.7 / +110.6 / +158.4 ps | signoff slack |
-| Hold slack, both modes, SS / TT / FF | at least 0 | +20.0 / +10.6 / +2.5 ps | +31.2 / +22.0 / +13.1 ps | +24.4 / +13.6 / +6.4 ps | +24.4 / +13.6 / +7.7 ps | +26.6 / +16.9 / +9.0 ps | +28.7 / +15.6 / +8.8 ps | +21.9 / +12.4 / +7.1 ps | +29.0 / +16.8 / +9.3 ps | signoff slack |
-| Insertion delay of clk, SS / TT / FF | at most 350 ps | 221 / 164 / 133 ps | 223 / 166 / 134 ps | 234 / 171 / 136 ps | 234 / 171 / 136 ps | 271 / 198 / 158 ps | 246 / 181 / 145 ps | 254 / 189 / 154 ps | 261 / 193 / 157 ps | `make clock-report` |
-| Skew of clk, SS / TT / FF | at most 80 ps | 19 / 19 / 20 ps | 19 / 19 / 19 ps | 25 / 18 / 17 ps | 25 / 18 / 17 ps | 47 / 33 / 28 ps | 34 / 26 / 21 ps | 49 / 40 / 37 ps | 43 / 33 / 31 ps | `make clock-report` |
-| Port registers' clock arrival | within 5% of the period |  |  |  |  | 36.3 ps from the mean | 11.6 ps from the mean | 31.1 ps from the mean | 23.0 ps from the mean | signoff clocks |
+| Setup slack, SS / TT / FF | at least 0 | +17.8 / +118.2 / +172.3 ps | +14.7 / +114.6 / +166.4 ps | +30.3 / +122.1 / +170.3 ps | +32.0 / +120.8 / +170.4 ps | +4.3 / +74.0 / +107.9 ps | +27.1 / +125.0 / +172.1 ps | +25.8 / +118.0 / +167.3 ps | +21.7 / +110.6 / +158.4 ps | signoff slack |
+| Hold slack, both modes, SS / TT / FF | at least 0 | +20.0 / +10.6 / +2.5 ps | +31.2 / +22.0 / +13.1 ps | +24.4 / +13.6 / +6.4 ps | +24.4 / +13.6 / +7.7 ps | +20.3 / +16.3 / +8.8 ps | +28.7 / +15.6 / +8.8 ps | +21.9 / +12.4 / +7.1 ps | +29.0 / +16.8 / +9.3 ps | signoff slack |
+| Insertion delay of clk, SS / TT / FF | at most 350 ps | 221 / 164 / 133 ps | 223 / 166 / 134 ps | 234 / 171 / 136 ps | 234 / 171 / 136 ps | 297 / 217 / 173 ps | 246 / 181 / 145 ps | 254 / 189 / 154 ps | 261 / 193 / 157 ps | `make clock-report` |
+| Skew of clk, SS / TT / FF | at most 80 ps | 19 / 19 / 20 ps | 19 / 19 / 19 ps | 25 / 18 / 17 ps | 25 / 18 / 17 ps | 73 / 52 / 42 ps | 34 / 26 / 21 ps | 49 / 40 / 37 ps | 43 / 33 / 31 ps | `make clock-report` |
+| Port registers' clock arrival | within 5% of the period |  |  |  |  | 6.5 ps from the mean, 28 offset registers listed | 11.6 ps from the mean | 31.1 ps from the mean | 23.0 ps from the mean | signoff clocks |
 | Static IR drop per rail | at most 2.5% | 1.76% | 1.76% | 2.00% | 2.00% | 1.28% | 1.12% | 0.71% | 0.83% | signoff ir |
-| SLVT share, SLVT sequential | at most 32%, none | 4.6%, 0 | 6.8%, 0 | 6.2%, 0 | 6.1%, 0 | 10.4%, 0 | 1.8%, 0 | 5.6%, 0 | 9.3%, 0 | `make design-report` |
+| SLVT share, SLVT sequential | at most 32%, none | 4.6%, 0 | 6.8%, 0 | 6.2%, 0 | 6.1%, 0 | 9.9%, 0 | 1.8%, 0 | 5.6%, 0 | 9.3%, 0 | `make design-report` |
 | Withdrawn-cell instances | none after the kit update | 16,710 | 0 | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | `make design-report` |
 | Outline, die area | frozen outline, at most 19,500 um2 when compact | 17,089 of 17,090 um2 | 17,089 of 17,090 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 19,411 um2; starts at 65%, not 54%, to recover area | 26,724 um2 (at most 27,000) | signoff goals |
 | Pins, pin order, outline | as frozen, or as `dwu_q256` |  | 0 changes |  | 0 changes | 543 of 543 pins equal | 543 of 543 pins equal | 543 of 543 by edge, order, layer | 543 of 543 by edge, order, layer | signoff frozen, `make pin-check` |
 | Tree, placement, macros of an ECO | as released |  | 12 of 12 macros equal |  | 0 changes, 16 of 16 macros equal |  |  |  |  | signoff frozen, `make macro-check` |
 | Clock gates on the macros | recorded | none | none | none | none | none | 8 | 8 | 10 | `lowpower/` patch |
-| Spare cells | about 1%, within about 20 um | none | none | none | 455 (0.87%), 17.9 um | 455 (0.79%), 18.2 um | 455 (0.86%), 17.9 um | 455 (0.85%), 18.7 um | 455 (0.80%), 19.4 um | `make spare-check` |
-| Utilization at the frozen outline | recorded | 62.7% | 70.4% | 61.7% | 61.9% | 66.2% | 62.1% | 74.7% | 61.3% | `make design-report` |
-| Placed instances | about 50,000 | 39,169 | 46,910 | 52,424 | 52,884 | 58,329 | 53,301 | 53,752 | 57,121 | signoff placement |
+| Spare cells | about 1%, within about 20 um | none | none | none | 455 (0.87%), 17.9 um | 455 (0.79%), 18.1 um | 455 (0.86%), 17.9 um | 455 (0.85%), 18.7 um | 455 (0.80%), 19.4 um | `make spare-check` |
+| Utilization at the frozen outline | recorded | 62.7% | 70.4% | 61.7% | 61.9% | 66.1% | 62.1% | 74.7% | 61.3% | `make design-report` |
+| Placed instances | about 50,000 | 39,169 | 46,910 | 52,424 | 52,884 | 58,233 | 53,301 | 53,752 | 57,121 | signoff placement |
 | Router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | signoff |
 | Power on the workload | recorded, at most 100 mW when gated | 88.4 mW | 89.7 mW | 125.5 mW | 125.5 mW | 153.2 mW | 82.5 mW | 82.4 mW | 91.7 mW | signoff power |
 | Power over the bench's steady window | recorded |  |  |  | 129.2 mW |  | 98.7 mW | 98.7 mW | 108.4 mW | `make steady-power`, own run |
@@ -71,15 +71,12 @@ one per level and change), [interface](doc/interface.rst), [review table](doc/de
 
 ## Known Limits
 
-Two items stand in `tb/pending`, each with its figure and cause:
+One item stands in `tb/pending`, with its figure and cause:
 
 - `bench_mixed_quads_per_kiloclock`, 990 at `dwu` and `dwu_eco` and 925 at the
   256-entry levels against 1000. Mixed streams hold one quad per clock at a round trip
   of 20 clocks but not at 127 or 249, where the waiting commits outnumber the eight
   write slots (specification, Section 10.4).
-- Setup at SS of `dwu_q256_1g2`, -9.9 ps from `cr_entry` through the entry compare
-  and the direct release (specification, Section 18.4).
-
 These limits remain:
 
 - The macros have typical views only, so their timing carries a 10% derate, and slack,
