@@ -2894,15 +2894,19 @@ commit d43a746, outside the build and CI.
 26.3 Open Items
 ---------------
 
-Two items are open, so no level is signed off.
+Mixed streams run at 990 quads per kiloclock at 127 clocks at ``dwu`` and
+``dwu_eco`` and at 925 at 249 clocks at the 256-entry levels, against the
+goal of 1000 (Section 10.4), so no level is signed off. Both banks of the
+rendering buffer are busy in every clock of such a stream, so the commits
+that wait for a slot equal the drop of the alpha-tested share of the last
+round trip below its earlier peak. A cycle model of the stream at 249
+clocks, where the commit must also be written in the clock after its
+result, needed about 40 to 64 held writes with forwarding, which the design
+does not have.
 
-* Mixed streams run at 990 quads per kiloclock at 127 clocks at ``dwu`` and
-  ``dwu_eco`` and at 925 at 249 clocks at the 256-entry levels, against the
-  goal of 1000 (Section 10.4).
-* The speed grade misses setup at SS by 9.9 ps, from ``cr_entry`` through
-  the entry compare and the direct release (Section 18.4).
-
-The figures of every level are in run R46 and in the README.
+The speed grade missed setup at SS by 9.9 ps in run R46. Its combiner
+result registers are now clocked later (Section 18.6), and run R48 met
+setup at SS by 4.3 ps.
 
 27. Release 1.7
 ===============
@@ -2917,3 +2921,19 @@ and no level is signed off. The IR bad case of ``dwu_q256_3buf`` passed
 once its limit was lowered to 0.3% (commit f479f83), because the tag array
 now drops only 0.36%. The netlists and finished databases of all eight
 levels equal those that R46 judged, byte for byte.
+
+28. Release 1.8
+===============
+
+Release 1.8 is commit 457f3b5. It clocks the speed grade's combiner result
+registers later and lists them as offset registers (Section 18.6), which
+closes the grade's setup at SS (run R48). On a clean checkout of it, with an
+empty build folder, the steps of ``make signoff`` with the release bars
+built all eight levels to GDS and their hand-off views, ran the sign-off
+command at every level, three levels at a time, and every own check of each
+level after its sign-off run (run R49). Every check passed but the
+mixed-stream goal of Section 26.3, so the sign-off verdict under the
+release bars is SIGNOFF FAIL at every level on that goal alone, and no level
+is signed off. The netlists and finished databases of seven levels equal
+those of release 1.7 byte for byte, and the grade's equals the one that R48
+judged.

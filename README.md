@@ -19,16 +19,16 @@ Section 24.1).
 
 ## Results
 
-Release 1.7 repairs two faults of the RTL that every level shares: mixed streams of
+Release 1.7 repaired two faults of the RTL that every level shares: mixed streams of
 alpha-tested and immediate quads ran below one quad per clock, and ring writes during
-a core reset could hold the resend off (specification, Section 26). Every level was
-laid out again, and `dwu_eco` repeats the kit-update ECO on the repaired `dwu`. Release
-1.7, commit 02d707b, built all eight levels from a clean checkout (run R47 in
-[runs/](runs/runs.rst)), with the databases that R46 judged byte for byte, and the
-figures come from it. No level is signed off: every check passes but the mixed-stream
-goal at every level and the setup at SS of `dwu_q256_1g2`, both listed in `tb/pending`
-after three attempts each. Every own check passes, the IR bad case of `dwu_q256_3buf`
-with the limit of commit f479f83. Rates are in quads per kiloclock.
+a core reset could hold the resend off (specification, Section 26). Release 1.8,
+commit 457f3b5, clocks the grade's combiner-result registers later and lists them as
+offset registers, which meets its setup at SS (Section 18.6, run R48). It built all
+eight levels from a clean checkout (run R49 in [runs/](runs/runs.rst)), with seven
+databases equal to release 1.7's and the grade's to R48's byte for byte, and the
+figures come from R46, R48 and R49. No level is signed off: every check passes but
+the mixed-stream goal at every level, listed in `tb/pending` after three attempts.
+Every own check passes. Rates are in quads per kiloclock.
 
 | Target | Limit | `dwu` | `dwu_eco` | `dwu_q256` | `dwu_q256_eco` | `dwu_q256_1g2` | `dwu_q256_lp` | `dwu_q256_compact` | `dwu_q256_3buf` | Measured by |
 |---|---|---|---|---|---|---|---|---|---|---|
