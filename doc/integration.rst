@@ -12,15 +12,26 @@ twelve SRAM macros inside. Its function, ports and registers are given in
 the DWU Specification and the Interface Specification. It is handed off at
 two levels, the frozen block ``dwu`` and the same block after the kit
 update's ECO, ``dwu_eco``, which keeps the outline, the pins and the macro
-places. The figures below come from runs R06 and R09, which built both
-levels at one commit, and the release run R10 gave the same figures. The
-derivative ``dwu_q256``, with a deferred queue of 256 entries, is a third
-level with its own outline and pins (Section 11). Release 1.7 lays every
-level out again with the write slots and resend rounds of the DWU
-Specification, Section 26. Outlines, pins, pin orders and hand-off files are
-unchanged in kind, while the clock, power, IR drop and spare-cell figures of
-this document remain those of the runs it names, and run R46 gives those of
-release 1.7.
+places. The derivative ``dwu_q256``, with a deferred queue of 256 entries,
+is a third level with its own outline and pins (Section 11). Every level is
+laid out with the write slots and resend rounds of the DWU Specification,
+Section 26. Run R49, the release run of release 1.8, gives the clock,
+timing, power, IR drop, spare-cell and hand-off figures of this document,
+except the following, which keep the runs named beside them:
+
+- the Liberty power of the macros alone (R10 and R13, Sections 7 and 11.3)
+- the minimum period and clock tree delays of the timing models of ``dwu``
+  and ``dwu_eco`` (R06 and R09, Section 8.1)
+- the census of the kit-update ECO (R07, Section 9)
+- the counts of changed cells and rerouted nets of ``dwu_q256_eco`` (R16,
+  Section 12)
+- the threshold-voltage shares of the speed grade (R32, Section 13.3) and
+  the flow's estimate of its offset registers (R48, Section 13.2)
+- the gate duty of the low-power level (R34, Section 14.2)
+- the power by unit of ``dwu_q256_eco`` and of the macro clock gates (R35,
+  Section 14.3)
+- the power over the bench's steady window (R36, R41 and R44, Sections
+  14.3, 15.3 and 16.4)
 
 2. Clocks and Insertion
 =======================
@@ -46,19 +57,19 @@ on each side, which this balance makes equal.
 
 The table below gives the insertion delay to the last register or macro
 clock pin and the skew between the first and the last, at each corner, for
-both levels (runs R06 and R09). Each arrival is the mean of its early and
+both levels (run R49). Each arrival is the mean of its early and
 late arrival. The ECO is extracted with the kit update's scaled rules, and
 its tree is the frozen block's, legalized.
 
 ==========  ======  ==========================  ==========================
 Clock       Corner  ``dwu``, insertion / skew   ``dwu_eco``, insertion / skew
 ==========  ======  ==========================  ==========================
-``clk``     SS      231.6 / 43.7 ps             233.6 / 43.2 ps
-``clk``     TT      170.4 / 29.6 ps             171.7 / 29.3 ps
-``clk``     FF      135.8 / 22.0 ps             136.7 / 21.4 ps
-``rg_clk``  SS      104.9 / 2.6 ps              106.9 / 2.6 ps
-``rg_clk``  TT      75.9 / 2.5 ps               77.2 / 2.6 ps
-``rg_clk``  FF      60.2 / 2.6 ps               61.2 / 2.7 ps
+``clk``     SS      220.5 / 18.6 ps             223.2 / 18.8 ps
+``clk``     TT      164.0 / 19.2 ps             165.6 / 18.8 ps
+``clk``     FF      133.1 / 19.9 ps             134.0 / 19.4 ps
+``rg_clk``  SS      105.7 / 4.1 ps              106.3 / 3.1 ps
+``rg_clk``  TT      76.7 / 4.0 ps               77.1 / 3.2 ps
+``rg_clk``  FF      61.2 / 4.1 ps               61.4 / 3.4 ps
 ==========  ======  ==========================  ==========================
 
 The two clocks are asynchronous, and every signal between them passes a
@@ -225,21 +236,21 @@ Liberty power. The macro views are typical only, so the macro figure, the
 total and the drop are estimates.
 
 The table below splits the sign-off power of both levels by group and gives
-the drop (run R10).
+the drop (run R49). The Liberty power of the macros is that of run R10.
 
 =========================================  ==================  ==================
 Figure                                     ``dwu``             ``dwu_eco``
 =========================================  ==================  ==================
-Total power at 1 GHz, workload             86.1 mW             87.3 mW
+Total power at 1 GHz, workload             88.4 mW             89.7 mW
 Macros                                     72.7 mW             72.7 mW
 Macros, Liberty power on the workload      44.7 mW             44.7 mW
 Macros, estimate added per instance        28.0 mW             28.0 mW
-Sequential cells                           8.0 mW              8.1 mW
-Clock network                              3.6 mW              3.7 mW
-Combinational cells                        1.8 mW              2.8 mW
-Leakage power at TT, all groups            1.58 mW             1.58 mW
-Worst static IR drop, VDD                  1.76% (12.3 mV)     1.76% (12.3 mV)
-Worst static IR drop, VSS                  1.69% (11.8 mV)     1.69% (11.9 mV)
+Sequential cells                           9.3 mW              9.4 mW
+Clock network                              4.2 mW              4.3 mW
+Combinational cells                        2.2 mW              3.3 mW
+Leakage power at TT, all groups            1.59 mW             1.62 mW
+Worst static IR drop, VDD                  1.76% (12.3 mV)     1.76% (12.4 mV)
+Worst static IR drop, VSS                  1.70% (11.9 mV)     1.70% (11.9 mV)
 =========================================  ==================  ==================
 
 The macro power is the same at both levels, because the ECO keeps the
@@ -345,10 +356,11 @@ its worst path at the port, each with the clock and input transitions and
 the output load of that session. A port group whose only constraint is a
 maximum delay (``rst_n``, ``scan_in`` and ``scan_out``) is listed as bounded.
 
-The figures below are read from the models of each level and from the
-check of Section 8.2. The first three rest on the typical-only macro views
-and on the kit's one extraction model, so they are estimates. The clock tree
-delays are those of the model at a clock transition of 0 ps, without derate.
+The figures below are read from the models of each level (runs R06 and
+R09) and from the check of Section 8.2 (run R49). The first three rest on
+the typical-only macro views and on the kit's one extraction model, so they
+are estimates. The clock tree delays are those of the model at a clock
+transition of 0 ps, without derate.
 
 ==============================================  =========================  =========================
 Figure, SS / TT / FF                            dwu                        dwu_eco
@@ -356,7 +368,7 @@ Figure, SS / TT / FF                            dwu                        dwu_e
 Minimum period of ``clk``, estimate             959.8 / 683.0 / 534.8 ps   978.0 / 699.3 / 557.0 ps
 Latest clock tree delay of ``clk``, estimate    200.0 / 151.4 / 123.6 ps   201.3 / 152.3 / 124.2 ps
 Earliest clock tree delay of ``clk``, estimate  149.9 / 117.0 / 96.3 ps    151.8 / 118.2 / 97.8 ps
-Largest difference of a model arc               3.50 / 2.35 / 1.91 ps      0.96 / 0.66 / 0.46 ps
+Largest difference of a model arc               1.12 / 0.84 / 0.68 ps      0.94 / 0.56 / 0.47 ps
 ==============================================  =========================  =========================
 
 8.2 Checks
@@ -401,7 +413,7 @@ The model is evaluated at the transitions and load of the arc report. A
 delay arc is first scaled by the SDC's derate, 1.05 for the late and 0.95
 for the early arcs, and a constraint is compared as it stands. The
 tolerance of 5 ps covers the interpolation between the model's index
-points, which left up to 3.5 ps on the frozen block (run R06). It lies well below
+points, which left up to 1.1 ps on the frozen block (run R49). It lies well below
 the errors that the comparison is there to find, such as a view written at
 another corner (tens of ps), a driver counted into every arc (about 25 ps)
 or a derate lost or counted twice (about 10 to 20 ps on the port paths).
@@ -449,16 +461,16 @@ R07), whose database held 152 fewer swapped instances than the frozen block
 of R06. The table below compares the two levels.
 
 ==========================================  ===================  ===================
-Figure                                      ``dwu`` (R06)        ``dwu_eco`` (R09)
+Figure                                      ``dwu`` (R49)        ``dwu_eco`` (R49)
 ==========================================  ===================  ===================
-Placed instances                            36,703               43,571
-Utilization at the frozen outline           58.8%                66.2%
-Withdrawn-cell instances                    17,074               0
-Worst setup slack, SS                       +30.1 ps             +26.6 ps
-Worst hold slack, FF, both modes            +1.6 ps              +12.9 ps
-Insertion delay and skew of ``clk``, SS     231.6 / 43.7 ps      233.6 / 43.2 ps
-Insertion delay and skew of ``clk``, FF     135.8 / 22.0 ps      136.7 / 21.4 ps
-Power on the workload                       86.1 mW              87.3 mW
+Placed instances                            39,181               46,922
+Utilization at the frozen outline           62.7%                70.4%
+Withdrawn-cell instances                    16,710               0
+Worst setup slack, SS                       +17.8 ps             +14.7 ps
+Worst hold slack, FF, both modes            +2.5 ps              +13.1 ps
+Insertion delay and skew of ``clk``, SS     220.5 / 18.6 ps      223.2 / 18.8 ps
+Insertion delay and skew of ``clk``, FF     133.1 / 19.9 ps      134.0 / 19.4 ps
+Power on the workload                       88.4 mW              89.7 mW
 ==========================================  ===================  ===================
 
 The pins, the pin order, the outline and the twelve macros are the same at
@@ -490,8 +502,8 @@ The chip must do the following for either level:
    reset. ``rg_clk`` may stop at other times, and crossings then complete
    after it restarts.
 7. Keep the chip's wire from the ``scan_in`` pins short at the frozen level,
-   whose shift-mode hold at FF is +1.6 ps from ``scan_in[0]`` to the head of
-   chain 0. The ECO level has +12.9 ps there.
+   whose shift-mode hold at FF is +2.5 ps from ``scan_in[3]`` to the head of
+   chain 3. The worst shift-mode hold of the ECO level at FF is +13.1 ps.
 
 11. Derivative dwu_q256
 =======================
@@ -535,46 +547,48 @@ bits sit at the end of their groups.
 -----------
 
 The table below gives the insertion delay and skew of both clocks at each
-corner, extracted with the kit update's scaled rules (R13, ``make
-clock-report LEVEL=dwu_q256``). The tree reaches 9,314 sinks of ``clk``,
+corner, extracted with the kit update's scaled rules (R49, ``make
+clock-report LEVEL=dwu_q256``). The tree reaches 10,240 sinks of ``clk``,
 among them the sixteen macros.
 
 ==========  ======  ============================
 Clock       Corner  ``dwu_q256``, insertion / skew
 ==========  ======  ============================
-``clk``     SS      258.2 / 47.8 ps
-``clk``     TT      185.6 / 31.7 ps
-``clk``     FF      145.4 / 23.6 ps
-``rg_clk``  SS      107.6 / 3.3 ps
-``rg_clk``  TT      78.0 / 3.4 ps
-``rg_clk``  FF      62.1 / 3.7 ps
+``clk``     SS      233.9 / 25.2 ps
+``clk``     TT      171.0 / 18.0 ps
+``clk``     FF      136.2 / 16.5 ps
+``rg_clk``  SS      108.4 / 3.8 ps
+``rg_clk``  TT      78.4 / 3.0 ps
+``rg_clk``  FF      62.3 / 2.8 ps
 ==========  ======  ============================
 
-The insertion delay of ``clk`` is about 25 ps longer than that of ``dwu`` at
-SS, and the chip tree must allow for that where a DWU Q256 replaces a DWU.
+The insertion delay of ``clk`` at SS is 233.9 ps against 220.5 ps at
+``dwu``, and the chip tree must allow for that where a DWU Q256 replaces a
+DWU.
 
 11.3 Power and IR Drop
 ----------------------
 
 The table below splits the sign-off power of the derivative by group, on
-the activity of its workload run at TT and 1 GHz (R13). The macro figure
-holds the Liberty power of the sixteen macros on the workload and the
-estimate of the requirements, 8 x 2.0 + 8 x 3.0 = 40 mW. The macro views are
-typical only, so the macro figure, the total and the drop are estimates.
+the activity of its workload run at TT and 1 GHz (R49). The macro figure
+holds the Liberty power of the sixteen macros on the workload, which is that
+of run R13, and the estimate of the requirements, 8 x 2.0 + 8 x 3.0 = 40 mW.
+The macro views are typical only, so the macro figure, the total and the
+drop are estimates.
 
 =========================================  ==================
 Figure                                     ``dwu_q256``
 =========================================  ==================
-Total power at 1 GHz, workload             123.2 mW
+Total power at 1 GHz, workload             125.5 mW
 Macros                                     106.8 mW
 Macros, Liberty power on the workload      66.8 mW
 Macros, estimate added per instance        40.0 mW
-Sequential cells                           8.4 mW
-Clock network                              4.4 mW
-Combinational cells                        3.6 mW
+Sequential cells                           9.7 mW
+Clock network                              5.1 mW
+Combinational cells                        4.0 mW
 Leakage power, all groups                  2.1 mW
-Worst static IR drop, VDD                  1.72% (12.0 mV)
-Worst static IR drop, VSS                  1.99% (13.9 mV)
+Worst static IR drop, VDD                  1.73% (12.1 mV)
+Worst static IR drop, VSS                  2.00% (14.0 mV)
 =========================================  ==================
 
 The worst drop of both rails is at the queue macros of bank 0 against the
@@ -599,22 +613,23 @@ pin order, as Section 8.2 describes for the other levels.
 ``dwu_q256``, with the same pins, pin order, outline, clocks, resets, modes,
 scan chains and supplies. It differs in the identifier and in the spare
 cells (DWU Specification, Section 16). The table below gives the points in
-which the two levels differ, from the sign-off runs R13 and R16.
+which the two levels differ, from the sign-off run R49. The counts of
+changed cells and rerouted nets are those of the ECO's run R16.
 
 ==========================================  ===================  ===================
-Item                                        ``dwu_q256`` (R13)   ``dwu_q256_eco`` (R16)
+Item                                        ``dwu_q256`` (R49)   ``dwu_q256_eco`` (R49)
 ==========================================  ===================  ===================
 ID register                                 0x44570100           0x44570110
 Spare cells                                 none                 455 in 35 clusters
-Placed instances                            47,150               47,612
+Placed instances                            52,440               52,900
 Cells added, removed, resized, moved        \-                   462, 0, 4, 0
 Nets routed again                           \-                   117
-Worst setup slack, SS                       +7.5 ps              +28.0 ps
-Worst hold slack, FF, both modes            +6.0 ps              +7.6 ps
-Utilization at the frozen outline           58.2%                58.4%
-SLVT share of instances                     4.6%                 4.6%
-Power on the workload                       123.2 mW             123.2 mW
-Worst static IR drop, VSS                   1.99%                1.99%
+Worst setup slack, SS                       +30.3 ps             +32.0 ps
+Worst hold slack, FF, both modes            +6.4 ps              +7.7 ps
+Utilization at the frozen outline           61.7%                61.9%
+SLVT share of instances                     6.2%                 6.1%
+Power on the workload                       125.5 mW             125.5 mW
+Worst static IR drop, VSS                   2.00%                2.00%
 ==========================================  ===================  ===================
 
 The 462 added cells are the 455 spares, the one OR gate of the identifier
@@ -635,29 +650,29 @@ reads 0x44570100, the value of a 128-entry queue.
 
 The ECO leaves the clock tree alone. The clock report gives the same
 insertion delay and skew of ``clk`` before and after the ECO, extracted with
-the scaled rules: 258.2 / 47.8 ps at SS, 185.6 / 31.7 ps at TT and
-145.4 / 23.6 ps at FF (``make clock-report LEVEL=dwu_q256_eco``, which runs
-on the start database and on the ECO's). ``rg_clk`` is also unchanged.
+the scaled rules: 233.9 / 25.2 ps at SS, 171.0 / 18.0 ps at TT and
+136.2 / 16.5 ps at FF (R49, ``make clock-report LEVEL=dwu_q256_eco``, which
+runs on the start database and on the ECO's). ``rg_clk`` is also unchanged.
 
 12.3 Power and IR Drop
 ----------------------
 
 The table below splits the sign-off power of the ECO by group, on the
-activity of its workload run at TT and 1 GHz (R16). The spare cells switch
+activity of its workload run at TT and 1 GHz (R49). The spare cells switch
 nothing and add only their leakage. The macro figures are estimates, as for
 ``dwu_q256`` (Section 11.3).
 
 =========================================  ==================
 Figure                                     ``dwu_q256_eco``
 =========================================  ==================
-Total power at 1 GHz, workload             123.2 mW
+Total power at 1 GHz, workload             125.5 mW
 Macros                                     106.8 mW
-Sequential cells                           8.4 mW
-Clock network                              4.4 mW
-Combinational cells                        3.6 mW
+Sequential cells                           9.7 mW
+Clock network                              5.1 mW
+Combinational cells                        4.0 mW
 Leakage power, all groups                  2.1 mW
-Worst static IR drop, VDD                  1.72% (12.0 mV)
-Worst static IR drop, VSS                  1.99% (13.9 mV)
+Worst static IR drop, VDD                  1.73% (12.1 mV)
+Worst static IR drop, VSS                  2.00% (14.0 mV)
 =========================================  ==================
 
 The worst drop of both rails stays at the queue macros of bank 0 against
@@ -683,11 +698,11 @@ the rows lies within 17.9 um of a cluster's centre.
 ====  ===============  ===============  ===============  ===============  ===============  ===============  ===============
 Row   Column 1         Column 2         Column 3         Column 4         Column 5         Column 6         Column 7
 ====  ===============  ===============  ===============  ===============  ===============  ===============  ===============
-5     15.1, 110.8      30.1, 110.5      63.7, 110.3      92.9, 110.8      112.1, 110.9     143.9, 110.8     170.1, 110.9
-4     14.8, 86.7       30.0, 86.9       64.4, 86.8       92.7, 86.7       112.0, 86.4      143.7, 86.5      170.5, 86.6
-3     14.9, 62.7       29.8, 61.8       64.6, 62.5       92.9, 62.8       112.2, 62.6      144.0, 62.5      170.4, 62.3
-2     14.9, 38.4       40.8, 38.3       66.9, 38.1       92.9, 38.8       112.0, 37.6      143.9, 38.4      170.0, 38.4
-1     15.3, 14.3       41.1, 14.4       66.7, 14.2       92.7, 14.4       118.7, 14.2      144.1, 14.4      170.4, 14.0
+5     14.8, 110.6      29.7, 110.9      62.9, 110.8      92.3, 110.6      111.8, 110.6     143.7, 110.7     170.2, 110.6
+4     15.1, 86.5       30.1, 86.9       64.3, 86.8       92.5, 86.6       112.0, 86.7      143.6, 86.5      170.3, 86.8
+3     15.0, 62.4       30.2, 62.4       64.7, 62.5       92.6, 62.4       112.1, 62.4      143.9, 62.5      170.3, 62.5
+2     15.4, 38.7       41.0, 38.5       66.7, 38.1       92.3, 38.3       111.9, 38.5      143.9, 38.3      170.0, 38.1
+1     15.1, 14.4       41.2, 14.2       66.4, 14.0       92.5, 14.1       118.7, 14.2      144.3, 14.1      170.2, 14.2
 ====  ===============  ===============  ===============  ===============  ===============  ===============  ===============
 
 A fix in metal reconnects spare pins from a patch description with the
@@ -743,8 +758,8 @@ bounds are one core period, 833 ps.
 
 ``clk`` runs at 833 ps with the uncertainty and the budgets of the 1.0 GHz
 levels. The table below gives the insertion delay and skew of both clocks at
-each corner, extracted with the kit update's scaled rules (R32, ``make
-clock-report LEVEL=dwu_q256_1g2``). The tree reaches 9,856 sinks of ``clk``,
+each corner, extracted with the kit update's scaled rules (R49, ``make
+clock-report LEVEL=dwu_q256_1g2``). The tree reaches 11,587 sinks of ``clk``,
 among them the sixteen macros. The registers that the combiner result
 reaches within the clock sit up to about 61 ps after the mean arrival at SS
 in the flow's estimate of R48. They are clocked apart for the input budget
@@ -756,19 +771,19 @@ from that mean as before.
 ==========  ======  ==================================
 Clock       Corner  ``dwu_q256_1g2``, insertion / skew
 ==========  ======  ==================================
-``clk``     SS      263.3 / 50.8 ps
-``clk``     TT      192.9 / 33.8 ps
-``clk``     FF      154.6 / 25.9 ps
-``rg_clk``  SS      107.5 / 2.4 ps
-``rg_clk``  TT      78.1 / 3.1 ps
-``rg_clk``  FF      62.2 / 3.4 ps
+``clk``     SS      296.9 / 73.4 ps
+``clk``     TT      217.1 / 51.6 ps
+``clk``     FF      172.8 / 42.0 ps
+``rg_clk``  SS      109.3 / 2.6 ps
+``rg_clk``  TT      79.6 / 2.8 ps
+``rg_clk``  FF      63.6 / 3.1 ps
 ==========  ======  ==================================
 
-The insertion delay of ``clk`` is about 5 ps longer than that of
-``dwu_q256_eco`` at SS (258.2 ps), and the chip tree must allow for that
-where the grade replaces it. Every asynchronous bound of the grade is one
-core period, 833 ps: the ring crossings both ways, the idle scan ports in
-functional mode and the assertion of ``rst_n`` to every port handshake
+The insertion delay of ``clk`` at SS is 296.9 ps against 233.9 ps at
+``dwu_q256_eco``, and the chip tree must allow for that where the grade
+replaces it. Every asynchronous bound of the grade is one core period,
+833 ps: the ring crossings both ways, the idle scan ports in functional mode
+and the assertion of ``rst_n`` to every port handshake
 (DWU Specification, Section 18.3). The chip's reset tree must therefore
 bring ``rst_n`` to the block pin with the same timing as to the
 neighbours, as at the 1.0 GHz levels.
@@ -793,7 +808,7 @@ Placed instances           47,150              49,961
 ----------------------
 
 The table below splits the sign-off power of the grade by group, on the
-activity of its workload run at TT and 1.2 GHz (R32). The macro figure
+activity of its workload run at TT and 1.2 GHz (R49). The macro figure
 holds the macros' Liberty power on the workload and the specification's
 estimate at 1.2 GHz, 8 x 2.4 + 8 x 3.6 = 48 mW. The macro views are
 typical only, so the macro figure, the total and the drop are estimates.
@@ -803,19 +818,19 @@ LEVEL=dwu_q256_1g2``).
 =========================================  ==================
 Figure                                     ``dwu_q256_1g2``
 =========================================  ==================
-Total power at 1.2 GHz, workload           148.5 mW
+Total power at 1.2 GHz, workload           153.2 mW
 Macros                                     127.6 mW
-Sequential cells                           11.0 mW
-Clock network                              5.7 mW
-Combinational cells                        4.2 mW
-Leakage power, all groups                  2.1 mW
-Worst static IR drop, queue macros         1.28% VDD, 1.26% VSS
-Worst static IR drop, store macros         1.03% VDD, 1.10% VSS
-Worst static IR drop, standard cells       0.82% VDD, 0.86% VSS
+Sequential cells                           13.8 mW
+Clock network                              6.9 mW
+Combinational cells                        4.8 mW
+Leakage power, all groups                  2.2 mW
+Worst static IR drop, queue macros         1.27% VDD, 1.26% VSS
+Worst static IR drop, store macros         1.03% VDD, 1.11% VSS
+Worst static IR drop, standard cells       1.02% VDD, 0.98% VSS
 =========================================  ==================
 
 The grid over the queue band has three M5 pairs over each queue macro, so
-the worst drop falls from 1.99% at ``dwu_q256_eco`` to 1.28%, at queue
+the worst drop falls from 2.00% at ``dwu_q256_eco`` to 1.28%, at queue
 macro 1 of bank 0. The supply pins on M8 and M9 are those of
 ``dwu_q256``.
 
@@ -824,21 +839,21 @@ macro 1 of bank 0. The supply pins on M8 and M9 are those of
 
 The grade has the spare-cell plan of ``dwu_q256_eco`` (Section 12.4): 35
 clusters of 13 cells, 455 cells, named and tied as there, placed in the
-flow after the clock tree. Every site of the rows lies within 18.2 um of a
+flow after the clock tree. Every site of the rows lies within 18.1 um of a
 cluster's centre (``make spare-check LEVEL=dwu_q256_1g2``). The table below
 gives the place of each cluster in um from the die's lower left corner, as
-the mean of its cells' places on the finished database (R32). The clusters
+the mean of its cells' places on the finished database (R49). The clusters
 stand near those of ``dwu_q256_eco`` but not at the same places, because the
 free sites of the grade's placement differ.
 
 ====  ===============  ===============  ===============  ===============  ===============  ===============  ===============
 Row   Column 1         Column 2         Column 3         Column 4         Column 5         Column 6         Column 7
 ====  ===============  ===============  ===============  ===============  ===============  ===============  ===============
-5     14.8, 110.7      29.6, 110.2      63.4, 110.6      92.5, 110.8      111.7, 111.0     143.4, 110.7     169.9, 110.8
-4     14.9, 86.6       29.8, 86.4       64.0, 86.5       92.5, 86.3       111.9, 86.6      143.8, 86.5      170.2, 86.9
-3     14.9, 62.4       30.0, 62.4       64.1, 61.9       92.7, 62.5       111.8, 62.3      143.7, 62.6      170.2, 62.5
-2     14.7, 38.1       40.9, 38.2       66.5, 38.2       92.9, 38.2       111.5, 38.4      143.8, 38.2      170.3, 38.5
-1     15.0, 14.7       40.6, 13.7       66.2, 14.0       92.5, 13.8       118.4, 14.1      144.4, 14.0      170.3, 14.3
+5     15.2, 110.5      30.1, 110.7      64.3, 110.0      92.7, 110.7      111.9, 110.7     143.7, 110.7     170.4, 110.8
+4     15.0, 86.4       30.0, 86.7       64.5, 87.1       92.7, 86.7       112.0, 87.1      143.7, 86.6      170.2, 86.7
+3     15.0, 62.2       30.2, 62.6       64.6, 62.6       92.8, 62.4       111.9, 62.5      143.9, 62.4      170.2, 62.3
+2     15.0, 38.3       40.9, 38.3       66.8, 38.4       92.3, 38.4       112.1, 38.6      143.9, 38.2      170.3, 38.1
+1     15.5, 14.4       40.9, 14.1       66.7, 14.2       92.9, 14.0       118.2, 14.2      144.0, 14.3      170.3, 14.4
 ====  ===============  ===============  ===============  ===============  ===============  ===============  ===============
 
 A metal fix uses the spares as at ``dwu_q256_eco``. The metal-only stage of
@@ -864,7 +879,7 @@ The low-power derivative ``dwu_q256_lp`` takes the place of ``dwu_q256`` or
 order, outline, macro places, power grid, function and identifier
 (0x44570110), and its views carry the cell name ``dwu_q256``. The clocks of
 its sixteen macros are gated by bank and port, which takes the workload
-power from 123.2 mW to 80.2 mW. The table below gives the points in which it
+power from 125.5 mW to 82.5 mW. The table below gives the points in which it
 differs from ``dwu_q256_eco`` (DWU Specification, Section 20).
 
 ==========================================  ===========================  ===============================
@@ -874,7 +889,7 @@ Macro clocks                                free ``clk``                 8 clock
 Build                                       ECO on ``dwu_q256``'s        from its RTL, on the updated kit
                                             routed database
 RTL seen at the ports                       as ``dwu_q256``              the same in every clock
-Power on the workload, whole run            123.2 mW                     80.2 mW
+Power on the workload, whole run            125.5 mW                     82.5 mW
 Spare cells                                 35 clusters, ECO stage       35 clusters, placed in the flow
 ==========================================  ===========================  ===============================
 
@@ -935,8 +950,8 @@ power.
 ----------------------------
 
 The table below splits the sign-off power of the level by group, on the
-activity of its workload run at TT and 1.0 GHz (R35, ``make power-split
-LEVEL=dwu_q256_lp``), beside that of ``dwu_q256_eco`` (R16), and gives the
+activity of its workload run at TT and 1.0 GHz (R49, ``make power-split
+LEVEL=dwu_q256_lp``), beside that of ``dwu_q256_eco`` (R49), and gives the
 power over the bench's steady window from the project's own run of the
 same analysis (``make steady-power``, run R36), which no sign-off
 configuration holds. The macro figures include the specification's
@@ -946,59 +961,59 @@ whatever the gating.
 =========================================  ===============  ===============  ===============  ===============
 Group                                      eco, whole run   lp, whole run    eco, steady      lp, steady
 =========================================  ===============  ===============  ===============  ===============
-Total                                      123.2 mW         80.2 mW          126.5 mW         95.9 mW
+Total                                      125.5 mW         82.5 mW          126.5 mW         95.9 mW
 Macros                                     106.8 mW         63.9 mW          106.8 mW         76.4 mW
-Sequential cells                           8.4 mW           8.4 mW           9.2 mW           9.1 mW
-Clock network                              4.4 mW           4.4 mW           4.3 mW           4.5 mW
-Combinational cells                        3.6 mW           3.5 mW           6.1 mW           5.8 mW
+Sequential cells                           9.7 mW           9.7 mW           9.2 mW           9.1 mW
+Clock network                              5.1 mW           5.1 mW           4.3 mW           4.5 mW
+Combinational cells                        4.0 mW           3.9 mW           6.1 mW           5.8 mW
 Leakage power, all groups                  2.1 mW           2.1 mW           2.1 mW           2.1 mW
 =========================================  ===============  ===============  ===============  ===============
 
-By unit, over the whole run, the queue takes 38.3 mW (68.6 mW at
-``dwu_q256_eco``) and the store 26.5 mW (39.2 mW). Every other unit keeps its
-figure within 0.1 mW: the hold queue 2.6 mW, the pass/kill FIFO 2.0 mW, the
-tag array 1.6 mW, the tile port 1.2 mW, the test pipeline 1.1 mW, the commit
-unit 0.7 mW and the clock tree 4.3 mW. The eight gates and their 24 pin
-buffers take 0.17 mW. The macro views are typical only, so the macro
-figures, the totals and the drop below are estimates.
+By unit, over the whole run, the queue takes 38.3 mW and the store 26.6 mW,
+against 68.6 mW and 39.2 mW at ``dwu_q256_eco`` in run R35. The other units
+take 2.6 mW (hold queue), 2.0 mW (pass/kill FIFO), 1.6 mW (tag array),
+1.2 mW (tile port), 1.1 mW (test pipeline), 2.3 mW (commit unit) and 4.9 mW
+(clock tree). The eight gates and their 24 pin buffers take 0.17 mW (R35).
+The macro views are typical only, so the macro figures, the totals and the
+drop below are estimates.
 
 14.4 IR Drop by Group
 ---------------------
 
 The table below gives the worst static drop of each group of instances on
-each rail, from the sign-off run's voltages (R35, ``make ir-groups
+each rail, from the sign-off run's voltages (R49, ``make ir-groups
 LEVEL=dwu_q256_lp``). The grid is that of ``dwu_q256``, and the drop falls
-with the power, from 1.99% at ``dwu_q256_eco``.
+with the power, from 2.00% at ``dwu_q256_eco``.
 
 ==================  ===================  ===================
 Group               VDD                  VSS
 ==================  ===================  ===================
-Queue macros        0.97% (6.8 mV)       1.12% (7.8 mV)
-Store macros        0.60% (4.2 mV)       0.64% (4.4 mV)
-Standard cells      0.64% (4.5 mV)       0.69% (4.8 mV)
+Queue macros        0.96% (6.8 mV)       1.12% (7.9 mV)
+Store macros        0.60% (4.2 mV)       0.64% (4.5 mV)
+Standard cells      0.71% (5.0 mV)       0.75% (5.3 mV)
 ==================  ===================  ===================
 
 14.5 Clocks
 -----------
 
 The table below gives the insertion delay and skew of both clocks at each
-corner, with the 24 gated macro pins among the 9,314 sinks of ``clk``,
-extracted with the kit update's scaled rules (R35, ``make clock-report
+corner, with the 24 gated macro pins among the 10,240 sinks of ``clk``,
+extracted with the kit update's scaled rules (R49, ``make clock-report
 LEVEL=dwu_q256_lp``). Each gate stands at the middle of its macros' clock
 pins and drives one buffer at each of them, so the gated pins arrive within
-the spread of the registers. The insertion delay of ``clk`` is about 18 ps
-shorter than that of ``dwu_q256_eco`` at SS (258 ps), which the chip tree
-must allow for where the level replaces it.
+the spread of the registers. The insertion delay of ``clk`` at SS is
+245.9 ps against 233.9 ps at ``dwu_q256_eco``, which the chip tree must
+allow for where the level replaces it.
 
 ==========  ======  ==================================
 Clock       Corner  ``dwu_q256_lp``, insertion / skew
 ==========  ======  ==================================
-``clk``     SS      239.6 / 33.2 ps
-``clk``     TT      176.1 / 25.9 ps
-``clk``     FF      141.0 / 22.9 ps
-``rg_clk``  SS      106.5 / 4.0 ps
-``rg_clk``  TT      76.5 / 3.5 ps
-``rg_clk``  FF      60.5 / 3.5 ps
+``clk``     SS      245.9 / 34.3 ps
+``clk``     TT      181.3 / 25.5 ps
+``clk``     FF      145.3 / 21.0 ps
+``rg_clk``  SS      107.7 / 4.5 ps
+``rg_clk``  TT      78.5 / 4.5 ps
+``rg_clk``  FF      62.8 / 4.7 ps
 ==========  ======  ==================================
 
 14.6 Spare Cells and Hand-off Views
@@ -1006,7 +1021,7 @@ Clock       Corner  ``dwu_q256_lp``, insertion / skew
 
 The level has the spare-cell plan of ``dwu_q256_eco`` (Section 12.4), 455
 cells in 35 clusters, placed in the flow after the clock tree, with every
-site of the rows within 17.8 um of a cluster's centre (``make spare-check
+site of the rows within 17.9 um of a cluster's centre (``make spare-check
 LEVEL=dwu_q256_lp``). The metal-only stage of ``dwu_q256_eco`` has not been
 tried on the level. ``make handoff`` writes its views into
 ``build/dwu_q256_lp/handoff`` under the cell name ``dwu_q256``: GDS,
@@ -1034,12 +1049,12 @@ Item                                        ``dwu_q256_lp``              ``dwu_q
 Cell name of the views                      ``dwu_q256``                 ``dwu_q256_compact``
 LEF size                                    185.382 x 125.010 um         169.56 x 114.48 um
 Die area                                    23,175 um2                   19,411 um2
-Core, utilization at the end                181.062 x 120.690 um, 58.5%  165.24 x 110.16 um, 70.2%
+Core, utilization at the end                181.062 x 120.690 um, 62.1%  165.24 x 110.16 um, 74.7%
 Store columns, x of the macros              114.750 and 146.502 um       98.928 and 130.680 um
 Queue pairs, x of the west macros           32.724 and 67.176 um         24.840 and 59.292 um
 Lowest store macro, lowest queue macro      y = 30.0 and 53.5 um         y = 19.4 and 43.0 um
 Power grid over the queue macros            core grid                    three M5 pairs a macro
-Wire length                                 396,766 um                   380,592 um
+Wire length                                 448,204 um                   439,189 um
 ==========================================  ===========================  ===============================
 
 Both columns of store macros still stand against the north edge of the core
@@ -1071,60 +1086,61 @@ First pin                         ``dwu_q256``          ``dwu_q256_compact``
 -----------
 
 The table below gives the insertion delay and skew of both clocks at each
-corner over every sink, the 24 gated macro pins among the 9,314 of ``clk``,
-extracted with the kit update's scaled rules (R41, ``make clock-report
-LEVEL=dwu_q256_compact``). At SS the 16 gated queue pins arrive at 217.4 to
-222.9 ps and the 8 store pins at 208.7 to 235.8 ps, against a mean of
-220.9 ps, and the port registers of ``clk`` keep within 17.1 ps of their
-mean (sign-off clocks check). The insertion delay of ``clk`` is within 2 ps
-of that of ``dwu_q256_lp``.
+corner over every sink, the 24 gated macro pins among the 10,240 of ``clk``,
+extracted with the kit update's scaled rules (R49, ``make clock-report
+LEVEL=dwu_q256_compact``). At SS the 16 gated queue pins arrive at 219.9 to
+229.1 ps and the 8 store pins at 216.9 to 228.8 ps, against a mean of
+224.8 ps, and the port registers of ``clk`` keep within 31.1 ps of their
+mean (sign-off clocks check). The insertion delay of ``clk`` at SS is
+254.0 ps against 245.9 ps at ``dwu_q256_lp``.
 
 ==========  ======  ===================  ======================
 Clock       Corner  ``dwu_q256_lp``      ``dwu_q256_compact``
 ==========  ======  ===================  ======================
-``clk``     SS      239.6 / 33.2 ps      238.3 / 32.7 ps
-``clk``     TT      176.1 / 25.9 ps      180.4 / 31.3 ps
-``clk``     FF      141.0 / 22.9 ps      148.7 / 31.0 ps
-``rg_clk``  SS      106.5 / 4.0 ps       112.2 / 2.9 ps
-``rg_clk``  TT      76.5 / 3.5 ps        81.3 / 2.9 ps
-``rg_clk``  FF      60.5 / 3.5 ps        64.7 / 3.5 ps
+``clk``     SS      245.9 / 34.3 ps      254.0 / 48.7 ps
+``clk``     TT      181.3 / 25.5 ps      189.0 / 39.9 ps
+``clk``     FF      145.3 / 21.0 ps      154.1 / 36.6 ps
+``rg_clk``  SS      107.7 / 4.5 ps       110.8 / 2.9 ps
+``rg_clk``  TT      78.5 / 4.5 ps        80.2 / 2.6 ps
+``rg_clk``  FF      62.8 / 4.7 ps        63.4 / 2.6 ps
 ==========  ======  ===================  ======================
 
 15.3 Power and IR Drop
 ----------------------
 
 The table below gives the sign-off power of the level by group on the
-workload run at TT (R41, ``make power-split LEVEL=dwu_q256_compact``) and
+workload run at TT (R49, ``make power-split LEVEL=dwu_q256_compact``) and
 over the bench's steady window from the project's own run of the same
-analysis, beside those of ``dwu_q256_lp``. The power follows the function,
-so it changes by less than 0.3 mW. By unit the queue takes 38.4 mW and the
-store 26.5 mW, as at ``dwu_q256_lp``.
+analysis (R41, and R36 for ``dwu_q256_lp``), beside those of
+``dwu_q256_lp``. The power follows the function, so it changes by less than
+0.3 mW. By unit the queue takes 38.4 mW and the store 26.6 mW, as at
+``dwu_q256_lp``.
 
 =========================================  ===============  ===============  ===============  ===============
 Group                                      lp, whole run    compact, whole   lp, steady       compact, steady
 =========================================  ===============  ===============  ===============  ===============
-Total                                      80.2 mW          79.9 mW          95.9 mW          95.7 mW
+Total                                      82.5 mW          82.4 mW          95.9 mW          95.7 mW
 Macros                                     63.9 mW          63.9 mW          76.4 mW          76.4 mW
-Sequential cells                           8.4 mW           8.4 mW           9.1 mW           9.1 mW
-Clock network                              4.4 mW           4.1 mW           4.5 mW           4.2 mW
-Combinational cells                        3.5 mW           3.5 mW           5.8 mW           5.9 mW
+Sequential cells                           9.7 mW           9.7 mW           9.1 mW           9.1 mW
+Clock network                              5.1 mW           4.7 mW           4.5 mW           4.2 mW
+Combinational cells                        3.9 mW           4.1 mW           5.8 mW           5.9 mW
 Leakage power, all groups                  2.1 mW           2.1 mW           2.1 mW           2.1 mW
 =========================================  ===============  ===============  ===============  ===============
 
 The table below gives the worst static drop of each group on each rail
-(``make ir-groups LEVEL=dwu_q256_compact``). The cells below the queue band
-and west of the store, where the tag array stands, form a group of their
-own. The queue-band grid feeds each queue macro through three M5 pairs, so
-the queue macros drop less than at ``dwu_q256_lp`` although the cells stand
-1.35 times as dense.
+(R49, ``make ir-groups LEVEL=dwu_q256_compact``). The cells below the queue
+band and west of the store, where the tag array stands, form a group of
+their own. The queue-band grid feeds each queue macro through three M5
+pairs, so the queue macros drop less than at ``dwu_q256_lp`` although the
+cells stand 1.35 times as dense.
 
 ==================  ===================  ===================  ===================
 Group               VDD                  VSS                  ``dwu_q256_lp``
 ==================  ===================  ===================  ===================
-Queue macros        0.60% (4.2 mV)       0.63% (4.4 mV)       0.97%, 1.12%
-Store macros        0.61% (4.3 mV)       0.65% (4.6 mV)       0.60%, 0.64%
-Tag-array cells     0.45% (3.2 mV)       0.50% (3.5 mV)       not a group
-Standard cells      0.66% (4.7 mV)       0.75% (5.3 mV)       0.64%, 0.69%
+Queue macros        0.60% (4.2 mV)       0.71% (5.0 mV)       0.96%, 1.12%
+Store macros        0.61% (4.3 mV)       0.66% (4.6 mV)       0.60%, 0.64%
+Tag-array cells     0.46% (3.2 mV)       0.50% (3.5 mV)       not a group
+Standard cells      0.53% (3.7 mV)       0.71% (5.0 mV)       0.71%, 0.75%
 ==================  ===================  ===================  ===================
 
 The macro views are typical only, so the macro figures, the totals and the
@@ -1135,8 +1151,8 @@ and 3.0 mW a queue macro.
 -----------------------------------
 
 The level has the spare-cell plan of ``dwu_q256_eco``, 455 cells in 35
-clusters on the 7 x 5 grid of its own core, 0.97% of the instances, with
-every site of the rows within 16.9 um of a cluster's centre (``make
+clusters on the 7 x 5 grid of its own core, 0.85% of the instances, with
+every site of the rows within 18.7 um of a cluster's centre (``make
 spare-check LEVEL=dwu_q256_compact``). ``make handoff`` writes its views
 into ``build/dwu_q256_compact/handoff`` under the cell name
 ``dwu_q256_compact``: GDS, netlist, SPEF and Liberty at SS, TT and FF, LEF,
