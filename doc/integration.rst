@@ -525,7 +525,7 @@ Kit                                         release kit, updated by the  updated
                                             ECO at ``dwu_eco``           no ECO
 Extraction rules                            platform's (``dwu``),        the kit update's
                                             kit update's (``dwu_eco``)
-Core outline                                154.710 x 103.140 um         181.062 x 120.690 um (R11)
+Core outline                                154.710 x 103.140 um         181.062 x 120.690 um (R49)
 Die outline                                 159.030 x 107.460 um         185.382 x 125.010 um
 Macro estimate added to the sign-off power  28 mW                        40 mW (8 x 2.0 + 8 x 3.0)
 ==========================================  ===========================  ===============================
@@ -1180,19 +1180,19 @@ Tile buffers, store macros                  2, 8                         3, 12
 Command orders taken                        two-buffer                   two-buffer and three-buffer
 LEF size                                    185.382 x 125.010 um         199.152 x 134.190 um
 Die area                                    23,175 um2                   26,724 um2
-Core, utilization at the end                181.062 x 120.690 um, 58.5%  194.832 x 129.870 um, 58.2%
+Core, utilization at the end                181.062 x 120.690 um, 62.1%  194.832 x 129.870 um, 61.3%
 Store columns, x of the macros              114.750 and 146.502 um       96.768, 128.520 and 160.272 um
 Queue pairs, x of the west macros           32.724 and 67.176 um         23.760 and 58.212 um
 Lowest store macro, lowest queue macro      y = 30.0 and 53.5 um         y = 39.1 and 62.6 um
 Macro clock gates, gated pins               8, 24                        10, 28
 Power grid over the queue macros            core grid                    three M5 pairs a macro
-Wire length                                 396,766 um                   524,591 um
+Wire length                                 448,204 um                   602,488 um
 ==========================================  ===========================  ===============================
 
 The three store columns stand against the north edge of the core with their
 pins facing west, buffer 0 in the west and buffer 2 in the east, and the
 queue rows against the north edge west of them. The macro coordinates are
-those of the level's finished DEF (R43).
+those of the level's finished DEF (R49).
 
 16.1 Command Order and Identifier
 ---------------------------------
@@ -1233,79 +1233,78 @@ First pin                         ``dwu_q256``          ``dwu_q256_3buf``
 -----------
 
 The table below gives the insertion delay and skew of both clocks at each
-corner over every sink, the 28 gated macro pins among the 9,618 of ``clk``,
-extracted with the kit update's scaled rules (R43 and R44, ``make
-clock-report LEVEL=dwu_q256_3buf``). Each store column's four pins are given on their
-own below the table. The port registers of ``clk`` keep within 18.4 ps of
-their mean (sign-off clocks check).
+corner over every sink, the 28 gated macro pins among the 10,551 of
+``clk``, extracted with the kit update's scaled rules (R49, ``make
+clock-report LEVEL=dwu_q256_3buf``). Each store column's four pins are
+given on their own below the table. The port registers of ``clk`` keep
+within 23.0 ps of their mean (sign-off clocks check).
 
 ==========  ======  ===================  ======================
 Clock       Corner  ``dwu_q256_lp``      ``dwu_q256_3buf``
 ==========  ======  ===================  ======================
-``clk``     SS      239.6 / 33.2 ps      245.9 / 46.8 ps
-``clk``     TT      176.1 / 25.9 ps      183.1 / 36.9 ps
-``clk``     FF      141.0 / 22.9 ps      149.4 / 32.8 ps
-``rg_clk``  SS      106.5 / 4.0 ps       105.9 / 3.3 ps
-``rg_clk``  TT      76.5 / 3.5 ps        76.9 / 3.9 ps
-``rg_clk``  FF      60.5 / 3.5 ps        61.3 / 4.2 ps
+``clk``     SS      245.9 / 34.3 ps      260.7 / 43.1 ps
+``clk``     TT      181.3 / 25.5 ps      192.7 / 33.0 ps
+``clk``     FF      145.3 / 21.0 ps      157.2 / 30.8 ps
+``rg_clk``  SS      107.7 / 4.5 ps       108.8 / 6.1 ps
+``rg_clk``  TT      78.5 / 4.5 ps        80.2 / 6.4 ps
+``rg_clk``  FF      62.8 / 4.7 ps        64.9 / 6.7 ps
 ==========  ======  ===================  ======================
 
 =========================  ===================  ===================  ===================
 Gated pins                 SS                   TT                   FF
 =========================  ===================  ===================  ===================
-Store column of buffer 0   211.9 to 218.2 ps    154.3 to 161.6 ps    123.1 to 130.6 ps
-Store column of buffer 1   211.7 to 218.5 ps    154.9 to 162.3 ps    124.0 to 131.5 ps
-Store column of buffer 2   199.1 to 241.7 ps    146.2 to 176.8 ps    116.6 to 140.4 ps
-Queue macros, 16 pins      222.2 to 225.9 ps    162.9 to 166.2 ps    129.9 to 134.0 ps
-Mean of the ``clk`` sinks  226.8 ps             165.6 ps             132.2 ps
+Store column of buffer 0   230.0 to 235.2 ps    171.5 to 176.9 ps    139.6 to 145.2 ps
+Store column of buffer 1   227.4 to 235.0 ps    169.8 to 177.3 ps    138.3 to 145.7 ps
+Store column of buffer 2   224.9 to 255.5 ps    171.2 to 192.4 ps    141.5 to 157.2 ps
+Queue macros, 16 pins      228.7 to 231.7 ps    165.7 to 169.6 ps    131.4 to 135.8 ps
+Mean of the ``clk`` sinks  237.2 ps             174.4 ps             139.6 ps
 =========================  ===================  ===================  ===================
 
 The east column spreads most, because the gate of its odd bank stays at its
 level of the tree while the even bank's gate moves up one (DWU
-Specification, Section 24.12). The insertion delay of ``clk`` is within
-10 ps of that of ``dwu_q256_lp`` at each corner.
+Specification, Section 24.12). The insertion delay of ``clk`` at SS is
+260.7 ps against 245.9 ps at ``dwu_q256_lp``.
 
 16.4 Power and IR Drop
 ----------------------
 
 The table below gives the sign-off power of the level by group on the
-workload run at TT (``make power-split LEVEL=dwu_q256_3buf``) and over the
-bench's steady window from the project's own run of the same analysis
-(``signoff/dwu_q256_3buf_steady.toml``, only the power check), beside those
-of ``dwu_q256_lp``, on the database of R43 built again in R44. The macro
-figures include the
-specification's estimates of 2.0 mW a store macro and 3.0 mW a queue
-macro, 48 mW for the twenty macros whatever the gating, against 40 mW for
-sixteen. The estimates of the four store macros more give 8.0 mW of the
-9.0 mW that the level adds over the whole run: by unit the store takes
-35.3 mW (26.5 mW at ``dwu_q256_lp``) and the queue 38.3 mW, as before.
+workload run at TT (R49, ``make power-split LEVEL=dwu_q256_3buf``) and over
+the bench's steady window from the project's own run of the same analysis
+(``signoff/dwu_q256_3buf_steady.toml``, only the power check, R44, and R36
+for ``dwu_q256_lp``), beside those of ``dwu_q256_lp``. The macro figures
+include the specification's estimates of 2.0 mW a store macro and 3.0 mW a
+queue macro, 48 mW for the twenty macros whatever the gating, against
+40 mW for sixteen. The estimates of the four store macros more give 8.0 mW
+of the power that the level adds over the whole run. By unit the store
+takes 35.5 mW (26.6 mW at ``dwu_q256_lp``) and the queue 38.4 mW (38.3 mW).
 
 =========================================  ===============  ===============  ===============  ===============
 Group                                      lp, whole run    3buf, whole      lp, steady       3buf, steady
 =========================================  ===============  ===============  ===============  ===============
-Total                                      80.2 mW          89.2 mW          95.9 mW          105.2 mW
+Total                                      82.5 mW          91.7 mW          95.9 mW          105.2 mW
 Macros                                     63.9 mW          72.4 mW          76.4 mW          84.9 mW
-Sequential cells                           8.4 mW           8.5 mW           9.1 mW           9.3 mW
-Clock network                              4.4 mW           4.4 mW           4.5 mW           4.5 mW
-Combinational cells                        3.5 mW           3.9 mW           5.8 mW           6.5 mW
-Leakage power, all groups                  2.1 mW           2.6 mW           2.1 mW           2.6 mW
+Sequential cells                           9.7 mW           9.8 mW           9.1 mW           9.3 mW
+Clock network                              5.1 mW           4.9 mW           4.5 mW           4.5 mW
+Combinational cells                        3.9 mW           4.6 mW           5.8 mW           6.5 mW
+Leakage power, all groups                  2.1 mW           2.7 mW           2.1 mW           2.6 mW
 =========================================  ===============  ===============  ===============  ===============
 
 The table below gives the worst static drop of each group on each rail
-(R44, ``make ir-groups LEVEL=dwu_q256_3buf``). Each store column is a group of
-its own, from west to east, and the cells below the queue band and west of
+(R49, ``make ir-groups LEVEL=dwu_q256_3buf``). Each store column is a group
+of its own, from west to east, and the cells below the queue band and west of
 the store, where the tag array stands, form another. The queue-band grid
 feeds each queue macro through three M5 pairs, as at ``dwu_q256_compact``.
 
 ==================================  ===================  ===================  ===================
 Group                               VDD                  VSS                  ``dwu_q256_lp``
 ==================================  ===================  ===================  ===================
-Queue macros                        0.59% (4.1 mV)       0.61% (4.3 mV)       0.97%, 1.12%
-Store column 1, buffer 0            0.46% (3.2 mV)       0.47% (3.3 mV)       0.60%, 0.64%
-Store column 2, buffer 1            0.50% (3.5 mV)       0.50% (3.5 mV)       (both columns)
-Store column 3, buffer 2            0.47% (3.3 mV)       0.47% (3.3 mV)       not present
-Tag-array cells                     0.46% (3.2 mV)       0.49% (3.4 mV)       not a group
-Standard cells                      0.49% (3.4 mV)       0.52% (3.7 mV)       0.64%, 0.69%
+Queue macros                        0.57% (4.0 mV)       0.61% (4.3 mV)       0.96%, 1.12%
+Store column 1, buffer 0            0.45% (3.2 mV)       0.48% (3.3 mV)       0.60%, 0.64%
+Store column 2, buffer 1            0.49% (3.4 mV)       0.50% (3.5 mV)       (both columns)
+Store column 3, buffer 2            0.46% (3.2 mV)       0.48% (3.3 mV)       not present
+Tag-array cells                     0.32% (2.2 mV)       0.36% (2.5 mV)       not a group
+Standard cells                      0.82% (5.7 mV)       0.81% (5.6 mV)       0.71%, 0.75%
 ==================================  ===================  ===================  ===================
 
 The macro views are typical only, so the macro figures, the totals and the
@@ -1316,9 +1315,9 @@ and 3.0 mW a queue macro.
 ------------------------------------------------
 
 The level has the spare-cell plan of ``dwu_q256_eco``, 455 cells in 35
-clusters on the 7 x 5 grid of its own core, 0.88% of the instances, with
-every site of the rows within 19.5 um of a cluster's centre (R44, ``make
-spare-check LEVEL=dwu_q256_3buf``). The cells fill 58.2% of the core at the
+clusters on the 7 x 5 grid of its own core, 0.80% of the instances, with
+every site of the rows within 19.4 um of a cluster's centre (R49, ``make
+spare-check LEVEL=dwu_q256_3buf``). The cells fill 61.3% of the core at the
 end, and the level was sized at 54% of its first synthesis, as the
 requirements ask. ``make handoff`` writes its views into
 ``build/dwu_q256_3buf/handoff`` under the cell name ``dwu_q256_3buf``: GDS,
