@@ -105,6 +105,8 @@ R47   02d707b  lp release     +27.1      0          +8.8 FF   0         0      1
 R47   02d707b  compact rel.   +25.8      0          +7.1 FF   0         0      13,488     r47_release.rst
 R47   02d707b  3buf release   +21.7      0          +9.3 FF   0         0      15,373     r47_release.rst
 R48   cbb34ce  grade s/o      +4.3       0          +8.8 FF   0         0      14,324     r48_grade_offset.rst
+R49   457f3b5  release        +17.8      0          +2.5 FF   0         0      9,905      r49_release.rst
+R49   457f3b5  grade release  +4.3       0          +8.8 FF   0         0      14,324     r49_release.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -172,3 +174,7 @@ byte for byte; no level is signed off, on the two items that R46 left open.
 R48 laid out the speed grade again with its combiner-result registers clocked up to
 75 ps after the mean and listed as offset registers; its setup at SS is met, and the
 mixed-stream goal is its only open item.
+
+R49 is release 1.8, which built all eight levels from a clean checkout; seven equal R47
+and the grade equals R48 byte for byte, and no level is signed off, on the mixed-stream
+goal alone.

@@ -103,8 +103,8 @@ These limits remain:
   more at the gated levels only hold a macro gate open, and the gate-duty check fails
   both. One at `dwu_q256_3buf` reads a store macro in idle clocks, and the gate-access
   check fails it (verification, Section 8).
-- The integration notes give the clock, power, IR and spare figures of release 1.6 for
-  each level. The repaired layouts' figures are those of this README and R46.
+- The integration notes give the per-level figures of release run R49, except those
+  that R49 does not print, which keep their earlier runs (integration notes, Section 1).
 - The hand-off check shows that each timing model matches its layout, not that the
   timing is right. The four-state reset does not run on the routed netlist of `dwu`.
 
@@ -119,8 +119,8 @@ level but `dwu_eco`, the flow through placement with the placed equivalence, ear
 sign-off, layout check, four-state reset, scan shift and pin check at the levels with
 flows of their own, and the kit-update, ECO comparison, gate and case-set checks, each
 own check with its bad case. The routed checks, the lockstep, the IR checks by group
-and the power split run in `make signoff` only. CI passed in 15 minutes on a clean clone
-of commit 02d707b with an empty home folder, beside a release run on the same machine.
+and the power split run in `make signoff` only. CI passed in 35 minutes on a clean clone
+of commit 457f3b5 with an empty home folder, beside release run R49 on the same machine.
 
 The main targets are listed below. `LEVEL` selects the level (`dwu` unless set) of a
 stage or an own check, such as `make clock-report LEVEL=dwu_q256`.
