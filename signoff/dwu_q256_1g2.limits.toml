@@ -106,10 +106,12 @@ load_ff = 5.0
 figure = "bench_quads_per_kiloclock"
 min    = 1000
 
-# One quad per clock on a stream of alternating parity that mixes, quad by
-# quad, alpha-tested quads and quads that write at once, at a short round trip
-# and at the largest that the queue and the hazard rule allow: FIGURE
-# mixed_quads_per_kiloclock, the lower of the two.
+# One quad per clock on a stream of alternating parity that mixes
+# alpha-tested quads and quads that write at once, whatever the pattern of
+# the two kinds (drawn per quad, in blocks of 32, and in layers of 256 quads
+# that each cover the tile once), at a short round trip and at the largest
+# that the queue and the hazard rule allow: FIGURE mixed_quads_per_kiloclock,
+# the lowest of them.
 [[goal]]
 figure = "bench_mixed_quads_per_kiloclock"
 min    = 1000
