@@ -466,6 +466,30 @@ def mixed_run(folder, entries, buffers):
     run.write(folder, entries, buffers)
 
 
+# Layered streams, a case set of their own beside the mixed one
+STREAM_LAYERS = 4
+LAYER_COUNT = 6
+
+
+def layered_run(folder, entries, buffers):
+    """Alpha-tested quads of state 0 and immediate quads of state 4 in layers of 256 quads,
+    each layer one pass over the tile in beat order, starting with an alpha-tested layer.
+    The stream is one tile at a round trip of 20 and then at the overdraw bound, with every
+    kill bit 0. The set is written by this generator as layered_*.hex into each case folder
+    whose levels run round_trip. It was added after the mixed and commit_wait sets and leaves
+    their files as they were."""
+    rng = random.Random(141)
+    bound = m.overdraw_bound(entries)
+    states = [4 * (index // m.QUADS % 2) for index in range(LAYER_COUNT * m.QUADS)]
+    run = Run("layered")
+    for trip in (20, bound):
+        quads = stream_quads(rng, states)
+        check_rate(quads, trip, entries, buffers)
+        run.segments.append(Segment(quads, tiles_commands(1), config=None if run.segments else MIXED_CONFIG,
+                                    counter_mask=ALL_COUNTERS, trip=trip, stream=STREAM_LAYERS))
+    run.write(folder, entries, buffers)
+
+
 # Commit-wait segments, by the code in segment word 38
 WAIT_URGENT = 1
 WAIT_REVISIT = 2
@@ -1189,10 +1213,10 @@ def light_tiles_run(folder, entries, buffers):
     run.write(folder, entries, buffers)
 
 
-RUNS = {"rate": rate_runs, "mixed": mixed_run, "commit_wait": commit_wait_run, "latency": latency_run,
-        "random": random_run, "pk_stall": pk_stall_run, "queue_full": queue_full_run, "no_candidate": no_candidate_run,
-        "result_errors": result_errors_run, "tiles": tiles_run, "core_reset": core_reset_run, "resend": resend_run,
-        "ring": ring_run, "light_tiles": light_tiles_run}
+RUNS = {"rate": rate_runs, "mixed": mixed_run, "layered": layered_run, "commit_wait": commit_wait_run,
+        "latency": latency_run, "random": random_run, "pk_stall": pk_stall_run, "queue_full": queue_full_run,
+        "no_candidate": no_candidate_run, "result_errors": result_errors_run, "tiles": tiles_run,
+        "core_reset": core_reset_run, "resend": resend_run, "ring": ring_run, "light_tiles": light_tiles_run}
 
 
 def main():

@@ -575,19 +575,34 @@ module dwu_tb;
     if (bounded && value < 1000) error($sformatf("%s %0d is under one quad per clock", figure, value));
   endtask
 
-  // Streams of the mixed case set, by segment word 38
+  // Streams of the mixed and layered case sets, by segment word 38
   localparam int STREAM_SEGMENTS = 6;
+  localparam int LAYER_SEGMENTS = 2;
   localparam int STREAM_RANDOM = 1;
   localparam int STREAM_BLOCKS = 2;
   localparam int STREAM_OPAQUE = 3;
+  localparam int STREAM_LAYERS = 4;
 
-  // Each figure is the lower of the stream's rates at its two round trips.
-  // The goals of the level judge the figures, so a low rate fails no run.
-  task automatic stream_rates();
-    int mixed = -1;
-    int opaque = -1;
-    next_cases("mixed");
-    for (int segment = 0; segment < STREAM_SEGMENTS; segment++) begin
+  // A layered stream is one tile of 1,536 quads, too short for the window of
+  // 2,048 quads. Its rate counts from quad round trip + 300, once the first
+  // results have come back, to its last quad.
+  localparam int LAYER_SETTLE = 300;
+  localparam int LAYER_WINDOW_MIN = 768;
+
+  task automatic layered_rate(int round_trip, int segment, output int value, output int first, output int last);
+    policies(0, 0, round_trip, round_trip, 0, 0, 0, 0);
+    start_segment(segment);
+    finish_segment(segment);
+    first = word(segment, 0) + round_trip + LAYER_SETTLE;
+    last = word(segment, 0) + word(segment, 1) - 1;
+    if (last - first + 1 < LAYER_WINDOW_MIN)
+      fatal($sformatf("layered window of quads %0d to %0d shorter than %0d quads", first, last, LAYER_WINDOW_MIN));
+    value = rate(first, last);
+  endtask
+
+  // Each stream of a case set at its round trips
+  task automatic stream_segments(int count, inout int mixed, inout int opaque);
+    for (int segment = 0; segment < count; segment++) begin
       int kind = word(segment, 38);
       int trip = word(segment, 37);
       int value;
@@ -598,14 +613,27 @@ module dwu_tb;
         STREAM_RANDOM: name = "mixed, kinds drawn per quad";
         STREAM_BLOCKS: name = "mixed, kinds in blocks of 32";
         STREAM_OPAQUE: name = "opaque";
+        STREAM_LAYERS: name = "mixed, kinds in layers of 256";
         default: fatal($sformatf("segment %0d has no stream kind", segment));
       endcase
-      steady_rate(trip, segment, value, first, last);
+      if (kind == STREAM_LAYERS) layered_rate(trip, segment, value, first, last);
+      else steady_rate(trip, segment, value, first, last);
       $display("%s at a round trip of %0d: %0d quads per kiloclock, quads %0d to %0d in clocks %0d to %0d",
                name, trip, value, first, last, raster.transfer_cycle[first], raster.transfer_cycle[last]);
       if (kind == STREAM_OPAQUE) opaque = opaque < 0 || value < opaque ? value : opaque;
       else mixed = mixed < 0 || value < mixed ? value : mixed;
     end
+  endtask
+
+  // Each figure is the lowest rate of its streams at their round trips.
+  // The goals of the level judge the figures, so a low rate fails no run.
+  task automatic stream_rates();
+    int mixed = -1;
+    int opaque = -1;
+    next_cases("mixed");
+    stream_segments(STREAM_SEGMENTS, mixed, opaque);
+    next_cases("layered");
+    stream_segments(LAYER_SEGMENTS, mixed, opaque);
     $display("FIGURE mixed_quads_per_kiloclock %0d", mixed);
     $display("FIGURE opaque_quads_per_kiloclock %0d", opaque);
   endtask
@@ -663,7 +691,7 @@ module dwu_tb;
     if (ENTRIES > 128) split_rate(1);
   endtask
 
-  // The mixed and opaque streams and the commit waits follow on case sets of their own
+  // The mixed, layered and opaque streams and the commit waits follow on case sets of their own
   task automatic test_round_trip();
     int value;
     power_up(0);
