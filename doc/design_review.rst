@@ -993,9 +993,97 @@ gives the case, the fix in the DWU Specification and what covers it.
        clocks. At 127 clocks at ``dwu`` and 249 at ``dwu_q256`` they run at
        990 and 925 (round_trip run, R46), because the waiting commits
        outnumber the slots and, at 249, a commit must be written in the
-       clock after its result. That case stays open against the
-       requirement.
+       clock after its result. The write hold of Section 12 followed.
      - The bench's mixed and opaque rate phases (``mixed_quads_per_kiloclock``,
        ``opaque_quads_per_kiloclock``); ``pk_stall`` and the commit_wait
        phase for the result wait on a busy bank; the pipeline model with two
        write slots.
+
+12. Write Hold
+==============
+
+Mixed streams in layers of 256 quads, each layer one pass over the tile, ran
+at 771 quads per kiloclock at 127 clocks at ``dwu`` and at 668 at 249 clocks
+at ``dwu_q256``, and the requirements set one quad per clock for any mix of
+the two kinds. The write hold of the DWU Specification, Section 3.5, changes
+the ordering rules of the pipeline, so the cases below were worked through
+it and the pipeline model was run again on it. The table gives each case,
+the fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DH-1
+     - serious
+     - An immediate layer after an alpha-tested one. Each bank has one write
+       slot per quad, and for a round trip the commits of the old layer and
+       the test writes of the new one both need it. With the test write
+       first, the commits filled the eight write slots and took read slots.
+     - The write hold: an immediate quad whose bank has a write waiting in
+       the slots holds its own write in the deferred queue, and the older
+       write takes the bank (Sections 3.5 and 10.4).
+     - Layered phases of the round_trip run
+       (``mixed_quads_per_kiloclock``); pipeline model.
+   * - DH-2
+     - serious
+     - A hold chosen in RD is not known to the third quad behind the holding
+       quad, which compared with it in HZ one clock earlier and reads at the
+       edge of the write that no longer comes. It would read the old word.
+     - While the holding quad is in TS, an HR quad on one of its words is sent
+       back to HZ, where the holding quad's landing slot stops it (Sections
+       3.2 and 3.5).
+     - Pipeline model (data check); round_trip run, every answer and stored
+       value against the reference model.
+   * - DH-3
+     - serious
+     - Held writes took entries in order behind tentative entries still
+       waiting for their results. At 249 clocks at ``dwu_q256`` a held write
+       then left the head about a round trip after its test and met the quad
+       that came back to its word.
+     - Held writes at least three entries past the head are sent to the
+       write slots out of order, and the head passes the holes (Section 3.4).
+     - Layered and random phases of the round_trip run at the overdraw
+       bound.
+   * - DH-4
+     - serious
+     - A result waited behind held writes at the head while the write slots
+       were full. On one bank with a quarter of the quads alpha-tested, a
+       result waited 60 clocks for ``cr_ready``.
+     - A result that the head cannot take is applied in place to the oldest
+       tentative entry, so a result waits only for skipped entries and an
+       install (Sections 3.4 and 10.4, Interface Specification, Section 6).
+     - one_bank phase of the round_trip run (``result_wait_clocks``);
+       ``pk_stall`` run.
+   * - DH-5
+     - minor
+     - A holding quad whose entry was not free would wait in the landing
+       slots after its answer had left the FIFO, and more such quads could
+       land than there are landing slots.
+     - A quad holds only while an entry is free for it after the landed
+       quads that wait (Section 3.3).
+     - ``queue_full`` run; landing-slot assertions.
+   * - DH-6
+     - minor
+     - The event counter of committed words would count held writes.
+     - Write slots carry whether their write comes from a result, and the
+       counter counts only those (Section 3.4).
+     - Counter checks of every run.
+   * - DH-7
+     - serious
+     - At ``dwu_q256`` between 246 and 249 clocks a commit must be written
+       within a clock or two of its result. In a mixed stream a few commits a
+       tile meet a slot on their bank or an immediate quad that chose to
+       write a clock earlier, and the quad that comes back to their word
+       waits two clocks. Streams run at 984 to 1000 quads per kiloclock
+       there.
+     - Open. Letting a quad pass a write that its bank takes in that clock
+       would close it but also move the overdraw bound of Section 14.5, and
+       a commit placed ahead of the slots in its first clock made other
+       streams slower (run R50).
+     - Layered and random phases of the round_trip run at 249 clocks.

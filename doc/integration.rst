@@ -150,12 +150,10 @@ block sustains one quad per clock while the round trip from the pass/kill
 transfer to the result transfer and the size of each tile stay within the
 figures of the Interface Specification, Section 11, which differ between
 ``dwu`` and ``dwu_q256``. Those figures hold for streams of alpha-tested
-quads and for streams without them. A stream that mixes the two kinds holds
-one quad per clock only within the narrower conditions of the Interface
-Specification, Section 11.2, which a stream with the kind drawn at random
-for each quad meets at a round trip of 20 clocks. At the largest round trips
-of Section 11.1 such a stream runs at 990 quads per kiloclock at ``dwu`` and
-925 at ``dwu_q256``, below the rate of the requirements.
+quads, for streams without them and, at ``dwu``, for streams that mix the two
+kinds in any pattern. At ``dwu_q256`` a mixed stream holds one quad per clock
+up to a round trip of 245 clocks and runs at 984 to 1000 quads per kiloclock
+between 246 and 249 clocks (Interface Specification, Section 11.2).
 
 5.3 Tile Memory Engine
 ----------------------

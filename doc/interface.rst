@@ -302,21 +302,20 @@ with no surviving candidate is not written.
 
 A result for the oldest pending entry is applied in the clock of its
 transfer when no earlier result is held, the entry data have been read from
-the queue macros and a write slot of the commit stage can take it. The entry is then free from
-that edge, and its number can appear on ``pk_entry`` again from the next
-clock. Any other result is held and applied in a later clock, and a result
-for a younger entry resolves the skipped entries one per clock.
+the queue macros and a write slot of the commit stage can take it. The entry
+is then free from that edge, and its number can appear on ``pk_entry`` again
+from the next clock. Any other result is held and applied in the next clock,
+and a result for a younger entry resolves the skipped entries one per clock.
+A result applied in a later clock leaves its entry pending until the entry's
+writes are placed in the commit stage, which never delays a later result.
 
 ``cr_ready`` does not depend on ``pk_ready``. The DWU holds up to two
 results. ``cr_ready`` falls when a result is taken while an earlier one still
 waits, and it rises again once the earlier one has been applied. A result
-waits while every write slot of the commit stage holds a write that waits for
-its store bank, or five of them hold writes to its own bank while a quad
-waits to read that bank, while its entry data are read from the queue macros,
-or while it resolves skipped entries. The bank wait is bounded, because the
-oldest write slot takes its bank before any test read once it has waited 32
-clocks (DWU Specification, Sections 3.2 and 3.4). ``cr_ready`` is low
-during a core reset.
+does not wait for the store banks. It waits one clock for each entry that it
+resolves as skipped, and at most two clocks while its entry is installed
+after allocation, for any stream (DWU Specification, Sections 3.4 and
+10.4). ``cr_ready`` is low during a core reset.
 
 A lost result is noticed only when a result for a younger entry arrives.
 Until then its entry stays pending, quads on its store words wait, and its
@@ -844,16 +843,15 @@ earlier. At a longer round trip every outcome is still that of Section 4.4,
 and only the rate falls. At ``dwu`` the queue depth, not the hazard, sets
 both figures. The bounds are derived in the DWU Specification, Section 14.5.
 
-A stream that mixes alpha-tested quads and quads that write at once holds
-one quad per clock at both depths while no commit waits more than 32 clocks
-for a free slot on its bank and the commits that wait fit the commit stage
-(DWU Specification, Section 10.4). A stream of one tile in beat order with
-the kind drawn at random for each quad, or in blocks of 32 quads, meets this
-at a round trip of 20 clocks. At the largest round trips of Section 11.1 such
-a stream runs below one quad per clock, at 990 quads per kiloclock at 127
-clocks at ``dwu`` and 925 at 249 clocks at ``dwu_q256``. A stream without
-alpha-tested quads holds one quad per clock at 20 clocks and at those
-largest round trips.
+A stream that mixes alpha-tested quads and quads that write at once holds one
+quad per clock at ``dwu`` up to the round trip of Section 11.1, whatever the
+pattern of the two kinds. At ``dwu_q256`` it does so up to a round trip of
+245 clocks. Between 246 and 249 clocks a few commits a tile are written one
+clock too late for the quad that comes back to their word, and a stream of
+one tile in beat order with the kind drawn at random for each quad, in
+blocks of 32 quads or in layers of 256 quads runs at 984 to 1000 quads per
+kiloclock (DWU Specification, Section 10.4). A stream without alpha-tested
+quads holds one quad per clock at every round trip of Section 11.1.
 
 11.3 Full Queue and Entry Reuse
 -------------------------------

@@ -109,9 +109,11 @@ Edge  Stage       Work in the clock that follows the edge
                   and read address.
 3     read        Macro data, merged with the write of the TS quad.
 4     RD          Depth and stencil tests and stencil ops in four lanes, on data
-                  merged again with the write of the TS quad.
+                  merged again with the write of the TS quad. An immediate quad
+                  chooses whether it holds its write (Section 3.5).
 5     TS          Pass/kill in the FIFO, entry allocated or quad landed. Store write
-                  and entry install driven.
+                  of an immediate quad that does not hold, and entry install,
+                  driven.
 6                 Pass/kill transfer. Store write and entry install taken by the
                   macros.
 ====  ==========  ====================================================================
@@ -120,9 +122,11 @@ The store read is taken at edge 3 and the test write at edge 6. The distance
 is odd, so in a stream of alternating parity a write and a later read fall on
 opposite banks. The two quads behind a writer read before its write is taken,
 and they receive its data by forwarding at the read data and in RD. Both
-merges take the whole store word written by the TS quad. No other source is
-needed, because a read that meets the TS write on its bank waits, and the
-third quad behind a writer therefore reads after the write. Every address
+merges take the whole store word written by the TS quad, also when that quad
+holds its write. No other source is needed, because a read that meets the TS
+write on its bank waits, and the third quad behind a writer therefore reads
+after the write. A holding quad sends that third quad back to HZ instead
+(Section 3.5). Every address
 compare in the pipeline includes the buffer bit, so quads of two tiles do not
 interact.
 
@@ -137,14 +141,19 @@ HR issues a quad's read when all of the following hold:
 * its bank is free in that clock.
 
 Within one clock a bank serves the test write first, then the test read, then
-the commit write of the front write slot (Section 3.4). A read that meets a
-write on its bank waits one clock. Once the oldest write slot has waited 32
-clocks, it becomes the front slot and takes the next slot of its bank before
-any read, so commits always progress.
+the write of the front write slot (Section 3.4). A read that meets a write on
+its bank waits one clock. The front slot passes the read when the TS quad
+holds its write on the same bank, because it then takes the place of that
+write (Section 3.5). Once the oldest write slot has waited 32 clocks, it
+becomes the front slot and takes the next slot of its bank before any read,
+so the slots always progress.
 
 A quad that waits in HR for its bank, for FIFO room or for its buffer keeps
 its registered stall bit and is not compared again. A new hazard could only
-come from the quads ahead of it, and those were in its compare.
+come from the quads ahead of it, and those were in its compare, except a
+quad that chose in RD to hold its write. While such a quad is in TS, an HR
+quad that covers one of its words is sent back to HZ as on a hit, and the
+holding quad's landing slot stops it there.
 
 3.3 Pass/Kill FIFO and Landing Slots
 ------------------------------------
@@ -156,16 +165,21 @@ read therefore never stops, a test write is taken three clocks after its
 read whatever ``pk_ready`` does, and no quad is lost. An answer that enters
 an empty FIFO at edge 5 can transfer at edge 6.
 
-Every tentative quad enters a landing slot beside its FIFO slot, with its tag
-and its 256 bits of entry data. Entries are allocated strictly in order, at
-most one per clock. A quad that enters TS takes the next free entry at that
+Every tentative quad, and every immediate quad that holds its write, enters
+a landing slot beside its FIFO slot, with its tag and its 256 bits of entry
+data. Entries are allocated strictly in order, at most one per clock. A
+holding quad takes an entry but no entry number. Entry numbers on
+``pk_entry`` count the tentative quads alone, and the commit stage counts
+the pending tentative entries to check the numbers of results (Section 3.4). A quad that enters TS takes the next free entry at that
 edge only if no older quad is waiting for one. Otherwise it lands and waits,
 even if an entry is free, and the oldest landed quad takes the next entry.
 The tag and data are installed in the tag array and the queue macros in the
 clock after the allocation, and the landing slot stays in the hazard compare
-until then. A landed quad's pass/kill transfer waits until it holds an entry,
-since ``pk_entry`` must name it. The FIFO has room for every quad past its
-read, so landing needs no reservation counter.
+until then. A landed tentative quad's pass/kill transfer waits until it holds an entry,
+since ``pk_entry`` must name it. A holding quad's transfer does not wait, and
+it chooses to hold only while an entry is free for it after every landed
+quad that waits, so it never waits for an entry. The FIFO has room for every
+quad past its read, so landing needs no reservation counter.
 
 Two pending entries never share a store word, because the hazard holds the
 second quad. Quads land only when the pending entries sit on distinct words,
@@ -175,34 +189,89 @@ so a test of the landing slots must fill the queue with alpha-tested quads on
 3.4 Commit
 ----------
 
-The commit stage prefetches the head entry's data from the queue macros. A
-result for the head is applied in the clock in which it is on the ``cr_``
-pins, if no earlier result is held, the head data are ready and a write slot
-can take it. Otherwise it is registered and applied in a later clock. When
-a result is applied, the entry is freed and each pixel of the footprint takes
-the new value if it is a candidate that was not killed, and the test-time
-value otherwise. A word with no surviving candidate is skipped. The other
-words are written whole, both words of a quad in one access to its bank.
-Each unwritten word stays in the hazard compare until the edge at which the
-macro takes its write.
+The commit stage takes the queue entries in order from the head and
+prefetches the head entry's data from the queue macros. A tentative entry
+at the head waits for its result. A result for it is applied in the clock in
+which it is on the ``cr_`` pins, if no earlier result is held, the head data
+are ready and a write slot can take it. Otherwise it is registered, and in
+the next clock it is applied at the head if it still can be, or else in
+place, to the oldest tentative entry wherever that stands. In place the
+entry's candidate mask loses the killed pixels and the entry becomes a
+resolved write, which leaves like a held write. A result for a younger entry
+first resolves the older tentative entries in place as fully killed, one per
+clock. When a write leaves, each pixel of the footprint takes the new value
+if it is a candidate that was not killed, and the test-time value otherwise.
+A word with no surviving candidate is skipped. The other words are written
+whole, both words of a quad in one access to its bank. A held or resolved
+write at the head goes to a write slot once its data are ready and a slot can
+take it, and the entry is then freed. Each unwritten word stays in the hazard
+compare until the edge at which the macro takes its write.
 
-Applied results wait in eight write slots until their bank is free. The
-slots hold distinct words, so their writes may be taken in any order. In each
-clock one front slot asks for its bank. It is chosen at the edge before, from
-registers, and its buffer, address and words are held in flops of their own.
-The quad in RD is the TS quad of the next clock. An alpha-tested one leaves
-its bank free for a commit, and in a stream of alternating parity the next
-read takes the other bank of that buffer. The front slot is therefore the
-oldest slot on that free bank, else the oldest on a bank that neither the
-next test write nor the next read is expected to take, else the oldest slot.
-The oldest slot, once it has waited 32 clocks, is chosen whatever its bank
-(Section 3.2).
+Held writes need no result, so the commit stage also sends them ahead of the
+head. In a clock in which the head does not read the queue macros, the
+oldest held or resolved write at least three entries past the head is read,
+and in the next clock it enters the second free write slot, beside the
+head's own write to the first, unless its bank already has two writes in the
+slots or fewer than three slots are free. Its entry is then a hole, which the head passes in one clock. The
+entry's valid bit falls two clocks after the write enters its slot, and it
+is kept out of the search until then. The head moves one entry per clock,
+so it cannot reach the entry first. The head data stay in a register after
+the clock that follows their read, since the search reads the queue macros in
+between.
 
-A result is applied only while a write slot is free. It also waits while
-five slots hold writes to its bank and HR holds a quad on that bank, so a
-stream that reads one bank in every clock fills the result port. The result
-port holds a result that waits and one more behind it, and ``cr_ready``
-falls only when both are held (Interface Specification, Section 6).
+Applied results and held writes wait in eight write slots until their bank
+is free. The slots hold distinct words, so their writes may be taken in any
+order. In each clock one front slot asks for its bank. It is chosen at the
+edge before, from registers, and its buffer, address and words are held in
+flops of their own. The quad in RD is the TS quad of the next clock. An
+alpha-tested one, or one that holds its write, leaves its bank free for a
+slot, and in a stream of alternating parity the next read takes the other
+bank of that buffer. The front slot is therefore the oldest slot on that free
+bank, else the oldest on a bank that neither
+the next test write nor the next read is expected to take, else the oldest
+slot. The oldest slot, once it has waited 32 clocks, is chosen whatever its
+bank (Section 3.2). The event counter of committed words counts the writes of
+applied results alone.
+
+A write leaves the head only while a write slot is free. It also waits while
+five slots hold writes to its bank and HR holds a quad on that bank. A result
+never waits for a slot, because it is applied in place. The result port
+holds a result that waits and one more behind it, and ``cr_ready`` falls
+only when both are held (Interface Specification, Section 6). A result waits
+only while it resolves skipped entries, one clock each, and while the oldest
+tentative entry is not yet installed, which it is two clocks after its
+allocation at most.
+
+3.5 Write Hold
+--------------
+
+An immediate quad that writes the store holds its write when, in its RD
+clock, a write slot holds a write to its bank and the queue has an entry
+free for it after the landed quads that wait. The choice is made in RD from
+the registered slots, so it comes one clock after the slot was filled. A
+holding quad does not write the store in TS. In that clock the front slot,
+chosen on the holding quad's bank because that quad leaves the bank free,
+takes the bank in its place and passes the test read if the read is on the
+same bank. The holding quad's answer is not tentative and transfers like any
+other. Its write lands with the whole store words of its test, as new values
+with the written pixels as candidates, takes the next queue entry and stays
+in the hazard compare from landing until the macro takes it.
+
+The two quads behind a holding quad read before its write would have been
+taken and receive its data by forwarding (Section 3.1). The third quad,
+which would read at the edge of that write, compared with the holding quad
+in RD before the choice was known, so while the holding quad is in TS an HR
+quad on one of its words is sent back to HZ. Later quads compare with its
+landing slot, its tag and its write slot.
+
+The rule writes the oldest writes first. A bank serves one read and one write
+per quad of a stream of alternating parity, so when alpha-tested and
+immediate quads mix, the commits of one round trip and the immediate writes
+of the next arrive together for one write slot per clock. The commits go to
+the store as they come, and the immediate writes wait in the queue, whose
+entries are free because the commits leave them. The waiting writes of both
+kinds never exceed the entries of one round trip, and each is written before a
+stream that covers the tile comes back to its word (Section 10.4).
 
 4. Memories
 ===========
@@ -244,10 +313,13 @@ Macro  Contents of word e
 3      test-time value of pixels 2 and 3
 =====  ===============================================
 
-The new value of a pixel that is not a candidate is not used. An entry is
+The new value of a pixel that is not a candidate is not used. Entries are
+taken in order by tentative quads and by immediate quads that hold their
+write, so a tentative quad's entry number counts only the tentative quads
+and differs from its queue entry once a quad has held its write. An entry is
 written in the clock after its allocation and read by the commit prefetch
-only after that write has been taken, so a read and a write of one word at
-one edge do not occur.
+or the held-write search only after that write has been taken, so a read and
+a write of one word at one edge do not occur.
 
 4.3 Queue Depth
 ---------------
@@ -269,7 +341,7 @@ one quad per clock. The price is a round trip limit of 127 clocks instead of
 4.4 Tag Array
 -------------
 
-The tag array holds one tag of 14 bits per entry in flops, with the fields in
+The tag array holds one tag of 16 bits per entry in flops, with the fields in
 the table below. The footprint, the words that hold a candidate, is derived
 from the candidate mask.
 
@@ -279,12 +351,15 @@ Field              Bits  Meaning
 valid              1     entry installed and pending
 buffer             1     tile buffer of the quad
 quad address       8     qy, qx
-candidate mask     4     pixels whose writes depend on the result
+candidate mask     4     pixels whose writes depend on the result, or the
+                         written pixels of a held write
+awaits             1     tentative entry that waits for its result
+resolved           1     tentative entry whose result was applied in place
 =================  ====  ================================================
 
 The valid bits run on the free clock. The other fields of an entry sit behind
-one clock gate, which opens on install and during core reset so that the
-gated flops also see reset.
+one clock gate, which opens on install, when a result is applied to the entry
+in place, and during core reset so that the gated flops also see reset.
 
 5. Ordering Rules
 =================
@@ -297,16 +372,19 @@ Section 4.
 
 1. Quads are tested and answered in arrival order, and each quad taken gives
    one pass/kill transfer. A quad that is not alpha-tested writes at edge 6
-   every word that holds a written pixel. The word is written whole, and the
-   other pixel keeps its current value.
+   every word that holds a written pixel, or holds that write in the queue
+   while a write slot waits on its bank (Section 3.5). The word is written
+   whole, and the other pixel keeps its current value.
 2. An alpha-tested quad with at least one candidate takes an entry when it
    enters TS, or lands until one is free. Its pass/kill transfer is tentative
    and names the entry. An alpha-tested quad with no candidate is answered
    with ``pk_tentative`` low, and no result is due for it.
 3. Hazards are judged per store word and per buffer. The HZ quad hits when a
-   word that it covers is in the footprint of a pending or landed entry, is
-   held unwritten by the commit stage, or is covered by an alpha-tested quad
-   in HR, read or RD. On a hit it replays with all quads behind it and is
+   word that it covers is in the footprint of a pending or landed entry or
+   of a held write, is held unwritten by the commit stage, or is covered by
+   an alpha-tested quad in HR, read or RD. An HR quad on a word of a holding
+   quad in TS is sent back to HZ. On a hit it replays with all quads behind
+   it and is
    compared again until the hit clears. A quad that touches only the other
    pixel of a word in a footprint therefore waits as well.
 4. A commit writes each word of the footprint that holds a surviving
@@ -315,9 +393,9 @@ Section 4.
    skipped. No other quad can write a word of a pending footprint, so the
    test-time values are still current at commit.
 5. The commit prefetches the head entry's data. An entry is freed in the
-   clock its result is applied, at the earliest the clock of the result
-   transfer, and can be allocated again at the edge that ends that clock, so
-   an entry lives one clock longer than the round trip. The commit stage
+   clock its write leaves for a write slot, at the earliest the clock of the
+   result transfer, and can be allocated again at the edge that ends that
+   clock, so an entry lives one clock longer than the round trip. The commit stage
    keeps the tag of each word it has still to write, and HZ compares that tag
    until the macro takes the write. A held quad reads no earlier than two
    clocks after that write.
@@ -720,35 +798,49 @@ is met with no slot to spare. A stream that stays on one bank gets half a
 quad per clock. The former split-word read (Section 4.3) would add a third
 access and bring the rate to two thirds of a quad per clock.
 
-A stream that mixes the two kinds costs the same accesses, but a commit can
-only take the slot that an alpha-tested quad leaves free on its bank, and
-those slots come about a round trip before the commits that use them. On
-each bank the commits that wait are the most alpha-tested quads of that bank
-in any window of one round trip so far, less the number in the present
-window. The eight write slots (Section 3.4) hold these commits and write
-them in any order. This holds one quad per clock at a round trip of 20
-clocks. At longer round trips the waiting commits outnumber the slots, and
-at the overdraw bound of Section 14.5 a commit must also be written in the
-clock after its result, which in a mixed stream often holds the test write
-of an immediate quad on the same bank. Holding those immediate writes as
-well would take about 40 to 64 more slots with forwarding. The table below
-gives the bench's mixed streams (round_trip run, run R46).
+A stream that mixes the two kinds costs the same accesses, but its writes
+arrive unevenly. The commit of an alpha-tested quad comes a round trip after
+its test, so where alpha-tested quads are followed by immediate ones, a
+commit and an immediate quad's test write meet on one bank for about one
+round trip, with one write slot for both. The write hold of Section 3.5
+gives the slot to the older write, the commit, and keeps the younger one in
+the queue. The queue entries that the commits leave hold those writes, so the
+writes waiting and the results still to come never exceed the entries of one
+round trip and a few clocks. A held write drains in order as alpha-tested
+quads leave their banks free again, and at 128 entries each is written
+within 256 clocks of its test, before a stream that covers the tile comes
+back to its word. The table below gives the bench's mixed streams (round_trip
+run).
 
 ============================================  ============  ============
 Mixed stream, quads per kiloclock             ``dwu``       ``dwu_q256``
 ============================================  ============  ============
 Kinds at random per quad, round trip 20       1000          1000
 Kinds in blocks of 32, round trip 20          1000          1000
-Kinds at random per quad, 127 / 249 clocks    990           925
-Kinds in blocks of 32, 127 / 249 clocks       1000          941
+Layers of 256 quads, round trip 20            1000          1000
+Kinds at random per quad, 127 / 249 clocks    1000          984
+Kinds in blocks of 32, 127 / 249 clocks       1000          984
+Layers of 256 quads, 127 / 249 clocks         1000          995
 Without alpha-tested quads, both trips        1000          1000
 ============================================  ============  ============
 
-A block of 48 or more immediate quads after alpha-tested ones leaves no free
-slot for longer than 32 clocks, so the oldest commit takes a read slot
-(Section 3.2). That bound keeps a result's wait for ``cr_ready`` within 33
-clocks on a bank that the stream never frees (commit_wait phase of the
-round_trip run).
+At 256 entries and 249 clocks a commit must be written in the clock after its
+result to keep the overdraw bound of Section 14.5, with no clock to spare.
+In a mixed stream a few commits a tile meet a write slot on their bank or an
+immediate quad that chose to write a clock before the result came, wait one
+clock, and hold the quad that comes back to their word for two clocks. That
+costs 5 to 16 quads per kiloclock at 249 clocks and up to 10 at 246 to 248.
+The same streams hold one quad per clock from 20 to 245 clocks at 256
+entries and from 20 to 127 clocks at 128 entries (run R50).
+
+A stream that stays on one bank runs at half a quad per clock whatever its
+kinds, and its commits wait for that bank. A holding quad's write then takes
+the read's slot, as its test write would have, and the oldest write slot
+takes a read slot once it has waited 32 clocks (Section 3.2). A result does
+not wait for the slots, since it is applied in place (Section 3.4). Its wait
+for ``cr_ready`` is at most one clock for each entry that it resolves as
+skipped, plus two clocks while the oldest tentative entry is installed, for
+any stream. In the bench's one-bank streams no result waited.
 
 10.5 Entry Lifetime and Round Trip
 ----------------------------------

@@ -195,28 +195,61 @@ counterexamples and decisions of DWU Protocol Models, Sections 4 and 5.
        and 3 change it every 32 quads, and segments 4 and 5 use state 4
        alone. Each stream runs at a round trip of 20 and then at the
        overdraw bound (127 clocks at 128 entries and 249 at 256), and its
-       rate is taken as in the workload. The lower rate of each stream kind
-       gives ``mixed_quads_per_kiloclock`` and
-       ``opaque_quads_per_kiloclock``.
+       rate is taken as in the workload. The lowest rate of the mixed
+       streams of this set and of the set ``layered`` gives
+       ``mixed_quads_per_kiloclock``, and the lower rate of the opaque
+       stream gives ``opaque_quads_per_kiloclock``.
+   * -
+     - layered 0, 1
+     - The case set ``layered``, after a core reset. One cleared tile of
+       1,536 fully covered quads in six layers of 256, each layer one pass
+       in beat order, alpha-tested (state 0) and immediate (state 4) in
+       turn from an alpha-tested layer, with ``pk_ready`` high and every
+       kill bit 0. Segment 0 runs at a round trip of 20 and segment 1 at
+       the overdraw bound. The tile is shorter than the workload's window,
+       so the rate counts from quad round trip + 300 to the last quad, and
+       the window must hold at least 768 quads.
    * -
      - commit_wait 0
      - The case set ``commit_wait``, after a core reset, at a round trip of
        20 with ``pk_ready`` high and every kill bit 0. One cleared tile in
        beat order opens with 16 alpha-tested quads (state 0), and 240
        immediate quads (state 4) then keep both banks busy in every clock.
-       The eight write slots and the result port fill, so ``cr_ready``
-       must fall, and no result may wait more than 40 clocks for it,
-       because the oldest slot takes a read slot after 32 clocks
-       (Specification, Sections 3.2 and 10.4).
+       No result may wait more than 40 clocks for ``cr_ready``. The rate
+       is printed from quad round trip + 32, once the opening commits are
+       written, to the last quad.
    * -
      - commit_wait 1 to 8
      - The same with eight alpha-tested quads per tile. In segment k + 1
        the k-th result keeps only the low word of its quad and the others
        only the high word. About 15 clocks after that commit enters slot
        k, while all eight commits wait, a quad of depth test less
-       (state 1) on that low word alone must be held until the write
-       (a hazard replay is counted) and must see the committed depths
-       (Specification, Section 5, rule 3).
+       (state 1) on that low word alone must see the committed depths
+       (Specification, Section 5, rule 3). The immediate quads before it
+       hold their own writes, so the commit is written before that quad
+       arrives. A hazard replay is therefore not required, and counter 3
+       is printed.
+   * -
+     - one_bank 0 to 5
+     - The case set ``one_bank``, after a core reset. Each segment is one
+       cleared tile of 700 quads on the words of the store bank of even
+       parity in turn, so the test read takes that bank in every clock and
+       the write slots wait for it, with ``pk_ready`` high. Segments 0 to 2
+       send 40 alpha-tested quads (state 0) and then 660 immediate quads
+       (state 4). Segments 3 to 5 draw the state per quad, a quarter of the
+       quads alpha-tested. Each group runs at round trips of 4, 20 and 60.
+       The longest result wait of these segments gives
+       ``result_wait_clocks``, and the rate of each segment is printed.
+       Neither is bounded by the run.
+   * -
+     - one_bank 6 to 9
+     - Eight alpha-tested quads, then immediate quads, one per word of the
+       same bank, at a round trip of 20. In segment k + 2 the k-th result
+       keeps only the low word of its quad and the others only the high
+       word, and quad 14 + k, of depth test less (state 1) on that low word,
+       meets the pending entry (k from 4 to 7). Once the result is applied
+       the commit waits in its write slot, and the quad must be held until
+       the write (a hazard replay is counted) and must see it.
    * - pk_stall
      - 0
      - ``pk_ready`` random, then low while results are due, then low for
@@ -232,7 +265,10 @@ counterexamples and decisions of DWU Protocol Models, Sections 4 and 5.
    * -
      - 3
      - Eight results on consecutive clocks while a read stream holds their
-       bank. ``cr_ready`` must fall and no result is lost (M5).
+       bank. No result may wait for ``cr_ready`` more than one clock per
+       entry that it skips plus two clocks, while the oldest tentative
+       entry is installed (Interface Specification, Section 6), and no
+       result is lost (M5). The longest wait is printed.
    * -
      - 4
      - Mixed traffic with ``pk_ready`` high one clock in four (M3).
@@ -556,7 +592,7 @@ test where its third prepare is held, as they must. ``make light-tiles-lp``
 runs the light-tile test at ``dwu_q256_lp`` in the two-buffer order, which
 gave 657 (3,072 quads in 4,670 clocks), and its bad case fails on the
 signature of the first store. ``make cases-check`` finds every committed
-case set equal to the generator's output, and its bad case finds all 75
+case set equal to the generator's output, and its bad case finds all 90
 files of the level's set written at two buffers different.
 
 The gate-access check of Section 3.4 runs at the level over its 36 runs
@@ -668,7 +704,8 @@ M3    latency 6 uncontended, no pass/kill lost or repeated with            laten
       ``pk_ready`` high one clock in four, FIFO bound (assertion)          assertion
 M4    no test read beside a test write on one bank (assertion), data of    assertion, latency 2
       the merges
-M5    ``cr_ready`` falls while commits wait and no result is lost          pk_stall 3
+M5    a result waits at most one clock per skipped entry plus two while    pk_stall 3
+      commits wait, and no result is lost
 M6    entries in quad order while quads are landed                         queue_full 0, 1
 M7    store waits for late commits and for landed quads                    tiles 2 to 4,
                                                                            queue_full 1
@@ -683,7 +720,9 @@ M11   landing tested with alpha quads on distinct words                    queue
 
 The runs print the figures in the table below. The sign-off tool takes the
 ``FIGURE`` lines as the block figures, those of the workload run first. The
-last values are those of the runs of Section 8 on the RTL of each level.
+last values are those of the runs of Section 8 on the RTL of each level,
+except ``mixed_quads_per_kiloclock`` and ``result_wait_clocks``, which come
+from the bench runs at the commit that adds the case set ``one_bank``.
 
 ==========================================  =====================================  ==============  ==========  ============
 Figure                                      Meaning                                Run             128         256
@@ -696,8 +735,9 @@ split_quads_per_kiloclock                   rate with per-pixel kills           
 split_word_percent                          share of written words that split      split_kills,    13          13
                                                                                    workload
 round_trip_quads_per_kiloclock              rate at a round trip of depth - 1      round_trip      1000        1000
-mixed_quads_per_kiloclock                   lowest rate of the mixed streams       round_trip      864         853
+mixed_quads_per_kiloclock                   lowest rate of the mixed streams       round_trip      1000        992
 opaque_quads_per_kiloclock                  lowest rate of the opaque stream       round_trip      1000        1000
+result_wait_clocks                          longest result wait on one bank        round_trip      0           0
 overdraw_round_trip_clocks                  overdraw bound from the model          overdraw        \-          249
 overdraw_quads_per_kiloclock                rate of overdraw at the bound          overdraw        \-          1000
 overdraw_above_bound_quads_per_kiloclock    rate one clock above the bound         overdraw        \-          994
@@ -850,14 +890,16 @@ them the tag or landing term also held ``buffer_busy[1]`` high. The term is
 still required by the finish rule (Specification, Section 5, rule 7), and
 it is redundant only because of these latencies.
 
-The reset term of the commit stage's urgency count, ``~|slot_valid``, is
-caught by the commit_wait phase of round_trip (Section 3). As drawn by the
-sign-off tool it leaves the count running while no slot holds a write, so
-the first commit after an idle spell takes a read slot at once, and the
-quads of segments 1 to 4 that must wait for a commit count no hazard
-replay. The opposite change, which clears the count in every clock and so
-turns the 32-clock takeover off, was built by hand. Segment 0 then measured
-a result wait of 225 clocks against 33.
+The reset term of the commit stage's urgency count, ``~|slot_valid``, was
+caught by the commit_wait phase of round_trip while results waited in the
+block behind waiting commits. A result that the head cannot take is now
+applied in place, so no result waits behind a commit in any run. Two
+copies of the RTL were built by hand, one without the term and one that
+clears the count in every clock and so turns the 32-clock takeover off.
+Each passed all twelve runs at both depths in the bench runs at the commit
+that adds the case set ``one_bank``. Both moved only unchecked timing, a
+few hazard replays and the clocks at which some segments of pk_stall,
+round_trip and tiles end.
 
 8.3 Survivors at 256 Entries
 ----------------------------
@@ -1004,9 +1046,10 @@ The bench has the weaknesses listed below.
 
 * Expected values come from a transaction-level model without timing. Timing
   is checked only against bounds: the uncontended latency, the result wait
-  (at most 40 clocks), the replay count of M1 and the rate figures. A change
-  that keeps every value but moves a transfer by a few clocks is not seen,
-  which is why the first survivor of Section 8.2 cannot be caught.
+  (at most 40 clocks, and in segment 3 of pk_stall at most one clock per
+  skipped entry plus two), the replay count of M1 and the rate figures. A
+  change that keeps every value but moves a transfer by a few clocks is not
+  seen, which is why the first survivor of Section 8.2 cannot be caught.
 * Store contents are checked through one 64-bit signature per store. A
   mismatch shows which store failed, but not which beat.
 * The directed segments aim at internal windows (a commit held when a tile
@@ -1044,6 +1087,13 @@ The bench has the weaknesses listed below.
   full.
 * The duration of a skip over 255 entries, with ``cr_ready`` low while they
   resolve, is not measured. Only its outcome is checked.
+* The wait bound of segment 3 of pk_stall counts a result's skipped entries
+  from the combiner's pending entries when its wait begins. No result of
+  that segment skips an entry, so only the two clocks of the bound are
+  exercised.
+* The oldest write slot's takeover of a read slot after 32 clocks changes
+  no checked value in any run, so a fault in its count is not caught
+  (Section 8.2).
 * The results that name their entry with bit 7 inverted rely on the entry
   128 places ahead not being pending, which holds at the round trips of 10
   to 60 clocks of that segment. Were it pending, the outcome would differ

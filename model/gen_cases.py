@@ -535,6 +535,58 @@ def commit_wait_run(folder, entries, buffers):
     run.write(folder, entries, buffers)
 
 
+# One-bank segments, by the code in segment word 38
+BANK_WAIT = 1
+BANK_REVISIT = 2
+BANK_ALPHA = 40
+BANK_IMMEDIATE = 660
+BANK_TRIPS = (4, 20, 60)
+BANK_REVISIT_SLOTS = (4, 5, 6, 7)
+BANK_REVISIT_AT = 14
+
+
+def one_bank_run(folder, entries, buffers):
+    """Quads of one tile on the store bank of even parity alone, so that the test read takes
+    that bank in every clock and the write slots wait. Segments 0 to 2 send 40 alpha-tested
+    quads and then 660 immediate quads on the bank's words in turn, at round trips of 4, 20
+    and 60, and segments 3 to 5 the same number of quads with a quarter of them alpha-tested,
+    drawn per quad. Each later segment opens with 8 alpha-tested quads and sends one quad of a depth
+    test against the store to the low word of its k-th commit, for k from 4 to 7, as quad
+    14 + k. It meets the pending entry, and once the result is applied the commit waits in its
+    write slot. The quad must be held until the write and then see it. The set was added
+    after the commit_wait set and leaves its files as they were."""
+    rng = random.Random(151)
+    words = bank_addresses(0)
+    run = Run("one_bank")
+
+    def quad(index, state):
+        return m.Quad(words[index % len(words)], [rng.getrandbits(24) for _ in range(4)], 15, rng.getrandbits(8),
+                      state, False)
+
+    for trip in BANK_TRIPS:
+        quads = [quad(index, 0 if index < BANK_ALPHA else 4) for index in range(BANK_ALPHA + BANK_IMMEDIATE)]
+        quads[-1].last = True
+        run.segments.append(Segment(quads, tiles_commands(1), config=None if run.segments else WAIT_CONFIG,
+                                    trip=trip, stream=BANK_WAIT))
+
+    # a quarter of the quads alpha-tested, drawn per quad
+    for trip in BANK_TRIPS:
+        quads = [quad(index, 0 if rng.random() < 0.25 else 4) for index in range(BANK_ALPHA + BANK_IMMEDIATE)]
+        quads[-1].last = True
+        run.segments.append(Segment(quads, tiles_commands(1), trip=trip, stream=BANK_WAIT))
+
+    # The k-th commit keeps the low word alone and every other commit the high word alone
+    for slot in BANK_REVISIT_SLOTS:
+        quads = [quad(index, 0 if index < WAIT_SLOTS else 4) for index in range(len(words))]
+        again = m.Quad(words[slot], [rng.getrandbits(24) for _ in range(4)], 3, rng.getrandbits(8), 1, False)
+        quads.insert(BANK_REVISIT_AT + slot, again)
+        quads[-1].last = True
+        kills = [0xC if index == slot else 0x3 for index in range(WAIT_SLOTS)] + [0] * (len(quads) - WAIT_SLOTS)
+        run.segments.append(Segment(quads, tiles_commands(1), kills=kills, hazards=True, trip=20,
+                                    stream=BANK_REVISIT))
+    run.write(folder, entries, buffers)
+
+
 def resend_run(folder, entries, buffers):
     """A tile that programs the default registers, then the tile that the bench sends after
     each core reset of its resend trials. Every trial starts from the same state, so one
@@ -1214,7 +1266,8 @@ def light_tiles_run(folder, entries, buffers):
 
 
 RUNS = {"rate": rate_runs, "mixed": mixed_run, "layered": layered_run, "commit_wait": commit_wait_run,
-        "latency": latency_run, "random": random_run, "pk_stall": pk_stall_run, "queue_full": queue_full_run,
+        "one_bank": one_bank_run, "latency": latency_run, "random": random_run, "pk_stall": pk_stall_run,
+        "queue_full": queue_full_run,
         "no_candidate": no_candidate_run, "result_errors": result_errors_run, "tiles": tiles_run,
         "core_reset": core_reset_run, "resend": resend_run, "ring": ring_run, "light_tiles": light_tiles_run}
 

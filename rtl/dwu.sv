@@ -209,7 +209,7 @@ module dwu
     .in_quad       (quad),
     .hz_keys       (hz_keys),
     .hr_load       (hr_load),
-    .hr_hit        (hr_hit),
+    .hr_hit        (hr_hit | late_hit),
     .hr_valid      (hr_valid),
     .hr_quad       (hr_quad),
     .buffer_ready  (buffer_ready),
@@ -248,6 +248,40 @@ module dwu
   logic [1:0]            landed_busy;
   logic [1:0]            write_busy;
   logic [1:0]            buffer_busy;
+  logic                  install_awaits;
+  logic                  head_awaits;
+  logic                  head_resolved;
+  logic                  place;
+  logic [3:0]            place_kill;
+  logic                  place_found;
+  logic                  scan_resolved;
+  logic                  alpha_grant;
+  logic [3:0]            bank_waiting;
+  logic                  hold_room;
+  logic [2:0]            landed_waiting;
+  logic                  late_hit;
+  claim_t                hold_claim;
+  logic                  head_hole;
+  logic                  scan_found;
+  logic [ENTRY_BITS-1:0] scan_entry;
+  logic                  scan_buffer;
+  logic [7:0]            scan_addr;
+  logic [3:0]            scan_cand;
+  logic                  scan_busy;
+  logic [ENTRY_BITS-1:0] scan_busy_entry;
+  logic                  scan_release;
+
+  // ====================================================================
+  // Write hold
+  // ====================================================================
+  // A quad that holds its write decides in RD, after the HR quad passed
+  // its compare. While it is in TS, an HR quad on one of its words is sent
+  // back to HZ, where the landed claim of the holding quad stops it. A
+  // holding quad takes a position only when one is free after the quads
+  // already waiting for one, so it never waits for a position.
+  assign hold_room = (count + (ENTRY_BITS+1)'(landed_waiting)) < (ENTRY_BITS+1)'(ENTRIES);
+  assign late_hit  = hold_claim.valid & (hold_claim.buffer == hr_quad.buffer) & (hold_claim.addr == hr_quad.addr)
+                   & (|(hold_claim.words & hr_quad.words));
 
   assign hr_claim = '{valid: hr_valid & hr_quad.state.alpha, buffer: hr_quad.buffer, addr: hr_quad.addr, words: hr_quad.words};
   assign claims   = {write_claims, landed_claims, rd_claim, read_claim, hr_claim};
@@ -269,6 +303,10 @@ module dwu
     .install_buffer (install_buffer),
     .install_addr   (install_addr),
     .install_cand   (install_cand),
+    .install_awaits (install_awaits),
+    .place          (place),
+    .place_kill     (place_kill),
+    .place_found    (place_found),
     .release_head   (release_head),
     .head           (head),
     .head_next      (head_next),
@@ -276,8 +314,20 @@ module dwu
     .head_buffer    (head_buffer),
     .head_addr      (head_addr),
     .head_cand      (head_cand),
+    .head_awaits    (head_awaits),
+    .head_resolved  (head_resolved),
     .head_installed (head_installed),
     .next_installed (next_installed),
+    .head_hole      (head_hole),
+    .scan_busy       (scan_busy),
+    .scan_busy_entry (scan_busy_entry),
+    .scan_release    (scan_release),
+    .scan_found      (scan_found),
+    .scan_entry      (scan_entry),
+    .scan_buffer     (scan_buffer),
+    .scan_addr       (scan_addr),
+    .scan_cand       (scan_cand),
+    .scan_resolved   (scan_resolved),
     .other_busy     (landed_busy | write_busy),
     .buffer_busy    (buffer_busy)
   );
@@ -301,6 +351,9 @@ module dwu
   logic [7:0]   test_addr;
   logic [1:0]   test_words;
   logic [127:0] test_data;
+  logic         result_hold;
+  logic         bank_left;
+  logic [3:0]   result_written;
   logic         tile_closed;
   logic         tile_closed_buffer;
   logic [2:0]   occupancy;
@@ -312,7 +365,10 @@ module dwu
     .clk                (clk),
     .rst_n              (core_rst_n),
     .issue              (issue),
+    .hr_valid           (hr_valid),
     .hr_quad            (hr_quad),
+    .bank_waiting       (bank_waiting),
+    .hold_room          (hold_room),
     .read_data          (read_data),
     .read_valid         (read_valid),
     .rd_valid           (rd_valid),
@@ -326,11 +382,15 @@ module dwu
     .result_addr        (result_addr),
     .result_new         (result_new),
     .result_old         (result_old),
+    .result_hold        (result_hold),
+    .bank_left          (bank_left),
+    .result_written     (result_written),
     .write_valid        (test_write),
     .write_buffer       (test_buffer),
     .write_addr         (test_addr),
     .write_words        (test_words),
     .write_data         (test_data),
+    .hold_claim         (hold_claim),
     .tile_closed        (tile_closed),
     .tile_closed_buffer (tile_closed_buffer)
   );
@@ -353,6 +413,8 @@ module dwu
     .result_addr      (result_addr),
     .result_new       (result_new),
     .result_old       (result_old),
+    .result_hold      (result_hold),
+    .result_written   (result_written),
     .pk_valid         (answer_valid),
     .pk_ready         (pk_ready),
     .pk_pass          (pk_pass),
@@ -362,14 +424,17 @@ module dwu
     .occupancy        (occupancy),
     .alloc_request    (alloc_request),
     .alloc_grant      (alloc_grant),
+    .alpha_grant      (alpha_grant),
     .install          (install),
     .install_entry    (install_entry),
     .install_buffer   (install_buffer),
     .install_addr     (install_addr),
     .install_cand     (install_cand),
+    .install_awaits   (install_awaits),
     .install_data     (install_data),
     .landed_claims    (landed_claims),
     .landed_busy      (landed_busy),
+    .landed_waiting   (landed_waiting),
     .pixels_passed    (pixels_passed),
     .tentative_sent   (tentative_sent)
   );
@@ -378,7 +443,7 @@ module dwu
   // Deferred queue and commit
   // ====================================================================
   logic                  commit_ready;
-  logic                  queue_read;
+  logic [QUEUE_BANKS-1:0] queue_read;
   logic [ENTRY_BITS-1:0] queue_read_addr;
   logic [255:0]          queue_read_data;
   logic                  commit_request;
@@ -411,13 +476,28 @@ module dwu
     .cr_kill         (cr_kill),
     .head            (head),
     .head_next       (head_next),
-    .count           (count),
+    .alpha_grant     (alpha_grant),
     .head_buffer     (head_buffer),
     .head_addr       (head_addr),
     .head_cand       (head_cand),
+    .head_awaits     (head_awaits),
+    .head_resolved   (head_resolved),
+    .place           (place),
+    .place_kill      (place_kill),
+    .place_found     (place_found),
     .head_installed  (head_installed),
     .next_installed  (next_installed),
+    .head_hole       (head_hole),
     .release_head    (release_head),
+    .scan_found      (scan_found),
+    .scan_entry      (scan_entry),
+    .scan_buffer     (scan_buffer),
+    .scan_addr       (scan_addr),
+    .scan_cand       (scan_cand),
+    .scan_resolved   (scan_resolved),
+    .scan_busy       (scan_busy),
+    .scan_busy_entry (scan_busy_entry),
+    .scan_release    (scan_release),
     .queue_read      (queue_read),
     .queue_read_addr (queue_read_addr),
     .queue_read_data (queue_read_data),
@@ -425,7 +505,7 @@ module dwu
     .hr_buffer       (hr_quad.buffer),
     .hr_addr         (hr_quad.addr),
     .next_valid      (rd_valid),
-    .next_alpha      (rd_claim.valid),
+    .next_alpha      (bank_left),
     .next_buffer     (rd_claim.buffer),
     .next_addr       (rd_claim.addr),
     .write_request   (commit_request),
@@ -437,6 +517,7 @@ module dwu
     .write_grant     (commit_grant),
     .write_claims    (write_claims),
     .write_busy      (write_busy),
+    .bank_waiting    (bank_waiting),
     .error_clear     (error_clear[1:0]),
     .errors          (commit_errors),
     .result_taken    (result_taken),
@@ -476,6 +557,9 @@ module dwu
     .test_addr         (test_addr),
     .test_words        (test_words),
     .test_data         (test_data),
+    .hold_write        (hold_claim.valid),
+    .hold_buffer       (hold_claim.buffer),
+    .hold_addr         (hold_claim.addr),
     .commit_request    (commit_request),
     .commit_buffer     (commit_buffer),
     .commit_addr       (commit_addr),

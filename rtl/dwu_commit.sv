@@ -15,15 +15,31 @@ module dwu_commit
 
   input  logic [ENTRY_BITS-1:0] head,
   input  logic [ENTRY_BITS-1:0] head_next,
-  input  logic [ENTRY_BITS:0]   count,
+  input  logic                  alpha_grant,
   input  logic                  head_buffer,
   input  logic [7:0]            head_addr,
   input  logic [3:0]            head_cand,
+  input  logic                  head_awaits,
+  input  logic                  head_resolved,
+  output logic                  place,
+  output logic [3:0]            place_kill,
+  input  logic                  place_found,
   input  logic                  head_installed,
   input  logic                  next_installed,
+  input  logic                  head_hole,
   output logic                  release_head,
 
-  output logic                  queue_read,
+  input  logic                  scan_found,
+  input  logic [ENTRY_BITS-1:0] scan_entry,
+  input  logic                  scan_buffer,
+  input  logic [7:0]            scan_addr,
+  input  logic [3:0]            scan_cand,
+  input  logic                  scan_resolved,
+  output logic                  scan_busy,
+  output logic [ENTRY_BITS-1:0] scan_busy_entry,
+  output logic                  scan_release,
+
+  output logic [QUEUE_BANKS-1:0] queue_read,
   output logic [ENTRY_BITS-1:0] queue_read_addr,
   input  logic [255:0]          queue_read_data,
 
@@ -45,6 +61,7 @@ module dwu_commit
 
   output claim_t [WRITE_SLOTS-1:0] write_claims,
   output logic [1:0]            write_busy,
+  output logic [3:0]            bank_waiting,
 
   input  logic [1:0]            error_clear,
   output logic [1:0]            errors,
@@ -54,6 +71,7 @@ module dwu_commit
 );
 
   typedef struct packed {
+    logic         result;
     logic         buffer;
     logic [7:0]   addr;
     logic [1:0]   words;
@@ -74,6 +92,29 @@ module dwu_commit
 
   logic                  armed;
   logic                  direct;
+  logic [ENTRY_BITS-1:0] first_entry;
+  logic [ENTRY_BITS:0]   entries_pending;
+  logic                  alpha_release;
+  logic [ENTRY_BITS:0]   released_count;
+  logic [ENTRY_BITS:0]   released_next;
+  logic [ENTRY_BITS:0]   granted_count;
+  logic [ENTRY_BITS:0]   granted_next;
+  logic                  held_release;
+  logic                  head_push;
+  logic                  head_may_push;
+  logic                  head_fetch;
+  logic                  head_missing;
+  logic                  head_fresh;
+  logic [255:0]          head_data;
+  logic [255:0]          entry_data;
+  logic                  scan_read;
+  logic                  scan_buffer_q;
+  logic [7:0]            scan_addr_q;
+  logic [3:0]            scan_cand_q;
+  logic                  scan_resolved_q;
+  logic [127:0]          scan_merged;
+  logic [$clog2(WRITE_SLOTS+1)-1:0] scan_slots;
+  logic [$clog2(WRITE_SLOTS+1)-1:0] free_slots;
   logic [ENTRY_BITS-1:0] distance;
   logic                  pending;
   logic                  at_head;
@@ -87,6 +128,7 @@ module dwu_commit
   logic [1:0]            survivor_words;
   logic [127:0]          merged;
   store_write_t          fresh;
+  store_write_t          scanned;
 
   localparam int WAIT_BITS       = $clog2(URGENT_WAIT + 1);
   localparam int SLOT_COUNT_BITS = $clog2(WRITE_SLOTS + 1);
@@ -95,6 +137,7 @@ module dwu_commit
   logic [WRITE_SLOTS-1:0] slot_valid;
   logic [WRITE_SLOTS-1:0][WRITE_SLOTS-1:0] behind;
   logic [WRITE_SLOTS-1:0] target;
+  logic [WRITE_SLOTS-1:0] second;
   logic [WRITE_SLOTS-1:0] good;
   logic [WRITE_SLOTS-1:0] bad;
   logic [WRITE_SLOTS-1:0] stay_set;
@@ -108,6 +151,7 @@ module dwu_commit
   logic                   front_buffer;
   logic [7:0]             front_addr;
   logic [1:0]             front_words;
+  logic                   front_result;
   logic                   front_forced;
   logic                   pick_any;
   store_write_t           picked;
@@ -130,9 +174,9 @@ module dwu_commit
   // allocation at the edge that would otherwise register the result, which
   // keeps the entry lifetime at round trip + 1. Only the entry compare and
   // a few gates lie between the pins and the flops on this path.
-  assign armed  = ready_q & ~main_valid & loaded & room;
+  assign armed  = ready_q & ~main_valid & loaded & room & head_awaits;
   assign take   = cr_valid & ready_q;
-  assign direct = cr_valid & armed & (cr_entry == head);
+  assign direct = cr_valid & armed & (cr_entry == first_entry);
 
   // ====================================================================
   // Result skid register
@@ -170,27 +214,63 @@ module dwu_commit
   assign result_taken = take;
 
   // ====================================================================
+  // Entry numbers
+  // ====================================================================
+  // The combiner numbers only the tentative quads' entries. The oldest of
+  // them is first_entry, and entries_pending counts those allocated and not
+  // yet released. Held writes of immediate quads take queue positions
+  // between them but no number.
+  assign alpha_release = direct | skip | resolve | place;
+
+  // Granted and released entries are counted apart, so that a release on
+  // the cr_ pins, which comes late in the clock, only chooses between a
+  // count and its successor.
+  assign entries_pending = granted_count - released_count;
+  assign released_next   = released_count + 1'b1;
+  assign granted_next    = granted_count + 1'b1;
+  assign first_entry     = released_count[ENTRY_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released_count <= '0;
+      granted_count  <= '0;
+    end else begin
+      released_count <= alpha_release ? released_next : released_count;
+      granted_count  <= alpha_grant ? granted_next : granted_count;
+    end
+  end
+
+  // ====================================================================
   // Result check
   // ====================================================================
-  // Pending entries run from head for count entries. A held result for a
-  // younger pending entry resolves the head as fully killed, one entry per
-  // clock, and stays in place until it reaches the head.
-  assign distance = main_entry - head;
-  assign pending  = {1'b0, distance} < count;
-  assign at_head  = distance == '0;
-  assign stray    = main_valid & ~pending;
-  assign skip     = main_valid & pending & ~at_head;
-  assign room     = ~&slot_valid & bank_room;
-  assign resolve  = main_valid & pending & at_head & loaded & room;
+  // A held result for a younger pending entry resolves the head entry as
+  // fully killed, one entry per clock, and stays in place until it reaches
+  // the head. A held write at the head goes to the write slots without a
+  // result, and a result waits behind it. Held writes that the scan below
+  // has sent leave holes, which the head passes.
+  assign distance     = main_entry - first_entry;
+  assign pending      = {1'b0, distance} < entries_pending;
+  assign at_head      = distance == '0;
+  assign stray        = main_valid & ~pending;
+  assign skip         = main_valid & pending & ~at_head & head_installed & head_awaits;
+  assign room         = ~&slot_valid & bank_room;
+  assign resolve      = main_valid & pending & at_head & head_awaits & loaded & room;
+  assign held_release = ~head_hole & ~head_awaits & loaded & room;
 
-  assign release_head = direct | skip | resolve;
-  assign consume      = stray | resolve;
+  // A result that the head cannot take in this clock is applied in place,
+  // to the oldest tentative entry, and a result for a younger entry first
+  // resolves the older ones there as fully killed.
+  assign place      = main_valid & pending & ~resolve & ~skip & place_found;
+  assign place_kill = at_head ? main_kill : 4'hF;
+
+  assign release_head = direct | skip | resolve | held_release | head_hole;
+  assign consume      = stray | resolve | (place & at_head);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       errors <= '0;
     end else begin
-      errors[0] <= (errors[0] & ~error_clear[0]) | skip;
+      errors[0] <= (errors[0] & ~error_clear[0]) | skip | (place & ~at_head);
       errors[1] <= (errors[1] & ~error_clear[1]) | stray;
     end
   end
@@ -201,30 +281,103 @@ module dwu_commit
   // The head data is read once the head entry is installed. On a release
   // the next entry is read in the same clock, so a result for it can be
   // applied directly in the next clock.
-  assign queue_read      = release_head ? next_installed : (head_installed & ~loaded);
-  assign queue_read_addr = release_head ? head_next : head;
+  // The data stays in a register of its own after the clock that follows
+  // its read, because the scan below reads the queue in the clocks that the
+  // head leaves free.
+  // A release on the cr_ pins comes late in the clock, so it only makes
+  // the last choice of the read, between the head's successor and a read
+  // chosen from flops.
+  assign head_fetch      = release_head ? next_installed : head_missing;
+  assign head_missing    = head_installed & ~loaded;
+  assign scan_read       = (release_head ? ~next_installed : ~head_missing) & scan_found;
+
+  // read enable of each queue bank, chosen last by the release
+  for (genvar b = 0; b < QUEUE_BANKS; b++) begin : g_read_bank
+    logic on_release;
+    logic otherwise;
+    assign on_release    = next_installed ? ((head_next >> QUEUE_ROW_BITS) == b) : (scan_found & ((scan_entry >> QUEUE_ROW_BITS) == b));
+    assign otherwise     = head_missing ? ((head >> QUEUE_ROW_BITS) == b) : (scan_found & ((scan_entry >> QUEUE_ROW_BITS) == b));
+    assign queue_read[b] = release_head ? on_release : otherwise;
+  end
+  assign queue_read_addr = release_head ? (next_installed ? head_next : scan_entry) : (head_missing ? head : scan_entry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      loaded <= 1'b0;
+      loaded     <= 1'b0;
+      head_fresh <= 1'b0;
     end else begin
-      loaded <= release_head ? next_installed : (head_installed | loaded);
+      loaded     <= release_head ? next_installed : (head_installed | loaded);
+      head_fresh <= head_fetch;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (head_fresh) begin
+      head_data <= queue_read_data;
+    end
+  end
+
+  assign entry_data = head_fresh ? queue_read_data : head_data;
+
+  // ====================================================================
+  // Held-write scan
+  // ====================================================================
+  // A held write at least three entries past the head is read in a clock
+  // in which the head does not read, and goes to the second free slot in
+  // the next clock, beside the head's push to the first. Otherwise it is
+  // read again later. The scan only keeps each bank supplied, so free slots
+  // stay for commits.
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_busy <= 1'b0;
+    end else begin
+      scan_busy <= scan_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_read) begin
+      scan_busy_entry <= scan_entry;
+      scan_buffer_q   <= scan_buffer;
+      scan_addr_q     <= scan_addr;
+      scan_cand_q     <= scan_cand;
+      scan_resolved_q <= scan_resolved;
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_scan_merge
+    assign scan_merged[32*p +: 32] = scan_cand_q[p] ? queue_read_data[32*p +: 32] : queue_read_data[128 + 32*p +: 32];
+  end
+
+  assign head_push    = (direct | resolve | held_release) & (|survivors);
+  assign head_may_push = armed | resolve | held_release;
+  // The scan only keeps a bank supplied, so free slots stay for commits.
+  always_comb begin
+    scan_slots = '0;
+    free_slots = '0;
+    for (int i = 0; i < WRITE_SLOTS; i++) begin
+      scan_slots = scan_slots + SLOT_COUNT_BITS'(slot_valid[i] & (slot[i].buffer == scan_buffer_q) & (bank_of(slot[i].addr) == bank_of(scan_addr_q)));
+      free_slots = free_slots + SLOT_COUNT_BITS'(~slot_valid[i]);
+    end
+  end
+
+  assign scan_release = scan_busy & (scan_slots < SLOT_COUNT_BITS'(SCAN_SLOTS)) & (free_slots > SLOT_COUNT_BITS'(SCAN_SPARE));
 
   // ====================================================================
   // Merge
   // ====================================================================
   // Entry words: new values of pixels 0-3, then test-time values of pixels 0-3.
-  assign kill           = main_valid ? main_kill : cr_kill;
+  assign kill           = ~head_awaits ? 4'd0 : (main_valid ? main_kill : cr_kill);
   assign survivors      = head_cand & ~kill;
   assign survivor_words = words_of(survivors);
 
   for (genvar p = 0; p < 4; p++) begin : g_merge
-    assign merged[32*p +: 32] = survivors[p] ? queue_read_data[32*p +: 32] : queue_read_data[128 + 32*p +: 32];
+    assign merged[32*p +: 32] = survivors[p] ? entry_data[32*p +: 32] : entry_data[128 + 32*p +: 32];
   end
 
-  assign fresh = '{buffer: head_buffer, addr: head_addr, words: survivor_words, data: merged};
+  assign fresh   = '{result: head_awaits | head_resolved, buffer: head_buffer, addr: head_addr, words: survivor_words, data: merged};
+  assign scanned = '{result: scan_resolved_q, buffer: scan_buffer_q, addr: scan_addr_q, words: words_of(scan_cand_q), data: scan_merged};
 
   // ====================================================================
   // Slots per bank
@@ -256,14 +409,16 @@ module dwu_commit
   // distinct words, so their writes may go in any order. Free slots load
   // the merge every clock and only the valid bits follow push, so the data
   // flops see no release term.
-  assign push = (direct | resolve) & (|survivors);
+  assign push = head_push;
   assign pop  = front_valid & write_grant;
 
-  // first free slot
+  // first and second free slots
   always_comb begin
     target = '0;
+    second = '0;
     for (int i = WRITE_SLOTS - 1; i >= 0; i--) begin
       if (!slot_valid[i]) begin
+        second    = target;
         target    = '0;
         target[i] = 1'b1;
       end
@@ -274,24 +429,25 @@ module dwu_commit
     if (!rst_n) begin
       slot_valid <= '0;
     end else begin
-      slot_valid <= (slot_valid & ~(front & {WRITE_SLOTS{pop}})) | (target & {WRITE_SLOTS{push}});
+      slot_valid <= (slot_valid & ~(front & {WRITE_SLOTS{pop}})) | (target & {WRITE_SLOTS{push}})
+                  | (second & {WRITE_SLOTS{scan_release}});
     end
   end
 
   for (genvar i = 0; i < WRITE_SLOTS; i++) begin : g_slot
     always_ff @(posedge clk) begin
       if (!slot_valid[i]) begin
-        slot[i] <= fresh;
+        slot[i] <= (scan_busy & second[i]) ? scanned : fresh;
       end
     end
 
     // A free slot follows the valid slots, so that at its load it is behind
-    // every one of them. Columns of free slots are cleared. The result port
-    // decides push late in the clock, so push stays out of this order.
+    // every one of them, and a scanned write is behind the head's push of
+    // the same clock. Columns of free slots are cleared.
     always_ff @(posedge clk) begin
       for (int j = 0; j < WRITE_SLOTS; j++) begin
         if (!slot_valid[i]) begin
-          behind[i][j] <= slot_valid[j];
+          behind[i][j] <= slot_valid[j] | (second[i] & target[j] & push);
         end else if (!slot_valid[j]) begin
           behind[i][j] <= 1'b0;
         end
@@ -346,10 +502,10 @@ module dwu_commit
   assign stay_pick = choose(stay_set, good, bad, urgent_due, behind);
   assign pop_pick  = choose(pop_set, good, bad, urgent_due, behind);
   assign pick_any  = pop ? |pop_set : |stay_set;
-  assign pick      = pick_any ? (pop ? pop_pick : stay_pick) : target;
+  assign pick      = pick_any ? (pop ? pop_pick : stay_pick) : (head_may_push ? target : second);
 
   always_comb begin
-    picked = fresh;
+    picked = head_may_push ? fresh : scanned;
     if (pick_any) begin
       picked = '0;
       for (int i = 0; i < WRITE_SLOTS; i++) begin
@@ -365,7 +521,7 @@ module dwu_commit
       front_forced <= 1'b0;
     end else begin
       front        <= pick;
-      front_valid  <= pick_any | push;
+      front_valid  <= pick_any | push | (scan_release & ~head_may_push);
       front_forced <= urgent_due & pick_any;
     end
   end
@@ -374,6 +530,7 @@ module dwu_commit
     front_buffer <= picked.buffer;
     front_addr   <= picked.addr;
     front_words  <= picked.words;
+    front_result <= picked.result;
   end
 
   // ====================================================================
@@ -407,7 +564,7 @@ module dwu_commit
   assign write_addr    = front_addr;
   assign write_words   = front_words;
   assign write_urgent  = urgent_due & front_forced;
-  assign words_written = pop ? ({1'b0, write_words[0]} + {1'b0, write_words[1]}) : 2'd0;
+  assign words_written = (pop & front_result) ? ({1'b0, write_words[0]} + {1'b0, write_words[1]}) : 2'd0;
 
   for (genvar i = 0; i < WRITE_SLOTS; i++) begin : g_claim
     assign write_claims[i] = '{valid: slot_valid[i], buffer: slot[i].buffer, addr: slot[i].addr, words: slot[i].words};
@@ -419,5 +576,19 @@ module dwu_commit
       write_busy[slot[i].buffer] = write_busy[slot[i].buffer] | slot_valid[i];
     end
   end
+
+  // Store banks, {buffer, parity}, on which a slot waits
+  always_comb begin
+    bank_waiting = '0;
+    for (int i = 0; i < WRITE_SLOTS; i++) begin
+      bank_waiting[{slot[i].buffer, bank_of(slot[i].addr)}] = bank_waiting[{slot[i].buffer, bank_of(slot[i].addr)}] | slot_valid[i];
+    end
+  end
+
+  // ====================================================================
+  // Checks
+  // ====================================================================
+  // one front slot at a time
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(pick));
 
 endmodule

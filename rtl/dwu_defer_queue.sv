@@ -11,7 +11,7 @@ module dwu_defer_queue
   input  logic [ENTRY_BITS-1:0] write_entry,
   input  logic [255:0]          write_data,
 
-  input  logic                  read_enable,
+  input  logic [QUEUE_BANKS-1:0] read_enable,
   input  logic [ENTRY_BITS-1:0] read_entry,
   output logic [255:0]          read_data
 );
@@ -27,7 +27,7 @@ module dwu_defer_queue
       .write_enable (write_enable & ((write_entry >> QUEUE_ROW_BITS) == m / 4)),
       .write_addr   (write_entry[QUEUE_ROW_BITS-1:0]),
       .write_data   (write_data[64*(m%4) +: 64]),
-      .read_enable  (read_enable & ((read_entry >> QUEUE_ROW_BITS) == m / 4)),
+      .read_enable  (read_enable[m / 4]),
       .read_addr    (read_entry[QUEUE_ROW_BITS-1:0]),
       .read_data    (bank_data[m/4][64*(m%4) +: 64])
     );
@@ -42,7 +42,7 @@ module dwu_defer_queue
     logic read_bank;
 
     always_ff @(posedge clk) begin
-      if (read_enable) begin
+      if (|read_enable) begin
         read_bank <= read_entry[ENTRY_BITS-1];
       end
     end

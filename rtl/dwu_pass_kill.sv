@@ -16,6 +16,8 @@ module dwu_pass_kill
   input  logic [7:0]            result_addr,
   input  logic [127:0]          result_new,
   input  logic [127:0]          result_old,
+  input  logic                  result_hold,
+  input  logic [3:0]            result_written,
 
   output logic                  pk_valid,
   input  logic                  pk_ready,
@@ -27,16 +29,19 @@ module dwu_pass_kill
 
   output logic                  alloc_request,
   input  logic                  alloc_grant,
+  output logic                  alpha_grant,
 
   output logic                  install,
   output logic [ENTRY_BITS-1:0] install_entry,
   output logic                  install_buffer,
   output logic [7:0]            install_addr,
   output logic [3:0]            install_cand,
+  output logic                  install_awaits,
   output logic [255:0]          install_data,
 
   output claim_t [PK_SLOTS-1:0] landed_claims,
   output logic [1:0]            landed_busy,
+  output logic [2:0]            landed_waiting,
 
   output logic [2:0]            pixels_passed,
   output logic                  tentative_sent
@@ -60,12 +65,15 @@ module dwu_pass_kill
   logic                  fire;
   logic [PK_SLOTS-1:0]   first_waiting;
   logic [ENTRY_BITS-1:0] next_entry;
+  logic [ENTRY_BITS-1:0] next_position;
+  logic                  grant_alpha;
 
   logic [PK_SLOTS-1:0]   landed_valid;
   logic                  landed_buffer [PK_SLOTS];
   logic [7:0]            landed_addr   [PK_SLOTS];
   logic [3:0]            landed_cand   [PK_SLOTS];
   logic [ENTRY_BITS-1:0] landed_entry  [PK_SLOTS];
+  logic                  landed_alpha  [PK_SLOTS];
   logic [255:0]          landed_data   [PK_SLOTS];
   logic [2:0]            land_head;
   logic [2:0]            land_alloc;
@@ -78,12 +86,17 @@ module dwu_pass_kill
   // Allocation order
   // ====================================================================
   // The ring runs head (oldest, allocated and not yet installed), alloc
-  // (oldest without an entry) and tail. An arriving tentative quad takes the
-  // grant only when no landed quad is waiting for an entry.
-  assign land           = result_valid & result_tentative;
-  assign waiting        = land_alloc != land_tail;
-  assign alloc_request  = waiting | land;
+  // (oldest without an entry) and tail. An arriving quad takes the grant
+  // only when no landed quad is waiting for an entry. Tentative quads and
+  // immediate quads that hold their write both land and take entries in
+  // one order, and only the tentative ones are numbered for the combiner.
+  assign land            = result_valid & (result_tentative | result_hold);
+  assign waiting         = land_alloc != land_tail;
+  assign alloc_request   = waiting | land;
   assign land_alloc_next = land_alloc + 3'd1;
+  assign grant_alpha     = waiting ? landed_alpha[land_alloc[1:0]] : result_tentative;
+  assign alpha_grant     = alloc_grant & grant_alpha;
+  assign landed_waiting  = land_tail - land_alloc;
 
   // ====================================================================
   // Answer FIFO
@@ -101,8 +114,8 @@ module dwu_pass_kill
   assign incoming.entry     = result_tentative ? next_entry : '0;
   assign incoming.ready     = ~result_tentative;
 
-  // The oldest answer still waiting is the one the landed grant is for,
-  // because entries are allocated in answer order.
+  // The oldest answer still waiting is the one a landed tentative quad's
+  // grant is for, because entries are allocated in answer order.
   always_comb begin
     logic older_waiting;
     older_waiting = 1'b0;
@@ -119,13 +132,13 @@ module dwu_pass_kill
     always_comb begin
       if (result_valid & (kept == i[2:0])) begin
         next_answer[i] = incoming;
-        granted[i]     = ~waiting;
+        granted[i]     = ~waiting & result_tentative;
       end else if (fire & (i < PK_SLOTS - 1)) begin
         next_answer[i] = answer[(i + 1) % PK_SLOTS];
-        granted[i]     = waiting & first_waiting[(i + 1) % PK_SLOTS];
+        granted[i]     = waiting & grant_alpha & first_waiting[(i + 1) % PK_SLOTS];
       end else begin
         next_answer[i] = answer[i];
-        granted[i]     = waiting & first_waiting[i];
+        granted[i]     = waiting & grant_alpha & first_waiting[i];
       end
     end
   end
@@ -159,16 +172,19 @@ module dwu_pass_kill
   // ====================================================================
   // Landing slots
   // ====================================================================
-  // Every tentative quad lands here with its tag and entry data. It is
-  // installed in the tag array and the queue one clock after its allocation,
-  // so those writes start from flops, and its claim lasts until then.
+  // Every tentative or holding quad lands here with its tag and entry data.
+  // It is installed in the tag array and the queue one clock after its
+  // allocation, so those writes start from flops, and its claim lasts until
+  // then. Queue positions count every landing, entry numbers only the
+  // tentative ones.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       landed_valid <= '0;
       land_head    <= '0;
       land_alloc   <= '0;
       land_tail    <= '0;
-      next_entry   <= '0;
+      next_entry    <= '0;
+      next_position <= '0;
     end else begin
       if (install) begin
         landed_valid[land_head[1:0]] <= 1'b0;
@@ -180,7 +196,10 @@ module dwu_pass_kill
       if (land) begin
         landed_valid[land_tail[1:0]] <= 1'b1;
         land_tail                    <= land_tail + 3'd1;
-        next_entry                   <= next_entry + 1'b1;
+        next_position                <= next_position + 1'b1;
+      end
+      if (result_valid & result_tentative) begin
+        next_entry <= next_entry + 1'b1;
       end
     end
   end
@@ -189,8 +208,9 @@ module dwu_pass_kill
     if (land) begin
       landed_buffer[land_tail[1:0]] <= result_buffer;
       landed_addr[land_tail[1:0]]   <= result_addr;
-      landed_cand[land_tail[1:0]]   <= result_cand;
-      landed_entry[land_tail[1:0]]  <= next_entry;
+      landed_cand[land_tail[1:0]]   <= result_tentative ? result_cand : result_written;
+      landed_entry[land_tail[1:0]]  <= next_position;
+      landed_alpha[land_tail[1:0]]  <= result_tentative;
       landed_data[land_tail[1:0]]   <= {result_old, result_new};
     end
   end
@@ -200,6 +220,7 @@ module dwu_pass_kill
   assign install_buffer = landed_buffer[land_head[1:0]];
   assign install_addr   = landed_addr[land_head[1:0]];
   assign install_cand   = landed_cand[land_head[1:0]];
+  assign install_awaits = landed_alpha[land_head[1:0]];
   assign install_data   = landed_data[land_head[1:0]];
 
   for (genvar i = 0; i < PK_SLOTS; i++) begin : g_claim

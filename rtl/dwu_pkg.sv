@@ -22,6 +22,8 @@ package dwu_pkg;
   localparam int WRITE_SLOTS    = 8;
   localparam int BANK_SLOTS     = 5;
   localparam int URGENT_WAIT    = 32;
+  localparam int SCAN_SLOTS     = 2;
+  localparam int SCAN_SPARE     = 2;
 
   // ====================================================================
   // Records

@@ -20,6 +20,10 @@ module dwu_store
   input  logic [1:0]   test_words,
   input  logic [127:0] test_data,
 
+  input  logic         hold_write,
+  input  logic         hold_buffer,
+  input  logic [7:0]   hold_addr,
+
   input  logic         commit_request,
   input  logic         commit_buffer,
   input  logic [7:0]   commit_addr,
@@ -44,6 +48,7 @@ module dwu_store
   logic [1:0]  read_bank;
   logic [1:0]  test_bank;
   logic [1:0]  commit_bank;
+  logic [1:0]  hold_bank;
   logic        reads;
   logic        commit_first;
   logic [1:0]  read_select;
@@ -54,14 +59,16 @@ module dwu_store
   // Bank arbitration
   // ====================================================================
   // A bank is {buffer, parity}. The test write always goes first, then the
-  // test read, then the commit write, unless the commit has waited long
-  // enough to pass the read.
+  // test read, then the commit write. The commit passes the read when it
+  // has waited long enough, or when the TS quad holds its write on the same
+  // bank, since the commit then takes the slot of that write.
   assign read_bank   = {read_buffer, bank_of(read_addr)};
   assign test_bank   = {test_buffer, bank_of(test_addr)};
   assign commit_bank = {commit_buffer, bank_of(commit_addr)};
+  assign hold_bank   = {hold_buffer, bank_of(hold_addr)};
 
   assign reads         = |read_words;
-  assign commit_first  = commit_request & commit_urgent & (commit_bank == read_bank);
+  assign commit_first  = commit_request & (commit_bank == read_bank) & (commit_urgent | (hold_write & (hold_bank == commit_bank)));
   assign read_conflict = reads & ((test_write & (test_bank == read_bank)) | commit_first);
   assign commit_grant  = commit_request
                        & ~(test_write & (test_bank == commit_bank))

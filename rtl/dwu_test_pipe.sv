@@ -9,7 +9,10 @@ module dwu_test_pipe
   input  logic         rst_n,
 
   input  logic         issue,
+  input  logic         hr_valid,
   input  quad_t        hr_quad,
+  input  logic [3:0]   bank_waiting,
+  input  logic         hold_room,
   input  logic [127:0] read_data,
 
   output logic         read_valid,
@@ -25,12 +28,17 @@ module dwu_test_pipe
   output logic [7:0]   result_addr,
   output logic [127:0] result_new,
   output logic [127:0] result_old,
+  output logic         result_hold,
+  output logic         bank_left,
+  output logic [3:0]   result_written,
 
   output logic         write_valid,
   output logic         write_buffer,
   output logic [7:0]   write_addr,
   output logic [1:0]   write_words,
   output logic [127:0] write_data,
+
+  output claim_t       hold_claim,
 
   output logic         tile_closed,
   output logic         tile_closed_buffer
@@ -53,6 +61,10 @@ module dwu_test_pipe
   logic [3:0]   write;
   logic [127:0] updated;
   logic         alpha;
+  logic         ts_hold;
+  logic         follower_read;
+  logic         hold_allowed;
+  logic         follower_hr;
 
   // ====================================================================
   // Read stage
@@ -128,6 +140,28 @@ module dwu_test_pipe
   assign result_addr      = rd_quad.addr;
   assign result_new       = updated;
   assign result_old       = stored;
+  // An immediate quad whose store bank has an older write waiting in the
+  // commit slots holds its own write in the deferred queue, and that older
+  // write takes the bank in its place. The choice is made in RD, so the
+  // quads behind it either read before its write would have been taken and
+  // take its data by forwarding, or are compared with its claim. A quad
+  // already in read or HR on one of its covered words passed HZ without
+  // that claim and would write the word before the held write, so the quad
+  // then does not hold. Covered words stand in for written ones, so that
+  // the choice does not wait for the lanes.
+  assign follower_read = read_valid & (read_quad.buffer == rd_quad.buffer) & (read_quad.addr == rd_quad.addr)
+                       & (|(read_quad.words & rd_quad.words));
+  assign follower_hr   = hr_valid & (hr_quad.buffer == rd_quad.buffer) & (hr_quad.addr == rd_quad.addr)
+                       & (|(hr_quad.words & rd_quad.words));
+  assign hold_allowed     = rd_valid & ~alpha & bank_waiting[{rd_quad.buffer, bank_of(rd_quad.addr)}] & hold_room
+                          & ~follower_read & ~follower_hr;
+  assign result_hold      = hold_allowed & (|write);
+
+  // The TS quad of the next clock leaves its bank free if it is
+  // alpha-tested, holds its write or writes nothing, so this early term
+  // serves the choice of the front write slot.
+  assign bank_left        = rd_valid & (alpha | hold_allowed);
+  assign result_written   = write;
 
   // ====================================================================
   // TS stage
@@ -136,10 +170,12 @@ module dwu_test_pipe
     if (!rst_n) begin
       ts_valid    <= 1'b0;
       ts_words    <= '0;
+      ts_hold     <= 1'b0;
       tile_closed <= 1'b0;
     end else begin
       ts_valid    <= rd_valid;
       ts_words    <= (rd_valid & ~alpha) ? words_of(write) : 2'd0;
+      ts_hold     <= result_hold;
       tile_closed <= ts_valid & ts_last;
     end
   end
@@ -156,11 +192,15 @@ module dwu_test_pipe
     end
   end
 
-  assign write_valid  = |ts_words;
+  // A held write still forwards to the two quads behind it, but goes to
+  // the deferred queue instead of the store.
+  assign write_valid  = (|ts_words) & ~ts_hold;
   assign write_buffer = ts_buffer;
   assign write_addr   = ts_addr;
   assign write_words  = ts_words;
   assign write_data   = ts_data;
+
+  assign hold_claim = '{valid: ts_hold, buffer: ts_buffer, addr: ts_addr, words: ts_words};
 
   // ====================================================================
   // Alpha quads in flight
