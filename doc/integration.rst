@@ -913,7 +913,9 @@ Gate                                           Macros                Opens for
                                                4b to 4b+3
 ``u_defer_queue.g_port_gate[b].u_read_gate``   ``rclk`` of queue     the head in bank b installed and not read,
                                                4b to 4b+3            or the successor in bank b installed while
-                                                                     the head is loaded or a result is held
+                                                                     the head is loaded, a result is held or the
+                                                                     head is a hole, or the entry in bank b that
+                                                                     the held-write scan has found
 =============================================  ====================  ============================================
 
 14.2 Duty on the Workload

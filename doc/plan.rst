@@ -2037,8 +2037,9 @@ Gate                                           Clocks                   Enable
                                                                         or a commit request for bank b
 ``u_defer_queue.g_port_gate[b].u_write_gate``  ``wclk`` of 4b to 4b+3   an install to bank b
 ``u_defer_queue.g_port_gate[b].u_read_gate``   ``rclk`` of 4b to 4b+3   the head in bank b installed and not yet read, or the
-                                                                        successor in bank b installed while the head is read
-                                                                        or a result is held
+                                                                        successor in bank b installed while the head is read,
+                                                                        a result is held or the head is a hole, or the entry
+                                                                        in bank b that the held-write scan has found
 =============================================  =======================  ==========================================================
 
 Each enable must hold in every clock in which the next edge accesses one of
@@ -2065,12 +2066,17 @@ the clock of that bank is stopped, exactly as before. The arguments follow.
   queue, from the pass/kill registers, known one clock ahead, and the
   enable is exactly its bank.
 - Queue read. The prefetch reads the head when it is installed and not
-  loaded, or the successor on a release. A release needs either the head
-  loaded (direct release from the pins, resolution of a held result) or a
-  held result (skip). The enable therefore takes the head and successor
-  pointers, their valid bits and the loaded and held-result flags, all
-  registers, and not the result pins, whose entry compare decides the
-  release late in the clock. Where the head stands at entry 127 or 255, its
+  loaded, or the successor on a release. A release needs the head loaded
+  (direct release from the pins, resolution of a held result, a held write
+  at the head), a held result (skip) or a hole at the head (a held write
+  that the scan has already sent), which the head passes without a read.
+  In other clocks the queue reads the entry that the held-write scan has
+  found, whose flag and index are registers. The enable therefore takes
+  the head and successor pointers, their valid bits, the loaded,
+  held-result and hole flags and the scan's entry, and not the result pins,
+  whose entry compare decides the release late in the clock. The queue's
+  read enable of each bank takes that release as its last choice and stays
+  within the gate's enable. Where the head stands at entry 127 or 255, its
   successor lies in the other bank, and both read gates open.
 
 Every term comes from registers through a bank compare and a few gates, so

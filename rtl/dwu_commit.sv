@@ -104,6 +104,8 @@ module dwu_commit
   logic                  head_may_push;
   logic                  head_fetch;
   logic                  head_missing;
+  logic                  early_release;
+  logic [ENTRY_BITS-1:0] read_on_release;
   logic                  head_fresh;
   logic [255:0]          head_data;
   logic [255:0]          entry_data;
@@ -286,20 +288,24 @@ module dwu_commit
   // head leaves free.
   // A release on the cr_ pins comes late in the clock, so it only makes
   // the last choice of the read, between the head's successor and a read
-  // chosen from flops.
+  // chosen from flops. The other releases are known early and choose first.
   assign head_fetch      = release_head ? next_installed : head_missing;
   assign head_missing    = head_installed & ~loaded;
+  assign early_release   = skip | resolve | held_release | head_hole;
   assign scan_read       = (release_head ? ~next_installed : ~head_missing) & scan_found;
 
-  // read enable of each queue bank, chosen last by the release
+  // read enable of each queue bank, chosen last by a direct release
   for (genvar b = 0; b < QUEUE_BANKS; b++) begin : g_read_bank
     logic on_release;
     logic otherwise;
     assign on_release    = next_installed ? ((head_next >> QUEUE_ROW_BITS) == b) : (scan_found & ((scan_entry >> QUEUE_ROW_BITS) == b));
-    assign otherwise     = head_missing ? ((head >> QUEUE_ROW_BITS) == b) : (scan_found & ((scan_entry >> QUEUE_ROW_BITS) == b));
-    assign queue_read[b] = release_head ? on_release : otherwise;
+    assign otherwise     = early_release ? on_release
+                         : (head_missing ? ((head >> QUEUE_ROW_BITS) == b) : (scan_found & ((scan_entry >> QUEUE_ROW_BITS) == b)));
+    assign queue_read[b] = direct ? on_release : otherwise;
   end
-  assign queue_read_addr = release_head ? (next_installed ? head_next : scan_entry) : (head_missing ? head : scan_entry);
+
+  assign read_on_release = next_installed ? head_next : scan_entry;
+  assign queue_read_addr = direct ? read_on_release : (early_release ? read_on_release : (head_missing ? head : scan_entry));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
