@@ -587,6 +587,63 @@ def one_bank_run(folder, entries, buffers):
     run.write(folder, entries, buffers)
 
 
+# Write-order segments, by the code in segment word 38
+ORDER_PAIRS = 1
+ORDER_FULL = 2
+ORDER_LATE = 3
+ORDER_TRIPS = (4, 20, 60)
+ORDER_GROUPS = 150
+
+
+def write_order_run(folder, entries, buffers):
+    """Quads of one tile on the store bank of even parity alone, in groups that the pipeline model's
+    counterexamples start from. Each group opens with alpha-tested quads, whose commits wait in the
+    write slots. Segments 0 to 2 follow with two back-to-back immediate quads on one word, at round
+    trips of 4, 20 and 60, so that the first is in RD while a commit waits and may drain. Segment 3
+    sends two alpha-tested quads a group at a round trip above the queue depth, so that the queue is
+    full when the pairs arrive. Segments 4 and 5 send three immediate quads on three words and then
+    a quad on the first word, which is in HR when the first quad holds in TS."""
+    rng = random.Random(163)
+    words = bank_addresses(0)
+    run = Run("write_order")
+
+    def quad(address, state):
+        return m.Quad(words[address % len(words)], [rng.getrandbits(24) for _ in range(4)], 15, rng.getrandbits(8),
+                      state, False)
+
+    def groups(alphas, tail):
+        quads = []
+        base = 0
+        for _ in range(ORDER_GROUPS):
+            for _ in range(alphas):
+                quads.append(quad(base, 0))
+                base += 1
+            for offset, state in tail:
+                quads.append(quad(base + offset, state))
+            base += 1 + max(offset for offset, _ in tail)
+        quads[-1].last = True
+        return quads
+
+    def kills(quads):
+        return [whole_word_kill(rng) if quad.state == 0 else 0 for quad in quads]
+
+    pair = [(0, 4), (0, 4)]
+    for trip in ORDER_TRIPS:
+        quads = groups(1, pair)
+        run.segments.append(Segment(quads, tiles_commands(1), kills=kills(quads),
+                                    config=None if run.segments else WAIT_CONFIG, trip=trip, stream=ORDER_PAIRS))
+
+    quads = groups(2, pair)
+    run.segments.append(Segment(quads, tiles_commands(1), kills=kills(quads), trip=entries + 20, stream=ORDER_FULL))
+
+    # the fourth quad is alpha-tested at the shorter round trip and immediate at the longer
+    for fourth, trip in zip((0, 4), ORDER_TRIPS[:2]):
+        quads = groups(1, [(0, 4), (1, 4), (2, 4), (0, fourth)])
+        run.segments.append(Segment(quads, tiles_commands(1), kills=kills(quads), trip=trip, stream=ORDER_LATE))
+
+    run.write(folder, entries, buffers)
+
+
 def resend_run(folder, entries, buffers):
     """A tile that programs the default registers, then the tile that the bench sends after
     each core reset of its resend trials. Every trial starts from the same state, so one
@@ -1266,7 +1323,7 @@ def light_tiles_run(folder, entries, buffers):
 
 
 RUNS = {"rate": rate_runs, "mixed": mixed_run, "layered": layered_run, "commit_wait": commit_wait_run,
-        "one_bank": one_bank_run, "latency": latency_run, "random": random_run, "pk_stall": pk_stall_run,
+        "one_bank": one_bank_run, "write_order": write_order_run, "latency": latency_run, "random": random_run, "pk_stall": pk_stall_run,
         "queue_full": queue_full_run,
         "no_candidate": no_candidate_run, "result_errors": result_errors_run, "tiles": tiles_run,
         "core_reset": core_reset_run, "resend": resend_run, "ring": ring_run, "light_tiles": light_tiles_run}

@@ -718,6 +718,36 @@ module dwu_tb;
     $display("FIGURE result_wait_clocks %0d", longest);
   endtask
 
+  // Write-order segments of the write_order case set, by segment word 38
+  localparam int ORDER_SEGMENTS = 6;
+  localparam int ORDER_PAIRS = 1;
+  localparam int ORDER_FULL = 2;
+  localparam int ORDER_LATE = 3;
+
+  task automatic write_orders();
+    next_cases("write_order");
+    for (int segment = 0; segment < ORDER_SEGMENTS; segment++) begin
+      int kind = word(segment, 38);
+      int trip = word(segment, 37);
+      int first = word(segment, 0);
+      int last = word(segment, 0) + word(segment, 1) - 1;
+      int value;
+      string name;
+      policies(0, 0, trip, trip, 0, 0, 0, 0);
+      start_segment(segment);
+      finish_segment(segment);
+      value = rate(first, last);
+      case (kind)
+        ORDER_PAIRS: name = "immediate pairs on one word";
+        ORDER_FULL: name = "immediate pairs on one word, queue full";
+        ORDER_LATE: name = "quad on a holding quad's word in HR";
+        default: fatal($sformatf("segment %0d has no write-order kind", segment));
+      endcase
+      $display("%s at a round trip of %0d: %0d quads per kiloclock, quads %0d to %0d in clocks %0d to %0d", name, trip,
+               value, first, last, raster.transfer_cycle[first], raster.transfer_cycle[last]);
+    end
+  endtask
+
   task automatic split_rate(int segment);
     int value;
     combiner.split_words = 0;
@@ -738,8 +768,8 @@ module dwu_tb;
     if (ENTRIES > 128) split_rate(1);
   endtask
 
-  // The mixed, layered and opaque streams, the commit waits and the one-bank
-  // waits follow on case sets of their own
+  // The mixed, layered and opaque streams, the commit waits, the one-bank
+  // waits and the write-order segments follow on case sets of their own
   task automatic test_round_trip();
     int value;
     power_up(0);
@@ -748,6 +778,7 @@ module dwu_tb;
     stream_rates();
     commit_waits();
     one_bank_waits();
+    write_orders();
   endtask
 
   task automatic test_split_kills();
