@@ -1675,6 +1675,19 @@ that slot while ``pushed`` is set. The valid bits equal those of
 ``dwu_q256_eco`` in every clock, and the direct release drives two flops of
 the write slots (``pushed`` and ``front_valid``) in place of nine.
 
+18.4.6 Write Hold
+^^^^^^^^^^^^^^^^^
+
+The write hold of Section 29 brings its own late paths, and the grade times
+them apart. The front write slot is chosen for both values of the RD quad's
+bank term, which comes from the lanes, and that term selects last. A free
+landing slot loads the result fields in every clock, so that a landing
+drives only its valid bit and the tail pointer, and an assertion checks that
+no quad lands on a full ring. With no slot waiting, whether the head can push
+is judged with the room taken as given, which is exact because a free slot
+is then certain, and an assertion compares it with the full term. The scan's
+merge moves after the write stage with the others.
+
 18.5 Synthesis Margin
 ---------------------
 
@@ -2992,15 +3005,9 @@ commit d43a746, outside the build and CI.
 26.3 Open Items
 ---------------
 
-Mixed streams run at 990 quads per kiloclock at 127 clocks at ``dwu`` and
+Mixed streams ran at 990 quads per kiloclock at 127 clocks at ``dwu`` and
 ``dwu_eco`` and at 925 at 249 clocks at the 256-entry levels, against the
-goal of 1000 (Section 10.4), so no level is signed off. Both banks of the
-rendering buffer are busy in every clock of such a stream, so the commits
-that wait for a slot equal the drop of the alpha-tested share of the last
-round trip below its earlier peak. A cycle model of the stream at 249
-clocks, where the commit must also be written in the clock after its
-result, needed about 40 to 64 held writes with forwarding, which the design
-does not have.
+goal of 1000. The write hold of Section 29 followed.
 
 The speed grade missed setup at SS by 9.9 ps in run R46. Its combiner
 result registers are now clocked later (Section 18.6), and run R48 met
@@ -3035,3 +3042,41 @@ release bars is SIGNOFF FAIL at every level on that goal alone, and no level
 is signed off. The netlists and finished databases of seven levels equal
 those of release 1.7 byte for byte, and the grade's equals the one that R48
 judged.
+
+29. Write Hold
+==============
+
+29.1 Change
+-----------
+
+Every level takes the write hold of Sections 3.4 and 3.5, a change of the
+shared RTL and so of the architecture. An immediate quad whose store bank has
+an older write waiting in the write slots keeps its write in the deferred
+queue, and the older write takes the bank. Held writes and results applied
+in place leave the queue out of order, and a result no longer waits for the
+write slots. The tag array gains two bits per entry (Section 4.4), and the
+level patches carry the change: the speed grade with its own timing of the
+commit stage (Section 18.4), the gated levels with two more terms of the
+queue read gate (Section 20.5), and the three-buffer level with the wider
+buffer fields. The reason is a failing bench run, recorded in run R50:
+streams drawn in layers of 256 quads of each kind ran at 771 quads per
+kiloclock at 127 clocks at ``dwu`` and at 668 at 249 clocks at the 256-entry
+levels. The change was reviewed as an architecture change (review table,
+Section 12) and the pipeline model was run again on it (Protocol Models,
+Section 3).
+
+29.2 Layout
+-----------
+
+Every level was laid out again from its RTL with the flow and settings of
+its section, and ``dwu_eco`` replayed the kit-update ECO of Section 9 on the
+new ``dwu``. Outlines, pins and pin orders are unchanged (run R51).
+
+29.3 Open Items
+---------------
+
+At the 256-entry levels mixed streams hold one quad per clock up to a round
+trip of 245 clocks and run at 984 to 995 quads per kiloclock at the overdraw
+bound of 249 clocks (Section 10.4), against the goal of 1000, so those levels
+are not signed off. At ``dwu`` and ``dwu_eco`` every mixed phase holds one
+quad per clock.
