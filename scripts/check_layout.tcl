@@ -13,13 +13,19 @@ if {![file exists [stage_db $stage]]} {
 open_stage $stage
 
 # The compact and three-buffer outlines were frozen at hand-off. The
-# commit stage's write slots (specification, Section 26) added cells after
-# they were sized, so these levels are held to the start that the repaired
-# design gives at the frozen outline.
-array set repaired_start {dwu_q256_compact 0.692 dwu_q256_3buf 0.567}
+# commit stage's write slots and write hold (specification, Sections 26 and
+# 29) added cells after they were sized, so these levels are held to the
+# start that the repaired design gives at the frozen outline.
+array set repaired_start {dwu_q256_compact 0.819 dwu_q256_3buf 0.661}
 if {[info exists repaired_start($design_level)]} {
     set start_utilization $repaired_start($design_level)
 }
+
+# The write hold added cells at every frozen outline, so the ceilings on
+# placed utilization follow the repaired design.
+array set repaired_ceiling {dwu 0.70 dwu_eco 0.70 dwu_q256 0.75 dwu_q256_1g2 0.78 dwu_q256_lp 0.75
+                            dwu_q256_compact 0.88 dwu_q256_3buf 0.72}
+set placed_utilization $repaired_ceiling($design_level)
 
 # A case file edits the database or the settings before the checks, to
 # show that they fail.
