@@ -2982,9 +2982,8 @@ every one to eight periods kept both readies low for up to 471 ring periods
 after a core reset.
 
 The RTL changed after the freezes of Sections 12, 14.9, 18.10, 20.8, 22.8
-and 24.14. The shared RTL is now frozen at commit e608a43, and the level
-patches at commit b7f09d9. The frozen block's equivalence check reads the
-RTL of commit e608a43 (``make equiv-release``).
+and 24.14. The shared RTL was then frozen at commit e608a43, and the level
+patches at commit b7f09d9.
 
 26.2 Layout
 -----------
@@ -3063,7 +3062,9 @@ streams drawn in layers of 256 quads of each kind ran at 771 quads per
 kiloclock at 127 clocks at ``dwu`` and at 668 at 249 clocks at the 256-entry
 levels. The change was reviewed as an architecture change (review table,
 Section 12) and the pipeline model was run again on it (Protocol Models,
-Section 3).
+Section 3). The shared RTL is now frozen at commit 0f8d23c, and the level
+patches at commit 9004e9a. The frozen block's equivalence check reads the
+RTL of commit 0f8d23c (``make equiv-release``).
 
 29.2 Layout
 -----------

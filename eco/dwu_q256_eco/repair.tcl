@@ -55,7 +55,8 @@ foreach inst [$block getInsts] {
 # margin took about a thousand buffers in a trial.
 set hold_margin 8
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -match_cell_footprint -skip_size_down -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -match_cell_footprint -skip_size_down -skip_cell_moves \
+    -skip_buffer_removal
 
 # ---------------------------------------------------------------------- setup
 

@@ -129,7 +129,7 @@ stage or an own check, such as `make clock-report LEVEL=dwu_q256`.
 |---|---|
 | `make` | every released level and its hand-off views |
 | `make signoff` | every level to GDS, then the sign-off command and own checks |
-| `make equiv-release` | proof of the `dwu` netlist against its frozen RTL (commit e608a43) |
+| `make equiv-release` | proof of the `dwu` netlist against its frozen RTL (commit 0f8d23c) |
 | `make handoff` | hand-off views, checked by `make handoff-check` |
 | `make eco-finish` | ECO stages of `eco/`, or of `eco/dwu_q256_eco/` at that level |
 | `make images` | pictures in `doc/images/` |
