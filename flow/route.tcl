@@ -88,6 +88,28 @@ detailed_route -output_drc $report_dir/drc.rpt \
     -bottom_routing_layer $signal_layer_low -top_routing_layer $signal_layer_high \
     -verbose 1
 
+# The router ends its call after a set number of rounds. Where violations
+# are left, in crowded corners of the denser levels, a further call starts
+# from the routed wires and clears them.
+proc drc_count {file} {
+    set count 0
+    set channel [open $file r]
+    foreach line [split [read $channel] "\n"] {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+for {set call 2} {$call <= 3 && [drc_count $report_dir/drc.rpt] > 0} {incr call} {
+    puts "route: [drc_count $report_dir/drc.rpt] violations left, detailed route call $call"
+    detailed_route -output_drc $report_dir/drc.rpt \
+        -bottom_routing_layer $signal_layer_low -top_routing_layer $signal_layer_high \
+        -verbose 1
+}
+puts "route: [drc_count $report_dir/drc.rpt] violations after detailed routing"
+
 set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
 puts "route: $antenna_violations antenna violations"
 

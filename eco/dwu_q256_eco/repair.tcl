@@ -54,9 +54,21 @@ foreach inst [$block getInsts] {
 # at the queue macros by a few picoseconds. Padding every end near the
 # margin took about a thousand buffers in a trial.
 set hold_margin 8
+# The start cells are kept untouched through the hold repair, which on the
+# denser layout of the write hold otherwise resized a start buffer in place
+# and moved it.
 global_route -start_incremental
+set kept_touch {}
+foreach inst [$block getInsts] {
+    lappend kept_touch [list $inst [$inst isDoNotTouch]]
+    $inst setDoNotTouch 1
+}
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -match_cell_footprint -skip_size_down -skip_cell_moves \
-    -skip_buffer_removal
+    -skip_buffer_removal -skip_placing_again
+foreach pair $kept_touch {
+    lassign $pair inst kept
+    $inst setDoNotTouch $kept
+}
 
 # ---------------------------------------------------------------------- setup
 
