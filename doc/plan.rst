@@ -3071,7 +3071,16 @@ RTL of commit 0f8d23c (``make equiv-release``).
 
 Every level was laid out again from its RTL with the flow and settings of
 its section, and ``dwu_eco`` replayed the kit-update ECO of Section 9 on the
-new ``dwu``. Outlines, pins and pin orders are unchanged (run R51).
+new ``dwu`` (run R51). Outlines, pins and pin orders are unchanged. The write
+hold adds about 9,500 cells at ``dwu`` and 20,000 at the 256-entry levels, so
+placed utilization at the frozen outlines rose, to 67.2% at ``dwu`` and 71.0%
+at ``dwu_q256_lp``, and the outlines of ``dwu_q256_compact`` and
+``dwu_q256_3buf`` now start at 81.9% and 66.1%; the layout check holds each
+level to these figures. The detailed router is called again while violations
+are left, which cleared 49 at ``dwu_q256``, and the functional ECO of
+``dwu_q256_eco`` keeps every start cell untouched through its hold repair.
+The speed grade misses setup at global route by 139 ps and the compact level
+overflows at global route, so neither is laid out with the write hold.
 
 29.3 Open Items
 ---------------
@@ -3080,4 +3089,8 @@ At the 256-entry levels mixed streams hold one quad per clock up to a round
 trip of 245 clocks and run at 984 to 995 quads per kiloclock at the overdraw
 bound of 249 clocks (Section 10.4), against the goal of 1000, so those levels
 are not signed off. At ``dwu`` and ``dwu_eco`` every mixed phase holds one
-quad per clock.
+quad per clock, and ``dwu`` gave SIGNOFF PASS in run R51. As laid out in R51,
+``dwu_q256`` misses setup at SS by 3.7 ps and ``dwu_q256_lp`` by 16.7 ps, both
+from ``cr_entry``, and at ``dwu_q256`` a scan lockup latch follows the first
+stage of a synchronizer. The speed grade and the compact level are not laid
+out with the write hold.

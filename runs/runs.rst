@@ -107,6 +107,12 @@ R47   02d707b  3buf release   +21.7      0          +9.3 FF   0         0      1
 R48   cbb34ce  grade s/o      +4.3       0          +8.8 FF   0         0      14,324     r48_grade_offset.rst
 R49   457f3b5  release        +17.8      0          +2.5 FF   0         0      9,905      r49_release.rst
 R49   457f3b5  grade release  +4.3       0          +8.8 FF   0         0      14,324     r49_release.rst
+R50   0f8d23c  finish         +11.2      0          +6.4 FF   0         0      n/a        r50_write_hold.rst
+R51   0f40823  sign-off       +14.9      0          +6.2      0         0      n/a        r51_write_hold_layout.rst
+R51   0f40823  q256 sign-off  -3.7       -23.9      +5.0      0         0      n/a        r51_write_hold_layout.rst
+R51   0f40823  lp sign-off    -16.7      -296.1     +9.5      0         0      n/a        r51_write_hold_layout.rst
+R51   0f40823  grade route    -139.0     n/a        n/a       0         n/a    n/a        r51_write_hold_layout.rst
+R51   0f40823  compact route  n/a        n/a        n/a       overflow  n/a    n/a        r51_write_hold_layout.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -178,3 +184,12 @@ mixed-stream goal is its only open item.
 R49 is release 1.8, which built all eight levels from a clean checkout; seven equal R47
 and the grade equals R48 byte for byte, and no level is signed off, on the mixed-stream
 goal alone.
+
+R50 built the write hold in the shared RTL in steps, each judged by the bench runs at
+128 and 256 entries and, where it changed a critical path, by the layouts of ``dwu`` and
+``dwu_q256``; mixed streams hold one quad per clock at 128 entries and up to 245 clocks
+at 256 entries.
+
+R51 laid out every level with the write hold and judged the levels it could lay out;
+``dwu`` gave SIGNOFF PASS, ``dwu_q256`` and ``dwu_q256_lp`` miss setup at SS by 3.7 and
+16.7 ps, and the speed grade and the compact level stop at global route.

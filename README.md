@@ -19,30 +19,31 @@ Section 24.1).
 
 ## Results
 
-Release 1.7 repaired two faults of the RTL that every level shares: mixed streams of
-alpha-tested and immediate quads ran below one quad per clock, and ring writes during
-a core reset could hold the resend off (specification, Section 26). Release 1.8,
-commit 457f3b5, clocks the grade's combiner-result registers later and lists them as
-offset registers, which meets its setup at SS (Section 18.6, run R48). It built all
-eight levels from a clean checkout (run R49 in [runs/](runs/runs.rst)), with seven
-databases equal to release 1.7's and the grade's to R48's byte for byte, and the
-figures come from R46, R48 and R49. No level is signed off: every check passes but
-the mixed-stream goal at every level, listed in `tb/pending` after three attempts.
-Every own check passes. Rates are in quads per kiloclock.
+Release 1.9 adds the write hold (specification, Section 29): an immediate quad whose
+store bank has an older write waiting keeps its own write in the deferred queue, held
+writes and results applied in place leave the queue out of order, and a result no longer
+waits for the write slots. Mixed streams of alpha-tested and immediate quads now hold one
+quad per clock at 128 entries at every round trip, and at 256 entries up to 245 clocks
+(run R50). The shared RTL is frozen at commit 0f8d23c. Run R51 laid out every level again
+from commit 0f40823 and signed off the levels it could lay out. `dwu` gives SIGNOFF PASS.
+The 256-entry levels miss the mixed-stream goal at 249 clocks and, as laid out, setup at
+SS by a few picoseconds, and two levels were not laid out (Known Limits). The columns of
+`dwu_q256_1g2` and `dwu_q256_compact` and every figure not marked R51 are release 1.8's
+(run R49), before the write hold. Rates are in quads per kiloclock.
 
 | Target | Limit | `dwu` | `dwu_eco` | `dwu_q256` | `dwu_q256_eco` | `dwu_q256_1g2` | `dwu_q256_lp` | `dwu_q256_compact` | `dwu_q256_3buf` | Measured by |
 |---|---|---|---|---|---|---|---|---|---|---|
 | Core clock period | 1000 ps, grade 833 ps | 1000 ps | 1000 ps | 1000 ps | 1000 ps | 833 ps | 1000 ps | 1000 ps | 1000 ps | signoff sdc |
 | Rate, workload / kills split, alpha-tested streams | at least 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | bench `workload`, `split_kills` |
 | Rate, round trip / overdraw, alpha-tested streams | at least 1000 | 1000 at 127 | 1000 at 127 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | bench `round_trip`, `overdraw` |
-| Rate, mixed / opaque streams, at round trips 20 and 127 or 249 | at least 1000 | 990, not met / 1000 | 990, not met / 1000 | 925, not met / 1000 | 925, not met / 1000 | 925, not met / 1000 | 925, not met / 1000 | 925, not met / 1000 | 925, not met / 1000 | bench `round_trip` |
+| Rate, mixed / opaque streams, at round trips 20 and 127 or 249 | at least 1000 | 1000 / 1000 (R51) | 1000 / 1000 | 984, not met / 1000 (R51) | 984, not met / 1000 | 984, not met / 1000 (bench, R50) | 984, not met / 1000 (R51) | 984, not met / 1000 (bench, R50) | 984, not met / 1000 (bench, R50) | bench `round_trip` |
 | Rate, light tiles of 256 quads | at least 940 at `dwu_q256_3buf` |  |  |  |  |  | 657, own run |  | 985 | bench `light_tiles` |
 | Pass/kill latency, uncontended | at most 7 clocks | 6 | 6 | 6 | 6 | 6 | 6 | 6 | 6 | bench `latency` |
 | Identifier register | reports the depth | 0x44570100 | 0x44570100 | 0x44570100 | 0x44570110 | 0x44570110 | 0x44570110 | 0x44570110 | 0x44570111 | bench `ring` |
 | Line and branch coverage | at least 90% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | signoff coverage |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 28 / 19 | 30 / 17 | 30 / 17 | 29 / 17 | 29 / 16 | 29 / 16 | 28 / 16 | signoff mutants |
-| Setup slack, SS / TT / FF | at least 0 | +17.8 / +118.2 / +172.3 ps | +14.7 / +114.6 / +166.4 ps | +30.3 / +122.1 / +170.3 ps | +32.0 / +120.8 / +170.4 ps | +4.3 / +74.0 / +107.9 ps | +27.1 / +125.0 / +172.1 ps | +25.8 / +118.0 / +167.3 ps | +21.7 / +110.6 / +158.4 ps | signoff slack |
-| Hold slack, both modes, SS / TT / FF | at least 0 | +20.0 / +10.6 / +2.5 ps | +31.2 / +22.0 / +13.1 ps | +24.4 / +13.6 / +6.4 ps | +24.4 / +13.6 / +7.7 ps | +20.3 / +16.3 / +8.8 ps | +28.7 / +15.6 / +8.8 ps | +21.9 / +12.4 / +7.1 ps | +29.0 / +16.8 / +9.3 ps | signoff slack |
+| Setup slack, SS / TT / FF | at least 0 | +14.9 ps at SS (R51) | +14.7 / +114.6 / +166.4 ps | -3.7 ps at SS, not met (R51) | +32.0 / +120.8 / +170.4 ps | +4.3 / +74.0 / +107.9 ps | -16.7 ps at SS, not met (R51) | +25.8 / +118.0 / +167.3 ps | +21.7 / +110.6 / +158.4 ps | signoff slack |
+| Hold slack, both modes, SS / TT / FF | at least 0 | +6.2 ps, worst (R51) | +31.2 / +22.0 / +13.1 ps | +5.0 ps, worst (R51) | +24.4 / +13.6 / +7.7 ps | +20.3 / +16.3 / +8.8 ps | +9.5 ps, worst (R51) | +21.9 / +12.4 / +7.1 ps | +29.0 / +16.8 / +9.3 ps | signoff slack |
 | Insertion delay of clk, SS / TT / FF | at most 350 ps | 221 / 164 / 133 ps | 223 / 166 / 134 ps | 234 / 171 / 136 ps | 234 / 171 / 136 ps | 297 / 217 / 173 ps | 246 / 181 / 145 ps | 254 / 189 / 154 ps | 261 / 193 / 157 ps | `make clock-report` |
 | Skew of clk, SS / TT / FF | at most 80 ps | 19 / 19 / 20 ps | 19 / 19 / 19 ps | 25 / 18 / 17 ps | 25 / 18 / 17 ps | 73 / 52 / 42 ps | 34 / 26 / 21 ps | 49 / 40 / 37 ps | 43 / 33 / 31 ps | `make clock-report` |
 | Port registers' clock arrival | within 5% of the period |  |  |  |  | 6.5 ps from the mean, 28 offset registers listed | 11.6 ps from the mean | 31.1 ps from the mean | 23.0 ps from the mean | signoff clocks |
@@ -57,7 +58,7 @@ Every own check passes. Rates are in quads per kiloclock.
 | Utilization at the frozen outline | recorded | 62.7% | 70.4% | 61.7% | 61.9% | 66.1% | 62.1% | 74.7% | 61.3% | `make design-report` |
 | Placed instances | about 50,000 | 39,169 | 46,910 | 52,424 | 52,884 | 58,233 | 53,301 | 53,752 | 57,121 | signoff placement |
 | Router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | signoff |
-| Power on the workload | recorded, at most 100 mW when gated | 88.4 mW | 89.7 mW | 125.5 mW | 125.5 mW | 153.2 mW | 82.5 mW | 82.4 mW | 91.7 mW | signoff power |
+| Power on the workload | recorded, at most 100 mW when gated | 89.3 mW (R51) | 89.7 mW | 126.5 mW (R51) | 125.5 mW | 153.2 mW | 83.5 mW (R51) | 82.4 mW | 91.7 mW | signoff power |
 | Power over the bench's steady window | recorded |  |  |  | 129.2 mW |  | 98.7 mW | 98.7 mW | 108.4 mW | `make steady-power`, own run |
 
 Power and IR drop include the requirements' macro estimates (integration notes), and the
@@ -71,12 +72,22 @@ one per level and change), [interface](doc/interface.rst), [review table](doc/de
 
 ## Known Limits
 
-One item stands in `tb/pending`, with its figure and cause:
+Release 1.9 leaves these items open:
 
-- `bench_mixed_quads_per_kiloclock`, 990 at `dwu` and `dwu_eco` and 925 at the
-  256-entry levels against 1000. Mixed streams hold one quad per clock at a round trip
-  of 20 clocks but not at 127 or 249, where the waiting commits outnumber the eight
-  write slots (specification, Section 10.4).
+- `bench_mixed_quads_per_kiloclock` at the 256-entry levels, listed in `tb/pending`: 984
+  with kinds drawn per quad and in blocks of 32 and 995 with layers at 249 clocks, and one
+  quad per clock up to 245 clocks. A commit there must be written in the clock after its
+  result (specification, Section 10.4).
+- Setup at SS as laid out in R51: -3.7 ps at `dwu_q256` (from `cr_entry` into the write
+  slots' order) and -16.7 ps at `dwu_q256_lp` (into the entry counters), and at
+  `dwu_q256` a scan lockup latch behind the first stage of a synchronizer (sign-off
+  crossings).
+- `dwu_q256_1g2` misses setup at global route by 139 ps at 833 ps, from `cr_entry` to the
+  queue read address, so its detailed route does not start, and `dwu_q256_compact`
+  overflows at global route at 85% placed utilization. Neither is laid out with the write
+  hold, and their release 1.8 databases do not match the RTL.
+- The write hold adds about 9,500 cells at `dwu` and 20,000 at the 256-entry levels.
+
 These limits remain:
 
 - The macros have typical views only, so their timing carries a 10% derate, and slack,
