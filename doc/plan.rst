@@ -3075,7 +3075,7 @@ new ``dwu`` (run R51). Outlines, pins and pin orders are unchanged. The write
 hold adds about 9,500 cells at ``dwu`` and 20,000 at the 256-entry levels, so
 placed utilization at the frozen outlines rose, to 67.2% at ``dwu`` and 71.0%
 at ``dwu_q256_lp``, and the outlines of ``dwu_q256_compact`` and
-``dwu_q256_3buf`` now start at 81.9% and 66.1%; the layout check holds each
+``dwu_q256_3buf`` now start at 81.9% and 66.0%; the layout check holds each
 level to these figures. The detailed router is called again while violations
 are left, which cleared 49 at ``dwu_q256``, and the functional ECO of
 ``dwu_q256_eco`` keeps every start cell untouched through its hold repair.

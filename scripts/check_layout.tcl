@@ -16,7 +16,7 @@ open_stage $stage
 # commit stage's write slots and write hold (specification, Sections 26 and
 # 29) added cells after they were sized, so these levels are held to the
 # start that the repaired design gives at the frozen outline.
-array set repaired_start {dwu_q256_compact 0.819 dwu_q256_3buf 0.661}
+array set repaired_start {dwu_q256_compact 0.819 dwu_q256_3buf 0.660}
 if {[info exists repaired_start($design_level)]} {
     set start_utilization $repaired_start($design_level)
 }

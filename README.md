@@ -114,8 +114,8 @@ These limits remain:
   more at the gated levels only hold a macro gate open, and the gate-duty check fails
   both. One at `dwu_q256_3buf` reads a store macro in idle clocks, and the gate-access
   check fails it (verification, Section 8).
-- The integration notes give the per-level figures of release run R49, except those
-  that R49 does not print, which keep their earlier runs (integration notes, Section 1).
+- The integration notes give the per-level figures of release run R49, before the write
+  hold, and are not yet brought to R51 (integration notes, Section 1).
 - The hand-off check shows that each timing model matches its layout, not that the
   timing is right. The four-state reset does not run on the routed netlist of `dwu`.
 
