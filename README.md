@@ -50,7 +50,7 @@ SS by a few picoseconds, and two levels were not laid out (Known Limits). The co
 | Static IR drop per rail | at most 2.5% | 1.76% | 1.76% | 2.00% | 2.00% | 1.28% | 1.12% | 0.71% | 0.83% | signoff ir |
 | SLVT share, SLVT sequential | at most 32%, none | 4.6%, 0 | 6.8%, 0 | 6.2%, 0 | 6.1%, 0 | 9.9%, 0 | 1.8%, 0 | 5.6%, 0 | 9.3%, 0 | `make design-report` |
 | Withdrawn-cell instances | none after the kit update | 16,710 | 0 | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | `make design-report` |
-| Outline, die area | frozen outline, at most 19,500 um2 when compact | 17,089 of 17,090 um2 | 17,089 of 17,090 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 19,411 um2; starts at 65%, not 54%, to recover area | 26,724 um2 (at most 27,000) | signoff goals |
+| Outline, die area | frozen outline, at most 19,500 um2 when compact | 17,089 of 17,090 um2 | 17,089 of 17,090 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 19,411 um2; starts at 81.9% with the write hold (65% when sized) | 26,724 um2 (at most 27,000); starts at 66.0% with the write hold | signoff goals |
 | Pins, pin order, outline | as frozen, or as `dwu_q256` |  | 0 changes |  | 0 changes | 543 of 543 pins equal | 543 of 543 pins equal | 543 of 543 by edge, order, layer | 543 of 543 by edge, order, layer | signoff frozen, `make pin-check` |
 | Tree, placement, macros of an ECO | as released |  | 12 of 12 macros equal |  | 0 changes, 16 of 16 macros equal |  |  |  |  | signoff frozen, `make macro-check` |
 | Clock gates on the macros | recorded | none | none | none | none | none | 8 | 8 | 10 | `lowpower/` patch |
