@@ -125,8 +125,9 @@ modelled, so the word-major, bank-minor order of the transfers is reduced to
 
 Each rule of the pipeline model is one clock edge. The environment chooses,
 for each clock, the arriving quad, the test outcome of the quad in RD, whether
-the combiner presents its next result and with which kill bits, and
-``pk_ready``. The tables are listed below.
+the combiner presents its next result and with which kill bits, whether it
+loses a result, ``pk_ready`` and the front write slot. The tables are listed
+below.
 
 ====================  ==================================================================
 Table                 Contents
@@ -135,15 +136,21 @@ Hold queue            every quad from acceptance until its read issues. HZ and H
                       are its two oldest places.
 HZ                    compare of the quad's word with valid tags, the unwritten words
                       of the write slots, alpha-tested quads in HR, read, RD and TS,
-                      and landed quads
-HR                    registered stall. On a hit the HR and HZ quads are dropped and
-                      the hold queue replays from the HR quad.
+                      landed quads and a holding quad in TS
+HR                    registered stall, or the late hit of a holding quad in TS. On
+                      a hit the HR and HZ quads are dropped and the hold queue
+                      replays from the HR quad.
 Read                  store word as read at the edge, merged with the TS write
-RD                    merged again with the TS write, then tested
-TS                    pass/kill driven, store write driven, entry allocated or landed
-Tag array             valid, word, candidate mask, new value and test-time value
-Pass/kill FIFO        four slots, landing slots for quads without an entry, bypass
-                      to ``pk_`` when empty
+RD                    merged again with the TS write, then tested. An immediate
+                      quad that writes decides here whether to hold its write.
+TS                    pass/kill driven, store write driven unless held, entry
+                      allocated or landed
+Deferred queue        positions from head to tail, each a tentative entry, a held
+                      write, an entry resolved in place or a hole left by the scan
+Tag array             valid, awaits, resolved, word, candidate mask, new value and
+                      test-time value
+Pass/kill FIFO        four slots, landing slots for tentative and holding quads
+                      without a position, bypass to ``pk_`` when empty
 Write slots           unwritten words with their data, oldest first, and the oldest
                       one's waiting time
 Store                 all words on one bank, so every read, test write and commit
@@ -151,14 +158,33 @@ Store                 all words on one bank, so every read, test write and commi
 ====================  ==================================================================
 
 Only the stalls and bypasses of the plan are modelled. HR issues its read when
-its stall bit is clear, the pass/kill FIFO has room for every quad past its
-read and the issuing one, and no TS write or oldest write slot past its
-patience takes the bank. The environment chooses the front slot among the
-waiting ones, which covers every order of the specification's choice, except
-that an oldest slot past its patience is the front. The front slot writes
-when neither the TS write nor a read takes the bank. A result is taken while
-a write slot is free. The only bypasses are the two merges of the TS write
+its stall bit is clear, no late hit applies, the pass/kill FIFO has room for
+every quad past its read and the issuing one, and no TS write, holding quad
+with a waiting slot, or oldest write slot past its patience takes the bank.
+The environment chooses the front slot among the waiting ones, except that an
+oldest slot past its patience is the front. The front slot writes when neither
+the TS write nor a read takes the bank, and always in the clock in which a
+holding quad is in TS. The only bypasses are the two merges of the TS write
 and the FIFO bypass.
+
+The write hold follows the specification. A quad in RD that is not
+alpha-tested and writes holds its write when a write slot waits and the
+positions in use plus the landed quads leave a position free, unless a quad
+in read or HR is on its word (M12). A holding quad does not write the store
+at TS, still forwards its TS data, and lands or takes the next position
+without a combiner number.
+
+The commit head walks positions in order. A tentative entry at the head takes
+a result that names it while a write slot is free. A result for a younger
+entry releases an awaiting head as fully killed. Any other result is applied
+in place to the oldest entry that awaits one (M13): its candidate mask loses
+the killed pixels, it stops awaiting and is marked resolved. A result for a
+younger entry instead resolves that oldest entry as fully killed and stays
+offered, one entry per clock. A held or resolved entry at the head goes to a
+free write slot, or leaves without a write if it has no candidate, and a hole
+is passed in one clock. The scan sends the oldest held or resolved entry past
+the head to a slot that is still free after the head's push, and leaves a
+hole.
 
 3.2 Sizes
 ---------
@@ -171,21 +197,27 @@ Size                     Value    Reason
 Store words              3        three alpha quads on distinct words fill two entries
                                   and land a third
 Pixels per word          2        partner pixel of a blind write
-Hold queue               3        HZ, HR and one waiting quad
-Queue entries            2        entry order and a result waiting for the commit
+Hold queue               2        HZ and HR
+Queue entries            2        entry order, a result waiting for the commit, and
+                                  a held write beside a tentative entry
 Pass/kill FIFO           4        as specified
-Write slots              2        one for each entry
-Commit patience          2        clocks before the oldest slot takes the bank from
+Write slots              1        a full slot, so that a result is applied in place
+Commit patience          1        clock before the oldest slot takes the bank from
                                   reads
 Quads per tile           4        landing needs three alpha quads and one more quad
+Lost results             1        a tile loses at most one result, never the last
+                                  one owed
+Scan distance            1        position past the head
 Round trip               free     from one clock to unbounded
 =======================  =======  ====================================================
 
-Depth values are abstracted to one marked quad per tile, which writes 1 where
-every other quad writes 0, and the test outcome is chosen freely. A read that
-misses the marked write, or sees it after a later write, gives a wrong value.
-Coverage is always full, because the test outcome already picks any subset of
-a word's pixels and hazards and reads are per word.
+The hold queue, the commit patience and the write slots were cut from 3, 2
+and 2 for the results applied in place, with which the check ran past five minutes at the earlier
+sizes. Depth values are abstracted to one marked quad per tile, which writes 1
+where every other quad writes 0, and the test outcome is chosen freely. A
+read that misses the marked write, or sees it after a later write, gives a
+wrong value. Coverage is always full, because the test outcome already picks
+any subset of a word's pixels and hazards and reads are per word.
 
 3.3 Checks
 ----------
@@ -197,13 +229,15 @@ Class        Check
 ===========  ==============================================================================
 Ownership    No test write or commit write to a word with a pending entry, a landed
              quad or, for a test write, an unwritten commit word. One pending entry per
-             word. No overflow of the pass/kill FIFO. An alpha-tested quad never leaves
-             TS without an entry or a landing slot.
+             word. No overflow of the pass/kill FIFO. A tentative or holding quad never
+             leaves TS without a position or a landing slot. No two writes on the bank
+             in one clock.
 Data         The word that RD tests, after both merges, equals the sequential result,
              and no result is owed on it. When the buffer finishes, every store word
-             equals the sequential result.
-Order        Pass/kill transfers in quad order and entries in allocation order. Every
-             result taken names the oldest pending entry.
+             equals the sequential result. A lost result counts as fully killed.
+Order        Pass/kill transfers in quad order and tentative entries in number order.
+             Every result taken, at the head or in place, names the oldest entry that
+             awaits one.
 Deadlock     No stuttering deadlock, with a combiner that takes no pass/kill while it
              offers a result, which is the worst legal combiner for the
              ``cr_ready`` rule.
@@ -211,9 +245,12 @@ Deadlock     No stuttering deadlock, with a combiner that takes no pass/kill whi
 
 Cover properties show that the model reaches a replay, both merges, a landed
 quad behind a full queue, a full pass/kill FIFO, a commit past its patience,
-two waiting commits and a result taken beside a waiting commit. With two
-entries the two write slots cannot both be full while a third result waits,
-so the result held by full slots is left to the bench's ``pk_stall`` run.
+full write slots, a result beside a waiting commit, a held write, a late
+hit, a held write at the head and by the scan, a hole at the head, a result
+applied in place, a head resolved as fully killed, and a resolved write at
+the head. With one write slot the scan has no second free slot, and an older
+entry resolved in place as fully killed needs more entries than these sizes
+have, so those two cases are left to the bench.
 
 3.4 Left Out
 ------------
@@ -228,6 +265,20 @@ returns to reset. Starvation of a commit by reads is not checked, because
 deadlock detection sees only states without progress. The hold of a result
 while five slots wait for its bank is a delay of the result, which the
 combiner's free timing already covers, and is not modelled.
+
+With a hold queue of two places, no quad waits behind HZ, so a replay never
+has a third quad to drop and a quad reaches HZ only from the input. With a
+patience of one clock, a write slot never waits two clocks behind reads before
+it takes the bank. The scan may send a write one position past the head,
+where the design needs three, because the model clears the entry at once
+where the design clears it two clocks after the push. The scan sends in every
+clock in which it finds a write and a slot is free, so its per-bank limit and
+spare-slot rule, under which the design lets a write wait, are left out. The
+place search of the design leaves out the entry released in the previous
+clock, whose tag is still valid. The model clears a released tag at once. A
+stray result and a second lost result in one tile are left to the bench's
+``result_errors`` run. A holding quad that waits for a position was not
+reached at these sizes.
 
 4. Decisions
 ============
@@ -264,6 +315,15 @@ M10   The combiner evaluates alpha for every pixel in ``pk_pass`` or ``pk_cand``
 M11   The landing slots are used only when the pending entries sit on distinct
       words, because two pending entries never share a word. A test of the
       landing slots must fill the queue with alpha-tested quads on distinct words.
+M12   A quad in RD holds its write only when no quad in read or HR is on one of
+      its words. Such a quad passed HZ before the holding quad had a claim, so
+      it would write the store ahead of the held write. Quads that reach HR
+      later are sent back to HZ by the late hit.
+M13   A result that the head cannot take in its clock is applied in place to
+      the oldest entry that awaits a result, which then leaves like a held
+      write, at the head or by the scan. M5 still holds for the head. A result
+      for a younger entry resolves each older awaiting entry as fully killed,
+      one per clock, and sets the skip error bit.
 ====  ===========================================================================
 
 5. Findings
@@ -307,7 +367,22 @@ No in-flight compare          Pipeline. An alpha-tested quad is followed at once
                               and tests the word while a result is owed.
 No merge                      Pipeline. Two back-to-back non-alpha quads on one word. The second
                               reads before the first writes and tests the old value.
+Hold ignores the next quads   Pipeline. Two immediate quads on one word. The first holds while
+                              the urgent write slot drains, the second finds no slot waiting and
+                              writes the store while the held write is pending. The write_order
+                              phase of the round_trip run reproduces it on the RTL.
+Place keeps killed pixels     Pipeline. A result applied in place leaves a killed candidate in
+                              the entry, and the tile finishes with a store word that differs
+                              from sequential order.
+No late hit                   Pipeline. Found during development: an alpha quad's result leaves a
+                              write slot waiting, an immediate quad holds, and an alpha quad on
+                              its word in HR reads the store before the held write is in it.
+Held write also at TS         Pipeline. Found during development: the holding quad writes the
+                              store while the waiting slot takes the bank in the same clock.
 ============================  =====================================================================
+
+The last two were found with the model of the hold before results were
+applied in place, and were not run again at the sizes of Section 3.2.
 
 6. Last Run
 ===========
@@ -319,11 +394,16 @@ below. The time is that of the verifier, without generation and compilation.
 Model       States        Time      Result
 ==========  ============  ========  ==========
 messages    8,704,711     36 s      pass
-pipeline    1,698,033     122 s     pass
+pipeline    2,013,927     249 s     pass
 ==========  ============  ========  ==========
 
+The message model was not run again with the write hold, which does not
+change its messages. The pipeline run shared the machine with layout and
+sign-off runs.
+
 The last run of ``make -C model alternatives`` gave the counterexamples of
-Section 5 at the points below.
+Section 5 at the points below. The pipeline rows before the hold were not run
+again at the sizes of Section 3.2.
 
 ==================================  ==========  ======  =================================================
 Alternative                         States      Time    First error
@@ -339,6 +419,10 @@ pipeline, no commit compare         123,698     4 s     test read a stale value
 pipeline, no in-flight compare      32,233      1 s     test read a word with a result still owed
 pipeline, no merge                  26,829      1 s     test read a stale value
 pipeline, ``cr_ready`` on pk        154,627     5 s     deadlock
+pipeline, hold ignores the next      937,646     52 s    test write to a word with a pending entry
+quads
+pipeline, place keeps killed pixels  829,820     48 s    tile finished with a store word that differs
+                                                        from sequential order
 ==================================  ==========  ======  =================================================
 
 7. Queue Depth

@@ -32,6 +32,10 @@ alternatives:
 	$(RUN) pipeline NO_FLIGHT_COMPARE
 	$(RUN) pipeline NO_READ_MERGE
 	$(RUN) pipeline CR_NEEDS_PK
+	$(RUN) pipeline NO_LATE_HIT
+	$(RUN) pipeline HOLD_IGNORES_NEXT
+	$(RUN) pipeline HOLD_WRITES_STORE
+	$(RUN) pipeline PLACE_KEEPS_KILLED
 	BUFFERS=3 $(RUN) messages PLAN_FINISH
 	BUFFERS=3 $(RUN) messages NO_CAND_MASK
 	BUFFERS=3 $(RUN) messages ENGINE_ANY_ORDER

@@ -9,12 +9,13 @@
 
 const
   WORDS       : 3;
-  HOLD_DEPTH  : 3;
+  HOLD_DEPTH  : 2;
   QUEUE_DEPTH : 2;
   FIFO_DEPTH  : 4;
-  PATIENCE    : 2;
-  WRITE_SLOTS : 2;
+  PATIENCE    : 1;
+  WRITE_SLOTS : 1;
   TILE_QUADS  : 4;
+  SCAN_DISTANCE : 1;
 
 -- Each flag brings back one rule that the specification replaced, so that
 -- its counterexample can be shown again. The checked model has all of them
@@ -26,6 +27,11 @@ const
   NO_FLIGHT_COMPARE : false;
   NO_READ_MERGE     : false;
   CR_NEEDS_PK       : false;
+  NO_LATE_HIT       : false;
+  NO_HOLD_CLAIM     : false;
+  HOLD_WRITES_STORE : false;
+  HOLD_IGNORES_NEXT : false;
+  PLACE_KEEPS_KILLED : false;
 
 -- ======================================================================
 -- Types
@@ -54,16 +60,24 @@ type
     last     : boolean;
   end;
 
+  -- hold is defined in TS only
   stage_t : record
     valid : boolean;
     quad  : quad_t;
     data  : data_t;
     write : pixels_t;
+    hold  : boolean;
   end;
 
+  -- a position past the head without valid is a hole left by the scan, and
+  -- only alpha entries carry a combiner number. An entry that neither
+  -- awaits nor is resolved is a held write.
   entry_rec_t : record
-    valid : boolean;
-    word  : word_t;
+    valid    : boolean;
+    awaits   : boolean;
+    resolved : boolean;
+    number : entry_t;
+    word   : word_t;
     cand  : pixels_t;
     value : value_t;
     old   : data_t;
@@ -73,7 +87,7 @@ type
     order     : boolean;
     tentative : boolean;
     landed    : boolean;
-    entry     : entry_t;
+    number    : entry_t;
     word      : word_t;
     cand      : pixels_t;
     value     : value_t;
@@ -104,11 +118,13 @@ type
     ts          : stage_t;
     last_left   : boolean;
 
-    -- tag array and deferred queue
+    -- tag array and deferred queue, positions from head to tail
     entries     : array [entry_t] of entry_rec_t;
     head        : entry_t;
     tail        : entry_t;
     pending     : 0..QUEUE_DEPTH;
+    next_number : entry_t;
+    first_number : entry_t;
 
     -- pass/kill FIFO with landing slots
     fifo        : array [slot_t] of pk_t;
@@ -122,12 +138,13 @@ type
 
     -- combiner
     expect_order : boolean;
-    expect_entry : entry_t;
+    expect_number : entry_t;
     due          : 0..QUEUE_DEPTH;
-    due_entry    : entry_t;
+    due_number   : entry_t;
     cr_valid     : boolean;
-    cr_entry     : entry_t;
+    cr_number    : entry_t;
     cr_kill      : pixels_t;
+    lost_used    : boolean;
 
     -- sequential reference
     golden      : array [word_t] of data_t;
@@ -180,6 +197,21 @@ begin
   error "no landed quad";
 end;
 
+function landed_count() : 0..FIFO_DEPTH;
+var
+  count : 0..FIFO_DEPTH;
+begin
+  count := 0;
+  for i : slot_t do
+    if i < s.fifo_count then
+      if s.fifo[i].landed then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
 -- A commit slot still has to write the word
 function commit_on(w : word_t) : boolean;
 begin
@@ -199,6 +231,17 @@ begin
   return s.commit_count > 0 & s.commit[0].wait = PATIENCE;
 end;
 
+-- An immediate quad in TS that writes, holding its write or not
+function ts_forwards() : boolean;
+begin
+  return s.ts.valid & !s.ts.quad.alpha & any(s.ts.write);
+end;
+
+function ts_holds() : boolean;
+begin
+  return ts_forwards() & s.ts.hold;
+end;
+
 -- Hazard compare
 function word_busy(w : word_t) : boolean;
 begin
@@ -216,6 +259,10 @@ begin
         return true;
       end;
     end;
+  end;
+  -- a holding quad has landed by the time it is in TS
+  if ts_holds() & s.ts.quad.word = w & !NO_HOLD_CLAIM then
+    return true;
   end;
   if NO_FLIGHT_COMPARE then
     return false;
@@ -277,7 +324,19 @@ end;
 
 function ts_writes() : boolean;
 begin
-  return s.ts.valid & !s.ts.quad.alpha & any(s.ts.write);
+  return ts_forwards() & (!s.ts.hold | HOLD_WRITES_STORE);
+end;
+
+-- HR quad on the word of a holding quad in TS goes back to HZ
+function late_hit() : boolean;
+begin
+  return !NO_LATE_HIT & s.hr_valid & ts_holds() & any(s.hold[0].coverage)
+       & s.hold[0].word = s.ts.quad.word;
+end;
+
+function hr_stalled() : boolean;
+begin
+  return s.hr_stall | late_hit();
 end;
 
 function ts_word() : data_t;
@@ -292,7 +351,7 @@ end;
 
 function merge_ts(w : word_t; d : data_t) : data_t;
 begin
-  if ts_writes() & s.ts.quad.word = w then
+  if ts_forwards() & s.ts.quad.word = w then
     return ts_word();
   end;
   return d;
@@ -304,7 +363,7 @@ var
   past_read : 0..3;
   q : quad_t;
 begin
-  if !s.hr_valid | s.hr_stall then
+  if !s.hr_valid | hr_stalled() then
     return false;
   end;
   past_read := (s.reading.valid ? 1 : 0) + (s.rd.valid ? 1 : 0) + (s.ts.valid ? 1 : 0);
@@ -321,6 +380,10 @@ begin
   if urgent() then
     return false;
   end;
+  -- the waiting write takes the bank that the holding quad left
+  if ts_holds() & s.commit_count > 0 then
+    return false;
+  end;
   return true;
 end;
 
@@ -329,6 +392,9 @@ function commit_go(front : write_t) : boolean;
 begin
   if front >= s.commit_count then
     return false;
+  end;
+  if ts_holds() then
+    return true;
   end;
   if ts_writes() then
     return false;
@@ -339,9 +405,113 @@ begin
   return true;
 end;
 
-function ts_needs_entry() : boolean;
+function ts_tentative() : boolean;
 begin
   return s.ts.valid & s.ts.quad.alpha & any(s.ts.write);
+end;
+
+-- Tentative and holding quads take a queue position
+function ts_needs_entry() : boolean;
+begin
+  return ts_tentative() | ts_holds();
+end;
+
+-- Decided in RD, with a position free after the landed quads. A quad
+-- in read or HR on the same word would write the store ahead of the held
+-- write, so the quad in RD then writes at once.
+function rd_holds() : boolean;
+var
+  w : word_t;
+begin
+  if !s.rd.valid | s.rd.quad.alpha | !any(s.rd.quad.coverage) | s.commit_count = 0 then
+    return false;
+  end;
+  if s.pending + landed_count() >= QUEUE_DEPTH then
+    return false;
+  end;
+  if HOLD_IGNORES_NEXT then
+    return true;
+  end;
+  w := s.rd.quad.word;
+  if s.reading.valid & any(s.reading.quad.coverage) & s.reading.quad.word = w then
+    return false;
+  end;
+  if s.hr_valid & any(s.hold[0].coverage) & s.hold[0].word = w then
+    return false;
+  end;
+  return true;
+end;
+
+function head_entry() : boolean;
+begin
+  return s.pending > 0 & s.entries[s.head].valid;
+end;
+
+function head_hole() : boolean;
+begin
+  return s.pending > 0 & !s.entries[s.head].valid;
+end;
+
+function held_release() : boolean;
+begin
+  return head_entry() & !s.entries[s.head].awaits & s.commit_count < WRITE_SLOTS;
+end;
+
+-- Write of a held or resolved entry, its candidates new and the rest old
+procedure push_entry(var n : state_t; e : entry_t);
+begin
+  if any(s.entries[e].cand) then
+    n.commit[n.commit_count].valid := true;
+    n.commit[n.commit_count].word := s.entries[e].word;
+    n.commit[n.commit_count].wait := 0;
+    for p : pixel_t do
+      n.commit[n.commit_count].data[p] := s.entries[e].cand[p] ? s.entries[e].value : s.entries[e].old[p];
+    end;
+    n.commit_count := n.commit_count + 1;
+  end;
+end;
+
+-- Oldest held or resolved entry at least SCAN_DISTANCE positions past the head
+function scan_found() : boolean;
+var
+  e : entry_t;
+begin
+  for k : entry_t do
+    if k >= SCAN_DISTANCE & k < s.pending then
+      e := (s.head + k) % QUEUE_DEPTH;
+      if s.entries[e].valid & !s.entries[e].awaits then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function scan_entry() : entry_t;
+var
+  e : entry_t;
+begin
+  for k : entry_t do
+    if k >= SCAN_DISTANCE & k < s.pending then
+      e := (s.head + k) % QUEUE_DEPTH;
+      if s.entries[e].valid & !s.entries[e].awaits then
+        return e;
+      end;
+    end;
+  end;
+  error "no held write to scan";
+end;
+
+function numbered(number : entry_t) : entry_t;
+begin
+  for e : entry_t do
+    if s.entries[e].valid & s.entries[e].awaits then
+      if s.entries[e].number = number then
+        return e;
+      end;
+    end;
+  end;
+  error "no pending entry with the combiner's number";
 end;
 
 -- TS takes an entry directly only when no landed quad is older
@@ -358,14 +528,66 @@ begin
   return s.ts.valid & (!ts_needs_entry() | ts_direct());
 end;
 
-function cr_ready() : boolean;
+-- Oldest installed entry that awaits its result
+function place_found() : boolean;
+var
+  e : entry_t;
 begin
-  return s.commit_count < WRITE_SLOTS & (!CR_NEEDS_PK | s.fifo_count = 0);
+  for k : entry_t do
+    if k < s.pending then
+      e := (s.head + k) % QUEUE_DEPTH;
+      if s.entries[e].valid & s.entries[e].awaits then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function place_entry() : entry_t;
+var
+  e : entry_t;
+begin
+  for k : entry_t do
+    if k < s.pending then
+      e := (s.head + k) % QUEUE_DEPTH;
+      if s.entries[e].valid & s.entries[e].awaits then
+        return e;
+      end;
+    end;
+  end;
+  error "no entry awaits a result";
+end;
+
+function result_usable() : boolean;
+begin
+  return s.cr_valid & (!CR_NEEDS_PK | s.fifo_count = 0);
+end;
+
+-- The head takes a result for its own entry when a write slot is free
+function head_resolves() : boolean;
+begin
+  return result_usable() & head_entry() & s.entries[s.head].awaits
+       & s.cr_number = s.first_number & s.commit_count < WRITE_SLOTS;
+end;
+
+-- A result for a younger entry releases an awaiting head as fully killed
+function head_skips() : boolean;
+begin
+  return result_usable() & head_entry() & s.entries[s.head].awaits
+       & s.cr_number != s.first_number;
+end;
+
+-- Otherwise the result is applied in place to the oldest awaiting entry,
+-- or that entry is resolved as fully killed for a younger result
+function result_placed() : boolean;
+begin
+  return result_usable() & !head_resolves() & !head_skips() & place_found();
 end;
 
 function cr_taken() : boolean;
 begin
-  return s.cr_valid & cr_ready();
+  return head_resolves() | (result_placed() & s.cr_number = s.first_number);
 end;
 
 function busy() : boolean;
@@ -413,6 +635,8 @@ begin
   s.head := 0;
   s.tail := 0;
   s.pending := 0;
+  s.next_number := 0;
+  s.first_number := 0;
   s.fifo_count := 0;
   undefine s.commit;
   s.commit_count := 0;
@@ -425,10 +649,11 @@ begin
   end;
   s.finished := false;
   s.expect_order := false;
-  s.expect_entry := 0;
+  s.expect_number := 0;
   s.due := 0;
-  s.due_entry := 0;
+  s.due_number := 0;
   s.cr_valid := false;
+  s.lost_used := false;
 end;
 
 startstate "reset"
@@ -440,7 +665,8 @@ end;
 -- ======================================================================
 
 procedure clock(arrive : boolean; arrival : quad_t; test : pixels_t;
-                present : boolean; kill : pixels_t; pk_ready : boolean; front : write_t);
+                present : boolean; lose : boolean; kill : pixels_t; pk_ready : boolean; front : write_t;
+                scan : boolean);
 var
   n       : state_t;
   issue   : boolean;
@@ -455,10 +681,11 @@ var
   slot    : slot_t;
   sent    : boolean;
   e       : entry_t;
+  hold    : boolean;
 begin
   n := s;
   issue := hr_issue();
-  replay := s.hr_valid & s.hr_stall;
+  replay := s.hr_valid & hr_stalled();
   hit := hz_hit();
   go := commit_go(front);
 
@@ -469,6 +696,8 @@ begin
     assert !commit_on(w) "test write to a word the commit has still to write";
     n.store[w] := ts_word();
   end;
+  assert !(ts_writes() & go) "two writes on the single-port bank in one clock";
+
   -- the slots behind a written one move up, and a new oldest starts its wait
   if go then
     w := s.commit[front].word;
@@ -493,6 +722,11 @@ begin
     slot := oldest_landed();
     e := s.tail;
     n.entries[e].valid := true;
+    n.entries[e].awaits := s.fifo[slot].tentative;
+    n.entries[e].resolved := false;
+    if s.fifo[slot].tentative then
+      n.entries[e].number := s.fifo[slot].number;
+    end;
     n.entries[e].word := s.fifo[slot].word;
     n.entries[e].cand := s.fifo[slot].cand;
     n.entries[e].value := s.fifo[slot].value;
@@ -500,7 +734,6 @@ begin
     n.tail := (s.tail + 1) % QUEUE_DEPTH;
     n.pending := s.pending + 1;
     n.fifo[slot].landed := false;
-    n.fifo[slot].entry := e;
     undefine n.fifo[slot].word;
     undefine n.fifo[slot].cand;
     undefine n.fifo[slot].value;
@@ -511,18 +744,26 @@ begin
   undefine from_ts;
   if s.ts.valid then
     from_ts.order := s.ts.quad.order;
-    from_ts.tentative := ts_needs_entry();
+    from_ts.tentative := ts_tentative();
     from_ts.landed := false;
+    if ts_tentative() then
+      from_ts.number := s.next_number;
+      n.next_number := (s.next_number + 1) % QUEUE_DEPTH;
+    end;
     if ts_direct() then
       e := s.tail;
       n.entries[e].valid := true;
+      n.entries[e].awaits := ts_tentative();
+      n.entries[e].resolved := false;
+      if ts_tentative() then
+        n.entries[e].number := s.next_number;
+      end;
       n.entries[e].word := s.ts.quad.word;
       n.entries[e].cand := s.ts.write;
       n.entries[e].value := value_of(s.ts.quad.marked);
       n.entries[e].old := s.ts.data;
       n.tail := (s.tail + 1) % QUEUE_DEPTH;
       n.pending := s.pending + 1;
-      from_ts.entry := e;
     elsif ts_needs_entry() then
       assert !NO_LANDING "alpha quad left TS with no free entry";
       from_ts.landed := true;
@@ -555,8 +796,8 @@ begin
     assert out.order = s.expect_order "pass/kill out of quad order";
     n.expect_order := !s.expect_order;
     if out.tentative then
-      assert !out.landed & out.entry = s.expect_entry "entry out of order";
-      n.expect_entry := (s.expect_entry + 1) % QUEUE_DEPTH;
+      assert !out.landed & out.number = s.expect_number "entry out of order";
+      n.expect_number := (s.expect_number + 1) % QUEUE_DEPTH;
       n.due := s.due + 1;
     end;
   end;
@@ -566,10 +807,11 @@ begin
     n.fifo_count := n.fifo_count + 1;
   end;
 
-  -- combiner result
-  if cr_taken() then
-    e := s.cr_entry;
-    assert s.pending > 0 & e = s.head & s.entries[e].valid "result for an entry that is not the oldest";
+  -- commit head, one position per clock
+  if head_resolves() then
+    e := s.head;
+    assert s.entries[e].number = s.cr_number "result for an entry that is not the oldest";
+    n.first_number := (s.first_number + 1) % QUEUE_DEPTH;
     w := s.entries[e].word;
     for p : pixel_t do
       if s.entries[e].cand[p] & !s.cr_kill[p] then
@@ -591,20 +833,87 @@ begin
     n.head := (s.head + 1) % QUEUE_DEPTH;
     n.pending := n.pending - 1;
     n.cr_valid := false;
-    undefine n.cr_entry;
+    undefine n.cr_number;
     undefine n.cr_kill;
+  elsif head_skips() then
+    e := s.head;
+    n.first_number := (s.first_number + 1) % QUEUE_DEPTH;
+    n.owed[s.entries[e].word] := false;
+    undefine n.entries[e];
+    n.entries[e].valid := false;
+    n.head := (s.head + 1) % QUEUE_DEPTH;
+    n.pending := n.pending - 1;
+  elsif held_release() then
+    e := s.head;
+    push_entry(n, e);
+    undefine n.entries[e];
+    n.entries[e].valid := false;
+    n.head := (s.head + 1) % QUEUE_DEPTH;
+    n.pending := n.pending - 1;
+  elsif head_hole() then
+    n.head := (s.head + 1) % QUEUE_DEPTH;
+    n.pending := n.pending - 1;
   end;
+
+  -- result applied in place, or the oldest awaiting entry resolved as
+  -- fully killed ahead of a younger result
+  if result_placed() then
+    e := place_entry();
+    assert s.entries[e].number = s.first_number "result placed on an entry that is not the oldest";
+    w := s.entries[e].word;
+    n.first_number := (s.first_number + 1) % QUEUE_DEPTH;
+    n.owed[w] := false;
+    n.entries[e].awaits := false;
+    n.entries[e].resolved := true;
+    undefine n.entries[e].number;
+    if s.cr_number = s.first_number then
+      for p : pixel_t do
+        if s.entries[e].cand[p] & !s.cr_kill[p] then
+          n.golden[w][p] := s.entries[e].value;
+        end;
+        if !PLACE_KEEPS_KILLED then
+          n.entries[e].cand[p] := s.entries[e].cand[p] & !s.cr_kill[p];
+        end;
+      end;
+      n.cr_valid := false;
+      undefine n.cr_number;
+      undefine n.cr_kill;
+    else
+      for p : pixel_t do
+        n.entries[e].cand[p] := false;
+      end;
+    end;
+  end;
+
+  -- held or resolved write sent ahead by the scan, leaving a hole
+  if scan & scan_found() & n.commit_count < WRITE_SLOTS then
+    e := scan_entry();
+    push_entry(n, e);
+    undefine n.entries[e];
+    n.entries[e].valid := false;
+  end;
+
+  -- combiner result offered
   if present then
     n.cr_valid := true;
-    n.cr_entry := s.due_entry;
+    n.cr_number := s.due_number;
     n.cr_kill := kill;
-    n.due_entry := (s.due_entry + 1) % QUEUE_DEPTH;
+    n.due_number := (s.due_number + 1) % QUEUE_DEPTH;
     n.due := n.due - 1;
   end;
 
-  -- RD to TS: tests, and the check that the read saw every older write
+  -- a lost result, so that the next one names a younger entry
+  if lose then
+    n.due_number := (s.due_number + 1) % QUEUE_DEPTH;
+    n.due := n.due - 1;
+    n.lost_used := true;
+  end;
+
+  -- RD to TS: tests, the hold decision, and the check that the read saw
+  -- every older write
   if s.rd.valid then
     q := s.rd.quad;
+    hold := rd_holds() & any(q.coverage) & any(test);
     if any(q.coverage) then
       d := NO_READ_MERGE ? s.rd.data : merge_ts(q.word, s.rd.data);
       assert !s.owed[q.word] "test read a word with a result still owed";
@@ -629,6 +938,9 @@ begin
     n.ts.write := test;
     if any(q.coverage) then
       n.ts.data := d;
+    end;
+    if !q.alpha & any(test) then
+      n.ts.hold := hold;
     end;
   else
     clear_stage(n.ts);
@@ -714,8 +1026,8 @@ begin
 end;
 
 -- Environment choices of one clock, legal for the state
-function choices_ok(test0 : boolean; test1 : boolean; result : 0..4; pk_ready : boolean;
-                    front : write_t) : boolean;
+function choices_ok(test0 : boolean; test1 : boolean; result : 0..5; pk_ready : boolean;
+                    front : write_t; scan : boolean) : boolean;
 var
   kill0 : boolean;
   kill1 : boolean;
@@ -727,6 +1039,10 @@ begin
   if urgent() & front > 0 then
     return false;
   end;
+  -- the scan sends whenever it finds a write and a slot is free
+  if scan != (scan_found() & s.commit_count < WRITE_SLOTS) then
+    return false;
+  end;
   if s.rd.valid then
     if (test0 & !s.rd.quad.coverage[0]) | (test1 & !s.rd.quad.coverage[1]) then
       return false;
@@ -734,13 +1050,18 @@ begin
   elsif test0 | test1 then
     return false;
   end;
-  if result > 0 then
+  -- at most one result of a tile is lost, and never the last one owed
+  if result = 5 then
+    if s.lost_used | s.due < 2 then
+      return false;
+    end;
+  elsif result > 0 then
     if s.due = 0 | (s.cr_valid & !cr_taken()) then
       return false;
     end;
     kill0 := (result - 1) % 2 = 1;
     kill1 := (result - 1) >= 2;
-    if (kill0 & !s.entries[s.due_entry].cand[0]) | (kill1 & !s.entries[s.due_entry].cand[1]) then
+    if (kill0 & !s.entries[numbered(s.due_number)].cand[0]) | (kill1 & !s.entries[numbered(s.due_number)].cand[1]) then
       return false;
     end;
   end;
@@ -754,32 +1075,33 @@ begin
 end;
 
 procedure step(arrive : boolean; arrival : quad_t; test0 : boolean; test1 : boolean;
-               result : 0..4; pk_ready : boolean; front : write_t);
+               result : 0..5; pk_ready : boolean; front : write_t; scan : boolean);
 var
   test : pixels_t;
   kill : pixels_t;
 begin
   test[0] := test0;
   test[1] := test1;
-  kill[0] := result > 0 & (result - 1) % 2 = 1;
-  kill[1] := result > 0 & (result - 1) >= 2;
-  clock(arrive, arrival, test, result > 0, kill, pk_ready, front);
+  kill[0] := result > 0 & result < 5 & (result - 1) % 2 = 1;
+  kill[1] := result > 0 & result < 5 & (result - 1) >= 2;
+  clock(arrive, arrival, test, result > 0 & result < 5, result = 5, kill, pk_ready, front, scan);
 end;
 
-ruleset test0 : boolean; test1 : boolean; result : 0..4; pk_ready : boolean; front : write_t do
+ruleset test0 : boolean; test1 : boolean; result : 0..5; pk_ready : boolean; front : write_t;
+        scan : boolean do
 
   rule "idle input"
-    choices_ok(test0, test1, result, pk_ready, front)
+    choices_ok(test0, test1, result, pk_ready, front, scan)
   ==>
   var
     q : quad_t;
   begin
     undefine q;
-    step(false, q, test0, test1, result, pk_ready, front);
+    step(false, q, test0, test1, result, pk_ready, front, scan);
   end;
 
   rule "tile closed by an empty quad"
-    !s.closed & s.hold_count < HOLD_DEPTH & choices_ok(test0, test1, result, pk_ready, front)
+    !s.closed & s.hold_count < HOLD_DEPTH & choices_ok(test0, test1, result, pk_ready, front, scan)
   ==>
   var
     q : quad_t;
@@ -790,7 +1112,7 @@ ruleset test0 : boolean; test1 : boolean; result : 0..4; pk_ready : boolean; fro
     q.alpha := false;
     q.marked := false;
     q.last := true;
-    step(true, q, test0, test1, result, pk_ready, front);
+    step(true, q, test0, test1, result, pk_ready, front, scan);
   end;
 
   -- Coverage is full because the test outcome already picks any subset of
@@ -799,7 +1121,7 @@ ruleset test0 : boolean; test1 : boolean; result : 0..4; pk_ready : boolean; fro
   rule "quad"
     (!marked | !s.mark_used) & !s.closed & s.hold_count < HOLD_DEPTH
     & s.sent_quads < TILE_QUADS
-    & choices_ok(test0, test1, result, pk_ready, front)
+    & choices_ok(test0, test1, result, pk_ready, front, scan)
   ==>
   var
     q : quad_t;
@@ -811,7 +1133,7 @@ ruleset test0 : boolean; test1 : boolean; result : 0..4; pk_ready : boolean; fro
     q.alpha := alpha;
     q.marked := marked;
     q.last := false;
-    step(true, q, test0, test1, result, pk_ready, front);
+    step(true, q, test0, test1, result, pk_ready, front, scan);
   end;
   end;
 
@@ -847,9 +1169,38 @@ cover "pass/kill FIFO full"
 cover "commit past its patience"
   urgent();
 
-cover "two commits wait"
+cover "write slots full"
   s.commit_count = WRITE_SLOTS;
 
 cover "result beside a waiting commit"
   s.cr_valid & s.commit_count > 0;
 
+
+cover "write held"
+  ts_holds();
+
+cover "late hit"
+  late_hit();
+
+cover "held write at the head"
+  held_release();
+
+cover "held write sent ahead by the scan"
+  scan_found() & s.commit_count < WRITE_SLOTS;
+
+cover "head passes a hole"
+  head_hole();
+
+cover "result applied in place"
+  result_placed() & s.cr_number = s.first_number;
+
+cover "head resolved as fully killed"
+  head_skips();
+
+-- With one write slot the scan has no second free slot, and a lost result
+-- that leaves an older entry to resolve in place needs more entries than
+-- these sizes have, so those two cases are left to the bench (round_trip,
+-- result_errors).
+
+cover "resolved write at the head"
+  held_release() & s.entries[s.head].resolved;
