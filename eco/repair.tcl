@@ -43,6 +43,7 @@ foreach net [$block getNets] {
 
 # ---------------------------------------------------------------------- repair
 
+keep_port_buffers
 set hold_margin 8
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10

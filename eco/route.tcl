@@ -57,6 +57,7 @@ report_tns -digits 1
 
 # The margins are those of the frozen flow, except hold, which keeps
 # 8 ps because the ECO's extraction moved fast-corner hold by up to 5 ps.
+keep_port_buffers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap

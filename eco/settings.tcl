@@ -53,6 +53,33 @@ proc read_constraints {} {
     set_propagated_clock [all_clocks]
 }
 
+# A data input port meets a single buffer in the frozen layout. The repairs
+# may neither remove that buffer nor resize it, so the port keeps a buffer
+# between it and the logic.
+proc keep_port_buffers {} {
+    set kept 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads [$net getITerms]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {[[$inst getMaster] isSequential] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set_dont_touch [get_cells [$inst getName]]
+        incr kept
+    }
+    puts "eco: $kept port buffers kept"
+}
+
 set sdc_file       [expr {[info exists ::env(DWU_SDC)] ? $::env(DWU_SDC) : "$project_dir/constraints/dwu_func.sdc"}]
 set shift_sdc_file [expr {[info exists ::env(DWU_SHIFT_SDC)] ? $::env(DWU_SHIFT_SDC) : "$project_dir/constraints/dwu_shift.sdc"}]
 
