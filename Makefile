@@ -256,6 +256,10 @@ $(eval $(call layout_stage,spares,$(BUILD)/cts/done,$(SPARE_PLAN)))
 $(eval $(call layout_stage,route,$(BUILD)/spares/done))
 $(eval $(call layout_stage,repair,$(BUILD)/route/done))
 $(eval $(call layout_stage,finish,$(BUILD)/repair/done,flow/gds.py))
+else ifeq ($(LEVEL),dwu_q256)
+$(eval $(call layout_stage,route,$(BUILD)/cts/done))
+$(eval $(call layout_stage,repair,$(BUILD)/route/done))
+$(eval $(call layout_stage,finish,$(BUILD)/repair/done,flow/gds.py))
 else
 $(eval $(call layout_stage,route,$(BUILD)/cts/done))
 $(eval $(call layout_stage,finish,$(BUILD)/route/done,flow/gds.py))
@@ -1069,7 +1073,7 @@ power-split:
 # a hazard tag register. Both must fail, the first on the missing instance
 # and the second on the sequential group.
 POWER_BAD_REMOVED := clkbuf_leaf_0_clk
-POWER_BAD_CHANGED := u_dwu.u_hazard.g_entry[0].addr_q[0]$$_SDFF_PP0_
+POWER_BAD_CHANGED := u_dwu.u_hazard.g_entry[0].addr_q[0]$$_SDFFE_PP0P_
 
 power-split-bad:
 	rm -rf $(POWER_BAD_DIR) && mkdir -p $(POWER_BAD_DIR)
@@ -1498,6 +1502,7 @@ ci:
 # with the scaled rules and may hold no withdrawn cell, the derivative in none
 # of its stage databases.
 STAGES       := floorplan pdn scan scan_stitch place cts route finish
+Q256_STAGES  := floorplan pdn scan scan_stitch place cts route repair finish
 GRADE_STAGES := floorplan pdn scan scan_stitch place cts spares route repair finish
 ECO_STAGES   := patch spares route repair finish
 
@@ -1515,7 +1520,7 @@ else ifeq ($(LEVEL),dwu_q256)
 LEVEL_BUILD     := $(BUILD)
 LEVEL_RC_ENV    :=
 WITHDRAWN_LIMIT := 0
-REPORT_STAGES   := $(STAGES)
+REPORT_STAGES   := $(Q256_STAGES)
 else ifneq ($(filter $(OWN_FLOW_LEVELS),$(LEVEL)),)
 LEVEL_BUILD     := $(BUILD)
 LEVEL_RC_ENV    :=
@@ -1675,11 +1680,15 @@ signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS
                     $(MAKE) --no-print-directory $$check STAGE=finish LEVEL=$(1) || { echo "$(1) $$check: FAIL"; status=1; }; \
                 done;
 
+# A level that fails to build does not keep the levels after it from
+# being built, and the target fails at the end.
 $(addprefix level-,$(CI_LEVELS)): level-%:
 	$(MAKE) --no-print-directory $(LEVEL_GOAL_$*) LEVEL=$*
-	$(if $(LEVEL_NEXT_$*),$(MAKE) --no-print-directory eco-finish LEVEL=$(LEVEL_NEXT_$*))
-	$(if $(LEVEL_GRADE_$*),$(MAKE) --no-print-directory finish LEVEL=$(LEVEL_GRADE_$*))
-	$(foreach level,$(LEVEL_LOWPOWER_$*),$(MAKE) --no-print-directory finish LEVEL=$(level) &&) true
+	@status=0; \
+	$(if $(LEVEL_NEXT_$*),$(MAKE) --no-print-directory eco-finish LEVEL=$(LEVEL_NEXT_$*) || status=1;) \
+	$(if $(LEVEL_GRADE_$*),$(MAKE) --no-print-directory finish LEVEL=$(LEVEL_GRADE_$*) || status=1;) \
+	$(foreach level,$(LEVEL_LOWPOWER_$*),$(MAKE) --no-print-directory finish LEVEL=$(level) || status=1;) \
+	exit $$status
 
 signoff:
 	$(MAKE) --no-print-directory kit-update

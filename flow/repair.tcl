@@ -98,15 +98,33 @@ proc worst_hold_behind {clock_pin} {
     return $worst
 }
 
+proc endpoint_slack {pin} {
+    set paths [find_timing_paths -to $pin -path_delay max -scenes SS]
+    if {![llength $paths]} {
+        error "no setup path at SS to [get_full_name $pin]"
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
 if {[llength $late_input_ports]} {
     set late_swaps 0
+
+    # Endpoints are read before any swap, since a swap invalidates the
+    # path objects of the search.
+    set late_ends {}
     foreach path [find_timing_paths -from [get_ports $late_input_ports] -path_delay max -scenes SS \
                       -group_path_count 200 -endpoint_path_count 1 -slack_max $repair_setup_margin] {
-        set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+        lappend late_ends [get_property $path endpoint]
+    }
+    foreach endpoint $late_ends {
+        set cell [get_cells -quiet -of_objects $endpoint]
         if {$cell eq "" || [get_property $cell is_macro]} {
             continue
         }
-        set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+        if {$clock_pin eq ""} {
+            continue
+        }
         set buffer [late_clock_buffer $clock_pin]
         if {$buffer eq "" || ![string match *_L [[$buffer getMaster] getName]]} {
             continue
@@ -114,10 +132,10 @@ if {[llength $late_input_ports]} {
         set master [[$buffer getMaster] getName]
         set slower [string range $master 0 end-1]R
         refuse_withdrawn $slower
-        set before [get_property $path slack]
+        set before [endpoint_slack $endpoint]
         replace_cell [get_cells [$buffer getName]] $slower
         set mean  [mean_clock_arrival clk SS]
-        set after [get_property [lindex [find_timing_paths -to [get_property $path endpoint] -scenes SS] 0] slack]
+        set after [endpoint_slack $endpoint]
         set hold  [worst_hold_behind $clock_pin]
         if {$after > $before && [register_arrival $clock_pin] <= $mean + $late_input_band && $hold >= $hold_margin} {
             puts [format "repair: %s to %s, setup at %s %.1f to %.1f ps, hold behind it %.1f ps" [$buffer getName] \

@@ -141,6 +141,24 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         lappend members $tail
     }
 
+    # Nor may a first stage sit where the chain changes clock, since its
+    # output would then feed the lockup latch. It trades places with the
+    # nearest flop of its clock before it that is not a first stage.
+    for {set i 0} {$i < [llength $members] - 1} {incr i} {
+        set here [lindex $members $i]
+        if {$domain($here) eq $domain([lindex $members [expr {$i + 1}]]) || !$first_stage($here)} {
+            continue
+        }
+        set j [expr {$i - 1}]
+        while {$j >= 0 && ($first_stage([lindex $members $j]) || $domain([lindex $members $j]) ne $domain($here))} {
+            incr j -1
+        }
+        if {$j >= 0} {
+            set other [lindex $members $j]
+            set members [lreplace [lreplace $members $i $i $other] $j $j $here]
+        }
+    }
+
     set previous [port_net "scan_in\[$chain\]"]
     set previous_domain ""
     set position 0

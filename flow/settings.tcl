@@ -55,15 +55,19 @@ set queue_write_hold_uncertainty $level_write_guard($design_level)
 
 # Input ports whose late registers take their clock through one or two
 # more buffers behind the tree, and the latest arrival in ps after the
-# mean that such a register may reach. Only the speed grade has them, and
-# its sign-off configuration lists them as offset registers.
-array set level_late_inputs {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 {cr_entry* cr_valid} dwu_q256_lp {}
-                           dwu_q256_compact {} dwu_q256_3buf {}}
+# mean that such a register may reach. The speed grade's reach 75 ps, and
+# its sign-off configuration lists them as offset registers. Those of
+# dwu_q256 and the low-power level stay within 45 ps, inside the 50 ps
+# that port registers may lie from the mean.
+array set level_late_inputs {dwu {} dwu_eco {} dwu_q256 {cr_entry* cr_valid} dwu_q256_1g2 {cr_entry* cr_valid}
+                           dwu_q256_lp {cr_entry* cr_valid} dwu_q256_compact {} dwu_q256_3buf {}}
+array set level_late_band   {dwu 0 dwu_eco 0 dwu_q256 45.0 dwu_q256_1g2 75.0 dwu_q256_lp 45.0
+                           dwu_q256_compact 0 dwu_q256_3buf 0}
 set late_input_ports $level_late_inputs($design_level)
-set late_input_band  75.0
+set late_input_band  $level_late_band($design_level)
 
-# Setup margin in ps of the repair on the routed database, which the
-# speed grade and the low-power level have.
+# Setup margin in ps of the repair on the routed database, which every
+# 256-entry level laid out from its RTL has.
 set repair_setup_margin 10
 
 # Stage that routing starts from. The speed grade and the low-power level
@@ -77,9 +81,9 @@ array set level_spare_plan  {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 eco/dwu_
 set route_start_stage $level_route_start($design_level)
 set spare_plan_file   [expr {$level_spare_plan($design_level) eq "" ? "" : "$project_dir/$level_spare_plan($design_level)"}]
 
-# Stage that fill starts from. The speed grade and the low-power level
-# repair their routed database on extracted wires first.
-array set level_fill_start {dwu route dwu_eco route dwu_q256 route dwu_q256_1g2 repair dwu_q256_lp repair
+# Stage that fill starts from. The 256-entry levels repair their routed
+# database on extracted wires first.
+array set level_fill_start {dwu route dwu_eco route dwu_q256 repair dwu_q256_1g2 repair dwu_q256_lp repair
                             dwu_q256_compact repair dwu_q256_3buf repair}
 set fill_start_stage $level_fill_start($design_level)
 
@@ -94,9 +98,9 @@ array set level_macro_gate_count  {dwu 0  dwu_eco 0  dwu_q256 0  dwu_q256_1g2 0 
 set macro_gate_master $level_macro_gate_master($design_level)
 set macro_gate_count  $level_macro_gate_count($design_level)
 
-# The compact and three-buffer levels keep a gate's move up the tree only
-# where it brings the gate's macros nearer the registers' mean arrival.
-set macro_gate_nearest [expr {$design_level in {dwu_q256_compact dwu_q256_3buf}}]
+# The gated levels keep a gate's move up the tree only where it brings
+# the gate's macros nearer the registers' mean arrival.
+set macro_gate_nearest [expr {$design_level in {dwu_q256_lp dwu_q256_compact dwu_q256_3buf}}]
 
 # M5 supply pairs over each queue macro as {pitch offset} in um, in
 # place of the core grid's pairs there. The speed grade's drop sits in the
