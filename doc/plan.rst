@@ -699,7 +699,9 @@ These figures decide the method:
    routes and then on the scaled extraction of the detailed routes, with
    every withdrawn cell on the dont-use list. Hold keeps a margin of 8 ps,
    twice that of the frozen flow, because the fast corner had only 6.1 ps in
-   run R05.
+   run R05. The buffer that a data input port meets in the frozen layout is
+   kept untouched through these repairs, so that every port still meets a
+   buffer.
 5. The clock tree is not built again. Its load rises by wire only (2.2%), so
    its buffers are only legalized, and the clock report measures insertion
    delay and skew with the scaled rules afterwards.
@@ -1727,6 +1729,11 @@ an offset register, and the bar holds the other port registers. Their paths
 onward had at least 28 ps of setup before the move, and the inputs' hold at
 FF is repaired as for every register.
 
+``dwu_q256`` and ``dwu_q256_lp`` take the same buffers with a band of 45 ps
+instead of 75 ps (Section 29.2), so that their registers stay within the
+50 ps of the mean arrival that port registers may keep at 1.0 GHz, and they
+list no offset register.
+
 18.7 Floorplan, Power Grid and Spare Cells
 ------------------------------------------
 
@@ -1798,8 +1805,8 @@ Handshake         Slack     M2 and M3  M4 to M7  Upper
 18.8 Repair on the Routed Database
 ----------------------------------
 
-The grade has one more layout stage than ``dwu_q256``, ``flow/repair.tcl``,
-between routing and fill. It reads the routed database, extracts it with the
+The grade has a layout stage between routing and fill, ``flow/repair.tcl``,
+which every 256-entry level laid out from its RTL shares. It reads the routed database, extracts it with the
 scaled rules at SS and FF, and repairs on the extracted wires: slew and
 load, setup with a margin of 10 ps (pins may be swapped and cones rebuilt
 here), hold at FF in both modes with the margin of 4 ps and the write guard
@@ -2123,6 +2130,9 @@ tree the gated pins arrive at 220 to 241 ps at SS, against a mean of 237 ps
 (R35). The ``cr_entry`` path to a queue read address, which ends on the
 gated read pins, and the read data, which start there, keep about the
 balance of ``dwu_q256``.
+
+Since the write hold (Section 29.2) a move is kept only where it brings the
+gate's macros nearer the mean, as at the compact and three-buffer levels.
 
 20.7 Results
 ------------
