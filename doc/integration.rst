@@ -18,7 +18,7 @@ laid out with the write hold of the DWU Specification, Section 29, except the
 speed grade and the compact level, which are not laid out with it (Section
 29.3 of that specification). The clock, timing, power, IR drop, spare-cell
 and hand-off figures of this document are those of run R49, the release run
-of release 1.8, before the write hold. Run R51 gives the sign-off figures of
+of release 1.8, before the write hold. Run R52 gives the sign-off figures of
 the levels laid out with it, in the run records, and the figures here are
 not yet brought to it. The following keep the runs named beside them:
 

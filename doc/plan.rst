@@ -3092,6 +3092,18 @@ are left, which cleared 49 at ``dwu_q256``, and the functional ECO of
 The speed grade misses setup at global route by 139 ps and the compact level
 overflows at global route, so neither is laid out with the write hold.
 
+Run R52 laid out every level again from commit c6fce8e with five changes of
+the flow, each for a miss of R51. The scan stitching keeps a synchronizer's
+first stage out of the place before a lockup latch, where it fed the latch
+at ``dwu_q256``. ``dwu_q256`` has the repair stage on the routed database
+(Section 18.8). ``dwu_q256`` and ``dwu_q256_lp`` give the registers that a
+combiner result reaches one more leaf buffer within 45 ps of the mean
+arrival (Section 18.6). ``dwu_q256_lp`` keeps a macro gate's move up the tree
+only where it brings the macros nearer the mean (Section 20.6). The
+kit-update ECO keeps the buffer behind each data input port (Section 9.3),
+which its setup repair had removed behind ``rst_n``. The layout of ``dwu`` is
+unchanged by these, and equals that of R51 byte for byte.
+
 29.3 Open Items
 ---------------
 
@@ -3099,8 +3111,7 @@ At the 256-entry levels mixed streams hold one quad per clock up to a round
 trip of 245 clocks and run at 984 to 995 quads per kiloclock at the overdraw
 bound of 249 clocks (Section 10.4), against the goal of 1000, so those levels
 are not signed off. At ``dwu`` and ``dwu_eco`` every mixed phase holds one
-quad per clock, and ``dwu`` gave SIGNOFF PASS in run R51. As laid out in R51,
-``dwu_q256`` misses setup at SS by 3.7 ps and ``dwu_q256_lp`` by 16.7 ps, both
-from ``cr_entry``, and at ``dwu_q256`` a scan lockup latch follows the first
-stage of a synchronizer. The speed grade and the compact level are not laid
-out with the write hold.
+quad per clock, and both gave SIGNOFF PASS in run R52. ``dwu_q256``,
+``dwu_q256_eco``, ``dwu_q256_lp`` and ``dwu_q256_3buf`` pass every other check
+in R52, with worst setup at SS of +3.3, +13.7, +5.2 and +21.6 ps. The speed
+grade and the compact level are not laid out with the write hold.

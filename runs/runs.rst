@@ -113,6 +113,14 @@ R51   0f40823  q256 sign-off  -3.7       -23.9      +5.0      0         0      n
 R51   0f40823  lp sign-off    -16.7      -296.1     +9.5      0         0      n/a        r51_write_hold_layout.rst
 R51   0f40823  grade route    -139.0     n/a        n/a       0         n/a    n/a        r51_write_hold_layout.rst
 R51   0f40823  compact route  n/a        n/a        n/a       overflow  n/a    n/a        r51_write_hold_layout.rst
+R52   c6fce8e  sign-off       +14.9      0          +6.2      0         0      n/a        r52_layout_closure.rst
+R52   c6fce8e  ECO sign-off   +18.4      0          +9.6      0         0      n/a        r52_layout_closure.rst
+R52   c6fce8e  q256 sign-off  +3.3       0          +7.6      0         0      n/a        r52_layout_closure.rst
+R52   c6fce8e  q256 ECO s/o   +13.7      0          +7.6      0         0      n/a        r52_layout_closure.rst
+R52   c6fce8e  lp sign-off    +5.2       0          +9.3      0         0      n/a        r52_layout_closure.rst
+R52   c6fce8e  3buf sign-off  +21.6      0          +9.1      0         0      n/a        r52_layout_closure.rst
+R52   c6fce8e  grade route    -139.0     n/a        n/a       0         n/a    n/a        r52_layout_closure.rst
+R52   c6fce8e  compact route  n/a        n/a        n/a       overflow  n/a    n/a        r52_layout_closure.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -193,3 +201,8 @@ at 256 entries.
 R51 laid out every level with the write hold and judged the levels it could lay out;
 ``dwu`` gave SIGNOFF PASS, ``dwu_q256`` and ``dwu_q256_lp`` miss setup at SS by 3.7 and
 16.7 ps, and the speed grade and the compact level stop at global route.
+
+R52 laid out every level again after five flow changes that follow from R51's misses;
+``dwu`` and ``dwu_eco`` gave SIGNOFF PASS, the other four levels laid out are open on the
+mixed-stream goal alone, and the speed grade and the compact level stop at global route
+as in R51.
