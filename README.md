@@ -132,8 +132,9 @@ level but `dwu_eco`, the flow through placement with the placed equivalence, ear
 sign-off, layout check, four-state reset, scan shift and pin check at the levels with
 flows of their own, and the kit-update, ECO comparison, gate and case-set checks, each
 own check with its bad case. The routed checks, the lockstep, the IR checks by group
-and the power split run in `make signoff` only. CI passed in 19 minutes on a clean clone
-of commit c6fce8e with an empty home folder, beside run R52 on the same machine.
+and the power split run in `make signoff` only. CI passed on a clean clone of commit
+c6fce8e with an empty home folder in 19 minutes, beside run R52 on the same machine, and
+again on commit 65d81d5, which carries R52's sign-off record.
 
 The main targets are listed below. `LEVEL` selects the level (`dwu` unless set) of a
 stage or an own check, such as `make clock-report LEVEL=dwu_q256`.
