@@ -439,9 +439,10 @@ MIXED_CONFIG = config([depth_word(7, write=1, alpha=1), m.DEFAULT_STATE_DEPTH, m
                        m.DEFAULT_STATE_DEPTH, depth_word(7, write=1)])
 
 
-def stream_quads(rng, states):
-    """One tile of fully covered quads in beat order with random depths, one quad per state."""
-    quads = [m.Quad(m.beat_address(index % m.QUADS), [rng.getrandbits(24) for _ in range(4)], 15,
+def stream_quads(rng, states, period=m.QUADS):
+    """One tile of fully covered quads in beat order with random depths, one quad per state.
+    The stream comes back to each quad address every period quads."""
+    quads = [m.Quad(m.beat_address(index % period), [rng.getrandbits(24) for _ in range(4)], 15,
                     rng.getrandbits(8), state, False) for index, state in enumerate(states)]
     quads[-1].last = True
     return quads
@@ -468,7 +469,13 @@ def mixed_run(folder, entries, buffers):
 
 # Layered streams, a case set of their own beside the mixed one
 STREAM_LAYERS = 4
+STREAM_HALF_LAYERS = 5
+STREAM_HALF_RANDOM = 6
+STREAM_HALF_BLOCKS = 7
+STREAM_QUARTER_RANDOM = 8
 LAYER_COUNT = 6
+HALF_QUADS = m.QUADS // 2
+QUARTER_QUADS = m.QUADS // 4
 
 
 def layered_run(folder, entries, buffers):
@@ -477,7 +484,11 @@ def layered_run(folder, entries, buffers):
     The stream is one tile at a round trip of 20 and then at the overdraw bound, with every
     kill bit 0. The set is written by this generator as layered_*.hex into each case folder
     whose levels run round_trip. It was added after the mixed and commit_wait sets and leaves
-    their files as they were."""
+    their files as they were. Four more streams cover only the first 128 or 64 quads of the
+    beat order and come back to each of them every 128 or 64 quads: in layers of 128 quads of
+    each kind, with the kind drawn per quad and in blocks of 32 on 128 quads, and with the kind
+    drawn per quad on 64 quads, each at the overdraw bound of its period. Their commits have a
+    clock or two to spare at both queue depths."""
     rng = random.Random(141)
     bound = m.overdraw_bound(entries)
     states = [4 * (index // m.QUADS % 2) for index in range(LAYER_COUNT * m.QUADS)]
@@ -487,6 +498,16 @@ def layered_run(folder, entries, buffers):
         check_rate(quads, trip, entries, buffers)
         run.segments.append(Segment(quads, tiles_commands(1), config=None if run.segments else MIXED_CONFIG,
                                     counter_mask=ALL_COUNTERS, trip=trip, stream=STREAM_LAYERS))
+    count = LAYER_COUNT * m.QUADS
+    revisits = [(STREAM_HALF_LAYERS, HALF_QUADS, [4 * (index // HALF_QUADS % 2) for index in range(count)]),
+                (STREAM_HALF_RANDOM, HALF_QUADS, [rng.choice([0, 4]) for _ in range(count)]),
+                (STREAM_HALF_BLOCKS, HALF_QUADS, [4 * (index // STREAM_BLOCK % 2) for index in range(count)]),
+                (STREAM_QUARTER_RANDOM, QUARTER_QUADS, [rng.choice([0, 4]) for _ in range(count)])]
+    for stream, period, states in revisits:
+        trip = m.overdraw_bound(entries, tile_quads=period)
+        quads = stream_quads(rng, states, period)
+        check_rate(quads, trip, entries, buffers)
+        run.segments.append(Segment(quads, tiles_commands(1), counter_mask=ALL_COUNTERS, trip=trip, stream=stream))
     run.write(folder, entries, buffers)
 
 
@@ -591,8 +612,10 @@ def one_bank_run(folder, entries, buffers):
 ORDER_PAIRS = 1
 ORDER_FULL = 2
 ORDER_LATE = 3
+ORDER_WORDS = 4
 ORDER_TRIPS = (4, 20, 60)
 ORDER_GROUPS = 150
+ORDER_WORD_LAG = 8
 
 
 def write_order_run(folder, entries, buffers):
@@ -602,7 +625,12 @@ def write_order_run(folder, entries, buffers):
     trips of 4, 20 and 60, so that the first is in RD while a commit waits and may drain. Segment 3
     sends two alpha-tested quads a group at a round trip above the queue depth, so that the queue is
     full when the pairs arrive. Segments 4 and 5 send three immediate quads on three words and then
-    a quad on the first word, which is in HR when the first quad holds in TS."""
+    a quad on the first word, which is in HR when the first quad holds in TS. Segment 6 sends
+    alpha-tested quads on one word of a quad address, each followed eight addresses later by an
+    alpha-tested quad on its other word, while its entry is still pending. It does so with the
+    low word first and, one entry further on, with the high word first, so that every entry
+    number holds a claim on each word alone. The bench requires that the segment counts no
+    hazard replay."""
     rng = random.Random(163)
     words = bank_addresses(0)
     run = Run("write_order")
@@ -640,6 +668,27 @@ def write_order_run(folder, entries, buffers):
     for fourth, trip in zip((0, 4), ORDER_TRIPS[:2]):
         quads = groups(1, [(0, 4), (1, 4), (2, 4), (0, fourth)])
         run.segments.append(Segment(quads, tiles_commands(1), kills=kills(quads), trip=trip, stream=ORDER_LATE))
+
+    def word_quad(index, coverage):
+        return m.Quad(m.beat_address(index % m.QUADS), [rng.getrandbits(24) for _ in range(4)], coverage,
+                      rng.getrandbits(8), 0, False)
+
+    # Quads go in twos of alternate parity, two on first words and then two on other words.
+    # A pass puts first words on the entry numbers 0 and 1 modulo 4, and a pass that starts
+    # after two whole quads, on addresses that the pass before left long ago, on 2 and 3.
+    quads = []
+    for first, other in ((0b0011, 0b1100), (0b1100, 0b0011)):
+        for offset in (0, 2):
+            for index in range(offset):
+                quads.append(word_quad(entries // 2 + index, 0b1111))
+            for index in range(0, entries + ORDER_WORD_LAG, 2):
+                if index < entries:
+                    quads += [word_quad(index, first), word_quad(index + 1, first)]
+                if index >= ORDER_WORD_LAG:
+                    quads += [word_quad(index - ORDER_WORD_LAG, other), word_quad(index + 1 - ORDER_WORD_LAG, other)]
+    quads[-1].last = True
+    run.segments.append(Segment(quads, tiles_commands(1), kills=[0] * len(quads), trip=ORDER_TRIPS[2],
+                                stream=ORDER_WORDS))
 
     run.write(folder, entries, buffers)
 

@@ -416,14 +416,17 @@ begin
   return ts_tentative() | ts_holds();
 end;
 
--- Decided in RD, with a position free after the landed quads. A quad
--- in read or HR on the same word would write the store ahead of the held
+-- Decided in RD, while a write slot holds a write or the queue holds a
+-- position, whose write is due first, with a position free after the
+-- landed quads. The design's due bank of the head, registered from the
+-- head or its successor, always belongs to such a position. A quad in
+-- read or HR on the same word would write the store ahead of the held
 -- write, so the quad in RD then writes at once.
 function rd_holds() : boolean;
 var
   w : word_t;
 begin
-  if !s.rd.valid | s.rd.quad.alpha | !any(s.rd.quad.coverage) | s.commit_count = 0 then
+  if !s.rd.valid | s.rd.quad.alpha | !any(s.rd.quad.coverage) | (s.commit_count = 0 & s.pending = 0) then
     return false;
   end;
   if s.pending + landed_count() >= QUEUE_DEPTH then

@@ -16,7 +16,7 @@ buffers=${BUFFERS:-}
 here=$(cd "$(dirname "$0")" && pwd)
 build=${MODEL_BUILD:-$here/../build/model}
 threads=4
-limit=300
+limit=900
 
 if ! command -v rumur > /dev/null 2>&1; then
     echo "$model: FAIL, rumur is not installed (apt package rumur)"

@@ -245,6 +245,7 @@ module dwu
   logic [3:0]            head_cand;
   logic                  head_installed;
   logic                  next_installed;
+  logic [3:0]            next_due;
   logic [1:0]            landed_busy;
   logic [1:0]            write_busy;
   logic [1:0]            buffer_busy;
@@ -318,6 +319,7 @@ module dwu
     .head_resolved  (head_resolved),
     .head_installed (head_installed),
     .next_installed (next_installed),
+    .next_due       (next_due),
     .head_hole      (head_hole),
     .scan_busy       (scan_busy),
     .scan_busy_entry (scan_busy_entry),
@@ -487,6 +489,7 @@ module dwu
     .place_found     (place_found),
     .head_installed  (head_installed),
     .next_installed  (next_installed),
+    .next_due        (next_due),
     .head_hole       (head_hole),
     .release_head    (release_head),
     .scan_found      (scan_found),

@@ -26,6 +26,7 @@ module dwu_commit
   input  logic                  place_found,
   input  logic                  head_installed,
   input  logic                  next_installed,
+  input  logic [3:0]            next_due,
   input  logic                  head_hole,
   output logic                  release_head,
 
@@ -138,6 +139,14 @@ module dwu_commit
   store_write_t           slot        [WRITE_SLOTS];
   logic [WRITE_SLOTS-1:0] slot_valid;
   logic [WRITE_SLOTS-1:0][WRITE_SLOTS-1:0] behind;
+  logic [WRITE_SLOTS-1:0] ahead;
+  logic [WRITE_SLOTS-1:0] deferred;
+  logic [WRITE_SLOTS-1:0] farther;
+  logic                   due_good;
+  logic                   fresh_first;
+  logic [3:0]             head_due;
+  logic [3:0]             due_now;
+  logic [ENTRY_BITS-1:0]  slot_entry [WRITE_SLOTS];
   logic [WRITE_SLOTS-1:0] target;
   logic [WRITE_SLOTS-1:0] second;
   logic [WRITE_SLOTS-1:0] good;
@@ -447,17 +456,57 @@ module dwu_commit
       end
     end
 
-    // A free slot follows the valid slots, so that at its load it is behind
-    // every one of them, and a scanned write is behind the head's push of
-    // the same clock. Columns of free slots are cleared.
+    // Slots are ordered by the age of their quads. A write from the head is
+    // older than every scanned write whose entry the head has not reached.
+    // A scanned write is younger than every slot and than the head's push
+    // of the same clock, except scanned writes farther from the head. The
+    // columns of the first and second free slots are set in the rows of
+    // scanned writes that the head's push or the next scanned write would
+    // be older than.
+    assign farther[i] = (slot_entry[i] - head) > (scan_busy_entry - head);
+
     always_ff @(posedge clk) begin
       for (int j = 0; j < WRITE_SLOTS; j++) begin
         if (!slot_valid[i]) begin
-          behind[i][j] <= slot_valid[j] | (second[i] & target[j] & push);
+          behind[i][j] <= (slot_valid[j] & ~(target[i] & ahead[j]) & ~(second[i] & ahead[j] & farther[j]))
+                        | (second[i] & target[j] & push);
         end else if (!slot_valid[j]) begin
-          behind[i][j] <= 1'b0;
+          behind[i][j] <= ahead[i] & (target[j] | (second[j] & farther[i]));
         end
       end
+    end
+
+    // A scanned write is ahead of the head until the head reaches its entry.
+    always_ff @(posedge clk) begin
+      if (!slot_valid[i]) begin
+        slot_entry[i] <= scan_busy_entry;
+        ahead[i]      <= scan_busy & second[i];
+      end else if (head == slot_entry[i]) begin
+        ahead[i]      <= 1'b0;
+      end
+    end
+
+    // While the head's write is due on its bank, a scanned write there does
+    // not become the front, since the head's write is older.
+    assign deferred[i] = ahead[i] & head_due[{slot[i].buffer, bank_of(slot[i].addr)}] & (head != slot_entry[i]);
+  end
+
+  // ====================================================================
+  // Head bank
+  // ====================================================================
+  // The store bank of the head entry's write, which is due before any
+  // other, registered from the head or, on a release, from its successor,
+  // so that the tag reads stay off the paths that use it.
+  always_comb begin
+    due_now = '0;
+    due_now[{head_buffer, bank_of(head_addr)}] = head_installed;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_due <= '0;
+    end else begin
+      head_due <= release_head ? next_due : due_now;
     end
   end
 
@@ -503,11 +552,16 @@ module dwu_commit
     return oldest_of(set, order);
   endfunction
 
-  assign stay_set  = slot_valid;
-  assign pop_set   = slot_valid & ~front;
+  assign stay_set  = slot_valid & ~deferred;
+  assign pop_set   = slot_valid & ~deferred & ~front;
   assign stay_pick = choose(stay_set, good, bad, urgent_due, behind);
   assign pop_pick  = choose(pop_set, good, bad, urgent_due, behind);
-  assign pick_any  = pop ? |pop_set : |stay_set;
+  // When the bank left free is the one on which the head's write is due,
+  // and every slot waits for a bank expected busy, the head's write is made
+  // the front in the clock that it enters its slot.
+  assign due_good    = next_valid & next_alpha & head_due[{next_buffer, next_bank}];
+  assign fresh_first = due_good & ~urgent_due & ~&slot_valid & ~|((pop ? pop_set : stay_set) & ~bad);
+  assign pick_any    = ~fresh_first & (pop ? |pop_set : |stay_set);
   assign pick      = pick_any ? (pop ? pop_pick : stay_pick) : (head_may_push ? target : second);
 
   always_comb begin
@@ -550,7 +604,7 @@ module dwu_commit
       waited <= '0;
     end else if (~|slot_valid | (pop & |(front & oldest))) begin
       waited <= '0;
-    end else if (!urgent_due) begin
+    end else if (!urgent_due & ~|(oldest & deferred)) begin
       waited <= waited + 1'b1;
     end
   end
@@ -583,12 +637,14 @@ module dwu_commit
     end
   end
 
-  // Store banks, {buffer, parity}, on which a slot waits
+  // Store banks, {buffer, parity}, on which a slot waits or the head's
+  // write is due
   always_comb begin
     bank_waiting = '0;
     for (int i = 0; i < WRITE_SLOTS; i++) begin
       bank_waiting[{slot[i].buffer, bank_of(slot[i].addr)}] = bank_waiting[{slot[i].buffer, bank_of(slot[i].addr)}] | slot_valid[i];
     end
+    bank_waiting = bank_waiting | head_due;
   end
 
   // ====================================================================

@@ -42,6 +42,7 @@ module dwu_hazard
   output logic                  head_resolved,
   output logic                  head_installed,
   output logic                  next_installed,
+  output logic [3:0]            next_due,
   output logic                  head_hole,
 
   input  logic                  scan_busy,
@@ -80,6 +81,7 @@ module dwu_hazard
   logic [ENTRY_BITS-1:0] installed_end;
   logic                  scan_released;
   logic [ENTRY_BITS-1:0] scan_released_entry;
+  logic                  next_sent;
   logic [ENTRIES-1:0]    awaits_bits;
   logic [ENTRY_BITS:0]   scan_next;
   logic [ENTRIES-1:0]    from_head;
@@ -254,6 +256,14 @@ module dwu_hazard
 
   assign head_installed = valid[head];
   assign next_installed = valid[head_next];
+
+  // store bank of the head's successor, unless the scan sends it
+  assign next_sent = (scan_released & (scan_released_entry == head_next)) | (scan_release & (scan_busy_entry == head_next));
+
+  always_comb begin
+    next_due = '0;
+    next_due[{tag_buffer[head_next], bank_of(tag_addr[head_next])}] = valid[head_next] & ~next_sent;
+  end
 
   // A held write that the scan has sent ahead leaves a hole, which the head
   // passes without a write. Entries are installed in order, so the head is

@@ -583,11 +583,15 @@ module dwu_tb;
 
   // Streams of the mixed and layered case sets, by segment word 38
   localparam int STREAM_SEGMENTS = 6;
-  localparam int LAYER_SEGMENTS = 2;
+  localparam int LAYER_SEGMENTS = 6;
   localparam int STREAM_RANDOM = 1;
   localparam int STREAM_BLOCKS = 2;
   localparam int STREAM_OPAQUE = 3;
   localparam int STREAM_LAYERS = 4;
+  localparam int STREAM_HALF_LAYERS = 5;
+  localparam int STREAM_HALF_RANDOM = 6;
+  localparam int STREAM_HALF_BLOCKS = 7;
+  localparam int STREAM_QUARTER_RANDOM = 8;
 
   // A layered stream is one tile of 1,536 quads, too short for the window of
   // 2,048 quads. Its rate counts from quad round trip + 300, once the first
@@ -620,9 +624,13 @@ module dwu_tb;
         STREAM_BLOCKS: name = "mixed, kinds in blocks of 32";
         STREAM_OPAQUE: name = "opaque";
         STREAM_LAYERS: name = "mixed, kinds in layers of 256";
+        STREAM_HALF_LAYERS: name = "mixed on half a tile, kinds in layers of 128";
+        STREAM_HALF_RANDOM: name = "mixed on half a tile, kinds drawn per quad";
+        STREAM_HALF_BLOCKS: name = "mixed on half a tile, kinds in blocks of 32";
+        STREAM_QUARTER_RANDOM: name = "mixed on a quarter tile, kinds drawn per quad";
         default: fatal($sformatf("segment %0d has no stream kind", segment));
       endcase
-      if (kind == STREAM_LAYERS) layered_rate(trip, segment, value, first, last);
+      if (kind >= STREAM_LAYERS) layered_rate(trip, segment, value, first, last);
       else steady_rate(trip, segment, value, first, last);
       $display("%s at a round trip of %0d: %0d quads per kiloclock, quads %0d to %0d in clocks %0d to %0d",
                name, trip, value, first, last, raster.transfer_cycle[first], raster.transfer_cycle[last]);
@@ -631,8 +639,8 @@ module dwu_tb;
     end
   endtask
 
-  // Each figure is the lowest rate of its streams at their round trips.
-  // The goals of the level judge the figures, so a low rate fails no run.
+  // Each figure is the lowest rate of its streams at their round trips, and
+  // every stream must hold one quad per clock.
   task automatic stream_rates();
     int mixed = -1;
     int opaque = -1;
@@ -642,6 +650,8 @@ module dwu_tb;
     stream_segments(LAYER_SEGMENTS, mixed, opaque);
     $display("FIGURE mixed_quads_per_kiloclock %0d", mixed);
     $display("FIGURE opaque_quads_per_kiloclock %0d", opaque);
+    if (mixed < 1000) error($sformatf("a mixed stream ran at %0d quads per kiloclock", mixed));
+    if (opaque < 1000) error($sformatf("an opaque stream ran at %0d quads per kiloclock", opaque));
   endtask
 
   // Commit waits of the commit_wait case set, by segment word 38
@@ -719,10 +729,11 @@ module dwu_tb;
   endtask
 
   // Write-order segments of the write_order case set, by segment word 38
-  localparam int ORDER_SEGMENTS = 6;
+  localparam int ORDER_SEGMENTS = 7;
   localparam int ORDER_PAIRS = 1;
   localparam int ORDER_FULL = 2;
   localparam int ORDER_LATE = 3;
+  localparam int ORDER_WORDS = 4;
 
   task automatic write_orders();
     next_cases("write_order");
@@ -732,15 +743,24 @@ module dwu_tb;
       int first = word(segment, 0);
       int last = word(segment, 0) + word(segment, 1) - 1;
       int value;
+      logic [31:0] replays_before;
+      logic [31:0] replays_after;
       string name;
       policies(0, 0, trip, trip, 0, 0, 0, 0);
+      read_counter(3, replays_before);
       start_segment(segment);
       finish_segment(segment);
+      read_counter(3, replays_after);
       value = rate(first, last);
+      // A quad on the other word of a pending entry's quad does not wait for it.
+      if (kind == ORDER_WORDS && replays_after != replays_before)
+        error($sformatf("segment %0d counted %0d hazard replays on quads of another word", segment,
+                        replays_after - replays_before));
       case (kind)
         ORDER_PAIRS: name = "immediate pairs on one word";
         ORDER_FULL: name = "immediate pairs on one word, queue full";
         ORDER_LATE: name = "quad on a holding quad's word in HR";
+        ORDER_WORDS: name = "alpha-tested pairs on the two words of a quad";
         default: fatal($sformatf("segment %0d has no write-order kind", segment));
       endcase
       $display("%s at a round trip of %0d: %0d quads per kiloclock, quads %0d to %0d in clocks %0d to %0d", name, trip,
