@@ -181,7 +181,7 @@ equiv-place: $(EQUIV_PLACE_DIR)/done
 # commit fails. The bad case compares the same netlist with that RTL in
 # which one counter counts down.
 ifeq ($(TOP),dwu)
-RELEASE           := 0f8d23c
+RELEASE           := 3c268ed
 EQUIV_RELEASE_DIR := $(BUILD)/equiv/release
 RELEASE_RTL       := $(EQUIV_RELEASE_DIR)/source
 release_field      = $(shell git show $(RELEASE):design.json 2> /dev/null | python3 scripts/design_field.py /dev/stdin $(1) 2> /dev/null)

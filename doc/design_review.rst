@@ -1082,8 +1082,76 @@ the fix and what covers it.
        write a clock earlier, and the quad that comes back to their word
        waits two clocks. Streams run at 984 to 1000 quads per kiloclock
        there.
-     - Open. Letting a quad pass a write that its bank takes in that clock
-       would close it but also move the overdraw bound of Section 14.5, and
-       a commit placed ahead of the slots in its first clock made other
-       streams slower (run R50).
+     - The commit order by quad age of Section 13 below.
      - Layered and random phases of the round_trip run at 249 clocks.
+
+13. Commit Order by Quad Age
+============================
+
+At 249 clocks at ``dwu_q256`` the mixed streams ran at 984 to 995 quads per
+kiloclock with the write hold. A trace of the random phase found 16 replays
+in 2,048 quads, each on a write slot whose write had waited two to four
+clocks for its bank. The changes below rank the write slots by the age of
+their quads and give the head's write the free bank first (DWU
+Specification, Sections 3.4 and 3.5). They change a hold rule of the
+pipeline, so the pipeline model was run again on them. The table gives each
+case, the fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DO-1
+     - serious
+     - Slots ranked by the clock in which they were filled. A held write
+       that the scan had sent from far behind the head went to the store
+       before a result written by the head later, whose quad was older and
+       whose word the stream reached first.
+     - A write from the head ranks before every scanned write whose entry
+       the head has not reached, and scanned writes rank by their distance
+       from the head (Section 3.4).
+     - Random and block phases of the round_trip run at 249 clocks.
+   * - DO-2
+     - serious
+     - In the clock in which the head's result entered its slot, the front
+       slot was already a scanned write on the same bank or a slot on a bank
+       that the next read would take. The result waited two clocks for its
+       bank.
+     - While the head's write is due on a bank, a scanned write there does
+       not become the front slot, and when every slot waits for a busy bank
+       the head's write becomes the front slot as it enters its slot
+       (Section 3.4).
+     - Random, block and layered phases of the round_trip run at 249
+       clocks.
+   * - DO-3
+     - serious
+     - The hold looked only at the write slots, so an immediate quad on the
+       bank of a result that had not yet come wrote in TS and took the clock
+       that the result needed.
+     - An immediate quad also holds while the head's write is due on its
+       bank (Section 3.5). The pipeline model holds while a slot waits or a
+       position is in use, which includes every case of the design.
+     - Pipeline model; round_trip run, every answer and stored value
+       against the reference model.
+   * - DO-4
+     - minor
+     - After a pause in results, a scanned write held back by the head's
+       due write became the oldest slot past 32 clocks and took the bank of
+       the next result.
+     - Clocks in which the oldest slot is held back by a due write on its
+       bank do not count towards the 32. The due write is older, and a
+       result resolves it, so every slot still progresses.
+     - The first quads of the round_trip phases at 249 clocks, after the
+       phases at 20 clocks; one-bank phases of the round_trip run.
+   * - DO-5
+     - minor
+     - The due bank was taken from the head's successor while the scan was
+       sending that entry, so for a clock no slot was the front.
+     - The successor gives no due bank while the scan sends it (Section
+       3.4).
+     - Random and block phases of the round_trip run at 249 clocks.

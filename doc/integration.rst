@@ -153,10 +153,8 @@ block sustains one quad per clock while the round trip from the pass/kill
 transfer to the result transfer and the size of each tile stay within the
 figures of the Interface Specification, Section 11, which differ between
 ``dwu`` and ``dwu_q256``. Those figures hold for streams of alpha-tested
-quads, for streams without them and, at ``dwu``, for streams that mix the two
-kinds in any pattern. At ``dwu_q256`` a mixed stream holds one quad per clock
-up to a round trip of 245 clocks and runs at 984 to 1000 quads per kiloclock
-between 246 and 249 clocks (Interface Specification, Section 11.2).
+quads, for streams without them and for streams that mix the two kinds in
+any pattern (Interface Specification, Section 11.2).
 
 5.3 Tile Memory Engine
 ----------------------
@@ -764,7 +762,7 @@ clock-report LEVEL=dwu_q256_1g2``). The tree reaches 11,587 sinks of ``clk``,
 among them the sixteen macros. The registers that the combiner result
 reaches within the clock sit up to about 61 ps after the mean arrival at SS
 in the flow's estimate of R48. They are clocked apart for the input budget
-of the cr_ pins and listed as offset registers in the grade's sign-off
+of the ``cr_`` pins and listed as offset registers in the grade's sign-off
 configuration, the other port registers stay within the bar of 5% of the
 period (DWU Specification, Section 18.6), and the neighbours' budgets count
 from that mean as before.

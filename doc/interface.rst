@@ -844,14 +844,10 @@ and only the rate falls. At ``dwu`` the queue depth, not the hazard, sets
 both figures. The bounds are derived in the DWU Specification, Section 14.5.
 
 A stream that mixes alpha-tested quads and quads that write at once holds one
-quad per clock at ``dwu`` up to the round trip of Section 11.1, whatever the
-pattern of the two kinds. At ``dwu_q256`` it does so up to a round trip of
-245 clocks. Between 246 and 249 clocks a few commits a tile are written one
-clock too late for the quad that comes back to their word, and a stream of
-one tile in beat order with the kind drawn at random for each quad, in
-blocks of 32 quads or in layers of 256 quads runs at 984 to 1000 quads per
-kiloclock (DWU Specification, Section 10.4). A stream without alpha-tested
-quads holds one quad per clock at every round trip of Section 11.1.
+quad per clock at both levels up to the round trip of Section 11.1, whatever
+the pattern of the two kinds (DWU Specification, Section 10.4). A stream
+without alpha-tested quads holds one quad per clock at every round trip of
+Section 11.1.
 
 11.3 Full Queue and Entry Reuse
 -------------------------------

@@ -221,7 +221,10 @@ between.
 
 Applied results and held writes wait in eight write slots until their bank
 is free. The slots hold distinct words, so their writes may be taken in any
-order. In each clock one front slot asks for its bank. It is chosen at the
+order, and they are ranked by the age of their quads. A write from the head
+is older than every scanned write whose entry the head has not reached, and
+scanned writes rank by their distance from the head. In each clock one front
+slot asks for its bank. It is chosen at the
 edge before, from registers, and its buffer, address and words are held in
 flops of their own. The quad in RD is the TS quad of the next clock. An
 alpha-tested one, or one that holds its write, leaves its bank free for a
@@ -229,9 +232,19 @@ slot, and in a stream of alternating parity the next read takes the other
 bank of that buffer. The front slot is therefore the oldest slot on that free
 bank, else the oldest on a bank that neither
 the next test write nor the next read is expected to take, else the oldest
-slot. The oldest slot, once it has waited 32 clocks, is chosen whatever its
-bank (Section 3.2). The event counter of committed words counts the writes of
-applied results alone.
+slot.
+
+The head's write is due before any write behind it. The commit stage
+registers the store bank of the head entry, or on a release that of the next
+entry unless the scan is sending it. While the head's write is due on a bank,
+a scanned write whose entry the head has not reached does not become the
+front slot on that bank. When the bank left free is the due one and every
+slot waits for a bank expected to be busy, the head's write becomes the front
+slot in the clock in which it enters its slot, so it takes the bank one clock
+after its result. The oldest slot, once it has waited 32 clocks, is chosen
+whatever its bank (Section 3.2). The clocks in which it is held back by a due
+write on its bank are not counted, since the due write is older. The event
+counter of committed words counts the writes of applied results alone.
 
 A write leaves the head only while a write slot is free. It also waits while
 five slots hold writes to its bank and HR holds a quad on that bank. A result
@@ -246,9 +259,11 @@ allocation at most.
 --------------
 
 An immediate quad that writes the store holds its write when, in its RD
-clock, a write slot holds a write to its bank and the queue has an entry
-free for it after the landed quads that wait. The choice is made in RD from
-the registered slots, so it comes one clock after the slot was filled. A
+clock, a write slot holds a write to its bank or the head's write is due on
+its bank (Section 3.4), and the queue has an entry free for it after the
+landed quads that wait. The choice is made in RD from registers, so it comes
+one clock after the slot was filled, and the due bank lets it come before the
+head's result. A
 holding quad does not write the store in TS. In that clock the front slot,
 chosen on the holding quad's bank because that quad leaves the bank free,
 takes the bank in its place and passes the test read if the read is on the
@@ -809,10 +824,9 @@ gives the slot to the older write, the commit, and keeps the younger one in
 the queue. The queue entries that the commits leave hold those writes, so the
 writes waiting and the results still to come never exceed the entries of one
 round trip and a few clocks. A held write drains in order as alpha-tested
-quads leave their banks free again, and at 128 entries each is written
-within 256 clocks of its test, before a stream that covers the tile comes
-back to its word. The table below gives the bench's mixed streams (round_trip
-run).
+quads leave their banks free again, and each is written within 256 clocks
+of its test, before a stream that covers the tile comes back to its word.
+The table below gives the bench's mixed streams (round_trip run).
 
 ============================================  ============  ============
 Mixed stream, quads per kiloclock             ``dwu``       ``dwu_q256``
@@ -820,20 +834,20 @@ Mixed stream, quads per kiloclock             ``dwu``       ``dwu_q256``
 Kinds at random per quad, round trip 20       1000          1000
 Kinds in blocks of 32, round trip 20          1000          1000
 Layers of 256 quads, round trip 20            1000          1000
-Kinds at random per quad, 127 / 249 clocks    1000          984
-Kinds in blocks of 32, 127 / 249 clocks       1000          984
-Layers of 256 quads, 127 / 249 clocks         1000          995
+Kinds at random per quad, 127 / 249 clocks    1000          1000
+Kinds in blocks of 32, 127 / 249 clocks       1000          1000
+Layers of 256 quads, 127 / 249 clocks         1000          1000
 Without alpha-tested quads, both trips        1000          1000
 ============================================  ============  ============
 
-At 256 entries and 249 clocks a commit must be written in the clock after its
-result to keep the overdraw bound of Section 14.5, with no clock to spare.
-In a mixed stream a few commits a tile meet a write slot on their bank or an
-immediate quad that chose to write a clock before the result came, wait one
-clock, and hold the quad that comes back to their word for two clocks. That
-costs 5 to 16 quads per kiloclock at 249 clocks and up to 10 at 246 to 248.
-The same streams hold one quad per clock from 20 to 245 clocks at 256
-entries and from 20 to 127 clocks at 128 entries (run R50).
+At 256 entries and 249 clocks a commit must take its bank within one or two
+clocks of its result to keep the overdraw bound of Section 14.5. The write
+slots therefore rank writes by the age of their quads, an immediate quad on
+the bank of the head's due write holds its write, and the head's write takes
+the free bank in the clock after its result (Sections 3.4 and 3.5). The same
+streams, generated again with a second seed, hold one quad per clock at
+every round trip from 20 to 249 clocks at 256 entries and from 20 to 127
+clocks at 128 entries (run R53).
 
 A stream that stays on one bank runs at half a quad per clock whatever its
 kinds, and its commits wait for that bank. A holding quad's write then takes
@@ -1723,7 +1737,7 @@ margin.
 
 The registers behind two buffers stand about 60 ps after the mean, beyond
 the sign-off bar of 5% of the period (41.65 ps) for port registers. They
-are clocked apart on purpose, for the input budget of the cr_ pins, so the
+are clocked apart on purpose, for the input budget of the ``cr_`` pins, so the
 grade's sign-off configuration lists every register behind these buffers as
 an offset register, and the bar holds the other port registers. Their paths
 onward had at least 28 ps of setup before the move, and the inputs' hold at
@@ -3107,11 +3121,32 @@ unchanged by these, and equals that of R51 byte for byte.
 29.3 Open Items
 ---------------
 
-At the 256-entry levels mixed streams hold one quad per clock up to a round
-trip of 245 clocks and run at 984 to 995 quads per kiloclock at the overdraw
-bound of 249 clocks (Section 10.4), against the goal of 1000, so those levels
-are not signed off. At ``dwu`` and ``dwu_eco`` every mixed phase holds one
-quad per clock, and both gave SIGNOFF PASS in run R52. ``dwu_q256``,
-``dwu_q256_eco``, ``dwu_q256_lp`` and ``dwu_q256_3buf`` pass every other check
-in R52, with worst setup at SS of +3.3, +13.7, +5.2 and +21.6 ps. The speed
-grade and the compact level are not laid out with the write hold.
+The mixed-stream rate at the 256-entry levels, 984 to 995 quads per
+kiloclock at 249 clocks after run R52, is closed by the commit order of
+Section 30. The speed grade and the compact level are not laid out with the
+write hold (Section 30.3).
+
+30. Commit Order by Quad Age
+============================
+
+30.1 Change
+-----------
+
+Every level takes the commit order of Sections 3.4 and 3.5, a change of the
+shared RTL. The write slots rank their writes by the age of their quads, the
+head entry's write is due before any write behind it and takes the free bank
+in the clock after its result, and an immediate quad also holds its write
+while the head's write is due on its bank. The commit stage gains the
+registered due bank and, for each write slot, the entry of a scanned write and
+whether the head has reached it. The level patches carry the change: the
+three-buffer level with its wider bank fields, and the speed grade within its
+own choice of the front slot (Section 18.4). The reason is a failing bench
+run: mixed streams ran at 984 to 995 quads per kiloclock at 249 clocks at the
+256-entry levels (run R52). The change was reviewed as an architecture change
+(review table, Section 13), and the pipeline model was run again on it
+(Protocol Models, Section 3). The bench's round_trip run now fails when a
+mixed or opaque stream runs below one quad per clock, and it gains streams
+that come back to their words every 128 or 64 quads and a segment of quads on
+the two words of one address (Verification Record, Section 3). The shared RTL
+and the level patches are frozen at commit 3c268ed, which ``make
+equiv-release`` reads (run R53).

@@ -168,8 +168,9 @@ holding quad is in TS. The only bypasses are the two merges of the TS write
 and the FIFO bypass.
 
 The write hold follows the specification. A quad in RD that is not
-alpha-tested and writes holds its write when a write slot waits and the
-positions in use plus the landed quads leave a position free, unless a quad
+alpha-tested and writes holds its write when a write slot waits or a
+position is in use, and the positions in use plus the landed quads leave a
+position free, unless a quad
 in read or HR is on its word (M12). A holding quad does not write the store
 at TS, still forwards its TS data, and lands or takes the next position
 without a combiner number.
@@ -382,48 +383,53 @@ Held write also at TS         Pipeline. Found during development: the holding qu
 ============================  =====================================================================
 
 The last two were found with the model of the hold before results were
-applied in place, and were not run again at the sizes of Section 3.2.
+applied in place, and were run again on the commit order (Section 6).
 
 6. Last Run
 ===========
 
 The figures of the last run of ``make model`` on four threads are given
 below. The time is that of the verifier, without generation and compilation.
+The pipeline run is that of the commit order by quad age (run R53). It shared
+the machine with layout and simulation runs. Its state space grew from
+2,013,927 states with the write hold alone, so the verifier's limit in
+``run.sh`` is 900 s.
 
 ==========  ============  ========  ==========
 Model       States        Time      Result
 ==========  ============  ========  ==========
 messages    8,704,711     36 s      pass
-pipeline    2,013,927     249 s     pass
+pipeline    3,550,450     320 s     pass
 ==========  ============  ========  ==========
 
-The message model was not run again with the write hold, which does not
-change its messages. The pipeline run shared the machine with layout and
-sign-off runs.
+The message model was not run again with the write hold or the commit order,
+which do not change its messages.
 
 The last run of ``make -C model alternatives`` gave the counterexamples of
-Section 5 at the points below. The pipeline rows before the hold were not run
-again at the sizes of Section 3.2.
+Section 5 at the points below. The pipeline rows before the write hold were
+not run again at the sizes of Section 3.2, and the rows of the hold and the
+place were run again on the commit order (run R53).
 
-==================================  ==========  ======  =================================================
-Alternative                         States      Time    First error
-==================================  ==========  ======  =================================================
-messages, plan finish rule          125,462     0 s     store write to a buffer that the tile port owns
-messages, no candidate mask         34,214      0 s     test read a value that differs from sequential
-                                                        order
-messages, engine order free         2,107,699   6 s     deadlock
-pipeline, plan finish rule          379         0 s     tile finished with a store word that differs
-                                                        from sequential order
-pipeline, no landing slots          347,141     11 s    alpha quad left TS with no free entry
-pipeline, no commit compare         123,698     4 s     test read a stale value
-pipeline, no in-flight compare      32,233      1 s     test read a word with a result still owed
-pipeline, no merge                  26,829      1 s     test read a stale value
-pipeline, ``cr_ready`` on pk        154,627     5 s     deadlock
-pipeline, hold ignores the next      937,646     52 s    test write to a word with a pending entry
-quads
-pipeline, place keeps killed pixels  829,820     48 s    tile finished with a store word that differs
-                                                        from sequential order
-==================================  ==========  ======  =================================================
+======================================  ==========  ======  =================================================
+Alternative                             States      Time    First error
+======================================  ==========  ======  =================================================
+messages, plan finish rule              125,462     0 s     store write to a buffer that the tile port owns
+messages, no candidate mask             34,214      0 s     test read a value that differs from sequential
+                                                            order
+messages, engine order free             2,107,699   6 s     deadlock
+pipeline, plan finish rule              379         0 s     tile finished with a store word that differs
+                                                            from sequential order
+pipeline, no landing slots              347,141     11 s    alpha quad left TS with no free entry
+pipeline, no commit compare             123,698     4 s     test read a stale value
+pipeline, no in-flight compare          32,233      1 s     test read a word with a result still owed
+pipeline, no merge                      26,829      1 s     test read a stale value
+pipeline, ``cr_ready`` on pk            154,627     5 s     deadlock
+pipeline, hold ignores the next quads   734,550     35 s    one pending entry per word
+pipeline, place keeps killed pixels     217,624     8 s     tile finished with a store word that differs
+                                                            from sequential order
+pipeline, held write also at TS         64,587      2 s     two writes on the single-port bank in one clock
+pipeline, no late hit                   563,615     24 s    commit write to a word in another footprint
+======================================  ==========  ======  =================================================
 
 7. Queue Depth
 ==============

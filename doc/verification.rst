@@ -198,7 +198,8 @@ counterexamples and decisions of DWU Protocol Models, Sections 4 and 5.
        rate is taken as in the workload. The lowest rate of the mixed
        streams of this set and of the set ``layered`` gives
        ``mixed_quads_per_kiloclock``, and the lower rate of the opaque
-       stream gives ``opaque_quads_per_kiloclock``.
+       stream gives ``opaque_quads_per_kiloclock``. The run fails when
+       either is below 1000.
    * -
      - layered 0, 1
      - The case set ``layered``, after a core reset. One cleared tile of
@@ -209,6 +210,15 @@ counterexamples and decisions of DWU Protocol Models, Sections 4 and 5.
        the overdraw bound. The tile is shorter than the workload's window,
        so the rate counts from quad round trip + 300 to the last quad, and
        the window must hold at least 768 quads.
+   * -
+     - layered 2 to 5
+     - The same length of stream on the first 128 or 64 quads of the beat
+       order, which it comes back to every 128 or 64 quads: in layers of
+       128 quads of each kind, with the kind drawn per quad and in blocks
+       of 32 on 128 quads, and with the kind drawn per quad on 64 quads.
+       Each runs at the overdraw bound of its period from the model, 121
+       and 57 clocks at both depths, so that its commits have a clock or
+       two to spare at ``dwu`` as at the 256-entry levels.
    * -
      - commit_wait 0
      - The case set ``commit_wait``, after a core reset, at a round trip of
@@ -250,6 +260,25 @@ counterexamples and decisions of DWU Protocol Models, Sections 4 and 5.
        meets the pending entry (k from 4 to 7). Once the result is applied
        the commit waits in its write slot, and the quad must be held until
        the write (a hazard replay is counted) and must see it.
+   * -
+     - write_order 0 to 5
+     - The case set ``write_order``: quads of one tile on the store bank of
+       even parity, in groups that start from the pipeline model's
+       counterexamples, with alpha-tested quads whose commits wait in the
+       write slots. Segments 0 to 2 follow them with two immediate quads on
+       one word at round trips of 4, 20 and 60, segment 3 does so with the
+       queue full, and segments 4 and 5 send three immediate quads on three
+       words and then a quad on the first word, which is in HR while the
+       first quad holds its write.
+   * -
+     - write_order 6
+     - Alpha-tested quads on one word of a quad address, each followed
+       eight addresses later by an alpha-tested quad on the other word
+       while its entry is pending, at a round trip of 60, first with the
+       low word first and then with the high word first, each in two
+       passes that put the first words on different entry numbers, so that
+       every entry holds a claim on each word alone. The segment must
+       count no hazard replay.
    * - pk_stall
      - 0
      - ``pk_ready`` random, then low while results are due, then low for
@@ -721,8 +750,9 @@ M11   landing tested with alpha quads on distinct words                    queue
 The runs print the figures in the table below. The sign-off tool takes the
 ``FIGURE`` lines as the block figures, those of the workload run first. The
 last values are those of the runs of Section 8 on the RTL of each level,
-except ``mixed_quads_per_kiloclock`` and ``result_wait_clocks``, which come
-from the bench runs at the commit that adds the case set ``one_bank``.
+except ``result_wait_clocks``, which comes from the bench runs at the commit
+that adds the case set ``one_bank``, and ``mixed_quads_per_kiloclock``, which
+comes from the bench runs of run R53.
 
 ==========================================  =====================================  ==============  ==========  ============
 Figure                                      Meaning                                Run             128         256
@@ -735,7 +765,7 @@ split_quads_per_kiloclock                   rate with per-pixel kills           
 split_word_percent                          share of written words that split      split_kills,    13          13
                                                                                    workload
 round_trip_quads_per_kiloclock              rate at a round trip of depth - 1      round_trip      1000        1000
-mixed_quads_per_kiloclock                   lowest rate of the mixed streams       round_trip      1000        992
+mixed_quads_per_kiloclock                   lowest rate of the mixed streams       round_trip      1000        1000
 opaque_quads_per_kiloclock                  lowest rate of the opaque stream       round_trip      1000        1000
 result_wait_clocks                          longest result wait on one bank        round_trip      0           0
 overdraw_round_trip_clocks                  overdraw bound from the model          overdraw        \-          249
