@@ -1418,14 +1418,14 @@ layout-check-bad: $(BUILD)/place/done
 ifeq ($(LEVEL),dwu_q256_compact)
 	DWU_CHECK_CASE=tests/cases/outline_bad.tcl $(call LAYOUT,scripts/check_layout.tcl,$(CHECK_DIR)/outline_bad.log); \
 	    test $$? -eq 1 || { echo "the layout check passed the compact outline against a 75% start" >&2; exit 1; }
-	grep -q "FAIL outline sized for 81.9% utilization, target 75.0%" $(CHECK_DIR)/outline_bad.log && \
+	grep -q "FAIL outline sized for 82.8% utilization, target 75.0%" $(CHECK_DIR)/outline_bad.log && \
 	    grep -q "FAIL utilization .* above 60.0%" $(CHECK_DIR)/outline_bad.log || \
 	    { echo "the layout check missed the start or the ceiling of the compact outline" >&2; exit 1; }
 endif
 ifeq ($(LEVEL),dwu_q256_3buf)
 	DWU_CHECK_CASE=tests/cases/outline_3buf_bad.tcl $(call LAYOUT,scripts/check_layout.tcl,$(CHECK_DIR)/outline_bad.log); \
 	    test $$? -eq 1 || { echo "the layout check passed the three-buffer outline against a 60% start" >&2; exit 1; }
-	grep -q "FAIL outline sized for 66.0% utilization, target 60.0%" $(CHECK_DIR)/outline_bad.log && \
+	grep -q "FAIL outline sized for 67.1% utilization, target 60.0%" $(CHECK_DIR)/outline_bad.log && \
 	    grep -q "FAIL utilization .* above 50.0%" $(CHECK_DIR)/outline_bad.log || \
 	    { echo "the layout check missed the start or the ceiling of the three-buffer outline" >&2; exit 1; }
 endif

@@ -13,10 +13,11 @@ if {![file exists [stage_db $stage]]} {
 open_stage $stage
 
 # The compact and three-buffer outlines were frozen at hand-off. The
-# commit stage's write slots and write hold (specification, Sections 26 and
-# 29) added cells after they were sized, so these levels are held to the
-# start that the repaired design gives at the frozen outline.
-array set repaired_start {dwu_q256_compact 0.819 dwu_q256_3buf 0.660}
+# commit stage's write slots, write hold and commit order (specification,
+# Sections 26, 29 and 30) added cells after they were sized, so these
+# levels are held to the start that the repaired design gives at the
+# frozen outline.
+array set repaired_start {dwu_q256_compact 0.828 dwu_q256_3buf 0.671}
 if {[info exists repaired_start($design_level)]} {
     set start_utilization $repaired_start($design_level)
 }
