@@ -57,12 +57,12 @@ set queue_write_hold_uncertainty $level_write_guard($design_level)
 # more buffers behind the tree, and the latest arrival in ps after the
 # mean that such a register may reach. The speed grade's reach 75 ps, and
 # its sign-off configuration lists them as offset registers. Those of
-# dwu_q256 and the low-power level stay within 45 ps, inside the 50 ps
-# that port registers may lie from the mean.
+# dwu_q256, the low-power level and the three-buffer level stay within
+# 45 ps, inside the 50 ps that port registers may lie from the mean.
 array set level_late_inputs {dwu {} dwu_eco {} dwu_q256 {cr_entry* cr_valid} dwu_q256_1g2 {cr_entry* cr_valid}
-                           dwu_q256_lp {cr_entry* cr_valid} dwu_q256_compact {} dwu_q256_3buf {}}
+                           dwu_q256_lp {cr_entry* cr_valid} dwu_q256_compact {} dwu_q256_3buf {cr_entry* cr_valid}}
 array set level_late_band   {dwu 0 dwu_eco 0 dwu_q256 45.0 dwu_q256_1g2 75.0 dwu_q256_lp 45.0
-                           dwu_q256_compact 0 dwu_q256_3buf 0}
+                           dwu_q256_compact 0 dwu_q256_3buf 45.0}
 set late_input_ports $level_late_inputs($design_level)
 set late_input_band  $level_late_band($design_level)
 
