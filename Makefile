@@ -1425,7 +1425,7 @@ endif
 ifeq ($(LEVEL),dwu_q256_3buf)
 	DWU_CHECK_CASE=tests/cases/outline_3buf_bad.tcl $(call LAYOUT,scripts/check_layout.tcl,$(CHECK_DIR)/outline_bad.log); \
 	    test $$? -eq 1 || { echo "the layout check passed the three-buffer outline against a 60% start" >&2; exit 1; }
-	grep -q "FAIL outline sized for 67.1% utilization, target 60.0%" $(CHECK_DIR)/outline_bad.log && \
+	grep -q "FAIL outline sized for 66.9% utilization, target 60.0%" $(CHECK_DIR)/outline_bad.log && \
 	    grep -q "FAIL utilization .* above 50.0%" $(CHECK_DIR)/outline_bad.log || \
 	    { echo "the layout check missed the start or the ceiling of the three-buffer outline" >&2; exit 1; }
 endif

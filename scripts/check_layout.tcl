@@ -17,7 +17,7 @@ open_stage $stage
 # Sections 26, 29 and 30) added cells after they were sized, so these
 # levels are held to the start that the repaired design gives at the
 # frozen outline.
-array set repaired_start {dwu_q256_compact 0.828 dwu_q256_3buf 0.671}
+array set repaired_start {dwu_q256_compact 0.828 dwu_q256_3buf 0.669}
 if {[info exists repaired_start($design_level)]} {
     set start_utilization $repaired_start($design_level)
 }
