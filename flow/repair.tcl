@@ -148,6 +148,89 @@ if {[llength $late_input_ports]} {
     puts "repair: $late_swaps late input clock buffers swapped to RVT"
 }
 
+# A gated queue macro's read clock comes from the buffer that stands at
+# its pin behind its gate, and on the routed database it can reach the
+# macro well before the registers' mean, where the read address that a
+# result selects late in the clock misses setup. That buffer is swapped
+# for a slower one of the same footprint row, the one that gives the best
+# of the read setup and the setup of the paths from the macro, as long as
+# the read pins keep their hold margin.
+proc macro_read_slack {cell} {
+    set worst 1e9
+    set pins [get_pins -of_objects $cell -filter "direction == input && (name =~ raddr* || name =~ ren*)"]
+    foreach path [find_timing_paths -to $pins -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    foreach path [find_timing_paths -from $cell -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+proc macro_read_hold {cell} {
+    set worst 1e9
+    set pins [get_pins -of_objects $cell -filter "direction == input && (name =~ raddr* || name =~ ren*)"]
+    foreach scene {FF shift_FF} {
+        foreach path [find_timing_paths -to $pins -path_delay min -scenes $scene -group_path_count 20 -endpoint_path_count 1] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
+set read_clock_masters {BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+if {[llength $late_input_ports] && $macro_gate_count} {
+    set read_swaps 0
+    set macro_ends {}
+    foreach path [find_timing_paths -from [get_ports $late_input_ports] -path_delay max -scenes SS \
+                      -group_path_count 200 -endpoint_path_count 1 -slack_max $repair_setup_margin] {
+        set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+        if {$cell eq ""} {
+            continue
+        }
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock] && [lsearch -exact $macro_ends [get_full_name $cell]] < 0} {
+            lappend macro_ends [get_full_name $cell]
+        }
+    }
+    foreach name $macro_ends {
+        set inst [$block findInst $name]
+        set clock_term [$inst findITerm rclk]
+        if {$clock_term eq "NULL"} {
+            continue
+        }
+        set buffer ""
+        foreach iterm [[$clock_term getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match clock_gated_buffer* [[$iterm getInst] getName]]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq ""} {
+            continue
+        }
+        set cell   [get_cells $name]
+        set master [[$buffer getMaster] getName]
+        set before [macro_read_slack $cell]
+        set best   $master
+        set score  $before
+        foreach candidate $read_clock_masters {
+            refuse_withdrawn $candidate
+            replace_cell [get_cells [$buffer getName]] $candidate
+            set after [macro_read_slack $cell]
+            if {$after > $score && [macro_read_hold $cell] >= $hold_margin} {
+                set best  $candidate
+                set score $after
+            }
+        }
+        replace_cell [get_cells [$buffer getName]] $best
+        if {$best ne $master} {
+            puts [format "repair: %s to %s, read clock of %s, setup %.1f to %.1f ps" [$buffer getName] $best $name $before $score]
+            incr read_swaps
+        }
+    }
+    puts "repair: $read_swaps queue read clock buffers swapped"
+}
+
 # Hold buffers can load their drivers past the slew limit, so the limits
 # are repaired once more.
 repair_design -slew_margin 10 -cap_margin 10

@@ -105,9 +105,9 @@ reason = "the snapshot is written once per command and held; the ring reads it o
 [[crossing]]
 scheme = "other"
 modes  = ["shift"]
-from   = ["u_dwu.u_ring.round_left"]
+from   = ["u_dwu.u_ring.update_data"]
 to     = ["scan_out"]
-reason = "in shift mode both clocks come from the tester at 100 MHz, and chain 11 passes from clk to rg_clk registers through a lockup latch and ends on a ring register, here the resend counter, whose shift data the tester samples at the port"
+reason = "in shift mode both clocks come from the tester at 100 MHz, and chain 11 passes from clk to rg_clk registers through a lockup latch and ends on a ring register, whose shift data the tester samples at the port"
 
 # ---------------------------------------------------------------------- structure
 
