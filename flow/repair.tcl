@@ -129,23 +129,34 @@ if {[llength $late_input_ports]} {
         if {$buffer eq "" || ![string match *_L [[$buffer getMaster] getName]]} {
             continue
         }
+        # The RVT twin first, and at the levels that name them smaller RVT
+        # buffers after it while the register still misses the margin.
         set master [[$buffer getMaster] getName]
-        set slower [string range $master 0 end-1]R
-        refuse_withdrawn $slower
         set before [endpoint_slack $endpoint]
-        replace_cell [get_cells [$buffer getName]] $slower
-        set mean  [mean_clock_arrival clk SS]
-        set after [endpoint_slack $endpoint]
-        set hold  [worst_hold_behind $clock_pin]
-        if {$after > $before && [register_arrival $clock_pin] <= $mean + $late_input_band && $hold >= $hold_margin} {
+        set best   $master
+        set score  $before
+        foreach slower [list [string range $master 0 end-1]R {*}$late_input_steps] {
+            if {$score >= $repair_setup_margin} {
+                break
+            }
+            refuse_withdrawn $slower
+            replace_cell [get_cells [$buffer getName]] $slower
+            set mean  [mean_clock_arrival clk SS]
+            set after [endpoint_slack $endpoint]
+            set hold  [worst_hold_behind $clock_pin]
+            if {$after > $score && [register_arrival $clock_pin] <= $mean + $late_input_band && $hold >= $hold_margin} {
+                set best  $slower
+                set score $after
+            }
+        }
+        replace_cell [get_cells [$buffer getName]] $best
+        if {$best ne $master} {
             puts [format "repair: %s to %s, setup at %s %.1f to %.1f ps, hold behind it %.1f ps" [$buffer getName] \
-                      $slower [get_full_name $cell] $before $after $hold]
+                      $best [get_full_name $cell] $before $score [worst_hold_behind $clock_pin]]
             incr late_swaps
-        } else {
-            replace_cell [get_cells [$buffer getName]] $master
         }
     }
-    puts "repair: $late_swaps late input clock buffers swapped to RVT"
+    puts "repair: $late_swaps late input clock buffers swapped to slower RVT buffers"
 }
 
 # A gated queue macro's read clock comes from the buffer that stands at

@@ -66,6 +66,14 @@ array set level_late_band   {dwu 0 dwu_eco 0 dwu_q256 45.0 dwu_q256_1g2 75.0 dwu
 set late_input_ports $level_late_inputs($design_level)
 set late_input_band  $level_late_band($design_level)
 
+# Smaller RVT buffers that the repair stage may put in place of a late
+# input register's clock buffer after its RVT twin. Sign-off read the paths
+# from cr_entry of the gated levels up to 10 ps worse than the flow.
+array set level_late_steps {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 {} dwu_q256_compact {}
+                            dwu_q256_lp {BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+                            dwu_q256_3buf {BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}}
+set late_input_steps $level_late_steps($design_level)
+
 # Setup margin in ps of the repair on the routed database, which every
 # 256-entry level laid out from its RTL has.
 set repair_setup_margin 10
