@@ -14,13 +14,13 @@ two levels, the frozen block ``dwu`` and the same block after the kit
 update's ECO, ``dwu_eco``, which keeps the outline, the pins and the macro
 places. The derivative ``dwu_q256``, with a deferred queue of 256 entries,
 is a third level with its own outline and pins (Section 11). Every level is
-laid out with the write hold of the DWU Specification, Section 29, except the
-speed grade and the compact level, which are not laid out with it (Section
-29.3 of that specification). The clock, timing, power, IR drop, spare-cell
-and hand-off figures of this document are those of run R49, the release run
-of release 1.8, before the write hold. Run R52 gives the sign-off figures of
-the levels laid out with it, in the run records, and the figures here are
-not yet brought to it. The following keep the runs named beside them:
+laid out with the write hold and the commit order of the DWU Specification,
+Sections 29 and 30, except the speed grade and the compact level, which are
+not laid out with them (Section 30.3 of that specification). The clock,
+timing, power, IR drop, spare-cell and hand-off figures of this document are
+those of run R49, the release run of release 1.8, before the write hold. Run
+R53 gives the sign-off figures of the levels laid out with them, in the run
+records, and the figures here are not yet brought to it. The following keep the runs named beside them:
 
 - the Liberty power of the macros alone (R10 and R13, Sections 7 and 11.3)
 - the minimum period and clock tree delays of the timing models of ``dwu``

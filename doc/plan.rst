@@ -3150,3 +3150,46 @@ that come back to their words every 128 or 64 quads and a segment of quads on
 the two words of one address (Verification Record, Section 3). The shared RTL
 and the level patches are frozen at commit 3c268ed, which ``make
 equiv-release`` reads (run R53).
+
+30.2 Layout
+-----------
+
+Every level was laid out again from its RTL with the flow and settings of
+its section (run R53). Outlines, pins and pin orders are unchanged. The
+commit order adds cells, so the compact and three-buffer outlines now start
+at 82.8% and 66.9%, and the layout check holds them to these figures. The
+flow changes below follow from the misses of R53's first build.
+
+* ``dwu_q256_3buf`` takes the late input buffers within 45 ps, as
+  ``dwu_q256`` and ``dwu_q256_lp`` do (Section 18.6). Its path from
+  ``cr_entry`` through the entry allocation into the entry counter missed
+  setup by 63.8 ps at global route without them.
+* The three-buffer patch reads the due bank with a one-hot mask. An index
+  into the six banks left the unused codes free in synthesis, and the placed
+  equivalence was not proved.
+* The gated queue macros' read clocks reach the macros about 35 ps before
+  the registers' mean on the routed database, where the read address that a
+  result selects late in the clock misses setup. The repair stage swaps the
+  read clock's pin buffer for BUFx12f, BUFx10 or BUFx8 in RVT, whichever
+  gives the best of the read setup and the setup of the paths from the
+  macro, while the read pins keep their hold margin. Every read clock of
+  ``dwu_q256_lp`` and ``dwu_q256_3buf`` took BUFx8_R.
+* At ``dwu_q256_lp`` and ``dwu_q256_3buf`` the repair stage may put BUFx3_R
+  and then BUFx2_R in place of a late input register's clock buffer after
+  its RVT twin, within the band of 45 ps and the hold margin.
+* Scan chain 11 ends on ``u_ring.rg_out_data`` at ``dwu`` and on
+  ``u_dwu.u_ring.update_data`` at ``dwu_q256_3buf``, and their crossing
+  entries name these registers.
+
+30.3 Open Items
+---------------
+
+``dwu``, ``dwu_eco``, ``dwu_q256`` and ``dwu_q256_eco`` give SIGNOFF PASS
+in run R53, with every mixed stream at one quad per clock. ``dwu_q256_lp``
+and ``dwu_q256_3buf`` pass every check but slack: setup at SS misses by
+2.8 ps at ``dwu_q256_lp`` (two registers behind ``cr_entry``) and by
+7.2 ps at ``dwu_q256_3buf`` (15 registers behind ``cr_entry``, among them
+the entry counter, which has no late clock buffer of its own). The speed
+grade misses setup by 205.6 ps at global route, and the compact level's
+spare cells find no free site in its outline, so neither is laid out with
+the write hold and the commit order.

@@ -121,6 +121,14 @@ R52   c6fce8e  lp sign-off    +5.2       0          +9.3      0         0      n
 R52   c6fce8e  3buf sign-off  +21.6      0          +9.1      0         0      n/a        r52_layout_closure.rst
 R52   c6fce8e  grade route    -139.0     n/a        n/a       0         n/a    n/a        r52_layout_closure.rst
 R52   c6fce8e  compact route  n/a        n/a        n/a       overflow  n/a    n/a        r52_layout_closure.rst
+R53   c23f3ff  sign-off       +27.5      0          +7.6      0         0      n/a        r53_commit_order.rst
+R53   c23f3ff  ECO sign-off   +22.8      0          +10.7     0         0      n/a        r53_commit_order.rst
+R53   15411b7  q256 sign-off  +15.2      0          +9.0      0         0      n/a        r53_commit_order.rst
+R53   15411b7  q256 ECO s/o   +22.4      0          +9.0      0         0      n/a        r53_commit_order.rst
+R53   da8580c  lp sign-off    -2.8       -2.9       +9.0      0         0      n/a        r53_commit_order.rst
+R53   da8580c  3buf sign-off  -7.2       -41.4      +6.5      0         0      n/a        r53_commit_order.rst
+R53   15411b7  grade route    -205.6     n/a        n/a       0         n/a    n/a        r53_commit_order.rst
+R53   15411b7  compact CTS    n/a        n/a        n/a       n/a       n/a    n/a        r53_commit_order.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -206,3 +214,9 @@ R52 laid out every level again after five flow changes that follow from R51's mi
 ``dwu`` and ``dwu_eco`` gave SIGNOFF PASS, the other four levels laid out are open on the
 mixed-stream goal alone, and the speed grade and the compact level stop at global route
 as in R51.
+
+R53 built the commit order by quad age in the shared RTL in steps judged by the bench at
+both depths, and laid out every level again; ``dwu``, ``dwu_eco``, ``dwu_q256`` and
+``dwu_q256_eco`` gave SIGNOFF PASS with every mixed stream at one quad per clock, the two
+gated levels miss setup by 2.8 and 7.2 ps, and the speed grade and the compact level are
+not laid out.

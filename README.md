@@ -19,48 +19,50 @@ Section 24.1).
 
 ## Results
 
-Release 1.9 adds the write hold (specification, Section 29): an immediate quad whose
-store bank has an older write waiting keeps its own write in the deferred queue, held
-writes and results applied in place leave the queue out of order, and a result no longer
-waits for the write slots. Mixed streams of alpha-tested and immediate quads now hold one
-quad per clock at 128 entries at every round trip, and at 256 entries up to 245 clocks
-(run R50). The shared RTL is frozen at commit 0f8d23c. Run R52 laid out every level again
-from commit c6fce8e, with the flow changes of specification Section 29.2, and signed off
-the six levels that it could lay out. `dwu` and `dwu_eco` give SIGNOFF PASS. `dwu_q256`,
-`dwu_q256_eco`, `dwu_q256_lp` and `dwu_q256_3buf` pass every check and are open on the
-mixed-stream goal at 249 clocks alone. The speed grade and the compact level are not laid
-out with the write hold (Known Limits). The columns of `dwu_q256_1g2` and
-`dwu_q256_compact` and every figure not marked R52 or R50 are release 1.8's (run R49),
-before the write hold. Rates are in quads per kiloclock.
+Release 1.10 adds the commit order by quad age (specification, Section 30) to the write
+hold of release 1.9 (Section 29): the write slots rank their writes by the age of their
+quads, the head entry's write is due first and takes the free bank in the clock after its
+result, and an immediate quad also holds its write while the head's write is due on its
+bank. Mixed streams of alpha-tested and immediate quads now hold one quad per clock at both
+queue depths, in any pattern, at every round trip up to the bounds of the interface
+specification, Section 11 (run R53). The shared RTL is frozen at commit 3c268ed. Run R53
+laid out every level again; its figures come from the builds of commit 15411b7, with the
+gated levels' repair and finish stages run again at da8580c and `dwu` and `dwu_eco` signed
+off again at c23f3ff (run record R53). `dwu`, `dwu_eco`, `dwu_q256` and
+`dwu_q256_eco` give SIGNOFF PASS. `dwu_q256_lp` and `dwu_q256_3buf` pass every check but
+setup at SS, by 2.8 and 7.2 ps. The speed grade and the compact level are not laid out
+with the write hold (Known Limits). The columns of `dwu_q256_1g2` and `dwu_q256_compact`
+and every figure not marked R53 or R50 are release 1.8's (run R49), before the write hold.
+Rates are in quads per kiloclock.
 
 | Target | Limit | `dwu` | `dwu_eco` | `dwu_q256` | `dwu_q256_eco` | `dwu_q256_1g2` | `dwu_q256_lp` | `dwu_q256_compact` | `dwu_q256_3buf` | Measured by |
 |---|---|---|---|---|---|---|---|---|---|---|
 | Core clock period | 1000 ps, grade 833 ps | 1000 ps | 1000 ps | 1000 ps | 1000 ps | 833 ps | 1000 ps | 1000 ps | 1000 ps | signoff sdc |
 | Rate, workload / kills split, alpha-tested streams | at least 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | bench `workload`, `split_kills` |
 | Rate, round trip / overdraw, alpha-tested streams | at least 1000 | 1000 at 127 | 1000 at 127 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | bench `round_trip`, `overdraw` |
-| Rate, mixed / opaque streams, at round trips 20 and 127 or 249 | at least 1000 | 1000 / 1000 (R52) | 1000 / 1000 (R52) | 984, not met / 1000 (R52) | 984, not met / 1000 (R52) | 984, not met / 1000 (bench, R50) | 984, not met / 1000 (R52) | 984, not met / 1000 (bench, R50) | 984, not met / 1000 (R52) | bench `round_trip` |
+| Rate, mixed / opaque streams, at round trips 20 and 127 or 249 | at least 1000 | 1000 / 1000 (R53) | 1000 / 1000 (R53) | 1000 / 1000 (R53) | 1000 / 1000 (R53) | 1000 / 1000 (bench, R53) | 1000 / 1000 (R53) | 1000 / 1000 (bench, R53) | 1000 / 1000 (R53) | bench `round_trip` |
 | Rate, light tiles of 256 quads | at least 940 at `dwu_q256_3buf` |  |  |  |  |  | 657, own run |  | 985 | bench `light_tiles` |
 | Pass/kill latency, uncontended | at most 7 clocks | 6 | 6 | 6 | 6 | 6 | 6 | 6 | 6 | bench `latency` |
 | Identifier register | reports the depth | 0x44570100 | 0x44570100 | 0x44570100 | 0x44570110 | 0x44570110 | 0x44570110 | 0x44570110 | 0x44570111 | bench `ring` |
 | Line and branch coverage | at least 90% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | signoff coverage |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 17 (R52) | 27 / 17 (R52) | 30 / 16 (R52) | 30 / 16 (R52) | 29 / 17 | 29 / 16 (R52) | 29 / 16 | 29 / 16 (R52) | signoff mutants |
-| Setup slack, SS / TT / FF | at least 0 | +14.9 ps, worst (R52) | +18.4 ps, worst (R52) | +3.3 ps, worst (R52) | +13.7 ps, worst (R52) | +4.3 / +74.0 / +107.9 ps | +5.2 ps, worst (R52) | +25.8 / +118.0 / +167.3 ps | +21.6 ps, worst (R52) | signoff slack |
-| Hold slack, both modes, SS / TT / FF | at least 0 | +6.2 ps, worst (R52) | +9.6 ps, worst (R52) | +7.6 ps, worst (R52) | +7.6 ps, worst (R52) | +20.3 / +16.3 / +8.8 ps | +9.3 ps, worst (R52) | +21.9 / +12.4 / +7.1 ps | +9.1 ps, worst (R52) | signoff slack |
-| Insertion delay of clk, SS / TT / FF | at most 350 ps | 227 / 164 / 130 ps (R52) | 232 / 167 / 134 ps (R52) | 271 / 200 / 162 ps (R52) | 271 / 200 / 162 ps (R52) | 297 / 217 / 173 ps | 285 / 205 / 162 ps (R52) | 254 / 189 / 154 ps | 262 / 193 / 156 ps (R52) | `make clock-report` |
-| Skew of clk, SS / TT / FF | at most 80 ps | 30 / 18 / 14 ps (R52) | 32 / 19 / 15 ps (R52) | 49 / 37 / 32 ps (R52) | 49 / 37 / 32 ps (R52) | 73 / 52 / 42 ps | 62 / 44 / 36 ps (R52) | 49 / 40 / 37 ps | 45 / 35 / 33 ps (R52) | `make clock-report` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 17 (R53) | 26 / 17 (R53) | 28 / 18 (R53) | 28 / 18 (R53) | 29 / 17 | 27 / 18 (R53) | 29 / 16 | 27 / 18 (R53) | signoff mutants |
+| Setup slack, SS / TT / FF | at least 0 | +27.5 ps, worst (R53) | +22.8 ps, worst (R53) | +15.2 ps, worst (R53) | +22.4 ps, worst (R53) | +4.3 / +74.0 / +107.9 ps | -2.8 ps, not met (R53) | +25.8 / +118.0 / +167.3 ps | -7.2 ps, not met (R53) | signoff slack |
+| Hold slack, both modes, SS / TT / FF | at least 0 | +7.6 ps, worst (R53) | +10.7 ps, worst (R53) | +9.0 ps, worst (R53) | +9.0 ps, worst (R53) | +20.3 / +16.3 / +8.8 ps | +9.0 ps, worst (R53) | +21.9 / +12.4 / +7.1 ps | +6.5 ps, worst (R53) | signoff slack |
+| Insertion delay of clk, SS / TT / FF | at most 350 ps | 226 / 165 / 132 ps (R53) | 245 / 184 / 151 ps (R53) | 284 / 206 / 163 ps (R53) | 284 / 206 / 163 ps (R53) | 297 / 217 / 173 ps | 283 / 202 / 161 ps (R53) | 254 / 189 / 154 ps | 278 / 203 / 163 ps (R53) | `make clock-report` |
+| Skew of clk, SS / TT / FF | at most 80 ps | 28 / 19 / 15 ps (R53) | 44 / 36 / 33 ps (R53) | 67 / 46 / 34 ps (R53) | 67 / 46 / 34 ps (R53) | 73 / 52 / 42 ps | 56 / 39 / 33 ps (R53) | 49 / 40 / 37 ps | 71 / 50 / 40 ps (R53) | `make clock-report` |
 | Port registers' clock arrival | within 5% of the period |  |  |  |  | 6.5 ps from the mean, 28 offset registers listed | 11.6 ps from the mean | 31.1 ps from the mean | 23.0 ps from the mean | signoff clocks |
 | Static IR drop per rail | at most 2.5% | 1.76% | 1.76% | 2.00% | 2.00% | 1.28% | 1.12% | 0.71% | 0.83% | signoff ir |
-| SLVT share, SLVT sequential | at most 32%, none | 4.1%, 0 (R52) | 11.7%, 0 (R52) | 8.7%, 0 (R52) | 8.6%, 0 (R52) | 9.9%, 0 | 9.2%, 0 (R52) | 5.6%, 0 | 8.8%, 0 (R52) | `make design-report` |
+| SLVT share, SLVT sequential | at most 32%, none | 7.9%, 0 (R53) | 13.2%, 0 (R53) | 10.6%, 0 (R53) | 10.6%, 0 (R53) | 9.9%, 0 | 10.2%, 0 (R53) | 5.6%, 0 | 11.1%, 0 (R53) | `make design-report` |
 | Withdrawn-cell instances | none after the kit update | 16,710 | 0 | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | `make design-report` |
-| Outline, die area | frozen outline, at most 19,500 um2 when compact | 17,089 of 17,090 um2 | 17,089 of 17,090 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 19,411 um2; starts at 81.9% with the write hold (65% when sized) | 26,724 um2 (at most 27,000); starts at 66.0% with the write hold | signoff goals |
+| Outline, die area | frozen outline, at most 19,500 um2 when compact | 17,089 of 17,090 um2 | 17,089 of 17,090 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 19,411 um2; starts at 82.8% with the commit order (65% when sized) | 26,724 um2 (at most 27,000); starts at 66.9% with the commit order | signoff goals |
 | Pins, pin order, outline | as frozen, or as `dwu_q256` |  | 0 changes |  | 0 changes | 543 of 543 pins equal | 543 of 543 pins equal | 543 of 543 by edge, order, layer | 543 of 543 by edge, order, layer | signoff frozen, `make pin-check` |
 | Tree, placement, macros of an ECO | as released |  | 12 of 12 macros equal |  | 0 changes, 16 of 16 macros equal |  |  |  |  | signoff frozen, `make macro-check` |
 | Clock gates on the macros | recorded | none | none | none | none | none | 8 | 8 | 10 | `lowpower/` patch |
 | Spare cells | about 1%, within about 20 um | none | none | none | 455 (0.87%), 17.9 um | 455 (0.79%), 18.1 um | 455 (0.86%), 17.9 um | 455 (0.85%), 18.7 um | 455 (0.80%), 19.4 um | `make spare-check` |
-| Utilization at the frozen outline | recorded | 69.4% (R52) | 80.9% (R52) | 73.5% (R52) | 73.7% (R52) | 66.1% | 73.4% (R52) | 74.7% | 70.9% (R52) | `make design-report` |
+| Utilization at the frozen outline | recorded | 70.2% (R53) | 82.8% (R53) | 74.2% (R53) | 74.4% (R53) | 66.1% | 74.4% (R53) | 74.7% | 72.2% (R53) | `make design-report` |
 | Placed instances | about 50,000 | 39,169 | 46,910 | 52,424 | 52,884 | 58,233 | 53,301 | 53,752 | 57,121 | signoff placement |
 | Router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | signoff |
-| Power on the workload | recorded, at most 100 mW when gated | 89.3 mW (R52) | 91.3 mW (R52) | 126.6 mW (R52) | 126.6 mW (R52) | 153.2 mW | 83.5 mW (R52) | 82.4 mW | 92.7 mW (R52) | signoff power |
+| Power on the workload | recorded, at most 100 mW when gated | 89.2 mW (R53) | 91.1 mW (R53) | 126.9 mW (R53) | 126.9 mW (R53) | 153.2 mW | 83.9 mW (R53) | 82.4 mW | 92.9 mW (R53) | signoff power |
 | Power over the bench's steady window | recorded |  |  |  | 129.2 mW |  | 98.7 mW | 98.7 mW | 108.4 mW | `make steady-power`, own run |
 
 Power and IR drop include the requirements' macro estimates (integration notes), and the
@@ -74,23 +76,23 @@ one per level and change), [interface](doc/interface.rst), [review table](doc/de
 
 ## Known Limits
 
-Release 1.9 leaves these items open:
+Release 1.10 leaves these items open:
 
-- `bench_mixed_quads_per_kiloclock` at the 256-entry levels, listed in `tb/pending`: 984
-  with kinds drawn per quad and in blocks of 32 and 995 with layers at 249 clocks, and one
-  quad per clock up to 245 clocks. A commit there must be written in the clock after its
-  result (specification, Section 10.4). It is the only open item of `dwu_q256`,
-  `dwu_q256_eco`, `dwu_q256_lp` and `dwu_q256_3buf` in R52.
-- `dwu_q256_1g2` misses setup at global route by 139 ps at 833 ps, from `cr_entry` to the
-  queue read address, so its detailed route does not start, and `dwu_q256_compact`
-  overflows at global route at 85% placed utilization in its outline of at most
-  19,500 um2 (R51, again in R52). Neither is laid out with the write hold, and their
+- `dwu_q256_lp` and `dwu_q256_3buf` miss setup at SS by 2.8 and 7.2 ps from `cr_entry`
+  (R53), listed in `tb/pending`. The gated queue macros' read clocks and the late input
+  registers' clock buffers are slowed in the repair stage, within the band of 45 ps after
+  the mean and the hold margin, and the flow's own extraction reads up to 10 ps less than
+  sign-off on these paths (specification, Section 30.2).
+- `dwu_q256_1g2` misses setup at global route by 205.6 ps at 833 ps, from `cr_entry` to the
+  queue read address, so its detailed route does not start, and the spare cells of
+  `dwu_q256_compact` find no free site in its outline of at most 19,500 um2, which starts
+  at 82.8% (R53). Neither is laid out with the write hold and the commit order, and their
   release 1.8 databases do not match the RTL.
+- The write hold and the commit order add about 9,500 cells at `dwu` and 20,000 at the
+  256-entry levels.
 - The hand-off check of `dwu_eco` fails: the timing model of `dwu` gives the setup of
-  `tp_st_ready` at SS 5.4 ps below its timed value, against the check's 5 ps (R52).
-- The write hold adds about 9,500 cells at `dwu` and 20,000 at the 256-entry levels.
-- The worst setup paths of `dwu_q256` (+3.3 ps) and `dwu_q256_lp` (+5.2 ps) leave thin
-  margins (R52).
+  `tp_st_ready` 9.9, 7.0 and 6.0 ps below its timed value at SS, TT and FF, against the
+  check's 5 ps (R53; 5.4 ps at SS in R52).
 
 These limits remain:
 
@@ -111,13 +113,15 @@ These limits remain:
 - On the two-buffer levels a tile of fewer than about the round trip plus 265 quads
   stalls at the next tile change (review table, DR-24); `dwu_q256_3buf` lifts this.
 - The message model of `dwu_q256_3buf` runs one quad a tile at three buffers.
-- Mutants that no test at the ports can see survive, three at `dwu` (one in the wait
-  between resend rounds) and three control mutants at the other 256-entry levels. Two
-  more at the gated levels only hold a macro gate open, and the gate-duty check fails
-  both. One at `dwu_q256_3buf` reads a store macro in idle clocks, and the gate-access
+- Mutants that no test at the ports can see survive: at `dwu` four of all (two in the
+  choice of write slots, in states that the bench's streams do not reach,
+  one queue read enable held on, one buffer bit of one tag) and three control mutants
+  (one in the wait between resend rounds), and at `dwu_q256` and `dwu_q256_eco` two of each
+  (R53). Two more at the gated levels only hold a macro gate open, and the gate-duty check
+  fails both. One at `dwu_q256_3buf` reads a store macro in idle clocks, and the gate-access
   check fails it (verification, Section 8).
 - The integration notes give the per-level figures of release run R49, before the write
-  hold, and are not yet brought to R52 (integration notes, Section 1).
+  hold, and are not yet brought to R53 (integration notes, Section 1).
 - The hand-off check shows that each timing model matches its layout, not that the
   timing is right. The four-state reset does not run on the routed netlist of `dwu`.
 
@@ -133,8 +137,7 @@ sign-off, layout check, four-state reset, scan shift and pin check at the levels
 flows of their own, and the kit-update, ECO comparison, gate and case-set checks, each
 own check with its bad case. The routed checks, the lockstep, the IR checks by group
 and the power split run in `make signoff` only. CI passed on a clean clone of commit
-c6fce8e with an empty home folder in 19 minutes, beside run R52 on the same machine, and
-again on commit 65d81d5, which carries R52's sign-off record.
+da8580c with an empty home folder in 25 minutes, beside run R53 on the same machine.
 
 The main targets are listed below. `LEVEL` selects the level (`dwu` unless set) of a
 stage or an own check, such as `make clock-report LEVEL=dwu_q256`.
@@ -143,7 +146,7 @@ stage or an own check, such as `make clock-report LEVEL=dwu_q256`.
 |---|---|
 | `make` | every released level and its hand-off views |
 | `make signoff` | every level to GDS, then the sign-off command and own checks |
-| `make equiv-release` | proof of the `dwu` netlist against its frozen RTL (commit 0f8d23c) |
+| `make equiv-release` | proof of the `dwu` netlist against its frozen RTL (commit 3c268ed) |
 | `make handoff` | hand-off views, checked by `make handoff-check` |
 | `make eco-finish` | ECO stages of `eco/`, or of `eco/dwu_q256_eco/` at that level |
 | `make images` | pictures in `doc/images/` |
