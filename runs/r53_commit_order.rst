@@ -163,8 +163,19 @@ with its bad case, and every own check of ``dwu_eco`` but the hand-off
 check: the timing model of ``dwu`` gives the setup of ``tp_st_ready`` 9.9,
 7.0 and 6.0 ps below its timed value at SS, TT and FF, against the check's
 5 ps. The own checks of ``dwu_q256_lp`` and ``dwu_q256_3buf`` ran at da8580c
-after their sign-off runs; at the time of this record 20 of the 29 own checks
-of ``dwu_q256_lp`` and 12 of the 35 of ``dwu_q256_3buf`` had run, and each passed.
+after their sign-off runs. All 29 of ``dwu_q256_lp`` passed. Of the 35 of
+``dwu_q256_3buf``, 24 had run at the time of this record: 21 passed, and
+three failed:
+
+- ``spare-check``: the greatest distance from a site to its spare cluster is
+  20.04 um, against the limit of 20.0 um.
+- ``lockstep`` against the bench copy of ``dwu_q256_lp``: on the two-buffer
+  runs the three-buffer level raises ``tp_st_valid`` earlier (random,
+  pk_stall, tiles and core_reset runs), while the level's own bench passes
+  every run. With the commit order, a tile's store on this level starts at
+  a different clock than at the two-buffer levels.
+- ``lockstep-bad``, which fails for the same reason before it reaches the
+  port that its bad copy changes.
 The own checks of the speed grade and the compact level were not run, since
 neither level has a finished database.
 
@@ -178,4 +189,6 @@ neither level has a finished database.
   hold and the commit order: the grade misses setup by 205.6 ps at global
   route, and the compact level's spare cells find no free site.
 - The hand-off check of ``dwu_eco``.
+- The spare-cell distance and the lockstep of ``dwu_q256_3buf``, and its own
+  checks that had not run at the time of this record.
 - The integration notes keep release 1.8's per-level figures.

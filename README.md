@@ -90,6 +90,10 @@ Release 1.10 leaves these items open:
   release 1.8 databases do not match the RTL.
 - The write hold and the commit order add about 9,500 cells at `dwu` and 20,000 at the
   256-entry levels.
+- Three own checks of `dwu_q256_3buf` fail in R53: its spare-cell distance is 20.04 um
+  against 20.0 um, and its lockstep with `dwu_q256_lp` (and with it the lockstep's bad case)
+  finds `tp_st_valid` raised earlier on the two-buffer runs, while its bench passes; 11 of
+  its 35 own checks had not run when R53 was recorded.
 - The hand-off check of `dwu_eco` fails: the timing model of `dwu` gives the setup of
   `tp_st_ready` 9.9, 7.0 and 6.0 ps below its timed value at SS, TT and FF, against the
   check's 5 ps (R53; 5.4 ps at SS in R52).
