@@ -176,6 +176,7 @@ three failed:
   a different clock than at the two-buffer levels.
 - ``lockstep-bad``, which fails for the same reason before it reaches the
   port that its bad copy changes.
+
 The own checks of the speed grade and the compact level were not run, since
 neither level has a finished database.
 
