@@ -306,8 +306,9 @@ the queue macros and a write slot of the commit stage can take it. The entry
 is then free from that edge, and its number can appear on ``pk_entry`` again
 from the next clock. Any other result is held and applied in the next clock,
 and a result for a younger entry resolves the skipped entries one per clock.
-A result applied in a later clock leaves its entry pending until the entry's
-writes are placed in the commit stage, which never delays a later result.
+A result applied in a later clock frees its entry number at once, and its
+queue entry once the entry's writes are placed in the commit stage, which
+never delays a later result.
 
 ``cr_ready`` does not depend on ``pk_ready``. The DWU holds up to two
 results. ``cr_ready`` falls when a result is taken while an earlier one still
@@ -321,7 +322,9 @@ A lost result is noticed only when a result for a younger entry arrives.
 Until then its entry stays pending, quads on its store words wait, and its
 buffer does not finish. A lost result for the youngest pending entry
 therefore holds a store or discard of that buffer until the result of a
-later tentative quad arrives or the core is reset.
+later tentative quad arrives or the core is reset. Immediate quads that hold
+their writes behind the lost entry take queue entries (Section 11.3). Once
+they fill the queue, every later quad waits until the core is reset.
 
 The DWU does not check that the pass/kill transfer of an entry has taken
 place before its result. A result for a pending entry whose pass/kill
@@ -677,7 +680,9 @@ the first rows were model-checked (Protocol Models, Sections 4 and 5).
        the word, or its entry commits.
    * - Quad behind an immediate writer, on one store word
      - The quad is tested against the earlier write, by forwarding or by
-       reading after it.
+       reading after it. Behind a writer that holds its write, the quad
+       waits as on a hazard until the write is taken, and the hazard replay
+       counter counts those clocks.
    * - Quads of two tiles
      - No interaction. Compares include the buffer.
    * - Result and entries
@@ -852,17 +857,18 @@ Section 11.1.
 11.3 Full Queue and Entry Reuse
 -------------------------------
 
-Two pending entries never share a store word, so the queue fills only when N
-alpha-tested quads with candidates on distinct words are pending, for
-example one word of each of the 256 quads of a tile at ``dwu_q256``. With
-all N entries pending, the next alpha-tested quad with a candidate lands
-(DWU Specification, Section 3.3) and its pass/kill transfer waits, because
-``pk_entry`` must name its entry. The quads behind it wait in order, and
-``qi_ready`` falls once the hold queue is full. A result that arrives while
-all N entries are pending names a pending entry and is applied as in
-Section 6. The entry it frees is given to the oldest landed quad at the edge
-at which the result is applied, and that quad's pass/kill transfer can
-follow at the next edge.
+Two pending entries never share a store word, so N pending entries need N
+alpha-tested quads with candidates on distinct words, for example one word
+of each of the 256 quads of a tile at ``dwu_q256``. An immediate quad that
+holds its write also takes a queue entry, without an entry number, until its
+write leaves. The queue can therefore be full with fewer than N pending
+entries. With the queue full, the next alpha-tested quad with a candidate
+lands (DWU Specification, Section 3.3) and its pass/kill transfer waits,
+because ``pk_entry`` must name its entry. The quads behind it wait in order,
+and ``qi_ready`` falls once the hold queue is full. A result that arrives
+while the queue is full is applied as in Section 6. The queue entry that it
+frees is given to the oldest landed quad at the edge at which it is freed,
+and that quad's pass/kill transfer can follow at the next edge.
 
 An entry is free from the edge at which its result is applied, at the
 earliest the edge of the result transfer, and its number can appear on

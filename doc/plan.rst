@@ -182,9 +182,10 @@ quad that waits, so it never waits for an entry. The FIFO has room for every
 quad past its read, so landing needs no reservation counter.
 
 Two pending entries never share a store word, because the hazard holds the
-second quad. Quads land only when the pending entries sit on distinct words,
-so a test of the landing slots must fill the queue with alpha-tested quads on
-128 distinct words.
+second quad. Holding quads take entries as well, so quads land once the
+queue is full, with 128 pending entries on distinct words or with fewer
+beside held writes. A test of the landing slots must fill the queue in one of
+these ways.
 
 3.4 Commit
 ----------
@@ -3028,13 +3029,10 @@ commit d43a746, outside the build and CI.
 26.3 Open Items
 ---------------
 
-Mixed streams ran at 990 quads per kiloclock at 127 clocks at ``dwu`` and
-``dwu_eco`` and at 925 at 249 clocks at the 256-entry levels, against the
-goal of 1000. The write hold of Section 29 followed.
-
-The speed grade missed setup at SS by 9.9 ps in run R46. Its combiner
-result registers are now clocked later (Section 18.6), and run R48 met
-setup at SS by 4.3 ps.
+The mixed-stream rate is set by the write hold and the commit order of
+Sections 29 and 30, and the speed grade's combiner result registers are
+clocked later (Section 18.6). The open items of every level are those of
+Section 30.3.
 
 27. Release 1.7
 ===============
@@ -3081,14 +3079,11 @@ write slots. The tag array gains two bits per entry (Section 4.4), and the
 level patches carry the change: the speed grade with its own timing of the
 commit stage (Section 18.4), the gated levels with two more terms of the
 queue read gate (Section 20.5), and the three-buffer level with the wider
-buffer fields. The reason is a failing bench run, recorded in run R50:
-streams drawn in layers of 256 quads of each kind ran at 771 quads per
-kiloclock at 127 clocks at ``dwu`` and at 668 at 249 clocks at the 256-entry
-levels. The change was reviewed as an architecture change (review table,
-Section 12) and the pipeline model was run again on it (Protocol Models,
-Section 3). The shared RTL is now frozen at commit 0f8d23c, and the level
-patches at commit 9004e9a. The frozen block's equivalence check reads the
-RTL of commit 0f8d23c (``make equiv-release``).
+buffer fields. The reason is a failing bench run of mixed streams drawn in
+layers, recorded in run R50. The change was reviewed as an architecture
+change (review table, Section 12) and the pipeline model was run again on it
+(Protocol Models, Section 3). The RTL freeze that now holds is that of
+Section 30.1.
 
 29.2 Layout
 -----------
@@ -3103,8 +3098,8 @@ at ``dwu_q256_lp``, and the outlines of ``dwu_q256_compact`` and
 level to these figures. The detailed router is called again while violations
 are left, which cleared 49 at ``dwu_q256``, and the functional ECO of
 ``dwu_q256_eco`` keeps every start cell untouched through its hold repair.
-The speed grade misses setup at global route by 139 ps and the compact level
-overflows at global route, so neither is laid out with the write hold.
+The speed grade and the compact level were not laid out with the write hold
+(Section 30.3).
 
 Run R52 laid out every level again from commit c6fce8e with five changes of
 the flow, each for a miss of R51. The scan stitching keeps a synchronizer's
@@ -3121,10 +3116,7 @@ unchanged by these, and equals that of R51 byte for byte.
 29.3 Open Items
 ---------------
 
-The mixed-stream rate at the 256-entry levels, 984 to 995 quads per
-kiloclock at 249 clocks after run R52, is closed by the commit order of
-Section 30. The speed grade and the compact level are not laid out with the
-write hold (Section 30.3).
+The open items of every level are those of Section 30.3.
 
 30. Commit Order by Quad Age
 ============================
@@ -3141,13 +3133,13 @@ registered due bank and, for each write slot, the entry of a scanned write and
 whether the head has reached it. The level patches carry the change: the
 three-buffer level with its wider bank fields, and the speed grade within its
 own choice of the front slot (Section 18.4). The reason is a failing bench
-run: mixed streams ran at 984 to 995 quads per kiloclock at 249 clocks at the
-256-entry levels (run R52). The change was reviewed as an architecture change
-(review table, Section 13), and the pipeline model was run again on it
-(Protocol Models, Section 3). The bench's round_trip run now fails when a
-mixed or opaque stream runs below one quad per clock, and it gains streams
-that come back to their words every 128 or 64 quads and a segment of quads on
-the two words of one address (Verification Record, Section 3). The shared RTL
+run of mixed streams at the 256-entry levels, recorded in run R52. The
+change was reviewed as an architecture change (review table, Section 13),
+and the pipeline model was run again on it (Protocol Models, Section 3). The
+bench's round_trip run fails when a mixed or opaque stream runs below one
+quad per clock, and it holds streams that come back to their words every 128
+or 64 quads and a segment of quads on the two words of one address
+(Verification Record, Section 3). The shared RTL
 and the level patches are frozen at commit 3c268ed, which ``make
 equiv-release`` reads (run R53).
 

@@ -299,9 +299,9 @@ M3    HR issues only if the FIFO count plus the quads in read, RD and TS plus
       empty.
 M4    Both merges take the whole word written by the TS quad. A read never meets
       a TS write on its bank, so no other source is needed.
-M5    A result is taken while a write slot is free. Each unwritten word stays in
-      the hazard compare until the edge at which the macro takes it, and the
-      slots write in any order.
+M5    A result is applied at the head while a write slot is free, and otherwise
+      in place (M13). Each unwritten word stays in the hazard compare until the
+      edge at which the macro takes it, and the slots write in any order.
 M6    At most one allocation per clock, the oldest landed quad first. A TS quad
       lands whenever an older landed quad exists, even if an entry is free.
 M7    A buffer is finished only when every test write and commit write of it has
@@ -313,9 +313,10 @@ M8    The tile memory engine sends the prepare of tile n+2 only after the store
 M9    The tile port serves one store or discard at a time.
 M10   The combiner evaluates alpha for every pixel in ``pk_pass`` or ``pk_cand``.
       Kill bits of other pixels are ignored.
-M11   The landing slots are used only when the pending entries sit on distinct
-      words, because two pending entries never share a word. A test of the
-      landing slots must fill the queue with alpha-tested quads on distinct words.
+M11   The landing slots are used only when the queue is full. Two pending
+      entries never share a word, and holding quads take entries too, so a test
+      of the landing slots fills the queue with alpha-tested quads on distinct
+      words or with held writes beside them.
 M12   A quad in RD holds its write only when no quad in read or HR is on one of
       its words. Such a quad passed HZ before the holding quad had a claim, so
       it would write the store ahead of the held write. Quads that reach HR
