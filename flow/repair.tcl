@@ -240,6 +240,15 @@ if {[llength $late_input_ports] && $macro_gate_count} {
         }
     }
     puts "repair: $read_swaps queue read clock buffers swapped"
+
+    # The first setup repair stalls on the read addresses that these swaps
+    # mend, so the paths behind them are repaired once more.
+    if {$read_swaps} {
+        repair_timing -setup -remap -setup_margin $repair_setup_margin
+        guard_queue_writes
+        repair_timing -hold -hold_margin $hold_margin
+        release_queue_writes
+    }
 }
 
 # Hold buffers can load their drivers past the slew limit, so the limits
