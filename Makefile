@@ -240,9 +240,10 @@ endef
 
 # The functional ECO of the derivative has no flow of its own: its stages
 # follow in their own section. The speed grade places the spare-cell
-# clusters of the ECO's plan between the clock tree and routing, as does
-# the low-power and the compact level.
-SPARE_PLAN := $(if $(filter $(OWN_FLOW_LEVELS),$(LEVEL)),eco/dwu_q256_eco/spares.txt)
+# clusters of the ECO's plan between the clock tree and routing, as do
+# the low-power and the compact level. The three-buffer level's wider
+# outline takes that plan with one more column.
+SPARE_PLAN := $(if $(filter dwu_q256_3buf,$(LEVEL)),threebuf/dwu_q256_3buf/spares.txt,$(if $(filter $(OWN_FLOW_LEVELS),$(LEVEL)),eco/dwu_q256_eco/spares.txt))
 
 ifneq ($(LEVEL),dwu_q256_eco)
 $(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/done,$(PIN_ORDER) flow/queue_$(TOP).tcl $(if $(filter $(OWN_FLOW_LEVELS),$(LEVEL)),flow/queue_$(LEVEL).tcl)))
@@ -567,7 +568,7 @@ endif
 
 # The spare-cell check reads a stage database of the functional ECO or the
 # speed grade, the finished one unless SPARE_STAGE names another, and holds
-# its clusters to the plan in eco/dwu_q256_eco/spares.txt. The ECO's stage
+# its clusters to the level's plan of the flow's settings. The ECO's stage
 # folders are named by its environment. The check must fail on a copy
 # without the corner cluster, on the cluster count and the distance, and
 # on a copy damaged for each of its other items.

@@ -85,7 +85,7 @@ array set level_route_start {dwu cts dwu_eco cts dwu_q256 cts dwu_q256_1g2 spare
                              dwu_q256_compact spares dwu_q256_3buf spares}
 array set level_spare_plan  {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 eco/dwu_q256_eco/spares.txt
                              dwu_q256_lp eco/dwu_q256_eco/spares.txt dwu_q256_compact eco/dwu_q256_eco/spares.txt
-                             dwu_q256_3buf eco/dwu_q256_eco/spares.txt}
+                             dwu_q256_3buf threebuf/dwu_q256_3buf/spares.txt}
 set route_start_stage $level_route_start($design_level)
 set spare_plan_file   [expr {$level_spare_plan($design_level) eq "" ? "" : "$project_dir/$level_spare_plan($design_level)"}]
 
