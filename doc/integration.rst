@@ -16,20 +16,20 @@ places. The derivative ``dwu_q256``, with a deferred queue of 256 entries,
 is a third level with its own outline and pins (Section 11). Every level is
 laid out with the write hold and the commit order of the DWU Specification,
 Sections 29 and 30, except the speed grade and the compact level, which are
-not laid out with them (Section 30.3 of that specification). The clock,
-timing, power, IR drop, spare-cell and hand-off figures of this document are
-those of run R49, the release run of release 1.8, before the write hold. Run
-R53 gives the sign-off figures of the levels laid out with them, in the run
-records, and the figures here are not yet brought to it. The following keep the runs named beside them:
+not laid out with them (Section 30.3 of that specification), so their
+figures here are those of run R49, the release run of release 1.8. The
+clock, timing, power, IR drop, spare-cell, utilization and hand-off figures
+of ``dwu``, ``dwu_eco``, ``dwu_q256`` and ``dwu_q256_eco`` are those of run
+R53. The figures of ``dwu_q256_lp`` and ``dwu_q256_3buf`` are also those of
+run R49, and a later run will replace them. The following keep the runs
+named beside them:
 
 - the Liberty power of the macros alone (R10 and R13, Sections 7 and 11.3)
 - the minimum period and clock tree delays of the timing models of ``dwu``
   and ``dwu_eco`` (R06 and R09, Section 8.1)
-- the census of the kit-update ECO (R07, Section 9)
-- the counts of changed cells and rerouted nets of ``dwu_q256_eco`` (R16,
-  Section 12)
-- the threshold-voltage shares of the speed grade (R32, Section 13.3) and
-  the flow's estimate of its offset registers (R48, Section 13.2)
+- the threshold-voltage shares of the speed grade and of ``dwu_q256`` beside
+  it (R32, Section 13.3) and the flow's estimate of the grade's offset
+  registers (R48, Section 13.2)
 - the gate duty of the low-power level (R34, Section 14.2)
 - the power by unit of ``dwu_q256_eco`` and of the macro clock gates (R35,
   Section 14.3)
@@ -60,19 +60,19 @@ on each side, which this balance makes equal.
 
 The table below gives the insertion delay to the last register or macro
 clock pin and the skew between the first and the last, at each corner, for
-both levels (run R49). Each arrival is the mean of its early and
+both levels (run R53). Each arrival is the mean of its early and
 late arrival. The ECO is extracted with the kit update's scaled rules, and
 its tree is the frozen block's, legalized.
 
 ==========  ======  ==========================  ==========================
 Clock       Corner  ``dwu``, insertion / skew   ``dwu_eco``, insertion / skew
 ==========  ======  ==========================  ==========================
-``clk``     SS      220.5 / 18.6 ps             223.2 / 18.8 ps
-``clk``     TT      164.0 / 19.2 ps             165.6 / 18.8 ps
-``clk``     FF      133.1 / 19.9 ps             134.0 / 19.4 ps
-``rg_clk``  SS      105.7 / 4.1 ps              106.3 / 3.1 ps
-``rg_clk``  TT      76.7 / 4.0 ps               77.1 / 3.2 ps
-``rg_clk``  FF      61.2 / 4.1 ps               61.4 / 3.4 ps
+``clk``     SS      225.6 / 27.5 ps             245.0 / 43.7 ps
+``clk``     TT      164.9 / 19.0 ps             184.3 / 36.4 ps
+``clk``     FF      131.5 / 15.1 ps             151.0 / 33.1 ps
+``rg_clk``  SS      118.9 / 3.5 ps              120.4 / 4.0 ps
+``rg_clk``  TT      86.6 / 4.3 ps               87.5 / 4.7 ps
+``rg_clk``  FF      68.9 / 4.7 ps               69.7 / 5.0 ps
 ==========  ======  ==========================  ==========================
 
 The two clocks are asynchronous, and every signal between them passes a
@@ -235,26 +235,26 @@ Liberty power. The macro views are typical only, so the macro figure, the
 total and the drop are estimates.
 
 The table below splits the sign-off power of both levels by group and gives
-the drop (run R49). The Liberty power of the macros is that of run R10.
+the drop (run R53). The Liberty power of the macros is that of run R10.
 
 =========================================  ==================  ==================
 Figure                                     ``dwu``             ``dwu_eco``
 =========================================  ==================  ==================
-Total power at 1 GHz, workload             88.4 mW             89.7 mW
+Total power at 1 GHz, workload             89.2 mW             91.1 mW
 Macros                                     72.7 mW             72.7 mW
 Macros, Liberty power on the workload      44.7 mW             44.7 mW
 Macros, estimate added per instance        28.0 mW             28.0 mW
-Sequential cells                           9.3 mW              9.4 mW
+Sequential cells                           9.9 mW              10.0 mW
 Clock network                              4.2 mW              4.3 mW
-Combinational cells                        2.2 mW              3.3 mW
-Leakage power at TT, all groups            1.59 mW             1.62 mW
-Worst static IR drop, VDD                  1.76% (12.3 mV)     1.76% (12.4 mV)
+Combinational cells                        2.4 mW              4.1 mW
+Leakage power at TT, all groups            1.62 mW             1.68 mW
+Worst static IR drop, VDD                  1.76% (12.3 mV)     1.77% (12.4 mV)
 Worst static IR drop, VSS                  1.70% (11.9 mV)     1.70% (11.9 mV)
 =========================================  ==================  ==================
 
 The macro power is the same at both levels, because the ECO keeps the
 macros and their activity. The ECO's combinational power rises by about
-1 mW with the cells that replace the withdrawn ones. The worst drop of both
+1.7 mW with the cells that replace the withdrawn ones. The worst drop of both
 rails is at queue macro 3 of the deferred queue, in the north-west of the
 core.
 
@@ -356,7 +356,7 @@ the output load of that session. A port group whose only constraint is a
 maximum delay (``rst_n``, ``scan_in`` and ``scan_out``) is listed as bounded.
 
 The figures below are read from the models of each level (runs R06 and
-R09) and from the check of Section 8.2 (run R49). The first three rest on
+R09) and from the check of Section 8.2 (run R53). The first three rest on
 the typical-only macro views and on the kit's one extraction model, so they
 are estimates. The clock tree delays are those of the model at a clock
 transition of 0 ps, without derate.
@@ -367,7 +367,7 @@ Figure, SS / TT / FF                            dwu                        dwu_e
 Minimum period of ``clk``, estimate             959.8 / 683.0 / 534.8 ps   978.0 / 699.3 / 557.0 ps
 Latest clock tree delay of ``clk``, estimate    200.0 / 151.4 / 123.6 ps   201.3 / 152.3 / 124.2 ps
 Earliest clock tree delay of ``clk``, estimate  149.9 / 117.0 / 96.3 ps    151.8 / 118.2 / 97.8 ps
-Largest difference of a model arc               1.12 / 0.84 / 0.68 ps      0.94 / 0.56 / 0.47 ps
+Largest difference of a model arc               9.88 / 7.03 / 5.98 ps      0.75 / 0.59 / 0.44 ps
 ==============================================  =========================  =========================
 
 8.2 Checks
@@ -412,10 +412,19 @@ The model is evaluated at the transitions and load of the arc report. A
 delay arc is first scaled by the SDC's derate, 1.05 for the late and 0.95
 for the early arcs, and a constraint is compared as it stands. The
 tolerance of 5 ps covers the interpolation between the model's index
-points, which left up to 1.1 ps on the frozen block (run R49). It lies well below
-the errors that the comparison is there to find, such as a view written at
-another corner (tens of ps), a driver counted into every arc (about 25 ps)
-or a derate lost or counted twice (about 10 to 20 ps on the port paths).
+points, which leaves up to 0.75 ps at ``dwu_eco``, ``dwu_q256`` and
+``dwu_q256_eco`` (run R53). It lies well below the errors that the
+comparison is there to find, such as a view written at another corner (tens
+of ps), a driver counted into every arc (about 25 ps) or a derate lost or
+counted twice (about 10 to 20 ps on the port paths).
+
+The check fails at the frozen block. The router's model writer leaves out
+every path through the arc from ``CON`` to ``SN`` of the full adder, and the
+latest rising path from ``tp_st_ready`` passes through that arc in one of
+the frozen block's full adders. The models of ``dwu`` therefore give the
+rising setup of ``tp_st_ready`` 9.9, 7.0 and 6.0 ps below its timed value
+at SS, TT and FF (run R53). The ECO withdraws the full adders, so its
+models are not affected.
 
 The check must also fail on eleven faults, each planted in a copy of the
 views by ``tests/cases/handoff_bad.py``. They are a pin dropped from the
@@ -448,28 +457,27 @@ below gives the replaced instances by class.
 ==================================  =========  ===========  =============
 Class                               Instances  Method       Cells after
 ==================================  =========  ===========  =============
-Sub-unit drive, legal drive exists  12,527     swapped      12,527
-Sub-unit drive, wide NAND and NOR   423        remapped     846
-Complex gate, three-high stack      4,083      remapped     9,101
-Full adder or majority              41         remapped     116
+Sub-unit drive, legal drive exists  17,064     swapped      17,064
+Sub-unit drive, wide NAND and NOR   1,057      remapped     2,114
+Complex gate, three-high stack      7,715      remapped     18,742
+Full adder or majority              145        remapped     375
 SLVT flop, latch or clock gate      0          none         0
 ==================================  =========  ===========  =============
 
-The class counts of the remapped instances are those of the census (run
-R07), whose database held 152 fewer swapped instances than the frozen block
-of R06. The table below compares the two levels.
+The counts are those of the census of the frozen block (run R53, ``make
+eco-census``). The table below compares the two levels.
 
 ==========================================  ===================  ===================
-Figure                                      ``dwu`` (R49)        ``dwu_eco`` (R49)
+Figure                                      ``dwu`` (R53)        ``dwu_eco`` (R53)
 ==========================================  ===================  ===================
-Placed instances                            39,181               46,922
-Utilization at the frozen outline           62.7%                70.4%
-Withdrawn-cell instances                    16,710               0
-Worst setup slack, SS                       +17.8 ps             +14.7 ps
-Worst hold slack, FF, both modes            +2.5 ps              +13.1 ps
-Insertion delay and skew of ``clk``, SS     220.5 / 18.6 ps      223.2 / 18.8 ps
-Insertion delay and skew of ``clk``, FF     133.1 / 19.9 ps      134.0 / 19.4 ps
-Power on the workload                       88.4 mW              89.7 mW
+Placed instances                            51,385               65,365
+Utilization at the frozen outline           70.2%                82.8%
+Withdrawn-cell instances                    25,981               0
+Worst setup slack, SS                       +27.5 ps             +22.8 ps
+Worst hold slack, FF, both modes            +7.6 ps              +10.7 ps
+Insertion delay and skew of ``clk``, SS     225.6 / 27.5 ps      245.0 / 43.7 ps
+Insertion delay and skew of ``clk``, FF     131.5 / 15.1 ps      151.0 / 33.1 ps
+Power on the workload                       89.2 mW              91.1 mW
 ==========================================  ===================  ===================
 
 The pins, the pin order, the outline and the twelve macros are the same at
@@ -500,9 +508,11 @@ The chip must do the following for either level:
    resend while it waits, and the ring slave repeats it, also after its own
    reset. ``rg_clk`` may stop at other times, and crossings then complete
    after it restarts.
-7. Keep the chip's wire from the ``scan_in`` pins short at the frozen level,
-   whose shift-mode hold at FF is +2.5 ps from ``scan_in[3]`` to the head of
-   chain 3. The worst shift-mode hold of the ECO level at FF is +13.1 ps.
+7. Keep the chip's wire from the ``scan_in`` pins short. The shift-mode
+   hold at FF from a ``scan_in`` pin to the head of its chain is at least
+   +15.4 ps at the frozen level (``scan_in[4]``) and +22.2 ps at the ECO
+   level (``scan_in[9]``). The worst shift-mode hold at FF inside the block
+   is +7.6 ps at the frozen level and +10.7 ps at the ECO level.
 
 11. Derivative dwu_q256
 =======================
@@ -524,7 +534,7 @@ Kit                                         release kit, updated by the  updated
                                             ECO at ``dwu_eco``           no ECO
 Extraction rules                            platform's (``dwu``),        the kit update's
                                             kit update's (``dwu_eco``)
-Core outline                                154.710 x 103.140 um         181.062 x 120.690 um (R49)
+Core outline                                154.710 x 103.140 um         181.062 x 120.690 um (R53)
 Die outline                                 159.030 x 107.460 um         185.382 x 125.010 um
 Macro estimate added to the sign-off power  28 mW                        40 mW (8 x 2.0 + 8 x 3.0)
 ==========================================  ===========================  ===============================
@@ -546,22 +556,22 @@ bits sit at the end of their groups.
 -----------
 
 The table below gives the insertion delay and skew of both clocks at each
-corner, extracted with the kit update's scaled rules (R49, ``make
-clock-report LEVEL=dwu_q256``). The tree reaches 10,240 sinks of ``clk``,
+corner, extracted with the kit update's scaled rules (R53, ``make
+clock-report LEVEL=dwu_q256``). The tree reaches 11,439 sinks of ``clk``,
 among them the sixteen macros.
 
 ==========  ======  ============================
 Clock       Corner  ``dwu_q256``, insertion / skew
 ==========  ======  ============================
-``clk``     SS      233.9 / 25.2 ps
-``clk``     TT      171.0 / 18.0 ps
-``clk``     FF      136.2 / 16.5 ps
-``rg_clk``  SS      108.4 / 3.8 ps
-``rg_clk``  TT      78.4 / 3.0 ps
-``rg_clk``  FF      62.3 / 2.8 ps
+``clk``     SS      284.0 / 66.5 ps
+``clk``     TT      205.9 / 45.8 ps
+``clk``     FF      162.6 / 34.3 ps
+``rg_clk``  SS      103.1 / 3.8 ps
+``rg_clk``  TT      74.7 / 3.5 ps
+``rg_clk``  FF      59.6 / 3.6 ps
 ==========  ======  ============================
 
-The insertion delay of ``clk`` at SS is 233.9 ps against 220.5 ps at
+The insertion delay of ``clk`` at SS is 284.0 ps against 225.6 ps at
 ``dwu``, and the chip tree must allow for that where a DWU Q256 replaces a
 DWU.
 
@@ -569,7 +579,7 @@ DWU.
 ----------------------
 
 The table below splits the sign-off power of the derivative by group, on
-the activity of its workload run at TT and 1 GHz (R49). The macro figure
+the activity of its workload run at TT and 1 GHz (R53). The macro figure
 holds the Liberty power of the sixteen macros on the workload, which is that
 of run R13, and the estimate of the requirements, 8 x 2.0 + 8 x 3.0 = 40 mW.
 The macro views are typical only, so the macro figure, the total and the
@@ -578,14 +588,14 @@ drop are estimates.
 =========================================  ==================
 Figure                                     ``dwu_q256``
 =========================================  ==================
-Total power at 1 GHz, workload             125.5 mW
+Total power at 1 GHz, workload             126.9 mW
 Macros                                     106.8 mW
 Macros, Liberty power on the workload      66.8 mW
 Macros, estimate added per instance        40.0 mW
-Sequential cells                           9.7 mW
+Sequential cells                           10.3 mW
 Clock network                              5.1 mW
-Combinational cells                        4.0 mW
-Leakage power, all groups                  2.1 mW
+Combinational cells                        4.7 mW
+Leakage power, all groups                  2.2 mW
 Worst static IR drop, VDD                  1.73% (12.1 mV)
 Worst static IR drop, VSS                  2.00% (14.0 mV)
 =========================================  ==================
@@ -612,30 +622,29 @@ pin order, as Section 8.2 describes for the other levels.
 ``dwu_q256``, with the same pins, pin order, outline, clocks, resets, modes,
 scan chains and supplies. It differs in the identifier and in the spare
 cells (DWU Specification, Section 16). The table below gives the points in
-which the two levels differ, from the sign-off run R49. The counts of
-changed cells and rerouted nets are those of the ECO's run R16.
+which the two levels differ, from the sign-off run R53.
 
 ==========================================  ===================  ===================
-Item                                        ``dwu_q256`` (R49)   ``dwu_q256_eco`` (R49)
+Item                                        ``dwu_q256`` (R53)   ``dwu_q256_eco`` (R53)
 ==========================================  ===================  ===================
 ID register                                 0x44570100           0x44570110
 Spare cells                                 none                 455 in 35 clusters
-Placed instances                            52,440               52,900
-Cells added, removed, resized, moved        \-                   462, 0, 4, 0
-Nets routed again                           \-                   117
-Worst setup slack, SS                       +30.3 ps             +32.0 ps
-Worst hold slack, FF, both modes            +6.4 ps              +7.7 ps
-Utilization at the frozen outline           61.7%                61.9%
-SLVT share of instances                     6.2%                 6.1%
-Power on the workload                       125.5 mW             125.5 mW
+Placed instances                            79,510               79,966
+Cells added, removed, resized, moved        \-                   456, 0, 63, 0
+Nets routed again                           \-                   323
+Worst setup slack, SS                       +15.2 ps             +22.4 ps
+Worst hold slack, FF, both modes            +9.0 ps              +9.0 ps
+Utilization at the frozen outline           74.2%                74.4%
+SLVT share of instances                     10.6%                10.6%
+Power on the workload                       126.9 mW             126.9 mW
 Worst static IR drop, VSS                   2.00%                2.00%
 ==========================================  ===================  ===================
 
-The 462 added cells are the 455 spares, the one OR gate of the identifier
-patch and six hold buffers. The four resized cells changed only their
-threshold voltage. The register names, the scan chains and the register
-map are those of ``dwu_q256``, so its test patterns hold, and only a ring
-read of ID returns a different value.
+The 456 added cells are the 455 spares and the one OR gate of the
+identifier patch. The 63 resized cells changed only their threshold
+voltage. The register names, the scan chains and the register map are
+those of ``dwu_q256``, so its test patterns hold, and only a ring read of
+ID returns a different value.
 
 12.1 Identifier
 ---------------
@@ -648,28 +657,29 @@ reads 0x44570100, the value of a 128-entry queue.
 -----------
 
 The ECO leaves the clock tree alone. The clock report gives the same
-insertion delay and skew of ``clk`` before and after the ECO, extracted with
-the scaled rules: 233.9 / 25.2 ps at SS, 171.0 / 18.0 ps at TT and
-136.2 / 16.5 ps at FF (R49, ``make clock-report LEVEL=dwu_q256_eco``, which
-runs on the start database and on the ECO's). ``rg_clk`` is also unchanged.
+insertion delay of ``clk`` before and after the ECO, extracted with the
+scaled rules, and skews that differ by 0.1 ps at most. After the ECO they
+are 284.0 / 66.5 ps at SS, 205.9 / 45.7 ps at TT and 162.6 / 34.2 ps at FF
+(R53, ``make clock-report LEVEL=dwu_q256_eco``, which runs on the start
+database and on the ECO's). ``rg_clk`` also moves by 0.1 ps at most.
 
 12.3 Power and IR Drop
 ----------------------
 
 The table below splits the sign-off power of the ECO by group, on the
-activity of its workload run at TT and 1 GHz (R49). The spare cells switch
+activity of its workload run at TT and 1 GHz (R53). The spare cells switch
 nothing and add only their leakage. The macro figures are estimates, as for
 ``dwu_q256`` (Section 11.3).
 
 =========================================  ==================
 Figure                                     ``dwu_q256_eco``
 =========================================  ==================
-Total power at 1 GHz, workload             125.5 mW
+Total power at 1 GHz, workload             126.9 mW
 Macros                                     106.8 mW
-Sequential cells                           9.7 mW
+Sequential cells                           10.3 mW
 Clock network                              5.1 mW
-Combinational cells                        4.0 mW
-Leakage power, all groups                  2.1 mW
+Combinational cells                        4.7 mW
+Leakage power, all groups                  2.2 mW
 Worst static IR drop, VDD                  1.73% (12.1 mV)
 Worst static IR drop, VSS                  2.00% (14.0 mV)
 =========================================  ==================
@@ -692,16 +702,17 @@ The table below gives the centre of each cluster in um from the die's
 lower left corner. Cluster ``x<c>y<r>`` stands in column c and row r, and its
 cells are named ``spare_x<c>y<r>_<kind><n>`` (kinds inv, buf, nand, nor,
 aoi, oai, ao, tiehi, tielo), its flop ``spare_flop_x<c>y<r>``. Every site of
-the rows lies within 17.9 um of a cluster's centre.
+the rows lies within 18.5 um of a cluster's centre (R53, ``make spare-check
+LEVEL=dwu_q256_eco``).
 
 ====  ===============  ===============  ===============  ===============  ===============  ===============  ===============
 Row   Column 1         Column 2         Column 3         Column 4         Column 5         Column 6         Column 7
 ====  ===============  ===============  ===============  ===============  ===============  ===============  ===============
-5     14.8, 110.6      29.7, 110.9      62.9, 110.8      92.3, 110.6      111.8, 110.6     143.7, 110.7     170.2, 110.6
-4     15.1, 86.5       30.1, 86.9       64.3, 86.8       92.5, 86.6       112.0, 86.7      143.6, 86.5      170.3, 86.8
-3     15.0, 62.4       30.2, 62.4       64.7, 62.5       92.6, 62.4       112.1, 62.4      143.9, 62.5      170.3, 62.5
-2     15.4, 38.7       41.0, 38.5       66.7, 38.1       92.3, 38.3       111.9, 38.5      143.9, 38.3      170.0, 38.1
-1     15.1, 14.4       41.2, 14.2       66.4, 14.0       92.5, 14.1       118.7, 14.2      144.3, 14.1      170.2, 14.2
+5     15.0, 110.8      29.3, 111.1      62.2, 111.6      92.8, 110.7      113.1, 111.3     143.8, 110.7     170.3, 110.6
+4     15.3, 86.6       29.0, 86.8       64.5, 86.9       92.8, 86.2       111.8, 87.2      143.9, 86.4      170.1, 86.7
+3     15.3, 62.7       30.0, 62.6       64.5, 62.6       92.7, 62.5       112.0, 62.2      143.9, 62.5      170.2, 62.6
+2     16.2, 37.6       41.0, 38.2       66.8, 38.8       92.1, 38.6       112.2, 38.5      143.9, 38.4      169.8, 38.9
+1     15.4, 13.9       41.3, 14.2       66.9, 14.2       93.3, 14.3       118.8, 14.0      143.6, 14.1      170.9, 14.3
 ====  ===============  ===============  ===============  ===============  ===============  ===============  ===============
 
 A fix in metal reconnects spare pins from a patch description with the
@@ -778,9 +789,9 @@ Clock       Corner  ``dwu_q256_1g2``, insertion / skew
 ``rg_clk``  FF      63.6 / 3.1 ps
 ==========  ======  ==================================
 
-The insertion delay of ``clk`` at SS is 296.9 ps against 233.9 ps at
-``dwu_q256_eco``, and the chip tree must allow for that where the grade
-replaces it. Every asynchronous bound of the grade is one core period,
+The insertion delay of ``clk`` at SS is 296.9 ps against 284.0 ps at
+``dwu_q256_eco`` (R53), and the chip tree must allow for that where the
+grade replaces it. Every asynchronous bound of the grade is one core period,
 833 ps: the ring crossings both ways, the idle scan ports in functional mode
 and the assertion of ``rst_n`` to every port handshake
 (DWU Specification, Section 18.3). The chip's reset tree must therefore
@@ -878,8 +889,9 @@ The low-power derivative ``dwu_q256_lp`` takes the place of ``dwu_q256`` or
 order, outline, macro places, power grid, function and identifier
 (0x44570110), and its views carry the cell name ``dwu_q256``. The clocks of
 its sixteen macros are gated by bank and port, which takes the workload
-power from 125.5 mW to 82.5 mW. The table below gives the points in which it
-differs from ``dwu_q256_eco`` (DWU Specification, Section 20).
+power from 126.9 mW at ``dwu_q256_eco`` (R53) to 82.5 mW (R49). The table
+below gives the points in which it differs from ``dwu_q256_eco`` (DWU
+Specification, Section 20).
 
 ==========================================  ===========================  ===============================
 Item                                        ``dwu_q256_eco``             ``dwu_q256_lp``
@@ -888,7 +900,7 @@ Macro clocks                                free ``clk``                 8 clock
 Build                                       ECO on ``dwu_q256``'s        from its RTL, on the updated kit
                                             routed database
 RTL seen at the ports                       as ``dwu_q256``              the same in every clock
-Power on the workload, whole run            125.5 mW                     82.5 mW
+Power on the workload, whole run            126.9 mW (R53)               82.5 mW (R49)
 Spare cells                                 35 clusters, ECO stage       35 clusters, placed in the flow
 ==========================================  ===========================  ===============================
 
@@ -952,7 +964,7 @@ power.
 
 The table below splits the sign-off power of the level by group, on the
 activity of its workload run at TT and 1.0 GHz (R49, ``make power-split
-LEVEL=dwu_q256_lp``), beside that of ``dwu_q256_eco`` (R49), and gives the
+LEVEL=dwu_q256_lp``), beside that of ``dwu_q256_eco`` (R53), and gives the
 power over the bench's steady window from the project's own run of the
 same analysis (``make steady-power``, run R36), which no sign-off
 configuration holds. The macro figures include the specification's
@@ -962,12 +974,12 @@ whatever the gating.
 =========================================  ===============  ===============  ===============  ===============
 Group                                      eco, whole run   lp, whole run    eco, steady      lp, steady
 =========================================  ===============  ===============  ===============  ===============
-Total                                      125.5 mW         82.5 mW          126.5 mW         95.9 mW
+Total                                      126.9 mW         82.5 mW          126.5 mW         95.9 mW
 Macros                                     106.8 mW         63.9 mW          106.8 mW         76.4 mW
-Sequential cells                           9.7 mW           9.7 mW           9.2 mW           9.1 mW
+Sequential cells                           10.3 mW          9.7 mW           9.2 mW           9.1 mW
 Clock network                              5.1 mW           5.1 mW           4.3 mW           4.5 mW
-Combinational cells                        4.0 mW           3.9 mW           6.1 mW           5.8 mW
-Leakage power, all groups                  2.1 mW           2.1 mW           2.1 mW           2.1 mW
+Combinational cells                        4.7 mW           3.9 mW           6.1 mW           5.8 mW
+Leakage power, all groups                  2.2 mW           2.1 mW           2.1 mW           2.1 mW
 =========================================  ===============  ===============  ===============  ===============
 
 By unit, over the whole run, the queue takes 38.3 mW and the store 26.6 mW,
@@ -1003,8 +1015,8 @@ extracted with the kit update's scaled rules (R49, ``make clock-report
 LEVEL=dwu_q256_lp``). Each gate stands at the middle of its macros' clock
 pins and drives one buffer at each of them, so the gated pins arrive within
 the spread of the registers. The insertion delay of ``clk`` at SS is
-245.9 ps against 233.9 ps at ``dwu_q256_eco``, which the chip tree must
-allow for where the level replaces it.
+245.9 ps against 284.0 ps at ``dwu_q256_eco`` (R53), and the chip tree must
+allow for the difference where the level replaces it.
 
 ==========  ======  ==================================
 Clock       Corner  ``dwu_q256_lp``, insertion / skew
