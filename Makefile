@@ -24,8 +24,11 @@ LEVEL  ?= dwu
 
 FUNC_SDC  := $(if $(filter dwu_q256_1g2,$(LEVEL)),constraints/dwu_q256_1g2_func.sdc,constraints/dwu_func.sdc)
 
-# Synthesis margins of the speed grade, read after its functional constraints
+# Synthesis margins of the speed grade, and of the low-power and three-buffer
+# levels, read after the functional constraints
 SYNTH_MARGIN_SDC := $(if $(filter dwu_q256_1g2,$(LEVEL)),constraints/dwu_q256_1g2_synth.sdc)
+SYNTH_MARGIN_SDC += $(if $(filter dwu_q256_lp dwu_q256_3buf,$(LEVEL)),constraints/dwu_q256_lp_synth.sdc)
+SYNTH_MARGIN_SDC := $(strip $(SYNTH_MARGIN_SDC))
 SHIFT_SDC := constraints/dwu_shift.sdc
 FROZEN    := build/dwu
 BUILD_ECO := build/dwu_eco
