@@ -60,6 +60,73 @@ foreach net [$block getNets] {
 # this stage run from the combiner pins through a few gates that are
 # already SLVT.
 global_route -start_incremental
+
+# Late input registers past the port limit
+# The clock-tree stage adds a late register's leaf buffer by the placed
+# estimate, and on the routed database a register behind it can lie past
+# the 50 ps from the mean that sign-off allows port registers. Such a
+# buffer takes its SLVT twin, or goes, whichever first brings every
+# register behind it within the limit less a guard of 2 ps for the
+# difference between the flow's extraction and sign-off's. The speed
+# grade's late registers are listed offset registers and keep their band.
+proc latest_behind {buffer} {
+    set latest -1e9
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
+            set latest [expr {max($latest, [register_arrival $pin])}]
+        }
+    }
+    return $latest
+}
+
+proc remove_clock_buffer {buffer} {
+    global block
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    odb::dbInst_destroy $buffer
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+}
+
+set port_register_limit 48.0
+if {[llength $late_input_ports] && $late_input_band < $port_register_limit} {
+    set mean [mean_clock_arrival clk SS]
+    foreach buffer [$block getInsts] {
+        if {![string match late_input_clock* [$buffer getName]]} {
+            continue
+        }
+        set before [latest_behind $buffer]
+        if {$before <= $mean + $port_register_limit} {
+            continue
+        }
+        set name   [$buffer getName]
+        set master [[$buffer getMaster] getName]
+        set faster [regsub {_[LR]$} $master _SL]
+        refuse_withdrawn $faster
+        replace_cell [get_cells $name] $faster
+        set after [latest_behind $buffer]
+        if {$after <= $mean + $port_register_limit} {
+            puts [format "repair: %s to %s, latest register behind it %.1f to %.1f ps after the mean" \
+                      $name $faster [expr {$before - $mean}] [expr {$after - $mean}]]
+            continue
+        }
+        replace_cell [get_cells $name] $master
+        remove_clock_buffer $buffer
+        puts [format "repair: %s removed, latest register behind it %.1f ps after the mean" \
+                  $name [expr {$before - $mean}]]
+    }
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -remap -setup_margin $repair_setup_margin
 
