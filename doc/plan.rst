@@ -1716,6 +1716,8 @@ grade is therefore synthesized with a second SDC,
 ``constraints/dwu_q256_1g2_synth.sdc``, read after the functional
 constraints, which times the combiner result inputs 80 ps later than their
 budget of 550 ps. Layout and sign-off keep the budget of the requirements.
+The low-power and three-buffer levels take the same margin from
+``constraints/dwu_q256_lp_synth.sdc`` (Section 30.2).
 A margin of 120 ps mapped the compare into a longer chain, which missed by
 58.8 ps at global route, so the margin stays at 80 ps.
 
@@ -2894,13 +2896,15 @@ the first layout, since the store band carries half as much macro power
 again. The IR check by group reports each store column, the queue macros,
 the tag-array cells and the other standard cells on their own.
 
-The spare cells follow the plan of ``dwu_q256_eco``, 35 clusters of 13
-cells on a 7 x 5 grid scaled to the outline. A grid point that falls on a
-macro takes the nearest free sites. The review's estimate of the reach was
-about 19 um. On the finished database (R44) the spare check finds the 455
-cells, 0.88% of the other instances, and every site of the rows within
-19.54 um of a cluster's centre, under its limit of 20 um (``make
-spare-check LEVEL=dwu_q256_3buf``).
+The spare cells follow the cluster plan of ``dwu_q256_eco`` on a grid of
+8 columns by 5 rows, one column more than ``dwu_q256`` for the outline that
+is 7% wider and taller (``threebuf/dwu_q256_3buf/spares.txt``), so 40
+clusters of 13 cells. Every site lies within 17.8 um of a grid point, and a
+grid point that falls on a macro takes the nearest free sites. On the
+finished database (R54) the spare check finds the 520 cells, 0.62% of the
+other instances, and every site of the rows within 18.25 um of a cluster's
+centre, under its limit of 20 um (``make spare-check
+LEVEL=dwu_q256_3buf``).
 
 24.12 Clock Tree
 ----------------
@@ -3172,16 +3176,31 @@ flow changes below follow from the misses of R53's first build.
 * Scan chain 11 ends on ``u_ring.rg_out_data`` at ``dwu`` and on
   ``u_dwu.u_ring.update_data`` at ``dwu_q256_3buf``, and their crossing
   entries name these registers.
+* Where the repair stage swaps a read clock, it repairs setup and hold once
+  more after the swaps, because its first setup repair stalls on the read
+  addresses that the swaps mend.
+* ``dwu_q256_lp`` and ``dwu_q256_3buf`` are synthesized with the margin of
+  Section 18.5, the combiner result inputs timed at 630 ps. Without it the
+  entry compare behind ``cr_entry`` was mapped into OR4 and OR5 cells, and
+  the registers it reaches, whose clocks already stand at the band, missed
+  setup by up to 10 ps.
+* Where a late input register lies more than 48 ps after the mean on the
+  routed database, the repair stage gives its leaf buffer the SLVT twin, or
+  removes it, before its timing repairs, so that port registers keep within
+  the 50 ps that sign-off allows. The clock-tree stage places these buffers
+  by the placed estimate.
+* ``dwu_q256_3buf`` takes a spare-cell grid of 8 x 5 clusters for its wider
+  outline (Section 24.11).
 
 30.3 Open Items
 ---------------
 
 ``dwu``, ``dwu_eco``, ``dwu_q256`` and ``dwu_q256_eco`` give SIGNOFF PASS
-in run R53, with every mixed stream at one quad per clock. ``dwu_q256_lp``
-and ``dwu_q256_3buf`` pass every check but slack: setup at SS misses by
-2.8 ps at ``dwu_q256_lp`` (two registers behind ``cr_entry``) and by
-7.2 ps at ``dwu_q256_3buf`` (15 registers behind ``cr_entry``, among them
-the entry counter, which has no late clock buffer of its own). The speed
-grade misses setup by 205.6 ps at global route, and the compact level's
-spare cells find no free site in its outline, so neither is laid out with
-the write hold and the commit order.
+in run R53, and ``dwu_q256_lp`` and ``dwu_q256_3buf`` in run R54, each with
+every mixed stream at one quad per clock and every own check passing but
+the hand-off check of ``dwu_eco``, whose frozen-block model of
+``tp_st_ready`` the router's model writer makes 9.9 ps optimistic at SS.
+The speed grade misses setup by 205.6 ps at global route, on the read
+address that a direct release selects after the entry compare, and the
+compact level's spare cells find no free site in its outline, which starts
+at 82.8%, so neither is laid out with the write hold and the commit order.

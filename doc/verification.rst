@@ -641,11 +641,12 @@ bench of ``dwu_q256_lp`` with the locked case set on the level and on
 seeded runs at seeds 2 to 5. It passes when every run agrees in every
 clock, ID reads set aside, or differs first at the port and for the cause
 that the list of allowed differences gives (specification, Section 24.7).
-In the last run 20 runs agreed in every clock and 16 differed first at an
+In run R54 17 runs agreed in every clock and 19 differed first at an
 allowed port, the earliest at clock 3,063 of tiles at seed 3. A run that
 differs is compared only up to its first difference. The bad case raises
-``cr_ready`` a clock late: 18 runs fail at ``cr_ready``, the allowed ones
-among them, and the ring run fails with the two ID values exchanged.
+``cr_ready`` a clock late: the table fails it at ``cr_ready`` in six runs
+(queue_full and the five result_errors runs), and the ring run fails with
+the two ID values exchanged.
 Both checks run on the RTL only, and shift mode is not compared.
 
 4. Review Findings

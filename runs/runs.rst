@@ -129,6 +129,8 @@ R53   da8580c  lp sign-off    -2.8       -2.9       +9.0      0         0      n
 R53   da8580c  3buf sign-off  -7.2       -41.4      +6.5      0         0      n/a        r53_commit_order.rst
 R53   15411b7  grade route    -205.6     n/a        n/a       0         n/a    n/a        r53_commit_order.rst
 R53   15411b7  compact CTS    n/a        n/a        n/a       n/a       n/a    n/a        r53_commit_order.rst
+R54   3a9e6f8  lp sign-off    +14.6      0          +9.1      0         0      n/a        r54_gated_closure.rst
+R54   cb82569  3buf sign-off  +4.5       0          +8.5      0         0      n/a        r54_gated_closure.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -220,3 +222,10 @@ both depths, and laid out every level again; ``dwu``, ``dwu_eco``, ``dwu_q256`` 
 ``dwu_q256_eco`` gave SIGNOFF PASS with every mixed stream at one quad per clock, the two
 gated levels miss setup by 2.8 and 7.2 ps, and the speed grade and the compact level are
 not laid out.
+
+R54 closed setup at the two gated levels with a second setup repair after the read
+clock swaps, the speed grade's synthesis margin on the combiner result inputs and a
+repair of late registers past the port limit, and gave the three-buffer level an 8 x 5
+spare-cell grid; ``dwu_q256_lp`` and ``dwu_q256_3buf`` gave SIGNOFF PASS with every own
+check passing, and clean rebuilds of ``dwu``, ``dwu_eco`` and ``dwu_q256`` equalled R53's
+databases.

@@ -99,19 +99,19 @@ dwu_q256_3buf,bench_split_quads_per_kiloclock,1000
 dwu_q256_3buf,bench_split_word_percent,13
 dwu_q256_3buf,bench_steady_end_ns,3783
 dwu_q256_3buf,bench_steady_start_ns,1736
-dwu_q256_3buf,cell_area_um2,11556.2
+dwu_q256_3buf,cell_area_um2,11542.3
 dwu_q256_3buf,core_area_um2,25302.8
 dwu_q256_3buf,die_area_um2,26724.2
 dwu_q256_3buf,excepted_endpoints,760
 dwu_q256_3buf,exceptions,11
-dwu_q256_3buf,hold_slack_ns,0.006506
+dwu_q256_3buf,hold_slack_ns,0.008527
 dwu_q256_3buf,max_delays_ns,1
 dwu_q256_3buf,period_ns,1
-dwu_q256_3buf,power_mw,92.9128
-dwu_q256_3buf,setup_slack_ns,-0.007215
-dwu_q256_3buf,synth_cells,70985
+dwu_q256_3buf,power_mw,93.2219
+dwu_q256_3buf,setup_slack_ns,0.004453
+dwu_q256_3buf,synth_cells,70561
 dwu_q256_3buf,timed_endpoints,65099
-dwu_q256_3buf,wire_length_um,801368
+dwu_q256_3buf,wire_length_um,792883
 dwu_q256_compact,bench_mixed_quads_per_kiloclock,984
 dwu_q256_compact,bench_opaque_quads_per_kiloclock,1000
 dwu_q256_compact,bench_overdraw_above_bound_quads_per_kiloclock,994
@@ -165,16 +165,16 @@ dwu_q256_lp,bench_split_quads_per_kiloclock,1000
 dwu_q256_lp,bench_split_word_percent,13
 dwu_q256_lp,bench_steady_end_ns,3783
 dwu_q256_lp,bench_steady_start_ns,1736
-dwu_q256_lp,cell_area_um2,10988.4
+dwu_q256_lp,cell_area_um2,10926.4
 dwu_q256_lp,core_area_um2,21852.4
 dwu_q256_lp,die_area_um2,23174.6
-dwu_q256_lp,excepted_endpoints,762
+dwu_q256_lp,excepted_endpoints,760
 dwu_q256_lp,exceptions,11
-dwu_q256_lp,hold_slack_ns,0.008985
+dwu_q256_lp,hold_slack_ns,0.00905
 dwu_q256_lp,max_delays_ns,1
 dwu_q256_lp,period_ns,1
-dwu_q256_lp,power_mw,83.8929
-dwu_q256_lp,setup_slack_ns,-0.002776
-dwu_q256_lp,synth_cells,67582
-dwu_q256_lp,timed_endpoints,62960
-dwu_q256_lp,wire_length_um,671196
+dwu_q256_lp,power_mw,83.5991
+dwu_q256_lp,setup_slack_ns,0.014565
+dwu_q256_lp,synth_cells,67536
+dwu_q256_lp,timed_endpoints,62959
+dwu_q256_lp,wire_length_um,671916
