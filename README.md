@@ -92,7 +92,8 @@ Release 1.11 leaves these items open:
   CON to SN arc, which the timer counts (tools notes, Section 6), so the model of `dwu` is
   optimistic for that port; the ECO has no full adders and its models agree within 0.75 ps.
 - `dwu_q256_3buf` keeps 4.5 ps of setup at SS, on a queue read address (R54).
-- The README's placed-instance row is still R49's.
+- The README's placed-instance row is still R49's, and the integration notes keep R49's
+  figures of `dwu_q256_lp` and `dwu_q256_3buf` (integration notes, Section 1).
 
 These limits remain:
 
@@ -137,7 +138,7 @@ sign-off, layout check, four-state reset, scan shift and pin check at the levels
 flows of their own, and the kit-update, ECO comparison, gate and case-set checks, each
 own check with its bad case. The routed checks, the lockstep, the IR checks by group
 and the power split run in `make signoff` only. CI passed on a clean clone of commit
-da8580c with an empty home folder in 25 minutes, beside run R53 on the same machine.
+f7638ba with an empty home folder in 16 minutes, after run R54 on the same machine.
 
 The main targets are listed below. `LEVEL` selects the level (`dwu` unless set) of a
 stage or an own check, such as `make clock-report LEVEL=dwu_q256`.
