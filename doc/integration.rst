@@ -13,16 +13,16 @@ the DWU Specification and the Interface Specification. It is handed off at
 two levels, the frozen block ``dwu`` and the same block after the kit
 update's ECO, ``dwu_eco``, which keeps the outline, the pins and the macro
 places. The derivative ``dwu_q256``, with a deferred queue of 256 entries,
-is a third level with its own outline and pins (Section 11). Every level is
-laid out with the write hold and the commit order of the DWU Specification,
-Sections 29 and 30, except the speed grade and the compact level, which are
-not laid out with them (Section 30.3 of that specification), so their
-figures here are those of run R49, the release run of release 1.8. The
-clock, timing, power, IR drop, spare-cell, utilization and hand-off figures
-of ``dwu``, ``dwu_eco``, ``dwu_q256`` and ``dwu_q256_eco`` are those of run
-R53. The figures of ``dwu_q256_lp`` and ``dwu_q256_3buf`` are also those of
-run R49, and a later run will replace them. The following keep the runs
-named beside them:
+is a third level with its own outline and pins (Section 11). The clock,
+timing, power, IR drop, spare-cell, utilization and hand-off figures of
+``dwu``, ``dwu_eco``, ``dwu_q256`` and ``dwu_q256_eco`` are those of run
+R53, and those of ``dwu_q256_lp`` and ``dwu_q256_3buf`` are those of run
+R54. These six levels are laid out with the write hold and the commit order
+of the DWU Specification, Sections 29 and 30. The figures of the speed
+grade and the compact level are those of run R49, the release run of
+release 1.8, because these two levels are not laid out with the write hold
+and the commit order (Section 30.3 of that specification). The following
+keep the runs named beside them:
 
 - the Liberty power of the macros alone (R10 and R13, Sections 7 and 11.3)
 - the minimum period and clock tree delays of the timing models of ``dwu``
@@ -889,7 +889,7 @@ The low-power derivative ``dwu_q256_lp`` takes the place of ``dwu_q256`` or
 order, outline, macro places, power grid, function and identifier
 (0x44570110), and its views carry the cell name ``dwu_q256``. The clocks of
 its sixteen macros are gated by bank and port, which takes the workload
-power from 126.9 mW at ``dwu_q256_eco`` (R53) to 82.5 mW (R49). The table
+power from 126.9 mW at ``dwu_q256_eco`` (R53) to 83.6 mW (R54). The table
 below gives the points in which it differs from ``dwu_q256_eco`` (DWU
 Specification, Section 20).
 
@@ -900,7 +900,7 @@ Macro clocks                                free ``clk``                 8 clock
 Build                                       ECO on ``dwu_q256``'s        from its RTL, on the updated kit
                                             routed database
 RTL seen at the ports                       as ``dwu_q256``              the same in every clock
-Power on the workload, whole run            126.9 mW (R53)               82.5 mW (R49)
+Power on the workload, whole run            126.9 mW (R53)               83.6 mW (R54)
 Spare cells                                 35 clusters, ECO stage       35 clusters, placed in the flow
 ==========================================  ===========================  ===============================
 
@@ -963,7 +963,7 @@ power.
 ----------------------------
 
 The table below splits the sign-off power of the level by group, on the
-activity of its workload run at TT and 1.0 GHz (R49, ``make power-split
+activity of its workload run at TT and 1.0 GHz (R54, ``make power-split
 LEVEL=dwu_q256_lp``), beside that of ``dwu_q256_eco`` (R53), and gives the
 power over the bench's steady window from the project's own run of the
 same analysis (``make steady-power``, run R36), which no sign-off
@@ -972,21 +972,22 @@ estimates of 2.0 mW a store macro and 3.0 mW a queue macro, 40 mW in all,
 whatever the gating.
 
 =========================================  ===============  ===============  ===============  ===============
-Group                                      eco, whole run   lp, whole run    eco, steady      lp, steady
+Group                                      eco, whole, R53  lp, whole, R54   eco, steady      lp, steady
 =========================================  ===============  ===============  ===============  ===============
-Total                                      126.9 mW         82.5 mW          126.5 mW         95.9 mW
+Total                                      126.9 mW         83.6 mW          126.5 mW         95.9 mW
 Macros                                     106.8 mW         63.9 mW          106.8 mW         76.4 mW
-Sequential cells                           10.3 mW          9.7 mW           9.2 mW           9.1 mW
-Clock network                              5.1 mW           5.1 mW           4.3 mW           4.5 mW
-Combinational cells                        4.7 mW           3.9 mW           6.1 mW           5.8 mW
-Leakage power, all groups                  2.2 mW           2.1 mW           2.1 mW           2.1 mW
+Sequential cells                           10.3 mW          10.3 mW          9.2 mW           9.1 mW
+Clock network                              5.1 mW           4.7 mW           4.3 mW           4.5 mW
+Combinational cells                        4.7 mW           4.6 mW           6.1 mW           5.8 mW
+Leakage power, all groups                  2.2 mW           2.2 mW           2.1 mW           2.1 mW
 =========================================  ===============  ===============  ===============  ===============
 
-By unit, over the whole run, the queue takes 38.3 mW and the store 26.6 mW,
-against 68.6 mW and 39.2 mW at ``dwu_q256_eco`` in run R35. The other units
-take 2.6 mW (hold queue), 2.0 mW (pass/kill FIFO), 1.6 mW (tag array),
-1.2 mW (tile port), 1.1 mW (test pipeline), 2.3 mW (commit unit) and 4.9 mW
-(clock tree). The eight gates and their 24 pin buffers take 0.17 mW (R35).
+By unit, over the whole run, the queue takes 38.4 mW and the store 26.6 mW
+(R54), against 68.6 mW and 39.2 mW at ``dwu_q256_eco`` in run R35. The other
+units take 2.7 mW (hold queue), 2.2 mW (pass/kill FIFO), 1.7 mW (tag array),
+1.2 mW (tile port), 1.2 mW (test pipeline), 3.2 mW (commit unit) and 4.6 mW
+(clock tree), all R54. The eight gates and their 24 pin buffers take
+0.17 mW (R35).
 The macro views are typical only, so the macro figures, the totals and the
 drop below are estimates.
 
@@ -994,39 +995,44 @@ drop below are estimates.
 ---------------------
 
 The table below gives the worst static drop of each group of instances on
-each rail, from the sign-off run's voltages (R49, ``make ir-groups
+each rail, from the sign-off run's voltages (R54, ``make ir-groups
 LEVEL=dwu_q256_lp``). The grid is that of ``dwu_q256``, and the drop falls
-with the power, from 2.00% at ``dwu_q256_eco``.
+with the power, from 2.00% at ``dwu_q256_eco``. The sign-off ir check,
+which counts from the nominal 0.70 V, gives 1.01% on VDD at a clock buffer
+east of the store and 1.13% on VSS at queue macro 2.
 
 ==================  ===================  ===================
 Group               VDD                  VSS
 ==================  ===================  ===================
-Queue macros        0.96% (6.8 mV)       1.12% (7.9 mV)
-Store macros        0.60% (4.2 mV)       0.64% (4.5 mV)
-Standard cells      0.71% (5.0 mV)       0.75% (5.3 mV)
+Queue macros        0.96% (6.8 mV)       1.13% (7.9 mV)
+Store macros        0.60% (4.2 mV)       0.65% (4.5 mV)
+Standard cells      1.00% (7.0 mV)       0.99% (6.9 mV)
 ==================  ===================  ===================
 
 14.5 Clocks
 -----------
 
 The table below gives the insertion delay and skew of both clocks at each
-corner, with the 24 gated macro pins among the 10,240 sinks of ``clk``,
-extracted with the kit update's scaled rules (R49, ``make clock-report
+corner, with the 24 gated macro pins among the 11,439 sinks of ``clk``,
+extracted with the kit update's scaled rules (R54, ``make clock-report
 LEVEL=dwu_q256_lp``). Each gate stands at the middle of its macros' clock
-pins and drives one buffer at each of them, so the gated pins arrive within
-the spread of the registers. The insertion delay of ``clk`` at SS is
-245.9 ps against 284.0 ps at ``dwu_q256_eco`` (R53), and the chip tree must
+pins and drives one buffer at each of them. At SS the 16 gated queue pins
+arrive at 240.7 to 248.0 ps and the 8 store pins at 221.3 to 239.1 ps,
+against a mean of 237.9 ps over the sinks of ``clk``. The port registers of
+``clk`` keep within 46.6 ps of their mean, against the bar of 50 ps
+(R54, sign-off clocks check). The insertion delay of ``clk`` at SS is
+284.5 ps against 284.0 ps at ``dwu_q256_eco`` (R53), and the chip tree must
 allow for the difference where the level replaces it.
 
 ==========  ======  ==================================
 Clock       Corner  ``dwu_q256_lp``, insertion / skew
 ==========  ======  ==================================
-``clk``     SS      245.9 / 34.3 ps
-``clk``     TT      181.3 / 25.5 ps
-``clk``     FF      145.3 / 21.0 ps
-``rg_clk``  SS      107.7 / 4.5 ps
-``rg_clk``  TT      78.5 / 4.5 ps
-``rg_clk``  FF      62.8 / 4.7 ps
+``clk``     SS      284.5 / 63.2 ps
+``clk``     TT      209.5 / 47.8 ps
+``clk``     FF      167.9 / 39.2 ps
+``rg_clk``  SS      105.5 / 4.2 ps
+``rg_clk``  TT      76.2 / 4.5 ps
+``rg_clk``  FF      60.4 / 4.8 ps
 ==========  ======  ==================================
 
 14.6 Spare Cells and Hand-off Views
@@ -1034,9 +1040,9 @@ Clock       Corner  ``dwu_q256_lp``, insertion / skew
 
 The level has the spare-cell plan of ``dwu_q256_eco`` (Section 12.4), 455
 cells in 35 clusters, placed in the flow after the clock tree, with every
-site of the rows within 17.9 um of a cluster's centre (``make spare-check
-LEVEL=dwu_q256_lp``). The metal-only stage of ``dwu_q256_eco`` has not been
-tried on the level. ``make handoff`` writes its views into
+site of the rows within 18.0 um of a cluster's centre (R54, ``make
+spare-check LEVEL=dwu_q256_lp``). The metal-only stage of ``dwu_q256_eco``
+has not been tried on the level. ``make handoff`` writes its views into
 ``build/dwu_q256_lp/handoff`` under the cell name ``dwu_q256``: GDS,
 netlist, SPEF and Liberty at SS, TT and FF (each corner from a session of
 its own, extracted with the scaled rules), LEF, the SDC of each mode and
@@ -1057,17 +1063,17 @@ chip library can hold both levels. The table below gives the points in
 which it differs from ``dwu_q256_lp`` (DWU Specification, Section 22).
 
 ==========================================  ===========================  ===============================
-Item                                        ``dwu_q256_lp``              ``dwu_q256_compact``
+Item                                        ``dwu_q256_lp`` (R54)        ``dwu_q256_compact`` (R49)
 ==========================================  ===========================  ===============================
 Cell name of the views                      ``dwu_q256``                 ``dwu_q256_compact``
 LEF size                                    185.382 x 125.010 um         169.56 x 114.48 um
 Die area                                    23,175 um2                   19,411 um2
-Core, utilization at the end                181.062 x 120.690 um, 62.1%  165.24 x 110.16 um, 74.7%
+Core, utilization at the end                181.062 x 120.690 um, 74.1%  165.24 x 110.16 um, 74.7%
 Store columns, x of the macros              114.750 and 146.502 um       98.928 and 130.680 um
 Queue pairs, x of the west macros           32.724 and 67.176 um         24.840 and 59.292 um
 Lowest store macro, lowest queue macro      y = 30.0 and 53.5 um         y = 19.4 and 43.0 um
 Power grid over the queue macros            core grid                    three M5 pairs a macro
-Wire length                                 448,204 um                   439,189 um
+Wire length                                 671,916 um                   439,189 um
 ==========================================  ===========================  ===============================
 
 Both columns of store macros still stand against the north edge of the core
@@ -1105,18 +1111,18 @@ LEVEL=dwu_q256_compact``). At SS the 16 gated queue pins arrive at 219.9 to
 229.1 ps and the 8 store pins at 216.9 to 228.8 ps, against a mean of
 224.8 ps, and the port registers of ``clk`` keep within 31.1 ps of their
 mean (sign-off clocks check). The insertion delay of ``clk`` at SS is
-254.0 ps against 245.9 ps at ``dwu_q256_lp``.
+254.0 ps against 284.5 ps at ``dwu_q256_lp`` (R54).
 
-==========  ======  ===================  ======================
-Clock       Corner  ``dwu_q256_lp``      ``dwu_q256_compact``
-==========  ======  ===================  ======================
-``clk``     SS      245.9 / 34.3 ps      254.0 / 48.7 ps
-``clk``     TT      181.3 / 25.5 ps      189.0 / 39.9 ps
-``clk``     FF      145.3 / 21.0 ps      154.1 / 36.6 ps
-``rg_clk``  SS      107.7 / 4.5 ps       110.8 / 2.9 ps
-``rg_clk``  TT      78.5 / 4.5 ps        80.2 / 2.6 ps
-``rg_clk``  FF      62.8 / 4.7 ps        63.4 / 2.6 ps
-==========  ======  ===================  ======================
+==========  ======  =====================  ==========================
+Clock       Corner  ``dwu_q256_lp`` (R54)  ``dwu_q256_compact`` (R49)
+==========  ======  =====================  ==========================
+``clk``     SS      284.5 / 63.2 ps        254.0 / 48.7 ps
+``clk``     TT      209.5 / 47.8 ps        189.0 / 39.9 ps
+``clk``     FF      167.9 / 39.2 ps        154.1 / 36.6 ps
+``rg_clk``  SS      105.5 / 4.2 ps         110.8 / 2.9 ps
+``rg_clk``  TT      76.2 / 4.5 ps          80.2 / 2.6 ps
+``rg_clk``  FF      60.4 / 4.8 ps          63.4 / 2.6 ps
+==========  ======  =====================  ==========================
 
 15.3 Power and IR Drop
 ----------------------
@@ -1125,36 +1131,38 @@ The table below gives the sign-off power of the level by group on the
 workload run at TT (R49, ``make power-split LEVEL=dwu_q256_compact``) and
 over the bench's steady window from the project's own run of the same
 analysis (R41, and R36 for ``dwu_q256_lp``), beside those of
-``dwu_q256_lp``. The power follows the function, so it changes by less than
-0.3 mW. By unit the queue takes 38.4 mW and the store 26.6 mW, as at
-``dwu_q256_lp``.
+``dwu_q256_lp`` (R54 for the whole run). The power follows the function.
+The whole-run total of ``dwu_q256_lp`` in R54 is 1.2 mW above that of the
+compact level, whose figures are those of R49, before the write hold and
+the commit order. By unit the queue takes 38.4 mW and the store 26.6 mW, as
+at ``dwu_q256_lp`` in R54.
 
 =========================================  ===============  ===============  ===============  ===============
-Group                                      lp, whole run    compact, whole   lp, steady       compact, steady
+Group                                      lp, whole, R54   compact, whole   lp, steady       compact, steady
 =========================================  ===============  ===============  ===============  ===============
-Total                                      82.5 mW          82.4 mW          95.9 mW          95.7 mW
+Total                                      83.6 mW          82.4 mW          95.9 mW          95.7 mW
 Macros                                     63.9 mW          63.9 mW          76.4 mW          76.4 mW
-Sequential cells                           9.7 mW           9.7 mW           9.1 mW           9.1 mW
-Clock network                              5.1 mW           4.7 mW           4.5 mW           4.2 mW
-Combinational cells                        3.9 mW           4.1 mW           5.8 mW           5.9 mW
-Leakage power, all groups                  2.1 mW           2.1 mW           2.1 mW           2.1 mW
+Sequential cells                           10.3 mW          9.7 mW           9.1 mW           9.1 mW
+Clock network                              4.7 mW           4.7 mW           4.5 mW           4.2 mW
+Combinational cells                        4.6 mW           4.1 mW           5.8 mW           5.9 mW
+Leakage power, all groups                  2.2 mW           2.1 mW           2.1 mW           2.1 mW
 =========================================  ===============  ===============  ===============  ===============
 
 The table below gives the worst static drop of each group on each rail
 (R49, ``make ir-groups LEVEL=dwu_q256_compact``). The cells below the queue
 band and west of the store, where the tag array stands, form a group of
 their own. The queue-band grid feeds each queue macro through three M5
-pairs, so the queue macros drop less than at ``dwu_q256_lp`` although the
-cells stand 1.35 times as dense.
+pairs, so the queue macros drop less than at ``dwu_q256_lp``, whose figures
+are those of R54.
 
-==================  ===================  ===================  ===================
-Group               VDD                  VSS                  ``dwu_q256_lp``
-==================  ===================  ===================  ===================
-Queue macros        0.60% (4.2 mV)       0.71% (5.0 mV)       0.96%, 1.12%
-Store macros        0.61% (4.3 mV)       0.66% (4.6 mV)       0.60%, 0.64%
+==================  ===================  ===================  =====================
+Group               VDD                  VSS                  ``dwu_q256_lp`` (R54)
+==================  ===================  ===================  =====================
+Queue macros        0.60% (4.2 mV)       0.71% (5.0 mV)       0.96%, 1.13%
+Store macros        0.61% (4.3 mV)       0.66% (4.6 mV)       0.60%, 0.65%
 Tag-array cells     0.46% (3.2 mV)       0.50% (3.5 mV)       not a group
-Standard cells      0.53% (3.7 mV)       0.71% (5.0 mV)       0.71%, 0.75%
-==================  ===================  ===================  ===================
+Standard cells      0.53% (3.7 mV)       0.71% (5.0 mV)       1.00%, 0.99%
+==================  ===================  ===================  =====================
 
 The macro views are typical only, so the macro figures, the totals and the
 drop are estimates that rest on the specification's 2.0 mW a store macro
@@ -1185,7 +1193,7 @@ differ, and a chip library can hold it beside the other levels. The table
 below gives the points in which it differs from ``dwu_q256_lp``.
 
 ==========================================  ===========================  ===============================
-Item                                        ``dwu_q256_lp``              ``dwu_q256_3buf``
+Item                                        ``dwu_q256_lp`` (R54)        ``dwu_q256_3buf`` (R54)
 ==========================================  ===========================  ===============================
 Cell name of the views                      ``dwu_q256``                 ``dwu_q256_3buf``
 ID                                          0x44570110                   0x44570111
@@ -1193,19 +1201,19 @@ Tile buffers, store macros                  2, 8                         3, 12
 Command orders taken                        two-buffer                   two-buffer and three-buffer
 LEF size                                    185.382 x 125.010 um         199.152 x 134.190 um
 Die area                                    23,175 um2                   26,724 um2
-Core, utilization at the end                181.062 x 120.690 um, 62.1%  194.832 x 129.870 um, 61.3%
+Core, utilization at the end                181.062 x 120.690 um, 74.1%  194.832 x 129.870 um, 72.2%
 Store columns, x of the macros              114.750 and 146.502 um       96.768, 128.520 and 160.272 um
 Queue pairs, x of the west macros           32.724 and 67.176 um         23.760 and 58.212 um
 Lowest store macro, lowest queue macro      y = 30.0 and 53.5 um         y = 39.1 and 62.6 um
 Macro clock gates, gated pins               8, 24                        10, 28
 Power grid over the queue macros            core grid                    three M5 pairs a macro
-Wire length                                 448,204 um                   602,488 um
+Wire length                                 671,916 um                   792,883 um
 ==========================================  ===========================  ===============================
 
 The three store columns stand against the north edge of the core with their
 pins facing west, buffer 0 in the west and buffer 2 in the east, and the
 queue rows against the north edge west of them. The macro coordinates are
-those of the level's finished DEF (R49).
+those of the level's finished DEF (R54).
 
 16.1 Command Order and Identifier
 ---------------------------------
@@ -1246,78 +1254,84 @@ First pin                         ``dwu_q256``          ``dwu_q256_3buf``
 -----------
 
 The table below gives the insertion delay and skew of both clocks at each
-corner over every sink, the 28 gated macro pins among the 10,551 of
-``clk``, extracted with the kit update's scaled rules (R49, ``make
-clock-report LEVEL=dwu_q256_3buf``). Each store column's four pins are
-given on their own below the table. The port registers of ``clk`` keep
-within 23.0 ps of their mean (sign-off clocks check).
+corner over every sink, the 28 gated macro pins among the 11,753 of ``clk``,
+extracted with the kit update's scaled rules (R54 at both levels, ``make
+clock-report LEVEL=dwu_q256_3buf``). Each store column's four pins are given
+on their own below the table. The port registers of ``clk`` keep within
+44.1 ps of their mean, against the bar of 50 ps (R54, sign-off clocks
+check).
 
 ==========  ======  ===================  ======================
 Clock       Corner  ``dwu_q256_lp``      ``dwu_q256_3buf``
 ==========  ======  ===================  ======================
-``clk``     SS      245.9 / 34.3 ps      260.7 / 43.1 ps
-``clk``     TT      181.3 / 25.5 ps      192.7 / 33.0 ps
-``clk``     FF      145.3 / 21.0 ps      157.2 / 30.8 ps
-``rg_clk``  SS      107.7 / 4.5 ps       108.8 / 6.1 ps
-``rg_clk``  TT      78.5 / 4.5 ps        80.2 / 6.4 ps
-``rg_clk``  FF      62.8 / 4.7 ps        64.9 / 6.7 ps
+``clk``     SS      284.5 / 63.2 ps      284.3 / 68.4 ps
+``clk``     TT      209.5 / 47.8 ps      203.2 / 44.0 ps
+``clk``     FF      167.9 / 39.2 ps      161.2 / 33.6 ps
+``rg_clk``  SS      105.5 / 4.2 ps       112.3 / 5.2 ps
+``rg_clk``  TT      76.2 / 4.5 ps        81.8 / 5.3 ps
+``rg_clk``  FF      60.4 / 4.8 ps        65.3 / 5.4 ps
 ==========  ======  ===================  ======================
 
 =========================  ===================  ===================  ===================
 Gated pins                 SS                   TT                   FF
 =========================  ===================  ===================  ===================
-Store column of buffer 0   230.0 to 235.2 ps    171.5 to 176.9 ps    139.6 to 145.2 ps
-Store column of buffer 1   227.4 to 235.0 ps    169.8 to 177.3 ps    138.3 to 145.7 ps
-Store column of buffer 2   224.9 to 255.5 ps    171.2 to 192.4 ps    141.5 to 157.2 ps
-Queue macros, 16 pins      228.7 to 231.7 ps    165.7 to 169.6 ps    131.4 to 135.8 ps
-Mean of the ``clk`` sinks  237.2 ps             174.4 ps             139.6 ps
+Store column of buffer 0   228.8 to 234.6 ps    165.7 to 172.1 ps    131.8 to 138.4 ps
+Store column of buffer 1   228.7 to 234.6 ps    166.5 to 172.5 ps    132.9 to 139.0 ps
+Store column of buffer 2   246.0 to 246.6 ps    182.6 to 183.2 ps    147.6 to 148.2 ps
+Queue macros, 16 pins      241.0 to 250.2 ps    172.8 to 180.8 ps    136.2 to 143.6 ps
+Mean of the ``clk`` sinks  238.4 ps             174.1 ps             139.1 ps
 =========================  ===================  ===================  ===================
 
-The east column spreads most, because the gate of its odd bank stays at its
-level of the tree while the even bank's gate moves up one (DWU
+The east column arrives last of the store columns, up to 8.2 ps after the
+mean at SS, with its four pins within 0.6 ps of each other. A gate moves up
+the tree only where that brings its macros nearer the mean (DWU
 Specification, Section 24.12). The insertion delay of ``clk`` at SS is
-260.7 ps against 245.9 ps at ``dwu_q256_lp``.
+284.3 ps against 284.5 ps at ``dwu_q256_lp``.
 
 16.4 Power and IR Drop
 ----------------------
 
 The table below gives the sign-off power of the level by group on the
-workload run at TT (R49, ``make power-split LEVEL=dwu_q256_3buf``) and over
+workload run at TT (R54, ``make power-split LEVEL=dwu_q256_3buf``) and over
 the bench's steady window from the project's own run of the same analysis
 (``signoff/dwu_q256_3buf_steady.toml``, only the power check, R44, and R36
-for ``dwu_q256_lp``), beside those of ``dwu_q256_lp``. The macro figures
-include the specification's estimates of 2.0 mW a store macro and 3.0 mW a
-queue macro, 48 mW for the twenty macros whatever the gating, against
-40 mW for sixteen. The estimates of the four store macros more give 8.0 mW
-of the power that the level adds over the whole run. By unit the store
-takes 35.5 mW (26.6 mW at ``dwu_q256_lp``) and the queue 38.4 mW (38.3 mW).
+for ``dwu_q256_lp``), beside those of ``dwu_q256_lp`` (R54 for the whole
+run). The macro figures include the specification's estimates of 2.0 mW a
+store macro and 3.0 mW a queue macro, 48 mW for the twenty macros whatever
+the gating, against 40 mW for sixteen. The estimates of the four store
+macros more give 8.0 mW of the power that the level adds over the whole run.
+By unit the store takes 35.5 mW (26.6 mW at ``dwu_q256_lp``) and the queue
+38.4 mW (38.4 mW), both in R54.
 
-=========================================  ===============  ===============  ===============  ===============
-Group                                      lp, whole run    3buf, whole      lp, steady       3buf, steady
-=========================================  ===============  ===============  ===============  ===============
-Total                                      82.5 mW          91.7 mW          95.9 mW          105.2 mW
-Macros                                     63.9 mW          72.4 mW          76.4 mW          84.9 mW
-Sequential cells                           9.7 mW           9.8 mW           9.1 mW           9.3 mW
-Clock network                              5.1 mW           4.9 mW           4.5 mW           4.5 mW
-Combinational cells                        3.9 mW           4.6 mW           5.8 mW           6.5 mW
-Leakage power, all groups                  2.1 mW           2.7 mW           2.1 mW           2.6 mW
-=========================================  ===============  ===============  ===============  ===============
+=========================================  =================  =================  =================  =================
+Group                                      lp, whole, R54     3buf, whole, R54   lp, steady         3buf, steady
+=========================================  =================  =================  =================  =================
+Total                                      83.6 mW            93.2 mW            95.9 mW            105.2 mW
+Macros                                     63.9 mW            72.4 mW            76.4 mW            84.9 mW
+Sequential cells                           10.3 mW            10.4 mW            9.1 mW             9.3 mW
+Clock network                              4.7 mW             5.2 mW             4.5 mW             4.5 mW
+Combinational cells                        4.6 mW             5.3 mW             5.8 mW             6.5 mW
+Leakage power, all groups                  2.2 mW             2.7 mW             2.1 mW             2.6 mW
+=========================================  =================  =================  =================  =================
 
 The table below gives the worst static drop of each group on each rail
-(R49, ``make ir-groups LEVEL=dwu_q256_3buf``). Each store column is a group
+(R54, ``make ir-groups LEVEL=dwu_q256_3buf``). Each store column is a group
 of its own, from west to east, and the cells below the queue band and west of
 the store, where the tag array stands, form another. The queue-band grid
 feeds each queue macro through three M5 pairs, as at ``dwu_q256_compact``.
+The worst drop of both rails lies among the standard cells. The sign-off
+ir check gives 0.79% on each rail at a clock buffer in the channel between
+the two queue pairs.
 
 ==================================  ===================  ===================  ===================
 Group                               VDD                  VSS                  ``dwu_q256_lp``
 ==================================  ===================  ===================  ===================
-Queue macros                        0.57% (4.0 mV)       0.61% (4.3 mV)       0.96%, 1.12%
-Store column 1, buffer 0            0.45% (3.2 mV)       0.48% (3.3 mV)       0.60%, 0.64%
-Store column 2, buffer 1            0.49% (3.4 mV)       0.50% (3.5 mV)       (both columns)
-Store column 3, buffer 2            0.46% (3.2 mV)       0.48% (3.3 mV)       not present
-Tag-array cells                     0.32% (2.2 mV)       0.36% (2.5 mV)       not a group
-Standard cells                      0.82% (5.7 mV)       0.81% (5.6 mV)       0.71%, 0.75%
+Queue macros                        0.58% (4.1 mV)       0.61% (4.3 mV)       0.96%, 1.13%
+Store column 1, buffer 0            0.46% (3.2 mV)       0.48% (3.4 mV)       0.60%, 0.65%
+Store column 2, buffer 1            0.50% (3.5 mV)       0.51% (3.5 mV)       (both columns)
+Store column 3, buffer 2            0.47% (3.3 mV)       0.48% (3.4 mV)       not present
+Tag-array cells                     0.35% (2.4 mV)       0.40% (2.8 mV)       not a group
+Standard cells                      0.78% (5.4 mV)       0.79% (5.5 mV)       1.00%, 0.99%
 ==================================  ===================  ===================  ===================
 
 The macro views are typical only, so the macro figures, the totals and the
@@ -1327,12 +1341,14 @@ and 3.0 mW a queue macro.
 16.5 Spare Cells, Utilization and Hand-off Views
 ------------------------------------------------
 
-The level has the spare-cell plan of ``dwu_q256_eco``, 455 cells in 35
-clusters on the 7 x 5 grid of its own core, 0.80% of the instances, with
-every site of the rows within 19.4 um of a cluster's centre (R49, ``make
-spare-check LEVEL=dwu_q256_3buf``). The cells fill 61.3% of the core at the
-end, and the level was sized at 54% of its first synthesis, as the
-requirements ask. ``make handoff`` writes its views into
+The level has the cluster plan of ``dwu_q256_eco`` with an eighth column,
+because its outline is larger. Its 520 spare cells stand in 40 clusters of
+13 on an 8 x 5 grid over its own core, 0.62% of the other instances, with
+every site of the rows within 18.25 um of a cluster's centre (R54, ``make
+spare-check LEVEL=dwu_q256_3buf``). The clusters hold the cells of
+Section 12.4 and are named and tied as there. The cells fill 72.2% of the
+core at the end (R54), and the level was sized at 54% of its first
+synthesis, as the requirements ask. ``make handoff`` writes its views into
 ``build/dwu_q256_3buf/handoff`` under the cell name ``dwu_q256_3buf``: GDS,
 netlist, SPEF and Liberty at SS, TT and FF, LEF, the SDC of each mode and
 the pin file, and ``make handoff-check LEVEL=dwu_q256_3buf`` holds them to

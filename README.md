@@ -92,8 +92,7 @@ Release 1.11 leaves these items open:
   CON to SN arc, which the timer counts (tools notes, Section 6), so the model of `dwu` is
   optimistic for that port; the ECO has no full adders and its models agree within 0.75 ps.
 - `dwu_q256_3buf` keeps 4.5 ps of setup at SS, on a queue read address (R54).
-- The README's placed-instance row is still R49's, and the integration notes keep R49's
-  figures of `dwu_q256_lp` and `dwu_q256_3buf` (integration notes, Section 1).
+- The README's placed-instance row is still R49's.
 
 These limits remain:
 
