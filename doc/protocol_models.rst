@@ -183,9 +183,9 @@ the killed pixels, it stops awaiting and is marked resolved. A result for a
 younger entry instead resolves that oldest entry as fully killed and stays
 offered, one entry per clock. A held or resolved entry at the head goes to a
 free write slot, or leaves without a write if it has no candidate, and a hole
-is passed in one clock. The scan sends the oldest held or resolved entry past
-the head to a slot that is still free after the head's push, and leaves a
-hole.
+is passed in one clock. The scan may send the oldest held or resolved entry
+past the head to a slot that is still free after the head's push, and leaves
+a hole.
 
 3.2 Sizes
 ---------
@@ -272,9 +272,11 @@ has a third quad to drop and a quad reaches HZ only from the input. With a
 patience of one clock, a write slot never waits two clocks behind reads before
 it takes the bank. The scan may send a write one position past the head,
 where the design needs three, because the model clears the entry at once
-where the design clears it two clocks after the push. The scan sends in every
-clock in which it finds a write and a slot is free, so its per-bank limit and
-spare-slot rule, under which the design lets a write wait, are left out. The
+where the design clears it two clocks after the push. The scan may send in
+any clock in which it finds a write and a slot is free, and may also wait, so
+the design's per-bank limit and spare-slot rule and the speed grade's read
+rule (DWU Specification, Section 18.4.7), under which a write found by the
+scan waits, are among the model's choices. The
 place search of the design leaves out the entry released in the previous
 clock, whose tag is still valid. The model clears a released tag at once. A
 stray result and a second lost result in one tile are left to the bench's
@@ -391,16 +393,17 @@ applied in place, and were run again on the commit order (Section 6).
 
 The figures of the last run of ``make model`` on four threads are given
 below. The time is that of the verifier, without generation and compilation.
-The pipeline run is that of the commit order by quad age (run R53). It shared
-the machine with layout and simulation runs. Its state space grew from
-2,013,927 states with the write hold alone, so the verifier's limit in
-``run.sh`` is 900 s.
+The pipeline run is that of the commit order by quad age with a scan that
+may wait (run R55). It shared the machine with layout and simulation runs.
+Its state space grew from 2,013,927 states with the write hold alone and
+3,550,450 with a scan that sends whenever it can (run R53), so the
+verifier's limit in ``run.sh`` is 900 s.
 
 ==========  ============  ========  ==========
 Model       States        Time      Result
 ==========  ============  ========  ==========
 messages    8,704,711     36 s      pass
-pipeline    3,550,450     320 s     pass
+pipeline    3,865,331     349 s     pass
 ==========  ============  ========  ==========
 
 The message model was not run again with the write hold or the commit order,

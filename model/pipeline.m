@@ -1042,8 +1042,9 @@ begin
   if urgent() & front > 0 then
     return false;
   end;
-  -- the scan sends whenever it finds a write and a slot is free
-  if scan != (scan_found() & s.commit_count < WRITE_SLOTS) then
+  -- the scan sends only when it finds a write and a slot is free, and may
+  -- wait, as at the speed grade, where it yields the read of the queue
+  if scan & !(scan_found() & s.commit_count < WRITE_SLOTS) then
     return false;
   end;
   if s.rd.valid then
