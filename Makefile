@@ -710,8 +710,19 @@ LOCKSTEP_TIMESCALE := $(call design_field,bench timescale)
 LOCKSTEP_SEEDS     := $(foreach seed,2 3 4 5,random:$(seed) pk_stall:$(seed))
 LOCKSTEP_BENCH      = $(wildcard rtl/macro/*.v) $(BENCH_FILES) tests/lockstep/port_trace.sv
 
+# The grade's scan yields the queue read to the head's successor while the
+# head awaits its result (Specification, Section 18.4.7), which
+# dwu_q256_eco does only when the result releases the head. The grade's
+# reference is therefore the RTL of dwu_q256_eco with that read rule
+# alone, in a copy of its own.
+ifeq ($(LEVEL),dwu_q256_1g2)
+LOCKSTEP_REFERENCE := $(BUILD)/lockstep_reference
+LOCKSTEP_RTL       := $(patsubst build/dwu_q256_eco/src/%,$(LOCKSTEP_REFERENCE)/%,$(LOCKSTEP_RTL))
+$(eval $(call patched_copy,$(LOCKSTEP_REFERENCE),$(sort $(wildcard eco/dwu_q256_eco/*.patch)) $(GRADE_DIR)/reference/read_rule.patch,$(GRADE_DIR)/reference))
+else
 $(LOCKSTEP_REFERENCE)/done: FORCE
 	$(MAKE) --no-print-directory $@ LEVEL=dwu_q256_eco
+endif
 
 # $(1) folder, $(2) RTL files of the compared side, $(3) runs added at other
 # seeds, $(4) name of the compared side, grade where it is empty
