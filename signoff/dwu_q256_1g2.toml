@@ -62,10 +62,12 @@ sdc  = ["constraints/dwu_shift.sdc"]
 # clock through one or two more leaf buffers, up to 75 ps after the mean
 # arrival, so that the 550-ps budget of the cr_ inputs is met at 1.2 GHz.
 [[timing.offset]]
-name   = ["u_dwu.u_commit.from_queue$*", "u_dwu.u_commit.front_valid$*", "u_dwu.u_commit.loaded$*",
-          "u_dwu.u_commit.main_valid$*", "u_dwu.u_commit.pushed$*", "u_dwu.u_commit.skid_valid$*",
-          "u_dwu.u_commit.skid_entry*", "u_dwu.u_commit.skid_kill*", "u_dwu.u_counters.event_q[4][0]$*",
-          "u_dwu.u_hazard.allocated$*", "u_dwu.u_hazard.full$*", "u_dwu.u_hazard.released$*",
+name   = ["u_dwu.u_commit.front_valid$*", "u_dwu.u_commit.granted_stepped$*", "u_dwu.u_commit.head_due*",
+          "u_dwu.u_commit.head_fresh$*", "u_dwu.u_commit.head_moved$*", "u_dwu.u_commit.loaded$*",
+          "u_dwu.u_commit.main_entry[0]$*", "u_dwu.u_commit.main_entry[1]$*", "u_dwu.u_commit.main_valid$*",
+          "u_dwu.u_commit.pushed$*", "u_dwu.u_commit.released_stepped$*", "u_dwu.u_commit.scan_busy$*",
+          "u_dwu.u_hazard.allocated$*", "u_dwu.u_hazard.full$*", "u_dwu.u_hazard.head_stepped$*",
+          "u_dwu.u_hazard.released$*",
           "u_dwu.u_pass_kill.answer[0][0]$*", "u_dwu.u_pass_kill.answer[1][0]$*",
           "u_dwu.u_pass_kill.answer[2][0]$*", "u_dwu.u_pass_kill.answer[3][0]$*",
           "u_dwu.u_pass_kill.granted_last$*", "u_dwu.u_pass_kill.head_ready$*"]
