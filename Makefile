@@ -242,11 +242,11 @@ $(1): $(BUILD)/$(1)/done
 endef
 
 # The functional ECO of the derivative has no flow of its own: its stages
-# follow in their own section. The speed grade places the spare-cell
-# clusters of the ECO's plan between the clock tree and routing, as do
-# the low-power and the compact level. The three-buffer level's wider
-# outline takes that plan with one more column.
-SPARE_PLAN := $(if $(filter dwu_q256_3buf,$(LEVEL)),threebuf/dwu_q256_3buf/spares.txt,$(if $(filter $(OWN_FLOW_LEVELS),$(LEVEL)),eco/dwu_q256_eco/spares.txt))
+# follow in their own section. The low-power and the compact level place
+# the spare-cell clusters of the ECO's plan between the clock tree and
+# routing. The speed grade, whose rows are fuller, and the three-buffer
+# level, whose outline is wider, take that plan with one more column.
+SPARE_PLAN := $(if $(filter dwu_q256_3buf,$(LEVEL)),threebuf/dwu_q256_3buf/spares.txt,$(if $(filter dwu_q256_1g2,$(LEVEL)),grade/dwu_q256_1g2/spares.txt,$(if $(filter $(OWN_FLOW_LEVELS),$(LEVEL)),eco/dwu_q256_eco/spares.txt)))
 
 ifneq ($(LEVEL),dwu_q256_eco)
 $(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/done,$(PIN_ORDER) flow/queue_$(TOP).tcl $(if $(filter $(OWN_FLOW_LEVELS),$(LEVEL)),flow/queue_$(LEVEL).tcl)))

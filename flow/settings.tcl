@@ -83,7 +83,7 @@ set repair_setup_margin 10
 # the plan named here.
 array set level_route_start {dwu cts dwu_eco cts dwu_q256 cts dwu_q256_1g2 spares dwu_q256_lp spares
                              dwu_q256_compact spares dwu_q256_3buf spares}
-array set level_spare_plan  {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 eco/dwu_q256_eco/spares.txt
+array set level_spare_plan  {dwu {} dwu_eco {} dwu_q256 {} dwu_q256_1g2 grade/dwu_q256_1g2/spares.txt
                              dwu_q256_lp eco/dwu_q256_eco/spares.txt dwu_q256_compact eco/dwu_q256_eco/spares.txt
                              dwu_q256_3buf threebuf/dwu_q256_3buf/spares.txt}
 set route_start_stage $level_route_start($design_level)
