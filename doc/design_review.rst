@@ -597,8 +597,12 @@ released project's constraints, layout scripts and run records, and the
 sign-off command's timing rules, before the grade's RTL was changed. Its two
 findings are DS-1 and DS-2. The rows from DS-3 on are cases found while the
 grade's RTL changes and layout settings were read against the released
-design, and DS-7 was found by sign-off after the repair of the DWU
-Specification, Section 26. The table below gives each case, the fix now in the DWU
+design, DS-7 was found by sign-off after the repair of the DWU
+Specification, Section 26, and DS-8 and DS-9 by the layouts of the commit
+order of Section 30 (run R55). DS-8 changes the grade's architecture and had
+the review of the plan: its read logic, the scan's wait, the lockstep
+reference and the documents were worked through case by case, with the
+bench and directed streams, and DS-10 and DS-11 are its findings. The table below gives each case, the fix now in the DWU
 Specification, Section 18, and the run or test that covers it.
 
 .. list-table::
@@ -679,9 +683,9 @@ Specification, Section 18, and the run or test that covers it.
        pins take that in layout, and the grant path into ``pk_valid`` still
        missed by 5 ps after the repair stage, through cells that are all
        SLVT (R25 to R30).
-     - The grade is synthesized with the combiner result inputs 80 ps later
-       than their budget, in a synthesis-margin SDC of its own; layout and
-       sign-off keep the budget (Section 18.5).
+     - The grade is synthesized with the combiner result inputs later than
+       their budget, in a synthesis SDC of its own; layout and sign-off keep
+       the budget (Section 18.5, and DS-9 for how synthesis counts it).
      - Placed census R31 and R32; sign-off slack of R32.
    * - DS-7
      - serious
@@ -695,6 +699,59 @@ Specification, Section 18, and the run or test that covers it.
        offset registers in the grade's sign-off configuration (Section
        18.6).
      - Sign-off slack and clocks checks at SS, TT and FF (R48).
+   * - DS-8
+     - serious
+     - With the commit order the queue read is contested between the head's
+       successor and a held write that the scan has found, and a direct
+       release on the ``cr_`` pins chose between them. From ``cr_valid`` to
+       a queue macro's read address, setup at SS leaves at most 155 ps and
+       the macro's 50 ps hold at FF, under the minimum budget of 0 ps,
+       needs at least 83 ps, with cells 2.5 to 2.8 times slower at SS: the
+       repaired layout missed setup by 33.4 ps and hold by 15.5 ps (R55).
+     - The queue read comes from flops: a contested read goes to the
+       successor whether or not the result comes, and the scan waits a
+       clock (Section 18.4.7). The grade's ports then differ from
+       ``dwu_q256_eco``'s after such a wait; the function, every rate goal
+       and the protocol are unchanged.
+     - The locked bench's twelve runs at the grade; the lockstep check
+       against ``dwu_q256_eco`` with the read rule alone; the pipeline
+       model with a scan that may wait; sign-off slack of R55 and R56.
+   * - DS-9
+     - serious
+     - Synthesis counts a port delay on a real clock from the clock's
+       source, and the functional SDC's reference register means nothing
+       before the tree, so every input had about 180 ps more in synthesis
+       than in the layout. The combiner result paths with the margin of
+       630 ps started 451.5 ps after the registers' edge, and the tile
+       port's load handshake became a ripple of eight OR2 cells that missed
+       setup by 29.8 ps after the repair stage (R55).
+     - The grade's synthesis SDC gives every port budget on a virtual clock
+       of the same period, and the combiner result inputs 50 ps past their
+       budget (Section 18.5). The low-power and three-buffer levels keep
+       their SDC, with which they pass sign-off (R54).
+     - Synthesis estimate of R55 (the result paths start at 629.9 ps);
+       global route and sign-off slack of R55.
+   * - DS-10
+     - medium
+     - Under DS-8 a held write that the scan has found waits while the head
+       awaits its result, so on streams whose immediate quads come back to
+       their words within the round trip, which stall at every level under
+       the hazard rule, the grade stalls longer than ``dwu_q256_eco``: at
+       249 clocks, with the kinds drawn per quad and 16 immediate words per
+       bank, 241 against 634 quads per kiloclock, and the scan sent 118
+       writes against 6,178.
+     - None in the RTL: no rate goal covers such streams, and every goal
+       holds. The specification (Section 18.4.7), the integration notes
+       (Section 13.1) and the README's known limits state the loss.
+     - Directed streams of the review at 80, 121 and 249 clocks on both
+       RTLs; bench runs of R55.
+   * - DS-11
+     - minor
+     - Section 18.4.1 still described registers of the grade's first head
+       prefetch that no RTL has since the repair of Section 29, and a read
+       of the next entry in every clock.
+     - Section 18.4.1 describes the prefetch as built.
+     - Reading of the grade's RTL at f0464a3.
 
 8. Review of the Low-Power Derivative
 =====================================

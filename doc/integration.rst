@@ -17,19 +17,16 @@ is a third level with its own outline and pins (Section 11). The clock,
 timing, power, IR drop, spare-cell, utilization and hand-off figures of
 ``dwu``, ``dwu_eco``, ``dwu_q256`` and ``dwu_q256_eco`` are those of run
 R53, and those of ``dwu_q256_lp`` and ``dwu_q256_3buf`` are those of run
-R54. These six levels are laid out with the write hold and the commit order
-of the DWU Specification, Sections 29 and 30. The figures of the speed
-grade and the compact level are those of run R49, the release run of
-release 1.8, because these two levels are not laid out with the write hold
-and the commit order (Section 30.3 of that specification). The following
-keep the runs named beside them:
+R54, and those of the speed grade ``dwu_q256_1g2`` are those of run R56.
+These seven levels are laid out with the write hold and the commit order
+of the DWU Specification, Sections 29 and 30. The figures of the compact
+level are those of run R49, the release run of release 1.8, because it is
+not laid out with the write hold and the commit order (Section 30.3 of that
+specification). The following keep the runs named beside them:
 
 - the Liberty power of the macros alone (R10 and R13, Sections 7 and 11.3)
 - the minimum period and clock tree delays of the timing models of ``dwu``
   and ``dwu_eco`` (R06 and R09, Section 8.1)
-- the threshold-voltage shares of the speed grade and of ``dwu_q256`` beside
-  it (R32, Section 13.3) and the flow's estimate of the grade's offset
-  registers (R48, Section 13.2)
 - the gate duty of the low-power level (R34, Section 14.2)
 - the power by unit of ``dwu_q256_eco`` and of the macro clock gates (R35,
   Section 14.3)
@@ -748,48 +745,62 @@ Crossing and ``rst_n`` bounds               1000 ps                      833 ps
 Port budgets                                400, 550, 450, 500 ps        the same times
 Build                                       ECO on ``dwu_q256``'s        from its RTL, on the updated kit
                                             routed database
-RTL seen at the ports                       as ``dwu_q256``              the same in every clock
+RTL seen at the ports                       as ``dwu_q256``              the same function; a held write
+                                                                         can be written later
 Grid over the queue band                    the core grid                three M5 pairs per queue macro
-Spare cells                                 35 clusters, ECO stage       35 clusters, placed in the flow
+Spare cells                                 35 clusters, ECO stage       40 clusters, placed in the flow
 ==========================================  ===========================  ===============================
 
 13.1 Ports and RTL Changes
 --------------------------
 
-The grade's RTL changes (DWU Specification, Section 18.4) are not seen at the
-ports. Every output carries the value of ``dwu_q256_eco`` in every clock
-under the same inputs, which the lockstep comparison of the two RTLs shows
-over the bench's runs (``make grade-lockstep LEVEL=dwu_q256_1g2``). The
-neighbours keep the budgets of Section 4 in time, and the asynchronous
-bounds are one core period, 833 ps.
+The grade has the function, the rates, the latency and the valid/ready
+protocol of ``dwu_q256_eco``. Its RTL changes (DWU Specification, Section
+18.4) are not seen at the ports but for one read rule. While the head of the
+deferred queue awaits its combiner result, the grade reads the head's
+successor from the queue whether or not the result comes, where
+``dwu_q256_eco`` reads a held write that it sends ahead to the store. Such a
+held write then reaches the store later, and ``qi_ready``, the pass/kill
+outputs and the tile port can change in other clocks than at
+``dwu_q256_eco`` under the same inputs. The answers and the stored depth and
+stencil values are the same, and every rate goal holds. On streams
+whose immediate quads come back to their words within the round trip, which
+stall at every level, the grade can stall longer: one such stream ran at 241
+quads per kiloclock against 634 at ``dwu_q256_eco`` (DWU Specification,
+Section 18.4.7). With this rule alone given to the RTL of
+``dwu_q256_eco``, every output of the grade carries that RTL's value in
+every clock, which the lockstep comparison shows over the bench's runs
+(``make grade-lockstep LEVEL=dwu_q256_1g2``). The neighbours keep the
+budgets of Section 4 in time, and the asynchronous bounds are one core
+period, 833 ps.
 
 13.2 Clocks and Bounds
 ----------------------
 
 ``clk`` runs at 833 ps with the uncertainty and the budgets of the 1.0 GHz
 levels. The table below gives the insertion delay and skew of both clocks at
-each corner, extracted with the kit update's scaled rules (R49, ``make
-clock-report LEVEL=dwu_q256_1g2``). The tree reaches 11,587 sinks of ``clk``,
-among them the sixteen macros. The registers that the combiner result
-reaches within the clock sit up to about 61 ps after the mean arrival at SS
-in the flow's estimate of R48. They are clocked apart for the input budget
-of the ``cr_`` pins and listed as offset registers in the grade's sign-off
-configuration, the other port registers stay within the bar of 5% of the
-period (DWU Specification, Section 18.6), and the neighbours' budgets count
-from that mean as before.
+each corner, extracted with the kit update's scaled rules (R56, ``make
+clock-report LEVEL=dwu_q256_1g2``). The tree reaches 12,944 sinks of ``clk``,
+among them the sixteen macros. The 25 registers that the combiner result
+reaches within the clock take their clock through one or two more leaf
+buffers. They are clocked apart for the input budget of the ``cr_`` pins
+and listed as offset registers in the grade's sign-off configuration, the
+other port registers stay within 7.7 ps of the mean arrival at SS, against
+the bar of 5% of the period (DWU Specification, Section 18.6), and the
+neighbours' budgets count from that mean as before.
 
 ==========  ======  ==================================
 Clock       Corner  ``dwu_q256_1g2``, insertion / skew
 ==========  ======  ==================================
-``clk``     SS      296.9 / 73.4 ps
-``clk``     TT      217.1 / 51.6 ps
-``clk``     FF      172.8 / 42.0 ps
-``rg_clk``  SS      109.3 / 2.6 ps
-``rg_clk``  TT      79.6 / 2.8 ps
-``rg_clk``  FF      63.6 / 3.1 ps
+``clk``     SS      291.1 / 65.6 ps
+``clk``     TT      211.1 / 46.5 ps
+``clk``     FF      166.2 / 36.9 ps
+``rg_clk``  SS      106.1 / 4.6 ps
+``rg_clk``  TT      77.2 / 4.5 ps
+``rg_clk``  FF      61.8 / 4.6 ps
 ==========  ======  ==================================
 
-The insertion delay of ``clk`` at SS is 296.9 ps against 284.0 ps at
+The insertion delay of ``clk`` at SS is 291.1 ps against 284.0 ps at
 ``dwu_q256_eco`` (R53), and the chip tree must allow for that where the
 grade replaces it. Every asynchronous bound of the grade is one core period,
 833 ps: the ring crossings both ways, the idle scan ports in functional mode
@@ -802,23 +813,23 @@ neighbours, as at the 1.0 GHz levels.
 -----------------------
 
 The table below gives the share of each threshold voltage among the placed
-standard cells of the finished database, taps and fill left out (R32). No
-flop, latch or clock gate is SLVT, and no withdrawn cell is used.
+standard cells of the finished database, taps and fill left out (R53 and
+R56). No flop, latch or clock gate is SLVT, and no withdrawn cell is used.
 
 =========================  ==================  ==================
 Threshold voltage          ``dwu_q256``        ``dwu_q256_1g2``
 =========================  ==================  ==================
-RVT                        67.7%               63.5%
-LVT                        27.7%               28.2%
-SLVT                       4.6%                8.2%
-Placed instances           47,150              49,961
+RVT                        64.4%               64.0%
+LVT                        25.1%               26.9%
+SLVT                       10.6%               9.2%
+Placed instances           79,494              87,370
 =========================  ==================  ==================
 
 13.4 Power and IR Drop
 ----------------------
 
 The table below splits the sign-off power of the grade by group, on the
-activity of its workload run at TT and 1.2 GHz (R49). The macro figure
+activity of its workload run at TT and 1.2 GHz (R56). The macro figure
 holds the macros' Liberty power on the workload and the specification's
 estimate at 1.2 GHz, 8 x 2.4 + 8 x 3.6 = 48 mW. The macro views are
 typical only, so the macro figure, the total and the drop are estimates.
@@ -828,15 +839,15 @@ LEVEL=dwu_q256_1g2``).
 =========================================  ==================
 Figure                                     ``dwu_q256_1g2``
 =========================================  ==================
-Total power at 1.2 GHz, workload           153.2 mW
-Macros                                     127.6 mW
-Sequential cells                           13.8 mW
-Clock network                              6.9 mW
-Combinational cells                        4.8 mW
+Total power at 1.2 GHz, workload           155.1 mW
+Macros                                     127.7 mW
+Sequential cells                           14.8 mW
+Clock network                              7.0 mW
+Combinational cells                        5.7 mW
 Leakage power, all groups                  2.2 mW
 Worst static IR drop, queue macros         1.27% VDD, 1.26% VSS
-Worst static IR drop, store macros         1.03% VDD, 1.11% VSS
-Worst static IR drop, standard cells       1.02% VDD, 0.98% VSS
+Worst static IR drop, store macros         1.04% VDD, 1.11% VSS
+Worst static IR drop, standard cells       1.00% VDD, 0.94% VSS
 =========================================  ==================
 
 The grid over the queue band has three M5 pairs over each queue macro, so
@@ -847,24 +858,24 @@ macro 1 of bank 0. The supply pins on M8 and M9 are those of
 13.5 Spare Cells
 ----------------
 
-The grade has the spare-cell plan of ``dwu_q256_eco`` (Section 12.4): 35
-clusters of 13 cells, 455 cells, named and tied as there, placed in the
-flow after the clock tree. Every site of the rows lies within 18.1 um of a
-cluster's centre (``make spare-check LEVEL=dwu_q256_1g2``). The table below
-gives the place of each cluster in um from the die's lower left corner, as
-the mean of its cells' places on the finished database (R49). The clusters
-stand near those of ``dwu_q256_eco`` but not at the same places, because the
-free sites of the grade's placement differ.
+The grade has the cell mix of the spare-cell plan of ``dwu_q256_eco``
+(Section 12.4) on a grid of 8 x 5 clusters, one column more, because its
+rows are fuller beside the queue macros: 40 clusters of 13 cells, 520 cells,
+named and tied as there, placed in the flow after the clock tree. Every site
+of the rows lies within 19.0 um of a cluster's centre (R56, ``make
+spare-check LEVEL=dwu_q256_1g2``). The table below gives the place of each
+cluster in um from the die's lower left corner, as the mean of its cells'
+places on the finished database.
 
-====  ===============  ===============  ===============  ===============  ===============  ===============  ===============
-Row   Column 1         Column 2         Column 3         Column 4         Column 5         Column 6         Column 7
-====  ===============  ===============  ===============  ===============  ===============  ===============  ===============
-5     15.2, 110.5      30.1, 110.7      64.3, 110.0      92.7, 110.7      111.9, 110.7     143.7, 110.7     170.4, 110.8
-4     15.0, 86.4       30.0, 86.7       64.5, 87.1       92.7, 86.7       112.0, 87.1      143.7, 86.6      170.2, 86.7
-3     15.0, 62.2       30.2, 62.6       64.6, 62.6       92.8, 62.4       111.9, 62.5      143.9, 62.4      170.2, 62.3
-2     15.0, 38.3       40.9, 38.3       66.8, 38.4       92.3, 38.4       112.1, 38.6      143.9, 38.2      170.3, 38.1
-1     15.5, 14.4       40.9, 14.1       66.7, 14.2       92.9, 14.0       118.2, 14.2      144.0, 14.3      170.3, 14.4
-====  ===============  ===============  ===============  ===============  ===============  ===============  ===============
+====  =============  =============  =============  =============  =============  =============  =============  =============
+Row   Column 1       Column 2       Column 3       Column 4       Column 5       Column 6       Column 7       Column 8
+====  =============  =============  =============  =============  =============  =============  =============  =============
+5     13.8, 110.4    34.8, 110.3    64.2, 110.5    92.8, 111.4    106.3, 111.0   134.1, 110.7   143.9, 110.9   172.1, 110.2
+4     14.3, 86.4     29.1, 87.0     61.4, 86.5     90.7, 87.0     104.3, 86.1    134.1, 86.7    143.8, 86.5    171.5, 86.6
+3     16.1, 61.9     29.5, 63.0     59.7, 62.7     89.3, 62.6     104.6, 62.6    133.9, 62.5    143.7, 62.5    173.2, 62.3
+2     13.8, 38.7     36.4, 38.2     57.6, 38.3     82.0, 37.6     106.6, 38.2    133.9, 38.3    143.9, 38.2    172.0, 38.5
+1     13.8, 14.2     37.7, 14.5     59.1, 14.4     82.0, 14.3     104.5, 14.4    127.0, 14.0    147.4, 14.4    168.1, 13.7
+====  =============  =============  =============  =============  =============  =============  =============  =============
 
 A metal fix uses the spares as at ``dwu_q256_eco``. The metal-only stage of
 that level has not been tried on the grade.

@@ -1598,21 +1598,25 @@ At 1.0 GHz the worst path of ``dwu_q256``, from ``cr_entry`` through the
 compare with the head to the read address of a queue macro, had +5.7 ps at
 SS, with every cell SLVT. At 833 ps with the same 550 ps of input delay it
 would end near -160 ps, and the kill bits and ``pk_ready`` reached several
-hundred flops through the merge and the pass/kill FIFO. Five RTL changes
-take these paths apart. Each is a patch in ``grade/dwu_q256_1g2`` and keeps
-every port of the block cycle for cycle as in ``dwu_q256_eco``, so the round
-trip of 255 clocks, the latency of 6 clocks and the valid/ready protocol are
-unchanged. The table below lists them.
+hundred flops through the merge and the pass/kill FIFO. The RTL changes below
+take these paths apart. Each is a patch in ``grade/dwu_q256_1g2``. Every
+change but the read rule of Section 18.4.7 keeps every port of the block
+cycle for cycle as in ``dwu_q256_eco``, and the read rule keeps the function,
+the round trip of 255 clocks, the latency of 6 clocks, every rate goal and
+the valid/ready protocol. The table below lists the patches.
 
 =====================  ==================  ==============================================================
 Patch                  Unit                Change
 =====================  ==================  ==============================================================
 ``commit.patch``       ``dwu_commit``      head prefetch from flops, write stage with the whole entry and
                                            the survivor mask, merge after the stage, slot valid bits set
-                                           through one flop
+                                           through one flop, entry counts one step late, slot order from
+                                           the head of the last clock, queue read from flops
 ``pass_kill.patch``    ``dwu_pass_kill``   FIFO next state for both outcomes of ``pk_ready`` and of a head
                                            release, landing pointer one clock late
-``hazard.patch``       ``dwu_hazard``      head, successor and tail pointers one clock late, full flag out
+``hazard.patch``       ``dwu_hazard``      head, successor and tail pointers one clock late, full flag out,
+                                           head view in flops, results applied to the tags one clock
+                                           late, searches from a one-hot head
 ``top.patch``          ``dwu``             full flag and head release to the pass/kill FIFO in place of
                                            the grant
 =====================  ==================  ==============================================================
@@ -1620,28 +1624,22 @@ Patch                  Unit                Change
 18.4.1 Head Prefetch
 ^^^^^^^^^^^^^^^^^^^^
 
-In ``dwu_q256_eco`` the commit reads the head entry once it is installed and,
-in the clock of a release, the next entry, so that the read address and read
-enable of the queue macros depend on a direct release and with it on
-``cr_entry``. In the grade the commit reads the next entry in every clock in
-which the head data is loaded, and also in a clock in which a held result
-releases the head, which is known from flops (the skip and resolve terms of
-Section 3.4). Otherwise it reads the head entry once it is installed. The
-read address and enable therefore come from flops only.
-
-The flag ``loaded`` keeps its equation, so a result is applied directly in
-the same clocks as before. After a release in clock t the read of clock t is
-the one that ``dwu_q256_eco`` makes, of the next entry if it is installed,
-and the new head's data are at the macro outputs in clock t + 1. In a clock
-in which the head stays loaded, the read of the next entry replaces the
-macro outputs, so the head data are kept in 256 flops (``head_held``), loaded
-in every clock with the head data of that clock. A registered select
-(``from_queue``, set after a release or a first read of the head) takes the
-head data from the macro outputs or from those flops. An entry is read only
-while its valid bit is set, and its install writes the data at or before the
-edge that sets the bit, as before, so the data read are those written. The
-entry is freed in the same clock as before, and its lifetime stays the round
-trip plus one clock (Section 10.5).
+The commit reads the head entry once it is installed and, in the clock of a
+release, the next entry, and it keeps the head's data in 256 flops after the
+clock that follows their read, because the scan reads the queue in the
+clocks that the head leaves free (Section 3.4). In ``dwu_q256_eco`` a direct
+release chooses the read, so the read address and read enables of the queue
+macros follow ``cr_entry`` within the clock. In the grade they come from
+flops only: the releases known from flops (the skip, resolve, held-release
+and hole terms of Section 3.4) choose first, and a contested read goes to
+the head's successor whether or not the result comes (Section 18.4.7). The
+flag ``loaded`` keeps its equation, so a result is applied directly in the
+same clocks as before. A read that neither the head nor the scan takes in
+the next clock is not used. An entry is read only while its valid bit is
+set, and its install writes the data at or before the edge that sets the
+bit, so the data read are those written. The entry is freed in the same
+clock as before, and its lifetime stays the round trip plus one clock
+(Section 10.5).
 
 18.4.2 Merge After the Write Stage
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1705,19 +1703,85 @@ is judged with the room taken as given, which is exact because a free slot
 is then certain, and an assertion compares it with the full term. The scan's
 merge moves after the write stage with the others.
 
-18.5 Synthesis Margin
----------------------
+18.4.7 Commit Order and Read Rule
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Synthesis sees the clock ideal and the wires estimated, and it maps the
-entry compare and the release and grant logic behind it for more time than
-the layout leaves. The derates of the clock tree, the wires from the north
-pins and the load of the release net take about 75 ps of these paths. The
-grade is therefore synthesized with a second SDC,
-``constraints/dwu_q256_1g2_synth.sdc``, read after the functional
-constraints, which times the combiner result inputs 80 ps later than their
-budget of 550 ps. Layout and sign-off keep the budget of the requirements.
-The low-power and three-buffer levels take the same margin from
-``constraints/dwu_q256_lp_synth.sdc`` (Section 30.2).
+The commit order of Section 30 brought the combiner result pins back onto
+the queue read address and onto searches over all 256 entries: at 833 ps
+the grade missed setup by 205.6 ps at global route (run R53). The grade takes
+these paths apart as follows.
+
+* The tags of the head, its successor and the entry after it are seen
+  through flops loaded one clock ahead, and a release on the ``cr_`` pins
+  only chooses between two such views. The updates of the last edge to these
+  entries (an install, a result applied in place, a release, a scanned
+  write) are applied after the flops from registers of their own. Only the
+  entry two past the successor is read from the tag array, from a pointer
+  flop of its own.
+* A result applied in place reaches its entry's tag one clock late, from
+  registers. The hazard compare takes the pending change: that entry alone
+  is judged apart and hits only on a word that keeps a candidate. The head
+  view and the searches take it too.
+* The scan and the in-place search start from flops. The head before the
+  last release is kept as one bit per entry, each search leaves out the
+  entries that either possible head leaves out, and the release chooses
+  last between the two results.
+* The write slots' order and due-bank tests compare with the head of the
+  last clock and whether it moved, the slot counts of each bank come from
+  flops, and the entry counts are held as the value before the last step
+  and the value one on.
+* The queue read address and enables come from flops. Where the head
+  awaits its result with its successor installed and the scan has found a
+  held write, the read is contested: the grade reads the successor whether
+  or not the result comes, and the scan reads in a later clock.
+  ``dwu_q256_eco`` gives that read to the scan when no result releases the
+  head.
+
+The read rule is the grade's own. With the choice on the ``cr_`` pins, the
+path from ``cr_valid`` to a queue macro's read address had at most 155 ps at
+SS for setup and needed at least 83 ps at FF for the macro's 50 ps hold
+under the minimum budget of 0 ps, and its cells are 2.5 to 2.8 times slower
+at SS than at FF; after the repair stage it missed setup by 33.4 ps and hold
+by 15.5 ps (run R55). Under the read rule a held write that the scan has
+found can be written later than in ``dwu_q256_eco``, so the grade's ports
+can differ from those of ``dwu_q256_eco`` in the clocks after such a wait.
+The answers and the stored values are those of the function, which the bench
+checks, and every rate goal holds (run R55). On streams whose immediate quads
+come back to their words within the round trip, which stall at any level
+under the hazard rule, held writes wait longer at the grade, and the grade
+runs slower than ``dwu_q256_eco``: one such stream at 249 clocks, with the
+kinds drawn per quad and 16 immediate words per bank, ran at 241 against 634
+quads per kiloclock (run R55). The lockstep check compares the
+grade with a copy of ``dwu_q256_eco`` that has this read rule alone
+(``grade/dwu_q256_1g2/reference/read_rule.patch``), and the pipeline model
+lets the scan wait in any clock (Protocol Models, Section 3).
+
+18.5 Synthesis Budgets
+----------------------
+
+Synthesis sees the clock ideal and the wires estimated. It counts a port
+delay on a real clock from the clock's source, so that an input gains the
+depth of the tree that it estimates, about 180 ps here, and an output loses
+it; the functional constraints count from the registers' mean arrival, which
+synthesis does not know. The grade is therefore synthesized with a second
+SDC, ``constraints/dwu_q256_1g2_synth.sdc``, read after the functional
+constraints, which gives every port budget again on a virtual clock of
+833 ps, from which synthesis counts at the registers' edge. The combiner
+result inputs are timed there 50 ps later than their budget of 550 ps: the
+derates take about 30 ps between the late arrival at the port's reference
+register and the early arrival at the capturing register or macro, and the
+wires from the north pins about 20 ps. Layout and sign-off keep the budgets
+of the requirements. With the margin on the real clock, as before run R55,
+the combiner result paths started 451.5 ps after the registers' edge in
+synthesis, and the tile port's load handshake was mapped as a ripple of
+eight OR2 cells.
+
+The low-power and three-buffer levels are synthesized with
+``constraints/dwu_q256_lp_synth.sdc`` (Section 30.2), which times the
+combiner result inputs at 630 ps on the real clock. Synthesis starts their
+paths about 450 ps after the registers' edge, about 100 ps earlier than the
+layout. Those levels give SIGNOFF PASS as built (run R54), and their SDC is
+left as it is.
 A margin of 120 ps mapped the compare into a longer chain, which missed by
 58.8 ps at global route, so the margin stays at 80 ps.
 
@@ -1788,9 +1852,12 @@ Three M5 pairs a macro at 2.7 um           1.28% (VDD, queue macro 1)
 The grid takes 0.8% of the M5 tracks and frees 2.3% of the M6 tracks over
 the macros, and the pin channel keeps its M6 between 51.0 and 61.9 um.
 
-The spare-cell plan of ``dwu_q256_eco`` (Section 16.5) holds unchanged: 35
-clusters on a grid of seven columns by five rows, each with the 13 cells of
-that section, 455 cells. A stage of their own, ``flow/spares.tcl``, places
+The spare cells take the cell mix of the plan of ``dwu_q256_eco`` (Section
+16.5) on a grid of eight columns by five rows, 40 clusters of 13 cells, 520
+cells (``grade/dwu_q256_1g2/spares.txt``). With the seven columns of that
+plan a site at the north edge, between the clusters that stand off their
+points beside the queue macros, lay 21.15 um from either at 80% placed
+utilization (run R55). A stage of their own, ``flow/spares.tcl``, places
 them between the clock tree and routing, in the free sites nearest each grid
 point, and no other cell moves. Every input is tied to the cluster's own
 tie cells, every output is open, and the flop is held in reset with its
@@ -1892,6 +1959,30 @@ The worst setup path at SS runs from ``cr_entry`` through the entry compare
 and the grant into the ``pk_valid`` flop. Its margin rests on the synthesis
 margin of Section 18.5 and on the extra leaf buffers of Section 18.6.
 
+With the write hold and the commit order (Sections 29 and 30) and the
+changes of Sections 18.4.7 and 18.5 the grade gave SIGNOFF PASS again in run
+R56, on a clean clone of commit 251c546. The table below gives its main
+figures, and every own check of the level passed on the same database.
+
+=========================================  ===================================
+Figure                                     R56
+=========================================  ===================================
+Setup slack, SS / TT / FF                  +2.3 / +76.3 / +113.3 ps
+Hold slack, both modes, SS / TT / FF       +27.3 / +16.1 / +8.6 ps
+Port registers' clock arrival, worst       7.7 ps from the mean, 25 listed
+Insertion delay / skew of clk at SS        291.1 / 65.6 ps
+Static IR drop, worst rail                 1.28% (9.0 mV, VDD, queue macro 1)
+Power on the workload at 1.2 GHz           155.1 mW
+Placed instances                           87,370
+Utilization                                79.9%
+SLVT share of instances                    9.2%, no SLVT sequential
+Spare cells                                520, every site within 19.0 um
+Router violations, DRC, LVS                0, 0, 0
+=========================================  ===================================
+
+The worst setup path at SS now runs from ``cr_entry`` through the entry
+compare into the pass/kill FIFO's head flag, a listed offset register.
+
 18.10 RTL Freeze of dwu_q256_1g2
 --------------------------------
 
@@ -1903,7 +1994,10 @@ coverage (100% of lines, 99.7% of branches) and the mutants (30 of 30, 17 of
 from a report, a review finding or a failing test, recorded with the
 change. The patches changed after the freeze to carry the commit stage's
 eight write slots (Section 26), and then by Sections 18.4.3 and 18.4.5,
-because the direct release then missed setup at SS.
+because the direct release then missed setup at SS. They changed again to
+carry the write hold and the commit order (Sections 29 and 30), and by
+Section 18.4.7 at commit f0464a3, because the grade then missed setup by
+205.6 ps at global route (run R53).
 
 19. Release 1.3
 ===============
@@ -3200,7 +3294,12 @@ in run R53, and ``dwu_q256_lp`` and ``dwu_q256_3buf`` in run R54, each with
 every mixed stream at one quad per clock and every own check passing but
 the hand-off check of ``dwu_eco``, whose frozen-block model of
 ``tp_st_ready`` the router's model writer makes 9.9 ps optimistic at SS.
-The speed grade misses setup by 205.6 ps at global route, on the read
-address that a direct release selects after the entry compare, and the
-compact level's spare cells find no free site in its outline, which starts
-at 82.8%, so neither is laid out with the write hold and the commit order.
+The speed grade gives SIGNOFF PASS in run R56, with the read rule of
+Section 18.4.7 and the synthesis budgets of Section 18.5, and every own check
+passing. The compact level does not fit its frozen outline with the repaired
+RTL: its cells and macros start at 82.8% of the core and reach 88% at the
+clock tree, its spare cells find no free site (R53), and a route without
+them overflowed by 27,083 tracks with 69% of the die over capacity (R55).
+About a fifth more area than the outline of at most 19,500 um2 holds at 70%
+would be needed, which no setting of the flow gives, so it stays open after
+three layouts on the repaired RTL.

@@ -397,7 +397,12 @@ The pipeline run is that of the commit order by quad age with a scan that
 may wait (run R55). It shared the machine with layout and simulation runs.
 Its state space grew from 2,013,927 states with the write hold alone and
 3,550,450 with a scan that sends whenever it can (run R53), so the
-verifier's limit in ``run.sh`` is 900 s.
+verifier's limit in ``run.sh`` is 900 s. That is past the five minutes
+that a model may take. Two cuts were tried beside the same runs in R55 and
+not kept: a pass/kill FIFO of three places gave 3,625,736 states in 336 s,
+and a model without lost results (3,482,074 states in 310 s) no longer
+reached the cover of a head resolved as fully killed. The model is
+therefore not cut down, and its time on an idle machine was not measured.
 
 ==========  ============  ========  ==========
 Model       States        Time      Result

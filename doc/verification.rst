@@ -490,21 +490,27 @@ kiloclock on the workload, with split kills, at the round trip of 255 clocks
 and on the overdraw at 249, and 6 clocks of latency).
 
 The grade's RTL patches must also give every port of ``dwu_q256`` the value
-that the RTL of ``dwu_q256_eco`` gives it, in every clock, which the bench's
-own checks do not show. ``make grade-lockstep LEVEL=dwu_q256_1g2`` runs each
-of the twelve runs at 833 ps, and the random and pk_stall runs at simulator
-seeds 2 to 5, once on each level's RTL with the same copy of the bench. A
+that the RTL of ``dwu_q256_eco`` with the grade's read rule gives it, in
+every clock, which the bench's own checks do not show. The read rule (DWU
+Specification, Section 18.4.7) is given to a copy of that RTL by
+``grade/dwu_q256_1g2/reference/read_rule.patch``, and the comparison holds
+every other patch of the grade to it. ``make grade-lockstep
+LEVEL=dwu_q256_1g2`` runs each of the twelve runs at 833 ps, and the random
+and pk_stall runs at simulator seeds 2 to 5, once on each side with the same
+copy of the bench. A
 trace module bound into ``dwu_q256`` (``tests/lockstep/port_trace.sv``)
 writes the value of every port at the end of each rising ``clk`` edge's time
 step. The two traces must agree in every line and the bench must pass on
 both, and a difference is reported with its run, clock and port. The bench's
 ``+seed`` seeds only its sequencer, which draws no random number, so further
-stimulus comes from the simulator seed. In the last run all 20 runs agreed
-over 400,428 clocks. The bad case, ``make grade-lockstep-bad``, raises
+stimulus comes from the simulator seed. In the last run (R55) all 20 runs
+agreed over 616,611 clocks. The bad case, ``make grade-lockstep-bad``, raises
 ``cr_ready`` one clock late after the result skid register empties. The
-bench passes all twelve runs on that copy, and the lockstep fails five of
-them (pk_stall, queue_full, result_errors, tiles and core_reset), each first
-on ``cr_ready``. The bench holds the scan ports inactive, so shift mode is
+bench passes all twelve runs on that copy, and the lockstep fails two of
+them, queue_full and result_errors, each first on ``cr_ready`` (R55).
+Against the RTL of ``dwu_q256_eco`` without the read rule, 14 of the 20 runs
+differ at the ports, the first at clock 1,812 of the core_reset run, and the
+bench passes every run on both sides. The bench holds the scan ports inactive, so shift mode is
 not compared, and the ring outputs are compared only at ``clk`` edges.
 
 3.4 Low-Power Derivative
@@ -977,10 +983,16 @@ The test enable of one tag entry's clock gate stuck at 0 is set aside by the
 sign-off tool as a scan-mode change, because ``signoff/dwu_q256.toml`` holds
 ``scan_en`` at 0.
 
-At ``dwu_q256_1g2`` the draw of the sign-off run R32 caught 30 of 30 mutants
-and 17 of 20 control mutants. The three survivors are those of the table
-above: the reset term of a tag entry's clock gate enable, the reset of the
-hold queue, and ``prepare_take`` in the term that gives ``tp_ld_ready``.
+At ``dwu_q256_1g2`` the draw of the sign-off run R56 caught 29 of 30 mutants
+(one more set aside, the test enable of a tag entry's clock gate) and 16 of
+20 control mutants. Two control survivors are those of the table above, the
+reset of the hold queue and ``prepare_take`` in the term that gives
+``tp_ld_ready``. The other three are new to the grade's draw: the compare
+with ``CODE_CLEAR`` stuck at 1 in the ring's error clear, ``~head_hole``
+stuck at 1 in the commit's held release, and the compare with the successor
+stuck at 0 in the write slots' test of the head's entry after a move. The
+bench is locked while the derivatives are closed, so no test was added for
+them, and whether each can reach a port was not analysed.
 
 8.4 Survivors at dwu_q256_lp
 ----------------------------
