@@ -131,6 +131,11 @@ R53   15411b7  grade route    -205.6     n/a        n/a       0         n/a    n
 R53   15411b7  compact CTS    n/a        n/a        n/a       n/a       n/a    n/a        r53_commit_order.rst
 R54   3a9e6f8  lp sign-off    +14.6      0          +9.1      0         0      n/a        r54_gated_closure.rst
 R54   cb82569  3buf sign-off  +4.5       0          +8.5      0         0      n/a        r54_gated_closure.rst
+R55   ed511ac  grade route    -72.2      n/a        n/a       0         n/a    n/a        r55_grade_read_rule.rst
+R55   ed511ac  grade repair   -33.4      -1,372.9   -15.5 FF  0         0      n/a        r55_grade_read_rule.rst
+R55   876ceab  grade s/o      +1.7       0          +8.8 FF   0         0      17,337     r55_grade_read_rule.rst
+R55   ed511ac  compact route  n/a        n/a        n/a       overflow  n/a    n/a        r55_grade_read_rule.rst
+R56   251c546  grade s/o      +2.3       0          +8.6 FF   0         0      17,329     r55_grade_read_rule.rst
 ====  =======  =============  =========  =========  ========  ========  =====  =========  ==========================
 
 Commit d978753 of R01 is the RTL commit that the synthesis read; the synthesis script
@@ -229,3 +234,13 @@ repair of late registers past the port limit, and gave the three-buffer level an
 spare-cell grid; ``dwu_q256_lp`` and ``dwu_q256_3buf`` gave SIGNOFF PASS with every own
 check passing, and clean rebuilds of ``dwu``, ``dwu_eco`` and ``dwu_q256`` equalled R53's
 databases.
+
+R55 laid out the speed grade on the commit order in scratch steps judged at global route
+and after the repair stage, and found that a queue read chosen on the ``cr_`` pins cannot
+meet setup at SS and the macros' hold at FF together at 833 ps. With the read from flops
+and every port budget on a virtual clock in synthesis the grade gave SIGNOFF PASS at
+876ceab but failed its spare-cell distance; a trial route of the compact level without
+spare cells overflowed. R56 built the grade with an 8 x 5 spare-cell grid from a clean
+clone of 251c546, gave SIGNOFF PASS with all 23 own checks passing, and clean rebuilds of
+``dwu``, ``dwu_eco``, ``dwu_q256``, ``dwu_q256_lp`` and ``dwu_q256_3buf`` equalled the
+databases of R53 and R54.

@@ -71,7 +71,7 @@ dwu_q256,setup_slack_ns,0.015249
 dwu_q256,synth_cells,67411
 dwu_q256,timed_endpoints,62935
 dwu_q256,wire_length_um,654342
-dwu_q256_1g2,bench_mixed_quads_per_kiloclock,984
+dwu_q256_1g2,bench_mixed_quads_per_kiloclock,1000
 dwu_q256_1g2,bench_opaque_quads_per_kiloclock,1000
 dwu_q256_1g2,bench_overdraw_above_bound_quads_per_kiloclock,994
 dwu_q256_1g2,bench_overdraw_quads_per_kiloclock,1000
@@ -84,7 +84,19 @@ dwu_q256_1g2,bench_split_quads_per_kiloclock,1000
 dwu_q256_1g2,bench_split_word_percent,13
 dwu_q256_1g2,bench_steady_end_ns,3354
 dwu_q256_1g2,bench_steady_start_ns,1649
-dwu_q256_1g2,synth_cells,71602
+dwu_q256_1g2,cell_area_um2,12193.1
+dwu_q256_1g2,core_area_um2,21852.4
+dwu_q256_1g2,die_area_um2,23174.6
+dwu_q256_1g2,excepted_endpoints,760
+dwu_q256_1g2,exceptions,11
+dwu_q256_1g2,hold_slack_ns,0.008585
+dwu_q256_1g2,max_delays_ns,0.833
+dwu_q256_1g2,period_ns,0.833
+dwu_q256_1g2,power_mw,155.099
+dwu_q256_1g2,setup_slack_ns,0.002294
+dwu_q256_1g2,synth_cells,75506
+dwu_q256_1g2,timed_endpoints,70456
+dwu_q256_1g2,wire_length_um,643110
 dwu_q256_3buf,bench_light_tile_quads_per_kiloclock,985
 dwu_q256_3buf,bench_mixed_quads_per_kiloclock,1000
 dwu_q256_3buf,bench_opaque_quads_per_kiloclock,1000

@@ -19,8 +19,9 @@ Section 24.1).
 
 ## Results
 
-Release 1.11 closes setup at the two gated levels (specification, Section 30.2) on the
-commit order by quad age of release 1.10 (Section 30): the write slots rank their writes
+Release 1.12 closes the speed grade `dwu_q256_1g2` at 833 ps on the commit order by quad
+age (specification, Sections 18.4.7 and 18.5), after release 1.11 closed setup at the two
+gated levels (Section 30.2). In the commit order of Section 30 the write slots rank their writes
 by the age of their quads, the head entry's write is due first and takes the free bank in
 the clock after its result, and an immediate quad also holds its write while the head's
 write is due on its bank. Mixed streams of alpha-tested and immediate quads hold one quad
@@ -29,10 +30,14 @@ the interface specification, Section 11. The shared RTL is frozen at commit 3c26
 `dwu`, `dwu_eco`, `dwu_q256` and `dwu_q256_eco` give SIGNOFF PASS in run R53 (builds of
 15411b7, `dwu` and `dwu_eco` signed off at c23f3ff), and clean rebuilds at cb82569 and
 3a9e6f8 gave the same databases. `dwu_q256_lp` gives SIGNOFF PASS at 3a9e6f8 and
-`dwu_q256_3buf` at cb82569, whose layout 3a9e6f8 builds byte for byte (run R54). The speed
-grade and the compact level are not laid out with the write hold (Known Limits). The
-columns of `dwu_q256_1g2` and `dwu_q256_compact` and every figure not marked R54, R53 or
-R50 are release 1.8's (run R49), before the write hold.
+`dwu_q256_3buf` at cb82569, whose layout 3a9e6f8 builds byte for byte (run R54). Clean
+rebuilds of these levels at 251c546 gave the databases of R53 and R54 byte for byte.
+`dwu_q256_1g2` gives SIGNOFF PASS at 251c546 with every own check passing (run R56). Its
+queue read comes from flops, where its scan yields a contested read to the head's
+successor, so its ports follow `dwu_q256_eco` with that read rule rather than
+`dwu_q256_eco` itself. The compact level does not fit its frozen outline with the repaired
+RTL and is not signed off (Known Limits). The column of `dwu_q256_compact` and every
+figure not marked R56, R54, R53 or R50 are release 1.8's (run R49), before the write hold.
 Rates are in quads per kiloclock.
 
 | Target | Limit | `dwu` | `dwu_eco` | `dwu_q256` | `dwu_q256_eco` | `dwu_q256_1g2` | `dwu_q256_lp` | `dwu_q256_compact` | `dwu_q256_3buf` | Measured by |
@@ -40,29 +45,29 @@ Rates are in quads per kiloclock.
 | Core clock period | 1000 ps, grade 833 ps | 1000 ps | 1000 ps | 1000 ps | 1000 ps | 833 ps | 1000 ps | 1000 ps | 1000 ps | signoff sdc |
 | Rate, workload / kills split, alpha-tested streams | at least 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | bench `workload`, `split_kills` |
 | Rate, round trip / overdraw, alpha-tested streams | at least 1000 | 1000 at 127 | 1000 at 127 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | 1000 at 255 / 1000 at 249 | bench `round_trip`, `overdraw` |
-| Rate, mixed / opaque streams, at round trips 20 and 127 or 249 | at least 1000 | 1000 / 1000 (R53) | 1000 / 1000 (R53) | 1000 / 1000 (R53) | 1000 / 1000 (R53) | 1000 / 1000 (bench, R53) | 1000 / 1000 (R54) | 1000 / 1000 (bench, R53) | 1000 / 1000 (R54) | bench `round_trip` |
+| Rate, mixed / opaque streams, at round trips 20 and 127 or 249 | at least 1000 | 1000 / 1000 (R53) | 1000 / 1000 (R53) | 1000 / 1000 (R53) | 1000 / 1000 (R53) | 1000 / 1000 (R56) | 1000 / 1000 (R54) | 1000 / 1000 (bench, R53) | 1000 / 1000 (R54) | bench `round_trip` |
 | Rate, light tiles of 256 quads | at least 940 at `dwu_q256_3buf` |  |  |  |  |  | 657, own run |  | 985 | bench `light_tiles` |
 | Pass/kill latency, uncontended | at most 7 clocks | 6 | 6 | 6 | 6 | 6 | 6 | 6 | 6 | bench `latency` |
 | Identifier register | reports the depth | 0x44570100 | 0x44570100 | 0x44570100 | 0x44570110 | 0x44570110 | 0x44570110 | 0x44570110 | 0x44570111 | bench `ring` |
-| Line and branch coverage | at least 90% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | signoff coverage |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 17 (R53) | 26 / 17 (R53) | 28 / 18 (R53) | 28 / 18 (R53) | 29 / 17 | 27 / 18 (R54) | 29 / 16 | 27 / 18 (R54) | signoff mutants |
-| Setup slack, SS / TT / FF | at least 0 | +27.5 ps, worst (R53) | +22.8 ps, worst (R53) | +15.2 ps, worst (R53) | +22.4 ps, worst (R53) | +4.3 / +74.0 / +107.9 ps | +14.6 ps, worst (R54) | +25.8 / +118.0 / +167.3 ps | +4.5 ps, worst (R54) | signoff slack |
-| Hold slack, both modes, SS / TT / FF | at least 0 | +7.6 ps, worst (R53) | +10.7 ps, worst (R53) | +9.0 ps, worst (R53) | +9.0 ps, worst (R53) | +20.3 / +16.3 / +8.8 ps | +9.1 ps, worst (R54) | +21.9 / +12.4 / +7.1 ps | +8.5 ps, worst (R54) | signoff slack |
-| Insertion delay of clk, SS / TT / FF | at most 350 ps | 226 / 165 / 132 ps (R53) | 245 / 184 / 151 ps (R53) | 284 / 206 / 163 ps (R53) | 284 / 206 / 163 ps (R53) | 297 / 217 / 173 ps | 285 / 210 / 168 ps (R54) | 254 / 189 / 154 ps | 284 / 203 / 161 ps (R54) | `make clock-report` |
-| Skew of clk, SS / TT / FF | at most 80 ps | 28 / 19 / 15 ps (R53) | 44 / 36 / 33 ps (R53) | 67 / 46 / 34 ps (R53) | 67 / 46 / 34 ps (R53) | 73 / 52 / 42 ps | 63 / 48 / 39 ps (R54) | 49 / 40 / 37 ps | 68 / 44 / 34 ps (R54) | `make clock-report` |
-| Port registers' clock arrival | within 5% of the period |  |  |  |  | 6.5 ps from the mean, 28 offset registers listed | 46.6 ps from the mean (R54) | 31.1 ps from the mean | 44.1 ps from the mean (R54) | signoff clocks |
-| Static IR drop per rail | at most 2.5% | 1.76% | 1.76% | 2.00% | 2.00% | 1.28% | 1.13% (R54) | 0.71% | 0.79% (R54) | signoff ir |
-| SLVT share, SLVT sequential | at most 32%, none | 7.9%, 0 (R53) | 13.2%, 0 (R53) | 10.6%, 0 (R53) | 10.6%, 0 (R53) | 9.9%, 0 | 8.9%, 0 (R54) | 5.6%, 0 | 11.8%, 0 (R54) | `make design-report` |
+| Line and branch coverage | at least 90% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 99.6% / 99.4% (R56) | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | signoff coverage |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 17 (R53) | 26 / 17 (R53) | 28 / 18 (R53) | 28 / 18 (R53) | 29 / 16 (R56) | 27 / 18 (R54) | 29 / 16 | 27 / 18 (R54) | signoff mutants |
+| Setup slack, SS / TT / FF | at least 0 | +27.5 ps, worst (R53) | +22.8 ps, worst (R53) | +15.2 ps, worst (R53) | +22.4 ps, worst (R53) | +2.3 / +76.3 / +113.3 ps (R56) | +14.6 ps, worst (R54) | +25.8 / +118.0 / +167.3 ps | +4.5 ps, worst (R54) | signoff slack |
+| Hold slack, both modes, SS / TT / FF | at least 0 | +7.6 ps, worst (R53) | +10.7 ps, worst (R53) | +9.0 ps, worst (R53) | +9.0 ps, worst (R53) | +27.3 / +16.1 / +8.6 ps (R56) | +9.1 ps, worst (R54) | +21.9 / +12.4 / +7.1 ps | +8.5 ps, worst (R54) | signoff slack |
+| Insertion delay of clk, SS / TT / FF | at most 350 ps | 226 / 165 / 132 ps (R53) | 245 / 184 / 151 ps (R53) | 284 / 206 / 163 ps (R53) | 284 / 206 / 163 ps (R53) | 291 / 211 / 166 ps (R56) | 285 / 210 / 168 ps (R54) | 254 / 189 / 154 ps | 284 / 203 / 161 ps (R54) | `make clock-report` |
+| Skew of clk, SS / TT / FF | at most 80 ps | 28 / 19 / 15 ps (R53) | 44 / 36 / 33 ps (R53) | 67 / 46 / 34 ps (R53) | 67 / 46 / 34 ps (R53) | 66 / 47 / 37 ps (R56) | 63 / 48 / 39 ps (R54) | 49 / 40 / 37 ps | 68 / 44 / 34 ps (R54) | `make clock-report` |
+| Port registers' clock arrival | within 5% of the period |  |  |  |  | 7.7 ps from the mean, 25 offset registers listed (R56) | 46.6 ps from the mean (R54) | 31.1 ps from the mean | 44.1 ps from the mean (R54) | signoff clocks |
+| Static IR drop per rail | at most 2.5% | 1.76% | 1.76% | 2.00% | 2.00% | 1.28% (R56) | 1.13% (R54) | 0.71% | 0.79% (R54) | signoff ir |
+| SLVT share, SLVT sequential | at most 32%, none | 7.9%, 0 (R53) | 13.2%, 0 (R53) | 10.6%, 0 (R53) | 10.6%, 0 (R53) | 9.2%, 0 (R56) | 8.9%, 0 (R54) | 5.6%, 0 | 11.8%, 0 (R54) | `make design-report` |
 | Withdrawn-cell instances | none after the kit update | 16,710 | 0 | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | 0 in every stage | `make design-report` |
 | Outline, die area | frozen outline, at most 19,500 um2 when compact | 17,089 of 17,090 um2 | 17,089 of 17,090 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 23,175 of 23,175 um2 | 19,411 um2; starts at 82.8% with the commit order (65% when sized) | 26,724 um2 (at most 27,000); starts at 66.9% with the commit order | signoff goals |
-| Pins, pin order, outline | as frozen, or as `dwu_q256` |  | 0 changes |  | 0 changes | 543 of 543 pins equal | 543 of 543 pins equal | 543 of 543 by edge, order, layer | 543 of 543 by edge, order, layer | signoff frozen, `make pin-check` |
+| Pins, pin order, outline | as frozen, or as `dwu_q256` |  | 0 changes |  | 0 changes | 543 of 543 pins equal (R56) | 543 of 543 pins equal | 543 of 543 by edge, order, layer | 543 of 543 by edge, order, layer | signoff frozen, `make pin-check` |
 | Tree, placement, macros of an ECO | as released |  | 12 of 12 macros equal |  | 0 changes, 16 of 16 macros equal |  |  |  |  | signoff frozen, `make macro-check` |
 | Clock gates on the macros | recorded | none | none | none | none | none | 8 | 8 | 10 | `lowpower/` patch |
-| Spare cells | about 1%, within about 20 um | none | none | none | 455 (0.87%), 17.9 um | 455 (0.79%), 18.1 um | 455 (0.58%), 18.0 um (R54) | 455 (0.85%), 18.7 um | 520 (0.62%), 18.3 um (R54) | `make spare-check` |
-| Utilization at the frozen outline | recorded | 70.2% (R53) | 82.8% (R53) | 74.2% (R53) | 74.4% (R53) | 66.1% | 74.1% (R54) | 74.7% | 72.2% (R54) | `make design-report` |
-| Placed instances | about 50,000 | 39,169 | 46,910 | 52,424 | 52,884 | 58,233 | 53,301 | 53,752 | 57,121 | signoff placement |
-| Router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | signoff |
-| Power on the workload | recorded, at most 100 mW when gated | 89.2 mW (R53) | 91.1 mW (R53) | 126.9 mW (R53) | 126.9 mW (R53) | 153.2 mW | 83.6 mW (R54) | 82.4 mW | 93.2 mW (R54) | signoff power |
+| Spare cells | about 1%, within about 20 um | none | none | none | 455 (0.87%), 17.9 um | 520 (0.60%), 19.0 um (R56) | 455 (0.58%), 18.0 um (R54) | 455 (0.85%), 18.7 um | 520 (0.62%), 18.3 um (R54) | `make spare-check` |
+| Utilization at the frozen outline | recorded | 70.2% (R53) | 82.8% (R53) | 74.2% (R53) | 74.4% (R53) | 79.9% (R56) | 74.1% (R54) | 74.7% | 72.2% (R54) | `make design-report` |
+| Placed instances | about 50,000 | 51,373 (R53) | 65,353 (R53) | 79,494 (R53) | 79,950 (R53) | 87,370 (R56) | 78,659 (R54) | 53,752 | 84,530 (R54) | signoff placement |
+| Router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 (R56) | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | signoff |
+| Power on the workload | recorded, at most 100 mW when gated | 89.2 mW (R53) | 91.1 mW (R53) | 126.9 mW (R53) | 126.9 mW (R53) | 155.1 mW (R56) | 83.6 mW (R54) | 82.4 mW | 93.2 mW (R54) | signoff power |
 | Power over the bench's steady window | recorded |  |  |  | 129.2 mW |  | 98.7 mW | 98.7 mW | 108.4 mW | `make steady-power`, own run |
 
 Power and IR drop include the requirements' macro estimates (integration notes), and the
@@ -76,14 +81,19 @@ one per level and change), [interface](doc/interface.rst), [review table](doc/de
 
 ## Known Limits
 
-Release 1.11 leaves these items open:
+Release 1.12 leaves these items open:
 
-- `dwu_q256_1g2` misses setup at global route by 205.6 ps at 833 ps, from `cr_entry` to the
-  queue read address, so its detailed route does not start, and the spare cells of
-  `dwu_q256_compact` find no free site in its outline of at most 19,500 um2, which starts
-  at 82.8% (R53). Neither is laid out with the write hold and the commit order, and their
-  release 1.8 databases do not match the RTL. A scratch trial of grade patches that move
-  the head's view and the searches onto flops reached -88.0 ps at global route (R54).
+- `dwu_q256_compact` is not signed off. With the repaired RTL its cells and macros start at
+  82.8% of its outline of at most 19,500 um2 and reach 88% at the clock tree, its spare
+  cells find no free site (R53), and a route without them overflowed by 27,083 tracks (R55).
+  It needs about a fifth more area than the outline holds at 70%, so it stays open after
+  three layouts on the repaired RTL, and its release 1.8 database does not match the RTL.
+- On streams whose immediate quads come back to their words within the round trip, which
+  stall at every level under the hazard rule, `dwu_q256_1g2` stalls longer than
+  `dwu_q256_eco` under its read rule: 241 against 634 quads per kiloclock on one such stream
+  at 249 clocks (specification, Section 18.4.7). Every rate goal holds.
+- `dwu_q256_1g2` keeps 2.3 ps of setup at SS (R56), from `cr_entry` to the pass/kill FIFO's
+  head flag.
 - From R49 to R53 the write hold and the commit order added about 12,200 placed cells at
   `dwu` and 27,100 at the 256-entry levels.
 - The hand-off check of `dwu_eco` fails: the timing model of `dwu` gives the setup of
@@ -92,7 +102,11 @@ Release 1.11 leaves these items open:
   CON to SN arc, which the timer counts (tools notes, Section 6), so the model of `dwu` is
   optimistic for that port; the ECO has no full adders and its models agree within 0.75 ps.
 - `dwu_q256_3buf` keeps 4.5 ps of setup at SS, on a queue read address (R54).
-- The README's placed-instance row is still R49's.
+- The pipeline model's verifier ran 349 s on four threads beside layout runs, over the five
+  minutes that a model may take, and was not cut down (protocol models, Section 6).
+- `dwu_q256_lp` and `dwu_q256_3buf` are synthesized with their combiner-result margin on the
+  real clock, which synthesis counts from the clock's source, so it sees those inputs about
+  100 ps earlier than the layout (specification, Section 18.5). Both pass sign-off as built.
 
 These limits remain:
 
@@ -104,7 +118,8 @@ These limits remain:
   and `metal_trial.txt`) names nets of release 1.6's netlist. The new layout does not
   need it, and it runs at commit d43a746, outside the build and CI.
 - The cycle-exact behaviour of the grade and the gated levels at the ports rests on
-  lockstep comparisons with `dwu_q256_eco` over the bench's runs, not on a proof, and
+  lockstep comparisons with `dwu_q256_eco` (for the grade, with its read rule) over the
+  bench's runs, not on a proof, and
   shift mode is not compared ([doc/verification.rst](doc/verification.rst), Sections 3.3
   to 3.5). The gate checks run on the RTL only.
 - Under full traffic all eight store clock pins can run, so the gated levels save less
@@ -117,11 +132,13 @@ These limits remain:
   choice of write slots, in states that the bench's streams do not reach,
   one queue read enable held on, one buffer bit of one tag) and three control mutants
   (one in the wait between resend rounds), and at `dwu_q256` and `dwu_q256_eco` two of each
-  (R53). Two more at the gated levels only hold a macro gate open, and the gate-duty check
+  (R53), and at `dwu_q256_1g2` one of all and four control mutants, three of them new to its
+  draw and not analysed, since the bench is locked (R56; verification, Section 8.3). Two
+  more at the gated levels only hold a macro gate open, and the gate-duty check
   fails both. One at `dwu_q256_3buf` reads a store macro in idle clocks, and the gate-access
   check fails it (verification, Section 8).
-- The integration notes give the speed grade's and the compact level's figures of run R49,
-  before the write hold (integration notes, Section 1).
+- The integration notes give the compact level's figures of run R49, before the write
+  hold (integration notes, Section 1).
 - The hand-off check shows that each timing model matches its layout, not that the
   timing is right. The four-state reset does not run on the routed netlist of `dwu`.
 
