@@ -22,7 +22,7 @@ specification adds.
 
 Both models are checked by ``make model``, which runs ``model/run.sh`` for each
 of them. The script generates the verifier with ``rumur`` (Debian package
-``rumur``), compiles it with ``cc -O2 -mcx16 -lpthread``, runs it on four
+``rumur``), compiles it with ``cc -O2 -mcx16 -lpthread``, runs it on eight
 threads with a limit of five minutes, and fails on any error, deadlock,
 uncovered cover property or timeout. It prints the number of states and the
 time. ``make -C model alternatives`` switches on, one at a time, each rule
@@ -391,53 +391,54 @@ applied in place, and were run again on the commit order (Section 6).
 6. Last Run
 ===========
 
-The figures of the last run of ``make model`` on four threads are given
-below. The time is that of the verifier, without generation and compilation.
-The pipeline run is that of the commit order by quad age with a scan that
-may wait (run R55). It shared the machine with layout and simulation runs.
-Its state space grew from 2,013,927 states with the write hold alone and
-3,550,450 with a scan that sends whenever it can (run R53), so the
-verifier's limit in ``run.sh`` is 900 s. That is past the five minutes
-that a model may take. Two cuts were tried beside the same runs in R55 and
-not kept: a pass/kill FIFO of three places gave 3,625,736 states in 336 s,
-and a model without lost results (3,482,074 states in 310 s) no longer
-reached the cover of a head resolved as fully killed. The model is
-therefore not cut down, and its time on an idle machine was not measured.
+The figures of the last run of ``make model`` on eight threads of an idle
+machine are given below (run R56). The time is that of the verifier, without
+generation and compilation. The pipeline run is that of the commit order by
+quad age with a scan that may wait. Its state space grew from 2,013,927
+states with the write hold alone and 3,550,450 with a scan that sends
+whenever it can (run R53). On four threads it took 359 s, past the five
+minutes that a model may take, so ``run.sh`` runs eight threads under the
+limit of 300 s. Two cuts of the model were tried in R55 and not kept: a
+pass/kill FIFO of three places still gave 3,625,736 states, and a model
+without lost results (3,482,074 states) no longer reached the cover of a
+head resolved as fully killed.
 
 ==========  ============  ========  ==========
 Model       States        Time      Result
 ==========  ============  ========  ==========
-messages    8,704,711     36 s      pass
-pipeline    3,865,331     349 s     pass
+messages    8,704,711     18 s      pass
+pipeline    3,865,331     178 s     pass
 ==========  ============  ========  ==========
 
-The message model was not run again with the write hold or the commit order,
+The message model does not change with the write hold or the commit order,
 which do not change its messages.
 
-The last run of ``make -C model alternatives`` gave the counterexamples of
-Section 5 at the points below. The pipeline rows before the write hold were
-not run again at the sizes of Section 3.2, and the rows of the hold and the
-place were run again on the commit order (run R53).
+The last run of ``make -C model alternatives`` on eight threads (run R56)
+gave the counterexamples of Section 5 at the points below, but for one. The
+model without the commit compare found no error at the sizes of Section 3.2;
+the model of run R53 gives the same, so the miss predates the scan's wait,
+and its cause was not analysed. The target therefore fails, and this row
+stays a listed miss. The bench keeps the case of Section 5 in segments of
+its random and pk_stall runs (Verification Record, Section 5).
 
 ======================================  ==========  ======  =================================================
 Alternative                             States      Time    First error
 ======================================  ==========  ======  =================================================
-messages, plan finish rule              125,462     0 s     store write to a buffer that the tile port owns
-messages, no candidate mask             34,214      0 s     test read a value that differs from sequential
-                                                            order
-messages, engine order free             2,107,699   6 s     deadlock
-pipeline, plan finish rule              379         0 s     tile finished with a store word that differs
+messages, plan finish rule              10,136      0 s     store write to a buffer that the tile port owns
+messages, no candidate mask             25,034      0 s     store word differs from sequential order
+messages, engine order free             678,414     1 s     deadlock
+pipeline, plan finish rule              33,689      0 s     tile finished with a store word that differs
                                                             from sequential order
-pipeline, no landing slots              347,141     11 s    alpha quad left TS with no free entry
-pipeline, no commit compare             123,698     4 s     test read a stale value
-pipeline, no in-flight compare          32,233      1 s     test read a word with a result still owed
-pipeline, no merge                      26,829      1 s     test read a stale value
-pipeline, ``cr_ready`` on pk            154,627     5 s     deadlock
-pipeline, hold ignores the next quads   734,550     35 s    one pending entry per word
-pipeline, place keeps killed pixels     217,624     8 s     tile finished with a store word that differs
+pipeline, no landing slots              284,828     6 s     alpha quad left TS with no free entry
+pipeline, no commit compare             3,839,526   179 s   none: no error found (a miss)
+pipeline, no in-flight compare          20,389      1 s     test read a word with a result still owed
+pipeline, no merge                      34,697      0 s     test read a stale value
+pipeline, ``cr_ready`` on pk            85,580      2 s     deadlock
+pipeline, hold ignores the next quads   270,812     7 s     test write to a word with a pending entry
+pipeline, place keeps killed pixels     180,816     3 s     tile finished with a store word that differs
                                                             from sequential order
-pipeline, held write also at TS         64,587      2 s     two writes on the single-port bank in one clock
-pipeline, no late hit                   563,615     24 s    commit write to a word in another footprint
+pipeline, held write also at TS         78,142      2 s     two writes on the single-port bank in one clock
+pipeline, no late hit                   487,192     11 s    test write to a word with a pending entry
 ======================================  ==========  ======  =================================================
 
 7. Queue Depth

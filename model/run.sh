@@ -15,8 +15,8 @@ flag=${2:-}
 buffers=${BUFFERS:-}
 here=$(cd "$(dirname "$0")" && pwd)
 build=${MODEL_BUILD:-$here/../build/model}
-threads=4
-limit=900
+threads=8
+limit=300
 
 if ! command -v rumur > /dev/null 2>&1; then
     echo "$model: FAIL, rumur is not installed (apt package rumur)"

@@ -72,7 +72,10 @@ rule alone, given to a copy of that RTL
 in every clock: 20 of 20 runs equal over 616,611 clocks, and the bad copy
 fails queue_full and result_errors, each first on ``cr_ready``. The
 pipeline model with a scan that may wait in any clock passed with 3,865,331
-states in 349 s on four threads.
+states in 349 s on four threads beside layout runs. On an idle machine after
+R56 it took 359 s on four threads, past the five minutes that a model may
+take, and 178 s on eight, which ``model/run.sh`` now uses under a limit of
+300 s (Protocol Models, Section 6).
 
 The change had the review of an architecture change (review table, DS-8 to
 DS-11). Directed streams whose immediate quads come back to 16 or 32 words
@@ -189,5 +192,7 @@ the level stays listed open after its third layout on the repaired RTL.
   model of ``tp_st_ready`` (R53).
 - The grade's sign-off setup margin is 2.3 ps at SS, from ``cr_entry`` to
   the pass/kill FIFO's head flag.
-- The pipeline model's verifier ran 349 s on four threads beside layout and
-  sign-off runs, over the five minutes that a model may take.
+- ``make -C model alternatives`` on eight threads after R56 gave every
+  counterexample but that of the commit compare, whose model found no error
+  in 3,839,526 states; the model of R53 gives the same (Protocol Models,
+  Section 6).
