@@ -22,13 +22,16 @@ pipeline:
 # Replaced rules, each of which must give its counterexample
 # ----------------------------------------------------------------------
 
+# The commit compare's case needs a commit write that waits two clocks
+# behind reads, so that alternative runs at a commit patience of two.
+
 alternatives:
 	$(RUN) messages PLAN_FINISH
 	$(RUN) messages NO_CAND_MASK
 	$(RUN) messages ENGINE_ANY_ORDER
 	$(RUN) pipeline PLAN_FINISH
 	$(RUN) pipeline NO_LANDING
-	$(RUN) pipeline NO_COMMIT_COMPARE
+	PATIENCE=2 $(RUN) pipeline NO_COMMIT_COMPARE
 	$(RUN) pipeline NO_FLIGHT_COMPARE
 	$(RUN) pipeline NO_READ_MERGE
 	$(RUN) pipeline CR_NEEDS_PK

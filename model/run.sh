@@ -6,13 +6,15 @@
 #
 # Usage: run.sh MODEL [FLAG]
 # With FLAG, the named alternative is switched on and the check must fail.
-# BUFFERS=N in the environment sets the model's tile-buffer count.
+# BUFFERS=N in the environment sets the model's tile-buffer count, and
+# PATIENCE=N the pipeline model's commit patience.
 
 set -eu
 
 model=$1
 flag=${2:-}
 buffers=${BUFFERS:-}
+patience=${PATIENCE:-}
 here=$(cd "$(dirname "$0")" && pwd)
 build=${MODEL_BUILD:-$here/../build/model}
 threads=8
@@ -28,7 +30,7 @@ mkdir -p "$build"
 # Model source, with one alternative switched on
 # ----------------------------------------------------------------------
 
-name=$model${flag:+_$flag}${buffers:+_b$buffers}
+name=$model${flag:+_$flag}${buffers:+_b$buffers}${patience:+_p$patience}
 source=$build/$name.m
 if [ -n "$flag" ]; then
     if ! grep -q "^  $flag *: false;" "$here/$model.m"; then
@@ -45,6 +47,13 @@ if [ -n "$buffers" ]; then
         exit 1
     fi
     sed -i "s/^  BUFFERS\( *\): [0-9]*;/  BUFFERS\1: $buffers;/" "$source"
+fi
+if [ -n "$patience" ]; then
+    if ! grep -q "^  PATIENCE *: [0-9]*;" "$source"; then
+        echo "$name: FAIL, $model.m has no commit patience"
+        exit 1
+    fi
+    sed -i "s/^  PATIENCE\( *\): [0-9]*;/  PATIENCE\1: $patience;/" "$source"
 fi
 
 # ----------------------------------------------------------------------

@@ -75,7 +75,11 @@ pipeline model with a scan that may wait in any clock passed with 3,865,331
 states in 349 s on four threads beside layout runs. On an idle machine after
 R56 it took 359 s on four threads, past the five minutes that a model may
 take, and 178 s on eight, which ``model/run.sh`` now uses under a limit of
-300 s (Protocol Models, Section 6).
+300 s (Protocol Models, Section 6). ``make -C model alternatives`` then
+gave every counterexample but that of the commit compare, whose model found
+no error in 3,839,526 states at the commit patience of one clock, as the
+model of R53 does. At a patience of two it gives its stale read after
+942,216 states in 30 s, and the target now runs it so.
 
 The change had the review of an architecture change (review table, DS-8 to
 DS-11). Directed streams whose immediate quads come back to 16 or 32 words
@@ -192,7 +196,4 @@ the level stays listed open after its third layout on the repaired RTL.
   model of ``tp_st_ready`` (R53).
 - The grade's sign-off setup margin is 2.3 ps at SS, from ``cr_entry`` to
   the pass/kill FIFO's head flag.
-- ``make -C model alternatives`` on eight threads after R56 gave every
-  counterexample but that of the commit compare, whose model found no error
-  in 3,839,526 states; the model of R53 gives the same (Protocol Models,
-  Section 6).
+

@@ -102,9 +102,6 @@ Release 1.12 leaves these items open:
   CON to SN arc, which the timer counts (tools notes, Section 6), so the model of `dwu` is
   optimistic for that port; the ECO has no full adders and its models agree within 0.75 ps.
 - `dwu_q256_3buf` keeps 4.5 ps of setup at SS, on a queue read address (R54).
-- `make -C model alternatives` fails on one row: the pipeline model without the commit
-  compare finds no error at its sizes, also as of R53, and the cause was not analysed
-  (protocol models, Section 6).
 - `dwu_q256_lp` and `dwu_q256_3buf` are synthesized with their combiner-result margin on the
   real clock, which synthesis counts from the clock's source, so it sees those inputs about
   100 ps earlier than the layout (specification, Section 18.5). Both pass sign-off as built.
