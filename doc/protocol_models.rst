@@ -474,7 +474,7 @@ buffers as well, with one alternative of its own:
 ==================================  =================================================
 Alternative at three buffers        Finding (``make -C model alternatives``)
 ==================================  =================================================
-none (the checked model)            pass, 8,839,563 states in 42 s on four threads
+none (the checked model)            pass, 8,839,563 states in 20 s on eight threads
 plan finish rule                    counterexample after 16,647 states, as at two
                                     buffers (store write to a buffer that the tile
                                     port owns)
@@ -490,8 +490,8 @@ narrow buffer                       counterexample after 1,560,727 states: one b
                                     buffer that the tile port owns)
 ==================================  =================================================
 
-The counts are those of the last run of each model at three buffers, on
-four threads.
+The counts are those of the last run of each model at three buffers: the
+checked model on eight threads (R56), the alternatives on four.
 
 Each counterexample at three buffers is a case of the bench of
 ``dwu_q256_3buf`` (Verification, Section 3.6): the engine's order by the held
