@@ -152,7 +152,7 @@ sign-off, layout check, four-state reset, scan shift and pin check at the levels
 flows of their own, and the kit-update, ECO comparison, gate and case-set checks, each
 own check with its bad case. The routed checks, the lockstep, the IR checks by group
 and the power split run in `make signoff` only. CI passed on a clean clone of commit
-f7638ba with an empty home folder in 16 minutes, after run R54 on the same machine.
+251df73 with an empty home folder in 18 minutes, after run R56 on the same machine.
 
 The main targets are listed below. `LEVEL` selects the level (`dwu` unless set) of a
 stage or an own check, such as `make clock-report LEVEL=dwu_q256`.
